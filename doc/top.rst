@@ -1,0 +1,351 @@
+Hearst-HQS top
+==============
+
+The top (``hqs_top``) sits in a strip along the north edge of the block,
+above the row of six slices. It takes backlog events from the queue manager
+and routes them to the slices, issues decision requests on behalf of the six
+ports, merges the slices' dequeue commands into three lanes, and decodes the
+AXI4-Lite configuration. Ports, formats and registers are given in the
+interface document (Hearst-HQS interface). This document describes how the
+top is built.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Module
+     - Job
+   * - ``hqs_reset_pipeline``
+     - registers ``rst_n`` at its pin and delivers equal-depth copies to every
+       slice and to the top's own logic
+   * - ``hqs_clock_divider``
+     - the configuration clock gate and the decision phase register
+   * - ``hqs_axi_slave``
+     - AXI4-Lite slave, one outstanding read and one outstanding write
+   * - ``hqs_cfg_decode``
+     - top registers, address decode, and the bridge that carries slice
+       accesses onto the core clock
+   * - ``hqs_event_router``
+     - splits two event words into four records and queues them per slice
+   * - ``hqs_port_level``
+     - credit count, port shaper and decision requests for the six ports
+   * - ``hqs_cmd_merge``
+     - three command lanes, each serving two slices
+   * - ``hqs_bus_stage``
+     - registered valid/ready stage for the long buses
+   * - ``hqs_bus_register``
+     - plain pipeline register for buses without back-pressure
+
+Every slice has the same stages on each bus, so all six slices see the same
+latency and the same phase, whether the slice sits next to the queue-manager
+pins or 600 um away.
+
+Decision request and command latency
+------------------------------------
+
+A port requests a decision when it is enabled (``PORT_ENABLE``), its credit
+count is above zero, its shaper bucket is open, neither resynchronization is
+under way, and its slice's ``req_ready`` is high. The port level evaluates
+this in the even phase of the decision phase register and sets its request
+register at the following edge. The request register is cycle 0 of the
+latency budget.
+
+.. list-table:: Request to command, no contention
+   :header-rows: 1
+
+   * - Edge
+     - Register that changes
+   * - 0
+     - port level request register rises (decided in the even phase)
+   * - 1
+     - request stage register, so ``req_valid`` at the slice is high in the
+       slice's even phase
+   * - 2
+     - the slice samples ``req_valid`` (the slice's own budget starts here)
+   * - 3 to 11
+     - slice pipeline, ``cmd_valid`` rises at edge 11 at the latest
+   * - 12
+     - command bus stage
+   * - 13
+     - merge queue entry, and the port's credit and shaper are charged
+   * - 14
+     - lane output register, ``qm_cmd_valid`` rises
+
+With a slice that takes its full nine cycles, ``qm_cmd_valid`` rises exactly
+14 cycles after the request register. A lane adds cycles only when its other
+slice has a command ready in the same cycle or ``qm_cmd_ready`` is low.
+
+``req_valid`` is a one-cycle pulse, high only in cycles in which the slice's
+phase register is 0. The top's phase register and every slice's phase
+register are reset by copies of ``rst_n`` of equal depth, so they agree in
+every cycle. The slice's ``req_ready`` returns through one register, so the
+port level sees it three cycles late. A request that meets ``req_ready`` low
+is not taken by the slice and is not repeated. The port level simply asks
+again in a later even phase.
+
+Credit and port shaper
+----------------------
+
+The credit count is a signed 24-bit count of bytes. A credit word adds its
+value in the cycle after it has passed two registers (one at the pins under
+the slice, one on the way to the port level). A command subtracts its length
+when it enters its merge queue (edge 13 above). Both can happen in one cycle.
+Because a request sees the charge of an earlier command only from edge 14 of
+that command on, up to seven requests of a port are decided without seeing
+each other's charges. The count can therefore fall to 1 - 7 x 16,383 bytes
+(-114,680) when it stood at one byte. ``PORT_CREDIT`` reads the count
+sign-extended to 32 bits.
+
+``mac_credit_resync[p]`` is set by the core reset and cleared by the first
+credit word of value 0. While it is set the count starts at 0, every word
+adds, and the port issues no request. The output is registered once more near
+the pins.
+
+The port shaper is a token bucket in bytes with 12 fraction bits, 30 bits in
+all. Every tick of 16 cycles it adds ``PORT_RATE`` (in 1/4096 byte a tick),
+each command subtracts its length, and the sum is capped at ``PORT_BURST``
+times 64 bytes. The bucket is open while the count is zero or more. A rate of
+0 turns the shaper off and holds the count at 0, so a port that is switched
+on again starts from an empty, open bucket. The tick counter is reset by the
+core reset and is not aligned with the slices' tick counters.
+
+.. list-table:: Port level registers
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Reset (core)
+   * - credit count
+     - 24, signed bytes
+     - 0
+   * - MAC resynchronization flag
+     - 1
+     - 1
+   * - shaper tokens
+     - 30, signed, 12 fraction bits
+     - 0
+   * - request
+     - 1
+     - 0
+   * - copies of ``PORT_ENABLE``, ``PORT_RATE``, ``PORT_BURST``
+     - 33
+     - none
+
+Event router
+------------
+
+Both event words are registered at the pins. The next stage splits them into
+four records in the order word 0 record 0, word 0 record 1, word 1 record 0,
+word 1 record 1, and walks the resynchronization markers in that order. A
+record is kept when its kind is 0, its port is 0 to 5, its session is below
+2 x ``SUBSCRIBERS``, and either ``qm_resync`` is low or a start marker has
+been taken (earlier in the same cycle counts). An end marker that follows a
+start marker clears ``qm_resync`` at the next edge. Records after it in the
+same cycle are kept as in normal operation. The kept records are registered
+with their slice number and then written into that slice's queue.
+
+Each slice has a queue of 16 records of 27 bits (session, class and length).
+Up to four records enter a queue in one cycle, in record order, and one leaves
+towards the slice. The slice receives the record with kind 0 and its own port
+number in the port field.
+
+``qm_event_ready`` is a register, so it is decided one cycle ahead, and two
+more stages lie between the pins and the queues. Word 0 is offered only when
+every queue has room for the sum in the table below plus two records, and
+word 1 only when there is room for that sum plus four, so word 1 is never
+ready without word 0.
+
+.. list-table:: Room reserved in each slice queue
+   :header-rows: 1
+
+   * - Records
+     - At most
+   * - in the queue
+     - 16
+   * - registered after the split, entering at this edge
+     - 4
+   * - in the pin registers, counted by their port field
+     - 4
+   * - in words accepted in the current cycle (two per ready word)
+     - 4
+
+With traffic spread over the slices a queue holds about one record, so the sum
+stays near ten and both words are ready in every cycle. A slice whose intake
+stalls fills its queue and stops the whole interface, since a word is only
+taken whole. ``qm_event_ready`` is also held low from the core reset until
+every slice has finished its sweep.
+
+Command merge
+-------------
+
+Lane k takes the commands of slices 2k and 2k+1, each through a two-entry
+queue. ``cmd_ready`` back to the slice is the ready of the slice's command bus
+stage, which follows the queue. When both queues hold a command the lane
+alternates between them. The lane output is a two-entry registered stage
+(``hqs_bus_stage``), so ``qm_cmd_ready`` reaches only that stage and never the
+queues behind it. The port field is filled at the output (2k for the even
+slice, 2k+1 for the odd one). Three lanes of one command a cycle carry exactly six
+slices at one decision per two cycles, so the queues absorb only jitter. A
+lane stalled by ``qm_cmd_ready`` fills its queues, then the bus stages, then
+each slice's own command queue, whose ``req_ready`` then stops the port's
+requests.
+
+Configuration path
+------------------
+
+The configuration clock ``clk_cfg`` is ``clk`` through one clock gate whose
+enable is a register sampling ``cfg_phase``. The gate's test enable is
+``scan_en``. No reset touches the enable register, so ``clk_cfg`` runs
+through both resets. Its edges are every other edge of ``clk`` and paths
+between the two clocks are timed as synchronous.
+
+.. list-table:: Clock of each part
+   :header-rows: 1
+
+   * - Part
+     - Clock
+     - Reset
+   * - AXI slave, address decode, top registers, read data multiplexer
+     - ``clk_cfg``
+     - ``axi_reset_n``
+   * - slice bridge, request tag, status copy
+     - ``clk``
+     - core copy of ``rst_n``
+   * - slice request and response stages
+     - ``clk``
+     - core copy of ``rst_n``
+
+The AXI slave holds each accepted address and data word until its access is
+answered. It serves one access at a time, alternating between a waiting read
+and a waiting write. Top registers answer in the same configuration cycle.
+Status and credit counts are copied on ``clk`` into registers beside the
+decode, so a ``STATUS`` or ``PORT_CREDIT`` read returns values one or two
+core cycles old.
+
+A slice access crosses to the core clock as a level. The configuration side
+holds the request, with address and data, for as long as the access is
+outstanding. The bridge on ``clk`` takes it once (idle to issue), passes it to
+the slice with a new 4-bit tag, waits for the response with that tag, and then
+holds the response until the configuration side drops the request. The
+configuration side samples the response at its next edge, answers on the AXI
+bus, and drops the request. The bridge returns to idle at the next core edge,
+which comes before the next configuration edge, so a new request can never
+meet an old response. Because the request is a level held across several core
+edges and the response a level held across at least one configuration edge,
+neither side depends on the alignment of the two clocks.
+
+A configuration reset drops the request, and the bridge returns to idle from
+any state. A slice access already passed to the slice still completes in the
+slice, but its response carries an old tag. The tag counter is reset only by
+the core reset, so the next request always carries a different tag and the
+late response is dropped. A core reset resets the bridge and the slices
+together.
+
+.. list-table:: AXI responses
+   :header-rows: 1
+
+   * - Access
+     - Response
+   * - top register, region 0, mapped word
+     - OKAY (a write to ``ID``, ``STATUS`` or ``PORT_CREDIT`` is ignored)
+   * - region 0, unmapped word, or region 7
+     - SLVERR, read data 0
+   * - slice region
+     - the slice's error bit as SLVERR, read data 0 with an error
+   * - any access while the core is in reset
+     - SLVERR, read data 0
+
+Address bits [1:0], ``axi_awprot``, ``axi_arprot`` and ``axi_wstrb`` are
+ignored.
+
+Resets
+------
+
+``rst_n`` is registered at its pin on the west edge and passes two more
+registers on each path, one copy for each slice and one for the top. Every
+destination therefore enters and leaves reset at the same edge, three edges
+after the pin register has sampled ``rst_n``, and the wire to slice 5 (about
+1,200 um) is split into three cycles. Registers reset by a copy take their
+reset value one edge later, so ``qm_event_ready``, ``qm_cmd_valid`` and the
+requests go low, and ``qm_resync`` and ``mac_credit_resync`` go high, four
+edges after ``rst_n`` is first sampled low.
+
+The AXI slave sees the core as ready only when every stage of the pipeline
+has released. The pipeline reports this one edge after its last stage, and the
+slave samples the report again on ``clk_cfg``, so that no core register drives
+an AXI output. While it is not ready the slave
+completes every held access with SLVERR, withdraws the one under way, and
+opens no channel for a new access. It still takes the missing half of a write
+whose other half it has already accepted, so that the write can be answered.
+
+The slices sweep their memories after the reset. The top marks a slice as
+sweeping from the core reset until its ``req_ready`` is first seen high, and
+reports the six marks in ``STATUS`` [12:7]. ``qm_event_ready`` stays low until
+no slice is marked.
+
+.. list-table:: Reset behaviour at the top's ports
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n``
+     - Router queues, merge queues, bus stages, credit counts, shapers,
+       requests, the bridge and the tag are cleared, and ``qm_resync`` and
+       ``mac_credit_resync`` are set. Top registers and the AXI slave keep
+       their state.
+   * - ``axi_reset_n``
+     - The AXI slave and the top registers are cleared, and a slice access
+       under way is abandoned. All AXI readys and valids are low from the
+       first configuration edge that samples the reset low until the first
+       edge that samples it high.
+
+Bus stages
+----------
+
+.. list-table:: Stages between the top and each slice
+   :header-rows: 1
+
+   * - Bus
+     - Direction
+     - Stage
+     - Width
+   * - records
+     - to the slice
+     - ``hqs_bus_stage``, two entries
+     - 27
+   * - requests
+     - to the slice
+     - one register
+     - 1
+   * - ``req_ready``
+     - from the slice
+     - one register
+     - 1
+   * - commands
+     - from the slice
+     - ``hqs_bus_stage``, two entries
+     - 42 (bits [44:3])
+   * - configuration requests
+     - to the slice
+     - ``hqs_bus_stage``, one entry
+     - 52
+   * - configuration responses
+     - from the slice
+     - ``hqs_bus_register``
+     - 37
+   * - MAC credit
+     - from the south pins
+     - two ``hqs_bus_register``
+     - 16
+
+The two-entry stage registers valid, data and ready, so no path runs through
+it combinationally and it passes one word a cycle. The one-entry stage used
+for configuration requests passes one word every two cycles, which is ample
+for one access at a time.
+
+Size
+----
+
+A trial synthesis of the top alone, with the slices as black boxes and
+without scan, gave about 25,300 cells, of which 6,448 are registers. The event
+router's queues (2,592 bits) and the bus stages are the largest parts. The
+plan's estimate for the top is 30,000 cells, with a ceiling of 60,000.
