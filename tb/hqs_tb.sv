@@ -1,0 +1,1754 @@
+// Hearst-HQS block testbench
+
+module hqs_tb;
+
+  import hqs_model_pkg::*;
+  import hqs_tb_pkg::*;
+
+  // Allow the pin register and reset pipeline before the ports must show the reset
+  localparam int RESET_SLACK = 4;
+  localparam int SWEEP_CYCLES = 256;
+  // The port level leaves reset a few cycles after rst_n rises, then raises mac_credit_resync
+  localparam int MAC_RESYNC_DELAY = 16;
+  localparam int FAST_RATE = 4194303;
+  localparam bit [19:0] ID_ADDRESS = 20'h00000;
+  localparam bit [19:0] PORT_ENABLE_ADDRESS = 20'h00004;
+  localparam bit [19:0] STATUS_ADDRESS = 20'h00008;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic cfg_phase = 1'b0;
+  logic scan_en = 1'b0;
+  logic [27:0] scan_in = '0;
+  logic [27:0] scan_out;
+  logic [1:0] qm_event_valid = '0;
+  logic [1:0] qm_event_ready;
+  logic [127:0] qm_event_data = '0;
+  logic qm_resync;
+  logic [2:0] qm_cmd_valid;
+  logic [2:0] qm_cmd_ready = '1;
+  logic [143:0] qm_cmd_data;
+  logic [5:0] mac_credit_valid = '0;
+  logic [95:0] mac_credit_data = '0;
+  logic [5:0] mac_credit_resync;
+  logic axi_reset_n = 1'b0;
+  logic axi_awvalid = 1'b0;
+  logic axi_awready;
+  logic [19:0] axi_awaddr = '0;
+  logic [2:0] axi_awprot = '0;
+  logic axi_wvalid = 1'b0;
+  logic axi_wready;
+  logic [31:0] axi_wdata = '0;
+  logic [3:0] axi_wstrb = '1;
+  logic axi_bvalid;
+  logic axi_bready = 1'b0;
+  logic [1:0] axi_bresp;
+  logic axi_arvalid = 1'b0;
+  logic axi_arready;
+  logic [19:0] axi_araddr = '0;
+  logic [2:0] axi_arprot = '0;
+  logic axi_rvalid;
+  logic axi_rready = 1'b0;
+  logic [31:0] axi_rdata;
+  logic [1:0] axi_rresp;
+
+  hqs_top dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .cfg_phase         (cfg_phase),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out),
+    .qm_event_valid    (qm_event_valid),
+    .qm_event_ready    (qm_event_ready),
+    .qm_event_data     (qm_event_data),
+    .qm_resync         (qm_resync),
+    .qm_cmd_valid      (qm_cmd_valid),
+    .qm_cmd_ready      (qm_cmd_ready),
+    .qm_cmd_data       (qm_cmd_data),
+    .mac_credit_valid  (mac_credit_valid),
+    .mac_credit_data   (mac_credit_data),
+    .mac_credit_resync (mac_credit_resync),
+    .axi_reset_n       (axi_reset_n),
+    .axi_awvalid       (axi_awvalid),
+    .axi_awready       (axi_awready),
+    .axi_awaddr        (axi_awaddr),
+    .axi_awprot        (axi_awprot),
+    .axi_wvalid        (axi_wvalid),
+    .axi_wready        (axi_wready),
+    .axi_wdata         (axi_wdata),
+    .axi_wstrb         (axi_wstrb),
+    .axi_bvalid        (axi_bvalid),
+    .axi_bready        (axi_bready),
+    .axi_bresp         (axi_bresp),
+    .axi_arvalid       (axi_arvalid),
+    .axi_arready       (axi_arready),
+    .axi_araddr        (axi_araddr),
+    .axi_arprot        (axi_arprot),
+    .axi_rvalid        (axi_rvalid),
+    .axi_rready        (axi_rready),
+    .axi_rdata         (axi_rdata),
+    .axi_rresp         (axi_rresp)
+  );
+
+  // Bench state
+  real period_ns = 0.87;
+  string test_name = "workload";
+  int seed = 1;
+  longint cycle = 0;
+  longint watchdog_cycles = 60000;
+  bit last_phase = 1'b0;
+  bit cfg_edge_next = 1'b0;
+  event driven;
+
+  hqs_scoreboard sb;
+  hqs_queue_manager qm;
+  hqs_mac mac [PORTS];
+
+  hqs_axi_access axi_queue [$];
+  hqs_axi_access axi_current;
+  longint axi_timeout = 4000;
+  bit axi_reset_seen = 1'b0;
+  bit next_awvalid = 1'b0;
+  bit next_wvalid = 1'b0;
+  bit next_arvalid = 1'b0;
+  bit [19:0] next_awaddr = '0;
+  bit [31:0] next_wdata = '0;
+  bit [19:0] next_araddr = '0;
+  bit next_ready = 1'b0;
+
+  longint reset_low_at = -1;
+  bit reset_acted = 1'b0;
+  longint release_at = -1;
+  bit model_in_reset = 1'b0;
+  bit prev_qm_resync = 1'b0;
+  bit [5:0] prev_mac_resync = '0;
+  bit [5:0] mac_zero_pending = '0;
+  longint mac_zero_at [PORTS];
+  longint mac_rise_at [PORTS];
+  bit [2:0] held_valid = '0;
+  bit [47:0] held_data [3];
+  bit [2:0] prev_valid = '0;
+  bit [2:0] prev_ready = '0;
+  int stall_percent = 0;
+  int stall_left [3];
+  bit [2:0] next_cmd_ready = '1;
+  longint first_appear_at [PORTS];
+  longint credit_taken_at [PORTS];
+  longint starve_bound = 0;
+  longint last_starve_check = 0;
+  longint end_marker_checked = 0;
+
+  // Clock and configuration phase
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      if (period_ns <= 0.0) begin
+        period_ns = 0.87;
+      end
+    end
+    forever begin
+      #(period_ns / 2.0) clk = ~clk;
+    end
+  end
+
+  // Sample the ports before each rising edge, and decide the next inputs
+  always @(negedge clk) begin
+    cycle++;
+    cfg_edge_next = last_phase;
+    last_phase = cfg_phase;
+    sample_commands();
+    sample_events();
+    sample_credits();
+    sample_resets();
+    check_known();
+    step_command_ready();
+    if (cfg_edge_next) begin
+      step_axi();
+    end
+    if (starve_bound > 0 && cycle - last_starve_check >= 1024) begin
+      last_starve_check = cycle;
+      void'(sb.starved(cycle, starve_bound));
+    end
+  end
+
+  // Drive the inputs just after each rising edge
+  always @(posedge clk) begin
+    #(period_ns / 5.0);
+    cfg_phase = ~cfg_phase;
+    qm_event_valid = {qm.word_valid[1], qm.word_valid[0]};
+    qm_event_data = {qm.word_data[1], qm.word_data[0]};
+    for (int p = 0; p < PORTS; p++) begin
+      mac_credit_valid[p] = mac[p].valid;
+      mac_credit_data[16 * p +: 16] = 16'(mac[p].data);
+    end
+    qm_cmd_ready = next_cmd_ready;
+    axi_awvalid = next_awvalid;
+    axi_awaddr = next_awaddr;
+    axi_wvalid = next_wvalid;
+    axi_wdata = next_wdata;
+    axi_arvalid = next_arvalid;
+    axi_araddr = next_araddr;
+    axi_bready = next_ready;
+    axi_rready = next_ready;
+    -> driven;
+  end
+
+  // Commands at the boundary; nothing is judged before the first reset has acted
+  function automatic void sample_commands();
+    bit in_reset;
+    if (!reset_acted) begin
+      return;
+    end
+    in_reset = reset_low_at >= 0 && cycle > reset_low_at + RESET_SLACK;
+    for (int k = 0; k < 3; k++) begin
+      bit [47:0] data;
+      int port;
+      data = qm_cmd_data[48 * k +: 48];
+      port = int'(data[47:45]);
+
+      // Check a held command stays valid and unchanged
+      if (held_valid[k] && !in_reset && !(qm_cmd_valid[k] === 1'b1 && data === held_data[k])) begin
+        sb.fail(cycle, $sformatf("lane %0d dropped or changed a command before it was taken", k));
+      end
+      if (in_reset && qm_cmd_valid[k] !== 1'b0) begin
+        sb.fail(cycle, $sformatf("lane %0d qm_cmd_valid is not low during the core reset", k));
+      end
+      if (qm_cmd_valid[k] === 1'b1 && !(prev_valid[k] && !prev_ready[k]) && port < PORTS) begin
+        if (first_appear_at[port] < 0) begin
+          first_appear_at[port] = cycle - 1;
+        end
+      end
+      held_valid[k] = qm_cmd_valid[k] === 1'b1 && qm_cmd_ready[k] === 1'b0;
+      held_data[k] = data;
+      prev_valid[k] = qm_cmd_valid[k] === 1'b1;
+      prev_ready[k] = qm_cmd_ready[k] === 1'b1;
+
+      if (qm_cmd_valid[k] === 1'b1 && qm_cmd_ready[k] === 1'b1) begin
+        bit mac_resync;
+        mac_resync = port < PORTS && mac_credit_resync[port % PORTS] === 1'b1 && !model_in_reset
+                     && reset_low_at < 0 && release_at >= 0;
+        sb.command(cycle, k, data, mac_resync);
+        if (port < PORTS) begin
+          qm.command(port, int'(data[44:34]), int'(data[33:32]), int'(data[31:18]), cycle);
+          mac[port].command(int'(data[31:18]), cycle);
+        end
+      end
+    end
+  endfunction
+
+  // Backlog words at the boundary
+  function automatic void sample_events();
+    bit [1:0] ready;
+    ready[0] = qm_event_ready[0] === 1'b1;
+    ready[1] = qm_event_ready[1] === 1'b1;
+    if (reset_low_at >= 0 && cycle > reset_low_at + RESET_SLACK && qm_event_ready !== 2'b00) begin
+      sb.fail(cycle, "qm_event_ready is not low during the core reset");
+    end
+    if (release_at >= 0 && cycle < release_at + SWEEP_CYCLES && (ready & {qm_event_valid[1], qm_event_valid[0]}) != 0) begin
+      sb.fail(cycle, "backlog word taken before the 256-cycle sweep can have ended");
+    end
+    if (reset_acted) begin
+      qm.step(cycle, ready);
+    end
+  endfunction
+
+  // Credit words, and the MACs' next words. A rising mac_credit_resync is
+  // handled before the word of the same edge, which the port counts from 0.
+  function automatic void sample_credits();
+    check_mac_resync();
+    for (int p = 0; p < PORTS; p++) begin
+      // A port in reset takes no credit word
+      if (mac_credit_valid[p] && !model_in_reset) begin
+        sb.credit_word(cycle, p, int'(mac_credit_data[16 * p +: 16]));
+        if (mac_credit_data[16 * p +: 16] == 16'd0 && mac[p].sent_zero && mac[p].zero_at == cycle - 1) begin
+          mac_zero_pending[p] = 1'b1;
+          mac_zero_at[p] = cycle;
+        end
+        credit_taken_at[p] = cycle;
+      end
+      mac[p].step(cycle);
+    end
+  endfunction
+
+  // Check each MAC resynchronization: it starts when the port leaves reset
+  function automatic void check_mac_resync();
+    for (int p = 0; p < PORTS; p++) begin
+      if (!reset_acted) begin
+        break;
+      end
+      if (mac_credit_resync[p] === 1'b1 && !prev_mac_resync[p]) begin
+        mac[p].resync_start(cycle);
+        sb.mac_resync_start(p);
+        mac_rise_at[p] = cycle;
+        if (release_at < 0 || cycle > release_at + MAC_RESYNC_DELAY) begin
+          sb.fail(cycle, $sformatf("mac_credit_resync[%0d] rose other than just after a core reset", p));
+        end
+      end
+      if (release_at >= 0 && cycle == release_at + MAC_RESYNC_DELAY + 1 && mac_rise_at[p] < release_at) begin
+        sb.fail(cycle, $sformatf("mac_credit_resync[%0d] did not rise after the core reset", p));
+      end
+      if (mac_credit_resync[p] === 1'b0 && prev_mac_resync[p]) begin
+        if (!mac_zero_pending[p]) begin
+          sb.fail(cycle, $sformatf("mac_credit_resync[%0d] fell before a zero word", p));
+        end
+        mac_zero_pending[p] = 1'b0;
+      end
+      if (mac_zero_pending[p] && mac_credit_resync[p] === 1'b1 && cycle > mac_zero_at[p] + 8) begin
+        sb.fail(cycle, $sformatf("mac_credit_resync[%0d] still high 8 cycles after the zero word", p));
+        mac_zero_pending[p] = 1'b0;
+      end
+      prev_mac_resync[p] = mac_credit_resync[p] === 1'b1;
+    end
+  endfunction
+
+  // Reset, resynchronization and configuration-reset checks
+  function automatic void sample_resets();
+    if (rst_n === 1'b0) begin
+      if (reset_low_at < 0) begin
+        reset_low_at = cycle;
+        release_at = -1;
+      end
+      if (cycle == reset_low_at + RESET_SLACK) begin
+        reset_acted = 1'b1;
+        sb.core_reset(cycle);
+        model_in_reset = 1'b1;
+      end
+      if (cycle > reset_low_at + RESET_SLACK) begin
+        if (qm_resync !== 1'b1) begin
+          sb.fail(cycle, "qm_resync is not high during the core reset");
+        end
+        if (mac_credit_resync !== 6'h00) begin
+          sb.fail(cycle, "mac_credit_resync is not low during the core reset");
+        end
+      end
+    end
+    else if (reset_low_at >= 0) begin
+      if (model_in_reset) begin
+        sb.core_release(cycle);
+      end
+      model_in_reset = 1'b0;
+      reset_low_at = -1;
+      release_at = cycle;
+    end
+
+    // Check qm_resync against the markers taken
+    if (!reset_acted) begin
+      prev_qm_resync = 1'b0;
+      return;
+    end
+    if (qm_resync === 1'b1 && !prev_qm_resync) begin
+      qm.resync_start(cycle);
+      if (reset_low_at < 0) begin
+        sb.fail(cycle, "qm_resync rose without a core reset");
+      end
+    end
+    if (qm_resync === 1'b0 && prev_qm_resync && qm.resyncing) begin
+      sb.fail(cycle, "qm_resync fell before the end marker was taken");
+    end
+    if (qm_resync === 1'b1 && !qm.resyncing && qm.end_marker_at >= 0 && cycle > qm.end_marker_at + 8
+        && end_marker_checked != qm.end_marker_at) begin
+      end_marker_checked = qm.end_marker_at;
+      sb.fail(cycle, "qm_resync still high 8 cycles after the end marker was taken");
+    end
+    prev_qm_resync = qm_resync === 1'b1;
+
+  endfunction
+
+  // Control outputs must be known once the reset has acted
+  bit [7:0] unknown_reported = '0;
+
+  function automatic void check_known();
+    logic [7:0] probe [8];
+    string names [8];
+    if (release_at < 0 || cycle < release_at + 8) begin
+      return;
+    end
+    probe[0] = {6'b0, qm_event_ready};
+    probe[1] = {5'b0, qm_cmd_valid};
+    probe[2] = {7'b0, qm_resync};
+    probe[3] = {2'b0, mac_credit_resync};
+    probe[4] = {5'b0, axi_awready, axi_wready, axi_arready};
+    probe[5] = {6'b0, axi_bvalid, axi_rvalid};
+    probe[6] = {6'b0, axi_bresp};
+    probe[7] = {6'b0, axi_rresp};
+    names = '{"qm_event_ready", "qm_cmd_valid", "qm_resync", "mac_credit_resync", "AXI readies", "AXI valids",
+              "axi_bresp", "axi_rresp"};
+    for (int i = 0; i < 8; i++) begin
+      if ($isunknown(probe[i]) && !unknown_reported[i] && (i < 6 || (i == 6 ? axi_bvalid === 1'b1 : axi_rvalid === 1'b1))) begin
+        unknown_reported[i] = 1'b1;
+        sb.fail(cycle, $sformatf("%s unknown after the reset", names[i]));
+      end
+    end
+  endfunction
+
+  // Command back-pressure
+  function automatic void step_command_ready();
+    for (int k = 0; k < 3; k++) begin
+      if (stall_left[k] > 0) begin
+        stall_left[k]--;
+        next_cmd_ready[k] = 1'b0;
+      end
+      else if (stall_percent > 0 && $urandom_range(99, 0) < stall_percent) begin
+        stall_left[k] = $urandom_range(24, 1);
+        next_cmd_ready[k] = 1'b0;
+      end
+      else begin
+        next_cmd_ready[k] = 1'b1;
+      end
+    end
+  endfunction
+
+  // AXI4-Lite master, stepped on configuration clock edges
+  function automatic void step_axi();
+    if (axi_reset_n !== 1'b1) begin
+      if (axi_reset_seen) begin
+        if (axi_awready === 1'b1 || axi_wready === 1'b1 || axi_arready === 1'b1
+            || axi_bvalid === 1'b1 || axi_rvalid === 1'b1) begin
+          sb.fail(cycle, "AXI slave ready or valid high during axi_reset_n");
+        end
+      end
+      else begin
+        sb.configuration_reset(cycle);
+      end
+      axi_reset_seen = 1'b1;
+      if (axi_current != null) begin
+        axi_current.aborted = 1'b1;
+        axi_current.done = 1'b1;
+        axi_current = null;
+      end
+      next_awvalid = 1'b0;
+      next_wvalid = 1'b0;
+      next_arvalid = 1'b0;
+      next_ready = 1'b0;
+      return;
+    end
+    axi_reset_seen = 1'b0;
+    next_ready = 1'b1;
+
+    if (axi_current == null) begin
+      if (axi_bvalid === 1'b1 && axi_bready) begin
+        sb.fail(cycle, "AXI write response with no write outstanding");
+      end
+      if (axi_rvalid === 1'b1 && axi_rready) begin
+        sb.fail(cycle, "AXI read response with no read outstanding");
+      end
+    end
+    else if (axi_current.write) begin
+      if (axi_awvalid && axi_awready === 1'b1) begin
+        axi_current.address_done = 1'b1;
+        axi_current.address_at = cycle;
+      end
+      if (axi_wvalid && axi_wready === 1'b1) begin
+        axi_current.data_done = 1'b1;
+      end
+      if (axi_rvalid === 1'b1) begin
+        sb.fail(cycle, "AXI read response with no read outstanding");
+      end
+      if (axi_bvalid === 1'b1 && axi_bready) begin
+        if (!(axi_current.address_done && axi_current.data_done)) begin
+          sb.fail(cycle, "AXI write response before the address and data were taken");
+        end
+        axi_current.response = axi_bresp;
+        axi_current.done = 1'b1;
+        axi_current.finished_at = cycle;
+        axi_current = null;
+      end
+    end
+    else begin
+      if (axi_arvalid && axi_arready === 1'b1) begin
+        axi_current.address_done = 1'b1;
+        axi_current.address_at = cycle;
+      end
+      if (axi_bvalid === 1'b1) begin
+        sb.fail(cycle, "AXI write response with no write outstanding");
+      end
+      if (axi_rvalid === 1'b1 && axi_rready) begin
+        if (!axi_current.address_done) begin
+          sb.fail(cycle, "AXI read data before the address was taken");
+        end
+        axi_current.response = axi_rresp;
+        axi_current.read_data = axi_rdata;
+        axi_current.done = 1'b1;
+        axi_current.finished_at = cycle;
+        axi_current = null;
+      end
+    end
+
+    if (axi_current != null && cycle - axi_current.started_at > axi_timeout) begin
+      sb.fail(cycle, $sformatf("AXI access to 0x%05h hung", axi_current.address));
+      axi_current.aborted = 1'b1;
+      axi_current.done = 1'b1;
+      axi_current = null;
+    end
+    if (axi_current == null && axi_queue.size() > 0 && axi_queue[0].start_after <= cycle) begin
+      axi_current = axi_queue.pop_front();
+      axi_current.started_at = cycle;
+    end
+
+    next_awvalid = axi_current != null && axi_current.write && !axi_current.address_done;
+    next_wvalid = axi_current != null && axi_current.write && !axi_current.data_done;
+    next_arvalid = axi_current != null && !axi_current.write && !axi_current.address_done;
+    if (axi_current != null) begin
+      next_awaddr = axi_current.address;
+      next_araddr = axi_current.address;
+      next_wdata = axi_current.write_data;
+    end
+  endfunction
+
+  // Test steps
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(driven);
+  endtask
+
+  function automatic void note(string text);
+    $display("[%0d] %s", cycle, text);
+  endfunction
+
+  // Build an access from plain arguments: a function call as a constructor
+  // argument gave a zero address in Verilator 5.046
+  function automatic hqs_axi_access new_access(bit write, bit [19:0] address, bit [31:0] data);
+    hqs_axi_access access;
+    access = new(write, address, data);
+    return access;
+  endfunction
+
+  task automatic axi_run(hqs_axi_access access);
+    axi_queue.push_back(access);
+    while (!access.done) begin
+      @(driven);
+    end
+  endtask
+
+  task automatic axi_write(bit [19:0] address, bit [31:0] data, bit [1:0] expected = 2'b00);
+    hqs_axi_access access;
+    access = new(1'b1, address, data);
+    axi_run(access);
+    if (!access.aborted && access.response != expected) begin
+      sb.fail(cycle, $sformatf("AXI write to 0x%05h answered %0d, expected %0d", address,
+                               access.response, expected));
+    end
+  endtask
+
+  task automatic axi_read(bit [19:0] address, output bit [31:0] data, input bit [1:0] expected = 2'b00);
+    hqs_axi_access access;
+    access = new(1'b0, address, '0);
+    axi_run(access);
+    data = access.read_data;
+    if (!access.aborted && access.response != expected) begin
+      sb.fail(cycle, $sformatf("AXI read of 0x%05h answered %0d, expected %0d", address,
+                               access.response, expected));
+    end
+  endtask
+
+  task automatic expect_read(bit [19:0] address, bit [31:0] mask, bit [31:0] value, string what);
+    bit [31:0] data;
+    axi_read(address, data);
+    if ((data & mask) !== (value & mask)) begin
+      sb.fail(cycle, $sformatf("%s read 0x%08h, expected 0x%08h", what, data & mask, value & mask));
+    end
+  endtask
+
+  function automatic bit [19:0] slice_address(int slice, int word);
+    return 20'(((slice + 1) << 17) | (word << 2));
+  endfunction
+
+  task automatic write_pair(int slice, int word, bit [63:0] value);
+    axi_write(slice_address(slice, word), value[31:0]);
+    axi_write(slice_address(slice, word + 1), value[63:32]);
+  endtask
+
+  task automatic set_group(int port, int group, int committed_rate, int peak_rate, int committed_burst,
+                           int peak_burst, int weight, bit enable);
+    bit [31:0] value [4];
+    value[0] = 32'(committed_rate);
+    value[1] = 32'(peak_rate);
+    value[2] = 32'((peak_burst << 10) | committed_burst);
+    value[3] = 32'((int'(enable) << 4) | weight);
+    for (int r = 0; r < 4; r++) begin
+      sb.ports[port].write_group(group, r, value[r], cycle, sb.settle);
+      axi_write(slice_address(port, 'h40 + 4 * group + r), value[r]);
+    end
+  endtask
+
+  function automatic bit [63:0] profile_word(int committed_rate, int peak_rate, int committed_burst, int peak_burst);
+    bit [63:0] word;
+    word = '0;
+    word[21:0] = 22'(committed_rate);
+    word[43:22] = 22'(peak_rate);
+    word[53:44] = 10'(committed_burst);
+    word[63:54] = 10'(peak_burst);
+    return word;
+  endfunction
+
+  task automatic set_profile(int port, int index, bit [63:0] word);
+    sb.ports[port].write_profile(index, word, cycle, sb.settle);
+    write_pair(port, 'h1000 + 2 * index, word);
+  endtask
+
+  function automatic bit [63:0] child_word(int sub_profile, int profile_a, int profile_b, bit enable_a,
+                                           bit enable_b, int weight_sub, int weight_a, int weight_b,
+                                           bit [11:0] classes_a, bit [11:0] classes_b, bit enable_sub);
+    bit [63:0] word;
+    word = '0;
+    word[7:0] = 8'(sub_profile);
+    word[15:8] = 8'(profile_a);
+    word[23:16] = 8'(profile_b);
+    word[24] = enable_a;
+    word[25] = enable_b;
+    word[29:26] = 4'(weight_sub);
+    word[33:30] = 4'(weight_a);
+    word[37:34] = 4'(weight_b);
+    word[49:38] = classes_a;
+    word[61:50] = classes_b;
+    word[62] = enable_sub;
+    return word;
+  endfunction
+
+  task automatic set_child(int port, int subscriber, bit [63:0] word);
+    sb.ports[port].write_child(subscriber, word, cycle, sb.settle);
+    write_pair(port, 'h2000 + 2 * subscriber, word);
+  endtask
+
+  // Preset a node's tokens; node n as in NODE[n]
+  task automatic preset_node(int port, int node, int committed_tokens, int peak_tokens, bit exact);
+    bit [63:0] word;
+    word = '0;
+    word[17:0] = 18'(committed_tokens);
+    word[35:18] = 18'(peak_tokens);
+    write_pair(port, 'h4000 + 2 * node, word);
+    sb.ports[port].committed[GROUPS + node].preset(committed_tokens, cycle, exact, sb.settle);
+    sb.ports[port].peak[GROUPS + node].preset(peak_tokens, cycle, exact, sb.settle);
+  endtask
+
+  task automatic set_port_enable(bit [5:0] mask);
+    axi_write(PORT_ENABLE_ADDRESS, 32'(mask));
+    sb.set_port_enable(mask, cycle);
+  endtask
+
+  task automatic set_port_shaper(int port, int rate, int burst);
+    sb.set_port_rate(port, 22'(rate), 10'(burst), cycle);
+    axi_write(20'h00040 + 20'(16 * port), 32'(rate));
+    axi_write(20'h00044 + 20'(16 * port), 32'(burst));
+  endtask
+
+  // A fast group, subscriber profile and session profile
+  task automatic fast_tree(int port, int group, int weight);
+    set_group(port, group, FAST_RATE, FAST_RATE, 1023, 1023, weight, 1'b1);
+  endtask
+
+  task automatic add_packets(int port, int session, int class_index, int count, int shortest, int longest);
+    for (int i = 0; i < count; i++) begin
+      qm.add_packet(port, session, class_index, $urandom_range(longest, shortest), cycle);
+    end
+  endtask
+
+  function automatic longint port_commands(int port);
+    return sb.ports[port].commands;
+  endfunction
+
+  task automatic wait_commands(int port, longint count, longint limit);
+    longint start;
+    start = cycle;
+    while (port_commands(port) < count && cycle - start < limit) begin
+      @(driven);
+    end
+    if (port_commands(port) < count) begin
+      sb.fail(cycle, $sformatf("port %0d gave %0d commands in %0d cycles, %0d expected", port,
+                               port_commands(port), limit, count));
+    end
+  endtask
+
+  // Cycles per decision of the worst port over a window
+  task automatic measure_rate(bit [5:0] ports, int length, output real worst, output int worst_port);
+    longint earlier [PORTS];
+    real rate;
+    worst = 0.0;
+    worst_port = -1;
+    for (int p = 0; p < PORTS; p++) begin
+      earlier[p] = port_commands(p);
+    end
+    wait_cycles(length);
+    for (int p = 0; p < PORTS; p++) begin
+      if (!ports[p]) begin
+        continue;
+      end
+      if (port_commands(p) == earlier[p]) begin
+        rate = 1.0e9;
+      end
+      else begin
+        rate = real'(length) / real'(port_commands(p) - earlier[p]);
+      end
+      note($sformatf("port %0d: %0d decisions in %0d cycles, %.3f cycles per decision", p,
+                     port_commands(p) - earlier[p], length, rate));
+      if (rate > worst) begin
+        worst = rate;
+        worst_port = p;
+      end
+    end
+  endtask
+
+  task automatic wait_resync_done(longint limit);
+    longint start;
+    start = cycle;
+    while ((qm_resync !== 1'b0 || mac_credit_resync !== 6'h00) && cycle - start < limit) begin
+      @(driven);
+    end
+    if (qm_resync !== 1'b0 || mac_credit_resync !== 6'h00) begin
+      sb.fail(cycle, $sformatf("resynchronization not finished %0d cycles after the reset", limit));
+    end
+  endtask
+
+  task automatic power_up();
+    rst_n = 1'b0;
+    axi_reset_n = 1'b0;
+    wait_cycles(24);
+    while (!cfg_edge_next) begin
+      @(driven);
+    end
+    @(driven);
+    rst_n = 1'b1;
+    axi_reset_n = 1'b1;
+    note("resets released");
+    wait_resync_done(4000);
+    note("resynchronization done");
+  endtask
+
+  // Pulse the core reset
+  task automatic core_reset_pulse(int length);
+    rst_n = 1'b0;
+    note("core reset asserted");
+    wait_cycles(length);
+    rst_n = 1'b1;
+    note("core reset released");
+  endtask
+
+  // Pulse the configuration reset for a number of configuration cycles
+  task automatic configuration_reset_pulse(int length);
+    while (!cfg_edge_next) begin
+      @(driven);
+    end
+    @(driven);
+    axi_reset_n = 1'b0;
+    note("configuration reset asserted");
+    wait_cycles(2 * length);
+    axi_reset_n = 1'b1;
+    note("configuration reset released");
+  endtask
+
+  // Drain every queue, then compare credit counts and status
+  task automatic finish_test(bit [5:0] ports, longint limit);
+    longint start;
+    bit [31:0] data;
+    start = cycle;
+    qm.stop_refills();
+    for (int p = 0; p < PORTS; p++) begin
+      sb.ports[p].expect_committed_only = 1'b0;
+    end
+    while ((qm.waiting() > 0 || sb.backlogged() > 0) && cycle - start < limit) begin
+      wait_cycles(16);
+    end
+    if (qm.waiting() > 0) begin
+      sb.fail(cycle, $sformatf("%0d packets still queued %0d cycles into the drain", qm.waiting(), limit));
+      void'(sb.starved(cycle, 0));
+    end
+    else begin
+      note($sformatf("every queue drained, %0d packets served", qm.served));
+    end
+
+    // Let the MACs return every byte
+    start = cycle;
+    while (cycle - start < 4000) begin
+      bit idle;
+      idle = 1'b1;
+      for (int p = 0; p < PORTS; p++) begin
+        idle &= mac[p].idle();
+      end
+      if (idle) begin
+        break;
+      end
+      wait_cycles(8);
+    end
+    wait_cycles(40);
+    for (int p = 0; p < PORTS; p++) begin
+      if (!ports[p]) begin
+        continue;
+      end
+      axi_read(20'h00048 + 20'(16 * p), data);
+      if ($signed(data) != sb.credit[p]) begin
+        sb.fail(cycle, $sformatf("PORT_CREDIT[%0d] reads %0d, the model holds %0d", p, $signed(data), sb.credit[p]));
+      end
+      axi_read(slice_address(p, 0), data);
+      if (data[1] !== 1'b0) begin
+        sb.fail(cycle, $sformatf("slice %0d reports a park queue overflow", p));
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (mac[p].largest_occupancy > 0) begin
+        note($sformatf("MAC %0d: largest buffer occupancy %0d of %0d bytes", p, mac[p].largest_occupancy,
+                       mac[p].buffer_size));
+      end
+    end
+  endtask
+
+  // Runs
+
+  // Sustained workload on every port: the decision rate figure
+  task automatic test_workload();
+    real worst;
+    int worst_port;
+    bit [63:0] fast;
+    bit [63:0] shaped;
+    fast = profile_word(FAST_RATE, FAST_RATE, 1023, 1023);
+    shaped = profile_word(8192, FAST_RATE, 4, 1023);
+    for (int p = 0; p < PORTS; p++) begin
+      set_profile(p, 0, fast);
+      set_profile(p, 1, shaped);
+      fast_tree(p, 0, 1);
+      set_child(p, 0, child_word(0, 0, 0, 1'b1, 1'b1, 1, 1, 1, 12'o1234, 12'o1111, 1'b1));
+      set_child(p, 1, child_word(0, 0, 0, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o4321, 1'b1));
+      set_child(p, 2, child_word(0, 0, 1, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+    end
+    note("configured six ports, six sessions each");
+    for (int p = 0; p < PORTS; p++) begin
+      for (int t = 0; t < 6; t++) begin
+        for (int c = 0; c < CLASSES; c++) begin
+          add_packets(p, t, c, t == 5 ? 6 : 30, 64, 72);
+        end
+      end
+    end
+    set_port_enable(6'h3f);
+    for (int p = 0; p < PORTS; p++) begin
+      wait_commands(p, 60, 2000);
+    end
+    note("steady state reached");
+    measure_rate(6'h3f, 1000, worst, worst_port);
+    $display("FIGURE slice_cycles_per_decision %.3f", worst);
+    if (worst > 2.0) begin
+      sb.fail(cycle, $sformatf("slice %0d takes %.3f cycles per decision, above 2.0", worst_port, worst));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (qm.waiting_port(p) < 40) begin
+        sb.fail(cycle, $sformatf("port %0d queues ran short during the measurement window", p));
+      end
+    end
+    finish_test(6'h3f, 4000);
+  endtask
+
+  // Every parked node of slice 0 comes due in one wheel slot
+  task automatic test_burst();
+    bit [63:0] fast;
+    bit [63:0] slow;
+    longint start;
+    longint pace;
+    longint due;
+    longint slot;
+    int nodes;
+    int subscribers;
+    real worst;
+    int worst_port;
+    longint deadline;
+    longint earlier;
+    fast = profile_word(FAST_RATE, FAST_RATE, 1023, 1023);
+    slow = profile_word(32768, 32768, 2, 2);
+    set_profile(0, 0, fast);
+    set_profile(0, 2, slow);
+    fast_tree(0, 0, 1);
+    fast_tree(0, 2, 1);
+    for (int s = 0; s < 8; s += 2) begin
+      set_child(0, s, child_word(0, 0, 0, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+    end
+    set_port_enable(6'h01);
+
+    // Time one preset to choose the pace
+    start = cycle;
+    preset_node(0, 500, 0, 0, 1'b0);
+    pace = ((cycle - start) / TICK_CYCLES + 2) * TICK_CYCLES;
+    subscribers = int'((200 * TICK_CYCLES) / (3 * pace));
+    if (subscribers > 12) begin
+      subscribers = 12;
+    end
+    nodes = 3 * subscribers;
+    note($sformatf("a node preset takes %0d cycles; parking %0d subscribers and %0d sessions",
+                   cycle - start, subscribers, 2 * subscribers));
+    for (int s = 64; s < 64 + subscribers; s++) begin
+      set_child(0, s, child_word(2, 2, 2, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+    end
+
+    // Preset each node so that all wake in one tick: the high half of
+    // every write is issued at a cycle with the same phase in the tick.
+    start = ((cycle + 2 * pace) / TICK_CYCLES) * TICK_CYCLES;
+    due = start + longint'(nodes) * pace + 20 * TICK_CYCLES;
+    for (int i = 0; i < nodes; i++) begin
+      int node;
+      int debt;
+      bit [63:0] word;
+      hqs_axi_access access;
+      if (i < subscribers) begin
+        node = 64 + i;
+      end
+      else begin
+        node = SUBSCRIBERS + 128 + (i - subscribers);
+      end
+      slot = start + longint'(i) * pace;
+      debt = int'((due - slot) / 2);
+      word = '0;
+      word[17:0] = 18'(-debt);
+      word[35:18] = 18'(-debt);
+      axi_write(slice_address(0, 'h4000 + 2 * node), word[31:0]);
+      if (cycle > slot - 4) begin
+        sb.fail(cycle, "burst presets fell behind their schedule");
+      end
+      while (cycle < slot - 4) begin
+        @(driven);
+      end
+      access = new_access(1'b1, slice_address(0, 'h4000 + 2 * node + 1), word[63:32]);
+      access.start_after = slot;
+      axi_run(access);
+      sb.ports[0].committed[GROUPS + node].preset(-debt, cycle, 1'b1, sb.settle);
+      sb.ports[0].peak[GROUPS + node].preset(-debt, cycle, 1'b1, sb.settle);
+    end
+    note($sformatf("presets done, wake due at cycle %0d", due));
+
+    // Backlog the parked sessions, then load the traffic sessions
+    for (int t = 128; t < 128 + 2 * subscribers; t++) begin
+      add_packets(0, t, 0, 3, 64, 64);
+    end
+    while (cycle < due - 300) begin
+      @(driven);
+    end
+    for (int s = 0; s < 8; s += 2) begin
+      for (int c = 0; c < CLASSES; c++) begin
+        add_packets(0, 2 * s, c, 18, 64, 64);
+        add_packets(0, 2 * s + 1, c, 18, 64, 64);
+      end
+    end
+    while (cycle < due - 232) begin
+      @(driven);
+    end
+    measure_rate(6'h01, 192, worst, worst_port);
+    $display("MEASURE burst_baseline_cycles_per_decision %.3f", worst);
+    while (cycle < due - 32) begin
+      @(driven);
+    end
+    earlier = port_commands(0);
+    for (int t = 128; t < 128 + 2 * subscribers; t++) begin
+      if (sb.ports[0].session_commands[t] != 0) begin
+        sb.fail(cycle, $sformatf("parked session %0d served before its wake", t));
+      end
+    end
+    measure_rate(6'h01, 576, worst, worst_port);
+    $display("FIGURE burst_cycles_per_decision %.3f", worst);
+    if (worst > 2.0) begin
+      sb.fail(cycle, $sformatf("slice 0 takes %.3f cycles per decision through the burst", worst));
+    end
+
+    // Check every parked session was served within its wake bound
+    deadline = due + (due - start) / 8 + 600;
+    while (cycle < deadline) begin
+      @(driven);
+    end
+    for (int t = 128; t < 128 + 2 * subscribers; t++) begin
+      if (sb.ports[0].session_commands[t] == 0) begin
+        sb.fail(cycle, $sformatf("parked session %0d not served by cycle %0d", t, deadline));
+      end
+    end
+    note($sformatf("%0d decisions since the wake", port_commands(0) - earlier));
+    finish_test(6'h01, 4000);
+  endtask
+
+  // Request latency from a credit word to the command at the boundary
+  //
+  // Each trial starts with the port blocked by credit (count at zero or
+  // below), the slice idle and its session backlogged. The MAC then returns
+  // one word that lifts the count to 1. The word is taken at edge C, which
+  // is the earliest edge at which the credit count can be above zero, so the
+  // port level's request register can rise at edge C + 1 at the earliest.
+  // The command appears when qm_cmd_valid rises at edge V. The trial's
+  // latency is V - (C + 1). The word is sent in even and odd cycles in turn,
+  // and the figure is the worst trial of the phase that meets the even
+  // decision phase (the lower of the two worst cases), because a word of the
+  // other phase waits one cycle for the even phase before the request.
+  task automatic test_latency();
+    bit [63:0] fast;
+    bit [63:0] excess_only;
+    int latency_worst [2][2];
+    int best;
+    int trial_ports [2];
+    fast = profile_word(FAST_RATE, FAST_RATE, 1023, 1023);
+    excess_only = profile_word(0, FAST_RATE, 0, 1023);
+    trial_ports[0] = 0;
+    trial_ports[1] = 2;
+    for (int i = 0; i < 2; i++) begin
+      int p;
+      p = trial_ports[i];
+      mac[p].manual = 1'b1;
+      set_profile(p, 0, fast);
+      set_profile(p, 1, excess_only);
+      fast_tree(p, 0, 1);
+      set_child(p, 0, child_word(0, i == 0 ? 0 : 1, 0, 1'b1, 1'b0, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+      if (i == 1) begin
+        // Close the committed bucket for good, so every decision is excess
+        set_group(p, 0, 0, FAST_RATE, 0, 1023, 1, 1'b1);
+        preset_node(p, SUBSCRIBERS, -1, 0, 1'b1);
+      end
+      for (int c = 0; c < CLASSES; c++) begin
+        add_packets(p, 0, c, 24, 64, 64);
+      end
+    end
+    for (int i = 0; i < 2; i++) begin
+      latency_worst[i][0] = -1;
+      latency_worst[i][1] = -1;
+    end
+    set_port_enable(6'h05);
+    wait_cycles(200);
+
+    for (int trial = 0; trial < 12; trial++) begin
+      int i;
+      int p;
+      int phase;
+      longint sent_at;
+      longint last;
+      int latency;
+      i = trial % 2;
+      p = trial_ports[i];
+      phase = (trial / 2) % 2;
+
+      // Wait until the port is quiet and blocked by credit
+      last = port_commands(p);
+      wait_cycles(40);
+      while (port_commands(p) != last || sb.credit[p] > 0) begin
+        last = port_commands(p);
+        wait_cycles(40);
+      end
+      while (cycle % 2 != phase) begin
+        @(driven);
+      end
+      first_appear_at[p] = -1;
+      mac[p].manual_words.push_back(int'(1 - sb.credit[p]));
+      sent_at = cycle;
+      while (first_appear_at[p] < 0 && cycle - sent_at < 200) begin
+        @(driven);
+      end
+      if (first_appear_at[p] < 0) begin
+        sb.fail(cycle, $sformatf("no command on port %0d within 200 cycles of a credit word", p));
+        continue;
+      end
+      latency = int'(first_appear_at[p] - (credit_taken_at[p] + 1));
+      note($sformatf("port %0d %s pass, credit taken at %0d: command at %0d, latency %0d", p,
+                     i == 0 ? "committed" : "excess", credit_taken_at[p], first_appear_at[p], latency));
+      // A command this soon was decided before the word made the count positive
+      if (latency < 4) begin
+        sb.fail(cycle, $sformatf("port %0d command %0d cycles after the credit word that allowed its request", p,
+                                 latency + 1));
+      end
+      if (latency > latency_worst[i][credit_taken_at[p] % 2]) begin
+        latency_worst[i][credit_taken_at[p] % 2] = latency;
+      end
+    end
+
+    best = 1000;
+    for (int phase = 0; phase < 2; phase++) begin
+      int worst_of_phase;
+      worst_of_phase = latency_worst[0][phase] > latency_worst[1][phase] ? latency_worst[0][phase]
+                                                                          : latency_worst[1][phase];
+      if (latency_worst[0][phase] >= 0 && latency_worst[1][phase] >= 0 && worst_of_phase < best) begin
+        best = worst_of_phase;
+      end
+    end
+    $display("FIGURE request_latency_cycles %0d", best);
+    if (best > 14) begin
+      sb.fail(cycle, $sformatf("request latency %0d cycles, above 14", best));
+    end
+    if (sb.ports[0].excess_commands != 0 || sb.ports[2].excess_commands != sb.ports[2].commands) begin
+      sb.fail(cycle, $sformatf("latency trials: port 0 gave %0d excess commands, port 2 %0d committed",
+                               sb.ports[0].excess_commands, sb.ports[2].commands - sb.ports[2].excess_commands));
+    end
+    for (int i = 0; i < 2; i++) begin
+      mac[trial_ports[i]].manual = 1'b0;
+    end
+    wait_cycles(40);
+    finish_test(6'h05, 6000);
+  endtask
+
+  // A traffic mix on every port, shared by the reset and back-pressure runs
+  task automatic mixed_traffic(bit [5:0] ports, int packets);
+    bit [63:0] fast;
+    bit [63:0] shaped;
+    fast = profile_word(FAST_RATE, FAST_RATE, 1023, 1023);
+    shaped = profile_word(16384, 65536, 1, 2);
+    for (int p = 0; p < PORTS; p++) begin
+      if (!ports[p]) begin
+        continue;
+      end
+      set_profile(p, 0, fast);
+      set_profile(p, 1, shaped);
+      set_profile(p, 9, profile_word(12'h345 + p, 22'h2abcd, 10'h155, 10'h2aa));
+      fast_tree(p, 0, 1);
+      for (int s = 0; s < 3; s++) begin
+        set_child(p, s, child_word(0, 0, 1, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+      end
+      for (int t = 0; t < 6; t++) begin
+        for (int c = 0; c < 3; c++) begin
+          add_packets(p, t, c, t % 2 == 1 ? 3 : packets, 64, 128);
+        end
+      end
+    end
+  endtask
+
+  // A core reset alone in mid-traffic
+  task automatic test_core_reset();
+    hqs_axi_access pending;
+    hqs_axi_access after_id;
+    hqs_axi_access after_slice;
+    bit [31:0] data;
+    mixed_traffic(6'h25, 12);
+    set_port_enable(6'h3f);
+    wait_commands(0, 60, 3000);
+    wait_commands(5, 60, 3000);
+
+    // Markers outside a resynchronization are ignored
+    qm.stray_marker(END_MARKER);
+    qm.stray_marker(START_MARKER);
+    wait_cycles(100);
+
+    // Records before the start marker are discarded, and the end marker is held back
+    qm.junk.push_back(record_of(key_of(0, 0, 3), 99));
+    qm.junk.push_back(record_of(key_of(2, 1, 3), 77));
+    qm.junk.push_back(record_of(key_of(5, 4, 3), 55));
+    qm.end_delay = 300;
+
+    // Reset while a slice read is outstanding
+    pending = new_access(1'b0, slice_address(2, 'h4000 + 2 * SUBSCRIBERS), '0);
+    axi_queue.push_back(pending);
+    while (!pending.address_done && !pending.done) begin
+      @(driven);
+    end
+    wait_cycles(2);
+    if (pending.done) begin
+      sb.fail(cycle, "the slice read completed before the core reset; the abort was not exercised");
+    end
+    rst_n = 1'b0;
+    note("core reset asserted with a slice read outstanding");
+    wait_cycles(16);
+    after_id = new_access(1'b0, ID_ADDRESS, '0);
+    after_id.start_after = cycle + 1;
+    after_slice = new_access(1'b0, slice_address(0, 'h1000 + 2 * 9), '0);
+    axi_queue.push_back(after_id);
+    axi_queue.push_back(after_slice);
+    rst_n = 1'b1;
+    note("core reset released; reads queued for the first cycle after it");
+    while (!pending.done) begin
+      @(driven);
+    end
+    note($sformatf("slice read outstanding at the reset answered %0d at cycle %0d", pending.response,
+                   pending.finished_at));
+    if (pending.response != 2'b10) begin
+      sb.fail(cycle, $sformatf("slice read outstanding at the core reset answered %0d, expected SLVERR",
+                               pending.response));
+    end
+    while (!after_slice.done) begin
+      @(driven);
+    end
+    note($sformatf("first access after the reset started at %0d, address taken at %0d", after_id.started_at,
+                   after_id.address_at));
+    if (after_id.response != 2'b00 || after_id.read_data != 32'h4851_5301) begin
+      sb.fail(cycle, $sformatf("ID read after the core reset gave 0x%08h, response %0d", after_id.read_data,
+                               after_id.response));
+    end
+    if (after_slice.response != 2'b00 || after_slice.read_data != sb.ports[0].profile_word[9][31:0]) begin
+      sb.fail(cycle, $sformatf("PROFILE[9] of slice 0 after the core reset read 0x%08h, response %0d",
+                               after_slice.read_data, after_slice.response));
+    end
+
+    // Check the resynchronization state is visible while the end marker is held
+    while (qm.start_markers < 2 && cycle < release_at + 2000) begin
+      @(driven);
+    end
+    axi_read(STATUS_ADDRESS, data);
+    if (qm.resyncing && qm_resync === 1'b1 && data[0] !== 1'b1) begin
+      sb.fail(cycle, $sformatf("STATUS reads 0x%08h while qm_resync is high", data));
+    end
+    expect_read(PORT_ENABLE_ADDRESS, 32'h3f, 32'h3f, "PORT_ENABLE after the core reset");
+    wait_resync_done(3000);
+    note($sformatf("resynchronized: %0d records discarded before the start marker", sb.discarded_records));
+    if (sb.discarded_records < 3) begin
+      sb.fail(cycle, "the records sent before the start marker were not seen as discarded");
+    end
+    finish_test(6'h3f, 6000);
+  endtask
+
+  // A configuration reset alone in mid-traffic
+  task automatic test_cfg_reset();
+    hqs_axi_access pending;
+    hqs_axi_access after;
+    longint commands_before;
+    bit [31:0] data;
+    mixed_traffic(6'h1c, 12);
+    set_port_shaper(4, 65536, 8);
+    set_port_enable(6'h3f);
+    wait_commands(2, 60, 3000);
+    wait_commands(4, 20, 3000);
+
+    // Reset while a node read is pending in slice 2
+    pending = new_access(1'b0, slice_address(2, 'h4000 + 2 * SUBSCRIBERS + 2), '0);
+    axi_queue.push_back(pending);
+    while (!pending.address_done && !pending.done) begin
+      @(driven);
+    end
+    after = new_access(1'b0, slice_address(2, 'h1000 + 2 * 9), '0);
+    configuration_reset_pulse(2);
+    after.start_after = cycle;
+    axi_queue.push_back(after);
+    while (!after.done) begin
+      @(driven);
+    end
+    note($sformatf("read after the configuration reset: address taken at %0d, data 0x%08h", after.address_at,
+                   after.read_data));
+    if (after.response != 2'b00 || after.read_data != sb.ports[2].profile_word[9][31:0]) begin
+      sb.fail(cycle, $sformatf("PROFILE[9] of slice 2 read 0x%08h, response %0d, after the configuration reset",
+                               after.read_data, after.response));
+    end
+
+    // Top registers are cleared, so every port stops
+    expect_read(PORT_ENABLE_ADDRESS, 32'hffff_ffff, 32'h0, "PORT_ENABLE after the configuration reset");
+    expect_read(20'h00080, 32'h003f_ffff, 32'h0, "PORT_RATE[4] after the configuration reset");
+    expect_read(20'h00084, 32'h0000_03ff, 32'h0, "PORT_BURST[4] after the configuration reset");
+    wait_cycles(300);
+    commands_before = sb.total_commands;
+    wait_cycles(300);
+    if (sb.total_commands != commands_before) begin
+      sb.fail(cycle, "commands issued with every port disabled by the configuration reset");
+    end
+    if (qm_resync !== 1'b0 || mac_credit_resync !== 6'h00) begin
+      sb.fail(cycle, "a configuration reset started a resynchronization");
+    end
+
+    // Profiles, child lists and groups are kept; the traffic resumes
+    expect_read(slice_address(3, 'h1000 + 2 * 9 + 1), 32'hffff_ffff, sb.ports[3].profile_word[9][63:32],
+                "PROFILE[9] high half after the configuration reset");
+    expect_read(slice_address(3, 'h2000 + 2 * 1), 32'hffff_ffff, sb.ports[3].child_word[1][31:0],
+                "CHILD[1] after the configuration reset");
+    expect_read(slice_address(3, 'h40 + 3), 32'h1f, 32'h11, "GROUP_WEIGHT[0] after the configuration reset");
+    set_port_enable(6'h3f);
+    note("ports enabled again");
+    finish_test(6'h3f, 6000);
+  endtask
+
+  // Random stalls of qm_cmd_ready
+  task automatic test_backpressure();
+    mixed_traffic(6'h3f, 10);
+    sb.window = 800;
+    stall_percent = 6;
+    set_port_enable(6'h3f);
+    for (int p = 0; p < PORTS; p++) begin
+      wait_commands(p, 80, 4000);
+    end
+    stall_percent = 12;
+    wait_cycles(800);
+    stall_percent = 0;
+    finish_test(6'h3f, 6000);
+  endtask
+
+  // Configuration writes during traffic with the scoreboard running
+  task automatic test_cfg_traffic();
+    bit [63:0] fast;
+    bit [63:0] shaped;
+    bit [63:0] word;
+    bit [31:0] data;
+    longint stamp [2];
+    longint stamp_cycle [2];
+    longint count;
+    fast = profile_word(FAST_RATE, FAST_RATE, 1023, 1023);
+    shaped = profile_word(16384, 65536, 2, 4);
+    for (int p = 0; p < 2; p++) begin
+      set_profile(p, 0, fast);
+      set_profile(p, 1, shaped);
+      fast_tree(p, 0, 1);
+      fast_tree(p, 1, 1);
+      for (int s = 0; s < 2; s++) begin
+        set_child(p, s, child_word(0, 1, 1, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+        set_child(p, 32 + s, child_word(0, 0, 0, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+      end
+      for (int t = 0; t < 4; t++) begin
+        for (int c = 0; c < CLASSES; c++) begin
+          add_packets(p, t, c, 6, 100, 100);
+          add_packets(p, 64 + t, c, 10, 64, 256);
+        end
+      end
+    end
+    set_port_enable(6'h03);
+    wait_commands(0, 100, 3000);
+
+    // Rewrite profiles, child words and groups with their own values
+    note("rewriting configuration in traffic");
+    for (int round = 0; round < 3; round++) begin
+      set_profile(0, 1, shaped);
+      for (int s = 0; s < 2; s++) begin
+        set_child(0, s, sb.ports[0].child_word[s]);
+      end
+      fast_tree(1, 0, 1);
+      axi_read(slice_address(0, 'h4000 + 2 * (SUBSCRIBERS + round)), data);
+      axi_read(slice_address(0, 'h4000 + 2 * (SUBSCRIBERS + round) + 1), data);
+    end
+
+    // Preset tokens of nodes in traffic
+    preset_node(0, SUBSCRIBERS + 1, 128, 256, 1'b0);
+    preset_node(1, SUBSCRIBERS + 65, 1000, 2000, 1'b0);
+    preset_node(0, SUBSCRIBERS + 3, -300, -300, 1'b0);
+
+    // Disable and enable a session, then a group
+    note("disabling session 2 of port 0 and group 1 of port 1");
+    word = sb.ports[0].child_word[1];
+    word[24] = 1'b0;
+    set_child(0, 1, word);
+    set_group(1, 1, FAST_RATE, FAST_RATE, 1023, 1023, 1, 1'b0);
+    wait_cycles(300);
+    count = sb.ports[0].session_commands[2];
+    wait_cycles(300);
+    if (sb.ports[0].session_commands[2] != count) begin
+      sb.fail(cycle, "disabled session 2 of port 0 still served");
+    end
+    word[24] = 1'b1;
+    set_child(0, 1, word);
+    set_group(1, 1, FAST_RATE, FAST_RATE, 1023, 1023, 1, 1'b1);
+
+    // Lower a rate in use
+    set_profile(0, 1, profile_word(16384, 32768, 2, 4));
+
+    // Registers read back as written
+    note("register checks");
+    expect_read(ID_ADDRESS, 32'hffff_ffff, 32'h4851_5301, "ID");
+    axi_write(ID_ADDRESS, 32'h0);
+    expect_read(ID_ADDRESS, 32'hffff_ffff, 32'h4851_5301, "ID after a write");
+    expect_read(PORT_ENABLE_ADDRESS, 32'h3f, 32'h03, "PORT_ENABLE");
+    axi_write(20'h00090, 32'hffff_ffff);
+    expect_read(20'h00090, 32'h003f_ffff, 32'h003f_ffff, "PORT_RATE[5]");
+    axi_write(20'h00090, 32'h0);
+    axi_write(20'h00094, 32'h0000_0155);
+    expect_read(20'h00094, 32'h0000_03ff, 32'h0000_0155, "PORT_BURST[5]");
+    axi_write(20'h00094, 32'h0);
+    set_group(0, 9, 22'h12345, 22'h2abcd, 10'h1a5, 10'h25a, 5, 1'b0);
+    expect_read(slice_address(0, 'h40 + 4 * 9), 32'h003f_ffff, 32'h12345, "GROUP_CRATE[9]");
+    expect_read(slice_address(0, 'h40 + 4 * 9 + 1), 32'h003f_ffff, 32'h2abcd, "GROUP_PRATE[9]");
+    expect_read(slice_address(0, 'h40 + 4 * 9 + 2), 32'h000f_ffff, 32'h969a5, "GROUP_BURST[9]");
+    expect_read(slice_address(0, 'h40 + 4 * 9 + 3), 32'h1f, 32'h05, "GROUP_WEIGHT[9]");
+    expect_read(slice_address(0, 'h1000 + 2), 32'hffff_ffff, sb.ports[0].profile_word[1][31:0], "PROFILE[1] low");
+    expect_read(slice_address(0, 'h1000 + 3), 32'hffff_ffff, sb.ports[0].profile_word[1][63:32], "PROFILE[1] high");
+    expect_read(slice_address(1, 'h2000 + 2 * 33 + 1), 32'h7fff_ffff, sb.ports[1].child_word[33][63:32],
+                "CHILD[33] high");
+    axi_read(20'h00100, data, 2'b10);
+    if (data != 0) sb.fail(cycle, "unmapped top address read non-zero");
+    axi_read(20'he0000, data, 2'b10);
+    if (data != 0) sb.fail(cycle, "region 7 read non-zero");
+    axi_read(slice_address(0, 'h0001), data, 2'b10);
+    axi_read(slice_address(0, 'h3000), data, 2'b10);
+    axi_write(slice_address(0, 'h3000), 32'h1, 2'b10);
+    axi_write(20'he0004, 32'h1, 2'b10);
+
+    // A node write and read on an idle node, twice
+    for (int i = 0; i < 2; i++) begin
+      preset_node(0, SUBSCRIBERS + 20, 100 + i, -200 - i, 1'b1);
+      stamp_cycle[i] = cycle;
+      axi_read(slice_address(0, 'h4000 + 2 * (SUBSCRIBERS + 20)), data);
+      word[31:0] = data;
+      axi_read(slice_address(0, 'h4000 + 2 * (SUBSCRIBERS + 20) + 1), data);
+      word[63:32] = data;
+      if ($signed(word[17:0]) != 100 + i || $signed(word[35:18]) != -200 - i) begin
+        sb.fail(cycle, $sformatf("NODE[%0d] read tokens %0d and %0d after a preset", SUBSCRIBERS + 20,
+                                 $signed(word[17:0]), $signed(word[35:18])));
+      end
+      stamp[i] = longint'(word[59:36]);
+      if (i == 0) begin
+        wait_cycles(400);
+      end
+    end
+    if ((stamp[1] - stamp[0]) * TICK_CYCLES < (stamp_cycle[1] - stamp_cycle[0]) - 64
+        || (stamp[1] - stamp[0]) * TICK_CYCLES > (stamp_cycle[1] - stamp_cycle[0]) + 64) begin
+      sb.fail(cycle, $sformatf("node timestamps advanced %0d ticks in %0d cycles", stamp[1] - stamp[0],
+                               stamp_cycle[1] - stamp_cycle[0]));
+    end
+    finish_test(6'h03, 6000);
+  endtask
+
+  // Dual-rate nodes, largest values and the port shaper
+  task automatic test_dual_rate();
+    bit [63:0] fast;
+    longint gap_worst;
+    longint deadline;
+    longint last_at;
+    longint count;
+    int node;
+    fast = profile_word(FAST_RATE, FAST_RATE, 1023, 1023);
+    for (int p = 0; p < 4; p++) begin
+      set_profile(p, 0, fast);
+      fast_tree(p, 0, 1);
+    end
+
+    // Port 0: committed 10 Mb/s, peak 1 Gb/s
+    set_profile(0, 1, profile_word(71, 7124, 1, 1));
+    set_child(0, 0, child_word(0, 1, 0, 1'b1, 1'b0, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+    for (int c = 0; c < CLASSES; c++) begin
+      add_packets(0, 0, c, 3, 64, 64);
+    end
+
+    // Port 1: buckets that empty in turn
+    set_profile(1, 1, profile_word(8192, 32768, 1, 1));
+    for (int s = 0; s < 4; s++) begin
+      set_child(1, s, child_word(0, 1, 1, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+      add_packets(1, 2 * s, 0, 3, 128, 128);
+      add_packets(1, 2 * s, 1, 3, 128, 128);
+      add_packets(1, 2 * s + 1, 0, 3, 128, 128);
+      add_packets(1, 2 * s + 1, 2, 3, 128, 128);
+    end
+
+    // Port 2: the largest rate, burst and length, and a large burst at a low rate
+    set_profile(2, 1, profile_word(4096, 8192, 1023, 1023));
+    set_child(2, 0, child_word(0, 0, 1, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+    add_packets(2, 0, 0, 4, 16383, 16383);
+    add_packets(2, 0, 1, 4, 1, 1);
+    add_packets(2, 1, 0, 24, 1500, 1500);
+    preset_node(2, SUBSCRIBERS + 1, 65472, 65472, 1'b1);
+
+    // Port 3: the port shaper at 2 bytes a cycle
+    set_port_shaper(3, 131072, 4);
+    set_child(3, 0, child_word(0, 0, 0, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+    for (int c = 0; c < CLASSES; c++) begin
+      add_packets(3, 0, c, 5, 100, 100);
+      add_packets(3, 1, c, 5, 100, 100);
+    end
+    set_port_enable(6'h0f);
+
+    // The session must wake for its peak bucket, not its committed one
+    node = SESSION_BASE;
+    wait_commands(0, 4, 2000);
+    gap_worst = 0;
+    last_at = sb.ports[0].session_last[0];
+    count = sb.ports[0].session_commands[0];
+    while (sb.ports[0].session_commands[0] < 12
+           && qm.queued(0, 0, 0) + qm.queued(0, 0, 1) + qm.queued(0, 0, 2) + qm.queued(0, 0, 3) > 0) begin
+      longint open_at;
+      open_at = sb.ports[0].peak[node].open_time(cycle);
+      deadline = open_at + (open_at - last_at) / 8 + 160;
+      while (sb.ports[0].session_commands[0] == count && cycle < deadline) begin
+        @(driven);
+      end
+      if (sb.ports[0].session_commands[0] == count) begin
+        sb.fail(cycle, $sformatf("dual-rate session not served again by cycle %0d (peak bucket open at %0d)",
+                                 deadline, open_at));
+        while (sb.ports[0].session_commands[0] == count && cycle < deadline + 3000) begin
+          @(driven);
+        end
+        note($sformatf("dual-rate session next served at cycle %0d", sb.ports[0].session_last[0]));
+        if (sb.ports[0].session_commands[0] == count) begin
+          break;
+        end
+      end
+      if (sb.ports[0].session_last[0] - last_at > gap_worst) begin
+        gap_worst = sb.ports[0].session_last[0] - last_at;
+      end
+      last_at = sb.ports[0].session_last[0];
+      count = sb.ports[0].session_commands[0];
+    end
+    note($sformatf("dual-rate session: %0d commands, %0d excess on the port, longest gap %0d cycles", count,
+                   sb.ports[0].excess_commands, gap_worst));
+    if (sb.ports[0].excess_commands < 4) begin
+      sb.fail(cycle, "the dual-rate session got fewer than four excess commands");
+    end
+    finish_test(6'h0f, 3000);
+  endtask
+
+  // Excess shares by weight and the class draw
+  task automatic test_weights();
+    bit [63:0] excess_only;
+    longint sub_bytes [4];
+    longint total;
+    longint class_count [3];
+    longint class_total;
+    real share;
+    real expected;
+    int subs [4];
+    real sub_share [4];
+    excess_only = profile_word(0, FAST_RATE, 0, 1023);
+    subs[0] = 0;
+    subs[1] = 1;
+    subs[2] = 32;
+    subs[3] = 33;
+    sub_share[0] = 0.5;
+    sub_share[1] = 1.0 / 6.0;
+    sub_share[2] = 1.0 / 6.0;
+    sub_share[3] = 1.0 / 6.0;
+    set_profile(0, 1, excess_only);
+    set_group(0, 0, 0, FAST_RATE, 0, 1023, 2, 1'b1);
+    set_group(0, 1, 0, FAST_RATE, 0, 1023, 1, 1'b1);
+    set_child(0, 0, child_word(1, 1, 1, 1'b1, 1'b1, 3, 1, 1, 12'o1111, 12'o1111, 1'b1));
+    set_child(0, 1, child_word(1, 1, 1, 1'b1, 1'b1, 1, 3, 1, 12'o1111, 12'o1111, 1'b1));
+    set_child(0, 32, child_word(1, 1, 1, 1'b1, 1'b1, 1, 1, 1, 12'o0421, 12'o0421, 1'b1));
+    set_child(0, 33, child_word(1, 1, 1, 1'b1, 1'b1, 1, 1, 1, 12'o0421, 12'o0421, 1'b1));
+    set_port_shaper(0, 1398101, 2);
+    for (int c = 0; c < CLASSES; c++) begin
+      add_packets(0, 0, c, 32, 128, 128);
+      add_packets(0, 1, c, 32, 128, 128);
+      add_packets(0, 2, c, 16, 128, 128);
+      add_packets(0, 3, c, 7, 128, 128);
+    end
+    for (int t = 64; t < 68; t++) begin
+      add_packets(0, t, 0, 10, 128, 128);
+      add_packets(0, t, 1, 15, 128, 128);
+      add_packets(0, t, 2, 28, 128, 128);
+      add_packets(0, t, 3, 3, 128, 128);
+    end
+    set_port_enable(6'h01);
+    wait_commands(0, 40, 3000);
+    sb.ports[0].clear_statistics(cycle);
+    wait_commands(0, 400, 6000);
+
+    // Check subscriber shares, which the deficit round robin sets exactly
+    total = sb.ports[0].bytes;
+    for (int i = 0; i < 4; i++) begin
+      sub_bytes[i] = sb.ports[0].session_bytes[2 * subs[i]] + sb.ports[0].session_bytes[2 * subs[i] + 1];
+      share = real'(sub_bytes[i]) / real'(total);
+      note($sformatf("subscriber %0d: %.3f of the bytes, %.3f expected", subs[i], share, sub_share[i]));
+      if (share < 0.9 * sub_share[i] || share > 1.1 * sub_share[i]) begin
+        sb.fail(cycle, $sformatf("subscriber %0d got %.3f of the excess bytes, expected %.3f", subs[i], share,
+                                 sub_share[i]));
+      end
+    end
+    share = real'(sb.ports[0].session_bytes[2]) / real'(sub_bytes[1]);
+    note($sformatf("subscriber 1 session 2: %.3f of its bytes, 0.75 expected", share));
+    if (share < 0.65 || share > 0.85) begin
+      sb.fail(cycle, $sformatf("session 2 got %.3f of subscriber 1, expected 0.75", share));
+    end
+
+    // Check the class draw of group 1, which the lottery sets within a tolerance
+    class_total = 0;
+    for (int c = 0; c < 3; c++) begin
+      class_count[c] = 0;
+      for (int t = 64; t < 68; t++) begin
+        class_count[c] += sb.ports[0].class_commands[t * CLASSES + c];
+      end
+      class_total += class_count[c];
+    end
+    for (int c = 0; c < 3; c++) begin
+      expected = real'(1 << c) / 7.0;
+      share = real'(class_count[c]) / real'(class_total);
+      note($sformatf("class %0d: %.3f of %0d draws, %.3f expected", c, share, class_total, expected));
+      if (share < expected - 4.0 * $sqrt(expected * (1.0 - expected) / real'(class_total)) - 0.02
+          || share > expected + 4.0 * $sqrt(expected * (1.0 - expected) / real'(class_total)) + 0.02) begin
+        sb.fail(cycle, $sformatf("class %0d drawn %.3f of the time, expected %.3f", c, share, expected));
+      end
+    end
+    if (sb.ports[0].excess_commands != sb.ports[0].commands) begin
+      sb.fail(cycle, "committed commands after every committed bucket closed for good");
+    end
+    finish_test(6'h01, 6000);
+  endtask
+
+  // One-packet buckets on every node: a session and its subscriber park on every decision
+  task automatic test_park_heavy();
+    real worst;
+    int worst_port;
+    set_profile(0, 1, profile_word(49152, 98304, 1, 1));
+    set_profile(0, 2, profile_word(98304, 196608, 1, 1));
+    fast_tree(0, 0, 1);
+    fast_tree(0, 1, 1);
+    for (int s = 0; s < 32; s++) begin
+      set_child(0, s, child_word(2, 1, 1, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+    end
+    for (int t = 0; t < 64; t++) begin
+      add_packets(0, t, 0, 9, 100, 100);
+    end
+    set_port_enable(6'h01);
+    wait_commands(0, 100, 3000);
+    measure_rate(6'h01, 800, worst, worst_port);
+    $display("MEASURE park_heavy_cycles_per_decision %.3f", worst);
+    if (worst > 2.0) begin
+      sb.fail(cycle, $sformatf("slice 0 takes %.3f cycles per decision with parks on every decision", worst));
+    end
+    finish_test(6'h01, 4000);
+  endtask
+
+  // Traffic in one session bank on every port
+  task automatic test_one_bank();
+    real worst;
+    int worst_port;
+    bit [63:0] fast;
+    fast = profile_word(FAST_RATE, FAST_RATE, 1023, 1023);
+    for (int p = 0; p < PORTS; p++) begin
+      set_profile(p, 0, fast);
+      fast_tree(p, 0, 1);
+      for (int s = 0; s < 8; s += 2) begin
+        set_child(p, s, child_word(0, 0, 0, 1'b1, 1'b0, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+        for (int c = 0; c < CLASSES; c++) begin
+          add_packets(p, 2 * s, c, 30, 64, 68);
+        end
+      end
+      sb.ports[p].expect_committed_only = 1'b1;
+    end
+    set_port_enable(6'h3f);
+    for (int p = 0; p < PORTS; p++) begin
+      wait_commands(p, 60, 3000);
+    end
+    measure_rate(6'h3f, 800, worst, worst_port);
+    $display("MEASURE one_bank_cycles_per_decision %.3f", worst);
+    if (worst > 2.0) begin
+      sb.fail(cycle, $sformatf("slice %0d takes %.3f cycles per decision with one session bank", worst_port, worst));
+    end
+    finish_test(6'h3f, 4000);
+  endtask
+
+  // Single-packet queues, and the rate of one class and of ten
+  task automatic test_single_packet();
+    real worst;
+    int worst_port;
+    real one_class;
+    real ten_classes;
+    longint start;
+    longint earlier;
+    bit [63:0] fast;
+    fast = profile_word(FAST_RATE, FAST_RATE, 1023, 1023);
+    for (int p = 0; p < PORTS; p++) begin
+      set_profile(p, 0, fast);
+      fast_tree(p, 0, 1);
+      sb.ports[p].expect_committed_only = 1'b1;
+    end
+    set_child(0, 0, child_word(0, 0, 0, 1'b1, 1'b0, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+    add_packets(0, 0, 0, 16, 64, 64);
+    set_child(1, 0, child_word(0, 0, 0, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+    set_child(1, 1, child_word(0, 0, 0, 1'b1, 1'b0, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+    for (int c = 0; c < CLASSES; c++) begin
+      add_packets(1, 0, c, 60, 64, 64);
+      if (c < 3) begin
+        add_packets(1, 1, c, 60, 64, 64);
+        add_packets(1, 2, c, 60, 64, 64);
+      end
+    end
+    for (int p = 2; p < PORTS; p++) begin
+      for (int s = 0; s < 6; s++) begin
+        set_child(p, s, child_word(0, 0, 0, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+      end
+      for (int t = 0; t < 12; t++) begin
+        for (int c = 0; c < CLASSES; c++) begin
+          int key;
+          key = key_of(p, t, c);
+          qm.refill[key] = 1'b1;
+          qm.refill_length[key] = 64 + 4 * c;
+          qm.add_packet(p, t, c, 64 + 4 * c, cycle);
+        end
+      end
+    end
+    set_port_enable(6'h3f);
+    for (int p = 0; p < PORTS; p++) begin
+      wait_commands(p, 8, 3000);
+    end
+
+    // One class alone, and ten classes in three sessions
+    start = cycle;
+    earlier = port_commands(0);
+    wait_commands(0, earlier + 8, 3000);
+    one_class = real'(cycle - start) / real'(port_commands(0) - earlier);
+    start = cycle;
+    earlier = port_commands(1);
+    measure_rate(6'h3c, 800, worst, worst_port);
+    ten_classes = real'(cycle - start) / real'(port_commands(1) - earlier);
+    $display("MEASURE one_class_cycles_per_decision %.3f", one_class);
+    $display("MEASURE ten_class_cycles_per_decision %.3f", ten_classes);
+    $display("MEASURE single_packet_cycles_per_decision %.3f", worst);
+    if (ten_classes > 1.15 * (one_class / 10.0 > 2.0 ? one_class / 10.0 : 2.0) + 0.1) begin
+      sb.fail(cycle, $sformatf("ten classes take %.3f cycles per decision, one class %.3f", ten_classes, one_class));
+    end
+    if (worst > 2.0) begin
+      sb.fail(cycle, $sformatf("slice %0d takes %.3f cycles per decision with single-packet queues", worst_port,
+                               worst));
+    end
+    finish_test(6'h3f, 4000);
+  endtask
+
+  // Main
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    sb = new();
+    qm = new(sb);
+    for (int p = 0; p < PORTS; p++) begin
+      mac[p] = new(p, sb);
+      first_appear_at[p] = -1;
+      credit_taken_at[p] = -1;
+      mac_zero_at[p] = -1;
+      mac_rise_at[p] = -1;
+    end
+    for (int k = 0; k < 3; k++) begin
+      stall_left[k] = 0;
+    end
+    axi_current = null;
+    case (test_name)
+      "burst": watchdog_cycles = 40000;
+      "dual_rate": watchdog_cycles = 50000;
+      "weights": watchdog_cycles = 40000;
+      default: watchdog_cycles = 40000;
+    endcase
+    $display("[0] test %s, seed %0d, clock %.3f ns", test_name, seed, period_ns);
+
+    fork
+      begin
+        wait_cycles(int'(watchdog_cycles));
+        $display("CHECK FAILED cycle %0d: watchdog after %0d cycles", cycle, watchdog_cycles);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    // MAC buffers are returned by the resynchronization after power-up
+    case (test_name)
+      "latency": begin
+        mac[0].buffer_size = 256;
+        mac[2].buffer_size = 256;
+      end
+      "core_reset": begin
+        for (int p = 0; p < PORTS; p++) begin
+          mac[p].buffer_size = 2048;
+        end
+      end
+      "cfg_reset": begin
+        for (int p = 0; p < PORTS; p++) begin
+          mac[p].buffer_size = 8192;
+        end
+      end
+      "dual_rate": mac[2].buffer_size = 65535;
+      default: ;
+    endcase
+
+    power_up();
+    starve_bound = 4000;
+    case (test_name)
+      "workload": test_workload();
+      "burst": test_burst();
+      "latency": test_latency();
+      "core_reset": test_core_reset();
+      "cfg_reset": test_cfg_reset();
+      "backpressure": test_backpressure();
+      "cfg_traffic": test_cfg_traffic();
+      "dual_rate": test_dual_rate();
+      "park_heavy": test_park_heavy();
+      "one_bank": test_one_bank();
+      "weights": test_weights();
+      "single_packet": test_single_packet();
+      default: sb.fail(cycle, $sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("[%0d] %0d commands, %0d records (%0d words with two records of one session), %0d checks failed",
+             cycle, sb.total_commands, sb.total_records, qm.shared_words, sb.errors);
+    $display("[%0d] backlog words held by qm_event_ready %0d word-cycles, deepest record queue %0d", cycle,
+             qm.held_cycles, qm.deepest);
+    if (sb.errors == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
