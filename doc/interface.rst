@@ -40,8 +40,8 @@ and ``axi_reset_n`` on ``clk_cfg``.
      - everything else, including the profiles, child lists and group
        registers
 
-While ``rst_n`` is low and until its pipelined copy has released the far
-slice, ``qm_event_ready`` and ``qm_cmd_valid`` are low, no request is issued, and the AXI slave completes each outstanding access with SLVERR and
+From four cycles after ``rst_n`` is first sampled low until its pipelined copy
+has released the far slice, ``qm_event_ready`` and ``qm_cmd_valid`` are low, no request is issued, and the AXI slave completes each outstanding access with SLVERR and
 accepts no new one. After ``rst_n`` rises, each slice clears its memories in a
 sweep of 256 cycles (node-state dynamic fields, link words, slot words), and
 ``qm_event_ready`` stays low until every slice has finished. Then the
@@ -230,8 +230,9 @@ taken, so two records for one session in one word both take effect.
 Resynchronization with the queue manager
 ----------------------------------------
 
-``qm_resync`` is high from the start of ``rst_n`` until the block takes an end
-marker. While it is high, the block discards backlog records until it has
+``qm_resync`` rises four cycles after ``rst_n`` is first sampled low (the
+reset is registered at its pin and pipelined) and stays high until the block
+takes an end marker. While it is high, the block discards backlog records until it has
 taken a start marker, then applies backlog records, and issues no request on
 any port until the end marker. The queue manager answers a rising
 ``qm_resync`` by sending a start marker, one backlog record for each
@@ -282,15 +283,19 @@ Credit returns and MAC resynchronization
 Each port holds a credit count in bytes, the free space of its MAC's buffer.
 A command for the port subtracts its length, and each credit word adds its
 value. The port level requests a decision only while the count is above zero,
-so the count can go below zero by the commands in flight (at most six of
-16,383 bytes). A credit word has no ready and is always taken.
+so the count can go below zero by the commands in flight (at most seven of
+16,383 bytes, so never below -114,680). A credit word has no ready and is
+always taken, except during a core reset, when it is lost.
 
-``mac_credit_resync[p]`` is high from the start of ``rst_n`` until the port
-takes a credit word of value 0. While it is high the count starts at 0, every
-credit word adds its value, and the port issues no request. The MAC answers a
-rising ``mac_credit_resync`` by sending no further ordinary returns until its
-buffer has drained, then returning its whole buffer size in one or more words,
-then one word of value 0. A word of value 0 outside a resynchronization is
+``mac_credit_resync[p]`` is low during a core reset and rises in the first
+cycle after the port level leaves reset. It stays high until the port has
+taken two credit words of value 0. While it is high the count starts at 0, credit words are dropped until the
+first word of value 0, words after it add their value, and the second word of
+value 0 ends the resynchronization. The port issues no request until then.
+The MAC answers a rising ``mac_credit_resync`` by stopping its ordinary
+returns, sending one word of value 0, waiting until its buffer has drained,
+returning its whole buffer size in one or more words, and sending a second
+word of value 0. A word of value 0 outside a resynchronization is
 ignored.
 
 Configuration registers

@@ -52,6 +52,7 @@ module hqs_port_level #(
     logic signed [23:0]           credit;
     logic signed [23:0]           credit_next;
     logic                         resync;
+    logic                         resync_counting;
     logic signed [TOKEN_BITS-1:0] tokens;
     logic signed [TOKEN_BITS-1:0] token_sum;
     logic signed [TOKEN_BITS-1:0] token_cap;
@@ -73,7 +74,7 @@ module hqs_port_level #(
     // Count credit: returns add, commands subtract
     always_comb begin
       credit_next = credit;
-      if (credit_valid[p]) begin
+      if (credit_valid[p] && (!resync || resync_counting)) begin
         credit_next = credit_next + $signed({8'd0, credit_data[p*16 +: 16]});
       end
       if (charge_valid[p]) begin
@@ -81,16 +82,20 @@ module hqs_port_level #(
       end
     end
 
-    // A zero credit word ends the MAC resynchronization
+    // Frame the MAC resynchronization by two zero words. Returns ahead of
+    // the first are dropped, because the MAC's whole-buffer answer replaces
+    // them; the second ends the resynchronization.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         credit <= '0;
         resync <= 1'b1;
+        resync_counting <= 1'b0;
       end
       else begin
         credit <= credit_next;
-        if (credit_valid[p] && credit_data[p*16 +: 16] == 16'd0) begin
-          resync <= 1'b0;
+        if (resync && credit_valid[p] && credit_data[p*16 +: 16] == 16'd0) begin
+          resync <= !resync_counting;
+          resync_counting <= !resync_counting;
         end
       end
     end

@@ -254,10 +254,11 @@ module hqs_top #(
     end
   end
 
-  // Drive the MAC resynchronization from beside its pins
+  // Raise the MAC resynchronization only once the port level is out of
+  // reset, because credit words that arrive during reset are lost
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      mac_credit_resync <= '1;
+      mac_credit_resync <= '0;
     end
     else begin
       mac_credit_resync <= credit_resync;
