@@ -1,0 +1,601 @@
+Port slice micro-architecture
+=============================
+
+A port slice (``hqs_slice``) schedules one 400GbE port. It takes backlog
+records on ``evt_*``, answers each request on ``req_*`` with at most one
+dequeue command on ``cmd_*``, and gives configuration access to its tables on
+``cfg_*``. Its ports, the record and command formats and the register map are
+in the interface document. This section describes how the slice is built, so
+that you can read its RTL, place its memories and write tests against its
+internal timing. The sizes below are for ``SUBSCRIBERS`` = 512, which is the
+largest value that the 256-word memories hold with this bank map.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Job
+   * - ``u_decision``
+     - ``hqs_decision``
+     - request register, pass choice, child-list and profile memories, class
+       lottery, forwarding, command queue, configuration slots
+   * - ``u_decision.u_subscriber_shaper``, ``u_decision.u_session_shaper``
+     - ``hqs_shaper``
+     - refill and charge of one node's two buckets
+   * - ``u_eligibility``
+     - ``hqs_eligibility``
+     - backlog, open and excess bits in flops, the committed and excess
+       searches, deficit round-robin pointers
+   * - ``u_group_shaper``
+     - ``hqs_group_shaper``
+     - the 16 group buckets in flops
+   * - ``u_node_state``
+     - ``hqs_node_state``
+     - the six node-state banks and their port schedule
+   * - ``u_wheel``
+     - ``hqs_wheel``
+     - park queue, wake-time arithmetic (``hqs_wake_time``), slot and link
+       memories, slot walks
+   * - ``u_event_intake``
+     - ``hqs_event_intake``
+     - record queue, head-length writes, the head-word buffer
+   * - ``u_slice_cfg``
+     - ``hqs_slice_cfg``
+     - configuration decode, group registers, staging register, status
+
+Memories
+--------
+
+Every memory is single-ported and sits behind ``hqs_sram_256x64`` or
+``hqs_sram_256x34``. Read data is valid only in the cycle after the read, so
+every unit registers what it needs later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Contents
+     - Address
+   * - ``u_node_state.u_low_0``, ``u_low_1``
+     - subscriber low words (tokens, timestamp)
+     - subscriber *s* in bank *s*\ [0] at *s* >> 1
+   * - ``u_node_state.u_high_0``, ``u_high_1``
+     - subscriber high words (excess deficits)
+     - as the low word
+   * - ``u_node_state.u_low_2`` to ``u_low_5``
+     - session low words
+     - session *t* in bank 2 + *t*\ [1:0] at *t* >> 2
+   * - ``u_node_state.u_high_2`` to ``u_high_5``
+     - session high words (head lengths)
+     - as the low word
+   * - ``u_wheel.u_link_0`` to ``u_link_5``
+     - link words, one per node
+     - same bank and address as the node's state
+   * - ``u_wheel.u_slot_0`` to ``u_slot_2``
+     - the 768 slot words
+     - slot word *g* = 256 x level + slot in macro *g* mod 3 at *g* / 3
+   * - ``u_decision.u_child_0``, ``u_child_1``
+     - child-list words
+     - subscriber *s* in macro *s*\ [0] at *s* >> 1
+   * - ``u_decision.u_profile``
+     - rate profiles
+     - profile *p* at *p*
+
+Subscriber *s* and its sessions 2\ *s* and 2\ *s* + 1 share one address, so a
+decision reads all three nodes at once from three different banks.
+
+Decision pipeline
+-----------------
+
+A request is taken by the edge that samples ``req_valid`` and ``req_ready``
+in a phase-0 cycle. Cycle 0 below is the cycle after that edge, in which the
+request register holds the request; it always has phase 1. The first search
+stage runs in every cycle from the flops, so its result is already registered
+when a request arrives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Phase
+     - Work
+     - Memories
+   * - before 0
+     - any
+     - committed search over 32 blocks of 32 sessions, one candidate
+       subscriber for each group (registered every cycle)
+     -
+   * - 0
+     - 1
+     - round robin over the block summaries, group deficit round robin, pass
+       choice
+     -
+   * - 1
+     - 0
+     - session of the excess subscriber from its turn bit
+     - child-list read
+   * - 2
+     - 1
+     - backlog bits of both sessions sampled
+     - node-state read of the subscriber and both sessions (low and high
+       macros), subscriber's profile read
+   * - 3
+     - 0
+     - class lottery, child word to the eligibility bits
+     - session's profile read
+   * - 4
+     - 1
+     - backlog bit of the drawn class cleared, head length of the drawn
+       class, elapsed ticks of both nodes
+     -
+   * - 5
+     - 0
+     - rate times elapsed ticks for both nodes
+     -
+   * - 6
+     - 1
+     - refill, forwarding, checks, charge, deficits, close and park choice
+     -
+   * - 7
+     - 0
+     - command enters the queue (``cmd_valid`` rises in this cycle when the
+       queue was empty), write-back, eligibility and group updates, parks to
+       the wheel
+     - node-state write of the subscriber (low and high) and the session
+       (low)
+
+``cmd_valid`` therefore rises 7 cycles after the request register edge, two
+less than the slice's budget of 9. Commands leave in decision order through a
+6-entry queue whose head is the output register. ``req_ready`` is high only
+while the queue has room for every decision in flight plus one, the park queue
+has room for their parks (see the timing wheel), no configuration access or
+refresh waits for a slot, and the slice is out of reset and sweep.
+
+Bank, profile and child schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Decisions read node state in phase-1 cycles and write it back in phase-0
+cycles, five cycles after the read, so consecutive decisions never meet on a
+bank. The profile memory is read in cycles 2 and 3 of each decision, so at one
+decision every two cycles it is busy in every cycle. The child list is used in
+cycle 1 only. A configuration slot uses the memory of its table in the same
+cycle as a decision would (child list in cycle 1, profile in cycle 2, node
+state in cycles 2 and 7). Session high macros are never written by decisions,
+so the event intake can write them in every phase-0 cycle and in every
+phase-1 cycle in which no decision reads them.
+
+Forwarding
+~~~~~~~~~~
+
+Because the write-back comes five cycles after the read, decision N+1 reads
+before N writes and so does N+2. The charge stage keeps the results of the last
+two decision slots (subscriber index, subscriber low and high words, session
+index, session low word). In cycle 6 a node's value is taken from the newer
+matching result, else from the older, else from the memory word. A forwarded
+value is used as it is, without a refill, and keeps its timestamp, so no
+refill is lost. Decision N+3 reads after N's write and needs no forwarding.
+
+Refill and charge
+-----------------
+
+Rates are in 1/4096 byte per tick (16 cycles) and tokens are 18-bit signed
+bytes. In cycle 5 each bucket computes ``rate x elapsed >> 12``; in cycle 6
+the refill is added and capped at the burst, the head length is subtracted
+and the result saturates at -131,072.
+
+The two buckets of a node share one timestamp. A refill is credited to both
+buckets or to neither. It is credited when each bucket either has a rate of 0,
+gains at least one byte, or is already at its burst. When it is credited the
+timestamp moves to the tick at which the elapsed time was measured, and the
+fraction of a byte below the credit is dropped. When it is not, tokens and
+timestamp stay as they were and the time keeps accruing. A node therefore
+loses less than one byte per bucket at each credited refill, and a slow bucket
+is never starved by a fast one.
+
+Timestamp wrap is handled by refresh slots instead of per-node ages. Every
+65,536 cycles the slice takes one decision slot (``req_ready`` is low until it
+has it) that reads one session and its subscriber, refills them and writes
+them back without a command. The 1,024 sessions take turns, so every node is
+restamped at least once in 2^26 cycles (2^22 ticks). A refill of that length
+is always credited, because a rate of one unit gains 1,024 bytes in 2^22
+ticks. No timestamp is therefore older than 2^23 ticks, and the 24-bit
+difference ``now - timestamp`` is exact. This costs one slot in 65,536 cycles
+and saves the 3,072 flops of 2-bit ages and their counters. A refresh of a
+subscriber whose child word and profiles were never written stores arbitrary
+tokens (unknown ones in a four-state simulation), so write a node's child word
+and profiles, or preset it through ``NODE``, before it is used.
+
+Groups keep 12 fraction bits beside their tokens. One group is refilled in
+every cycle (group *g* when the cycle counter's low four bits equal *g*), so
+every group gains exactly its rate once a tick. A charge that meets the refill
+of the same group in one cycle is applied on top of it. A write to any of a
+group's registers restarts its two buckets at zero tokens, which is open.
+Because the group registers have no reset, this also gives the buckets a
+known value once software has written them.
+
+Checks before the charge
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The charge stage issues no command, restores the drawn class's backlog bit
+and charges nothing when any of these holds:
+
+- no class of the chosen session is backlogged;
+- the subscriber, the session or the group is disabled (the disabled node's
+  open bits are cleared and it is held without a wheel entry);
+- in the excess pass, the subscriber's, the session's or the group's excess
+  weight is 0;
+- a bucket that the pass needs is below zero and its value came from memory,
+  or from a slot that charged nothing (the decision is declined, and the
+  bucket is closed and parked for its debt).
+
+A bucket that a decision in flight has already closed is charged again, since
+those decisions were searched before it closed and see its value by
+forwarding. The open bit that N clears in cycle 7 reaches the search of N+4,
+so at most three decisions charge a closed node this way. A node therefore
+sends at most its rate times the interval plus its burst plus four packets,
+as the interface states.
+
+Closing and parking
+~~~~~~~~~~~~~~~~~~~
+
+A charge that leaves a bucket below zero clears its open bit and sends a park
+of (node, buckets, debt, rate) to the wheel. A bucket with a rate of 0 is
+closed without a park, because it never refills. The open bits of groups are
+the sign bits of their tokens and need no wheel.
+
+Searches and passes
+-------------------
+
+A session is committed-eligible when it is backlogged, its two buckets and its
+subscriber's are open, and its group's buckets are open and the group
+enabled. Subscriber and session enables are folded into the open bits, since a
+decision on a disabled node clears them and a child-list write sets or clears
+them from its enables. A session is excess-eligible when it is backlogged,
+its peak bucket and its subscriber's are open, and its excess bit is set. The
+excess bit of each session (1,024 flops) records that the session's and the
+subscriber's excess weights are above 0; every decision and every child-list
+write refreshes both bits of the subscriber.
+
+The committed pass takes the first eligible session after the last one it
+picked. The excess pass picks a group by deficit round robin (deficits and
+pointer in flops), within it the first excess-eligible subscriber at or after
+the group's pointer, and then a session by the subscriber's turn bit
+(512 flops). The quantum of a node is 64 bytes times its excess weight. When a
+charge leaves the deficit of the node under its level's pointer at 0 or below,
+the quantum is added and the pointer moves on. A pick made before the pointer
+moved is charged without a quantum, so decisions in flight never earn a node
+an extra turn. The subscriber's and the sessions' deficits live in the
+subscriber's high word.
+
+The class is drawn among the backlogged classes with probability proportional
+to their 3-bit weights, using the top 8 bits of a 16-bit LFSR: the draw is
+``(lfsr x total) >> 8``, which is proportional to within 1/256. Classes of
+weight 0 are drawn, with equal probability, only when no backlogged class has
+a weight above 0. The drawn class's backlog bit is cleared at the end of
+cycle 4. The next decision samples the bits in its cycle 2, one cycle before
+that, so its lottery masks the class drawn by the decision before it when
+both chose the same session, and no class is drawn again while its command
+is in flight.
+
+Field formats
+-------------
+
+Node-state low word, subscriber and session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [17:0]
+     - committed tokens, signed bytes
+   * - [35:18]
+     - peak tokens, signed bytes
+   * - [59:36]
+     - timestamp, ticks
+   * - [63:60]
+     - flags, reserved, written and read as 0
+
+Subscriber high word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [15:0]
+     - subscriber excess deficit, signed bytes
+   * - [31:16]
+     - session 2\ *s* excess deficit
+   * - [47:32]
+     - session 2\ *s* + 1 excess deficit
+   * - [63:48]
+     - 0
+
+Session high word: the head length of class *c* in bits [14c+13:14c], bits
+[63:56] 0.
+
+Link word (34 bits), one entry per bucket, committed in [16:0] and peak in
+[33:17]:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry bits
+     - Field
+   * - [11:0]
+     - next entry in the slot's list: node index x 2 + bucket; all ones ends
+       the list
+   * - [12]
+     - parked: the entry is in a list
+   * - [16:13]
+     - wake fraction, the four bits of the wake tick below the slot's
+       resolution
+
+Slot word (34 bits): [11:0] list head, [23:12] count, [24] valid, [33:25] 0.
+
+Timing wheel
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Slot
+     - Span
+     - Fraction kept
+   * - fine
+     - 1 tick
+     - 256 ticks
+     -
+   * - medium
+     - 256 ticks
+     - 65,536 ticks
+     - wake tick [7:4]
+   * - coarse
+     - 65,536 ticks
+     - 2^24 ticks
+     - wake tick [15:12]
+
+The wake tick is ``now + ceil(debt x 4096 / rate')``, where ``rate'`` is the
+rate rounded down to its six leading bits. The division uses a 63-entry table
+of reciprocals rounded up, so a wake is never early. The wait is held below
+2^23 ticks.
+
+The wheel walks one tick at a time, from the last walked tick up to ``now``.
+At a tick whose low 16 bits are 0 it first walks the coarse slot and moves
+each entry into the medium slot given by its fraction (rounded up to the end
+of that 4,096-tick range). At a tick whose low 8 bits are 0 it walks the
+medium slot and moves each entry into the fine slot given by its fraction
+(rounded up to the end of its 16-tick range). Then it walks the fine slot and
+reopens each entry's bucket. A park is placed relative to the walked tick:
+into the fine slot when the wake is less than 256 ticks ahead, into the
+medium slot when it lies in one of the next 255 medium slots, else into the
+coarse slot. A wake that is already due reopens the bucket at once. An entry
+is therefore always placed into a slot later than the one being walked.
+
+A wake is late by at most 1/32 of the wait from the rate rounding, 1/15 from
+the fractions, one tick from whole ticks, and whatever backlog the walk has.
+Together that is below 1/8 of the wait plus one tick while the walk keeps up
+with the tick counter.
+
+Memory operations go through one pipeline, one operation a cycle: read in
+the first stage, merge in the second, write in the third. The merge takes the
+word that the third stage writes in the same cycle, else the word it wrote in
+the cycle before, when the address matches. An operation is held for a cycle
+when it would read another word of a macro that the third stage writes. One
+that wants the very word being written skips the read and takes it from the
+merge, so pushes into one slot, and the two entries of one node, follow each
+other in consecutive cycles. The walk has priority over reparks, and reparks
+over new parks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Reads
+     - Writes
+   * - park an entry
+     - slot word, link word
+     - slot word (new head, count + 1), link word (next, parked, fraction)
+   * - start a slot walk
+     - slot word
+     - slot word (valid 0)
+   * - walk a fine entry
+     - link word
+     - link word (parked 0); reopens the bucket
+   * - walk a medium or coarse entry
+     - link word
+     - none; the entry goes to the repark queue
+
+A park of an entry whose parked bit is set is dropped, because its list will
+wake it. Walks take two cycles an entry, since the next entry comes from the
+link word just read, and parks fill the cycles between.
+
+The wake ticks are computed in three stages on the way into the park queue.
+The park queue holds 16 node parks (each with a wake tick for both buckets)
+plus a head register, in which the slots of all three levels and the link
+word of the head are placed before it issues. The repark queue holds 4
+entries. Requests are held off (``req_ready`` low) while the park queue and
+its head hold more than 5, so the parks of the decisions in flight always
+fit. A park that still finds no room sets ``SLICE_STATUS``\ [1]
+and leaves its bucket open, so the next decision on it finds it short and
+parks it again.
+
+Event intake
+------------
+
+Records enter a 4-entry queue; ``evt_ready`` is low only while the queue is
+full, in reset or in the sweep. Records of another kind than 0 and sessions
+beyond the slice are dropped. For the record at the head, the intake looks
+the session up in a 16-entry buffer of session high words. On a hit it writes
+the new length into the word, writes the word to the session's high macro in
+the first free cycle and sets the backlog bit at the same edge, so a decision
+that sees the bit reads the new length. On a miss it first reads the high word
+into the buffer, then proceeds as on a hit, which costs one extra access and
+one cycle.
+
+Every decision inserts the session high word that it read into the buffer,
+unless the session is already there. The buffer is written through by every
+record, so an entry is always current, and two records for one session see
+each other. With all traffic in one session bank the bank's high macro is
+read by a decision every two cycles, and the record that follows each
+dequeue hits the buffer and needs only the write in the free cycle. Sixteen
+entries cover the sessions of the last 16 decisions, 32 cycles, against the
+record loop of about 18 cycles plus the queue manager's latency.
+
+Configuration
+-------------
+
+The slice takes one configuration access at a time: ``cfg_req_ready`` is low
+from a table access until its response. Status and group registers respond in
+the next cycle. A write of a low half (even address) goes to the staging
+register and responds at once. A table read and a high-half write take one
+decision slot, which starts in a phase-0 cycle without a request and goes
+through the pipeline like a decision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Access
+     - Response
+   * - ``CHILD[s]``
+     - child list in cycle 1; a write also sets or clears the open bits of
+       the subscriber and its sessions from their enables and refreshes the
+       excess bits
+     - cycle 3
+   * - ``PROFILE[p]``
+     - profile memory in cycle 2
+     - cycle 4
+   * - ``NODE[n]``
+     - read of the three nodes in cycle 2, forwarding in cycle 6; a write
+       stores the preset tokens with the tick of cycle 3 in cycle 7
+     - cycle 7
+
+A ``NODE`` write that leaves a bucket at 0 or more opens it. One that leaves it
+below zero closes it and parks it for one tick, after which the next decision
+on the node finds it short and parks it for its real debt. The read returns
+the forwarded or stored word without a refill.
+
+Reset and sweep
+---------------
+
+``rst_n`` clears the phase, the tick counter, the refresh counter, the
+pipeline, the queues, the backlog bits (cleared), the open bits and excess
+bits (set) and the round-robin state. After ``rst_n`` rises, the slice writes all 256 addresses in
+256 cycles: every low word gets tokens 0 and the current tick, the subscriber
+high words get zero deficits, and every link and slot word gets 0. While the
+sweep runs ``evt_ready``, ``req_ready`` and table accesses are held off, and
+``SLICE_STATUS``\ [0] is 1. The child list, the profiles, the group registers
+and the session high words are not touched.
+
+Changes to the plan
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Failing case of the plan
+   * - The first search stage runs in every cycle, so the session is known in
+       cycle 0. The child list is read in cycle 1, the profiles in cycles 2
+       and 3, and the write-back comes five cycles after the read, with
+       forwarding from the two previous slots.
+     - With the child list and node state read in stage 3, the session's
+       profile index appears in stage 4 and its profile in stage 5, while the
+       refill of the plan's stage 5 needs it registered. The refill multiply
+       alone then takes most of a cycle after the memory.
+   * - Refills are credited to both buckets or to neither.
+     - Committed 0.3 byte a tick, peak 10 bytes a tick, one decision every
+       tick: the committed refill rounds to 0 each time while the peak refill
+       restamps the shared timestamp, so the committed bucket never refills.
+   * - A decision that finds a needed bucket short in memory is declined.
+     - A node whose wait exceeds the held maximum, or a ``NODE`` write below
+       zero, reopens a bucket that is still in debt; charging it would send
+       more than the stated bound.
+   * - Walks clear the parked bit of each woken entry, and a park of a parked
+       entry is dropped.
+     - A child-list write enables a subscriber whose peak entry is still in a
+       slot list; the next decision closes it again and parks the entry a
+       second time, which cuts the first list.
+   * - The wake rate is rounded to six leading bits, and medium and coarse
+       entries keep a 4-bit fraction and move down a level when their slot
+       is walked.
+     - With four bits and no fraction, a rate of 9 x 2^k waits 9/8 of its
+       debt, and a 300-tick wait placed in a medium slot wakes up to 211
+       ticks late.
+   * - Only the node under its level's pointer earns a quantum.
+     - Two subscribers weighted 3:1 were served 4:1 in the slice's own
+       testbench, because each decision in flight that ended a turn added
+       another quantum.
+   * - ``req_ready`` also waits for room in the park queue.
+     - With one-packet buckets on every node each decision parks four
+       entries, while the wheel takes about one operation a cycle; the
+       16-entry queue overflowed in the slice's own testbench.
+   * - Refresh slots replace the 2-bit age of every node.
+     - Not a fault: the ages cost 3,072 flops and a wide increment at every
+       half-range crossing, against one slot in 65,536 cycles.
+   * - Every decision reads both sessions of its subscriber, and the session
+       turn and excess bits are in flops (1,536 flops).
+     - The excess session needs the subscriber's turn before the profile read
+       of cycle 3, and weights are known only from the child word, so a
+       weight-0 session would be picked again and again.
+
+What was checked
+----------------
+
+The slice's own testbench (not part of the repository) ran on the memory
+models with the simulator built from Verilator. It checks every command
+against the records sent (session, class, length, subscriber, group) and that
+no class has two commands in flight. Figures measured there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Result
+   * - 16 backlogged classes in sessions 0, 4, 8 and 12 (one session bank)
+     - 2.00 cycles per command over 1,500 commands
+   * - request on an idle slice to ``cmd_valid``
+     - 7 cycles
+   * - 8 sessions at committed 10 and peak 20 bytes a tick, one-packet bursts
+     - 20.02 bytes a tick each over 40,000 cycles
+   * - two subscribers with excess weights 3 and 1
+     - served 2.98:1
+   * - one-packet buckets on all 1,536 nodes, both buckets closing on every
+       decision (park-heavy)
+     - deepest park queue 17 of 17 (16 and the head), no refusal; one command
+       per 14 cycles, limited by the wheel
+   * - about 1,000 sessions parking both buckets within 4,000 cycles, while
+       16 unshaped sessions keep requests coming
+     - deepest park queue 3; at least 178 commands in every 512 cycles while
+       they park
+   * - the same 2,000 entries coming due in one medium slot and then in the
+       fine slots
+     - 256 commands in every 512 cycles throughout the walk (one a two
+       cycles), 256 wakes in the busiest 512 cycles
+   * - 140,000 cycles of the one-bank case, two refresh slots
+     - 2.00006 cycles per command
+   * - random lengths, ``cmd_ready`` low a quarter of the time, mixed weights
+     - no mismatch
+   * - child-list, profile and node reads and writes (including ``NODE``
+       presets of a busy session) every 100 cycles during traffic
+     - no mismatch, readback as written, 2.19 cycles per command while the
+       slots are shared
+   * - ``rst_n`` low for 16 cycles in mid-traffic, records sent again after
+       the sweep
+     - no command, record or response during the 255-cycle sweep, backlog
+       cleared, then 2.00 cycles per command and no mismatch
+
+The reset check (no unknown control output from the first cycle after reset,
+through the sweep), the latency case and the one-bank case also ran in the
+four-state simulator. Not yet run: a node idle across the timestamp wrap
+(more than 134 million cycles) and any gate-level or placed timing run. A trial synthesis at the
+slow corner with the typical-only memory views (an estimate) gave about
+113,800 cells, 16,900 of them registers, and missed the 870 ps clock by 16 ps
+on its estimate of the layout.

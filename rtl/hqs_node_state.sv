@@ -1,0 +1,272 @@
+// Node-state banks
+
+module hqs_node_state #(
+  parameter int SUBSCRIBERS = 512,
+  localparam int SUBSCRIBER_BITS = $clog2(SUBSCRIBERS),
+  localparam int SESSION_BITS = SUBSCRIBER_BITS + 1
+) (
+  input  logic                       clk,
+  input  logic [23:0]                now,
+
+  // clearing sweep
+  input  logic                       sweep_active,
+  input  logic [7:0]                 sweep_address,
+
+  // decision read of a subscriber and both its sessions
+  input  logic                       node_read,
+  input  logic [SUBSCRIBER_BITS-1:0] node_read_subscriber,
+  output logic [59:0]                subscriber_low,
+  output logic [47:0]                subscriber_high,
+  output logic [59:0]                first_low,
+  output logic [55:0]                first_high,
+  output logic [59:0]                second_low,
+  output logic [55:0]                second_high,
+
+  // decision write-back
+  input  logic                       subscriber_write,
+  input  logic [SUBSCRIBER_BITS-1:0] subscriber_write_index,
+  input  logic [59:0]                subscriber_write_low,
+  input  logic [47:0]                subscriber_write_high,
+  input  logic                       session_write,
+  input  logic [SESSION_BITS-1:0]    session_write_index,
+  input  logic [59:0]                session_write_low,
+
+  // event intake access to the session high words
+  input  logic                       head_request,
+  input  logic                       head_write,
+  input  logic [SESSION_BITS-1:0]    head_session,
+  input  logic [55:0]                head_write_data,
+  output logic                       head_grant,
+  output logic [55:0]                head_read_data
+);
+
+  logic [5:0]  low_enable;
+  logic [5:0]  low_write;
+  logic [7:0]  low_address [6];
+  logic [63:0] low_write_data [6];
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] low_read_data [6];
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [5:0]  high_enable;
+  logic [5:0]  high_write;
+  logic [7:0]  high_address [6];
+  logic [63:0] high_write_data [6];
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] high_read_data [6];
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic [2:0]  read_subscriber_bank;
+  logic [2:0]  read_first_bank;
+  logic [2:0]  read_second_bank;
+  logic [2:0]  write_subscriber_bank;
+  logic [2:0]  write_session_bank;
+  logic [2:0]  head_bank;
+  logic [5:0]  decision_high_busy;
+
+  // Subscriber s sits in bank s[0], session t in bank 2 + t[1:0]
+  assign read_subscriber_bank = {2'd0, node_read_subscriber[0]};
+  assign read_first_bank = {1'b0, node_read_subscriber[0], 1'b0} + 3'd2;
+  assign read_second_bank = {1'b0, node_read_subscriber[0], 1'b1} + 3'd2;
+  assign write_subscriber_bank = {2'd0, subscriber_write_index[0]};
+  assign write_session_bank = {1'b0, session_write_index[1:0]} + 3'd2;
+  assign head_bank = {1'b0, head_session[1:0]} + 3'd2;
+
+  always_comb begin
+    decision_high_busy = '0;
+    if (node_read) begin
+      decision_high_busy[read_first_bank] = 1'b1;
+      decision_high_busy[read_second_bank] = 1'b1;
+    end
+  end
+
+  // Head words take the cycles that the decisions leave free
+  assign head_grant = head_request && !sweep_active && !decision_high_busy[head_bank];
+
+  // Port schedule of the twelve macros
+  always_comb begin
+    for (int bank = 0; bank < 6; bank++) begin
+      low_enable[bank] = 1'b0;
+      low_write[bank] = 1'b0;
+      low_address[bank] = node_read_subscriber[SUBSCRIBER_BITS-1:1];
+      low_write_data[bank] = '0;
+      high_enable[bank] = 1'b0;
+      high_write[bank] = 1'b0;
+      high_address[bank] = node_read_subscriber[SUBSCRIBER_BITS-1:1];
+      high_write_data[bank] = '0;
+    end
+
+    if (sweep_active) begin
+      for (int bank = 0; bank < 6; bank++) begin
+        low_enable[bank] = 1'b1;
+        low_write[bank] = 1'b1;
+        low_address[bank] = sweep_address;
+        low_write_data[bank] = {4'd0, now, 36'd0};
+      end
+      for (int bank = 0; bank < 2; bank++) begin
+        high_enable[bank] = 1'b1;
+        high_write[bank] = 1'b1;
+        high_address[bank] = sweep_address;
+      end
+    end
+    else begin
+      if (node_read) begin
+        low_enable[read_subscriber_bank] = 1'b1;
+        high_enable[read_subscriber_bank] = 1'b1;
+        low_enable[read_first_bank] = 1'b1;
+        high_enable[read_first_bank] = 1'b1;
+        low_enable[read_second_bank] = 1'b1;
+        high_enable[read_second_bank] = 1'b1;
+      end
+      if (subscriber_write) begin
+        low_enable[write_subscriber_bank] = 1'b1;
+        low_write[write_subscriber_bank] = 1'b1;
+        low_address[write_subscriber_bank] = subscriber_write_index[SUBSCRIBER_BITS-1:1];
+        low_write_data[write_subscriber_bank] = {4'd0, subscriber_write_low};
+        high_enable[write_subscriber_bank] = 1'b1;
+        high_write[write_subscriber_bank] = 1'b1;
+        high_address[write_subscriber_bank] = subscriber_write_index[SUBSCRIBER_BITS-1:1];
+        high_write_data[write_subscriber_bank] = {16'd0, subscriber_write_high};
+      end
+      if (session_write) begin
+        low_enable[write_session_bank] = 1'b1;
+        low_write[write_session_bank] = 1'b1;
+        low_address[write_session_bank] = session_write_index[SESSION_BITS-1:2];
+        low_write_data[write_session_bank] = {4'd0, session_write_low};
+      end
+      if (head_grant) begin
+        high_enable[head_bank] = 1'b1;
+        high_write[head_bank] = head_write;
+        high_address[head_bank] = head_session[SESSION_BITS-1:2];
+        high_write_data[head_bank] = {8'd0, head_write_data};
+      end
+    end
+  end
+
+  hqs_sram_256x64 u_low_0 (
+    .clk        (clk),
+    .enable     (low_enable[0]),
+    .write      (low_write[0]),
+    .address    (low_address[0]),
+    .write_data (low_write_data[0]),
+    .read_data  (low_read_data[0])
+  );
+
+  hqs_sram_256x64 u_high_0 (
+    .clk        (clk),
+    .enable     (high_enable[0]),
+    .write      (high_write[0]),
+    .address    (high_address[0]),
+    .write_data (high_write_data[0]),
+    .read_data  (high_read_data[0])
+  );
+
+  hqs_sram_256x64 u_low_1 (
+    .clk        (clk),
+    .enable     (low_enable[1]),
+    .write      (low_write[1]),
+    .address    (low_address[1]),
+    .write_data (low_write_data[1]),
+    .read_data  (low_read_data[1])
+  );
+
+  hqs_sram_256x64 u_high_1 (
+    .clk        (clk),
+    .enable     (high_enable[1]),
+    .write      (high_write[1]),
+    .address    (high_address[1]),
+    .write_data (high_write_data[1]),
+    .read_data  (high_read_data[1])
+  );
+
+  hqs_sram_256x64 u_low_2 (
+    .clk        (clk),
+    .enable     (low_enable[2]),
+    .write      (low_write[2]),
+    .address    (low_address[2]),
+    .write_data (low_write_data[2]),
+    .read_data  (low_read_data[2])
+  );
+
+  hqs_sram_256x64 u_high_2 (
+    .clk        (clk),
+    .enable     (high_enable[2]),
+    .write      (high_write[2]),
+    .address    (high_address[2]),
+    .write_data (high_write_data[2]),
+    .read_data  (high_read_data[2])
+  );
+
+  hqs_sram_256x64 u_low_3 (
+    .clk        (clk),
+    .enable     (low_enable[3]),
+    .write      (low_write[3]),
+    .address    (low_address[3]),
+    .write_data (low_write_data[3]),
+    .read_data  (low_read_data[3])
+  );
+
+  hqs_sram_256x64 u_high_3 (
+    .clk        (clk),
+    .enable     (high_enable[3]),
+    .write      (high_write[3]),
+    .address    (high_address[3]),
+    .write_data (high_write_data[3]),
+    .read_data  (high_read_data[3])
+  );
+
+  hqs_sram_256x64 u_low_4 (
+    .clk        (clk),
+    .enable     (low_enable[4]),
+    .write      (low_write[4]),
+    .address    (low_address[4]),
+    .write_data (low_write_data[4]),
+    .read_data  (low_read_data[4])
+  );
+
+  hqs_sram_256x64 u_high_4 (
+    .clk        (clk),
+    .enable     (high_enable[4]),
+    .write      (high_write[4]),
+    .address    (high_address[4]),
+    .write_data (high_write_data[4]),
+    .read_data  (high_read_data[4])
+  );
+
+  hqs_sram_256x64 u_low_5 (
+    .clk        (clk),
+    .enable     (low_enable[5]),
+    .write      (low_write[5]),
+    .address    (low_address[5]),
+    .write_data (low_write_data[5]),
+    .read_data  (low_read_data[5])
+  );
+
+  hqs_sram_256x64 u_high_5 (
+    .clk        (clk),
+    .enable     (high_enable[5]),
+    .write      (high_write[5]),
+    .address    (high_address[5]),
+    .write_data (high_write_data[5]),
+    .read_data  (high_read_data[5])
+  );
+
+  // Route the read data by the banks of the cycle before
+  logic       read_parity;
+  logic [2:0] head_read_bank;
+
+  always_ff @(posedge clk) begin
+    read_parity <= node_read_subscriber[0];
+    head_read_bank <= head_bank;
+  end
+
+  // Flags [63:60] of the low word and the free bits of the high words are
+  // written as zero and not read
+  assign subscriber_low = read_parity ? low_read_data[1][59:0] : low_read_data[0][59:0];
+  assign subscriber_high = read_parity ? high_read_data[1][47:0] : high_read_data[0][47:0];
+  assign first_low = read_parity ? low_read_data[4][59:0] : low_read_data[2][59:0];
+  assign first_high = read_parity ? high_read_data[4][55:0] : high_read_data[2][55:0];
+  assign second_low = read_parity ? low_read_data[5][59:0] : low_read_data[3][59:0];
+  assign second_high = read_parity ? high_read_data[5][55:0] : high_read_data[3][55:0];
+  assign head_read_data = high_read_data[head_read_bank][55:0];
+
+endmodule
