@@ -5,65 +5,15 @@ Hearst-HQS is the egress hierarchical QoS scheduler of one packet pipe. It
 holds six identical port slices and a shared top, and issues dequeue commands
 to the queue manager for six 400GbE ports. This document gives what you see at
 the ports and registers of the block and of one slice, in enough detail to
-verify the block from it. Field widths and units are derived in the
-specification (``doc/specification.rst``).
-
-Clocks and resets
------------------
-
-All logic runs on the core clock ``clk`` (870 ps). The configuration clock is
-``clk`` gated by a register that samples ``cfg_phase``: ``clk_cfg`` has a
-rising edge at a rising edge of ``clk`` exactly when ``cfg_phase`` was high at
-the previous rising edge of ``clk``. The chip's clock divider drives
-``cfg_phase`` high in every other core cycle, so ``clk_cfg`` runs at half the
-core rate (1.74 ns) in phase with the AXI master's clock. No reset touches
-this path, so ``clk_cfg`` runs through either reset.
-
-Both resets are active low and synchronous. ``rst_n`` is sampled on ``clk``
-and ``axi_reset_n`` on ``clk_cfg``.
-
-.. list-table:: What each reset does
-   :header-rows: 1
-
-   * - Reset
-     - Clears
-     - Keeps
-   * - ``rst_n`` alone
-     - backlog bits, eligibility, wheel, node-state dynamic fields (by the
-       clearing sweep), port credit and port shaper state, queues of the
-       event router and command merge, requests and commands in flight
-     - rate profiles, child lists, group registers, the top registers, the
-       AXI slave's state
-   * - ``axi_reset_n`` alone
-     - the AXI slave, the configuration decode and its outstanding requests,
-       the top registers (``PORT_ENABLE``, ``PORT_RATE``, ``PORT_BURST``)
-     - everything else, including the profiles, child lists and group
-       registers
-
-From four cycles after ``rst_n`` is first sampled low until its pipelined copy
-has released the far slice, ``qm_event_ready`` and ``qm_cmd_valid`` are low, no request is issued, and the AXI slave completes each outstanding access with SLVERR and
-accepts no new one. After ``rst_n`` rises, each slice clears its memories in a
-sweep of 256 cycles (node-state dynamic fields, link words, slot words), and
-``qm_event_ready`` stays low until every slice has finished. Then the
-queue-manager resynchronization starts (below).
-
-While ``axi_reset_n`` is low the AXI slave holds ``axi_awready``,
-``axi_wready`` and ``axi_arready`` low and its valid outputs low. A slice
-response whose tag predates the configuration reset is dropped.
-
-Decision phase
---------------
-
-Each slice and the top's port level hold a phase register that ``rst_n``
-starts at 0 and that toggles every cycle. Phase 0 is the even phase. The port
-level issues a request to a slice only in the even phase, so a slice accepts
-at most one request every two cycles.
+verify the block from it. The field widths and units are derived in the
+specification, section *Field widths*.
 
 Top-level ports
 ---------------
 
 .. list-table::
    :header-rows: 1
+   :widths: 30 6 6 10 48
 
    * - Port
      - Dir
@@ -73,7 +23,7 @@ Top-level ports
    * - ``clk``
      - in
      - 1
-     - 
+     -
      - core clock, 1.15 GHz
    * - ``rst_n``
      - in
@@ -84,22 +34,22 @@ Top-level ports
      - in
      - 1
      - ``clk``
-     - high in every other cycle; enables the configuration clock
+     - high in every other cycle, enables the configuration clock
    * - ``scan_en``
      - in
      - 1
      - ``clk``
-     - scan shift enable; 0 in functional mode
+     - scan shift enable, 0 in functional mode
    * - ``scan_in``
      - in
      - 28
      - ``clk``
-     - scan chain inputs (4 per slice, 4 for the top)
+     - scan chain inputs, bits [4s+3:4s] for slice *s*, [27:24] for the top
    * - ``scan_out``
      - out
      - 28
      - ``clk``
-     - scan chain outputs
+     - scan chain outputs, numbered as ``scan_in``
    * - ``qm_event_valid``
      - in
      - 2
@@ -109,18 +59,18 @@ Top-level ports
      - out
      - 2
      - ``clk``
-     - backlog event word accepted
+     - backlog event word taken
    * - ``qm_event_data``
      - in
      - 128
      - ``clk``
-     - word *i* in bits [64i+63:64i]; each word holds two records, record 0 in
-       bits [31:0]
+     - word *i* in bits [64i+63:64i], two records a word, record 0 in bits
+       [31:0] of the word
    * - ``qm_resync``
      - out
      - 1
      - ``clk``
-     - high from ``rst_n`` until the resynchronization end marker
+     - resynchronization with the queue manager under way
    * - ``qm_cmd_valid``
      - out
      - 3
@@ -130,7 +80,7 @@ Top-level ports
      - in
      - 3
      - ``clk``
-     - dequeue command accepted
+     - dequeue command taken
    * - ``qm_cmd_data``
      - out
      - 144
@@ -145,52 +95,74 @@ Top-level ports
      - in
      - 96
      - ``clk``
-     - port *p* in bits [16p+15:16p]: bytes of buffer returned
+     - port *p* in bits [16p+15:16p], bytes of buffer returned
    * - ``mac_credit_resync``
      - out
      - 6
      - ``clk``
-     - high from ``rst_n`` until the MAC's resynchronization end word
+     - resynchronization with the MAC of port *p* under way
    * - ``axi_reset_n``
      - in
      - 1
      - ``clk_cfg``
      - configuration reset, active low, synchronous
-   * - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[19:0]``, ``axi_awprot[2:0]``
-     - 
-     - 
+   * - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[19:0]``,
+       ``axi_awprot[2:0]``
+     -
+     -
      - ``clk_cfg``
      - AXI4-Lite write address
-   * - ``axi_wvalid``, ``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``
-     - 
-     - 
+   * - ``axi_wvalid``, ``axi_wready``, ``axi_wdata[31:0]``,
+       ``axi_wstrb[3:0]``
+     -
+     -
      - ``clk_cfg``
      - AXI4-Lite write data
    * - ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``
-     - 
-     - 
+     -
+     -
      - ``clk_cfg``
      - AXI4-Lite write response
-   * - ``axi_arvalid``, ``axi_arready``, ``axi_araddr[19:0]``, ``axi_arprot[2:0]``
-     - 
-     - 
+   * - ``axi_arvalid``, ``axi_arready``, ``axi_araddr[19:0]``,
+       ``axi_arprot[2:0]``
+     -
+     -
      - ``clk_cfg``
      - AXI4-Lite read address
-   * - ``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]``, ``axi_rresp[1:0]``
-     - 
-     - 
+   * - ``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]``,
+       ``axi_rresp[1:0]``
+     -
+     -
      - ``clk_cfg``
      - AXI4-Lite read data
 
-All valid/ready interfaces follow the AXI rule: a transfer happens in a cycle
-in which both are high, and a valid, once high, stays high with its data
-unchanged until the transfer.
+The valid/ready interfaces follow the AXI rule. A transfer happens in a
+cycle in which both are high, and a valid, once high, stays high with its data
+unchanged until the transfer. ``qm_event_ready[1]`` is high only while
+``qm_event_ready[0]`` is high.
 
-Backlog record (32 bits)
-------------------------
+Clocks
+------
 
-.. list-table::
+All logic runs on the core clock ``clk`` (870 ps). The configuration clock
+``clk_cfg`` is ``clk`` gated by a register that samples ``cfg_phase``.
+``clk_cfg`` has a rising edge at a rising edge of ``clk`` when ``cfg_phase``
+was high at the previous rising edge of ``clk``. The chip's clock divider
+drives ``cfg_phase`` high in every other core cycle, so ``clk_cfg`` runs at
+half the core rate (1.74 ns) in phase with the AXI master's clock. No reset
+touches this path, so ``clk_cfg`` runs through either reset.
+
+Each slice and the top's port level hold a decision phase register, which
+``rst_n`` sets to 0 and which toggles in every cycle. The port level issues a
+request to a slice only in phase 0, so a slice takes at most one request
+every two cycles.
+
+Backlog records
+---------------
+
+.. list-table:: Backlog record, 32 bits
    :header-rows: 1
+   :widths: 12 14 74
 
    * - Bits
      - Field
@@ -201,11 +173,11 @@ Backlog record (32 bits)
        marker, 3 empty slot (ignored)
    * - [29:27]
      - port
-     - 0 to 5; 6 and 7 are ignored
+     - 0 to 5, records for ports 6 and 7 are ignored
    * - [26:16]
      - session
-     - session within the port, 0 to 2 x ``SUBSCRIBERS`` - 1; higher values
-       are ignored
+     - session within the port, 0 to 2 x ``SUBSCRIBERS`` - 1, records for
+       higher sessions are ignored
    * - [15:14]
      - class
      - 0 to 3
@@ -214,36 +186,27 @@ Backlog record (32 bits)
      - head-of-line packet length in bytes, 1 to 16,383
 
 Session *t* belongs to subscriber *t* / 2. Subscriber *s* belongs to access
-group *s* / (``SUBSCRIBERS`` / 16).
+group *s* / (``SUBSCRIBERS`` / 16). ``SUBSCRIBERS`` is 128 in all slices of
+the block, so a port has 256 sessions and a group 8 subscribers.
 
 The queue manager sends a backlog record when a class queue becomes
 backlogged, and after each dequeue command for a class only while that queue
-is still backlogged. A backlog record sets the class's backlog bit and its
-head length. A command clears the class's backlog bit. A class therefore has
-at most one command in flight, and a backlog record for a class whose bit is
-already set is a protocol error (the record overwrites the length).
+is still backlogged. A backlog record writes the class's head length and then
+sets its backlog bit. A command clears the class's backlog bit. A class
+therefore has at most one command in flight. A backlog record for a class
+whose bit is already set is a protocol error, and the record overwrites the
+length.
 
-Records of one word are taken in order, record 0 first; two words of one
-cycle are taken word 0 first. Records for one session are applied in the order
-taken, so two records for one session in one word both take effect.
+Records of one word are taken in order, record 0 first, and the two words of
+one cycle are taken word 0 first. Records for one session are applied in the
+order taken, so two records for one session in one word both take effect.
 
-Resynchronization with the queue manager
-----------------------------------------
+Dequeue commands
+----------------
 
-``qm_resync`` rises four cycles after ``rst_n`` is first sampled low (the
-reset is registered at its pin and pipelined) and stays high until the block
-takes an end marker. While it is high, the block discards backlog records until it has
-taken a start marker, then applies backlog records, and issues no request on
-any port until the end marker. The queue manager answers a rising
-``qm_resync`` by sending a start marker, one backlog record for each
-backlogged class of the block, and an end marker. A marker's other fields are
-ignored, and markers outside a resynchronization are ignored.
-
-Dequeue command (48 bits)
--------------------------
-
-.. list-table::
+.. list-table:: Dequeue command, 48 bits
    :header-rows: 1
+   :widths: 12 14 74
 
    * - Bits
      - Field
@@ -270,47 +233,126 @@ Dequeue command (48 bits)
      - group
      - access group of the subscriber
    * - [2:0]
-     - 
+     -
      - 0
 
-Lane *k* carries the commands of slices 2k and 2k+1. Commands of one slice
-leave in the order of its decisions. The order between the two slices of a
+Lane *k* carries the commands of ports 2k and 2k+1. Commands of one port
+leave in the order of its decisions, and the order between the two ports of a
 lane is free.
 
-Credit returns and MAC resynchronization
-----------------------------------------
+Credit returns
+--------------
 
 Each port holds a credit count in bytes, the free space of its MAC's buffer.
-A command for the port subtracts its length, and each credit word adds its
-value. The port level requests a decision only while the count is above zero,
-so the count can go below zero by the commands in flight (at most seven of
-16,383 bytes, so never below -114,680). A credit word has no ready and is
-always taken, except during a core reset, when it is lost.
+A credit word adds its value, and a command for the port subtracts its
+length. A credit word has no ready and is always taken. It is lost during a
+core reset and dropped at the start of a MAC resynchronization (below). A
+credit word sampled at the pins at edge C is counted at edge C + 2, and the
+port's request register can rise at edge C + 3 at the earliest. A command is
+charged when it enters the command merge, one cycle before it can reach the
+boundary.
 
-``mac_credit_resync[p]`` is low during a core reset and rises in the first
-cycle after the port level leaves reset. It stays high until the port has
-taken two credit words of value 0. While it is high the count starts at 0, credit words are dropped until the
-first word of value 0, words after it add their value, and the second word of
-value 0 ends the resynchronization. The port issues no request until then.
-The MAC answers a rising ``mac_credit_resync`` by stopping its ordinary
-returns, sending one word of value 0, waiting until its buffer has drained,
-returning its whole buffer size in one or more words, and sending a second
-word of value 0. A word of value 0 outside a resynchronization is
-ignored.
+The port level requests a decision only while the count is above zero. Up to
+seven requests of a port can be made before the first of their charges is
+seen, so the count can go below zero by at most seven commands of 16,383
+bytes, to 1 - 7 x 16,383 = -114,680.
+
+Scheduling rules
+----------------
+
+A session is *backlogged* when any of its four backlog bits is set. A bucket
+is *open* when its token count is zero or more after refill. A node is
+*enabled* when its enable bit (group register, subscriber and session bits of
+the child word) is set.
+
+Passes
+   A slice answers a request with the committed pass if any session is
+   committed-eligible, else with the excess pass, else with no command.
+
+   In the committed pass the session must be backlogged and enabled, its
+   committed and peak buckets open, and its subscriber's and group's
+   committed and peak buckets open. A committed decision charges the head
+   length to all six buckets.
+
+   In the excess pass the session must be backlogged and enabled with its
+   peak bucket open and its subscriber's and group's peak buckets open, and
+   the session, the subscriber and the group must each have an excess weight
+   above 0. An excess decision charges only the three peak buckets.
+
+Choice
+   The committed pass picks sessions by round robin over the session indexes.
+   The excess pass picks a group by deficit round robin with a quantum of 64
+   bytes times its weight, then a subscriber of that group, then one of its
+   two sessions, each in the same way.
+
+   In either pass the class is drawn among the backlogged classes with
+   probability proportional to their class weights, within 1/256. Classes of
+   weight 0 are drawn, with equal probability, only when no backlogged class
+   of the session has a weight above 0.
+
+Refill and parking
+   A bucket gains its rate in each tick of 16 cycles and is capped at its
+   burst. The refill is computed when the node is read, and less than one
+   byte per bucket is lost at each refill. A bucket that a charge leaves
+   below zero closes, and its node parks in the timing wheel until the refill
+   brings it back to zero or more. A bucket never reopens early, and it
+   reopens at most 1/8 of its wait plus one tick late while the wheel's walk
+   keeps up with the ticks. A wait is held below 2^23 ticks. A bucket that
+   reopens still in debt is closed again by the next decision on it, which
+   is declined and issues no command.
+
+   A rate of 0 means that the bucket is never refilled. A bucket of rate 0
+   that goes below zero stays closed until a ``NODE`` write presets it to
+   zero or more.
+
+   Every 65,536 cycles a slice takes one decision slot without a command to
+   refill and restamp one session and its subscriber, so ``req_ready`` falls
+   for that slot.
+
+Decisions in flight
+   Decisions in flight do not yet see each other's charges in their search,
+   so a node can be charged by up to three more decisions after its bucket
+   closes. Over any interval a node sends at most its rate times the interval
+   plus its burst plus four packets.
+
+Port level
+   A port requests a decision only in phase 0, and only while the port is
+   enabled, its credit count is above zero, its port shaper is open, neither
+   resynchronization of that port is under way and the slice is ready. The
+   port shaper refills ``PORT_RATE`` every 16 cycles on a tick of its own,
+   which is not aligned with the slices' ticks.
 
 Configuration registers
 -----------------------
 
-The AXI4-Lite slave decodes byte addresses of 20 bits, 32-bit words, and
-ignores ``axi_awprot``, ``axi_arprot`` and ``axi_wstrb`` (every write is a
-full word). An access to an address that holds no register completes with
-SLVERR, and such a read returns 0. Bits [19:17] select the region: 0 the top,
-1 to 6 slice 0 to 5. Region 7 is unmapped.
+The AXI4-Lite slave decodes byte addresses of 20 bits into 32-bit words. It
+ignores address bits [1:0], ``axi_awprot``, ``axi_arprot`` and ``axi_wstrb``,
+so each write is a full word. It serves one access at a time, and a read and
+a write that wait together are served in turn. Bits [19:17] select the
+region: 0 the top, 1 to 6 slice 0 to 5, 7 unmapped.
+
+.. list-table:: AXI responses
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Access
+     - Response
+   * - mapped register or table word
+     - OKAY
+   * - write to a read-only top register (``ID``, ``STATUS``,
+       ``PORT_CREDIT``)
+     - OKAY, the write is ignored
+   * - unmapped word of region 0 or of a slice, or any word of region 7
+     - SLVERR, a read returns 0
+   * - any access while the core is in reset
+     - SLVERR, a read returns 0
 
 Top registers (region 0)
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
+   :widths: 16 16 8 14 46
 
    * - Address
      - Name
@@ -330,9 +372,9 @@ Top registers (region 0)
    * - 0x00008
      - ``STATUS``
      - RO
-     - 
-     - [0] ``qm_resync``, [6:1] ``mac_credit_resync``, [12:7] slice sweep in
-       progress, [13] core reset in progress
+     -
+     - [0] ``qm_resync``, [6:1] ``mac_credit_resync``, [12:7] slice sweep
+       under way, [13] core reset under way
    * - 0x00040 + 16p
      - ``PORT_RATE``
      - RW
@@ -342,22 +384,28 @@ Top registers (region 0)
      - ``PORT_BURST``
      - RW
      - 0
-     - port *p* shaper burst, 10 bits, in 64-byte units
+     - port *p* shaper burst, 10 bits, 64-byte units
    * - 0x00048 + 16p
      - ``PORT_CREDIT``
      - RO
-     - 
-     - port *p* credit count, signed, bytes
+     -
+     - port *p* credit count in bytes, 24 bits signed, read sign-extended
 
-A port rate of 0 turns the port shaper off (no limit). Top registers hold their
-value through ``rst_n`` and are cleared by ``axi_reset_n``.
+A port rate of 0 turns the port shaper off, so the port is not limited. The
+top registers keep their value through ``rst_n`` and are cleared by
+``axi_reset_n``. ``STATUS`` and ``PORT_CREDIT`` return values one or two core
+cycles old. A slice counts as sweeping in ``STATUS`` from the core reset
+until it is first ready for a request. ``STATUS``\ [13] always reads 0,
+because an access during a core reset gets SLVERR.
 
 Slice registers and tables (regions 1 to 6)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A slice's word address is bits [16:2] of the byte address within its region.
 
 .. list-table::
    :header-rows: 1
+   :widths: 18 18 8 56
 
    * - Word address
      - Name
@@ -366,7 +414,8 @@ A slice's word address is bits [16:2] of the byte address within its region.
    * - 0x0000
      - ``SLICE_STATUS``
      - RO
-     - [0] sweep in progress, [1] wheel park queue overflowed since reset
+     - [0] sweep under way, [1] wheel park queue overflowed since the core
+       reset
    * - 0x0040 + 4g
      - ``GROUP_CRATE``
      - RW
@@ -382,7 +431,7 @@ A slice's word address is bits [16:2] of the byte address within its region.
    * - 0x0043 + 4g
      - ``GROUP_WEIGHT``
      - RW
-     - [3:0] excess weight (0 never served in the excess pass), [4] enable
+     - [3:0] excess weight (0 is not served in the excess pass), [4] enable
    * - 0x1000 + 2p, + 1
      - ``PROFILE[p]``
      - RW
@@ -394,24 +443,29 @@ A slice's word address is bits [16:2] of the byte address within its region.
    * - 0x4000 + 2n, + 1
      - ``NODE[n]``
      - RW
-     - node-state low word of node *n*: subscribers are nodes 0 to
-       ``SUBSCRIBERS`` - 1, session *t* is node ``SUBSCRIBERS`` + *t*
+     - node-state low word of node *n*, where subscribers are nodes 0 to
+       ``SUBSCRIBERS`` - 1 and session *t* is node ``SUBSCRIBERS`` + *t*
 
-Group registers, profiles and child lists have no reset: they keep their
+Group registers, profiles and child lists have no reset. They keep their
 content through either reset and hold random values at power-up, so software
-writes every group register, profile and child word that a backlogged session
-will use before the queue manager reports it.
+writes each group register, profile and child word that a backlogged
+session will use before the queue manager reports it. A write to any of a
+group's four registers restarts the group's two buckets at zero tokens,
+which is open. The slice's periodic refresh also refills nodes that software
+has not configured, and their tokens are then arbitrary, so write a node's
+child word and profiles, or preset it through ``NODE``, before it is
+used.
 
-A 64-bit word is written as two word writes: the low half (even address) is
+A 64-bit word is written as two word writes. The low half (even address) is
 held in the slice's staging register, and the write of the high half (odd
 address) writes both halves at once. A read of either half reads the memory.
-Every access to a profile, child word or node word takes one decision slot of
-the slice, so it lands in order with the decisions around it.
+A slice takes one configuration access at a time. Each access to a profile,
+child word or node word takes one decision slot of the slice, so it lands in
+order with the decisions around it.
 
-Rate profile word
-
-.. list-table::
+.. list-table:: Rate profile word
    :header-rows: 1
+   :widths: 15 85
 
    * - Bits
      - Field
@@ -424,15 +478,12 @@ Rate profile word
    * - [63:54]
      - peak burst, 64-byte units
 
-The rate unit is 1/4096 byte per tick of 16 core cycles, about 140.4 kb/s;
-the largest rate is about 589 Gb/s. A rate of 0 means that the bucket is never
-refilled. A profile's burst must not exceed what its rate refills in half the
-timestamp range (2^23 ticks, 117 ms); this is not checked.
+The rate unit is 1/4096 byte per tick of 16 core cycles, about 140.4 kb/s,
+and the largest rate is about 588.8 Gb/s.
 
-Child-list word of subscriber *s* (sessions A = 2s and B = 2s+1)
-
-.. list-table::
+.. list-table:: Child-list word of subscriber *s* (sessions A = 2s, B = 2s+1)
    :header-rows: 1
+   :widths: 15 85
 
    * - Bits
      - Field
@@ -461,10 +512,9 @@ Child-list word of subscriber *s* (sessions A = 2s and B = 2s+1)
    * - [63]
      - 0
 
-Node-state low word (as read and written through ``NODE[n]``)
-
-.. list-table::
+.. list-table:: Node-state low word, as read and written through ``NODE[n]``
    :header-rows: 1
+   :widths: 15 85
 
    * - Bits
      - Field
@@ -475,54 +525,20 @@ Node-state low word (as read and written through ``NODE[n]``)
    * - [59:36]
      - refill timestamp, ticks
    * - [63:60]
-     - flags (read only)
+     - reserved, read as 0
 
 A write to ``NODE[n]`` presets the two token counts and sets the timestamp to
-the current tick; the flags and the timestamp field of the written data are
-ignored. A node whose tokens the preset makes non-negative becomes eligible at
-once, and one whose tokens it makes negative is parked.
-
-Scheduling rules
-----------------
-
-A session is *backlogged* when any of its four backlog bits is set. A bucket
-is *open* when its token count is zero or more after refill. A node is
-*enabled* when its enable bit (group register, subscriber and session bits of
-the child word) is set.
-
-- Committed pass: the session must be backlogged and enabled, its committed
-  and peak buckets open, and its subscriber's and group's committed and peak
-  buckets open. A committed decision charges the head length to all six
-  buckets.
-- Excess pass: the session must be backlogged and enabled with its peak
-  bucket open and its subscriber's and group's peak buckets open, and every
-  level must have an excess weight above 0. An excess decision charges only
-  the three peak buckets.
-- A slice answers a request with the committed pass if any session is
-  committed-eligible, else with the excess pass, else with no command.
-- The committed pass picks sessions by round robin over the session indexes.
-  The excess pass picks a group by deficit round robin with quantum
-  64 bytes times its weight, then a subscriber of that group, then one of its
-  two sessions, each in the same way.
-- In either pass the class is drawn among the backlogged classes with
-  probability proportional to their class weights; classes of weight 0 are
-  drawn only when no backlogged class has a weight above 0.
-- A bucket that a charge leaves below zero closes, and its node parks in the
-  timing wheel until the refill brings it back to zero or more. The node
-  wakes at most 1/8 of its wait late; the refill at wake is exact.
-- Decisions in flight do not yet see each other's charges in their search,
-  so a node can be charged by up to three more decisions after its bucket
-  closes. Over any interval a node sends at most its rate times the interval
-  plus its burst plus four packets.
-- The port level requests only while the port is enabled, its credit count is
-  above zero, its shaper bucket is open, no resynchronization is under way,
-  and the slice is ready.
+the current tick. The timestamp and reserved fields of the written data are
+ignored. A bucket that the preset leaves at zero or more opens at once, and
+one that it leaves below zero closes and parks. A read returns the word as
+the decisions before it left it, without a refill.
 
 Where requests meet
 -------------------
 
 .. list-table::
    :header-rows: 1
+   :widths: 35 65
 
    * - Requests
      - Outcome
@@ -533,22 +549,117 @@ Where requests meet
        has left the slice's decision stage.
    * - Two records for one session
      - Both take effect, in the order taken.
-   * - A configuration write and a decision on one node
-     - The write takes a decision slot and is ordered with decisions; the
-       decision before it is charged first.
+   * - A configuration access and a decision on one node
+     - The access takes a decision slot and is ordered with the decisions.
+       A ``NODE`` write replaces what the decisions before it wrote, and the
+       decisions after it see the preset.
+   * - A ``NODE`` write to a parked bucket
+     - The preset decides whether the bucket is open at once. The bucket's
+       wheel entry stays in its list and opens the bucket when it comes due.
+       A bucket still in debt then is closed again by the next decision on
+       it, which is declined.
+   * - A ``CHILD`` write that disables a session or subscriber with backlog
+     - The node's buckets close without a wheel entry and it issues no
+       command until a ``CHILD`` write enables it again, which opens them.
+   * - A ``CHILD`` or ``PROFILE`` write during traffic
+     - Decisions after the write's slot use the new word.
+   * - A ``GROUP_*`` write during traffic
+     - The group's two buckets restart at zero tokens (open), and the new
+       rate and burst apply from the next refill.
+   * - ``PORT_ENABLE`` cleared with decisions in flight
+     - The port makes no new request. Commands already requested still
+       leave.
    * - A park and a walk on one slot
-     - A node is always parked into a slot later than the one being walked,
-       so a walk never meets a park on its own slot.
+     - A bucket is always parked into a slot later than the one being
+       walked, so a walk does not meet a park on its slot.
    * - Two ports' records in one cycle
-     - Each slice takes one record a cycle; the order between slices is free.
+     - Each slice takes one record a cycle, and the order between slices is
+       free.
    * - A command and a credit word on one port in one cycle
      - Both are counted in that cycle.
+
+Resets
+------
+
+Both resets are active low and synchronous. ``rst_n`` is sampled on ``clk``
+and ``axi_reset_n`` on ``clk_cfg``. Either may be asserted alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 48 36
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - ``rst_n`` alone
+     - backlog bits, eligibility, the wheel, node-state tokens, timestamps
+       and excess deficits (by the sweep, tokens 0), group tokens (0),
+       round-robin state, port credit counts and port shapers, the queues of
+       the event router and the command merge, requests and commands in
+       flight
+     - rate profiles, child lists, group registers, the top registers, the
+       AXI slave's state
+   * - ``axi_reset_n`` alone
+     - the AXI slave, the configuration decode and the top registers
+       (``PORT_ENABLE``, ``PORT_RATE``, ``PORT_BURST``)
+     - everything else, including the profiles, child lists and group
+       registers
+
+``rst_n`` passes a pipeline of three registers before it reaches the slices
+and the top's logic, so the ports follow it four cycles late. From four
+edges after ``rst_n`` is first sampled low, ``qm_event_ready``,
+``qm_cmd_valid``, ``mac_credit_resync`` and the requests are low and
+``qm_resync`` is high. While the core is in reset, and until the pipeline
+has released it, the AXI slave completes each outstanding access with SLVERR
+and takes no new one.
+
+After the release each slice clears its memories in a sweep of 256 cycles
+(node-state tokens and timestamps, link words, slot words), and
+``qm_event_ready`` stays low until all slices have finished. The
+resynchronizations then start.
+
+While ``axi_reset_n`` is low the AXI slave holds ``axi_awready``,
+``axi_wready``, ``axi_arready`` and its valid outputs low. A slice access
+that was passed to a slice before the reset still completes in the slice,
+and its response is dropped because its tag predates the reset.
+
+Resynchronization
+-----------------
+
+After a core reset the block has lost its backlog bits and credit
+counts. It rebuilds them from the queue manager and the MACs.
+
+Queue manager
+   ``qm_resync`` is high from the core reset until the block takes an end
+   marker. While it is high, the block discards backlog records until it has
+   taken a start marker, then applies backlog records, and issues no request
+   on any port until the end marker. The queue manager answers a rising
+   ``qm_resync`` by sending a start marker, one backlog record for each
+   backlogged class of the block, and an end marker. A marker's other fields
+   are ignored, and markers outside a resynchronization are ignored.
+
+MAC
+   ``mac_credit_resync[p]`` is low during a core reset, rises in the first
+   cycle after the port level leaves reset, and stays high until port *p* has
+   taken two credit words of value 0. While it is high the count starts at 0,
+   credit words are dropped until the first word of value 0, the words after
+   it add their value, and the second word of value 0 ends the
+   resynchronization. The port issues no request until then. The MAC answers
+   a rising ``mac_credit_resync`` by stopping its ordinary returns, sending
+   one word of value 0, waiting until its buffer has drained, returning its
+   whole buffer size in one or more words, and sending a second word of
+   value 0. Returns that were already on the way when ``mac_credit_resync``
+   rose are dropped with the others before the first word of value 0, and
+   credit words that arrive during a core reset are lost. Neither matters,
+   because the MAC then returns its whole buffer. A word of value 0 outside a
+   resynchronization is ignored.
 
 Slice ports
 -----------
 
 .. list-table::
    :header-rows: 1
+   :widths: 40 12 12 36
 
    * - Port
      - Dir
@@ -557,36 +668,43 @@ Slice ports
    * - ``clk``, ``rst_n``
      - in
      - 1
-     - core clock; the slice's copy of the pipelined core reset
+     - core clock, the slice's copy of the pipelined core reset
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 4, 4
-     - scan
+     - scan, connected after synthesis
    * - ``evt_valid``, ``evt_ready``, ``evt_data``
      - in, out, in
      - 1, 1, 32
-     - one backlog record a cycle (kind 0 only; port field ignored)
+     - one backlog record a cycle (kind 0 only, port field ignored)
    * - ``req_valid``, ``req_ready``
      - in, out
      - 1, 1
-     - a decision request, even phase only
+     - a decision request, phase 0 only
    * - ``cmd_valid``, ``cmd_ready``, ``cmd_data``
      - out, in, out
      - 1, 1, 48
-     - dequeue commands (port field 0; the top fills it)
+     - dequeue commands (port field 0, filled by the top)
    * - ``cfg_req_valid``, ``cfg_req_ready``
      - in, out
      - 1, 1
      - configuration request
-   * - ``cfg_req_write``, ``cfg_req_addr``, ``cfg_req_wdata``, ``cfg_req_tag``
+   * - ``cfg_req_write``, ``cfg_req_addr``, ``cfg_req_wdata``,
+       ``cfg_req_tag``
      - in
      - 1, 15, 32, 4
      - write or read, slice word address, data, tag
-   * - ``cfg_rsp_valid``, ``cfg_rsp_data``, ``cfg_rsp_error``, ``cfg_rsp_tag``
+   * - ``cfg_rsp_valid``, ``cfg_rsp_data``, ``cfg_rsp_error``,
+       ``cfg_rsp_tag``
      - out
      - 1, 32, 1, 4
      - response, always taken
 
-``req_ready`` is high only when the slice has room in its command queue for
-every decision in flight plus one, so a slice never stalls its decision
-pipeline; ``cmd_ready`` low only fills that queue.
+``req_valid`` is a one-cycle pulse in phase 0, not a held valid. A request
+that meets ``req_ready`` low is dropped. It costs nothing and is not
+repeated, and the port level asks again in a later phase 0. ``req_ready`` is
+high only while the slice has room in its command queue for every decision
+in flight plus one, so ``cmd_ready`` low never stalls the decision pipeline,
+only while its park queue has room for their parks, and not while a
+configuration access or a refresh waits for a decision slot. The slice raises
+``cmd_valid`` at most nine cycles after the edge that takes the request.

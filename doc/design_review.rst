@@ -1,0 +1,335 @@
+Hearst-HQS design review
+========================
+
+The architecture plan was reviewed before design work began, by hunting for
+cases that break it in ordinary operation, at its limits and mode changes,
+and in its budgets. Each row below is one finding with its failing case, the
+change that followed, and the run that covers it. Rows 1 to 17 are the
+findings against the first plan. Rows 18 to 23 come from a second review of
+the changed plan. Rows 24 to 31 were found while the slice was designed,
+rows 32 and 33 while the testbench was written, and row 34 by the first
+placements.
+
+Runs named ``test=NAME`` are runs of the testbench ``hqs_tb``. A status of
+*test in place* means that the run exists in the testbench and checks the
+case, and the result that follows is that of its latest run on the RTL. A
+run that fails is kept as it is until the design passes it. *Planned* means
+that the test or run does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 31 18 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - 1
+     - A dual-rate session empties its committed bucket and is pushed on
+       one wheel slot, then empties its peak bucket and is pushed on a
+       second. Its single link now points into the second list, and the
+       nodes behind it in the first are lost.
+     - high
+     - A node parks in one list only, at its earliest wake time, and its
+       link word keeps the other bucket's wake time. Replaced by row 18,
+       which gives each bucket a list entry.
+     - ``test=dual_rate``
+     - test in place, fails
+   * - 2
+     - A park needs the due slot's old head, readable at the earliest one
+       cycle after the decision's write-back, so the node-state word
+       cannot hold the link.
+     - high
+     - Parking leaves the decision path. The decision hands the node to the
+       wheel's park queue and its write-back holds no link.
+     - ``test=burst``
+     - test in place, fails
+   * - 3
+     - With one-packet buckets each decision parks a session and its
+       subscriber, four accesses of one slot macro in two cycles.
+     - high
+     - The 768 slot words are interleaved over three macros, parks go
+       through a queue, and the head is forwarded between pushes to one
+       slot: about 1.5 parks a cycle against at most one. The wheel as
+       built takes one operation a cycle (row 30).
+     - ``test=park_heavy``
+     - test in place, fails
+   * - 4
+     - Decisions on the nodes of one bank keep its low macro busy in every
+       cycle, so a walk that reads node state never progresses.
+     - high
+     - Wheel links move to six link memories (``fakeram7_256x34``), one
+       beside each bank, which decisions do not use. The block has 144
+       SRAMs.
+     - ``test=burst``, ``test=one_bank``
+     - test in place, fails on the rate
+   * - 5
+     - Four head lengths in the high word leave two buckets, a deficit, a
+       profile index and a link for the low word: 67 bits before the
+       timestamp.
+     - high
+     - Links leave node state (row 4) and the session's profile index moves
+       to the child-list word. Field widths and the wrap rule are derived in
+       the specification.
+     - model cases at the largest burst, rate and length, a node idle past
+       the wrap
+     - test in place for the largest values, fails; the wrap is not run
+   * - 6
+     - Two records for one session in one word: the second reads the high
+       word before the first writes it and restores an old head length.
+     - high
+     - The event intake forwards its pending high word by session index.
+     - ``test=one_bank`` (scoreboard checks every charged length)
+     - test in place, passes
+   * - 7
+     - If more than a third of dequeues empty their queue, the records
+       exceed the four slots a cycle.
+     - high
+     - The queue manager sends a record after a dequeue only while the
+       queue is still backlogged, at most one record per packet.
+     - ``test=single_packet``
+     - test in place, passes
+   * - 8
+     - A request in an odd cycle puts one decision's write-back and the
+       next one's read on one bank, or costs a cycle of latency.
+     - medium
+     - The slices and the port level share a decision phase started by
+       ``rst_n``, and requests are issued in the even phase only.
+     - ``test=latency`` with credit returns in odd cycles
+     - test in place, passes
+   * - 9
+     - One dequeue in flight per class gives one class about 44 Gb/s at
+       68-byte packets.
+     - medium
+     - None, because the memories hold one head length per class. Full rate
+       needs about ten backlogged classes in at least three sessions.
+     - ``test=single_packet`` (one class and ten)
+     - test in place, passes
+   * - 10
+     - A masked node stays masked until its charge lands, so one session
+       gets a decision every six cycles and 3:1 weights are served 1:1.
+     - medium
+     - Only the picked class is masked. A repeat pick uses the forwarded
+       charge, and the overshoot is bounded.
+     - ``test=weights``
+     - test in place, fails
+   * - 11
+     - A core reset alone clears 3,000 backlog bits that the queue manager
+       never reports again.
+     - high
+     - ``qm_resync`` is raised after a core reset until the queue manager
+       has sent one record per backlogged queue (row 22).
+     - ``test=core_reset``
+     - test in place, the run fails on the credit count
+   * - 12
+     - A configuration write to node state puts back tokens read before a
+       decision's write-back.
+     - high
+     - A configuration access to node state takes a decision slot under the
+       same forwarding and changes only configuration fields.
+     - ``test=cfg_traffic``
+     - test in place, passes
+   * - 13
+     - An internal phase register cannot be reset either way: closed stops
+       the configuration clock during reset, open clocks the AXI slave at
+       the core rate.
+     - high
+     - ``cfg_phase`` is an input from the chip's divider, registered on
+       ``clk`` to enable the gate. No reset touches the clock path.
+     - ``test=cfg_reset``, ``test=core_reset``, four-state reset check
+     - tests in place, four-state check fails
+   * - 14
+     - A configuration reset while a slice read is pending hands the stale
+       response to the next read.
+     - medium
+     - Configuration requests carry a tag, and the top drops a response
+       whose tag predates the reset.
+     - ``test=cfg_reset``
+     - test in place, passes
+   * - 15
+     - 11,000 scan flops take 4,010 of the planned 6,600 um2 of cells, and
+       growth to routing puts the slice at 65 to 68%.
+     - medium
+     - Up to 8,000 um2 of cells, slices of 196 by 177 um, a 24 um strip and
+       a die of about 1,230 by 205 um.
+     - first synthesis and placement of the slice
+     - run, slice at 86%, fails
+   * - 16
+     - ``rst_n`` has about 370 ps inside the block and 400 to 750 ps of wire
+       to slice 5.
+     - medium
+     - ``rst_n`` is registered at its pin and pipelined with equal depth to
+       every slice. The readys stay low until the last stage releases.
+     - placed timing of the reset paths at the slow corner
+     - planned
+   * - 17
+     - In the excess pass the session is known only from the child-list
+       word, so its read falls in an odd cycle.
+     - medium
+     - Both sessions of the chosen subscriber are read in the node-state
+       stage, from two different banks.
+     - ``test=latency`` in the excess pass
+     - test in place, passes
+   * - 18
+     - A session parked on its committed bucket (1.2 ms wait at 10 Mb/s)
+       empties its peak bucket, whose wait is 12 us. With one link per node
+       it can only be parked once, so the peak bucket wakes 1.2 ms late.
+     - high
+     - Each node has two list entries, one per bucket, with two links and
+       two parked flags in its link word. Each entry wakes only its
+       bucket.
+     - ``test=dual_rate``
+     - test in place, fails
+   * - 19
+     - The wheel lists live in SRAM, which a core reset does not clear. Old
+       links and slot heads wake stale nodes and corrupt the new lists.
+     - high
+     - Each slice clears its link, slot and node-state dynamic words in a
+       sweep of 256 cycles after each core reset. The readys stay low
+       until it ends.
+     - ``test=core_reset``
+     - test in place, the run fails on the credit count
+   * - 20
+     - With all traffic in one session bank, each decision reads its high
+       macro and each following record reads and writes it: three accesses
+       in two cycles.
+     - high
+     - A buffer keeps the high words read by recent decisions, so the
+       record that follows a dequeue needs only a write.
+     - ``test=one_bank``
+     - test in place, passes
+   * - 21
+     - After a core reset the port's credit count is zero while the MAC
+       still holds data, so the port either overruns the MAC or stops.
+     - high
+     - ``mac_credit_resync`` per port. The MAC drains, returns its whole
+       buffer and then a word of 0, and the port holds requests until that
+       word (framed by two words of 0 since row 33).
+     - ``test=core_reset``
+     - test in place, fails (credit count above the model)
+   * - 22
+     - The block cannot tell when the queue manager's resynchronization
+       ends, nor which records predate it.
+     - high
+     - ``qm_resync``, with start and end marker records. Records before the
+       start are discarded and requests held until the end.
+     - ``test=core_reset``
+     - test in place, the run fails on the credit count
+   * - 23
+     - A core reset during a configuration access leaves the AXI transfer
+       without a response, and the bus hangs.
+     - high
+     - The AXI slave sees the core reset, completes outstanding accesses
+       with SLVERR and accepts none until the core is ready.
+     - ``test=core_reset``
+     - test in place, the run fails on the credit count
+   * - 24
+     - The profile indexes come from the child-list word, read in the same
+       stage as node state, so the session's profile arrives two stages
+       after node state, too late for the plan's refill stage. One profile
+       macro gives two reads a decision.
+     - high
+     - The first search stage runs in every cycle, so the subscriber is
+       known one stage earlier. The child list is read in cycle 1, the
+       profiles in cycles 2 and 3, and the write-back comes five cycles
+       after the read, with forwarding from the two previous decisions.
+     - ``test=latency``, ``test=workload``
+     - test in place, ``workload`` fails
+   * - 25
+     - Committed 0.3 byte a tick and peak 10 bytes a tick with one decision
+       every tick: the committed refill rounds to 0 each time while the peak
+       refill moves the shared timestamp, so the committed bucket never
+       refills.
+     - high
+     - A refill is credited to both buckets or to neither, and the timestamp
+       moves only with a credited refill.
+     - ``test=dual_rate``
+     - test in place, fails
+   * - 26
+     - A bucket can open while still in debt (a wait beyond the wheel's
+       longest, or a ``NODE`` preset below zero), and charging it sends more
+       than the stated bound.
+     - medium
+     - A decision that finds a needed bucket short in memory is declined,
+       and the bucket is parked again for its debt.
+     - ``test=cfg_traffic`` (presets below zero)
+     - test in place, passes
+   * - 27
+     - A child-list write enables a subscriber whose peak entry is still in
+       a slot list. The next decision closes it and parks the entry again,
+       which cuts the first list.
+     - high
+     - A walk clears the parked bit of each entry it wakes, and a park of an
+       entry whose parked bit is set is dropped.
+     - ``test=cfg_traffic`` (disable and enable during traffic)
+     - test in place, passes
+   * - 28
+     - With the rate rounded to four leading bits, a rate of 9 x 2^k waits
+       9/8 of its time, and a 300-tick wait placed in a medium slot wakes up
+       to 211 ticks late.
+     - medium
+     - The rate is rounded to six leading bits, medium and coarse entries
+       keep a 4-bit fraction of their wake tick and move down one level when
+       their slot is walked.
+     - ``test=dual_rate``, ``test=burst`` (wake by wait / 8)
+     - test in place, fails
+   * - 29
+     - Decisions in flight that each end a turn add a quantum each, so two
+       subscribers weighted 3:1 are served 4:1.
+     - medium
+     - Only the node under its level's pointer earns a quantum.
+     - ``test=weights``
+     - test in place, fails
+   * - 30
+     - With one-packet buckets on every node each decision parks four
+       entries (two buckets of a session and of its subscriber), against one
+       wheel operation a cycle. The park queue overflows.
+     - high
+     - ``req_ready`` also waits for room in the park queue, so no park is
+       lost. The decision rate falls in this case, and the plan's claim of
+       full rate with parks on every decision (row 3) does not hold.
+     - ``test=park_heavy``
+     - test in place, fails
+   * - 31
+     - The excess session needs the subscriber's turn before the session's
+       profile read, and a session's weight is known only from the child
+       word, so a session of weight 0 can be picked again and again.
+     - medium
+     - Both sessions are read on every decision. The session turn bits and
+       the excess bits are kept in flops (1,536).
+     - ``test=weights``
+     - test in place, fails
+   * - 32
+     - A MAC with an empty buffer answers ``mac_credit_resync`` while the
+       block is still in reset, and its credit and its word of 0 are lost.
+       Credit words have no ready, and the MAC cannot see when the reset
+       ends, so the port never leaves resynchronization.
+     - high
+     - ``mac_credit_resync`` is low during a core reset and rises in the
+       first cycle after the port level leaves reset, so the MAC's answer
+       always arrives after the reset.
+     - ``test=core_reset``
+     - test in place, fails (credit count above the model)
+   * - 33
+     - Credit returns already on the wires when ``mac_credit_resync`` rises
+       are counted on top of the MAC's whole-buffer answer, so the count
+       exceeds the buffer (2,135 bytes of credit for a 2,048-byte buffer).
+     - high
+     - The MAC frames its answer by two words of 0. The port drops every
+       word before the first, counts the words between them, and ends the
+       resynchronization at the second.
+     - ``test=core_reset``
+     - test in place, fails (credit count above the model)
+   * - 34
+     - At 512 subscribers the slice synthesizes to 99,450 to 111,341 cells,
+       above the ceiling of 96,000, and does not place in its outline (86%
+       to 104% of its free rows). At 256 it still gives 81,600.
+     - high
+     - The block is built with ``SUBSCRIBERS`` = 128 (8 subscribers a group,
+       256 sessions a port). The memories, the decision rate and the field
+       widths stay as they are, and the capacity of a port falls to 128
+       subscribers.
+     - synthesis and placement of the slice at 128
+     - planned

@@ -1,0 +1,884 @@
+Hearst-HQS specification
+========================
+
+Hearst-HQS is the egress hierarchical QoS scheduler of one packet pipe of the
+broadband network gateway chip. The chip carries four of them. Each one serves
+six 400GbE subscriber ports and is built from six identical port slices
+(``hqs_slice``) and a shared top (``hqs_top``). A slice schedules a tree of
+one port, 16 access groups, ``SUBSCRIBERS`` subscribers, twice as many
+sessions and four classes per session, and issues one dequeue decision every
+two core cycles. At the core clock of 1.15 GHz that is 575 million decisions
+a second per slice. The tree was planned with 512 subscribers a slice. The
+block is built with 128, because the slice at 512 exceeds its cell ceiling
+and its outline (section *Size*). The number of subscribers sets the
+capacity, not the decision rate.
+
+A 400GbE port carries at most 400 Gb/s / ((68 + 20) x 8 bits) = 568 million
+packets a second at 68-byte packets, counting the 20 bytes of preamble and
+inter-frame gap. One decision per two cycles is therefore 1.2% above line rate
+at the smallest packet that the queue manager is expected to report.
+
+The block is built in ASAP7 and closes at 1.15 GHz (870 ps) at the slow
+corner (SS, 0.63 V, 100 C). The ports, formats, registers and rules that you
+see at the boundary are given in the interface document (*Hearst-HQS
+interface*). The micro-architecture of the slice and of the top is given in
+*Port slice micro-architecture* and *Hearst-HQS top*. This document gives the
+plan behind them: the structure, the field widths and their derivation, the
+memories, clocks, floorplan and budgets, and how the design is verified.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Name
+   * - Hardened partition
+     - ``hqs_slice``, placed six times as ``u_slice_0`` to ``u_slice_5``
+   * - Block
+     - ``hqs_top``, which contains the six slices and the shared logic
+   * - Modes
+     - ``func`` (functional) and ``shift`` (scan shift)
+   * - Core clock
+     - port ``clk``, clock ``clk_core``, 870 ps
+   * - Configuration clock
+     - ``clk_cfg``, 1.74 ns, generated inside the top from ``clk``
+   * - Scan clock
+     - port ``clk``, clock ``clk_scan`` in mode ``shift``, 10 ns
+   * - Resets
+     - ``rst_n`` (core) and ``axi_reset_n`` (configuration), both active low
+       and synchronous
+   * - Sizing parameter
+     - ``SUBSCRIBERS`` per slice, 128 as built, 512 planned and the most
+       that the memories hold
+
+Each slice and the top are separate sign-off levels with separate
+constraints and limits. The top is signed off with the slices as placed
+abstracts.
+
+Scheduling tree
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 60
+
+   * - Level
+     - As built
+     - Planned
+     - Where its state is held
+   * - Port
+     - 1
+     - 1
+     - top, in flops: credit count, port shaper, request logic
+   * - Access group
+     - 16
+     - 16
+     - slice, in flops: dual-rate shaper, excess deficit, configuration
+   * - Subscriber
+     - 128
+     - 512
+     - slice, node-state SRAM: dual-rate shaper, excess deficits
+   * - Session
+     - 256
+     - 1,024
+     - slice, node-state SRAM: dual-rate shaper and four head lengths
+   * - Class
+     - 1,024
+     - 4,096
+     - slice, backlog bit in flops, head length in the session's node-state
+       word
+
+Subscriber *s* owns sessions 2\ *s* and 2\ *s* + 1 and belongs to group
+*s* / (``SUBSCRIBERS`` / 16), 8 subscribers a group as built. Each group,
+subscriber and session carries a committed bucket and a peak bucket. The
+port carries one shaper and the credit count of its MAC.
+
+A decision takes one of two passes. The committed pass serves a session
+whose committed and peak buckets are open at all three shaped levels, picking
+sessions by round robin over the session committed bitmap. When no session
+is committed-eligible, the excess pass descends the tree by deficit round
+robin (group, subscriber in the group, session of the subscriber) among the
+nodes whose peak buckets are open, and charges only the peak buckets. In both
+passes the class is drawn among the backlogged classes of the session in
+proportion to their class weights. The exact rules are in the interface
+document, *Scheduling rules*.
+
+Normal operation
+----------------
+
+Backlog events
+~~~~~~~~~~~~~~
+
+The queue manager sends a backlog record when a class queue becomes
+backlogged and, after each dequeue command, one more record only if the queue
+is still backlogged. The record gives the new head length. The event router in
+the top splits the two event words of a cycle into four records and queues
+them by port. Each slice takes one record a cycle, writes the head length into
+the session's high node-state word and then sets the class's backlog bit.
+
+At line rate the block issues 3 commands a cycle (six slices, one every two
+cycles), so it receives at most 3 records a cycle against the 4 record slots
+of the two event words.
+
+Decisions
+~~~~~~~~~
+
+The port level in the top requests a decision for a port in the even phase of
+the decision phase register when the port is enabled, its credit count is
+above zero, its port shaper is open, no resynchronization is under way and the
+slice is ready. The slice searches its bitmaps, reads the child-list word and
+the node-state words of the chosen nodes, draws the class, refills and charges
+the buckets, clears the class's backlog bit and sends the command. The command
+merge in the top forwards it to one of three command lanes. The stage-by-stage
+schedule is in *Port slice micro-architecture*, *Decision pipeline*.
+
+A class has at most one command in flight. Its backlog bit is set again only
+by the queue manager's next record for it, so one class alone gets one
+decision per record loop: the command's way to the boundary, the queue
+manager's latency, and the record's way back to the slice. An early
+estimate put the loop at about 18 cycles plus the queue manager's latency,
+which called for about ten backlogged classes in three sessions. With a
+queue-manager latency of 8 to 11 cycles the testbench measures 29 cycles for
+one class alone and 3.0 cycles per decision with ten classes, so you need
+about 15 backlogged classes a port for one decision every two cycles, and
+more where they are unevenly drawn. The sustained workload uses 22.
+
+Shaping and parking
+~~~~~~~~~~~~~~~~~~~
+
+A bucket is refilled from the time elapsed since its last update, when its
+node is read by a decision. A charge that leaves a bucket below zero closes it
+and hands the node, the bucket and its wake tick to the timing wheel's park
+queue. The decision does not wait for the park. The wake tick is
+
+   now + debt x 4096 / rate,
+
+rounded up and computed with the rate rounded down to its six leading bits,
+so a node never wakes early. The rate rounding adds at most 1/32 of the wait,
+the slot resolution at most 1/16 and whole ticks one tick, so a node wakes at
+most 1/8 of its wait plus one tick late while the walk keeps up. Waits are
+held below 2^23 ticks. A bucket that wakes still in debt is found short by
+the next decision, which is declined and parks it again. The refill when the
+node is next read is exact.
+
+The wheel has three resolutions of 256 slots (fine, medium, coarse). Each
+node has two list entries, one per bucket, each with its own link and parked
+flag in the node's link word. An entry wakes only its bucket, so a session
+that empties its committed bucket (a 1.2 ms wait at 10 Mb/s for 1,500 bytes)
+and then its peak bucket (12 us at 1 Gb/s) is woken for excess service after
+12 us. The slot resolutions, the slot and link word formats, and the walk are
+given in *Port slice micro-architecture*, *Timing wheel*.
+
+Walks read only the link memories, not the node-state banks, so a walk
+cannot be starved by decisions. A walk takes two cycles an entry, since the
+next entry comes from the link word just read, and a slot holding both
+entries of every node (768 as built, 3,072 at 512 subscribers) takes about
+1,540 cycles (6,100 at 512). Walks have
+priority over parks, which wait in a park queue of 16 nodes. When the queue
+is close to full the slice lowers ``req_ready``, so a burst of parks during a
+long walk lowers the decision rate rather than losing a park.
+
+Field widths
+------------
+
+The widths follow from the tick, from the range of rates, bursts and packet
+lengths that the block must carry, and from the largest debt that decisions in
+flight can run up. The formats themselves are in the interface document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 30 40
+
+   * - Field
+     - Bits
+     - Unit
+     - Range
+   * - Tick
+     - 
+     - 16 core cycles, 13.91 ns
+     - 
+   * - Timestamp
+     - 24
+     - tick
+     - 2^24 ticks, 233.4 ms
+   * - Rate
+     - 22
+     - 1/4096 byte per tick, 140.4 kb/s
+     - 0 to 588.8 Gb/s
+   * - Burst
+     - 10
+     - 64 bytes
+     - 0 to 65,472 bytes
+   * - Tokens
+     - 18, signed
+     - byte
+     - -131,072 to 131,071
+   * - Head length
+     - 14
+     - byte
+     - 1 to 16,383
+   * - Excess weight
+     - 4
+     - quantum of 64 bytes
+     - 0 to 15 (0 is not served in the excess pass)
+   * - Class weight
+     - 3
+     - 
+     - 0 to 7
+
+Tick
+   Counting time in ticks of 16 cycles instead of cycles saves four bits of
+   each timestamp and of the refill multiply. A tick (13.91 ns) is short
+   against the time that any shaped node takes to send a packet (a 64-byte
+   packet at 10 Gb/s takes 51 ns), and at 400 Gb/s one tick refills 696
+   bytes, well inside a burst of a few packets.
+
+Rate
+   The 12 fractional bits set the resolution: 1/4096 byte per tick is
+   8 / (4096 x 13.91 ns) = 140.4 kb/s, 1.4% of a 10 Mb/s subscriber. The 10
+   integer bits reach 1,023 bytes per tick, 588.8 Gb/s, above the 695.7 bytes
+   per tick of a full 400GbE port, so one format serves the port, group,
+   subscriber and session shapers.
+
+Burst
+   Ten bits of 64-byte units reach 65,472 bytes, seven jumbo frames of 9,216
+   bytes or 43 frames of 1,518 bytes.
+
+Head length
+   Fourteen bits carry any packet up to 16,383 bytes. A 9,216-byte jumbo frame
+   needs more than 13 bits.
+
+Tokens
+   A bucket holds at most one burst (65,472). It is charged while open (zero
+   or more), and at most two more decisions in flight charge it after it
+   closes, so the deepest debt is 3 x 16,383 = 49,149 bytes. Seventeen signed
+   bits would hold both ends. Eighteen bits keep a margin for a preset through
+   ``NODE`` and let the charge saturate at -131,072 rather than wrap.
+
+Timestamp and wrap
+   The timestamp counts ticks in 24 bits and wraps every 2^24 ticks (233.4
+   ms). The elapsed time of a node is (now - stamp) modulo 2^24, which is
+   exact only while the stamp is less than one wrap old. Every 65,536 cycles
+   each slice takes one decision slot to refill one session and its
+   subscriber without a command, and the sessions take turns, so even with
+   1,024 sessions each node is restamped at least once in 2^26 cycles (2^22
+   ticks, 58.4 ms). A
+   refill that long is always credited, because the smallest rate gains
+   2^22 / 4096 = 1,024 bytes in it. No stamp is ever older than 2^23 ticks,
+   and the modular difference is exact. The refresh costs one decision slot
+   in 65,536 cycles, and it needs neither a per-node age nor a rule linking a
+   profile's burst to its rate. *Port slice micro-architecture*, *Refill and
+   charge*, gives the details.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 22 46
+
+   * - Memory
+     - Per slice
+     - Macro
+     - Use
+   * - Node state
+     - 12
+     - ``fakeram_256x64``
+     - six banks of 256 words, each a low and a high macro at one address
+   * - Wheel links
+     - 6
+     - ``fakeram7_256x34``
+     - one beside each node-state bank, one link word per node
+   * - Wheel slots
+     - 3
+     - ``fakeram7_256x34``
+     - 768 slot words of the three resolutions, interleaved
+   * - Child lists
+     - 2
+     - ``fakeram_256x64``
+     - one word per subscriber
+   * - Rate profiles
+     - 1
+     - ``fakeram_256x64``
+     - 256 profiles
+
+That is 24 macros a slice (15 of 256x64 and 9 of 256x34) and 144 in the
+block. Node state has room for 1,536 words of 128 bits, one per subscriber
+and session at 512 subscribers, the capacity first planned as six macros of
+256x128. As built, with 128 subscribers, 384 words are used, a quarter of
+each bank. The bank map, with all
+fields of the low and high words, is in *Hearst-HQS node-state bank map*.
+
+The ``fakeram_256x128`` shape is withdrawn in the new memory release. The kit
+set-up script (``flow/kit_setup.tcl``) builds the run-time lists of LEF,
+Liberty and GDS under ``build/kit/`` from the platform without it, and a check
+fails the build when any netlist, DEF or list names it.
+
+The SRAM Liberty views are characterized at the typical corner only (218 ps
+clock to read data). Timing through them at the slow and fast corners is
+derated by 10%, and all figures that rest on these views (SRAM timing, SRAM
+power and the IR drop that follows from it) is an estimate.
+
+Each SRAM is used through a wrapper (``hqs_sram_256x64``,
+``hqs_sram_256x34``). Read data is valid only in the cycle after an enabled
+read and is registered where it is needed later.
+
+Clocking
+--------
+
+The core clock ``clk`` (``clk_core``, 870 ps) is the only clock that enters
+the block. The configuration clock is a gated copy of it. A register samples
+the input ``cfg_phase`` on ``clk`` and drives the enable of one clock gate
+(``hqs_clock_gate``), whose output is ``clk_cfg``. The chip's clock divider
+drives ``cfg_phase`` high in every other core cycle, in phase with the
+clock of the AXI4-Lite master, so ``clk_cfg`` runs at 575 MHz in step with
+the master. No reset touches this path, so ``clk_cfg`` keeps running through
+either reset.
+
+``clk_cfg`` is declared as a generated clock on the gate's output with edges
+{1 2 5} of ``clk_core``. It shares the core clock tree, its branch is
+balanced with the rest by the tree builder, and the paths between the two
+clocks are timed as synchronous paths. There are no asynchronous clocks and
+no synchronizers in the block. This follows the bus clocking at half the core
+frequency in "A 25W SoC with Dual 2GHz Power Cores and Integrated Memory and
+I/O Subsystems" (the clocking paragraph), where the half-rate domain is kept
+synchronous with the core to keep the crossing at a fixed delay.
+
+In mode ``shift`` the clock pin carries ``clk_scan`` at 100 MHz (10 ns), the
+test enable of each clock gate is ``scan_en``, and the configuration
+registers shift at the scan clock like the other flops. Clock gating is
+inferred by synthesis on register groups with an enable.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - Figure
+   * - SRAM area
+     - 15 x 702 um2 + 9 x 375 um2 = 13,909 um2
+   * - Cell area after scan, clock tree, hold and repair
+     - up to 8,000 um2 (11,000 scan flops alone take about 4,000 um2)
+   * - Outline at 63% utilization
+     - (13,909 + 8,000) / 0.63 = 34,780 um2
+   * - Outline as built
+     - 196.02 um wide by 177.12 um tall (34,719 um2), core 1.08 um inside
+   * - Pins
+     - north edge, facing the top strip, on M4 and M5
+   * - Routing layers
+     - M1 to M6, power pins on M6
+
+The 256x64 macro measures 16.72 by 42 um and the 256x34 macro 8.93 by 42 um.
+The macros stand in eight columns of three (126 um plus two gaps of 1.08 um)
+against the west and east sides of the slice, flipped so that their pins face
+the logic. From each side inwards, a column of configuration tables or slot
+memories, then the link memories, the high words and the low words of three
+node-state banks, so the banks stand nearest the shaper and each link memory
+beside its bank. Columns are 4.32 um apart, which leaves channels for the
+outer columns' pins on M5 and M6, and cells keep 2.16 um from the columns.
+
+The west columns take 72.05 um of the core's 193.86 um width (59.09 um of
+macros and three gaps) and the east columns 64.26 um, and the columns end
+129.24 um up. The logic gets a channel 57.5 um wide between the inner
+columns and a band 46.8 um tall across the whole width above them. After the
+2.16 um keep-outs that is about 15,500 um2 of rows for up to 8,000 um2 of
+cells. The memories take 41% of the core, and at 8,000 um2 of cells the
+utilization is 64.6% of the core, or 63% of the outline.
+
+Block
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - Figure
+   * - Width
+     - 6 x 196.02 + 5 x 9.99 (channels) + 2 x 2.16 (margins) = 1,230.39 um
+   * - Height
+     - 177.12 (slice) + 24.03 (top strip) + 2 x 2.16 (margins) = 205.47 um
+   * - Aspect ratio
+     - 6.0 to 1
+   * - Channels between slices
+     - five, 9.99 um each, plain (no cells)
+   * - Routing layers
+     - top signals to M7, power on M7 to M9
+
+The neighbours fix the height: the queue manager lies to the north and the
+egress MACs to the south. The slices sit in a row along the long axis under a
+strip 24.03 um tall that holds the top's logic along the whole north edge.
+
+The top's long buses run east and west in the strip on M4 and M6, because M7
+is vertical and the slices own M1 to M6 below it. In 24 um the strip offers
+24,000 / 48 = 500 tracks on M4 and 24,000 / 64 = 375 on M6, about 870 in
+all, against about 400 bus wires that cross its middle. The strip holds the
+top's 30,000 cells at under 20% density, which leaves room for the bus
+repeaters.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Pins
+   * - North
+     - queue-manager buses (``qm_*``), within 200 um of the centre, above the
+       event router and the command merge
+   * - South
+     - each port's credit stream (``mac_credit_*``) and its
+       ``mac_credit_resync``, under its slice on M7, routed north over it
+   * - West
+     - AXI4-Lite, ``clk``, ``rst_n``, ``axi_reset_n``, ``cfg_phase``,
+       ``scan_en``, ``scan_in``, ``scan_out``, beside the strip
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Budget
+     - Derivation
+   * - Register to register
+     - 870 - 26 (uncertainty) - 65 (clock to output) - 15 (setup) = 764 ps,
+       less 5% derate: about 730 ps of logic and wire
+   * - After an SRAM read
+     - 218 ps typical, 240 ps with the 10% derate: 870 - 26 - 240 - 15 =
+       589 ps, less 5%: about 560 ps to a register (estimate)
+   * - Long bus, centre to far slice
+     - about 600 um of repeated wire at 40 to 60 ps per 100 um, 240 to
+       360 ps: one cycle, registered at each end
+   * - Core reset to slice 5
+     - about 1,200 um from the west pin, 480 to 720 ps of wire: pipelined,
+       not timed in one cycle
+
+.. list-table:: Port budgets (the specification's limits)
+   :header-rows: 1
+   :widths: 25 15 15 45
+
+   * - Ports
+     - Outside
+     - Inside
+     - Consequence
+   * - ``qm_*`` in and out
+     - 350 ps
+     - 520 ps
+     - the first and last registers stand at the north pins
+   * - ``mac_*``
+     - 435 ps
+     - 435 ps
+     - registered at the south pin under the slice, then carried north
+   * - ``axi_*``
+     - 870 ps
+     - 870 ps of 1.74 ns
+     - timed on ``clk_cfg``, every output from a ``clk_cfg`` register
+   * - ``rst_n``, ``cfg_phase``, ``scan_en``
+     - 435 ps
+     - 435 ps
+     - registered at the west pins
+   * - all ports in ``shift``
+     - 3 ns
+     - 7 ns of 10 ns
+     - 
+
+The inside figures are before the 26 ps setup uncertainty. The slice's
+port budgets follow from the top floorplan. Each slice input is driven and
+each slice output captured by a bus-stage register of the top in the strip
+just above the slice, so the slice gives 200 ps outside to each port (clock
+to output or setup, up to 100 um of buffered strip wire, and the skew
+between the trees) and keeps 644 ps.
+
+Latency
+-------
+
+A port-level request reaches the block boundary as a command in at most 14
+cycles when nothing contends. The count starts at the edge at which the
+top's request register rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Register
+   * - 0
+     - request register of the port level
+   * - 1
+     - request bus stage, ``req_valid`` high at the slice in its even phase
+   * - 2
+     - the slice samples ``req_valid``
+   * - 3 to 11
+     - slice pipeline, ``cmd_valid`` at edge 11 at the latest (nine cycles)
+   * - 12
+     - command bus stage
+   * - 13
+     - merge queue, where the port's credit and shaper are charged
+   * - 14
+     - lane output register, ``qm_cmd_valid`` at the boundary
+
+The budget has no slack at the top. The slice is allowed nine cycles, of
+which its plan reserves one as margin. The slice as built raises
+``cmd_valid`` seven cycles after it samples the request (*Port slice
+micro-architecture*, *Decision pipeline*), so ``qm_cmd_valid`` rises at edge
+12. All slices have the same stages on each bus, so the latency does not
+depend on where the slice sits.
+
+The latency is fixed by structure. The bank schedule takes decision reads in
+cycles of one phase and write-backs in cycles of the other, so a request that
+arrived in the wrong phase would wait one cycle. Requests are therefore
+issued only in the even phase, and the slices and the port level reset their
+phase registers from copies of ``rst_n`` of equal depth. The top's stages are
+described in *Hearst-HQS top*, *Decision request and command latency*.
+
+Decision rate
+-------------
+
+One decision per two cycles per slice holds because no shared resource is
+needed more often than that:
+
+- Node-state banks: decision reads use the banks in cycles of one phase and
+  write-backs in cycles of the other, five cycles after the read, so
+  consecutive decisions do not meet on a bank. Decisions N + 1 and N + 2 read
+  before N's write-back and take its result by forwarding. The scheme
+  follows the cache arrays that take turns on consecutive cycles in "A 25W
+  SoC with Dual 2GHz Power Cores and Integrated Memory and I/O Subsystems"
+  (the L2 cache paragraph).
+- Profile memory: two reads a decision (the subscriber's and the session's
+  profile), so at full rate it is busy in every cycle. Configuration accesses
+  to it take decision slots.
+- Link and slot memories: decisions do not use them. Parks and walks share
+  them at one operation a cycle, and the park queue absorbs bursts of parks.
+  Each node that closes both buckets needs two parks, so a run in which every
+  decision closes both buckets of a session and its subscriber needs four
+  operations every two cycles. That case cannot run at full rate, and the
+  slice holds off requests rather than lose a park.
+- High macros: events use the cycles that decisions leave free. A buffer of
+  the high words read by recent decisions lets the record that follows a
+  dequeue write without reading, so traffic in one session bank needs two
+  accesses every two cycles, not three.
+- Command lanes: three lanes of one word a cycle carry 3 x 1.15 G = 3.45 G
+  commands a second, and six slices issue 6 x 575 M = 3.45 G. The lanes carry
+  the six slices exactly, with no slack, so a lane held by ``qm_cmd_ready``
+  backs up into its slices' command queues and lowers their ``req_ready``.
+- Records: at most one per packet, so 3 a cycle against 4 slots.
+
+Power and IR drop
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - SRAM
+     - Each
+     - Per slice
+     - Block
+   * - ``fakeram_256x64``
+     - 1.4 mW
+     - 15, 21.0 mW
+     - 90, 126.0 mW
+   * - ``fakeram7_256x34``
+     - 0.8 mW
+     - 9, 7.2 mW
+     - 54, 43.2 mW
+   * - Total
+     - 
+     - 28.2 mW
+     - 169.2 mW
+
+These are the specification's assumed figures. They are estimates, because
+the SRAM views are typical only.
+
+The static IR drop is held to 3% per rail, 18.9 mV at 0.63 V. The drop in a
+slice adds to the drop in the top's grid that feeds it, so the limit is
+shared out: 1% (6.3 mV) inside a slice, from its M6 power pins to its rails,
+and 2% (12.6 mV) in the top, from the bump points on M9 to the slice pins.
+Slice rails are on M1 and M2 with stripes on M5 and M6, and the slice's
+power pins are its M6 stripes. The top's grid is a mesh on M8 and M9 with M7
+straps down to the strip's rails and to the slices' M6 pins.
+
+Scan
+----
+
+All flops are scan flops. Each slice has 4 chains of equal length (about
+2,750 flops each at the estimated 11,000 flops), and the top has 4, so there
+are 28 chains at the boundary (``scan_in[4s+3:4s]`` and ``scan_out[4s+3:4s]``
+for slice *s*, bits 27 to 24 for the top). The top's
+chain 24 holds only the configuration registers, which are clocked behind the
+configuration clock gate and shift through its test enable. Chains are
+stitched in placement order after global placement. ASAP7 scan flops have
+only an inverted output, so a chain inverts at every flop, and the scan shift
+simulation expects that. A load of the longest slice chain takes about
+2,750 x 10 ns = 27.5 us at 100 MHz.
+
+Threshold voltage mix
+---------------------
+
+At most 28% of the cells of each level are SLVT. LVT and RVT are not
+limited. The limit holds at each level separately because the slice is signed
+off as a hard partition.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Level
+     - Cells (estimate at 512 subscribers)
+     - Ceiling
+     - Flops
+   * - Slice
+     - 48,000
+     - 96,000
+     - about 11,000
+   * - Top
+     - 30,000
+     - 60,000
+     - about 4,000
+   * - Block
+     - 6 x 48,000 + 30,000 = 318,000
+     - 
+     - about 70,000
+
+The slice came out far above its estimate. The first synthesis of the
+complete slice RTL at 512 subscribers gave 146,207 cells and 20,035
+registers, with the eligibility bitmaps taking 59% of the cells. After the
+bitmap writes were reworked it gave 99,450 to 111,341 cells, above the
+ceiling of 96,000, and the slice did not place in its outline (86% to 104% of
+its free rows). The bitmaps (backlog, open, excess and turn bits) and their
+update decoders grow with the number of subscribers, so the slice was
+measured at 256 subscribers as well (81,600 cells).
+
+The block is therefore built with ``SUBSCRIBERS`` = 128, the smallest
+value of the planned range, since 256 still gave 81,600 cells against the
+estimate of 48,000. The memories stay
+at 24 a slice, a quarter of each node-state bank in use, and the decision
+rate, latency and field widths do not change. The top synthesizes to about
+23,600 cells. These figures are before the clock tree and repair, and the
+runs that gave them are recorded with the runs.
+
+``SUBSCRIBERS`` sets the capacity of a slice, not its decision rate.
+Sessions are twice ``SUBSCRIBERS`` and node-state words three times. The
+memories hold up to 512 subscribers. Above 512 the subscriber banks and the
+child lists need more than 256 words, and a larger slice needs deeper banks
+and a new bank map. The slice RTL is kept correct at both 128 and 512.
+
+Special cases
+-------------
+
+Decisions in flight
+~~~~~~~~~~~~~~~~~~~
+
+A decision's search does not see the charges of the decisions ahead of it.
+Only the picked class is masked from later picks. A repeat pick of the same
+session or subscriber takes the forwarded charge, so a bucket can be charged
+by the two decisions behind the one that closed it. The third reads the
+written-back word, finds the bucket short and is declined. A node therefore
+sends at most its rate times the interval plus its burst plus three packets,
+one packet inside the bound that the interface document states.
+
+Configuration during traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An access to a profile, a child-list word or a node-state word takes one
+decision slot of the slice, so it is ordered with the decisions around it and
+sees their forwarded results. A ``NODE`` write sets the node's tokens at its
+place in the order of decisions: it replaces what the decisions before it
+wrote, and the decisions after it take the preset by forwarding. A ``NODE``
+read returns the word that the decisions before it left, without a refill.
+
+Core reset
+~~~~~~~~~~
+
+``rst_n`` is registered at its pin and pipelined with equal depth to each
+slice and to the top's logic, and the readys stay low until the last stage
+releases. The memories keep their contents through a reset, so each slice
+then clears its link words, slot words and node-state dynamic fields in a
+sweep of 256 cycles, and keeps its readys low until it ends. Without the
+sweep, wheel lists from before the reset would wake nodes that are no longer
+parked and link to words that now belong to new lists. The reset sets all
+buckets open: node-state tokens are swept to 0 and group tokens reset to 0.
+
+The reset clears the backlog bits and the port credit counts, which the queue
+manager and the MACs do not know. The block therefore resynchronizes both:
+
+- Queue manager: ``qm_resync`` is raised. Records before the queue manager's
+  start marker are discarded, one record follows for each backlogged class,
+  and requests are held until the end marker.
+- MACs: ``mac_credit_resync`` is raised per port once the port level has
+  left reset, because credit words have no ready and are lost during reset.
+  The MAC answers with a word of 0, drains its buffer, returns the whole
+  buffer as credit and sends a second word of 0. The port drops the returns
+  before the first word of 0, which may still be on their way, and holds its
+  requests until the second.
+
+The protocols are given in the interface document.
+
+Configuration reset
+~~~~~~~~~~~~~~~~~~~
+
+``axi_reset_n`` clears the AXI slave, the configuration decode and the top
+registers. A slice access that is still pending carries a tag, and a
+response whose tag predates the reset is dropped. A core reset during a
+configuration access completes the access with SLVERR, and the AXI slave
+accepts no access until the core is ready again.
+
+Verification
+------------
+
+The testbench ``hqs_tb`` drives the top with models of the queue manager, the
+MACs and the AXI4-Lite master, and checks each command against a
+transaction-level reference model. Each run is one test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Run
+     - What it checks
+     - Figure
+   * - ``workload``
+     - sustained traffic on all six ports, each command against the model
+     - ``slice_cycles_per_decision`` at most 2.0
+   * - ``burst``
+     - every parked node of a slice due in one wheel slot
+     - ``burst_cycles_per_decision`` at most 2.0
+   * - ``latency``
+     - one request with no contention, in both passes
+     - ``request_latency_cycles`` at most 14
+   * - ``core_reset``
+     - ``rst_n`` alone in mid-traffic, sweep and both resynchronizations
+     - 
+   * - ``cfg_reset``
+     - ``axi_reset_n`` alone in mid-traffic and during a slice read
+     - 
+   * - ``backpressure``
+     - ``qm_cmd_ready`` stalls
+     - 
+   * - ``cfg_traffic``
+     - writes to node state, profiles and child lists during traffic
+     - 
+   * - ``dual_rate``
+     - dual-rate nodes whose buckets empty in turn
+     - 
+   * - ``park_heavy``
+     - one-packet buckets on every node, deepest park queue
+     - 
+   * - ``one_bank``
+     - all traffic in one session bank
+     - 
+   * - ``weights``
+     - excess weights 3 to 1 and class weights
+     - 
+   * - ``single_packet``
+     - single-packet queues, one class alone against ten
+     - 
+
+The findings of the design review and the runs that cover them are listed in
+*Hearst-HQS design review*. The sign-off command runs the testbench on the
+RTL and on the netlists, and holds the three figures to the limits above.
+Runs that check a rate without a figure of the limits print it as a
+measurement (``one_bank``, ``park_heavy``, ``single_packet``).
+
+The project's checks cover what the sign-off command does not measure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - State
+   * - floorplan and scan targets of each placed level (utilization,
+       keep-outs, memory columns and orientation, pin sides and layers,
+       channels, chains traced pin to pin, full scan, routing layers, Vt mix)
+     - in place, run after placement and in CI, seen to fail on a bad
+       floorplan (``tests/cases/``)
+   * - no build names the withdrawn memory shape
+     - in place, seen to fail on a netlist that names it (``tests/cases/``)
+   * - scan shift simulation through every chain of both levels
+     - not written
+   * - four-state simulation in which no control output is unknown after
+       reset
+     - not written as a script; a first four-state run of the testbench
+       found ``qm_cmd_valid`` unknown once decisions start
+   * - flat timing across the hierarchy
+     - not written
+   * - clock skew and insertion delay
+     - not possible before the clock tree is built
+
+Status
+~~~~~~
+
+The latest runs of the testbench on the RTL, with the simulator built from
+Verilator, were made at 512 subscribers, before the change to 128:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Run
+     - Result
+     - Figure or first failing check
+   * - ``workload``
+     - fail
+     - 2.012 cycles per decision on the worst slice
+   * - ``burst``
+     - fail
+     - 2.462 cycles per decision while the parked nodes wake (2.043 just
+       before), all parked sessions served within their bound
+   * - ``latency``
+     - pass
+     - 12 cycles from the request register (14 as first measured from the
+       credit word, before the two cycles of the credit path were stated)
+   * - ``core_reset``
+     - fail
+     - ``PORT_CREDIT`` after the MAC resynchronization reads 2,122 bytes
+       against the model's 2,079
+   * - ``cfg_reset``
+     - pass
+     -
+   * - ``backpressure``
+     - pass
+     -
+   * - ``cfg_traffic``
+     - pass
+     -
+   * - ``dual_rate``
+     - fail
+     - the dual-rate session is not served within 1/8 of its peak wait plus
+       160 cycles after its peak bucket reopens
+   * - ``park_heavy``
+     - fail
+     - 7.273 cycles per decision
+   * - ``one_bank``
+     - pass
+     - 2.000 cycles per decision
+   * - ``weights``
+     - fail
+     - subscriber weighted 3 of 4 gets 0.573 of its group's excess bytes
+       against 0.500
+   * - ``single_packet``
+     - pass
+     - one class 28.25, ten classes 3.0, single-packet queues 2.000 cycles
+       per decision
+
+Not yet run: the testbench at 128 subscribers, a node idle across the
+timestamp wrap (more than 134 million cycles, beyond the testbench's budget),
+the testbench on the netlists, any routed or clock-tree timing, the IR-drop
+analysis and the scan shift simulation. A four-state run of the testbench
+found ``qm_cmd_valid`` unknown once decisions start, from memory words and
+group registers that were never written, and the group registers now
+restart their buckets when written.
