@@ -594,7 +594,8 @@ and ``axi_reset_n`` on ``clk_cfg``. Either may be asserted alone.
    * - ``rst_n`` alone
      - backlog bits, eligibility, the wheel, node-state tokens, timestamps
        and excess deficits (by the sweep, tokens 0), group tokens (0),
-       round-robin state, port credit counts and port shapers, the queues of
+       round-robin state, port credit counts and port shapers (which restart
+       at zero tokens, open), the queues of
        the event router and the command merge, requests and commands in
        flight
      - rate profiles, child lists, group registers, the top registers, the
@@ -652,7 +653,8 @@ MAC
    rose are dropped with the others before the first word of value 0, and
    credit words that arrive during a core reset are lost. Neither matters,
    because the MAC then returns its whole buffer. A word of value 0 outside a
-   resynchronization is ignored.
+   resynchronization is ignored. An ordinary return is never 0, so a MAC
+   sends words of value 0 only as the two markers.
 
 Slice ports
 -----------

@@ -24,6 +24,19 @@ package hqs_model_pkg;
   // 1/65536 byte is added per cycle for every rate unit.
   localparam longint SCALE = 65536;
 
+  function automatic string node_name(int n);
+    if (n < 0) begin
+      return "shaper";
+    end
+    if (n < SUBSCRIBER_BASE) begin
+      return $sformatf("group %0d", n);
+    end
+    if (n < SESSION_BASE) begin
+      return $sformatf("subscriber %0d", n - SUBSCRIBER_BASE);
+    end
+    return $sformatf("session %0d", n - SESSION_BASE);
+  endfunction
+
   // Token bucket of one node, and its rate envelope
   //
   // Exact: the refill formula, the cap at the burst, the charges, the count of
@@ -37,7 +50,10 @@ package hqs_model_pkg;
   // meanwhile loses that refill in the model only), one byte of rounding, and
   // the settling of a rate change.
   class hqs_bucket;
-    string name;
+    int port;
+    int node;
+    bit is_peak;
+    string message;
     int rate;
     int burst;
     int inflight;
@@ -52,8 +68,12 @@ package hqs_model_pkg;
     longint touched;
     bit start_full;
 
-    function new(string name, int inflight);
-      this.name = name;
+    // Name the bucket by port and node (-1 for the port shaper); the text is
+    // built only for a failure message, because 18,624 buckets are made per run
+    function new(int port, int node, bit is_peak, int inflight);
+      this.port = port;
+      this.node = node;
+      this.is_peak = is_peak;
       this.inflight = inflight;
       rate = 0;
       burst = 0;
@@ -185,12 +205,19 @@ package hqs_model_pkg;
       return now + (-level + rate - 1) / rate;
     endfunction
 
-    // Charge one decision; an empty string means legal
-    function string charge(int length, longint now, longint window);
-      string message;
+    function string name();
+      if (node < 0) begin
+        return $sformatf("port %0d shaper", port);
+      end
+      return $sformatf("port %0d %s %s", port, node_name(node), is_peak ? "peak" : "committed");
+    endfunction
+
+    // Charge one decision; returns 0 when legal, else 1 with the message set
+    function bit charge(int length, longint now, longint window);
       longint limit;
       longint margin;
-      message = "";
+      bit failed;
+      failed = 0;
       advance(now);
       margin = tolerance(now, window);
       if (length > largest) begin
@@ -200,8 +227,9 @@ package hqs_model_pkg;
       // Check the bucket was open or the charge was in flight
       if (level < -margin) begin
         if (closed_at < 0 || now - closed_at > window || closed_charges >= inflight) begin
+          failed = 1;
           message = $sformatf("%s charged while closed: %0d bytes, %0d charges in %0d cycles since it closed",
-                              name, level / SCALE, closed_charges, closed_at < 0 ? -1 : now - closed_at);
+                              name(), level / SCALE, closed_charges, closed_at < 0 ? -1 : now - closed_at);
         end
         closed_charges++;
       end
@@ -215,13 +243,14 @@ package hqs_model_pkg;
       envelope += longint'(length) * SCALE;
       limit = (longint'(burst) * 64 + longint'(inflight + 1) * largest) * SCALE
               + longint'(rate) * window + margin;
-      if (envelope > limit && message == "") begin
+      if (envelope > limit && !failed) begin
+        failed = 1;
         message = $sformatf("%s sent %0d bytes above its rate line, limit %0d",
-                            name, envelope / SCALE, limit / SCALE);
+                            name(), envelope / SCALE, limit / SCALE);
       end
       touched = now;
       start_full = 0;
-      return message;
+      return failed;
     endfunction
   endclass
 
@@ -243,6 +272,7 @@ package hqs_model_pkg;
     bit enabled;
     longint enable_changed_at;
     bit backlog [SESSIONS * CLASSES];
+    bit active [int];
     int head [SESSIONS * CLASSES];
     longint since [SESSIONS * CLASSES];
     longint commands;
@@ -258,11 +288,11 @@ package hqs_model_pkg;
     function new(int port);
       this.port = port;
       for (int n = 0; n < NODES; n++) begin
-        committed[n] = new($sformatf("port %0d %s committed", port, node_name(n)), NODE_INFLIGHT);
-        peak[n] = new($sformatf("port %0d %s peak", port, node_name(n)), NODE_INFLIGHT);
+        committed[n] = new(port, n, 0, NODE_INFLIGHT);
+        peak[n] = new(port, n, 1, NODE_INFLIGHT);
         changed_at[n] = 0;
       end
-      shaper = new($sformatf("port %0d shaper", port), PORT_INFLIGHT);
+      shaper = new(port, -1, 0, PORT_INFLIGHT);
       for (int p = 0; p < 256; p++) begin
         profile_known[p] = 0;
         profile_word[p] = '0;
@@ -287,22 +317,25 @@ package hqs_model_pkg;
       clear_statistics(0);
     endfunction
 
-    static function string node_name(int n);
-      if (n < SUBSCRIBER_BASE) begin
-        return $sformatf("group %0d", n);
-      end
-      if (n < SESSION_BASE) begin
-        return $sformatf("subscriber %0d", n - SUBSCRIBER_BASE);
-      end
-      return $sformatf("session %0d", n - SESSION_BASE);
-    endfunction
-
     function void clear_backlog();
       for (int k = 0; k < SESSIONS * CLASSES; k++) begin
         backlog[k] = 0;
         head[k] = 0;
         since[k] = 0;
       end
+      active.delete();
+    endfunction
+
+    function void set_backlog(int key, int length, longint now);
+      backlog[key] = 1;
+      active[key] = 1;
+      head[key] = length;
+      since[key] = now;
+    endfunction
+
+    function void clear_key(int key);
+      backlog[key] = 0;
+      active.delete(key);
     endfunction
 
     function void clear_statistics(longint now);
@@ -357,18 +390,17 @@ package hqs_model_pkg;
 
     // A session backlogged for longer than the window whose six buckets hold
     // at least 16 KB, so that no decision in flight can have closed them. The
-    // first 2,000 cycles after a core reset are left out, because the sweep's
-    // timing and the group state after the reset are known only to the model's
-    // upper bound.
+    // first 2,000 cycles after a core reset are left out, because the model
+    // knows the end of the sweep only to within its bound.
     function int surely_committed(longint now, longint window);
       if (now - restarted_at < 2000) begin
         return -1;
       end
-      for (int k = 0; k < SESSIONS * CLASSES; k++) begin
+      foreach (active[k]) begin
         int session;
         int nodes [3];
         bit open;
-        if (!backlog[k] || now - since[k] <= window) begin
+        if (now - since[k] <= window) begin
           continue;
         end
         session = k / CLASSES;
@@ -459,23 +491,23 @@ package hqs_model_pkg;
       bind_node(SESSION_BASE + 2 * s + 1, now, settle);
     endfunction
 
-    // The sweep leaves every node at zero tokens; group state is not
-    // specified through a core reset, so group buckets restart full.
+    // Restart every node and group at zero tokens, as after the sweep. The
+    // shaper's state after a core reset is not specified, so it restarts full,
+    // which only loosens its envelope.
     function void restart(longint now);
       restarted_at = now;
       for (int n = 0; n < NODES; n++) begin
-        if (n < SUBSCRIBER_BASE) begin
-          committed[n].restart_full(now);
-          peak[n].restart_full(now);
-        end
-        else begin
-          committed[n].restart(0, now);
-          peak[n].restart(0, now);
-        end
+        committed[n].restart(0, now);
+        peak[n].restart(0, now);
       end
       shaper.restart_full(now);
     endfunction
   endclass
+
+  // Credit resynchronization of one port
+  localparam int MAC_IDLE = 0;
+  localparam int MAC_DROPPING = 1;
+  localparam int MAC_ADDING = 2;
 
   // Scoreboard of the whole block
   class hqs_scoreboard;
@@ -490,6 +522,9 @@ package hqs_model_pkg;
     longint discarded_records;
     longint credit [PORTS];
     int commands_at_zero [PORTS];
+    int mac_state [PORTS];
+    longint mac_end_at [PORTS];
+    longint dropped_words [PORTS];
     longint total_commands;
     longint total_records;
 
@@ -498,6 +533,9 @@ package hqs_model_pkg;
         ports[p] = new(p);
         credit[p] = 0;
         commands_at_zero[p] = 0;
+        mac_state[p] = MAC_IDLE;
+        mac_end_at[p] = -1;
+        dropped_words[p] = 0;
       end
       errors = 0;
       error_limit = 40;
@@ -526,6 +564,7 @@ package hqs_model_pkg;
         ports[p].clear_backlog();
         credit[p] = 0;
         commands_at_zero[p] = 0;
+        mac_state[p] = MAC_IDLE;
       end
     endfunction
 
@@ -602,13 +641,33 @@ package hqs_model_pkg;
         fail(now, $sformatf("bench sent a record for port %0d session %0d class %0d while it was backlogged",
                             port, session, class_index));
       end
-      ports[port].backlog[key] = 1;
-      ports[port].head[key] = length;
-      ports[port].since[key] = now;
+      ports[port].set_backlog(key, length, now);
       total_records++;
     endfunction
 
+    // One credit word taken at the boundary. During a resynchronization the
+    // words before the first zero word are dropped and the second zero word
+    // ends it.
     function void credit_word(longint now, int port, int value);
+      case (mac_state[port])
+        MAC_DROPPING: begin
+          if (value == 0) begin
+            mac_state[port] = MAC_ADDING;
+          end
+          else begin
+            dropped_words[port]++;
+          end
+          return;
+        end
+        MAC_ADDING: begin
+          if (value == 0) begin
+            mac_state[port] = MAC_IDLE;
+            mac_end_at[port] = now;
+            return;
+          end
+        end
+        default: ;
+      endcase
       credit[port] += value;
       if (credit[port] > 0) begin
         commands_at_zero[port] = 0;
@@ -618,12 +677,19 @@ package hqs_model_pkg;
     function void mac_resync_start(int port);
       credit[port] = 0;
       commands_at_zero[port] = 0;
+      mac_state[port] = MAC_DROPPING;
     endfunction
 
     // A window of lenience after a change of configuration that the
     // hardware applies at some point between the write's start and its response
     function bit recently(longint changed, longint now);
       return now - changed <= longint'(settle) + window;
+    endfunction
+
+    function void charge(hqs_bucket bucket, int length, longint now);
+      if (bucket.charge(length, now, window)) begin
+        fail(now, bucket.message);
+      end
     endfunction
 
     // One command taken at the boundary
@@ -647,7 +713,6 @@ package hqs_model_pkg;
       int key;
       int sub_node;
       int session_node;
-      string message;
       hqs_port_model pm;
 
       port = int'(data[47:45]);
@@ -693,13 +758,13 @@ package hqs_model_pkg;
         fail(now, $sformatf("command for port %0d session %0d class %0d charged %0d bytes, head is %0d",
                             port, session, class_index, length, pm.head[key]));
       end
-      pm.backlog[key] = 0;
+      pm.clear_key(key);
 
       // Check resynchronization and enables
       if (resync_active) begin
         fail(now, $sformatf("command for port %0d before the resynchronization end marker", port));
       end
-      if (mac_resync) begin
+      if (mac_resync || mac_state[port] != MAC_IDLE) begin
         fail(now, $sformatf("command for port %0d during its MAC resynchronization", port));
       end
       if (!pm.enabled && !recently(pm.enable_changed_at, now)) begin
@@ -749,28 +814,22 @@ package hqs_model_pkg;
 
       // Charge the buckets
       if (pass == 0) begin
-        message = pm.committed[session_node].charge(length, now, window);
-        if (message != "") fail(now, message);
-        message = pm.committed[sub_node].charge(length, now, window);
-        if (message != "") fail(now, message);
-        message = pm.committed[group].charge(length, now, window);
-        if (message != "") fail(now, message);
+        charge(pm.committed[session_node], length, now);
+        charge(pm.committed[sub_node], length, now);
+        charge(pm.committed[group], length, now);
       end
-      message = pm.peak[session_node].charge(length, now, window);
-      if (message != "") fail(now, message);
-      message = pm.peak[sub_node].charge(length, now, window);
-      if (message != "") fail(now, message);
-      message = pm.peak[group].charge(length, now, window);
-      if (message != "") fail(now, message);
+      charge(pm.peak[session_node], length, now);
+      charge(pm.peak[sub_node], length, now);
+      charge(pm.peak[group], length, now);
       if (pm.shaper_rate != 0) begin
-        message = pm.shaper.charge(length, now, window);
-        if (message != "") fail(now, message);
+        charge(pm.shaper, length, now);
       end
 
-      // Check the credit count
+      // Check the credit count. Of at most seven commands in flight, the
+      // first is charged while the count is still above zero.
       if (credit[port] <= 0) begin
         commands_at_zero[port]++;
-        if (commands_at_zero[port] > CREDIT_INFLIGHT) begin
+        if (commands_at_zero[port] >= CREDIT_INFLIGHT) begin
           fail(now, $sformatf("port %0d: %0d commands while its credit was %0d", port,
                               commands_at_zero[port], credit[port]));
         end
@@ -795,17 +854,21 @@ package hqs_model_pkg;
       int count;
       count = 0;
       for (int p = 0; p < PORTS; p++) begin
-        for (int k = 0; k < SESSIONS * CLASSES; k++) begin
-          if (ports[p].backlog[k] && now - ports[p].since[k] > bound) begin
-            int session;
-            session = k / CLASSES;
-            if (ports[p].enabled && ports[p].session_configured(session) && ports[p].session_enable(session)
-                && ports[p].class_weight(session, k % CLASSES) > 0) begin
-              count++;
-              if (count <= 4) begin
-                fail(now, $sformatf("port %0d session %0d class %0d backlogged for %0d cycles", p,
-                                    session, k % CLASSES, now - ports[p].since[k]));
-              end
+        if (!ports[p].enabled) begin
+          continue;
+        end
+        foreach (ports[p].active[k]) begin
+          int session;
+          if (now - ports[p].since[k] <= bound) begin
+            continue;
+          end
+          session = k / CLASSES;
+          if (ports[p].session_configured(session) && ports[p].session_enable(session)
+              && ports[p].class_weight(session, k % CLASSES) > 0) begin
+            count++;
+            if (count <= 4) begin
+              fail(now, $sformatf("port %0d session %0d class %0d backlogged for %0d cycles", p,
+                                  session, k % CLASSES, now - ports[p].since[k]));
             end
           end
         end
@@ -817,9 +880,7 @@ package hqs_model_pkg;
       int count;
       count = 0;
       for (int p = 0; p < PORTS; p++) begin
-        for (int k = 0; k < SESSIONS * CLASSES; k++) begin
-          count += int'(ports[p].backlog[k]);
-        end
+        count += ports[p].active.num();
       end
       return count;
     endfunction

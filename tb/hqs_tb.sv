@@ -123,8 +123,7 @@ module hqs_tb;
   bit model_in_reset = 1'b0;
   bit prev_qm_resync = 1'b0;
   bit [5:0] prev_mac_resync = '0;
-  bit [5:0] mac_zero_pending = '0;
-  longint mac_zero_at [PORTS];
+  bit [5:0] mac_late_reported = '0;
   longint mac_rise_at [PORTS];
   bit [2:0] held_valid = '0;
   bit [47:0] held_data [3];
@@ -252,18 +251,15 @@ module hqs_tb;
     end
   endfunction
 
-  // Credit words, and the MACs' next words. A rising mac_credit_resync is
-  // handled before the word of the same edge, which the port counts from 0.
+  // Credit words, and the MACs' next words. The word seen with the first
+  // high mac_credit_resync is taken one edge after the pin rose, so it is
+  // judged by the resynchronization rules.
   function automatic void sample_credits();
     check_mac_resync();
     for (int p = 0; p < PORTS; p++) begin
       // A port in reset takes no credit word
       if (mac_credit_valid[p] && !model_in_reset) begin
         sb.credit_word(cycle, p, int'(mac_credit_data[16 * p +: 16]));
-        if (mac_credit_data[16 * p +: 16] == 16'd0 && mac[p].sent_zero && mac[p].zero_at == cycle - 1) begin
-          mac_zero_pending[p] = 1'b1;
-          mac_zero_at[p] = cycle;
-        end
         credit_taken_at[p] = cycle;
       end
       mac[p].step(cycle);
@@ -271,6 +267,7 @@ module hqs_tb;
   endfunction
 
   // Check each MAC resynchronization: it starts when the port leaves reset
+  // and ends with the second zero word
   function automatic void check_mac_resync();
     for (int p = 0; p < PORTS; p++) begin
       if (!reset_acted) begin
@@ -280,6 +277,7 @@ module hqs_tb;
         mac[p].resync_start(cycle);
         sb.mac_resync_start(p);
         mac_rise_at[p] = cycle;
+        mac_late_reported[p] = 1'b0;
         if (release_at < 0 || cycle > release_at + MAC_RESYNC_DELAY) begin
           sb.fail(cycle, $sformatf("mac_credit_resync[%0d] rose other than just after a core reset", p));
         end
@@ -287,15 +285,13 @@ module hqs_tb;
       if (release_at >= 0 && cycle == release_at + MAC_RESYNC_DELAY + 1 && mac_rise_at[p] < release_at) begin
         sb.fail(cycle, $sformatf("mac_credit_resync[%0d] did not rise after the core reset", p));
       end
-      if (mac_credit_resync[p] === 1'b0 && prev_mac_resync[p]) begin
-        if (!mac_zero_pending[p]) begin
-          sb.fail(cycle, $sformatf("mac_credit_resync[%0d] fell before a zero word", p));
-        end
-        mac_zero_pending[p] = 1'b0;
+      if (mac_credit_resync[p] === 1'b0 && prev_mac_resync[p] && sb.mac_end_at[p] < mac_rise_at[p]) begin
+        sb.fail(cycle, $sformatf("mac_credit_resync[%0d] fell before the second zero word", p));
       end
-      if (mac_zero_pending[p] && mac_credit_resync[p] === 1'b1 && cycle > mac_zero_at[p] + 8) begin
-        sb.fail(cycle, $sformatf("mac_credit_resync[%0d] still high 8 cycles after the zero word", p));
-        mac_zero_pending[p] = 1'b0;
+      if (mac_credit_resync[p] === 1'b1 && sb.mac_end_at[p] >= mac_rise_at[p] && cycle > sb.mac_end_at[p] + 8
+          && !mac_late_reported[p]) begin
+        sb.fail(cycle, $sformatf("mac_credit_resync[%0d] still high 8 cycles after the second zero word", p));
+        mac_late_reported[p] = 1'b1;
       end
       prev_mac_resync[p] = mac_credit_resync[p] === 1'b1;
     end
@@ -307,6 +303,9 @@ module hqs_tb;
       if (reset_low_at < 0) begin
         reset_low_at = cycle;
         release_at = -1;
+        for (int p = 0; p < PORTS; p++) begin
+          mac[p].zero_allowed = 1'b0;
+        end
       end
       if (cycle == reset_low_at + RESET_SLACK) begin
         reset_acted = 1'b1;
@@ -746,7 +745,7 @@ module hqs_tb;
       sb.ports[p].expect_committed_only = 1'b0;
     end
     while ((qm.waiting() > 0 || sb.backlogged() > 0) && cycle - start < limit) begin
-      wait_cycles(16);
+      wait_cycles(4);
     end
     if (qm.waiting() > 0) begin
       sb.fail(cycle, $sformatf("%0d packets still queued %0d cycles into the drain", qm.waiting(), limit));
@@ -767,9 +766,9 @@ module hqs_tb;
       if (idle) begin
         break;
       end
-      wait_cycles(8);
+      wait_cycles(4);
     end
-    wait_cycles(40);
+    wait_cycles(8);
     for (int p = 0; p < PORTS; p++) begin
       if (!ports[p]) begin
         continue;
@@ -961,14 +960,13 @@ module hqs_tb;
   //
   // Each trial starts with the port blocked by credit (count at zero or
   // below), the slice idle and its session backlogged. The MAC then returns
-  // one word that lifts the count to 1. The word is taken at edge C, which
-  // is the earliest edge at which the credit count can be above zero, so the
-  // port level's request register can rise at edge C + 1 at the earliest.
-  // The command appears when qm_cmd_valid rises at edge V. The trial's
-  // latency is V - (C + 1). The word is sent in even and odd cycles in turn,
-  // and the figure is the worst trial of the phase that meets the even
-  // decision phase (the lower of the two worst cases), because a word of the
-  // other phase waits one cycle for the even phase before the request.
+  // one word that lifts the count to 1. A word taken at edge C is counted at
+  // edge C + 2, so the port level's request register can rise at edge C + 3
+  // at the earliest. The command appears when qm_cmd_valid rises at edge V,
+  // and the trial's latency is V - (C + 3). The word is sent in even and odd
+  // cycles in turn, and the figure is the worst trial of the phase that meets
+  // the even decision phase (the lower of the two worst cases), because a word
+  // of the other phase waits one cycle for the even phase before the request.
   task automatic test_latency();
     bit [63:0] fast;
     bit [63:0] excess_only;
@@ -1009,6 +1007,8 @@ module hqs_tb;
       int phase;
       longint sent_at;
       longint last;
+      longint last_command_at;
+      longint credit_before;
       int latency;
       i = trial % 2;
       p = trial_ports[i];
@@ -1025,8 +1025,20 @@ module hqs_tb;
         @(driven);
       end
       first_appear_at[p] = -1;
-      mac[p].manual_words.push_back(int'(1 - sb.credit[p]));
+      last_command_at = sb.ports[p].session_last[0];
+      credit_before = sb.credit[p];
+      mac[p].manual_value = int'(1 - sb.credit[p]);
+      mac[p].manual_count = 1;
       sent_at = cycle;
+
+      // Check the word alone lifts the count to 1
+      while (credit_taken_at[p] < sent_at && cycle - sent_at < 8) begin
+        @(driven);
+      end
+      if (sb.credit[p] != 1) begin
+        sb.fail(cycle, $sformatf("latency trial on port %0d: credit count %0d after the word, 1 intended", p,
+                                 sb.credit[p]));
+      end
       while (first_appear_at[p] < 0 && cycle - sent_at < 200) begin
         @(driven);
       end
@@ -1034,13 +1046,14 @@ module hqs_tb;
         sb.fail(cycle, $sformatf("no command on port %0d within 200 cycles of a credit word", p));
         continue;
       end
-      latency = int'(first_appear_at[p] - (credit_taken_at[p] + 1));
-      note($sformatf("port %0d %s pass, credit taken at %0d: command at %0d, latency %0d", p,
-                     i == 0 ? "committed" : "excess", credit_taken_at[p], first_appear_at[p], latency));
+      latency = int'(first_appear_at[p] - (credit_taken_at[p] + 3));
+      note($sformatf("port %0d %s pass, credit %0d, last command at %0d, word taken at %0d: command at %0d, latency %0d",
+                     p, i == 0 ? "committed" : "excess", credit_before, last_command_at, credit_taken_at[p],
+                     first_appear_at[p], latency));
       // A command this soon was decided before the word made the count positive
-      if (latency < 4) begin
+      if (latency < 2) begin
         sb.fail(cycle, $sformatf("port %0d command %0d cycles after the credit word that allowed its request", p,
-                                 latency + 1));
+                                 latency + 3));
       end
       if (latency > latency_worst[i][credit_taken_at[p] % 2]) begin
         latency_worst[i][credit_taken_at[p] % 2] = latency;
@@ -1136,6 +1149,14 @@ module hqs_tb;
     after_slice = new_access(1'b0, slice_address(0, 'h1000 + 2 * 9), '0);
     axi_queue.push_back(after_id);
     axi_queue.push_back(after_slice);
+
+    // Send a credit word in every cycle until mac_credit_resync rises, so
+    // that words arrive after the rise and before the first zero word
+    for (int p = 0; p < PORTS; p += 2) begin
+      mac[p].manual = 1'b1;
+      mac[p].manual_value = 100;
+      mac[p].manual_count = 2 * MAC_RESYNC_DELAY;
+    end
     rst_n = 1'b1;
     note("core reset released; reads queued for the first cycle after it");
     while (!pending.done) begin
@@ -1171,6 +1192,14 @@ module hqs_tb;
     end
     expect_read(PORT_ENABLE_ADDRESS, 32'h3f, 32'h3f, "PORT_ENABLE after the core reset");
     wait_resync_done(3000);
+    for (int p = 0; p < PORTS; p += 2) begin
+      mac[p].manual = 1'b0;
+      note($sformatf("port %0d: %0d credit words dropped before the first zero word", p, sb.dropped_words[p]));
+      if (sb.dropped_words[p] == 0) begin
+        sb.fail(cycle, $sformatf("no credit word reached port %0d between mac_credit_resync and the first zero word",
+                                 p));
+      end
+    end
     note($sformatf("resynchronized: %0d records discarded before the start marker", sb.discarded_records));
     if (sb.discarded_records < 3) begin
       sb.fail(cycle, "the records sent before the start marker were not seen as discarded");
@@ -1389,7 +1418,7 @@ module hqs_tb;
     set_profile(0, 1, profile_word(71, 7124, 1, 1));
     set_child(0, 0, child_word(0, 1, 0, 1'b1, 1'b0, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
     for (int c = 0; c < CLASSES; c++) begin
-      add_packets(0, 0, c, 3, 64, 64);
+      add_packets(0, 0, c, 2, 64, 64);
     end
 
     // Port 1: buckets that empty in turn
@@ -1425,7 +1454,7 @@ module hqs_tb;
     gap_worst = 0;
     last_at = sb.ports[0].session_last[0];
     count = sb.ports[0].session_commands[0];
-    while (sb.ports[0].session_commands[0] < 12
+    while (sb.ports[0].session_commands[0] < 8
            && qm.queued(0, 0, 0) + qm.queued(0, 0, 1) + qm.queued(0, 0, 2) + qm.queued(0, 0, 3) > 0) begin
       longint open_at;
       open_at = sb.ports[0].peak[node].open_time(cycle);
@@ -1676,7 +1705,6 @@ module hqs_tb;
       mac[p] = new(p, sb);
       first_appear_at[p] = -1;
       credit_taken_at[p] = -1;
-      mac_zero_at[p] = -1;
       mac_rise_at[p] = -1;
     end
     for (int k = 0; k < 3; k++) begin
@@ -1693,7 +1721,7 @@ module hqs_tb;
 
     fork
       begin
-        wait_cycles(int'(watchdog_cycles));
+        #(real'(watchdog_cycles) * period_ns);
         $display("CHECK FAILED cycle %0d: watchdog after %0d cycles", cycle, watchdog_cycles);
         $display("BENCH FAIL");
         $finish;

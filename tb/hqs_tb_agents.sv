@@ -51,6 +51,7 @@ package hqs_tb_pkg;
     bit [31:0] junk [$];
     longint packets;
     longint served;
+    int port_packets [PORTS];
     longint start_markers;
     longint end_markers;
     longint end_marker_at;
@@ -82,6 +83,9 @@ package hqs_tb_pkg;
       end_release = -1;
       packets = 0;
       served = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        port_packets[p] = 0;
+      end
       start_markers = 0;
       end_markers = 0;
       end_marker_at = -1;
@@ -110,6 +114,7 @@ package hqs_tb_pkg;
       store[(longint'(key) << 24) | tail_index[key]] = length;
       tail_index[key]++;
       packets++;
+      port_packets[port]++;
       if (!reported[key] && !resyncing) begin
         schedule(key, now);
       end
@@ -124,12 +129,7 @@ package hqs_tb_pkg;
     endfunction
 
     function int waiting_port(int port);
-      int count;
-      count = 0;
-      for (int k = port * SESSIONS * CLASSES; k < (port + 1) * SESSIONS * CLASSES; k++) begin
-        count += size(k);
-      end
-      return count;
+      return port_packets[port];
     endfunction
 
     // Stop generating single-packet refills
@@ -151,6 +151,7 @@ package hqs_tb_pkg;
       store.delete((longint'(key) << 24) | head_index[key]);
       head_index[key]++;
       served++;
+      port_packets[port]--;
       reported[key] = 0;
       if (size(key) > 0) begin
         schedule(key, now);
@@ -323,20 +324,21 @@ package hqs_tb_pkg;
     longint resync_rise;
     int resync_wait;
     bit manual;
-    int manual_words [$];
+    int manual_value;
+    int manual_count;
     int zero_percent;
+    bit zero_allowed;
     int largest_occupancy;
     bit valid;
     int data;
-    bit sent_zero;
-    longint zero_at;
     int phase_bytes;
     hqs_scoreboard sb;
 
     localparam int NORMAL = 0;
-    localparam int DRAIN = 1;
-    localparam int ANSWER = 2;
-    localparam int ZERO = 3;
+    localparam int FIRST_ZERO = 1;
+    localparam int DRAIN = 2;
+    localparam int ANSWER = 3;
+    localparam int SECOND_ZERO = 4;
 
     function new(int port, hqs_scoreboard sb);
       this.port = port;
@@ -351,12 +353,13 @@ package hqs_tb_pkg;
       resync_rise = 0;
       resync_wait = 16;
       manual = 0;
+      manual_value = 0;
+      manual_count = 0;
       zero_percent = 2;
+      zero_allowed = 0;
       largest_occupancy = 0;
       valid = 0;
       data = 0;
-      sent_zero = 0;
-      zero_at = -1;
       phase_bytes = 0;
     endfunction
 
@@ -371,13 +374,16 @@ package hqs_tb_pkg;
       end
     endfunction
 
+    // Answer a rising mac_credit_resync: the returns still owed are covered
+    // by the whole-buffer return.
     function void resync_start(longint now);
       return_due.delete();
       return_bytes.delete();
       pending = 0;
-      state = DRAIN;
+      manual_count = 0;
+      state = FIRST_ZERO;
       resync_rise = now;
-      sent_zero = 0;
+      answer_left = buffer_size;
     endfunction
 
     function bit idle();
@@ -406,32 +412,40 @@ package hqs_tb_pkg;
       valid = 0;
       data = 0;
       case (state)
+        FIRST_ZERO: begin
+          valid = 1;
+          state = DRAIN;
+        end
         DRAIN: begin
           if (occupancy == 0 && now >= resync_rise + resync_wait) begin
             state = ANSWER;
-            answer_left = buffer_size;
           end
         end
         ANSWER: begin
+          // Return a large buffer in two or more words
           valid = 1;
           data = answer_left > 65535 ? 65535 : answer_left;
+          if (answer_left == buffer_size && buffer_size >= 1024) begin
+            data = buffer_size / 2;
+          end
           answer_left -= data;
           if (answer_left == 0) begin
-            state = ZERO;
+            state = SECOND_ZERO;
           end
         end
-        ZERO: begin
+        SECOND_ZERO: begin
           valid = 1;
-          data = 0;
           state = NORMAL;
-          sent_zero = 1;
-          zero_at = now;
+          zero_allowed = 1;
         end
         default: begin
+          // Manual words are a count of one value: a queue member pushed
+          // through an array of handles repeated its words in Verilator 5.046
           if (manual) begin
-            if (manual_words.size() > 0) begin
+            if (manual_count > 0) begin
               valid = 1;
-              data = manual_words.pop_front();
+              data = manual_value;
+              manual_count--;
             end
           end
           else if (pending > 0) begin
@@ -439,7 +453,7 @@ package hqs_tb_pkg;
             data = pending > 65535 ? 65535 : pending;
             pending -= data;
           end
-          else if ($urandom_range(99, 0) < zero_percent) begin
+          else if (zero_allowed && $urandom_range(99, 0) < zero_percent) begin
             valid = 1;
             data = 0;
           end
