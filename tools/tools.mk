@@ -1,0 +1,53 @@
+# Tools of the flow
+
+SYNTHESIS   := gatesyn
+LAYOUT      := laypnr
+SIMULATOR   := poppy
+EQUIVALENCE := eqcheck
+VIEWER      := openroad
+
+# Every tool of the flow must be installed
+tools-check:
+	@for tool in $(SYNTHESIS) $(LAYOUT) $(SIMULATOR) $(EQUIVALENCE) $(VIEWER) tclsh; do \
+	  command -v $$tool > /dev/null || { echo "tools-check: $$tool is missing"; exit 1; }; \
+	done; echo "tools-check: every tool found"
+
+# Versions, for the run records
+tool-versions:
+	@$(SYNTHESIS) --version
+	@$(LAYOUT) -version
+	@$(EQUIVALENCE) --version
+	@$(SIMULATOR) --version
+
+# synthesize LEVEL SOURCES [ENV]: netlist of one level into $(BUILD)/LEVEL
+define synthesize
+	HQS_DESIGN=$(1) HQS_KIT=$(KIT) HQS_OUTPUT=$(BUILD)/$(1) HQS_THREADS=$(THREADS) \
+	HQS_SDC=constraints/$(1).func.sdc HQS_SOURCES="$(2)" $(3) \
+	$(SYNTHESIS) --run-record $(BUILD)/$(1)/synth.run.json tools/synth.tcl > $(BUILD)/$(1)/synth.log 2>&1 \
+	|| { tail -30 $(BUILD)/$(1)/synth.log; exit 1; }
+endef
+
+# lay_out LEVEL SCRIPT LOG [ENV]: one layout stage of a level
+define lay_out
+	HQS_DESIGN=$(1) HQS_KIT=$(KIT) HQS_WORK=$(BUILD)/$(1) HQS_THREADS=$(THREADS) $(4) \
+	$(LAYOUT) -exit $(2) > $(BUILD)/$(1)/$(3).log 2>&1 \
+	|| { tail -30 $(BUILD)/$(1)/$(3).log; exit 1; }
+endef
+
+# draw DEF IMAGE [BLOCK-LEFS]: a picture of a layout
+define draw
+	HQS_KIT=$(KIT) HQS_DEF=$(1) HQS_IMAGE=$(2) HQS_BLOCK_LEFS="$(3)" QT_QPA_PLATFORM=offscreen \
+	$(VIEWER) -exit -no_init flow/picture.tcl > $(BUILD)/$(notdir $(2)).log 2>&1 \
+	|| { tail -30 $(BUILD)/$(notdir $(2)).log; exit 1; }
+endef
+
+# check SCRIPT LOG [ENV]: a check in a plain layout session
+define check
+	HQS_KIT=$(KIT) $(3) $(VIEWER) -exit -no_init $(1) > $(2) 2>&1; status=$$?; cat $(2) | grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components' ; exit $$status
+endef
+
+# prove LEVEL FOLDER SOURCES: equivalence of the level's placed netlist with the RTL
+define prove
+	HQS_THREADS=$(THREADS) tclsh tools/equivalence.tcl $(1) $(2)/synth.v $(2)/3_place.v $(KIT) $(2)/hints $(3) \
+	> $(2)/equivalence.log 2>&1 || { tail -30 $(2)/equivalence.log; exit 1; }; tail -1 $(2)/equivalence.log
+endef
