@@ -110,25 +110,43 @@ module hqs_event_intake #(
     end
     record_hit = |record_match;
     record_word_next = record_word_current;
-    record_word_next[14*record_head.class_index +: 14] = record_head.length;
+    for (int class_slot = 0; class_slot < 4; class_slot++) begin
+      if (record_head.class_index == 2'(class_slot)) begin
+        record_word_next[14*class_slot +: 14] = record_head.length;
+      end
+    end
   end
 
-  // A record that hits writes the new length, then sets its backlog bit; a
-  // record that misses reads the word into the buffer first
-  logic fill_pending;
-  logic record_active;
-  logic writing;
-  logic reading;
-  logic fill_now;
-  logic seen_insert;
+  // A record that hits writes the new length, then sets its backlog bit. A
+  // record that misses reads the word first and writes it, merged, in the
+  // next cycle; the word also goes into the buffer.
+  logic        fill_pending;
+  logic        fill;
+  logic        record_active;
+  logic        writing;
+  logic        reading;
+  logic        seen_insert;
+  logic [55:0] fill_word;
 
-  assign record_active = (record_count != 3'd0) && !fill_pending && !sweep_active;
+  // Write the length into its class field by constant slices, because a
+  // part-select at a run-time offset was read differently by synthesis
+  always_comb begin
+    fill_word = head_read_data;
+    for (int class_slot = 0; class_slot < 4; class_slot++) begin
+      if (record_head.class_index == 2'(class_slot)) begin
+        fill_word[14*class_slot +: 14] = record_head.length;
+      end
+    end
+  end
+
+  assign fill = fill_pending && !record_hit;
+  assign record_active = (record_count != 3'd0) && !sweep_active;
   assign head_request = record_active;
-  assign head_write = record_hit;
+  assign head_write = record_hit || fill_pending;
   assign head_session = record_head.session;
-  assign head_write_data = record_word_next;
-  assign writing = record_active && record_hit && head_grant;
-  assign reading = record_active && !record_hit && head_grant;
+  assign head_write_data = record_hit ? record_word_next : fill_word;
+  assign writing = record_active && (record_hit || fill_pending) && head_grant;
+  assign reading = record_active && !record_hit && !fill_pending && head_grant;
   assign record_pop = writing;
 
   assign backlog_set = writing;
@@ -146,9 +164,8 @@ module hqs_event_intake #(
 
   // Insert the word that a decision read, unless it is already buffered; a
   // buffered word is current because every length write goes through it
-  assign fill_now = fill_pending;
   assign seen_insert = head_seen && !(|seen_match)
-    && !(fill_now && (record_head.session == head_seen_session));
+    && !(fill && (record_head.session == head_seen_session));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -156,13 +173,13 @@ module hqs_event_intake #(
       buffer_replace <= '0;
     end
     else begin
-      if (fill_now) begin
+      if (fill) begin
         buffer_valid[buffer_replace] <= 1'b1;
       end
       if (seen_insert) begin
-        buffer_valid[buffer_replace + $clog2(BUFFER_ENTRIES)'(fill_now)] <= 1'b1;
+        buffer_valid[buffer_replace + $clog2(BUFFER_ENTRIES)'(fill)] <= 1'b1;
       end
-      buffer_replace <= buffer_replace + $clog2(BUFFER_ENTRIES)'(fill_now) + $clog2(BUFFER_ENTRIES)'(seen_insert);
+      buffer_replace <= buffer_replace + $clog2(BUFFER_ENTRIES)'(fill) + $clog2(BUFFER_ENTRIES)'(seen_insert);
     end
   end
 
@@ -172,13 +189,13 @@ module hqs_event_intake #(
         buffer_word[entry] <= record_word_next;
       end
     end
-    if (fill_now) begin
+    if (fill) begin
       buffer_session[buffer_replace] <= record_head.session;
-      buffer_word[buffer_replace] <= head_read_data;
+      buffer_word[buffer_replace] <= writing ? fill_word : head_read_data;
     end
     if (seen_insert) begin
-      buffer_session[buffer_replace + $clog2(BUFFER_ENTRIES)'(fill_now)] <= head_seen_session;
-      buffer_word[buffer_replace + $clog2(BUFFER_ENTRIES)'(fill_now)] <= head_seen_word;
+      buffer_session[buffer_replace + $clog2(BUFFER_ENTRIES)'(fill)] <= head_seen_session;
+      buffer_word[buffer_replace + $clog2(BUFFER_ENTRIES)'(fill)] <= head_seen_word;
     end
   end
 
