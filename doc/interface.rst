@@ -439,12 +439,17 @@ A slice's word address is bits [16:2] of the byte address within its region.
    * - 0x2000 + 2s, + 1
      - ``CHILD[s]``
      - RW
-     - child-list word of subscriber *s*
+     - child-list word of subscriber *s*, *s* below ``SUBSCRIBERS``
    * - 0x4000 + 2n, + 1
      - ``NODE[n]``
      - RW
-     - node-state low word of node *n*, where subscribers are nodes 0 to
-       ``SUBSCRIBERS`` - 1 and session *t* is node ``SUBSCRIBERS`` + *t*
+     - node-state low word of node *n*, *n* below 3 x ``SUBSCRIBERS``, where
+       subscribers are nodes 0 to ``SUBSCRIBERS`` - 1 and session *t* is
+       node ``SUBSCRIBERS`` + *t*
+
+The block is built with ``SUBSCRIBERS`` = 128, so ``CHILD`` ends at word
+0x20FF and ``NODE`` at word 0x42FF. Every word address of a slice that the
+table does not name answers SLVERR, and a read of it returns 0.
 
 Group registers, profiles and child lists have no reset. They keep their
 content through either reset and hold random values at power-up, so software

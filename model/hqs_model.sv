@@ -4,7 +4,7 @@ package hqs_model_pkg;
 
   localparam int PORTS = 6;
   localparam int GROUPS = 16;
-  localparam int SUBSCRIBERS = 512;
+  localparam int SUBSCRIBERS = 128;
   localparam int SESSIONS = 2 * SUBSCRIBERS;
   localparam int CLASSES = 4;
   localparam int SUBSCRIBERS_PER_GROUP = SUBSCRIBERS / GROUPS;
@@ -69,7 +69,8 @@ package hqs_model_pkg;
     bit start_full;
 
     // Name the bucket by port and node (-1 for the port shaper); the text is
-    // built only for a failure message, because 18,624 buckets are made per run
+    // built only for a failure message, because a run makes 2 x NODES + 1
+    // buckets a port
     function new(int port, int node, bit is_peak, int inflight);
       this.port = port;
       this.node = node;

@@ -844,6 +844,9 @@ module hqs_tb;
     longint slot;
     int nodes;
     int subscribers;
+    int first;
+    int first_session;
+    int spare;
     real worst;
     int worst_port;
     longint deadline;
@@ -853,24 +856,34 @@ module hqs_tb;
     set_profile(0, 0, fast);
     set_profile(0, 2, slow);
     fast_tree(0, 0, 1);
-    fast_tree(0, 2, 1);
     for (int s = 0; s < 8; s += 2) begin
       set_child(0, s, child_word(0, 0, 0, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
     end
     set_port_enable(6'h01);
 
-    // Time one preset to choose the pace
+    // Time one preset on the last subscriber, which is never parked
+    first = SUBSCRIBERS / 2;
+    first_session = 2 * first;
+    spare = SUBSCRIBERS - 1;
     start = cycle;
-    preset_node(0, 500, 0, 0, 1'b0);
+    preset_node(0, spare, 0, 0, 1'b0);
     pace = ((cycle - start) / TICK_CYCLES + 2) * TICK_CYCLES;
+
+    // Park as many subscribers of the upper half as the fine wheel allows.
+    // The presets span at most 200 ticks and the last wait is 20 ticks, so
+    // every wait stays below the fine wheel's 256 ticks.
     subscribers = int'((200 * TICK_CYCLES) / (3 * pace));
-    if (subscribers > 12) begin
-      subscribers = 12;
+    if (subscribers > spare - first) begin
+      subscribers = spare - first;
     end
     nodes = 3 * subscribers;
-    note($sformatf("a node preset takes %0d cycles; parking %0d subscribers and %0d sessions",
-                   cycle - start, subscribers, 2 * subscribers));
-    for (int s = 64; s < 64 + subscribers; s++) begin
+    note($sformatf("a node preset takes %0d cycles; parking subscribers %0d to %0d and sessions %0d to %0d",
+                   cycle - start, first, first + subscribers - 1, first_session,
+                   first_session + 2 * subscribers - 1));
+    for (int g = first / SUBSCRIBERS_PER_GROUP; g <= (first + subscribers - 1) / SUBSCRIBERS_PER_GROUP; g++) begin
+      fast_tree(0, g, 1);
+    end
+    for (int s = first; s < first + subscribers; s++) begin
       set_child(0, s, child_word(2, 2, 2, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
     end
 
@@ -884,10 +897,10 @@ module hqs_tb;
       bit [63:0] word;
       hqs_axi_access access;
       if (i < subscribers) begin
-        node = 64 + i;
+        node = first + i;
       end
       else begin
-        node = SUBSCRIBERS + 128 + (i - subscribers);
+        node = SUBSCRIBERS + first_session + (i - subscribers);
       end
       slot = start + longint'(i) * pace;
       debt = int'((due - slot) / 2);
@@ -910,7 +923,7 @@ module hqs_tb;
     note($sformatf("presets done, wake due at cycle %0d", due));
 
     // Backlog the parked sessions, then load the traffic sessions
-    for (int t = 128; t < 128 + 2 * subscribers; t++) begin
+    for (int t = first_session; t < first_session + 2 * subscribers; t++) begin
       add_packets(0, t, 0, 3, 64, 64);
     end
     while (cycle < due - 300) begin
@@ -931,7 +944,7 @@ module hqs_tb;
       @(driven);
     end
     earlier = port_commands(0);
-    for (int t = 128; t < 128 + 2 * subscribers; t++) begin
+    for (int t = first_session; t < first_session + 2 * subscribers; t++) begin
       if (sb.ports[0].session_commands[t] != 0) begin
         sb.fail(cycle, $sformatf("parked session %0d served before its wake", t));
       end
@@ -947,7 +960,7 @@ module hqs_tb;
     while (cycle < deadline) begin
       @(driven);
     end
-    for (int t = 128; t < 128 + 2 * subscribers; t++) begin
+    for (int t = first_session; t < first_session + 2 * subscribers; t++) begin
       if (sb.ports[0].session_commands[t] == 0) begin
         sb.fail(cycle, $sformatf("parked session %0d not served by cycle %0d", t, deadline));
       end
@@ -1288,8 +1301,14 @@ module hqs_tb;
     longint stamp [2];
     longint stamp_cycle [2];
     longint count;
+    int second;
+    int last_node;
+    second = SUBSCRIBERS_PER_GROUP;
+    last_node = 3 * SUBSCRIBERS - 1;
     fast = profile_word(FAST_RATE, FAST_RATE, 1023, 1023);
     shaped = profile_word(16384, 65536, 2, 4);
+
+    // Load shaped sessions in group 0 and unshaped ones in group 1
     for (int p = 0; p < 2; p++) begin
       set_profile(p, 0, fast);
       set_profile(p, 1, shaped);
@@ -1297,16 +1316,20 @@ module hqs_tb;
       fast_tree(p, 1, 1);
       for (int s = 0; s < 2; s++) begin
         set_child(p, s, child_word(0, 1, 1, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
-        set_child(p, 32 + s, child_word(0, 0, 0, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+        set_child(p, second + s, child_word(0, 0, 0, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
       end
       for (int t = 0; t < 4; t++) begin
         for (int c = 0; c < CLASSES; c++) begin
           add_packets(p, t, c, 6, 100, 100);
-          add_packets(p, 64 + t, c, 10, 64, 256);
+          add_packets(p, 2 * second + t, c, 10, 64, 256);
         end
       end
     end
     set_port_enable(6'h03);
+
+    // The shaped sessions hold 96 packets, so 100 commands need group 1,
+    // whose 160 unshaped packets leave in about 320 cycles at one decision
+    // per two cycles
     wait_commands(0, 100, 3000);
 
     // Rewrite profiles, child words and groups with their own values
@@ -1323,11 +1346,12 @@ module hqs_tb;
 
     // Preset tokens of nodes in traffic
     preset_node(0, SUBSCRIBERS + 1, 128, 256, 1'b0);
-    preset_node(1, SUBSCRIBERS + 65, 1000, 2000, 1'b0);
+    preset_node(1, SUBSCRIBERS + 2 * second + 1, 1000, 2000, 1'b0);
     preset_node(0, SUBSCRIBERS + 3, -300, -300, 1'b0);
 
     // Disable and enable a session, then a group
-    note("disabling session 2 of port 0 and group 1 of port 1");
+    note($sformatf("disabling session 2 of port 0 and group 1 (subscribers %0d and %0d) of port 1", second,
+                   second + 1));
     word = sb.ports[0].child_word[1];
     word[24] = 1'b0;
     set_child(0, 1, word);
@@ -1364,8 +1388,8 @@ module hqs_tb;
     expect_read(slice_address(0, 'h40 + 4 * 9 + 3), 32'h1f, 32'h05, "GROUP_WEIGHT[9]");
     expect_read(slice_address(0, 'h1000 + 2), 32'hffff_ffff, sb.ports[0].profile_word[1][31:0], "PROFILE[1] low");
     expect_read(slice_address(0, 'h1000 + 3), 32'hffff_ffff, sb.ports[0].profile_word[1][63:32], "PROFILE[1] high");
-    expect_read(slice_address(1, 'h2000 + 2 * 33 + 1), 32'h7fff_ffff, sb.ports[1].child_word[33][63:32],
-                "CHILD[33] high");
+    expect_read(slice_address(1, 'h2000 + 2 * (second + 1) + 1), 32'h7fff_ffff,
+                sb.ports[1].child_word[second + 1][63:32], $sformatf("CHILD[%0d] high", second + 1));
     axi_read(20'h00100, data, 2'b10);
     if (data != 0) sb.fail(cycle, "unmapped top address read non-zero");
     axi_read(20'he0000, data, 2'b10);
@@ -1374,6 +1398,19 @@ module hqs_tb;
     axi_read(slice_address(0, 'h3000), data, 2'b10);
     axi_write(slice_address(0, 'h3000), 32'h1, 2'b10);
     axi_write(20'he0004, 32'h1, 2'b10);
+
+    // Check the ends of the child and node tables
+    note($sformatf("table ends: CHILD[%0d] and NODE[%0d] mapped, the words after them not", SUBSCRIBERS - 1,
+                   last_node));
+    axi_read(slice_address(0, 'h2000 + 2 * (SUBSCRIBERS - 1) + 1), data);
+    axi_read(slice_address(0, 'h4000 + 2 * last_node + 1), data);
+    axi_read(slice_address(0, 'h2000 + 2 * SUBSCRIBERS), data, 2'b10);
+    if (data != 0) sb.fail(cycle, $sformatf("CHILD[%0d] read non-zero", SUBSCRIBERS));
+    axi_read(slice_address(0, 'h4000 + 2 * (last_node + 1)), data, 2'b10);
+    if (data != 0) sb.fail(cycle, $sformatf("NODE[%0d] read non-zero", last_node + 1));
+    axi_write(slice_address(1, 'h2000 + 2 * SUBSCRIBERS), 32'h0, 2'b10);
+    axi_write(slice_address(1, 'h2000 + 2 * SUBSCRIBERS + 1), 32'h0, 2'b10);
+    axi_write(slice_address(1, 'h4000 + 2 * (last_node + 1) + 1), 32'h0, 2'b10);
 
     // A node write and read on an idle node, twice
     for (int i = 0; i < 2; i++) begin
@@ -1501,8 +1538,8 @@ module hqs_tb;
     excess_only = profile_word(0, FAST_RATE, 0, 1023);
     subs[0] = 0;
     subs[1] = 1;
-    subs[2] = 32;
-    subs[3] = 33;
+    subs[2] = SUBSCRIBERS_PER_GROUP;
+    subs[3] = SUBSCRIBERS_PER_GROUP + 1;
     sub_share[0] = 0.5;
     sub_share[1] = 1.0 / 6.0;
     sub_share[2] = 1.0 / 6.0;
@@ -1512,8 +1549,8 @@ module hqs_tb;
     set_group(0, 1, 0, FAST_RATE, 0, 1023, 1, 1'b1);
     set_child(0, 0, child_word(1, 1, 1, 1'b1, 1'b1, 3, 1, 1, 12'o1111, 12'o1111, 1'b1));
     set_child(0, 1, child_word(1, 1, 1, 1'b1, 1'b1, 1, 3, 1, 12'o1111, 12'o1111, 1'b1));
-    set_child(0, 32, child_word(1, 1, 1, 1'b1, 1'b1, 1, 1, 1, 12'o0421, 12'o0421, 1'b1));
-    set_child(0, 33, child_word(1, 1, 1, 1'b1, 1'b1, 1, 1, 1, 12'o0421, 12'o0421, 1'b1));
+    set_child(0, subs[2], child_word(1, 1, 1, 1'b1, 1'b1, 1, 1, 1, 12'o0421, 12'o0421, 1'b1));
+    set_child(0, subs[3], child_word(1, 1, 1, 1'b1, 1'b1, 1, 1, 1, 12'o0421, 12'o0421, 1'b1));
     set_port_shaper(0, 1398101, 2);
     for (int c = 0; c < CLASSES; c++) begin
       add_packets(0, 0, c, 32, 128, 128);
@@ -1521,7 +1558,7 @@ module hqs_tb;
       add_packets(0, 2, c, 16, 128, 128);
       add_packets(0, 3, c, 7, 128, 128);
     end
-    for (int t = 64; t < 68; t++) begin
+    for (int t = 2 * subs[2]; t < 2 * subs[2] + 4; t++) begin
       add_packets(0, t, 0, 10, 128, 128);
       add_packets(0, t, 1, 15, 128, 128);
       add_packets(0, t, 2, 28, 128, 128);
@@ -1530,6 +1567,12 @@ module hqs_tb;
     set_port_enable(6'h01);
     wait_commands(0, 40, 3000);
     sb.ports[0].clear_statistics(cycle);
+
+    // The port shaper passes 1,398,101 rate units, 21.3 bytes a cycle, so
+    // 400 packets of 128 bytes take about 2,400 cycles. By the 2:1 group
+    // and 3:1 subscriber weights the 440 commands since the start take about
+    // 293 of group 0's 348 packets, 147 of group 1's 224 and 73 of
+    // subscriber 1's 92, so every queue stays backlogged in the window.
     wait_commands(0, 400, 6000);
 
     // Check subscriber shares, which the deficit round robin sets exactly
@@ -1553,7 +1596,7 @@ module hqs_tb;
     class_total = 0;
     for (int c = 0; c < 3; c++) begin
       class_count[c] = 0;
-      for (int t = 64; t < 68; t++) begin
+      for (int t = 2 * subs[2]; t < 2 * subs[2] + 4; t++) begin
         class_count[c] += sb.ports[0].class_commands[t * CLASSES + c];
       end
       class_total += class_count[c];
@@ -1579,8 +1622,11 @@ module hqs_tb;
     int worst_port;
     set_profile(0, 1, profile_word(49152, 98304, 1, 1));
     set_profile(0, 2, profile_word(98304, 196608, 1, 1));
-    fast_tree(0, 0, 1);
-    fast_tree(0, 1, 1);
+
+    // Open every group of subscribers 0 to 31
+    for (int g = 0; g < (32 + SUBSCRIBERS_PER_GROUP - 1) / SUBSCRIBERS_PER_GROUP; g++) begin
+      fast_tree(0, g, 1);
+    end
     for (int s = 0; s < 32; s++) begin
       set_child(0, s, child_word(2, 1, 1, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
     end

@@ -202,7 +202,7 @@ package hqs_tb_pkg;
         default: begin
           data[31:30] = 2'd0;
           data[29:27] = 3'($urandom_range(5, 0));
-          data[26:16] = 11'(SESSIONS + $urandom_range(SESSIONS - 1, 0));
+          data[26:16] = 11'($urandom_range(2047, SESSIONS));
         end
       endcase
       if (data[13:0] == 0) begin
