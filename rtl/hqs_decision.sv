@@ -1,7 +1,7 @@
 // Decision pipeline
 
 module hqs_decision #(
-  parameter int SUBSCRIBERS = 512,
+  parameter int SUBSCRIBERS = 128,
   localparam int SUBSCRIBER_BITS = $clog2(SUBSCRIBERS),
   localparam int SESSION_BITS = SUBSCRIBER_BITS + 1,
   localparam int NODE_BITS = SUBSCRIBER_BITS + 2
@@ -83,19 +83,19 @@ module hqs_decision #(
   // node state
   output logic                       node_read,
   output logic [SUBSCRIBER_BITS-1:0] node_read_subscriber,
-  input  logic [59:0]                subscriber_low,
+  input  logic [63:0]                subscriber_low,
   input  logic [47:0]                subscriber_high,
-  input  logic [59:0]                first_low,
+  input  logic [63:0]                first_low,
   input  logic [55:0]                first_high,
-  input  logic [59:0]                second_low,
+  input  logic [63:0]                second_low,
   input  logic [55:0]                second_high,
   output logic                       subscriber_write,
   output logic [SUBSCRIBER_BITS-1:0] subscriber_write_index,
-  output logic [59:0]                subscriber_write_low,
+  output logic [63:0]                subscriber_write_low,
   output logic [47:0]                subscriber_write_high,
   output logic                       session_write,
   output logic [SESSION_BITS-1:0]    session_write_index,
-  output logic [59:0]                session_write_low,
+  output logic [63:0]                session_write_low,
 
   // head words seen by decisions, for the event intake
   output logic                       head_seen,
@@ -310,6 +310,9 @@ module hqs_decision #(
 
   assign child_access = stage_1.decision || (stage_1.slot && (stage_1.kind != KIND_PROFILE));
   assign child_slot_write = stage_1.slot && (stage_1.kind == KIND_CHILD) && stage_1.write;
+  logic [7:0]  child_address;
+
+  assign child_address = 8'(stage_1.subscriber[SUBSCRIBER_BITS-1:1]);
   assign child_enable[0] = child_access && !stage_1.subscriber[0];
   assign child_enable[1] = child_access && stage_1.subscriber[0];
 
@@ -317,7 +320,7 @@ module hqs_decision #(
     .clk        (clk),
     .enable     (child_enable[0]),
     .write      (child_slot_write),
-    .address    (stage_1.subscriber[8:1]),
+    .address    (child_address),
     .write_data (slot_word),
     .read_data  (child_read_data[0])
   );
@@ -326,7 +329,7 @@ module hqs_decision #(
     .clk        (clk),
     .enable     (child_enable[1]),
     .write      (child_slot_write),
-    .address    (stage_1.subscriber[8:1]),
+    .address    (child_address),
     .write_data (slot_word),
     .read_data  (child_read_data[1])
   );
@@ -386,8 +389,17 @@ module hqs_decision #(
   );
 
   // Stage 3: child word seen by the eligibility bitmaps
-  assign child_valid = stage_3.decision || (stage_3.slot && (stage_3.kind == KIND_CHILD) && stage_3.write);
-  assign child_write = stage_3.slot;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      child_valid <= 1'b0;
+      child_write <= 1'b0;
+    end
+    else begin
+      child_valid <= stage_2.decision || (stage_2.slot && (stage_2.kind == KIND_CHILD) && stage_2.write);
+      child_write <= stage_2.slot;
+    end
+  end
+
   assign child_subscriber = stage_3.subscriber;
   assign child_control = {child_enable_3, child_stage_3[37:24]};
 
@@ -467,14 +479,14 @@ module hqs_decision #(
   assign backlog_clear_class = class_4;
 
   // Stage 3: node words and the tick they are refilled to
-  logic [59:0]  subscriber_low_4;
+  logic [63:0]  subscriber_low_4;
   logic [47:0]  subscriber_high_4;
-  logic [59:0]  session_low_4;
+  logic [63:0]  session_low_4;
   logic [55:0]  session_high_4;
   logic [63:0]  subscriber_profile_4;
   logic [23:0]  stamp_4;
   logic [14:0]  child_4;
-  logic [59:0]  session_low_current;
+  logic [63:0]  session_low_current;
   logic [55:0]  session_high_current;
 
   assign session_low_current = stage_3.second ? second_low : first_low;
@@ -497,9 +509,9 @@ module hqs_decision #(
   assign head_seen_word = session_high_current;
 
   // Stage 4: head length and the session's profile
-  logic [59:0]  subscriber_low_5;
+  logic [63:0]  subscriber_low_5;
   logic [47:0]  subscriber_high_5;
-  logic [59:0]  session_low_5;
+  logic [63:0]  session_low_5;
   logic [23:0]  subscriber_elapsed_5;
   logic [23:0]  session_elapsed_5;
   logic [63:0]  subscriber_profile_5;
@@ -510,6 +522,19 @@ module hqs_decision #(
   logic [63:0]  profile_stage_4;
 
   assign profile_stage_4 = profile_read_data;
+
+  // Select the head length by constant slices; a part-select at a run-time
+  // offset is read differently by synthesis
+  logic [13:0] length_4;
+
+  always_comb begin
+    case (class_4)
+      2'd0: length_4 = session_high_4[13:0];
+      2'd1: length_4 = session_high_4[27:14];
+      2'd2: length_4 = session_high_4[41:28];
+      default: length_4 = session_high_4[55:42];
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     subscriber_low_5 <= subscriber_low_4;
@@ -523,13 +548,13 @@ module hqs_decision #(
     class_5 <= class_4;
     class_found_5 <= class_found_4;
     child_5 <= child_4;
-    length_5 <= session_high_4[14*class_4 +: 14];
+    length_5 <= length_4;
   end
 
   // Stage 5: multiply in the shapers; stage 6: refill and charge
-  logic [59:0]  subscriber_low_6;
+  logic [63:0]  subscriber_low_6;
   logic [47:0]  subscriber_high_6;
-  logic [59:0]  session_low_6;
+  logic [63:0]  session_low_6;
   logic [63:0]  subscriber_profile_6;
   logic [63:0]  session_profile_6;
   logic [23:0]  stamp_6;
@@ -551,33 +576,73 @@ module hqs_decision #(
     length_6 <= length_5;
   end
 
-  // Results of the two decisions before, for forwarding by node index
+  // Results of the two decision slots before, for forwarding by node index,
+  // the buckets that the last three slots closed and their parks
+  typedef struct packed {
+    logic [1:0]  buckets;
+    logic [17:0] committed_tokens;
+    logic [21:0] committed_rate;
+    logic [17:0] peak_tokens;
+    logic [21:0] peak_rate;
+  } park_record_t;
+
   typedef struct packed {
     logic                       subscriber_valid;
     logic [SUBSCRIBER_BITS-1:0] subscriber;
-    logic [59:0]                subscriber_word;
+    logic [63:0]                subscriber_word;
     logic [47:0]                subscriber_high;
     logic                       session_valid;
     logic [SESSION_BITS-1:0]    session;
-    logic [59:0]                session_word;
-    logic                       charged;
+    logic [63:0]                session_word;
+    logic [1:0]                 subscriber_closing;
+    logic [1:0]                 session_closing;
+    park_record_t               subscriber_pending;
+    park_record_t               session_pending;
   } history_t;
+
+  typedef struct packed {
+    logic                       subscriber_valid;
+    logic [SUBSCRIBER_BITS-1:0] subscriber;
+    logic [1:0]                 subscriber_closing;
+    logic                       session_valid;
+    logic [SESSION_BITS-1:0]    session;
+    logic [1:0]                 session_closing;
+    park_record_t               subscriber_pending;
+    park_record_t               session_pending;
+  } oldest_t;
 
   history_t history_recent;
   history_t history_older;
   history_t history_next;
+  oldest_t history_oldest;
 
   logic [SESSION_BITS-1:0] stage_6_session;
   logic subscriber_recent;
   logic subscriber_older;
+  logic subscriber_oldest;
   logic session_recent;
   logic session_older;
+  logic session_oldest;
+  logic [1:0] subscriber_excused;
+  logic [1:0] session_excused;
 
   assign stage_6_session = {stage_6.subscriber, stage_6.second};
   assign subscriber_recent = history_recent.subscriber_valid && (history_recent.subscriber == stage_6.subscriber);
   assign subscriber_older = history_older.subscriber_valid && (history_older.subscriber == stage_6.subscriber);
+  assign subscriber_oldest = history_oldest.subscriber_valid && (history_oldest.subscriber == stage_6.subscriber);
   assign session_recent = history_recent.session_valid && (history_recent.session == stage_6_session);
   assign session_older = history_older.session_valid && (history_older.session == stage_6_session);
+  assign session_oldest = history_oldest.session_valid && (history_oldest.session == stage_6_session);
+
+  // A bucket closed by one of the three slots before was searched open by
+  // this decision, so it is charged again; the interface allows three such
+  // charges after the closing one
+  assign subscriber_excused = ({2{subscriber_recent}} & history_recent.subscriber_closing)
+    | ({2{subscriber_older}} & history_older.subscriber_closing)
+    | ({2{subscriber_oldest}} & history_oldest.subscriber_closing);
+  assign session_excused = ({2{session_recent}} & history_recent.session_closing)
+    | ({2{session_older}} & history_older.session_closing)
+    | ({2{session_oldest}} & history_oldest.session_closing);
 
   // Checks of the decision before the charge
   logic        subscriber_enabled;
@@ -590,12 +655,10 @@ module hqs_decision #(
   logic [1:0]  session_short_before;
   logic [1:0]  subscriber_short_after;
   logic [1:0]  session_short_after;
-  logic [59:0] subscriber_result;
-  logic [59:0] session_result;
-  logic [17:0] subscriber_committed_debt;
-  logic [17:0] subscriber_peak_debt;
-  logic [17:0] session_committed_debt;
-  logic [17:0] session_peak_debt;
+  logic [1:0]  subscriber_closing;
+  logic [1:0]  session_closing;
+  logic [63:0] subscriber_result;
+  logic [63:0] session_result;
   logic        declined;
 
   assign subscriber_enabled = child_6[14];
@@ -619,19 +682,17 @@ module hqs_decision #(
     .peak_burst             (subscriber_profile_6[63:54]),
     .stamp                  (stamp_6),
     .forward_recent         (subscriber_recent),
-    .forward_recent_charged (history_recent.charged),
     .forward_recent_word    (history_recent.subscriber_word),
     .forward_older          (subscriber_older),
-    .forward_older_charged  (history_older.charged),
     .forward_older_word     (history_older.subscriber_word),
+    .excused                (subscriber_excused),
     .buckets                (command_ok ? buckets : 2'b00),
     .charge_enable          (charge_enable),
     .length                 (length_6),
     .short_before           (subscriber_short_before),
     .short_after            (subscriber_short_after),
-    .result_word            (subscriber_result),
-    .committed_debt         (subscriber_committed_debt),
-    .peak_debt              (subscriber_peak_debt)
+    .closing                (subscriber_closing),
+    .result_word            (subscriber_result)
   );
 
   hqs_shaper u_session_shaper (
@@ -644,19 +705,17 @@ module hqs_decision #(
     .peak_burst             (session_profile_6[63:54]),
     .stamp                  (stamp_6),
     .forward_recent         (session_recent),
-    .forward_recent_charged (history_recent.charged),
     .forward_recent_word    (history_recent.session_word),
     .forward_older          (session_older),
-    .forward_older_charged  (history_older.charged),
     .forward_older_word     (history_older.session_word),
+    .excused                (session_excused),
     .buckets                (command_ok ? buckets : 2'b00),
     .charge_enable          (charge_enable),
     .length                 (length_6),
     .short_before           (session_short_before),
     .short_after            (session_short_after),
-    .result_word            (session_result),
-    .committed_debt         (session_committed_debt),
-    .peak_debt              (session_peak_debt)
+    .closing                (session_closing),
+    .result_word            (session_result)
   );
 
   // Excess deficits of the subscriber and its session
@@ -709,10 +768,10 @@ module hqs_decision #(
 
   // Node write of a configuration slot: preset tokens, stamp the tick
   logic        node_preset;
-  logic [59:0] preset_word;
+  logic [63:0] preset_word;
 
   assign node_preset = stage_6.slot && (stage_6.kind == KIND_NODE) && stage_6.write;
-  assign preset_word = {stamp_6, slot_word[35:0]};
+  assign preset_word = {4'd0, stamp_6, slot_word[35:0]};
 
   // Closing and parking decisions for each node
   logic [1:0] subscriber_close;
@@ -723,7 +782,6 @@ module hqs_decision #(
   logic [1:0] session_open;
   logic [1:0] subscriber_rate_present;
   logic [1:0] session_rate_present;
-  logic       refuse;
 
   assign subscriber_rate_present = {subscriber_profile_6[43:22] != 22'd0, subscriber_profile_6[21:0] != 22'd0};
   assign session_rate_present = {session_profile_6[43:22] != 22'd0, session_profile_6[21:0] != 22'd0};
@@ -769,13 +827,49 @@ module hqs_decision #(
     end
   end
 
-  // Keep a bucket open when the park queue has no room; the next decision
-  // on it finds the bucket short and tries again
-  assign refuse = !park_room && (|{subscriber_park, session_park});
+  // Parks wait in the history until no decision in flight can charge their
+  // node again, so each carries the full debt. A slot that writes a node
+  // takes over the parks that older slots hold for it, and reopens a bucket
+  // that its own refill brought back to zero or more.
+  logic [1:0]   subscriber_inherited;
+  logic [1:0]   session_inherited;
+  logic [1:0]   subscriber_result_short;
+  logic [1:0]   session_result_short;
+  logic [1:0]   subscriber_reopen;
+  logic [1:0]   session_reopen;
+  park_record_t subscriber_pending_next;
+  park_record_t session_pending_next;
+
+  assign subscriber_inherited = node_preset ? 2'b00
+    : (({2{subscriber_recent}} & history_recent.subscriber_pending.buckets)
+       | ({2{subscriber_older}} & history_older.subscriber_pending.buckets)
+       | ({2{subscriber_oldest}} & history_oldest.subscriber_pending.buckets));
+  assign session_inherited = node_preset ? 2'b00
+    : (({2{session_recent}} & history_recent.session_pending.buckets)
+       | ({2{session_older}} & history_older.session_pending.buckets)
+       | ({2{session_oldest}} & history_oldest.session_pending.buckets));
+  assign subscriber_result_short = {subscriber_result[35], subscriber_result[17]};
+  assign session_result_short = {session_result[35], session_result[17]};
+  assign subscriber_reopen = subscriber_inherited & ~subscriber_result_short;
+  assign session_reopen = session_inherited & ~session_result_short;
+
+  always_comb begin
+    subscriber_pending_next.buckets = subscriber_park | (subscriber_inherited & subscriber_result_short);
+    subscriber_pending_next.committed_tokens = node_preset ? 18'h3ffff : subscriber_result[17:0];
+    subscriber_pending_next.committed_rate = node_preset ? 22'h3fffff : subscriber_profile_6[21:0];
+    subscriber_pending_next.peak_tokens = node_preset ? 18'h3ffff : subscriber_result[35:18];
+    subscriber_pending_next.peak_rate = node_preset ? 22'h3fffff : subscriber_profile_6[43:22];
+    session_pending_next.buckets = session_park | (session_inherited & session_result_short);
+    session_pending_next.committed_tokens = node_preset ? 18'h3ffff : session_result[17:0];
+    session_pending_next.committed_rate = node_preset ? 22'h3fffff : session_profile_6[21:0];
+    session_pending_next.peak_tokens = node_preset ? 18'h3ffff : session_result[35:18];
+    session_pending_next.peak_rate = node_preset ? 22'h3fffff : session_profile_6[43:22];
+  end
 
   // Stage 7: write-back, eligibility update, command
   logic subscriber_writes;
   logic session_writes;
+  logic refuse;
 
   assign subscriber_writes = stage_6.decision || (node_preset && stage_6.on_subscriber);
   assign session_writes = stage_6.decision || (node_preset && !stage_6.on_subscriber);
@@ -809,11 +903,11 @@ module hqs_decision #(
     session_write_low <= node_preset ? preset_word : session_result;
 
     update_subscriber <= stage_6.subscriber;
-    update_subscriber_set <= subscriber_open;
-    update_subscriber_clear <= refuse ? 2'b00 : subscriber_close;
+    update_subscriber_set <= subscriber_open | subscriber_reopen;
+    update_subscriber_clear <= subscriber_close;
     update_session <= stage_6_session;
-    update_session_set <= session_open;
-    update_session_clear <= refuse ? 2'b00 : session_close;
+    update_session_set <= session_open | session_reopen;
+    update_session_clear <= session_close;
 
     drr_group <= stage_6.group;
     drr_subscriber <= stage_6.subscriber;
@@ -830,7 +924,7 @@ module hqs_decision #(
     backlog_restore_class <= class_6;
   end
 
-  // Keep the last two results for forwarding
+  // Keep the last two results for forwarding and the last three for parks
   always_comb begin
     history_next.subscriber_valid = subscriber_writes;
     history_next.subscriber = stage_6.subscriber;
@@ -839,35 +933,72 @@ module hqs_decision #(
     history_next.session_valid = session_writes;
     history_next.session = stage_6_session;
     history_next.session_word = node_preset ? preset_word : session_result;
-    history_next.charged = charge_enable;
+    history_next.subscriber_closing = subscriber_closing;
+    history_next.session_closing = session_closing;
+    history_next.subscriber_pending = subscriber_pending_next;
+    history_next.session_pending = session_pending_next;
+    if (!subscriber_writes) begin
+      history_next.subscriber_pending.buckets = 2'b00;
+    end
+    if (!session_writes) begin
+      history_next.session_pending.buckets = 2'b00;
+    end
   end
+
+  // Drop the parks that the writing slot takes over
+  logic [1:0] subscriber_taken_recent;
+  logic [1:0] subscriber_taken_older;
+  logic [1:0] subscriber_taken_oldest;
+  logic [1:0] session_taken_recent;
+  logic [1:0] session_taken_older;
+  logic [1:0] session_taken_oldest;
+
+  assign subscriber_taken_recent = {2{subscriber_writes && subscriber_recent}};
+  assign subscriber_taken_older = {2{subscriber_writes && subscriber_older}};
+  assign subscriber_taken_oldest = {2{subscriber_writes && subscriber_oldest}};
+  assign session_taken_recent = {2{session_writes && session_recent}};
+  assign session_taken_older = {2{session_writes && session_older}};
+  assign session_taken_oldest = {2{session_writes && session_oldest}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       history_recent <= '0;
       history_older <= '0;
+      history_oldest <= '0;
     end
     else if (phase) begin
       history_recent <= history_next;
       history_older <= history_recent;
+      history_older.subscriber_pending.buckets <= history_recent.subscriber_pending.buckets & ~subscriber_taken_recent;
+      history_older.session_pending.buckets <= history_recent.session_pending.buckets & ~session_taken_recent;
+      history_oldest.subscriber_valid <= history_older.subscriber_valid;
+      history_oldest.subscriber <= history_older.subscriber;
+      history_oldest.subscriber_closing <= history_older.subscriber_closing;
+      history_oldest.subscriber_pending <= history_older.subscriber_pending;
+      history_oldest.subscriber_pending.buckets <= history_older.subscriber_pending.buckets & ~subscriber_taken_older;
+      history_oldest.session_valid <= history_older.session_valid;
+      history_oldest.session <= history_older.session;
+      history_oldest.session_closing <= history_older.session_closing;
+      history_oldest.session_pending <= history_older.session_pending;
+      history_oldest.session_pending.buckets <= history_older.session_pending.buckets & ~session_taken_older;
     end
   end
 
-  // Hand the parks to the wheel, the subscriber first and the session a cycle later
+  // Hand the parks that leave the history to the wheel, the subscriber
+  // first and the session a cycle later
+  logic [1:0]           subscriber_leaving;
+  logic [1:0]           session_leaving;
   logic                 session_park_pending;
   logic [NODE_BITS-1:0] session_park_node;
-  logic [1:0]           session_park_buckets;
-  logic [17:0]          session_park_committed_debt;
-  logic [21:0]          session_park_committed_rate;
-  logic [17:0]          session_park_peak_debt;
-  logic [21:0]          session_park_peak_rate;
-  logic [17:0]          preset_committed_debt;
-  logic [17:0]          preset_peak_debt;
+  park_record_t         session_park_record;
 
-  // A preset below zero waits one tick, then the decision that finds it
-  // short parks it for its real debt
-  assign preset_committed_debt = 18'd1;
-  assign preset_peak_debt = 18'd1;
+  assign subscriber_leaving = phase ? history_oldest.subscriber_pending.buckets & ~subscriber_taken_oldest : 2'b00;
+  assign session_leaving = phase ? history_oldest.session_pending.buckets & ~session_taken_oldest : 2'b00;
+
+  // A park that finds no room is lost and its bucket stays closed; the
+  // request throttle reserves room for every park in flight, so this only
+  // sets the overflow status
+  assign refuse = !park_room && (|{subscriber_leaving, session_leaving});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -875,38 +1006,31 @@ module hqs_decision #(
       session_park_pending <= 1'b0;
     end
     else begin
-      park_valid <= (|subscriber_park && !refuse) || session_park_pending;
-      session_park_pending <= |session_park && !refuse;
+      park_valid <= (|subscriber_leaving && !refuse) || session_park_pending;
+      session_park_pending <= |session_leaving && !refuse;
     end
   end
 
   always_ff @(posedge clk) begin
     if (session_park_pending) begin
       park_node <= session_park_node;
-      park_buckets <= session_park_buckets;
-      park_committed_debt <= session_park_committed_debt;
-      park_committed_rate <= session_park_committed_rate;
-      park_peak_debt <= session_park_peak_debt;
-      park_peak_rate <= session_park_peak_rate;
+      park_buckets <= session_park_record.buckets;
+      park_committed_debt <= 18'(-session_park_record.committed_tokens);
+      park_committed_rate <= session_park_record.committed_rate;
+      park_peak_debt <= 18'(-session_park_record.peak_tokens);
+      park_peak_rate <= session_park_record.peak_rate;
     end
     else begin
-      park_node <= NODE_BITS'(stage_6.subscriber);
-      park_buckets <= subscriber_park;
-      park_committed_debt <= node_preset ? preset_committed_debt
-        : (charge_enable ? subscriber_committed_debt : 18'(-subscriber_result[17:0]));
-      park_committed_rate <= node_preset ? 22'h3fffff : subscriber_profile_6[21:0];
-      park_peak_debt <= node_preset ? preset_peak_debt
-        : (charge_enable ? subscriber_peak_debt : 18'(-subscriber_result[35:18]));
-      park_peak_rate <= node_preset ? 22'h3fffff : subscriber_profile_6[43:22];
+      park_node <= NODE_BITS'(history_oldest.subscriber);
+      park_buckets <= subscriber_leaving;
+      park_committed_debt <= 18'(-history_oldest.subscriber_pending.committed_tokens);
+      park_committed_rate <= history_oldest.subscriber_pending.committed_rate;
+      park_peak_debt <= 18'(-history_oldest.subscriber_pending.peak_tokens);
+      park_peak_rate <= history_oldest.subscriber_pending.peak_rate;
     end
-    session_park_node <= NODE_BITS'(SUBSCRIBERS) + NODE_BITS'(stage_6_session);
-    session_park_buckets <= session_park;
-    session_park_committed_debt <= node_preset ? preset_committed_debt
-      : (charge_enable ? session_committed_debt : 18'(-session_result[17:0]));
-    session_park_committed_rate <= node_preset ? 22'h3fffff : session_profile_6[21:0];
-    session_park_peak_debt <= node_preset ? preset_peak_debt
-      : (charge_enable ? session_peak_debt : 18'(-session_result[35:18]));
-    session_park_peak_rate <= node_preset ? 22'h3fffff : session_profile_6[43:22];
+    session_park_node <= NODE_BITS'(SUBSCRIBERS) + NODE_BITS'(history_oldest.session);
+    session_park_record <= history_oldest.session_pending;
+    session_park_record.buckets <= session_leaving;
   end
 
   // Command queue, head in the output register
@@ -916,8 +1040,8 @@ module hqs_decision #(
   logic [44:0]                  queue_word;
 
   assign queue_push = charge_enable;
-  assign queue_word = {1'b0, stage_6_session, class_6, length_6, stage_6.excess,
-                       1'b0, stage_6.subscriber, stage_6.group, 3'd0};
+  assign queue_word = {11'(stage_6_session), class_6, length_6, stage_6.excess,
+                       10'(stage_6.subscriber), stage_6.group, 3'd0};
   assign queue_pop = cmd_valid && cmd_ready;
 
   always_ff @(posedge clk) begin
@@ -964,12 +1088,12 @@ module hqs_decision #(
 
   always_comb begin
     if (stage_6.on_subscriber) begin
-      node_current = subscriber_recent ? history_recent.subscriber_word
-        : (subscriber_older ? history_older.subscriber_word : subscriber_low_6);
+      node_current = subscriber_recent ? history_recent.subscriber_word[59:0]
+        : (subscriber_older ? history_older.subscriber_word[59:0] : subscriber_low_6[59:0]);
     end
     else begin
-      node_current = session_recent ? history_recent.session_word
-        : (session_older ? history_older.session_word : session_low_6);
+      node_current = session_recent ? history_recent.session_word[59:0]
+        : (session_older ? history_older.session_word[59:0] : session_low_6[59:0]);
     end
   end
 

@@ -1,14 +1,15 @@
 // Eligibility bitmaps and searches
 
 module hqs_eligibility #(
-  parameter int SUBSCRIBERS = 512,
+  parameter int SUBSCRIBERS = 128,
   localparam int SESSIONS = 2 * SUBSCRIBERS,
   localparam int SUBSCRIBER_BITS = $clog2(SUBSCRIBERS),
   localparam int SESSION_BITS = SUBSCRIBER_BITS + 1,
   localparam int NODE_BITS = SUBSCRIBER_BITS + 2,
   localparam int GROUP_SIZE = SUBSCRIBERS / 16,
   localparam int MEMBER_BITS = $clog2(GROUP_SIZE),
-  localparam int BLOCKS = SESSIONS / 32
+  localparam int BLOCKS = SESSIONS / 32,
+  localparam int ROWS = SUBSCRIBERS / 32
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -83,41 +84,83 @@ module hqs_eligibility #(
   output logic                       turn_session_current
 );
 
-  logic [4*SESSIONS-1:0]     backlog;
-  logic [SESSIONS-1:0]       session_committed_open;
-  logic [SESSIONS-1:0]       session_peak_open;
-  logic [SUBSCRIBERS-1:0]    subscriber_committed_open;
-  logic [SUBSCRIBERS-1:0]    subscriber_peak_open;
-  logic [SESSIONS-1:0]       excess_allowed;
-  logic [SUBSCRIBERS-1:0]    session_turn;
+  // Every session bitmap is split by session parity: bit s of the vector
+  // [q] belongs to session 2s + q, so it lines up with bit s of the
+  // subscriber vectors and every term below is a plain vector operation.
+  logic [1:0][3:0][SUBSCRIBERS-1:0] backlog;
+  logic [1:0][SUBSCRIBERS-1:0]      session_committed_open;
+  logic [1:0][SUBSCRIBERS-1:0]      session_peak_open;
+  logic [SUBSCRIBERS-1:0]           subscriber_committed_open;
+  logic [SUBSCRIBERS-1:0]           subscriber_peak_open;
+  logic [1:0][SUBSCRIBERS-1:0]      excess_allowed;
+  logic [SUBSCRIBERS-1:0]           session_turn;
 
-  logic [SESSIONS-1:0]       committed_eligible;
-  logic [SESSIONS-1:0]       excess_session_eligible;
-  logic [SUBSCRIBERS-1:0]    excess_subscriber_eligible;
-
-  logic [SESSION_BITS-1:0]   committed_pointer;
-  logic [3:0]                group_pointer;
+  logic [SESSION_BITS-1:0]      committed_pointer;
+  logic [3:0]                   group_pointer;
   logic [15:0][MEMBER_BITS-1:0] member_pointer;
-  logic signed [15:0][15:0]  group_deficit;
+  logic signed [15:0][15:0]     group_deficit;
+
+  // Find the lowest set bit of a 16-bit vector by a tree of pairs
+  function automatic logic [3:0] lowest_of_16(input logic [15:0] bits);
+    logic [15:0]      any;
+    logic [15:0][3:0] position;
+    any = bits;
+    position = '0;
+    for (int level = 0; level < 4; level++) begin
+      for (int node = 0; node < (16 >> (level + 1)); node++) begin
+        position[node] = any[2*node] ? position[2*node] : position[2*node+1] | 4'(1 << level);
+        any[node] = any[2*node] || any[2*node+1];
+      end
+    end
+    return position[0];
+  endfunction
+
+  // Expand row and column selects into lines
+  function automatic logic [SUBSCRIBERS-1:0] spread(input logic [ROWS-1:0] rows, input logic [31:0] columns);
+    for (int row = 0; row < ROWS; row++) begin
+      spread[32*row +: 32] = rows[row] ? columns : 32'd0;
+    end
+  endfunction
 
   // Build the session and subscriber bitmaps
-  always_comb begin
-    for (int session = 0; session < SESSIONS; session++) begin
-      logic backlogged;
-      backlogged = |backlog[4*session +: 4];
-      committed_eligible[session] = backlogged
-        && session_committed_open[session] && session_peak_open[session]
-        && subscriber_committed_open[session / 2] && subscriber_peak_open[session / 2]
-        && group_committed_open[session / (2 * GROUP_SIZE)] && group_peak_open[session / (2 * GROUP_SIZE)]
-        && group_enable[session / (2 * GROUP_SIZE)];
-      excess_session_eligible[session] = backlogged && excess_allowed[session]
-        && session_peak_open[session] && subscriber_peak_open[session / 2];
+  logic [15:0]                 group_open;
+  logic [SUBSCRIBERS-1:0]      subscriber_committed_ok;
+  logic [1:0][SUBSCRIBERS-1:0] backlogged;
+  logic [1:0][SUBSCRIBERS-1:0] committed_ready;
+  logic [1:0][SUBSCRIBERS-1:0] excess_eligible;
+  logic [SUBSCRIBERS-1:0]      committed_pair;
+  logic [SUBSCRIBERS-1:0]      excess_subscriber_eligible;
+
+  assign group_open = group_committed_open & group_peak_open & group_enable;
+  assign subscriber_committed_ok = subscriber_committed_open & subscriber_peak_open;
+
+  // Leave the group terms out here where a block of 16 subscribers lies in
+  // one group, so they are applied once per block, late in the search. With
+  // fewer than 16 subscribers a group, a block spans groups and each
+  // subscriber takes its group's term.
+  localparam bit SPLIT_BLOCKS = GROUP_SIZE < 16;
+
+  logic [SUBSCRIBERS-1:0] subscriber_group_open;
+
+  for (genvar subscriber = 0; subscriber < SUBSCRIBERS; subscriber++) begin : g_group_spread
+    if (SPLIT_BLOCKS) begin : g_split
+      assign subscriber_group_open[subscriber] = group_open[subscriber / GROUP_SIZE];
     end
-    for (int subscriber = 0; subscriber < SUBSCRIBERS; subscriber++) begin
-      excess_subscriber_eligible[subscriber] = excess_session_eligible[2*subscriber]
-        || excess_session_eligible[2*subscriber+1];
+    else begin : g_whole
+      assign subscriber_group_open[subscriber] = 1'b1;
     end
   end
+
+  for (genvar parity = 0; parity < 2; parity++) begin : g_parity_bitmaps
+    assign backlogged[parity] = backlog[parity][0] | backlog[parity][1] | backlog[parity][2] | backlog[parity][3];
+    assign committed_ready[parity] = backlogged[parity] & session_committed_open[parity]
+      & session_peak_open[parity] & subscriber_committed_ok & subscriber_group_open;
+    assign excess_eligible[parity] = backlogged[parity] & excess_allowed[parity]
+      & session_peak_open[parity] & subscriber_peak_open;
+  end
+
+  assign committed_pair = committed_ready[0] | committed_ready[1];
+  assign excess_subscriber_eligible = excess_eligible[0] | excess_eligible[1];
 
   // Committed search, first stage: one result per block of 32 sessions
   logic [BLOCKS-1:0]         block_any;
@@ -128,28 +171,47 @@ module hqs_eligibility #(
 
   logic [BLOCKS-1:0]         block_any_next;
   logic [BLOCKS-1:0][4:0]    block_first_next;
-  logic [31:0]               pointer_block_bits;
   logic                      block_after_any_next;
   logic [4:0]                block_after_first_next;
 
-  always_comb begin
-    for (int block = 0; block < BLOCKS; block++) begin
-      block_any_next[block] = |committed_eligible[32*block +: 32];
-      block_first_next[block] = '0;
-      for (int bit_index = 31; bit_index >= 0; bit_index--) begin
-        if (committed_eligible[32*block + bit_index]) begin
-          block_first_next[block] = 5'(bit_index);
-        end
-      end
+  for (genvar block = 0; block < BLOCKS; block++) begin : g_block_search
+    logic [3:0] first;
+
+    assign first = lowest_of_16(committed_pair[16*block +: 16]);
+    if (SPLIT_BLOCKS) begin : g_split
+      assign block_any_next[block] = |committed_pair[16*block +: 16];
     end
-    pointer_block_bits = committed_eligible[32*committed_pointer[SESSION_BITS-1:5] +: 32];
-    block_after_any_next = 1'b0;
-    block_after_first_next = '0;
-    for (int bit_index = 31; bit_index >= 0; bit_index--) begin
-      if (pointer_block_bits[bit_index] && (5'(bit_index) > committed_pointer[4:0])) begin
-        block_after_any_next = 1'b1;
-        block_after_first_next = 5'(bit_index);
-      end
+    else begin : g_whole
+      assign block_any_next[block] = (|committed_pair[16*block +: 16]) && group_open[block / (BLOCKS / 16)];
+    end
+    assign block_first_next[block] = {first, !committed_ready[0][16*block + int'(first)]};
+  end
+
+  // Search the pointer's block after the pointer
+  logic [SESSION_BITS-6:0] pointer_block;
+  logic [3:0]              pointer_subscriber;
+  logic [15:0]             pointer_first_bits;
+  logic [15:0]             pointer_second_bits;
+  logic [15:0]             pointer_later;
+  logic                    pointer_pair_next;
+  logic [3:0]              pointer_later_first;
+
+  assign pointer_block = committed_pointer[SESSION_BITS-1:5];
+  assign pointer_subscriber = committed_pointer[4:1];
+  assign pointer_first_bits = committed_ready[0][16*pointer_block +: 16];
+  assign pointer_second_bits = committed_ready[1][16*pointer_block +: 16];
+  assign pointer_later = (pointer_first_bits | pointer_second_bits) & (16'hFFFE << pointer_subscriber);
+  assign pointer_pair_next = !committed_pointer[0] && pointer_second_bits[pointer_subscriber];
+  assign pointer_later_first = lowest_of_16(pointer_later);
+
+  always_comb begin
+    block_after_any_next = (pointer_pair_next || (|pointer_later))
+      && group_open[committed_pointer[SESSION_BITS-1 -: 4]];
+    if (pointer_pair_next) begin
+      block_after_first_next = {pointer_subscriber, 1'b1};
+    end
+    else begin
+      block_after_first_next = {pointer_later_first, !pointer_first_bits[pointer_later_first]};
     end
   end
 
@@ -158,7 +220,7 @@ module hqs_eligibility #(
     block_first <= block_first_next;
     block_after_any <= block_after_any_next;
     block_after_first <= block_after_first_next;
-    block_pointer <= committed_pointer[SESSION_BITS-1:5];
+    block_pointer <= pointer_block;
   end
 
   // Committed search, second stage: round robin over the block summaries
@@ -207,14 +269,14 @@ module hqs_eligibility #(
   end
 
   // Excess search, second stage: groups by deficit round robin
+  logic [15:0] group_weighted;
   logic [15:0] group_candidate;
 
-  always_comb begin
-    for (int group = 0; group < 16; group++) begin
-      group_candidate[group] = member_found[group] && group_peak_open[group]
-        && group_enable[group] && (group_weight[group] != 4'd0);
-    end
+  for (genvar group = 0; group < 16; group++) begin : g_group_weight
+    assign group_weighted[group] = group_weight[group] != 4'd0;
   end
+
+  assign group_candidate = member_found & group_peak_open & group_enable & group_weighted;
 
   hqs_round_robin #(
     .WIDTH (16)
@@ -231,174 +293,210 @@ module hqs_eligibility #(
   logic choice_first_eligible;
   logic choice_second_eligible;
 
-  assign choice_first_eligible = excess_session_eligible[2*choice_subscriber];
-  assign choice_second_eligible = excess_session_eligible[2*choice_subscriber+1];
+  assign choice_first_eligible = excess_eligible[0][choice_subscriber];
+  assign choice_second_eligible = excess_eligible[1][choice_subscriber];
   assign choice_second = session_turn[choice_subscriber] ? choice_second_eligible : !choice_first_eligible;
 
   // Read the class bits of both sessions
-  assign class_backlog = backlog[8*class_subscriber +: 8];
-
-  // One-hot decoders, built from two 32-line predecoders
-  function automatic logic [SESSIONS-1:0] session_lines(input logic [SESSION_BITS-1:0] index);
-    logic [31:0]           low;
-    logic [SESSIONS/32-1:0] high;
-    low = 32'd1 << index[4:0];
-    high = (SESSIONS/32)'(1) << index[SESSION_BITS-1:5];
-    for (int line = 0; line < SESSIONS; line++) begin
-      session_lines[line] = high[line / 32] && low[line % 32];
-    end
-  endfunction
-
-  function automatic logic [SUBSCRIBERS-1:0] subscriber_lines(input logic [SUBSCRIBER_BITS-1:0] index);
-    logic [31:0]              low;
-    logic [SUBSCRIBERS/32-1:0] high;
-    low = 32'd1 << index[4:0];
-    high = (SUBSCRIBERS/32)'(1) << index[SUBSCRIBER_BITS-1:5];
-    for (int line = 0; line < SUBSCRIBERS; line++) begin
-      subscriber_lines[line] = high[line / 32] && low[line % 32];
-    end
-  endfunction
-
-  // Update backlog bits; a record sets a bit after a clear of the same bit
-  logic [4*SESSIONS-1:0] backlog_set_lines;
-  logic [4*SESSIONS-1:0] backlog_clear_lines;
-  logic [4*SESSIONS-1:0] backlog_restore_lines;
-
-  logic [SESSIONS-1:0] set_sessions;
-  logic [SESSIONS-1:0] clear_sessions;
-  logic [SESSIONS-1:0] restore_sessions;
-  logic [3:0]          set_classes;
-  logic [3:0]          clear_classes;
-  logic [3:0]          restore_classes;
-
-  assign set_sessions = backlog_set ? session_lines(backlog_set_session) : '0;
-  assign clear_sessions = backlog_clear ? session_lines(backlog_clear_session) : '0;
-  assign restore_sessions = backlog_restore ? session_lines(backlog_restore_session) : '0;
-  assign set_classes = 4'd1 << backlog_set_class;
-  assign clear_classes = 4'd1 << backlog_clear_class;
-  assign restore_classes = 4'd1 << backlog_restore_class;
-
-  for (genvar line = 0; line < 4*SESSIONS; line++) begin : g_backlog_lines
-    assign backlog_set_lines[line] = set_sessions[line / 4] && set_classes[line % 4];
-    assign backlog_clear_lines[line] = clear_sessions[line / 4] && clear_classes[line % 4];
-    assign backlog_restore_lines[line] = restore_sessions[line / 4] && restore_classes[line % 4];
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      backlog <= '0;
-    end
-    else begin
-      backlog <= (backlog & ~backlog_clear_lines) | backlog_restore_lines | backlog_set_lines;
+  for (genvar parity = 0; parity < 2; parity++) begin : g_class_read
+    for (genvar class_index = 0; class_index < 4; class_index++) begin : g_class
+      assign class_backlog[4*parity + class_index] = backlog[parity][class_index][class_subscriber];
     end
   end
 
-  // Update open bits; closing wins over opening
-  logic [SUBSCRIBERS-1:0] wake_subscriber_lines;
-  logic [SESSIONS-1:0]    wake_session_lines;
-  logic [SUBSCRIBERS-1:0] update_subscriber_lines;
-  logic [SESSIONS-1:0]    update_session_lines;
-  logic [SUBSCRIBERS-1:0] child_subscriber_lines;
-  logic [SESSIONS-1:0]    child_first_lines;
-  logic [SESSIONS-1:0]    child_second_lines;
-  logic                   wake_on_subscriber;
-  logic [SESSION_BITS-1:0] wake_session;
-  logic                   child_subscriber_enable;
-  logic                   child_first_enable;
-  logic                   child_second_enable;
-  logic                   child_opens;
+  // Backlog bits: the intake sets them, decisions clear and restore them.
+  // A clear comes in cycle 4 of a decision and a restore in cycle 7, so
+  // the two never meet (decisions start two cycles apart) and share one
+  // write port. A record sets a bit after a clear of the same bit.
+  logic                   decision_backlog;
+  logic [SESSION_BITS-1:0] decision_backlog_session;
+  logic [1:0]             decision_backlog_class;
+  logic [SUBSCRIBERS-1:0] intake_lines;
+  logic [SUBSCRIBERS-1:0] decision_lines;
 
-  // Child control bits: [14] subscriber enable, [13:10] and [9:6] session
-  // weights, [5:2] subscriber weight, [1:0] session enables
-  assign child_subscriber_enable = child_control[14];
-  assign child_first_enable = child_control[0];
-  assign child_second_enable = child_control[1];
-  assign child_opens = child_valid && child_write;
+  assign decision_backlog = backlog_clear || backlog_restore;
+  assign decision_backlog_session = backlog_clear ? backlog_clear_session : backlog_restore_session;
+  assign decision_backlog_class = backlog_clear ? backlog_clear_class : backlog_restore_class;
+
+  // Decode to lines, all lines of the decision port during reset
+  assign intake_lines = spread(ROWS'(1) << backlog_set_session[SESSION_BITS-1:6],
+                               32'd1 << backlog_set_session[5:1]);
+  assign decision_lines = spread(rst_n ? ROWS'(1) << decision_backlog_session[SESSION_BITS-1:6] : '1,
+                                 rst_n ? 32'd1 << decision_backlog_session[5:1] : '1);
+
+  for (genvar parity = 0; parity < 2; parity++) begin : g_backlog_parity
+    for (genvar class_index = 0; class_index < 4; class_index++) begin : g_backlog_class
+      logic set_bits;
+      logic decision_bits;
+      logic decision_value;
+      logic [SUBSCRIBERS-1:0] decision_write;
+
+      assign set_bits = rst_n && backlog_set && (backlog_set_session[0] == parity[0])
+        && (backlog_set_class == class_index[1:0]);
+      assign decision_bits = !rst_n || (decision_backlog && (decision_backlog_session[0] == parity[0])
+        && (decision_backlog_class == class_index[1:0]));
+      assign decision_value = rst_n && !backlog_clear;
+      assign decision_write = decision_lines & {SUBSCRIBERS{decision_bits}};
+
+      always_ff @(posedge clk) begin
+        backlog[parity][class_index] <= (intake_lines & {SUBSCRIBERS{set_bits}})
+          | (decision_write & {SUBSCRIBERS{decision_value}})
+          | (backlog[parity][class_index] & ~decision_write);
+      end
+    end
+  end
+
+  // Open bits; closing wins over opening
+  logic                       wake_on_subscriber;
+  logic [SESSION_BITS-1:0]    wake_session;
+  logic [SUBSCRIBER_BITS-1:0] wake_position;
+  logic [SUBSCRIBERS-1:0]     wake_lines;
+  logic [SUBSCRIBERS-1:0]     child_lines;
+  logic                       child_opens;
 
   assign wake_on_subscriber = wake_node < NODE_BITS'(SUBSCRIBERS);
   assign wake_session = SESSION_BITS'(wake_node - NODE_BITS'(SUBSCRIBERS));
-  assign wake_subscriber_lines = (wake_valid && wake_on_subscriber) ? subscriber_lines(wake_node[SUBSCRIBER_BITS-1:0]) : '0;
-  assign wake_session_lines = (wake_valid && !wake_on_subscriber) ? session_lines(wake_session) : '0;
-  assign update_subscriber_lines = update_valid ? subscriber_lines(update_subscriber) : '0;
-  assign update_session_lines = update_valid ? session_lines(update_session) : '0;
-  assign child_subscriber_lines = child_opens ? subscriber_lines(child_subscriber) : '0;
-  assign child_first_lines = child_opens ? session_lines({child_subscriber, 1'b0}) : '0;
-  assign child_second_lines = child_opens ? session_lines({child_subscriber, 1'b1}) : '0;
+  assign wake_position = wake_on_subscriber ? wake_node[SUBSCRIBER_BITS-1:0] : wake_session[SESSION_BITS-1:1];
+  assign child_opens = child_valid && child_write;
 
-  logic [SUBSCRIBERS-1:0] subscriber_committed_set;
-  logic [SUBSCRIBERS-1:0] subscriber_committed_clear;
-  logic [SUBSCRIBERS-1:0] subscriber_peak_set;
-  logic [SUBSCRIBERS-1:0] subscriber_peak_clear;
-  logic [SESSIONS-1:0]    session_committed_set;
-  logic [SESSIONS-1:0]    session_committed_clear;
-  logic [SESSIONS-1:0]    session_peak_set;
-  logic [SESSIONS-1:0]    session_peak_clear;
-  logic [SESSIONS-1:0]    child_session_set;
-  logic [SESSIONS-1:0]    child_session_clear;
+  assign wake_lines = spread(ROWS'(1) << wake_position[SUBSCRIBER_BITS-1:5],
+                             32'd1 << wake_position[4:0]);
+  assign child_lines = spread(rst_n ? ROWS'(1) << child_subscriber[SUBSCRIBER_BITS-1:5] : '1,
+                              rst_n ? 32'd1 << child_subscriber[4:0] : '1);
 
-  always_comb begin
-    child_session_set = (child_first_enable ? child_first_lines : '0) | (child_second_enable ? child_second_lines : '0);
-    child_session_clear = (child_first_enable ? '0 : child_first_lines) | (child_second_enable ? '0 : child_second_lines);
-    subscriber_committed_set = (wake_peak ? '0 : wake_subscriber_lines)
-      | (update_subscriber_set[0] ? update_subscriber_lines : '0)
-      | (child_subscriber_enable ? child_subscriber_lines : '0);
-    subscriber_peak_set = (wake_peak ? wake_subscriber_lines : '0)
-      | (update_subscriber_set[1] ? update_subscriber_lines : '0)
-      | (child_subscriber_enable ? child_subscriber_lines : '0);
-    subscriber_committed_clear = (update_subscriber_clear[0] ? update_subscriber_lines : '0)
-      | (child_subscriber_enable ? '0 : child_subscriber_lines);
-    subscriber_peak_clear = (update_subscriber_clear[1] ? update_subscriber_lines : '0)
-      | (child_subscriber_enable ? '0 : child_subscriber_lines);
-    session_committed_set = (wake_peak ? '0 : wake_session_lines)
-      | (update_session_set[0] ? update_session_lines : '0) | child_session_set;
-    session_peak_set = (wake_peak ? wake_session_lines : '0)
-      | (update_session_set[1] ? update_session_lines : '0) | child_session_set;
-    session_committed_clear = (update_session_clear[0] ? update_session_lines : '0) | child_session_clear;
-    session_peak_clear = (update_session_clear[1] ? update_session_lines : '0) | child_session_clear;
-  end
+  // Hold a child-list write for the update port. Updates come in cycle 7 of
+  // a decision and child writes in cycle 3, both in phase-0 cycles, so the
+  // port is free in the next cycle. The searches and the session choice
+  // sample open bits only in phase-0 cycles, so a write held by one cycle is
+  // seen by exactly the same decisions. A bucket that the update closes in
+  // the cycle of the child write stays closed, and a wake in the cycle of the
+  // held write wins over its clear, as when the two writes were a cycle apart.
+  logic                       child_held;
+  logic                       child_apply;
+  logic [SUBSCRIBER_BITS-1:0] child_held_subscriber;
+  logic                       child_held_subscriber_enable;
+  logic [1:0]                 child_held_session_enable;
+  logic [1:0]                 child_held_subscriber_closed;
+  logic [1:0][1:0]            child_held_session_closed;
+  logic [1:0]                 subscriber_closed_now;
+  logic [1:0][1:0]            session_closed_now;
+
+  assign child_apply = child_held && !update_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      subscriber_committed_open <= '1;
-      subscriber_peak_open <= '1;
-      session_committed_open <= '1;
-      session_peak_open <= '1;
+      child_held <= 1'b0;
     end
-    else begin
-      subscriber_committed_open <= (subscriber_committed_open | subscriber_committed_set) & ~subscriber_committed_clear;
-      subscriber_peak_open <= (subscriber_peak_open | subscriber_peak_set) & ~subscriber_peak_clear;
-      session_committed_open <= (session_committed_open | session_committed_set) & ~session_committed_clear;
-      session_peak_open <= (session_peak_open | session_peak_set) & ~session_peak_clear;
+    else if (child_opens) begin
+      child_held <= 1'b1;
+    end
+    else if (!update_valid) begin
+      child_held <= 1'b0;
     end
   end
 
-  // Record whether each session may take excess service
-  logic child_subscriber_weighted;
+  assign subscriber_closed_now = (update_valid && (update_subscriber == child_subscriber))
+    ? update_subscriber_clear : 2'b00;
 
-  assign child_subscriber_weighted = child_control[5:2] != 4'd0;
-
-  logic [SESSIONS-1:0] excess_lines;
-  logic [SESSIONS-1:0] excess_values;
-
-  assign excess_lines = child_valid ? (session_lines({child_subscriber, 1'b0}) | session_lines({child_subscriber, 1'b1})) : '0;
-
-  always_comb begin
-    for (int session = 0; session < SESSIONS; session++) begin
-      if (session % 2 == 0) begin
-        excess_values[session] = child_subscriber_weighted && (child_control[9:6] != 4'd0);
-      end
-      else begin
-        excess_values[session] = child_subscriber_weighted && (child_control[13:10] != 4'd0);
-      end
-    end
+  for (genvar parity = 0; parity < 2; parity++) begin : g_closed_now
+    assign session_closed_now[parity] = (update_valid && (update_session == {child_subscriber, parity[0]}))
+      ? update_session_clear : 2'b00;
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      excess_allowed <= '1;
+    if (child_opens) begin
+      child_held_subscriber <= child_subscriber;
+      child_held_subscriber_enable <= child_control[14];
+      child_held_session_enable <= child_control[1:0];
+      child_held_subscriber_closed <= subscriber_closed_now;
+      child_held_session_closed <= session_closed_now;
     end
-    else begin
-      excess_allowed <= (excess_allowed & ~excess_lines) | (excess_values & excess_lines);
+  end
+
+  // Share one decoder for the subscriber and one for the session position
+  // between updates and held child writes, all lines during reset
+  logic [SUBSCRIBER_BITS-1:0] node_subscriber;
+  logic [SUBSCRIBER_BITS-1:0] node_position;
+  logic [SUBSCRIBERS-1:0]     node_subscriber_lines;
+  logic [SUBSCRIBERS-1:0]     node_session_lines;
+
+  assign node_subscriber = update_valid ? update_subscriber : child_held_subscriber;
+  assign node_position = update_valid ? update_session[SESSION_BITS-1:1] : child_held_subscriber;
+  assign node_subscriber_lines = spread(rst_n ? ROWS'(1) << node_subscriber[SUBSCRIBER_BITS-1:5] : '1,
+                                        rst_n ? 32'd1 << node_subscriber[4:0] : '1);
+  assign node_session_lines = spread(rst_n ? ROWS'(1) << node_position[SUBSCRIBER_BITS-1:5] : '1,
+                                     rst_n ? 32'd1 << node_position[4:0] : '1);
+
+  // Child control bits: [14] subscriber enable, [13:10] and [9:6] session
+  // weights, [5:2] subscriber weight, [1:0] session enables
+  logic [1:0] subscriber_wake;
+  logic [1:0] subscriber_set;
+  logic [1:0] subscriber_clear;
+  logic       subscriber_wake_held;
+
+  assign subscriber_wake = (rst_n && wake_valid && wake_on_subscriber) ? {wake_peak, !wake_peak} : 2'b00;
+  assign subscriber_wake_held = wake_position == child_held_subscriber;
+
+  for (genvar bucket = 0; bucket < 2; bucket++) begin : g_subscriber_write
+    assign subscriber_set[bucket] = !rst_n || (update_valid ? update_subscriber_set[bucket]
+      : child_apply && child_held_subscriber_enable && !child_held_subscriber_closed[bucket]);
+    assign subscriber_clear[bucket] = rst_n && (update_valid ? update_subscriber_clear[bucket]
+      : child_apply && !child_held_subscriber_enable && !(subscriber_wake[bucket] && subscriber_wake_held));
+  end
+
+  always_ff @(posedge clk) begin
+    subscriber_committed_open <= (subscriber_committed_open
+        | (wake_lines & {SUBSCRIBERS{subscriber_wake[0]}})
+        | (node_subscriber_lines & {SUBSCRIBERS{subscriber_set[0]}}))
+      & ~(node_subscriber_lines & {SUBSCRIBERS{subscriber_clear[0]}});
+    subscriber_peak_open <= (subscriber_peak_open
+        | (wake_lines & {SUBSCRIBERS{subscriber_wake[1]}})
+        | (node_subscriber_lines & {SUBSCRIBERS{subscriber_set[1]}}))
+      & ~(node_subscriber_lines & {SUBSCRIBERS{subscriber_clear[1]}});
+  end
+
+  for (genvar parity = 0; parity < 2; parity++) begin : g_session_open
+    logic [1:0] session_wake;
+    logic [1:0] session_set;
+    logic [1:0] session_clear;
+    logic       update_here;
+
+    assign session_wake = (rst_n && wake_valid && !wake_on_subscriber && (wake_session[0] == parity[0]))
+      ? {wake_peak, !wake_peak} : 2'b00;
+    assign update_here = update_session[0] == parity[0];
+
+    for (genvar bucket = 0; bucket < 2; bucket++) begin : g_bucket
+      assign session_set[bucket] = !rst_n || (update_valid ? update_here && update_session_set[bucket]
+        : child_apply && child_held_session_enable[parity] && !child_held_session_closed[parity][bucket]);
+      assign session_clear[bucket] = rst_n && (update_valid ? update_here && update_session_clear[bucket]
+        : child_apply && !child_held_session_enable[parity] && !(session_wake[bucket] && subscriber_wake_held));
+    end
+
+    always_ff @(posedge clk) begin
+      session_committed_open[parity] <= (session_committed_open[parity]
+          | (wake_lines & {SUBSCRIBERS{session_wake[0]}})
+          | (node_session_lines & {SUBSCRIBERS{session_set[0]}}))
+        & ~(node_session_lines & {SUBSCRIBERS{session_clear[0]}});
+      session_peak_open[parity] <= (session_peak_open[parity]
+          | (wake_lines & {SUBSCRIBERS{session_wake[1]}})
+          | (node_session_lines & {SUBSCRIBERS{session_set[1]}}))
+        & ~(node_session_lines & {SUBSCRIBERS{session_clear[1]}});
+    end
+
+    // Record whether the session may take excess service
+    logic excess_write;
+    logic excess_value;
+
+    assign excess_write = !rst_n || child_valid;
+    assign excess_value = !rst_n || ((child_control[5:2] != 4'd0)
+      && (child_control[6 + 4*parity +: 4] != 4'd0));
+
+    logic [SUBSCRIBERS-1:0] excess_lines;
+
+    assign excess_lines = child_lines & {SUBSCRIBERS{excess_write}};
+
+    always_ff @(posedge clk) begin
+      excess_allowed[parity] <= (excess_allowed[parity] & ~excess_lines) | (excess_lines & {SUBSCRIBERS{excess_value}});
     end
   end
 
@@ -417,6 +515,8 @@ module hqs_eligibility #(
   // decisions in flight do not give a node extra turns.
   logic signed [15:0] group_deficit_charged;
   logic signed [15:0] group_quantum;
+  logic [SUBSCRIBERS-1:0] turn_lines;
+  logic                   turn_write;
 
   assign turn_subscriber_current = member_pointer[turn_group] == turn_subscriber[MEMBER_BITS-1:0];
   assign turn_session_current = session_turn[turn_subscriber] == turn_second;
@@ -429,7 +529,6 @@ module hqs_eligibility #(
       group_deficit <= '0;
       group_pointer <= '0;
       member_pointer <= '0;
-      session_turn <= '0;
     end
     else if (drr_valid) begin
       if ((group_deficit_charged <= 0) && (group_pointer == drr_group)) begin
@@ -442,9 +541,17 @@ module hqs_eligibility #(
       if (drr_subscriber_advance) begin
         member_pointer[drr_group] <= drr_subscriber[MEMBER_BITS-1:0] + 1'b1;
       end
-      if (drr_session_advance) begin
-        session_turn[drr_subscriber] <= !drr_second;
-      end
+    end
+  end
+
+  // Set the session turn bit, clear all bits during reset
+  assign turn_write = !rst_n || (drr_valid && drr_session_advance);
+  assign turn_lines = spread(rst_n ? ROWS'(1) << drr_subscriber[SUBSCRIBER_BITS-1:5] : '1,
+                             rst_n ? 32'd1 << drr_subscriber[4:0] : '1);
+
+  always_ff @(posedge clk) begin
+    if (turn_write) begin
+      session_turn <= (session_turn & ~turn_lines) | (turn_lines & {SUBSCRIBERS{rst_n && !drr_second}});
     end
   end
 

@@ -1,7 +1,7 @@
 // Backlog event intake
 
 module hqs_event_intake #(
-  parameter int SUBSCRIBERS = 512,
+  parameter int SUBSCRIBERS = 128,
   localparam int SESSIONS = 2 * SUBSCRIBERS,
   localparam int SESSION_BITS = $clog2(SESSIONS),
   localparam int RECORD_DEPTH = 4,

@@ -1,7 +1,7 @@
 // Backlog event router
 
 module hqs_event_router #(
-  parameter int SUBSCRIBERS = 512
+  parameter int SUBSCRIBERS = 128
 ) (
   input  logic          clk,
   input  logic          rst_n,

@@ -1,7 +1,7 @@
 // Node-state banks
 
 module hqs_node_state #(
-  parameter int SUBSCRIBERS = 512,
+  parameter int SUBSCRIBERS = 128,
   localparam int SUBSCRIBER_BITS = $clog2(SUBSCRIBERS),
   localparam int SESSION_BITS = SUBSCRIBER_BITS + 1
 ) (
@@ -15,21 +15,21 @@ module hqs_node_state #(
   // decision read of a subscriber and both its sessions
   input  logic                       node_read,
   input  logic [SUBSCRIBER_BITS-1:0] node_read_subscriber,
-  output logic [59:0]                subscriber_low,
+  output logic [63:0]                subscriber_low,
   output logic [47:0]                subscriber_high,
-  output logic [59:0]                first_low,
+  output logic [63:0]                first_low,
   output logic [55:0]                first_high,
-  output logic [59:0]                second_low,
+  output logic [63:0]                second_low,
   output logic [55:0]                second_high,
 
   // decision write-back
   input  logic                       subscriber_write,
   input  logic [SUBSCRIBER_BITS-1:0] subscriber_write_index,
-  input  logic [59:0]                subscriber_write_low,
+  input  logic [63:0]                subscriber_write_low,
   input  logic [47:0]                subscriber_write_high,
   input  logic                       session_write,
   input  logic [SESSION_BITS-1:0]    session_write_index,
-  input  logic [59:0]                session_write_low,
+  input  logic [63:0]                session_write_low,
 
   // event intake access to the session high words
   input  logic                       head_request,
@@ -62,6 +62,15 @@ module hqs_node_state #(
   logic [2:0]  write_session_bank;
   logic [2:0]  head_bank;
   logic [5:0]  decision_high_busy;
+  logic [7:0]  read_address;
+  logic [7:0]  subscriber_write_address;
+  logic [7:0]  session_write_address;
+  logic [7:0]  head_address;
+
+  assign read_address = 8'(node_read_subscriber[SUBSCRIBER_BITS-1:1]);
+  assign subscriber_write_address = 8'(subscriber_write_index[SUBSCRIBER_BITS-1:1]);
+  assign session_write_address = 8'(session_write_index[SESSION_BITS-1:2]);
+  assign head_address = 8'(head_session[SESSION_BITS-1:2]);
 
   // Subscriber s sits in bank s[0], session t in bank 2 + t[1:0]
   assign read_subscriber_bank = {2'd0, node_read_subscriber[0]};
@@ -87,11 +96,11 @@ module hqs_node_state #(
     for (int bank = 0; bank < 6; bank++) begin
       low_enable[bank] = 1'b0;
       low_write[bank] = 1'b0;
-      low_address[bank] = node_read_subscriber[SUBSCRIBER_BITS-1:1];
+      low_address[bank] = read_address;
       low_write_data[bank] = '0;
       high_enable[bank] = 1'b0;
       high_write[bank] = 1'b0;
-      high_address[bank] = node_read_subscriber[SUBSCRIBER_BITS-1:1];
+      high_address[bank] = read_address;
       high_write_data[bank] = '0;
     end
 
@@ -120,23 +129,23 @@ module hqs_node_state #(
       if (subscriber_write) begin
         low_enable[write_subscriber_bank] = 1'b1;
         low_write[write_subscriber_bank] = 1'b1;
-        low_address[write_subscriber_bank] = subscriber_write_index[SUBSCRIBER_BITS-1:1];
-        low_write_data[write_subscriber_bank] = {4'd0, subscriber_write_low};
+        low_address[write_subscriber_bank] = subscriber_write_address;
+        low_write_data[write_subscriber_bank] = subscriber_write_low;
         high_enable[write_subscriber_bank] = 1'b1;
         high_write[write_subscriber_bank] = 1'b1;
-        high_address[write_subscriber_bank] = subscriber_write_index[SUBSCRIBER_BITS-1:1];
+        high_address[write_subscriber_bank] = subscriber_write_address;
         high_write_data[write_subscriber_bank] = {16'd0, subscriber_write_high};
       end
       if (session_write) begin
         low_enable[write_session_bank] = 1'b1;
         low_write[write_session_bank] = 1'b1;
-        low_address[write_session_bank] = session_write_index[SESSION_BITS-1:2];
-        low_write_data[write_session_bank] = {4'd0, session_write_low};
+        low_address[write_session_bank] = session_write_address;
+        low_write_data[write_session_bank] = session_write_low;
       end
       if (head_grant) begin
         high_enable[head_bank] = 1'b1;
         high_write[head_bank] = head_write;
-        high_address[head_bank] = head_session[SESSION_BITS-1:2];
+        high_address[head_bank] = head_address;
         high_write_data[head_bank] = {8'd0, head_write_data};
       end
     end
@@ -259,14 +268,20 @@ module hqs_node_state #(
     head_read_bank <= head_bank;
   end
 
-  // Flags [63:60] of the low word and the free bits of the high words are
-  // written as zero and not read
-  assign subscriber_low = read_parity ? low_read_data[1][59:0] : low_read_data[0][59:0];
+  // The free bits of the high words are written as zero and not read
+  assign subscriber_low = read_parity ? low_read_data[1] : low_read_data[0];
   assign subscriber_high = read_parity ? high_read_data[1][47:0] : high_read_data[0][47:0];
-  assign first_low = read_parity ? low_read_data[4][59:0] : low_read_data[2][59:0];
+  assign first_low = read_parity ? low_read_data[4] : low_read_data[2];
   assign first_high = read_parity ? high_read_data[4][55:0] : high_read_data[2][55:0];
-  assign second_low = read_parity ? low_read_data[5][59:0] : low_read_data[3][59:0];
+  assign second_low = read_parity ? low_read_data[5] : low_read_data[3];
   assign second_high = read_parity ? high_read_data[5][55:0] : high_read_data[3][55:0];
-  assign head_read_data = high_read_data[head_read_bank][55:0];
+  always_comb begin
+    case (head_read_bank)
+      3'd2: head_read_data = high_read_data[2][55:0];
+      3'd3: head_read_data = high_read_data[3][55:0];
+      3'd4: head_read_data = high_read_data[4][55:0];
+      default: head_read_data = high_read_data[5][55:0];
+    endcase
+  end
 
 endmodule

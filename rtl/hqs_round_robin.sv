@@ -15,25 +15,25 @@ module hqs_round_robin #(
   logic [INDEX_BITS-1:0] first_any;
 
   // Keep requests at or after the start position
-  always_comb begin
-    for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
-      masked[bit_index] = request[bit_index] && (bit_index >= int'(start));
-    end
-  end
+  assign masked = request & ({WIDTH{1'b1}} << start);
 
-  // Find the lowest set bit of each vector
-  always_comb begin
-    first_masked = '0;
-    first_any = '0;
-    for (int bit_index = WIDTH - 1; bit_index >= 0; bit_index--) begin
-      if (masked[bit_index]) begin
-        first_masked = INDEX_BITS'(bit_index);
-      end
-      if (request[bit_index]) begin
-        first_any = INDEX_BITS'(bit_index);
+  // Find the lowest set bit by a tree of pairs
+  function automatic logic [INDEX_BITS-1:0] lowest(input logic [WIDTH-1:0] bits);
+    logic [WIDTH-1:0]                 any;
+    logic [WIDTH-1:0][INDEX_BITS-1:0] position;
+    any = bits;
+    position = '0;
+    for (int level = 0; level < INDEX_BITS; level++) begin
+      for (int node = 0; node < (WIDTH >> (level + 1)); node++) begin
+        position[node] = any[2*node] ? position[2*node] : position[2*node+1] | INDEX_BITS'(1 << level);
+        any[node] = any[2*node] || any[2*node+1];
       end
     end
-  end
+    return position[0];
+  endfunction
+
+  assign first_masked = lowest(masked);
+  assign first_any = lowest(request);
 
   assign found = |request;
   assign index = (|masked) ? first_masked : first_any;

@@ -9,85 +9,100 @@ module hqs_shaper (
   input  logic [23:0]        elapsed,
 
   // refill and charge stage
-  input  logic [59:0]        stored_word,
+  input  logic [63:0]        stored_word,
   input  logic [9:0]         committed_burst,
   input  logic [9:0]         peak_burst,
   input  logic [23:0]        stamp,
   input  logic               forward_recent,
-  input  logic               forward_recent_charged,
-  input  logic [59:0]        forward_recent_word,
+  input  logic [63:0]        forward_recent_word,
   input  logic               forward_older,
-  input  logic               forward_older_charged,
-  input  logic [59:0]        forward_older_word,
+  input  logic [63:0]        forward_older_word,
+  input  logic [1:0]         excused,
   input  logic [1:0]         buckets,
   input  logic               charge_enable,
   input  logic [13:0]        length,
 
   output logic [1:0]         short_before,
   output logic [1:0]         short_after,
-  output logic [59:0]        result_word,
-  output logic [17:0]        committed_debt,
-  output logic [17:0]        peak_debt
+  output logic [1:0]         closing,
+  output logic [63:0]        result_word
 );
 
   localparam logic signed [17:0] TOKEN_MINIMUM = 18'sh20000;
 
-  // Multiply rate by elapsed ticks and drop the byte fraction
-  logic [33:0] committed_product;
+  // Multiply rate by elapsed ticks: committed in sixteenths of a byte, peak
+  // in whole bytes
+  logic [37:0] committed_product;
   logic [33:0] peak_product;
-  logic [16:0] committed_refill;
+  logic [20:0] committed_refill;
   logic [16:0] peak_refill;
   logic        committed_rate_zero;
   logic        peak_rate_zero;
 
-  assign committed_product = 34'((46'(committed_rate) * 46'(elapsed)) >> 12);
+  assign committed_product = 38'((46'(committed_rate) * 46'(elapsed)) >> 8);
   assign peak_product = 34'((46'(peak_rate) * 46'(elapsed)) >> 12);
 
   always_ff @(posedge clk) begin
-    committed_refill <= (|committed_product[33:17]) ? 17'h1ffff : committed_product[16:0];
+    committed_refill <= (|committed_product[37:21]) ? 21'h1fffff : committed_product[20:0];
     peak_refill <= (|peak_product[33:17]) ? 17'h1ffff : peak_product[16:0];
     committed_rate_zero <= committed_rate == 22'd0;
     peak_rate_zero <= peak_rate == 22'd0;
   end
 
-  // Refill the stored buckets
+  // Refill the stored buckets; the committed bucket keeps four fraction bits
+  // in [63:60] of the word
   logic signed [17:0] stored_committed;
   logic signed [17:0] stored_peak;
-  logic signed [18:0] committed_sum;
+  logic signed [22:0] committed_sum;
+  logic signed [18:0] committed_whole;
   logic signed [18:0] peak_sum;
   logic signed [18:0] committed_limit;
   logic signed [18:0] peak_limit;
+  logic               committed_gains;
+  logic               peak_gains;
   logic               committed_ready;
   logic               peak_ready;
+  logic               forced;
   logic signed [17:0] refilled_committed;
+  logic [3:0]         refilled_fraction;
   logic signed [17:0] refilled_peak;
   logic               credited;
 
   assign stored_committed = stored_word[17:0];
   assign stored_peak = stored_word[35:18];
-  assign committed_sum = 19'(stored_committed) + 19'($signed({1'b0, committed_refill}));
+  assign committed_sum = 23'($signed({stored_committed, stored_word[63:60]})) + 23'($signed({1'b0, committed_refill}));
   assign peak_sum = 19'(stored_peak) + 19'($signed({1'b0, peak_refill}));
   assign committed_limit = 19'($signed({1'b0, committed_burst, 6'd0}));
   assign peak_limit = 19'($signed({1'b0, peak_burst, 6'd0}));
+  assign committed_whole = committed_sum[22:4];
+  assign committed_gains = committed_whole != 19'(stored_committed);
+  assign peak_gains = peak_refill != 17'd0;
 
-  // Credit both buckets or neither, so that a slow bucket is never starved by
-  // a fast one stamping the shared timestamp
-  assign committed_ready = committed_rate_zero || (committed_refill != 17'd0) || (19'(stored_committed) >= committed_limit);
-  assign peak_ready = peak_rate_zero || (peak_refill != 17'd0) || (19'(stored_peak) >= peak_limit);
+  // Credit both buckets or neither, so that a slow bucket is never starved
+  // by a fast one stamping the shared timestamp. A bucket below zero that
+  // gains a byte forces the credit, because its node waits on it.
+  assign committed_ready = committed_rate_zero || committed_gains || (19'(stored_committed) >= committed_limit);
+  assign peak_ready = peak_rate_zero || peak_gains || (19'(stored_peak) >= peak_limit);
+  assign forced = (stored_committed[17] && committed_gains) || (stored_peak[17] && peak_gains);
 
   always_comb begin
     credited = 1'b1;
-    if (committed_ready && peak_ready) begin
-      refilled_committed = (committed_sum >= committed_limit) ? 18'(committed_limit) : 18'(committed_sum);
+    if ((committed_ready && peak_ready) || forced) begin
+      if (committed_whole >= committed_limit) begin
+        refilled_committed = 18'(committed_limit);
+        refilled_fraction = 4'd0;
+      end
+      else begin
+        refilled_committed = committed_sum[21:4];
+        refilled_fraction = committed_sum[3:0];
+      end
       refilled_peak = (peak_sum >= peak_limit) ? 18'(peak_limit) : 18'(peak_sum);
     end
     else begin
       credited = 1'b0;
       refilled_committed = stored_committed;
+      refilled_fraction = stored_word[63:60];
       refilled_peak = stored_peak;
-    end
-    if (forward_recent || forward_older) begin
-      credited = 1'b0;
     end
   end
 
@@ -95,33 +110,33 @@ module hqs_shaper (
   logic signed [17:0] before_committed;
   logic signed [17:0] before_peak;
   logic [23:0]        before_timestamp;
-  logic               before_charged;
+  logic [3:0]         before_fraction;
 
   always_comb begin
     if (forward_recent) begin
       before_committed = forward_recent_word[17:0];
       before_peak = forward_recent_word[35:18];
       before_timestamp = forward_recent_word[59:36];
-      before_charged = forward_recent_charged;
+      before_fraction = forward_recent_word[63:60];
     end
     else if (forward_older) begin
       before_committed = forward_older_word[17:0];
       before_peak = forward_older_word[35:18];
       before_timestamp = forward_older_word[59:36];
-      before_charged = forward_older_charged;
+      before_fraction = forward_older_word[63:60];
     end
     else begin
       before_committed = refilled_committed;
       before_peak = refilled_peak;
       before_timestamp = credited ? stamp : stored_word[59:36];
-      before_charged = 1'b0;
+      before_fraction = refilled_fraction;
     end
   end
 
   // Flag a required bucket that is below zero before the charge; a bucket
-  // closed by a decision in flight is excused and charged again
-  assign short_before[0] = buckets[0] && before_committed[17] && !before_charged;
-  assign short_before[1] = buckets[1] && before_peak[17] && !before_charged;
+  // closed by one of the last three decisions is excused and charged again
+  assign short_before[0] = buckets[0] && before_committed[17] && !excused[0];
+  assign short_before[1] = buckets[1] && before_peak[17] && !excused[1];
 
   // Charge the length, saturating at the most negative count
   logic signed [18:0] committed_charged;
@@ -144,8 +159,8 @@ module hqs_shaper (
   end
 
   assign short_after = {after_peak[17], after_committed[17]};
-  assign result_word = {before_timestamp, after_peak, after_committed};
-  assign committed_debt = 18'(-after_committed);
-  assign peak_debt = 18'(-after_peak);
+  assign closing[0] = charge_enable && buckets[0] && !before_committed[17] && after_committed[17];
+  assign closing[1] = charge_enable && buckets[1] && !before_peak[17] && after_peak[17];
+  assign result_word = {before_fraction, before_timestamp, after_peak, after_committed};
 
 endmodule

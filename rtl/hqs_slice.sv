@@ -1,7 +1,7 @@
 // Port slice
 
 module hqs_slice #(
-  parameter int SUBSCRIBERS = 512
+  parameter int SUBSCRIBERS = 128
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -253,19 +253,19 @@ module hqs_slice #(
   // Node state
   logic                       node_read;
   logic [SUBSCRIBER_BITS-1:0] node_read_subscriber;
-  logic [59:0]                subscriber_low;
+  logic [63:0]                subscriber_low;
   logic [47:0]                subscriber_high;
-  logic [59:0]                first_low;
+  logic [63:0]                first_low;
   logic [55:0]                first_high;
-  logic [59:0]                second_low;
+  logic [63:0]                second_low;
   logic [55:0]                second_high;
   logic                       subscriber_write;
   logic [SUBSCRIBER_BITS-1:0] subscriber_write_index;
-  logic [59:0]                subscriber_write_low;
+  logic [63:0]                subscriber_write_low;
   logic [47:0]                subscriber_write_high;
   logic                       session_write;
   logic [SESSION_BITS-1:0]    session_write_index;
-  logic [59:0]                session_write_low;
+  logic [63:0]                session_write_low;
   logic                       head_request;
   logic                       head_write;
   logic [SESSION_BITS-1:0]    head_session;

@@ -1,7 +1,7 @@
 // Slice configuration access
 
 module hqs_slice_cfg #(
-  parameter int SUBSCRIBERS = 512,
+  parameter int SUBSCRIBERS = 128,
   localparam int SUBSCRIBER_BITS = $clog2(SUBSCRIBERS),
   localparam int NODE_BITS = SUBSCRIBER_BITS + 2
 ) (
@@ -53,7 +53,7 @@ module hqs_slice_cfg #(
   logic        address_node;
   logic [3:0]  group_index;
   logic [1:0]  group_field;
-  logic [10:0] table_index;
+  logic [NODE_BITS-1:0] table_index;
 
   assign address_status = cfg_req_addr == 15'h0000;
   assign address_group = cfg_req_addr[14:6] == 9'h001;
@@ -62,7 +62,7 @@ module hqs_slice_cfg #(
   assign address_node = (cfg_req_addr[14:13] == 2'h2) && (cfg_req_addr[12:1] < 12'(3 * SUBSCRIBERS));
   assign group_index = cfg_req_addr[5:2];
   assign group_field = cfg_req_addr[1:0];
-  assign table_index = cfg_req_addr[11:1];
+  assign table_index = cfg_req_addr[NODE_BITS:1];
 
   logic busy;
   logic accepted;
@@ -137,7 +137,7 @@ module hqs_slice_cfg #(
       slot_upper <= cfg_req_addr[0];
       slot_write <= cfg_req_write;
       slot_data <= {cfg_req_wdata, staging};
-      slot_index <= NODE_BITS'(table_index);
+      slot_index <= table_index;
       if (address_profile) begin
         slot_kind <= KIND_PROFILE;
       end

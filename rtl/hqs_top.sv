@@ -1,7 +1,7 @@
 // Hearst-HQS top
 
 module hqs_top #(
-  parameter int SUBSCRIBERS = 512
+  parameter int SUBSCRIBERS = 128
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -107,13 +107,15 @@ module hqs_wake_time (
     now_stage <= now;
   end
 
-  // Multiply in its own stage
+  // Multiply in its own stage, with the rounding term beside it
   logic [38:0] quotient;
+  logic [38:0] round_up;
   logic [4:0]  shift_product;
   logic [23:0] now_product;
 
   always_ff @(posedge clk) begin
     quotient <= 39'(debt_stage) * 39'(reciprocal_stage);
+    round_up <= (39'd1 << (shift_stage + 5'd8)) - 39'd1;
     shift_product <= shift_stage;
     now_product <= now_stage;
   end
@@ -124,7 +126,7 @@ module hqs_wake_time (
   logic [38:0] wait_ticks;
   logic [22:0] wait_limited;
 
-  assign rounded = quotient + ((39'd1 << (shift_product + 5'd8)) - 39'd1);
+  assign rounded = quotient + round_up;
   assign wait_ticks = rounded >> (shift_product + 5'd8);
   assign wait_limited = (|wait_ticks[38:23]) ? 23'h7fffff : wait_ticks[22:0];
   assign wake = now_product + 24'(wait_limited);

@@ -1,11 +1,11 @@
 // Timing wheel
 
 module hqs_wheel #(
-  parameter int SUBSCRIBERS = 512,
+  parameter int SUBSCRIBERS = 128,
   localparam int SUBSCRIBER_BITS = $clog2(SUBSCRIBERS),
   localparam int NODE_BITS = SUBSCRIBER_BITS + 2,
   localparam int ENTRY_BITS = NODE_BITS + 1,
-  localparam int QUEUE_DEPTH = 16,
+  localparam int QUEUE_DEPTH = 24,
   localparam int REPARK_DEPTH = 4
 ) (
   input  logic                  clk,
@@ -96,11 +96,12 @@ module hqs_wheel #(
 
   assign queue_push = wake_stage_valid;
 
-  // Take a new request only while the queue holds the parks of every
-  // decision in flight (two each) and of the wake stages; a park that still
-  // finds no room is refused
+  // Take a new request only while the queue holds the parks of every slot
+  // in flight or held back by the decision pipeline (two each, ten slots
+  // with the new one) and of the wake stages; a park that still finds no
+  // room is refused
   assign queue_held = queue_count + 5'(head_valid);
-  assign park_slack = queue_held <= 5'(QUEUE_DEPTH - 11);
+  assign park_slack = queue_held <= 5'(QUEUE_DEPTH - 19);
   assign park_room = queue_held <= 5'(QUEUE_DEPTH - 2);
 
   always_ff @(posedge clk) begin
@@ -112,25 +113,33 @@ module hqs_wheel #(
     end
   end
 
-  // Shift toward entry 0, so the next head always comes from one register
-  park_t queue_word;
+  // Ring of entries with read and write positions, so a pop moves only the
+  // read position and the head register, not every entry
+  park_t      queue_word;
+  logic [4:0] queue_read;
+  logic [4:0] queue_write;
 
   assign queue_word = '{node: wake_stage_node, buckets: wake_stage_buckets,
                         committed_wake: committed_wake, peak_wake: peak_wake};
 
   always_ff @(posedge clk) begin
-    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+    if (!rst_n) begin
+      queue_read <= '0;
+      queue_write <= '0;
+    end
+    else begin
+      if (queue_push) begin
+        queue_write <= (queue_write == 5'(QUEUE_DEPTH - 1)) ? 5'd0 : queue_write + 5'd1;
+      end
       if (queue_load) begin
-        if (entry < QUEUE_DEPTH - 1) begin
-          queue_entry[entry] <= queue_entry[entry + 1];
-        end
-        if (queue_push && (5'(entry) == queue_count - 5'd1)) begin
-          queue_entry[entry] <= queue_word;
-        end
+        queue_read <= (queue_read == 5'(QUEUE_DEPTH - 1)) ? 5'd0 : queue_read + 5'd1;
       end
-      else if (queue_push && (5'(entry) == queue_count)) begin
-        queue_entry[entry] <= queue_word;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue_entry[queue_write] <= queue_word;
     end
   end
 
@@ -142,7 +151,9 @@ module hqs_wheel #(
   logic [10:0]          head_link;
   park_t                next_head;
 
-  assign next_head = queue_entry[0];
+  // Guard the position, which never passes the last entry, so that no read
+  // past the end is left to synthesis
+  assign next_head = (queue_read < 5'(QUEUE_DEPTH)) ? queue_entry[queue_read] : queue_entry[0];
   assign queue_load = (queue_count != 5'd0) && (!head_valid || queue_pop);
 
   always_ff @(posedge clk) begin
@@ -245,9 +256,9 @@ module hqs_wheel #(
     logic [NODE_BITS-2:0] session;
     session = (NODE_BITS-1)'(node - NODE_BITS'(SUBSCRIBERS));
     if (node < NODE_BITS'(SUBSCRIBERS)) begin
-      return {2'd0, node[0], node[8:1]};
+      return {2'd0, node[0], 8'(node[SUBSCRIBER_BITS-1:1])};
     end
-    return {3'd2 + {1'b0, session[1:0]}, session[9:2]};
+    return {3'd2 + {1'b0, session[1:0]}, 8'(session[NODE_BITS-2:2])};
   endfunction
 
   // Choose where a wake tick goes, relative to the tick being walked
@@ -300,11 +311,14 @@ module hqs_wheel #(
   // takes the word from stage 3 one cycle later
   function automatic logic blocked(input logic slot_access, input logic [1:0] slot_macro,
                                    input logic [7:0] slot_address, input logic link_access,
-                                   input logic [2:0] link_bank, input logic [7:0] link_address);
-    return (slot_access && slot_write_enable && (slot_macro == written_slot_macro)
-            && (slot_address != written_slot_address))
-        || (link_access && link_write_enable && (link_bank == written_link_bank)
-            && (link_address != written_link_address));
+                                   input logic [2:0] link_bank, input logic [7:0] link_address,
+                                   input logic slot_writing, input logic [1:0] slot_written_macro,
+                                   input logic [7:0] slot_written_address, input logic link_writing,
+                                   input logic [2:0] link_written_bank, input logic [7:0] link_written_address);
+    return (slot_access && slot_writing && (slot_macro == slot_written_macro)
+            && (slot_address != slot_written_address))
+        || (link_access && link_writing && (link_bank == link_written_bank)
+            && (link_address != link_written_address));
   endfunction
 
   // Walk state
@@ -335,21 +349,31 @@ module hqs_wheel #(
   // The fine slot of the walked tick still takes pushes until its walk starts
   assign fine_open = (walk_state == WALK_IDLE) || (walk_level != 2'd0);
 
+  // The slots of the walked tick are placed a cycle ahead, so the divide by
+  // three stays off the issue path; the tick changes only on entering the
+  // idle state, which lasts a cycle
+  logic [2:0][9:0] walk_slots;
+  logic [9:0]      walk_slot;
+
+  always_ff @(posedge clk) begin
+    walk_slots[0] <= slot_place(2'd0, walk_tick[7:0]);
+    walk_slots[1] <= slot_place(2'd1, walk_tick[15:8]);
+    walk_slots[2] <= slot_place(2'd2, walk_tick[23:16]);
+  end
+
+  assign walk_slot = walk_level[1] ? walk_slots[2] : walk_slots[{1'b0, walk_level[0]}];
+
   always_comb begin
-    logic [9:0]  slot;
     logic [10:0] link;
-    slot = '0;
     link = '0;
     walk_candidate = '0;
     if (walk_state == WALK_SLOT) begin
-      slot = slot_place(walk_level, (walk_level == 2'd2) ? walk_tick[23:16]
-                                  : ((walk_level == 2'd1) ? walk_tick[15:8] : walk_tick[7:0]));
       walk_candidate.valid = 1'b1;
       walk_candidate.operation = OPERATION_SLOT;
       walk_candidate.level = walk_level;
       walk_candidate.slot_access = 1'b1;
-      walk_candidate.slot_macro = slot[9:8];
-      walk_candidate.slot_address = slot[7:0];
+      walk_candidate.slot_macro = walk_slot[9:8];
+      walk_candidate.slot_address = walk_slot[7:0];
     end
     else if ((walk_state == WALK_ENTRY) && ((walk_level == 2'd0) || (repark_count < 3'(REPARK_DEPTH - 1)))) begin
       link = link_place(walk_entry[ENTRY_BITS-1:1]);
@@ -381,22 +405,47 @@ module hqs_wheel #(
     end
   end
 
-  // Issue one operation a cycle: walk first, then reparks, then new parks
+  // Issue one operation a cycle: walk first, then reparks, then new parks.
+  // New parks go first while the park queue fills, because a full queue
+  // holds off requests; the walk then takes the cycles left over.
+  logic queue_urgent;
+  logic walk_open;
+  logic repark_open;
+  logic queue_open;
+
+  assign queue_urgent = queue_held >= 5'(QUEUE_DEPTH - 21);
+  assign walk_open = walk_candidate.valid && !blocked(walk_candidate.slot_access, walk_candidate.slot_macro,
+    walk_candidate.slot_address, walk_candidate.link_access, walk_candidate.link_bank, walk_candidate.link_address,
+    slot_write_enable, written_slot_macro, written_slot_address, link_write_enable, written_link_bank,
+    written_link_address);
+  assign repark_open = repark_candidate.valid && !blocked(repark_candidate.slot_access, repark_candidate.slot_macro,
+    repark_candidate.slot_address, repark_candidate.link_access, repark_candidate.link_bank, repark_candidate.link_address,
+    slot_write_enable, written_slot_macro, written_slot_address, link_write_enable, written_link_bank,
+    written_link_address);
+  assign queue_open = queue_candidate.valid && !blocked(queue_candidate.slot_access, queue_candidate.slot_macro,
+    queue_candidate.slot_address, queue_candidate.link_access, queue_candidate.link_bank, queue_candidate.link_address,
+    slot_write_enable, written_slot_macro, written_slot_address, link_write_enable, written_link_bank,
+    written_link_address);
+
   always_comb begin
     walk_issue = 1'b0;
     repark_issue = 1'b0;
     queue_issue = 1'b0;
     operation_0 = '0;
     if (!sweep_active) begin
-      if (walk_candidate.valid && !blocked(walk_candidate.slot_access, walk_candidate.slot_macro, walk_candidate.slot_address, walk_candidate.link_access, walk_candidate.link_bank, walk_candidate.link_address)) begin
+      if (queue_urgent && queue_open) begin
+        queue_issue = 1'b1;
+        operation_0 = queue_candidate;
+      end
+      else if (walk_open) begin
         walk_issue = 1'b1;
         operation_0 = walk_candidate;
       end
-      else if (repark_candidate.valid && !blocked(repark_candidate.slot_access, repark_candidate.slot_macro, repark_candidate.slot_address, repark_candidate.link_access, repark_candidate.link_bank, repark_candidate.link_address)) begin
+      else if (repark_open) begin
         repark_issue = 1'b1;
         operation_0 = repark_candidate;
       end
-      else if (queue_candidate.valid && !blocked(queue_candidate.slot_access, queue_candidate.slot_macro, queue_candidate.slot_address, queue_candidate.link_access, queue_candidate.link_bank, queue_candidate.link_address)) begin
+      else if (queue_open) begin
         queue_issue = 1'b1;
         operation_0 = queue_candidate;
       end
@@ -599,7 +648,11 @@ module hqs_wheel #(
   logic [ENTRY_BITS-1:0] link_next_entry;
 
   always_comb begin
-    slot_word = slot_read_data[operation_1.slot_macro];
+    case (operation_1.slot_macro)
+      2'd0: slot_word = slot_read_data[0];
+      2'd1: slot_word = slot_read_data[1];
+      default: slot_word = slot_read_data[2];
+    endcase
     if (slot_write_enable && operation_1.slot_access && (written_slot_macro == operation_1.slot_macro)
         && (written_slot_address == operation_1.slot_address)) begin
       slot_word = slot_write_word;
@@ -608,7 +661,14 @@ module hqs_wheel #(
              && (slot_last_address == operation_1.slot_address)) begin
       slot_word = slot_last_word;
     end
-    link_word = link_read_data[operation_1.link_bank];
+    case (operation_1.link_bank)
+      3'd0: link_word = link_read_data[0];
+      3'd1: link_word = link_read_data[1];
+      3'd2: link_word = link_read_data[2];
+      3'd3: link_word = link_read_data[3];
+      3'd4: link_word = link_read_data[4];
+      default: link_word = link_read_data[5];
+    endcase
     if (link_write_enable && operation_1.link_access && (written_link_bank == operation_1.link_bank)
         && (written_link_address == operation_1.link_address)) begin
       link_word = link_write_word;
@@ -621,7 +681,7 @@ module hqs_wheel #(
 
   assign entry_peak = operation_1.entry[0];
   assign link_field = entry_peak ? link_word[33:17] : link_word[16:0];
-  assign link_next_entry = link_field[11:0];
+  assign link_next_entry = link_field[ENTRY_BITS-1:0];
   assign duplicate = link_field[12] && !operation_1.repark;
 
   // Link field: [11:0] next entry (all ones ends the list), [12] parked, [16:13] fraction
@@ -634,8 +694,8 @@ module hqs_wheel #(
       case (operation_1.operation)
         OPERATION_PUSH: begin
           if (!operation_1.wake_now && !duplicate) begin
-            link_field_next = {operation_1.fraction, 1'b1, slot_word[24] ? slot_word[11:0] : LIST_END};
-            slot_word_next = {9'd0, 1'b1, slot_word[24] ? slot_word[23:12] + 12'd1 : 12'd1, operation_1.entry};
+            link_field_next = {operation_1.fraction, 1'b1, slot_word[24] ? slot_word[11:0] : 12'(LIST_END)};
+            slot_word_next = {9'd0, 1'b1, slot_word[24] ? slot_word[23:12] + 12'd1 : 12'd1, 12'(operation_1.entry)};
             slot_write_next = 1'b1;
             link_write_next = 1'b1;
           end
@@ -701,6 +761,20 @@ module hqs_wheel #(
   end
 
   // Walk every tick up to now: coarse, medium, then fine slot
+  logic [1:0] first_level;
+
+  always_comb begin
+    if (walk_tick[15:0] == 16'd0) begin
+      first_level = 2'd2;
+    end
+    else if (walk_tick[7:0] == 8'd0) begin
+      first_level = 2'd1;
+    end
+    else begin
+      first_level = 2'd0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walk_state <= WALK_IDLE;
@@ -713,15 +787,7 @@ module hqs_wheel #(
         WALK_IDLE: begin
           if (!sweep_active && walk_due && (repark_count == 3'd0)) begin
             walk_state <= WALK_SLOT;
-            if (walk_tick[15:0] == 16'd0) begin
-              walk_level <= 2'd2;
-            end
-            else if (walk_tick[7:0] == 8'd0) begin
-              walk_level <= 2'd1;
-            end
-            else begin
-              walk_level <= 2'd0;
-            end
+            walk_level <= first_level;
           end
         end
         WALK_SLOT: begin
@@ -731,7 +797,7 @@ module hqs_wheel #(
         end
         WALK_SLOT_WAIT: begin
           if (slot_word[24]) begin
-            walk_entry <= slot_word[11:0];
+            walk_entry <= slot_word[ENTRY_BITS-1:0];
             walk_state <= WALK_ENTRY;
           end
           else if (walk_level == 2'd0) begin
