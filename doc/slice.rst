@@ -178,23 +178,38 @@ index, session low word). In cycle 6 a node's value is taken from the newer
 matching result, else from the older, else from the memory word. A forwarded
 value is used as it is, without a refill, and keeps its timestamp, so no
 refill is lost. Decision N+3 reads after N's write and needs no forwarding.
+For the checks and the parks below, the charge stage also keeps, for the last
+three slots, the node indexes, the buckets that each slot closed and the
+parks that each slot holds back.
 
 Refill and charge
 -----------------
 
 Rates are in 1/4096 byte per tick (16 cycles) and tokens are 18-bit signed
-bytes. In cycle 5 each bucket computes ``rate x elapsed >> 12``; in cycle 6
-the refill is added and capped at the burst, the head length is subtracted
-and the result saturates at -131,072.
+bytes. The committed bucket also keeps four fraction bits (1/16 byte) in bits
+[63:60] of the low word. In cycle 5 the peak bucket computes
+``rate x elapsed >> 12`` and the committed bucket ``rate x elapsed >> 8``; in
+cycle 6 the refill is added and capped at the burst (a capped committed bucket
+drops its fraction), the head length is subtracted and the result saturates
+at -131,072.
 
 The two buckets of a node share one timestamp. A refill is credited to both
 buckets or to neither. It is credited when each bucket either has a rate of 0,
-gains at least one byte, or is already at its burst. When it is credited the
-timestamp moves to the tick at which the elapsed time was measured, and the
-fraction of a byte below the credit is dropped. When it is not, tokens and
-timestamp stay as they were and the time keeps accruing. A node therefore
-loses less than one byte per bucket at each credited refill, and a slow bucket
-is never starved by a fast one.
+gains at least one whole byte, or is already at its burst. It is also credited
+when a bucket below zero gains a whole byte, because the node waits on that
+bucket. When it is credited the timestamp moves to the tick at which the
+elapsed time was measured, the peak bucket drops its fraction of a byte and
+the committed bucket keeps its fraction to 1/16 byte. When it is not, tokens
+and timestamp stay as they were and the time keeps accruing. A node therefore
+loses less than one byte of peak and 1/16 byte of committed tokens at each
+credited refill, a slow bucket is never starved by a fast one, and a bucket
+that a wake reopens is credited at once.
+
+Without the forced credit a dual-rate session (committed 71, peak 7,124 rate
+units, 64-byte packets) was declined at every wake of its peak bucket, because
+its committed bucket had not yet gained a whole byte, and was parked again
+for its full debt from the tick of the wake. It was served 520 to 650 cycles
+after its peak bucket had refilled, on waits of 1,766 and 2,355 cycles.
 
 Timestamp wrap is handled by refresh slots instead of per-node ages. Every
 65,536 cycles the slice takes one decision slot (``req_ready`` is low until it
@@ -211,8 +226,11 @@ and profiles, or preset it through ``NODE``, before it is used.
 
 Groups keep 12 fraction bits beside their tokens. One group is refilled in
 every cycle (group *g* when the cycle counter's low four bits equal *g*), so
-every group gains exactly its rate once a tick. A charge that meets the refill
-of the same group in one cycle is applied on top of it. A write to any of a
+every group gains exactly its rate once a tick. The gain (the rate, or what is
+left to the burst) is worked out from the level in one cycle and added in the
+next, together with a charge of the same group, so one refill and one charge
+datapath serve all sixteen groups. A charge between the two cycles is
+therefore applied before the gain, with the same result as after it. A write to any of a
 group's registers restarts its two buckets at zero tokens, which is open.
 Because the group registers have no reset, this also gives the buckets a
 known value once software has written them.
@@ -228,24 +246,40 @@ and charges nothing when any of these holds:
   open bits are cleared and it is held without a wheel entry);
 - in the excess pass, the subscriber's, the session's or the group's excess
   weight is 0;
-- a bucket that the pass needs is below zero and its value came from memory,
-  or from a slot that charged nothing (the decision is declined, and the
-  bucket is closed and parked for its debt).
+- a bucket that the pass needs is below zero, and none of the last three
+  slots closed it (the decision is declined, and the bucket is closed and
+  parked for its debt).
 
-A bucket that a decision in flight has already closed is charged again, since
-those decisions were searched before it closed and see its value by
-forwarding. The open bit that N clears in cycle 7 reaches the search of N+4,
-so at most three decisions charge a closed node this way. A node therefore
-sends at most its rate times the interval plus its burst plus four packets,
-as the interface states.
+A bucket that decision N closed is charged again by N+1, N+2 and N+3, since
+those decisions were searched before it closed. N+1 and N+2 see N's result by
+forwarding and N+3 reads it from memory, so the excuse follows the closing
+slot, not the source of the value. The open bit that N clears in cycle 7 is
+seen by the search of N+5, so N+4 can still pick the node; it is declined.
+At most three decisions therefore charge a closed node, and a node sends at
+most its rate times the interval plus its burst plus four packets, as the
+interface states.
 
 Closing and parking
 ~~~~~~~~~~~~~~~~~~~
 
-A charge that leaves a bucket below zero clears its open bit and sends a park
-of (node, buckets, debt, rate) to the wheel. A bucket with a rate of 0 is
-closed without a park, because it never refills. The open bits of groups are
-the sign bits of their tokens and need no wheel.
+A charge that leaves a bucket below zero clears its open bit at once, in
+cycle 7, and makes a park of (node, buckets, debt, rate). A bucket with a rate
+of 0 is closed without a park, because it never refills. The open bits of
+groups are the sign bits of their tokens and need no wheel.
+
+The park is held back in the charge stage for three slots, because the
+decisions in flight can still charge the node and deepen its debt. A slot that
+writes a node takes over the parks that older slots hold for it, with its own
+result as the debt, so one park leaves per closing and it carries the full
+debt. A park leaves for the wheel when its slot drops out of the last three,
+the subscriber's in that cycle and the session's in the next. A held park
+whose bucket a later refill brought back to zero or more is dropped, and that
+slot sets the open bit again.
+
+Parking at the first charge instead made the wheel wake the bucket for the
+debt of that charge alone. The decision after the wake then found the bucket
+short and was declined: in the burst run, 29 of the 272 decisions after the
+wake were declined this way (2.44 cycles per command).
 
 Searches and passes
 -------------------
@@ -270,6 +304,69 @@ the quantum is added and the pointer moves on. A pick made before the pointer
 moved is charged without a quantum, so decisions in flight never earn a node
 an extra turn. The subscriber's and the sessions' deficits live in the
 subscriber's high word.
+
+Eligibility bitmaps
+~~~~~~~~~~~~~~~~~~~
+
+The eligibility unit keeps its bitmaps in flops. Each session bitmap is
+split by session parity into two vectors of ``SUBSCRIBERS`` bits, so bit *s*
+of vector *q* belongs to session 2\ *s* + *q* and lines up with bit *s* of the
+subscriber vectors. Eligibility is then a bitwise AND of whole vectors, and
+both sessions of a subscriber sit at one position.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bitmap
+     - Flops
+     - After reset
+     - Written by
+   * - backlog, one vector per parity and class
+     - 4,096
+     - 0
+     - the intake (set, any cycle) and decisions (clear in cycle 4, restore
+       in cycle 7)
+   * - session committed and peak open
+     - 2,048
+     - 1
+     - wakes (any cycle) and the node port
+   * - subscriber committed and peak open
+     - 1,024
+     - 1
+     - wakes and the node port
+   * - excess allowed
+     - 1,024
+     - 1
+     - the child word of every decision and slot (cycle 3)
+   * - session turn
+     - 512
+     - 0
+     - deficit round robin (cycle 7)
+
+Every write port decodes its index once into 16 rows and 32 columns, and
+each bit takes the AND of its row and column. Reset drives all rows and
+columns of one port of each bitmap, so the bitmaps need no reset term of
+their own. Within a cycle a clear wins over a set of the same bit, and a
+record's set wins over a decision's clear.
+
+Two pairs of writers share a port, which relies on the decision schedule.
+Backlog clears (cycle 4, phase 1) and restores (cycle 7, phase 0) never come
+in the same cycle, so they use one decision port. The node port takes the
+open-bit updates of cycle 7. A child-list write of a configuration slot
+(cycle 3) also comes in a phase-0 cycle, so it is held for one cycle and
+applied through the node port in the following phase-1 cycle. The searches
+and the session choice read open bits only in phase-0 cycles, so the held
+write is seen by the same decisions as an immediate one. To keep the result
+exact, a bucket that the update of the same cycle closed is not reopened by
+the held write, and a wake in the cycle of the held write wins over its
+clear. If you change the phases of the decision pipeline, check these two
+rules first.
+
+The first committed search stage works on blocks of 16 subscribers (32
+sessions). It takes the lowest subscriber with an eligible session and then
+the lower of its two sessions, which is the lowest session of the block.
+Because a block lies within one group (``SUBSCRIBERS`` of 256 or more), the
+group's open and enable bits are applied once per block, after the search.
 
 The class is drawn among the backlogged classes with probability proportional
 to their 3-bit weights, using the top 8 bits of a 16-bit LFSR: the draw is
@@ -298,7 +395,8 @@ Node-state low word, subscriber and session:
    * - [59:36]
      - timestamp, ticks
    * - [63:60]
-     - flags, reserved, written and read as 0
+     - committed fraction, 1/16 byte (sessions and subscribers), read through
+       ``NODE`` as 0 and set to 0 by a ``NODE`` write
 
 Subscriber high word:
 
@@ -417,14 +515,29 @@ wake it. Walks take two cycles an entry, since the next entry comes from the
 link word just read, and parks fill the cycles between.
 
 The wake ticks are computed in three stages on the way into the park queue.
-The park queue holds 16 node parks (each with a wake tick for both buckets)
+The park queue holds 24 node parks (each with a wake tick for both buckets)
 plus a head register, in which the slots of all three levels and the link
-word of the head are placed before it issues. The repark queue holds 4
-entries. Requests are held off (``req_ready`` low) while the park queue and
-its head hold more than 5, so the parks of the decisions in flight always
-fit. A park that still finds no room sets ``SLICE_STATUS``\ [1]
-and leaves its bucket open, so the next decision on it finds it short and
-parks it again.
+word of the head are placed before it issues. The queue is a ring with read
+and write positions, so an issue loads only the head register. The repark
+queue holds 4 entries. Requests are held off (``req_ready`` low) while the
+park queue and its head hold more than 5. That leaves room for 19 parks: two
+for each of the four decisions in flight, the new request and the three slots
+that hold parks back, and three in the wake stages. A park that still finds no room is lost,
+its bucket stays closed until a ``NODE`` or ``CHILD`` write, and
+``SLICE_STATUS``\ [1] is set; no run has set it.
+
+While three or more parks wait, the park queue issues ahead of the walk, and
+the walk takes the cycles left over. A walk that always came first filled
+the park queue while a full slot came due, and the request throttle then cost
+the burst run 33 request slots. The slots of the walked tick are placed one
+cycle ahead, so the division by three stays off the issue path.
+
+The wheel takes one memory operation a cycle. With one-packet buckets on
+every node (the park-heavy run) each decision closes both buckets of its
+session and its subscriber, which costs four parks and four walk reads, more
+than the two cycles of a decision hold. That run gives 7.7 to 7.9 cycles per
+command; holding two cycles would need a wheel with one entry per node or a
+second operation pipeline.
 
 Event intake
 ------------
@@ -435,9 +548,12 @@ beyond the slice are dropped. For the record at the head, the intake looks
 the session up in a 16-entry buffer of session high words. On a hit it writes
 the new length into the word, writes the word to the session's high macro in
 the first free cycle and sets the backlog bit at the same edge, so a decision
-that sees the bit reads the new length. On a miss it first reads the high word
-into the buffer, then proceeds as on a hit, which costs one extra access and
-one cycle.
+that sees the bit reads the new length. On a miss it reads the high word and
+writes it back with the new length in the next cycle, taking the word from
+the memory's output, and puts the merged word into the buffer. A miss
+therefore costs two accesses in two cycles, so the intake keeps up with one
+record every two cycles even when no record hits. If the write finds its bank
+busy, the word waits in the buffer and the record proceeds as a hit.
 
 Every decision inserts the session high word that it read into the buffer,
 unless the session is already there. The buffer is written through by every
@@ -545,6 +661,25 @@ Changes to the plan
      - The excess session needs the subscriber's turn before the profile read
        of cycle 3, and weights are known only from the child word, so a
        weight-0 session would be picked again and again.
+   * - A bucket below zero that gains a whole byte forces the refill credit,
+       and the committed bucket keeps a 1/16-byte fraction.
+     - A session at committed 71 and peak 7,124 rate units was declined at
+       every peak wake and served 520 to 650 cycles late (dual-rate run).
+   * - The in-flight excuse follows the slot that closed the bucket, for
+       three slots.
+     - Decision N+3 read N's closing result from memory and was declined,
+       which lost a decision slot in the workload run.
+   * - Parks are held for three slots and leave with the full debt; the park
+       queue has 24 entries.
+     - Charges in flight deepened the debt of a bucket already parked for
+       the first charge, so it woke early and the next decision was declined
+       (29 declines through the burst).
+   * - Parks issue ahead of the walk while three or more wait.
+     - A long walk filled the park queue and the request throttle cost 33
+       request slots through the burst.
+   * - An intake miss writes the merged word in the cycle after its read.
+     - Misses took three cycles, so records for more than 16 sessions could
+       not keep up with one decision every two cycles (park-heavy run).
 
 What was checked
 ----------------
@@ -592,10 +727,53 @@ no class has two commands in flight. Figures measured there:
      - no command, record or response during the 255-cycle sweep, backlog
        cleared, then 2.00 cycles per command and no mismatch
 
+The block's testbench (seed 1, 870 ps clock, simulator built from Verilator,
+``SUBSCRIBERS`` = 512) gives these results for the slice's runs, before and
+after the changes above. At ``SUBSCRIBERS`` = 128 the same runs pass and fail,
+and the synthesis reading of the RTL gives the same results as the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before
+     - After
+   * - burst
+     - 2.44 cycles per command through the wake
+     - 2.00, baseline 2.00, every parked session served in bound
+   * - dual_rate
+     - session served up to 650 cycles after its peak bucket refilled
+     - every command within the bound, longest gap 1,801 cycles
+   * - workload
+     - 2.016 cycles per command (one decline, three to four picks without a
+       class in the worst slice)
+     - 2.016 (no decline; the picks without a class remain)
+   * - park_heavy
+     - 7.34 cycles per command
+     - 7.69 (7.92 at 128), limited by the wheel's one operation a cycle
+   * - weights
+     - subscriber shares 0.573, 0.215, 0.195 and 0.018
+     - unchanged
+   * - latency, one_bank, single_packet, core_reset, cfg_reset,
+       backpressure, cfg_traffic
+     - pass
+     - pass
+
+A pick without a class happens when the committed search chooses a session
+whose last backlogged class an earlier decision in flight has just drawn: the
+backlog bit clears in cycle 4, after the search of the decision two slots
+later. The weights run fails in the deficit round robin of the eligibility
+unit. All twelve runs also ran in the four-state simulator from an unknown
+start, with the same results and no unknown control output after reset.
+
 The reset check (no unknown control output from the first cycle after reset,
 through the sweep), the latency case and the one-bank case also ran in the
 four-state simulator. Not yet run: a node idle across the timestamp wrap
 (more than 134 million cycles) and any gate-level or placed timing run. A trial synthesis at the
-slow corner with the typical-only memory views (an estimate) gave about
-113,800 cells, 16,900 of them registers, and missed the 870 ps clock by 16 ps
-on its estimate of the layout.
+slow corner with the typical-only memory views (an estimate, units kept
+apart) gave 64,083 cells, 11,362 of them registers, at ``SUBSCRIBERS`` = 128
+and 105,312 cells, 18,266 of them registers, at 512, and missed the 870 ps
+clock by 55 and 61 ps on its estimate of the layout. The latest paths of the
+units in this section run from the walked tick through the park placement
+into the park queue's head and the link memory address, through the refill
+multiply of cycle 5, and through the group update.
