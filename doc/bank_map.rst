@@ -5,10 +5,10 @@ This map gives each SRAM of the port slice as built: where each macro
 instance sits in the netlist, which nodes it holds at which address, and the
 fields of its words. It is taken from the RTL of ``hqs_slice``, whose bank
 map is written in terms of ``SUBSCRIBERS`` (*S* below). All slices of the
-block are built with *S* = 128. The addresses in use for the planned
-*S* = 512 are given beside them.
+block are built with *S* = 128, and the figures below are for that size. The
+formulas hold up to *S* = 512, the most that the 256-word memories take.
 
-Taken from the RTL of commit: ________________________________________
+Taken from the RTL of the commit given in the README.
 
 Each slice holds 24 macros. In the slice's netlist a macro instance is named
 after its wrapper's path with dots (for example
@@ -20,28 +20,27 @@ Node numbering
 --------------
 
 Subscriber *s* (0 to *S* - 1) owns sessions 2\ *s* and 2\ *s* + 1 (0 to
-2\ *S* - 1) and belongs to group *s* / (*S* / 16), 8 subscribers a group at
-*S* = 128. The wheel and the ``NODE`` table number the 3\ *S* nodes in one
-range: subscriber *s* is node *s*, and session *t* is node *S* + *t*. A wheel
-entry is one bucket of one node, numbered node x 2 + bucket (0 committed, 1
-peak), in 12 bits.
+2\ *S* - 1) and belongs to group *s* / (*S* / 16). The wheel and the
+``NODE`` table number the 3\ *S* nodes in one range: subscriber *s* is node
+*s*, and session *t* is node *S* + *t*. A wheel entry is one bucket of one
+node, numbered node x 2 + bucket (0 committed, 1 peak).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 50 50
 
    * - Item
-     - *S* = 128 (built)
-     - *S* = 512 (planned)
+     - At *S* = 128
    * - subscribers, sessions, nodes
      - 128, 256, 384
-     - 512, 1,024, 1,536
-   * - wheel entries
+   * - subscribers a group
+     - 8
+   * - node index, wheel entry
+     - 9 bits, 10 bits (log2 *S* + 2 and + 3)
+   * - wheel entries in use
      - 768
-     - 3,072
    * - addresses used in each node-state bank, link memory and child list
      - 0 to 63
-     - 0 to 255
 
 Node-state banks
 ----------------
@@ -105,7 +104,8 @@ through ``NODE[n]``.
    * - [59:36]
      - timestamp of the last credited refill, ticks
    * - [63:60]
-     - reserved, written as 0
+     - committed bucket's fraction of a byte, 1/16 byte units. A ``NODE``
+       read returns 0 here and a ``NODE`` write sets it to 0.
 
 High word of a subscriber (banks 0 and 1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -160,8 +160,9 @@ entry in bits [16:0] and the peak entry in bits [33:17].
    * - Entry bits
      - Field
    * - [11:0]
-     - next entry in the slot's list (node x 2 + bucket), all ones at the end
-       of the list
+     - next entry in the slot's list (node x 2 + bucket). At *S* = 128 the
+       entry fills bits [9:0], bits [11:10] are 0, and 0x3FF (all ones in
+       the entry's width) ends the list.
    * - [12]
      - parked, set while the entry is in a list
    * - [16:13]
@@ -185,7 +186,8 @@ Who uses the banks
      - subscriber low and high, session low
      - cycle 7, the other phase, five cycles after the read
    * - Event intake
-     - session high (read on a buffer miss, then write)
+     - session high (on a buffer miss a read, then the write in the next
+       cycle)
      - any cycle in which no decision reads that bank's high macro
    * - ``NODE`` access
      - as a decision, through a decision slot
@@ -197,13 +199,13 @@ Who uses the banks
      - link memory only
      - one operation a cycle in the wheel's pipeline
    * - Sweep after ``rst_n``
-     - all low macros, subscriber high macros, all link memories
-     - 256 cycles, one address a cycle
+     - all low macros, subscriber high macros, all link and slot memories
+     - 256 cycles, one address a cycle, all 256 addresses
 
-The sweep writes all low words with tokens 0 and the current tick, the
-subscriber high words with zero deficits and the link words with 0. It leaves
-the session high words as they are, since the backlog bits that make them
-valid are cleared by the reset.
+The sweep writes all low words with tokens 0, fraction 0 and the current
+tick, the subscriber high words with zero deficits, and the link and slot
+words with 0. It leaves the session high words as they are, since the
+backlog bits that make them valid are cleared by the reset.
 
 Wheel slots
 -----------
@@ -233,7 +235,7 @@ sit in different macros.
    * - Bits
      - Field
    * - [11:0]
-     - list head entry
+     - list head entry, in the entry's width as in the link word
    * - [23:12]
      - number of entries pushed
    * - [24]
@@ -281,25 +283,20 @@ needed by each search or changes with each tick.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 30
+   :widths: 50 20 30
 
    * - State
      - Bits at *S* = 128
-     - Bits at *S* = 512
      - Unit
    * - class backlog bits (8\ *S*)
      - 1,024
-     - 4,096
      - ``u_eligibility``
    * - open bits of the committed and peak buckets of each node (6\ *S*)
      - 768
-     - 3,072
      - ``u_eligibility``
    * - excess bits of the sessions and turn bits of the subscribers (3\ *S*)
      - 384
-     - 1,536
      - ``u_eligibility``
    * - group buckets, deficits and registers
-     - 
-     - 
+     -
      - ``u_group_shaper``, ``u_eligibility``, ``u_slice_cfg``

@@ -5,20 +5,20 @@ The architecture plan was reviewed before design work began, by hunting for
 cases that break it in ordinary operation, at its limits and mode changes,
 and in its budgets. Each row below is one finding with its failing case, the
 change that followed, and the run that covers it. Rows 1 to 17 are the
-findings against the first plan. Rows 18 to 23 come from a second review of
-the changed plan. Rows 24 to 31 were found while the slice was designed,
-rows 32 and 33 while the testbench was written, and row 34 by the first
-placements.
+findings against the first plan and rows 18 to 23 those of a second review of
+the changed plan. Rows 24 to 31 were found while the slice was designed, rows
+32 and 33 while the testbench was written, row 34 by the first placements,
+and rows 35 to 39 by the testbench on the complete slice.
 
-Runs named ``test=NAME`` are runs of the testbench ``hqs_tb``. A status of
-*test in place* means that the run exists in the testbench and checks the
-case, and the result that follows is that of its latest run on the RTL. A
-run that fails is kept as it is until the design passes it. *Planned* means
-that the test or run does not exist yet.
+Runs named ``test=NAME`` are runs of the testbench ``hqs_tb``. The status
+gives the result of the latest run on the RTL of commit 5a39744, built with
+``SUBSCRIBERS`` = 128 and the sign-off build of the testbench. A run that
+fails stays in the testbench as it is, and its miss is listed as an open item
+of sign-off until the design passes it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 28 7 31 18 12
+   :widths: 4 28 7 31 15 15
 
    * - No.
      - Failing case
@@ -32,11 +32,10 @@ that the test or run does not exist yet.
        second. Its single link now points into the second list, and the
        nodes behind it in the first are lost.
      - high
-     - A node parks in one list only, at its earliest wake time, and its
-       link word keeps the other bucket's wake time. Replaced by row 18,
-       which gives each bucket a list entry.
+     - A node parks in one list only. Replaced by row 18, which gives each
+       bucket its own list entry.
      - ``test=dual_rate``
-     - test in place, fails
+     - test in place, passes
    * - 2
      - A park needs the due slot's old head, readable at the earliest one
        cycle after the decision's write-back, so the node-state word
@@ -45,17 +44,16 @@ that the test or run does not exist yet.
      - Parking leaves the decision path. The decision hands the node to the
        wheel's park queue and its write-back holds no link.
      - ``test=burst``
-     - test in place, fails
+     - test in place, passes (2.000 cycles per decision)
    * - 3
      - With one-packet buckets each decision parks a session and its
        subscriber, four accesses of one slot macro in two cycles.
      - high
-     - The 768 slot words are interleaved over three macros, parks go
-       through a queue, and the head is forwarded between pushes to one
-       slot: about 1.5 parks a cycle against at most one. The wheel as
-       built takes one operation a cycle (row 30).
+     - The 768 slot words are interleaved over three macros and parks go
+       through a queue. The wheel as built takes one memory operation a
+       cycle, so this case runs below full rate (row 30).
      - ``test=park_heavy``
-     - test in place, fails
+     - test in place, fails: 7.92 cycles per decision against 2.0
    * - 4
      - Decisions on the nodes of one bank keep its low macro busy in every
        cycle, so a walk that reads node state never progresses.
@@ -64,24 +62,24 @@ that the test or run does not exist yet.
        beside each bank, which decisions do not use. The block has 144
        SRAMs.
      - ``test=burst``, ``test=one_bank``
-     - test in place, fails on the rate
+     - tests in place, pass (2.000 cycles per decision in both)
    * - 5
      - Four head lengths in the high word leave two buckets, a deficit, a
        profile index and a link for the low word: 67 bits before the
        timestamp.
      - high
      - Links leave node state (row 4) and the session's profile index moves
-       to the child-list word. Field widths and the wrap rule are derived in
-       the specification.
-     - model cases at the largest burst, rate and length, a node idle past
+       to the child-list word. A refresh slot every 65,536 cycles keeps
+       every timestamp within half its range.
+     - ``test=dual_rate`` (largest rate, burst and length), a node idle past
        the wrap
-     - test in place for the largest values, fails; the wrap is not run
+     - largest values: test in place, passes. No run covers a wrap.
    * - 6
      - Two records for one session in one word: the second reads the high
        word before the first writes it and restores an old head length.
      - high
      - The event intake forwards its pending high word by session index.
-     - ``test=one_bank`` (scoreboard checks every charged length)
+     - ``test=one_bank`` (every charged length is checked)
      - test in place, passes
    * - 7
      - If more than a third of dequeues empty their queue, the records
@@ -90,7 +88,7 @@ that the test or run does not exist yet.
      - The queue manager sends a record after a dequeue only while the
        queue is still backlogged, at most one record per packet.
      - ``test=single_packet``
-     - test in place, passes
+     - test in place, passes (2.000 cycles per decision)
    * - 8
      - A request in an odd cycle puts one decision's write-back and the
        next one's read on one bank, or costs a cycle of latency.
@@ -98,15 +96,16 @@ that the test or run does not exist yet.
      - The slices and the port level share a decision phase started by
        ``rst_n``, and requests are issued in the even phase only.
      - ``test=latency`` with credit returns in odd cycles
-     - test in place, passes
+     - test in place, passes (12 cycles)
    * - 9
      - One dequeue in flight per class gives one class about 44 Gb/s at
        68-byte packets.
      - medium
      - None, because the memories hold one head length per class. Full rate
-       needs about ten backlogged classes in at least three sessions.
+       needs about 15 backlogged classes a port.
      - ``test=single_packet`` (one class and ten)
-     - test in place, passes
+     - test in place, passes (one class 29.75, ten classes 2.97 cycles per
+       decision)
    * - 10
      - A masked node stays masked until its charge lands, so one session
        gets a decision every six cycles and 3:1 weights are served 1:1.
@@ -114,7 +113,7 @@ that the test or run does not exist yet.
      - Only the picked class is masked. A repeat pick uses the forwarded
        charge, and the overshoot is bounded.
      - ``test=weights``
-     - test in place, fails
+     - test in place, fails on the shares (row 36)
    * - 11
      - A core reset alone clears 3,000 backlog bits that the queue manager
        never reports again.
@@ -122,7 +121,7 @@ that the test or run does not exist yet.
      - ``qm_resync`` is raised after a core reset until the queue manager
        has sent one record per backlogged queue (row 22).
      - ``test=core_reset``
-     - test in place, the run fails on the credit count
+     - test in place, passes
    * - 12
      - A configuration write to node state puts back tokens read before a
        decision's write-back.
@@ -132,14 +131,15 @@ that the test or run does not exist yet.
      - ``test=cfg_traffic``
      - test in place, passes
    * - 13
-     - An internal phase register cannot be reset either way: closed stops
-       the configuration clock during reset, open clocks the AXI slave at
-       the core rate.
+     - An internal phase register cannot be reset either way. Closed stops
+       the configuration clock during reset, and open clocks the AXI slave
+       at the core rate.
      - high
      - ``cfg_phase`` is an input from the chip's divider, registered on
        ``clk`` to enable the gate. No reset touches the clock path.
-     - ``test=cfg_reset``, ``test=core_reset``, four-state reset check
-     - tests in place, four-state check fails
+     - ``test=cfg_reset``, ``test=core_reset``, four-state simulation
+     - tests in place, pass. The twelve runs in the four-state simulator
+       show no unknown control output after reset (not yet a script).
    * - 14
      - A configuration reset while a slice read is pending hands the stale
        response to the next read.
@@ -154,8 +154,9 @@ that the test or run does not exist yet.
      - medium
      - Up to 8,000 um2 of cells, slices of 196 by 177 um, a 24 um strip and
        a die of about 1,230 by 205 um.
-     - first synthesis and placement of the slice
-     - run, slice at 86%, fails
+     - synthesis and placement of the slice
+     - run, fails: 72.8% utilization at 128 subscribers against 63% (run 6)
+       and 70.0% in the latest placement, listed as an open item
    * - 16
      - ``rst_n`` has about 370 ps inside the block and 400 to 750 ps of wire
        to slice 5.
@@ -163,7 +164,8 @@ that the test or run does not exist yet.
      - ``rst_n`` is registered at its pin and pipelined with equal depth to
        every slice. The readys stay low until the last stage releases.
      - placed timing of the reset paths at the slow corner
-     - planned
+     - run on placement only: -192 ps at slice 5's ``rst_n`` (run 6t), met
+       once the last stages were placed over their slices. Not routed.
    * - 17
      - In the excess pass the session is known only from the child-list
        word, so its read falls in an odd cycle.
@@ -181,7 +183,7 @@ that the test or run does not exist yet.
        two parked flags in its link word. Each entry wakes only its
        bucket.
      - ``test=dual_rate``
-     - test in place, fails
+     - test in place, passes
    * - 19
      - The wheel lists live in SRAM, which a core reset does not clear. Old
        links and slot heads wake stale nodes and corrupt the new lists.
@@ -190,7 +192,7 @@ that the test or run does not exist yet.
        sweep of 256 cycles after each core reset. The readys stay low
        until it ends.
      - ``test=core_reset``
-     - test in place, the run fails on the credit count
+     - test in place, passes
    * - 20
      - With all traffic in one session bank, each decision reads its high
        macro and each following record reads and writes it: three accesses
@@ -204,11 +206,11 @@ that the test or run does not exist yet.
      - After a core reset the port's credit count is zero while the MAC
        still holds data, so the port either overruns the MAC or stops.
      - high
-     - ``mac_credit_resync`` per port. The MAC drains, returns its whole
-       buffer and then a word of 0, and the port holds requests until that
-       word (framed by two words of 0 since row 33).
+     - ``mac_credit_resync`` per port. The MAC drains and returns its whole
+       buffer between two words of 0 (row 33), and the port holds its
+       requests until the second.
      - ``test=core_reset``
-     - test in place, fails (credit count above the model)
+     - test in place, passes
    * - 22
      - The block cannot tell when the queue manager's resynchronization
        ends, nor which records predate it.
@@ -216,7 +218,7 @@ that the test or run does not exist yet.
      - ``qm_resync``, with start and end marker records. Records before the
        start are discarded and requests held until the end.
      - ``test=core_reset``
-     - test in place, the run fails on the credit count
+     - test in place, passes
    * - 23
      - A core reset during a configuration access leaves the AXI transfer
        without a response, and the bus hangs.
@@ -224,7 +226,7 @@ that the test or run does not exist yet.
      - The AXI slave sees the core reset, completes outstanding accesses
        with SLVERR and accepts none until the core is ready.
      - ``test=core_reset``
-     - test in place, the run fails on the credit count
+     - test in place, passes
    * - 24
      - The profile indexes come from the child-list word, read in the same
        stage as node state, so the session's profile arrives two stages
@@ -236,7 +238,8 @@ that the test or run does not exist yet.
        profiles in cycles 2 and 3, and the write-back comes five cycles
        after the read, with forwarding from the two previous decisions.
      - ``test=latency``, ``test=workload``
-     - test in place, ``workload`` fails
+     - ``latency`` passes. ``workload`` fails at 2.016 cycles per decision
+       (row 35).
    * - 25
      - Committed 0.3 byte a tick and peak 10 bytes a tick with one decision
        every tick: the committed refill rounds to 0 each time while the peak
@@ -246,7 +249,7 @@ that the test or run does not exist yet.
      - A refill is credited to both buckets or to neither, and the timestamp
        moves only with a credited refill.
      - ``test=dual_rate``
-     - test in place, fails
+     - test in place, passes
    * - 26
      - A bucket can open while still in debt (a wait beyond the wheel's
        longest, or a ``NODE`` preset below zero), and charging it sends more
@@ -274,14 +277,14 @@ that the test or run does not exist yet.
        keep a 4-bit fraction of their wake tick and move down one level when
        their slot is walked.
      - ``test=dual_rate``, ``test=burst`` (wake by wait / 8)
-     - test in place, fails
+     - tests in place, pass
    * - 29
      - Decisions in flight that each end a turn add a quantum each, so two
        subscribers weighted 3:1 are served 4:1.
      - medium
      - Only the node under its level's pointer earns a quantum.
      - ``test=weights``
-     - test in place, fails
+     - test in place, fails on the shares (row 36)
    * - 30
      - With one-packet buckets on every node each decision parks four
        entries (two buckets of a session and of its subscriber), against one
@@ -289,18 +292,20 @@ that the test or run does not exist yet.
      - high
      - ``req_ready`` also waits for room in the park queue, so no park is
        lost. The decision rate falls in this case, and the plan's claim of
-       full rate with parks on every decision (row 3) does not hold.
+       full rate with parks on every decision (row 3) does not hold. A wheel
+       with one entry per node or a second operation pipeline would be
+       needed.
      - ``test=park_heavy``
-     - test in place, fails
+     - test in place, fails: 7.92 cycles per decision, no park lost
    * - 31
      - The excess session needs the subscriber's turn before the session's
        profile read, and a session's weight is known only from the child
        word, so a session of weight 0 can be picked again and again.
      - medium
      - Both sessions are read on every decision. The session turn bits and
-       the excess bits are kept in flops (1,536).
+       the excess bits are kept in flops.
      - ``test=weights``
-     - test in place, fails
+     - test in place, fails on the shares (row 36)
    * - 32
      - A MAC with an empty buffer answers ``mac_credit_resync`` while the
        block is still in reset, and its credit and its word of 0 are lost.
@@ -311,7 +316,7 @@ that the test or run does not exist yet.
        first cycle after the port level leaves reset, so the MAC's answer
        always arrives after the reset.
      - ``test=core_reset``
-     - test in place, fails (credit count above the model)
+     - test in place, passes
    * - 33
      - Credit returns already on the wires when ``mac_credit_resync`` rises
        are counted on top of the MAC's whole-buffer answer, so the count
@@ -321,15 +326,69 @@ that the test or run does not exist yet.
        word before the first, counts the words between them, and ends the
        resynchronization at the second.
      - ``test=core_reset``
-     - test in place, fails (credit count above the model)
+     - test in place, passes
    * - 34
      - At 512 subscribers the slice synthesizes to 99,450 to 111,341 cells,
        above the ceiling of 96,000, and does not place in its outline (86%
-       to 104% of its free rows). At 256 it still gives 81,600.
+       to 104% of its free rows). At 256 it still gives 81,569.
      - high
      - The block is built with ``SUBSCRIBERS`` = 128 (8 subscribers a group,
        256 sessions a port). The memories, the decision rate and the field
        widths stay as they are, and the capacity of a port falls to 128
        subscribers.
      - synthesis and placement of the slice at 128
-     - planned
+     - run 6: 68,772 cells, places at 72.8% against 63%, listed as an open
+       item
+   * - 35
+     - With two or three eligible sessions, decision N draws the last
+       backlogged class of a session. The bit clears at the end of N's
+       cycle 4, but N + 2 searches on summaries registered a cycle earlier,
+       picks the empty session and issues no command.
+     - medium
+     - None yet. The decision knows in its cycle 3 that the session will be
+       empty, so the first search stage could mask it in that cycle.
+     - ``test=workload``
+     - test in place, fails: 2.016 cycles per decision against 2.0
+   * - 36
+     - A group's member pointer, or the group pointer, comes to rest past
+       its last candidate. The search wraps to the first candidate, for
+       which no turn ever ends, so the pointer never moves (subscriber 9
+       gets 0.018 of the bytes). With the pointers fixed in a trial, each
+       turn still cost about five picks in flight against a quantum of
+       64 bytes times the weight, and the shares came out nearly equal.
+     - medium
+     - None yet. The pointer rule and the quantum against picks in flight
+       are both open.
+     - ``test=weights``
+     - test in place, fails: shares 0.575, 0.212, 0.195 and 0.018 against
+       0.500 and 0.167 each
+   * - 37
+     - A bucket parked at its first charge is woken for that charge's debt
+       only, while the decisions in flight deepen it. The decision after
+       the wake finds it short and is declined (29 declines through the
+       burst, 2.44 cycles per decision).
+     - high
+     - Parks are held for three decision slots and leave with the full
+       debt. The park queue holds 24 nodes, and new parks go ahead of the
+       walk while three or more wait.
+     - ``test=burst``
+     - test in place, passes (2.000 cycles per decision)
+   * - 38
+     - A session at committed 71 and peak 7,124 rate units with 64-byte
+       packets: at each peak wake its committed bucket has not yet gained a
+       whole byte, so the refill is not credited and the decision is
+       declined. The session is served 520 to 650 cycles late.
+     - medium
+     - A bucket below zero that gains a whole byte forces the credit, and
+       the committed bucket keeps a 1/16-byte fraction in the low word.
+     - ``test=dual_rate``
+     - test in place, passes
+   * - 39
+     - The group registers have no reset. After power-up the group buckets
+       hold unknown values, and in a four-state simulation ``req_ready``
+       goes unknown.
+     - medium
+     - A write to any of a group's registers restarts its two buckets at
+       zero tokens, which is open.
+     - four-state simulation of the twelve runs
+     - passes, no unknown control output after reset (not yet a script)

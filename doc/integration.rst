@@ -13,6 +13,14 @@ As built, each port serves 128 subscribers with 256 sessions of four classes.
 The queue manager must number sessions 0 to 255 within a port, because the
 block drops records for higher sessions.
 
+The block is placed but not yet routed or signed off. Three behaviours fall
+short of the interface document in the testbench at commit 5a39744: the
+sustained rate is 2.016 cycles per decision against 2.0, traffic that closes
+both buckets of a session and its subscriber on every decision runs at about
+one decision in eight cycles, and the excess pass does not yet divide the
+bytes by the excess weights. The specification's section *Verification*
+gives the figures.
+
 Views
 -----
 
@@ -32,8 +40,8 @@ uses.
    * - Liberty
      - ``hqs_slice_slow.lib``, ``hqs_slice_fast.lib``,
        ``hqs_slice_typical.lib``
-     - timing models, one corner a session, written from an SDC without
-       driving cells so that no arc carries a driver's delay
+     - timing models at the slow, fast and typical corners, written from
+       an SDC without driving cells so that no arc carries a driver's delay
      - slice, from placement (``make abstract``)
    * - LEF
      - ``hqs_slice.lef``
@@ -42,7 +50,7 @@ uses.
    * - Netlist
      - ``3_place.v`` of each level
      - with scan chains, the slices as instances in the top
-     - both levels, placed (``make equivalence`` writes them)
+     - both levels, placed (``make equivalence`` writes and proves them)
    * - SDC
      - ``constraints/hqs_top.func.sdc``, ``hqs_top.shift.sdc``, and the
        slice's two
@@ -51,7 +59,8 @@ uses.
    * - GDS, SPEF, block LEF and Liberty
      - one per level, SPEF and Liberty per corner
      - from the routed levels
-     - not yet: the flow stops after placement
+     - not yet: the flow stops after placement, and the Makefile has no
+       target for these views
 
 The SRAMs ``fakeram_256x64`` and ``fakeram7_256x34`` are abstracts in the
 platform. Their LEF and typical-corner Liberty exist, but they have no
@@ -131,8 +140,10 @@ the chip's side of each path within them.
 
 The queue-manager and MAC ports are registered next to their pins, and
 every AXI output comes from a register on ``clk_cfg``, so the budgets do not
-depend on the block's internal paths. Hold is met with 8 ps of uncertainty at
-the fast corner, with zero external delay as the early case.
+depend on the block's internal paths. Hold is constrained with 8 ps of
+uncertainty and zero external delay as the early case. It has been checked
+only at the slow corner on ideal clocks, because the block has no clock tree
+yet.
 
 Clock
 -----
@@ -168,8 +179,9 @@ order, and for any number of cycles.
      - Afterwards
    * - ``rst_n``
      - clears the scheduling state, the port credit counts and the queues
-       in flight. Profiles, child lists, group registers and top registers
-       are kept. Outstanding AXI accesses complete with SLVERR.
+       in flight, and restarts every bucket open. Profiles, child lists,
+       group registers and top registers are kept. Outstanding AXI accesses
+       complete with SLVERR.
      - a sweep of 256 cycles, then resynchronization with the queue manager
        and the MACs
    * - ``axi_reset_n``
@@ -198,7 +210,8 @@ MAC must answer as the interface document describes:
   waits until its buffer has drained, returns the whole buffer size in one or
   more credit words and then sends a second word of value 0. The port drops
   the words before the first word of value 0 and issues no request until the
-  second.
+  second. A MAC must never return an ordinary credit word of value 0, since
+  the port would take it for a marker.
 
 Credit words have no ready, and a word that arrives while the block is in
 reset is lost. ``mac_credit_resync`` is therefore low during a core reset and
@@ -253,7 +266,8 @@ power-up. Configure the block in this order:
 
 1. Start ``clk`` and ``cfg_phase``, assert both resets for at least one cycle
    of their clocks and release them.
-2. Wait until ``STATUS`` shows no core reset and no sweep in progress. Let the
+2. Read ``STATUS`` until the read answers OKAY (an access during a core
+   reset answers SLVERR) and bits [12:7] show no slice sweeping. Let the
    queue manager and the MACs answer the resynchronization.
 3. For every slice, write each rate profile in use (``PROFILE[p]``, low half,
    then high half).
@@ -268,3 +282,10 @@ power-up. Configure the block in this order:
 A subscriber or session may be configured later, during traffic, provided
 that its child-list word, profiles and group registers are written before the
 queue manager first reports one of its queues.
+
+Each slice refreshes one session and its subscriber every 65,536 cycles,
+whether they are configured or not. A node whose child word and profiles
+were never written is therefore refilled with arbitrary tokens, which is why
+its configuration must come first. A write to any of a group's four
+registers restarts that group's two buckets at zero tokens, which is open,
+so rewriting a group during traffic also resets its shaping.

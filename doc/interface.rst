@@ -193,9 +193,11 @@ The queue manager sends a backlog record when a class queue becomes
 backlogged, and after each dequeue command for a class only while that queue
 is still backlogged. A backlog record writes the class's head length and then
 sets its backlog bit. A command clears the class's backlog bit. A class
-therefore has at most one command in flight. A backlog record for a class
-whose bit is already set is a protocol error, and the record overwrites the
-length.
+therefore has at most one command in flight, and a port needs about 15
+backlogged classes in at least three sessions to be offered one decision
+every two cycles (specification, section *Decisions*). A backlog record for
+a class whose bit is already set is a protocol error, and the record
+overwrites the length.
 
 Records of one word are taken in order, record 0 first, and the two words of
 one cycle are taken word 0 first. Records for one session are applied in the
@@ -283,7 +285,8 @@ Choice
    The committed pass picks sessions by round robin over the session indexes.
    The excess pass picks a group by deficit round robin with a quantum of 64
    bytes times its weight, then a subscriber of that group, then one of its
-   two sessions, each in the same way.
+   two sessions, each in the same way. The slice as built does not yet keep
+   these shares (specification, section *Verification*, run ``weights``).
 
    In either pass the class is drawn among the backlogged classes with
    probability proportional to their class weights, within 1/256. Classes of
@@ -297,9 +300,12 @@ Refill and parking
    below zero closes, and its node parks in the timing wheel until the refill
    brings it back to zero or more. A bucket never reopens early, and it
    reopens at most 1/8 of its wait plus one tick late while the wheel's walk
-   keeps up with the ticks. A wait is held below 2^23 ticks. A bucket that
-   reopens still in debt is closed again by the next decision on it, which
-   is declined and issues no command.
+   keeps up with the ticks. The walk takes two cycles for each entry of a
+   slot, so when many buckets come due in one tick each also waits for the
+   entries ahead of it in its slot, up to 768 entries in a slice. A wait is
+   held below 2^23 ticks. A bucket that reopens still in debt is closed
+   again by the next decision on it, which is declined and issues no
+   command.
 
    A rate of 0 means that the bucket is never refilled. A bucket of rate 0
    that goes below zero stays closed until a ``NODE`` write presets it to
@@ -339,8 +345,8 @@ region: 0 the top, 1 to 6 slice 0 to 5, 7 unmapped.
      - Response
    * - mapped register or table word
      - OKAY
-   * - write to a read-only top register (``ID``, ``STATUS``,
-       ``PORT_CREDIT``)
+   * - write to a read-only register (``ID``, ``STATUS``,
+       ``PORT_CREDIT``, ``SLICE_STATUS``)
      - OKAY, the write is ignored
    * - unmapped word of region 0 or of a slice, or any word of region 7
      - SLVERR, a read returns 0
@@ -391,8 +397,10 @@ Top registers (region 0)
      -
      - port *p* credit count in bytes, 24 bits signed, read sign-extended
 
-A port rate of 0 turns the port shaper off, so the port is not limited. The
-top registers keep their value through ``rst_n`` and are cleared by
+The port registers exist for *p* from 0 to 5, so region 0 ends at byte
+address 0x0009B, and the word 0x0004C + 16p of each port is unmapped. A port
+rate of 0 turns the port shaper off, so the port is not limited. The top
+registers keep their value through ``rst_n`` and are cleared by
 ``axi_reset_n``. ``STATUS`` and ``PORT_CREDIT`` return values one or two core
 cycles old. A slice counts as sweeping in ``STATUS`` from the core reset
 until it is first ready for a request. ``STATUS``\ [13] always reads 0,
@@ -402,10 +410,12 @@ Slice registers and tables (regions 1 to 6)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A slice's word address is bits [16:2] of the byte address within its region.
+The table gives the words of a slice built with ``SUBSCRIBERS`` = 128, as in
+every slice of the block.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 18 8 56
+   :widths: 20 18 8 54
 
    * - Word address
      - Name
@@ -414,12 +424,12 @@ A slice's word address is bits [16:2] of the byte address within its region.
    * - 0x0000
      - ``SLICE_STATUS``
      - RO
-     - [0] sweep under way, [1] wheel park queue overflowed since the core
-       reset
+     - [0] sweep under way, [1] a park found the wheel's park queue full
+       since the core reset
    * - 0x0040 + 4g
      - ``GROUP_CRATE``
      - RW
-     - group *g* committed rate, 22 bits
+     - group *g* (0 to 15) committed rate, 22 bits
    * - 0x0041 + 4g
      - ``GROUP_PRATE``
      - RW
@@ -432,24 +442,24 @@ A slice's word address is bits [16:2] of the byte address within its region.
      - ``GROUP_WEIGHT``
      - RW
      - [3:0] excess weight (0 is not served in the excess pass), [4] enable
-   * - 0x1000 + 2p, + 1
+   * - 0x1000 to 0x11FF
      - ``PROFILE[p]``
      - RW
-     - rate profile *p* (0 to 255), low half then high half
-   * - 0x2000 + 2s, + 1
+     - rate profile *p* (0 to 255) at 0x1000 + 2p, low half, and + 1, high
+       half
+   * - 0x2000 to 0x20FF
      - ``CHILD[s]``
      - RW
-     - child-list word of subscriber *s*, *s* below ``SUBSCRIBERS``
-   * - 0x4000 + 2n, + 1
+     - child-list word of subscriber *s* (0 to 127) at 0x2000 + 2s and + 1
+   * - 0x4000 to 0x42FF
      - ``NODE[n]``
      - RW
-     - node-state low word of node *n*, *n* below 3 x ``SUBSCRIBERS``, where
-       subscribers are nodes 0 to ``SUBSCRIBERS`` - 1 and session *t* is
-       node ``SUBSCRIBERS`` + *t*
+     - node-state low word of node *n* (0 to 383) at 0x4000 + 2n and + 1.
+       Subscribers are nodes 0 to 127 and session *t* is node 128 + *t*.
 
-The block is built with ``SUBSCRIBERS`` = 128, so ``CHILD`` ends at word
-0x20FF and ``NODE`` at word 0x42FF. Every word address of a slice that the
-table does not name answers SLVERR, and a read of it returns 0.
+In general ``CHILD`` has ``SUBSCRIBERS`` entries of two words and ``NODE``
+three times as many. Every word address of a slice that the table does not name answers
+SLVERR, and a read of it returns 0.
 
 Group registers, profiles and child lists have no reset. They keep their
 content through either reset and hold random values at power-up, so software
@@ -461,12 +471,18 @@ has not configured, and their tokens are then arbitrary, so write a node's
 child word and profiles, or preset it through ``NODE``, before it is
 used.
 
-A 64-bit word is written as two word writes. The low half (even address) is
-held in the slice's staging register, and the write of the high half (odd
-address) writes both halves at once. A read of either half reads the memory.
-A slice takes one configuration access at a time. Each access to a profile,
-child word or node word takes one decision slot of the slice, so it lands in
-order with the decisions around it.
+A 64-bit word is written as two word writes. A write of a low half (even
+address) is held in the slice's one staging register and answers at once.
+The write of a high half (odd address) writes the memory word with the
+staging register as its low half, so the pair must not be split by a
+low-half write to another word of the slice. A read of either half reads
+the memory.
+
+Each table read and each high-half write takes one decision slot of the
+slice, so it lands in order with the decisions around it and costs the port
+one decision slot. The
+slice answers a register access in the cycle after it takes it, without a
+slot.
 
 .. list-table:: Rate profile word
    :header-rows: 1
@@ -530,13 +546,16 @@ and the largest rate is about 588.8 Gb/s.
    * - [59:36]
      - refill timestamp, ticks
    * - [63:60]
-     - reserved, read as 0
+     - read as 0, ignored on write
 
 A write to ``NODE[n]`` presets the two token counts and sets the timestamp to
-the current tick. The timestamp and reserved fields of the written data are
-ignored. A bucket that the preset leaves at zero or more opens at once, and
-one that it leaves below zero closes and parks. A read returns the word as
-the decisions before it left it, without a refill.
+the current tick. The timestamp and bits [63:60] of the written data are
+ignored. The slice keeps the committed bucket's fraction of a byte in bits
+[63:60], and a write clears it. A bucket that the preset leaves at zero or
+more opens at once. One that it leaves below zero closes and is parked for
+one tick, and the next decision on the node then finds it short, is
+declined and parks it for its debt. A read returns the word as the
+decisions before it left it, without a refill.
 
 Where requests meet
 -------------------
@@ -568,6 +587,12 @@ Where requests meet
        command until a ``CHILD`` write enables it again, which opens them.
    * - A ``CHILD`` or ``PROFILE`` write during traffic
      - Decisions after the write's slot use the new word.
+   * - A high-half write after low-half writes to other words of the slice
+     - The memory word takes the last low half that the slice took,
+       whichever word it was written for.
+   * - A configuration slot and a refresh slot waiting together
+     - When both can start in the same phase 0, the configuration slot
+       goes first and the refresh takes a later phase 0.
    * - A ``GROUP_*`` write during traffic
      - The group's two buckets restart at zero tokens (open), and the new
        rate and burst apply from the next refill.
@@ -620,7 +645,8 @@ has released it, the AXI slave completes each outstanding access with SLVERR
 and takes no new one.
 
 After the release each slice clears its memories in a sweep of 256 cycles
-(node-state tokens and timestamps, link words, slot words), and
+(node-state tokens and timestamps, excess deficits, link words, slot
+words), and
 ``qm_event_ready`` stays low until all slices have finished. The
 resynchronizations then start.
 
@@ -658,8 +684,9 @@ MAC
    rose are dropped with the others before the first word of value 0, and
    credit words that arrive during a core reset are lost. Neither matters,
    because the MAC then returns its whole buffer. A word of value 0 outside a
-   resynchronization is ignored. An ordinary return is never 0, so a MAC
-   sends words of value 0 only as the two markers.
+   resynchronization is ignored. The MAC must never send an ordinary return
+   of value 0, because the port takes a word of 0 during a
+   resynchronization as a marker.
 
 Slice ports
 -----------
@@ -707,11 +734,20 @@ Slice ports
      - 1, 32, 1, 4
      - response, always taken
 
-``req_valid`` is a one-cycle pulse in phase 0, not a held valid. A request
-that meets ``req_ready`` low is dropped. It costs nothing and is not
-repeated, and the port level asks again in a later phase 0. ``req_ready`` is
-high only while the slice has room in its command queue for every decision
-in flight plus one, so ``cmd_ready`` low never stalls the decision pipeline,
-only while its park queue has room for their parks, and not while a
-configuration access or a refresh waits for a decision slot. The slice raises
-``cmd_valid`` at most nine cycles after the edge that takes the request.
+``req_valid`` is a one-cycle pulse in phase 0, not a held valid, and the
+valid/ready rule of the block's ports does not apply to it. A request that
+meets ``req_ready`` low is dropped. It costs nothing and is not repeated,
+and the port level asks again in a later phase 0. ``req_ready`` is high only
+while all of these hold:
+
+- the slice is out of reset and its sweep has ended
+- the command queue (6 entries) has room for every decision in flight plus
+  one, so ``cmd_ready`` low never stalls the decision pipeline
+- the wheel holds no more than five parks waiting, so the parks of the
+  decisions in flight find room
+- no configuration table access and no refresh waits for its decision slot
+
+The slice raises ``cmd_valid`` at most nine cycles after the edge that takes
+the request, and seven cycles as built. ``cfg_req_ready`` is low from a
+table access until its response, so the slice takes one configuration
+access at a time.

@@ -18,8 +18,9 @@ packets a second at 68-byte packets, counting the 20 bytes of preamble and
 inter-frame gap. One decision per two cycles is therefore 1.2% above line rate
 at the smallest packet that the queue manager is expected to report.
 
-The block is built in ASAP7 and closes at 1.15 GHz (870 ps) at the slow
-corner (SS, 0.63 V, 100 C). The ports, formats, registers and rules that you
+The block is built in ASAP7 for 1.15 GHz (870 ps) at the slow corner (SS,
+0.63 V, 100 C). It is placed but not yet routed or signed off (section
+*Status*). The ports, formats, registers and rules that you
 see at the boundary are given in the interface document (*Hearst-HQS
 interface*). The micro-architecture of the slice and of the top is given in
 *Port slice micro-architecture* and *Hearst-HQS top*. This document gives the
@@ -138,13 +139,14 @@ schedule is in *Port slice micro-architecture*, *Decision pipeline*.
 A class has at most one command in flight. Its backlog bit is set again only
 by the queue manager's next record for it, so one class alone gets one
 decision per record loop: the command's way to the boundary, the queue
-manager's latency, and the record's way back to the slice. An early
-estimate put the loop at about 18 cycles plus the queue manager's latency,
-which called for about ten backlogged classes in three sessions. With a
-queue-manager latency of 8 to 11 cycles the testbench measures 29 cycles for
-one class alone and 3.0 cycles per decision with ten classes, so you need
-about 15 backlogged classes a port for one decision every two cycles, and
-more where they are unevenly drawn. The sustained workload uses 22.
+manager's latency, and the record's way back to the slice. The plan put the
+loop at about 18 cycles plus the queue manager's latency, which called for
+about ten backlogged classes in three sessions. With a queue-manager latency
+of 8 to 11 cycles the ``single_packet`` run measures 29.75 cycles per
+decision for one class alone and 2.97 with ten classes (commit 5a39744), so
+you need about 15 backlogged classes a port for one decision every two
+cycles, and more where they are unevenly drawn. The sustained workload uses
+22.
 
 Shaping and parking
 ~~~~~~~~~~~~~~~~~~~
@@ -175,11 +177,14 @@ given in *Port slice micro-architecture*, *Timing wheel*.
 Walks read only the link memories, not the node-state banks, so a walk
 cannot be starved by decisions. A walk takes two cycles an entry, since the
 next entry comes from the link word just read, and a slot holding both
-entries of every node (768 as built, 3,072 at 512 subscribers) takes about
-1,540 cycles (6,100 at 512). Walks have
-priority over parks, which wait in a park queue of 16 nodes. When the queue
-is close to full the slice lowers ``req_ready``, so a burst of parks during a
-long walk lowers the decision rate rather than losing a park.
+entries of every node (768 as built) takes about 1,540 cycles. Parks wait in
+a park queue of 24 nodes. The walk has priority over parks until three or
+more parks wait, and then the parks go first. When more than five parks are
+held the slice lowers ``req_ready``, so a burst of parks during a long walk
+lowers the decision rate rather than losing a park. The wheel performs one
+memory operation a cycle, so a decision that closes both buckets of its
+session and of its subscriber (four parks) cannot be followed at full rate
+(section *Decision rate*).
 
 Field widths
 ------------
@@ -253,64 +258,77 @@ Head length
 
 Tokens
    A bucket holds at most one burst (65,472). It is charged while open (zero
-   or more), and at most two more decisions in flight charge it after it
-   closes, so the deepest debt is 3 x 16,383 = 49,149 bytes. Seventeen signed
+   or more), and at most three more decisions in flight charge it after it
+   closes, so the deepest debt is 4 x 16,383 = 65,532 bytes. Seventeen signed
    bits would hold both ends. Eighteen bits keep a margin for a preset through
-   ``NODE`` and let the charge saturate at -131,072 rather than wrap.
+   ``NODE`` and let the charge saturate at -131,072 rather than wrap. The
+   committed bucket also keeps a fraction of 1/16 byte in bits [63:60] of
+   the low word, so that a slow committed rate is not lost to rounding.
 
 Timestamp and wrap
    The timestamp counts ticks in 24 bits and wraps every 2^24 ticks (233.4
    ms). The elapsed time of a node is (now - stamp) modulo 2^24, which is
    exact only while the stamp is less than one wrap old. Every 65,536 cycles
    each slice takes one decision slot to refill one session and its
-   subscriber without a command, and the sessions take turns, so even with
-   1,024 sessions each node is restamped at least once in 2^26 cycles (2^22
-   ticks, 58.4 ms). A
-   refill that long is always credited, because the smallest rate gains
-   2^22 / 4096 = 1,024 bytes in it. No stamp is ever older than 2^23 ticks,
-   and the modular difference is exact. The refresh costs one decision slot
-   in 65,536 cycles, and it needs neither a per-node age nor a rule linking a
-   profile's burst to its rate. *Port slice micro-architecture*, *Refill and
-   charge*, gives the details.
+   subscriber without a command, and the sessions take turns. With the 256
+   sessions of a slice as built each node is restamped at least once in
+   2^24 cycles (2^20 ticks), and even with 1,024 sessions once in 2^26
+   cycles (2^22 ticks, 58.4 ms). A refill that long is always credited,
+   because the smallest rate gains 2^22 / 4096 = 1,024 bytes in it. No stamp
+   is ever older than 2^23 ticks, and the modular difference is exact. The
+   refresh costs one decision slot in 65,536 cycles, and it needs neither a
+   per-node age nor a rule linking a profile's burst to its rate. *Port slice
+   micro-architecture*, *Refill and charge*, gives the details. No run of
+   the testbench covers a wrap, which takes 2^24 ticks (more than 268
+   million cycles).
 
 Memories
 --------
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 10 22 46
+   :widths: 18 8 20 34 20
 
    * - Memory
      - Per slice
      - Macro
      - Use
+     - Words in use at 128 subscribers
    * - Node state
      - 12
      - ``fakeram_256x64``
      - six banks of 256 words, each a low and a high macro at one address
+     - 64 of 256 in each macro
    * - Wheel links
      - 6
      - ``fakeram7_256x34``
      - one beside each node-state bank, one link word per node
+     - 64 of 256 in each macro
    * - Wheel slots
      - 3
      - ``fakeram7_256x34``
      - 768 slot words of the three resolutions, interleaved
+     - all
    * - Child lists
      - 2
      - ``fakeram_256x64``
      - one word per subscriber
+     - 64 of 256 in each macro
    * - Rate profiles
      - 1
      - ``fakeram_256x64``
      - 256 profiles
+     - all
 
 That is 24 macros a slice (15 of 256x64 and 9 of 256x34) and 144 in the
-block. Node state has room for 1,536 words of 128 bits, one per subscriber
-and session at 512 subscribers, the capacity first planned as six macros of
-256x128. As built, with 128 subscribers, 384 words are used, a quarter of
-each bank. The bank map, with all
-fields of the low and high words, is in *Hearst-HQS node-state bank map*.
+block, the count of the plan. Node state has room for 1,536 words of 128
+bits, one per subscriber and session at 512 subscribers, the capacity first
+planned as six macros of 256x128. As built, with 128 subscribers, 384 of
+those words are used, the first quarter of each bank. The memories keep
+their planned count, so the block places 144 SRAMs against the
+specification's minimum of 108, and a slice of up to 512 subscribers needs
+no new floorplan. The bank map, with all fields of the low, high, link and
+slot words, is in *Hearst-HQS node-state bank map*.
 
 The ``fakeram_256x128`` shape is withdrawn in the new memory release. The kit
 set-up script (``flow/kit_setup.tcl``) builds the run-time lists of LEF,
@@ -320,7 +338,7 @@ fails the build when any netlist, DEF or list names it.
 The SRAM Liberty views are characterized at the typical corner only (218 ps
 clock to read data). Timing through them at the slow and fast corners is
 derated by 10%, and all figures that rest on these views (SRAM timing, SRAM
-power and the IR drop that follows from it) is an estimate.
+power and the IR drop that follows from it) are estimates.
 
 Each SRAM is used through a wrapper (``hqs_sram_256x64``,
 ``hqs_sram_256x34``). Read data is valid only in the cycle after an enabled
@@ -372,6 +390,12 @@ Slice
      - (13,909 + 8,000) / 0.63 = 34,780 um2
    * - Outline as built
      - 196.02 um wide by 177.12 um tall (34,719 um2), core 1.08 um inside
+   * - Cell area as placed, 128 subscribers
+     - 10,857 um2 (run 6), 9,674 um2 in the latest placement (section
+       *Size*), 4,273 um2 of it the 11,638 scan flops
+   * - Utilization as placed, 128 subscribers
+     - 72.8% (run 6) and 70.0% in the latest placement, against the
+       specification's 63%
    * - Pins
      - north edge, facing the top strip, on M4 and M5
    * - Routing layers
@@ -392,7 +416,12 @@ macros and three gaps) and the east columns 64.26 um, and the columns end
 columns and a band 46.8 um tall across the whole width above them. After the
 2.16 um keep-outs that is about 15,500 um2 of rows for up to 8,000 um2 of
 cells. The memories take 41% of the core, and at 8,000 um2 of cells the
-utilization is 64.6% of the core, or 63% of the outline.
+utilization is 64.6% of the core, or 63% of the outline. The cells as
+placed exceed the 8,000 um2 by about a fifth, so the slice misses its
+utilization target. The 196 by 177 um outline is fixed by the top
+floorplan, and only fewer flops would bring it down, at about 400 um2 or
+1.2 points of utilization for each 1,000 flops. The miss is an open item of
+sign-off.
 
 Block
 ~~~~~
@@ -421,9 +450,14 @@ strip 24.03 um tall that holds the top's logic along the whole north edge.
 The top's long buses run east and west in the strip on M4 and M6, because M7
 is vertical and the slices own M1 to M6 below it. In 24 um the strip offers
 24,000 / 48 = 500 tracks on M4 and 24,000 / 64 = 375 on M6, about 870 in
-all, against about 400 bus wires that cross its middle. The strip holds the
-top's 30,000 cells at under 20% density, which leaves room for the bus
-repeaters.
+all, against about 400 bus wires that cross its middle. The plan put the
+top's 30,000 cells at under 20% of the strip, which leaves room for the bus
+repeaters. As placed the top takes about 22% of the strip (run 5t). Each
+slice's pin registers (credit inputs, ``mac_credit_resync``, the last
+``rst_n`` stage and ``req_ready``) are held in a region 20 rows tall at the
+foot of the strip above the slice, because timing-driven placement drew
+them towards the middle of the die, 320 to 520 um from the far slice's
+pins (run 6t).
 
 .. list-table:: Pins by edge
    :header-rows: 1
@@ -499,6 +533,13 @@ just above the slice, so the slice gives 200 ps outside to each port (clock
 to output or setup, up to 100 um of buffered strip wire, and the skew
 between the trees) and keeps 644 ps.
 
+As built, the slice drives ``evt_ready``, ``req_ready`` and
+``cfg_req_ready`` from its ``rst_n`` pin through logic, so its timing view
+asks for ``rst_n`` early (181 ps after the clock edge in run 6, where slice
+5 missed by 192 ps). The last reset stage of each slice is therefore held
+in the pin region above that slice (section *Floorplan*, *Block*).
+Registering ``rst_n`` at the slice's pin would remove these arcs.
+
 Latency
 -------
 
@@ -531,8 +572,9 @@ The budget has no slack at the top. The slice is allowed nine cycles, of
 which its plan reserves one as margin. The slice as built raises
 ``cmd_valid`` seven cycles after it samples the request (*Port slice
 micro-architecture*, *Decision pipeline*), so ``qm_cmd_valid`` rises at edge
-12. All slices have the same stages on each bus, so the latency does not
-depend on where the slice sits.
+12, and the ``latency`` run measures 12 cycles (commit 5a39744). All slices
+have the same stages on each bus, so the latency does not depend on where
+the slice sits.
 
 The latency is fixed by structure. The bank schedule takes decision reads in
 cycles of one phase and write-backs in cycles of the other, so a request that
@@ -544,8 +586,8 @@ described in *Hearst-HQS top*, *Decision request and command latency*.
 Decision rate
 -------------
 
-One decision per two cycles per slice holds because no shared resource is
-needed more often than that:
+One decision per two cycles per slice is possible because no shared
+resource is needed more often than that in ordinary traffic:
 
 - Node-state banks: decision reads use the banks in cycles of one phase and
   write-backs in cycles of the other, five cycles after the read, so
@@ -559,10 +601,11 @@ needed more often than that:
   to it take decision slots.
 - Link and slot memories: decisions do not use them. Parks and walks share
   them at one operation a cycle, and the park queue absorbs bursts of parks.
-  Each node that closes both buckets needs two parks, so a run in which every
-  decision closes both buckets of a session and its subscriber needs four
-  operations every two cycles. That case cannot run at full rate, and the
-  slice holds off requests rather than lose a park.
+  Each node that closes both buckets needs two parks and, later, two walk
+  reads, so a run in which every decision closes both buckets of a session
+  and of its subscriber needs eight operations every two cycles. That case
+  cannot run at full rate, and the slice holds off requests rather than
+  lose a park.
 - High macros: events use the cycles that decisions leave free. A buffer of
   the high words read by recent decisions lets the record that follows a
   dequeue write without reading, so traffic in one session bank needs two
@@ -572,6 +615,17 @@ needed more often than that:
   the six slices exactly, with no slack, so a lane held by ``qm_cmd_ready``
   backs up into its slices' command queues and lowers their ``req_ready``.
 - Records: at most one per packet, so 3 a cycle against 4 slots.
+- Refresh and configuration: a refresh takes one decision slot in 65,536
+  cycles, and each configuration access to a table takes one slot.
+
+The slice as built falls short of the rate in two cases, both open items of
+sign-off. With one-packet buckets on every node the ``park_heavy`` run gives
+7.92 cycles per decision, the limit of one wheel operation a cycle. In the
+sustained ``workload`` run the worst slice gives 2.016, because the search
+sees a cleared backlog bit two decision slots late. With two or three
+eligible sessions it can pick a session whose last backlogged class the
+decision two slots ahead has just drawn, and that slot issues no command.
+The ``burst`` and ``one_bank`` runs hold 2.000 (commit 5a39744).
 
 Power and IR drop
 -----------------
@@ -611,16 +665,19 @@ straps down to the strip's rails and to the slices' M6 pins.
 Scan
 ----
 
-All flops are scan flops. Each slice has 4 chains of equal length (about
-2,750 flops each at the estimated 11,000 flops), and the top has 4, so there
-are 28 chains at the boundary (``scan_in[4s+3:4s]`` and ``scan_out[4s+3:4s]``
-for slice *s*, bits 27 to 24 for the top). The top's
-chain 24 holds only the configuration registers, which are clocked behind the
-configuration clock gate and shift through its test enable. Chains are
+All flops are scan flops. Each slice has 4 chains of equal length, and the
+top has 4, so there are 28 chains at the boundary (``scan_in[4s+3:4s]`` and
+``scan_out[4s+3:4s]`` for slice *s*, bits 27 to 24 for the top). The top's
+chain 24 holds only the configuration registers, which are clocked behind
+the configuration clock gate and shift through its test enable. Chains are
 stitched in placement order after global placement. ASAP7 scan flops have
 only an inverted output, so a chain inverts at every flop, and the scan shift
-simulation expects that. A load of the longest slice chain takes about
-2,750 x 10 ns = 27.5 us at 100 MHz.
+simulation expects that.
+
+In the latest placement the slice chains hold 2,909 and 2,910 flops
+(11,638 in all), the top's configuration chain 312 and its three core
+chains 2,052 each. A load of the longest chain takes 2,910 x 10 ns =
+29.1 us at 100 MHz. No scan shift simulation has been run yet.
 
 Threshold voltage mix
 ---------------------
@@ -632,49 +689,59 @@ off as a hard partition.
 Size
 ----
 
+The plan estimated the cells at 512 subscribers a slice. The block is built
+at 128, and the figures below are from synthesis at the slow corner, before
+the clock tree. The latest placement is that of the slice RTL just ahead of
+commit 5a39744, whose last change to the group shaper it does not contain.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 20 30
+   :widths: 16 20 12 26 26
 
    * - Level
-     - Cells (estimate at 512 subscribers)
+     - Plan at 512 subscribers
      - Ceiling
-     - Flops
+     - Runs 6 and 6t at 128
+     - Latest placement at 128
    * - Slice
-     - 48,000
+     - 48,000 cells, about 11,000 flops
      - 96,000
-     - about 11,000
+     - 68,772 cells, 11,550 registers, 72,773 placed
+     - 55,743 cells, 11,638 registers, 62,643 placed
    * - Top
-     - 30,000
+     - 30,000 cells, about 4,000 flops
      - 60,000
-     - about 4,000
+     - 23,671 cells
+     - 23,755 cells, 6,468 registers
    * - Block
-     - 6 x 48,000 + 30,000 = 318,000
-     - 
-     - about 70,000
+     - 318,000 cells, about 70,000 flops
+     -
+     - 436,303 cells
+     - 358,213 cells, 76,296 registers
 
 The slice came out far above its estimate. The first synthesis of the
 complete slice RTL at 512 subscribers gave 146,207 cells and 20,035
-registers, with the eligibility bitmaps taking 59% of the cells. After the
-bitmap writes were reworked it gave 99,450 to 111,341 cells, above the
-ceiling of 96,000, and the slice did not place in its outline (86% to 104% of
-its free rows). The bitmaps (backlog, open, excess and turn bits) and their
-update decoders grow with the number of subscribers, so the slice was
-measured at 256 subscribers as well (81,600 cells).
+registers (run 1), with the eligibility bitmaps taking 59% of the cells.
+After the bitmap writes were reworked it gave 98,762 to 111,341 cells (runs 3
+to 5), above the ceiling of 96,000, and the slice did not place in its
+outline (86% to 104% of its free rows). The bitmaps (backlog, open, excess
+and turn bits) and their update decoders grow with the number of
+subscribers, and at 256 subscribers the slice still gave 81,569 cells.
 
-The block is therefore built with ``SUBSCRIBERS`` = 128, the smallest
-value of the planned range, since 256 still gave 81,600 cells against the
-estimate of 48,000. The memories stay
-at 24 a slice, a quarter of each node-state bank in use, and the decision
-rate, latency and field widths do not change. The top synthesizes to about
-23,600 cells. These figures are before the clock tree and repair, and the
-runs that gave them are recorded with the runs.
+The block is therefore built with ``SUBSCRIBERS`` = 128, the smallest value
+of the planned range. The memories stay at 24 a slice, a quarter of each
+node-state bank in use, and the decision rate, latency and field widths do
+not change. The slice's flops are now close to the plan, but the slice
+holds about 16% more cells than the plan's 48,000 and its placed cells need
+9,674 um2 against 8,000, which is why it misses its utilization (section
+*Floorplan*). The top is within its estimate.
 
 ``SUBSCRIBERS`` sets the capacity of a slice, not its decision rate.
 Sessions are twice ``SUBSCRIBERS`` and node-state words three times. The
 memories hold up to 512 subscribers. Above 512 the subscriber banks and the
 child lists need more than 256 words, and a larger slice needs deeper banks
-and a new bank map. The slice RTL is kept correct at both 128 and 512.
+and a new bank map. The RTL is lint-clean at 128 and at 512, and the
+testbench runs at 128 only.
 
 Special cases
 -------------
@@ -685,10 +752,11 @@ Decisions in flight
 A decision's search does not see the charges of the decisions ahead of it.
 Only the picked class is masked from later picks. A repeat pick of the same
 session or subscriber takes the forwarded charge, so a bucket can be charged
-by the two decisions behind the one that closed it. The third reads the
-written-back word, finds the bucket short and is declined. A node therefore
-sends at most its rate times the interval plus its burst plus three packets,
-one packet inside the bound that the interface document states.
+by the three decisions behind the one that closed it (N + 1 and N + 2 by
+forwarding, N + 3 from memory). Decision N + 4 is searched before the
+cleared open bit is seen, finds the bucket short and is declined. A node
+therefore sends at most its rate times the interval plus its burst plus
+four packets, the bound that the interface document states.
 
 Configuration during traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -741,57 +809,95 @@ Verification
 
 The testbench ``hqs_tb`` drives the top with models of the queue manager, the
 MACs and the AXI4-Lite master, and checks each command against a
-transaction-level reference model. Each run is one test.
+transaction-level reference model. Each run is one test. The sign-off command
+is set up to run the testbench on the RTL and on the netlists and holds the
+three figures of its limits (``FIGURE``). Runs that check a rate without such a figure
+print it as a measurement (``MEASURE``) and hold it to a bound of their own,
+2.0 cycles per decision for the single-slice rates.
+
+The results below are those of the RTL of commit 5a39744 at ``SUBSCRIBERS``
+= 128, with the simulator built from Verilator in the sign-off build and
+seed 1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 52 30
+   :widths: 16 40 14 30
 
    * - Run
      - What it checks
-     - Figure
+     - Result
+     - Figure or first failing check
    * - ``workload``
-     - sustained traffic on all six ports, each command against the model
-     - ``slice_cycles_per_decision`` at most 2.0
+     - sustained traffic on all six ports, 22 backlogged classes a port,
+       each command against the model
+     - fail
+     - ``slice_cycles_per_decision`` 2.016 against 2.0
    * - ``burst``
-     - every parked node of a slice due in one wheel slot
-     - ``burst_cycles_per_decision`` at most 2.0
+     - the parked nodes of slice 0 (16 subscribers and 32 sessions) due in
+       one fine wheel slot, traffic on one subscriber bank
+     - pass
+     - ``burst_cycles_per_decision`` 2.000, every parked session served
+       within its bound
    * - ``latency``
-     - one request with no contention, in both passes
-     - ``request_latency_cycles`` at most 14
+     - one request with no contention, in both passes, credit returns in
+       even and odd cycles
+     - pass
+     - ``request_latency_cycles`` 12 against 14
    * - ``core_reset``
-     - ``rst_n`` alone in mid-traffic, sweep and both resynchronizations
-     - 
+     - ``rst_n`` alone in mid-traffic, sweep, both resynchronizations, an
+       access in the first cycle after
+     - pass
+     - ``PORT_CREDIT`` equals the MAC buffer after the resynchronization
    * - ``cfg_reset``
-     - ``axi_reset_n`` alone in mid-traffic and during a slice read
-     - 
+     - ``axi_reset_n`` alone in mid-traffic and during a slice read, an
+       access in the first cycle after
+     - pass
+     -
    * - ``backpressure``
-     - ``qm_cmd_ready`` stalls
-     - 
+     - ``qm_cmd_ready`` stalls of 1 to 24 cycles on every lane
+     - pass
+     -
    * - ``cfg_traffic``
-     - writes to node state, profiles and child lists during traffic
-     - 
+     - writes to node state, profiles, child lists and group registers
+       during traffic, register read-back, the ends of the tables
+     - pass
+     -
    * - ``dual_rate``
-     - dual-rate nodes whose buckets empty in turn
-     - 
+     - dual-rate nodes whose buckets empty in turn, the largest rate, burst
+       and length
+     - pass
+     - longest gap 1,801 cycles, every command within its wake bound
    * - ``park_heavy``
-     - one-packet buckets on every node, deepest park queue
-     - 
+     - one-packet buckets on every node of four groups
+     - fail
+     - ``park_heavy_cycles_per_decision`` 7.92 against 2.0, no park lost
    * - ``one_bank``
      - all traffic in one session bank
-     - 
+     - pass
+     - ``one_bank_cycles_per_decision`` 2.000
    * - ``weights``
-     - excess weights 3 to 1 and class weights
-     - 
+     - excess weights 2:1 between groups and 3:1 within them, class weights
+     - fail
+     - subscriber shares 0.575, 0.212, 0.195 and 0.018 against 0.500, 0.167,
+       0.167 and 0.167
    * - ``single_packet``
      - single-packet queues, one class alone against ten
-     - 
+     - pass
+     - 2.000 cycles per decision, one class 29.75, ten classes 2.97
 
-The findings of the design review and the runs that cover them are listed in
-*Hearst-HQS design review*. The sign-off command runs the testbench on the
-RTL and on the netlists, and holds the three figures to the limits above.
-Runs that check a rate without a figure of the limits print it as a
-measurement (``one_bank``, ``park_heavy``, ``single_packet``).
+The three failing runs are open items of sign-off, and their causes are
+given in *Decision rate* and in *Hearst-HQS design review* (rows 30, 35 and
+36). The findings of the design review and the runs that cover them are
+listed there.
+
+The twelve runs were also made in the four-state simulator from an unknown
+start, with the same results and no unknown control output after reset. The
+RTL as the synthesis reader reads it, which the sign-off mutant check
+simulates, gives the same logs as the RTL on all twelve runs. It differed
+until a run-time part-select on the left side of an assignment in the event
+intake was replaced by constant slices, because the reader wrote nothing
+there and every head length read back as 0. The mutant check itself is not
+judged yet, since it needs every run to pass without a mutant.
 
 The project's checks cover what the sign-off command does not measure.
 
@@ -805,15 +911,19 @@ The project's checks cover what the sign-off command does not measure.
        keep-outs, memory columns and orientation, pin sides and layers,
        channels, chains traced pin to pin, full scan, routing layers, Vt mix)
      - in place, run after placement and in CI, seen to fail on a bad
-       floorplan (``tests/cases/``)
+       floorplan (``tests/cases/``). It fails on the slice's utilization,
+       an open item.
    * - no build names the withdrawn memory shape
      - in place, seen to fail on a netlist that names it (``tests/cases/``)
+   * - setup slack after placement, negative only where an open item lists
+       it
+     - in place, seen to fail on a report with negative slack
+       (``tests/cases/``)
    * - scan shift simulation through every chain of both levels
      - not written
    * - four-state simulation in which no control output is unknown after
        reset
-     - not written as a script; a first four-state run of the testbench
-       found ``qm_cmd_valid`` unknown once decisions start
+     - run by hand on the twelve runs as above, not yet written as a script
    * - flat timing across the hierarchy
      - not written
    * - clock skew and insertion delay
@@ -822,63 +932,18 @@ The project's checks cover what the sign-off command does not measure.
 Status
 ~~~~~~
 
-The latest runs of the testbench on the RTL, with the simulator built from
-Verilator, were made at 512 subscribers, before the change to 128:
+Both levels are synthesized and placed at ``SUBSCRIBERS`` = 128, and the
+design is not signed off. In the latest placement the slice meets setup with
++29.6 ps and hold with +0.15 ps at the slow corner on ideal clocks and
+placement wires, and the top with +16.8 ps and +4.4 ps. On the placement
+before it, of the same size, the placed netlists of both levels were proved
+equal to their RTL, and the sign-off command's early run passed at both
+levels with the five checks that it makes before routing (lock, placement,
+exceptions, constrained and the constraint files). Neither has been
+repeated on the latest placement. The slice's utilization is 70.0%, above
+the 63% target.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 12 70
-
-   * - Run
-     - Result
-     - Figure or first failing check
-   * - ``workload``
-     - fail
-     - 2.012 cycles per decision on the worst slice
-   * - ``burst``
-     - fail
-     - 2.462 cycles per decision while the parked nodes wake (2.043 just
-       before), all parked sessions served within their bound
-   * - ``latency``
-     - pass
-     - 12 cycles from the request register (14 as first measured from the
-       credit word, before the two cycles of the credit path were stated)
-   * - ``core_reset``
-     - fail
-     - ``PORT_CREDIT`` after the MAC resynchronization reads 2,122 bytes
-       against the model's 2,079
-   * - ``cfg_reset``
-     - pass
-     -
-   * - ``backpressure``
-     - pass
-     -
-   * - ``cfg_traffic``
-     - pass
-     -
-   * - ``dual_rate``
-     - fail
-     - the dual-rate session is not served within 1/8 of its peak wait plus
-       160 cycles after its peak bucket reopens
-   * - ``park_heavy``
-     - fail
-     - 7.273 cycles per decision
-   * - ``one_bank``
-     - pass
-     - 2.000 cycles per decision
-   * - ``weights``
-     - fail
-     - subscriber weighted 3 of 4 gets 0.573 of its group's excess bytes
-       against 0.500
-   * - ``single_packet``
-     - pass
-     - one class 28.25, ten classes 3.0, single-packet queues 2.000 cycles
-       per decision
-
-Not yet run: the testbench at 128 subscribers, a node idle across the
-timestamp wrap (more than 134 million cycles, beyond the testbench's budget),
-the testbench on the netlists, any routed or clock-tree timing, the IR-drop
-analysis and the scan shift simulation. A four-state run of the testbench
-found ``qm_cmd_valid`` unknown once decisions start, from memory words and
-group registers that were never written, and the group registers now
-restart their buckets when written.
+Not yet done: routing, the clock tree, extraction, and so every sign-off
+timing figure, the GDS, the SPEF, DRC, LVS and the IR-drop analysis. The
+testbench has not been run on the netlists, coverage has not been measured,
+and no run covers a timestamp wrap or a scan shift.
