@@ -61,7 +61,7 @@ $(TOP)/synth.v: $(RTL) constraints/hqs_top.func.sdc tools/synth.tcl $(SLICE)/hqs
 	@start=$(now); $(call synthesize,hqs_top,$(RTL),HQS_BLACKBOXES=hqs_slice HQS_BLACKBOX_LIB=$(SLICE)/hqs_slice_slow.lib) && echo "synth hqs_top $$(( $(now) - start )) s" >> $(BUILD)/times.txt
 	@grep FLOW-040 $(TOP)/synth.log
 
-$(TOP)/2_floorplan.odb: $(TOP)/synth.v flow/floorplan_top.tcl flow/top_grid.tcl flow/scan_swap.tcl flow/common.tcl
+$(TOP)/2_floorplan.odb: $(TOP)/synth.v flow/floorplan_top.tcl flow/top_regions.tcl flow/top_grid.tcl flow/scan_swap.tcl flow/common.tcl
 	@start=$(now); $(call lay_out,hqs_top,flow/floorplan_top.tcl,2_floorplan) && echo "floorplan hqs_top $$(( $(now) - start )) s" >> $(BUILD)/times.txt
 
 $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_groups.tcl flow/top_scan_groups.tcl flow/settings.tcl
@@ -115,3 +115,20 @@ equivalence-top: $(TOP)/3_place.v tools/equivalence.tcl
 
 clean-flow:
 	rm -rf $(SLICE) $(TOP) $(BUILD)/times.txt
+
+# Test command: the sign-off lock, the design and testbench checks of both
+# levels, and the project's own checks on bad inputs
+.PHONY: test lock function function-top function-slice
+test: lock function test-checks
+
+lock:
+	signoff lock
+
+function:
+	$(MAKE) -j2 function-top function-slice
+
+function-top:
+	signoff run signoff/hqs_top.toml --only lock,design,bench
+
+function-slice:
+	signoff run signoff/hqs_slice.toml --only lock,design,bench

@@ -6,10 +6,33 @@ set work $::env(HQS_WORK)
 set def [expr {[info exists ::env(HQS_DEF)] ? $::env(HQS_DEF) : "$work/3_place.def"}]
 set failures 0
 
-proc fail {text} {
-    global failures
+# Open items: a finding whose key (KEY_DESIGN) signoff/pending lists is
+# reported but not counted
+set open_items {}
+if {[file exists signoff/pending]} {
+    set channel [open signoff/pending]
+    foreach line [split [read $channel] \n] {
+        set line [string trim $line]
+        if {$line ne "" && [string index $line 0] ne "#"} {
+            lappend open_items [lindex [split $line] 0]
+        }
+    }
+    close $channel
+}
+
+proc fail {text {key ""}} {
+    global failures open_items design
+    if {$key ne "" && "${key}_$design" in $open_items} {
+        puts "check: open $text, listed as ${key}_$design"
+        return
+    }
     puts "check: FAIL $text"
     incr failures
+}
+
+proc listed {key} {
+    global open_items design
+    return [expr {"${key}_$design" in $open_items}]
 }
 
 proc pass {text} {

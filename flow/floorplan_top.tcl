@@ -98,4 +98,7 @@ source flow/top_grid.tcl
 # Swap flops for scan flops
 source flow/scan_swap.tcl
 
+# Hold the slices' pin registers over their slice
+source flow/top_regions.tcl
+
 save_stage 2_floorplan

@@ -27,6 +27,17 @@ save_stage 3_3_repair
 
 # Legalize
 detailed_placement
+
+# Repair setup again on the legal places. The placer leaves cells over the
+# memory columns, where the memories' pins draw them, and legalizing then
+# moves them by up to 65 um.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+
+# Repair hold, which the ports' zero minimum delays and the short scan
+# hops miss by up to 8 ps even on ideal clocks
+repair_timing -hold -hold_margin 0
+detailed_placement
 check_placement
 save_stage 3_place
 

@@ -13,6 +13,26 @@ sdc = ["constraints/hqs_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/hqs_slice.shift.sdc"]
 
+# Port budgets of the slice, from the top floorplan: every slice input comes
+# from a bus-stage register in the top strip and every output goes to one,
+# across at most the strip's 24 um and the slice's north-edge pins, so the
+# top keeps 200 ps of each 870 ps cycle for its register and wire.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.200]
+output_ns = [0.0, 0.200]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 [platform]
 lef = ["$FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef",
        "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
