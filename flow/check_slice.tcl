@@ -11,8 +11,8 @@ if {abs($width - 196.0) > 4.0 || abs($height - 177.0) > 4.0} {
 } else {
     pass "die [format %.2f $width] x [format %.2f $height] um"
 }
-if {$utilization < 55.0 || $utilization > 70.0} {
-    fail "utilization [format %.1f $utilization]%, 55 to 70% expected (target 63%)" floorplan_utilization
+if {$utilization < 60.0 || $utilization > 66.0} {
+    fail "utilization [format %.1f $utilization]%, 60 to 66% expected (target 63%)" floorplan_utilization
 } elseif {[listed floorplan_utilization]} {
     fail "utilization [format %.1f $utilization]% is met, so floorplan_utilization_$design must leave signoff/pending"
 } else {
