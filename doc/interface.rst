@@ -283,10 +283,14 @@ Passes
 
 Choice
    The committed pass picks sessions by round robin over the session indexes.
-   The excess pass picks a group by deficit round robin with a quantum of 64
+   The excess pass picks a group by deficit round robin with a quantum of 256
    bytes times its weight, then a subscriber of that group, then one of its
-   two sessions, each in the same way. The slice as built does not yet keep
-   these shares (specification, section *Verification*, run ``weights``).
+   two sessions, each in the same way. Every excess command charges its
+   length to the deficits of its group, subscriber and session. A node's turn
+   ends when a charge leaves its deficit at zero or below, and the quantum is
+   then added, so the overshoot carries into the next turn. A node whose
+   deficit is at or below zero when its turn comes passes the turn, and the
+   request that found it is answered without a command.
 
    In either pass the class is drawn among the backlogged classes with
    probability proportional to their class weights, within 1/256. Classes of

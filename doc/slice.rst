@@ -7,8 +7,9 @@ dequeue command on ``cmd_*``, and gives configuration access to its tables on
 ``cfg_*``. Its ports, the record and command formats and the register map are
 in the interface document. This section describes how the slice is built, so
 that you can read its RTL, place its memories and write tests against its
-internal timing. The sizes below are for ``SUBSCRIBERS`` = 512, which is the
-largest value that the 256-word memories hold with this bank map.
+internal timing. The block is built with ``SUBSCRIBERS`` = 128, and the
+sizes below are for that value. The 256-word memories hold up to 512 with
+this bank map.
 
 Units
 -----
@@ -106,7 +107,7 @@ when a request arrives.
      - Memories
    * - before 0
      - any
-     - committed search over 32 blocks of 32 sessions, one candidate
+     - committed search over 8 blocks of 32 sessions, one candidate
        subscriber for each group (registered every cycle)
      -
    * - 0
@@ -125,7 +126,8 @@ when a request arrives.
        macros), subscriber's profile read
    * - 3
      - 0
-     - class lottery, child word to the eligibility bits
+     - class lottery, child word to the eligibility bits, a session left
+       without classes out of the first search stage
      - session's profile read
    * - 4
      - 1
@@ -214,12 +216,12 @@ after its peak bucket had refilled, on waits of 1,766 and 2,355 cycles.
 Timestamp wrap is handled by refresh slots instead of per-node ages. Every
 65,536 cycles the slice takes one decision slot (``req_ready`` is low until it
 has it) that reads one session and its subscriber, refills them and writes
-them back without a command. The 1,024 sessions take turns, so every node is
-restamped at least once in 2^26 cycles (2^22 ticks). A refill of that length
-is always credited, because a rate of one unit gains 1,024 bytes in 2^22
-ticks. No timestamp is therefore older than 2^23 ticks, and the 24-bit
+them back without a command. The 256 sessions take turns, so every node is
+restamped at least once in 2^24 cycles (2^20 ticks). A refill of that length
+is always credited, because a rate of one unit gains 256 bytes in 2^20
+ticks. No timestamp is therefore older than 2^21 ticks, and the 24-bit
 difference ``now - timestamp`` is exact. This costs one slot in 65,536 cycles
-and saves the 3,072 flops of 2-bit ages and their counters. A refresh of a
+and saves the 768 flops of 2-bit ages and their counters. A refresh of a
 subscriber whose child word and profiles were never written stores arbitrary
 tokens (unknown ones in a four-state simulation), so write a node's child word
 and profiles, or preset it through ``NODE``, before it is used.
@@ -246,6 +248,8 @@ and charges nothing when any of these holds:
   open bits are cleared and it is held without a wheel entry);
 - in the excess pass, the subscriber's, the session's or the group's excess
   weight is 0;
+- in the excess pass, the group's, the subscriber's or the session's deficit
+  is at 0 or below (see Searches and passes);
 - a bucket that the pass needs is below zero, and none of the last three
   slots closed it (the decision is declined, and the bucket is closed and
   parked for its debt).
@@ -290,20 +294,49 @@ enabled. Subscriber and session enables are folded into the open bits, since a
 decision on a disabled node clears them and a child-list write sets or clears
 them from its enables. A session is excess-eligible when it is backlogged,
 its peak bucket and its subscriber's are open, and its excess bit is set. The
-excess bit of each session (1,024 flops) records that the session's and the
+excess bit of each session (256 flops) records that the session's and the
 subscriber's excess weights are above 0; every decision and every child-list
 write refreshes both bits of the subscriber.
 
 The committed pass takes the first eligible session after the last one it
-picked. The excess pass picks a group by deficit round robin (deficits and
-pointer in flops), within it the first excess-eligible subscriber at or after
-the group's pointer, and then a session by the subscriber's turn bit
-(512 flops). The quantum of a node is 64 bytes times its excess weight. When a
-charge leaves the deficit of the node under its level's pointer at 0 or below,
-the quantum is added and the pointer moves on. A pick made before the pointer
-moved is charged without a quantum, so decisions in flight never earn a node
-an extra turn. The subscriber's and the sessions' deficits live in the
-subscriber's high word.
+picked. A session whose last backlogged class the decision in cycle 3 has
+just drawn is left out of the first stage of both searches in that cycle.
+Its backlog bit clears only at the end of cycle 4, after the search of the
+decision two slots behind, which would otherwise pick it and find no class.
+Both searches lose it, so the choice between the passes stays as it was.
+
+The excess pass picks a group by deficit round robin (deficits and pointer in
+flops), within it the first excess-eligible subscriber at or after the
+group's pointer, and then a session by the subscriber's turn bit (128
+flops). The subscriber's and the sessions' deficits live in the subscriber's
+high word. The three levels work alike:
+
+- The quantum of a node is 256 bytes times its excess weight.
+- Every excess command charges its length to the group's, the subscriber's
+  and the session's deficits.
+- A pick is declined while any of the three deficits is at 0 or below.
+  Nothing is charged, and the class's backlog bit is restored as for the
+  other declines.
+- When the node under its level's pointer ends a pick with its deficit at
+  0 or below, the quantum is added and the pointer moves on. A declined pick
+  counts with a length of 0, so a node at the pointer without credit passes
+  its turn.
+- An excess pick moves the group pointer and the group's member pointer to
+  the picked group and subscriber, and a session choice that has to leave the
+  turn session moves the turn bit to the chosen one. A pointer therefore never
+  rests on a node that the search passes over.
+
+The deficit carries its overshoot into the next turn, so long-run shares
+follow the weights exactly. A pick made before the pointer moved (the three
+or four decisions in flight behind the end of a turn) is charged without a
+quantum, so decisions in flight never earn a node an extra turn, and it is
+declined once the node has no credit left. A deficit therefore stays between
+the quantum and one packet length below 0, and the 16-bit fields hold it.
+
+A member pointer that moved in the cycle before is not moved to the pick,
+because the registered member search then still started from the old
+position. The session turn bit follows a choice one cycle later, in a
+phase-1 cycle, so it never meets the turn end of cycle 7.
 
 Eligibility bitmaps
 ~~~~~~~~~~~~~~~~~~~
@@ -322,28 +355,28 @@ both sessions of a subscriber sit at one position.
      - After reset
      - Written by
    * - backlog, one vector per parity and class
-     - 4,096
+     - 1,024
      - 0
      - the intake (set, any cycle) and decisions (clear in cycle 4, restore
        in cycle 7)
    * - session committed and peak open
-     - 2,048
+     - 512
      - 1
      - wakes (any cycle) and the node port
    * - subscriber committed and peak open
-     - 1,024
+     - 256
      - 1
      - wakes and the node port
    * - excess allowed
-     - 1,024
+     - 256
      - 1
      - the child word of every decision and slot (cycle 3)
    * - session turn
-     - 512
+     - 128
      - 0
-     - deficit round robin (cycle 7)
+     - deficit round robin (cycle 7) and the session choice (cycle 2)
 
-Every write port decodes its index once into 16 rows and 32 columns, and
+Every write port decodes its index once into 4 rows and 32 columns, and
 each bit takes the AND of its row and column. Reset drives all rows and
 columns of one port of each bitmap, so the bitmaps need no reset term of
 their own. Within a cycle a clear wins over a set of the same bit, and a
@@ -365,8 +398,10 @@ rules first.
 The first committed search stage works on blocks of 16 subscribers (32
 sessions). It takes the lowest subscriber with an eligible session and then
 the lower of its two sessions, which is the lowest session of the block.
-Because a block lies within one group (``SUBSCRIBERS`` of 256 or more), the
-group's open and enable bits are applied once per block, after the search.
+With 128 subscribers a group holds 8, so a block spans two groups and each
+subscriber takes its group's open and enable bits before the search. With
+256 or more a block lies within one group, and the group's bits are applied
+once per block, after the search.
 
 The class is drawn among the backlogged classes with probability proportional
 to their 3-bit weights, using the top 8 bits of a 16-bit LFSR: the draw is
@@ -376,7 +411,14 @@ a weight above 0. The drawn class's backlog bit is cleared at the end of
 cycle 4. The next decision samples the bits in its cycle 2, one cycle before
 that, so its lottery masks the class drawn by the decision before it when
 both chose the same session, and no class is drawn again while its command
-is in flight.
+is in flight. A decision that issues no command sets its class again at the
+end of cycle 7. The decision two slots later samples the bits in the cycle
+before that, so the class is added back to its sample.
+
+The decision one slot later cannot know yet whether the class it masks will
+come back. Where only classes of weight 0 remain beside a masked class of
+weight above 0, it draws nothing, because a weight-0 class must not be drawn
+while the masked class may still be backlogged.
 
 Field formats
 -------------
@@ -654,10 +696,10 @@ Changes to the plan
        entries, while the wheel takes about one operation a cycle; the
        16-entry queue overflowed in the slice's own testbench.
    * - Refresh slots replace the 2-bit age of every node.
-     - Not a fault: the ages cost 3,072 flops and a wide increment at every
+     - Not a fault: the ages cost 768 flops and a wide increment at every
        half-range crossing, against one slot in 65,536 cycles.
    * - Every decision reads both sessions of its subscriber, and the session
-       turn and excess bits are in flops (1,536 flops).
+       turn and excess bits are in flops (384 flops).
      - The excess session needs the subscriber's turn before the profile read
        of cycle 3, and weights are known only from the child word, so a
        weight-0 session would be picked again and again.
@@ -680,6 +722,36 @@ Changes to the plan
    * - An intake miss writes the merged word in the cycle after its read.
      - Misses took three cycles, so records for more than 16 sessions could
        not keep up with one decision every two cycles (park-heavy run).
+   * - Excess picks move the group and member pointers, and a session choice
+       that leaves the turn session moves the turn bit.
+     - A pointer moved past the last candidate of a group, the search wrapped
+       to the first candidate, and no turn ended again. The first candidate
+       took nearly every turn (weights run: subscriber 9 got 0.018 of the
+       bytes, 0.167 expected).
+   * - An excess pick is declined while a deficit is at 0 or below, and a
+       node at its pointer without credit passes its turn.
+     - Every turn gave a node at least one pick, plus the three or four picks
+       in flight behind it, against a quantum of less than one packet. The
+       deficits fell without bound and every node took about five packets a
+       turn whatever its weight (subscriber shares 0.287, 0.205, 0.250 and
+       0.258 with the pointers fixed, 0.500 and 0.167 expected).
+   * - The quantum is 256 bytes times the weight instead of 64.
+     - With 64 bytes, most picks in flight behind each turn found no credit
+       and were declined, and the port got 386 of the 400 commands that its
+       rate allows in the weights run. At 256 bytes the shares stay within
+       2% of the weights over the run's 400 packets. At 512 bytes a turn of
+       12 packets was too coarse for that window (session share 0.600, 0.750
+       expected).
+   * - A declined decision's class is added back to the sample of the
+       decision two slots later, and the decision one slot later draws
+       nothing where only weight-0 classes remain beside the masked class.
+     - The excess declines left a weighted class cleared between cycles 4
+       and 7, and a weight-0 class of the same session was drawn in that
+       window (eight times in the weights run).
+   * - Both searches leave out the session whose last class the decision in
+       cycle 3 has drawn.
+     - The decision two slots later picked that session and found no class
+       (two to four slots lost in each slice of the workload run).
 
 What was checked
 ----------------
@@ -687,7 +759,8 @@ What was checked
 The slice's own testbench (not part of the repository) ran on the memory
 models with the simulator built from Verilator. It checks every command
 against the records sent (session, class, length, subscriber, group) and that
-no class has two commands in flight. Figures measured there:
+no class has two commands in flight. Figures measured there, with
+``SUBSCRIBERS`` = 512 and on an earlier version of the slice:
 
 .. list-table::
    :header-rows: 1
@@ -728,9 +801,8 @@ no class has two commands in flight. Figures measured there:
        cleared, then 2.00 cycles per command and no mismatch
 
 The block's testbench (seed 1, 870 ps clock, simulator built from Verilator,
-``SUBSCRIBERS`` = 512) gives these results for the slice's runs, before and
-after the changes above. At ``SUBSCRIBERS`` = 128 the same runs pass and fail,
-and the synthesis reading of the RTL gives the same results as the RTL:
+``SUBSCRIBERS`` = 128) gives these results for the slice's runs, before and
+after the deficit round robin and search changes above:
 
 .. list-table::
    :header-rows: 1
@@ -738,33 +810,37 @@ and the synthesis reading of the RTL gives the same results as the RTL:
    * - Run
      - Before
      - After
-   * - burst
-     - 2.44 cycles per command through the wake
-     - 2.00, baseline 2.00, every parked session served in bound
-   * - dual_rate
-     - session served up to 650 cycles after its peak bucket refilled
-     - every command within the bound, longest gap 1,801 cycles
-   * - workload
-     - 2.016 cycles per command (one decline, three to four picks without a
-       class in the worst slice)
-     - 2.016 (no decline; the picks without a class remain)
-   * - park_heavy
-     - 7.34 cycles per command
-     - 7.69 (7.92 at 128), limited by the wheel's one operation a cycle
    * - weights
-     - subscriber shares 0.573, 0.215, 0.195 and 0.018
-     - unchanged
-   * - latency, one_bank, single_packet, core_reset, cfg_reset,
-       backpressure, cfg_traffic
+     - fail: subscriber shares 0.575, 0.212, 0.195 and 0.018 (0.500, 0.167,
+       0.167 and 0.167 expected)
+     - pass: 0.495, 0.170, 0.165 and 0.170, session 2 0.750 of its
+       subscriber (0.75 expected), class 2 drawn 0.396 of 134 draws
+   * - workload
+     - fail: 2.016 cycles per command in the worst slice
+     - fail: 2.008 in the worst slice, three of the six slices at 2.000
+   * - park_heavy
+     - fail: 7.92 cycles per command
+     - fail: 7.02, limited by the wheel's one operation a cycle
+   * - burst, dual_rate, latency, one_bank, single_packet, core_reset,
+       cfg_reset, backpressure, cfg_traffic
      - pass
-     - pass
+     - pass (same figures, single_packet's one-class case 30.0 cycles per
+       command against 29.75)
 
-A pick without a class happens when the committed search chooses a session
-whose last backlogged class an earlier decision in flight has just drawn: the
-backlog bit clears in cycle 4, after the search of the decision two slots
-later. The weights run fails in the deficit round robin of the eligibility
-unit. All twelve runs also ran in the four-state simulator from an unknown
-start, with the same results and no unknown control output after reset.
+In the workload run the search change removed the picks of a session whose
+last class the decision two slots earlier had drawn. Near the end of the
+measured window each remaining session holds one backlogged class, so the
+next decision can find only the session just chosen and draws nothing. A few
+excess picks also pass a turn (a node whose deficit is still 0 from the
+sweep, or whose quantum the picks in flight used up), and each such pass
+costs a decision slot. These losses remain. The weights run's class draw
+passes close to its lower bound (0.380), because a session picked in
+consecutive slots cannot draw the class that the slot before it drew.
+
+The synthesis reading of the RTL gave the same logs as the RTL on the
+workload, weights, single_packet, latency, one_bank and park_heavy runs. The
+other six runs were not repeated on that reading, and the four-state
+simulator was not run on these changes.
 
 The reset check (no unknown control output from the first cycle after reset,
 through the sweep), the latency case and the one-bank case also ran in the
@@ -776,4 +852,7 @@ and 105,312 cells, 18,266 of them registers, at 512, and missed the 870 ps
 clock by 55 and 61 ps on its estimate of the layout. The latest paths of the
 units in this section run from the walked tick through the park placement
 into the park queue's head and the link memory address, through the refill
-multiply of cycle 5, and through the group update.
+multiply of cycle 5, and through the group update. With the deficit round
+robin and search changes the same estimate at 128 gives 64,618 cells, 11,391
+of them registers (the eligibility unit 892 cells more), and misses the clock
+by 62 ps, with its latest path still in the wheel.

@@ -2,6 +2,7 @@
 
 module hqs_decision #(
   parameter int SUBSCRIBERS = 128,
+  parameter int QUANTUM_SHIFT = 8,
   localparam int SUBSCRIBER_BITS = $clog2(SUBSCRIBERS),
   localparam int SESSION_BITS = SUBSCRIBER_BITS + 1,
   localparam int NODE_BITS = SUBSCRIBER_BITS + 2
@@ -35,15 +36,19 @@ module hqs_decision #(
 
   // eligibility
   output logic                       select_committed,
+  output logic                       select_excess,
   input  logic                       committed_found,
   input  logic [SESSION_BITS-1:0]    committed_session,
   input  logic                       excess_found,
   input  logic [3:0]                 excess_group,
   input  logic [SUBSCRIBER_BITS-1:0] excess_subscriber,
+  output logic                       choice_valid,
   output logic [SUBSCRIBER_BITS-1:0] choice_subscriber,
   input  logic                       choice_second,
   output logic [SUBSCRIBER_BITS-1:0] class_subscriber,
   input  logic [7:0]                 class_backlog,
+  output logic                       drain_valid,
+  output logic [SESSION_BITS-1:0]    drain_session,
   output logic                       backlog_clear,
   output logic [SESSION_BITS-1:0]    backlog_clear_session,
   output logic [1:0]                 backlog_clear_class,
@@ -71,6 +76,7 @@ module hqs_decision #(
   output logic [3:0]                 turn_group,
   output logic [SUBSCRIBER_BITS-1:0] turn_subscriber,
   output logic                       turn_second,
+  input  logic                       turn_group_credit,
   input  logic                       turn_subscriber_current,
   input  logic                       turn_session_current,
 
@@ -229,6 +235,7 @@ module hqs_decision #(
   assign slot_on_subscriber = slot_node_index < NODE_BITS'(SUBSCRIBERS);
   assign slot_session = SESSION_BITS'(slot_node_index - NODE_BITS'(SUBSCRIBERS));
   assign select_committed = stage_0_request && committed_found;
+  assign select_excess = stage_0_request && !committed_found;
 
   always_comb begin
     stage_0 = '0;
@@ -300,6 +307,7 @@ module hqs_decision #(
     end
   end
 
+  assign choice_valid = stage_1.decision && stage_1.excess;
   assign choice_subscriber = stage_1.subscriber;
 
   // Stage 1: child-list read or write
@@ -431,18 +439,46 @@ module hqs_decision #(
   // Stage 2 picks the session's class bits and weights. The previous
   // decision's class is cleared one cycle after these bits are sampled, so
   // it is masked here.
-  logic [3:0]  class_sampled;
-  logic        class_previous;
-  logic [3:0]  class_bits_next;
+  // The decision in stage 6 that issues no command sets its class again at
+  // the end of stage 7, after these bits are sampled, so that class is added
+  // back here.
+  logic [3:0]              class_sampled;
+  logic                    class_previous;
+  logic [3:0]              class_bits_next;
+  logic [11:0]             class_weights_next;
+  logic                    returning;
+  logic [SESSION_BITS-1:0] returning_session;
+  logic [1:0]              returning_class;
+  logic                    class_returning;
+  logic                    previous_weighted;
+  logic [2:0]              previous_weight;
 
   assign class_sampled = stage_2.second ? class_backlog[7:4] : class_backlog[3:0];
+  assign class_weights_next = stage_2.second ? child_current[61:50] : child_current[49:38];
   assign class_previous = stage_4.decision && class_found_4
     && ({stage_4.subscriber, stage_4.second} == {stage_2.subscriber, stage_2.second});
-  assign class_bits_next = class_previous ? (class_sampled & ~(4'd1 << class_4)) : class_sampled;
+  assign class_returning = returning && (returning_session == {stage_2.subscriber, stage_2.second});
+
+  always_comb begin
+    class_bits_next = class_sampled;
+    if (class_previous) begin
+      class_bits_next = class_bits_next & ~(4'd1 << class_4);
+    end
+    if (class_returning) begin
+      class_bits_next = class_bits_next | (4'd1 << returning_class);
+    end
+    case (class_4)
+      2'd0: previous_weight = class_weights_next[2:0];
+      2'd1: previous_weight = class_weights_next[5:3];
+      2'd2: previous_weight = class_weights_next[8:6];
+      default: previous_weight = class_weights_next[11:9];
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     class_bits <= class_bits_next;
-    class_weights <= stage_2.second ? child_current[61:50] : child_current[49:38];
+    class_weights <= class_weights_next;
+    previous_weighted <= class_previous && (previous_weight != 3'd0);
   end
 
   always_comb begin
@@ -470,8 +506,15 @@ module hqs_decision #(
         class_chosen = 2'(class_index);
       end
     end
-    class_found = (|class_bits) && !stage_3.refresh;
+    // Draw nothing where only weight-0 classes remain beside the weighted
+    // class of the decision before, which is set again if that decision is
+    // declined
+    class_found = (|class_bits) && !stage_3.refresh && !(previous_weighted && !(|class_weighted));
   end
+
+  // Tell both searches that this session has no other class
+  assign drain_valid = stage_3.decision && class_found && ((class_bits & (class_bits - 4'd1)) == 4'd0);
+  assign drain_session = {stage_3.subscriber, stage_3.second};
 
   // Clear the drawn class from stage 4; it is set again if no command follows
   assign backlog_clear = stage_4.decision && class_found_4;
@@ -644,6 +687,33 @@ module hqs_decision #(
     | ({2{session_older}} & history_older.session_closing)
     | ({2{session_oldest}} & history_oldest.session_closing);
 
+  // Excess deficits of the subscriber and its session, forwarded like the
+  // node words
+  logic [47:0]        deficit_word;
+  logic signed [15:0] subscriber_deficit;
+  logic signed [15:0] session_deficit;
+  logic               deficit_short;
+
+  always_comb begin
+    if (subscriber_recent) begin
+      deficit_word = history_recent.subscriber_high;
+    end
+    else if (subscriber_older) begin
+      deficit_word = history_older.subscriber_high;
+    end
+    else begin
+      deficit_word = subscriber_high_6;
+    end
+    subscriber_deficit = deficit_word[15:0];
+    session_deficit = stage_6.second ? deficit_word[47:32] : deficit_word[31:16];
+  end
+
+  // Decline an excess pick while the group, subscriber or session deficit is
+  // at or below zero. The picks in flight behind the end of a turn can find
+  // the node without credit, and a node at the pointer then passes its turn.
+  assign deficit_short = stage_6.excess
+    && (!turn_group_credit || (subscriber_deficit <= 16'sd0) || (session_deficit <= 16'sd0));
+
   // Checks of the decision before the charge
   logic        subscriber_enabled;
   logic        session_enabled;
@@ -670,7 +740,10 @@ module hqs_decision #(
   assign declined = |{subscriber_short_before, session_short_before};
   assign command_ok = stage_6.decision && class_found_6 && subscriber_enabled && session_enabled
     && group_enable[stage_6.group] && (!stage_6.excess || weights_present);
-  assign charge_enable = command_ok && !declined;
+  assign charge_enable = command_ok && !declined && !deficit_short;
+  assign returning = stage_6.decision && class_found_6 && !charge_enable;
+  assign returning_session = stage_6_session;
+  assign returning_class = class_6;
 
   hqs_shaper u_subscriber_shaper (
     .clk                    (clk),
@@ -718,40 +791,50 @@ module hqs_decision #(
     .result_word            (session_result)
   );
 
-  // Excess deficits of the subscriber and its session
-  logic [47:0]        deficit_word;
-  logic signed [15:0] subscriber_deficit;
-  logic signed [15:0] session_deficit;
+  // Charge the deficits and end the turns. Every excess decision reaches
+  // the deficit round robin, a declined one with a length of 0, so a node at
+  // its level's pointer whose deficit is at or below zero passes its turn.
+  // Both results are formed ahead of the late charge enable.
+  logic signed [15:0] subscriber_quantum;
+  logic signed [15:0] session_quantum;
+  logic signed [15:0] subscriber_charged;
+  logic signed [15:0] session_charged;
+  logic               subscriber_charged_over;
+  logic               session_charged_over;
+  logic               subscriber_passed_over;
+  logic               session_passed_over;
   logic signed [15:0] subscriber_deficit_next;
   logic signed [15:0] session_deficit_next;
   logic               subscriber_turn_over;
   logic               session_turn_over;
+  logic               deficit_update;
   logic [47:0]        deficit_word_next;
 
+  assign subscriber_quantum = 16'(child_6[5:2]) <<< QUANTUM_SHIFT;
+  assign session_quantum = 16'(stage_6.second ? child_6[13:10] : child_6[9:6]) <<< QUANTUM_SHIFT;
+  assign subscriber_charged = subscriber_deficit - 16'(length_6);
+  assign session_charged = session_deficit - 16'(length_6);
+  assign subscriber_charged_over = (subscriber_charged <= 16'sd0) && turn_subscriber_current;
+  assign session_charged_over = (session_charged <= 16'sd0) && turn_session_current;
+  assign subscriber_passed_over = (subscriber_deficit <= 16'sd0) && turn_subscriber_current;
+  assign session_passed_over = (session_deficit <= 16'sd0) && turn_session_current;
+  assign deficit_update = stage_6.decision && stage_6.excess && !stage_6.refresh;
+
   always_comb begin
-    if (subscriber_recent) begin
-      deficit_word = history_recent.subscriber_high;
-    end
-    else if (subscriber_older) begin
-      deficit_word = history_older.subscriber_high;
+    if (charge_enable) begin
+      subscriber_turn_over = subscriber_charged_over;
+      session_turn_over = session_charged_over;
+      subscriber_deficit_next = subscriber_charged_over ? subscriber_charged + subscriber_quantum : subscriber_charged;
+      session_deficit_next = session_charged_over ? session_charged + session_quantum : session_charged;
     end
     else begin
-      deficit_word = subscriber_high_6;
-    end
-    subscriber_deficit = deficit_word[15:0];
-    session_deficit = stage_6.second ? deficit_word[47:32] : deficit_word[31:16];
-    subscriber_deficit_next = subscriber_deficit - 16'(length_6);
-    session_deficit_next = session_deficit - 16'(length_6);
-    subscriber_turn_over = (subscriber_deficit_next <= 0) && turn_subscriber_current;
-    session_turn_over = (session_deficit_next <= 0) && turn_session_current;
-    if (subscriber_turn_over) begin
-      subscriber_deficit_next += 16'(child_6[5:2]) <<< 6;
-    end
-    if (session_turn_over) begin
-      session_deficit_next += 16'(stage_6.second ? child_6[13:10] : child_6[9:6]) <<< 6;
+      subscriber_turn_over = subscriber_passed_over;
+      session_turn_over = session_passed_over;
+      subscriber_deficit_next = subscriber_passed_over ? subscriber_deficit + subscriber_quantum : subscriber_deficit;
+      session_deficit_next = session_passed_over ? session_deficit + session_quantum : session_deficit;
     end
     deficit_word_next = deficit_word;
-    if (charge_enable && stage_6.excess) begin
+    if (deficit_update) begin
       deficit_word_next[15:0] = subscriber_deficit_next;
       if (stage_6.second) begin
         deficit_word_next[47:32] = session_deficit_next;
@@ -888,7 +971,7 @@ module hqs_decision #(
       subscriber_write <= subscriber_writes;
       session_write <= session_writes;
       update_valid <= stage_6.decision || node_preset;
-      drr_valid <= charge_enable && stage_6.excess;
+      drr_valid <= deficit_update;
       group_charge_valid <= charge_enable;
       backlog_restore <= stage_6.decision && class_found_6 && !charge_enable;
       park_refused <= refuse;
@@ -912,7 +995,7 @@ module hqs_decision #(
     drr_group <= stage_6.group;
     drr_subscriber <= stage_6.subscriber;
     drr_second <= stage_6.second;
-    drr_length <= length_6;
+    drr_length <= charge_enable ? length_6 : 14'd0;
     drr_subscriber_advance <= subscriber_turn_over;
     drr_session_advance <= session_turn_over;
 

@@ -2,6 +2,7 @@
 
 module hqs_eligibility #(
   parameter int SUBSCRIBERS = 128,
+  parameter int QUANTUM_SHIFT = 8,
   localparam int SESSIONS = 2 * SUBSCRIBERS,
   localparam int SUBSCRIBER_BITS = $clog2(SUBSCRIBERS),
   localparam int SESSION_BITS = SUBSCRIBER_BITS + 1,
@@ -22,6 +23,7 @@ module hqs_eligibility #(
 
   // selection for the request register
   input  logic                       select_committed,
+  input  logic                       select_excess,
   output logic                       committed_found,
   output logic [SESSION_BITS-1:0]    committed_session,
   output logic                       excess_found,
@@ -29,12 +31,17 @@ module hqs_eligibility #(
   output logic [SUBSCRIBER_BITS-1:0] excess_subscriber,
 
   // session choice of the excess pass
+  input  logic                       choice_valid,
   input  logic [SUBSCRIBER_BITS-1:0] choice_subscriber,
   output logic                       choice_second,
 
   // class bits of both sessions of a subscriber
   input  logic [SUBSCRIBER_BITS-1:0] class_subscriber,
   output logic [7:0]                 class_backlog,
+
+  // session that the decision in flight empties
+  input  logic                       drain_valid,
+  input  logic [SESSION_BITS-1:0]    drain_session,
 
   // backlog bits
   input  logic                       backlog_set,
@@ -80,6 +87,7 @@ module hqs_eligibility #(
   input  logic [3:0]                 turn_group,
   input  logic [SUBSCRIBER_BITS-1:0] turn_subscriber,
   input  logic                       turn_second,
+  output logic                       turn_group_credit,
   output logic                       turn_subscriber_current,
   output logic                       turn_session_current
 );
@@ -130,6 +138,7 @@ module hqs_eligibility #(
   logic [1:0][SUBSCRIBERS-1:0] excess_eligible;
   logic [SUBSCRIBERS-1:0]      committed_pair;
   logic [SUBSCRIBERS-1:0]      excess_subscriber_eligible;
+  logic [1:0][SUBSCRIBERS-1:0] excess_searched;
 
   assign group_open = group_committed_open & group_peak_open & group_enable;
   assign subscriber_committed_ok = subscriber_committed_open & subscriber_peak_open;
@@ -151,16 +160,29 @@ module hqs_eligibility #(
     end
   end
 
+  // Drop from the first stage of both searches the session whose last class
+  // the decision in its cycle 3 has drawn. Its backlog bit clears a cycle
+  // later, after the search of the decision two slots behind, which would
+  // otherwise pick it again and find no class. Both searches lose it, so
+  // that the choice between the passes does not change.
+  logic [SUBSCRIBERS-1:0] drain_lines;
+
+  assign drain_lines = spread(ROWS'(1) << drain_session[SESSION_BITS-1:6], 32'd1 << drain_session[5:1]);
+
   for (genvar parity = 0; parity < 2; parity++) begin : g_parity_bitmaps
+    logic [SUBSCRIBERS-1:0] drained;
+
+    assign drained = drain_lines & {SUBSCRIBERS{drain_valid && (drain_session[0] == parity[0])}};
     assign backlogged[parity] = backlog[parity][0] | backlog[parity][1] | backlog[parity][2] | backlog[parity][3];
-    assign committed_ready[parity] = backlogged[parity] & session_committed_open[parity]
+    assign committed_ready[parity] = backlogged[parity] & ~drained & session_committed_open[parity]
       & session_peak_open[parity] & subscriber_committed_ok & subscriber_group_open;
     assign excess_eligible[parity] = backlogged[parity] & excess_allowed[parity]
       & session_peak_open[parity] & subscriber_peak_open;
+    assign excess_searched[parity] = excess_eligible[parity] & ~drained;
   end
 
   assign committed_pair = committed_ready[0] | committed_ready[1];
-  assign excess_subscriber_eligible = excess_eligible[0] | excess_eligible[1];
+  assign excess_subscriber_eligible = excess_searched[0] | excess_searched[1];
 
   // Committed search, first stage: one result per block of 32 sessions
   logic [BLOCKS-1:0]         block_any;
@@ -510,19 +532,55 @@ module hqs_eligibility #(
     end
   end
 
-  // Charge the group deficit and move the pointers at the end of a turn. A
-  // pick made before the pointer moved is charged but earns no quantum, so
-  // decisions in flight do not give a node extra turns.
+  // Charge the group deficit and move the pointers at the end of a turn.
+  // A pick made before the pointer moved is charged but earns no quantum, so
+  // decisions in flight do not give a node extra turns. A declined pick is
+  // charged 0 bytes, so a node at the pointer whose deficit is at or below
+  // zero passes its turn with a quantum.
   logic signed [15:0] group_deficit_charged;
   logic signed [15:0] group_quantum;
-  logic [SUBSCRIBERS-1:0] turn_lines;
-  logic                   turn_write;
+  logic [15:0]        group_credit;
+  logic               group_advance;
+  logic               member_advance;
+  logic               excess_pick;
 
+  for (genvar group = 0; group < 16; group++) begin : g_group_credit
+    assign group_credit[group] = group_deficit[group] > 16'sd0;
+  end
+
+  assign turn_group_credit = group_credit[turn_group];
   assign turn_subscriber_current = member_pointer[turn_group] == turn_subscriber[MEMBER_BITS-1:0];
   assign turn_session_current = session_turn[turn_subscriber] == turn_second;
 
   assign group_deficit_charged = group_deficit[drr_group] - 16'(drr_length);
-  assign group_quantum = 16'(group_weight[drr_group]) <<< 6;
+  assign group_quantum = 16'(group_weight[drr_group]) <<< QUANTUM_SHIFT;
+  assign group_advance = drr_valid && (group_deficit_charged <= 0) && (group_pointer == drr_group);
+  assign member_advance = drr_valid && drr_subscriber_advance;
+  assign excess_pick = select_excess && excess_found;
+
+  // Note a member pointer that moved, because the registered member search
+  // of the next cycle still starts from its old position
+  logic       member_advanced;
+  logic [3:0] member_advanced_group;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      member_advanced <= 1'b0;
+    end
+    else begin
+      member_advanced <= member_advance;
+    end
+    member_advanced_group <= drr_group;
+  end
+
+  // Move each pointer to the excess pick, so that a pointer never rests on
+  // a node that is not a candidate while the search wraps past it. A pick
+  // searched from a pointer position older than the last turn end does not
+  // move the pointer back.
+  logic member_follow;
+
+  assign member_follow = excess_pick && !(member_advance && (drr_group == excess_group))
+    && !(member_advanced && (member_advanced_group == excess_group));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -530,28 +588,62 @@ module hqs_eligibility #(
       group_pointer <= '0;
       member_pointer <= '0;
     end
-    else if (drr_valid) begin
-      if ((group_deficit_charged <= 0) && (group_pointer == drr_group)) begin
-        group_deficit[drr_group] <= group_deficit_charged + group_quantum;
+    else begin
+      if (group_advance) begin
         group_pointer <= drr_group + 1'b1;
       end
-      else begin
-        group_deficit[drr_group] <= group_deficit_charged;
+      else if (excess_pick) begin
+        group_pointer <= excess_group;
       end
-      if (drr_subscriber_advance) begin
-        member_pointer[drr_group] <= drr_subscriber[MEMBER_BITS-1:0] + 1'b1;
+      for (int group = 0; group < 16; group++) begin
+        if (drr_valid && (drr_group == 4'(group))) begin
+          group_deficit[group] <= group_advance ? group_deficit_charged + group_quantum : group_deficit_charged;
+        end
+        if (member_advance && (drr_group == 4'(group))) begin
+          member_pointer[group] <= drr_subscriber[MEMBER_BITS-1:0] + 1'b1;
+        end
+        else if (member_follow && (excess_group == 4'(group))) begin
+          member_pointer[group] <= excess_subscriber[MEMBER_BITS-1:0];
+        end
       end
     end
   end
 
-  // Set the session turn bit, clear all bits during reset
-  assign turn_write = !rst_n || (drr_valid && drr_session_advance);
-  assign turn_lines = spread(rst_n ? ROWS'(1) << drr_subscriber[SUBSCRIBER_BITS-1:5] : '1,
-                             rst_n ? 32'd1 << drr_subscriber[4:0] : '1);
+  // Let the turn bit follow a session choice that had to leave the turn
+  // session, one cycle later. Choices come in phase-0 cycles and turn ends
+  // in cycle 7, also phase 0, so the two writes never meet.
+  logic                       follow_valid;
+  logic [SUBSCRIBER_BITS-1:0] follow_subscriber;
+  logic                       follow_second;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      follow_valid <= 1'b0;
+    end
+    else begin
+      follow_valid <= choice_valid && (choice_second != session_turn[choice_subscriber]);
+    end
+    follow_subscriber <= choice_subscriber;
+    follow_second <= choice_second;
+  end
+
+  // Write the session turn bit, clear all bits during reset
+  logic                       turn_advance;
+  logic                       turn_write;
+  logic                       turn_value;
+  logic [SUBSCRIBER_BITS-1:0] turn_index;
+  logic [SUBSCRIBERS-1:0]     turn_lines;
+
+  assign turn_advance = drr_valid && drr_session_advance;
+  assign turn_write = !rst_n || turn_advance || follow_valid;
+  assign turn_index = turn_advance ? drr_subscriber : follow_subscriber;
+  assign turn_value = rst_n && (turn_advance ? !drr_second : follow_second);
+  assign turn_lines = spread(rst_n ? ROWS'(1) << turn_index[SUBSCRIBER_BITS-1:5] : '1,
+                             rst_n ? 32'd1 << turn_index[4:0] : '1);
 
   always_ff @(posedge clk) begin
     if (turn_write) begin
-      session_turn <= (session_turn & ~turn_lines) | (turn_lines & {SUBSCRIBERS{rst_n && !drr_second}});
+      session_turn <= (session_turn & ~turn_lines) | (turn_lines & {SUBSCRIBERS{turn_value}});
     end
   end
 

@@ -32,6 +32,9 @@ module hqs_slice #(
   localparam int SESSION_BITS = SUBSCRIBER_BITS + 1;
   localparam int NODE_BITS = SUBSCRIBER_BITS + 2;
 
+  // Excess quantum of a node, bytes per unit of weight, as a power of two
+  localparam int QUANTUM_SHIFT = 8;
+
   // Scan chains are stitched after synthesis
   /* verilator lint_off UNUSEDSIGNAL */
   logic scan_unused;
@@ -149,15 +152,19 @@ module hqs_slice #(
 
   // Eligibility
   logic                       select_committed;
+  logic                       select_excess;
   logic                       committed_found;
   logic [SESSION_BITS-1:0]    committed_session;
   logic                       excess_found;
   logic [3:0]                 excess_group;
   logic [SUBSCRIBER_BITS-1:0] excess_subscriber;
+  logic                       choice_valid;
   logic [SUBSCRIBER_BITS-1:0] choice_subscriber;
   logic                       choice_second;
   logic [SUBSCRIBER_BITS-1:0] class_subscriber;
   logic [7:0]                 class_backlog;
+  logic                       drain_valid;
+  logic [SESSION_BITS-1:0]    drain_session;
   logic                       backlog_set;
   logic [SESSION_BITS-1:0]    backlog_set_session;
   logic [1:0]                 backlog_set_class;
@@ -191,11 +198,13 @@ module hqs_slice #(
   logic [3:0]                 turn_group;
   logic [SUBSCRIBER_BITS-1:0] turn_subscriber;
   logic                       turn_second;
+  logic                       turn_group_credit;
   logic                       turn_subscriber_current;
   logic                       turn_session_current;
 
   hqs_eligibility #(
-    .SUBSCRIBERS (SUBSCRIBERS)
+    .SUBSCRIBERS   (SUBSCRIBERS),
+    .QUANTUM_SHIFT (QUANTUM_SHIFT)
   ) u_eligibility (
     .clk                     (clk),
     .rst_n                   (rst_n),
@@ -204,15 +213,19 @@ module hqs_slice #(
     .group_enable            (group_enable),
     .group_weight            (group_weight),
     .select_committed        (select_committed),
+    .select_excess           (select_excess),
     .committed_found         (committed_found),
     .committed_session       (committed_session),
     .excess_found            (excess_found),
     .excess_group            (excess_group),
     .excess_subscriber       (excess_subscriber),
+    .choice_valid            (choice_valid),
     .choice_subscriber       (choice_subscriber),
     .choice_second           (choice_second),
     .class_subscriber        (class_subscriber),
     .class_backlog           (class_backlog),
+    .drain_valid             (drain_valid),
+    .drain_session           (drain_session),
     .backlog_set             (backlog_set),
     .backlog_set_session     (backlog_set_session),
     .backlog_set_class       (backlog_set_class),
@@ -246,6 +259,7 @@ module hqs_slice #(
     .turn_group              (turn_group),
     .turn_subscriber         (turn_subscriber),
     .turn_second             (turn_second),
+    .turn_group_credit       (turn_group_credit),
     .turn_subscriber_current (turn_subscriber_current),
     .turn_session_current    (turn_session_current)
   );
@@ -366,7 +380,8 @@ module hqs_slice #(
 
   // Decision pipeline
   hqs_decision #(
-    .SUBSCRIBERS (SUBSCRIBERS)
+    .SUBSCRIBERS   (SUBSCRIBERS),
+    .QUANTUM_SHIFT (QUANTUM_SHIFT)
   ) u_decision (
     .clk                      (clk),
     .rst_n                    (rst_n),
@@ -389,15 +404,19 @@ module hqs_slice #(
     .group_enable             (group_enable),
     .group_weight             (group_weight),
     .select_committed         (select_committed),
+    .select_excess            (select_excess),
     .committed_found          (committed_found),
     .committed_session        (committed_session),
     .excess_found             (excess_found),
     .excess_group             (excess_group),
     .excess_subscriber        (excess_subscriber),
+    .choice_valid             (choice_valid),
     .choice_subscriber        (choice_subscriber),
     .choice_second            (choice_second),
     .class_subscriber         (class_subscriber),
     .class_backlog            (class_backlog),
+    .drain_valid              (drain_valid),
+    .drain_session            (drain_session),
     .backlog_clear            (backlog_clear),
     .backlog_clear_session    (backlog_clear_session),
     .backlog_clear_class      (backlog_clear_class),
@@ -425,6 +444,7 @@ module hqs_slice #(
     .turn_group               (turn_group),
     .turn_subscriber          (turn_subscriber),
     .turn_second              (turn_second),
+    .turn_group_credit        (turn_group_credit),
     .turn_subscriber_current  (turn_subscriber_current),
     .turn_session_current     (turn_session_current),
     .group_charge_valid       (group_charge_valid),
