@@ -11,7 +11,7 @@ the changed plan. Rows 24 to 31 were found while the slice was designed, rows
 and rows 35 to 39 by the testbench on the complete slice.
 
 Runs named ``test=NAME`` are runs of the testbench ``hqs_tb``. The status
-gives the result of the latest run on the RTL of commit 5a39744, built with
+gives the result of the latest run on the RTL of commit 64df772, built with
 ``SUBSCRIBERS`` = 128 and the sign-off build of the testbench. A run that
 fails stays in the testbench as it is, and its miss is listed as an open item
 of sign-off until the design passes it.
@@ -53,7 +53,7 @@ of sign-off until the design passes it.
        through a queue. The wheel as built takes one memory operation a
        cycle, so this case runs below full rate (row 30).
      - ``test=park_heavy``
-     - test in place, fails: 7.92 cycles per decision against 2.0
+     - test in place, fails: 7.02 cycles per decision against 2.0
    * - 4
      - Decisions on the nodes of one bank keep its low macro busy in every
        cycle, so a walk that reads node state never progresses.
@@ -113,7 +113,7 @@ of sign-off until the design passes it.
      - Only the picked class is masked. A repeat pick uses the forwarded
        charge, and the overshoot is bounded.
      - ``test=weights``
-     - test in place, fails on the shares (row 36)
+     - test in place, passes (row 36)
    * - 11
      - A core reset alone clears 3,000 backlog bits that the queue manager
        never reports again.
@@ -238,7 +238,7 @@ of sign-off until the design passes it.
        profiles in cycles 2 and 3, and the write-back comes five cycles
        after the read, with forwarding from the two previous decisions.
      - ``test=latency``, ``test=workload``
-     - ``latency`` passes. ``workload`` fails at 2.016 cycles per decision
+     - ``latency`` passes. ``workload`` fails at 2.008 cycles per decision
        (row 35).
    * - 25
      - Committed 0.3 byte a tick and peak 10 bytes a tick with one decision
@@ -284,7 +284,7 @@ of sign-off until the design passes it.
      - medium
      - Only the node under its level's pointer earns a quantum.
      - ``test=weights``
-     - test in place, fails on the shares (row 36)
+     - test in place, passes (row 36)
    * - 30
      - With one-packet buckets on every node each decision parks four
        entries (two buckets of a session and of its subscriber), against one
@@ -296,7 +296,7 @@ of sign-off until the design passes it.
        with one entry per node or a second operation pipeline would be
        needed.
      - ``test=park_heavy``
-     - test in place, fails: 7.92 cycles per decision, no park lost
+     - test in place, fails: 7.02 cycles per decision, no park lost
    * - 31
      - The excess session needs the subscriber's turn before the session's
        profile read, and a session's weight is known only from the child
@@ -305,7 +305,7 @@ of sign-off until the design passes it.
      - Both sessions are read on every decision. The session turn bits and
        the excess bits are kept in flops.
      - ``test=weights``
-     - test in place, fails on the shares (row 36)
+     - test in place, passes (row 36)
    * - 32
      - A MAC with an empty buffer answers ``mac_credit_resync`` while the
        block is still in reset, and its credit and its word of 0 are lost.
@@ -348,7 +348,9 @@ of sign-off until the design passes it.
      - None yet. The decision knows in its cycle 3 that the session will be
        empty, so the first search stage could mask it in that cycle.
      - ``test=workload``
-     - test in place, fails: 2.016 cycles per decision against 2.0
+     - test in place, fails: 2.008 cycles per decision against 2.0 in the
+       worst slice (2.016 before the search masks a session whose last
+       class was just drawn)
    * - 36
      - A group's member pointer, or the group pointer, comes to rest past
        its last candidate. The search wraps to the first candidate, for
@@ -357,10 +359,12 @@ of sign-off until the design passes it.
        turn still cost about five picks in flight against a quantum of
        64 bytes times the weight, and the shares came out nearly equal.
      - medium
-     - None yet. The pointer rule and the quantum against picks in flight
-       are both open.
+     - An excess pick moves the group and member pointers to the pick, every
+       excess command is charged to the three deficits with the overshoot
+       carried, a turn ends on the deficit, and the quantum is 256 bytes
+       times the weight.
      - ``test=weights``
-     - test in place, fails: shares 0.575, 0.212, 0.195 and 0.018 against
+     - test in place, passes: shares 0.495, 0.170, 0.165 and 0.170 against
        0.500 and 0.167 each
    * - 37
      - A bucket parked at its first charge is woken for that charge's debt

@@ -13,12 +13,11 @@ As built, each port serves 128 subscribers with 256 sessions of four classes.
 The queue manager must number sessions 0 to 255 within a port, because the
 block drops records for higher sessions.
 
-The block is placed but not yet routed or signed off. Three behaviours fall
-short of the interface document in the testbench at commit 5a39744: the
-sustained rate is 2.016 cycles per decision against 2.0, traffic that closes
-both buckets of a session and its subscriber on every decision runs at about
-one decision in eight cycles, and the excess pass does not yet divide the
-bytes by the excess weights. The specification's section *Verification*
+The block is placed but not yet routed or signed off. Two behaviours fall
+short of the interface document in the testbench at commit 64df772: the
+sustained rate is 2.008 cycles per decision against 2.0, and traffic that
+closes both buckets of a session and its subscriber on every decision runs at
+about one decision in seven cycles. The specification's section *Verification*
 gives the figures.
 
 Views

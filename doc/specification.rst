@@ -143,7 +143,7 @@ manager's latency, and the record's way back to the slice. The plan put the
 loop at about 18 cycles plus the queue manager's latency, which called for
 about ten backlogged classes in three sessions. With a queue-manager latency
 of 8 to 11 cycles the ``single_packet`` run measures 29.75 cycles per
-decision for one class alone and 2.97 with ten classes (commit 5a39744), so
+decision for one class alone and 2.97 with ten classes (commit 64df772), so
 you need about 15 backlogged classes a port for one decision every two
 cycles, and more where they are unevenly drawn. The sustained workload uses
 22.
@@ -227,7 +227,7 @@ flight can run up. The formats themselves are in the interface document.
      - 1 to 16,383
    * - Excess weight
      - 4
-     - quantum of 64 bytes
+     - quantum of 256 bytes
      - 0 to 15 (0 is not served in the excess pass)
    * - Class weight
      - 3
@@ -572,7 +572,7 @@ The budget has no slack at the top. The slice is allowed nine cycles, of
 which its plan reserves one as margin. The slice as built raises
 ``cmd_valid`` seven cycles after it samples the request (*Port slice
 micro-architecture*, *Decision pipeline*), so ``qm_cmd_valid`` rises at edge
-12, and the ``latency`` run measures 12 cycles (commit 5a39744). All slices
+12, and the ``latency`` run measures 12 cycles (commit 64df772). All slices
 have the same stages on each bus, so the latency does not depend on where
 the slice sits.
 
@@ -620,12 +620,13 @@ resource is needed more often than that in ordinary traffic:
 
 The slice as built falls short of the rate in two cases, both open items of
 sign-off. With one-packet buckets on every node the ``park_heavy`` run gives
-7.92 cycles per decision, the limit of one wheel operation a cycle. In the
-sustained ``workload`` run the worst slice gives 2.016, because the search
-sees a cleared backlog bit two decision slots late. With two or three
-eligible sessions it can pick a session whose last backlogged class the
-decision two slots ahead has just drawn, and that slot issues no command.
-The ``burst`` and ``one_bank`` runs hold 2.000 (commit 5a39744).
+7.02 cycles per decision, the limit of one wheel operation a cycle. In the
+sustained ``workload`` run the worst slice gives 2.008 (three slices give
+2.000). The search now leaves out a session whose last backlogged class the
+decision in flight has just drawn, but near the end of the window a session
+with one class left can only be found again by the next decision, which
+then draws nothing.
+The ``burst`` and ``one_bank`` runs hold 2.000 (commit 64df772).
 
 Power and IR drop
 -----------------
@@ -692,7 +693,7 @@ Size
 The plan estimated the cells at 512 subscribers a slice. The block is built
 at 128, and the figures below are from synthesis at the slow corner, before
 the clock tree. The latest placement is that of the slice RTL just ahead of
-commit 5a39744, whose last change to the group shaper it does not contain.
+commit 64df772, whose last change to the group shaper it does not contain.
 
 .. list-table::
    :header-rows: 1
@@ -815,7 +816,7 @@ three figures of its limits (``FIGURE``). Runs that check a rate without such a 
 print it as a measurement (``MEASURE``) and hold it to a bound of their own,
 2.0 cycles per decision for the single-slice rates.
 
-The results below are those of the RTL of commit 5a39744 at ``SUBSCRIBERS``
+The results below are those of the RTL of commit 64df772 at ``SUBSCRIBERS``
 = 128, with the simulator built from Verilator in the sign-off build and
 seed 1.
 
@@ -831,7 +832,7 @@ seed 1.
      - sustained traffic on all six ports, 22 backlogged classes a port,
        each command against the model
      - fail
-     - ``slice_cycles_per_decision`` 2.016 against 2.0
+     - ``slice_cycles_per_decision`` 2.008 against 2.0
    * - ``burst``
      - the parked nodes of slice 0 (16 subscribers and 32 sessions) due in
        one fine wheel slot, traffic on one subscriber bank
@@ -870,15 +871,15 @@ seed 1.
    * - ``park_heavy``
      - one-packet buckets on every node of four groups
      - fail
-     - ``park_heavy_cycles_per_decision`` 7.92 against 2.0, no park lost
+     - ``park_heavy_cycles_per_decision`` 7.02 against 2.0, no park lost
    * - ``one_bank``
      - all traffic in one session bank
      - pass
      - ``one_bank_cycles_per_decision`` 2.000
    * - ``weights``
      - excess weights 2:1 between groups and 3:1 within them, class weights
-     - fail
-     - subscriber shares 0.575, 0.212, 0.195 and 0.018 against 0.500, 0.167,
+     - pass
+     - subscriber shares 0.495, 0.170, 0.165 and 0.170 against 0.500, 0.167,
        0.167 and 0.167
    * - ``single_packet``
      - single-packet queues, one class alone against ten

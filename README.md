@@ -23,7 +23,7 @@ typical-only views and are estimates. Nothing is routed yet.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slow corner | 870 ps | slice +43.75 ps, top +56.36 ps worst setup slack after placement, ideal clocks | run 13, 13t |
-| decision rate, sustained workload | at most 2.0 cycles a decision | 2.016 (missed) | `test=workload` |
+| decision rate, sustained workload | at most 2.0 cycles a decision | 2.008 (missed) | `test=workload` |
 | decision rate while a wheel slot comes due | at most 2.0 | 2.000 | `test=burst` |
 | request to command at the boundary | at most 14 cycles | 12 | `test=latency` |
 | cells, one slice | about 48,000, ceiling 96,000 | 58,072 at synthesis with `SUBSCRIBERS` = 128 (146,207 at 512 in run 1) | run 13 |
@@ -45,14 +45,12 @@ above are from commit @COMMIT@. The design is not signed off.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- `test=workload` misses the sustained rate by 0.8% (2.016 cycles a
-  decision): picks of a session whose last class was just drawn are declined,
-  because the search sees the backlog two slots late.
-- `test=park_heavy` gives 7.92 cycles a decision when every node has a
+- `test=workload` misses the sustained rate by 0.4% (2.008 cycles a
+  decision in the worst slice, 2.000 in three): near the end of the window a
+  session with one class left can only be found again by the next decision,
+  which then draws nothing.
+- `test=park_heavy` gives 7.02 cycles a decision when every node has a
   one-packet bucket: the wheel does one memory operation a cycle.
-- `test=weights`: the excess pass does not share by weight (0.575 against
-  0.500), because a group's round-robin pointer can rest past its last
-  candidate and picks in flight overshoot the 64-byte quantum.
 - The mutant check cannot run until every run passes.
 - The slice places at 70.04% against the 63% target. At 512 subscribers it
   did not fit at all, so the sizing parameter is 128.
