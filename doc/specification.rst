@@ -692,8 +692,8 @@ Size
 
 The plan estimated the cells at 512 subscribers a slice. The block is built
 at 128, and the figures below are from synthesis at the slow corner, before
-the clock tree. The latest placement is that of the slice RTL just ahead of
-commit 64df772, whose last change to the group shaper it does not contain.
+the clock tree. The latest placement is run 15 of the run records, on the RTL of commit
+64df772.
 
 .. list-table::
    :header-rows: 1
@@ -703,22 +703,22 @@ commit 64df772, whose last change to the group shaper it does not contain.
      - Plan at 512 subscribers
      - Ceiling
      - Runs 6 and 6t at 128
-     - Latest placement at 128
+     - Run 15 at 128 (commit 64df772)
    * - Slice
      - 48,000 cells, about 11,000 flops
      - 96,000
      - 68,772 cells, 11,550 registers, 72,773 placed
-     - 55,743 cells, 11,638 registers, 62,643 placed
+     - 58,480 cells, 11,720 registers, 62,434 placed
    * - Top
      - 30,000 cells, about 4,000 flops
      - 60,000
      - 23,671 cells
-     - 23,755 cells, 6,468 registers
+     - 23,798 cells, 6,468 registers, 28,227 placed
    * - Block
      - 318,000 cells, about 70,000 flops
      -
      - 436,303 cells
-     - 358,213 cells, 76,296 registers
+     - 374,678 cells, 76,788 registers
 
 The slice came out far above its estimate. The first synthesis of the
 complete slice RTL at 512 subscribers gave 146,207 cells and 20,035

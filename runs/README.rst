@@ -153,6 +153,16 @@ only sign-off run so far.
      - 61,842 placed (slice), 27,946 placed (top)
      - n/a
      - 70.04%
+   * - 15
+     - both levels
+     - commit 64df772 (weighted excess pass, workload search mask)
+     - ``make THREADS=6 flow``, pictures; SLVT 19.4% (slice) and 17.4% (top) of placed cells
+     - slice +53.08 (-11.72 on global routes), top +41.36 (+11.78)
+     - 0
+     - slice +0.86, top +3.39
+     - slice 58,480 at synthesis (11,720 registers), 62,434 placed; top 23,798 at synthesis, 28,227 placed
+     - slice 23,894 with memories
+     - 70.2%
 
 Records
 -------
@@ -211,6 +221,12 @@ Run 13: the flow half of CI on a clean copy
   the equivalence proofs (PASS at both levels) and the slack check. The
   slice's utilization, 70.04% against the 63% target, is the one open item
   of the flow.
+
+Run 15: the committed RTL
+  The RTL of commit 64df772 placed with the same scripts: the slice at
+  +53.08 ps on placement wires (-11.72 ps on the placement-time global
+  routes, inside the -44 ps target) and 70.2% utilization, the top at
+  +41.36 ps. This is the layout that the README's figures quote.
 
 Not run yet: clock trees, routing, extraction, the fast corner, power and
 IR drop, DRC and LVS, and any whole ``signoff run``.

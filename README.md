@@ -22,18 +22,18 @@ typical-only views and are estimates. Nothing is routed yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 870 ps | slice +43.75 ps, top +56.36 ps worst setup slack after placement, ideal clocks | run 13, 13t |
+| core clock, slow corner | 870 ps | worst setup slack after placement, ideal clocks: slice +53.08 ps, top +41.36 ps | run 15 |
 | decision rate, sustained workload | at most 2.0 cycles a decision | 2.008 (missed) | `test=workload` |
 | decision rate while a wheel slot comes due | at most 2.0 | 2.000 | `test=burst` |
 | request to command at the boundary | at most 14 cycles | 12 | `test=latency` |
-| cells, one slice | about 48,000, ceiling 96,000 | 58,072 at synthesis with `SUBSCRIBERS` = 128 (146,207 at 512 in run 1) | run 13 |
-| cells, top | about 30,000, ceiling 60,000 | 23,755 at synthesis | run 13t |
-| SRAMs placed | at least 108, no 256x128 | 144 (24 a slice), withdrawn shape in no list, netlist or DEF | run 13 |
-| slice utilization | 63% | 70.04% (missed) | run 13 |
-| outline | about 6:1, channels at most 10 um | 1,230.39 x 205.47 um (6.0:1), channels 9.99 um | run 13t |
-| SLVT share | at most 28% at each level | slice 21.0%, top 17.8% of placed cells | run 14 |
-| scan | full scan, 28 chains | 4 chains a slice and 4 at the top, stitched by location | run 13 |
-| equivalence, placed netlist to RTL | proved | proved at both levels | run 13 |
+| cells, one slice | about 48,000, ceiling 96,000 | 58,480 at synthesis with `SUBSCRIBERS` = 128 (146,207 at 512 in run 1) | run 15 |
+| cells, top | about 30,000, ceiling 60,000 | 23,798 at synthesis | run 15 |
+| SRAMs placed | at least 108, no 256x128 | 144 (24 a slice), withdrawn shape in no list, netlist or DEF | run 15 |
+| slice utilization | 63% | 70.2% (missed) | run 15 |
+| outline | about 6:1, channels at most 10 um | 1,230.39 x 205.47 um (6.0:1), channels 9.99 um | run 15 |
+| SLVT share | at most 28% at each level | slice 19.4%, top 17.4% of placed cells | run 15 |
+| scan | full scan, 28 chains | 4 chains a slice and 4 at the top, stitched by location | run 15 |
+| equivalence, placed netlist to RTL | proved | proved at both levels | run 13, and CI |
 | hold, setup in every mode and corner, IR drop, DRC, LVS, power | sign-off | not run: the layout is placed, not routed | n/a |
 
 ## Status
@@ -52,7 +52,7 @@ Open, each listed in `signoff/pending` with its figure:
 - `test=park_heavy` gives 7.02 cycles a decision when every node has a
   one-packet bucket: the wheel does one memory operation a cycle.
 - The mutant check cannot run until every run passes.
-- The slice places at 70.04% against the 63% target. At 512 subscribers it
+- The slice places at 70.2% against the 63% target. At 512 subscribers it
   did not fit at all, so the sizing parameter is 128.
 
 Not started: clock trees, routing, GDS, extraction, the hand-off views, the
