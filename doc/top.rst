@@ -95,10 +95,13 @@ each other's charges. The count can therefore fall to 1 - 7 x 16,383 bytes
 (-114,680) when it stood at one byte. ``PORT_CREDIT`` reads the count
 sign-extended to 32 bits.
 
-``mac_credit_resync[p]`` is set by the core reset and cleared by the first
-credit word of value 0. While it is set the count starts at 0, every word
-adds, and the port issues no request. The output is registered once more near
-the pins.
+The port's resynchronization flag is set by the core reset. The count then
+starts at 0, credit words are dropped until the first word of value 0, words
+after it add their value, and the second word of value 0 clears the flag. The
+port issues no request while the flag is set. ``mac_credit_resync[p]`` is the
+flag registered once more near the pins, and that register is held low during
+the core reset, so the output rises only once the port level is out of reset
+and the MAC's answer cannot be lost.
 
 The port shaper is a token bucket in bytes with 12 fraction bits, 30 bits in
 all. Every tick of 16 cycles it adds ``PORT_RATE`` (in 1/4096 byte a tick),
@@ -266,8 +269,9 @@ destination therefore enters and leaves reset at the same edge, three edges
 after the pin register has sampled ``rst_n``, and the wire to slice 5 (about
 1,200 um) is split into three cycles. Registers reset by a copy take their
 reset value one edge later, so ``qm_event_ready``, ``qm_cmd_valid`` and the
-requests go low, and ``qm_resync`` and ``mac_credit_resync`` go high, four
-edges after ``rst_n`` is first sampled low.
+requests go low, and ``qm_resync`` goes high, four edges after ``rst_n`` is
+first sampled low. ``mac_credit_resync`` stays low until the port level has
+left reset.
 
 The AXI slave sees the core as ready only when every stage of the pipeline
 has released. The pipeline reports this one edge after its last stage, and the
@@ -289,9 +293,10 @@ no slice is marked.
      - Effect
    * - ``rst_n``
      - Router queues, merge queues, bus stages, credit counts, shapers,
-       requests, the bridge and the tag are cleared, and ``qm_resync`` and
-       ``mac_credit_resync`` are set. Top registers and the AXI slave keep
-       their state.
+       requests, the bridge and the tag are cleared, ``qm_resync`` and the
+       ports' resynchronization flags are set, and ``mac_credit_resync``
+       rises once the port level has left reset. Top registers and the AXI
+       slave keep their state.
    * - ``axi_reset_n``
      - The AXI slave and the top registers are cleared, and a slice access
        under way is abandoned. All AXI readys and valids are low from the
@@ -345,7 +350,7 @@ for one access at a time.
 Size
 ----
 
-A trial synthesis of the top alone, with the slices as black boxes and
-without scan, gave about 25,300 cells, of which 6,448 are registers. The event
+Synthesis of the top alone, with the slices as black boxes, gives 23,798
+cells, of which 6,468 are registers (run 15 of the run records). The event
 router's queues (2,592 bits) and the bus stages are the largest parts. The
 plan's estimate for the top is 30,000 cells, with a ceiling of 60,000.
