@@ -46,9 +46,11 @@ above are from commit @COMMIT@. The design is not signed off.
 Open, each listed in `signoff/pending` with its figure:
 
 - `test=workload` misses the sustained rate by 0.4% (2.008 cycles a
-  decision in the worst slice, 2.000 in three): near the end of the window a
-  session with one class left can only be found again by the next decision,
-  which then draws nothing.
+  decision in the worst slice, 2.000 in three). The next decision's search
+  runs before the one in flight has drawn, so it can pick a session whose
+  last class is being taken; the excess session choice can land on a session
+  just emptied; and the first excess pick after the sweep meets deficits of
+  exactly 0 and passes its turn.
 - `test=park_heavy` gives 7.02 cycles a decision when every node has a
   one-packet bucket: the wheel does one memory operation a cycle.
 - The mutant check cannot run until every run passes.
