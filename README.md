@@ -41,7 +41,8 @@ typical-only views and are estimates. Nothing is routed yet.
 This is the trial netlist: the specification, the reference model, the whole
 RTL at full size, the testbench, constraints by level and mode, and the flow
 of both levels through placement on the designed floorplan. The figures
-above are from commit @COMMIT@. The design is not signed off.
+above are from the RTL of commit 64df772; later commits change documents
+and checks only. The design is not signed off.
 
 Open, each listed in `signoff/pending` with its figure:
 
