@@ -48,6 +48,12 @@ endef
 
 # prove LEVEL FOLDER SOURCES: equivalence of the level's placed netlist with the RTL
 define prove
-	HQS_THREADS=$(THREADS) tclsh tools/equivalence.tcl $(1) $(2)/synth.v $(2)/3_place.v $(KIT) $(2)/hints $(3) \
+	HQS_THREADS=$(THREADS) tclsh tools/equivalence.tcl $(1) $(2)/synth.v $(2)/6_final.v $(KIT) $(2)/hints $(3) \
 	> $(2)/equivalence.log 2>&1 || { tail -30 $(2)/equivalence.log; exit 1; }; tail -1 $(2)/equivalence.log
 endef
+
+# simulate_rtl BENCH: four-state run of the bench BENCH on the sources that follow
+simulate_rtl = $(SIMULATOR) sim --threads 1 --timescale 1ns/1ps --top $(1)
+
+# simulate_netlist BENCH: the same on netlists with kit cells, their timing off; a file list follows
+simulate_netlist = $(SIMULATOR) sim --threads 1 -nospecify --top $(1) -f
