@@ -15,18 +15,22 @@ include tools/tools.mk
 # Record the time of each step in $(BUILD)/times.txt
 now = $$(date +%s)
 
-.PHONY: flow kit synth place abstract pictures checks check-flow check-withdrawn check-slack \
+.PHONY: flow kit synth place cts route final gds abstract pictures checks check-flow check-withdrawn check-route \
         test-checks equivalence equivalence-slice equivalence-top clean-flow tool-versions tools-check
 
-# Both levels through placement, with the checks that CI runs
-flow: place checks
+# Both levels to GDS, with the checks that CI runs
+flow: gds checks
 
 kit: $(KIT)/lef.list
 synth: $(SLICE)/synth.v $(TOP)/synth.v
 place: $(SLICE)/3_place.odb $(TOP)/3_place.odb
+cts: $(SLICE)/4_cts.odb $(TOP)/4_cts.odb
+route: $(SLICE)/5_3_route.odb $(TOP)/5_3_route.odb
+final: $(SLICE)/6_final.odb $(TOP)/6_final.odb
+gds: $(SLICE)/6_final.gds $(TOP)/6_final.gds
 abstract: $(SLICE)/hqs_slice.lef
 pictures: runs/hqs_slice_place.png runs/hqs_top_place.png
-checks: check-withdrawn test-checks check-flow
+checks: check-withdrawn test-checks check-flow check-route clock-report
 
 # Kit lists
 $(KIT)/lef.list: flow/kit_setup.tcl
@@ -45,9 +49,28 @@ $(SLICE)/3_place.odb: $(SLICE)/2_floorplan.odb flow/place.tcl flow/scan_stitch.t
 	@start=$(now); $(call lay_out,hqs_slice,flow/place.tcl,3_place) && echo "place hqs_slice $$(( $(now) - start )) s" >> $(BUILD)/times.txt
 	@grep -E "^worst slack|^tns|^Design area|GRT-9010|overflow" $(SLICE)/3_place.log
 
-# Slice views for the top, one corner a session. SLICE_VIEW=2_floorplan
-# takes them from the floorplan, for a top run while the slice does not place.
-SLICE_VIEW ?= 3_place
+$(SLICE)/4_cts.odb: $(SLICE)/3_place.odb flow/cts.tcl flow/settings.tcl
+	@start=$(now); $(call lay_out,hqs_slice,flow/cts.tcl,4_cts) && echo "cts hqs_slice $$(( $(now) - start )) s" >> $(BUILD)/times.txt
+	@grep -E "CTS-0901|^worst slack|^tns" $(SLICE)/4_cts.log
+
+$(SLICE)/5_3_route.odb: $(SLICE)/4_cts.odb flow/route.tcl flow/settings.tcl
+	@start=$(now); $(call lay_out,hqs_slice,flow/route.tcl,5_route) && echo "route hqs_slice $$(( $(now) - start )) s" >> $(BUILD)/times.txt
+	@grep -E "GRT-9010|^worst slack|^tns|DRT-0199" $(SLICE)/5_route.log | tail -4
+
+$(SLICE)/5_4_eco.odb: $(SLICE)/5_3_route.odb flow/eco.tcl flow/settings.tcl
+	@start=$(now); $(call lay_out,hqs_slice,flow/eco.tcl,5_4_eco) && echo "eco hqs_slice $$(( $(now) - start )) s" >> $(BUILD)/times.txt
+	@grep -E "^flow: (before|no ECO|the ECO)|DRT-0199" $(SLICE)/5_4_eco.log | tail -3
+
+$(SLICE)/6_final.odb: $(SLICE)/5_4_eco.odb flow/final.tcl
+	@start=$(now); $(call lay_out,hqs_slice,flow/final.tcl,6_final) && echo "final hqs_slice $$(( $(now) - start )) s" >> $(BUILD)/times.txt
+	@grep -E "^worst slack|^tns" $(SLICE)/6_final.log
+
+$(SLICE)/6_final.gds: $(SLICE)/6_final.odb flow/gds.py
+	@start=$(now); $(call merge_gds,hqs_slice,) && echo "gds hqs_slice $$(( $(now) - start )) s" >> $(BUILD)/times.txt
+
+# Slice views for the top, one corner a session. SLICE_VIEW=3_place takes
+# them from the placement, for a top run while the slice is not routed.
+SLICE_VIEW ?= 6_final
 $(SLICE)/hqs_slice.lef: $(SLICE)/$(SLICE_VIEW).odb flow/abstract.tcl
 	@start=$(now); \
 	$(call lay_out,hqs_slice,flow/abstract.tcl,abstract_slow,HQS_CORNER=slow HQS_VIEW_STAGE=$(SLICE_VIEW)) && \
@@ -68,6 +91,35 @@ $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl f
 	@start=$(now); $(call lay_out,hqs_top,flow/place.tcl,3_place) && echo "place hqs_top $$(( $(now) - start )) s" >> $(BUILD)/times.txt
 	@grep -E "^worst slack|^tns|^Design area|GRT-9010|overflow" $(TOP)/3_place.log
 
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/cts.tcl flow/settings.tcl
+	@start=$(now); $(call lay_out,hqs_top,flow/cts.tcl,4_cts) && echo "cts hqs_top $$(( $(now) - start )) s" >> $(BUILD)/times.txt
+	@grep -E "CTS-0901|^worst slack|^tns" $(TOP)/4_cts.log
+
+$(TOP)/5_3_route.odb: $(TOP)/4_cts.odb flow/route.tcl flow/settings.tcl
+	@start=$(now); $(call lay_out,hqs_top,flow/route.tcl,5_route) && echo "route hqs_top $$(( $(now) - start )) s" >> $(BUILD)/times.txt
+	@grep -E "GRT-9010|^worst slack|^tns|DRT-0199" $(TOP)/5_route.log | tail -4
+
+$(TOP)/5_4_eco.odb: $(TOP)/5_3_route.odb flow/eco.tcl flow/settings.tcl
+	@start=$(now); $(call lay_out,hqs_top,flow/eco.tcl,5_4_eco) && echo "eco hqs_top $$(( $(now) - start )) s" >> $(BUILD)/times.txt
+	@grep -E "^flow: (before|no ECO|the ECO)|DRT-0199" $(TOP)/5_4_eco.log | tail -3
+
+$(TOP)/6_final.odb: $(TOP)/5_4_eco.odb flow/final.tcl
+	@start=$(now); $(call lay_out,hqs_top,flow/final.tcl,6_final) && echo "final hqs_top $$(( $(now) - start )) s" >> $(BUILD)/times.txt
+	@grep -E "^worst slack|^tns" $(TOP)/6_final.log
+
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(SLICE)/6_final.gds flow/gds.py
+	@start=$(now); $(call merge_gds,hqs_top,$(SLICE)/6_final.gds) && echo "gds hqs_top $$(( $(now) - start )) s" >> $(BUILD)/times.txt
+
+# GDS merge: merge_gds LEVEL BLOCK-GDS
+KLAYOUT ?= klayout
+define merge_gds
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(BUILD)/$(1)/6_final.def -rd top=$(1) \
+	-rd "lef_files=$$(cat $(KIT)/lef.list | tr '\n' ' ') $(if $(2),$(abspath $(SLICE)/hqs_slice.lef))" \
+	-rd "gds_files=$$(cat $(KIT)/gds.list | tr '\n' ' ')" -rd block_gds=$(2) \
+	-rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd allow_empty=fakeram -rd out_file=$(BUILD)/$(1)/6_final.gds \
+	> $(BUILD)/$(1)/6_final_gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/6_final_gds.log; exit 1; }
+endef
+
 # Pictures of the placed levels
 runs/hqs_slice_place.png: $(SLICE)/3_place.odb flow/picture.tcl
 	$(call draw,$(SLICE)/3_place.def,$@)
@@ -80,9 +132,21 @@ check-flow: $(SLICE)/3_place.odb $(TOP)/3_place.odb
 	$(call check,flow/check_floorplan.tcl,$(SLICE)/check_floorplan.log,HQS_DESIGN=hqs_slice HQS_WORK=$(SLICE))
 	$(call check,flow/check_floorplan.tcl,$(TOP)/check_floorplan.log,HQS_DESIGN=hqs_top HQS_WORK=$(TOP) HQS_BLOCK_LEFS=$(SLICE)/hqs_slice.lef)
 
-# Setup slack of both placed levels, negative only where signoff/pending lists it
-check-slack: $(SLICE)/3_place.odb $(TOP)/3_place.odb
-	tclsh flow/check_slack.tcl $(BUILD) hqs_slice hqs_top
+# Router violations, unrouted nets, setup and hold of both routed levels,
+# each a miss only where signoff/pending lists it
+check-route: $(SLICE)/6_final.odb $(TOP)/6_final.odb
+	tclsh flow/check_route.tcl $(BUILD) hqs_slice hqs_top
+
+# Clock insertion delay and skew of both routed levels at both corners,
+# each corner in a session of its own; the top's report runs through the
+# slices' own
+.PHONY: clock-report
+clock-report: $(SLICE)/6_final.odb $(TOP)/6_final.odb
+	$(call lay_out,hqs_slice,flow/report_clocks.tcl,clocks_slow,HQS_CORNER=slow)
+	$(call lay_out,hqs_slice,flow/report_clocks.tcl,clocks_fast,HQS_CORNER=fast)
+	$(call lay_out,hqs_top,flow/report_clocks.tcl,clocks_slow,HQS_CORNER=slow)
+	$(call lay_out,hqs_top,flow/report_clocks.tcl,clocks_fast,HQS_CORNER=fast)
+	@cat $(SLICE)/hqs_slice_clocks_slow.txt $(SLICE)/hqs_slice_clocks_fast.txt $(TOP)/hqs_top_clocks_slow.txt $(TOP)/hqs_top_clocks_fast.txt
 
 # No build may name the withdrawn memory
 check-withdrawn: $(KIT)/lef.list
@@ -94,8 +158,8 @@ test-checks: $(KIT)/lef.list
 	@! tclsh flow/check_withdrawn.tcl $(KIT) tests/cases/withdrawn_memory.v
 	@echo "test-checks: the floorplan check must fail on tests/cases/slice_bad_floorplan.def"
 	@! $(call check,flow/check_floorplan.tcl,$(BUILD)/check_bad_floorplan.log,HQS_DESIGN=hqs_slice HQS_WORK=$(SLICE) HQS_DEF=tests/cases/slice_bad_floorplan.def)
-	@echo "test-checks: the slack check must fail on tests/cases/negative_slack.rpt"
-	@! tclsh flow/check_slack.tcl $(BUILD) tests/cases/negative_slack.rpt
+	@echo "test-checks: the routed design check must fail on tests/cases/route_bad"
+	@! tclsh flow/check_route.tcl $(BUILD) tests/cases/route_bad
 	@echo "test-checks: every check failed as it must"
 
 # Equivalence of each level's last netlist with the RTL, scan held off
@@ -107,10 +171,13 @@ $(SLICE)/3_place.v: $(SLICE)/3_place.odb flow/write_netlist.tcl
 $(TOP)/3_place.v: $(TOP)/3_place.odb flow/write_netlist.tcl
 	$(call lay_out,hqs_top,flow/write_netlist.tcl,write_netlist)
 
-equivalence-slice: $(SLICE)/3_place.v tools/equivalence.tcl
+$(SLICE)/6_final.v: $(SLICE)/6_final.odb
+$(TOP)/6_final.v: $(TOP)/6_final.odb
+
+equivalence-slice: $(SLICE)/6_final.v tools/equivalence.tcl
 	@start=$(now); $(call prove,hqs_slice,$(SLICE),$(SLICE_RTL)) && echo "equivalence hqs_slice $$(( $(now) - start )) s" >> $(BUILD)/times.txt
 
-equivalence-top: $(TOP)/3_place.v tools/equivalence.tcl
+equivalence-top: $(TOP)/6_final.v tools/equivalence.tcl
 	@start=$(now); $(call prove,hqs_top,$(TOP),$(RTL)) && echo "equivalence hqs_top $$(( $(now) - start )) s" >> $(BUILD)/times.txt
 
 clean-flow:
@@ -119,7 +186,7 @@ clean-flow:
 # Test command: the sign-off lock, the design and testbench checks of both
 # levels, and the project's own checks on bad inputs
 .PHONY: test lock function function-top function-slice
-test: lock function test-checks
+test: lock function test-checks reset-check test-reset-check
 
 lock:
 	signoff lock
@@ -132,3 +199,56 @@ function-top:
 
 function-slice:
 	signoff run signoff/hqs_slice.toml --only lock,design,bench
+
+# Reset check: the top's RTL from an unknown start through both resets
+.PHONY: reset-check test-reset-check
+reset-check:
+	@$(call reset_check,$(RTL),$(BUILD)/reset_check)
+
+# The reset check must fail on a unit with a control register left out of the reset
+test-reset-check:
+	@echo "test-reset-check: the reset check must fail on tests/cases/hqs_axi_slave_no_reset.sv"
+	@! $(call reset_check,$(filter-out rtl/hqs_axi_slave.sv,$(RTL)) tests/cases/hqs_axi_slave_no_reset.sv,$(BUILD)/reset_check_bad)
+	@echo "test-reset-check: failed as it must"
+
+# reset_check SOURCES FOLDER
+define reset_check
+	( mkdir -p $(2); \
+	  timeout 600 $(call simulate_rtl,hqs_reset_tb) $(1) $(wildcard tb/macros/*.sv) tb/hqs_reset_tb.sv \
+	  > $(2)/reset_check.log 2>&1; status=$$?; cat $(2)/reset_check.log; \
+	  [ $$status -eq 0 ] && grep -q "^RESET CHECK PASS" $(2)/reset_check.log )
+endef
+
+# Scan shift of a level's netlist through every chain; SCAN_SLICE_NETLIST is
+# also the slice of the top
+SCAN_SLICE_NETLIST ?= $(SLICE)/6_final.v
+SCAN_TOP_NETLIST   ?= $(TOP)/6_final.v
+.PHONY: scan-sim-slice scan-sim-top test-scan-sim
+scan-sim-slice: $(SCAN_SLICE_NETLIST)
+	@$(call scan_shift,hqs_slice,$(SCAN_SLICE_NETLIST),,$(BUILD)/scan_slice)
+
+scan-sim-top: $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST)
+	@$(call scan_shift,hqs_top,$(SCAN_TOP_NETLIST),--block-netlist $(SCAN_SLICE_NETLIST),$(BUILD)/scan_top)
+
+# The scan shift check must fail on a slice netlist with one chain cut
+test-scan-sim: $(SLICE)/6_final.v
+	@echo "test-scan-sim: the scan shift check must fail on a slice netlist with one chain cut"
+	@mkdir -p $(BUILD)/scan_cut
+	@sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(SLICE)/6_final.v > $(BUILD)/scan_cut/6_final.v
+	@! $(call scan_shift,hqs_slice,$(BUILD)/scan_cut/6_final.v,,$(BUILD)/scan_cut)
+	@echo "test-scan-sim: failed as it must"
+
+# scan_shift LEVEL NETLIST OPTIONS FOLDER
+define scan_shift
+	python3 tb/scan_shift.py --level $(1) --netlist $(2) $(3) --work $(4) --bench tb/hqs_scan_tb.sv \
+	  --cells $(FLOW_HOME)/platforms/asap7/verilog/stdcell --macros tb/macros \
+	  --simulator "$(call simulate_netlist,hqs_scan_tb)"
+endef
+
+# Coverage of all bench runs at both levels, by the sign-off command
+.PHONY: coverage
+coverage:
+	@status=0; \
+	signoff run signoff/hqs_top.toml --only coverage --out $(BUILD)/coverage_top || status=1; \
+	signoff run signoff/hqs_slice.toml --only coverage --out $(BUILD)/coverage_slice || status=1; \
+	exit $$status

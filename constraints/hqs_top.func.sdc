@@ -7,7 +7,7 @@ create_clock -name clk_core -period 870 [get_ports clk]
 
 # Configuration clock, made by the clock divider's gate from every other core
 # edge. The gate is found by its instance name under any divider instance.
-set cfg_gate [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R" *u_cfg_gate*]
+set cfg_gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *u_cfg_gate*]
 create_generated_clock -name clk_cfg -source [get_ports clk] -edges {1 2 5} \
     [get_pins -of_objects $cfg_gate -filter "direction == output"]
 

@@ -174,7 +174,8 @@ if {$design eq "hqs_slice"} {
     source flow/check_top.tcl
 }
 
-# Follow a net through repair buffers and inverters to the next scan input,
+# Follow a net through repair buffers and inverters (the kit's clock
+# inverters among them) to the next scan input,
 # or to the chain's output port
 proc chain_step {net port} {
     set pending [list $net]
@@ -199,7 +200,7 @@ proc chain_step {net port} {
                     fail "a chain forks at net [$net getName]"
                 }
                 set next $inst
-            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                         lappend pending [$out getNet]

@@ -21,7 +21,7 @@ if {$design eq "hqs_top"} {
     set blocks [list [list $slice_work/hqs_slice.lef $slice_work/hqs_slice]]
 }
 
-proc read_views {{corner slow}} {
+proc read_views {{corners slow}} {
     global kit blocks
     foreach lef [read_list $kit/lef.list] {
         read_lef $lef
@@ -29,11 +29,19 @@ proc read_views {{corner slow}} {
     foreach block $blocks {
         read_lef [lindex $block 0]
     }
-    foreach liberty [read_list $kit/liberty_$corner.list] {
-        read_liberty $liberty
+
+    # One corner, or several named in one session
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
     }
-    foreach block $blocks {
-        read_liberty [lindex $block 1]_$corner.lib
+    foreach corner $corners {
+        set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        foreach liberty [read_list $kit/liberty_$corner.list] {
+            read_liberty {*}$option $liberty
+        }
+        foreach block $blocks {
+            read_liberty {*}$option [lindex $block 1]_$corner.lib
+        }
     }
 
     # Keep out the kit's congested small cells, flops without a scan twin,

@@ -68,7 +68,9 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
     -halo_width_x $halo -halo_width_y $halo -row_min_width [expr {$channel + 0.01}]
 
 # Credit returns on the south edge under their slice, on M7, which runs
-# north over the slice to the strip
+# north over the slice to the strip. Each pin is one wire wide and on an
+# M7 track (offset 0.016 um, pitch 0.064 um), since M7 takes only the
+# widths of its width table and wires on its tracks.
 set pitch 1.28
 foreach inst $slices {
     regexp {(\d+)\D*$} [$inst getName] -> port
@@ -78,8 +80,9 @@ foreach inst $slices {
         lappend names mac_credit_data\[[expr {16 * $port + $bit}]\]
     }
     set x [expr {($left + $right) / 2 - $pitch * ([llength $names] - 1) / 2}]
+    set x [expr {0.016 + round(($x - 0.016) / 0.064) * 0.064}]
     foreach name $names {
-        place_pin -pin_name $name -layer M7 -location [list $x 0.5] -pin_size {0.064 1.0} -force_to_die_boundary
+        place_pin -pin_name $name -layer M7 -location [list $x 0.5] -pin_size {0.032 1.0} -force_to_die_boundary
         set x [expr {$x + $pitch}]
     }
 }

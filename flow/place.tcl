@@ -19,6 +19,9 @@ source flow/scan_groups.tcl
 source flow/scan_stitch.tcl
 save_stage 3_2_scan
 
+# Buffer every port, so that no port meets logic directly
+buffer_ports -inputs -outputs
+
 # Repair slew, load and setup on the placement
 estimate_parasitics -placement
 repair_design
@@ -33,6 +36,11 @@ detailed_placement
 # moves them by up to 65 um.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
+
+# Repair slew and load again. Setup repair takes out buffers on nets that
+# no timed path needs, such as the scan enable's tree, whose setup is left
+# to the shift mode.
+repair_design
 
 # Repair hold, which the ports' zero minimum delays and the short scan
 # hops miss by up to 8 ps even on ideal clocks

@@ -2,8 +2,29 @@
 
 if {$design eq "hqs_slice"} {
     set signal_layers M2-M6
+    set clock_layers M4-M6
     set place_density 0.62
 } else {
     set signal_layers M2-M7
+    set clock_layers M5-M7
     set place_density 0.45
 }
+
+# Clock tree
+set clock_estimate_layer M5
+set clock_root_cell BUFx24_ASAP7_75t_L
+set clock_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew 25
+set clock_memory_cell BUFx8_ASAP7_75t_L
+
+# Hold is repaired with both corners loaded, to a margin that covers the
+# difference between the flow's extraction and sign-off's
+set hold_margin 5
+
+# Global routing: the capacity kept back on each layer for pin access and
+# the detailed router's detours
+set route_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
+
+# The routed ECO repairs setup to a margin that covers the difference
+# between the flow's extraction and sign-off's
+set eco_setup_margin 10

@@ -3,7 +3,8 @@ design = "designs/hqs_slice.json"
 
 [files]
 synth = "build/hqs_slice/synth.v"
-def = "build/hqs_slice/3_place.def"
+def = "build/hqs_slice/6_final.def"
+gds = "build/hqs_slice/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -52,3 +53,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "constant_output"
+names = ["cmd_data[45]", "cmd_data[46]", "cmd_data[47]"]
+reason = "the port field of a dequeue command, which the top's command stage fills in from the slice's index; a slice drives it at 0"
+
+[[allow]]
+what = "unread_input"
+names = ["evt_data[27]", "evt_data[28]", "evt_data[29]"]
+reason = "the port field of a backlog record; the top's event router has already steered the record to its slice by that field"

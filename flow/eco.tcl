@@ -1,0 +1,83 @@
+# Timing ECO on the routed level
+
+source flow/common.tcl
+read_views {slow fast}
+read_db $work/5_3_route.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+source flow/settings.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# Time on extracted wires
+proc extract_and_time {name} {
+    global work platform
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $work/$name.spef
+    read_spef $work/$name.spef
+    set slacks {}
+    foreach kind {max min} {
+        with_output_to_variable text {report_worst_slack -$kind}
+        if {![regexp "worst slack $kind (\\S+)" $text -> slack] || ![string is double -strict $slack]} {
+            error "eco: no worst $kind slack in '$text'"
+        }
+        lappend slacks $slack
+    }
+    return $slacks
+}
+lassign [extract_and_time 5_4_eco_before] setup hold
+puts "flow: before the ECO, worst setup slack $setup, worst hold slack $hold"
+
+# Repair only where the routed design misses
+if {$setup < $eco_setup_margin || $hold < $hold_margin} {
+    # Note each cell's master and place, to find the nets that the repair touches
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    check_placement
+
+    # Take the wires off every net of a new, resized or moved cell
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "flow: the ECO touched [dict size $touched] nets"
+    global_route -end_incremental
+
+    # Fill the rows again and route the touched nets in detail
+    set fillers {}
+    foreach flavour {L SL R} {
+        foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+            lappend fillers ${cell}_ASAP7_75t_$flavour
+        }
+    }
+    filler_placement $fillers
+    global_connect
+    detailed_route -output_drc $work/5_4_eco_drc.rpt -bottom_routing_layer M2 \
+        -top_routing_layer [lindex [split $signal_layers -] 1]
+} else {
+    puts "flow: no ECO needed"
+}
+save_stage 5_4_eco

@@ -59,9 +59,9 @@ Open, each listed in `signoff/pending` with its figure:
   did not fit at all, so the sizing parameter is 128.
 
 Not started: clock trees, routing, GDS, extraction, the hand-off views, the
-whole sign-off run, coverage and RTL freeze. The scan shift simulation, the
-flat timing and the four-state reset check are not yet scripts of the
-project.
+whole sign-off run and RTL freeze. The flat timing is not yet a script of
+the project. The coverage check, like the mutant check, cannot be judged
+until every run passes.
 
 ## Using the repository
 
@@ -77,7 +77,10 @@ without the withdrawn `fakeram_256x128`.
 | `make test` | the test command: sign-off lock, design and testbench checks of both levels, and the project's own checks on bad inputs |
 | `make flow` | both levels from RTL through placement at full size, with the floorplan and withdrawn-memory checks |
 | `make equivalence` | proves each level's placed netlist equal to its RTL |
-| `make check-slack` | holds the placed slack to the open items in `signoff/pending` |
+| `make check-route` | holds router violations, unrouted nets and routed slack to the open items in `signoff/pending` |
+| `make coverage` | sign-off's coverage check of all testbench runs at both levels |
+| `make reset-check` | runs the top's RTL in four states from an unknown start through both resets and fails on an unknown or wrong control output |
+| `make scan-sim-slice`, `make scan-sim-top` | shifts a random pattern through every scan chain of a level's netlist (`SCAN_SLICE_NETLIST`, `SCAN_TOP_NETLIST`, placed by default) and compares each chain's length and inversion with the netlist |
 | `.ci/run` | everything that CI runs |
 
 The documents are in `doc/`: the specification, the interface (ports,
