@@ -1301,6 +1301,9 @@ module hqs_tb;
     longint stamp [2];
     longint stamp_cycle [2];
     longint count;
+    longint subscriber_count;
+    bit [63:0] subscriber_word;
+    int held;
     int second;
     int last_node;
     second = SUBSCRIBERS_PER_GROUP;
@@ -1349,21 +1352,43 @@ module hqs_tb;
     preset_node(1, SUBSCRIBERS + 2 * second + 1, 1000, 2000, 1'b0);
     preset_node(0, SUBSCRIBERS + 3, -300, -300, 1'b0);
 
-    // Disable and enable a session, then a group
-    note($sformatf("disabling session 2 of port 0 and group 1 (subscribers %0d and %0d) of port 1", second,
-                   second + 1));
+    // Disable and enable a session and a backlogged subscriber, then a group
+    note($sformatf("disabling session 2 and subscriber %0d of port 0 and group 1 (subscribers %0d and %0d) of port 1",
+                   second, second, second + 1));
+    for (int t = 2 * second; t < 2 * second + 2; t++) begin
+      add_packets(0, t, 0, 20, 64, 64);
+      add_packets(0, t, 1, 20, 64, 64);
+    end
     word = sb.ports[0].child_word[1];
     word[24] = 1'b0;
     set_child(0, 1, word);
+    subscriber_word = sb.ports[0].child_word[second];
+    subscriber_word[62] = 1'b0;
+    set_child(0, second, subscriber_word);
     set_group(1, 1, FAST_RATE, FAST_RATE, 1023, 1023, 1, 1'b0);
+    held = 0;
+    for (int c = 0; c < CLASSES; c++) begin
+      held += qm.queued(0, 2 * second, c) + qm.queued(0, 2 * second + 1, c);
+    end
+    note($sformatf("subscriber %0d of port 0 disabled with %0d packets queued", second, held));
+    if (held == 0) begin
+      sb.fail(cycle, $sformatf("subscriber %0d of port 0 had no backlog left when it was disabled", second));
+    end
     wait_cycles(300);
     count = sb.ports[0].session_commands[2];
+    subscriber_count = sb.ports[0].session_commands[2 * second] + sb.ports[0].session_commands[2 * second + 1];
     wait_cycles(300);
     if (sb.ports[0].session_commands[2] != count) begin
       sb.fail(cycle, "disabled session 2 of port 0 still served");
     end
+    if (sb.ports[0].session_commands[2 * second] + sb.ports[0].session_commands[2 * second + 1] != subscriber_count)
+    begin
+      sb.fail(cycle, $sformatf("disabled subscriber %0d of port 0 still served", second));
+    end
     word[24] = 1'b1;
     set_child(0, 1, word);
+    subscriber_word[62] = 1'b1;
+    set_child(0, second, subscriber_word);
     set_group(1, 1, FAST_RATE, FAST_RATE, 1023, 1023, 1, 1'b1);
 
     // Lower a rate in use
@@ -1445,6 +1470,8 @@ module hqs_tb;
     longint last_at;
     longint count;
     int node;
+    bit [31:0] low;
+    bit [31:0] high;
     fast = profile_word(FAST_RATE, FAST_RATE, 1023, 1023);
     for (int p = 0; p < 4; p++) begin
       set_profile(p, 0, fast);
@@ -1475,6 +1502,11 @@ module hqs_tb;
     add_packets(2, 0, 1, 4, 1, 1);
     add_packets(2, 1, 0, 24, 1500, 1500);
     preset_node(2, SUBSCRIBERS + 1, 65472, 65472, 1'b1);
+
+    // Port 2: the smallest rate and the longest packet, whose wait is held below 2^23 ticks
+    set_profile(2, 2, profile_word(1, 1, 0, 0));
+    set_child(2, 1, child_word(0, 2, 2, 1'b1, 1'b0, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+    add_packets(2, 2, 0, 1, 16383, 16383);
 
     // Port 3: the port shaper at 2 bytes a cycle
     set_port_shaper(3, 131072, 4);
@@ -1522,6 +1554,16 @@ module hqs_tb;
       sb.fail(cycle, "the dual-rate session got fewer than four excess commands");
     end
     finish_test(6'h0f, 3000);
+
+    // Check the slowest session was charged its one packet and never refilled
+    axi_read(slice_address(2, 'h4000 + 2 * (SUBSCRIBERS + 2)), low);
+    axi_read(slice_address(2, 'h4000 + 2 * (SUBSCRIBERS + 2) + 1), high);
+    note($sformatf("session 2 of port 2: %0d commands, tokens %0d and %0d", sb.ports[2].session_commands[2],
+                   $signed(low[17:0]), $signed({high[3:0], low[31:18]})));
+    if (sb.ports[2].session_commands[2] != 1 || $signed(low[17:0]) != -16383
+        || $signed({high[3:0], low[31:18]}) != -16383) begin
+      sb.fail(cycle, "session 2 of port 2, at a rate of 1, is not left at -16383 tokens after its one command");
+    end
   endtask
 
   // Excess shares by weight and the class draw
