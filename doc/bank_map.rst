@@ -6,7 +6,9 @@ instance sits in the netlist, which nodes it holds at which address, and the
 fields of its words. It is taken from the RTL of ``hqs_slice``, whose bank
 map is written in terms of ``SUBSCRIBERS`` (*S* below). All slices of the
 block are built with *S* = 128, and the figures below are for that size. The
-formulas hold up to *S* = 512, the most that the 256-word memories take.
+formulas hold up to *S* = 512, the most that the 256-word memories take,
+except the link memories, which take at most *S* = 256 because each bucket
+has a word of its own.
 
 Taken from the RTL of the commit given in the README.
 
@@ -39,18 +41,22 @@ node, numbered node x 2 + bucket (0 committed, 1 peak).
      - 9 bits, 10 bits (log2 *S* + 2 and + 3)
    * - wheel entries in use
      - 768
-   * - addresses used in each node-state bank, link memory and child list
+   * - addresses used in each node-state bank and child list
      - 0 to 63
+   * - addresses used in each link memory
+     - 0 to 63 and 128 to 191
 
 Node-state banks
 ----------------
 
 Node state is six banks of 256 words. A bank is a low macro and a high macro
-at the same address, and its link memory sits beside it at the same address.
-Subscriber *s* is in bank *s*\ [0] at address *s* >> 1. Session *t* is in bank
-2 + *t*\ [1:0] at address *t* >> 2. Subscriber *s* and both of its sessions
-therefore share one address in three different banks, so a decision reads all
-three nodes in one cycle.
+at the same address, and its link memory sits beside it. Subscriber *s* is
+in bank *s*\ [0] at address *s* >> 1. Session *t* is in bank 2 + *t*\ [1:0]
+at address *t* >> 2. Subscriber *s* and both of its sessions therefore share
+one address in three different banks, so a decision reads all three nodes in
+one cycle. A node's committed link word is at the node's address in its own
+bank's link memory, and its peak link word at 128 plus that address in the
+link memory of the other bank of the pair (0 and 1, 2 and 3, 4 and 5).
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +64,8 @@ three nodes in one cycle.
 
    * - Bank
      - Low and high macro (``fakeram_256x64``)
-     - Link memory (``fakeram7_256x34``)
+     - Link memory (``fakeram7_256x34``), committed words at *a*, peak words
+       of the paired bank at 128 + *a*
      - Nodes at address *a* (0 to *S* / 2 - 1)
    * - 0
      - ``u_node_state.u_low_0.u_macro``, ``u_node_state.u_high_0.u_macro``
@@ -150,24 +157,29 @@ A head length is valid only while the class's backlog bit (in flops) is set.
 Link word
 ~~~~~~~~~
 
-The link word of a node holds one list entry for each bucket, the committed
-entry in bits [16:0] and the peak entry in bits [33:17].
+Each bucket has its own link word, written whole when the bucket is parked.
 
 .. list-table::
    :header-rows: 1
    :widths: 15 85
 
-   * - Entry bits
+   * - Bits
      - Field
    * - [11:0]
      - next entry in the slot's list (node x 2 + bucket). At *S* = 128 the
-       entry fills bits [9:0], bits [11:10] are 0, and 0x3FF (all ones in
-       the entry's width) ends the list.
-   * - [12]
-     - parked, set while the entry is in a list
-   * - [16:13]
+       entry fills bits [9:0] and bits [11:10] are 0.
+   * - [15:12]
      - wake fraction, the four bits of the wake tick below the slot's
        resolution
+   * - [26:16]
+     - link memory [26:24] and address [23:16] of the next entry's link word
+   * - [27]
+     - last, the entry ends its list and bits [26:0] hold no next entry
+   * - [33:28]
+     - 0
+
+Whether an entry is in a list is kept in flops in the wheel (two parked bits
+a node), not in the link word.
 
 Who uses the banks
 ~~~~~~~~~~~~~~~~~~
@@ -196,8 +208,9 @@ Who uses the banks
      - as a decision, one session and its subscriber, without a command
      - one decision slot every 65,536 cycles
    * - Park and walk
-     - link memory only
-     - one operation a cycle in the wheel's pipeline
+     - link memories only
+     - a link write two cycles after each park's slot swap, and one read an
+       entry for each of the two walkers, writes first
    * - Sweep after ``rst_n``
      - all low macros, subscriber high macros, all link and slot memories
      - 256 cycles, one address a cycle, all 256 addresses
@@ -236,11 +249,9 @@ sit in different macros.
      - Field
    * - [11:0]
      - list head entry, in the entry's width as in the link word
-   * - [23:12]
-     - number of entries pushed
-   * - [24]
+   * - [12]
      - valid, the list is not empty
-   * - [33:25]
+   * - [33:13]
      - 0
 
 A fine slot covers one tick, a medium slot 256 ticks and a coarse slot

@@ -50,10 +50,12 @@ of sign-off until the design passes it.
        subscriber, four accesses of one slot macro in two cycles.
      - high
      - The 768 slot words are interleaved over three macros and parks go
-       through a queue. The wheel as built takes one memory operation a
-       cycle, so this case runs below full rate (row 30).
+       through a queue. A park swaps its slot word in one access (the old
+       head comes out as the new one goes in), so parks into one slot follow
+       each other without a read. This case still runs below full rate (row
+       30).
      - ``test=park_heavy``
-     - test in place, fails: 7.02 cycles per decision against 2.0
+     - test in place, fails: 2.388 cycles per decision against 2.0
    * - 4
      - Decisions on the nodes of one bank keep its low macro busy in every
        cycle, so a walk that reads node state never progresses.
@@ -179,8 +181,8 @@ of sign-off until the design passes it.
        empties its peak bucket, whose wait is 12 us. With one link per node
        it can only be parked once, so the peak bucket wakes 1.2 ms late.
      - high
-     - Each node has two list entries, one per bucket, with two links and
-       two parked flags in its link word. Each entry wakes only its
+     - Each node has two list entries, one per bucket, each with a link
+       word of its own and a parked bit in flops. Each entry wakes only its
        bucket.
      - ``test=dual_rate``
      - test in place, passes
@@ -291,12 +293,15 @@ of sign-off until the design passes it.
        wheel operation a cycle. The park queue overflows.
      - high
      - ``req_ready`` also waits for room in the park queue, so no park is
-       lost. The decision rate falls in this case, and the plan's claim of
-       full rate with parks on every decision (row 3) does not hold. A wheel
-       with one entry per node or a second operation pipeline would be
-       needed.
+       lost. Parks and walks now use separate accesses: a park swaps its
+       slot word and writes its own link word without a read, up to three a
+       cycle, and two walkers each take one entry a cycle, with two wakes a
+       cycle into the eligibility unit. The wheel keeps up, but its wakes
+       come 17 to 20 cycles after their tick on average, every record of
+       the run's 64 sessions misses the intake's buffer, and some decisions
+       draw no class, so the plan's full rate (row 3) still does not hold.
      - ``test=park_heavy``
-     - test in place, fails: 7.02 cycles per decision, no park lost
+     - test in place, fails: 2.388 cycles per decision, no park lost
    * - 31
      - The excess session needs the subscriber's turn before the session's
        profile read, and a session's weight is known only from the child

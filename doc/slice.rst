@@ -40,7 +40,7 @@ Units
    * - ``u_wheel``
      - ``hqs_wheel``
      - park queue, wake-time arithmetic (``hqs_wake_time``), slot and link
-       memories, slot walks
+       memories, parked bits, slot walk and two list walkers
    * - ``u_event_intake``
      - ``hqs_event_intake``
      - record queue, head-length writes, the head-word buffer
@@ -74,8 +74,9 @@ every unit registers what it needs later.
      - session high words (head lengths)
      - as the low word
    * - ``u_wheel.u_link_0`` to ``u_link_5``
-     - link words, one per node
-     - same bank and address as the node's state
+     - link words, one per bucket
+     - committed bucket: the node's bank and address; peak bucket: the other
+       bank of the pair at 128 + the node's address
    * - ``u_wheel.u_slot_0`` to ``u_slot_2``
      - the 768 slot words
      - slot word *g* = 256 x level + slot in macro *g* mod 3 at *g* / 3
@@ -362,7 +363,7 @@ both sessions of a subscriber sit at one position.
    * - session committed and peak open
      - 512
      - 1
-     - wakes (any cycle) and the node port
+     - wakes (up to two a cycle, in any cycle) and the node port
    * - subscriber committed and peak open
      - 256
      - 1
@@ -392,8 +393,11 @@ and the session choice read open bits only in phase-0 cycles, so the held
 write is seen by the same decisions as an immediate one. To keep the result
 exact, a bucket that the update of the same cycle closed is not reopened by
 the held write, and a wake in the cycle of the held write wins over its
-clear. If you change the phases of the decision pipeline, check these two
-rules first.
+clear. A decision that found its node disabled in the old child word closes
+nothing when a child-list write of the same subscriber is two or four cycles
+behind it, because its close would land after that write's open bits and
+undo them. If you change the phases of the decision pipeline, check these
+three rules first.
 
 The first committed search stage works on blocks of 16 subscribers (32
 sessions). It takes the lowest subscriber with an eligible session and then
@@ -459,24 +463,26 @@ Subscriber high word:
 Session high word: the head length of class *c* in bits [14c+13:14c], bits
 [63:56] 0.
 
-Link word (34 bits), one entry per bucket, committed in [16:0] and peak in
-[33:17]:
+Link word (34 bits), one word per bucket, written whole:
 
 .. list-table::
    :header-rows: 1
 
-   * - Entry bits
+   * - Bits
      - Field
    * - [11:0]
-     - next entry in the slot's list: node index x 2 + bucket; all ones ends
-       the list
-   * - [12]
-     - parked: the entry is in a list
-   * - [16:13]
+     - next entry in the slot's list: node index x 2 + bucket
+   * - [15:12]
      - wake fraction, the four bits of the wake tick below the slot's
        resolution
+   * - [26:16]
+     - bank [26:24] and address [23:16] of the next entry's link word
+   * - [27]
+     - last: the entry ends the list, and [26:0] hold no next entry
+   * - [33:28]
+     - 0
 
-Slot word (34 bits): [11:0] list head, [23:12] count, [24] valid, [33:25] 0.
+Slot word (34 bits): [11:0] list head, [12] valid, [33:13] 0.
 
 Timing wheel
 ------------
@@ -512,74 +518,104 @@ each entry into the medium slot given by its fraction (rounded up to the end
 of that 4,096-tick range). At a tick whose low 8 bits are 0 it walks the
 medium slot and moves each entry into the fine slot given by its fraction
 (rounded up to the end of its 16-tick range). Then it walks the fine slot and
-reopens each entry's bucket. A park is placed relative to the walked tick:
-into the fine slot when the wake is less than 256 ticks ahead, into the
-medium slot when it lies in one of the next 255 medium slots, else into the
-coarse slot. A wake that is already due reopens the bucket at once. An entry
-is therefore always placed into a slot later than the one being walked.
+reopens each entry's bucket. A park is placed relative to the next tick to
+walk, whose fine slot has not been emptied yet: into the fine slot when the
+wake is less than 256 ticks ahead of it, into the medium slot when it lies
+in one of the next 255 medium slots, else into the coarse slot. A wake
+before that tick is already due and reopens the bucket at once. An entry is
+therefore always placed into a slot that the walk has still to empty.
 
 A wake is late by at most 1/32 of the wait from the rate rounding, 1/15 from
-the fractions, one tick from whole ticks, and whatever backlog the walk has.
-Together that is below 1/8 of the wait plus one tick while the walk keeps up
-with the tick counter.
+the fractions and one tick from whole ticks, together below 1/8 of the wait
+plus one tick. The walk of its list (one entry a cycle) and whatever backlog
+the walk has come on top.
 
-Memory operations go through one pipeline, one operation a cycle: read in
-the first stage, merge in the second, write in the third. The merge takes the
-word that the third stage writes in the same cycle, else the word it wrote in
-the cycle before, when the address matches. An operation is held for a cycle
-when it would read another word of a macro that the third stage writes. One
-that wants the very word being written skips the read and takes it from the
-merge, so pushes into one slot, and the two entries of one node, follow each
-other in consecutive cycles. The walk has priority over reparks, and reparks
-over new parks.
+Each bucket has a link word of its own, so a park writes its word whole
+and never reads the other bucket's entry. The committed bucket's word sits in
+its node's link bank at the node's address, and the peak bucket's word in the
+other bank of the pair (0 and 1, 2 and 3, 4 and 5) at 128 plus the node's
+address, so the two words of one node can be written in one cycle. The
+address keeps 7 bits of node address, which holds at most 256 subscribers
+(a build with more fails at elaboration). Whether an entry is in a list is
+kept in flops, two parked bits a node (768 at ``SUBSCRIBERS`` = 128). A park
+sets its bit, the walk clears it when it wakes the entry, and a park of a
+bucket whose bit is set is dropped, because its list will wake it.
+
+The wheel uses its memories through three kinds of access, each of which
+takes one macro for one cycle:
 
 .. list-table::
    :header-rows: 1
 
-   * - Operation
-     - Reads
-     - Writes
-   * - park an entry
-     - slot word, link word
-     - slot word (new head, count + 1), link word (next, parked, fraction)
-   * - start a slot walk
-     - slot word
-     - slot word (valid 0)
-   * - walk a fine entry
-     - link word
-     - link word (parked 0); reopens the bucket
-   * - walk a medium or coarse entry
-     - link word
-     - none; the entry goes to the repark queue
+   * - Access
+     - Macro
+     - Use
+   * - slot swap
+     - slot
+     - writes a new slot word and reads the old one in the same access: a
+       park makes its entry the head, and the walk empties the slot
+   * - link write
+     - link
+     - writes a parked entry's link word, two cycles after its slot swap,
+       with the old head (from the swap's read data) as the next entry
+   * - link read
+     - link
+     - a walker reads the link word of the entry it wakes or moves
 
-A park of an entry whose parked bit is set is dropped, because its list will
-wake it. Walks take two cycles an entry, since the next entry comes from the
-link word just read, and parks fill the cycles between.
+Because the old head comes out of the same access that writes the new one,
+parks into one slot follow each other in consecutive cycles without any
+forwarding. When both buckets of a node go to one slot, a single swap makes
+the peak entry the head and its link word points to the committed entry.
+
+Each cycle the wheel issues, in this order, the slot walk's swap, one
+repark, and the buckets of the park queue's head. Each of these needs a slot
+macro that no earlier access of the cycle uses, and the link writes that
+follow two cycles later need banks that differ. A link write wins over a
+walker's read of its bank. A walker reads an entry at the earliest three
+cycles after the swap that linked it, after its link word has been written,
+so no read meets a word in flight. A park that is already due (its wake tick
+is before the next tick to walk) takes no memory. Its wake goes through a
+two-entry queue.
+
+The slot walk takes the ticks up to ``now`` in order. At a tick whose low 16
+bits are 0 it first swaps out the coarse slot, and at a tick whose low 8 bits
+are 0 the medium slot, and in both cases waits until that list has been
+walked and every entry reparked before the next level. Then it swaps out the
+fine slot, which moves the next tick to walk on by one. A swap waits for a
+free walker, which takes the list in the next cycle. There are two walkers,
+so the fine list of one tick can still be walked while the next tick's list
+starts.
+
+A link word carries the next entry, the bank and address of that entry's
+link word and a last bit, so a walker issues the read of the next entry in
+the cycle in which the word arrives, without placing the entry itself. Each
+walker therefore takes one entry a cycle while its banks are free. A fine
+entry wakes its bucket in the cycle after its read and clears its parked
+bit. Walker 0 uses wake port 0 and walker 1 port 1, and a due park takes
+the port that no walker uses, so the eligibility unit takes up to two wakes
+a cycle. A medium or coarse entry goes to the 4-entry repark queue, and its
+walker waits while that queue lacks room.
 
 The wake ticks are computed in three stages on the way into the park queue.
 The park queue holds 24 node parks (each with a wake tick for both buckets)
-plus a head register, in which the slots of all three levels and the link
-word of the head are placed before it issues. The queue is a ring with read
-and write positions, so an issue loads only the head register. The repark
-queue holds 4 entries. Requests are held off (``req_ready`` low) while the
-park queue and its head hold more than 5. That leaves room for 19 parks: two
-for each of the four decisions in flight, the new request and the three slots
-that hold parks back, and three in the wake stages. A park that still finds no room is lost,
-its bucket stays closed until a ``NODE`` or ``CHILD`` write, and
-``SLICE_STATUS``\ [1] is set; no run has set it.
+plus a head register, in which the slots of all three levels and both link
+words of the head are placed before it issues. The queue is a ring with read
+and write positions, so an issue loads only the head register. Requests are
+held off (``req_ready`` low) while the park queue and its head hold more
+than 5. That leaves room for 19 parks: two for each of the four decisions in
+flight, the new request and the three slots that hold parks back, and three
+in the wake stages. A park that still finds no room is lost, its bucket
+stays closed until a ``NODE`` or ``CHILD`` write, and ``SLICE_STATUS``\ [1]
+is set; no run has set it. The slots of the walked tick are placed one cycle
+ahead, so the division by three stays off the issue path.
 
-While three or more parks wait, the park queue issues ahead of the walk, and
-the walk takes the cycles left over. A walk that always came first filled
-the park queue while a full slot came due, and the request throttle then cost
-the burst run 33 request slots. The slots of the walked tick are placed one
-cycle ahead, so the division by three stays off the issue path.
-
-The wheel takes one memory operation a cycle. With one-packet buckets on
-every node (the park-heavy run) each decision closes both buckets of its
-session and its subscriber, which costs four parks and four walk reads, more
-than the two cycles of a decision hold. That run gives 7.7 to 7.9 cycles per
-command; holding two cycles would need a wheel with one entry per node or a
-second operation pipeline.
+With one-packet buckets on every node (the park-heavy run, seed 1) the wheel
+takes about 1.1 parks and 1.1 wakes a cycle. The single read, merge and
+write pipeline that it replaces woke 0.34 buckets a cycle in that run and
+fell 21 ticks behind the tick counter. A tick's fine list is walked one
+entry a cycle from the fourth cycle of the tick, less the cycles in which a
+park writes the walker's bank, so a wake comes on average 17 to 20 cycles
+after its tick begins, and at most 45.
 
 Event intake
 ------------
@@ -587,7 +623,7 @@ Event intake
 Records enter a 4-entry queue; ``evt_ready`` is low only while the queue is
 full, in reset or in the sweep. Records of another kind than 0 and sessions
 beyond the slice are dropped. For the record at the head, the intake looks
-the session up in a 16-entry buffer of session high words. On a hit it writes
+the session up in a 32-entry buffer of session high words. On a hit it writes
 the new length into the word, writes the word to the session's high macro in
 the first free cycle and sets the backlog bit at the same edge, so a decision
 that sees the bit reads the new length. On a miss it reads the high word and
@@ -602,9 +638,17 @@ unless the session is already there. The buffer is written through by every
 record, so an entry is always current, and two records for one session see
 each other. With all traffic in one session bank the bank's high macro is
 read by a decision every two cycles, and the record that follows each
-dequeue hits the buffer and needs only the write in the free cycle. Sixteen
-entries cover the sessions of the last 16 decisions, 32 cycles, against the
+dequeue hits the buffer and needs only the write in the free cycle. The
+buffer covers the sessions of the last 32 decisions, 64 cycles, against the
 record loop of about 18 cycles plus the queue manager's latency.
+
+A miss takes both of the intake's accesses for a record, so when most
+records miss, the intake runs at the decision rate with no margin, and a
+bank conflict holds records back. Their later arrival makes further records
+miss, and the record queue and the queue manager back up. This happens when
+many sessions become eligible at once: in the burst run, 32 woken sessions
+join 8 unshaped ones. With 16 entries 84 of the 265 records in the measured
+window missed, and with 32 entries 1 of 304.
 
 Configuration
 -------------
@@ -716,9 +760,32 @@ Changes to the plan
      - Charges in flight deepened the debt of a bucket already parked for
        the first charge, so it woke early and the next decision was declined
        (29 declines through the burst).
-   * - Parks issue ahead of the walk while three or more wait.
-     - A long walk filled the park queue and the request throttle cost 33
-       request slots through the burst.
+   * - Parks swap their slot word and write their own link word without a
+       read, in up to three lanes a cycle. The parked bits are in flops.
+       Two walkers take one entry a cycle each, and the eligibility unit
+       takes two wakes a cycle.
+     - One read, merge and write pipeline served every park and walk entry.
+       In the park-heavy run it woke 0.34 buckets a cycle, fell 21 ticks
+       behind the tick counter, and the decisions found few eligible
+       sessions (7.14 cycles per decision). With the walk first, a long walk
+       had also filled the park queue and cost the burst run 33 request
+       slots.
+   * - The intake's buffer holds 32 session high words.
+     - With wakes on time, the 32 sessions parked in the burst run became
+       eligible within about 100 cycles and joined the 8 unshaped ones.
+       Records for 40 sessions missed the 16-entry buffer, the record queue
+       backed up and the unshaped sessions ran out of backlogged classes
+       (2.157 cycles per decision through the burst). A behavioural wheel
+       outside the repository that woke every bucket at its tick gave 2.149
+       with one wake a cycle and 2.207 with two.
+   * - A decision that finds its node disabled in the child word leaves the
+       close to a child-list write of the same subscriber two or four cycles
+       behind it.
+     - An excess decision chose a disabled session just before the write
+       that enabled it again. Its close came one cycle after the write had
+       set the open bits, so the session stayed closed with no wheel entry
+       and was never served again (``cfg_traffic`` run on the simulator
+       built from Verilator, and seed 6 on the four-state simulator).
    * - An intake miss writes the merged word in the cycle after its read.
      - Misses took three cycles, so records for more than 16 sessions could
        not keep up with one decision every two cycles (park-heavy run).
@@ -856,3 +923,67 @@ multiply of cycle 5, and through the group update. With the deficit round
 robin and search changes the same estimate at 128 gives 64,618 cells, 11,391
 of them registers (the eligibility unit 892 cells more), and misses the clock
 by 62 ps, with its latest path still in the wheel.
+
+The wheel of this section (slot swaps, a link word per bucket, two walkers
+and two wakes a cycle), the 32-entry intake buffer and the decision's
+disable rule give these results on the block's testbench under the sign-off
+command (seed 1, simulator built from Verilator):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before
+     - After
+   * - park_heavy
+     - fail: 7.018 cycles per decision
+     - fail: 2.388, no park refused
+   * - burst
+     - pass: 2.000 (2.207 before the wake)
+     - pass: 2.000 (2.087 before the wake)
+   * - workload
+     - fail: 2.008
+     - fail: 2.008
+   * - one_bank, latency, single_packet
+     - pass: 2.000, 12 cycles, 30.0, 2.974 and 2.000
+     - pass: the same figures
+   * - dual_rate, weights, core_reset, cfg_reset, backpressure, cfg_traffic
+     - pass
+     - pass
+
+On the four-state simulator, seeds 1 to 6, park_heavy gives 2.326 to 2.446
+and burst 2.000 in every seed. Three causes keep park_heavy above 2.0, found
+on that simulator with seed 1 by replacing one unit at a time with a model
+outside the repository:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - park_heavy
+   * - this wheel
+     - 2.439
+   * - this wheel, intake misses taking one access (the model writes the
+       other classes' lengths as 0, which holds in this run only)
+     - 2.273
+   * - a wheel that wakes every bucket at its tick, two wakes a cycle
+     - 2.192
+   * - the same wheel with one wake a cycle
+     - 2.963
+   * - the same wheel, one-access misses
+     - 2.094
+
+The wheel's share is the lateness of its wakes (17 to 20 cycles on average):
+the model wheel woken one, two and three ticks late gives 2.292, 2.462 and
+2.667. The intake's share comes from the 64 sessions of the run, more than
+its buffer holds, so every record misses and takes two accesses. What
+remains with both replaced is in the decisions. With the model wheel about
+6% of them draw no class, because the search picked the session just chosen,
+and 2% find a deficit at 0 in the excess pass (11 to 15% and about 4% with
+this wheel).
+
+The slice then synthesizes to 68,810 cells, 13,527 of them registers, area
+23,842.7 um2 (58,480, 11,720 and 22,351.4 before), and places at 75% with a
+worst slack of +29.72 ps (+53.08 before) and -8.49 ps on the global-route
+estimate (-11.72 before). The latest paths at placement are the wake-time
+multiply and the refill, not the walkers.

@@ -161,30 +161,31 @@ queue. The decision does not wait for the park. The wake tick is
 rounded up and computed with the rate rounded down to its six leading bits,
 so a node never wakes early. The rate rounding adds at most 1/32 of the wait,
 the slot resolution at most 1/16 and whole ticks one tick, so a node wakes at
-most 1/8 of its wait plus one tick late while the walk keeps up. Waits are
+most 1/8 of its wait plus one tick late, plus the walk of its slot's list,
+while the walk keeps up. Waits are
 held below 2^23 ticks. A bucket that wakes still in debt is found short by
 the next decision, which is declined and parks it again. The refill when the
 node is next read is exact.
 
 The wheel has three resolutions of 256 slots (fine, medium, coarse). Each
-node has two list entries, one per bucket, each with its own link and parked
-flag in the node's link word. An entry wakes only its bucket, so a session
+node has two list entries, one per bucket, each with a link word of its own
+and a parked flag in flops. An entry wakes only its bucket, so a session
 that empties its committed bucket (a 1.2 ms wait at 10 Mb/s for 1,500 bytes)
 and then its peak bucket (12 us at 1 Gb/s) is woken for excess service after
 12 us. The slot resolutions, the slot and link word formats, and the walk are
 given in *Port slice micro-architecture*, *Timing wheel*.
 
 Walks read only the link memories, not the node-state banks, so a walk
-cannot be starved by decisions. A walk takes two cycles an entry, since the
-next entry comes from the link word just read, and a slot holding both
-entries of every node (768 as built) takes about 1,540 cycles. Parks wait in
-a park queue of 24 nodes. The walk has priority over parks until three or
-more parks wait, and then the parks go first. When more than five parks are
-held the slice lowers ``req_ready``, so a burst of parks during a long walk
-lowers the decision rate rather than losing a park. The wheel performs one
-memory operation a cycle, so a decision that closes both buckets of its
-session and of its subscriber (four parks) cannot be followed at full rate
-(section *Decision rate*).
+cannot be starved by decisions. A park swaps its slot word in one access,
+taking out the old head as it writes the new one, and writes its own link
+word two cycles later without a read, so up to three parks issue a cycle.
+Two walkers each take one entry a cycle, since a link word carries where the
+next entry's word is, and the slice takes two wakes a cycle. A slot holding
+both entries of every node (768 as built) takes at least 768 cycles, since
+its one walker takes an entry a cycle. Parks wait
+in a park queue of 24 nodes. When more than five parks are held the slice
+lowers ``req_ready``, so a burst of parks lowers the decision rate rather
+than losing a park.
 
 Field widths
 ------------
@@ -302,8 +303,8 @@ Memories
    * - Wheel links
      - 6
      - ``fakeram7_256x34``
-     - one beside each node-state bank, one link word per node
-     - 64 of 256 in each macro
+     - one beside each node-state bank, one link word per bucket
+     - 128 of 256 in each macro
    * - Wheel slots
      - 3
      - ``fakeram7_256x34``
@@ -599,17 +600,19 @@ resource is needed more often than that in ordinary traffic:
 - Profile memory: two reads a decision (the subscriber's and the session's
   profile), so at full rate it is busy in every cycle. Configuration accesses
   to it take decision slots.
-- Link and slot memories: decisions do not use them. Parks and walks share
-  them at one operation a cycle, and the park queue absorbs bursts of parks.
-  Each node that closes both buckets needs two parks and, later, two walk
-  reads, so a run in which every decision closes both buckets of a session
-  and of its subscriber needs eight operations every two cycles. That case
-  cannot run at full rate, and the slice holds off requests rather than
-  lose a park.
+- Link and slot memories: decisions do not use them. A park takes one slot
+  swap and one link write, and a woken entry one link read. A run in which
+  every decision closes both buckets of a session and of its subscriber
+  needs about three parks and three wakes every two cycles, which the three
+  slot macros, six link memories and two walkers carry, and the park queue
+  absorbs bursts of parks. The slice holds off requests rather than lose a
+  park.
 - High macros: events use the cycles that decisions leave free. A buffer of
-  the high words read by recent decisions lets the record that follows a
-  dequeue write without reading, so traffic in one session bank needs two
-  accesses every two cycles, not three.
+  the high words read by the last 32 decisions lets the record that follows
+  a dequeue write without reading, so traffic in one session bank needs two
+  accesses every two cycles, not three. A record of a session that has left
+  the buffer reads first, so with more sessions in turn than the buffer
+  holds every record takes two accesses and the intake has no margin.
 - Command lanes: three lanes of one word a cycle carry 3 x 1.15 G = 3.45 G
   commands a second, and six slices issue 6 x 575 M = 3.45 G. The lanes carry
   the six slices exactly, with no slack, so a lane held by ``qm_cmd_ready``
@@ -620,13 +623,17 @@ resource is needed more often than that in ordinary traffic:
 
 The slice as built falls short of the rate in two cases, both open items of
 sign-off. With one-packet buckets on every node the ``park_heavy`` run gives
-7.02 cycles per decision, the limit of one wheel operation a cycle. In the
-sustained ``workload`` run the worst slice gives 2.008 (three slices give
+2.388 cycles per decision. Its wakes come 17 to 20 cycles after their tick
+on average, each record of its 64 sessions misses the intake's buffer and
+takes two accesses, and some decisions find only the session just chosen
+and draw nothing (*Port slice micro-architecture*, *What was checked*). In
+the sustained ``workload`` run the worst slice gives 2.008 (three slices give
 2.000). The search now leaves out a session whose last backlogged class the
 decision in flight has just drawn, but near the end of the window a session
 with one class left can only be found again by the next decision, which
 then draws nothing.
-The ``burst`` and ``one_bank`` runs hold 2.000 (commit 64df772).
+The ``burst`` and ``one_bank`` runs hold 2.000 (commit 64df772, and with the
+wheel and intake buffer of *Port slice micro-architecture*).
 
 Power and IR drop
 -----------------

@@ -869,6 +869,16 @@ module hqs_decision #(
   assign subscriber_rate_present = {subscriber_profile_6[43:22] != 22'd0, subscriber_profile_6[21:0] != 22'd0};
   assign session_rate_present = {session_profile_6[43:22] != 22'd0, session_profile_6[21:0] != 22'd0};
 
+  // A child-list write of the same subscriber two or four cycles behind sets
+  // the open bits from its new word around this write-back. Leave the close
+  // of a disable seen in the old word to it, because a close after its set
+  // would keep a node that it enables closed with no wheel entry.
+  logic child_rewrite;
+
+  assign child_rewrite = (stage_4.slot && (stage_4.kind == KIND_CHILD) && stage_4.write
+                          && (stage_4.subscriber == stage_6.subscriber))
+    || (stage_2.slot && (stage_2.kind == KIND_CHILD) && stage_2.write && (stage_2.subscriber == stage_6.subscriber));
+
   always_comb begin
     subscriber_close = '0;
     session_close = '0;
@@ -878,10 +888,10 @@ module hqs_decision #(
     session_open = '0;
     if (stage_6.decision && !stage_6.refresh) begin
       if (!subscriber_enabled) begin
-        subscriber_close = 2'b11;
+        subscriber_close = child_rewrite ? 2'b00 : 2'b11;
       end
       else if (!session_enabled) begin
-        session_close = 2'b11;
+        session_close = child_rewrite ? 2'b00 : 2'b11;
       end
       else if (charge_enable) begin
         subscriber_close = subscriber_short_after & buckets;

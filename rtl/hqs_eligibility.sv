@@ -63,10 +63,10 @@ module hqs_eligibility #(
   input  logic [1:0]                 update_session_set,
   input  logic [1:0]                 update_session_clear,
 
-  // wake from the wheel
-  input  logic                       wake_valid,
-  input  logic [NODE_BITS-1:0]       wake_node,
-  input  logic                       wake_peak,
+  // wakes from the wheel, two a cycle
+  input  logic [1:0]                 wake_valid,
+  input  logic [1:0][NODE_BITS-1:0]  wake_node,
+  input  logic [1:0]                 wake_peak,
 
   // child word seen by a slot
   input  logic                       child_valid,
@@ -369,20 +369,23 @@ module hqs_eligibility #(
   end
 
   // Open bits; closing wins over opening
-  logic                       wake_on_subscriber;
-  logic [SESSION_BITS-1:0]    wake_session;
-  logic [SUBSCRIBER_BITS-1:0] wake_position;
-  logic [SUBSCRIBERS-1:0]     wake_lines;
-  logic [SUBSCRIBERS-1:0]     child_lines;
-  logic                       child_opens;
+  logic [1:0]                       wake_on_subscriber;
+  logic [1:0][SESSION_BITS-1:0]     wake_session;
+  logic [1:0][SUBSCRIBER_BITS-1:0]  wake_position;
+  logic [1:0][SUBSCRIBERS-1:0]      wake_lines;
+  logic [SUBSCRIBERS-1:0]           child_lines;
+  logic                             child_opens;
 
-  assign wake_on_subscriber = wake_node < NODE_BITS'(SUBSCRIBERS);
-  assign wake_session = SESSION_BITS'(wake_node - NODE_BITS'(SUBSCRIBERS));
-  assign wake_position = wake_on_subscriber ? wake_node[SUBSCRIBER_BITS-1:0] : wake_session[SESSION_BITS-1:1];
+  for (genvar port = 0; port < 2; port++) begin : g_wake
+    assign wake_on_subscriber[port] = wake_node[port] < NODE_BITS'(SUBSCRIBERS);
+    assign wake_session[port] = SESSION_BITS'(wake_node[port] - NODE_BITS'(SUBSCRIBERS));
+    assign wake_position[port] = wake_on_subscriber[port] ? wake_node[port][SUBSCRIBER_BITS-1:0]
+      : wake_session[port][SESSION_BITS-1:1];
+    assign wake_lines[port] = spread(ROWS'(1) << wake_position[port][SUBSCRIBER_BITS-1:5],
+                                     32'd1 << wake_position[port][4:0]);
+  end
+
   assign child_opens = child_valid && child_write;
-
-  assign wake_lines = spread(ROWS'(1) << wake_position[SUBSCRIBER_BITS-1:5],
-                             32'd1 << wake_position[4:0]);
   assign child_lines = spread(rst_n ? ROWS'(1) << child_subscriber[SUBSCRIBER_BITS-1:5] : '1,
                               rst_n ? 32'd1 << child_subscriber[4:0] : '1);
 
@@ -451,56 +454,70 @@ module hqs_eligibility #(
 
   // Child control bits: [14] subscriber enable, [13:10] and [9:6] session
   // weights, [5:2] subscriber weight, [1:0] session enables
-  logic [1:0] subscriber_wake;
-  logic [1:0] subscriber_set;
-  logic [1:0] subscriber_clear;
-  logic       subscriber_wake_held;
+  logic [1:0][1:0] subscriber_wake;
+  logic [1:0]      subscriber_set;
+  logic [1:0]      subscriber_clear;
+  logic [1:0]      subscriber_wake_held;
 
-  assign subscriber_wake = (rst_n && wake_valid && wake_on_subscriber) ? {wake_peak, !wake_peak} : 2'b00;
-  assign subscriber_wake_held = wake_position == child_held_subscriber;
+  for (genvar port = 0; port < 2; port++) begin : g_subscriber_wake
+    assign subscriber_wake[port] = (rst_n && wake_valid[port] && wake_on_subscriber[port])
+      ? {wake_peak[port], !wake_peak[port]} : 2'b00;
+    assign subscriber_wake_held[port] = wake_position[port] == child_held_subscriber;
+  end
 
   for (genvar bucket = 0; bucket < 2; bucket++) begin : g_subscriber_write
     assign subscriber_set[bucket] = !rst_n || (update_valid ? update_subscriber_set[bucket]
       : child_apply && child_held_subscriber_enable && !child_held_subscriber_closed[bucket]);
     assign subscriber_clear[bucket] = rst_n && (update_valid ? update_subscriber_clear[bucket]
-      : child_apply && !child_held_subscriber_enable && !(subscriber_wake[bucket] && subscriber_wake_held));
+      : child_apply && !child_held_subscriber_enable
+        && !(subscriber_wake[0][bucket] && subscriber_wake_held[0])
+        && !(subscriber_wake[1][bucket] && subscriber_wake_held[1]));
   end
 
   always_ff @(posedge clk) begin
     subscriber_committed_open <= (subscriber_committed_open
-        | (wake_lines & {SUBSCRIBERS{subscriber_wake[0]}})
+        | (wake_lines[0] & {SUBSCRIBERS{subscriber_wake[0][0]}})
+        | (wake_lines[1] & {SUBSCRIBERS{subscriber_wake[1][0]}})
         | (node_subscriber_lines & {SUBSCRIBERS{subscriber_set[0]}}))
       & ~(node_subscriber_lines & {SUBSCRIBERS{subscriber_clear[0]}});
     subscriber_peak_open <= (subscriber_peak_open
-        | (wake_lines & {SUBSCRIBERS{subscriber_wake[1]}})
+        | (wake_lines[0] & {SUBSCRIBERS{subscriber_wake[0][1]}})
+        | (wake_lines[1] & {SUBSCRIBERS{subscriber_wake[1][1]}})
         | (node_subscriber_lines & {SUBSCRIBERS{subscriber_set[1]}}))
       & ~(node_subscriber_lines & {SUBSCRIBERS{subscriber_clear[1]}});
   end
 
   for (genvar parity = 0; parity < 2; parity++) begin : g_session_open
-    logic [1:0] session_wake;
-    logic [1:0] session_set;
-    logic [1:0] session_clear;
-    logic       update_here;
+    logic [1:0][1:0] session_wake;
+    logic [1:0]      session_set;
+    logic [1:0]      session_clear;
+    logic            update_here;
 
-    assign session_wake = (rst_n && wake_valid && !wake_on_subscriber && (wake_session[0] == parity[0]))
-      ? {wake_peak, !wake_peak} : 2'b00;
+    for (genvar port = 0; port < 2; port++) begin : g_session_wake
+      assign session_wake[port] = (rst_n && wake_valid[port] && !wake_on_subscriber[port]
+                                   && (wake_session[port][0] == parity[0]))
+        ? {wake_peak[port], !wake_peak[port]} : 2'b00;
+    end
     assign update_here = update_session[0] == parity[0];
 
     for (genvar bucket = 0; bucket < 2; bucket++) begin : g_bucket
       assign session_set[bucket] = !rst_n || (update_valid ? update_here && update_session_set[bucket]
         : child_apply && child_held_session_enable[parity] && !child_held_session_closed[parity][bucket]);
       assign session_clear[bucket] = rst_n && (update_valid ? update_here && update_session_clear[bucket]
-        : child_apply && !child_held_session_enable[parity] && !(session_wake[bucket] && subscriber_wake_held));
+        : child_apply && !child_held_session_enable[parity]
+          && !(session_wake[0][bucket] && subscriber_wake_held[0])
+          && !(session_wake[1][bucket] && subscriber_wake_held[1]));
     end
 
     always_ff @(posedge clk) begin
       session_committed_open[parity] <= (session_committed_open[parity]
-          | (wake_lines & {SUBSCRIBERS{session_wake[0]}})
+          | (wake_lines[0] & {SUBSCRIBERS{session_wake[0][0]}})
+          | (wake_lines[1] & {SUBSCRIBERS{session_wake[1][0]}})
           | (node_session_lines & {SUBSCRIBERS{session_set[0]}}))
         & ~(node_session_lines & {SUBSCRIBERS{session_clear[0]}});
       session_peak_open[parity] <= (session_peak_open[parity]
-          | (wake_lines & {SUBSCRIBERS{session_wake[1]}})
+          | (wake_lines[0] & {SUBSCRIBERS{session_wake[0][1]}})
+          | (wake_lines[1] & {SUBSCRIBERS{session_wake[1][1]}})
           | (node_session_lines & {SUBSCRIBERS{session_set[1]}}))
         & ~(node_session_lines & {SUBSCRIBERS{session_clear[1]}});
     end

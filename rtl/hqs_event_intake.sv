@@ -5,7 +5,7 @@ module hqs_event_intake #(
   localparam int SESSIONS = 2 * SUBSCRIBERS,
   localparam int SESSION_BITS = $clog2(SESSIONS),
   localparam int RECORD_DEPTH = 4,
-  localparam int BUFFER_ENTRIES = 16
+  localparam int BUFFER_ENTRIES = 32
 ) (
   input  logic                    clk,
   input  logic                    rst_n,

@@ -181,9 +181,9 @@ module hqs_slice #(
   logic [SESSION_BITS-1:0]    update_session;
   logic [1:0]                 update_session_set;
   logic [1:0]                 update_session_clear;
-  logic                       wake_valid;
-  logic [NODE_BITS-1:0]       wake_node;
-  logic                       wake_peak;
+  logic [1:0]                 wake_valid;
+  logic [1:0][NODE_BITS-1:0]  wake_node;
+  logic [1:0]                 wake_peak;
   logic                       child_valid;
   logic                       child_write;
   logic [SUBSCRIBER_BITS-1:0] child_subscriber;

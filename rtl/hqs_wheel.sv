@@ -5,36 +5,41 @@ module hqs_wheel #(
   localparam int SUBSCRIBER_BITS = $clog2(SUBSCRIBERS),
   localparam int NODE_BITS = SUBSCRIBER_BITS + 2,
   localparam int ENTRY_BITS = NODE_BITS + 1,
+  localparam int ENTRIES = 6 * SUBSCRIBERS,
   localparam int QUEUE_DEPTH = 24,
-  localparam int REPARK_DEPTH = 4
+  localparam int REPARK_DEPTH = 4,
+  localparam int WALKERS = 2,
+  localparam int DUE_DEPTH = 2
 ) (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic [23:0]           now,
-  input  logic                  sweep_active,
-  input  logic [7:0]            sweep_address,
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic [23:0]               now,
+  input  logic                      sweep_active,
+  input  logic [7:0]                sweep_address,
 
   // parks from the decisions
-  input  logic                  park_valid,
-  input  logic [NODE_BITS-1:0]  park_node,
-  input  logic [1:0]            park_buckets,
-  input  logic [17:0]           park_committed_debt,
-  input  logic [21:0]           park_committed_rate,
-  input  logic [17:0]           park_peak_debt,
-  input  logic [21:0]           park_peak_rate,
-  output logic                  park_room,
-  output logic                  park_slack,
+  input  logic                      park_valid,
+  input  logic [NODE_BITS-1:0]      park_node,
+  input  logic [1:0]                park_buckets,
+  input  logic [17:0]               park_committed_debt,
+  input  logic [21:0]               park_committed_rate,
+  input  logic [17:0]               park_peak_debt,
+  input  logic [21:0]               park_peak_rate,
+  output logic                      park_room,
+  output logic                      park_slack,
 
-  // reopened buckets
-  output logic                  wake_valid,
-  output logic [NODE_BITS-1:0]  wake_node,
-  output logic                  wake_peak
+  // reopened buckets, two a cycle
+  output logic [1:0]                wake_valid,
+  output logic [1:0][NODE_BITS-1:0] wake_node,
+  output logic [1:0]                wake_peak
 );
 
-  localparam logic [ENTRY_BITS-1:0] LIST_END = '1;
-  localparam logic [1:0] OPERATION_PUSH = 2'd0;
-  localparam logic [1:0] OPERATION_SLOT = 2'd1;
-  localparam logic [1:0] OPERATION_ENTRY = 2'd2;
+  // Each bucket has a link word of its own, in the upper half of the other
+  // bank of its node's pair for the peak bucket, so the low 7 address bits
+  // must hold every node of a bank
+  if (SUBSCRIBERS > 256) begin : g_size_check
+    $error("hqs_wheel: one link word a bucket holds at most 256 subscribers");
+  end
 
   // Wake ticks of both buckets
   logic                 wake_stage_valid;
@@ -143,48 +148,147 @@ module hqs_wheel #(
     end
   end
 
+  // Place slot (level, index) in the three interleaved macros
+  // Slot word g = 256 * level + index sits in macro g mod 3 at address g / 3
+  function automatic logic [9:0] slot_place(input logic [1:0] level, input logic [7:0] index);
+    logic [7:0] address;
+    logic [1:0] macro;
+    address = 8'((20'({level, index}) * 20'd683) >> 11);
+    macro = 2'({level, index} - 10'(address) * 10'd3);
+    return {macro, address};
+  endfunction
+
+  // Bank and address of a bucket's link word
+  function automatic logic [10:0] link_place(input logic [ENTRY_BITS-1:0] entry);
+    logic [NODE_BITS-1:0]   node;
+    logic [NODE_BITS-2:0]   session;
+    logic [2:0]             bank;
+    logic [6:0]             address;
+    node = entry[ENTRY_BITS-1:1];
+    session = (NODE_BITS-1)'(node - NODE_BITS'(SUBSCRIBERS));
+    if (node < NODE_BITS'(SUBSCRIBERS)) begin
+      bank = {2'd0, node[0]};
+      address = 7'(node[SUBSCRIBER_BITS-1:1]);
+    end
+    else begin
+      bank = 3'd2 + {1'b0, session[1:0]};
+      address = 7'(session[NODE_BITS-2:2]);
+    end
+    return {bank[2:1], bank[0] ^ entry[0], entry[0], address};
+  endfunction
+
   // Head of the queue in a register, with the slots of all three levels
-  // and the link word placed ahead of the issue
+  // and both link words placed ahead of the issue
   park_t                queue_head;
-  logic [2:0][9:0]      head_committed_slot;
-  logic [2:0][9:0]      head_peak_slot;
-  logic [10:0]          head_link;
+  logic [1:0]           head_pending;
+  logic [1:0][2:0][9:0] head_slot;
+  logic [1:0][10:0]     head_link;
+  logic [1:0]           head_parked;
   park_t                next_head;
+  logic [1:0]           head_done;
+  logic [ENTRIES-1:0]   parked;
 
   // Guard the position, which never passes the last entry, so that no read
   // past the end is left to synthesis
   assign next_head = (queue_read < 5'(QUEUE_DEPTH)) ? queue_entry[queue_read] : queue_entry[0];
+  assign queue_pop = head_valid && ((head_pending & ~head_done) == 2'b00);
   assign queue_load = (queue_count != 5'd0) && (!head_valid || queue_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
+      head_pending <= 2'b00;
     end
     else if (queue_load) begin
       head_valid <= 1'b1;
+      head_pending <= next_head.buckets;
     end
     else if (queue_pop) begin
       head_valid <= 1'b0;
+      head_pending <= 2'b00;
+    end
+    else begin
+      head_pending <= head_pending & ~head_done;
     end
   end
 
   always_ff @(posedge clk) begin
     if (queue_load) begin
       queue_head <= next_head;
-      head_committed_slot[0] <= slot_place(2'd0, next_head.committed_wake[7:0]);
-      head_committed_slot[1] <= slot_place(2'd1, next_head.committed_wake[15:8]);
-      head_committed_slot[2] <= slot_place(2'd2, next_head.committed_wake[23:16]);
-      head_peak_slot[0] <= slot_place(2'd0, next_head.peak_wake[7:0]);
-      head_peak_slot[1] <= slot_place(2'd1, next_head.peak_wake[15:8]);
-      head_peak_slot[2] <= slot_place(2'd2, next_head.peak_wake[23:16]);
-      head_link <= link_place(next_head.node);
+      head_slot[0][0] <= slot_place(2'd0, next_head.committed_wake[7:0]);
+      head_slot[0][1] <= slot_place(2'd1, next_head.committed_wake[15:8]);
+      head_slot[0][2] <= slot_place(2'd2, next_head.committed_wake[23:16]);
+      head_slot[1][0] <= slot_place(2'd0, next_head.peak_wake[7:0]);
+      head_slot[1][1] <= slot_place(2'd1, next_head.peak_wake[15:8]);
+      head_slot[1][2] <= slot_place(2'd2, next_head.peak_wake[23:16]);
+      head_link[0] <= link_place({next_head.node, 1'b0});
+      head_link[1] <= link_place({next_head.node, 1'b1});
     end
   end
 
+  // A park of a bucket that is still in a list is dropped, because its
+  // list will wake it
+  assign head_parked = parked[{queue_head.node, 1'b0} +: 2];
+
+  // Choose where a wake tick goes, relative to the next tick to walk
+  typedef struct packed {
+    logic       wake_now;
+    logic [1:0] level;
+    logic [3:0] fraction;
+    logic [1:0] slot_macro;
+    logic [7:0] slot_address;
+  } placement_t;
+
+  logic [23:0] walk_tick;
+
+  function automatic placement_t place(input logic [23:0] wake, input logic [23:0] walked,
+                                       input logic [2:0][9:0] slots);
+    placement_t  placed;
+    logic [23:0] distance;
+    logic [15:0] medium_distance;
+    logic [9:0]  slot;
+    distance = wake - walked;
+    medium_distance = wake[23:8] - walked[23:8];
+    placed = '0;
+    slot = slots[0];
+    if (distance[23]) begin
+      placed.wake_now = 1'b1;
+    end
+    else if (distance >= 24'd256) begin
+      if (medium_distance < 16'd256) begin
+        placed.level = 2'd1;
+        placed.fraction = wake[7:4];
+        slot = slots[1];
+      end
+      else begin
+        placed.level = 2'd2;
+        placed.fraction = wake[15:12];
+        slot = slots[2];
+      end
+    end
+    placed.slot_macro = slot[9:8];
+    placed.slot_address = slot[7:0];
+    return placed;
+  endfunction
+
+  placement_t [1:0] head_place;
+
+  assign head_place[0] = place(queue_head.committed_wake, walk_tick, head_slot[0]);
+  assign head_place[1] = place(queue_head.peak_wake, walk_tick, head_slot[1]);
+
   // Reparks from walks of the medium and coarse slots
-  logic [2:0] repark_count;
-  logic       repark_push;
-  logic       repark_pop;
+  typedef struct packed {
+    logic [ENTRY_BITS-1:0] entry;
+    logic [1:0]            slot_macro;
+    logic [7:0]            slot_address;
+    logic [10:0]           link;
+  } repark_t;
+
+  repark_t [REPARK_DEPTH-1:0] repark_entry;
+  repark_t                    repark_word;
+  logic [2:0]                 repark_count;
+  logic                       repark_push;
+  logic                       repark_pop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -194,26 +298,6 @@ module hqs_wheel #(
       repark_count <= repark_count + 3'(repark_push) - 3'(repark_pop);
     end
   end
-
-  // Memory operations: read in stage 0, merge in stage 1, write in stage 2
-  typedef struct packed {
-    logic                  valid;
-    logic [1:0]            operation;
-    logic [ENTRY_BITS-1:0] entry;
-    logic                  repark;
-    logic                  wake_now;
-    logic [1:0]            level;
-    logic [3:0]            fraction;
-    logic                  slot_access;
-    logic [1:0]            slot_macro;
-    logic [7:0]            slot_address;
-    logic                  link_access;
-    logic [2:0]            link_bank;
-    logic [7:0]            link_address;
-  } operation_t;
-
-  operation_t [REPARK_DEPTH-1:0] repark_entry;
-  operation_t                    repark_word;
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < REPARK_DEPTH; entry++) begin
@@ -231,129 +315,41 @@ module hqs_wheel #(
     end
   end
 
-  operation_t operation_0;
-  operation_t operation_1;
-  logic [1:0] written_slot_macro;
-  logic [7:0] written_slot_address;
-  logic [2:0] written_link_bank;
-  logic [7:0] written_link_address;
-  logic [33:0] slot_write_word;
-  logic [33:0] link_write_word;
-  logic        slot_write_enable;
-  logic        link_write_enable;
+  // Slot walk: one slot word a step, swapped for an empty word, with its
+  // list handed to a free walker
+  typedef enum logic [1:0] {
+    SLOT_IDLE,
+    SLOT_READ,
+    SLOT_WAIT,
+    SLOT_DRAIN
+  } slot_state_t;
 
-  // Place slot (level, index) in the three interleaved macros
-  // Slot word g = 256 * level + index sits in macro g mod 3 at address g / 3
-  function automatic logic [9:0] slot_place(input logic [1:0] level, input logic [7:0] index);
-    logic [7:0] address;
-    logic [1:0] macro;
-    address = 8'((20'({level, index}) * 20'd683) >> 11);
-    macro = 2'({level, index} - 10'(address) * 10'd3);
-    return {macro, address};
-  endfunction
+  slot_state_t slot_state;
+  logic [1:0]  walk_level;
+  logic        walk_due;
+  logic        slot_issue;
+  logic [9:0]  walk_slot;
+  logic        slot_walker;
 
-  function automatic logic [10:0] link_place(input logic [NODE_BITS-1:0] node);
-    logic [NODE_BITS-2:0] session;
-    session = (NODE_BITS-1)'(node - NODE_BITS'(SUBSCRIBERS));
-    if (node < NODE_BITS'(SUBSCRIBERS)) begin
-      return {2'd0, node[0], 8'(node[SUBSCRIBER_BITS-1:1])};
-    end
-    return {3'd2 + {1'b0, session[1:0]}, 8'(session[NODE_BITS-2:2])};
-  endfunction
-
-  // Choose where a wake tick goes, relative to the tick being walked
-  logic [23:0] walk_tick;
-
-  function automatic operation_t push_place(input logic [ENTRY_BITS-1:0] entry, input logic [23:0] wake,
-                                            input logic [23:0] walked, input logic fine_open,
-                                            input logic [2:0][9:0] slots, input logic [10:0] link);
-    operation_t placed;
-    logic [23:0] distance;
-    logic [15:0] medium_distance;
-    logic [9:0]  slot;
-    distance = wake - walked;
-    medium_distance = wake[23:8] - walked[23:8];
-    placed = '0;
-    placed.valid = 1'b1;
-    placed.operation = OPERATION_PUSH;
-    placed.entry = entry;
-    slot = slots[0];
-    if (distance[23] || ((distance == 24'd0) && !fine_open)) begin
-      placed.wake_now = 1'b1;
-    end
-    else begin
-      if (distance < 24'd256) begin
-        placed.level = 2'd0;
-        slot = slots[0];
-      end
-      else if (medium_distance < 16'd256) begin
-        placed.level = 2'd1;
-        placed.fraction = wake[7:4];
-        slot = slots[1];
-      end
-      else begin
-        placed.level = 2'd2;
-        placed.fraction = wake[15:12];
-        slot = slots[2];
-      end
-      placed.slot_access = 1'b1;
-      placed.slot_macro = slot[9:8];
-      placed.slot_address = slot[7:0];
-      placed.link_access = 1'b1;
-      placed.link_bank = link[10:8];
-      placed.link_address = link[7:0];
-    end
-    return placed;
-  endfunction
-
-  // A candidate may not read a macro that stage 2 writes in the same cycle,
-  // unless it wants the very word being written: it then skips the read and
-  // takes the word from stage 3 one cycle later
-  function automatic logic blocked(input logic slot_access, input logic [1:0] slot_macro,
-                                   input logic [7:0] slot_address, input logic link_access,
-                                   input logic [2:0] link_bank, input logic [7:0] link_address,
-                                   input logic slot_writing, input logic [1:0] slot_written_macro,
-                                   input logic [7:0] slot_written_address, input logic link_writing,
-                                   input logic [2:0] link_written_bank, input logic [7:0] link_written_address);
-    return (slot_access && slot_writing && (slot_macro == slot_written_macro)
-            && (slot_address != slot_written_address))
-        || (link_access && link_writing && (link_bank == link_written_bank)
-            && (link_address != link_written_address));
-  endfunction
-
-  // Walk state
-  typedef enum logic [2:0] {
-    WALK_IDLE,
-    WALK_SLOT,
-    WALK_SLOT_WAIT,
-    WALK_ENTRY,
-    WALK_ENTRY_WAIT
-  } walk_state_t;
-
-  walk_state_t           walk_state;
-  logic [1:0]            walk_level;
-  logic [ENTRY_BITS-1:0] walk_entry;
-  logic                  walk_due;
-  operation_t            walk_candidate;
-  operation_t            repark_candidate;
-  operation_t            queue_candidate;
-  logic                  queue_peak_turn;
-  logic                  walk_issue;
-  logic                  repark_issue;
-  logic                  queue_issue;
-
-  logic        fine_open;
+  // List walkers
+  logic [WALKERS-1:0]                 walker_busy;
+  logic [WALKERS-1:0]                 walker_reading;
+  logic [WALKERS-1:0][1:0]            walker_level;
+  logic [WALKERS-1:0][ENTRY_BITS-1:0] walker_entry;
+  logic [WALKERS-1:0][10:0]           walker_link;
+  logic [WALKERS-1:0]                 walker_issue;
+  logic [WALKERS-1:0][33:0]           walker_word;
+  logic [WALKERS-1:0]                 walker_fine_wake;
+  logic                               walker_free;
+  logic                               free_walker;
+  logic                               coarse_walking;
 
   assign walk_due = (now - walk_tick) < 24'h800000;
 
-  // The fine slot of the walked tick still takes pushes until its walk starts
-  assign fine_open = (walk_state == WALK_IDLE) || (walk_level != 2'd0);
-
   // The slots of the walked tick are placed a cycle ahead, so the divide by
-  // three stays off the issue path; the tick changes only on entering the
-  // idle state, which lasts a cycle
+  // three stays off the issue path; the tick changes only on the fine slot
+  // read, after which the state is idle for a cycle
   logic [2:0][9:0] walk_slots;
-  logic [9:0]      walk_slot;
 
   always_ff @(posedge clk) begin
     walk_slots[0] <= slot_place(2'd0, walk_tick[7:0]);
@@ -364,117 +360,116 @@ module hqs_wheel #(
   assign walk_slot = walk_level[1] ? walk_slots[2] : walk_slots[{1'b0, walk_level[0]}];
 
   always_comb begin
-    logic [10:0] link;
-    link = '0;
-    walk_candidate = '0;
-    if (walk_state == WALK_SLOT) begin
-      walk_candidate.valid = 1'b1;
-      walk_candidate.operation = OPERATION_SLOT;
-      walk_candidate.level = walk_level;
-      walk_candidate.slot_access = 1'b1;
-      walk_candidate.slot_macro = walk_slot[9:8];
-      walk_candidate.slot_address = walk_slot[7:0];
-    end
-    else if ((walk_state == WALK_ENTRY) && ((walk_level == 2'd0) || (repark_count < 3'(REPARK_DEPTH - 1)))) begin
-      link = link_place(walk_entry[ENTRY_BITS-1:1]);
-      walk_candidate.valid = 1'b1;
-      walk_candidate.operation = OPERATION_ENTRY;
-      walk_candidate.entry = walk_entry;
-      walk_candidate.level = walk_level;
-      walk_candidate.link_access = 1'b1;
-      walk_candidate.link_bank = link[10:8];
-      walk_candidate.link_address = link[7:0];
-    end
-  end
-
-  always_comb begin
-    repark_candidate = '0;
-    if (repark_count != 3'd0) begin
-      repark_candidate = repark_entry[0];
-    end
-    queue_candidate = '0;
-    if (head_valid) begin
-      if (queue_head.buckets[0] && !queue_peak_turn) begin
-        queue_candidate = push_place({queue_head.node, 1'b0}, queue_head.committed_wake, walk_tick, fine_open,
-                                     head_committed_slot, head_link);
+    walker_free = 1'b0;
+    free_walker = '0;
+    coarse_walking = 1'b0;
+    for (int walker = WALKERS - 1; walker >= 0; walker--) begin
+      if (!walker_busy[walker]) begin
+        walker_free = 1'b1;
+        free_walker = walker[0];
       end
-      else begin
-        queue_candidate = push_place({queue_head.node, 1'b1}, queue_head.peak_wake, walk_tick, fine_open,
-                                     head_peak_slot, head_link);
+      if (walker_busy[walker] && (walker_level[walker] != 2'd0)) begin
+        coarse_walking = 1'b1;
       end
     end
   end
 
-  // Issue one operation a cycle: walk first, then reparks, then new parks.
-  // New parks go first while the park queue fills, because a full queue
-  // holds off requests; the walk then takes the cycles left over.
-  logic queue_urgent;
-  logic walk_open;
-  logic repark_open;
-  logic queue_open;
+  assign slot_issue = !sweep_active && (slot_state == SLOT_READ) && walker_free;
 
-  assign queue_urgent = queue_held >= 5'(QUEUE_DEPTH - 21);
-  assign walk_open = walk_candidate.valid && !blocked(walk_candidate.slot_access, walk_candidate.slot_macro,
-    walk_candidate.slot_address, walk_candidate.link_access, walk_candidate.link_bank, walk_candidate.link_address,
-    slot_write_enable, written_slot_macro, written_slot_address, link_write_enable, written_link_bank,
-    written_link_address);
-  assign repark_open = repark_candidate.valid && !blocked(repark_candidate.slot_access, repark_candidate.slot_macro,
-    repark_candidate.slot_address, repark_candidate.link_access, repark_candidate.link_bank, repark_candidate.link_address,
-    slot_write_enable, written_slot_macro, written_slot_address, link_write_enable, written_link_bank,
-    written_link_address);
-  assign queue_open = queue_candidate.valid && !blocked(queue_candidate.slot_access, queue_candidate.slot_macro,
-    queue_candidate.slot_address, queue_candidate.link_access, queue_candidate.link_bank, queue_candidate.link_address,
-    slot_write_enable, written_slot_macro, written_slot_address, link_write_enable, written_link_bank,
-    written_link_address);
+  // Issue pushes: reparks first, then the two buckets of the head park,
+  // each into a slot macro that no other operation of the cycle uses. Link
+  // words are written two cycles later and win over walker reads, so the
+  // link banks of the cycle's pushes must differ.
+  logic       repark_issue;
+  logic [1:0] head_issue;
+  logic [1:0] head_wake_now;
+  logic       head_chain;
+  logic [1:0] due_count;
 
   always_comb begin
-    walk_issue = 1'b0;
+    logic [2:0] macro_busy;
+    logic [5:0] bank_busy;
     repark_issue = 1'b0;
-    queue_issue = 1'b0;
-    operation_0 = '0;
-    if (!sweep_active) begin
-      if (queue_urgent && queue_open) begin
-        queue_issue = 1'b1;
-        operation_0 = queue_candidate;
-      end
-      else if (walk_open) begin
-        walk_issue = 1'b1;
-        operation_0 = walk_candidate;
-      end
-      else if (repark_open) begin
-        repark_issue = 1'b1;
-        operation_0 = repark_candidate;
-      end
-      else if (queue_open) begin
-        queue_issue = 1'b1;
-        operation_0 = queue_candidate;
+    head_issue = 2'b00;
+    head_done = 2'b00;
+    head_wake_now = 2'b00;
+    head_chain = 1'b0;
+    macro_busy = '0;
+    bank_busy = '0;
+    if (slot_issue) begin
+      macro_busy[walk_slot[9:8]] = 1'b1;
+    end
+    if (!sweep_active && (repark_count != 3'd0) && !macro_busy[repark_entry[0].slot_macro]) begin
+      repark_issue = 1'b1;
+      macro_busy[repark_entry[0].slot_macro] = 1'b1;
+      bank_busy[repark_entry[0].link[10:8]] = 1'b1;
+    end
+    for (int bucket = 0; bucket < 2; bucket++) begin
+      if (!sweep_active && head_valid && head_pending[bucket]) begin
+        if (head_parked[bucket]) begin
+          head_done[bucket] = 1'b1;
+        end
+        else if (head_place[bucket].wake_now) begin
+          if ((head_wake_now == 2'b00) && (due_count != 2'(DUE_DEPTH))) begin
+            head_done[bucket] = 1'b1;
+            head_wake_now[bucket] = 1'b1;
+          end
+        end
+        else if (!macro_busy[head_place[bucket].slot_macro] && !bank_busy[head_link[bucket][10:8]]) begin
+          head_done[bucket] = 1'b1;
+          head_issue[bucket] = 1'b1;
+          macro_busy[head_place[bucket].slot_macro] = 1'b1;
+          bank_busy[head_link[bucket][10:8]] = 1'b1;
+        end
+        // Put both buckets of one slot into its list with a single swap,
+        // the peak entry ahead of the committed one
+        else if ((bucket == 1) && head_issue[0] && !bank_busy[head_link[1][10:8]]
+                 && (head_place[1].slot_macro == head_place[0].slot_macro)
+                 && (head_place[1].slot_address == head_place[0].slot_address)) begin
+          head_done[1] = 1'b1;
+          head_issue[1] = 1'b1;
+          head_chain = 1'b1;
+          bank_busy[head_link[1][10:8]] = 1'b1;
+        end
       end
     end
   end
 
   assign repark_pop = repark_issue;
-  assign queue_pop = queue_issue && (!(queue_head.buckets[0] && !queue_peak_turn) || !queue_head.buckets[1]);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      queue_peak_turn <= 1'b0;
-    end
-    else if (queue_issue) begin
-      queue_peak_turn <= queue_head.buckets[0] && queue_head.buckets[1] && !queue_peak_turn;
-    end
-  end
+  // Push pipeline: slot swap in stage 0, old head registered in stage 1,
+  // link word written in stage 2
+  typedef struct packed {
+    logic                  valid;
+    logic                  chained;
+    logic [ENTRY_BITS-1:0] entry;
+    logic [3:0]            fraction;
+    logic [1:0]            slot_macro;
+    logic [10:0]           link;
+  } push_t;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      operation_1 <= '0;
+  push_t [2:0] push_0;
+  push_t [2:0] push_1;
+  push_t [2:0] push_2;
+  logic [2:0][11:0] push_next;
+  logic [2:0][10:0] push_next_link;
+  logic [2:0]       push_last;
+
+  always_comb begin
+    push_0 = '0;
+    push_0[0].valid = repark_issue;
+    push_0[0].entry = repark_entry[0].entry;
+    push_0[0].fraction = 4'hf;
+    push_0[0].slot_macro = repark_entry[0].slot_macro;
+    push_0[0].link = repark_entry[0].link;
+    for (int bucket = 0; bucket < 2; bucket++) begin
+      push_0[bucket + 1].valid = head_issue[bucket];
+      push_0[bucket + 1].chained = (bucket == 1) && head_chain;
+      push_0[bucket + 1].entry = {queue_head.node, bucket[0]};
+      push_0[bucket + 1].fraction = head_place[bucket].fraction;
+      push_0[bucket + 1].slot_macro = head_place[bucket].slot_macro;
+      push_0[bucket + 1].link = head_link[bucket];
     end
-    else begin
-      operation_1 <= operation_0;
-    end
-    written_slot_macro <= operation_1.slot_macro;
-    written_slot_address <= operation_1.slot_address;
-    written_link_bank <= operation_1.link_bank;
-    written_link_address <= operation_1.link_address;
   end
 
   // Memories
@@ -488,12 +483,90 @@ module hqs_wheel #(
   logic [7:0]  link_address [6];
   logic [33:0] link_write_data [6];
   logic [33:0] link_read_data [6];
+  logic [5:0]  link_written;
+
+  // The old head follows the new entry, or the committed entry follows the
+  // peak entry of a chained pair; the link word also carries where the
+  // next entry's own word is, so a walker needs no placement of its own
+  logic [2:0][ENTRY_BITS-1:0] lane_next;
+  logic [2:0]                 lane_last;
+
+  always_comb begin
+    for (int lane = 0; lane < 3; lane++) begin
+      lane_next[lane] = ENTRY_BITS'(slot_read_data[push_1[lane].slot_macro][11:0]);
+      lane_last[lane] = !slot_read_data[push_1[lane].slot_macro][12];
+      if (push_1[lane].chained) begin
+        lane_next[lane] = {push_1[lane].entry[ENTRY_BITS-1:1], 1'b0};
+        lane_last[lane] = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_1 <= '0;
+      push_2 <= '0;
+    end
+    else begin
+      push_1 <= push_0;
+      push_2 <= push_1;
+    end
+    for (int lane = 0; lane < 3; lane++) begin
+      push_last[lane] <= lane_last[lane];
+      push_next[lane] <= 12'(lane_next[lane]);
+      push_next_link[lane] <= link_place(lane_next[lane]);
+    end
+  end
+
+  always_comb begin
+    link_written = '0;
+    for (int lane = 0; lane < 3; lane++) begin
+      if (push_2[lane].valid) begin
+        link_written[push_2[lane].link[10:8]] = 1'b1;
+      end
+    end
+  end
+
+  // A walker reads its next entry in the cycle in which the word of the
+  // last one arrives, at the bank and address that the word carries
+  logic [WALKERS-1:0]       walker_request;
+  logic [WALKERS-1:0][10:0] walker_target;
+
+  always_comb begin
+    for (int walker = 0; walker < WALKERS; walker++) begin
+      if (walker_reading[walker]) begin
+        walker_request[walker] = !walker_word[walker][27];
+        walker_target[walker] = walker_word[walker][26:16];
+      end
+      else begin
+        walker_request[walker] = walker_busy[walker];
+        walker_target[walker] = walker_link[walker];
+      end
+    end
+  end
+
+  // Walker reads: a bank that a push writes is busy, and the second walker
+  // yields to the first. Only one walker at a time walks a coarser list, so
+  // the repark queue needs room for its next entry alone.
+  logic [WALKERS-1:0] walker_allowed;
+
+  always_comb begin
+    for (int walker = 0; walker < WALKERS; walker++) begin
+      walker_allowed[walker] = (walker_level[walker] == 2'd0)
+        || ((repark_count + 3'(repark_push)) < 3'(REPARK_DEPTH - 1));
+      walker_issue[walker] = !sweep_active && walker_request[walker] && walker_allowed[walker]
+        && !link_written[walker_target[walker][10:8]];
+    end
+    if (walker_issue[0] && (walker_target[1][10:8] == walker_target[0][10:8])) begin
+      walker_issue[1] = 1'b0;
+    end
+  end
 
   always_comb begin
     for (int macro = 0; macro < 3; macro++) begin
       slot_enable[macro] = sweep_active;
       slot_write[macro] = sweep_active;
-      slot_address[macro] = sweep_active ? sweep_address : operation_0.slot_address;
+      slot_address[macro] = sweep_address;
       slot_write_data[macro] = '0;
     end
     for (int bank = 0; bank < 6; bank++) begin
@@ -503,25 +576,41 @@ module hqs_wheel #(
       link_write_data[bank] = '0;
     end
     if (!sweep_active) begin
-      if (operation_0.slot_access) begin
-        slot_enable[operation_0.slot_macro] = 1'b1;
+      // Swap a slot word: the walk leaves it empty, a push makes the entry
+      // its head, and the old word comes out in the next cycle
+      if (slot_issue) begin
+        slot_enable[walk_slot[9:8]] = 1'b1;
+        slot_write[walk_slot[9:8]] = 1'b1;
+        slot_address[walk_slot[9:8]] = walk_slot[7:0];
       end
-      if (operation_0.link_access) begin
-        link_enable[operation_0.link_bank] = 1'b1;
-        link_address[operation_0.link_bank] = operation_0.link_address;
+      if (repark_issue) begin
+        slot_enable[repark_entry[0].slot_macro] = 1'b1;
+        slot_write[repark_entry[0].slot_macro] = 1'b1;
+        slot_address[repark_entry[0].slot_macro] = repark_entry[0].slot_address;
+        slot_write_data[repark_entry[0].slot_macro] = {21'd0, 1'b1, 12'(repark_entry[0].entry)};
       end
-      // A read of the word being written is skipped; the write goes ahead
-      if (slot_write_enable) begin
-        slot_enable[written_slot_macro] = 1'b1;
-        slot_write[written_slot_macro] = 1'b1;
-        slot_address[written_slot_macro] = written_slot_address;
-        slot_write_data[written_slot_macro] = slot_write_word;
+      for (int bucket = 0; bucket < 2; bucket++) begin
+        if (head_issue[bucket] && !((bucket == 0) && head_chain)) begin
+          slot_enable[head_place[bucket].slot_macro] = 1'b1;
+          slot_write[head_place[bucket].slot_macro] = 1'b1;
+          slot_address[head_place[bucket].slot_macro] = head_place[bucket].slot_address;
+          slot_write_data[head_place[bucket].slot_macro] = {21'd0, 1'b1, 12'({queue_head.node, bucket[0]})};
+        end
       end
-      if (link_write_enable) begin
-        link_enable[written_link_bank] = 1'b1;
-        link_write[written_link_bank] = 1'b1;
-        link_address[written_link_bank] = written_link_address;
-        link_write_data[written_link_bank] = link_write_word;
+      for (int walker = 0; walker < WALKERS; walker++) begin
+        if (walker_issue[walker]) begin
+          link_enable[walker_target[walker][10:8]] = 1'b1;
+          link_address[walker_target[walker][10:8]] = walker_target[walker][7:0];
+        end
+      end
+      for (int lane = 0; lane < 3; lane++) begin
+        if (push_2[lane].valid) begin
+          link_enable[push_2[lane].link[10:8]] = 1'b1;
+          link_write[push_2[lane].link[10:8]] = 1'b1;
+          link_address[push_2[lane].link[10:8]] = push_2[lane].link[7:0];
+          link_write_data[push_2[lane].link[10:8]] = {6'd0, push_last[lane], push_next_link[lane],
+                                                      push_2[lane].fraction, push_next[lane]};
+        end
       end
     end
   end
@@ -607,160 +696,158 @@ module hqs_wheel #(
     .read_data  (link_read_data[5])
   );
 
-  // Stage 3: the words written in the cycle before
-  logic        slot_last_valid;
-  logic [1:0]  slot_last_macro;
-  logic [7:0]  slot_last_address;
-  logic [33:0] slot_last_word;
-  logic        link_last_valid;
-  logic [2:0]  link_last_bank;
-  logic [7:0]  link_last_address;
-  logic [33:0] link_last_word;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_last_valid <= 1'b0;
-      link_last_valid <= 1'b0;
-    end
-    else begin
-      slot_last_valid <= slot_write_enable && !sweep_active;
-      link_last_valid <= link_write_enable && !sweep_active;
-    end
-    slot_last_macro <= written_slot_macro;
-    slot_last_address <= written_slot_address;
-    slot_last_word <= slot_write_word;
-    link_last_bank <= written_link_bank;
-    link_last_address <= written_link_address;
-    link_last_word <= link_write_word;
-  end
-
-  // Stage 1: merge the writes of stages 2 and 3 into the words just read
-  logic [33:0] slot_word;
-  logic [33:0] link_word;
-  logic        entry_peak;
-  logic [16:0] link_field;
-  logic [16:0] link_field_next;
-  logic [33:0] slot_word_next;
-  logic [33:0] link_word_next;
-  logic        slot_write_next;
-  logic        link_write_next;
-  logic        duplicate;
-  logic [ENTRY_BITS-1:0] link_next_entry;
+  // Walkers: read an entry's link word, then take the next entry from it
+  logic [ENTRY_BITS-1:0]    slot_head;
+  logic                     slot_head_valid;
 
   always_comb begin
-    case (operation_1.slot_macro)
-      2'd0: slot_word = slot_read_data[0];
-      2'd1: slot_word = slot_read_data[1];
-      default: slot_word = slot_read_data[2];
-    endcase
-    if (slot_write_enable && operation_1.slot_access && (written_slot_macro == operation_1.slot_macro)
-        && (written_slot_address == operation_1.slot_address)) begin
-      slot_word = slot_write_word;
-    end
-    else if (slot_last_valid && operation_1.slot_access && (slot_last_macro == operation_1.slot_macro)
-             && (slot_last_address == operation_1.slot_address)) begin
-      slot_word = slot_last_word;
-    end
-    case (operation_1.link_bank)
-      3'd0: link_word = link_read_data[0];
-      3'd1: link_word = link_read_data[1];
-      3'd2: link_word = link_read_data[2];
-      3'd3: link_word = link_read_data[3];
-      3'd4: link_word = link_read_data[4];
-      default: link_word = link_read_data[5];
-    endcase
-    if (link_write_enable && operation_1.link_access && (written_link_bank == operation_1.link_bank)
-        && (written_link_address == operation_1.link_address)) begin
-      link_word = link_write_word;
-    end
-    else if (link_last_valid && operation_1.link_access && (link_last_bank == operation_1.link_bank)
-             && (link_last_address == operation_1.link_address)) begin
-      link_word = link_last_word;
-    end
-  end
-
-  assign entry_peak = operation_1.entry[0];
-  assign link_field = entry_peak ? link_word[33:17] : link_word[16:0];
-  assign link_next_entry = link_field[ENTRY_BITS-1:0];
-  assign duplicate = link_field[12] && !operation_1.repark;
-
-  // Link field: [11:0] next entry (all ones ends the list), [12] parked, [16:13] fraction
-  always_comb begin
-    slot_word_next = slot_word;
-    link_field_next = link_field;
-    slot_write_next = 1'b0;
-    link_write_next = 1'b0;
-    if (operation_1.valid) begin
-      case (operation_1.operation)
-        OPERATION_PUSH: begin
-          if (!operation_1.wake_now && !duplicate) begin
-            link_field_next = {operation_1.fraction, 1'b1, slot_word[24] ? slot_word[11:0] : 12'(LIST_END)};
-            slot_word_next = {9'd0, 1'b1, slot_word[24] ? slot_word[23:12] + 12'd1 : 12'd1, 12'(operation_1.entry)};
-            slot_write_next = 1'b1;
-            link_write_next = 1'b1;
-          end
-        end
-        OPERATION_SLOT: begin
-          slot_word_next = '0;
-          slot_write_next = 1'b1;
-        end
-        OPERATION_ENTRY: begin
-          if (operation_1.level == 2'd0) begin
-            link_field_next[12] = 1'b0;
-            link_write_next = 1'b1;
-          end
-        end
-        default: begin
-        end
+    for (int walker = 0; walker < WALKERS; walker++) begin
+      case (walker_link[walker][10:8])
+        3'd0: walker_word[walker] = link_read_data[0];
+        3'd1: walker_word[walker] = link_read_data[1];
+        3'd2: walker_word[walker] = link_read_data[2];
+        3'd3: walker_word[walker] = link_read_data[3];
+        3'd4: walker_word[walker] = link_read_data[4];
+        default: walker_word[walker] = link_read_data[5];
       endcase
+      walker_fine_wake[walker] = walker_reading[walker] && (walker_level[walker] == 2'd0);
     end
-    link_word_next = entry_peak ? {link_field_next, link_word[16:0]} : {link_word[33:17], link_field_next};
+  end
+
+  always_comb begin
+    case (walk_slot[9:8])
+      2'd0: slot_head = ENTRY_BITS'(slot_read_data[0][11:0]);
+      2'd1: slot_head = ENTRY_BITS'(slot_read_data[1][11:0]);
+      default: slot_head = ENTRY_BITS'(slot_read_data[2][11:0]);
+    endcase
+    case (walk_slot[9:8])
+      2'd0: slot_head_valid = slot_read_data[0][12];
+      2'd1: slot_head_valid = slot_read_data[1][12];
+      default: slot_head_valid = slot_read_data[2][12];
+    endcase
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_write_enable <= 1'b0;
-      link_write_enable <= 1'b0;
+    for (int walker = 0; walker < WALKERS; walker++) begin
+      if (!rst_n) begin
+        walker_busy[walker] <= 1'b0;
+        walker_reading[walker] <= 1'b0;
+      end
+      else if ((slot_state == SLOT_WAIT) && slot_head_valid && (slot_walker == walker[0])) begin
+        walker_busy[walker] <= 1'b1;
+        walker_reading[walker] <= 1'b0;
+      end
+      else if (walker_issue[walker]) begin
+        walker_reading[walker] <= 1'b1;
+      end
+      else if (walker_reading[walker]) begin
+        walker_reading[walker] <= 1'b0;
+        walker_busy[walker] <= walker_request[walker];
+      end
     end
-    else begin
-      slot_write_enable <= slot_write_next;
-      link_write_enable <= link_write_next;
-    end
-    slot_write_word <= slot_word_next;
-    link_write_word <= link_word_next;
   end
 
-  // Wake the bucket of a fine-slot entry or of a push already due
-  assign wake_valid = operation_1.valid
-    && (((operation_1.operation == OPERATION_ENTRY) && (operation_1.level == 2'd0))
-        || ((operation_1.operation == OPERATION_PUSH) && operation_1.wake_now));
-  assign wake_node = operation_1.entry[ENTRY_BITS-1:1];
-  assign wake_peak = operation_1.entry[0];
+  always_ff @(posedge clk) begin
+    for (int walker = 0; walker < WALKERS; walker++) begin
+      if ((slot_state == SLOT_WAIT) && (slot_walker == walker[0])) begin
+        walker_level[walker] <= walk_level;
+        walker_entry[walker] <= slot_head;
+        walker_link[walker] <= link_place(slot_head);
+      end
+      else if (walker_reading[walker]) begin
+        walker_entry[walker] <= ENTRY_BITS'(walker_word[walker][11:0]);
+        walker_link[walker] <= walker_word[walker][26:16];
+      end
+    end
+  end
 
   // Move a medium entry to a fine slot, a coarse entry to a medium slot,
   // rounding the wake up within the stored fraction
-  assign repark_push = operation_1.valid && (operation_1.operation == OPERATION_ENTRY) && (operation_1.level != 2'd0);
-  logic [9:0] repark_slot;
-
-  assign repark_slot = slot_place(operation_1.level - 2'd1, {link_field[16:13], 4'hf});
-
   always_comb begin
+    repark_push = 1'b0;
     repark_word = '0;
-    repark_word.valid = 1'b1;
-    repark_word.operation = OPERATION_PUSH;
-    repark_word.entry = operation_1.entry;
-    repark_word.repark = 1'b1;
-    repark_word.level = operation_1.level - 2'd1;
-    repark_word.fraction = 4'hf;
-    repark_word.slot_access = 1'b1;
-    repark_word.slot_macro = repark_slot[9:8];
-    repark_word.slot_address = repark_slot[7:0];
-    repark_word.link_access = 1'b1;
-    repark_word.link_bank = operation_1.link_bank;
-    repark_word.link_address = operation_1.link_address;
+    for (int walker = 0; walker < WALKERS; walker++) begin
+      if (walker_reading[walker] && (walker_level[walker] != 2'd0)) begin
+        logic [9:0] slot;
+        slot = slot_place(walker_level[walker] - 2'd1, {walker_word[walker][15:12], 4'hf});
+        repark_push = 1'b1;
+        repark_word.entry = walker_entry[walker];
+        repark_word.slot_macro = slot[9:8];
+        repark_word.slot_address = slot[7:0];
+        repark_word.link = walker_link[walker];
+      end
+    end
   end
 
-  // Walk every tick up to now: coarse, medium, then fine slot
+  // Wake the buckets of fine entries, each walker on its own port, and of
+  // pushes already due through a short queue on the port that is free
+  logic [DUE_DEPTH-1:0][ENTRY_BITS-1:0] due_entry;
+  logic                                 due_push;
+  logic                                 due_pop;
+  logic [1:0][ENTRY_BITS-1:0]           wake_entry;
+  logic                                 due_port;
+
+  assign due_push = head_wake_now != 2'b00;
+  assign due_pop = (due_count != 2'd0) && !(walker_fine_wake[0] && walker_fine_wake[1]);
+  assign due_port = walker_fine_wake[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      due_count <= '0;
+    end
+    else begin
+      due_count <= due_count + 2'(due_push) - 2'(due_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < DUE_DEPTH; entry++) begin
+      if (due_pop) begin
+        if (entry < DUE_DEPTH - 1) begin
+          due_entry[entry] <= due_entry[entry + 1];
+        end
+        if (due_push && (2'(entry) == due_count - 2'd1)) begin
+          due_entry[entry] <= {queue_head.node, head_wake_now[1]};
+        end
+      end
+      else if (due_push && (2'(entry) == due_count)) begin
+        due_entry[entry] <= {queue_head.node, head_wake_now[1]};
+      end
+    end
+  end
+
+  always_comb begin
+    for (int port = 0; port < 2; port++) begin
+      wake_valid[port] = walker_fine_wake[port] || (due_pop && (due_port == port[0]));
+      wake_entry[port] = walker_fine_wake[port] ? walker_entry[port] : due_entry[0];
+      wake_node[port] = wake_entry[port][ENTRY_BITS-1:1];
+      wake_peak[port] = wake_entry[port][0];
+    end
+  end
+
+  // Parked bits: set by a push, cleared by the wake of a fine entry
+  logic [ENTRIES-1:0] parked_set;
+  logic [ENTRIES-1:0] parked_clear;
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      parked_set[entry] = head_issue[entry % 2] && (queue_head.node == NODE_BITS'(entry / 2));
+      parked_clear[entry] = (walker_fine_wake[0] && (walker_entry[0] == ENTRY_BITS'(entry)))
+        || (walker_fine_wake[1] && (walker_entry[1] == ENTRY_BITS'(entry)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      parked <= '0;
+    end
+    else begin
+      parked <= (parked | parked_set) & ~parked_clear;
+    end
+  end
+
+  // Walk every tick up to now: coarse, medium, then fine slot. A coarser
+  // list is walked to its end, reparks included, before the next level.
   logic [1:0] first_level;
 
   always_comb begin
@@ -777,59 +864,44 @@ module hqs_wheel #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      walk_state <= WALK_IDLE;
+      slot_state <= SLOT_IDLE;
       walk_tick <= '0;
       walk_level <= '0;
-      walk_entry <= '0;
+      slot_walker <= '0;
     end
     else begin
-      case (walk_state)
-        WALK_IDLE: begin
-          if (!sweep_active && walk_due && (repark_count == 3'd0)) begin
-            walk_state <= WALK_SLOT;
+      case (slot_state)
+        SLOT_IDLE: begin
+          if (!sweep_active && walk_due) begin
+            slot_state <= SLOT_READ;
             walk_level <= first_level;
           end
         end
-        WALK_SLOT: begin
-          if (walk_issue) begin
-            walk_state <= WALK_SLOT_WAIT;
+        SLOT_READ: begin
+          if (slot_issue) begin
+            slot_walker <= free_walker;
+            slot_state <= SLOT_WAIT;
+            if (walk_level == 2'd0) begin
+              walk_tick <= walk_tick + 24'd1;
+            end
           end
         end
-        WALK_SLOT_WAIT: begin
-          if (slot_word[24]) begin
-            walk_entry <= slot_word[ENTRY_BITS-1:0];
-            walk_state <= WALK_ENTRY;
-          end
-          else if (walk_level == 2'd0) begin
-            walk_tick <= walk_tick + 24'd1;
-            walk_state <= WALK_IDLE;
+        SLOT_WAIT: begin
+          if (walk_level == 2'd0) begin
+            slot_state <= SLOT_IDLE;
           end
           else begin
-            walk_level <= walk_level - 2'd1;
-            walk_state <= WALK_SLOT;
+            slot_state <= SLOT_DRAIN;
           end
         end
-        WALK_ENTRY: begin
-          if (walk_issue) begin
-            walk_state <= WALK_ENTRY_WAIT;
-          end
-        end
-        WALK_ENTRY_WAIT: begin
-          if (link_next_entry != LIST_END) begin
-            walk_entry <= link_next_entry;
-            walk_state <= WALK_ENTRY;
-          end
-          else if (walk_level == 2'd0) begin
-            walk_tick <= walk_tick + 24'd1;
-            walk_state <= WALK_IDLE;
-          end
-          else begin
+        SLOT_DRAIN: begin
+          if (!coarse_walking && (repark_count == 3'd0) && !repark_push) begin
             walk_level <= walk_level - 2'd1;
-            walk_state <= WALK_SLOT;
+            slot_state <= SLOT_READ;
           end
         end
         default: begin
-          walk_state <= WALK_IDLE;
+          slot_state <= SLOT_IDLE;
         end
       endcase
     end
