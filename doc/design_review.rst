@@ -8,11 +8,13 @@ change that followed, and the run that covers it. Rows 1 to 17 are the
 findings against the first plan and rows 18 to 23 those of a second review of
 the changed plan. Rows 24 to 31 were found while the slice was designed, rows
 32 and 33 while the testbench was written, row 34 by the first placements,
-and rows 35 to 39 by the testbench on the complete slice.
+rows 35 to 39 by the testbench on the complete slice, and rows 40 and 41
+while the sustained rate was closed.
 
 Runs named ``test=NAME`` are runs of the testbench ``hqs_tb``. The status
-gives the result of the latest run on the RTL of commit 64df772, built with
-``SUBSCRIBERS`` = 128 and the sign-off build of the testbench. A run that
+gives the result of the latest run on the RTL with the search and turn
+changes of rows 35, 40 and 41, built with ``SUBSCRIBERS`` = 128 and the
+sign-off build of the testbench. A run that
 fails stays in the testbench as it is, and its miss is listed as an open item
 of sign-off until the design passes it.
 
@@ -55,7 +57,7 @@ of sign-off until the design passes it.
        each other without a read. This case still runs below full rate (row
        30).
      - ``test=park_heavy``
-     - test in place, fails: 2.388 cycles per decision against 2.0
+     - test in place, fails: 2.198 cycles per decision against 2.0
    * - 4
      - Decisions on the nodes of one bank keep its low macro busy in every
        cycle, so a walk that reads node state never progresses.
@@ -240,8 +242,7 @@ of sign-off until the design passes it.
        profiles in cycles 2 and 3, and the write-back comes five cycles
        after the read, with forwarding from the two previous decisions.
      - ``test=latency``, ``test=workload``
-     - ``latency`` passes. ``workload`` fails at 2.008 cycles per decision
-       (row 35).
+     - both pass (12 cycles, and 2.000 cycles per decision)
    * - 25
      - Committed 0.3 byte a tick and peak 10 bytes a tick with one decision
        every tick: the committed refill rounds to 0 each time while the peak
@@ -301,7 +302,7 @@ of sign-off until the design passes it.
        the run's 64 sessions misses the intake's buffer, and some decisions
        draw no class, so the plan's full rate (row 3) still does not hold.
      - ``test=park_heavy``
-     - test in place, fails: 2.388 cycles per decision, no park lost
+     - test in place, fails: 2.198 cycles per decision, no park lost
    * - 31
      - The excess session needs the subscriber's turn before the session's
        profile read, and a session's weight is known only from the child
@@ -350,12 +351,15 @@ of sign-off until the design passes it.
        cycle 4, but N + 2 searches on summaries registered a cycle earlier,
        picks the empty session and issues no command.
      - medium
-     - None yet. The decision knows in its cycle 3 that the session will be
-       empty, so the first search stage could mask it in that cycle.
+     - The first search stage leaves out the session whose last class the
+       decision in cycle 3 has drawn, the session that the decision in
+       cycle 1 will empty, and the nodes and group that the write-back of
+       the cycle closes, each only where it surely has no class or credit
+       left. The excess session choice passes over a session just emptied,
+       and deficits start at 256 bytes, so the first excess pick is served.
      - ``test=workload``
-     - test in place, fails: 2.008 cycles per decision against 2.0 in the
-       worst slice (2.016 before the search masks a session whose last
-       class was just drawn)
+     - test in place, passes: 2.000 cycles per decision in every slice
+       (2.008 with the first mask alone, 2.016 before it)
    * - 36
      - A group's member pointer, or the group pointer, comes to rest past
        its last candidate. The search wraps to the first candidate, for
@@ -369,7 +373,7 @@ of sign-off until the design passes it.
        carried, a turn ends on the deficit, and the quantum is 256 bytes
        times the weight.
      - ``test=weights``
-     - test in place, passes: shares 0.495, 0.170, 0.165 and 0.170 against
+     - test in place, passes: shares 0.495, 0.165, 0.170 and 0.170 against
        0.500 and 0.167 each
    * - 37
      - A bucket parked at its first charge is woken for that charge's debt
@@ -401,3 +405,27 @@ of sign-off until the design passes it.
        zero tokens, which is open.
      - four-state simulation of the twelve runs
      - passes, no unknown control output after reset (not yet a script)
+   * - 40
+     - With the searches of row 35, consecutive excess picks go to different
+       subscribers or sessions. Each pick moves its pointer to itself, so
+       when it is charged the pointer stands at a later pick, no turn ends,
+       and nodes whose deficits are below 0 are declined for ever.
+     - high
+     - A pick holds its node's turn when it was made at the pointer and
+       none of the three slots ahead has ended that node's turn since. The
+       turn bit follows a session choice only where the turn session has no
+       backlog, so a session served out of turn pays from its own deficit.
+     - ``test=weights``
+     - test in place, passes: subscriber shares 0.495, 0.165, 0.170 and
+       0.170, session 2 0.742 of its subscriber
+   * - 41
+     - A group's open bit is the sign of its level, which changes with the
+       charge in cycle 7 of decision N. Decision N + 4 is searched in that
+       cycle and can pick another session of the group, a fourth charge
+       after the group closed.
+     - medium
+     - The group shaper flags a charge that takes a bucket below zero, and
+       the search of that cycle leaves the group out, as it does for nodes
+       whose buckets the write-back closes.
+     - ``test=weights``
+     - test in place, passes

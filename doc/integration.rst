@@ -13,12 +13,12 @@ As built, each port serves 128 subscribers with 256 sessions of four classes.
 The queue manager must number sessions 0 to 255 within a port, because the
 block drops records for higher sessions.
 
-The block is placed but not yet routed or signed off. Two behaviours fall
-short of the interface document in the testbench at commit 64df772: the
-sustained rate is 2.008 cycles per decision against 2.0, and traffic that
-closes both buckets of a session and its subscriber on every decision runs at
-about one decision in seven cycles. The specification's section *Verification*
-gives the figures.
+The block is placed but not yet routed or signed off. One behaviour falls
+short of the interface document in the testbench: traffic that closes both
+buckets of a session and its subscriber on every decision runs at about one
+decision in seven cycles. The sustained rate, 2.008 cycles per decision at
+commit 64df772, is 2.000 with the search and turn changes of the slice. The
+specification's section *Verification* gives the figures.
 
 Views
 -----

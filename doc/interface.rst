@@ -290,7 +290,8 @@ Choice
    ends when a charge leaves its deficit at zero or below, and the quantum is
    then added, so the overshoot carries into the next turn. A node whose
    deficit is at or below zero when its turn comes passes the turn, and the
-   request that found it is answered without a command.
+   request that found it is answered without a command. Every deficit starts
+   at 256 bytes after a core reset, so the first pick of each node is served.
 
    In either pass the class is drawn among the backlogged classes with
    probability proportional to their class weights, within 1/256. Classes of
@@ -627,7 +628,8 @@ and ``axi_reset_n`` on ``clk_cfg``. Either may be asserted alone.
      - Keeps
    * - ``rst_n`` alone
      - backlog bits, eligibility, the wheel, node-state tokens, timestamps
-       and excess deficits (by the sweep, tokens 0), group tokens (0),
+       and excess deficits (by the sweep, tokens 0, deficits 256 bytes),
+       group tokens (0) and group deficits (256 bytes),
        round-robin state, port credit counts and port shapers (which restart
        at zero tokens, open), the queues of
        the event router and the command merge, requests and commands in

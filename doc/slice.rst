@@ -118,7 +118,9 @@ when a request arrives.
      -
    * - 1
      - 0
-     - session of the excess subscriber from its turn bit
+     - session of the excess subscriber from its turn bit, the held session
+       out of the first search stage where this decision takes its last
+       class
      - child-list read
    * - 2
      - 1
@@ -147,7 +149,8 @@ when a request arrives.
      - 0
      - command enters the queue (``cmd_valid`` rises in this cycle when the
        queue was empty), write-back, eligibility and group updates, parks to
-       the wheel
+       the wheel, the nodes and group that close out of the first search
+       stage
      - node-state write of the subscriber (low and high) and the session
        (low)
 
@@ -258,11 +261,14 @@ and charges nothing when any of these holds:
 A bucket that decision N closed is charged again by N+1, N+2 and N+3, since
 those decisions were searched before it closed. N+1 and N+2 see N's result by
 forwarding and N+3 reads it from memory, so the excuse follows the closing
-slot, not the source of the value. The open bit that N clears in cycle 7 is
-seen by the search of N+5, so N+4 can still pick the node; it is declined.
-At most three decisions therefore charge a closed node, and a node sends at
-most its rate times the interval plus its burst plus four packets, as the
-interface states.
+slot, not the source of the value. N clears the open bit in cycle 7, which
+is the cycle of N+4's first search stage, and that stage already leaves out
+the nodes and the group that the write-back and the group charge of the
+cycle close, so N+4 does not pick them. At most three decisions therefore
+charge a closed node or group, and a node sends at most its rate times the
+interval plus its burst plus four packets, as the interface states. A bucket
+that wakes still in debt is found short by the next decision, which is
+declined.
 
 Closing and parking
 ~~~~~~~~~~~~~~~~~~~
@@ -300,11 +306,37 @@ subscriber's excess weights are above 0; every decision and every child-list
 write refreshes both bits of the subscriber.
 
 The committed pass takes the first eligible session after the last one it
-picked. A session whose last backlogged class the decision in cycle 3 has
-just drawn is left out of the first stage of both searches in that cycle.
-Its backlog bit clears only at the end of cycle 4, after the search of the
-decision two slots behind, which would otherwise pick it and find no class.
-Both searches lose it, so the choice between the passes stays as it was.
+picked. The first search stage for the next request runs in a phase-0 cycle
+while two decisions are in flight ahead of it, one in cycle 1 and one in
+cycle 3, and four slots after the decision in cycle 7. Their effects reach
+the bitmaps only later, so the stage leaves out what they will remove:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Left out of both searches
+     - Because
+   * - the session whose last class the decision in cycle 3 has drawn
+     - its backlog bit clears at the end of cycle 4
+   * - the session held by the decision in cycle 1, where that decision
+       takes its last class (one class backlogged, or two where the
+       decision in cycle 3 draws the other)
+     - the class is drawn in cycle 3 and cleared in cycle 4
+   * - the subscriber, session or group whose bucket the decision in cycle 7
+       closes
+     - the open bits clear at the end of cycle 7, and a group's level
+       changes with its charge in that cycle
+
+The decision in cycle 1 holds the session of a committed pick, or for an
+excess pick the session that its choice in that cycle takes, which the
+stage works out from the same turn and eligibility bits. A session is left
+out only where it surely has no class left: a record for it at the head of
+the intake, a class of it restored in this cycle, or (where the decision in
+cycle 3 draws from it) a record set after that draw sampled its bits keeps
+it in. Of two classes, one weighted and one of weight 0, the decision in
+cycle 3 draws the weighted one and the held decision then draws nothing
+(see the class draw below), so that session also stays in. Both searches lose
+what is left out, so the choice between the passes stays as it was.
 
 The excess pass picks a group by deficit round robin (deficits and pointer in
 flops), within it the first excess-eligible subscriber at or after the
@@ -315,29 +347,46 @@ high word. The three levels work alike:
 - The quantum of a node is 256 bytes times its excess weight.
 - Every excess command charges its length to the group's, the subscriber's
   and the session's deficits.
+- Every deficit starts at 256 bytes, the quantum of weight 1, after the
+  sweep, so the first pick of a node is served.
 - A pick is declined while any of the three deficits is at 0 or below.
   Nothing is charged, and the class's backlog bit is restored as for the
   other declines.
-- When the node under its level's pointer ends a pick with its deficit at
-  0 or below, the quantum is added and the pointer moves on. A declined pick
-  counts with a length of 0, so a node at the pointer without credit passes
-  its turn.
 - An excess pick moves the group pointer and the group's member pointer to
   the picked group and subscriber, and a session choice that has to leave the
-  turn session moves the turn bit to the chosen one. A pointer therefore never
-  rests on a node that the search passes over.
+  turn session for an eligible one moves the turn bit to it. A pointer
+  therefore never rests on a node that the search passes over.
+- A pick holds its node's turn when the pointer stood at the node once the
+  pick was made, and none of the three slots ahead of it has ended that
+  node's turn since. When a pick that holds the turn ends with the deficit
+  at 0 or below, the quantum is added and the pointer moves on. A declined
+  pick counts with a length of 0, so a node holding its turn without credit
+  passes it.
 
 The deficit carries its overshoot into the next turn, so long-run shares
-follow the weights exactly. A pick made before the pointer moved (the three
-or four decisions in flight behind the end of a turn) is charged without a
-quantum, so decisions in flight never earn a node an extra turn, and it is
-declined once the node has no credit left. A deficit therefore stays between
-the quantum and one packet length below 0, and the 16-bit fields hold it.
+follow the weights exactly. A pick made behind the end of a turn (the three
+or four decisions in flight behind it) is charged without a quantum, so
+decisions in flight never earn a node an extra turn, and it is declined once
+the node has no credit left. A deficit therefore stays between the quantum
+and one packet length below 0, and the 16-bit fields hold it.
+
+The turn is judged from the slots ahead, not from where the pointer stands
+in cycle 6, because later picks of other nodes move the pointer in the
+meantime. When each pick moved the pointer away from the one before, no
+pick found its node at the pointer when it was charged, and nodes without
+credit were declined for ever without passing their turns. The charge stage
+keeps, for each of the last three slots, whether it ended the turn of its
+group, subscriber and session, beside the forwarded words.
 
 A member pointer that moved in the cycle before is not moved to the pick,
 because the registered member search then still started from the old
-position. The session turn bit follows a choice one cycle later, in a
-phase-1 cycle, so it never meets the turn end of cycle 7.
+position, and such a pick does not hold the turn. The session choice passes
+over a session whose last class the decision in cycle 3 has just drawn and
+serves the other session out of turn. The turn bit stays, because the
+decision ahead still ends or continues the turn, and the session served out
+of turn pays from its own deficit, so the shares stay by weight. The turn
+bit follows a choice one cycle later, in a phase-1 cycle, so it never meets
+the turn end of cycle 7.
 
 Eligibility bitmaps
 ~~~~~~~~~~~~~~~~~~~
@@ -408,8 +457,12 @@ subscriber takes its group's open and enable bits before the search. With
 once per block, after the search.
 
 The class is drawn among the backlogged classes with probability proportional
-to their 3-bit weights, using the top 8 bits of a 16-bit LFSR: the draw is
-``(lfsr x total) >> 8``, which is proportional to within 1/256. Classes of
+to their 3-bit weights, using the low 8 bits of a 16-bit LFSR: the draw is
+``(lfsr x total) >> 8``, which is proportional to within 1/256. The LFSR
+steps four times a cycle, so decisions two cycles apart draw from eight
+fresh bits. With one step a cycle the draws of consecutive decisions shared
+six bits, and a session picked twice in a row took its heaviest class after
+a light one less often than its weight gives. Classes of
 weight 0 are drawn, with equal probability, only when no backlogged class has
 a weight above 0. The drawn class's backlog bit is cleared at the end of
 cycle 4. The next decision samples the bits in its cycle 2, one cycle before
@@ -691,7 +744,8 @@ Reset and sweep
 pipeline, the queues, the backlog bits (cleared), the open bits and excess
 bits (set) and the round-robin state. After ``rst_n`` rises, the slice writes all 256 addresses in
 256 cycles: every low word gets tokens 0 and the current tick, the subscriber
-high words get zero deficits, and every link and slot word gets 0. While the
+high words get deficits of 256 bytes, and every link and slot word gets 0.
+The group deficits reset to 256 bytes as well. While the
 sweep runs ``evt_ready``, ``req_ready`` and table accesses are held off, and
 ``SLICE_STATUS``\ [0] is 1. The child list, the profiles, the group registers
 and the session high words are not touched.
@@ -819,6 +873,46 @@ Changes to the plan
        cycle 3 has drawn.
      - The decision two slots later picked that session and found no class
        (two to four slots lost in each slice of the workload run).
+   * - Both searches also leave out the session held by the decision in
+       cycle 1 where it takes the last class, and the excess session choice
+       passes over a session whose last class the decision in cycle 3 has
+       drawn.
+     - The next decision was searched before the decision ahead drew, found
+       the session it held and drew nothing, and an excess choice landed on
+       a session just emptied (workload run: 2.008 cycles per command, up to
+       four slots lost in a slice near the end of the window).
+   * - A session is left out only where no record, restore or weight-0 rule
+       can leave it a class.
+     - Left out on its bit count alone, a session whose held decision drew
+       nothing under the weight-0 rule kept an old class while the next
+       request went to the excess pass (a random excess test outside the
+       repository, one command in eight seeds).
+   * - The search of N+4 leaves out the nodes and the group that N's
+       write-back and group charge close.
+     - N+4 picked a session whose committed bucket N had closed and was
+       declined (workload run). With the held session left out, N+4 picked
+       another session of a group that N had closed and charged the group a
+       fourth time (weights run, group 1).
+   * - Deficits start at 256 bytes instead of 0.
+     - The first excess pick after the sweep met deficits of 0 and passed
+       its turn without a command (workload run).
+   * - A pick holds its node's turn from the pointer position when it was
+       made and the turn ends of the three slots ahead, not from the pointer
+       in cycle 6. The turn bit follows a choice only where the turn session
+       has no backlog.
+     - Picks that alternated between subscribers each moved the member
+       pointer away from the pick before, no pick found its node at the
+       pointer when charged, and four subscribers with deficits below 0 were
+       declined for ever (random excess test). Following the turn bit past a
+       session just emptied gave the other session extra turns: session 2
+       took 0.70 of its subscriber's bytes over 2,000 commands of the weights
+       traffic, 0.75 expected (0.751 after the change).
+   * - The lottery steps four times a cycle.
+     - Consecutive draws shared six of their eight bits, and a session
+       picked twice in a row took its heaviest class after a light one less
+       often than its weight gives (class 2 drawn 0.387 of 667 draws over
+       2,000 commands of the weights traffic, 0.412 of 663 with all the
+       changes in this table).
 
 What was checked
 ----------------
@@ -868,8 +962,8 @@ no class has two commands in flight. Figures measured there, with
        cleared, then 2.00 cycles per command and no mismatch
 
 The block's testbench (seed 1, 870 ps clock, simulator built from Verilator,
-``SUBSCRIBERS`` = 128) gives these results for the slice's runs, before and
-after the deficit round robin and search changes above:
+``SUBSCRIBERS`` = 128) gave these results for the slice's runs, before and
+after the deficit round robin and the first search change above:
 
 .. list-table::
    :header-rows: 1
@@ -909,6 +1003,49 @@ workload, weights, single_packet, latency, one_bank and park_heavy runs. The
 other six runs were not repeated on that reading, and the four-state
 simulator was not run on these changes.
 
+The later changes above (the held session, the sure-empty rule, the search
+of N+4, the starting deficits, the turn rule and the lottery) give these
+results on the same testbench and settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before
+     - After
+   * - workload
+     - fail: 2.008 cycles per command in the worst slice, 2.000 in three
+     - pass: 2.000 in all six slices
+   * - weights
+     - pass: subscriber shares 0.495, 0.170, 0.165 and 0.170, session 2
+       0.750 of its subscriber, class 2 drawn 0.396 of 134 draws
+     - pass: 0.495, 0.165, 0.170 and 0.170, session 2 0.742, class 2 drawn
+       0.418 of 134 draws
+   * - single_packet
+     - pass: one class 30.0 cycles per command, ten classes 2.974
+     - pass: 29.0 and 2.974
+   * - park_heavy
+     - fail: 7.018 cycles per command
+     - fail: 7.143, still limited by the wheel
+   * - burst, dual_rate, latency, one_bank, core_reset, cfg_reset,
+       backpressure, cfg_traffic
+     - pass
+     - pass with the same figures (burst 2.000, latency 12 cycles, one_bank
+       2.000)
+
+In the four-state simulator the workload run gives 2.000 for the seeds 1 to
+12 except 4 and 8 (2.004), where the RTL before the change gave 2.008 to
+2.020 for each of the seeds 1 to 8. In those two a slice runs out of backlogged classes near the end
+of the window (15 classes with packets left against the record loop of
+about 30 cycles), so no session can be searched, or a record at the
+intake's head keeps a session in that the decisions ahead then empty. The
+twelve runs gave the same logs on the synthesis reading of the RTL as on
+the RTL in that simulator. A random excess test outside the repository (24
+seeds of mixed weights, profiles and lengths, and 12 with one-packet
+buckets) drained every seed the old RTL drained. No check of the reference
+model failed there but the testbench's backlog age bound, which the old RTL
+missed as often, and the old RTL also charged closed groups a fourth time.
+
 The reset check (no unknown control output from the first cycle after reset,
 through the sweep), the latency case and the one-bank case also ran in the
 four-state simulator. Not yet run: a node idle across the timestamp wrap
@@ -937,7 +1074,7 @@ command (seed 1, simulator built from Verilator):
      - After
    * - park_heavy
      - fail: 7.018 cycles per decision
-     - fail: 2.388, no park refused
+     - fail: 2.198, no park refused
    * - burst
      - pass: 2.000 (2.207 before the wake)
      - pass: 2.000 (2.087 before the wake)

@@ -621,19 +621,17 @@ resource is needed more often than that in ordinary traffic:
 - Refresh and configuration: a refresh takes one decision slot in 65,536
   cycles, and each configuration access to a table takes one slot.
 
-The slice as built falls short of the rate in two cases, both open items of
+The slice as built falls short of the rate in one case, an open item of
 sign-off. With one-packet buckets on every node the ``park_heavy`` run gives
-2.388 cycles per decision. Its wakes come 17 to 20 cycles after their tick
+2.198 cycles per decision. Its wakes come 17 to 20 cycles after their tick
 on average, each record of its 64 sessions misses the intake's buffer and
 takes two accesses, and some decisions find only the session just chosen
-and draw nothing (*Port slice micro-architecture*, *What was checked*). In
-the sustained ``workload`` run the worst slice gives 2.008 (three slices give
-2.000). The search now leaves out a session whose last backlogged class the
-decision in flight has just drawn, but near the end of the window a session
-with one class left can only be found again by the next decision, which
-then draws nothing.
-The ``burst`` and ``one_bank`` runs hold 2.000 (commit 64df772, and with the
-wheel and intake buffer of *Port slice micro-architecture*).
+and draw nothing (*Port slice micro-architecture*, *What was checked*).
+The sustained ``workload`` run gives 2.000 in every slice. Its search leaves
+out the sessions that the two decisions in flight will empty and the nodes
+that the write-back of its cycle closes, so a request is not spent on a
+session without a class or a bucket that has just closed. The ``burst`` and
+``one_bank`` runs hold 2.000.
 
 Power and IR drop
 -----------------
@@ -744,6 +742,14 @@ holds about 16% more cells than the plan's 48,000 and its placed cells need
 9,674 um2 against 8,000, which is why it misses its utilization (section
 *Floorplan*). The top is within its estimate.
 
+The search and turn changes that close the sustained rate (section
+*Decision rate*) add about 3,100 cells to the slice, most of them in the
+eligibility unit's masks of the first search stage. A trial synthesis and
+placement of the slice alone on that RTL, not yet a numbered run, gave
+61,606 cells, 11,758 registers and 22,660 um2 at synthesis (58,480, 11,720
+and 22,351 um2 on the RTL of run 15), 71% utilization, and met 870 ps with
++35.6 ps at placement and +5.2 ps on global routes.
+
 ``SUBSCRIBERS`` sets the capacity of a slice, not its decision rate.
 Sessions are twice ``SUBSCRIBERS`` and node-state words three times. The
 memories hold up to 512 subscribers. Above 512 the subscriber banks and the
@@ -761,10 +767,11 @@ A decision's search does not see the charges of the decisions ahead of it.
 Only the picked class is masked from later picks. A repeat pick of the same
 session or subscriber takes the forwarded charge, so a bucket can be charged
 by the three decisions behind the one that closed it (N + 1 and N + 2 by
-forwarding, N + 3 from memory). Decision N + 4 is searched before the
-cleared open bit is seen, finds the bucket short and is declined. A node
-therefore sends at most its rate times the interval plus its burst plus
-four packets, the bound that the interface document states.
+forwarding, N + 3 from memory). Decision N + 4 is searched in the cycle in
+which N writes back, and that search already leaves out the nodes and the
+group that N closes. A node therefore sends at most its rate times the
+interval plus its burst plus four packets, the bound that the interface
+document states.
 
 Configuration during traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -823,9 +830,10 @@ three figures of its limits (``FIGURE``). Runs that check a rate without such a 
 print it as a measurement (``MEASURE``) and hold it to a bound of their own,
 2.0 cycles per decision for the single-slice rates.
 
-The results below are those of the RTL of commit 64df772 at ``SUBSCRIBERS``
-= 128, with the simulator built from Verilator in the sign-off build and
-seed 1.
+The results below are those of the RTL with the search and turn changes of
+*Port slice micro-architecture*, *Changes to the plan* (its last six rows),
+at ``SUBSCRIBERS`` = 128, with the simulator built from Verilator in the
+sign-off build and seed 1.
 
 .. list-table::
    :header-rows: 1
@@ -838,8 +846,8 @@ seed 1.
    * - ``workload``
      - sustained traffic on all six ports, 22 backlogged classes a port,
        each command against the model
-     - fail
-     - ``slice_cycles_per_decision`` 2.008 against 2.0
+     - pass
+     - ``slice_cycles_per_decision`` 2.000 against 2.0, all six slices
    * - ``burst``
      - the parked nodes of slice 0 (16 subscribers and 32 sessions) due in
        one fine wheel slot, traffic on one subscriber bank
@@ -878,7 +886,7 @@ seed 1.
    * - ``park_heavy``
      - one-packet buckets on every node of four groups
      - fail
-     - ``park_heavy_cycles_per_decision`` 7.02 against 2.0, no park lost
+     - ``park_heavy_cycles_per_decision`` 7.14 against 2.0, no park lost
    * - ``one_bank``
      - all traffic in one session bank
      - pass
@@ -886,22 +894,22 @@ seed 1.
    * - ``weights``
      - excess weights 2:1 between groups and 3:1 within them, class weights
      - pass
-     - subscriber shares 0.495, 0.170, 0.165 and 0.170 against 0.500, 0.167,
-       0.167 and 0.167
+     - subscriber shares 0.495, 0.165, 0.170 and 0.170 against 0.500, 0.167,
+       0.167 and 0.167, session 2 0.742 of its subscriber, class 2 drawn
+       0.418 of 134 draws
    * - ``single_packet``
      - single-packet queues, one class alone against ten
      - pass
-     - 2.000 cycles per decision, one class 29.75, ten classes 2.97
+     - 2.000 cycles per decision, one class 29.0, ten classes 2.97
 
-The three failing runs are open items of sign-off, and their causes are
-given in *Decision rate* and in *Hearst-HQS design review* (rows 30, 35 and
-36). The findings of the design review and the runs that cover them are
-listed there.
+The failing run is an open item of sign-off, and its cause is given in
+*Decision rate* and in *Hearst-HQS design review* (row 30). The findings of
+the design review and the runs that cover them are listed there.
 
 The twelve runs were also made in the four-state simulator from an unknown
-start, with the same results and no unknown control output after reset. The
-RTL as the synthesis reader reads it, which the sign-off mutant check
-simulates, gives the same logs as the RTL on all twelve runs. It differed
+start, with no unknown control output after reset. The RTL as the synthesis
+reader reads it, which the sign-off mutant check simulates, gives the same
+logs as the RTL on all twelve runs in that simulator. It differed
 until a run-time part-select on the left side of an assignment in the event
 intake was replaced by constant slices, because the reader wrote nothing
 there and every head length read back as 0. The mutant check itself is not

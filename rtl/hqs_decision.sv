@@ -42,13 +42,21 @@ module hqs_decision #(
   input  logic                       excess_found,
   input  logic [3:0]                 excess_group,
   input  logic [SUBSCRIBER_BITS-1:0] excess_subscriber,
+  input  logic                       excess_at_pointer,
   output logic                       choice_valid,
   output logic [SUBSCRIBER_BITS-1:0] choice_subscriber,
   input  logic                       choice_second,
+  input  logic                       choice_at_turn,
   output logic [SUBSCRIBER_BITS-1:0] class_subscriber,
   input  logic [7:0]                 class_backlog,
   output logic                       drain_valid,
   output logic [SESSION_BITS-1:0]    drain_session,
+  output logic                       hold_valid,
+  output logic [SUBSCRIBER_BITS-1:0] hold_subscriber,
+  output logic                       hold_excess,
+  output logic                       hold_second,
+  output logic [1:0]                 hold_drawn,
+  output logic [1:0]                 hold_keep,
   output logic                       backlog_clear,
   output logic [SESSION_BITS-1:0]    backlog_clear_session,
   output logic [1:0]                 backlog_clear_class,
@@ -71,14 +79,12 @@ module hqs_decision #(
   output logic [SUBSCRIBER_BITS-1:0] drr_subscriber,
   output logic                       drr_second,
   output logic [13:0]                drr_length,
+  output logic                       drr_group_advance,
   output logic                       drr_subscriber_advance,
   output logic                       drr_session_advance,
   output logic [3:0]                 turn_group,
-  output logic [SUBSCRIBER_BITS-1:0] turn_subscriber,
-  output logic                       turn_second,
   input  logic                       turn_group_credit,
-  input  logic                       turn_subscriber_current,
-  input  logic                       turn_session_current,
+  input  logic signed [15:0]         turn_group_deficit,
 
   // group shaper charge
   output logic                       group_charge_valid,
@@ -138,6 +144,8 @@ module hqs_decision #(
     logic                       second;
     logic                       on_subscriber;
     logic [3:0]                 group;
+    logic                       at_pointer;
+    logic                       at_turn;
   } stage_t;
 
   stage_t stage_0;
@@ -250,6 +258,7 @@ module hqs_decision #(
       else begin
         stage_0.subscriber = excess_subscriber;
         stage_0.group = excess_group;
+        stage_0.at_pointer = excess_at_pointer;
       end
       stage_0.on_subscriber = 1'b0;
       stage_0.slot = 1'b0;
@@ -299,6 +308,7 @@ module hqs_decision #(
       stage_2 <= stage_1;
       if (stage_1.decision && stage_1.excess) begin
         stage_2.second <= choice_second;
+        stage_2.at_turn <= choice_at_turn;
       end
       stage_3 <= stage_2;
       stage_4 <= stage_3;
@@ -309,6 +319,18 @@ module hqs_decision #(
 
   assign choice_valid = stage_1.decision && stage_1.excess;
   assign choice_subscriber = stage_1.subscriber;
+
+  // Session held by the decision in stage 1, for the search behind it. The
+  // subscriber index is kept in a register of its own, because it decodes
+  // into a line of every bitmap and the stage register already drives the
+  // session choice.
+  always_ff @(posedge clk) begin
+    hold_subscriber <= stage_0.subscriber;
+  end
+
+  assign hold_valid = stage_1.decision && !stage_1.refresh;
+  assign hold_excess = stage_1.excess;
+  assign hold_second = stage_1.second;
 
   // Stage 1: child-list read or write
   logic [1:0]  child_enable;
@@ -427,12 +449,25 @@ module hqs_decision #(
   logic [1:0]  class_chosen;
   logic        class_found;
 
+  // Step the lottery four times a cycle, so that decisions two cycles apart
+  // draw from eight fresh bits. With one step a cycle, six of the eight bits
+  // of a draw were those of the draw before, and a session drawn twice in a
+  // row took its heaviest class less often than its weight gives.
+  logic [15:0] lottery_next;
+
+  always_comb begin
+    lottery_next = lottery;
+    for (int step = 0; step < 4; step++) begin
+      lottery_next = {lottery_next[14:0], lottery_next[15] ^ lottery_next[13] ^ lottery_next[12] ^ lottery_next[10]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lottery <= 16'hace1;
     end
     else begin
-      lottery <= {lottery[14:0], lottery[15] ^ lottery[13] ^ lottery[12] ^ lottery[10]};
+      lottery <= lottery_next;
     end
   end
 
@@ -513,8 +548,31 @@ module hqs_decision #(
   end
 
   // Tell both searches that this session has no other class
-  assign drain_valid = stage_3.decision && class_found && ((class_bits & (class_bits - 4'd1)) == 4'd0);
+  logic draw_valid;
+
+  assign draw_valid = stage_3.decision && class_found;
+  assign drain_valid = draw_valid && ((class_bits & (class_bits - 4'd1)) == 4'd0);
   assign drain_session = {stage_3.subscriber, stage_3.second};
+
+  // Tell both searches, for each session of the subscriber held in stage 1,
+  // whether this draw takes a class of it and whether it surely keeps a
+  // class after this draw and the held one. Of two classes left, one
+  // weighted and one of weight 0, this draw takes the weighted one and the
+  // held decision then draws nothing.
+  logic [2:0] class_count;
+  logic [2:0] weighted_count;
+  logic       draw_keeps;
+
+  assign class_count = 3'(class_bits[0]) + 3'(class_bits[1]) + 3'(class_bits[2]) + 3'(class_bits[3]);
+  assign weighted_count = 3'(class_weighted[0]) + 3'(class_weighted[1]) + 3'(class_weighted[2])
+    + 3'(class_weighted[3]);
+  assign draw_keeps = (class_count >= 3'd3) || ((class_count == 3'd2) && (weighted_count == 3'd1));
+
+  for (genvar parity = 0; parity < 2; parity++) begin : g_hold
+    assign hold_drawn[parity] = draw_valid && (stage_3.subscriber == hold_subscriber)
+      && (stage_3.second == parity[0]);
+    assign hold_keep[parity] = hold_drawn[parity] && draw_keeps;
+  end
 
   // Clear the drawn class from stage 4; it is set again if no command follows
   assign backlog_clear = stage_4.decision && class_found_4;
@@ -639,6 +697,9 @@ module hqs_decision #(
     logic [63:0]                session_word;
     logic [1:0]                 subscriber_closing;
     logic [1:0]                 session_closing;
+    logic                       group_turn_end;
+    logic                       subscriber_turn_end;
+    logic                       session_turn_end;
     park_record_t               subscriber_pending;
     park_record_t               session_pending;
   } history_t;
@@ -650,6 +711,9 @@ module hqs_decision #(
     logic                       session_valid;
     logic [SESSION_BITS-1:0]    session;
     logic [1:0]                 session_closing;
+    logic                       group_turn_end;
+    logic                       subscriber_turn_end;
+    logic                       session_turn_end;
     park_record_t               subscriber_pending;
     park_record_t               session_pending;
   } oldest_t;
@@ -791,10 +855,41 @@ module hqs_decision #(
     .result_word            (session_result)
   );
 
+  // Find the turn of each level. A pick holds its node's turn when the
+  // pointer stood at the node once the pick was made (an excess pick moves
+  // the group and member pointers to itself, and the session choice the
+  // turn bit), and none of the three slots ahead has since ended that
+  // node's turn. The pointer can have moved on to a later pick in the
+  // meantime. Those three slots were searched before this one and end their
+  // turns after it was picked, so a pick behind a turn end earns no quantum.
+  logic group_ended;
+  logic subscriber_ended;
+  logic session_ended;
+  logic group_current;
+  logic subscriber_current;
+  logic session_current;
+
+  assign group_ended = (history_recent.group_turn_end
+                        && (history_recent.subscriber[SUBSCRIBER_BITS-1 -: 4] == stage_6.group))
+    || (history_older.group_turn_end && (history_older.subscriber[SUBSCRIBER_BITS-1 -: 4] == stage_6.group))
+    || (history_oldest.group_turn_end && (history_oldest.subscriber[SUBSCRIBER_BITS-1 -: 4] == stage_6.group));
+  assign subscriber_ended = (subscriber_recent && history_recent.subscriber_turn_end)
+    || (subscriber_older && history_older.subscriber_turn_end)
+    || (subscriber_oldest && history_oldest.subscriber_turn_end);
+  assign session_ended = (session_recent && history_recent.session_turn_end)
+    || (session_older && history_older.session_turn_end)
+    || (session_oldest && history_oldest.session_turn_end);
+  assign group_current = !group_ended;
+  assign subscriber_current = stage_6.at_pointer && !subscriber_ended;
+  assign session_current = stage_6.at_turn && !session_ended;
+
   // Charge the deficits and end the turns. Every excess decision reaches
-  // the deficit round robin, a declined one with a length of 0, so a node at
-  // its level's pointer whose deficit is at or below zero passes its turn.
+  // the deficit round robin, a declined one with a length of 0, so a node
+  // holding its turn whose deficit is at or below zero passes the turn.
   // Both results are formed ahead of the late charge enable.
+  logic               group_charged_over;
+  logic               group_passed_over;
+  logic               group_turn_over;
   logic signed [15:0] subscriber_quantum;
   logic signed [15:0] session_quantum;
   logic signed [15:0] subscriber_charged;
@@ -814,20 +909,24 @@ module hqs_decision #(
   assign session_quantum = 16'(stage_6.second ? child_6[13:10] : child_6[9:6]) <<< QUANTUM_SHIFT;
   assign subscriber_charged = subscriber_deficit - 16'(length_6);
   assign session_charged = session_deficit - 16'(length_6);
-  assign subscriber_charged_over = (subscriber_charged <= 16'sd0) && turn_subscriber_current;
-  assign session_charged_over = (session_charged <= 16'sd0) && turn_session_current;
-  assign subscriber_passed_over = (subscriber_deficit <= 16'sd0) && turn_subscriber_current;
-  assign session_passed_over = (session_deficit <= 16'sd0) && turn_session_current;
+  assign group_charged_over = (turn_group_deficit <= $signed(16'(length_6))) && group_current;
+  assign group_passed_over = !turn_group_credit && group_current;
+  assign subscriber_charged_over = (subscriber_charged <= 16'sd0) && subscriber_current;
+  assign session_charged_over = (session_charged <= 16'sd0) && session_current;
+  assign subscriber_passed_over = (subscriber_deficit <= 16'sd0) && subscriber_current;
+  assign session_passed_over = (session_deficit <= 16'sd0) && session_current;
   assign deficit_update = stage_6.decision && stage_6.excess && !stage_6.refresh;
 
   always_comb begin
     if (charge_enable) begin
+      group_turn_over = group_charged_over;
       subscriber_turn_over = subscriber_charged_over;
       session_turn_over = session_charged_over;
       subscriber_deficit_next = subscriber_charged_over ? subscriber_charged + subscriber_quantum : subscriber_charged;
       session_deficit_next = session_charged_over ? session_charged + session_quantum : session_charged;
     end
     else begin
+      group_turn_over = group_passed_over;
       subscriber_turn_over = subscriber_passed_over;
       session_turn_over = session_passed_over;
       subscriber_deficit_next = subscriber_passed_over ? subscriber_deficit + subscriber_quantum : subscriber_deficit;
@@ -846,8 +945,6 @@ module hqs_decision #(
   end
 
   assign turn_group = stage_6.group;
-  assign turn_subscriber = stage_6.subscriber;
-  assign turn_second = stage_6.second;
 
   // Node write of a configuration slot: preset tokens, stamp the tick
   logic        node_preset;
@@ -1006,6 +1103,7 @@ module hqs_decision #(
     drr_subscriber <= stage_6.subscriber;
     drr_second <= stage_6.second;
     drr_length <= charge_enable ? length_6 : 14'd0;
+    drr_group_advance <= group_turn_over;
     drr_subscriber_advance <= subscriber_turn_over;
     drr_session_advance <= session_turn_over;
 
@@ -1028,6 +1126,9 @@ module hqs_decision #(
     history_next.session_word = node_preset ? preset_word : session_result;
     history_next.subscriber_closing = subscriber_closing;
     history_next.session_closing = session_closing;
+    history_next.group_turn_end = deficit_update && group_turn_over;
+    history_next.subscriber_turn_end = deficit_update && subscriber_turn_over;
+    history_next.session_turn_end = deficit_update && session_turn_over;
     history_next.subscriber_pending = subscriber_pending_next;
     history_next.session_pending = session_pending_next;
     if (!subscriber_writes) begin
@@ -1067,6 +1168,9 @@ module hqs_decision #(
       history_oldest.subscriber_valid <= history_older.subscriber_valid;
       history_oldest.subscriber <= history_older.subscriber;
       history_oldest.subscriber_closing <= history_older.subscriber_closing;
+      history_oldest.group_turn_end <= history_older.group_turn_end;
+      history_oldest.subscriber_turn_end <= history_older.subscriber_turn_end;
+      history_oldest.session_turn_end <= history_older.session_turn_end;
       history_oldest.subscriber_pending <= history_older.subscriber_pending;
       history_oldest.subscriber_pending.buckets <= history_older.subscriber_pending.buckets & ~subscriber_taken_older;
       history_oldest.session_valid <= history_older.session_valid;

@@ -18,6 +18,8 @@ module hqs_eligibility #(
   // group state
   input  logic [15:0]                group_committed_open,
   input  logic [15:0]                group_peak_open,
+  input  logic [15:0]                group_committed_closing,
+  input  logic [15:0]                group_peak_closing,
   input  logic [15:0]                group_enable,
   input  logic [15:0][3:0]           group_weight,
 
@@ -29,19 +31,31 @@ module hqs_eligibility #(
   output logic                       excess_found,
   output logic [3:0]                 excess_group,
   output logic [SUBSCRIBER_BITS-1:0] excess_subscriber,
+  output logic                       excess_at_pointer,
 
   // session choice of the excess pass
   input  logic                       choice_valid,
   input  logic [SUBSCRIBER_BITS-1:0] choice_subscriber,
   output logic                       choice_second,
+  output logic                       choice_at_turn,
 
   // class bits of both sessions of a subscriber
   input  logic [SUBSCRIBER_BITS-1:0] class_subscriber,
   output logic [7:0]                 class_backlog,
 
-  // session that the decision in flight empties
+  // sessions that the decisions in flight take classes from
   input  logic                       drain_valid,
   input  logic [SESSION_BITS-1:0]    drain_session,
+  input  logic                       hold_valid,
+  input  logic [SUBSCRIBER_BITS-1:0] hold_subscriber,
+  input  logic                       hold_excess,
+  input  logic                       hold_second,
+  input  logic [1:0]                 hold_drawn,
+  input  logic [1:0]                 hold_keep,
+
+  // record waiting at the head of the intake
+  input  logic                       record_waiting,
+  input  logic [SESSION_BITS-1:0]    record_session,
 
   // backlog bits
   input  logic                       backlog_set,
@@ -80,16 +94,14 @@ module hqs_eligibility #(
   input  logic [SUBSCRIBER_BITS-1:0] drr_subscriber,
   input  logic                       drr_second,
   input  logic [13:0]                drr_length,
+  input  logic                       drr_group_advance,
   input  logic                       drr_subscriber_advance,
   input  logic                       drr_session_advance,
 
-  // pointer positions seen by the charge stage
+  // deficit and turns seen by the charge stage
   input  logic [3:0]                 turn_group,
-  input  logic [SUBSCRIBER_BITS-1:0] turn_subscriber,
-  input  logic                       turn_second,
   output logic                       turn_group_credit,
-  output logic                       turn_subscriber_current,
-  output logic                       turn_session_current
+  output logic signed [15:0]         turn_group_deficit
 );
 
   // Every session bitmap is split by session parity: bit s of the vector
@@ -140,7 +152,10 @@ module hqs_eligibility #(
   logic [SUBSCRIBERS-1:0]      excess_subscriber_eligible;
   logic [1:0][SUBSCRIBERS-1:0] excess_searched;
 
-  assign group_open = group_committed_open & group_peak_open & group_enable;
+  // Leave out a group that the charge of this cycle closes, as for the
+  // nodes below
+  assign group_open = group_committed_open & group_peak_open & group_enable & ~group_committed_closing
+    & ~group_peak_closing;
   assign subscriber_committed_ok = subscriber_committed_open & subscriber_peak_open;
 
   // Leave the group terms out here where a block of 16 subscribers lies in
@@ -160,25 +175,105 @@ module hqs_eligibility #(
     end
   end
 
-  // Drop from the first stage of both searches the session whose last class
-  // the decision in its cycle 3 has drawn. Its backlog bit clears a cycle
-  // later, after the search of the decision two slots behind, which would
-  // otherwise pick it again and find no class. Both searches lose it, so
-  // that the choice between the passes does not change.
-  logic [SUBSCRIBERS-1:0] drain_lines;
+  // Drop from the first stage of both searches every session that the two
+  // decisions in flight leave without a class. The decision in cycle 3 has
+  // drawn its class, and the decision in cycle 1 will draw one from the
+  // session it holds. Their backlog bits clear only in cycle 4, after this
+  // search, so the next decision would otherwise pick such a session and
+  // find no class. Both searches lose it, so that the choice between the
+  // passes does not change. A session is dropped only where it surely has
+  // no class left: a record at the intake's head, a class restored in this
+  // cycle, or a record set after the draw sampled its class bits keeps it.
+  logic                        record_last;
+  logic [SESSION_BITS-1:0]     record_last_session;
+  logic                        drain_refill;
+  logic                        drain_sure;
+  logic [SUBSCRIBERS-1:0]      drain_lines;
+  logic [SUBSCRIBERS-1:0]      hold_lines;
+  logic [1:0][SUBSCRIBERS-1:0] excess_open;
+  logic [SUBSCRIBERS-1:0]      hold_choice;
+  logic [SUBSCRIBERS-1:0]      node_subscriber_lines;
+  logic [SUBSCRIBERS-1:0]      node_session_lines;
+  logic [SUBSCRIBERS-1:0]      subscriber_closing;
+  logic [SUBSCRIBERS-1:0]      subscriber_peak_closing;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_last <= 1'b0;
+    end
+    else begin
+      record_last <= backlog_set;
+    end
+    record_last_session <= backlog_set_session;
+  end
+
+  assign drain_refill = (record_waiting && (record_session == drain_session))
+    || (record_last && (record_last_session == drain_session))
+    || (backlog_restore && (backlog_restore_session == drain_session));
+  assign drain_sure = drain_valid && !drain_refill;
   assign drain_lines = spread(ROWS'(1) << drain_session[SESSION_BITS-1:6], 32'd1 << drain_session[5:1]);
+  assign hold_lines = spread(ROWS'(1) << hold_subscriber[SUBSCRIBER_BITS-1:5], 32'd1 << hold_subscriber[4:0])
+    & {SUBSCRIBERS{hold_valid}};
 
-  for (genvar parity = 0; parity < 2; parity++) begin : g_parity_bitmaps
+  for (genvar parity = 0; parity < 2; parity++) begin : g_parity_open
     logic [SUBSCRIBERS-1:0] drained;
 
-    assign drained = drain_lines & {SUBSCRIBERS{drain_valid && (drain_session[0] == parity[0])}};
+    assign drained = drain_lines & {SUBSCRIBERS{drain_sure && (drain_session[0] == parity[0])}};
     assign backlogged[parity] = backlog[parity][0] | backlog[parity][1] | backlog[parity][2] | backlog[parity][3];
-    assign committed_ready[parity] = backlogged[parity] & ~drained & session_committed_open[parity]
-      & session_peak_open[parity] & subscriber_committed_ok & subscriber_group_open;
     assign excess_eligible[parity] = backlogged[parity] & excess_allowed[parity]
       & session_peak_open[parity] & subscriber_peak_open;
-    assign excess_searched[parity] = excess_eligible[parity] & ~drained;
+    assign excess_open[parity] = excess_eligible[parity] & ~drained;
+  end
+
+  // Leave out the nodes whose buckets the write-back of this cycle closes.
+  // The open bits clear only at its end, after the search of the decision
+  // four slots behind, which would otherwise pick the node and be declined.
+  assign subscriber_closing = node_subscriber_lines & {SUBSCRIBERS{update_valid && (|update_subscriber_clear)}};
+  assign subscriber_peak_closing = node_subscriber_lines & {SUBSCRIBERS{update_valid && update_subscriber_clear[1]}};
+
+  // Session of the held decision, as its session choice makes it
+  assign hold_choice = hold_excess ? (session_turn & excess_open[1]) | (~session_turn & ~excess_open[0])
+    : {SUBSCRIBERS{hold_second}};
+
+  for (genvar parity = 0; parity < 2; parity++) begin : g_parity_bitmaps
+    logic [SUBSCRIBERS-1:0]      drained;
+    logic [SESSION_BITS-1:0]     held_session;
+    logic                        held_refill;
+    logic                        held_keep;
+    logic [1:0][SUBSCRIBERS-1:0] class_pair;
+    logic [SUBSCRIBERS-1:0]      spare;
+    logic [SUBSCRIBERS-1:0]      held;
+    logic                        closing_here;
+    logic [SUBSCRIBERS-1:0]      closing;
+    logic [SUBSCRIBERS-1:0]      peak_closing;
+
+    assign drained = drain_lines & {SUBSCRIBERS{drain_sure && (drain_session[0] == parity[0])}};
+
+    // Two or more classes backlogged, or a class that surely stays. Where
+    // the decision in cycle 3 has drawn from the held session, its class is
+    // still set here, so the decision unit judges from that draw instead.
+    assign held_session = {hold_subscriber, parity[0]};
+    assign held_refill = (record_waiting && (record_session == held_session))
+      || (hold_drawn[parity] && record_last && (record_last_session == held_session))
+      || (backlog_restore && (backlog_restore_session == held_session));
+    assign held_keep = hold_keep[parity] || held_refill;
+    assign class_pair[0] = backlog[parity][0] | backlog[parity][1];
+    assign class_pair[1] = backlog[parity][2] | backlog[parity][3];
+    assign spare = hold_drawn[parity] ? {SUBSCRIBERS{held_keep}}
+      : (class_pair[0] & class_pair[1]) | (backlog[parity][0] & backlog[parity][1])
+        | (backlog[parity][2] & backlog[parity][3]) | {SUBSCRIBERS{held_keep}};
+    assign held = hold_lines & (parity[0] ? hold_choice : ~hold_choice) & ~spare;
+
+    assign closing_here = update_valid && (update_session[0] == parity[0]);
+    assign closing = subscriber_closing
+      | (node_session_lines & {SUBSCRIBERS{closing_here && (|update_session_clear)}});
+    assign peak_closing = subscriber_peak_closing
+      | (node_session_lines & {SUBSCRIBERS{closing_here && update_session_clear[1]}});
+
+    assign committed_ready[parity] = backlogged[parity] & ~drained & ~held & ~closing
+      & session_committed_open[parity] & session_peak_open[parity] & subscriber_committed_ok
+      & subscriber_group_open;
+    assign excess_searched[parity] = excess_open[parity] & ~held & ~peak_closing;
   end
 
   assign committed_pair = committed_ready[0] | committed_ready[1];
@@ -311,13 +406,33 @@ module hqs_eligibility #(
 
   assign excess_subscriber = {excess_group, member_first[excess_group]};
 
-  // Choose a session of the excess subscriber by its turn bit
+  // Choose a session of the excess subscriber by its turn bit, passing over
+  // a session whose last class the decision in cycle 3 has drawn. The turn
+  // bit follows a choice that leaves a turn session without backlog for an
+  // eligible one. A turn session passed over only because of that draw keeps
+  // the turn, because its own decision in flight ends or continues it, and
+  // the other session is then served out of turn, without a quantum, so the
+  // shares stay by weight.
+  logic choice_turn;
+  logic choice_first_open;
+  logic choice_second_open;
   logic choice_first_eligible;
   logic choice_second_eligible;
+  logic choice_follow;
+  logic drain_first;
+  logic drain_second;
 
-  assign choice_first_eligible = excess_eligible[0][choice_subscriber];
-  assign choice_second_eligible = excess_eligible[1][choice_subscriber];
-  assign choice_second = session_turn[choice_subscriber] ? choice_second_eligible : !choice_first_eligible;
+  assign choice_turn = session_turn[choice_subscriber];
+  assign drain_first = drain_sure && (drain_session == {choice_subscriber, 1'b0});
+  assign drain_second = drain_sure && (drain_session == {choice_subscriber, 1'b1});
+  assign choice_first_open = excess_eligible[0][choice_subscriber];
+  assign choice_second_open = excess_eligible[1][choice_subscriber];
+  assign choice_first_eligible = choice_first_open && !drain_first;
+  assign choice_second_eligible = choice_second_open && !drain_second;
+  assign choice_second = choice_turn ? choice_second_eligible : !choice_first_eligible;
+  assign choice_follow = choice_turn ? !choice_second_open && choice_first_eligible
+    : !choice_first_open && choice_second_eligible;
+  assign choice_at_turn = (choice_turn ? choice_second_eligible : choice_first_eligible) || choice_follow;
 
   // Read the class bits of both sessions
   for (genvar parity = 0; parity < 2; parity++) begin : g_class_read
@@ -442,8 +557,6 @@ module hqs_eligibility #(
   // between updates and held child writes, all lines during reset
   logic [SUBSCRIBER_BITS-1:0] node_subscriber;
   logic [SUBSCRIBER_BITS-1:0] node_position;
-  logic [SUBSCRIBERS-1:0]     node_subscriber_lines;
-  logic [SUBSCRIBERS-1:0]     node_session_lines;
 
   assign node_subscriber = update_valid ? update_subscriber : child_held_subscriber;
   assign node_position = update_valid ? update_session[SESSION_BITS-1:1] : child_held_subscriber;
@@ -566,12 +679,11 @@ module hqs_eligibility #(
   end
 
   assign turn_group_credit = group_credit[turn_group];
-  assign turn_subscriber_current = member_pointer[turn_group] == turn_subscriber[MEMBER_BITS-1:0];
-  assign turn_session_current = session_turn[turn_subscriber] == turn_second;
+  assign turn_group_deficit = group_deficit[turn_group];
 
   assign group_deficit_charged = group_deficit[drr_group] - 16'(drr_length);
   assign group_quantum = 16'(group_weight[drr_group]) <<< QUANTUM_SHIFT;
-  assign group_advance = drr_valid && (group_deficit_charged <= 0) && (group_pointer == drr_group);
+  assign group_advance = drr_valid && drr_group_advance;
   assign member_advance = drr_valid && drr_subscriber_advance;
   assign excess_pick = select_excess && excess_found;
 
@@ -599,9 +711,12 @@ module hqs_eligibility #(
   assign member_follow = excess_pick && !(member_advance && (drr_group == excess_group))
     && !(member_advanced && (member_advanced_group == excess_group));
 
+  // Tell the pick whether it stands at the member pointer
+  assign excess_at_pointer = member_follow || (member_pointer[excess_group] == excess_subscriber[MEMBER_BITS-1:0]);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      group_deficit <= '0;
+      group_deficit <= {16{16'sd1 <<< QUANTUM_SHIFT}};
       group_pointer <= '0;
       member_pointer <= '0;
     end
@@ -626,9 +741,9 @@ module hqs_eligibility #(
     end
   end
 
-  // Let the turn bit follow a session choice that had to leave the turn
-  // session, one cycle later. Choices come in phase-0 cycles and turn ends
-  // in cycle 7, also phase 0, so the two writes never meet.
+  // Let the turn bit follow a session choice, one cycle later. Choices come
+  // in phase-0 cycles and turn ends in cycle 7, also phase 0, so the two
+  // writes never meet.
   logic                       follow_valid;
   logic [SUBSCRIBER_BITS-1:0] follow_subscriber;
   logic                       follow_second;
@@ -638,7 +753,7 @@ module hqs_eligibility #(
       follow_valid <= 1'b0;
     end
     else begin
-      follow_valid <= choice_valid && (choice_second != session_turn[choice_subscriber]);
+      follow_valid <= choice_valid && choice_follow;
     end
     follow_subscriber <= choice_subscriber;
     follow_second <= choice_second;

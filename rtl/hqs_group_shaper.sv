@@ -18,7 +18,9 @@ module hqs_group_shaper (
   input  logic [13:0]      charge_length,
 
   output logic [15:0]      committed_open,
-  output logic [15:0]      peak_open
+  output logic [15:0]      peak_open,
+  output logic [15:0]      committed_closing,
+  output logic [15:0]      peak_closing
 );
 
   // Tokens in bytes with 12 fraction bits below them
@@ -120,6 +122,31 @@ module hqs_group_shaper (
     for (int group = 0; group < 16; group++) begin
       committed_open[group] = !committed_level[group][29];
       peak_open[group] = !peak_level[group][29];
+    end
+  end
+
+  // Flag the bucket that the charge of this cycle takes below zero, for the
+  // search that runs in the same cycle. The whole bytes of the level decide,
+  // and a refill of the same cycle is left out, so a group can be flagged
+  // once where the refill keeps it open.
+  logic signed [17:0] committed_bytes;
+  logic signed [17:0] peak_bytes;
+  logic signed [17:0] charge_bytes;
+
+  assign committed_bytes = committed_level[charge_group][29:12];
+  assign peak_bytes = peak_level[charge_group][29:12];
+  assign charge_bytes = $signed({4'd0, charge_length});
+
+  logic committed_short;
+  logic peak_short;
+
+  assign committed_short = charge_valid && charge_buckets[0] && (committed_bytes < charge_bytes);
+  assign peak_short = charge_valid && charge_buckets[1] && (peak_bytes < charge_bytes);
+
+  always_comb begin
+    for (int group = 0; group < 16; group++) begin
+      committed_closing[group] = committed_short && (charge_group == 4'(group));
+      peak_closing[group] = peak_short && (charge_group == 4'(group));
     end
   end
 

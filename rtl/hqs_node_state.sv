@@ -2,6 +2,7 @@
 
 module hqs_node_state #(
   parameter int SUBSCRIBERS = 128,
+  parameter int QUANTUM_SHIFT = 8,
   localparam int SUBSCRIBER_BITS = $clog2(SUBSCRIBERS),
   localparam int SESSION_BITS = SUBSCRIBER_BITS + 1
 ) (
@@ -111,10 +112,13 @@ module hqs_node_state #(
         low_address[bank] = sweep_address;
         low_write_data[bank] = {4'd0, now, 36'd0};
       end
+      // Start every excess deficit at the quantum of weight 1, so that the
+      // first pick of a node is served, where a deficit of 0 would pass it
       for (int bank = 0; bank < 2; bank++) begin
         high_enable[bank] = 1'b1;
         high_write[bank] = 1'b1;
         high_address[bank] = sweep_address;
+        high_write_data[bank] = {16'd0, {3{16'd1 << QUANTUM_SHIFT}}};
       end
     end
     else begin

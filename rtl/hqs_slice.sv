@@ -128,26 +128,30 @@ module hqs_slice #(
   // Group shapers
   logic [15:0] group_committed_open;
   logic [15:0] group_peak_open;
+  logic [15:0] group_committed_closing;
+  logic [15:0] group_peak_closing;
   logic        group_charge_valid;
   logic [3:0]  group_charge_group;
   logic [1:0]  group_charge_buckets;
   logic [13:0] group_charge_length;
 
   hqs_group_shaper u_group_shaper (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .refill_group   (prescaler),
-    .committed_rate (group_committed_rate),
-    .peak_rate      (group_peak_rate),
-    .burst          (group_burst),
-    .restart_valid  (group_written),
-    .restart_group  (group_written_index),
-    .charge_valid   (group_charge_valid),
-    .charge_group   (group_charge_group),
-    .charge_buckets (group_charge_buckets),
-    .charge_length  (group_charge_length),
-    .committed_open (group_committed_open),
-    .peak_open      (group_peak_open)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .refill_group      (prescaler),
+    .committed_rate    (group_committed_rate),
+    .peak_rate         (group_peak_rate),
+    .burst             (group_burst),
+    .restart_valid     (group_written),
+    .restart_group     (group_written_index),
+    .charge_valid      (group_charge_valid),
+    .charge_group      (group_charge_group),
+    .charge_buckets    (group_charge_buckets),
+    .charge_length     (group_charge_length),
+    .committed_open    (group_committed_open),
+    .peak_open         (group_peak_open),
+    .committed_closing (group_committed_closing),
+    .peak_closing      (group_peak_closing)
   );
 
   // Eligibility
@@ -158,16 +162,26 @@ module hqs_slice #(
   logic                       excess_found;
   logic [3:0]                 excess_group;
   logic [SUBSCRIBER_BITS-1:0] excess_subscriber;
+  logic                       excess_at_pointer;
   logic                       choice_valid;
   logic [SUBSCRIBER_BITS-1:0] choice_subscriber;
   logic                       choice_second;
+  logic                       choice_at_turn;
   logic [SUBSCRIBER_BITS-1:0] class_subscriber;
   logic [7:0]                 class_backlog;
   logic                       drain_valid;
   logic [SESSION_BITS-1:0]    drain_session;
+  logic                       hold_valid;
+  logic [SUBSCRIBER_BITS-1:0] hold_subscriber;
+  logic                       hold_excess;
+  logic                       hold_second;
+  logic [1:0]                 hold_drawn;
+  logic [1:0]                 hold_keep;
   logic                       backlog_set;
   logic [SESSION_BITS-1:0]    backlog_set_session;
   logic [1:0]                 backlog_set_class;
+  logic                       head_request;
+  logic [SESSION_BITS-1:0]    head_session;
   logic                       backlog_clear;
   logic [SESSION_BITS-1:0]    backlog_clear_session;
   logic [1:0]                 backlog_clear_class;
@@ -193,14 +207,12 @@ module hqs_slice #(
   logic [SUBSCRIBER_BITS-1:0] drr_subscriber;
   logic                       drr_second;
   logic [13:0]                drr_length;
+  logic                       drr_group_advance;
   logic                       drr_subscriber_advance;
   logic                       drr_session_advance;
   logic [3:0]                 turn_group;
-  logic [SUBSCRIBER_BITS-1:0] turn_subscriber;
-  logic                       turn_second;
   logic                       turn_group_credit;
-  logic                       turn_subscriber_current;
-  logic                       turn_session_current;
+  logic signed [15:0]         turn_group_deficit;
 
   hqs_eligibility #(
     .SUBSCRIBERS   (SUBSCRIBERS),
@@ -210,6 +222,8 @@ module hqs_slice #(
     .rst_n                   (rst_n),
     .group_committed_open    (group_committed_open),
     .group_peak_open         (group_peak_open),
+    .group_committed_closing (group_committed_closing),
+    .group_peak_closing      (group_peak_closing),
     .group_enable            (group_enable),
     .group_weight            (group_weight),
     .select_committed        (select_committed),
@@ -219,13 +233,23 @@ module hqs_slice #(
     .excess_found            (excess_found),
     .excess_group            (excess_group),
     .excess_subscriber       (excess_subscriber),
+    .excess_at_pointer       (excess_at_pointer),
     .choice_valid            (choice_valid),
     .choice_subscriber       (choice_subscriber),
     .choice_second           (choice_second),
+    .choice_at_turn          (choice_at_turn),
     .class_subscriber        (class_subscriber),
     .class_backlog           (class_backlog),
     .drain_valid             (drain_valid),
     .drain_session           (drain_session),
+    .hold_valid              (hold_valid),
+    .hold_subscriber         (hold_subscriber),
+    .hold_excess             (hold_excess),
+    .hold_second             (hold_second),
+    .hold_drawn              (hold_drawn),
+    .hold_keep               (hold_keep),
+    .record_waiting          (head_request),
+    .record_session          (head_session),
     .backlog_set             (backlog_set),
     .backlog_set_session     (backlog_set_session),
     .backlog_set_class       (backlog_set_class),
@@ -254,14 +278,12 @@ module hqs_slice #(
     .drr_subscriber          (drr_subscriber),
     .drr_second              (drr_second),
     .drr_length              (drr_length),
+    .drr_group_advance       (drr_group_advance),
     .drr_subscriber_advance  (drr_subscriber_advance),
     .drr_session_advance     (drr_session_advance),
     .turn_group              (turn_group),
-    .turn_subscriber         (turn_subscriber),
-    .turn_second             (turn_second),
     .turn_group_credit       (turn_group_credit),
-    .turn_subscriber_current (turn_subscriber_current),
-    .turn_session_current    (turn_session_current)
+    .turn_group_deficit      (turn_group_deficit)
   );
 
   // Node state
@@ -280,15 +302,14 @@ module hqs_slice #(
   logic                       session_write;
   logic [SESSION_BITS-1:0]    session_write_index;
   logic [63:0]                session_write_low;
-  logic                       head_request;
   logic                       head_write;
-  logic [SESSION_BITS-1:0]    head_session;
   logic [55:0]                head_write_data;
   logic                       head_grant;
   logic [55:0]                head_read_data;
 
   hqs_node_state #(
-    .SUBSCRIBERS (SUBSCRIBERS)
+    .SUBSCRIBERS   (SUBSCRIBERS),
+    .QUANTUM_SHIFT (QUANTUM_SHIFT)
   ) u_node_state (
     .clk                      (clk),
     .now                      (now),
@@ -410,13 +431,21 @@ module hqs_slice #(
     .excess_found             (excess_found),
     .excess_group             (excess_group),
     .excess_subscriber        (excess_subscriber),
+    .excess_at_pointer        (excess_at_pointer),
     .choice_valid             (choice_valid),
     .choice_subscriber        (choice_subscriber),
     .choice_second            (choice_second),
+    .choice_at_turn           (choice_at_turn),
     .class_subscriber         (class_subscriber),
     .class_backlog            (class_backlog),
     .drain_valid              (drain_valid),
     .drain_session            (drain_session),
+    .hold_valid               (hold_valid),
+    .hold_subscriber          (hold_subscriber),
+    .hold_excess              (hold_excess),
+    .hold_second              (hold_second),
+    .hold_drawn               (hold_drawn),
+    .hold_keep                (hold_keep),
     .backlog_clear            (backlog_clear),
     .backlog_clear_session    (backlog_clear_session),
     .backlog_clear_class      (backlog_clear_class),
@@ -439,14 +468,12 @@ module hqs_slice #(
     .drr_subscriber           (drr_subscriber),
     .drr_second               (drr_second),
     .drr_length               (drr_length),
+    .drr_group_advance        (drr_group_advance),
     .drr_subscriber_advance   (drr_subscriber_advance),
     .drr_session_advance      (drr_session_advance),
     .turn_group               (turn_group),
-    .turn_subscriber          (turn_subscriber),
-    .turn_second              (turn_second),
     .turn_group_credit        (turn_group_credit),
-    .turn_subscriber_current  (turn_subscriber_current),
-    .turn_session_current     (turn_session_current),
+    .turn_group_deficit       (turn_group_deficit),
     .group_charge_valid       (group_charge_valid),
     .group_charge_group       (group_charge_group),
     .group_charge_buckets     (group_charge_buckets),
