@@ -148,6 +148,16 @@ clock-report: $(SLICE)/6_final.odb $(TOP)/6_final.odb
 	$(call lay_out,hqs_top,flow/report_clocks.tcl,clocks_fast,HQS_CORNER=fast)
 	@cat $(SLICE)/hqs_slice_clocks_slow.txt $(SLICE)/hqs_slice_clocks_fast.txt $(TOP)/hqs_top_clocks_slow.txt $(TOP)/hqs_top_clocks_fast.txt
 
+# Flat timing of the top with the six routed slices, both modes, slow and
+# fast corners, each in a session of its own
+.PHONY: flat-timing
+flat-timing: $(SLICE)/6_final.odb $(TOP)/6_final.odb
+	$(call lay_out,hqs_top,flow/flat_timing.tcl,flat_func_slow,HQS_MODE=func HQS_CORNER=slow)
+	$(call lay_out,hqs_top,flow/flat_timing.tcl,flat_func_fast,HQS_MODE=func HQS_CORNER=fast)
+	$(call lay_out,hqs_top,flow/flat_timing.tcl,flat_shift_slow,HQS_MODE=shift HQS_CORNER=slow)
+	$(call lay_out,hqs_top,flow/flat_timing.tcl,flat_shift_fast,HQS_MODE=shift HQS_CORNER=fast)
+	tclsh flow/check_flat.tcl $(BUILD)/flat
+
 # No build may name the withdrawn memory
 check-withdrawn: $(KIT)/lef.list
 	tclsh flow/check_withdrawn.tcl $(KIT) $(wildcard $(SLICE)/*.v $(SLICE)/*.def $(TOP)/*.v $(TOP)/*.def)
@@ -160,6 +170,8 @@ test-checks: $(KIT)/lef.list
 	@! $(call check,flow/check_floorplan.tcl,$(BUILD)/check_bad_floorplan.log,HQS_DESIGN=hqs_slice HQS_WORK=$(SLICE) HQS_DEF=tests/cases/slice_bad_floorplan.def)
 	@echo "test-checks: the routed design check must fail on tests/cases/route_bad"
 	@! tclsh flow/check_route.tcl $(BUILD) tests/cases/route_bad
+	@echo "test-checks: the flat timing check must fail on tests/cases/flat_bad"
+	@! tclsh flow/check_flat.tcl tests/cases/flat_bad
 	@echo "test-checks: every check failed as it must"
 
 # Equivalence of each level's last netlist with the RTL, scan held off

@@ -68,3 +68,13 @@ set_input_delay {*}$outside -max 870 [get_ports -filter "direction == input" axi
 set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" axi_*]
 set_output_delay {*}$outside -max 870 [get_ports -filter "direction == output" axi_*]
 set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" axi_*]
+
+# The flow repairs hold in this mode alone. In the shift mode every input is
+# timed against the scan clock's mean arrival, which is up to 15 ps later
+# than the core or configuration clock's at the fast corner, so the flow
+# asks 20 ps more hold on each input and the shift mode then holds too.
+if {[info exists ::flow_scan_free]} {
+    set core_side [get_ports -filter "direction == input" {qm_* mac_* rst_n cfg_phase scan_in*}]
+    set_input_delay {*}[at_mean_arrival clk_core] -min -20 $core_side
+    set_input_delay {*}$outside -min -20 [get_ports -filter "direction == input" axi_*]
+}
