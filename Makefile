@@ -195,6 +195,15 @@ equivalence-top: $(TOP)/6_final.v tools/equivalence.tcl
 clean-flow:
 	rm -rf $(SLICE) $(TOP) $(BUILD)/times.txt
 
+# Sign-off: both levels to GDS with the project's own checks, then the
+# sign-off command on the slice and then on the top, whole
+.PHONY: signoff
+signoff: flow flat-timing scan-sim-slice scan-sim-top reset-check
+	@status=0; \
+	signoff run signoff/hqs_slice.toml -j $(THREADS) || status=1; \
+	signoff run signoff/hqs_top.toml -j $(THREADS) || status=1; \
+	exit $$status
+
 # Test command: the sign-off lock, the design and testbench checks of both
 # levels, and the project's own checks on bad inputs
 .PHONY: test lock function function-top function-slice
