@@ -29,7 +29,7 @@ route: $(SLICE)/5_3_route.odb $(TOP)/5_3_route.odb
 final: $(SLICE)/6_final.odb $(TOP)/6_final.odb
 gds: $(SLICE)/6_final.gds $(TOP)/6_final.gds
 abstract: $(SLICE)/hqs_slice.lef
-pictures: runs/hqs_slice_place.png runs/hqs_top_place.png
+pictures: runs/hqs_slice_place.png runs/hqs_top_place.png runs/hqs_slice_route.png runs/hqs_top_route.png
 checks: check-withdrawn test-checks check-flow check-route clock-report
 
 # Kit lists
@@ -126,6 +126,13 @@ runs/hqs_slice_place.png: $(SLICE)/3_place.odb flow/picture.tcl
 
 runs/hqs_top_place.png: $(TOP)/3_place.odb flow/picture.tcl
 	$(call draw,$(TOP)/3_place.def,$@,$(SLICE)/hqs_slice.lef)
+
+# Pictures of the routed levels, with the signal wires
+runs/hqs_slice_route.png: $(SLICE)/6_final.odb flow/picture.tcl
+	HQS_WIRES="M2 M3 M4 M5 M6" $(call draw,$(SLICE)/6_final.def,$@)
+
+runs/hqs_top_route.png: $(TOP)/6_final.odb flow/picture.tcl
+	HQS_WIRES="M7" $(call draw,$(TOP)/6_final.def,$@,$(SLICE)/hqs_slice.lef)
 
 # Checks of the placed levels against the floorplan and scan targets
 check-flow: $(SLICE)/3_place.odb $(TOP)/3_place.odb

@@ -22,15 +22,20 @@ if {[info exists ::env(HQS_BLOCK_LEFS)]} {
 }
 read_def $def
 
-# Show cell and memory outlines and pins; leave wires, grid and cell
-# layouts out
+# Show cell and memory outlines and pins; leave the grid and cell layouts
+# out, and the wires too unless HQS_WIRES names the layers to show
+set wires [expr {[info exists ::env(HQS_WIRES)] ? $::env(HQS_WIRES) : ""}]
 set options {}
 foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getName] in $wires} {
+        continue
+    }
     if {[$layer getRoutingLevel] > 1 || [$layer getType] eq "CUT"} {
         lappend options -display_option [list "Layers/[$layer getName]" false]
     }
 }
-foreach kind {Signal Power Ground Clock} {
+set hidden [expr {$wires eq "" ? {Signal Power Ground Clock} : {Power Ground}}]
+foreach kind $hidden {
     lappend options -display_option [list "Nets/$kind" false]
 }
 # Draw at 0.2 um a pixel, the coarsest at which cells still show
