@@ -223,10 +223,10 @@ function:
 	$(MAKE) -j2 function-top function-slice
 
 function-top:
-	signoff run signoff/hqs_top.toml --only lock,design,bench
+	signoff run signoff/hqs_top.toml --only lock,design,bench --out $(BUILD)/function_top
 
 function-slice:
-	signoff run signoff/hqs_slice.toml --only lock,design,bench
+	signoff run signoff/hqs_slice.toml --only lock,design,bench --out $(BUILD)/function_slice
 
 # Reset check: the top's RTL from an unknown start through both resets
 .PHONY: reset-check test-reset-check
