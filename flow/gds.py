@@ -30,14 +30,18 @@ if top_cell is None:
     fail(f"no cell {top} in {def_file}")
 print(f"gds: read {def_file}, {layout.cells()} cells")
 
-# Empty the cells that the libraries hold, and fill them from there
+# Empty the cells that the libraries hold, and fill them from there. The
+# memories have no layout in the kit: they stay empty, as their LEF
+# obstructions are no metal and would stand 24 nm from their own pins.
 library_cells = set()
 for path in gds_list:
     library = pya.Layout()
     library.read(path)
     library_cells.update(cell.name for cell in library.each_cell())
 for cell in layout.each_cell():
-    if cell.cell_index() != top_cell.cell_index() and cell.name in library_cells:
+    if cell.cell_index() == top_cell.cell_index():
+        continue
+    if cell.name in library_cells or any(cell.name.startswith(prefix) for prefix in empty_allowed):
         cell.clear()
 for path in gds_list:
     layout.read(path)
