@@ -4,11 +4,12 @@ Runs
 Every layout run that decided something is listed here, newest last, with a
 short record below. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
 OCV on cells and nets, 10% on the memories (typical views only, so every
-figure that passes through them is an estimate), the specification's 26 ps
-setup and 8 ps hold uncertainty, ideal clocks and placement-estimated wires.
-No run has been routed yet, so there is no overflow or DRC count from
-detailed routing, and the early sign-off (``signoff run --early``) is the
-only sign-off run so far.
+figure that passes through them is an estimate), and the specification's
+26 ps setup and 8 ps hold uncertainty. Up to run 15 the clocks are ideal and
+the wires estimated from the placement. From run 16 on, the clocks are
+built trees and the routed figures come from the flow's own extraction at
+the slow corner for setup and at both corners for hold. Sign-off runs are
+named as such, and their excerpts are in ``signoff_excerpts.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -164,6 +165,57 @@ only sign-off run so far.
      - slice 23,894 with memories
      - 70.2%
 
+   * - 16
+     - hqs_slice
+     - commit c0539e3
+     - clock tree, global and detailed routing, extraction, GDS
+     - +14.08
+     - 0
+     - +5.87
+     - 62,434 placed
+     - 24,478 with memories
+     - 72%
+   * - 17
+     - hqs_top, views of the run 16 slice
+     - as run 16
+     - clock tree, routing, ECO, extraction, GDS
+     - -87.07, then +10.15 after the ECO stage
+     - -0.42, then 0
+     - +2.90, then +8.65
+     - 28,077 placed
+     - n/a
+     - n/a
+   * - 18
+     - both levels
+     - commit adf4aeb (rebuilt wheel, decision search masks)
+     - ``make THREADS=8 flow`` to GDS; router violations 0 at both levels
+     - slice +16.91 (-8.65 at placement), top +13.41
+     - 0
+     - slice +7.57, top +8.51
+     - slice 69,853 at synthesis (13,565 registers), 74,107 placed; top 28,077 placed
+     - slice 26,426 with memories
+     - 75.6% placed, 78% routed
+   * - 19
+     - both levels, flat
+     - as run 18, commit 63bf7fb (20 ps more input hold in the top's flow)
+     - flow to GDS, flat timing of the top with six routed slices
+     - top +8.63; flat func +16.91 (slow), shift +4,730 (slow)
+     - 0
+     - top +7.80; flat func +7.57 (fast), shift +7.57 (fast)
+     - as run 18
+     - as run 18
+     - as run 18
+   * - 20
+     - hqs_slice, whole sign-off
+     - as run 19
+     - ``signoff run``, every check
+     - +23.02 (func, SS)
+     - 0
+     - +2.83 (func, FF)
+     - 69,853 at synthesis, 80,665 placed with fill
+     - 12,447 cells + 13,909 memories
+     - 77.9%
+
 Records
 -------
 
@@ -228,5 +280,58 @@ Run 15: the committed RTL
   routes, inside the -44 ps target) and 70.2% utilization, the top at
   +41.36 ps. This is the layout that the README's figures quote.
 
-Not run yet: clock trees, routing, extraction, the fast corner, power and
-IR drop, DRC and LVS, and any whole ``signoff run``.
+Run 16: the first clock tree and route of the slice
+  The tree builder put the 24 memories on a tree of their own. Hung by
+  hand on the nearest register leaf instead, four memories shared one
+  BUFx4 leaf, and each memory's clock pin loads 25 fF, so the memories were
+  clocked at 453 ps against 212 to 232 ps for the registers, and the slice
+  stood at -145 ps after the tree. ``flow/cts.tcl`` now takes the memories'
+  clock pins off before the tree and gives each memory a BUFx8 of its own,
+  driven from the net above the nearest register leaf, so that a memory is
+  as deep in the tree as the registers: memories then came at 301 to 313 ps
+  on placement wires and 204 to 280 ps routed. Repair after the tree gave
+  +5.85 ps. Detailed routing ended with no violation after five iterations
+  (8 s), and the extracted design gave +14.08 ps and +5.87 ps hold.
+
+Run 17: the first route of the top
+  Detailed routing left 108 Min Area and 108 Width Table violations on M7,
+  all at the credit pins on the south edge: the pins were 64 nm wide, a
+  width that the M7 width table does not allow, and off the M7 tracks. They
+  are now one wire (32 nm) wide on a track. The extracted top then missed by
+  87.07 ps on configuration-bridge paths from ``u_cfg_decode`` across the
+  die: a chain of 14 BUFx2 and BUFx3 repeaters, launched at 801 ps and
+  captured behind a clock gate at 689 ps. The top's clock runs 1.1 mm from
+  its west pin, so its insertion delay is about 760 ps, and 5% OCV on it
+  costs cross-die paths about 75 ps. Three changes closed it: slew repair
+  before setup repair at each stage, setup repair that keeps the buffers no
+  timed path needs (it had removed the scan enable's tree and left 762 ps
+  slews at clock-gate test pins), and a timing ECO on the extracted routed
+  design (``flow/eco.tcl``) that repairs to a 10 ps setup margin and
+  reroutes the touched nets: -87.07 ps became -24.93, then +10.15 ps.
+
+Run 18: the new wheel and search
+  With the rebuilt timing wheel and the search masks the slice grew to
+  69,853 cells (13,565 registers) and placed at 75.6% (78% routed). It
+  routed with no violation at +16.91 ps and +7.57 ps hold, the top at
+  +13.41 ps and +8.51 ps. The whole flow took 7 min 33 s on 8 threads.
+
+Run 19: flat timing and the shift mode
+  Flat timing of the top with the six routed slices under their instances
+  (``flow/flat_timing.tcl``) passed the functional mode and missed hold in
+  the shift mode by 9.96 ps at the fast corner, at the AXI inputs: in that
+  mode every input counts from the scan clock's mean arrival, later than
+  the configuration clock's. The top's flow now asks 20 ps more hold at its
+  inputs. Every flat figure then passed (worst func setup +16.91 ps slow,
+  worst hold +7.57 ps fast, both inside slice 0), and the top alone gave
+  +8.63 ps and +7.80 ps.
+
+Run 20: whole sign-off of the slice
+  22 checks passed, among them slack (+23.02 ps setup, +2.83 ps hold at FF),
+  clocks (skew 21.4 ps, port skew 13.3 ps, clock slew 22.7 ps), electrical,
+  routing, LVS, IR drop (0.28%, 1.94 mV) and power (131.89 mW, 105.89 of it
+  in the memories' stated figures). DRC failed with 50 M4.S.2 markers at the
+  memories' pins: the GDS merge had drawn each memory's LEF obstruction as
+  metal, 24 nm from its own pin. The memories now stay empty in the GDS, as
+  the kit has no layout for them, and a rerun of DRC and LVS passed. The
+  bench, gate-level simulation, coverage and mutants stay open on
+  ``test=park_heavy``, and the record check needs ``runs/signoff.csv``.
