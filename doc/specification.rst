@@ -366,6 +366,31 @@ frequency in "A 25W SoC with Dual 2GHz Power Cores and Integrated Memory and
 I/O Subsystems" (the clocking paragraph), where the half-rate domain is kept
 synchronous with the core to keep the crossing at a fixed delay.
 
+Clock trees
+~~~~~~~~~~~
+
+Each level has one tree from its ``clk`` pin, built of LVT buffers (BUFx4 to
+BUFx16f, with a BUFx24 at the root) and routed on M4 to M6 in a slice and on
+M5 to M7 in the top. The builder keeps all skew, its own and a reserve for
+routing, under 25 ps, groups at most 20 sinks within 40 um under a leaf
+buffer, and uses no inverters, so every flop clocks on the rising edge of
+the pin. Clock gates are balanced against the ungated branches by the
+builder, and the configuration gate is one of them.
+
+A memory's clock pin loads 25 fF, as much as a leaf of 20 flops. The memory
+clocks are taken off before the tree is built and each memory then gets a
+BUFx8 of its own, driven from the net above the register leaf nearest its
+pin, so that the memory sits as deep in the tree as the registers around it.
+
+The top balances its registers against the slices' own insertion delay,
+which the slices' timing views carry. The slices' clock pins therefore get
+the clock about as much earlier than the top's registers as a slice's tree
+takes. The clock pin is on the west edge and the far slice 1.1 mm away, so
+the top's insertion delay is about 730 ps at the slow corner, and 5% OCV on
+it weighs on paths that cross the die. The project's clock report
+(``make clock-report``) gives insertion delay and skew at each level and
+across the hierarchy.
+
 In mode ``shift`` the clock pin carries ``clk_scan`` at 100 MHz (10 ns), the
 test enable of each clock gate is ``scan_en``, and the configuration
 registers shift at the scan clock like the other flops. Clock gating is
@@ -931,19 +956,33 @@ The project's checks cover what the sign-off command does not measure.
        an open item.
    * - no build names the withdrawn memory shape
      - in place, seen to fail on a netlist that names it (``tests/cases/``)
-   * - setup slack after placement, negative only where an open item lists
-       it
-     - in place, seen to fail on a report with negative slack
-       (``tests/cases/``)
-   * - scan shift simulation through every chain of both levels
-     - not written
-   * - four-state simulation in which no control output is unknown after
-       reset
-     - run by hand on the twelve runs as above, not yet written as a script
-   * - flat timing across the hierarchy
-     - not written
-   * - clock skew and insertion delay
-     - not possible before the clock tree is built
+   * - router violations, unrouted nets, and setup and hold slack of each
+       routed level on the flow's extraction, each a miss only where an open
+       item lists it (``make check-route``)
+     - in place, run in CI, seen to fail on bad logs (``tests/cases/``)
+   * - scan shift simulation through every chain of both routed netlists,
+       each chain's length and inversion against the netlist
+       (``make scan-sim-slice``, ``make scan-sim-top``)
+     - in place, run in CI: 4 chains of 3,391 or 3,392 flops a slice, and at
+       the top the 24 slice chains, the configuration chain of 312 flops
+       and three chains of 2,052 (run 19). Seen to fail on a netlist with a
+       chain cut.
+   * - four-state simulation of the top's RTL from an unknown start through
+       both resets, no control output unknown and each at its stated reset
+       value (``make reset-check``)
+     - in place, part of the test command, seen to fail on a unit with a
+       control register left out of the reset (``tests/cases/``)
+   * - flat timing of the top with the six routed slices under their
+       instances, both modes, slow and fast corners (``make flat-timing``)
+     - in place, seen to fail on bad summaries (``tests/cases/``). Run 19:
+       worst setup +16.91 ps (func, slow), worst hold +7.57 ps (fast)
+   * - clock insertion delay and skew at each level and across the
+       hierarchy (``make clock-report``)
+     - in place, run with the flow. Run 19 at the slow corner: slice
+       registers 198.3 to 255.9 ps (mean 224.6), its memories a mean of
+       256.4 ps; the top's registers a mean of 725.9 ps, its configuration
+       registers 718.1 ps, and the slices' registers through the hierarchy
+       704.8 ps
 
 Status
 ~~~~~~
