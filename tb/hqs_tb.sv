@@ -132,6 +132,8 @@ module hqs_tb;
   int stall_percent = 0;
   int stall_left [3];
   bit [2:0] next_cmd_ready = '1;
+  int lane_watch [3];
+  int lane_first_port [3][6];
   longint first_appear_at [PORTS];
   longint credit_taken_at [PORTS];
   longint starve_bound = 0;
@@ -224,6 +226,10 @@ module hqs_tb;
 
       if (qm_cmd_valid[k] === 1'b1 && qm_cmd_ready[k] === 1'b1) begin
         bit mac_resync;
+        if (lane_watch[k] > 0) begin
+          lane_first_port[k][6 - lane_watch[k]] = port;
+          lane_watch[k]--;
+        end
         mac_resync = port < PORTS && mac_credit_resync[port % PORTS] === 1'b1 && !model_in_reset
                      && reset_low_at < 0 && release_at >= 0;
         sb.command(cycle, k, data, mac_resync);
@@ -1281,8 +1287,35 @@ module hqs_tb;
   task automatic test_backpressure();
     mixed_traffic(6'h3f, 10);
     sb.window = 800;
-    stall_percent = 6;
     set_port_enable(6'h3f);
+
+    // Stall every lane until both of its slices have commands waiting, then
+    // check that the lane alternates between them once the two commands of
+    // its output stage have left
+    for (int p = 0; p < PORTS; p++) begin
+      wait_commands(p, 20, 3000);
+    end
+    for (int k = 0; k < 3; k++) begin
+      stall_left[k] = 48;
+    end
+    wait_cycles(2);
+    for (int k = 0; k < 3; k++) begin
+      lane_watch[k] = 6;
+    end
+    wait_cycles(80);
+    for (int k = 0; k < 3; k++) begin
+      note($sformatf("lane %0d after a 48-cycle stall: ports %0d %0d %0d %0d %0d %0d", k, lane_first_port[k][0],
+                     lane_first_port[k][1], lane_first_port[k][2], lane_first_port[k][3], lane_first_port[k][4],
+                     lane_first_port[k][5]));
+      for (int i = 2; i < 5; i++) begin
+        if (lane_watch[k] != 0 || lane_first_port[k][i] == lane_first_port[k][i + 1]) begin
+          sb.fail(cycle, $sformatf("lane %0d did not alternate between its two ports after a stall", k));
+          break;
+        end
+      end
+    end
+
+    stall_percent = 6;
     for (int p = 0; p < PORTS; p++) begin
       wait_commands(p, 80, 4000);
     end
@@ -1303,6 +1336,8 @@ module hqs_tb;
     longint count;
     longint subscriber_count;
     bit [63:0] subscriber_word;
+    bit [63:0] other_word;
+    longint other_count;
     int held;
     int second;
     int last_node;
@@ -1359,6 +1394,9 @@ module hqs_tb;
       add_packets(0, t, 0, 20, 64, 64);
       add_packets(0, t, 1, 20, 64, 64);
     end
+    for (int c = 0; c < 2; c++) begin
+      add_packets(1, 1, c, 6, 64, 64);
+    end
     word = sb.ports[0].child_word[1];
     word[24] = 1'b0;
     set_child(0, 1, word);
@@ -1366,6 +1404,9 @@ module hqs_tb;
     subscriber_word[62] = 1'b0;
     set_child(0, second, subscriber_word);
     set_group(1, 1, FAST_RATE, FAST_RATE, 1023, 1023, 1, 1'b0);
+    other_word = sb.ports[1].child_word[0];
+    other_word[25] = 1'b0;
+    set_child(1, 0, other_word);
     held = 0;
     for (int c = 0; c < CLASSES; c++) begin
       held += qm.queued(0, 2 * second, c) + qm.queued(0, 2 * second + 1, c);
@@ -1376,10 +1417,14 @@ module hqs_tb;
     end
     wait_cycles(300);
     count = sb.ports[0].session_commands[2];
+    other_count = sb.ports[1].session_commands[1];
     subscriber_count = sb.ports[0].session_commands[2 * second] + sb.ports[0].session_commands[2 * second + 1];
     wait_cycles(300);
     if (sb.ports[0].session_commands[2] != count) begin
       sb.fail(cycle, "disabled session 2 of port 0 still served");
+    end
+    if (sb.ports[1].session_commands[1] != other_count) begin
+      sb.fail(cycle, "disabled session 1 of port 1 still served");
     end
     if (sb.ports[0].session_commands[2 * second] + sb.ports[0].session_commands[2 * second + 1] != subscriber_count)
     begin
@@ -1390,6 +1435,8 @@ module hqs_tb;
     subscriber_word[62] = 1'b1;
     set_child(0, second, subscriber_word);
     set_group(1, 1, FAST_RATE, FAST_RATE, 1023, 1023, 1, 1'b1);
+    other_word[25] = 1'b1;
+    set_child(1, 0, other_word);
 
     // Lower a rate in use
     set_profile(0, 1, profile_word(16384, 32768, 2, 4));
@@ -1415,6 +1462,12 @@ module hqs_tb;
     expect_read(slice_address(0, 'h1000 + 3), 32'hffff_ffff, sb.ports[0].profile_word[1][63:32], "PROFILE[1] high");
     expect_read(slice_address(1, 'h2000 + 2 * (second + 1) + 1), 32'h7fff_ffff,
                 sb.ports[1].child_word[second + 1][63:32], $sformatf("CHILD[%0d] high", second + 1));
+    expect_read(slice_address(1, 'h2000 + 2 * (second + 1)), 32'hffff_ffff, sb.ports[1].child_word[second + 1][31:0],
+                $sformatf("CHILD[%0d] low of slice 1", second + 1));
+    expect_read(slice_address(1, 'h1000 + 2), 32'hffff_ffff, sb.ports[1].profile_word[1][31:0],
+                "PROFILE[1] low of slice 1");
+    expect_read(slice_address(1, 'h1000 + 3), 32'hffff_ffff, sb.ports[1].profile_word[1][63:32],
+                "PROFILE[1] high of slice 1");
     axi_read(20'h00100, data, 2'b10);
     if (data != 0) sb.fail(cycle, "unmapped top address read non-zero");
     axi_read(20'he0000, data, 2'b10);
@@ -1515,7 +1568,26 @@ module hqs_tb;
       add_packets(3, 0, c, 5, 100, 100);
       add_packets(3, 1, c, 5, 100, 100);
     end
-    set_port_enable(6'h0f);
+
+    // Ports 0, 2 and 4: slow dual-rate groups over unshaped subscribers.
+    // The group registers are written last, because a later access to the
+    // slice would restart the group's buckets.
+    set_profile(4, 0, fast);
+    set_child(0, 56, child_word(0, 0, 0, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+    set_child(2, 96, child_word(0, 0, 0, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+    set_child(4, 0, child_word(0, 0, 0, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+    set_group(0, 7, 4096, 16384, 1, 1, 1, 1'b1);
+    set_group(2, 12, 4096, 16384, 1, 1, 1, 1'b1);
+    set_group(4, 0, 4096, 16384, 1, 1, 1, 1'b1);
+    for (int c = 0; c < 3; c++) begin
+      add_packets(0, 112 + c % 2, c, 1, 64, 64);
+      add_packets(0, 113 - c % 2, c, 1, 64, 64);
+      add_packets(2, 192 + c % 2, c, 1, 64, 64);
+      add_packets(2, 193 - c % 2, c, 1, 64, 64);
+      add_packets(4, c % 2, c, 1, 64, 64);
+      add_packets(4, 1 - c % 2, c, 1, 64, 64);
+    end
+    set_port_enable(6'h1f);
 
     // The session must wake for its peak bucket, not its committed one
     node = SESSION_BASE;
@@ -1553,7 +1625,7 @@ module hqs_tb;
     if (sb.ports[0].excess_commands < 4) begin
       sb.fail(cycle, "the dual-rate session got fewer than four excess commands");
     end
-    finish_test(6'h0f, 3000);
+    finish_test(6'h1f, 3000);
 
     // Check the slowest session was charged its one packet and never refilled
     axi_read(slice_address(2, 'h4000 + 2 * (SUBSCRIBERS + 2)), low);
@@ -1569,31 +1641,44 @@ module hqs_tb;
   // Excess shares by weight and the class draw
   task automatic test_weights();
     bit [63:0] excess_only;
-    longint sub_bytes [4];
+    longint sub_bytes [6];
     longint total;
     longint class_count [3];
     longint class_total;
     real share;
     real expected;
-    int subs [4];
-    real sub_share [4];
+    int subs [6];
+    real sub_share [6];
     excess_only = profile_word(0, FAST_RATE, 0, 1023);
     subs[0] = 0;
     subs[1] = 1;
     subs[2] = SUBSCRIBERS_PER_GROUP;
     subs[3] = SUBSCRIBERS_PER_GROUP + 1;
-    sub_share[0] = 0.5;
-    sub_share[1] = 1.0 / 6.0;
-    sub_share[2] = 1.0 / 6.0;
-    sub_share[3] = 1.0 / 6.0;
+    subs[4] = SUBSCRIBERS - SUBSCRIBERS_PER_GROUP;
+    subs[5] = SUBSCRIBERS - 1;
+    sub_share[0] = 0.375;
+    for (int i = 1; i < 6; i++) begin
+      sub_share[i] = 0.125;
+    end
     set_profile(0, 1, excess_only);
     set_group(0, 0, 0, FAST_RATE, 0, 1023, 2, 1'b1);
     set_group(0, 1, 0, FAST_RATE, 0, 1023, 1, 1'b1);
+    set_group(0, GROUPS - 1, 0, FAST_RATE, 0, 1023, 1, 1'b1);
     set_child(0, 0, child_word(1, 1, 1, 1'b1, 1'b1, 3, 1, 1, 12'o1111, 12'o1111, 1'b1));
     set_child(0, 1, child_word(1, 1, 1, 1'b1, 1'b1, 1, 3, 1, 12'o1111, 12'o1111, 1'b1));
     set_child(0, subs[2], child_word(1, 1, 1, 1'b1, 1'b1, 1, 1, 1, 12'o0421, 12'o0421, 1'b1));
     set_child(0, subs[3], child_word(1, 1, 1, 1'b1, 1'b1, 1, 1, 1, 12'o0421, 12'o0421, 1'b1));
+    set_child(0, subs[4], child_word(1, 1, 1, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+    set_child(0, subs[5], child_word(1, 1, 1, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
     set_port_shaper(0, 1398101, 2);
+
+    // Report the last group first, so that its records meet a buffer fresh from reset
+    for (int i = 4; i < 6; i++) begin
+      for (int c = 0; c < 3; c++) begin
+        add_packets(0, 2 * subs[i], c, 12, 128, 128);
+        add_packets(0, 2 * subs[i] + 1, c, 12, 128, 128);
+      end
+    end
     for (int c = 0; c < CLASSES; c++) begin
       add_packets(0, 0, c, 32, 128, 128);
       add_packets(0, 1, c, 32, 128, 128);
@@ -1611,15 +1696,16 @@ module hqs_tb;
     sb.ports[0].clear_statistics(cycle);
 
     // The port shaper passes 1,398,101 rate units, 21.3 bytes a cycle, so
-    // 400 packets of 128 bytes take about 2,400 cycles. By the 2:1 group
+    // 400 packets of 128 bytes take about 2,400 cycles. By the 2:1:1 group
     // and 3:1 subscriber weights the 440 commands since the start take about
-    // 293 of group 0's 348 packets, 147 of group 1's 224 and 73 of
-    // subscriber 1's 92, so every queue stays backlogged in the window.
+    // 220 of group 0's 348 packets, 110 of group 1's 224, 55 of subscriber
+    // 1's 92 and 55 of the 72 of each subscriber of the last group, so every
+    // queue stays backlogged in the window.
     wait_commands(0, 400, 6000);
 
     // Check subscriber shares, which the deficit round robin sets exactly
     total = sb.ports[0].bytes;
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 6; i++) begin
       sub_bytes[i] = sb.ports[0].session_bytes[2 * subs[i]] + sb.ports[0].session_bytes[2 * subs[i] + 1];
       share = real'(sub_bytes[i]) / real'(total);
       note($sformatf("subscriber %0d: %.3f of the bytes, %.3f expected", subs[i], share, sub_share[i]));
@@ -1658,31 +1744,41 @@ module hqs_tb;
     finish_test(6'h01, 6000);
   endtask
 
-  // One-packet buckets on every node: a session and its subscriber park on every decision
+  // One-packet buckets on every node: a session and its subscriber park on
+  // every decision. Slice 0 carries 32 subscribers and gives the rate. The
+  // other slices carry 12 each for the scoreboard alone, and every fourth
+  // of these has an unshaped subscriber, so that its first session's own
+  // buckets set its rate.
   task automatic test_park_heavy();
     real worst;
     int worst_port;
-    set_profile(0, 1, profile_word(49152, 98304, 1, 1));
-    set_profile(0, 2, profile_word(98304, 196608, 1, 1));
+    int subscribers;
+    for (int p = 0; p < PORTS; p++) begin
+      subscribers = p == 0 ? 32 : 12;
+      set_profile(p, 0, profile_word(FAST_RATE, FAST_RATE, 1023, 1023));
+      set_profile(p, 1, profile_word(49152, 98304, 1, 1));
+      set_profile(p, 2, profile_word(98304, 196608, 1, 1));
 
-    // Open every group of subscribers 0 to 31
-    for (int g = 0; g < (32 + SUBSCRIBERS_PER_GROUP - 1) / SUBSCRIBERS_PER_GROUP; g++) begin
-      fast_tree(0, g, 1);
+      // Open every group of the subscribers in use
+      for (int g = 0; g < (subscribers + SUBSCRIBERS_PER_GROUP - 1) / SUBSCRIBERS_PER_GROUP; g++) begin
+        fast_tree(p, g, 1);
+      end
+      for (int s = 0; s < subscribers; s++) begin
+        set_child(p, s, child_word(p > 0 && s % 4 == 1 ? 0 : 2, 1, 1, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111,
+                                   1'b1));
+      end
+      for (int t = 0; t < 2 * subscribers; t++) begin
+        add_packets(p, t, 0, 9, 100, 100);
+      end
     end
-    for (int s = 0; s < 32; s++) begin
-      set_child(0, s, child_word(2, 1, 1, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
-    end
-    for (int t = 0; t < 64; t++) begin
-      add_packets(0, t, 0, 9, 100, 100);
-    end
-    set_port_enable(6'h01);
+    set_port_enable(6'h3f);
     wait_commands(0, 100, 3000);
     measure_rate(6'h01, 800, worst, worst_port);
     $display("MEASURE park_heavy_cycles_per_decision %.3f", worst);
     if (worst > 2.0) begin
       sb.fail(cycle, $sformatf("slice 0 takes %.3f cycles per decision with parks on every decision", worst));
     end
-    finish_test(6'h01, 4000);
+    finish_test(6'h3f, 4000);
   endtask
 
   // Traffic in one session bank on every port
@@ -1797,6 +1893,7 @@ module hqs_tb;
     end
     for (int k = 0; k < 3; k++) begin
       stall_left[k] = 0;
+      lane_watch[k] = 0;
     end
     axi_current = null;
     case (test_name)
