@@ -8,12 +8,13 @@ change that followed, and the run that covers it. Rows 1 to 17 are the
 findings against the first plan and rows 18 to 23 those of a second review of
 the changed plan. Rows 24 to 31 were found while the slice was designed, rows
 32 and 33 while the testbench was written, row 34 by the first placements,
-rows 35 to 39 by the testbench on the complete slice, and rows 40 and 41
-while the sustained rate was closed.
+rows 35 to 39 by the testbench on the complete slice, rows 40 and 41 while
+the sustained rate was closed, and row 42 while the park-heavy rate was
+closed.
 
 Runs named ``test=NAME`` are runs of the testbench ``hqs_tb``. The status
-gives the result of the latest run on the RTL with the search and turn
-changes of rows 35, 40 and 41, built with ``SUBSCRIBERS`` = 128 and the
+gives the result of the latest run on the RTL with the changes of rows 30,
+35 and 40 to 42, built with ``SUBSCRIBERS`` = 128 and the
 sign-off build of the testbench. A run that
 fails stays in the testbench as it is, and its miss is listed as an open item
 of sign-off until the design passes it.
@@ -54,10 +55,10 @@ of sign-off until the design passes it.
      - The 768 slot words are interleaved over three macros and parks go
        through a queue. A park swaps its slot word in one access (the old
        head comes out as the new one goes in), so parks into one slot follow
-       each other without a read. This case still runs below full rate (row
-       30).
+       each other without a read. Full rate took the further changes of
+       row 30.
      - ``test=park_heavy``
-     - test in place, fails: 2.198 cycles per decision against 2.0
+     - test in place, passes (2.000 cycles per decision)
    * - 4
      - Decisions on the nodes of one bank keep its low macro busy in every
        cycle, so a walk that reads node state never progresses.
@@ -297,12 +298,14 @@ of sign-off until the design passes it.
        lost. Parks and walks now use separate accesses: a park swaps its
        slot word and writes its own link word without a read, up to three a
        cycle, and two walkers each take one entry a cycle, with two wakes a
-       cycle into the eligibility unit. The wheel keeps up, but its wakes
-       come 17 to 20 cycles after their tick on average, every record of
-       the run's 64 sessions misses the intake's buffer, and some decisions
-       draw no class, so the plan's full rate (row 3) still does not hold.
+       cycle into the eligibility unit. The event intake reads the next
+       record's word while a record writes, so the 64 sessions' records,
+       which all miss its buffer, take one cycle each. A park's committed
+       bucket moves one tick later where its slot would share a slot macro
+       with the peak bucket's, so the park queue takes one node park a
+       cycle. With row 42 the plan's full rate (row 3) holds.
      - ``test=park_heavy``
-     - test in place, fails: 2.198 cycles per decision, no park lost
+     - test in place, passes: 2.000 cycles per decision, no park lost
    * - 31
      - The excess session needs the subscriber's turn before the session's
        profile read, and a session's weight is known only from the child
@@ -429,3 +432,16 @@ of sign-off until the design passes it.
        whose buckets the write-back closes.
      - ``test=weights``
      - test in place, passes
+   * - 42
+     - A session served out of turn pays from its own deficit, so it can
+       reach its own turn with a deficit below 0. It then passes the turn,
+       and the request that picked it gets no command: 9 of 400 slots in
+       the park-heavy window, with 100-byte packets and a quantum of 256
+       bytes.
+     - medium
+     - A subscriber or session that holds its turn is served while its
+       deficit plus its quantum is above 0, and its turn ends with the
+       quantum added, as a pass would end it. The deficit stays above one
+       packet length below 0, and the shares stay by weight.
+     - ``test=park_heavy``, ``test=weights``
+     - tests in place, pass

@@ -288,9 +288,14 @@ Choice
    two sessions, each in the same way. Every excess command charges its
    length to the deficits of its group, subscriber and session. A node's turn
    ends when a charge leaves its deficit at zero or below, and the quantum is
-   then added, so the overshoot carries into the next turn. A node whose
-   deficit is at or below zero when its turn comes passes the turn, and the
-   request that found it is answered without a command. Every deficit starts
+   then added, so the overshoot carries into the next turn. A subscriber or
+   session whose deficit is at or below zero when its turn comes is served
+   if the quantum would bring its deficit above zero, and its turn then ends
+   with the quantum added, as a pass would end it. Otherwise, and for a group
+   whose deficit is at or below zero when its turn comes, the node passes the
+   turn, and the request that found it is answered without a command. A
+   deficit below zero at the start of a turn comes from a session served out
+   of its turn, which pays from its own deficit. Every deficit starts
    at 256 bytes after a core reset, so the first pick of each node is served.
 
    In either pass the class is drawn among the backlogged classes with

@@ -253,7 +253,8 @@ and charges nothing when any of these holds:
 - in the excess pass, the subscriber's, the session's or the group's excess
   weight is 0;
 - in the excess pass, the group's, the subscriber's or the session's deficit
-  is at 0 or below (see Searches and passes);
+  is at 0 or below, where the pick does not hold that subscriber's or
+  session's turn (see Searches and passes);
 - a bucket that the pass needs is below zero, and none of the last three
   slots closed it (the decision is declined, and the bucket is closed and
   parked for its debt).
@@ -351,7 +352,9 @@ high word. The three levels work alike:
   sweep, so the first pick of a node is served.
 - A pick is declined while any of the three deficits is at 0 or below.
   Nothing is charged, and the class's backlog bit is restored as for the
-  other declines.
+  other declines. A pick that holds the turn of its subscriber or session
+  is declined at that level only while the deficit plus the node's quantum
+  is at 0 or below, and is otherwise served.
 - An excess pick moves the group pointer and the group's member pointer to
   the picked group and subscriber, and a session choice that has to leave the
   turn session for an eligible one moves the turn bit to it. A pointer
@@ -360,8 +363,15 @@ high word. The three levels work alike:
   pick was made, and none of the three slots ahead of it has ended that
   node's turn since. When a pick that holds the turn ends with the deficit
   at 0 or below, the quantum is added and the pointer moves on. A declined
-  pick counts with a length of 0, so a node holding its turn without credit
-  passes it.
+  pick counts with a length of 0, so a node holding its turn that is
+  declined passes it.
+
+A session served out of turn (see below) pays from its own deficit, so its
+deficit can be below 0 when its own turn comes. Passing that turn would
+give it the quantum and cost a decision slot with no command. Serving it
+on the quantum that the pass would add is what the deficit round robin
+credits at the start of a turn, so the shares do not change and the slot
+is kept. The group level keeps the plain rule.
 
 The deficit carries its overshoot into the next turn, so long-run shares
 follow the weights exactly. A pick made behind the end of a turn (the three
@@ -580,8 +590,9 @@ therefore always placed into a slot that the walk has still to empty.
 
 A wake is late by at most 1/32 of the wait from the rate rounding, 1/15 from
 the fractions and one tick from whole ticks, together below 1/8 of the wait
-plus one tick. The walk of its list (one entry a cycle) and whatever backlog
-the walk has come on top.
+plus one tick. A committed bucket moved to the next slot (see below) can
+wake one tick later still. The walk of its list (one entry a cycle) and
+whatever backlog the walk has come on top.
 
 Each bucket has a link word of its own, so a park writes its word whole
 and never reads the other bucket's entry. The committed bucket's word sits in
@@ -629,6 +640,20 @@ cycles after the swap that linked it, after its link word has been written,
 so no read meets a word in flight. A park that is already due (its wake tick
 is before the next tick to walk) takes no memory. Its wake goes through a
 two-entry queue.
+
+When a park's two buckets fall into different fine slots of the same slot
+macro, the committed bucket's wake tick is moved one tick later as the park
+enters the head register, into the next slot, which lies in another macro.
+Both buckets then issue in one cycle. The move is skipped where the wake
+tick is the last of a 16-tick range (wake tick [3:0] of 15), so a medium or
+coarse entry keeps its slot and fraction and only a fine entry wakes later.
+With one-packet
+buckets on every node the park queue takes about one park a cycle. Without
+the move a third of the two-bucket parks held the head for a second cycle
+(117 of 800 cycles in the park-heavy run), the queue held up to six parks
+and ``req_ready`` fell for room in it. With the move the queue holds at
+most three. The committed bucket is the one moved because the peak bucket
+of a one-packet node wakes first and reopens the excess pass.
 
 The slot walk takes the ticks up to ``now`` in order. At a tick whose low 16
 bits are 0 it first swaps out the coarse slot, and at a tick whose low 8 bits
@@ -682,9 +707,18 @@ the first free cycle and sets the backlog bit at the same edge, so a decision
 that sees the bit reads the new length. On a miss it reads the high word and
 writes it back with the new length in the next cycle, taking the word from
 the memory's output, and puts the merged word into the buffer. A miss
-therefore costs two accesses in two cycles, so the intake keeps up with one
-record every two cycles even when no record hits. If the write finds its bank
+therefore costs two accesses in two cycles. If the write finds its bank
 busy, the word waits in the buffer and the record proceeds as a hit.
+
+In a cycle in which the head record writes its word, the intake also reads
+the word of the next record in the queue, where that record's session lies
+in another high macro (session bits [1:0] differ) and no decision reads
+that macro. The node-state unit gives the intake a second port for this
+read. The next record then writes in the following cycle, so records that
+miss take one cycle each while consecutive records change banks, and two
+records of one bank take two cycles. The read is made whether or not the
+next record hits. A record that hits takes its word from the buffer, which
+can be newer than the memory, and ignores the read data.
 
 Every decision inserts the session high word that it read into the buffer,
 unless the session is already there. The buffer is written through by every
@@ -695,13 +729,19 @@ dequeue hits the buffer and needs only the write in the free cycle. The
 buffer covers the sessions of the last 32 decisions, 64 cycles, against the
 record loop of about 18 cycles plus the queue manager's latency.
 
-A miss takes both of the intake's accesses for a record, so when most
-records miss, the intake runs at the decision rate with no margin, and a
-bank conflict holds records back. Their later arrival makes further records
-miss, and the record queue and the queue manager back up. This happens when
-many sessions become eligible at once: in the burst run, 32 woken sessions
-join 8 unshaped ones. With 16 entries 84 of the 265 records in the measured
-window missed, and with 32 entries 1 of 304.
+Without the read ahead a miss took both of the intake's accesses for a
+record, so when most records missed, the intake ran at the decision rate
+with no margin, and a bank conflict held records back. Their later arrival
+made further records miss, and the record queue and the queue manager
+backed up. This happened when many sessions became eligible at once: in the
+burst run, 32 woken sessions joined 8 unshaped ones. With 16 entries 84 of
+the 265 records in the measured window missed, and with 32 entries 1 of 304.
+In the park-heavy run the 64 sessions are served in turn. Once the queue
+had backed up, each record arrived a whole turn after the decision that had
+buffered its session, so 364 of the 401 records in the measured window
+missed, the record queue held 3.5 records on average and ``evt_ready`` was
+low in 437 of the 800 cycles. With the read ahead the queue drains, the
+record loop stays short and 317 of the 489 records hit.
 
 Configuration
 -------------
@@ -913,6 +953,22 @@ Changes to the plan
        often than its weight gives (class 2 drawn 0.387 of 667 draws over
        2,000 commands of the weights traffic, 0.412 of 663 with all the
        changes in this table).
+   * - The intake reads the next record's word while the head record
+       writes, in another high macro.
+     - With 64 sessions in turn every record missed the buffer and took two
+       accesses, the record queue backed up, and 27 of 400 requests of the
+       park-heavy window found no session backlogged.
+   * - A committed bucket whose fine slot shares a slot macro with its peak
+       bucket's is moved one tick later.
+     - The park queue head waited a cycle for the second bucket on 117 of
+       800 cycles, the queue held up to six parks and ``req_ready`` fell
+       for room in it (park-heavy run, once the intake kept up).
+   * - A pick that holds the turn of its subscriber or session is served
+       while its deficit plus the quantum is above 0.
+     - A session served out of turn reached its own turn with a deficit
+       below 0 (-44 bytes with 100-byte packets) and passed it, a decision
+       slot with no command (9 slots of the park-heavy window before the
+       other two changes, 3 after them).
 
 What was checked
 ----------------
@@ -1124,3 +1180,108 @@ The slice then synthesizes to 68,810 cells, 13,527 of them registers, area
 worst slack of +29.72 ps (+53.08 before) and -8.49 ps on the global-route
 estimate (-11.72 before). The latest paths at placement are the wake-time
 multiply and the refill, not the walkers.
+
+The intake's read ahead, the committed bucket moved off the peak bucket's
+slot macro and the served turn give these results on the block's testbench
+under the sign-off command (seed 1, simulator built from Verilator). Before
+is the RTL with the wheel and search changes above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before
+     - After
+   * - park_heavy
+     - fail: 2.198 cycles per decision
+     - pass: 2.000, no park refused
+   * - burst
+     - pass: 2.000 (2.043 before the wake)
+     - pass: 2.000 (2.000 before the wake)
+   * - single_packet
+     - pass: one class 29.0, ten classes 2.974, 2.000
+     - pass: 28.75, 2.963 and 2.000
+   * - weights
+     - pass: subscriber shares 0.495, 0.165, 0.170 and 0.170, session 2
+       0.742, class 2 drawn 0.418 of 134 draws
+     - pass: 0.495, 0.168, 0.168 and 0.170, session 2 0.731, class 2 drawn
+       0.407 of 135 draws
+   * - workload, one_bank, latency
+     - pass: 2.000, 2.000 and 12 cycles
+     - pass: the same figures
+   * - dual_rate, core_reset, cfg_reset, backpressure, cfg_traffic
+     - pass
+     - pass
+
+A monitor outside the repository counted the losses in slice 0 over the
+800 cycles of the park-heavy window (seed 1), for each change added in turn:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Decisions
+     - Requests that found nothing
+     - Excess picks short of deficit
+     - Requests held off by the park queue
+   * - before
+     - 364
+     - 27
+     - 9
+     - 0
+   * - read ahead
+     - 393
+     - 0
+     - 3
+     - 2 (and 2 requests not made)
+   * - and the moved committed bucket
+     - 397
+     - 0
+     - 3
+     - 0
+   * - and the served turn
+     - 400
+     - 0
+     - 0
+     - 0
+
+Records were the first limit. Each record missed the buffer and the record
+queue was full in most cycles, so backlog bits came back late and 27
+requests found no session to serve. With the read ahead the queue emptied
+and 317 of 489 records hit. The park queue then became the limit, because
+it takes one node park a cycle against about one park a cycle from the
+decisions. The head waited a second cycle for a bucket whose slot macro its
+other bucket used on 117 of 800 cycles, and the queue passed the room that
+``req_ready`` keeps. With the move the head waits a second cycle on 28
+cycles (20 for the slot walk and reparks, 8 where the move is skipped at the
+end of a 16-tick range), and the queue holds at most three parks. The last
+losses were sessions served out of turn that reached their own turn below
+0 and passed it.
+
+In the weights run the window's session and class figures moved by about
+0.01 either way. Over 2,000 commands of the weights traffic (a copy of the
+run outside the repository with five times the packets) the shares are
+0.499, 0.167, 0.167 and 0.167, session 2 takes 0.751 of its subscriber's
+bytes and class 2 is drawn 0.430 of 668 draws, where the RTL before gave
+0.500, 0.166, 0.166 and 0.168, 0.747 and 0.411 of 665.
+
+On seeds 1 to 24 of the testbench every run but workload passes with the
+new RTL, park_heavy at 2.000 in every seed (2.139 to 2.254 before) and burst
+at 2.000 (its measure before the wake 2.000, where it was 2.021 or 2.043).
+The workload run gives 2.004 in 9 of the seeds 1 to 40 and the RTL before
+in 7. In each such seed one slice loses one slot near the end of the window
+because no session is backlogged, as described for the search changes
+above, and the seeds that fail differ between the two.
+
+The slice synthesizes to 70,627 cells, 13,565 of them registers, area
+24,048.3 um2 (69,877, 13,565 and 24,008.3 before), and places at 76% with a
+worst slack of +9.14 ps (+49.15 before) and -27.06 ps on the global-route
+estimate (-8.65 before). The latest paths are those of the first search
+stage (``block_first``, ``block_after_first``) and the wheel's slot
+addresses from the walked tick, whose logic did not change. The nearest
+changed endpoints, the head register's slots, have +19.77 ps at placement.
+Two earlier builds of nearly the same RTL (the move written on the whole
+low byte of the wake tick) gave 70,492 and 70,213 cells, +21.42 and
++23.06 ps at placement and +1.42 and +4.72 ps on the estimate, so most of
+the loss is the spread between synthesis runs. The search and slot-address
+paths still need margin before routing.

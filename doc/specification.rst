@@ -636,8 +636,10 @@ resource is needed more often than that in ordinary traffic:
   the high words read by the last 32 decisions lets the record that follows
   a dequeue write without reading, so traffic in one session bank needs two
   accesses every two cycles, not three. A record of a session that has left
-  the buffer reads first, so with more sessions in turn than the buffer
-  holds every record takes two accesses and the intake has no margin.
+  the buffer reads first. That read goes to a second port of the intake in
+  the cycle in which the record ahead writes, where the two sessions lie in
+  different macros, so with more sessions in turn than the buffer holds the
+  intake still takes one record a cycle.
 - Command lanes: three lanes of one word a cycle carry 3 x 1.15 G = 3.45 G
   commands a second, and six slices issue 6 x 575 M = 3.45 G. The lanes carry
   the six slices exactly, with no slack, so a lane held by ``qm_cmd_ready``
@@ -646,13 +648,13 @@ resource is needed more often than that in ordinary traffic:
 - Refresh and configuration: a refresh takes one decision slot in 65,536
   cycles, and each configuration access to a table takes one slot.
 
-The slice as built falls short of the rate in one case, an open item of
-sign-off. With one-packet buckets on every node the ``park_heavy`` run gives
-2.198 cycles per decision. Its wakes come 17 to 20 cycles after their tick
-on average, each record of its 64 sessions misses the intake's buffer and
-takes two accesses, and some decisions find only the session just chosen
-and draw nothing (*Port slice micro-architecture*, *What was checked*).
-The sustained ``workload`` run gives 2.000 in every slice. Its search leaves
+With one-packet buckets on every node the ``park_heavy`` run gives 2.000
+cycles per decision. Three changes made it so. The intake reads the word of
+the next record while the record ahead writes, a park's committed bucket
+moves one tick later where its slot would share a macro with the peak
+bucket's, and a subscriber or session that holds its turn is served on the
+quantum that a pass would give it (*Port slice micro-architecture*, *What
+was checked*). The sustained ``workload`` run gives 2.000 in every slice. Its search leaves
 out the sessions that the two decisions in flight will empty and the nodes
 that the write-back of its cycle closes, so a request is not spent on a
 session without a class or a bucket that has just closed. The ``burst`` and
@@ -855,8 +857,8 @@ three figures of its limits (``FIGURE``). Runs that check a rate without such a 
 print it as a measurement (``MEASURE``) and hold it to a bound of their own,
 2.0 cycles per decision for the single-slice rates.
 
-The results below are those of the RTL with the search and turn changes of
-*Port slice micro-architecture*, *Changes to the plan* (its last six rows),
+The results below are those of the RTL with the changes of *Port slice
+micro-architecture*, *Changes to the plan* (its last nine rows),
 at ``SUBSCRIBERS`` = 128, with the simulator built from Verilator in the
 sign-off build and seed 1.
 
@@ -910,8 +912,8 @@ sign-off build and seed 1.
      - longest gap 1,801 cycles, every command within its wake bound
    * - ``park_heavy``
      - one-packet buckets on every node of four groups
-     - fail
-     - ``park_heavy_cycles_per_decision`` 7.14 against 2.0, no park lost
+     - pass
+     - ``park_heavy_cycles_per_decision`` 2.000, no park lost
    * - ``one_bank``
      - all traffic in one session bank
      - pass
@@ -919,17 +921,16 @@ sign-off build and seed 1.
    * - ``weights``
      - excess weights 2:1 between groups and 3:1 within them, class weights
      - pass
-     - subscriber shares 0.495, 0.165, 0.170 and 0.170 against 0.500, 0.167,
-       0.167 and 0.167, session 2 0.742 of its subscriber, class 2 drawn
-       0.418 of 134 draws
+     - subscriber shares 0.495, 0.168, 0.168 and 0.170 against 0.500, 0.167,
+       0.167 and 0.167, session 2 0.731 of its subscriber, class 2 drawn
+       0.407 of 135 draws
    * - ``single_packet``
      - single-packet queues, one class alone against ten
      - pass
-     - 2.000 cycles per decision, one class 29.0, ten classes 2.97
+     - 2.000 cycles per decision, one class 28.75, ten classes 2.96
 
-The failing run is an open item of sign-off, and its cause is given in
-*Decision rate* and in *Hearst-HQS design review* (row 30). The findings of
-the design review and the runs that cover them are listed there.
+Every run passes. The findings of the design review and the runs that
+cover them are listed in *Hearst-HQS design review*.
 
 The twelve runs were also made in the four-state simulator from an unknown
 start, with no unknown control output after reset. The RTL as the synthesis
@@ -937,8 +938,11 @@ reader reads it, which the sign-off mutant check simulates, gives the same
 logs as the RTL on all twelve runs in that simulator. It differed
 until a run-time part-select on the left side of an assignment in the event
 intake was replaced by constant slices, because the reader wrote nothing
-there and every head length read back as 0. The mutant check itself is not
-judged yet, since it needs every run to pass without a mutant.
+there and every head length read back as 0. With every run passing, the
+coverage check passes (96.8% of lines and 95.5% of branches) and the mutant
+check is judged. It fails: the benches catch 9 of 30 mutants against 85% and
+8 of 20 in control logic against 70%, and 25 of the 33 survivors lie in
+slices 1 to 5. This is an open item of sign-off.
 
 The project's checks cover what the sign-off command does not measure.
 

@@ -757,6 +757,8 @@ module hqs_decision #(
   logic signed [15:0] subscriber_deficit;
   logic signed [15:0] session_deficit;
   logic               deficit_short;
+  logic               subscriber_broke;
+  logic               session_broke;
 
   always_comb begin
     if (subscriber_recent) begin
@@ -774,9 +776,10 @@ module hqs_decision #(
 
   // Decline an excess pick while the group, subscriber or session deficit is
   // at or below zero. The picks in flight behind the end of a turn can find
-  // the node without credit, and a node at the pointer then passes its turn.
+  // the node without credit. A node that holds its turn is declined only if
+  // the quantum of a pass would still leave it at or below zero (see below).
   assign deficit_short = stage_6.excess
-    && (!turn_group_credit || (subscriber_deficit <= 16'sd0) || (session_deficit <= 16'sd0));
+    && (!turn_group_credit || subscriber_broke || session_broke);
 
   // Checks of the decision before the charge
   logic        subscriber_enabled;
@@ -907,6 +910,13 @@ module hqs_decision #(
 
   assign subscriber_quantum = 16'(child_6[5:2]) <<< QUANTUM_SHIFT;
   assign session_quantum = 16'(stage_6.second ? child_6[13:10] : child_6[9:6]) <<< QUANTUM_SHIFT;
+
+  // Serve a node that holds its turn on the quantum that a pass would give
+  // it, because a deficit spent out of turn would otherwise cost a slot
+  assign subscriber_broke = subscriber_current ? (subscriber_deficit + subscriber_quantum <= 16'sd0)
+    : (subscriber_deficit <= 16'sd0);
+  assign session_broke = session_current ? (session_deficit + session_quantum <= 16'sd0)
+    : (session_deficit <= 16'sd0);
   assign subscriber_charged = subscriber_deficit - 16'(length_6);
   assign session_charged = session_deficit - 16'(length_6);
   assign group_charged_over = (turn_group_deficit <= $signed(16'(length_6))) && group_current;

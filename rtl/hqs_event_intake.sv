@@ -22,6 +22,9 @@ module hqs_event_intake #(
   output logic [55:0]             head_write_data,
   input  logic                    head_grant,
   input  logic [55:0]             head_read_data,
+  output logic                    ahead_request,
+  output logic [SESSION_BITS-1:0] ahead_session,
+  input  logic                    ahead_grant,
 
   // high words read by decisions
   input  logic                    head_seen,
@@ -119,7 +122,8 @@ module hqs_event_intake #(
 
   // A record that hits writes the new length, then sets its backlog bit. A
   // record that misses reads the word first and writes it, merged, in the
-  // next cycle; the word also goes into the buffer.
+  // next cycle; the word also goes into the buffer. The read can come in the
+  // cycle of the record before.
   logic        fill_pending;
   logic        fill;
   logic        record_active;
@@ -149,6 +153,12 @@ module hqs_event_intake #(
   assign reading = record_active && !record_hit && !fill_pending && head_grant;
   assign record_pop = writing;
 
+  // Read the word of the next record while the head writes its own, when
+  // the two lie in different banks, so records that miss take one cycle each
+  assign ahead_request = writing && (record_count >= 3'd2)
+    && (record_entry[1].session[1:0] != record_head.session[1:0]);
+  assign ahead_session = record_entry[1].session;
+
   assign backlog_set = writing;
   assign backlog_set_session = record_head.session;
   assign backlog_set_class = record_head.class_index;
@@ -158,7 +168,7 @@ module hqs_event_intake #(
       fill_pending <= 1'b0;
     end
     else begin
-      fill_pending <= reading;
+      fill_pending <= reading || (ahead_request && ahead_grant);
     end
   end
 

@@ -38,7 +38,12 @@ module hqs_node_state #(
   input  logic [SESSION_BITS-1:0]    head_session,
   input  logic [55:0]                head_write_data,
   output logic                       head_grant,
-  output logic [55:0]                head_read_data
+  output logic [55:0]                head_read_data,
+
+  // event intake read of the next record's word, in a cycle of a head write
+  input  logic                       ahead_request,
+  input  logic [SESSION_BITS-1:0]    ahead_session,
+  output logic                       ahead_grant
 );
 
   logic [5:0]  low_enable;
@@ -62,16 +67,19 @@ module hqs_node_state #(
   logic [2:0]  write_subscriber_bank;
   logic [2:0]  write_session_bank;
   logic [2:0]  head_bank;
+  logic [2:0]  ahead_bank;
   logic [5:0]  decision_high_busy;
   logic [7:0]  read_address;
   logic [7:0]  subscriber_write_address;
   logic [7:0]  session_write_address;
   logic [7:0]  head_address;
+  logic [7:0]  ahead_address;
 
   assign read_address = 8'(node_read_subscriber[SUBSCRIBER_BITS-1:1]);
   assign subscriber_write_address = 8'(subscriber_write_index[SUBSCRIBER_BITS-1:1]);
   assign session_write_address = 8'(session_write_index[SESSION_BITS-1:2]);
   assign head_address = 8'(head_session[SESSION_BITS-1:2]);
+  assign ahead_address = 8'(ahead_session[SESSION_BITS-1:2]);
 
   // Subscriber s sits in bank s[0], session t in bank 2 + t[1:0]
   assign read_subscriber_bank = {2'd0, node_read_subscriber[0]};
@@ -80,6 +88,7 @@ module hqs_node_state #(
   assign write_subscriber_bank = {2'd0, subscriber_write_index[0]};
   assign write_session_bank = {1'b0, session_write_index[1:0]} + 3'd2;
   assign head_bank = {1'b0, head_session[1:0]} + 3'd2;
+  assign ahead_bank = {1'b0, ahead_session[1:0]} + 3'd2;
 
   always_comb begin
     decision_high_busy = '0;
@@ -91,6 +100,7 @@ module hqs_node_state #(
 
   // Head words take the cycles that the decisions leave free
   assign head_grant = head_request && !sweep_active && !decision_high_busy[head_bank];
+  assign ahead_grant = ahead_request && !sweep_active && !decision_high_busy[ahead_bank];
 
   // Port schedule of the twelve macros
   always_comb begin
@@ -151,6 +161,10 @@ module hqs_node_state #(
         high_write[head_bank] = head_write;
         high_address[head_bank] = head_address;
         high_write_data[head_bank] = {8'd0, head_write_data};
+      end
+      if (ahead_grant) begin
+        high_enable[ahead_bank] = 1'b1;
+        high_address[ahead_bank] = ahead_address;
       end
     end
   end
@@ -269,7 +283,7 @@ module hqs_node_state #(
 
   always_ff @(posedge clk) begin
     read_parity <= node_read_subscriber[0];
-    head_read_bank <= head_bank;
+    head_read_bank <= ahead_grant ? ahead_bank : head_bank;
   end
 
   // The free bits of the high words are written as zero and not read

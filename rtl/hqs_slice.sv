@@ -306,6 +306,9 @@ module hqs_slice #(
   logic [55:0]                head_write_data;
   logic                       head_grant;
   logic [55:0]                head_read_data;
+  logic                       ahead_request;
+  logic [SESSION_BITS-1:0]    ahead_session;
+  logic                       ahead_grant;
 
   hqs_node_state #(
     .SUBSCRIBERS   (SUBSCRIBERS),
@@ -335,7 +338,10 @@ module hqs_slice #(
     .head_session             (head_session),
     .head_write_data          (head_write_data),
     .head_grant               (head_grant),
-    .head_read_data           (head_read_data)
+    .head_read_data           (head_read_data),
+    .ahead_request            (ahead_request),
+    .ahead_session            (ahead_session),
+    .ahead_grant              (ahead_grant)
   );
 
   // Event intake
@@ -358,6 +364,9 @@ module hqs_slice #(
     .head_write_data     (head_write_data),
     .head_grant          (head_grant),
     .head_read_data      (head_read_data),
+    .ahead_request       (ahead_request),
+    .ahead_session       (ahead_session),
+    .ahead_grant         (ahead_grant),
     .head_seen           (head_seen),
     .head_seen_session   (head_seen_session),
     .head_seen_word      (head_seen_word),

@@ -212,13 +212,35 @@ module hqs_wheel #(
     end
   end
 
+  // Wake the committed bucket a tick later where its fine slot would share
+  // a slot macro with the peak bucket's, so that both issue in one cycle.
+  // The park queue takes about one park a cycle on one-packet buckets, and
+  // a head that waits a cycle fills it. The move stays within the wake's
+  // 16-tick range, so a medium or coarse entry keeps its fraction.
+  logic [9:0] committed_fine;
+  logic [9:0] committed_later;
+  logic [9:0] peak_fine;
+  logic       committed_moved;
+  park_t      moved_head;
+
+  assign committed_fine = slot_place(2'd0, next_head.committed_wake[7:0]);
+  assign committed_later = slot_place(2'd0, {next_head.committed_wake[7:4], next_head.committed_wake[3:0] + 4'd1});
+  assign peak_fine = slot_place(2'd0, next_head.peak_wake[7:0]);
+  assign committed_moved = (next_head.buckets == 2'b11) && (committed_fine[9:8] == peak_fine[9:8])
+    && (next_head.committed_wake[7:0] != next_head.peak_wake[7:0]) && (next_head.committed_wake[3:0] != 4'hf);
+
+  always_comb begin
+    moved_head = next_head;
+    moved_head.committed_wake[3:0] = next_head.committed_wake[3:0] + 4'(committed_moved);
+  end
+
   always_ff @(posedge clk) begin
     if (queue_load) begin
-      queue_head <= next_head;
-      head_slot[0][0] <= slot_place(2'd0, next_head.committed_wake[7:0]);
+      queue_head <= moved_head;
+      head_slot[0][0] <= committed_moved ? committed_later : committed_fine;
       head_slot[0][1] <= slot_place(2'd1, next_head.committed_wake[15:8]);
       head_slot[0][2] <= slot_place(2'd2, next_head.committed_wake[23:16]);
-      head_slot[1][0] <= slot_place(2'd0, next_head.peak_wake[7:0]);
+      head_slot[1][0] <= peak_fine;
       head_slot[1][1] <= slot_place(2'd1, next_head.peak_wake[15:8]);
       head_slot[1][2] <= slot_place(2'd2, next_head.peak_wake[23:16]);
       head_link[0] <= link_place({next_head.node, 1'b0});
