@@ -15,11 +15,11 @@ include tools/tools.mk
 # Record the time of each step in $(BUILD)/times.txt
 now = $$(date +%s)
 
-.PHONY: flow kit synth place cts route final gds abstract pictures checks check-flow check-withdrawn check-route \
+.PHONY: flow kit synth place cts route final gds views abstract pictures checks check-flow check-withdrawn check-route \
         test-checks equivalence equivalence-slice equivalence-top clean-flow tool-versions tools-check
 
-# Both levels to GDS, with the checks that CI runs
-flow: gds checks
+# Both levels to GDS and their hand-off views, with the checks that CI runs
+flow: gds views checks
 
 kit: $(KIT)/lef.list
 synth: $(SLICE)/synth.v $(TOP)/synth.v
@@ -143,6 +143,16 @@ check-flow: $(SLICE)/3_place.odb $(TOP)/3_place.odb
 # each a miss only where signoff/pending lists it
 check-route: $(SLICE)/6_final.odb $(TOP)/6_final.odb
 	tclsh flow/check_route.tcl $(BUILD) hqs_slice hqs_top
+
+# Hand-off views of both levels: GDS, netlist, parasitics and constraints,
+# and the slice's LEF and timing views for each corner
+.PHONY: views
+views: gds $(SLICE)/hqs_slice.lef
+	@mkdir -p $(BUILD)/views/hqs_slice $(BUILD)/views/hqs_top
+	cp $(SLICE)/6_final.gds $(SLICE)/6_final.v $(SLICE)/6_final.spef $(SLICE)/6_final.sdc $(SLICE)/hqs_slice.lef \
+	   $(SLICE)/hqs_slice_slow.lib $(SLICE)/hqs_slice_typical.lib $(SLICE)/hqs_slice_fast.lib $(BUILD)/views/hqs_slice/
+	cp $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/6_final.sdc $(BUILD)/views/hqs_top/
+	@ls -l $(BUILD)/views/hqs_slice $(BUILD)/views/hqs_top
 
 # Clock insertion delay and skew of both routed levels at both corners,
 # each corner in a session of its own; the top's report runs through the

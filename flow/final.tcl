@@ -42,6 +42,7 @@ save_stage 6_final
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $work/6_final.spef
 read_spef $work/6_final.spef
+write_sdc $work/6_final.sdc
 
 # Report the tree and timing on extracted wires at both corners
 report_clock_skew

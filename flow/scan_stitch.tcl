@@ -54,34 +54,46 @@ proc output_net {inst} {
     return $net
 }
 
-# Take an output port off its tie cell and onto a net
+# Take away a net that no longer has a load, with its driver when that is
+# a tie cell, a buffer or an inverter, and so on back toward the tie
+proc remove_dead {net} {
+    if {[llength [$net getBTerms]]} {
+        return
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal]} {
+            return
+        }
+        if {[$pin isOutputSignal]} {
+            set driver [$pin getInst]
+        }
+    }
+    odb::dbNet_destroy $net
+    if {$driver eq "" || ![regexp {^(TIE|BUF|INV)} [[$driver getMaster] getName]]} {
+        return
+    }
+    set inputs {}
+    foreach pin [$driver getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+            lappend inputs [$pin getNet]
+        }
+    }
+    odb::dbInst_destroy $driver
+    foreach input $inputs {
+        remove_dead $input
+    }
+}
+
+# Take an output port off the constant that the RTL ties it to, and onto a
+# net
 proc drive_port {name net} {
     global block
     set bterm [$block findBTerm $name]
     set old [$bterm getNet]
     if {$old ne "NULL"} {
         $bterm disconnect
-        if {[llength [$old getBTerms]] == 0} {
-            foreach pin [$old getITerms] {
-                set driver [$pin getInst]
-                if {[$pin isOutputSignal] && [string match TIE* [[$driver getMaster] getName]]} {
-                    $pin disconnect
-                    if {[llength [$old getITerms]] == 0} {
-                        odb::dbNet_destroy $old
-                    }
-                    set tie_left 0
-                    foreach other [$driver getITerms] {
-                        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
-                            set tie_left 1
-                        }
-                    }
-                    if {!$tie_left} {
-                        odb::dbInst_destroy $driver
-                    }
-                    break
-                }
-            }
-        }
+        remove_dead $old
     }
     $bterm connect $net
 }
