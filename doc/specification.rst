@@ -724,8 +724,8 @@ Size
 
 The plan estimated the cells at 512 subscribers a slice. The block is built
 at 128, and the figures below are from synthesis at the slow corner, before
-the clock tree. The latest placement is run 15 of the run records, on the RTL of commit
-64df772.
+the clock tree, and from placement. Run 21 of the run records is the layout
+of the frozen RTL of commit 6d7cfc7.
 
 .. list-table::
    :header-rows: 1
@@ -734,23 +734,23 @@ the clock tree. The latest placement is run 15 of the run records, on the RTL of
    * - Level
      - Plan at 512 subscribers
      - Ceiling
-     - Runs 6 and 6t at 128
      - Run 15 at 128 (commit 64df772)
+     - Run 21 at 128 (commit 6d7cfc7)
    * - Slice
      - 48,000 cells, about 11,000 flops
      - 96,000
-     - 68,772 cells, 11,550 registers, 72,773 placed
      - 58,480 cells, 11,720 registers, 62,434 placed
+     - 70,627 cells, 13,565 registers, 75,359 placed
    * - Top
      - 30,000 cells, about 4,000 flops
      - 60,000
-     - 23,671 cells
      - 23,798 cells, 6,468 registers, 28,227 placed
+     - 23,520 cells, 6,468 registers, 28,111 placed
    * - Block
      - 318,000 cells, about 70,000 flops
      -
-     - 436,303 cells
      - 374,678 cells, 76,788 registers
+     - 447,282 cells, 87,858 registers
 
 The slice came out far above its estimate. The first synthesis of the
 complete slice RTL at 512 subscribers gave 146,207 cells and 20,035
@@ -764,18 +764,17 @@ subscribers, and at 256 subscribers the slice still gave 81,569 cells.
 The block is therefore built with ``SUBSCRIBERS`` = 128, the smallest value
 of the planned range. The memories stay at 24 a slice, a quarter of each
 node-state bank in use, and the decision rate, latency and field widths do
-not change. The slice's flops are now close to the plan, but the slice
-holds about 16% more cells than the plan's 48,000 and its placed cells need
-9,674 um2 against 8,000, which is why it misses its utilization (section
-*Floorplan*). The top is within its estimate.
+not change. The slice holds about 47% more cells than the plan's
+48,000 and its cells take 12,494 um2 routed against 8,000 (run 22), which
+is why it misses its utilization (section *Floorplan*). The top is within its estimate.
 
 The search and turn changes that close the sustained rate (section
-*Decision rate*) add about 3,100 cells to the slice, most of them in the
-eligibility unit's masks of the first search stage. A trial synthesis and
-placement of the slice alone on that RTL, not yet a numbered run, gave
-61,606 cells, 11,758 registers and 22,660 um2 at synthesis (58,480, 11,720
-and 22,351 um2 on the RTL of run 15), 71% utilization, and met 870 ps with
-+35.6 ps at placement and +5.2 ps on global routes.
+*Decision rate*) added about 3,100 cells to the slice, most of them in the
+eligibility unit's masks of the first search stage, and the rebuilt timing
+wheel with its 32-entry intake buffer about 8,000 more and 1,845 registers.
+The frozen RTL gives 70,627 cells and 24,048 um2 at synthesis (58,480 and
+22,351 um2 on the RTL of run 15), 75.7% utilization at placement and 78%
+routed.
 
 ``SUBSCRIBERS`` sets the capacity of a slice, not its decision rate.
 Sessions are twice ``SUBSCRIBERS`` and node-state words three times. The
@@ -991,18 +990,17 @@ The project's checks cover what the sign-off command does not measure.
 Status
 ~~~~~~
 
-Both levels are synthesized and placed at ``SUBSCRIBERS`` = 128, and the
-design is not signed off. In the latest placement the slice meets setup with
-+29.6 ps and hold with +0.15 ps at the slow corner on ideal clocks and
-placement wires, and the top with +16.8 ps and +4.4 ps. On the placement
-before it, of the same size, the placed netlists of both levels were proved
-equal to their RTL, and the sign-off command's early run passed at both
-levels with the five checks that it makes before routing (lock, placement,
-exceptions, constrained and the constraint files). Neither has been
-repeated on the latest placement. The slice's utilization is 70.0%, above
-the 63% target.
+The RTL is frozen at commit 6d7cfc7. Both levels are synthesized at
+``SUBSCRIBERS`` = 128, placed, given clock trees, routed with no router
+violation, extracted and merged to GDS (run 21). The sign-off command's
+whole run of the slice (run 22) passes every check but the mutant check,
+which is open: the benches catch 21 of 30 drawn mutants and 13 of 20 in
+control logic, against 26 and 14. The top's whole runs (runs 23 and 24) are
+in the run records. All twelve bench runs pass on the RTL and on the
+synthesis and routed netlists, and coverage is 96.60% of lines and 94.96%
+of branches in the slice. The slice's utilization is 78% routed, above the
+63% target.
 
-Not yet done: routing, the clock tree, extraction, and so every sign-off
-timing figure, the GDS, the SPEF, DRC, LVS and the IR-drop analysis. The
-testbench has not been run on the netlists, coverage has not been measured,
-and no run covers a timestamp wrap or a scan shift.
+Not yet done: a run that covers the timestamp's wrap (a refresh slot every
+65,536 cycles). The sustained workload gives 2.000 cycles a decision on the
+seed that sign-off runs, and 2.004 on 9 of 40 other seeds.

@@ -215,6 +215,36 @@ named as such, and their excerpts are in ``signoff_excerpts.rst``.
      - 69,853 at synthesis, 80,665 placed with fill
      - 12,447 cells + 13,909 memories
      - 77.9%
+   * - 21
+     - both levels
+     - frozen RTL of commit 6d7cfc7, layout of commit 6f23980
+     - ``make THREADS=6 flow`` to GDS and views, flat timing; router violations 0 at both levels
+     - slice +15.42 (+17.87 at placement), top +9.43; flat +15.42
+     - 0
+     - slice +6.05, top +8.43; flat +6.05
+     - slice 70,627 at synthesis (13,565 registers), 75,359 placed; top 23,520 at synthesis, 28,111 placed
+     - slice 26,472 with memories
+     - 75.7% placed, 78% routed
+   * - 22
+     - hqs_slice, whole sign-off
+     - as run 21
+     - ``signoff run --record``: SIGNOFF OPEN, 26 checks pass, mutants open
+     - +23.22 (func, SS)
+     - 0
+     - +3.57 (func, FF)
+     - 70,603 at synthesis, 82,512 placed with fill
+     - 12,494 cells + 13,909 memories
+     - 78.0%
+   * - 23
+     - hqs_top, whole sign-off
+     - as run 21
+     - ``signoff run --record``: SIGNOFF FAIL on DRC (V6.S.1-2-3) and levels, mutants open
+     - +4.81 (func, SS)
+     - 0
+     - +8.35 (func, FF)
+     - 23,514 at synthesis, 39,280 placed with fill
+     - 5,698 cells
+     - n/a
 
 Records
 -------
@@ -335,3 +365,34 @@ Run 20: whole sign-off of the slice
   the kit has no layout for them, and a rerun of DRC and LVS passed. The
   bench, gate-level simulation, coverage and mutants stay open on
   ``test=park_heavy``, and the record check needs ``runs/signoff.csv``.
+
+Run 21: the frozen RTL
+  The RTL of commit 6d7cfc7 (intake read-ahead, park moves, the served
+  turn) placed the slice at +17.87 ps and routed both levels with no router
+  violation. The slice needed no ECO (+15.42 ps, +6.05 ps hold), the top's
+  ECO took it to +9.43 ps and +8.43 ps. The top's own scan outputs are now
+  taken off the buffered constant that the RTL ties them to, which had left
+  four nets named like the ports with a second driver. Flat timing passed in
+  both modes at both corners. The flow took 11 min 20 s on 6 threads beside
+  two sign-off runs.
+
+Run 22: whole sign-off of the slice on the frozen RTL
+  SIGNOFF OPEN with 26 checks passing and only the mutant check open: slack
+  +23.22 ps setup (SS) and +3.57 ps hold (FF), clocks (skew 37.5 ps, port
+  skew 22.6 ps, insertion 212 ps, clock slew 28.0 ps), DRC and LVS, IR drop
+  0.29% (2.0 mV), power 130.6 mW, coverage 96.60% of lines and 94.96% of
+  branches, every bench run and every gate-level run. The benches caught 21
+  of 30 mutants (3 more proved equivalent) and 13 of 20 in control logic,
+  against 26 and 14.
+
+Run 23: whole sign-off of the top on the frozen RTL
+  26 checks passed, among them slack (+4.81 ps setup, +8.35 ps hold), clocks,
+  crossings (with the scan inputs into the slices listed as static in the
+  functional mode), structure (with the constant command bits and the
+  ignored AXI inputs listed), LVS and IR drop. DRC failed with 42,341
+  V6.S.1-2-3 markers in the strip: the grid's stacked vias from the M2 rails
+  to the M7 straps had their cuts 34 nm apart against 45. The stack now has
+  a cut pitch of 80 nm (48 nm spacing). The levels check failed because the
+  slice's own run had not yet ended when the top's began, and so the top's
+  power (9.9 mW) and IR drop (0.89%) did not count the slices' power. The
+  benches caught 18 of 30 mutants and 10 of 20 in control logic.

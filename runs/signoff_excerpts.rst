@@ -1,58 +1,106 @@
 Sign-off excerpts
 =================
 
-Lines from the sign-off command's reports of the checks that CI runs, on a
-clean clone of commit d3a07c9 (RTL of commit 64df772), with the open items of
-``signoff/pending``. No whole ``signoff run`` has been made yet, because the
-layout is placed but not routed.
+Lines from the sign-off command's reports. The whole runs are on the
+layout of runs 21 and 24 (flow scripts of commits 6f23980 and aa83df9, the
+frozen RTL of commit 6d7cfc7), with the open items of ``signoff/pending``.
+Long lines are cut.
 
-Function checks (``make test``)
--------------------------------
+Slice, whole run (run 22)
+-------------------------
 
-Both levels give the same bench result, since the slice is tested where it
-stands in the top's testbench::
-
-   PASS  lock         2 of 2 items passed, 0 s
-   PASS  design       14 of 14 items passed, 12 s
-   OPEN  bench        13 of 15 items passed, 67 s
-           fail run/test=workload: BENCH FAIL, after: CHECK FAILED cycle 2876:
-             slice 0 takes 2.008 cycles per decision, above 2.0
-           fail run/test=park_heavy: BENCH FAIL, after: CHECK FAILED cycle 3052:
-             slice 0 takes 7.018 cycles per decision with parks on every decision
-   SIGNOFF PARTIAL hqs_top (not signed off): 2 passed; open: bench
-
-Mutants (``--only mutants``), both levels::
-
-   OPEN  mutants      0 of 1 items passed, 250 s
-           error run: with no mutant on, run test=workload of hqs_tb does not
-             pass on the RTL as Yosys reads it: BENCH FAIL, after: CHECK FAILED
-             cycle 2876: slice 0 takes 2.008 cycles per decision, above 2.0
-
-The mutant check therefore judges no mutant until ``test=workload`` and
-``test=park_heavy`` pass.
-
-Early sign-off of the placed levels (``--early``)
--------------------------------------------------
-
-Slice, ``build/hqs_slice/3_place.def``::
+``signoff run signoff/hqs_slice.toml --record``::
 
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  placement    2 of 2 items passed, 19 s
-           note: only taps were judged, by the rows and by the 62434 of 62434 cells
-   PASS  exceptions   3 of 3 items passed, 287 s
-   PASS  constrained  19 of 19 items passed, 287 s
-   PASS  sdc          20 of 20 items passed, 288 s
-   SIGNOFF PARTIAL hqs_slice (not signed off): 5 passed
+   PASS  placement    4 of 4 items passed, 33 s
+   PASS  size         2 of 2 items passed, 43 s
+   PASS  structure    7 of 7 items passed, 58 s
+   PASS  grid         7 of 7 items passed, 61 s
+   PASS  design       14 of 14 items passed, 64 s
+   PASS  equiv        6 of 6 items passed, 226 s
+   PASS  crossings    2 of 2 items passed, 250 s
+   PASS  lvs          7 of 7 items passed, 426 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x34, fakeram_256x64
+   PASS  macros       11 of 11 items passed, 891 s
+   PASS  bench        15 of 15 items passed, 910 s
+   PASS  coverage     3 of 3 items passed, 1061 s
+   PASS  electrical   13 of 13 items passed, 1068 s
+   PASS  parasitics   3 of 3 items passed, 1074 s
+   PASS  slack        36 of 36 items passed, 1080 s
+           note: paths that touch fakeram7_256x34, fakeram_256x64 are estimates: the timing views are typical only
+   PASS  corners      11 of 11 items passed, 1080 s
+   PASS  rtl          7 of 7 items passed, 1129 s
+   PASS  exceptions   3 of 3 items passed, 1832 s
+   PASS  constrained  19 of 19 items passed, 1833 s
+   PASS  clocks       10 of 10 items passed, 1833 s
+   PASS  sdc          20 of 20 items passed, 1833 s
+   PASS  routing      6 of 6 items passed, 1998 s
+   PASS  power        3 of 3 items passed, 2082 s
+   PASS  ir           2 of 2 items passed, 2279 s
+           note: static, with ideal supplies: VDD over its 123 pin shapes on M6; VSS over its 123 pin shapes on M6
+   PASS  gatesim      24 of 24 items passed, 2297 s
+   PASS  drc          3 of 3 items passed, 2555 s
+           note: the deck ran on 72 of the die's 360 windows; --seed draws others
+   OPEN  mutants      0 of 2 items passed, 2942 s
+           fail all: 70 % (at least 85), 21 of 30 caught (3 others proved equivalent)
+           fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+   SIGNOFF OPEN hqs_slice (not signed off): 26 passed; open: mutants
 
-Top, ``build/hqs_top/3_place.def``::
+Figures of that run: setup slack 0.023223 ns (func, SS), hold slack
+0.003565 ns (func, FF), clock skew 0.0375 ns, port skew 0.0226 ns, clock
+insertion 0.212 ns, clock slew 27.95 ps, power 130.6 mW, IR drop 0.285%
+(2.0 mV), coverage 96.60% of lines and 94.96% of branches, 70,603 cells at
+synthesis, 78.0% utilization, no router or DRC violation.
 
-   PASS  lock         2 of 2 items passed, 0 s
-   PASS  placement    2 of 2 items passed, 18 s
-           note: only taps were judged, by the rows and by the 28227 of 28227 cells
-   PASS  exceptions   3 of 3 items passed, 172 s
-   PASS  constrained  19 of 19 items passed, 172 s
-   PASS  sdc          20 of 20 items passed, 173 s
-   SIGNOFF PARTIAL hqs_top (not signed off): 5 passed
+Top, first whole run (run 23)
+-----------------------------
 
-The whole CI job took 12 minutes 41 seconds on that clone, with an empty
-home folder.
+``signoff run signoff/hqs_top.toml --record``, on the slice of run 22::
+
+   PASS  slack        36 of 36 items passed, 546 s
+   PASS  bench        15 of 15 items passed, 652 s
+   PASS  coverage     3 of 3 items passed, 664 s
+   PASS  lvs          7 of 7 items passed, 861 s
+           note: traced to their pins, and not checked inside: hqs_slice
+   PASS  clocks       13 of 13 items passed, 994 s
+   PASS  gatesim      24 of 24 items passed, 1074 s
+   PASS  ir           2 of 2 items passed, 1189 s
+           note: static, with ideal supplies: VDD at the 174 points of power.sources; VSS at the 174 points of power.sources
+   OPEN  mutants      0 of 2 items passed, 2406 s
+           fail all: 60 % (at least 85), 18 of 30 caught (0 others proved equivalent)
+           fail control: 50 % (at least 70), 10 of 20 caught (0 others proved equivalent)
+   FAIL  drc          3 of 4 items passed, 4202 s
+           fail rule/V6.S.1-2-3: 42341 of 'Min. spacing between V6 : 45nm' at (620.78, 190.89) in hqs_top, ...
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail hqs_slice: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL hqs_top (not signed off): 26 passed; failed: drc, levels; open: mutants
+
+The other checks of that run (lock, size, placement, structure, design,
+crossings, grid, equiv, parasitics, electrical, corners, rtl, routing,
+macros, power, exceptions, constrained, sdc, goals) passed. Setup slack
+0.004805 ns, hold slack 0.008349 ns, clock insertion 0.760 ns, clock skew
+0.0546 ns, port skew 0.0224 ns. Run 24 repeats it on the corrected grid.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 0b4002a, with an empty home folder,
+beside the two sign-off runs (load about 15 on 15 cores)::
+
+   ci: test passed in 65 s
+   ci: mutants_top passed in 544 s
+   ci: mutants_slice passed in 559 s
+   ci: coverage passed in 135 s
+   ci: flow passed in 728 s
+   ci: early_slice passed in 390 s
+   ci: early_top passed in 81 s
+   ci: equivalence passed in 44 s
+   ci: scan_slice passed in 6 s
+   ci: scan_top passed in 11 s
+   ci: scan_bad passed in 4 s
+   ci: flat passed in 60 s
+   ci: passed
+   real    22m5.130s
+
+The mutant steps pass as open items, since ``signoff/pending`` lists the
+mutant check.
