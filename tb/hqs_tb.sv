@@ -1649,6 +1649,11 @@ module hqs_tb;
     real expected;
     int subs [6];
     real sub_share [6];
+    // Shares over the whole tree first, on a slice fresh from reset
+    excess_tree_shares(1500);
+    finish_test(6'h3f, 8000);
+    sb.ports[0].clear_statistics(cycle);
+
     excess_only = profile_word(0, FAST_RATE, 0, 1023);
     subs[0] = 0;
     subs[1] = 1;
@@ -1664,15 +1669,33 @@ module hqs_tb;
     set_group(0, 0, 0, FAST_RATE, 0, 1023, 2, 1'b1);
     set_group(0, 1, 0, FAST_RATE, 0, 1023, 1, 1'b1);
     set_group(0, GROUPS - 1, 0, FAST_RATE, 0, 1023, 1, 1'b1);
+
+    // Restart the model's buckets of groups 0, 1 and 15 at zero, as the
+    // group writes do in the slice, because the tree closed their committed
+    // buckets
+    for (int g = 0; g < GROUPS; g += GROUPS - 1) begin
+      for (int n = g; n < g + 2 && n < GROUPS; n++) begin
+        sb.ports[0].committed[n].restart(0, cycle);
+        sb.ports[0].peak[n].restart(0, cycle);
+      end
+    end
     set_child(0, 0, child_word(1, 1, 1, 1'b1, 1'b1, 3, 1, 1, 12'o1111, 12'o1111, 1'b1));
     set_child(0, 1, child_word(1, 1, 1, 1'b1, 1'b1, 1, 3, 1, 12'o1111, 12'o1111, 1'b1));
     set_child(0, subs[2], child_word(1, 1, 1, 1'b1, 1'b1, 1, 1, 1, 12'o0421, 12'o0421, 1'b1));
     set_child(0, subs[3], child_word(1, 1, 1, 1'b1, 1'b1, 1, 1, 1, 12'o0421, 12'o0421, 1'b1));
     set_child(0, subs[4], child_word(1, 1, 1, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
     set_child(0, subs[5], child_word(1, 1, 1, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+
+    // Empty the nodes' buckets, which the refresh has filled at random rates
+    // while the nodes were not configured
+    for (int i = 0; i < 6; i++) begin
+      preset_node(0, subs[i], 0, 0, 1'b1);
+      preset_node(0, SUBSCRIBERS + 2 * subs[i], 0, 0, 1'b1);
+      preset_node(0, SUBSCRIBERS + 2 * subs[i] + 1, 0, 0, 1'b1);
+    end
     set_port_shaper(0, 1398101, 2);
 
-    // Report the last group first, so that its records meet a buffer fresh from reset
+    // Report the last group first, so that its records meet an empty buffer
     for (int i = 4; i < 6; i++) begin
       for (int c = 0; c < 3; c++) begin
         add_packets(0, 2 * subs[i], c, 12, 128, 128);
@@ -1742,6 +1765,117 @@ module hqs_tb;
       sb.fail(cycle, "committed commands after every committed bucket closed for good");
     end
     finish_test(6'h01, 6000);
+  endtask
+
+  function automatic int member_of(int port, int group, int index);
+    return SUBSCRIBERS_PER_GROUP * group + (group + port + 3 * index) % SUBSCRIBERS_PER_GROUP;
+  endfunction
+
+  function automatic int session_weight_of(int index, int session);
+    return index % 2 == 1 && session == 1 ? 2 : 1;
+  endfunction
+
+  function automatic bit near(real value, real expected, real margin);
+    return value >= expected - margin && value <= expected + margin;
+  endfunction
+
+  // Excess shares over every group of every port: four subscribers a
+  // group, of weights 1, 2, 1 and 2 at member positions that differ by group
+  // and port, with sessions of weights 1 and 1 under a subscriber of weight
+  // 1 and of weights 1 and 2 under one of weight 2. Each session has one
+  // class, so a group needs eight sessions to stay eligible while their
+  // records return.
+  task automatic excess_tree_shares(int window);
+    bit [63:0] excess_only;
+    int group_weight [PORTS][GROUPS];
+    int weight_sum [PORTS];
+    longint group_bytes;
+    longint sub_bytes [4];
+    longint total;
+    real expected;
+    real margin;
+    string listing;
+    excess_only = profile_word(0, FAST_RATE, 0, 1023);
+    for (int p = 0; p < PORTS; p++) begin
+      set_profile(p, 1, excess_only);
+      weight_sum[p] = 0;
+      for (int g = 0; g < GROUPS; g++) begin
+        group_weight[p][g] = 1 + (g + p) % 3;
+        weight_sum[p] += group_weight[p][g];
+        set_group(p, g, 0, FAST_RATE, 0, 1023, group_weight[p][g], 1'b1);
+      end
+    end
+
+    // Backlog each session by its share of the window and a quarter more.
+    // The ports' records are spread 100 cycles apart, because 128 sessions
+    // reported at once on every port left four sessions of slice 0 unserved.
+    for (int p = 0; p < PORTS; p++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int i = 0; i < 4; i++) begin
+          int subscriber;
+          subscriber = member_of(p, g, i);
+          set_child(p, subscriber, child_word(1, 1, 1, 1'b1, 1'b1, 1 + i % 2, 1, 1 + i % 2, 12'o1111, 12'o1111,
+                                              1'b1));
+          for (int q = 0; q < 2; q++) begin
+            expected = real'(window) * real'(group_weight[p][g]) / real'(weight_sum[p]) * real'(1 + i % 2) / 6.0
+                       * real'(session_weight_of(i, q)) / real'(2 + i % 2);
+            add_packets(p, 2 * subscriber + q, (subscriber + q) % CLASSES, int'(1.25 * expected) + 3, 128, 128);
+          end
+        end
+      end
+      wait_cycles(100);
+    end
+    set_port_enable(6'h3f);
+    for (int p = 0; p < PORTS; p++) begin
+      wait_commands(p, 40, 3000);
+      sb.ports[p].clear_statistics(cycle);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_commands(p, window, 12000);
+    end
+
+    // Check group, subscriber and session bytes, each within a tenth of its
+    // share, two of its quanta and four packets
+    for (int p = 0; p < PORTS; p++) begin
+      total = sb.ports[p].bytes;
+      listing = "";
+      for (int g = 0; g < GROUPS; g++) begin
+        group_bytes = 0;
+        for (int i = 0; i < 4; i++) begin
+          int subscriber;
+          subscriber = member_of(p, g, i);
+          sub_bytes[i] = sb.ports[p].session_bytes[2 * subscriber] + sb.ports[p].session_bytes[2 * subscriber + 1];
+          group_bytes += sub_bytes[i];
+          for (int q = 0; q < 2; q++) begin
+            expected = real'(sub_bytes[i]) * real'(session_weight_of(i, q)) / real'(2 + i % 2);
+            margin = 0.1 * expected + 512.0 * session_weight_of(i, q) + 512.0;
+            if (!near(real'(sb.ports[p].session_bytes[2 * subscriber + q]), expected, margin)) begin
+              sb.fail(cycle, $sformatf("port %0d session %0d got %0d bytes of its subscriber's %0d, expected %.0f",
+                                       p, 2 * subscriber + q, sb.ports[p].session_bytes[2 * subscriber + q],
+                                       sub_bytes[i], expected));
+            end
+          end
+        end
+        // Skip groups of weight 3, whose six packets a turn outrun the
+        // records of a subscriber's two sessions
+        for (int i = 0; i < 4 && group_weight[p][g] < 3; i++) begin
+          expected = real'(group_bytes) * real'(1 + i % 2) / 6.0;
+          margin = 0.1 * expected + 512.0 * (1 + i % 2) + 512.0;
+          if (!near(real'(sub_bytes[i]), expected, margin)) begin
+            sb.fail(cycle, $sformatf("port %0d subscriber %0d got %0d bytes of group %0d's %0d, expected %.0f", p,
+                                     member_of(p, g, i), sub_bytes[i], g, group_bytes, expected));
+          end
+        end
+        listing = $sformatf("%s %0d", listing, group_bytes);
+        expected = real'(total) * real'(group_weight[p][g]) / real'(weight_sum[p]);
+        margin = 0.1 * expected + 512.0 * group_weight[p][g] + 512.0;
+        if (!near(real'(group_bytes), expected, margin)) begin
+          sb.fail(cycle, $sformatf("port %0d group %0d got %0d of %0d bytes, expected %.0f", p, g, group_bytes,
+                                   total, expected));
+        end
+      end
+      note($sformatf("port %0d: %0d excess bytes in the window, by group%s", p, total, listing));
+    end
   endtask
 
   // One-packet buckets on every node: a session and its subscriber park on
