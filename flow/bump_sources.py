@@ -5,7 +5,7 @@
 # row with VDD and VSS in turn, and the order flipped from row to row, so
 # that each rail's bumps form a checkerboard. A bump's 16 um pad is centred
 # on the nearest M9 strap of its rail and feeds every strap of that rail
-# under the pad, at three points 6 um apart along it.
+# under the pad, at five points 4 um apart along it.
 import re
 import sys
 
@@ -48,7 +48,7 @@ for row, y in enumerate(ROWS):
         centre = min(straps[rail], key=lambda strap: abs(strap - x))
         for strap in straps[rail]:
             if abs(strap - centre) <= PAD / 2:
-                for offset in (-6.0, 0.0, 6.0):
+                for offset in (-8.0, -4.0, 0.0, 4.0, 8.0):
                     points[rail].append((round(strap, 3), round(y + offset, 2)))
         column += 1
 

@@ -9,14 +9,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails in the strip, M7 straps down to them and to the slices, and a mesh
 # on M8 and M9 that the bumps feed. The six slices draw about 1.1 A, so M8
 # and M9 carry straps of the layers' widest legal width (2 um) at 1 um
-# spacing: M8 every 6 um, so that no M7 strap carries a slice's current
-# further than 3 um, and M9 every 12 um under the bumps.
+# spacing, a pair every 6 um: no M7 strap then carries a slice's current
+# further than 3 um, and each bump lands on three straps of its rail.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 12.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 # The cut pitch keeps the stacked vias 48 nm apart, as the deck's V6
 # spacing asks; the default packs them 34 nm apart.
