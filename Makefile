@@ -49,7 +49,7 @@ $(SLICE)/3_place.odb: $(SLICE)/2_floorplan.odb flow/place.tcl flow/scan_stitch.t
 	@start=$(now); $(call lay_out,hqs_slice,flow/place.tcl,3_place) && echo "place hqs_slice $$(( $(now) - start )) s" >> $(BUILD)/times.txt
 	@grep -E "^worst slack|^tns|^Design area|GRT-9010|overflow" $(SLICE)/3_place.log
 
-$(SLICE)/4_cts.odb: $(SLICE)/3_place.odb flow/cts.tcl flow/settings.tcl
+$(SLICE)/4_cts.odb: $(SLICE)/3_place.odb flow/cts.tcl flow/settings.tcl tools/cts_options.tcl
 	@start=$(now); $(call lay_out,hqs_slice,flow/cts.tcl,4_cts) && echo "cts hqs_slice $$(( $(now) - start )) s" >> $(BUILD)/times.txt
 	@grep -E "CTS-0901|^worst slack|^tns" $(SLICE)/4_cts.log
 
@@ -91,7 +91,7 @@ $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl f
 	@start=$(now); $(call lay_out,hqs_top,flow/place.tcl,3_place) && echo "place hqs_top $$(( $(now) - start )) s" >> $(BUILD)/times.txt
 	@grep -E "^worst slack|^tns|^Design area|GRT-9010|overflow" $(TOP)/3_place.log
 
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/cts.tcl flow/settings.tcl
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/cts.tcl flow/settings.tcl tools/cts_options.tcl
 	@start=$(now); $(call lay_out,hqs_top,flow/cts.tcl,4_cts) && echo "cts hqs_top $$(( $(now) - start )) s" >> $(BUILD)/times.txt
 	@grep -E "CTS-0901|^worst slack|^tns" $(TOP)/4_cts.log
 
