@@ -245,6 +245,36 @@ named as such, and their excerpts are in ``signoff_excerpts.rst``.
      - 23,514 at synthesis, 39,280 placed with fill
      - 5,698 cells
      - n/a
+   * - 24
+     - hqs_top, whole sign-off (stopped at IR)
+     - as run 21, grid of commit aa83df9
+     - ``signoff run``, the slices' power counted through their own run
+     - slack check passed
+     - 0
+     - slack check passed
+     - as run 23
+     - n/a
+     - n/a
+   * - 25
+     - hqs_top, grid only
+     - as run 21, grid of commit 69cdd01
+     - ``--only grid,power,ir``
+     - +10.74 (flow)
+     - 0
+     - +9.48 (flow)
+     - 28,111 placed
+     - n/a
+     - n/a
+   * - 26
+     - hqs_top, whole sign-off
+     - as run 21, grid of commit b1e4d1e
+     - ``signoff run --record``
+     - +13.26 (func, SS)
+     - 0
+     - +9.02 (func, FF)
+     - 23,514 at synthesis, 39,862 placed with fill
+     - n/a
+     - n/a
 
 Records
 -------
@@ -396,3 +426,31 @@ Run 23: whole sign-off of the top on the frozen RTL
   slice's own run had not yet ended when the top's began, and so the top's
   power (9.9 mW) and IR drop (0.89%) did not count the slices' power. The
   benches caught 18 of 30 mutants and 10 of 20 in control logic.
+
+Run 24: the top's IR drop with the slices' power
+  On the corrected via stacks the levels check found the slice's own run,
+  and each slice now counted with its 130.6 mW. The static drop then failed:
+  5.87% on VDD and 5.12% on VSS against the top's 2%, 41.1 mV at the middle
+  of slice 1, where the slice's current enters the top's model. The six
+  slices draw about 1.1 A through a grid built for the top's own 10 mW: M8
+  and M9 straps of 1.6 um every 21.6 um, so that each M7 strap carried a
+  slice's current up to 11 um. The run was stopped there.
+
+Run 25: a mesh for the slices' current
+  M8 and M9 straps of 2 um, the widest the layers allow, at 1 um spacing,
+  M8 a pair every 6 um and M9 every 12 um, with the bump points taken from
+  the routed DEF: 2.39% on VDD and 2.69% on VSS. Moving a bump row over the
+  slices' middle made it worse (2.45% and 2.87%) and was dropped.
+
+Run 26: M9 as dense as M8
+  With M9 straps a pair every 6 um, each 16 um bump pad lands on three
+  straps of its rail, and each strap is fed at five points 4 um apart under
+  the pad: 1.96% (13.7 mV), at a total power of 794.3 mW. The layout is
+  otherwise that of run 21, and the top's flow gave +9.85 ps and +9.48 ps.
+  The whole run ended SIGNOFF OPEN with 27 checks passing, DRC (0 markers in
+  the judged rules), LVS, IR drop, slack (+13.26 ps setup, +9.02 ps hold),
+  clocks (insertion 796 ps, skew 44.9 ps, port skew 14.6 ps, clock slew
+  23.5 ps), coverage (96.76% of lines, 95.49% of branches) and every bench
+  and gate-level run among them. The mutant check is open (18 of 30, and 11
+  of 20 in control logic), and so is the levels check, because the slice's
+  own run is open on its mutants.

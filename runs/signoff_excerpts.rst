@@ -2,9 +2,9 @@ Sign-off excerpts
 =================
 
 Lines from the sign-off command's reports. The whole runs are on the
-layout of runs 21 and 24 (flow scripts of commits 6f23980 and aa83df9, the
-frozen RTL of commit 6d7cfc7), with the open items of ``signoff/pending``.
-Long lines are cut.
+layout of run 21 (flow scripts of commit 6f23980) and on the top of run 26
+(grid of commit b1e4d1e), both from the frozen RTL of commit 6d7cfc7, with
+the open items of ``signoff/pending``. Long lines are cut.
 
 Slice, whole run (run 22)
 -------------------------
@@ -79,7 +79,62 @@ The other checks of that run (lock, size, placement, structure, design,
 crossings, grid, equiv, parasitics, electrical, corners, rtl, routing,
 macros, power, exceptions, constrained, sdc, goals) passed. Setup slack
 0.004805 ns, hold slack 0.008349 ns, clock insertion 0.760 ns, clock skew
-0.0546 ns, port skew 0.0224 ns. Run 24 repeats it on the corrected grid.
+0.0546 ns, port skew 0.0224 ns.
+
+Run 24 repeated it on the corrected via stacks; with the slices' power now
+counted, it stopped at::
+
+   FAIL  ir           0 of 2 items passed, 768 s
+           fail drop/VDD: 5.8739 % (at most 2), 41.1 mV at u_slice_1 (306.186, 91.528)
+           fail drop/VSS: 5.1236 % (at most 2), 35.9 mV at u_slice_3 (718.218, 91.144)
+
+Top, final whole run (run 26)
+-----------------------------
+
+``signoff run signoff/hqs_top.toml --record``, on the rebuilt M8 and M9
+mesh and the slice of run 22::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 34 s
+   PASS  placement    4 of 4 items passed, 37 s
+   PASS  structure    7 of 7 items passed, 39 s
+   PASS  design       14 of 14 items passed, 60 s
+   PASS  crossings    3 of 3 items passed, 83 s
+   PASS  equiv        6 of 6 items passed, 106 s
+   PASS  rtl          6 of 6 items passed, 193 s
+   PASS  grid         7 of 7 items passed, 202 s
+   PASS  macros       7 of 7 items passed, 214 s
+   PASS  bench        15 of 15 items passed, 215 s
+   PASS  parasitics   3 of 3 items passed, 234 s
+   PASS  electrical   13 of 13 items passed, 234 s
+   PASS  slack        36 of 36 items passed, 240 s
+   PASS  corners      11 of 11 items passed, 240 s
+   PASS  coverage     3 of 3 items passed, 242 s
+   PASS  gatesim      24 of 24 items passed, 285 s
+   PASS  power        3 of 3 items passed, 426 s
+           note: each hqs_slice counts with the 130.6 mW of its own run
+   PASS  routing      6 of 6 items passed, 452 s
+   PASS  clocks       13 of 13 items passed, 554 s
+   PASS  constrained  19 of 19 items passed, 554 s
+   PASS  exceptions   3 of 3 items passed, 554 s
+   PASS  sdc          20 of 20 items passed, 555 s
+   PASS  ir           2 of 2 items passed, 641 s
+           note: static, with ideal supplies: VDD at the 860 points of power.sources; VSS at the 860 points of power.sources
+   PASS  lvs          7 of 7 items passed, 665 s
+   OPEN  mutants      0 of 2 items passed, 832 s
+           fail all: 60 % (at least 85), 18 of 30 caught (0 others proved equivalent)
+           fail control: 55 % (at least 70), 11 of 20 caught (0 others proved equivalent)
+   PASS  drc          3 of 3 items passed, 1829 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail hqs_slice: build/signoff/hqs_slice/report.json says OPEN [open: listed at the block's level]
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF OPEN hqs_top (not signed off): 27 passed; open: mutants, levels
+
+Figures of that run: setup slack 0.013264 ns (func, SS), hold slack
+0.009017 ns (func, FF), clock insertion 0.796 ns, clock skew 0.0449 ns, port
+skew 0.0146 ns, clock slew 23.5 ps, power 794.3 mW (783.6 mW in the six
+slices), IR drop 1.962% (13.7 mV), coverage 96.76% of lines and 95.49% of
+branches, 443,913 cells over all levels.
 
 CI
 --

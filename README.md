@@ -18,50 +18,70 @@ configuration. Each slice issues one decision every two cycles of the
 Figures come from the run named beside them (runs are listed in
 `runs/README.rst`, sign-off excerpts in `runs/signoff_excerpts.rst`;
 `test=NAME` is a run of the testbench `hqs_tb` under the sign-off command's
-bench check). Figures through the SRAMs rest on their typical-only views and
-are estimates.
+bench check). Run 21 is the layout of commit 6f23980 and run 26 the top of commit
+b1e4d1e, both on the frozen RTL of commit 6d7cfc7. Figures through the SRAMs rest on their typical-only
+views and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 870 ps | slice +23.02 ps setup (sign-off); top +8.63 ps on the flow's extraction | runs 19, 20 |
-| hold, fast corner | met | slice +2.83 ps (sign-off); top +7.80 ps on the flow's extraction | runs 19, 20 |
-| flat timing, both modes, slow and fast | met | worst setup +16.91 ps, worst hold +7.57 ps | run 19 |
+| core clock, slow corner | 870 ps | slice +23.22 ps, top +13.26 ps worst setup slack (sign-off) | runs 22, 26 |
+| hold, every corner | met | slice +3.57 ps, top +9.02 ps worst hold slack (sign-off) | runs 22, 26 |
+| flat timing, both modes, slow and fast | met | worst setup +15.42 ps, worst hold +6.05 ps | runs 21, 26 |
 | decision rate, sustained workload | at most 2.0 cycles a decision | 2.000 | `test=workload` |
 | decision rate while a wheel slot comes due | at most 2.0 | 2.000 | `test=burst` |
-| decision rate, one-packet buckets on every node | at most 2.0 | 2.198 (missed) | `test=park_heavy` |
+| decision rate, one-packet buckets on every node | at most 2.0 | 2.000 | `test=park_heavy` |
 | request to command at the boundary | at most 14 cycles | 12 | `test=latency` |
-| cells, one slice | about 48,000, ceiling 96,000 | 69,853 at synthesis with `SUBSCRIBERS` = 128 (146,207 at 512 in run 1) | run 20 |
-| cells, top | about 30,000, ceiling 60,000 | 28,077 placed | run 18 |
-| SRAMs placed | at least 108, no 256x128 | 144 (24 a slice), withdrawn shape in no list, netlist, DEF or GDS | run 18 |
-| slice utilization | 63% | 75.6% placed, 77.9% routed (missed) | runs 18, 20 |
-| outline | about 6:1, channels at most 10 um | 1,230.39 x 205.47 um (6.0:1), channels 9.99 um | run 18 |
-| SLVT share | at most 28% at each level | slice 17.7%, top 4.1% of placed cells | run 18 |
-| static IR drop | slice 1%, top 2% | slice 0.28% | run 20 |
-| router violations, DRC, LVS | none | slice: router 0, DRC and LVS pass | run 20 |
-| scan | full scan, 28 chains | 4 chains a slice and 4 at the top, every chain shifted in simulation on the routed netlists | run 19 |
-| equivalence, routed netlist to RTL | proved | proved at both levels in CI | CI |
+| coverage of all runs | 90% of lines and of branches | slice 96.60% of lines and 94.96% of branches, top 96.76% and 95.49% | runs 22, 26 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | top 18 of 30 and 11 of 20, slice 21 of 30 and 16 of 20 (missed) | runs 22, 26 |
+| cells, one slice | about 48,000, ceiling 96,000 | 70,627 at synthesis with `SUBSCRIBERS` = 128 (146,207 at 512 in run 1) | run 21 |
+| cells, top | about 30,000, ceiling 60,000 | 23,520 at synthesis, 28,101 placed | run 26 |
+| SRAMs placed | at least 108, no 256x128 | 144 (24 a slice), withdrawn shape in no list, netlist, DEF or GDS | run 21 |
+| slice utilization | 63% | 75.7% placed, 78% routed (missed) | run 21 |
+| outline | about 6:1, channels at most 10 um | 1,230.39 x 205.47 um (6.0:1), channels 9.99 um | run 21 |
+| SLVT share | at most 28% at each level | slice 13.5%, top 4.5% of placed cells | runs 21, 26 |
+| static IR drop | slice 1%, top 2% | slice 0.29%, top 1.96% | runs 22, 26 |
+| power, sustained workload | reported | slice 130.6 mW, top 794.3 (783.6 of it the six slices) mW | runs 22, 26 |
+| router violations, DRC, LVS | none | no router violation, DRC and LVS pass at both levels | runs 22, 26 |
+| scan | full scan, 28 chains | 4 chains a slice and 4 at the top, every chain shifted in simulation on the routed netlists | run 21 |
+| equivalence, routed netlist to RTL | proved | proved at both levels | runs 22, 23, and CI |
 
 ## Status
+
+The RTL is frozen at commit 6d7cfc7. A later change to `rtl/` needs a
+reason from a report, a review or a failing test, written in its commit.
 
 Both levels go from RTL to GDS at full size with `make flow`, through
 synthesis, floorplan, placement, scan stitching, clock trees, routing, a
 timing ECO, extraction and the KLayout merge, and the slice's views for the
-top are written from the routed slice, one corner a session. The design is
-not signed off.
+top are written from the routed slice, one corner a session. `make signoff`
+adds flat timing, the scan shift and reset checks and the whole sign-off
+runs. The design is not signed off.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- `test=park_heavy` gives 2.198 cycles a decision when every node has a
-  one-packet bucket, against 2.0: wakes come 17 to 20 cycles after their
-  tick, every record of the run's 64 sessions misses the intake buffer, and
-  some decisions draw no class. The same run fails on the netlists
-  (gate-level simulation).
-- The mutant and coverage checks cannot be judged until every run passes.
-  With the rate bounds lifted in a scratch copy, coverage was 97.2% of lines
-  and 95.9% of branches at the top.
-- The slice places at 75.6% against the 63% target. The outline is kept,
+- The mutant check: the benches catch 18 of 30 drawn mutants at the top and
+  21 of 30 in the slice against 26, and 11 of 20 in the top's control logic
+  against 14 (the slice's control logic passes at 16 of 20). Both whole
+  sign-off runs therefore end OPEN, the slice's with 26 checks passing and
+  the top's with 27, its levels check open on the slice's run.
+- The slice places at 75.7% against the 63% target. The outline is kept,
   because the neighbours fix its height and the six-slice row its width, and
   the slice routes with no violation.
+
+Known weaknesses that no check fails:
+
+- `test=workload` gives 2.000 on the seed that sign-off runs, but 2.004 on
+  9 of seeds 1 to 40, where near the end of the window one slice runs out of
+  backlogged sessions.
+- The model's starvation check counts a session's wait from the arrival of
+  its record even while its port is disabled, so a run that sends records
+  long before it enables the ports fails it falsely. No run of the bench
+  does so.
+- No run covers the timestamp's wrap (a refresh slot every 65,536 cycles).
+- The top's clock tree is about 730 ps deep at the slow corner, so paths
+  that cross the die carry about 75 ps of OCV.
+- The top's static drop is 1.96% against its 2% share, with the slices'
+  current entering the top's model at their middle.
 
 ## Using the repository
 
