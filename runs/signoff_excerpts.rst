@@ -158,4 +158,7 @@ beside the two sign-off runs (load about 15 on 15 cores)::
    real    22m5.130s
 
 The mutant steps pass as open items, since ``signoff/pending`` lists the
-mutant check.
+mutant check. A second clean clone, of commit 9930034 (the rebuilt top grid
+and the final benches), passed the same steps in 35 min 44 s at low
+priority beside the top's whole sign-off run (flow 1,443 s, mutants 920 s
+and 880 s).
