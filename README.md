@@ -40,10 +40,10 @@ views and are estimates.
 | outline | about 6:1, channels at most 10 um | 1,230.39 x 205.47 um (6.0:1), channels 9.99 um | run 21 |
 | SLVT share | at most 28% at each level | slice 13.5%, top 4.5% of placed cells | runs 21, 26 |
 | static IR drop | slice 1%, top 2% | slice 0.29%, top 1.96% | runs 22, 26 |
-| power, sustained workload | reported | slice 130.6 mW, top 794.3 (783.6 of it the six slices) mW | runs 22, 26 |
+| power, sustained workload | reported | slice 130.6 mW, top 794.3 mW (783.6 of it in the six slices) | runs 22, 26 |
 | router violations, DRC, LVS | none | no router violation, DRC and LVS pass at both levels | runs 22, 26 |
 | scan | full scan, 28 chains | 4 chains a slice and 4 at the top, every chain shifted in simulation on the routed netlists | run 21 |
-| equivalence, routed netlist to RTL | proved | proved at both levels | runs 22, 23, and CI |
+| equivalence, routed netlist to RTL | proved | proved at both levels | runs 22, 26, and CI |
 
 ## Status
 
@@ -96,6 +96,7 @@ without the withdrawn `fakeram_256x128`.
 |---|---|
 | `make test` | the test command: sign-off lock, design and testbench checks of both levels, and the project's own checks on bad inputs |
 | `make flow` | both levels from RTL to GDS at full size, with the slice's views, the floorplan, withdrawn-memory and routed-design checks and the clock report |
+| `make views` | collects the hand-off views of both levels (GDS, netlist, SPEF, SDC, and the slice's LEF and Liberty for each corner) under `build/views` |
 | `make signoff` | `make flow`, flat timing, the scan shift and reset checks, then the sign-off command on the slice and then the top, whole |
 | `make equivalence` | proves each level's routed netlist equal to its RTL |
 | `make flat-timing` | times the top with the six routed slices under their instances, in both modes at the slow and fast corners |
