@@ -27,3 +27,8 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x64 = 1.4      # 256 words of 64 bits or more
 macro_mw.fakeram7_256x34 = 0.8     # smaller than 256 words of 64 bits
+
+[[goal]]
+figure = "die_area_um2"            # outline at the specification's 63% utilization (cells and memories over the core) of the frozen RTL's 12,494 um2 of cells and 13,909 um2 of memories, with the block at 6:1: about 216.8 x 197.5 um; the bounds are 60% and 66%
+min = 40800
+max = 45000

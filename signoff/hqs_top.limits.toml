@@ -81,3 +81,8 @@ max = 2.0
 [[goal]]
 figure = "bench_request_latency_cycles"      # port-level request to command at the boundary, no contention
 max = 14
+
+[[goal]]
+figure = "die_area_um2"                       # 6:1 outline around six slices at the specification's 63% utilization, 10 um channels and the 24 um strip: about 1,355 x 226 um; the bounds are the slices at 60% and 66%
+min = 293000
+max = 320000
