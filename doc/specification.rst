@@ -410,22 +410,28 @@ Slice
      - Figure
    * - SRAM area
      - 15 x 702 um2 + 9 x 375 um2 = 13,909 um2
-   * - Cell area after scan, clock tree, hold and repair
-     - up to 8,000 um2 (11,000 scan flops alone take about 4,000 um2)
-   * - Outline at 63% utilization
-     - (13,909 + 8,000) / 0.63 = 34,780 um2
+   * - Cell area at synthesis, 128 subscribers
+     - 12,494 um2, 70,627 cells (the frozen RTL; the plan's estimate of
+       48,000 cells and 8,000 um2 is corrected to it)
+   * - Core at 63% utilization
+     - (13,909 + 12,494) / 0.63 = 41,910 um2
+   * - Core at 6:1 for the block
+     - 214.60 um wide (3,974 sites) by 195.21 um tall (723 rows),
+       41,892 um2
    * - Outline as built
-     - 196.02 um wide by 177.12 um tall (34,719 um2), core 1.08 um inside
-   * - Cell area as placed, 128 subscribers
-     - 10,857 um2 (run 6), 9,674 um2 in the latest placement (section
-       *Size*), 4,273 um2 of it the 11,638 scan flops
-   * - Utilization as placed, 128 subscribers
-     - 72.8% (run 6) and 70.0% in the latest placement, against the
-       specification's 63%
+     - 216.76 um wide by 197.37 um tall (42,781 um2), core 1.08 um inside
    * - Pins
      - north edge, facing the top strip, on M4 and M5
    * - Routing layers
      - M1 to M6, power pins on M6
+
+The core's size follows from the utilization and the block's aspect ratio.
+At 63%, cells and memories over the core ask 41,910 um2 of core. Six slices
+in a row with five 10 um channels, a 24 um strip and 2.16 um margins make a
+6:1 block when a slice's core is about 1.1 times as wide as it is tall, so
+the core is 214.60 by 195.21 um. The slice's height then fixes the block's:
+the queue manager and the egress MACs take what is left to the north and
+south.
 
 The 256x64 macro measures 16.72 by 42 um and the 256x34 macro 8.93 by 42 um.
 The macros stand in eight columns of three (126 um plus two gaps of 1.08 um)
@@ -436,18 +442,13 @@ node-state banks, so the banks stand nearest the shaper and each link memory
 beside its bank. Columns are 4.32 um apart, which leaves channels for the
 outer columns' pins on M5 and M6, and cells keep 2.16 um from the columns.
 
-The west columns take 72.05 um of the core's 193.86 um width (59.09 um of
+The west columns take 72.05 um of the core's 214.60 um width (59.09 um of
 macros and three gaps) and the east columns 64.26 um, and the columns end
-129.24 um up. The logic gets a channel 57.5 um wide between the inner
-columns and a band 46.8 um tall across the whole width above them. After the
-2.16 um keep-outs that is about 15,500 um2 of rows for up to 8,000 um2 of
-cells. The memories take 41% of the core, and at 8,000 um2 of cells the
-utilization is 64.6% of the core, or 63% of the outline. The cells as
-placed exceed the 8,000 um2 by about a fifth, so the slice misses its
-utilization target. The 196 by 177 um outline is fixed by the top
-floorplan, and only fewer flops would bring it down, at about 400 um2 or
-1.2 points of utilization for each 1,000 flops. The miss is an open item of
-sign-off.
+129.24 um up. The logic gets a channel 78.3 um wide between the inner
+columns and a band 64.9 um tall across the whole width above them, about
+23,000 um2 of rows after the 2.16 um keep-outs for 12,500 um2 of cells. The
+channel and the band are each about 20 um larger than in the first outline,
+which placed at 75.7%, so the column order and the T-shaped logic area stay.
 
 Block
 ~~~~~
@@ -459,9 +460,9 @@ Block
    * - Item
      - Figure
    * - Width
-     - 6 x 196.02 + 5 x 9.99 (channels) + 2 x 2.16 (margins) = 1,230.39 um
+     - 6 x 216.76 + 5 x 9.99 (channels) + 2 x 2.16 (margins) = 1,354.81 um
    * - Height
-     - 177.12 (slice) + 24.03 (top strip) + 2 x 2.16 (margins) = 205.47 um
+     - 197.37 (slice) + 24.03 (top strip) + 2 x 2.16 (margins) = 225.72 um
    * - Aspect ratio
      - 6.0 to 1
    * - Channels between slices
@@ -765,16 +766,17 @@ The block is therefore built with ``SUBSCRIBERS`` = 128, the smallest value
 of the planned range. The memories stay at 24 a slice, a quarter of each
 node-state bank in use, and the decision rate, latency and field widths do
 not change. The slice holds about 47% more cells than the plan's
-48,000 and its cells take 12,494 um2 routed against 8,000 (run 22), which
-is why it misses its utilization (section *Floorplan*). The top is within its estimate.
+48,000 and its cells take 12,494 um2 against 8,000 (run 22), so the
+outline is derived from the frozen RTL's figures (section *Floorplan*). The
+top is within its estimate.
 
 The search and turn changes that close the sustained rate (section
 *Decision rate*) added about 3,100 cells to the slice, most of them in the
 eligibility unit's masks of the first search stage, and the rebuilt timing
 wheel with its 32-entry intake buffer about 8,000 more and 1,845 registers.
 The frozen RTL gives 70,627 cells and 24,048 um2 at synthesis (58,480 and
-22,351 um2 on the RTL of run 15), 75.7% utilization at placement and 78%
-routed.
+22,351 um2 on the RTL of run 15), and 61.3% utilization at placement in
+the derived outline (run 27).
 
 ``SUBSCRIBERS`` sets the capacity of a slice, not its decision rate.
 Sessions are twice ``SUBSCRIBERS`` and node-state words three times. The
@@ -955,8 +957,7 @@ The project's checks cover what the sign-off command does not measure.
        keep-outs, memory columns and orientation, pin sides and layers,
        channels, chains traced pin to pin, full scan, routing layers, Vt mix)
      - in place, run after placement and in CI, seen to fail on a bad
-       floorplan (``tests/cases/``). It fails on the slice's utilization,
-       an open item.
+       floorplan (``tests/cases/``). Both levels pass (run 27).
    * - no build names the withdrawn memory shape
      - in place, seen to fail on a netlist that names it (``tests/cases/``)
    * - router violations, unrouted nets, and setup and hold slack of each
@@ -998,8 +999,8 @@ which is open: the benches catch 21 of 30 drawn mutants against 26, and 16
 of 20 in control logic against 14. The top's whole runs (runs 23, 24 and 26) are
 in the run records. All twelve bench runs pass on the RTL and on the
 synthesis and routed netlists, and coverage is 96.60% of lines and 94.96%
-of branches in the slice. The slice's utilization is 78% routed, above the
-63% target.
+of branches in the slice. The slice's utilization is 61.3% at placement
+in the outline of run 27.
 
 Not yet done: a run that covers the timestamp's wrap (a refresh slot every
 65,536 cycles). The sustained workload gives 2.000 cycles a decision on the

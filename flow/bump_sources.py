@@ -1,7 +1,8 @@
 # Bump points of the top as sign-off power sources
 
 # Prints the [power] block of signoff/hqs_top.toml from the top's routed
-# DEF. The bumps stand in four rows 51.4 um apart, 43.2 um apart along each
+# DEF. The bumps stand in four rows a quarter of the die's height apart
+# (56.4 um on the 225.72 um die), 43.2 um apart along each
 # row with VDD and VSS in turn, and the order flipped from row to row, so
 # that each rail's bumps form a checkerboard. A bump's 16 um pad is centred
 # on the nearest M9 strap of its rail and feeds every strap of that rail
@@ -9,8 +10,6 @@
 import re
 import sys
 
-DIE_WIDTH = 1230.39
-ROWS = [25.7, 77.1, 128.4, 179.8]
 BUMP_PITCH = 43.2
 PAD = 16.0
 
@@ -19,6 +18,10 @@ net = None
 inside = False
 with open(sys.argv[1]) as def_file:
     for line in def_file:
+        match = re.match(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", line)
+        if match:
+            die_width = (int(match.group(3)) - int(match.group(1))) / 1000
+            die_height = (int(match.group(4)) - int(match.group(2))) / 1000
         if line.startswith("SPECIALNETS"):
             inside = True
             continue
@@ -37,13 +40,16 @@ for rail in straps:
     if not straps[rail]:
         sys.exit(f"bump_sources: no M9 strap of {rail}")
 
+# Space the rows a quarter of the height apart, the first an eighth up
+ROWS = [round(die_height * (2 * row + 1) / 8, 1) for row in range(4)]
+
 points = {"VDD": [], "VSS": []}
 for row, y in enumerate(ROWS):
     column = 0
     while True:
         rail = ("VDD", "VSS")[(column + row) % 2]
         x = 8.0 + column * BUMP_PITCH
-        if x > DIE_WIDTH - 8.0:
+        if x > die_width - 8.0:
             break
         centre = min(straps[rail], key=lambda strap: abs(strap - x))
         for strap in straps[rail]:

@@ -6,8 +6,8 @@ set halo 2.16
 # Size and utilization
 set width [um [$die dx]]
 set height [um [$die dy]]
-if {abs($width - 196.0) > 4.0 || abs($height - 177.0) > 4.0} {
-    fail "die [format %.2f $width] x [format %.2f $height] um, about 196 x 177 expected"
+if {abs($width - 216.8) > 4.0 || abs($height - 197.5) > 4.0} {
+    fail "die [format %.2f $width] x [format %.2f $height] um, about 216.8 x 197.5 expected"
 } else {
     pass "die [format %.2f $width] x [format %.2f $height] um"
 }

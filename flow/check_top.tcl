@@ -6,8 +6,8 @@ set chain_count 4
 set width [um [$die dx]]
 set height [um [$die dy]]
 set ratio [expr {$width / $height}]
-if {$ratio < 5.5 || $ratio > 6.5 || abs($width - 1231.0) > 12.0 || abs($height - 205.0) > 4.0} {
-    fail "die [format %.2f $width] x [format %.2f $height] um (ratio [format %.2f $ratio]), about 1231 x 205 expected"
+if {$ratio < 5.5 || $ratio > 6.5 || abs($width - 1355.0) > 12.0 || abs($height - 226.0) > 4.0} {
+    fail "die [format %.2f $width] x [format %.2f $height] um (ratio [format %.2f $ratio]), about 1355 x 226 expected"
 } else {
     pass "die [format %.2f $width] x [format %.2f $height] um, ratio [format %.2f $ratio]"
 }

@@ -6,9 +6,9 @@ read_verilog $work/synth.v
 link_design $design
 read_constraints
 
-# Core of 3590 sites by 648 rows (193.86 x 174.96 um) inside a 1.08 um margin,
-# so the die is 196.02 x 177.12 um
-initialize_floorplan -site asap7sc7p5t -rows 648 -sites 3590 -core_space 1.08
+# Core of 3974 sites by 723 rows (214.60 x 195.21 um) inside a 1.08 um margin,
+# so the die is 216.76 x 197.37 um
+initialize_floorplan -site asap7sc7p5t -rows 723 -sites 3974 -core_space 1.08
 source $platform/openRoad/make_tracks.tcl
 
 set block [ord::get_db_block]

@@ -6,10 +6,10 @@ read_verilog $work/synth.v
 link_design $design
 read_constraints
 
-# Core of 22705 sites by 745 rows (1226.07 x 201.15 um) inside a 2.16 um
-# margin: six slices of 196.02 um with five channels of 9.99 um, and a
-# strip of 24.03 um over the slices' 177.12 um. The die is 1230.39 x 205.47 um.
-initialize_floorplan -site asap7sc7p5t -rows 745 -sites 22705 -core_space 2.16
+# Core of 25009 sites by 820 rows (1350.49 x 221.40 um) inside a 2.16 um
+# margin: six slices of 216.76 um with five channels of 9.99 um, and a
+# strip of 24.03 um over the slices' 197.37 um. The die is 1354.81 x 225.72 um.
+initialize_floorplan -site asap7sc7p5t -rows 820 -sites 25009 -core_space 2.16
 source $platform/openRoad/make_tracks.tcl
 
 set block [ord::get_db_block]

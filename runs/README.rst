@@ -276,6 +276,17 @@ named as such, and their excerpts are in ``signoff_excerpts.rst``.
      - n/a
      - n/a
 
+   * - 27
+     - both levels, flat
+     - frozen RTL, outline of 216.76 x 197.37 um (slice) and 1,354.81 x 225.72 um (top)
+     - ``make THREADS=8 flow`` to GDS and views, flat timing; router violations 0 at both levels
+     - slice +22.81, top +7.28; flat +8.09
+     - 0
+     - slice +5.44, top +7.61; flat +5.44
+     - slice 75,126 placed; top 28,562 placed
+     - slice 26,497 with memories
+     - 61.3% placed, 63% routed
+
 Records
 -------
 
@@ -454,3 +465,45 @@ Run 26: M9 as dense as M8
   and gate-level run among them. The mutant check is open (18 of 30, and 11
   of 20 in control logic), and so is the levels check, because the slice's
   own run is open on its mutants.
+
+Run 27: the outline at 63% utilization
+  The first outline (196.02 x 177.12 um a slice) held the plan's estimate of
+  48,000 cells, and the frozen RTL placed in it at 75.7%. The outline is now
+  derived from the frozen RTL's 12,494 um2 of cells and 13,909 um2 of
+  memories at 63%, with the block at 6:1 (specification, section
+  *Floorplan*): a slice core of 214.60 x 195.21 um and a block of
+  1,354.81 x 225.72 um. The memory columns and their order are kept; the
+  logic's channel between the inner columns grows from 57.5 to 78.3 um and
+  the band above them from 46.8 to 64.9 um. Pins, grids, taps, pin-register
+  regions and scan groups are found by query and follow the outline, and
+  the bump points were generated again from the routed DEF.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Figure
+       - Run 21
+       - Run 27
+     * - slice utilization, placed (floorplan check)
+       - 75.7%
+       - 61.3%
+     * - slice setup / hold after routing, ps
+       - +15.42 / +6.05
+       - +22.81 / +5.44
+     * - slice clock insertion, mean of the registers, SS
+       - 212 (run 22)
+       - 269.0
+     * - top setup / hold after routing, ps
+       - +9.43 / +8.43
+       - +7.28 / +7.61
+     * - top clock insertion, mean of the registers, SS
+       - about 730
+       - 808.9
+     * - flat timing setup / hold, ps
+       - +15.42 / +6.05
+       - +8.09 / +5.44
+
+  The slice's utilization check now passes and its row left the pending
+  list. The top's clock tree is 79 ps deeper on the wider die, and the flat
+  setup margin fell to +8.09 ps.
+
