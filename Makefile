@@ -144,15 +144,54 @@ check-flow: $(SLICE)/3_place.odb $(TOP)/3_place.odb
 check-route: $(SLICE)/6_final.odb $(TOP)/6_final.odb
 	tclsh flow/check_route.tcl $(BUILD) hqs_slice hqs_top
 
-# Hand-off views of both levels: GDS, netlist, parasitics and constraints,
-# and the slice's LEF and timing views for each corner
+# Hand-off views of both levels in $(VIEWS)/LEVEL: GDS, netlist for timing
+# and for LVS, SPEF, the SDC of each mode, LEF, Liberty at each corner, the
+# kit set-up script and the bank map
+VIEWS   := $(BUILD)/views
+CORNERS := slow typical fast
+level_views = $(addprefix $(VIEWS)/$(1)/,$(1).gds $(1).v $(1).lvs.v $(1).spef $(1).func.sdc $(1).shift.sdc \
+              $(1).lef $(foreach corner,$(CORNERS),$(1)_$(corner).lib) kit_setup.tcl bank_map.rst)
+VIEW_FILES := $(call level_views,hqs_slice) $(call level_views,hqs_top)
+
 .PHONY: views
-views: gds $(SLICE)/hqs_slice.lef
-	@mkdir -p $(BUILD)/views/hqs_slice $(BUILD)/views/hqs_top
-	cp $(SLICE)/6_final.gds $(SLICE)/6_final.v $(SLICE)/6_final.spef $(SLICE)/6_final.sdc $(SLICE)/hqs_slice.lef \
-	   $(SLICE)/hqs_slice_slow.lib $(SLICE)/hqs_slice_typical.lib $(SLICE)/hqs_slice_fast.lib $(BUILD)/views/hqs_slice/
-	cp $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/6_final.sdc $(BUILD)/views/hqs_top/
-	@ls -l $(BUILD)/views/hqs_slice $(BUILD)/views/hqs_top
+views: $(VIEW_FILES)
+	@ls -l $(VIEWS)/hqs_slice $(VIEWS)/hqs_top
+
+# The top's LEF and timing views, one corner a session
+$(TOP)/hqs_top.lef: $(TOP)/6_final.odb $(SLICE)/hqs_slice.lef flow/abstract.tcl constraints/hqs_top.func.sdc
+	@start=$(now); \
+	$(call lay_out,hqs_top,flow/abstract.tcl,abstract_slow,HQS_CORNER=slow) && \
+	$(call lay_out,hqs_top,flow/abstract.tcl,abstract_fast,HQS_CORNER=fast) && \
+	$(call lay_out,hqs_top,flow/abstract.tcl,abstract_typical,HQS_CORNER=typical) && \
+	echo "abstract hqs_top $$(( $(now) - start )) s" >> $(BUILD)/times.txt
+
+$(SLICE)/hqs_slice_%.lib: $(SLICE)/hqs_slice.lef ;
+$(TOP)/hqs_top_%.lib: $(TOP)/hqs_top.lef ;
+
+# Each level's LVS netlist and the SDC of each mode as the flow reads them,
+# and the build file that each view is copied from
+define handoff_rules
+$(BUILD)/$(1)/$(1).lvs.v: $(BUILD)/$(1)/6_final.odb flow/handoff.tcl
+	$$(call lay_out,$(1),flow/handoff.tcl,handoff_netlist)
+
+$(BUILD)/$(1)/$(1).%.sdc: $(BUILD)/$(1)/6_final.odb constraints/$(1).%.sdc flow/handoff.tcl
+	$$(call lay_out,$(1),flow/handoff.tcl,handoff_$$*,HQS_MODE=$$*)
+
+$(BUILD)/$(1)/6_final.spef: $(BUILD)/$(1)/6_final.odb
+
+$(VIEWS)/$(1)/$(1).gds: $(BUILD)/$(1)/6_final.gds
+$(VIEWS)/$(1)/$(1).v: $(BUILD)/$(1)/6_final.v
+$(VIEWS)/$(1)/$(1).spef: $(BUILD)/$(1)/6_final.spef
+$(addprefix $(VIEWS)/$(1)/,$(1).lvs.v $(1).func.sdc $(1).shift.sdc $(1).lef $(foreach corner,$(CORNERS),$(1)_$(corner).lib)): \
+$(VIEWS)/$(1)/%: $(BUILD)/$(1)/%
+$(VIEWS)/$(1)/kit_setup.tcl: flow/kit_setup.tcl
+$(VIEWS)/$(1)/bank_map.rst: doc/bank_map.rst
+endef
+$(foreach level,hqs_slice hqs_top,$(eval $(call handoff_rules,$(level))))
+
+$(VIEW_FILES):
+	@mkdir -p $(@D)
+	cp $< $@
 
 # Clock insertion delay and skew of both routed levels at both corners,
 # each corner in a session of its own; the top's report runs through the

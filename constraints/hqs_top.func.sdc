@@ -30,8 +30,11 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells -quiet */fakeram*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells -quiet */fakeram*]
 
-# Drivers and loads of the neighbours
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Drivers and loads of the neighbours. Timing views are written without
+# the drivers, because a view would carry the driver's delay into every arc.
+if {![info exists ::flow_no_drivers]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [get_ports {qm_* mac_*}]
 set_load 10 [get_ports -filter "direction == output" {axi_* scan_out*}]
 

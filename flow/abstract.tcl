@@ -1,10 +1,10 @@
-# Port slice views for the top
+# Abstract and timing views of one level
 
 source flow/common.tcl
 set corner $::env(HQS_CORNER)
 read_views $corner
 
-# Views come from the routed slice, timed on its extracted wires.
+# Views come from the routed level, timed on its extracted wires.
 # HQS_VIEW_STAGE can name an earlier checkpoint, whose wires are then
 # estimated from the placement.
 set stage [expr {[info exists ::env(HQS_VIEW_STAGE)] ? $::env(HQS_VIEW_STAGE) : "6_final"}]
@@ -26,10 +26,27 @@ if {$stage eq "6_final"} {
     estimate_parasitics -placement
 }
 
-# Write this corner's timing view; the slow session also writes the LEF
-write_timing_model -library_name hqs_slice_$corner -cell_name hqs_slice $work/hqs_slice_$corner.lib
-puts "flow: wrote $work/hqs_slice_$corner.lib"
+# Write this corner's timing view
+set liberty $work/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $liberty
+
+# Fill the library's comment with the memories' caveat. Both levels hold
+# the SRAMs, whose kit Liberty is typical only, so every arc through them
+# is an estimate at the slow and fast corners.
+set note "Timing through the SRAMs fakeram_256x64 and fakeram7_256x34 rests on their typical-only Liberty, derated by 10% at every corner; views from $stage."
+set channel [open $liberty]
+set text [read $channel]
+close $channel
+if {[regsub {comment : "[^"]*";} $text "comment : \"$note\";" text] != 1} {
+    error "abstract: no library comment in $liberty"
+}
+set channel [open $liberty w]
+puts -nonewline $channel $text
+close $channel
+puts "flow: wrote $liberty"
+
+# The slow session also writes the LEF
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $work/hqs_slice.lef
-    puts "flow: wrote $work/hqs_slice.lef"
+    write_abstract_lef -bloat_occupied_layers $work/$design.lef
+    puts "flow: wrote $work/$design.lef"
 }
