@@ -32,9 +32,10 @@ abstract: $(SLICE)/hqs_slice.lef
 pictures: runs/hqs_slice_place.png runs/hqs_top_place.png runs/hqs_slice_route.png runs/hqs_top_route.png
 checks: check-withdrawn test-checks check-flow check-route clock-report
 
-# Kit lists
+# Kit lists, without the withdrawn memory
+WITHDRAWN := fakeram_256x128
 $(KIT)/lef.list: flow/kit_setup.tcl
-	tclsh flow/kit_setup.tcl $(KIT)
+	tclsh flow/kit_setup.tcl $(KIT) $(WITHDRAWN)
 
 # Slice
 $(SLICE)/synth.v: $(SLICE_RTL) constraints/hqs_slice.func.sdc tools/synth.tcl $(KIT)/lef.list
@@ -149,12 +150,14 @@ check-route: $(SLICE)/6_final.odb $(TOP)/6_final.odb
 # kit set-up script and the bank map
 VIEWS   := $(BUILD)/views
 CORNERS := slow typical fast
+STA     ?= sta
+PYTHON_EXE ?= python3
 level_views = $(addprefix $(VIEWS)/$(1)/,$(1).gds $(1).v $(1).lvs.v $(1).spef $(1).func.sdc $(1).shift.sdc \
               $(1).lef $(foreach corner,$(CORNERS),$(1)_$(corner).lib) kit_setup.tcl bank_map.rst)
 VIEW_FILES := $(call level_views,hqs_slice) $(call level_views,hqs_top)
 
-.PHONY: views
-views: $(VIEW_FILES)
+.PHONY: views check-views
+views: $(VIEW_FILES) check-views
 	@ls -l $(VIEWS)/hqs_slice $(VIEWS)/hqs_top
 
 # The top's LEF and timing views, one corner a session
@@ -193,6 +196,20 @@ $(VIEW_FILES):
 	@mkdir -p $(@D)
 	cp $< $@
 
+# Read every view back and search them for the withdrawn memory
+check-views: $(VIEW_FILES) $(KIT)/lef.list
+	tclsh flow/check_withdrawn.tcl $(KIT) $(sort $(VIEW_FILES) $(wildcard $(VIEWS)/*/*))
+	@for level in hqs_slice hqs_top; do for part in netlist liberty; do \
+	  $(call read_timing,$$level,$$part,$(VIEWS),$(BUILD)/check_views) || exit 1; done; done
+	$(PYTHON_EXE) flow/read_layout_views.py $(VIEWS) hqs_slice hqs_top
+
+# read_timing LEVEL PART VIEWS WORK: the timer reads a level's netlist with
+# its SDC and SPEF, or its Liberty at each corner, and reports a path
+define read_timing
+	HQS_DESIGN=$(1) HQS_READ=$(2) HQS_VIEWS=$(3) HQS_WORK=$(4) HQS_KIT=$(KIT) \
+	$(STA) -no_init -exit flow/read_timing_views.tcl
+endef
+
 # Clock insertion delay and skew of both routed levels at both corners,
 # each corner in a session of its own; the top's report runs through the
 # slices' own
@@ -216,7 +233,7 @@ flat-timing: $(SLICE)/6_final.odb $(TOP)/6_final.odb
 
 # No build may name the withdrawn memory
 check-withdrawn: $(KIT)/lef.list
-	tclsh flow/check_withdrawn.tcl $(KIT) $(wildcard $(SLICE)/*.v $(SLICE)/*.def $(TOP)/*.v $(TOP)/*.def)
+	tclsh flow/check_withdrawn.tcl $(KIT) $(wildcard $(SLICE)/*.v $(SLICE)/*.def $(TOP)/*.v $(TOP)/*.def $(BUILD)/views/*/*)
 
 # Each check must fail on a bad input
 test-checks: $(KIT)/lef.list
@@ -228,6 +245,10 @@ test-checks: $(KIT)/lef.list
 	@! tclsh flow/check_route.tcl $(BUILD) tests/cases/route_bad
 	@echo "test-checks: the flat timing check must fail on tests/cases/flat_bad"
 	@! tclsh flow/check_flat.tcl tests/cases/flat_bad
+	@echo "test-checks: the timing read-back must fail on the cut Liberty of tests/cases/views_bad"
+	@! $(call read_timing,hqs_slice,liberty,tests/cases/views_bad,$(BUILD)/check_views_bad)
+	@echo "test-checks: the layout read-back must fail on the cut LEF and missing GDS of tests/cases/views_bad"
+	@! $(PYTHON_EXE) flow/read_layout_views.py tests/cases/views_bad hqs_slice
 	@echo "test-checks: every check failed as it must"
 
 # Equivalence of each level's last netlist with the RTL, scan held off

@@ -1,6 +1,6 @@
 # Withdrawn memory check
 
-# Usage: tclsh flow/check_withdrawn.tcl KIT_FOLDER [NETLIST_OR_DEF ...]
+# Usage: tclsh flow/check_withdrawn.tcl KIT_FOLDER [FILE ...]
 set withdrawn fakeram_256x128
 set kit [lindex $argv 0]
 set files [lrange $argv 1 end]
@@ -30,27 +30,38 @@ foreach list $lists {
     close $channel
 }
 
-# Search each file for the withdrawn name
+# Search each file for the withdrawn name, in blocks, so that binary views
+# such as GDS are searched too. Each block keeps the tail of the one before,
+# so that a name across two blocks is found.
+set block 16777216
+set overlap [expr {[string length $withdrawn] - 1}]
 set found 0
 foreach path $checked {
-    if {![file readable $path]} {
+    if {![file readable $path] || ![file isfile $path]} {
         puts stderr "check_withdrawn: cannot read $path"
         exit 1
     }
-    set channel [open $path]
-    set number 0
-    while {[gets $channel line] >= 0} {
-        incr number
-        if {[string first $withdrawn $line] >= 0} {
+    set channel [open $path rb]
+    set tail ""
+    set line 1
+    while {![eof $channel]} {
+        set text $tail[read $channel $block]
+        set start 0
+        while {[set at [string first $withdrawn $text $start]] >= 0} {
+            set number [expr {$line + [regexp -all \n [string range $text 0 $at]]}]
             puts "check_withdrawn: $path:$number names $withdrawn"
             incr found
+            set start [expr {$at + 1}]
         }
+        set kept [expr {max([string length $text] - $overlap, $start)}]
+        incr line [regexp -all \n [string range $text 0 [expr {$kept - 1}]]]
+        set tail [string range $text $kept end]
     }
     close $channel
     puts "check_withdrawn: searched $path"
 }
 if {$found} {
-    puts "check_withdrawn: FAIL, $found lines name $withdrawn"
+    puts "check_withdrawn: FAIL, $found places name $withdrawn"
     exit 1
 }
 puts "check_withdrawn: PASS, [llength $checked] files, none names $withdrawn"

@@ -1,9 +1,10 @@
 # Kit set-up for ASAP7
 
-# Run with tclsh: tclsh flow/kit_setup.tcl OUTPUT_FOLDER
+# Run with tclsh: tclsh flow/kit_setup.tcl OUTPUT_FOLDER [WITHDRAWN_SHAPE ...]
 set output [lindex $argv 0]
+set withdrawn [lrange $argv 1 end]
 if {$output eq ""} {
-    puts stderr "usage: tclsh flow/kit_setup.tcl OUTPUT_FOLDER"
+    puts stderr "usage: tclsh flow/kit_setup.tcl OUTPUT_FOLDER \[WITHDRAWN_SHAPE ...\]"
     exit 2
 }
 if {![info exists ::env(FLOW_HOME)]} {
@@ -21,19 +22,26 @@ set liberty_tags {LVT SLVT RVT}
 # Memories of the design
 set memories {fakeram_256x64 fakeram7_256x34}
 
-# Take the release's macro list without the withdrawn shape
-set withdrawn fakeram_256x128
+# Take the release's macro list without the withdrawn shapes, which the
+# caller names, so that no hand-off file spells them out
 set release {}
 foreach path [lsort [glob -directory $platform/lef fakeram*.lef]] {
-    lappend release [file rootname [file tail $path]]
+    set shape [file rootname [file tail $path]]
+    if {$shape ni $withdrawn} {
+        lappend release $shape
+    }
 }
-set release [lsearch -all -inline -not -exact $release $withdrawn]
 foreach memory $memories {
+    if {$memory in $withdrawn} {
+        puts stderr "kit_setup: $memory is withdrawn"
+        exit 1
+    }
     if {$memory ni $release} {
         puts stderr "kit_setup: $memory is not in the release"
         exit 1
     }
 }
+puts "kit_setup: left out [llength $withdrawn] withdrawn shapes: [join $withdrawn {, }]"
 
 proc require {path} {
     if {![file exists $path]} {
