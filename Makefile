@@ -156,7 +156,7 @@ level_views = $(addprefix $(VIEWS)/$(1)/,$(1).gds $(1).v $(1).lvs.v $(1).spef $(
               $(1).lef $(foreach corner,$(CORNERS),$(1)_$(corner).lib) kit_setup.tcl bank_map.rst)
 VIEW_FILES := $(call level_views,hqs_slice) $(call level_views,hqs_top)
 
-.PHONY: views check-views
+.PHONY: views check-views test-bank-map
 views: $(VIEW_FILES) check-views
 	@ls -l $(VIEWS)/hqs_slice $(VIEWS)/hqs_top
 
@@ -196,12 +196,22 @@ $(VIEW_FILES):
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Read every view back and search them for the withdrawn memory
-check-views: $(VIEW_FILES) $(KIT)/lef.list
+# Read every view back, search them for the withdrawn memory, and hold the
+# bank map to the routed netlists
+check-views: $(VIEW_FILES) $(KIT)/lef.list test-bank-map
 	tclsh flow/check_withdrawn.tcl $(KIT) $(sort $(VIEW_FILES) $(wildcard $(VIEWS)/*/*))
 	@for level in hqs_slice hqs_top; do for part in netlist liberty; do \
 	  $(call read_timing,$$level,$$part,$(VIEWS),$(BUILD)/check_views) || exit 1; done; done
 	$(PYTHON_EXE) flow/read_layout_views.py $(VIEWS) hqs_slice hqs_top
+	python3 flow/check_bank_map.py --map doc/bank_map.rst --views $(VIEWS) --rtl rtl
+
+# The bank map check must fail on a map that names one wrong instance
+test-bank-map: $(VIEWS)/hqs_slice/hqs_slice.v $(VIEWS)/hqs_top/hqs_top.v
+	@echo "test-bank-map: the bank map check must fail on tests/cases/bank_map_wrong_instance.rst"
+	@! python3 flow/check_bank_map.py --map tests/cases/bank_map_wrong_instance.rst --views $(VIEWS) --rtl rtl \
+	  > $(BUILD)/bank_map_bad.log 2>&1
+	@grep "u_wheel.u_link_6.u_macro" $(BUILD)/bank_map_bad.log
+	@echo "test-bank-map: failed as it must"
 
 # read_timing LEVEL PART VIEWS WORK: the timer reads a level's netlist with
 # its SDC and SPEF, or its Liberty at each corner, and reports a path
