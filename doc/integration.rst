@@ -4,109 +4,278 @@ Hearst-HQS integration notes
 Hearst-HQS is delivered as one hard block, ``hqs_top``, that contains six
 placed copies of the hard partition ``hqs_slice``. You place one block per
 packet pipe, four in the chip, between the queue manager to the north and the
-egress MACs to the south. This document tells you what the hand-off contains
-and what the chip must provide around the block. The ports, formats and
-registers are in the interface document (*Hearst-HQS interface*), and the
-figures behind the budgets are derived in the specification.
+egress MACs to the south. This guide tells you what the hand-off contains and
+what the chip must provide around the block. The ports, formats and registers
+are in the interface document (*Hearst-HQS interface*), and the figures behind
+the budgets are derived in the specification.
 
 As built, each port serves 128 subscribers with 256 sessions of four classes.
 The queue manager must number sessions 0 to 255 within a port, because the
 block drops records for higher sessions.
 
-The block is placed but not yet routed or signed off. One behaviour falls
-short of the interface document in the testbench: traffic that closes both
-buckets of a session and its subscriber on every decision runs at about one
-decision in seven cycles. The sustained rate, 2.008 cycles per decision at
-commit 64df772, is 2.000 with the search and turn changes of the slice. The
-specification's section *Verification* gives the figures.
+Both levels are routed with no router violation. Their whole sign-off runs
+pass every check except the mutant check, and the top's levels check, which
+waits on the slice's run (runs 22 and 26 of the run records), so the block
+is not signed off. The views described here come from run 27,
+which rebuilt the layouts of runs 21 and 26 from an empty build folder with
+the same slack figures.
 
 Views
 -----
 
-Each view is built by ``make`` from a clean checkout and written under
-``build/`` (``build/hqs_slice/`` and ``build/hqs_top/``). The slice views are
-needed only to re-run the top's steps. The block views are what the chip
-uses.
+``make views`` builds every view of both levels under ``build/views/LEVEL``,
+where ``LEVEL`` is ``hqs_slice`` or ``hqs_top``, and then reads each of them
+back (``make check-views``, below). A view is rebuilt when the layout that it
+comes from changes. You can build one view alone by naming its file, for
+example ``make build/views/hqs_top/hqs_top_fast.lib``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 36 30 20
+   :widths: 16 30 22 32
 
    * - View
-     - Files
-     - Notes
-     - Built now
-   * - Liberty
-     - ``hqs_slice_slow.lib``, ``hqs_slice_fast.lib``,
-       ``hqs_slice_typical.lib``
-     - timing models at the slow, fast and typical corners, written from
-       an SDC without driving cells so that no arc carries a driver's delay
-     - slice, from placement (``make abstract``)
-   * - LEF
-     - ``hqs_slice.lef``
-     - outline, pins on the north edge, occupied layers blocked
-     - slice, from placement (``make abstract``)
-   * - Netlist
-     - ``3_place.v`` of each level
-     - with scan chains, the slices as instances in the top
-     - both levels, placed (``make equivalence`` writes and proves them)
+     - File in ``build/views/LEVEL``
+     - Written by
+     - Contents
+   * - GDS
+     - ``LEVEL.gds``
+     - ``flow/gds.py``
+     - the routed level merged with the cell layouts. The top holds the
+       slice's layout.
+   * - Netlist for timing
+     - ``LEVEL.v``
+     - ``flow/final.tcl``
+     - the routed netlist without fillers, decaps, taps or supply pins. The
+       top instantiates the slices as ``hqs_slice``.
+   * - Netlist for LVS
+     - ``LEVEL.lvs.v``
+     - ``flow/handoff.tcl``
+     - every cell of the routed level, with the supply pins ``VDD`` and
+       ``VSS``
+   * - SPEF
+     - ``LEVEL.spef``
+     - ``flow/final.tcl``
+     - parasitics of the routed level, for every corner
    * - SDC
-     - ``constraints/hqs_top.func.sdc``, ``hqs_top.shift.sdc``, and the
-       slice's two
-     - one file per mode, as used for sign-off
-     - in the repository
-   * - GDS, SPEF, block LEF and Liberty
-     - one per level, SPEF and Liberty per corner
-     - from the routed levels
-     - not yet: the flow stops after placement, and the Makefile has no
-       target for these views
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - ``flow/handoff.tcl``, from ``constraints/``
+     - each mode as sign-off times it, written out flat, with the port
+       delays referred to a register clock pin at the mean arrival of the
+       routed tree
+   * - LEF
+     - ``LEVEL.lef``
+     - ``flow/abstract.tcl``
+     - outline, pins, and every layer that the level uses blocked over it
+   * - Liberty
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - ``flow/abstract.tcl``, one session a corner
+     - the level as one cell, timed on its extracted wires without input
+       drivers, with the clock pin's insertion delay as clock tree path arcs
+   * - Kit set-up
+     - ``kit_setup.tcl``
+     - copy of ``flow/kit_setup.tcl``
+     - see *Kit set-up and the withdrawn shape*
+   * - Bank map
+     - ``bank_map.rst``
+     - copy of ``doc/bank_map.rst``
+     - the node-state bank map as built
 
-The SRAMs ``fakeram_256x64`` and ``fakeram7_256x34`` are abstracts in the
-platform. Their LEF and typical-corner Liberty exist, but they have no
-layout, so a GDS of the block holds references to them that the chip's merge
-must resolve with the memory vendor's layout. Timing through them is derated
-by 10% at both corners and is an estimate, as are the SRAM power and the IR
-drop.
+Each corner's Liberty is written in a session of its own. With several
+corners loaded in one session, the fast view would take the slow corner's
+clock-to-output delays and hide hold misses at the chip level.
 
-Kit set-up and the withdrawn shape
-----------------------------------
+The kit's extraction rules hold a single set, which sign-off also uses at
+every corner, so each level has one SPEF. Time it with the slow, typical and
+fast Liberty alike.
 
-The new memory release withdraws ``fakeram_256x128``. The block uses only
-``fakeram_256x64`` and ``fakeram7_256x34``. The kit set-up script
-(``flow/kit_setup.tcl``) reads the platform from ``$FLOW_HOME`` and writes the
-lists that the steps of the flow read, under ``build/kit/``:
+The SRAMs ``fakeram_256x64`` and ``fakeram7_256x34`` have a typical Liberty
+view only. Every Liberty view of both levels says so in its library comment.
+Timing through the SRAMs is derated by 10% at every corner and is an
+estimate, as are the SRAM power and the IR drop that follows from it. The kit
+has no layout for the SRAMs either, so each GDS holds them as empty cells of
+those names. Your merge must fill them with the memory vendor's layout. The
+sign-off runs passed DRC and LVS with the cells empty (runs 22 and 26).
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+``make check-views`` runs the checks below on ``build/views``, and ``make
+views`` runs it after every build. Each check has a bad input in
+``tests/cases`` on which it must fail. ``make test-checks`` runs the first
+three bad inputs, and ``make test-bank-map`` the fourth.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 22 50 28
 
-   * - List
-     - Contents
-   * - ``lef.list``
-     - technology LEF, cell LEF (LVT, SLVT, RVT) and the two SRAM LEF
-   * - ``liberty_slow.list``, ``liberty_fast.list``
-     - cell Liberty at SS and FF, and the SRAMs' typical Liberty
-   * - ``gds.list``
-     - cell GDS
-   * - ``macros.list``
-     - the two SRAM shapes that the block uses
-   * - ``release_macros.list``
-     - the shapes of the release, without the withdrawn one
+   * - Check
+     - Fails when
+     - Bad input
+   * - Withdrawn memory (``flow/check_withdrawn.tcl``)
+     - any file of ``build/views``, GDS and SPEF included, or any kit list
+       names ``fakeram_256x128``
+     - ``withdrawn_memory.v``
+   * - Timing read-back (``flow/read_timing_views.tcl``)
+     - a view is missing or cannot be read, the timer finds no path in a
+       level's netlist under its own SDC and SPEF, or the level's outputs do
+       not come later from the fast view to the typical view to the slow
+       view
+     - ``views_bad`` (a Liberty cut short)
+   * - Layout read-back (``flow/read_layout_views.py``)
+     - a LEF or GDS is missing or cannot be read, has no top cell named
+       after its level or no area, or the LEF and GDS outlines differ
+     - ``views_bad`` (a LEF cut short, no GDS)
+   * - Bank map (``flow/check_bank_map.py``)
+     - an instance that the map names is missing from the slice's routed
+       netlist or has another master, a macro of the netlist is missing from
+       the map, a slice instance is missing from the top's netlist, or the
+       map's node counts, address ranges or word fields do not follow from
+       ``SUBSCRIBERS`` in the RTL and the macros' word counts in the netlist
+     - ``bank_map_wrong_instance.rst``
 
-The script fails if a shape that the block uses is missing from the release.
-The build fails if any netlist, DEF or list names the withdrawn shape. Run the
-script again whenever the platform changes. It copies nothing into the
-repository.
+In run 27 every check passed. The timer read a worst setup slack of
++16.51 ps in the slice's netlist and +15.52 ps in the top's at the slow
+corner, and the latest output of the Liberty views came at 174.02, 236.46
+and 416.24 ps (slice) and 680.03, 1,035.42 and 1,715.99 ps (top) at the
+fast, typical and slow corners.
+
+Outline, pins and layers
+------------------------
+
+The layout read-back prints each level's outline, as read from its LEF and
+its GDS, and counts the LEF's pin shapes by layer and edge. The table gives
+what run 27 read. The outlines are below the die-area goals of sign-off
+(40,800 to 45,000 um2 for the slice and 293,000 to 320,000 um2 for the
+block) and will change when the floorplan is resized to them, so take the
+outline and pin positions from ``make check-views`` on the layout that you
+receive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 44 22
+
+   * - Level
+     - Outline (run 27, to be updated)
+     - Signal pins
+     - Layers
+   * - ``hqs_slice``
+     - 196.02 x 177.12 um
+     - 189 on M5 on the north edge, facing the top's strip
+     - M1 to M6. Power pins are the M6 stripes.
+   * - ``hqs_top``
+     - 1,230.39 x 205.47 um
+     - north: the queue-manager ports (``qm_*``), 164 on M5 and 119 on M7,
+       within 200 um of the centre. South: each port's ``mac_credit_*`` and
+       ``mac_credit_resync``, 108 on M7 under its slice. West: AXI4-Lite,
+       ``clk``, ``rst_n``, ``axi_reset_n``, ``cfg_phase``, ``scan_en``,
+       ``scan_in`` and ``scan_out``, 111 on M4 and 78 on M6, beside the
+       strip.
+     - signals on M1 to M7, power on M7 to M9. Power pins are the M9
+       straps.
+
+Keep chip wiring off M1 to M9 over the block. The LEF blocks every layer
+that the block uses, so the router will not cross it.
+
+Clock
+-----
+
+The block takes one clock, ``clk`` at 1.15 GHz, on its west edge. The
+configuration clock is made inside the block by gating ``clk`` with a
+register that samples ``cfg_phase``, so you must not give the block a
+separate configuration clock.
+
+``cfg_phase`` is driven by the chip's clock divider that also makes the
+AXI4-Lite master's clock. It must be sampled high at the rising edge of
+``clk`` one core cycle before each rising edge of the master's clock, and low
+at the others. The block's ``clk_cfg`` then rises together with the master's
+clock. When the divider is a divide-by-two flop on ``clk`` whose output is
+the master's clock, that flop's output itself meets the rule. Keep
+``cfg_phase`` running through both resets. The block does not reset this
+path, and the AXI4-Lite interface depends on it.
+
+The block's tree runs from the west pin to the far slice 1.1 mm away, so its
+insertion delay is large. The clock report (``make clock-report``, which
+runs ``flow/report_clocks.tcl``) gives it at each level and across the
+hierarchy. Run 27 read the figures below, in ps from the ``clk`` pin. The
+slices' registers are counted through the slices' own trees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 16 16 18
+
+   * - Sinks
+     - Corner
+     - Count
+     - Early minimum
+     - Late maximum
+     - Mean arrival
+   * - top registers on ``clk_core``
+     - slow
+     - 6,156
+     - 693.1
+     - 836.4
+     - 759.0
+   * - top registers on ``clk_cfg``
+     - slow
+     - 312
+     - 698.5
+     - 803.0
+     - 750.6
+   * - slice registers, through the slices
+     - slow
+     - 6 slices
+     - 671.0
+     - 819.0
+     - 739.9
+   * - top registers on ``clk_core``
+     - fast
+     - 6,156
+     - 448.3
+     - 552.2
+     - 492.6
+   * - top registers on ``clk_cfg``
+     - fast
+     - 312
+     - 454.3
+     - 526.9
+     - 492.1
+   * - slice registers, through the slices
+     - fast
+     - 6 slices
+     - 433.1
+     - 538.4
+     - 479.9
+
+Every port budget counts from the mean arrival of its clock at the top's own
+registers (759.0 ps slow and 492.6 ps fast on ``clk_core``, 750.6 ps and
+492.1 ps on ``clk_cfg``, in run 27). Balance the block's ``clk`` pin so that
+this mean arrival lines up with the clock at the queue manager's and the
+MACs' registers, and at the AXI4-Lite master's. In other words, the clock must reach the block's
+pin that much earlier than it reaches those registers. The difference
+between the corners (266 ps) comes from the block's own buffers, so a chip
+tree built of the same ASAP7 buffers follows most of it, and whatever it
+does not follow is skew that the budgets must absorb. The Liberty views of
+the block carry the insertion delay as the clock pin's
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, so a timer that
+reads them counts it at each corner.
+
+Hold at the ports is constrained with zero external delay from the same mean
+arrival and 8 ps of uncertainty. A neighbour whose clock arrives before the
+block's mean must therefore cover the difference with its own
+clock-to-output and wire delay.
 
 Port timing
 -----------
 
 The block is constrained with the budgets below, as seen from outside. Keep
-the chip's side of each path within them.
+the chip's side of each path within them. They assume a
+``BUFx4_ASAP7_75t_R`` driving every input, a load of 5 fF on the ``qm_*``
+and ``mac_*`` outputs and 10 fF on the ``axi_*`` and ``scan_out`` outputs
+(10 fF on every output in mode ``shift``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 12 14 44
+   :widths: 34 12 16 38
 
    * - Ports
      - Clock
@@ -115,63 +284,83 @@ the chip's side of each path within them.
    * - ``qm_*``
      - ``clk``
      - 350 ps
-     - north edge; the queue manager is adjacent
-   * - ``mac_credit_*``
+     - north edge, registered next to the pins
+   * - ``mac_credit_*``, ``mac_credit_resync``
      - ``clk``
      - 435 ps
-     - south edge, under each slice
-   * - ``mac_credit_resync``
+     - south edge under each slice, registered next to the pins
+   * - ``rst_n``, ``cfg_phase``, ``scan_en``, ``scan_in``, ``scan_out``
      - ``clk``
      - 435 ps
-     - south edge
-   * - ``axi_*``
+     - west edge
+   * - ``axi_*``, ``axi_reset_n`` included
      - ``clk_cfg``
      - 870 ps of 1.74 ns
-     - west edge
-   * - ``rst_n``, ``cfg_phase``, ``scan_en``
-     - ``clk``
-     - 435 ps
-     - west edge
-   * - ``scan_in``, ``scan_out`` and all inputs in ``shift``
-     - ``clk``
+     - west edge, every output from a ``clk_cfg`` register
+   * - every port in mode ``shift``
+     - ``clk`` (``clk_scan``)
      - 3 ns of 10 ns
-     - west edge
+     - scan shift at 100 MHz
 
-The queue-manager and MAC ports are registered next to their pins, and
-every AXI output comes from a register on ``clk_cfg``, so the budgets do not
-depend on the block's internal paths. Hold is constrained with 8 ps of
-uncertainty and zero external delay as the early case, and is checked at the
-fast corner on the routed and extracted top, with the budgets counted from
-the mean arrival of the block's own clock tree. That tree is about 730 ps
-deep at the slow corner and 470 ps at the fast corner (the clock enters on
-the west edge and reaches the far slice 1.1 mm away), so balance the block's
-clock pin against the queue manager's and the MACs' registers with that
-insertion delay in mind.
+Setup from ``scan_in`` and to ``scan_out`` is timed in mode ``shift`` only.
+Hold is checked at the fast corner on the routed and extracted top. Sign-off
+gave +13.26 ps of setup slack at the slow corner and +9.02 ps of hold slack
+at the fast corner in mode ``func`` (run 26).
 
-Clock
+If you use the slice on its own, its ports have 200 ps outside in mode
+``func`` and 3 ns in mode ``shift``, against the same mean arrival of its own
+registers (212.7 ps slow and 127.6 ps fast in run 27).
+
+Power
 -----
 
-The block takes one clock, ``clk`` at 1.15 GHz. Balance it to the block's pin
-with the queue manager and the MACs. The configuration clock is made inside
-the block by gating ``clk`` with a register that samples ``cfg_phase``, so
-you must not give the block a separate configuration clock.
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at the slow
+corner. Its power pins are the M9 straps, 2 um wide and 1 um apart, a
+``VDD`` and ``VSS`` pair every 6 um across the whole die. M8 straps of the
+same size lie under them, and M7 straps (0.544 um, a pair every 10.8 um)
+carry the supply down to the strip's M1 and M2 rails and to each slice's M6
+stripes, which are the slice's power pins.
 
-``cfg_phase`` is driven by the chip's clock divider that also makes the
-AXI4-Lite master's clock. It must be sampled high at the rising edge of
-``clk`` one core cycle before each rising edge of the master's clock, and low
-at the others. The
-block's ``clk_cfg`` then rises together with the master's clock. When the
-divider is a divide-by-two flop on ``clk`` whose output is the master's clock,
-that flop's output itself meets the rule. Keep ``cfg_phase`` running through
-both resets. The block does not reset this path, and the AXI4-Lite interface
-depends on it.
+Connect the chip's bumps to the M9 straps at the points that sign-off takes
+as power sources. The bumps stand in four rows 51.4 um apart and 43.2 um
+apart along each row, ``VDD`` and ``VSS`` in turn with the order flipped
+from row to row. Each 16 um pad is centred on the nearest M9 strap of its
+rail and feeds every strap of that rail under the pad at five points 4 um
+apart. ``python3 flow/bump_sources.py build/hqs_top/6_final.def`` prints
+the points of a routed top, so take them from the layout that you receive.
+
+The static IR drop is held to 3% per rail from the bump points down. The
+limit is shared between the levels as below, so your package and bumps must
+deliver the supply at the bump points with no drop that counts against it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - Path
+     - Share
+     - Measured
+     - Run
+   * - top: from the bump points on M9 to the slices' M6 pins and the
+       strip's rails
+     - 2%
+     - 1.96%
+     - 26
+   * - slice: from its M6 pins to its rails
+     - 1%
+     - 0.29%
+     - 22
+
+Sign-off put the block at 794.3 mW under the sustained workload, 783.6 mW
+of it in the six slices (run 26), and one slice at 130.6 mW (run 22). The
+SRAMs account for an estimated 169.2 mW of the block (28.2 mW a slice).
 
 Resets
 ------
 
-Both resets are active low and synchronous. Release ``rst_n`` on ``clk`` and
-``axi_reset_n`` on the master's clock. Either may be asserted alone, in any
-order, and for any number of cycles.
+Both resets are active low and synchronous. Release ``rst_n`` on ``clk``
+and ``axi_reset_n`` on the master's clock. Either may be asserted alone, in
+any order, and for any number of cycles.
 
 .. list-table::
    :header-rows: 1
@@ -201,9 +390,9 @@ progress.
 Resynchronization
 -----------------
 
-After a core reset the block raises ``qm_resync`` and, once the reset
-has ended, all six bits of ``mac_credit_resync``. The queue manager and each
-MAC must answer as the interface document describes:
+After a core reset the block raises ``qm_resync`` and, once the reset has
+ended, all six bits of ``mac_credit_resync``. The queue manager and each MAC
+must answer as the interface document describes:
 
 - The queue manager sends a start marker, then one backlog record for each
   class queue of this block that is backlogged, then an end marker. The block
@@ -232,22 +421,6 @@ therefore decided before the first of their charges is seen, and the count
 can fall to 1 - 7 x 16,383 = -114,680 bytes. The MAC buffer must hold 114,680
 bytes beyond the credit that the MAC returns, or the MAC must return that
 much less than its free space.
-
-Power
------
-
-The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at the slow
-corner. The top's grid is a mesh on M8 and M9 (1.6 um stripes at a pitch of
-21.6 um), with M7 straps at a pitch of 10.8 um that feed the strip's rails and
-the M6 power pins of the slices. The block's power pins are the M9 stripes.
-Connect the chip's bumps to them at the points that sign-off takes as power
-sources.
-
-The static IR-drop limit of 3% per rail (18.9 mV) is shared out as 1% inside
-each slice and 2% in the top, from the M9 pins to the slice pins. The chip's
-own grid must therefore deliver the supply at the M9 pins without further
-drop. The SRAMs account for an estimated 169.2 mW of the block (28.2 mW a
-slice).
 
 Scan
 ----
@@ -292,3 +465,58 @@ were never written is therefore refilled with arbitrary tokens, which is why
 its configuration must come first. A write to any of a group's four
 registers restarts that group's two buckets at zero tokens, which is open,
 so rewriting a group during traffic also resets its shaping.
+
+Kit set-up and the withdrawn shape
+----------------------------------
+
+The new memory release withdraws ``fakeram_256x128``. The block uses only
+``fakeram_256x64`` and ``fakeram7_256x34``. The kit set-up script reads the
+platform from ``$FLOW_HOME`` and writes the lists that the steps of the flow
+read. It takes the output folder and the withdrawn shapes as arguments, so
+that no file of the hand-off names the withdrawn shape. Run it as
+``tclsh kit_setup.tcl build/kit fakeram_256x128`` (the Makefile does so for
+``build/kit``), and again whenever the platform changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - List
+     - Contents
+   * - ``lef.list``
+     - technology LEF, cell LEF (LVT, SLVT, RVT) and the two SRAM LEF
+   * - ``liberty_slow.list``, ``liberty_typical.list``, ``liberty_fast.list``
+     - cell Liberty at SS, TT and FF, and the SRAMs' typical Liberty in each
+   * - ``gds.list``
+     - cell GDS
+   * - ``macros.list``
+     - the two SRAM shapes that the block uses
+   * - ``release_macros.list``
+     - the shapes of the release, without the withdrawn ones
+
+The script fails if a shape that the block uses is missing from the release
+or withdrawn. The build fails if any list, netlist, DEF or view names the
+withdrawn shape, so a run of the script without the withdrawn shape is
+caught by the next check.
+
+Open items
+----------
+
+- Sign-off: both whole runs end OPEN on the mutant check, and the top's
+  also on its levels check (runs 22 and 26), so the block is not signed
+  off.
+- Outline: the slice places at 75.7% against the 63% target (run 21), and
+  the outlines of run 27 are below the die-area goals. Every outline, pin
+  position, bump point and clock figure in this guide is to be read again
+  from the resized layout.
+- SRAM views: timing, power and IR drop through the SRAMs rest on
+  typical-only views, and the GDS holds the SRAMs as empty cells.
+- Parasitics: one SPEF serves every corner, because the kit's extraction
+  rules hold one set.
+- The LVS netlist and the SDC views are written by the flow and read back
+  here, but sign-off runs LVS on its own netlist and times the constraints
+  in ``constraints/``, so neither view has been through sign-off itself.
+- IR drop: the top's static drop is 1.96% against its 2% share (run 26),
+  with the slices' current entering the top's model at their middle.
+- Clock depth: the top's tree is 759.0 ps deep on average at the slow corner
+  (run 27), so 5% OCV on it weighs about 75 ps on paths that cross the die.

@@ -275,6 +275,16 @@ named as such, and their excerpts are in ``signoff_excerpts.rst``.
      - 23,514 at synthesis, 39,862 placed with fill
      - n/a
      - n/a
+   * - 27
+     - both levels, hand-off views
+     - as run 21, grid of commit b1e4d1e
+     - ``make THREADS=4 gds`` from an empty build folder, then ``make THREADS=4 views``: every view built and read back
+     - slice +15.42, top +9.85 (flow); read back +16.51 and +15.52
+     - 0
+     - slice +6.05, top +9.48
+     - as runs 21 and 26
+     - as run 21
+     - as run 21
 
 Records
 -------
@@ -454,3 +464,56 @@ Run 26: M9 as dense as M8
   and gate-level run among them. The mutant check is open (18 of 30, and 11
   of 20 in control logic), and so is the levels check, because the slice's
   own run is open on its mutants.
+
+Run 27: hand-off views of both levels
+  An empty build folder went to GDS with ``make THREADS=4 gds`` in 539 s of
+  step time and gave exactly the figures of runs 21 and 26: the slice at
+  +15.42 ps and +6.05 ps hold with no ECO, the top at +9.85 ps and +9.48 ps.
+  ``make THREADS=4 views`` then built the views of both levels in 31 s, and
+  failed the withdrawn-memory check on the copies of the kit set-up script,
+  which named the shape in order to leave it out (``kit_setup.tcl:25 names
+  fakeram_256x128``). The script now takes the withdrawn shape from the
+  Makefile, and the second attempt copied it again and passed every check
+  of the views in 93 s. A last run from no views at all, the top's abstracts
+  and the hand-off netlists and SDC included, took 2 min 39 s.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - View
+       - ``hqs_slice``, bytes
+       - ``hqs_top``, bytes
+     * - GDS
+       - 125,142,690
+       - 194,693,930
+     * - netlist for timing, for LVS
+       - 10,494,322 and 16,377,591
+       - 4,590,486 and 12,599,824
+     * - SPEF
+       - 124,626,612
+       - 91,059,642
+     * - SDC, ``func`` and ``shift``
+       - 86,226 and 86,416
+       - 289,946 and 273,885
+     * - LEF
+       - 41,081
+       - 112,028
+     * - Liberty, slow, typical and fast
+       - 522,059, 515,645 and 529,824
+       - 1,498,214, 1,491,805 and 1,496,249
+
+  The timer linked each netlist with its own SDC and SPEF at the slow corner
+  and read +16.51 ps of setup slack in the slice and +15.52 ps in the top,
+  against +15.42 ps and +9.85 ps from the flow's own timing and +13.26 ps
+  from sign-off's for the top (run 26). Under a wrapper with zero port
+  delays, the Liberty views put the latest output at 174.02, 236.46 and
+  416.24 ps (slice) and 680.03, 1,035.42 and 1,715.99 ps (top) at the fast,
+  typical and slow corners. KLayout read the same outlines from the LEF and
+  the GDS, 196.02 x 177.12 um and 1,230.39 x 205.47 um. None of the 24 views
+  and 7 kit lists names the withdrawn shape, and the bank map matched the
+  24 macros of the slice's netlist and the six slices of the top's. Every
+  bad input failed as it must. The clock report of the same layout
+  (``make clock-report``) gave a mean register insertion delay of 759.0 ps
+  (slow) and 492.6 ps (fast) at the top and 212.7 ps and 127.6 ps in the
+  slice. The LVS netlist has not been through LVS, and sign-off does not
+  read the SDC views.

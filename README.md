@@ -96,7 +96,7 @@ without the withdrawn `fakeram_256x128`.
 |---|---|
 | `make test` | the test command: sign-off lock, design and testbench checks of both levels, and the project's own checks on bad inputs |
 | `make flow` | both levels from RTL to GDS at full size, with the slice's views, the floorplan, withdrawn-memory and routed-design checks and the clock report |
-| `make views` | collects the hand-off views of both levels (GDS, netlist, SPEF, SDC, and the slice's LEF and Liberty for each corner) under `build/views` |
+| `make views` | builds the hand-off views of both levels under `build/views` (GDS, netlists for timing and for LVS, SPEF, the SDC of each mode, LEF, Liberty at the slow, typical and fast corners, the kit set-up script and the bank map) and reads each back (`make check-views`), with the bank map held to the routed netlists |
 | `make signoff` | `make flow`, flat timing, the scan shift and reset checks, then the sign-off command on the slice and then the top, whole |
 | `make equivalence` | proves each level's routed netlist equal to its RTL |
 | `make flat-timing` | times the top with the six routed slices under their instances, in both modes at the slow and fast corners |
