@@ -26,6 +26,13 @@ if {$stage eq "6_final"} {
     estimate_parasitics -placement
 }
 
+# Write the LEF in the slow session, ahead of the timing view, so that
+# every timing view is newer than the LEF that make builds them with
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $work/$design.lef
+    puts "flow: wrote $work/$design.lef"
+}
+
 # Write this corner's timing view
 set liberty $work/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $liberty
@@ -33,7 +40,7 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $liberty
 # Fill the library's comment with the memories' caveat. Both levels hold
 # the SRAMs, whose kit Liberty is typical only, so every arc through them
 # is an estimate at the slow and fast corners.
-set note "Timing through the SRAMs fakeram_256x64 and fakeram7_256x34 rests on their typical-only Liberty, derated by 10% at every corner; views from $stage."
+set note "Timing through the SRAMs fakeram_256x64 and fakeram7_256x34 rests on their typical-only Liberty, derated by 10% at every corner. Views from $stage."
 set channel [open $liberty]
 set text [read $channel]
 close $channel
@@ -44,9 +51,3 @@ set channel [open $liberty w]
 puts -nonewline $channel $text
 close $channel
 puts "flow: wrote $liberty"
-
-# The slow session also writes the LEF
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $work/$design.lef
-    puts "flow: wrote $work/$design.lef"
-}

@@ -474,8 +474,11 @@ Run 27: hand-off views of both levels
   which named the shape in order to leave it out (``kit_setup.tcl:25 names
   fakeram_256x128``). The script now takes the withdrawn shape from the
   Makefile, and the second attempt copied it again and passed every check
-  of the views in 93 s. A last run from no views at all, the top's abstracts
-  and the hand-off netlists and SDC included, took 2 min 39 s.
+  of the views in 93 s. A run from no views at all, the top's abstracts and
+  the hand-off netlists and SDC included, took 2 min 39 s. The slow session
+  now writes the LEF ahead of its Liberty, so that make finds the views up
+  to date afterwards. That rewrote the slice's LEF, and the top was rebuilt
+  behind it (7 min 13 s with its views) with the same figures.
 
   .. list-table::
      :header-rows: 1
