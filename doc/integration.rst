@@ -25,9 +25,11 @@ Views
 
 ``make views`` builds every view of both levels under ``build/views/LEVEL``,
 where ``LEVEL`` is ``hqs_slice`` or ``hqs_top``, and then reads each of them
-back (``make check-views``, below). A view is rebuilt when the layout that it
-comes from changes. You can build one view alone by naming its file, for
-example ``make build/views/hqs_top/hqs_top_fast.lib``.
+back (``make check-views``, below). The table names the target that writes
+each view's source in the build folder, and the script behind it. A view is
+rebuilt when the layout that it comes from changes. You can build one view
+alone by naming its file, for example
+``make build/views/hqs_top/hqs_top_fast.lib``.
 
 .. list-table::
    :header-rows: 1
@@ -39,45 +41,45 @@ example ``make build/views/hqs_top/hqs_top_fast.lib``.
      - Contents
    * - GDS
      - ``LEVEL.gds``
-     - ``flow/gds.py``
+     - ``make gds``, ``flow/gds.py``
      - the routed level merged with the cell layouts. The top holds the
        slice's layout.
    * - Netlist for timing
      - ``LEVEL.v``
-     - ``flow/final.tcl``
+     - ``make final``, ``flow/final.tcl``
      - the routed netlist without fillers, decaps, taps or supply pins. The
        top instantiates the slices as ``hqs_slice``.
    * - Netlist for LVS
      - ``LEVEL.lvs.v``
-     - ``flow/handoff.tcl``
+     - ``make views``, ``flow/handoff.tcl``
      - every cell of the routed level, with the supply pins ``VDD`` and
        ``VSS``
    * - SPEF
      - ``LEVEL.spef``
-     - ``flow/final.tcl``
+     - ``make final``, ``flow/final.tcl``
      - parasitics of the routed level, for every corner
    * - SDC
      - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - ``flow/handoff.tcl``, from ``constraints/``
+     - ``make views``, ``flow/handoff.tcl`` from ``constraints/``
      - each mode as sign-off times it, written out flat, with the port
        delays referred to a register clock pin at the mean arrival of the
        routed tree
    * - LEF
      - ``LEVEL.lef``
-     - ``flow/abstract.tcl``
+     - ``make abstract`` (slice), ``make views`` (top), ``flow/abstract.tcl``
      - outline, pins, and every layer that the level uses blocked over it
    * - Liberty
      - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - ``flow/abstract.tcl``, one session a corner
+     - as the LEF, one session a corner
      - the level as one cell, timed on its extracted wires without input
        drivers, with the clock pin's insertion delay as clock tree path arcs
    * - Kit set-up
      - ``kit_setup.tcl``
-     - copy of ``flow/kit_setup.tcl``
+     - ``make views``, copy of ``flow/kit_setup.tcl``
      - see *Kit set-up and the withdrawn shape*
    * - Bank map
      - ``bank_map.rst``
-     - copy of ``doc/bank_map.rst``
+     - ``make views``, copy of ``doc/bank_map.rst``
      - the node-state bank map as built
 
 Each corner's Liberty is written in a session of its own. With several
