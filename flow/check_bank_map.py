@@ -65,7 +65,7 @@ def list_tables(text):
     return tables
 
 
-# Instances of a netlist by master, with each instance's pin widths
+# Find a netlist's instances by master, with each instance's pin widths
 def netlist_instances(text, masters):
     found = {}
     pattern = re.compile(r"^\s*(" + "|".join(masters) + r")\s+\\?(\S+)\s*\((.*?)\);", re.M | re.S)
@@ -86,7 +86,7 @@ bank_map = read(arguments.map)
 tables = list_tables(bank_map)
 print(f"check_bank_map: {arguments.map} has {len(tables)} tables")
 
-# Subscribers a slice from the RTL, as the top instantiates the slices
+# Take the subscribers of a slice from the RTL, as the top instantiates the slices
 slice_rtl = read(os.path.join(arguments.rtl, "hqs_slice.sv"))
 top_rtl = read(os.path.join(arguments.rtl, "hqs_top.sv"))
 subscribers = int(re.search(r"parameter\s+int\s+SUBSCRIBERS\s*=\s*(\d+)", slice_rtl).group(1))
@@ -101,8 +101,8 @@ built = re.search(r"built with \*S\* = (\d+)", bank_map)
 if not built or int(built.group(1)) != subscribers:
     fail(f"the map is not for S = {subscribers} (it gives {built.group(1) if built else 'no S'})")
 
-# Macro instances the map names, with the master of each from its table
-# column or from the text beside it
+# Collect the macro instances that the map names, with the master of each
+# from its table column or from the text beside it
 masters_named = {}
 
 
@@ -146,7 +146,7 @@ count = re.search(r"Each slice holds (\d+) macros", bank_map)
 if not count or int(count.group(1)) != len(macros):
     fail(f"the map gives {count.group(1) if count else 'no'} macros a slice and the netlist {len(macros)}")
 
-# Words and width of each macro from its pins in the netlist
+# Take the words and width of each macro from its pins in the netlist
 shape = {}
 for instance, macro in macros.items():
     address = macro["widths"].get("addr_in")
@@ -168,7 +168,7 @@ def shape_of(prefix):
     return shapes.pop()
 
 
-# Node numbering at the slice's S
+# Check the node numbering at the slice's S
 words_state = shape_of("u_node_state.u_low_")[0]
 words_link = shape_of("u_wheel.u_link_")[0]
 words_child = shape_of("u_decision.u_child_")[0]
@@ -191,7 +191,7 @@ for item, value in expected.items():
     else:
         print(f"check_bank_map: {item}: {value}")
 
-# Addresses against the words of each macro
+# Check the addresses against the words of each macro
 if half > min(words_state, words_child):
     fail(f"{half} addresses a node-state bank or child list exceed {min(words_state, words_child)} words")
 if words_link // 2 + half > words_link:
@@ -203,7 +203,7 @@ if not slots or number(slots.group(1)) > slot_macros * words_slot:
 else:
     print(f"check_bank_map: {number(slots.group(1))} slot words in {slot_macros} macros of {words_slot} words")
 
-# Each word's fields against the width of the macros that hold it
+# Check each word's fields against the width of the macros that hold it
 word_macros = {
     "Low word": "u_node_state.u_low_",
     "High word of a subscriber (banks 0 and 1)": "u_node_state.u_high_",
@@ -222,7 +222,7 @@ for table in tables:
     else:
         print(f"check_bank_map: {name} fills bits 0 to {top_bit} of {width}")
 
-# The slices' instances in the top's routed netlist
+# Find the slice instances in the top's routed netlist
 top_netlist = read(os.path.join(arguments.views, "hqs_top", "hqs_top.v"))
 slices = netlist_instances(top_netlist, ["hqs_slice"])
 span = re.search(r"``u_slice_(\d+)`` to ``u_slice_(\d+)``", bank_map)

@@ -1,7 +1,7 @@
 # Timing read-back of the hand-off views
 
-# Run in the timer: HQS_DESIGN level, HQS_READ netlist or liberty,
-# HQS_VIEWS views folder, HQS_WORK scratch folder, HQS_KIT kit lists
+# Usage: HQS_DESIGN=LEVEL HQS_READ=netlist|liberty HQS_VIEWS=FOLDER HQS_WORK=FOLDER
+# HQS_KIT=FOLDER sta -no_init -exit flow/read_timing_views.tcl
 set design $::env(HQS_DESIGN)
 set part $::env(HQS_READ)
 set views $::env(HQS_VIEWS)
@@ -51,7 +51,7 @@ proc worst_path {label args} {
     return $report
 }
 
-# Arrival of a report's path at its end, in ps
+# Return the arrival of a report's path at its end, in ps
 proc arrival {report} {
     if {![regexp -line {^\s*([-0-9.]+)\s+data arrival time} $report -> time]} {
         fail "no arrival in a report"
