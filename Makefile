@@ -32,9 +32,10 @@ abstract: $(SLICE)/hqs_slice.lef
 pictures: runs/hqs_slice_place.png runs/hqs_top_place.png runs/hqs_slice_route.png runs/hqs_top_route.png
 checks: check-withdrawn test-checks check-flow check-route clock-report
 
-# Kit lists
+# Kit lists, without the withdrawn memory
+WITHDRAWN := fakeram_256x128
 $(KIT)/lef.list: flow/kit_setup.tcl
-	tclsh flow/kit_setup.tcl $(KIT)
+	tclsh flow/kit_setup.tcl $(KIT) $(WITHDRAWN)
 
 # Slice
 $(SLICE)/synth.v: $(SLICE_RTL) constraints/hqs_slice.func.sdc tools/synth.tcl $(KIT)/lef.list
@@ -144,15 +145,80 @@ check-flow: $(SLICE)/3_place.odb $(TOP)/3_place.odb
 check-route: $(SLICE)/6_final.odb $(TOP)/6_final.odb
 	tclsh flow/check_route.tcl $(BUILD) hqs_slice hqs_top
 
-# Hand-off views of both levels: GDS, netlist, parasitics and constraints,
-# and the slice's LEF and timing views for each corner
-.PHONY: views
-views: gds $(SLICE)/hqs_slice.lef
-	@mkdir -p $(BUILD)/views/hqs_slice $(BUILD)/views/hqs_top
-	cp $(SLICE)/6_final.gds $(SLICE)/6_final.v $(SLICE)/6_final.spef $(SLICE)/6_final.sdc $(SLICE)/hqs_slice.lef \
-	   $(SLICE)/hqs_slice_slow.lib $(SLICE)/hqs_slice_typical.lib $(SLICE)/hqs_slice_fast.lib $(BUILD)/views/hqs_slice/
-	cp $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/6_final.sdc $(BUILD)/views/hqs_top/
-	@ls -l $(BUILD)/views/hqs_slice $(BUILD)/views/hqs_top
+# Hand-off views of both levels in $(VIEWS)/LEVEL: GDS, netlist for timing
+# and for LVS, SPEF, the SDC of each mode, LEF, Liberty at each corner, the
+# kit set-up script and the bank map
+VIEWS   := $(BUILD)/views
+CORNERS := slow typical fast
+STA     ?= sta
+PYTHON_EXE ?= python3
+level_views = $(addprefix $(VIEWS)/$(1)/,$(1).gds $(1).v $(1).lvs.v $(1).spef $(1).func.sdc $(1).shift.sdc \
+              $(1).lef $(foreach corner,$(CORNERS),$(1)_$(corner).lib) kit_setup.tcl bank_map.rst)
+VIEW_FILES := $(call level_views,hqs_slice) $(call level_views,hqs_top)
+
+.PHONY: views check-views test-bank-map
+views: $(VIEW_FILES) check-views
+	@ls -l $(VIEWS)/hqs_slice $(VIEWS)/hqs_top
+
+# The top's LEF and timing views, one corner a session
+$(TOP)/hqs_top.lef: $(TOP)/6_final.odb $(SLICE)/hqs_slice.lef flow/abstract.tcl constraints/hqs_top.func.sdc
+	@start=$(now); \
+	$(call lay_out,hqs_top,flow/abstract.tcl,abstract_slow,HQS_CORNER=slow) && \
+	$(call lay_out,hqs_top,flow/abstract.tcl,abstract_fast,HQS_CORNER=fast) && \
+	$(call lay_out,hqs_top,flow/abstract.tcl,abstract_typical,HQS_CORNER=typical) && \
+	echo "abstract hqs_top $$(( $(now) - start )) s" >> $(BUILD)/times.txt
+
+$(SLICE)/hqs_slice_%.lib: $(SLICE)/hqs_slice.lef ;
+$(TOP)/hqs_top_%.lib: $(TOP)/hqs_top.lef ;
+
+# Each level's LVS netlist and the SDC of each mode as the flow reads them,
+# and the build file that each view is copied from
+define handoff_rules
+$(BUILD)/$(1)/$(1).lvs.v: $(BUILD)/$(1)/6_final.odb flow/handoff.tcl
+	$$(call lay_out,$(1),flow/handoff.tcl,handoff_netlist)
+
+$(BUILD)/$(1)/$(1).%.sdc: $(BUILD)/$(1)/6_final.odb constraints/$(1).%.sdc flow/handoff.tcl
+	$$(call lay_out,$(1),flow/handoff.tcl,handoff_$$*,HQS_MODE=$$*)
+
+$(BUILD)/$(1)/6_final.spef: $(BUILD)/$(1)/6_final.odb
+
+$(VIEWS)/$(1)/$(1).gds: $(BUILD)/$(1)/6_final.gds
+$(VIEWS)/$(1)/$(1).v: $(BUILD)/$(1)/6_final.v
+$(VIEWS)/$(1)/$(1).spef: $(BUILD)/$(1)/6_final.spef
+$(addprefix $(VIEWS)/$(1)/,$(1).lvs.v $(1).func.sdc $(1).shift.sdc $(1).lef $(foreach corner,$(CORNERS),$(1)_$(corner).lib)): \
+$(VIEWS)/$(1)/%: $(BUILD)/$(1)/%
+$(VIEWS)/$(1)/kit_setup.tcl: flow/kit_setup.tcl
+$(VIEWS)/$(1)/bank_map.rst: doc/bank_map.rst
+endef
+$(foreach level,hqs_slice hqs_top,$(eval $(call handoff_rules,$(level))))
+
+$(VIEW_FILES):
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Read every view back, search them for the withdrawn memory, and hold the
+# bank map to the routed netlists
+check-views: $(VIEW_FILES) $(KIT)/lef.list test-bank-map
+	tclsh flow/check_withdrawn.tcl $(KIT) $(sort $(VIEW_FILES) $(wildcard $(VIEWS)/*/*))
+	@for level in hqs_slice hqs_top; do for part in netlist liberty; do \
+	  $(call read_timing,$$level,$$part,$(VIEWS),$(BUILD)/check_views) || exit 1; done; done
+	$(PYTHON_EXE) flow/read_layout_views.py $(VIEWS) hqs_slice hqs_top
+	python3 flow/check_bank_map.py --map doc/bank_map.rst --views $(VIEWS) --rtl rtl
+
+# The bank map check must fail on a map that names one wrong instance
+test-bank-map: $(VIEWS)/hqs_slice/hqs_slice.v $(VIEWS)/hqs_top/hqs_top.v
+	@echo "test-bank-map: the bank map check must fail on tests/cases/bank_map_wrong_instance.rst"
+	@! python3 flow/check_bank_map.py --map tests/cases/bank_map_wrong_instance.rst --views $(VIEWS) --rtl rtl \
+	  > $(BUILD)/bank_map_bad.log 2>&1
+	@grep "u_wheel.u_link_6.u_macro" $(BUILD)/bank_map_bad.log
+	@echo "test-bank-map: failed as it must"
+
+# read_timing LEVEL PART VIEWS WORK: the timer reads a level's netlist with
+# its SDC and SPEF, or its Liberty at each corner, and reports a path
+define read_timing
+	HQS_DESIGN=$(1) HQS_READ=$(2) HQS_VIEWS=$(3) HQS_WORK=$(4) HQS_KIT=$(KIT) \
+	$(STA) -no_init -exit flow/read_timing_views.tcl
+endef
 
 # Clock insertion delay and skew of both routed levels at both corners,
 # each corner in a session of its own; the top's report runs through the
@@ -177,7 +243,7 @@ flat-timing: $(SLICE)/6_final.odb $(TOP)/6_final.odb
 
 # No build may name the withdrawn memory
 check-withdrawn: $(KIT)/lef.list
-	tclsh flow/check_withdrawn.tcl $(KIT) $(wildcard $(SLICE)/*.v $(SLICE)/*.def $(TOP)/*.v $(TOP)/*.def)
+	tclsh flow/check_withdrawn.tcl $(KIT) $(wildcard $(SLICE)/*.v $(SLICE)/*.def $(TOP)/*.v $(TOP)/*.def $(BUILD)/views/*/*)
 
 # Each check must fail on a bad input
 test-checks: $(KIT)/lef.list
@@ -189,6 +255,10 @@ test-checks: $(KIT)/lef.list
 	@! tclsh flow/check_route.tcl $(BUILD) tests/cases/route_bad
 	@echo "test-checks: the flat timing check must fail on tests/cases/flat_bad"
 	@! tclsh flow/check_flat.tcl tests/cases/flat_bad
+	@echo "test-checks: the timing read-back must fail on the cut Liberty of tests/cases/views_bad"
+	@! $(call read_timing,hqs_slice,liberty,tests/cases/views_bad,$(BUILD)/check_views_bad)
+	@echo "test-checks: the layout read-back must fail on the cut LEF and missing GDS of tests/cases/views_bad"
+	@! $(PYTHON_EXE) flow/read_layout_views.py tests/cases/views_bad hqs_slice
 	@echo "test-checks: every check failed as it must"
 
 # Equivalence of each level's last netlist with the RTL, scan held off

@@ -776,7 +776,7 @@ eligibility unit's masks of the first search stage, and the rebuilt timing
 wheel with its 32-entry intake buffer about 8,000 more and 1,845 registers.
 The frozen RTL gives 70,627 cells and 24,048 um2 at synthesis (58,480 and
 22,351 um2 on the RTL of run 15), and 61.3% utilization at placement in
-the derived outline (run 27).
+the derived outline (run 28).
 
 ``SUBSCRIBERS`` sets the capacity of a slice, not its decision rate.
 Sessions are twice ``SUBSCRIBERS`` and node-state words three times. The
@@ -957,7 +957,7 @@ The project's checks cover what the sign-off command does not measure.
        keep-outs, memory columns and orientation, pin sides and layers,
        channels, chains traced pin to pin, full scan, routing layers, Vt mix)
      - in place, run after placement and in CI, seen to fail on a bad
-       floorplan (``tests/cases/``). Both levels pass (run 27).
+       floorplan (``tests/cases/``). Both levels pass (run 28).
    * - no build names the withdrawn memory shape
      - in place, seen to fail on a netlist that names it (``tests/cases/``)
    * - router violations, unrouted nets, and setup and hold slack of each
@@ -1000,7 +1000,7 @@ of 20 in control logic against 14. The top's whole runs (runs 23, 24 and 26) are
 in the run records. All twelve bench runs pass on the RTL and on the
 synthesis and routed netlists, and coverage is 96.60% of lines and 94.96%
 of branches in the slice. The slice's utilization is 61.3% at placement
-in the outline of run 27.
+in the outline of run 28.
 
 Not yet done: a run that covers the timestamp's wrap (a refresh slot every
 65,536 cycles). The sustained workload gives 2.000 cycles a decision on the

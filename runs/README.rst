@@ -275,8 +275,18 @@ named as such, and their excerpts are in ``signoff_excerpts.rst``.
      - 23,514 at synthesis, 39,862 placed with fill
      - n/a
      - n/a
-
    * - 27
+     - both levels, hand-off views
+     - as run 21, grid of commit b1e4d1e
+     - ``make THREADS=4 gds`` from an empty build folder, then ``make THREADS=4 views``: every view built and read back
+     - slice +15.42, top +9.85 (flow); read back +16.51 and +15.52
+     - 0
+     - slice +6.05, top +9.48
+     - as runs 21 and 26
+     - as run 21
+     - as run 21
+
+   * - 28
      - both levels, flat
      - frozen RTL, outline of 216.76 x 197.37 um (slice) and 1,354.81 x 225.72 um (top)
      - ``make THREADS=8 flow`` to GDS and views, flat timing; router violations 0 at both levels
@@ -466,13 +476,69 @@ Run 26: M9 as dense as M8
   of 20 in control logic), and so is the levels check, because the slice's
   own run is open on its mutants.
 
-Run 27: the outline at 63% utilization
+Run 27: hand-off views of both levels
+  An empty build folder went to GDS with ``make THREADS=4 gds`` in 539 s of
+  step time and gave exactly the figures of runs 21 and 26: the slice at
+  +15.42 ps and +6.05 ps hold with no ECO, the top at +9.85 ps and +9.48 ps.
+  ``make THREADS=4 views`` then built the views of both levels in 31 s, and
+  failed the withdrawn-memory check on the copies of the kit set-up script,
+  which named the shape in order to leave it out (``kit_setup.tcl:25 names
+  fakeram_256x128``). The script now takes the withdrawn shape from the
+  Makefile, and the second attempt copied it again and passed every check
+  of the views in 93 s. A run from no views at all, the top's abstracts and
+  the hand-off netlists and SDC included, took 2 min 39 s. The slow session
+  now writes the LEF ahead of its Liberty, so that make finds the views up
+  to date afterwards. That rewrote the slice's LEF, and the top was rebuilt
+  behind it (7 min 13 s with its views) with the same figures.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - View
+       - ``hqs_slice``, bytes
+       - ``hqs_top``, bytes
+     * - GDS
+       - 125,142,690
+       - 194,693,930
+     * - netlist for timing, for LVS
+       - 10,494,322 and 16,377,591
+       - 4,590,486 and 12,599,824
+     * - SPEF
+       - 124,626,612
+       - 91,059,642
+     * - SDC, ``func`` and ``shift``
+       - 86,226 and 86,416
+       - 289,946 and 273,885
+     * - LEF
+       - 41,081
+       - 112,028
+     * - Liberty, slow, typical and fast
+       - 522,059, 515,645 and 529,824
+       - 1,498,214, 1,491,805 and 1,496,249
+
+  The timer linked each netlist with its own SDC and SPEF at the slow corner
+  and read +16.51 ps of setup slack in the slice and +15.52 ps in the top,
+  against +15.42 ps and +9.85 ps from the flow's own timing and +13.26 ps
+  from sign-off's for the top (run 26). Under a wrapper with zero port
+  delays, the Liberty views put the latest output at 174.02, 236.46 and
+  416.24 ps (slice) and 680.03, 1,035.42 and 1,715.99 ps (top) at the fast,
+  typical and slow corners. KLayout read the same outlines from the LEF and
+  the GDS, 196.02 x 177.12 um and 1,230.39 x 205.47 um. None of the 24 views
+  and 7 kit lists names the withdrawn shape, and the bank map matched the
+  24 macros of the slice's netlist and the six slices of the top's. Every
+  bad input failed as it must. The clock report of the same layout
+  (``make clock-report``) gave a mean register insertion delay of 759.0 ps
+  (slow) and 492.6 ps (fast) at the top and 212.7 ps and 127.6 ps in the
+  slice. The LVS netlist has not been through LVS, and sign-off does not
+  read the SDC views.
+
+Run 28: the outline at 63% utilization
   The first outline (196.02 x 177.12 um a slice) held the plan's estimate of
   48,000 cells, and the frozen RTL placed in it at 75.7%. The outline is now
   derived from the frozen RTL's 12,494 um2 of cells and 13,909 um2 of
   memories at 63%, with the block at 6:1 (specification, section
   *Floorplan*): a slice core of 214.60 x 195.21 um and a block of
-  1,354.81 x 225.72 um. The memory columns and their order are kept; the
+  1,354.81 x 225.72 um. The memory columns and their order are kept. The
   logic's channel between the inner columns grows from 57.5 to 78.3 um and
   the band above them from 46.8 to 64.9 um. Pins, grids, taps, pin-register
   regions and scan groups are found by query and follow the outline, and
@@ -483,27 +549,27 @@ Run 27: the outline at 63% utilization
 
      * - Figure
        - Run 21
-       - Run 27
+       - Run 28
      * - slice utilization, placed (floorplan check)
        - 75.7%
        - 61.3%
      * - slice setup / hold after routing, ps
        - +15.42 / +6.05
        - +22.81 / +5.44
-     * - slice clock insertion, mean of the registers, SS
-       - 212 (run 22)
+     * - slice clock insertion, mean of the registers, SS, ps
+       - 212.7 (run 27)
        - 269.0
      * - top setup / hold after routing, ps
        - +9.43 / +8.43
        - +7.28 / +7.61
-     * - top clock insertion, mean of the registers, SS
-       - about 730
+     * - top clock insertion, mean of the registers, SS, ps
+       - 759.0 (run 27)
        - 808.9
      * - flat timing setup / hold, ps
        - +15.42 / +6.05
        - +8.09 / +5.44
 
   The slice's utilization check now passes and its row left the pending
-  list. The top's clock tree is 79 ps deeper on the wider die, and the flat
+  list. The top's clock tree is 50 ps deeper on the wider die, and the flat
   setup margin fell to +8.09 ps.
 
