@@ -918,7 +918,9 @@ sign-off build and seed 1.
      - pass
      - ``one_bank_cycles_per_decision`` 2.000
    * - ``weights``
-     - excess weights 2:1 between groups and 3:1 within them, class weights
+     - excess weights 2:1 between groups and 3:1 within them, class weights,
+       and over all sixteen groups of every port with the records of port 0
+       sent 13,066 cycles before the ports are enabled
      - pass
      - subscriber shares 0.495, 0.168, 0.168 and 0.170 against 0.500, 0.167,
        0.167 and 0.167, session 2 0.731 of its subscriber, class 2 drawn
@@ -1003,9 +1005,4 @@ of branches in the slice. The slice's utilization is 78% routed, above the
 
 Not yet done: a run that covers the timestamp's wrap (a refresh slot every
 65,536 cycles). The sustained workload gives 2.000 cycles a decision on the
-seed that sign-off runs, and 2.004 on 9 of 40 other seeds. The model's
-starvation check counts a session's wait from the arrival of its record,
-even while its port is disabled, so a run that sends records well before it
-enables the ports fails it although every session is served within the
-bound once the port is enabled. No run of the bench enables its ports that
-late, and the check is to count from the later of the two.
+seed that sign-off runs, and 2.004 on 9 of 40 other seeds.

@@ -850,7 +850,9 @@ package hqs_model_pkg;
       pm.class_commands[key]++;
     endfunction
 
-    // Backlogged classes older than the bound, among enabled sessions
+    // Backlogged classes older than the bound, among enabled sessions. A
+    // class waits from its record or from the enable of its port, whichever
+    // is later, because a disabled port takes no request.
     function int starved(longint now, longint bound);
       int count;
       count = 0;
@@ -860,7 +862,10 @@ package hqs_model_pkg;
         end
         foreach (ports[p].active[k]) begin
           int session;
-          if (now - ports[p].since[k] <= bound) begin
+          longint waited;
+          waited = now - (ports[p].since[k] > ports[p].enable_changed_at ? ports[p].since[k]
+                                                                         : ports[p].enable_changed_at);
+          if (waited <= bound) begin
             continue;
           end
           session = k / CLASSES;
@@ -868,8 +873,8 @@ package hqs_model_pkg;
               && ports[p].class_weight(session, k % CLASSES) > 0) begin
             count++;
             if (count <= 4) begin
-              fail(now, $sformatf("port %0d session %0d class %0d backlogged for %0d cycles", p,
-                                  session, k % CLASSES, now - ports[p].since[k]));
+              fail(now, $sformatf("port %0d session %0d class %0d waited %0d cycles (backlogged for %0d)", p,
+                                  session, k % CLASSES, waited, now - ports[p].since[k]));
             end
           end
         end

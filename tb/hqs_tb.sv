@@ -1795,6 +1795,7 @@ module hqs_tb;
     real expected;
     real margin;
     string listing;
+    longint loaded_at;
     excess_only = profile_word(0, FAST_RATE, 0, 1023);
     for (int p = 0; p < PORTS; p++) begin
       set_profile(p, 1, excess_only);
@@ -1807,8 +1808,10 @@ module hqs_tb;
     end
 
     // Backlog each session by its share of the window and a quarter more.
-    // The ports' records are spread 100 cycles apart, because 128 sessions
-    // reported at once on every port left four sessions of slice 0 unserved.
+    // Each port's records follow its own child words, so port 0's records
+    // come thousands of cycles before the ports are enabled, and the model
+    // must count their waits from the enable.
+    loaded_at = cycle;
     for (int p = 0; p < PORTS; p++) begin
       for (int g = 0; g < GROUPS; g++) begin
         for (int i = 0; i < 4; i++) begin
@@ -1823,9 +1826,9 @@ module hqs_tb;
           end
         end
       end
-      wait_cycles(100);
     end
     set_port_enable(6'h3f);
+    note($sformatf("ports enabled %0d cycles after the first record", cycle - loaded_at));
     for (int p = 0; p < PORTS; p++) begin
       wait_commands(p, 40, 3000);
       sb.ports[p].clear_statistics(cycle);

@@ -73,10 +73,6 @@ Known weaknesses that no check fails:
 - `test=workload` gives 2.000 on the seed that sign-off runs, but 2.004 on
   9 of seeds 1 to 40, where near the end of the window one slice runs out of
   backlogged sessions.
-- The model's starvation check counts a session's wait from the arrival of
-  its record even while its port is disabled, so a run that sends records
-  long before it enables the ports fails it falsely. No run of the bench
-  does so.
 - No run covers the timestamp's wrap (a refresh slot every 65,536 cycles).
 - The top's clock tree is about 730 ps deep at the slow corner, so paths
   that cross the die carry about 75 ps of OCV.
