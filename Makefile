@@ -257,6 +257,26 @@ define reset_check
 	  [ $$status -eq 0 ] && grep -q "^RESET CHECK PASS" $(2)/reset_check.log )
 endef
 
+# Runs of the block's testbench outside the sign-off command's list, which
+# holds twelve runs that gate-level simulation and mutants repeat many times
+BENCH_SOURCES := model/hqs_model.sv tb/hqs_tb_agents.sv tb/hqs_tb.sv
+.PHONY: workload-seeds
+
+# Sustained workload on each seed of SEEDS, outside CI
+SEEDS ?= $(shell seq 1 40)
+workload-seeds:
+	@mkdir -p $(BUILD)/workload_seeds; failed=0; \
+	for seed in $(SEEDS); do \
+	  log=$(BUILD)/workload_seeds/seed_$$seed.log; \
+	  timeout 600 $(call simulate_rtl,hqs_tb) $(RTL) $(wildcard tb/macros/*.sv) $(BENCH_SOURCES) \
+	    +test=workload +seed=$$seed > $$log 2>&1; \
+	  window=$$(grep -h 'window ends after' $$log | sed 's/.*window ends after \([0-9]*\) cycles.*/\1/'); \
+	  echo "seed $$seed: $$(grep -h '^FIGURE' $$log | cut -d' ' -f3) cycles per decision over" \
+	    "$${window:-1000} cycles, $$(tail -1 $$log)"; \
+	  [ "$$(tail -1 $$log)" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	done; \
+	echo "workload-seeds: $$failed of $(words $(SEEDS)) seeds failed"; [ $$failed -eq 0 ]
+
 # Scan shift of a level's netlist through every chain; SCAN_SLICE_NETLIST is
 # also the slice of the top
 SCAN_SLICE_NETLIST ?= $(SLICE)/6_final.v

@@ -873,7 +873,8 @@ sign-off build and seed 1.
      - sustained traffic on all six ports, 22 backlogged classes a port,
        each command against the model
      - pass
-     - ``slice_cycles_per_decision`` 2.000 against 2.0, all six slices
+     - ``slice_cycles_per_decision`` 2.000 against 2.0, all six slices,
+       over a window of 980 cycles
    * - ``burst``
      - the parked nodes of slice 0 (16 subscribers and 32 sessions) due in
        one fine wheel slot, traffic on one subscriber bank
@@ -932,6 +933,18 @@ sign-off build and seed 1.
 
 Every run passes. The findings of the design review and the runs that
 cover them are listed in *Hearst-HQS design review*.
+
+The ``workload`` figure is the worst port's cycles per command at the
+boundary over a window that opens once every port has issued 60 commands.
+The window closes after 1,000 cycles, or earlier at the first even cycle
+count at which the queue manager holds packets for a port in fewer than 16
+classes. Such a class is queued, in flight or backlogged in the slice. The
+run loads 30 packets in each of 20 classes and 6 in each of 4 a port, drawn
+4:3:2:1, so the queues run down in the last 10 to 60 cycles of the 1,000.
+Below about 15 queued classes the record loop (*Decisions*) can leave the
+slice a request with no session to search, and the cycles after that
+measure the traffic, not the slice. A window shorter than 500 cycles fails
+the run.
 
 The twelve runs were also made in the four-state simulator from an unknown
 start, with no unknown control output after reset. The RTL as the synthesis
@@ -1004,5 +1017,16 @@ of branches in the slice. The slice's utilization is 78% routed, above the
 63% target.
 
 Not yet done: a run that covers the timestamp's wrap (a refresh slot every
-65,536 cycles). The sustained workload gives 2.000 cycles a decision on the
-seed that sign-off runs, and 2.004 on 9 of 40 other seeds.
+65,536 cycles).
+
+Over its window (*Verification*) the sustained workload gives 2.000 cycles
+a decision on seeds 1 to 40 in the sign-off build. Over the whole 1,000
+cycles it gave 2.004 on 9 of them, because near the end a slice found no
+session to search once its port's queues held fewer than 16 classes. Inside
+the window it still gives 2.004 on seeds 67 and 99 of 1 to 100 in the
+sign-off build and on seed 29 of 1 to 100 in the four-state simulator.
+There a decision in the committed pass takes a session whose two classes
+the two decisions ahead of it draw, and issues no command, while the other
+session of its subscriber holds four classes open to the excess pass. This
+miss is the design's and is open. The run record *Workload rate over
+seeds* gives the sweep.

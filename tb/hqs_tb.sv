@@ -796,6 +796,72 @@ module hqs_tb;
     end
   endtask
 
+  // Classes of a port with packets at the queue manager, in its queues,
+  // in flight or backlogged in the slice
+  function automatic int queued_classes(int port);
+    int count;
+    count = 0;
+    for (int k = port * SESSIONS * CLASSES; k < (port + 1) * SESSIONS * CLASSES; k++) begin
+      if (qm.size(k) > 0) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Cycles per decision of the worst port over at most length cycles,
+  // ending early once a port holds fewer than the given number of queued
+  // classes. With fewer, the record loop can leave the slice no class to
+  // draw, so such cycles measure the traffic and not the slice. The window
+  // grows two cycles at a time, one decision period.
+  task automatic measure_busy_rate(bit [5:0] ports, int length, int classes, output real worst, output int worst_port);
+    longint earlier [PORTS];
+    longint start;
+    int fewest;
+    int short_port;
+    real rate;
+    worst = 0.0;
+    worst_port = -1;
+    for (int p = 0; p < PORTS; p++) begin
+      earlier[p] = port_commands(p);
+    end
+    start = cycle;
+    short_port = -1;
+    while (cycle - start < length && short_port < 0) begin
+      wait_cycles(2);
+      for (int p = 0; p < PORTS; p++) begin
+        if (ports[p] && short_port < 0 && queued_classes(p) < classes) begin
+          short_port = p;
+          fewest = queued_classes(p);
+        end
+      end
+    end
+    if (short_port >= 0) begin
+      note($sformatf("window ends after %0d cycles: port %0d holds %0d queued classes, fewer than %0d",
+                     cycle - start, short_port, fewest, classes));
+    end
+    if (2 * (cycle - start) < length) begin
+      sb.fail(cycle, $sformatf("rate window of %0d cycles, under half of %0d", cycle - start, length));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (!ports[p]) begin
+        continue;
+      end
+      if (port_commands(p) == earlier[p]) begin
+        rate = 1.0e9;
+      end
+      else begin
+        rate = real'(cycle - start) / real'(port_commands(p) - earlier[p]);
+      end
+      note($sformatf("port %0d: %0d decisions in %0d cycles, %.3f cycles per decision", p,
+                     port_commands(p) - earlier[p], cycle - start, rate));
+      if (rate > worst) begin
+        worst = rate;
+        worst_port = p;
+      end
+    end
+  endtask
+
   // Runs
 
   // Sustained workload on every port: the decision rate figure
@@ -827,7 +893,7 @@ module hqs_tb;
       wait_commands(p, 60, 2000);
     end
     note("steady state reached");
-    measure_rate(6'h3f, 1000, worst, worst_port);
+    measure_busy_rate(6'h3f, 1000, 16, worst, worst_port);
     $display("FIGURE slice_cycles_per_decision %.3f", worst);
     if (worst > 2.0) begin
       sb.fail(cycle, $sformatf("slice %0d takes %.3f cycles per decision, above 2.0", worst_port, worst));

@@ -70,9 +70,11 @@ Open, each listed in `signoff/pending` with its figure:
 
 Known weaknesses that no check fails:
 
-- `test=workload` gives 2.000 on the seed that sign-off runs, but 2.004 on
-  9 of seeds 1 to 40, where near the end of the window one slice runs out of
-  backlogged sessions.
+- `test=workload` gives 2.000 on seeds 1 to 40 of the sign-off build, but
+  2.004 on seeds 67 and 99 (and on seed 29 of `make workload-seeds`), where
+  a committed decision takes a session whose classes the two decisions ahead
+  draw while its sibling session waits for the excess pass
+  (`runs/workload_seeds.rst`).
 - No run covers the timestamp's wrap (a refresh slot every 65,536 cycles).
 - The top's clock tree is about 730 ps deep at the slow corner, so paths
   that cross the die carry about 75 ps of OCV.
@@ -99,6 +101,7 @@ without the withdrawn `fakeram_256x128`.
 | `make clock-report` | insertion delay and skew at each level and across the hierarchy |
 | `make check-route` | holds router violations, unrouted nets and routed slack to the open items in `signoff/pending` |
 | `make coverage` | sign-off's coverage check of all testbench runs at both levels |
+| `make workload-seeds` | the sustained workload on each seed of `SEEDS` (1 to 40 by default) in the simulator, one line a seed; not part of CI |
 | `make reset-check` | runs the top's RTL in four states from an unknown start through both resets and fails on an unknown or wrong control output |
 | `make scan-sim-slice`, `make scan-sim-top` | shifts a random pattern through every scan chain of a level's netlist (`SCAN_SLICE_NETLIST`, `SCAN_TOP_NETLIST`, routed by default) and compares each chain's length and inversion with the netlist |
 | `.ci/run` | everything that CI runs |
