@@ -224,7 +224,7 @@ signoff: flow flat-timing scan-sim-slice scan-sim-top reset-check
 # Test command: the sign-off lock, the design and testbench checks of both
 # levels, and the project's own checks on bad inputs
 .PHONY: test lock function function-top function-slice
-test: lock function test-checks reset-check test-reset-check
+test: lock function test-checks reset-check test-reset-check refresh-run test-refresh-run
 
 lock:
 	signoff lock
@@ -260,7 +260,20 @@ endef
 # Runs of the block's testbench outside the sign-off command's list, which
 # holds twelve runs that gate-level simulation and mutants repeat many times
 BENCH_SOURCES := model/hqs_model.sv tb/hqs_tb_agents.sv tb/hqs_tb.sv
-.PHONY: workload-seeds
+.PHONY: refresh-run test-refresh-run workload-seeds
+
+# Two refresh slots with nodes parked and idle across them, 141,000 cycles
+refresh-run:
+	@$(call bench_run,$(RTL),+test=refresh,$(BUILD)/refresh_run)
+
+# The refresh run must fail on a slice whose refresh slot never comes
+test-refresh-run:
+	@echo "test-refresh-run: the refresh run must fail on a slice without refresh slots"
+	@mkdir -p $(BUILD)/refresh_bad
+	@sed -f tests/cases/hqs_decision_no_refresh.sed rtl/hqs_decision.sv > $(BUILD)/refresh_bad/hqs_decision.sv
+	@! cmp -s rtl/hqs_decision.sv $(BUILD)/refresh_bad/hqs_decision.sv
+	@! $(call bench_run,$(filter-out rtl/hqs_decision.sv,$(RTL)) $(BUILD)/refresh_bad/hqs_decision.sv,+test=refresh,$(BUILD)/refresh_bad)
+	@echo "test-refresh-run: failed as it must"
 
 # Sustained workload on each seed of SEEDS, outside CI
 SEEDS ?= $(shell seq 1 40)
@@ -276,6 +289,14 @@ workload-seeds:
 	  [ "$$(tail -1 $$log)" = "BENCH PASS" ] || failed=$$((failed + 1)); \
 	done; \
 	echo "workload-seeds: $$failed of $(words $(SEEDS)) seeds failed"; [ $$failed -eq 0 ]
+
+# bench_run SOURCES PLUSARGS FOLDER
+define bench_run
+	( mkdir -p $(3); \
+	  timeout 900 $(call simulate_rtl,hqs_tb) $(1) $(wildcard tb/macros/*.sv) $(BENCH_SOURCES) $(2) \
+	  > $(3)/bench.log 2>&1; status=$$?; grep -v "MAC [0-9]: largest" $(3)/bench.log | tail -40; \
+	  [ $$status -eq 0 ] && [ "$$(tail -1 $(3)/bench.log)" = "BENCH PASS" ] )
+endef
 
 # Scan shift of a level's netlist through every chain; SCAN_SLICE_NETLIST is
 # also the slice of the top

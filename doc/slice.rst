@@ -220,7 +220,9 @@ after its peak bucket had refilled, on waits of 1,766 and 2,355 cycles.
 Timestamp wrap is handled by refresh slots instead of per-node ages. Every
 65,536 cycles the slice takes one decision slot (``req_ready`` is low until it
 has it) that reads one session and its subscriber, refills them and writes
-them back without a command. The 256 sessions take turns, so every node is
+them back without a command. The 256 sessions take turns, slot *k* after a
+core reset taking session *k* mod 256 and its subscriber, because the
+session counter steps as the slot is taken. Every node is therefore
 restamped at least once in 2^24 cycles (2^20 ticks). A refill of that length
 is always credited, because a rate of one unit gains 256 bytes in 2^20
 ticks. No timestamp is therefore older than 2^21 ticks, and the 24-bit
@@ -1104,8 +1106,9 @@ missed as often, and the old RTL also charged closed groups a fourth time.
 
 The reset check (no unknown control output from the first cycle after reset,
 through the sweep), the latency case and the one-bank case also ran in the
-four-state simulator. Not yet run: a node idle across the timestamp wrap
-(more than 134 million cycles) and any gate-level or placed timing run. A trial synthesis at the
+four-state simulator. The ``refresh`` run keeps nodes parked and idle
+across the first two refresh slots. Not yet run: a node idle across the
+timestamp wrap itself (more than 134 million cycles) and any gate-level or placed timing run. A trial synthesis at the
 slow corner with the typical-only memory views (an estimate, units kept
 apart) gave 64,083 cells, 11,362 of them registers, at ``SUBSCRIBERS`` = 128
 and 105,312 cells, 18,266 of them registers, at 512, and missed the 870 ps

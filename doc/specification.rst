@@ -279,9 +279,10 @@ Timestamp and wrap
    is ever older than 2^23 ticks, and the modular difference is exact. The
    refresh costs one decision slot in 65,536 cycles, and it needs neither a
    per-node age nor a rule linking a profile's burst to its rate. *Port slice
-   micro-architecture*, *Refill and charge*, gives the details. No run of
-   the testbench covers a wrap, which takes 2^24 ticks (more than 268
-   million cycles).
+   micro-architecture*, *Refill and charge*, gives the details. The
+   ``refresh`` run of the testbench covers the first two refresh slots. No
+   run covers a wrap itself, which takes 2^24 ticks (more than 268 million
+   cycles).
 
 Memories
 --------
@@ -946,6 +947,22 @@ slice a request with no session to search, and the cycles after that
 measure the traffic, not the slice. A window shorter than 500 cycles fails
 the run.
 
+A thirteenth run, ``refresh``, stands outside the sign-off command's list,
+which holds twelve runs at most, and the test command runs it in the
+four-state simulator (``make refresh-run``). It covers the first two
+refresh slots of slices 0 and 1, 140,816 cycles, and takes 5.5 s there with
+its build, or 7.8 s built from Verilator as the sign-off command builds its
+runs. Port 0 parks sessions 0 and 1 in the medium
+wheel across slot 1 and session 2 across slot 2. Port 1 holds subscribers
+0 and 1, 10,000 bytes in debt, and their four sessions, 20,000 bytes in
+debt, idle across both slots. After each slot the run reads back the words
+of these nodes. A node whose turn it is must carry the slot's tick and
+have gained its rate over the ticks since its earlier stamp, to within a
+byte, and every other node must be unchanged. Each parked and idle session
+must then be served within its wake bound, and every command is checked
+against the model. The run fails on a slice whose refresh slot never comes
+(``make test-refresh-run``).
+
 The twelve runs were also made in the four-state simulator from an unknown
 start, with no unknown control output after reset. The RTL as the synthesis
 reader reads it, which the sign-off mutant check simulates, gives the same
@@ -1016,8 +1033,8 @@ synthesis and routed netlists, and coverage is 96.60% of lines and 94.96%
 of branches in the slice. The slice's utilization is 78% routed, above the
 63% target.
 
-Not yet done: a run that covers the timestamp's wrap (a refresh slot every
-65,536 cycles).
+Not yet done: a run across the timestamp's wrap itself (2^28 cycles). The
+``refresh`` run covers two refresh slots.
 
 Over its window (*Verification*) the sustained workload gives 2.000 cycles
 a decision on seeds 1 to 40 in the sign-off build. Over the whole 1,000

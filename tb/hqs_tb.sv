@@ -2080,6 +2080,215 @@ module hqs_tb;
     finish_test(6'h3f, 4000);
   endtask
 
+  // Refresh slots across two turns of the 65,536-cycle timer. Slot k of a
+  // slice refreshes session k and its subscriber k / 2 at tick 4,096 k.
+  // Port 0 parks sessions 0 and 1 in the medium wheel across slot 1 and
+  // session 2 across slot 2. Port 1 holds subscribers 0 and 1 and their
+  // sessions idle and in debt across both, and backlogs them only after.
+  localparam int REFRESH_CYCLES = 65536;
+  localparam int REFRESH_TICKS = REFRESH_CYCLES / TICK_CYCLES;
+
+  task automatic read_node(int port, int node, output bit [63:0] word);
+    bit [31:0] data;
+    axi_read(slice_address(port, 'h4000 + 2 * node), data);
+    word[31:0] = data;
+    axi_read(slice_address(port, 'h4000 + 2 * node + 1), data);
+    word[63:32] = data;
+  endtask
+
+  function automatic longint bucket_after(longint tokens, longint rate, longint ticks, longint burst);
+    longint level;
+    level = tokens + (rate * ticks) / 4096;
+    return level > 64 * burst ? 64 * burst : level;
+  endfunction
+
+  // Check a node's word across a slot: a refreshed node carries the slot's
+  // tick and has gained its rate over the ticks since its earlier stamp, and
+  // any other node is unchanged
+  task automatic check_refresh(int port, int node, bit [63:0] earlier, int slot, bit refreshed, bit [63:0] profile);
+    bit [63:0] later;
+    longint ticks;
+    longint expected [2];
+    longint tokens [2];
+    read_node(port, node, later);
+    ticks = longint'(24'(later[59:36] - earlier[59:36]));
+    tokens[0] = longint'($signed(later[17:0]));
+    tokens[1] = longint'($signed(later[35:18]));
+    expected[0] = bucket_after(longint'($signed(earlier[17:0])), longint'(profile[21:0]), ticks,
+                               longint'(profile[53:44]));
+    expected[1] = bucket_after(longint'($signed(earlier[35:18])), longint'(profile[43:22]), ticks,
+                               longint'(profile[63:54]));
+    note($sformatf("port %0d NODE[%0d] after slot %0d: stamp %0d, was %0d; tokens %0d and %0d, were %0d and %0d",
+                   port, node, slot, later[59:36], earlier[59:36], tokens[0], tokens[1], $signed(earlier[17:0]),
+                   $signed(earlier[35:18])));
+    if (!refreshed) begin
+      if (later[59:0] != earlier[59:0]) begin
+        sb.fail(cycle, $sformatf("port %0d NODE[%0d] changed at refresh slot %0d, which is not its turn", port, node,
+                                 slot));
+      end
+      return;
+    end
+    if (longint'(later[59:36]) < longint'(slot) * REFRESH_TICKS
+        || longint'(later[59:36]) > longint'(slot) * REFRESH_TICKS + 1) begin
+      sb.fail(cycle, $sformatf("port %0d NODE[%0d] stamped at tick %0d by refresh slot %0d, expected %0d", port, node,
+                               later[59:36], slot, slot * REFRESH_TICKS));
+    end
+    for (int b = 0; b < 2; b++) begin
+      if (tokens[b] < expected[b] || tokens[b] > expected[b] + 1) begin
+        sb.fail(cycle, $sformatf("port %0d NODE[%0d] %s tokens %0d after refresh slot %0d, expected %0d", port, node,
+                                 b == 0 ? "committed" : "peak", tokens[b], slot, expected[b]));
+      end
+    end
+  endtask
+
+  // Cycle at which the model opens every bucket that a session's command needs
+  function automatic longint session_opens_at(int port, int session);
+    longint open_at;
+    int nodes [2];
+    open_at = cycle;
+    nodes[0] = SESSION_BASE + session;
+    nodes[1] = SUBSCRIBER_BASE + session / 2;
+    foreach (nodes[i]) begin
+      longint committed_at;
+      longint peak_at;
+      committed_at = sb.ports[port].committed[nodes[i]].open_time(cycle);
+      peak_at = sb.ports[port].peak[nodes[i]].open_time(cycle);
+      if (committed_at > open_at) open_at = committed_at;
+      if (peak_at > open_at) open_at = peak_at;
+    end
+    return open_at;
+  endfunction
+
+  // Wait for a session's next command, due by its wake bound
+  task automatic wait_wake(int port, int session, longint parked_at);
+    longint count;
+    longint open_at;
+    longint deadline;
+    count = sb.ports[port].session_commands[session];
+    open_at = session_opens_at(port, session);
+    deadline = open_at + (open_at - parked_at) / 8 + 160;
+    while (sb.ports[port].session_commands[session] == count && cycle < deadline) begin
+      @(driven);
+    end
+    if (sb.ports[port].session_commands[session] == count) begin
+      sb.fail(cycle, $sformatf("port %0d session %0d not served by cycle %0d, its buckets open at %0d", port, session,
+                               deadline, open_at));
+      return;
+    end
+    note($sformatf("port %0d session %0d served at %0d, parked at %0d, buckets open at %0d, bound %0d", port, session,
+                   sb.ports[port].session_last[session], parked_at, open_at, deadline));
+  endtask
+
+  task automatic wait_refresh_slot(int slot);
+    while (cycle < release_at + longint'(slot) * REFRESH_CYCLES + 64) begin
+      @(driven);
+    end
+    note($sformatf("refresh slot %0d passed", slot));
+  endtask
+
+  task automatic test_refresh();
+    bit [63:0] fast;
+    bit [63:0] parked_first;
+    bit [63:0] parked_second;
+    bit [63:0] idle;
+    bit [63:0] word [2][6];
+    int nodes [6];
+    fast = profile_word(FAST_RATE, FAST_RATE, 1023, 1023);
+    parked_first = profile_word(1408, 1408, 1, 1);
+    parked_second = profile_word(2304, 2304, 1, 1);
+    idle = profile_word(9472, 9472, 1023, 1023);
+    nodes[0] = 0;
+    nodes[1] = 1;
+    for (int t = 0; t < 4; t++) begin
+      nodes[2 + t] = SUBSCRIBERS + t;
+    end
+
+    // Waits of up to 67,000 cycles are the point here, and the wake bounds
+    // below hold every service far tighter than the usual bound
+    starve_bound = 100000;
+
+    // Port 0: a 1,500-byte packet leaves a 64-byte bucket 1,436 bytes short,
+    // 66,839 cycles at rate 1,408 and 40,848 at rate 2,304
+    for (int p = 0; p < 2; p++) begin
+      set_profile(p, 0, fast);
+      fast_tree(p, 0, 1);
+    end
+    set_profile(0, 1, parked_first);
+    set_profile(0, 2, parked_second);
+    set_child(0, 0, child_word(0, 1, 1, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+    set_child(0, 1, child_word(0, 2, 2, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+    add_packets(0, 0, 0, 3, 1500, 1500);
+    add_packets(0, 1, 0, 3, 1500, 1500);
+
+    // Port 1: at rate 9,472 a session 20,000 bytes short refills in 138,378
+    // cycles and a subscriber 10,000 bytes short in half that
+    set_profile(1, 1, idle);
+    set_child(1, 0, child_word(1, 1, 1, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+    set_child(1, 1, child_word(1, 1, 1, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+    for (int i = 0; i < 6; i++) begin
+      preset_node(1, nodes[i], i < 2 ? -10000 : -20000, i < 2 ? -10000 : -20000, 1'b1);
+    end
+    for (int i = 0; i < 6; i++) begin
+      read_node(1, nodes[i], word[1][i]);
+    end
+    set_port_enable(6'h03);
+
+    // Slot 1 refreshes session 1 of port 0 while it is parked
+    wait_commands(0, 2, 2000);
+    wait_cycles(40);
+    for (int i = 0; i < 4; i++) begin
+      read_node(0, nodes[i], word[0][i]);
+    end
+    wait_refresh_slot(1);
+    for (int i = 0; i < 4; i++) begin
+      check_refresh(0, nodes[i], word[0][i], 1, i == 0 || i == 3, i < 2 ? fast : parked_first);
+    end
+    for (int i = 0; i < 6; i++) begin
+      check_refresh(1, nodes[i], word[1][i], 1, i == 0 || i == 3, idle);
+      read_node(1, nodes[i], word[1][i]);
+    end
+    fork
+      wait_wake(0, 0, sb.ports[0].session_last[0]);
+      wait_wake(0, 1, sb.ports[0].session_last[1]);
+    join
+
+    // Slot 2 refreshes session 2 of port 0 while it is parked
+    while (cycle < release_at + 2 * REFRESH_CYCLES - 40000) begin
+      @(driven);
+    end
+    add_packets(0, 2, 0, 2, 1500, 1500);
+    while (sb.ports[0].session_commands[2] == 0 && cycle < release_at + 2 * REFRESH_CYCLES - 30000) begin
+      @(driven);
+    end
+    wait_cycles(40);
+    for (int i = 0; i < 5; i++) begin
+      read_node(0, nodes[i], word[0][i]);
+    end
+    wait_refresh_slot(2);
+    for (int i = 0; i < 5; i++) begin
+      check_refresh(0, nodes[i], word[0][i], 2, i == 1 || i == 4, i < 2 ? fast : i < 4 ? parked_first : parked_second);
+    end
+    for (int i = 0; i < 6; i++) begin
+      check_refresh(1, nodes[i], word[1][i], 2, i == 1 || i == 4, idle);
+    end
+
+    // Backlog the idle sessions: the first decision finds each short and
+    // parks it until the model opens it
+    for (int t = 0; t < 4; t++) begin
+      add_packets(1, t, 0, 2, 200, 200);
+    end
+    fork
+      wait_wake(1, 0, cycle);
+      wait_wake(1, 1, cycle);
+      wait_wake(1, 2, cycle);
+      wait_wake(1, 3, cycle);
+      wait_wake(0, 0, sb.ports[0].session_last[0]);
+      wait_wake(0, 1, sb.ports[0].session_last[1]);
+      wait_wake(0, 2, sb.ports[0].session_last[2]);
+    join
+    finish_test(6'h03, 6000);
+  endtask
+
   // Main
 
   initial begin
@@ -2103,6 +2312,7 @@ module hqs_tb;
       "burst": watchdog_cycles = 40000;
       "dual_rate": watchdog_cycles = 50000;
       "weights": watchdog_cycles = 40000;
+      "refresh": watchdog_cycles = 160000;
       default: watchdog_cycles = 40000;
     endcase
     $display("[0] test %s, seed %0d, clock %.3f ns", test_name, seed, period_ns);
@@ -2151,6 +2361,7 @@ module hqs_tb;
       "one_bank": test_one_bank();
       "weights": test_weights();
       "single_packet": test_single_packet();
+      "refresh": test_refresh();
       default: sb.fail(cycle, $sformatf("unknown test %s", test_name));
     endcase
 

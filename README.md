@@ -75,7 +75,9 @@ Known weaknesses that no check fails:
   a committed decision takes a session whose classes the two decisions ahead
   draw while its sibling session waits for the excess pass
   (`runs/workload_seeds.rst`).
-- No run covers the timestamp's wrap (a refresh slot every 65,536 cycles).
+- `make refresh-run` keeps nodes parked and idle across the first two
+  refresh slots (one every 65,536 cycles), but no run crosses the 24-bit
+  timestamp's own wrap, 2^28 cycles.
 - The top's clock tree is about 730 ps deep at the slow corner, so paths
   that cross the die carry about 75 ps of OCV.
 - The top's static drop is 1.96% against its 2% share, with the slices'
@@ -92,7 +94,7 @@ without the withdrawn `fakeram_256x128`.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: sign-off lock, design and testbench checks of both levels, and the project's own checks on bad inputs |
+| `make test` | the test command: sign-off lock, design and testbench checks of both levels, the reset check, the refresh run, and the project's own checks on bad inputs |
 | `make flow` | both levels from RTL to GDS at full size, with the slice's views, the floorplan, withdrawn-memory and routed-design checks and the clock report |
 | `make views` | collects the hand-off views of both levels (GDS, netlist, SPEF, SDC, and the slice's LEF and Liberty for each corner) under `build/views` |
 | `make signoff` | `make flow`, flat timing, the scan shift and reset checks, then the sign-off command on the slice and then the top, whole |
@@ -101,6 +103,7 @@ without the withdrawn `fakeram_256x128`.
 | `make clock-report` | insertion delay and skew at each level and across the hierarchy |
 | `make check-route` | holds router violations, unrouted nets and routed slack to the open items in `signoff/pending` |
 | `make coverage` | sign-off's coverage check of all testbench runs at both levels |
+| `make refresh-run` | the testbench's `refresh` run in the simulator: two refresh slots of every slice with nodes parked and idle across them, 140,816 cycles |
 | `make workload-seeds` | the sustained workload on each seed of `SEEDS` (1 to 40 by default) in the simulator, one line a seed; not part of CI |
 | `make reset-check` | runs the top's RTL in four states from an unknown start through both resets and fails on an unknown or wrong control output |
 | `make scan-sim-slice`, `make scan-sim-top` | shifts a random pattern through every scan chain of a level's netlist (`SCAN_SLICE_NETLIST`, `SCAN_TOP_NETLIST`, routed by default) and compares each chain's length and inversion with the netlist |
