@@ -12,12 +12,15 @@ rows 35 to 39 by the testbench on the complete slice, rows 40 and 41 while
 the sustained rate was closed, and row 42 while the park-heavy rate was
 closed.
 
-Runs named ``test=NAME`` are runs of the testbench ``hqs_tb``. The status
-gives the result of the latest run on the RTL with the changes of rows 30,
-35 and 40 to 42, built with ``SUBSCRIBERS`` = 128 and the
-sign-off build of the testbench. A run that
-fails stays in the testbench as it is, and its miss is listed as an open item
-of sign-off until the design passes it.
+Runs named ``test=NAME`` are runs of the testbench ``hqs_tb``. The twelve
+of the sign-off command's list run with seed 1 in its bench check, which the
+test command (``make test``) and CI run at both levels. ``test=refresh``
+runs in the four-state simulator through ``make refresh-run``, and
+``make reset-check`` runs the top from an unknown start, both also in the
+test command. Layout figures come from the run records (runs 21 to 26). The
+status gives the result on the frozen RTL of commit 6d7cfc7, built with
+``SUBSCRIBERS`` = 128. A run that fails stays in the testbench as it is, and
+its miss is listed as an open item of sign-off until the design passes it.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +41,8 @@ of sign-off until the design passes it.
      - A node parks in one list only. Replaced by row 18, which gives each
        bucket its own list entry.
      - ``test=dual_rate``
-     - test in place, passes
+     - passes: the dual-rate session is served within its wake bound at each
+       of its 8 commands, 6 of them excess, longest gap 1,809 cycles
    * - 2
      - A park needs the due slot's old head, readable at the earliest one
        cycle after the decision's write-back, so the node-state word
@@ -46,8 +50,8 @@ of sign-off until the design passes it.
      - high
      - Parking leaves the decision path. The decision hands the node to the
        wheel's park queue and its write-back holds no link.
-     - ``test=burst``
-     - test in place, passes (2.000 cycles per decision)
+     - ``test=park_heavy`` (parks on every decision), ``test=burst``
+     - both pass at 2.000 cycles per decision
    * - 3
      - With one-packet buckets each decision parks a session and its
        subscriber, four accesses of one slot macro in two cycles.
@@ -58,7 +62,7 @@ of sign-off until the design passes it.
        each other without a read. Full rate took the further changes of
        row 30.
      - ``test=park_heavy``
-     - test in place, passes (2.000 cycles per decision)
+     - passes: 2.000 cycles per decision, no park queue overflow
    * - 4
      - Decisions on the nodes of one bank keep its low macro busy in every
        cycle, so a walk that reads node state never progresses.
@@ -66,8 +70,9 @@ of sign-off until the design passes it.
      - Wheel links move to six link memories (``fakeram7_256x34``), one
        beside each bank, which decisions do not use. The block has 144
        SRAMs.
-     - ``test=burst``, ``test=one_bank``
-     - tests in place, pass (2.000 cycles per decision in both)
+     - ``test=burst`` (48 nodes of slice 0 wake in one tick while the
+       traffic stays on one subscriber bank)
+     - passes: 2.000 cycles per decision through the wake
    * - 5
      - Four head lengths in the high word leave two buckets, a deficit, a
        profile index and a link for the low word: 67 bits before the
@@ -76,16 +81,19 @@ of sign-off until the design passes it.
      - Links leave node state (row 4) and the session's profile index moves
        to the child-list word. A refresh slot every 65,536 cycles keeps
        every timestamp within half its range.
-     - ``test=dual_rate`` (largest rate, burst and length), a node idle past
-       the wrap
-     - largest values: test in place, passes. No run covers a wrap.
+     - ``test=dual_rate`` (largest rate, burst and length),
+       ``test=refresh`` (two refresh slots)
+     - both pass. In the refresh run every refreshed node carries its slot's
+       tick and its refill to within a byte, and the nodes parked and idle
+       across the slots are served within their wake bounds. No run crosses the 24-bit
+       wrap itself (2^28 cycles).
    * - 6
      - Two records for one session in one word: the second reads the high
        word before the first writes it and restores an old head length.
      - high
      - The event intake forwards its pending high word by session index.
      - ``test=one_bank`` (every charged length is checked)
-     - test in place, passes
+     - passes, with 38 words carrying two records of one session
    * - 7
      - If more than a third of dequeues empty their queue, the records
        exceed the four slots a cycle.
@@ -93,7 +101,8 @@ of sign-off until the design passes it.
      - The queue manager sends a record after a dequeue only while the
        queue is still backlogged, at most one record per packet.
      - ``test=single_packet``
-     - test in place, passes (2.000 cycles per decision)
+     - passes: 2.000 cycles per decision on the four ports of single-packet
+       queues
    * - 8
      - A request in an odd cycle puts one decision's write-back and the
        next one's read on one bank, or costs a cycle of latency.
@@ -101,7 +110,7 @@ of sign-off until the design passes it.
      - The slices and the port level share a decision phase started by
        ``rst_n``, and requests are issued in the even phase only.
      - ``test=latency`` with credit returns in odd cycles
-     - test in place, passes (12 cycles)
+     - passes: 12 cycles
    * - 9
      - One dequeue in flight per class gives one class about 44 Gb/s at
        68-byte packets.
@@ -109,8 +118,7 @@ of sign-off until the design passes it.
      - None, because the memories hold one head length per class. Full rate
        needs about 15 backlogged classes a port.
      - ``test=single_packet`` (one class and ten)
-     - test in place, passes (one class 29.75, ten classes 2.97 cycles per
-       decision)
+     - passes: one class 28.75, ten classes 2.963 cycles per decision
    * - 10
      - A masked node stays masked until its charge lands, so one session
        gets a decision every six cycles and 3:1 weights are served 1:1.
@@ -118,7 +126,8 @@ of sign-off until the design passes it.
      - Only the picked class is masked. A repeat pick uses the forwarded
        charge, and the overshoot is bounded.
      - ``test=weights``
-     - test in place, passes (row 36)
+     - passes: subscribers weighted 3:1 get 0.375 and 0.125 of the bytes
+       (row 36)
    * - 11
      - A core reset alone clears 3,000 backlog bits that the queue manager
        never reports again.
@@ -126,15 +135,15 @@ of sign-off until the design passes it.
      - ``qm_resync`` is raised after a core reset until the queue manager
        has sent one record per backlogged queue (row 22).
      - ``test=core_reset``
-     - test in place, passes
+     - passes: every queue drains after the resynchronization
    * - 12
      - A configuration write to node state puts back tokens read before a
        decision's write-back.
      - high
      - A configuration access to node state takes a decision slot under the
        same forwarding and changes only configuration fields.
-     - ``test=cfg_traffic``
-     - test in place, passes
+     - ``test=cfg_traffic`` (presets of nodes in traffic)
+     - passes
    * - 13
      - An internal phase register cannot be reset either way. Closed stops
        the configuration clock during reset, and open clocks the AXI slave
@@ -142,9 +151,10 @@ of sign-off until the design passes it.
      - high
      - ``cfg_phase`` is an input from the chip's divider, registered on
        ``clk`` to enable the gate. No reset touches the clock path.
-     - ``test=cfg_reset``, ``test=core_reset``, four-state simulation
-     - tests in place, pass. The twelve runs in the four-state simulator
-       show no unknown control output after reset (not yet a script).
+     - ``test=cfg_reset``, ``test=core_reset``, ``make reset-check``
+     - all pass. The reset check sees the AXI outputs at their stated values
+       during the configuration reset, which needs the configuration clock
+       running, and no control output unknown after either reset.
    * - 14
      - A configuration reset while a slice read is pending hands the stale
        response to the next read.
@@ -152,25 +162,28 @@ of sign-off until the design passes it.
      - Configuration requests carry a tag, and the top drops a response
        whose tag predates the reset.
      - ``test=cfg_reset``
-     - test in place, passes
+     - passes: the read after the reset returns its own profile word
    * - 15
      - 11,000 scan flops take 4,010 of the planned 6,600 um2 of cells, and
        growth to routing puts the slice at 65 to 68%.
      - medium
      - Up to 8,000 um2 of cells, slices of 196 by 177 um, a 24 um strip and
        a die of about 1,230 by 205 um.
-     - synthesis and placement of the slice
-     - run, fails: 72.8% utilization at 128 subscribers against 63% (run 6)
-       and 70.0% in the latest placement, listed as an open item
+     - the floorplan check of the placed slice (``make check-flow``), runs 21
+       and 22
+     - fails: 75.7% placed and 78% routed at 128 subscribers against 63%,
+       listed as an open item
    * - 16
      - ``rst_n`` has about 370 ps inside the block and 400 to 750 ps of wire
        to slice 5.
      - medium
      - ``rst_n`` is registered at its pin and pipelined with equal depth to
        every slice. The readys stay low until the last stage releases.
-     - placed timing of the reset paths at the slow corner
-     - run on placement only: -192 ps at slice 5's ``rst_n`` (run 6t), met
-       once the last stages were placed over their slices. Not routed.
+     - routed timing of the top and flat timing with the six routed slices
+       (runs 21 and 26), ``test=core_reset`` (readys low until the release)
+     - met: the top at +13.26 ps in its whole sign-off (run 26) and +15.42 ps
+       flat (run 21). Run 6t had missed by 192 ps at slice 5's ``rst_n``
+       before the last stages were placed over their slices.
    * - 17
      - In the excess pass the session is known only from the child-list
        word, so its read falls in an odd cycle.
@@ -178,7 +191,8 @@ of sign-off until the design passes it.
      - Both sessions of the chosen subscriber are read in the node-state
        stage, from two different banks.
      - ``test=latency`` in the excess pass
-     - test in place, passes
+     - passes: 12 cycles in the excess pass as in the committed pass, 13
+       for a credit word of the other phase
    * - 18
      - A session parked on its committed bucket (1.2 ms wait at 10 Mb/s)
        empties its peak bucket, whose wait is 12 us. With one link per node
@@ -188,7 +202,8 @@ of sign-off until the design passes it.
        word of its own and a parked bit in flops. Each entry wakes only its
        bucket.
      - ``test=dual_rate``
-     - test in place, passes
+     - passes: the session wakes for its peak bucket and gets 6 excess
+       commands
    * - 19
      - The wheel lists live in SRAM, which a core reset does not clear. Old
        links and slot heads wake stale nodes and corrupt the new lists.
@@ -197,7 +212,8 @@ of sign-off until the design passes it.
        sweep of 256 cycles after each core reset. The readys stay low
        until it ends.
      - ``test=core_reset``
-     - test in place, passes
+     - passes: no backlog word taken during the sweep, and every queue
+       drains after it
    * - 20
      - With all traffic in one session bank, each decision reads its high
        macro and each following record reads and writes it: three accesses
@@ -206,7 +222,7 @@ of sign-off until the design passes it.
      - A buffer keeps the high words read by recent decisions, so the
        record that follows a dequeue needs only a write.
      - ``test=one_bank``
-     - test in place, passes
+     - passes: 2.000 cycles per decision
    * - 21
      - After a core reset the port's credit count is zero while the MAC
        still holds data, so the port either overruns the MAC or stops.
@@ -215,7 +231,7 @@ of sign-off until the design passes it.
        buffer between two words of 0 (row 33), and the port holds its
        requests until the second.
      - ``test=core_reset``
-     - test in place, passes
+     - passes: each ``PORT_CREDIT`` equals the model's count
    * - 22
      - The block cannot tell when the queue manager's resynchronization
        ends, nor which records predate it.
@@ -223,7 +239,8 @@ of sign-off until the design passes it.
      - ``qm_resync``, with start and end marker records. Records before the
        start are discarded and requests held until the end.
      - ``test=core_reset``
-     - test in place, passes
+     - passes: 3 records before the start marker discarded, no command
+       before the end marker
    * - 23
      - A core reset during a configuration access leaves the AXI transfer
        without a response, and the bus hangs.
@@ -231,7 +248,7 @@ of sign-off until the design passes it.
      - The AXI slave sees the core reset, completes outstanding accesses
        with SLVERR and accepts none until the core is ready.
      - ``test=core_reset``
-     - test in place, passes
+     - passes: the outstanding slice read answers SLVERR
    * - 24
      - The profile indexes come from the child-list word, read in the same
        stage as node state, so the session's profile arrives two stages
@@ -243,7 +260,7 @@ of sign-off until the design passes it.
        profiles in cycles 2 and 3, and the write-back comes five cycles
        after the read, with forwarding from the two previous decisions.
      - ``test=latency``, ``test=workload``
-     - both pass (12 cycles, and 2.000 cycles per decision)
+     - both pass: 12 cycles, and 2.000 cycles per decision
    * - 25
      - Committed 0.3 byte a tick and peak 10 bytes a tick with one decision
        every tick: the committed refill rounds to 0 each time while the peak
@@ -252,8 +269,8 @@ of sign-off until the design passes it.
      - high
      - A refill is credited to both buckets or to neither, and the timestamp
        moves only with a credited refill.
-     - ``test=dual_rate``
-     - test in place, passes
+     - ``test=dual_rate`` (committed 71 and peak 7,124 rate units)
+     - passes
    * - 26
      - A bucket can open while still in debt (a wait beyond the wheel's
        longest, or a ``NODE`` preset below zero), and charging it sends more
@@ -261,8 +278,10 @@ of sign-off until the design passes it.
      - medium
      - A decision that finds a needed bucket short in memory is declined,
        and the bucket is parked again for its debt.
-     - ``test=cfg_traffic`` (presets below zero)
-     - test in place, passes
+     - ``test=cfg_traffic`` (presets below zero), ``test=refresh`` (sessions
+       preset 20,000 bytes short, then backlogged)
+     - both pass. In the refresh run each short session is declined, parked
+       for its debt and served within its wake bound.
    * - 27
      - A child-list write enables a subscriber whose peak entry is still in
        a slot list. The next decision closes it and parks the entry again,
@@ -270,8 +289,9 @@ of sign-off until the design passes it.
      - high
      - A walk clears the parked bit of each entry it wakes, and a park of an
        entry whose parked bit is set is dropped.
-     - ``test=cfg_traffic`` (disable and enable during traffic)
-     - test in place, passes
+     - ``test=cfg_traffic`` (child words of parking sessions rewritten, a
+       session disabled and enabled again, in traffic)
+     - passes
    * - 28
      - With the rate rounded to four leading bits, a rate of 9 x 2^k waits
        9/8 of its time, and a 300-tick wait placed in a medium slot wakes up
@@ -280,15 +300,16 @@ of sign-off until the design passes it.
      - The rate is rounded to six leading bits, medium and coarse entries
        keep a 4-bit fraction of their wake tick and move down one level when
        their slot is walked.
-     - ``test=dual_rate``, ``test=burst`` (wake by wait / 8)
-     - tests in place, pass
+     - ``test=dual_rate``, ``test=burst``, ``test=refresh`` (waits of 40,000
+       to 67,000 cycles in the medium wheel), each wake by wait / 8
+     - all pass
    * - 29
      - Decisions in flight that each end a turn add a quantum each, so two
        subscribers weighted 3:1 are served 4:1.
      - medium
      - Only the node under its level's pointer earns a quantum.
      - ``test=weights``
-     - test in place, passes (row 36)
+     - passes (row 36)
    * - 30
      - With one-packet buckets on every node each decision parks four
        entries (two buckets of a session and of its subscriber), against one
@@ -305,7 +326,7 @@ of sign-off until the design passes it.
        with the peak bucket's, so the park queue takes one node park a
        cycle. With row 42 the plan's full rate (row 3) holds.
      - ``test=park_heavy``
-     - test in place, passes: 2.000 cycles per decision, no park lost
+     - passes: 2.000 cycles per decision, no park lost
    * - 31
      - The excess session needs the subscriber's turn before the session's
        profile read, and a session's weight is known only from the child
@@ -313,8 +334,8 @@ of sign-off until the design passes it.
      - medium
      - Both sessions are read on every decision. The session turn bits and
        the excess bits are kept in flops.
-     - ``test=weights``
-     - test in place, passes (row 36)
+     - ``test=weights`` (session weights 1 and 2, and 3:1)
+     - passes (row 40). No run has a session of excess weight 0.
    * - 32
      - A MAC with an empty buffer answers ``mac_credit_resync`` while the
        block is still in reset, and its credit and its word of 0 are lost.
@@ -325,7 +346,7 @@ of sign-off until the design passes it.
        first cycle after the port level leaves reset, so the MAC's answer
        always arrives after the reset.
      - ``test=core_reset``
-     - test in place, passes
+     - passes
    * - 33
      - Credit returns already on the wires when ``mac_credit_resync`` rises
        are counted on top of the MAC's whole-buffer answer, so the count
@@ -334,8 +355,10 @@ of sign-off until the design passes it.
      - The MAC frames its answer by two words of 0. The port drops every
        word before the first, counts the words between them, and ends the
        resynchronization at the second.
-     - ``test=core_reset``
-     - test in place, passes
+     - ``test=core_reset`` (a credit word every cycle until
+       ``mac_credit_resync`` rises)
+     - passes: one word dropped on each of ports 0, 2 and 4, and each
+       ``PORT_CREDIT`` equals the model's count
    * - 34
      - At 512 subscribers the slice synthesizes to 99,450 to 111,341 cells,
        above the ceiling of 96,000, and does not place in its outline (86%
@@ -345,9 +368,9 @@ of sign-off until the design passes it.
        256 sessions a port). The memories, the decision rate and the field
        widths stay as they are, and the capacity of a port falls to 128
        subscribers.
-     - synthesis and placement of the slice at 128
-     - run 6: 68,772 cells, places at 72.8% against 63%, listed as an open
-       item
+     - synthesis, placement and routing of the slice at 128 (runs 21 and 22)
+     - 70,627 cells at synthesis, 75.7% placed and 78% routed against 63%,
+       listed as an open item
    * - 35
      - With two or three eligible sessions, decision N draws the last
        backlogged class of a session. The bit clears at the end of N's
@@ -360,9 +383,11 @@ of sign-off until the design passes it.
        the cycle closes, each only where it surely has no class or credit
        left. The excess session choice passes over a session just emptied,
        and deficits start at 256 bytes, so the first excess pick is served.
-     - ``test=workload``
-     - test in place, passes: 2.000 cycles per decision in every slice
-       (2.008 with the first mask alone, 2.016 before it)
+     - ``test=workload``, the run record *Workload rate over seeds*
+     - passes: 2.000 cycles per decision in every slice (2.008 with the
+       first mask alone, 2.016 before it), and on seeds 1 to 40. Seeds 67
+       and 99 give 2.004: two decisions in flight draw a session's two
+       classes, and a third decision on it finds none, open.
    * - 36
      - A group's member pointer, or the group pointer, comes to rest past
        its last candidate. The search wraps to the first candidate, for
@@ -376,8 +401,9 @@ of sign-off until the design passes it.
        carried, a turn ends on the deficit, and the quantum is 256 bytes
        times the weight.
      - ``test=weights``
-     - test in place, passes: shares 0.495, 0.165, 0.170 and 0.170 against
-       0.500 and 0.167 each
+     - passes: every group, subscriber and session of all six ports within a
+       tenth of its share, two quanta and four packets, and subscriber shares
+       0.375, 0.125, 0.125, 0.128, 0.122 and 0.125 against 0.375 and 0.125
    * - 37
      - A bucket parked at its first charge is woken for that charge's debt
        only, while the decisions in flight deepen it. The decision after
@@ -388,7 +414,7 @@ of sign-off until the design passes it.
        debt. The park queue holds 24 nodes, and new parks go ahead of the
        walk while three or more wait.
      - ``test=burst``
-     - test in place, passes (2.000 cycles per decision)
+     - passes: 2.000 cycles per decision
    * - 38
      - A session at committed 71 and peak 7,124 rate units with 64-byte
        packets: at each peak wake its committed bucket has not yet gained a
@@ -398,7 +424,8 @@ of sign-off until the design passes it.
      - A bucket below zero that gains a whole byte forces the credit, and
        the committed bucket keeps a 1/16-byte fraction in the low word.
      - ``test=dual_rate``
-     - test in place, passes
+     - passes: longest gap 1,809 cycles, each command within its wake
+       bound
    * - 39
      - The group registers have no reset. After power-up the group buckets
        hold unknown values, and in a four-state simulation ``req_ready``
@@ -406,8 +433,11 @@ of sign-off until the design passes it.
      - medium
      - A write to any of a group's registers restarts its two buckets at
        zero tokens, which is open.
-     - four-state simulation of the twelve runs
-     - passes, no unknown control output after reset (not yet a script)
+     - ``make reset-check``, ``test=refresh`` in the four-state simulator
+     - both pass: no control output unknown after reset, with no group
+       written (reset check) and with groups written and traffic running
+       (refresh run). The twelve runs of the sign-off list are not run in
+       the four-state simulator by a script.
    * - 40
      - With the searches of row 35, consecutive excess picks go to different
        subscribers or sessions. Each pick moves its pointer to itself, so
@@ -419,8 +449,8 @@ of sign-off until the design passes it.
        turn bit follows a session choice only where the turn session has no
        backlog, so a session served out of turn pays from its own deficit.
      - ``test=weights``
-     - test in place, passes: subscriber shares 0.495, 0.165, 0.170 and
-       0.170, session 2 0.742 of its subscriber
+     - passes: session 2 gets 0.740 of its subscriber's bytes against 0.75,
+       and every queue drains
    * - 41
      - A group's open bit is the sign of its level, which changes with the
        charge in cycle 7 of decision N. Decision N + 4 is searched in that
@@ -430,8 +460,8 @@ of sign-off until the design passes it.
      - The group shaper flags a charge that takes a bucket below zero, and
        the search of that cycle leaves the group out, as it does for nodes
        whose buckets the write-back closes.
-     - ``test=weights``
-     - test in place, passes
+     - ``test=weights``, ``test=dual_rate`` (slow dual-rate groups)
+     - both pass
    * - 42
      - A session served out of turn pays from its own deficit, so it can
        reach its own turn with a deficit below 0. It then passes the turn,
@@ -444,4 +474,4 @@ of sign-off until the design passes it.
        quantum added, as a pass would end it. The deficit stays above one
        packet length below 0, and the shares stay by weight.
      - ``test=park_heavy``, ``test=weights``
-     - tests in place, pass
+     - both pass

@@ -910,7 +910,7 @@ sign-off build and seed 1.
      - dual-rate nodes whose buckets empty in turn, the largest rate, burst
        and length
      - pass
-     - longest gap 1,801 cycles, every command within its wake bound
+     - longest gap 1,809 cycles, every command within its wake bound
    * - ``park_heavy``
      - one-packet buckets on every node of four groups
      - pass
@@ -924,9 +924,10 @@ sign-off build and seed 1.
        and over all sixteen groups of every port with the records of port 0
        sent 13,066 cycles before the ports are enabled
      - pass
-     - subscriber shares 0.495, 0.168, 0.168 and 0.170 against 0.500, 0.167,
-       0.167 and 0.167, session 2 0.731 of its subscriber, class 2 drawn
-       0.407 of 135 draws
+     - every group, subscriber and session of all six ports near its share,
+       subscriber shares 0.375, 0.125, 0.125, 0.128, 0.122 and 0.125 against
+       0.375 and 0.125, session 2 0.740 of its subscriber, class 2 drawn
+       0.390 of 100 draws
    * - ``single_packet``
      - single-packet queues, one class alone against ten
      - pass

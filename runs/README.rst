@@ -10,6 +10,8 @@ the wires estimated from the placement. From run 16 on, the clocks are
 built trees and the routed figures come from the flow's own extraction at
 the slow corner for setup and at both corners for hold. Sign-off runs are
 named as such, and their excerpts are in ``signoff_excerpts.rst``.
+Sweeps of the testbench outside sign-off have records of their own beside
+this one (*Workload rate over seeds*).
 
 .. list-table::
    :header-rows: 1

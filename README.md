@@ -73,8 +73,8 @@ Known weaknesses that no check fails:
 - `test=workload` gives 2.000 on seeds 1 to 40 of the sign-off build, but
   2.004 on seeds 67 and 99 (and on seed 29 of `make workload-seeds`), where
   a committed decision takes a session whose classes the two decisions ahead
-  draw while its sibling session waits for the excess pass
-  (`runs/workload_seeds.rst`).
+  draw while its sibling session waits for the excess pass (run record
+  *Workload rate over seeds*).
 - `make refresh-run` keeps nodes parked and idle across the first two
   refresh slots (one every 65,536 cycles), but no run crosses the 24-bit
   timestamp's own wrap, 2^28 cycles.
