@@ -941,8 +941,9 @@ boundary over a window that opens once every port has issued 60 commands.
 The window closes after 1,000 cycles, or earlier at the first even cycle
 count at which the queue manager holds packets for a port in fewer than 16
 classes. Such a class is queued, in flight or backlogged in the slice. The
-run loads 30 packets in each of 20 classes and 6 in each of 4 a port, drawn
-4:3:2:1, so the queues run down in the last 10 to 60 cycles of the 1,000.
+run loads 30 packets in each of 20 classes and 6 in each of 4 a port, with
+class weights of 4:3:2:1 in two sessions, so the queues run down in the last
+10 to 60 cycles of the 1,000.
 Below about 15 queued classes the record loop (*Decisions*) can leave the
 slice a request with no session to search, and the cycles after that
 measure the traffic, not the slice. A window shorter than 500 cycles fails

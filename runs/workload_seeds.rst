@@ -25,12 +25,13 @@ on port 1 (and a miss of slice 2 as 499 on port 3)::
    [2882] port 3: 499 decisions in 1000 cycles, 2.004 cycles per decision
    FIGURE slice_cycles_per_decision 2.004
 
-At cycle 2865 the queue manager held packets for port 0 in 15 classes, down
-from 24 at the start of the window. The run loads 30 packets in each of 20
-classes and 6 in each of 4, drawn 4:3:2:1, so the heavier classes empty
-first and the queues run down in the last 10 to 60 cycles of the window.
-With a record loop of about 30 cycles, 15 queued classes leave the slice
-too few backlogged ones to search. Over seeds 1 to 40 every request that
+When that search ran, the queue manager held packets for port 0 in 15
+classes, down from 24 at the start of the window. The run loads 30 packets
+in each of 20 classes and 6 in each of 4, with class weights of 4:3:2:1 in
+two sessions, so the heavier classes empty first and the queues run down in
+the last 10 to 60 cycles of the window. With a record loop of about 30
+cycles, 15 queued classes leave the slice too few backlogged ones to
+search. Over seeds 1 to 40 every request that
 found no session came in the last 42 cycles of the window, with 12 to 15
 classes queued for its port. Such a request came on 21 of the 40 seeds,
 and on 9 of them it cost a command inside the window. The slice had no
@@ -94,10 +95,10 @@ subscriber held four classes, closed to the committed pass but open to the
 excess pass, and 16 classes were queued for the port. Seed 29 of the
 four-state simulator shows the same sequence on slice 1 (search at cycle
 2844, empty draw at 2847). The search masks of row 35 of the design review
-each look at one decision ahead, and here two decisions between them took
-the session's two classes. This miss is the design's and stays listed,
+leave out a session that one decision ahead empties, and here two decisions
+between them took the session's two classes. This miss is the design's and stays listed,
 since the RTL is frozen. It shows only when a port's queued classes are
 down to about 16.
 
-Not checked: seeds above 100, the rate with more than 24 classes a port
-running low, and any seed on the netlists.
+Not checked: seeds above 100, other traffic mixes, and the netlists with
+the new window.
