@@ -1108,8 +1108,8 @@ The reset check (no unknown control output from the first cycle after reset,
 through the sweep), the latency case and the one-bank case also ran in the
 four-state simulator. The ``refresh`` run keeps nodes parked and idle
 across the first two refresh slots. Not yet run: a node idle across the
-timestamp wrap itself (more than 134 million cycles) and any gate-level or placed timing run. A trial synthesis at the
-slow corner with the typical-only memory views (an estimate, units kept
+timestamp wrap itself (more than 134 million cycles) and any gate-level or
+placed timing run. A trial synthesis at the slow corner with the typical-only memory views (an estimate, units kept
 apart) gave 64,083 cells, 11,362 of them registers, at ``SUBSCRIBERS`` = 128
 and 105,312 cells, 18,266 of them registers, at 512, and missed the 870 ps
 clock by 55 and 61 ps on its estimate of the layout. The latest paths of the

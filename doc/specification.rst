@@ -943,27 +943,25 @@ count at which the queue manager holds packets for a port in fewer than 16
 classes. Such a class is queued, in flight or backlogged in the slice. The
 run loads 30 packets in each of 20 classes and 6 in each of 4 a port, with
 class weights of 4:3:2:1 in two sessions, so the queues run down in the last
-10 to 60 cycles of the 1,000.
-Below about 15 queued classes the record loop (*Decisions*) can leave the
-slice a request with no session to search, and the cycles after that
-measure the traffic, not the slice. A window shorter than 500 cycles fails
-the run.
+10 to 60 cycles of the 1,000. Below about 15 queued classes the record loop
+(*Decisions*) can leave the slice a request with no session to search, and
+the cycles after that measure the traffic, not the slice. A window shorter
+than 500 cycles fails the run.
 
 A thirteenth run, ``refresh``, stands outside the sign-off command's list,
 which holds twelve runs at most, and the test command runs it in the
-four-state simulator (``make refresh-run``). It covers the first two
-refresh slots of slices 0 and 1, 140,816 cycles, and takes 5.5 s there with
-its build, or 7.8 s built from Verilator as the sign-off command builds its
-runs. Port 0 parks sessions 0 and 1 in the medium
-wheel across slot 1 and session 2 across slot 2. Port 1 holds subscribers
-0 and 1, 10,000 bytes in debt, and their four sessions, 20,000 bytes in
-debt, idle across both slots. After each slot the run reads back the words
-of these nodes. A node whose turn it is must carry the slot's tick and
-have gained its rate over the ticks since its earlier stamp, to within a
-byte, and every other node must be unchanged. Each parked and idle session
-must then be served within its wake bound, and every command is checked
-against the model. The run fails on a slice whose refresh slot never comes
-(``make test-refresh-run``).
+four-state simulator (``make refresh-run``). It covers the first two refresh
+slots of slices 0 and 1, 140,816 cycles, and takes 5.5 s there with its
+build, or 7.8 s built from Verilator as the sign-off command builds its
+runs. Port 0 parks sessions 0 and 1 in the medium wheel across slot 1 and
+session 2 across slot 2. Port 1 holds subscribers 0 and 1, 10,000 bytes in
+debt, and their four sessions, 20,000 bytes in debt, idle across both slots.
+After each slot the run reads back the words of these nodes. A node whose
+turn it is must carry the slot's tick and have gained its rate over the
+ticks since its earlier stamp, to within a byte, and every other node must
+be unchanged. Each parked and idle session must then be served within its
+wake bound, and every command is checked against the model. The run fails on
+a slice whose refresh slot never comes (``make test-refresh-run``).
 
 The twelve runs were also made in the four-state simulator from an unknown
 start, with no unknown control output after reset. The RTL as the synthesis

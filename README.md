@@ -103,7 +103,7 @@ without the withdrawn `fakeram_256x128`.
 | `make clock-report` | insertion delay and skew at each level and across the hierarchy |
 | `make check-route` | holds router violations, unrouted nets and routed slack to the open items in `signoff/pending` |
 | `make coverage` | sign-off's coverage check of all testbench runs at both levels |
-| `make refresh-run` | the testbench's `refresh` run in the simulator: two refresh slots of every slice with nodes parked and idle across them, 140,816 cycles |
+| `make refresh-run` | the testbench's `refresh` run in the simulator: the first two refresh slots of slices 0 and 1 with nodes parked and idle across them, 140,816 cycles |
 | `make workload-seeds` | the sustained workload on each seed of `SEEDS` (1 to 40 by default) in the simulator, one line a seed; not part of CI |
 | `make reset-check` | runs the top's RTL in four states from an unknown start through both resets and fails on an unknown or wrong control output |
 | `make scan-sim-slice`, `make scan-sim-top` | shifts a random pattern through every scan chain of a level's netlist (`SCAN_SLICE_NETLIST`, `SCAN_TOP_NETLIST`, routed by default) and compares each chain's length and inversion with the netlist |
