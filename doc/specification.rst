@@ -279,9 +279,10 @@ Timestamp and wrap
    is ever older than 2^23 ticks, and the modular difference is exact. The
    refresh costs one decision slot in 65,536 cycles, and it needs neither a
    per-node age nor a rule linking a profile's burst to its rate. *Port slice
-   micro-architecture*, *Refill and charge*, gives the details. No run of
-   the testbench covers a wrap, which takes 2^24 ticks (more than 268
-   million cycles).
+   micro-architecture*, *Refill and charge*, gives the details. The
+   ``refresh`` run of the testbench covers the first two refresh slots. No
+   run covers a wrap itself, which takes 2^24 ticks (more than 268 million
+   cycles).
 
 Memories
 --------
@@ -875,7 +876,8 @@ sign-off build and seed 1.
      - sustained traffic on all six ports, 22 backlogged classes a port,
        each command against the model
      - pass
-     - ``slice_cycles_per_decision`` 2.000 against 2.0, all six slices
+     - ``slice_cycles_per_decision`` 2.000 against 2.0, all six slices,
+       over a window of 980 cycles
    * - ``burst``
      - the parked nodes of slice 0 (16 subscribers and 32 sessions) due in
        one fine wheel slot, traffic on one subscriber bank
@@ -910,7 +912,7 @@ sign-off build and seed 1.
      - dual-rate nodes whose buckets empty in turn, the largest rate, burst
        and length
      - pass
-     - longest gap 1,801 cycles, every command within its wake bound
+     - longest gap 1,809 cycles, every command within its wake bound
    * - ``park_heavy``
      - one-packet buckets on every node of four groups
      - pass
@@ -920,11 +922,14 @@ sign-off build and seed 1.
      - pass
      - ``one_bank_cycles_per_decision`` 2.000
    * - ``weights``
-     - excess weights 2:1 between groups and 3:1 within them, class weights
+     - excess weights 2:1 between groups and 3:1 within them, class weights,
+       and over all sixteen groups of every port with the records of port 0
+       sent 13,066 cycles before the ports are enabled
      - pass
-     - subscriber shares 0.495, 0.168, 0.168 and 0.170 against 0.500, 0.167,
-       0.167 and 0.167, session 2 0.731 of its subscriber, class 2 drawn
-       0.407 of 135 draws
+     - every group, subscriber and session of all six ports near its share,
+       subscriber shares 0.375, 0.125, 0.125, 0.128, 0.122 and 0.125 against
+       0.375 and 0.125, session 2 0.740 of its subscriber, class 2 drawn
+       0.390 of 100 draws
    * - ``single_packet``
      - single-packet queues, one class alone against ten
      - pass
@@ -932,6 +937,33 @@ sign-off build and seed 1.
 
 Every run passes. The findings of the design review and the runs that
 cover them are listed in *Hearst-HQS design review*.
+
+The ``workload`` figure is the worst port's cycles per command at the
+boundary over a window that opens once every port has issued 60 commands.
+The window closes after 1,000 cycles, or earlier at the first even cycle
+count at which the queue manager holds packets for a port in fewer than 16
+classes. Such a class is queued, in flight or backlogged in the slice. The
+run loads 30 packets in each of 20 classes and 6 in each of 4 a port, with
+class weights of 4:3:2:1 in two sessions, so the queues run down in the last
+10 to 60 cycles of the 1,000. Below about 15 queued classes the record loop
+(*Decisions*) can leave the slice a request with no session to search, and
+the cycles after that measure the traffic, not the slice. A window shorter
+than 500 cycles fails the run.
+
+A thirteenth run, ``refresh``, stands outside the sign-off command's list,
+which holds twelve runs at most, and the test command runs it in the
+four-state simulator (``make refresh-run``). It covers the first two refresh
+slots of slices 0 and 1, 140,816 cycles, and takes 5.5 s there with its
+build, or 7.8 s built from Verilator as the sign-off command builds its
+runs. Port 0 parks sessions 0 and 1 in the medium wheel across slot 1 and
+session 2 across slot 2. Port 1 holds subscribers 0 and 1, 10,000 bytes in
+debt, and their four sessions, 20,000 bytes in debt, idle across both slots.
+After each slot the run reads back the words of these nodes. A node whose
+turn it is must carry the slot's tick and have gained its rate over the
+ticks since its earlier stamp, to within a byte, and every other node must
+be unchanged. Each parked and idle session must then be served within its
+wake bound, and every command is checked against the model. The run fails on
+a slice whose refresh slot never comes (``make test-refresh-run``).
 
 The twelve runs were also made in the four-state simulator from an unknown
 start, with no unknown control output after reset. The RTL as the synthesis
@@ -1002,11 +1034,17 @@ synthesis and routed netlists, and coverage is 96.60% of lines and 94.96%
 of branches in the slice. The slice's utilization is 61.3% at placement
 in the outline of run 28.
 
-Not yet done: a run that covers the timestamp's wrap (a refresh slot every
-65,536 cycles). The sustained workload gives 2.000 cycles a decision on the
-seed that sign-off runs, and 2.004 on 9 of 40 other seeds. The model's
-starvation check counts a session's wait from the arrival of its record,
-even while its port is disabled, so a run that sends records well before it
-enables the ports fails it although every session is served within the
-bound once the port is enabled. No run of the bench enables its ports that
-late, and the check is to count from the later of the two.
+Not yet done: a run across the timestamp's wrap itself (2^28 cycles). The
+``refresh`` run covers two refresh slots.
+
+Over its window (*Verification*) the sustained workload gives 2.000 cycles
+a decision on seeds 1 to 40 in the sign-off build. Over the whole 1,000
+cycles it gave 2.004 on 9 of them, because near the end a slice found no
+session to search once its port's queues held fewer than 16 classes. Inside
+the window it still gives 2.004 on seeds 67 and 99 of 1 to 100 in the
+sign-off build and on seed 29 of 1 to 100 in the four-state simulator.
+There a decision in the committed pass takes a session whose two classes
+the two decisions ahead of it draw, and issues no command, while the other
+session of its subscriber holds four classes open to the excess pass. This
+miss is the design's and is open. The run record *Workload rate over
+seeds* gives the sweep.

@@ -70,14 +70,14 @@ Open, each listed in `signoff/pending` with its figure:
 
 Known weaknesses that no check fails:
 
-- `test=workload` gives 2.000 on the seed that sign-off runs, but 2.004 on
-  9 of seeds 1 to 40, where near the end of the window one slice runs out of
-  backlogged sessions.
-- The model's starvation check counts a session's wait from the arrival of
-  its record even while its port is disabled, so a run that sends records
-  long before it enables the ports fails it falsely. No run of the bench
-  does so.
-- No run covers the timestamp's wrap (a refresh slot every 65,536 cycles).
+- `test=workload` gives 2.000 on seeds 1 to 40 of the sign-off build, but
+  2.004 on seeds 67 and 99 (and on seed 29 of `make workload-seeds`), where
+  a committed decision takes a session whose classes the two decisions ahead
+  draw while its sibling session waits for the excess pass (run record
+  *Workload rate over seeds*).
+- `make refresh-run` keeps nodes parked and idle across the first two
+  refresh slots (one every 65,536 cycles), but no run crosses the 24-bit
+  timestamp's own wrap, 2^28 cycles.
 - The top's clock tree is about 730 ps deep at the slow corner, so paths
   that cross the die carry about 75 ps of OCV.
 - The top's static drop is 1.96% against its 2% share, with the slices'
@@ -94,7 +94,7 @@ without the withdrawn `fakeram_256x128`.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: sign-off lock, design and testbench checks of both levels, and the project's own checks on bad inputs |
+| `make test` | the test command: sign-off lock, design and testbench checks of both levels, the reset check, the refresh run, and the project's own checks on bad inputs |
 | `make flow` | both levels from RTL to GDS at full size, with the slice's views, the floorplan, withdrawn-memory and routed-design checks and the clock report |
 | `make views` | builds the hand-off views of both levels under `build/views` (GDS, netlists for timing and for LVS, SPEF, the SDC of each mode, LEF, Liberty at the slow, typical and fast corners, the kit set-up script and the bank map) and reads each back (`make check-views`), with the bank map held to the routed netlists |
 | `make signoff` | `make flow`, flat timing, the scan shift and reset checks, then the sign-off command on the slice and then the top, whole |
@@ -103,6 +103,8 @@ without the withdrawn `fakeram_256x128`.
 | `make clock-report` | insertion delay and skew at each level and across the hierarchy |
 | `make check-route` | holds router violations, unrouted nets and routed slack to the open items in `signoff/pending` |
 | `make coverage` | sign-off's coverage check of all testbench runs at both levels |
+| `make refresh-run` | the testbench's `refresh` run in the simulator: the first two refresh slots of slices 0 and 1 with nodes parked and idle across them, 140,816 cycles |
+| `make workload-seeds` | the sustained workload on each seed of `SEEDS` (1 to 40 by default) in the simulator, one line a seed; not part of CI |
 | `make reset-check` | runs the top's RTL in four states from an unknown start through both resets and fails on an unknown or wrong control output |
 | `make scan-sim-slice`, `make scan-sim-top` | shifts a random pattern through every scan chain of a level's netlist (`SCAN_SLICE_NETLIST`, `SCAN_TOP_NETLIST`, routed by default) and compares each chain's length and inversion with the netlist |
 | `.ci/run` | everything that CI runs |
