@@ -29,7 +29,7 @@ route: $(SLICE)/5_3_route.odb $(TOP)/5_3_route.odb
 final: $(SLICE)/6_final.odb $(TOP)/6_final.odb
 gds: $(SLICE)/6_final.gds $(TOP)/6_final.gds
 abstract: $(SLICE)/hqs_slice.lef
-pictures: runs/hqs_slice_place.png runs/hqs_top_place.png runs/hqs_slice_route.png runs/hqs_top_route.png
+pictures: runs/hqs_slice_place.png runs/hqs_top_place.png runs/hqs_slice_route.png runs/hqs_top_route.png runs/hqs_top_gds.png
 checks: check-withdrawn test-checks check-flow check-route clock-report
 
 # Kit lists, without the withdrawn memory
@@ -134,6 +134,10 @@ runs/hqs_slice_route.png: $(SLICE)/6_final.odb flow/picture.tcl
 
 runs/hqs_top_route.png: $(TOP)/6_final.odb flow/picture.tcl
 	HQS_WIRES="M7" $(call draw,$(TOP)/6_final.def,$@,$(SLICE)/hqs_slice.lef)
+
+# The merged block with its slices, M2 to M7, for the README
+runs/hqs_top_gds.png: $(TOP)/6_final.gds flow/gds_picture.py
+	$(PYTHON_EXE) flow/gds_picture.py $(TOP)/6_final.gds $@ 1600 267
 
 # Checks of the placed levels against the floorplan and scan targets
 check-flow: $(SLICE)/3_place.odb $(TOP)/3_place.odb
