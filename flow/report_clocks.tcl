@@ -46,12 +46,24 @@ proc block_insertion {master} {
     return [list $low $high $mean]
 }
 
+# Registers on port paths: those that a data input reaches or that reach an
+# output. Clock and scan ports are left out, since the scan enable reaches
+# every register.
+set port_registers {}
+set inputs [lmap port [all_inputs -no_clocks] {expr {[string match scan* [get_name $port]] ? [continue] : $port}}]
+set outputs [lmap port [all_outputs] {expr {[string match scan* [get_name $port]] ? [continue] : $port}}]
+foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
+    if {![get_property $pin is_port]} {
+        dict set port_registers [get_full_name [$pin instance]] 1
+    }
+}
+
 set lines {}
 lappend lines [format "%-10s %-8s %7s %9s %9s %9s %9s" kind clock sinks min max mean spread]
 set block [ord::get_db_block]
 foreach clock [get_clocks *] {
     set name [get_name $clock]
-    set groups {registers {} gates {} memories {} blocks {}}
+    set groups {registers {} ports {} gates {} memories {} blocks {}}
     foreach pin [all_registers -clock $name -rise_clock $name -clock_pins] {
         set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
         set master [$inst getMaster]
@@ -69,6 +81,9 @@ foreach clock [get_clocks *] {
             dict lappend groups gates [list $early $late [expr {($early + $late) / 2}]]
         } else {
             dict lappend groups registers [list $early $late [expr {($early + $late) / 2}]]
+            if {[dict exists $port_registers [get_full_name [$pin instance]]]} {
+                dict lappend groups ports [list $early $late [expr {($early + $late) / 2}]]
+            }
         }
     }
     dict for {kind entries} $groups {
@@ -93,6 +108,7 @@ set channel [open $report w]
 puts $channel "Clock insertion delay of $design at the $corner corner, in ps: early minimum,"
 puts $channel "late maximum, the mean of each sink's early and late arrival, and the spread"
 puts $channel "of those means. Block rows add the block's own register insertion delay."
+puts $channel "Port rows count the registers on paths from data inputs or to outputs."
 puts $channel ""
 puts $channel [join $lines \n]
 close $channel
