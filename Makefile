@@ -91,7 +91,7 @@ $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl f
 	@start=$(now); $(call lay_out,hqs_top,flow/place.tcl,3_place) && echo "place hqs_top $$(( $(now) - start )) s" >> $(BUILD)/times.txt
 	@grep -E "^worst slack|^tns|^Design area|GRT-9010|overflow" $(TOP)/3_place.log
 
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/cts.tcl flow/settings.tcl tools/cts_options.tcl
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/cts.tcl flow/top_clock.tcl flow/settings.tcl tools/cts_options.tcl
 	@start=$(now); $(call lay_out,hqs_top,flow/cts.tcl,4_cts) && echo "cts hqs_top $$(( $(now) - start )) s" >> $(BUILD)/times.txt
 	@grep -E "CTS-0901|^worst slack|^tns" $(TOP)/4_cts.log
 

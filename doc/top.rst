@@ -347,6 +347,92 @@ it combinationally and it passes one word a cycle. The one-entry stage used
 for configuration requests passes one word every two cycles, which is ample
 for one access at a time.
 
+Clock distribution
+------------------
+
+The core clock enters at ``clk`` on the west edge. A trunk of BUFx24
+repeaters carries it along the middle of the strip to the middle of the slice
+row, where it splits into a west and an east branch. Each branch ends midway
+along the three slices of its side, over the middle slice, and from there a
+leg of one slice pitch reaches each slice's column: straight on to the two
+outer slices, and out half a pitch and back to the middle one. Every column is
+therefore reached through the same cells and the same length of wire, and the
+six legs stay balanced at both corners by construction. Trunk, branches and
+legs run on M6, the top's highest horizontal signal layer, with twice the
+default spacing. ``flow/top_clock.tcl`` builds the structure. It finds the
+clock pin, the slices and the strip by query, so it follows a change of die
+or slice size, but the legs come out equal only where each side's slices are
+evenly spaced.
+
+.. list-table:: Parts of the clock structure
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - On the 1,230 um die
+   * - trunk, pin to the middle
+     - BUFx24 at most 240 um apart
+     - 4 repeaters, 205 um apart
+   * - branch, middle to the middle of each side
+     - BUFx24 at most 240 um apart
+     - 2 repeaters a side, 155 um apart
+   * - leg to each slice
+     - one BUFx24 half a slice pitch out
+     - 206 um of wire
+   * - column
+     - BUFx12f shared by the slice and its strip registers, then a BUFx12f
+       tap to the slice's ``clk`` and one to the registers' tree
+     - 6
+   * - strip registers
+     - the tree builder's tree under each column's register tap, and under
+       each clock gate whose registers are more or spread wider than a
+       cluster of 20 within 40 um
+     - 6 leaf trees, 39 gate trees
+   * - configuration clock gate
+     - moved midway along its 312 registers, which spread over 400 um, with
+       a tap of its own from the nearest column
+     - 1
+
+Each column puts a slice and the strip registers around it on one buffer, so
+that the paths between them share the clock up to that buffer. The slice's
+registers come the slice's own insertion delay after its ``clk`` pin, which
+the script takes from the slice's slow timing view (the midpoint of its
+shortest and longest clock tree path at the pin's slew, 224 ps). It then pads
+with BUFx12f cells (about 24 ps each) until every slice's registers, every
+column's strip registers and the configuration gate's registers come within
+a pad of the latest of them, at the slow corner on placement wires. Pads go
+first in front of the column buffer, which the slice and the registers share,
+and only the difference between the two in front of the earlier tap.
+
+Repeater pitch
+~~~~~~~~~~~~~~
+
+A stage of a repeated line, a BUFx24 driving a wire of length L into the next
+BUFx24, takes about::
+
+    t(L) = t0 + Rb (c L + Cin) + r L Cin + 0.38 r c L^2
+
+and its delay per length t(L)/L is least at L = sqrt((t0 + Rb Cin) / (0.38 r c)).
+At the slow corner the BUFx24 has t0 = 26 ps, Rb = 0.26 kOhm (the slope of its
+delay table over load) and Cin = 2.27 fF. Extracted under the spacing rule,
+the trunk's M6 wire has r = 15 Ohm/um and c = 0.12 fF/um (3.0 to 3.1 kOhm and
+23 to 26 fF on each 205 um trunk net of run 27c), against the kit's estimate
+of 11.9 Ohm/um and 0.176 fF/um, because the wider spacing removes much of
+the coupling to the neighbours. That gives L = 200 um and 66 ps a stage. The
+delay per length stays within 5% of its least value from 140 to 280 um, so
+the repeaters stand at most 240 um apart, which spreads the 615 um from the
+pin to the middle over three stages of 205 um. The slew at the next repeater
+is then about 70 ps (0.9 r c L^2 for the wire, with the driver's own 25 ps).
+Routed, the trunk's stages take 70 to 96 ps at the slow corner with the late
+derate, against 72 ps from the model, because the wire jogs between M6 tracks
+around the power grid's vias and the last repeater drives both branches.
+
+M6 takes only the widths of its width table, 32 nm or 160 nm and up. A
+160 nm wire needs 72 nm to its neighbours and does not pass between the
+grid's stacked vias, whose M6 pads are 54 nm tall every 270 nm under each M7
+strap and leave 216 nm. The rule therefore keeps the width at 32 nm and
+doubles the spacing to 64 nm.
+
 Size
 ----
 

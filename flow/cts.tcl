@@ -35,10 +35,17 @@ puts "flow: took [dict size $memory_clocks] memory clock pins off the tree"
 
 # Build the tree. Skew is bounded below the sign-off limit on the spread
 # of the port registers' arrivals, so that the builder does not trade it
-# for slack on inner paths.
+# for slack on inner paths. The top builds its own trunk to the slices and
+# leaves only the strip registers' leaves to the builder.
 source tools/cts_options.tcl
-clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells \
-    -sink_clustering_size 20 -sink_clustering_max_diameter 40 {*}$clock_tree_options
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+if {$design eq "hqs_top"} {
+    source flow/top_clock.tcl
+} else {
+    clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells \
+        -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter {*}$clock_tree_options
+}
 
 # Hang each memory on a buffer of its own, driven from the net above the
 # leaf buffer nearest its pin, so that the memory is as deep in the tree
