@@ -78,8 +78,10 @@ Known weaknesses that no check fails:
   long before it enables the ports fails it falsely. No run of the bench
   does so.
 - No run covers the timestamp's wrap (a refresh slot every 65,536 cycles).
-- The top's clock tree is about 730 ps deep at the slow corner, so paths
-  that cross the die carry about 75 ps of OCV.
+- The top's clock is about 750 ps deep at the slow corner, and paths whose
+  registers lie on either side of the middle of the die carry up to 48 ps of
+  OCV. The clock structure balances the slices by construction but does not
+  lower that figure (run record "The top's clock as a structure").
 - The top's static drop is 1.96% against its 2% share, with the slices'
   current entering the top's model at their middle.
 
