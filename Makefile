@@ -10,6 +10,10 @@ SLICE_RTL := $(filter-out $(TOP_RTL),$(RTL))
 SLICE   := $(BUILD)/hqs_slice
 TOP     := $(BUILD)/hqs_top
 
+# The top's clock: the tree builder's one tree, or the clock structure of the
+# top's document (structure). Remove $(TOP)/4_cts.odb after changing it.
+TOP_CLOCK ?= tree
+
 include tools/tools.mk
 
 # Record the time of each step in $(BUILD)/times.txt
@@ -92,7 +96,7 @@ $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl f
 	@grep -E "^worst slack|^tns|^Design area|GRT-9010|overflow" $(TOP)/3_place.log
 
 $(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/cts.tcl flow/top_clock.tcl flow/settings.tcl tools/cts_options.tcl
-	@start=$(now); $(call lay_out,hqs_top,flow/cts.tcl,4_cts) && echo "cts hqs_top $$(( $(now) - start )) s" >> $(BUILD)/times.txt
+	@start=$(now); $(call lay_out,hqs_top,flow/cts.tcl,4_cts,HQS_TOP_CLOCK=$(TOP_CLOCK)) && echo "cts hqs_top $$(( $(now) - start )) s" >> $(BUILD)/times.txt
 	@grep -E "CTS-0901|^worst slack|^tns" $(TOP)/4_cts.log
 
 $(TOP)/5_3_route.odb: $(TOP)/4_cts.odb flow/route.tcl flow/settings.tcl

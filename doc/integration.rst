@@ -142,12 +142,11 @@ every AXI output comes from a register on ``clk_cfg``, so the budgets do not
 depend on the block's internal paths. Hold is constrained with 8 ps of
 uncertainty and zero external delay as the early case, and is checked at the
 fast corner on the routed and extracted top, with the budgets counted from
-the mean arrival of the block's own clock. It reaches the block's registers
-about 750 ps after the ``clk`` pin at the slow corner and 520 ps at the fast
-corner (the clock enters on the west edge, and every register is balanced
-against the far slices 1.1 mm away), so balance the block's clock pin against
-the queue manager's and the MACs' registers with that insertion delay in
-mind.
+the mean arrival of the block's own clock tree. That tree is about 730 ps
+deep at the slow corner and 470 ps at the fast corner (the clock enters on
+the west edge and reaches the far slice 1.1 mm away), so balance the block's
+clock pin against the queue manager's and the MACs' registers with that
+insertion delay in mind.
 
 Clock
 -----

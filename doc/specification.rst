@@ -358,9 +358,9 @@ the master. No reset touches this path, so ``clk_cfg`` keeps running through
 either reset.
 
 ``clk_cfg`` is declared as a generated clock on the gate's output with edges
-{1 2 5} of ``clk_core``. It shares the core clock, its gate is balanced
-with the rest of the top's registers, and the paths between the two clocks
-are timed as synchronous paths. There are no asynchronous clocks and
+{1 2 5} of ``clk_core``. It shares the core clock tree, its branch is
+balanced with the rest by the tree builder, and the paths between the two
+clocks are timed as synchronous paths. There are no asynchronous clocks and
 no synchronizers in the block. This follows the bus clocking at half the core
 frequency in "A 25W SoC with Dual 2GHz Power Cores and Integrated Memory and
 I/O Subsystems" (the clocking paragraph), where the half-rate domain is kept
@@ -369,30 +369,28 @@ synchronous with the core to keep the crossing at a fixed delay.
 Clock trees
 ~~~~~~~~~~~
 
-A slice has one tree from its ``clk`` pin, built of LVT buffers (BUFx4 to
-BUFx16f, with a BUFx24 at the root) and routed on M4 to M6. The builder keeps
-all skew, its own and a reserve for routing, under 25 ps, groups at most 20
-sinks within 40 um under a leaf buffer, and uses no inverters, so every flop
-clocks on the rising edge of the pin. Clock gates are balanced against the
-ungated branches by the builder.
+Each level has one tree from its ``clk`` pin, built of LVT buffers (BUFx4 to
+BUFx16f, with a BUFx24 at the root) and routed on M4 to M6 in a slice and on
+M5 to M7 in the top. The builder keeps all skew, its own and a reserve for
+routing, under 25 ps, groups at most 20 sinks within 40 um under a leaf
+buffer, and uses no inverters, so every flop clocks on the rising edge of
+the pin. Clock gates are balanced against the ungated branches by the
+builder, and the configuration gate is one of them.
 
 A memory's clock pin loads 25 fF, as much as a leaf of 20 flops. The memory
 clocks are taken off before the tree is built and each memory then gets a
 BUFx8 of its own, driven from the net above the register leaf nearest its
 pin, so that the memory sits as deep in the tree as the registers around it.
 
-The top's clock is a structure rather than one tree: a trunk from the pin to
-the middle of the slice row, a branch each way and a leg of one length to
-each slice's column, where a buffer feeds the slice and the builder's tree of
-the strip registers around it (the top's document, Clock distribution). The
-top balances its registers against the slices' own insertion delay, which the
-slices' timing views carry, so the slices' clock pins get the clock about as
-much earlier than the top's registers as a slice's tree takes. The clock pin
-is on the west edge and the far slice 1.1 mm away, so the top's insertion
-delay is about 750 ps at the slow corner, and paths whose registers lie on
-either side of the middle of the die carry up to about 48 ps of OCV. The
-project's clock report (``make clock-report``) gives insertion delay and skew
-at each level and across the hierarchy.
+The top balances its registers against the slices' own insertion delay,
+which the slices' timing views carry. The slices' clock pins therefore get
+the clock about as much earlier than the top's registers as a slice's tree
+takes. The clock pin is on the west edge and the far slice 1.1 mm away, so
+the top's insertion delay is about 730 ps at the slow corner, and 5% OCV on
+it weighs on paths that cross the die. The project's clock report
+(``make clock-report``) gives insertion delay and skew at each level and
+across the hierarchy. The flow can build the top's clock as a structure
+instead (the top's document, Clock distribution), but does not by default.
 
 In mode ``shift`` the clock pin carries ``clk_scan`` at 100 MHz (10 ns), the
 test enable of each clock gate is ``scan_en``, and the configuration

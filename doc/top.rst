@@ -350,14 +350,23 @@ for one access at a time.
 Clock distribution
 ------------------
 
-The core clock enters at ``clk`` on the west edge. A trunk of BUFx24
-repeaters carries it along the middle of the strip to the middle of the slice
-row, where it splits into a west and an east branch. Each branch ends midway
-along the three slices of its side, over the middle slice, and from there a
-leg of one slice pitch reaches each slice's column: straight on to the two
-outer slices, and out half a pitch and back to the middle one. Every column is
-therefore reached through the same cells and the same length of wire, and the
-six legs stay balanced at both corners by construction. Trunk, branches and
+By default the top's clock is the tree builder's single tree from ``clk``,
+balanced against the slices' own insertion delay (the specification's Clock
+trees). You can build a clock structure in its place: remove the top's
+``4_cts.odb`` and run ``make TOP_CLOCK=structure``. It is not the default,
+because on the layout of run 27c it came out 25 ps deeper, carried the same
+46 to 50 ps of OCV across the middle of the die, and missed sign-off's setup
+by 10.7 ps on paths from the configuration clock's registers (run record "The
+top's clock as a structure").
+
+In the structure the core clock enters at ``clk`` on the west edge. A trunk
+of BUFx24 repeaters carries it along the middle of the strip to the middle of
+the slice row, where it splits into a west and an east branch. Each branch
+ends midway along the three slices of its side, over the middle slice, and
+from there a leg of one slice pitch reaches each slice's column: straight on
+to the two outer slices, and out half a pitch and back to the middle one.
+Every column is therefore reached through the same cells and the same length
+of wire, and the six legs stay balanced at both corners by construction. Trunk, branches and
 legs run on M6, the top's highest horizontal signal layer, with twice the
 default spacing. ``flow/top_clock.tcl`` builds the structure. It finds the
 clock pin, the slices and the strip by query, so it follows a change of die

@@ -35,12 +35,14 @@ puts "flow: took [dict size $memory_clocks] memory clock pins off the tree"
 
 # Build the tree. Skew is bounded below the sign-off limit on the spread
 # of the port registers' arrivals, so that the builder does not trade it
-# for slack on inner paths. The top builds its own trunk to the slices and
-# leaves only the strip registers' leaves to the builder.
+# for slack on inner paths. Asked for, the top builds its own structure to
+# the slices instead and leaves only the strip registers' trees to the
+# builder. It is not the default, because it closed with less slack than
+# the single tree and missed sign-off's setup.
 source tools/cts_options.tcl
 set clock_cluster_size 20
 set clock_cluster_diameter 40
-if {$design eq "hqs_top"} {
+if {$design eq "hqs_top" && [info exists ::env(HQS_TOP_CLOCK)] && $::env(HQS_TOP_CLOCK) eq "structure"} {
     source flow/top_clock.tcl
 } else {
     clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells \

@@ -275,6 +275,16 @@ named as such, and their excerpts are in ``signoff_excerpts.rst``.
      - 23,514 at synthesis, 39,862 placed with fill
      - n/a
      - n/a
+   * - 27c
+     - hqs_top, clock structure
+     - as run 21
+     - top from placement to extraction with the clock structure, flat timing, sign-off's timing checks
+     - +4.82 (flow), -10.73 (sign-off, func, SS)
+     - 0
+     - +5.39 (flow), +4.31 (sign-off, FF)
+     - as run 21
+     - n/a
+     - n/a
 
 Records
 -------
@@ -454,3 +464,11 @@ Run 26: M9 as dense as M8
   and gate-level run among them. The mutant check is open (18 of 30, and 11
   of 20 in control logic), and so is the levels check, because the slice's
   own run is open on its mutants.
+
+Run 27c: the top's clock as a structure
+  A trunk, branches and legs of one length to every slice's column balanced
+  the slices by construction, but left the paths across the middle of the
+  die with the same 46 to 50 ps of OCV as the tree builder's tree, came out
+  25 ps deeper and missed sign-off's setup by 10.73 ps on the configuration
+  clock's paths. The flow keeps the single tree by default; the run record
+  "The top's clock as a structure" has the figures.

@@ -8,15 +8,14 @@ The tree builder built the top's clock as one tree from the ``clk`` pin on the
 west edge, balanced against the slices' own insertion delay. In the earlier
 build that the build folder held (top at +8.63 ps setup and +7.80 ps hold
 after its ECO) the tree ran east from the pin to a root near x = 564 um and
-out again: 12 buffers to the
-slices' clock pins and up to 21 to the strip registers, 442 buffers and
-22.9 mm of wire. At the slow corner it reached the slices' pins at 474 to
-487 ps and the strip registers at 726 ps on average. The top's worst paths
-were input paths, which are timed from the register nearest the mean clock
-arrival. Their launch and capture clocks parted at the fourth or fifth
-buffer, 250 to 282 ps from the pin, so they carried 46 to 50 ps of OCV
-(5% of each side's clock path after the split), not the 75 ps that 5% on
-both sides of the whole 760 ps would give::
+out again: 12 buffers to the slices' clock pins and up to 21 to the strip
+registers, 442 buffers and 22.9 mm of wire. At the slow corner it reached the
+slices' pins at 474 to 487 ps and the strip registers at 726 ps on average.
+The top's worst paths were input paths, which are timed from the register
+nearest the mean clock arrival. Their launch and capture clocks parted at the
+fourth or fifth buffer, 250 to 282 ps from the pin, so they carried 46 to
+50 ps of OCV (5% of each side's clock path after the split), not the 75 ps
+that 5% on both sides of the whole 760 ps would give::
 
     slack 8.63  g_slice[0].u_event_stage...skid_data[21] (reference) -> g_slice[0].u_credit_pin.out_data[8]
                 clocks part at clkbuf_5_0_0_clk (282 ps), 493 and 420 ps after it, OCV 45.6 ps
@@ -86,8 +85,10 @@ was dropped.
 Result
 ------
 
-Run 27c is ``make THREADS=4 build/hqs_top/6_final.odb`` from the top's
-3_place stage (the slice was not rebuilt), then ``make clock-report``,
+Run 27c rebuilt the top from its 3_place stage with the structure, at commit
+a6fc067, where it had no switch yet (``make TOP_CLOCK=structure`` now):
+``make -o build/hqs_slice/4_cts.odb THREADS=4 build/hqs_top/6_final.odb``,
+which leaves the slice as built, then ``make clock-report``,
 ``make flat-timing`` and ``make check-route``. Before is the earlier build,
 reported with the same scripts. OCV is 5% of each side's clock path after the
 launch and capture clocks part, over the 3,664 worst setup ends of the top at
@@ -153,16 +154,66 @@ tree, the top uses 675 clock cells against 442, and the strip registers
 spread over 50 ps at the fast corner against 31. The top closes with less
 margin than before.
 
+Sign-off's timing checks
+------------------------
+
+``signoff run signoff/hqs_top.toml --only corners,parasitics,slack,clocks,electrical``
+on both layouts, the earlier one from a copy of the project whose
+``6_final.def`` was written from the earlier database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - Run 27c
+   * - slack check
+     - PASS
+     - FAIL
+   * - worst setup, functional mode, SS (ps)
+     - +3.97
+     - -10.73 (109 of 14,228 ends)
+   * - worst hold, FF (ps)
+     - +7.67
+     - +4.31
+   * - clock latency (ps)
+     - 769
+     - 799
+   * - clock skew (ps)
+     - 48.5
+     - 48.5
+   * - port skew (ps)
+     - 25.4
+     - 38.3
+   * - clock slew (ps)
+     - 28.9
+     - 23.0
+
+The clocks, electrical, corners and parasitics checks passed on both. The
+failing ends are paths from the configuration clock's registers to
+``u_cfg_decode``'s request registers in the westmost column, which hold
+repair had lengthened by up to a dozen buffers. Sign-off extracts 31 fF on
+a trunk net where the flow extracts 26 fF, and sees the setup 15.5 ps worse
+than the flow, against the 10 ps that the ECO's margin allows for.
+
+Decision
+--------
+
+The flow keeps the tree builder's single tree for the top by default, and
+builds the structure only with ``make TOP_CLOCK=structure``.
+
 Not checked
 -----------
 
-- The sign-off command was not run on this layout, so its clocks, slack and
-  DRC checks are open. The port registers' spread of 37.9 ps (slow) and
-  48.4 ps (fast) in the project's report has not been held against the
-  bound of sign-off's clocks check.
+- Sign-off's other checks (DRC, LVS, IR drop, power, the record) were not run
+  on the structure.
 - The wider die (1,355 um with 216.8 um slices) was not built; the legs are
   equal there only if the slices stay evenly spaced.
 - Equivalence, the scan shift run and the GDS merge were not run on the new
   netlist; the structure adds buffers on clock nets and moves the
   configuration clock gate.
 - Power of the extra 233 clock cells was not measured.
+- The default flow, rebuilt with the switch in place from the top's
+  placement, gave the earlier build's figures again (top +8.63 ps and
+  +7.80 ps, the same clock report, flat +16.91 ps and +7.57 ps); sign-off was
+  not run on it again.

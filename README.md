@@ -78,10 +78,11 @@ Known weaknesses that no check fails:
   long before it enables the ports fails it falsely. No run of the bench
   does so.
 - No run covers the timestamp's wrap (a refresh slot every 65,536 cycles).
-- The top's clock is about 750 ps deep at the slow corner, and paths whose
-  registers lie on either side of the middle of the die carry up to 48 ps of
-  OCV. The clock structure balances the slices by construction but does not
-  lower that figure (run record "The top's clock as a structure").
+- The top's clock tree is about 730 ps deep at the slow corner, and paths
+  that cross the middle of the die carry 46 to 50 ps of OCV. A clock
+  structure built for it (`make TOP_CLOCK=structure`) balances the slices by
+  construction, but carries the same OCV and missed sign-off's setup by
+  10.7 ps (run record "The top's clock as a structure").
 - The top's static drop is 1.96% against its 2% share, with the slices'
   current entering the top's model at their middle.
 
