@@ -390,7 +390,8 @@ takes. The clock pin is on the west edge and the far slice 1.1 mm away, so
 the top's insertion delay is about 730 ps at the slow corner, and 5% OCV on
 it weighs on paths that cross the die. The project's clock report
 (``make clock-report``) gives insertion delay and skew at each level and
-across the hierarchy.
+across the hierarchy. The flow can build the top's clock as a structure
+instead (the top's document, Clock distribution), but does not by default.
 
 In mode ``shift`` the clock pin carries ``clk_scan`` at 100 MHz (10 ns), the
 test enable of each clock gate is ``scan_en``, and the configuration

@@ -35,10 +35,19 @@ puts "flow: took [dict size $memory_clocks] memory clock pins off the tree"
 
 # Build the tree. Skew is bounded below the sign-off limit on the spread
 # of the port registers' arrivals, so that the builder does not trade it
-# for slack on inner paths.
+# for slack on inner paths. Asked for, the top builds its own structure to
+# the slices instead and leaves only the strip registers' trees to the
+# builder. It is not the default, because it closed with less slack than
+# the single tree and missed sign-off's setup.
 source tools/cts_options.tcl
-clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells \
-    -sink_clustering_size 20 -sink_clustering_max_diameter 40 {*}$clock_tree_options
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+if {$design eq "hqs_top" && [info exists ::env(HQS_TOP_CLOCK)] && $::env(HQS_TOP_CLOCK) eq "structure"} {
+    source flow/top_clock.tcl
+} else {
+    clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells \
+        -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter {*}$clock_tree_options
+}
 
 # Hang each memory on a buffer of its own, driven from the net above the
 # leaf buffer nearest its pin, so that the memory is as deep in the tree

@@ -298,6 +298,16 @@ this one (*Workload rate over seeds*).
      - slice 75,126 placed; top 28,562 placed
      - slice 26,497 with memories
      - 61.3% placed, 63% routed
+   * - 29
+     - hqs_top, clock structure
+     - as run 21 (first outline)
+     - top from placement to extraction with the clock structure, flat timing, sign-off's timing checks
+     - +4.82 (flow), -10.73 (sign-off, func, SS)
+     - 0
+     - +5.39 (flow), +4.31 (sign-off, FF)
+     - as run 21
+     - n/a
+     - n/a
 
 Records
 -------
@@ -575,3 +585,10 @@ Run 28: the outline at 63% utilization
   list. The top's clock tree is 50 ps deeper on the wider die, and the flat
   setup margin fell to +8.09 ps.
 
+Run 29: the top's clock as a structure
+  A trunk, branches and legs of one length to every slice's column balanced
+  the slices by construction, but left the paths across the middle of the
+  die with the same 46 to 50 ps of OCV as the tree builder's tree, came out
+  25 ps deeper and missed sign-off's setup by 10.73 ps on the configuration
+  clock's paths. The flow keeps the single tree by default; the run record
+  "The top's clock as a structure" has the figures.

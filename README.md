@@ -78,8 +78,11 @@ Known weaknesses that no check fails:
 - `make refresh-run` keeps nodes parked and idle across the first two
   refresh slots (one every 65,536 cycles), but no run crosses the 24-bit
   timestamp's own wrap, 2^28 cycles.
-- The top's clock tree is about 730 ps deep at the slow corner, so paths
-  that cross the die carry about 75 ps of OCV.
+- The top's clock tree is about 730 ps deep at the slow corner, and paths
+  that cross the middle of the die carry 46 to 50 ps of OCV. A clock
+  structure built for it (`make TOP_CLOCK=structure`) balances the slices by
+  construction, but carries the same OCV and missed sign-off's setup by
+  10.7 ps (run record "The top's clock as a structure").
 - The top's static drop is 1.96% against its 2% share, with the slices'
   current entering the top's model at their middle.
 
