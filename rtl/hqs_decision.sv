@@ -5,7 +5,9 @@ module hqs_decision #(
   parameter int QUANTUM_SHIFT = 8,
   localparam int SUBSCRIBER_BITS = $clog2(SUBSCRIBERS),
   localparam int SESSION_BITS = SUBSCRIBER_BITS + 1,
-  localparam int NODE_BITS = SUBSCRIBER_BITS + 2
+  localparam int NODE_BITS = $clog2(3 * SUBSCRIBERS),
+  localparam int GROUP_SIZE = (SUBSCRIBERS + 15) / 16,
+  localparam bit GROUP_ALIGNED = (16 * GROUP_SIZE) == (1 << SUBSCRIBER_BITS)
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -164,13 +166,24 @@ module hqs_decision #(
   logic [2:0]  queue_count;
   logic [2:0]  in_flight;
 
-  // Refresh one session and its subscriber every 65,536 cycles, so every
-  // node is stamped at least once in 2^22 ticks and its elapsed time never
-  // reaches half the timestamp range
+  // Refresh one session and its subscriber every 65,536 cycles (4,096
+  // ticks). A round of the 2 x SUBSCRIBERS sessions then takes at most
+  // 5,242,880 ticks (640 subscribers), so the elapsed time of a node never
+  // reaches half the timestamp range.
   logic [15:0]             refresh_timer;
   logic                    refresh_pending;
   logic                    refresh_taken;
   logic [SESSION_BITS-1:0] refresh_session;
+
+  // Wrap the session count at the last session
+  logic [SESSION_BITS-1:0] refresh_following;
+
+  if ((1 << SESSION_BITS) == 2 * SUBSCRIBERS) begin : g_refresh_wrap
+    assign refresh_following = refresh_session + 1'b1;
+  end
+  else begin : g_refresh_last
+    assign refresh_following = (refresh_session == SESSION_BITS'(2 * SUBSCRIBERS - 1)) ? '0 : refresh_session + 1'b1;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -182,7 +195,7 @@ module hqs_decision #(
       refresh_timer <= refresh_timer + 16'd1;
       if (refresh_taken) begin
         refresh_pending <= 1'b0;
-        refresh_session <= refresh_session + 1'b1;
+        refresh_session <= refresh_following;
       end
       else if (refresh_timer == 16'hffff) begin
         refresh_pending <= 1'b1;
@@ -242,6 +255,29 @@ module hqs_decision #(
 
   assign slot_on_subscriber = slot_node_index < NODE_BITS'(SUBSCRIBERS);
   assign slot_session = SESSION_BITS'(slot_node_index - NODE_BITS'(SUBSCRIBERS));
+  // Group of a subscriber: its top four bits where the group size is a
+  // power of two, else the count of group starts at or below it
+  function automatic logic [3:0] group_of(input logic [SUBSCRIBER_BITS-1:0] subscriber);
+    group_of = 4'd0;
+    for (int group = 1; group < 16; group++) begin
+      if (subscriber >= SUBSCRIBER_BITS'(GROUP_SIZE * group)) begin
+        group_of = 4'(group);
+      end
+    end
+  endfunction
+
+  logic [3:0] committed_group;
+  logic [3:0] refresh_group;
+
+  if (GROUP_ALIGNED) begin : g_group_bits
+    assign committed_group = committed_session[SESSION_BITS-1 -: 4];
+    assign refresh_group = refresh_session[SESSION_BITS-1 -: 4];
+  end
+  else begin : g_group_count
+    assign committed_group = group_of(committed_session[SESSION_BITS-1:1]);
+    assign refresh_group = group_of(refresh_session[SESSION_BITS-1:1]);
+  end
+
   assign select_committed = stage_0_request && committed_found;
   assign select_excess = stage_0_request && !committed_found;
 
@@ -253,7 +289,7 @@ module hqs_decision #(
       if (committed_found) begin
         stage_0.subscriber = committed_session[SESSION_BITS-1:1];
         stage_0.second = committed_session[0];
-        stage_0.group = committed_session[SESSION_BITS-1 -: 4];
+        stage_0.group = committed_group;
       end
       else begin
         stage_0.subscriber = excess_subscriber;
@@ -268,7 +304,7 @@ module hqs_decision #(
       stage_0.refresh = 1'b1;
       stage_0.subscriber = refresh_session[SESSION_BITS-1:1];
       stage_0.second = refresh_session[0];
-      stage_0.group = refresh_session[SESSION_BITS-1 -: 4];
+      stage_0.group = refresh_group;
     end
     else if (stage_0_slot) begin
       stage_0.slot = 1'b1;
@@ -346,23 +382,56 @@ module hqs_decision #(
   assign child_enable[0] = child_access && !stage_1.subscriber[0];
   assign child_enable[1] = child_access && stage_1.subscriber[0];
 
+  // Subscriber s of a child list sits in macro s >> 9, macro 0 below
+  localparam int CHILD_MACROS = (SUBSCRIBERS + 511) / 512;
+
+  logic [CHILD_MACROS-1:0] child_select;
+  logic [63:0]             child_data [2][CHILD_MACROS];
+
+  for (genvar macro = 0; macro < CHILD_MACROS; macro++) begin : g_child_select
+    assign child_select[macro] = (CHILD_MACROS == 1) || ((stage_1.subscriber >> 9) == macro);
+  end
+
   hqs_sram_256x64 u_child_0 (
     .clk        (clk),
-    .enable     (child_enable[0]),
+    .enable     (child_enable[0] && child_select[0]),
     .write      (child_slot_write),
     .address    (child_address),
     .write_data (slot_word),
-    .read_data  (child_read_data[0])
+    .read_data  (child_data[0][0])
   );
 
   hqs_sram_256x64 u_child_1 (
     .clk        (clk),
-    .enable     (child_enable[1]),
+    .enable     (child_enable[1] && child_select[0]),
     .write      (child_slot_write),
     .address    (child_address),
     .write_data (slot_word),
-    .read_data  (child_read_data[1])
+    .read_data  (child_data[1][0])
   );
+
+  for (genvar macro = 1; macro < CHILD_MACROS; macro++) begin : g_child_depth
+    for (genvar list = 0; list < 2; list++) begin : g_list
+      hqs_sram_256x64 u_child (
+        .clk        (clk),
+        .enable     (child_enable[list] && child_select[macro]),
+        .write      (child_slot_write),
+        .address    (child_address),
+        .write_data (slot_word),
+        .read_data  (child_data[list][macro])
+      );
+    end
+  end
+
+  // The stage register holds the subscriber of the read
+  if (CHILD_MACROS == 1) begin : g_child_single
+    assign child_read_data[0] = child_data[0][0];
+    assign child_read_data[1] = child_data[1][0];
+  end
+  else begin : g_child_deep
+    assign child_read_data[0] = child_data[0][stage_2.subscriber[SUBSCRIBER_BITS-1]];
+    assign child_read_data[1] = child_data[1][stage_2.subscriber[SUBSCRIBER_BITS-1]];
+  end
 
   // Stage 2: node-state read and the subscriber's profile read
   logic [63:0] child_current;
@@ -865,6 +934,21 @@ module hqs_decision #(
   // node's turn. The pointer can have moved on to a later pick in the
   // meantime. Those three slots were searched before this one and end their
   // turns after it was picked, so a pick behind a turn end earns no quantum.
+  logic [3:0] recent_group;
+  logic [3:0] older_group;
+  logic [3:0] oldest_group;
+
+  if (GROUP_ALIGNED) begin : g_history_group_bits
+    assign recent_group = history_recent.subscriber[SUBSCRIBER_BITS-1 -: 4];
+    assign older_group = history_older.subscriber[SUBSCRIBER_BITS-1 -: 4];
+    assign oldest_group = history_oldest.subscriber[SUBSCRIBER_BITS-1 -: 4];
+  end
+  else begin : g_history_group_count
+    assign recent_group = group_of(history_recent.subscriber);
+    assign older_group = group_of(history_older.subscriber);
+    assign oldest_group = group_of(history_oldest.subscriber);
+  end
+
   logic group_ended;
   logic subscriber_ended;
   logic session_ended;
@@ -872,10 +956,9 @@ module hqs_decision #(
   logic subscriber_current;
   logic session_current;
 
-  assign group_ended = (history_recent.group_turn_end
-                        && (history_recent.subscriber[SUBSCRIBER_BITS-1 -: 4] == stage_6.group))
-    || (history_older.group_turn_end && (history_older.subscriber[SUBSCRIBER_BITS-1 -: 4] == stage_6.group))
-    || (history_oldest.group_turn_end && (history_oldest.subscriber[SUBSCRIBER_BITS-1 -: 4] == stage_6.group));
+  assign group_ended = (history_recent.group_turn_end && (recent_group == stage_6.group))
+    || (history_older.group_turn_end && (older_group == stage_6.group))
+    || (history_oldest.group_turn_end && (oldest_group == stage_6.group));
   assign subscriber_ended = (subscriber_recent && history_recent.subscriber_turn_end)
     || (subscriber_older && history_older.subscriber_turn_end)
     || (subscriber_oldest && history_oldest.subscriber_turn_end);

@@ -3,14 +3,15 @@
 module hqs_eligibility #(
   parameter int SUBSCRIBERS = 128,
   parameter int QUANTUM_SHIFT = 8,
-  localparam int SESSIONS = 2 * SUBSCRIBERS,
   localparam int SUBSCRIBER_BITS = $clog2(SUBSCRIBERS),
   localparam int SESSION_BITS = SUBSCRIBER_BITS + 1,
-  localparam int NODE_BITS = SUBSCRIBER_BITS + 2,
-  localparam int GROUP_SIZE = SUBSCRIBERS / 16,
+  localparam int NODE_BITS = $clog2(3 * SUBSCRIBERS),
+  localparam int LINES = 32 * ((SUBSCRIBERS + 31) / 32),
+  localparam int GROUP_SIZE = (SUBSCRIBERS + 15) / 16,
   localparam int MEMBER_BITS = $clog2(GROUP_SIZE),
-  localparam int BLOCKS = SESSIONS / 32,
-  localparam int ROWS = SUBSCRIBERS / 32
+  localparam int BLOCKS = LINES / 16,
+  localparam int ROWS = LINES / 32,
+  localparam bit GROUP_ALIGNED = (16 * GROUP_SIZE) == (1 << SUBSCRIBER_BITS)
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -107,13 +108,13 @@ module hqs_eligibility #(
   // Every session bitmap is split by session parity: bit s of the vector
   // [q] belongs to session 2s + q, so it lines up with bit s of the
   // subscriber vectors and every term below is a plain vector operation.
-  logic [1:0][3:0][SUBSCRIBERS-1:0] backlog;
-  logic [1:0][SUBSCRIBERS-1:0]      session_committed_open;
-  logic [1:0][SUBSCRIBERS-1:0]      session_peak_open;
-  logic [SUBSCRIBERS-1:0]           subscriber_committed_open;
-  logic [SUBSCRIBERS-1:0]           subscriber_peak_open;
-  logic [1:0][SUBSCRIBERS-1:0]      excess_allowed;
-  logic [SUBSCRIBERS-1:0]           session_turn;
+  logic [1:0][3:0][LINES-1:0] backlog;
+  logic [1:0][LINES-1:0]      session_committed_open;
+  logic [1:0][LINES-1:0]      session_peak_open;
+  logic [LINES-1:0]           subscriber_committed_open;
+  logic [LINES-1:0]           subscriber_peak_open;
+  logic [1:0][LINES-1:0]      excess_allowed;
+  logic [LINES-1:0]           session_turn;
 
   logic [SESSION_BITS-1:0]      committed_pointer;
   logic [3:0]                   group_pointer;
@@ -136,7 +137,7 @@ module hqs_eligibility #(
   endfunction
 
   // Expand row and column selects into lines
-  function automatic logic [SUBSCRIBERS-1:0] spread(input logic [ROWS-1:0] rows, input logic [31:0] columns);
+  function automatic logic [LINES-1:0] spread(input logic [ROWS-1:0] rows, input logic [31:0] columns);
     for (int row = 0; row < ROWS; row++) begin
       spread[32*row +: 32] = rows[row] ? columns : 32'd0;
     end
@@ -144,13 +145,13 @@ module hqs_eligibility #(
 
   // Build the session and subscriber bitmaps
   logic [15:0]                 group_open;
-  logic [SUBSCRIBERS-1:0]      subscriber_committed_ok;
-  logic [1:0][SUBSCRIBERS-1:0] backlogged;
-  logic [1:0][SUBSCRIBERS-1:0] committed_ready;
-  logic [1:0][SUBSCRIBERS-1:0] excess_eligible;
-  logic [SUBSCRIBERS-1:0]      committed_pair;
-  logic [SUBSCRIBERS-1:0]      excess_subscriber_eligible;
-  logic [1:0][SUBSCRIBERS-1:0] excess_searched;
+  logic [LINES-1:0]      subscriber_committed_ok;
+  logic [1:0][LINES-1:0] backlogged;
+  logic [1:0][LINES-1:0] committed_ready;
+  logic [1:0][LINES-1:0] excess_eligible;
+  logic [LINES-1:0]      committed_pair;
+  logic [LINES-1:0]      excess_subscriber_eligible;
+  logic [1:0][LINES-1:0] excess_searched;
 
   // Leave out a group that the charge of this cycle closes, as for the
   // nodes below
@@ -159,15 +160,19 @@ module hqs_eligibility #(
   assign subscriber_committed_ok = subscriber_committed_open & subscriber_peak_open;
 
   // Leave the group terms out here where a block of 16 subscribers lies in
-  // one group, so they are applied once per block, late in the search. With
-  // fewer than 16 subscribers a group, a block spans groups and each
-  // subscriber takes its group's term.
-  localparam bit SPLIT_BLOCKS = GROUP_SIZE < 16;
+  // one group, so they are applied once per block, late in the search.
+  // Where the group size is not a multiple of 16, a block spans groups and
+  // each subscriber takes its group's term. Lines past the last group
+  // belong to none.
+  localparam bit SPLIT_BLOCKS = (GROUP_SIZE % 16) != 0;
 
-  logic [SUBSCRIBERS-1:0] subscriber_group_open;
+  logic [LINES-1:0] subscriber_group_open;
 
-  for (genvar subscriber = 0; subscriber < SUBSCRIBERS; subscriber++) begin : g_group_spread
-    if (SPLIT_BLOCKS) begin : g_split
+  for (genvar subscriber = 0; subscriber < LINES; subscriber++) begin : g_group_spread
+    if (subscriber >= 16 * GROUP_SIZE) begin : g_none
+      assign subscriber_group_open[subscriber] = 1'b0;
+    end
+    else if (SPLIT_BLOCKS) begin : g_split
       assign subscriber_group_open[subscriber] = group_open[subscriber / GROUP_SIZE];
     end
     else begin : g_whole
@@ -188,14 +193,14 @@ module hqs_eligibility #(
   logic [SESSION_BITS-1:0]     record_last_session;
   logic                        drain_refill;
   logic                        drain_sure;
-  logic [SUBSCRIBERS-1:0]      drain_lines;
-  logic [SUBSCRIBERS-1:0]      hold_lines;
-  logic [1:0][SUBSCRIBERS-1:0] excess_open;
-  logic [SUBSCRIBERS-1:0]      hold_choice;
-  logic [SUBSCRIBERS-1:0]      node_subscriber_lines;
-  logic [SUBSCRIBERS-1:0]      node_session_lines;
-  logic [SUBSCRIBERS-1:0]      subscriber_closing;
-  logic [SUBSCRIBERS-1:0]      subscriber_peak_closing;
+  logic [LINES-1:0]      drain_lines;
+  logic [LINES-1:0]      hold_lines;
+  logic [1:0][LINES-1:0] excess_open;
+  logic [LINES-1:0]      hold_choice;
+  logic [LINES-1:0]      node_subscriber_lines;
+  logic [LINES-1:0]      node_session_lines;
+  logic [LINES-1:0]      subscriber_closing;
+  logic [LINES-1:0]      subscriber_peak_closing;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -213,12 +218,12 @@ module hqs_eligibility #(
   assign drain_sure = drain_valid && !drain_refill;
   assign drain_lines = spread(ROWS'(1) << drain_session[SESSION_BITS-1:6], 32'd1 << drain_session[5:1]);
   assign hold_lines = spread(ROWS'(1) << hold_subscriber[SUBSCRIBER_BITS-1:5], 32'd1 << hold_subscriber[4:0])
-    & {SUBSCRIBERS{hold_valid}};
+    & {LINES{hold_valid}};
 
   for (genvar parity = 0; parity < 2; parity++) begin : g_parity_open
-    logic [SUBSCRIBERS-1:0] drained;
+    logic [LINES-1:0] drained;
 
-    assign drained = drain_lines & {SUBSCRIBERS{drain_sure && (drain_session[0] == parity[0])}};
+    assign drained = drain_lines & {LINES{drain_sure && (drain_session[0] == parity[0])}};
     assign backlogged[parity] = backlog[parity][0] | backlog[parity][1] | backlog[parity][2] | backlog[parity][3];
     assign excess_eligible[parity] = backlogged[parity] & excess_allowed[parity]
       & session_peak_open[parity] & subscriber_peak_open;
@@ -228,26 +233,26 @@ module hqs_eligibility #(
   // Leave out the nodes whose buckets the write-back of this cycle closes.
   // The open bits clear only at its end, after the search of the decision
   // four slots behind, which would otherwise pick the node and be declined.
-  assign subscriber_closing = node_subscriber_lines & {SUBSCRIBERS{update_valid && (|update_subscriber_clear)}};
-  assign subscriber_peak_closing = node_subscriber_lines & {SUBSCRIBERS{update_valid && update_subscriber_clear[1]}};
+  assign subscriber_closing = node_subscriber_lines & {LINES{update_valid && (|update_subscriber_clear)}};
+  assign subscriber_peak_closing = node_subscriber_lines & {LINES{update_valid && update_subscriber_clear[1]}};
 
   // Session of the held decision, as its session choice makes it
   assign hold_choice = hold_excess ? (session_turn & excess_open[1]) | (~session_turn & ~excess_open[0])
-    : {SUBSCRIBERS{hold_second}};
+    : {LINES{hold_second}};
 
   for (genvar parity = 0; parity < 2; parity++) begin : g_parity_bitmaps
-    logic [SUBSCRIBERS-1:0]      drained;
+    logic [LINES-1:0]      drained;
     logic [SESSION_BITS-1:0]     held_session;
     logic                        held_refill;
     logic                        held_keep;
-    logic [1:0][SUBSCRIBERS-1:0] class_pair;
-    logic [SUBSCRIBERS-1:0]      spare;
-    logic [SUBSCRIBERS-1:0]      held;
+    logic [1:0][LINES-1:0] class_pair;
+    logic [LINES-1:0]      spare;
+    logic [LINES-1:0]      held;
     logic                        closing_here;
-    logic [SUBSCRIBERS-1:0]      closing;
-    logic [SUBSCRIBERS-1:0]      peak_closing;
+    logic [LINES-1:0]      closing;
+    logic [LINES-1:0]      peak_closing;
 
-    assign drained = drain_lines & {SUBSCRIBERS{drain_sure && (drain_session[0] == parity[0])}};
+    assign drained = drain_lines & {LINES{drain_sure && (drain_session[0] == parity[0])}};
 
     // Two or more classes backlogged, or a class that surely stays. Where
     // the decision in cycle 3 has drawn from the held session, its class is
@@ -259,16 +264,16 @@ module hqs_eligibility #(
     assign held_keep = hold_keep[parity] || held_refill;
     assign class_pair[0] = backlog[parity][0] | backlog[parity][1];
     assign class_pair[1] = backlog[parity][2] | backlog[parity][3];
-    assign spare = hold_drawn[parity] ? {SUBSCRIBERS{held_keep}}
+    assign spare = hold_drawn[parity] ? {LINES{held_keep}}
       : (class_pair[0] & class_pair[1]) | (backlog[parity][0] & backlog[parity][1])
-        | (backlog[parity][2] & backlog[parity][3]) | {SUBSCRIBERS{held_keep}};
+        | (backlog[parity][2] & backlog[parity][3]) | {LINES{held_keep}};
     assign held = hold_lines & (parity[0] ? hold_choice : ~hold_choice) & ~spare;
 
     assign closing_here = update_valid && (update_session[0] == parity[0]);
     assign closing = subscriber_closing
-      | (node_session_lines & {SUBSCRIBERS{closing_here && (|update_session_clear)}});
+      | (node_session_lines & {LINES{closing_here && (|update_session_clear)}});
     assign peak_closing = subscriber_peak_closing
-      | (node_session_lines & {SUBSCRIBERS{closing_here && update_session_clear[1]}});
+      | (node_session_lines & {LINES{closing_here && update_session_clear[1]}});
 
     assign committed_ready[parity] = backlogged[parity] & ~drained & ~held & ~closing
       & session_committed_open[parity] & session_peak_open[parity] & subscriber_committed_ok
@@ -321,9 +326,19 @@ module hqs_eligibility #(
   assign pointer_pair_next = !committed_pointer[0] && pointer_second_bits[pointer_subscriber];
   assign pointer_later_first = lowest_of_16(pointer_later);
 
+  // The pointer's group is its top four bits where the groups are a power
+  // of two in size. Otherwise the subscriber terms above hold the group.
+  logic pointer_group_open;
+
+  if (GROUP_ALIGNED) begin : g_pointer_group
+    assign pointer_group_open = group_open[committed_pointer[SESSION_BITS-1 -: 4]];
+  end
+  else begin : g_pointer_lines
+    assign pointer_group_open = 1'b1;
+  end
+
   always_comb begin
-    block_after_any_next = (pointer_pair_next || (|pointer_later))
-      && group_open[committed_pointer[SESSION_BITS-1 -: 4]];
+    block_after_any_next = (pointer_pair_next || (|pointer_later)) && pointer_group_open;
     if (pointer_pair_next) begin
       block_after_first_next = {pointer_subscriber, 1'b1};
     end
@@ -404,7 +419,26 @@ module hqs_eligibility #(
     .index   (excess_group)
   );
 
-  assign excess_subscriber = {excess_group, member_first[excess_group]};
+  // Candidates of groups whose size is not a power of two take their
+  // subscriber index with them
+  logic [MEMBER_BITS-1:0] excess_member;
+
+  if (GROUP_ALIGNED) begin : g_member_bits
+    assign excess_subscriber = {excess_group, member_first[excess_group]};
+    assign excess_member = excess_subscriber[MEMBER_BITS-1:0];
+  end
+  else begin : g_member_index
+    logic [15:0][SUBSCRIBER_BITS-1:0] member_subscriber;
+
+    always_ff @(posedge clk) begin
+      for (int group = 0; group < 16; group++) begin
+        member_subscriber[group] <= SUBSCRIBER_BITS'(GROUP_SIZE * group) + SUBSCRIBER_BITS'(member_first_next[group]);
+      end
+    end
+
+    assign excess_subscriber = member_subscriber[excess_group];
+    assign excess_member = member_first[excess_group];
+  end
 
   // Choose a session of the excess subscriber by its turn bit, passing over
   // a session whose last class the decision in cycle 3 has drawn. The turn
@@ -448,8 +482,8 @@ module hqs_eligibility #(
   logic                   decision_backlog;
   logic [SESSION_BITS-1:0] decision_backlog_session;
   logic [1:0]             decision_backlog_class;
-  logic [SUBSCRIBERS-1:0] intake_lines;
-  logic [SUBSCRIBERS-1:0] decision_lines;
+  logic [LINES-1:0] intake_lines;
+  logic [LINES-1:0] decision_lines;
 
   assign decision_backlog = backlog_clear || backlog_restore;
   assign decision_backlog_session = backlog_clear ? backlog_clear_session : backlog_restore_session;
@@ -466,18 +500,18 @@ module hqs_eligibility #(
       logic set_bits;
       logic decision_bits;
       logic decision_value;
-      logic [SUBSCRIBERS-1:0] decision_write;
+      logic [LINES-1:0] decision_write;
 
       assign set_bits = rst_n && backlog_set && (backlog_set_session[0] == parity[0])
         && (backlog_set_class == class_index[1:0]);
       assign decision_bits = !rst_n || (decision_backlog && (decision_backlog_session[0] == parity[0])
         && (decision_backlog_class == class_index[1:0]));
       assign decision_value = rst_n && !backlog_clear;
-      assign decision_write = decision_lines & {SUBSCRIBERS{decision_bits}};
+      assign decision_write = decision_lines & {LINES{decision_bits}};
 
       always_ff @(posedge clk) begin
-        backlog[parity][class_index] <= (intake_lines & {SUBSCRIBERS{set_bits}})
-          | (decision_write & {SUBSCRIBERS{decision_value}})
+        backlog[parity][class_index] <= (intake_lines & {LINES{set_bits}})
+          | (decision_write & {LINES{decision_value}})
           | (backlog[parity][class_index] & ~decision_write);
       end
     end
@@ -487,8 +521,8 @@ module hqs_eligibility #(
   logic [1:0]                       wake_on_subscriber;
   logic [1:0][SESSION_BITS-1:0]     wake_session;
   logic [1:0][SUBSCRIBER_BITS-1:0]  wake_position;
-  logic [1:0][SUBSCRIBERS-1:0]      wake_lines;
-  logic [SUBSCRIBERS-1:0]           child_lines;
+  logic [1:0][LINES-1:0]      wake_lines;
+  logic [LINES-1:0]           child_lines;
   logic                             child_opens;
 
   for (genvar port = 0; port < 2; port++) begin : g_wake
@@ -589,15 +623,15 @@ module hqs_eligibility #(
 
   always_ff @(posedge clk) begin
     subscriber_committed_open <= (subscriber_committed_open
-        | (wake_lines[0] & {SUBSCRIBERS{subscriber_wake[0][0]}})
-        | (wake_lines[1] & {SUBSCRIBERS{subscriber_wake[1][0]}})
-        | (node_subscriber_lines & {SUBSCRIBERS{subscriber_set[0]}}))
-      & ~(node_subscriber_lines & {SUBSCRIBERS{subscriber_clear[0]}});
+        | (wake_lines[0] & {LINES{subscriber_wake[0][0]}})
+        | (wake_lines[1] & {LINES{subscriber_wake[1][0]}})
+        | (node_subscriber_lines & {LINES{subscriber_set[0]}}))
+      & ~(node_subscriber_lines & {LINES{subscriber_clear[0]}});
     subscriber_peak_open <= (subscriber_peak_open
-        | (wake_lines[0] & {SUBSCRIBERS{subscriber_wake[0][1]}})
-        | (wake_lines[1] & {SUBSCRIBERS{subscriber_wake[1][1]}})
-        | (node_subscriber_lines & {SUBSCRIBERS{subscriber_set[1]}}))
-      & ~(node_subscriber_lines & {SUBSCRIBERS{subscriber_clear[1]}});
+        | (wake_lines[0] & {LINES{subscriber_wake[0][1]}})
+        | (wake_lines[1] & {LINES{subscriber_wake[1][1]}})
+        | (node_subscriber_lines & {LINES{subscriber_set[1]}}))
+      & ~(node_subscriber_lines & {LINES{subscriber_clear[1]}});
   end
 
   for (genvar parity = 0; parity < 2; parity++) begin : g_session_open
@@ -624,15 +658,15 @@ module hqs_eligibility #(
 
     always_ff @(posedge clk) begin
       session_committed_open[parity] <= (session_committed_open[parity]
-          | (wake_lines[0] & {SUBSCRIBERS{session_wake[0][0]}})
-          | (wake_lines[1] & {SUBSCRIBERS{session_wake[1][0]}})
-          | (node_session_lines & {SUBSCRIBERS{session_set[0]}}))
-        & ~(node_session_lines & {SUBSCRIBERS{session_clear[0]}});
+          | (wake_lines[0] & {LINES{session_wake[0][0]}})
+          | (wake_lines[1] & {LINES{session_wake[1][0]}})
+          | (node_session_lines & {LINES{session_set[0]}}))
+        & ~(node_session_lines & {LINES{session_clear[0]}});
       session_peak_open[parity] <= (session_peak_open[parity]
-          | (wake_lines[0] & {SUBSCRIBERS{session_wake[0][1]}})
-          | (wake_lines[1] & {SUBSCRIBERS{session_wake[1][1]}})
-          | (node_session_lines & {SUBSCRIBERS{session_set[1]}}))
-        & ~(node_session_lines & {SUBSCRIBERS{session_clear[1]}});
+          | (wake_lines[0] & {LINES{session_wake[0][1]}})
+          | (wake_lines[1] & {LINES{session_wake[1][1]}})
+          | (node_session_lines & {LINES{session_set[1]}}))
+        & ~(node_session_lines & {LINES{session_clear[1]}});
     end
 
     // Record whether the session may take excess service
@@ -643,19 +677,19 @@ module hqs_eligibility #(
     assign excess_value = !rst_n || ((child_control[5:2] != 4'd0)
       && (child_control[6 + 4*parity +: 4] != 4'd0));
 
-    logic [SUBSCRIBERS-1:0] excess_lines;
+    logic [LINES-1:0] excess_lines;
 
-    assign excess_lines = child_lines & {SUBSCRIBERS{excess_write}};
+    assign excess_lines = child_lines & {LINES{excess_write}};
 
     always_ff @(posedge clk) begin
-      excess_allowed[parity] <= (excess_allowed[parity] & ~excess_lines) | (excess_lines & {SUBSCRIBERS{excess_value}});
+      excess_allowed[parity] <= (excess_allowed[parity] & ~excess_lines) | (excess_lines & {LINES{excess_value}});
     end
   end
 
   // Move the committed pointer to each committed pick
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      committed_pointer <= '1;
+      committed_pointer <= SESSION_BITS'(2 * LINES - 1);
     end
     else if (select_committed && committed_found) begin
       committed_pointer <= committed_session;
@@ -687,6 +721,18 @@ module hqs_eligibility #(
   assign member_advance = drr_valid && drr_subscriber_advance;
   assign excess_pick = select_excess && excess_found;
 
+  // Member of the charged subscriber in each group
+  logic [15:0][MEMBER_BITS-1:0] drr_member;
+
+  for (genvar group = 0; group < 16; group++) begin : g_drr_member
+    if (GROUP_ALIGNED) begin : g_bits
+      assign drr_member[group] = drr_subscriber[MEMBER_BITS-1:0];
+    end
+    else begin : g_offset
+      assign drr_member[group] = MEMBER_BITS'(drr_subscriber - SUBSCRIBER_BITS'(GROUP_SIZE * group));
+    end
+  end
+
   // Note a member pointer that moved, because the registered member search
   // of the next cycle still starts from its old position
   logic       member_advanced;
@@ -712,7 +758,7 @@ module hqs_eligibility #(
     && !(member_advanced && (member_advanced_group == excess_group));
 
   // Tell the pick whether it stands at the member pointer
-  assign excess_at_pointer = member_follow || (member_pointer[excess_group] == excess_subscriber[MEMBER_BITS-1:0]);
+  assign excess_at_pointer = member_follow || (member_pointer[excess_group] == excess_member);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -732,10 +778,10 @@ module hqs_eligibility #(
           group_deficit[group] <= group_advance ? group_deficit_charged + group_quantum : group_deficit_charged;
         end
         if (member_advance && (drr_group == 4'(group))) begin
-          member_pointer[group] <= drr_subscriber[MEMBER_BITS-1:0] + 1'b1;
+          member_pointer[group] <= drr_member[group] + 1'b1;
         end
         else if (member_follow && (excess_group == 4'(group))) begin
-          member_pointer[group] <= excess_subscriber[MEMBER_BITS-1:0];
+          member_pointer[group] <= excess_member;
         end
       end
     end
@@ -764,7 +810,7 @@ module hqs_eligibility #(
   logic                       turn_write;
   logic                       turn_value;
   logic [SUBSCRIBER_BITS-1:0] turn_index;
-  logic [SUBSCRIBERS-1:0]     turn_lines;
+  logic [LINES-1:0]     turn_lines;
 
   assign turn_advance = drr_valid && drr_session_advance;
   assign turn_write = !rst_n || turn_advance || follow_valid;
@@ -775,7 +821,7 @@ module hqs_eligibility #(
 
   always_ff @(posedge clk) begin
     if (turn_write) begin
-      session_turn <= (session_turn & ~turn_lines) | (turn_lines & {SUBSCRIBERS{turn_value}});
+      session_turn <= (session_turn & ~turn_lines) | (turn_lines & {LINES{turn_value}});
     end
   end
 

@@ -2,7 +2,8 @@
 
 module hqs_round_robin #(
   parameter int WIDTH = 32,
-  localparam int INDEX_BITS = $clog2(WIDTH)
+  localparam int INDEX_BITS = $clog2(WIDTH),
+  localparam int SPAN = 1 << INDEX_BITS
 ) (
   input  logic [WIDTH-1:0]      request,
   input  logic [INDEX_BITS-1:0] start,
@@ -17,14 +18,15 @@ module hqs_round_robin #(
   // Keep requests at or after the start position
   assign masked = request & ({WIDTH{1'b1}} << start);
 
-  // Find the lowest set bit by a tree of pairs
+  // Find the lowest set bit by a tree of pairs, padded with zeros to a
+  // power of two
   function automatic logic [INDEX_BITS-1:0] lowest(input logic [WIDTH-1:0] bits);
-    logic [WIDTH-1:0]                 any;
-    logic [WIDTH-1:0][INDEX_BITS-1:0] position;
-    any = bits;
+    logic [SPAN-1:0]                 any;
+    logic [SPAN-1:0][INDEX_BITS-1:0] position;
+    any = SPAN'(bits);
     position = '0;
     for (int level = 0; level < INDEX_BITS; level++) begin
-      for (int node = 0; node < (WIDTH >> (level + 1)); node++) begin
+      for (int node = 0; node < (SPAN >> (level + 1)); node++) begin
         position[node] = any[2*node] ? position[2*node] : position[2*node+1] | INDEX_BITS'(1 << level);
         any[node] = any[2*node] || any[2*node+1];
       end

@@ -30,7 +30,7 @@ module hqs_slice #(
 
   localparam int SUBSCRIBER_BITS = $clog2(SUBSCRIBERS);
   localparam int SESSION_BITS = SUBSCRIBER_BITS + 1;
-  localparam int NODE_BITS = SUBSCRIBER_BITS + 2;
+  localparam int NODE_BITS = $clog2(3 * SUBSCRIBERS);
 
   // Excess quantum of a node, bytes per unit of weight, as a power of two
   localparam int QUANTUM_SHIFT = 8;

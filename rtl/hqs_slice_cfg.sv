@@ -3,7 +3,7 @@
 module hqs_slice_cfg #(
   parameter int SUBSCRIBERS = 128,
   localparam int SUBSCRIBER_BITS = $clog2(SUBSCRIBERS),
-  localparam int NODE_BITS = SUBSCRIBER_BITS + 2
+  localparam int NODE_BITS = $clog2(3 * SUBSCRIBERS)
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

@@ -401,7 +401,9 @@ module hqs_top #(
   end
 
   // Port slices
-  hqs_slice u_slice_0 (
+  hqs_slice #(
+    .SUBSCRIBERS (SUBSCRIBERS)
+  ) u_slice_0 (
     .clk           (clk),
     .rst_n         (rst_n_copy[0]),
     .scan_en       (scan_en),
@@ -427,7 +429,9 @@ module hqs_top #(
     .cfg_rsp_tag   (slice_rsp_tag_bus[3:0])
   );
 
-  hqs_slice u_slice_1 (
+  hqs_slice #(
+    .SUBSCRIBERS (SUBSCRIBERS)
+  ) u_slice_1 (
     .clk           (clk),
     .rst_n         (rst_n_copy[1]),
     .scan_en       (scan_en),
@@ -453,7 +457,9 @@ module hqs_top #(
     .cfg_rsp_tag   (slice_rsp_tag_bus[7:4])
   );
 
-  hqs_slice u_slice_2 (
+  hqs_slice #(
+    .SUBSCRIBERS (SUBSCRIBERS)
+  ) u_slice_2 (
     .clk           (clk),
     .rst_n         (rst_n_copy[2]),
     .scan_en       (scan_en),
@@ -479,7 +485,9 @@ module hqs_top #(
     .cfg_rsp_tag   (slice_rsp_tag_bus[11:8])
   );
 
-  hqs_slice u_slice_3 (
+  hqs_slice #(
+    .SUBSCRIBERS (SUBSCRIBERS)
+  ) u_slice_3 (
     .clk           (clk),
     .rst_n         (rst_n_copy[3]),
     .scan_en       (scan_en),
@@ -505,7 +513,9 @@ module hqs_top #(
     .cfg_rsp_tag   (slice_rsp_tag_bus[15:12])
   );
 
-  hqs_slice u_slice_4 (
+  hqs_slice #(
+    .SUBSCRIBERS (SUBSCRIBERS)
+  ) u_slice_4 (
     .clk           (clk),
     .rst_n         (rst_n_copy[4]),
     .scan_en       (scan_en),
@@ -531,7 +541,9 @@ module hqs_top #(
     .cfg_rsp_tag   (slice_rsp_tag_bus[19:16])
   );
 
-  hqs_slice u_slice_5 (
+  hqs_slice #(
+    .SUBSCRIBERS (SUBSCRIBERS)
+  ) u_slice_5 (
     .clk           (clk),
     .rst_n         (rst_n_copy[5]),
     .scan_en       (scan_en),

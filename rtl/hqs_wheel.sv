@@ -3,8 +3,11 @@
 module hqs_wheel #(
   parameter int SUBSCRIBERS = 128,
   localparam int SUBSCRIBER_BITS = $clog2(SUBSCRIBERS),
-  localparam int NODE_BITS = SUBSCRIBER_BITS + 2,
+  localparam int SESSION_BITS = SUBSCRIBER_BITS + 1,
+  localparam int NODE_BITS = $clog2(3 * SUBSCRIBERS),
   localparam int ENTRY_BITS = NODE_BITS + 1,
+  localparam int LINK_MACROS = (SUBSCRIBERS + 255) / 256,
+  localparam int LINK_BITS = 11 + $clog2(LINK_MACROS),
   localparam int ENTRIES = 6 * SUBSCRIBERS,
   localparam int QUEUE_DEPTH = 24,
   localparam int REPARK_DEPTH = 4,
@@ -34,11 +37,10 @@ module hqs_wheel #(
   output logic [1:0]                wake_peak
 );
 
-  // Each bucket has a link word of its own, in the upper half of the other
-  // bank of its node's pair for the peak bucket, so the low 7 address bits
-  // must hold every node of a bank
-  if (SUBSCRIBERS > 256) begin : g_size_check
-    $error("hqs_wheel: one link word a bucket holds at most 256 subscribers");
+  // Entries and link words have room for 12-bit entries and three link
+  // macros a bank
+  if ((SUBSCRIBERS < 128) || (SUBSCRIBERS > 640)) begin : g_size_check
+    $error("hqs_wheel: the wheel takes 128 to 640 subscribers");
   end
 
   // Wake ticks of both buckets
@@ -158,23 +160,43 @@ module hqs_wheel #(
     return {macro, address};
   endfunction
 
-  // Bank and address of a bucket's link word
-  function automatic logic [10:0] link_place(input logic [ENTRY_BITS-1:0] entry);
-    logic [NODE_BITS-1:0]   node;
-    logic [NODE_BITS-2:0]   session;
-    logic [2:0]             bank;
-    logic [6:0]             address;
+  // Macro, bank and address of a bucket's link word. The peak bucket's word
+  // is in the other bank of its node's pair. Up to 256 subscribers it takes
+  // the upper half of macro 0, up to 512 macro 1. Above, words 256 and up of
+  // both buckets share macro 2.
+  function automatic logic [LINK_BITS-1:0] link_place(input logic [ENTRY_BITS-1:0] entry);
+    logic [NODE_BITS-1:0]    node;
+    logic [SESSION_BITS-1:0] session;
+    logic [2:0]              bank;
+    logic [6:0]              address;
+    logic [8:0]              word;
+    logic [1:0]              macro;
+    logic [7:0]              place;
     node = entry[ENTRY_BITS-1:1];
-    session = (NODE_BITS-1)'(node - NODE_BITS'(SUBSCRIBERS));
+    session = SESSION_BITS'(node - NODE_BITS'(SUBSCRIBERS));
     if (node < NODE_BITS'(SUBSCRIBERS)) begin
       bank = {2'd0, node[0]};
       address = 7'(node[SUBSCRIBER_BITS-1:1]);
+      word = 9'(node[SUBSCRIBER_BITS-1:1]);
     end
     else begin
       bank = 3'd2 + {1'b0, session[1:0]};
-      address = 7'(session[NODE_BITS-2:2]);
+      address = 7'(session[SESSION_BITS-1:2]);
+      word = 9'(session[SESSION_BITS-1:2]);
     end
-    return {bank[2:1], bank[0] ^ entry[0], entry[0], address};
+    if (LINK_MACROS == 1) begin
+      macro = 2'd0;
+      place = {entry[0], address};
+    end
+    else if (word[8]) begin
+      macro = 2'd2;
+      place = {1'b0, entry[0], word[5:0]};
+    end
+    else begin
+      macro = {1'b0, entry[0]};
+      place = word[7:0];
+    end
+    return LINK_BITS'({macro, bank[2:1], bank[0] ^ entry[0], place});
   endfunction
 
   // Head of the queue in a register, with the slots of all three levels
@@ -182,7 +204,7 @@ module hqs_wheel #(
   park_t                queue_head;
   logic [1:0]           head_pending;
   logic [1:0][2:0][9:0] head_slot;
-  logic [1:0][10:0]     head_link;
+  logic [1:0][LINK_BITS-1:0] head_link;
   logic [1:0]           head_parked;
   park_t                next_head;
   logic [1:0]           head_done;
@@ -303,7 +325,7 @@ module hqs_wheel #(
     logic [ENTRY_BITS-1:0] entry;
     logic [1:0]            slot_macro;
     logic [7:0]            slot_address;
-    logic [10:0]           link;
+    logic [LINK_BITS-1:0]  link;
   } repark_t;
 
   repark_t [REPARK_DEPTH-1:0] repark_entry;
@@ -358,7 +380,7 @@ module hqs_wheel #(
   logic [WALKERS-1:0]                 walker_reading;
   logic [WALKERS-1:0][1:0]            walker_level;
   logic [WALKERS-1:0][ENTRY_BITS-1:0] walker_entry;
-  logic [WALKERS-1:0][10:0]           walker_link;
+  logic [WALKERS-1:0][LINK_BITS-1:0]  walker_link;
   logic [WALKERS-1:0]                 walker_issue;
   logic [WALKERS-1:0][33:0]           walker_word;
   logic [WALKERS-1:0]                 walker_fine_wake;
@@ -467,14 +489,14 @@ module hqs_wheel #(
     logic [ENTRY_BITS-1:0] entry;
     logic [3:0]            fraction;
     logic [1:0]            slot_macro;
-    logic [10:0]           link;
+    logic [LINK_BITS-1:0]  link;
   } push_t;
 
   push_t [2:0] push_0;
   push_t [2:0] push_1;
   push_t [2:0] push_2;
   logic [2:0][11:0] push_next;
-  logic [2:0][10:0] push_next_link;
+  logic [2:0][LINK_BITS-1:0] push_next_link;
   logic [2:0]       push_last;
 
   always_comb begin
@@ -504,8 +526,8 @@ module hqs_wheel #(
   logic [5:0]  link_write;
   logic [7:0]  link_address [6];
   logic [33:0] link_write_data [6];
-  logic [33:0] link_read_data [6];
   logic [5:0]  link_written;
+  logic [1:0]  link_macro [6];
 
   // The old head follows the new entry, or the committed entry follows the
   // peak entry of a chained pair; the link word also carries where the
@@ -552,13 +574,13 @@ module hqs_wheel #(
   // A walker reads its next entry in the cycle in which the word of the
   // last one arrives, at the bank and address that the word carries
   logic [WALKERS-1:0]       walker_request;
-  logic [WALKERS-1:0][10:0] walker_target;
+  logic [WALKERS-1:0][LINK_BITS-1:0] walker_target;
 
   always_comb begin
     for (int walker = 0; walker < WALKERS; walker++) begin
       if (walker_reading[walker]) begin
         walker_request[walker] = !walker_word[walker][27];
-        walker_target[walker] = walker_word[walker][26:16];
+        walker_target[walker] = LINK_BITS'({walker_word[walker][29:28], walker_word[walker][26:16]});
       end
       else begin
         walker_request[walker] = walker_busy[walker];
@@ -596,6 +618,7 @@ module hqs_wheel #(
       link_write[bank] = sweep_active;
       link_address[bank] = sweep_address;
       link_write_data[bank] = '0;
+      link_macro[bank] = '0;
     end
     if (!sweep_active) begin
       // Swap a slot word: the walk leaves it empty, a push makes the entry
@@ -623,6 +646,7 @@ module hqs_wheel #(
         if (walker_issue[walker]) begin
           link_enable[walker_target[walker][10:8]] = 1'b1;
           link_address[walker_target[walker][10:8]] = walker_target[walker][7:0];
+          link_macro[walker_target[walker][10:8]] = 2'(walker_target[walker] >> 11);
         end
       end
       for (int lane = 0; lane < 3; lane++) begin
@@ -630,8 +654,10 @@ module hqs_wheel #(
           link_enable[push_2[lane].link[10:8]] = 1'b1;
           link_write[push_2[lane].link[10:8]] = 1'b1;
           link_address[push_2[lane].link[10:8]] = push_2[lane].link[7:0];
-          link_write_data[push_2[lane].link[10:8]] = {6'd0, push_last[lane], push_next_link[lane],
-                                                      push_2[lane].fraction, push_next[lane]};
+          link_macro[push_2[lane].link[10:8]] = 2'(push_2[lane].link >> 11);
+          link_write_data[push_2[lane].link[10:8]] = {6'd0, push_last[lane], push_next_link[lane][10:0],
+                                                      push_2[lane].fraction, push_next[lane]}
+            | (34'(push_next_link[lane] >> 11) << 28);
         end
       end
     end
@@ -664,59 +690,101 @@ module hqs_wheel #(
     .read_data  (slot_read_data[2])
   );
 
+  // Macro 0 of every link bank, the deeper macros below; the sweep writes
+  // all macros of a bank at once
+  logic [5:0][LINK_MACROS-1:0] link_select;
+  logic [33:0]                 link_data [6][LINK_MACROS];
+
+  for (genvar bank = 0; bank < 6; bank++) begin : g_link_select
+    for (genvar macro = 0; macro < LINK_MACROS; macro++) begin : g_macro
+      assign link_select[bank][macro] = (LINK_MACROS == 1) || sweep_active || (link_macro[bank] == 2'(macro));
+    end
+  end
+
   hqs_sram_256x34 u_link_0 (
     .clk        (clk),
-    .enable     (link_enable[0]),
+    .enable     (link_enable[0] && link_select[0][0]),
     .write      (link_write[0]),
     .address    (link_address[0]),
     .write_data (link_write_data[0]),
-    .read_data  (link_read_data[0])
+    .read_data  (link_data[0][0])
   );
 
   hqs_sram_256x34 u_link_1 (
     .clk        (clk),
-    .enable     (link_enable[1]),
+    .enable     (link_enable[1] && link_select[1][0]),
     .write      (link_write[1]),
     .address    (link_address[1]),
     .write_data (link_write_data[1]),
-    .read_data  (link_read_data[1])
+    .read_data  (link_data[1][0])
   );
 
   hqs_sram_256x34 u_link_2 (
     .clk        (clk),
-    .enable     (link_enable[2]),
+    .enable     (link_enable[2] && link_select[2][0]),
     .write      (link_write[2]),
     .address    (link_address[2]),
     .write_data (link_write_data[2]),
-    .read_data  (link_read_data[2])
+    .read_data  (link_data[2][0])
   );
 
   hqs_sram_256x34 u_link_3 (
     .clk        (clk),
-    .enable     (link_enable[3]),
+    .enable     (link_enable[3] && link_select[3][0]),
     .write      (link_write[3]),
     .address    (link_address[3]),
     .write_data (link_write_data[3]),
-    .read_data  (link_read_data[3])
+    .read_data  (link_data[3][0])
   );
 
   hqs_sram_256x34 u_link_4 (
     .clk        (clk),
-    .enable     (link_enable[4]),
+    .enable     (link_enable[4] && link_select[4][0]),
     .write      (link_write[4]),
     .address    (link_address[4]),
     .write_data (link_write_data[4]),
-    .read_data  (link_read_data[4])
+    .read_data  (link_data[4][0])
   );
 
   hqs_sram_256x34 u_link_5 (
     .clk        (clk),
-    .enable     (link_enable[5]),
+    .enable     (link_enable[5] && link_select[5][0]),
     .write      (link_write[5]),
     .address    (link_address[5]),
     .write_data (link_write_data[5]),
-    .read_data  (link_read_data[5])
+    .read_data  (link_data[5][0])
   );
+
+  for (genvar macro = 1; macro < LINK_MACROS; macro++) begin : g_link_depth
+    for (genvar bank = 0; bank < 6; bank++) begin : g_bank
+      hqs_sram_256x34 u_link (
+        .clk        (clk),
+        .enable     (link_enable[bank] && link_select[bank][macro]),
+        .write      (link_write[bank]),
+        .address    (link_address[bank]),
+        .write_data (link_write_data[bank]),
+        .read_data  (link_data[bank][macro])
+      );
+    end
+  end
+
+  // Read data of each bank for each walker, from the macro of its link
+  logic [33:0] walker_data [WALKERS][6];
+
+  for (genvar walker = 0; walker < WALKERS; walker++) begin : g_walker_data
+    for (genvar bank = 0; bank < 6; bank++) begin : g_bank
+      if (LINK_MACROS == 1) begin : g_single
+        assign walker_data[walker][bank] = link_data[bank][0];
+      end
+      else if (LINK_MACROS == 2) begin : g_pair
+        assign walker_data[walker][bank] = walker_link[walker][11] ? link_data[bank][1] : link_data[bank][0];
+      end
+      else begin : g_triple
+        assign walker_data[walker][bank] = walker_link[walker][12] ? link_data[bank][LINK_MACROS-1]
+          : walker_link[walker][11] ? link_data[bank][1] : link_data[bank][0];
+      end
+    end
+  end
 
   // Walkers: read an entry's link word, then take the next entry from it
   logic [ENTRY_BITS-1:0]    slot_head;
@@ -725,12 +793,12 @@ module hqs_wheel #(
   always_comb begin
     for (int walker = 0; walker < WALKERS; walker++) begin
       case (walker_link[walker][10:8])
-        3'd0: walker_word[walker] = link_read_data[0];
-        3'd1: walker_word[walker] = link_read_data[1];
-        3'd2: walker_word[walker] = link_read_data[2];
-        3'd3: walker_word[walker] = link_read_data[3];
-        3'd4: walker_word[walker] = link_read_data[4];
-        default: walker_word[walker] = link_read_data[5];
+        3'd0: walker_word[walker] = walker_data[walker][0];
+        3'd1: walker_word[walker] = walker_data[walker][1];
+        3'd2: walker_word[walker] = walker_data[walker][2];
+        3'd3: walker_word[walker] = walker_data[walker][3];
+        3'd4: walker_word[walker] = walker_data[walker][4];
+        default: walker_word[walker] = walker_data[walker][5];
       endcase
       walker_fine_wake[walker] = walker_reading[walker] && (walker_level[walker] == 2'd0);
     end
@@ -778,13 +846,15 @@ module hqs_wheel #(
       end
       else if (walker_reading[walker]) begin
         walker_entry[walker] <= ENTRY_BITS'(walker_word[walker][11:0]);
-        walker_link[walker] <= walker_word[walker][26:16];
+        walker_link[walker] <= LINK_BITS'({walker_word[walker][29:28], walker_word[walker][26:16]});
       end
     end
   end
 
   // Move a medium entry to a fine slot, a coarse entry to a medium slot,
-  // rounding the wake up within the stored fraction
+  // rounding the wake up within the stored fraction. The lint takes the
+  // slot term, which is set and read within its branch, for a latch.
+  /* verilator lint_off LATCH */
   always_comb begin
     repark_push = 1'b0;
     repark_word = '0;
@@ -800,6 +870,7 @@ module hqs_wheel #(
       end
     end
   end
+  /* verilator lint_on LATCH */
 
   // Wake the buckets of fine entries, each walker on its own port, and of
   // pushes already due through a short queue on the port that is free
