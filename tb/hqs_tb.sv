@@ -52,7 +52,9 @@ module hqs_tb;
   logic [31:0] axi_rdata;
   logic [1:0] axi_rresp;
 
-  hqs_top dut (
+  hqs_top #(
+    .SUBSCRIBERS (SUBSCRIBERS)
+  ) dut (
     .clk               (clk),
     .rst_n             (rst_n),
     .cfg_phase         (cfg_phase),
@@ -1573,17 +1575,17 @@ module hqs_tb;
     // The group registers are written last, because a later access to the
     // slice would restart the group's buckets.
     set_profile(4, 0, fast);
-    set_child(0, 56, child_word(0, 0, 0, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
-    set_child(2, 96, child_word(0, 0, 0, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+    set_child(0, 7 * SUBSCRIBERS_PER_GROUP, child_word(0, 0, 0, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+    set_child(2, 12 * SUBSCRIBERS_PER_GROUP, child_word(0, 0, 0, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
     set_child(4, 0, child_word(0, 0, 0, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
     set_group(0, 7, 4096, 16384, 1, 1, 1, 1'b1);
     set_group(2, 12, 4096, 16384, 1, 1, 1, 1'b1);
     set_group(4, 0, 4096, 16384, 1, 1, 1, 1'b1);
     for (int c = 0; c < 3; c++) begin
-      add_packets(0, 112 + c % 2, c, 1, 64, 64);
-      add_packets(0, 113 - c % 2, c, 1, 64, 64);
-      add_packets(2, 192 + c % 2, c, 1, 64, 64);
-      add_packets(2, 193 - c % 2, c, 1, 64, 64);
+      add_packets(0, 14 * SUBSCRIBERS_PER_GROUP + c % 2, c, 1, 64, 64);
+      add_packets(0, 14 * SUBSCRIBERS_PER_GROUP + 1 - c % 2, c, 1, 64, 64);
+      add_packets(2, 24 * SUBSCRIBERS_PER_GROUP + c % 2, c, 1, 64, 64);
+      add_packets(2, 24 * SUBSCRIBERS_PER_GROUP + 1 - c % 2, c, 1, 64, 64);
       add_packets(4, c % 2, c, 1, 64, 64);
       add_packets(4, 1 - c % 2, c, 1, 64, 64);
     end
