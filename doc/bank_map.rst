@@ -1,72 +1,191 @@
 Hearst-HQS node-state bank map
 ==============================
 
-This map gives each SRAM of the port slice as built: where each macro
-instance sits in the netlist, which nodes it holds at which address, and the
-fields of its words. It is taken from the RTL of ``hqs_slice``, whose bank
-map is written in terms of ``SUBSCRIBERS`` (*S* below). All slices of the
-block are built with *S* = 128, and the figures below are for that size. The
-formulas hold up to *S* = 512, the most that the 256-word memories take,
-except the link memories, which take at most *S* = 256 because each bucket
-has a word of its own.
+This map gives each SRAM of the port slice: where each macro instance sits
+in the netlist, which nodes it holds at which address, and the fields of its
+words. It is taken from the RTL of ``hqs_slice``, whose bank map is written
+in terms of ``SUBSCRIBERS`` (*S* below). All slices of the block are built
+with *S* = 128. The RTL takes any *S* from 128 to 640, and the rules below
+hold for every such value. At *S* = 128 they give the instances of the built
+slice, and the figures are for that size unless a table gives others.
 
 Taken from the RTL of the commit given in the README.
 
-Each slice holds 24 macros. In the slice's netlist a macro instance is named
-after its wrapper's path with dots (for example
+At *S* = 128 a slice holds 24 macros. In the slice's netlist a macro
+instance is named after its wrapper's path with dots (for example
 ``u_node_state.u_low_0.u_macro``). In the block, the six slices are the
 instances ``u_slice_0`` to ``u_slice_5`` of ``hqs_top``, so slice 2's first
 low macro is ``u_slice_2/u_node_state.u_low_0.u_macro``.
+
+Macro 0 of every bank keeps its name at every *S*. A bank that needs more
+than 256 words takes deeper macros, which the RTL generates only above 256
+subscribers (link memories) or 512 (node state and child lists).
+
+.. list-table:: Macros a slice, with 3 slot macros and 1 profile macro
+   :header-rows: 1
+   :widths: 16 12 12 12 20 14 14
+
+   * - *S*
+     - Node state
+     - Link
+     - Child
+     - Total (256x64, 256x34)
+     - SRAM area
+     - SRAM power
+   * - 128 to 256
+     - 12
+     - 6
+     - 2
+     - 24 (15, 9)
+     - 13,909 um2
+     - 28.2 mW
+   * - 257 to 512
+     - 12
+     - 12
+     - 2
+     - 30 (15, 15)
+     - 16,160 um2
+     - 33.0 mW
+   * - 513 to 640
+     - 24
+     - 18
+     - 4
+     - 50 (29, 21)
+     - 28,241 um2
+     - 57.4 mW
+
+The areas are those of the macros' LEF outlines (702.24 um2 a 256x64 and
+375.06 um2 a 256x34 macro) and the power is that of the requirements, 1.4 mW
+a 256x64 and 0.8 mW a 256x34 macro.
 
 Node numbering
 --------------
 
 Subscriber *s* (0 to *S* - 1) owns sessions 2\ *s* and 2\ *s* + 1 (0 to
-2\ *S* - 1) and belongs to group *s* / (*S* / 16). The wheel and the
-``NODE`` table number the 3\ *S* nodes in one range: subscriber *s* is node
-*s*, and session *t* is node *S* + *t*. A wheel entry is one bucket of one
-node, numbered node x 2 + bucket (0 committed, 1 peak).
+2\ *S* - 1) and belongs to group *s* / *G*, where a group holds *G* =
+ceil(*S* / 16) subscribers. The wheel and the ``NODE`` table number the
+3\ *S* nodes in one range: subscriber *s* is node *s*, and session *t* is
+node *S* + *t*. A wheel entry is one bucket of one node, numbered node x 2 +
+bucket (0 committed, 1 peak).
+
+The eligibility bitmaps take whole rows of 32 subscribers, so they have *P*
+= 32 x ceil(*S* / 32) lines. Lines *S* to *P* - 1 never hold a backlog bit,
+and lines from 16\ *G* up belong to no group.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 15 15 15 15
 
    * - Item
-     - At *S* = 128
-   * - subscribers, sessions, nodes
-     - 128, 256, 384
-   * - subscribers a group
+     - *S* = 128
+     - 256
+     - 512
+     - 640
+   * - sessions, nodes
+     - 256, 384
+     - 512, 768
+     - 1,024, 1,536
+     - 1,280, 1,920
+   * - subscribers a group (*G*)
      - 8
-   * - node index, wheel entry
-     - 9 bits, 10 bits (log2 *S* + 2 and + 3)
-   * - wheel entries in use
+     - 16
+     - 32
+     - 40
+   * - node index, wheel entry (clog2(3\ *S*) and one more)
+     - 9, 10 bits
+     - 10, 11 bits
+     - 11, 12 bits
+     - 11, 12 bits
+   * - wheel entries in use (6\ *S*)
      - 768
-   * - addresses used in each node-state bank and child list
-     - 0 to 63
-   * - addresses used in each link memory
-     - 0 to 63 and 128 to 191
+     - 1,536
+     - 3,072
+     - 3,840
+   * - words used in each node-state bank and child list (*P* / 2)
+     - 64
+     - 128
+     - 256
+     - 320
 
 Node-state banks
 ----------------
 
-Node state is six banks of 256 words. A bank is a low macro and a high macro
-at the same address, and its link memory sits beside it. Subscriber *s* is
-in bank *s*\ [0] at address *s* >> 1. Session *t* is in bank 2 + *t*\ [1:0]
-at address *t* >> 2. Subscriber *s* and both of its sessions therefore share
-one address in three different banks, so a decision reads all three nodes in
-one cycle. A node's committed link word is at the node's address in its own
-bank's link memory, and its peak link word at 128 plus that address in the
-link memory of the other bank of the pair (0 and 1, 2 and 3, 4 and 5).
+Node state is six banks. A bank is a low macro and a high macro at the same
+address, and its link memory sits beside it. Subscriber *s* is in bank
+*s*\ [0] at word *a* = *s* >> 1. Session *t* is in bank 2 + *t*\ [1:0] at
+word *a* = *t* >> 2. Subscriber *s* and both of its sessions therefore share
+one word in three different banks, so a decision reads all three nodes in
+one cycle. Word *a* sits in macro *a* >> 8 of the bank at address
+*a*\ [7:0], so up to 512 subscribers a bank is one macro deep and above 512
+two. Only the macro of the word is enabled, except during the sweep, which
+writes every macro of a bank at once. The read data pass a mux whose select
+is registered with the read, so no register stage is added.
+
+A node's committed link word is in its own bank's link memory, and its peak
+link word in the link memory of the other bank of the pair (0 and 1, 2 and
+3, 4 and 5). Where the word sits depends on the size.
+
+.. list-table:: Link word of word *a* of a bank
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - *S*
+     - Committed bucket, own bank
+     - Peak bucket, other bank of the pair
+   * - 128 to 256
+     - macro 0, address *a*
+     - macro 0, address 128 + *a*
+   * - 257 to 512
+     - macro 0, address *a*
+     - macro 1, address *a*
+   * - 513 to 640, *a* < 256
+     - macro 0, address *a*
+     - macro 1, address *a*
+   * - 513 to 640, *a* >= 256
+     - macro 2, address *a* - 256
+     - macro 2, address 64 + *a* - 256
+
+Above 512 subscribers the last word of a bank is 319, so the words from 256
+up of both buckets fit in macro 2 together.
+
+.. list-table:: Worked cases, as bank, macro and address
+   :header-rows: 1
+   :widths: 16 10 24 25 25
+
+   * - Node
+     - *S*
+     - Node state
+     - Committed link word
+     - Peak link word
+   * - subscriber 127
+     - 128
+     - 1, 0, 63
+     - 1, 0, 63
+     - 0, 0, 191
+   * - subscriber 256
+     - 512
+     - 0, 0, 128
+     - 0, 0, 128
+     - 1, 1, 128
+   * - subscriber 639
+     - 640
+     - 1, 1, 63
+     - 1, 2, 63
+     - 0, 2, 127
+   * - session 1,279 (node 1,919)
+     - 640
+     - 5, 1, 63
+     - 5, 2, 63
+     - 4, 2, 127
 
 .. list-table::
    :header-rows: 1
    :widths: 8 30 30 32
 
    * - Bank
-     - Low and high macro (``fakeram_256x64``)
-     - Link memory (``fakeram7_256x34``), committed words at *a*, peak words
-       of the paired bank at 128 + *a*
-     - Nodes at address *a* (0 to *S* / 2 - 1)
+     - Low and high macro 0 (``fakeram_256x64``)
+     - Link macro 0 (``fakeram7_256x34``)
+     - Nodes at word *a* (0 to *P* / 2 - 1)
    * - 0
      - ``u_node_state.u_low_0.u_macro``, ``u_node_state.u_high_0.u_macro``
      - ``u_wheel.u_link_0.u_macro``
@@ -91,6 +210,10 @@ link memory of the other bank of the pair (0 and 1, 2 and 3, 4 and 5).
      - ``u_node_state.u_low_5.u_macro``, ``u_node_state.u_high_5.u_macro``
      - ``u_wheel.u_link_5.u_macro``
      - session 4\ *a* + 3
+
+Deeper macro *m* of bank *b* is ``u_node_state.g_depth[m].g_bank[b].u_low.u_macro``
+(and ``u_high``), and link macro *m* of bank *b* is
+``u_wheel.g_link_depth[m].g_bank[b].u_link.u_macro``.
 
 Low word
 ~~~~~~~~
@@ -172,10 +295,13 @@ Each bucket has its own link word, written whole when the bucket is parked.
      - wake fraction, the four bits of the wake tick below the slot's
        resolution
    * - [26:16]
-     - link memory [26:24] and address [23:16] of the next entry's link word
+     - link bank [26:24] and address [23:16] of the next entry's link word
    * - [27]
      - last, the entry ends its list and bits [26:0] hold no next entry
-   * - [33:28]
+   * - [29:28]
+     - link macro of the next entry's link word: 0 up to 256 subscribers,
+       bit [28] alone up to 512, both bits above
+   * - [33:30]
      - 0
 
 Whether an entry is in a list is kept in flops in the wheel (two parked bits
@@ -212,7 +338,8 @@ Who uses the banks
      - a link write two cycles after each park's slot swap, and one read an
        entry for each of the two walkers, writes first
    * - Sweep after ``rst_n``
-     - all low macros, subscriber high macros, all link and slot memories
+     - all low macros, subscriber high macros, all link and slot memories,
+       every macro of a bank together
      - 256 cycles, one address a cycle, all 256 addresses
 
 The sweep writes all low words with tokens 0, fraction 0 and the current
@@ -268,9 +395,12 @@ Child lists
    * - Macro (``fakeram_256x64``)
      - Words
    * - ``u_decision.u_child_0.u_macro``
-     - subscriber 2\ *a* at address *a* (0 to *S* / 2 - 1)
+     - subscriber 2\ *a* at address *a* (0 to 255)
    * - ``u_decision.u_child_1.u_macro``
      - subscriber 2\ *a* + 1 at address *a*
+   * - ``u_decision.g_child_depth[1].g_list[l].u_child.u_macro``, above 512
+       subscribers
+     - subscriber 2\ *a* + *l* at address *a* - 256 (*a* from 256 to 319)
 
 The word of subscriber *s* is ``CHILD[s]``, in the format of the interface
 document: the profile indexes of the subscriber and its two sessions, their
@@ -299,15 +429,18 @@ needed by each search or changes with each tick.
    * - State
      - Bits at *S* = 128
      - Unit
-   * - class backlog bits (8\ *S*)
+   * - class backlog bits (8\ *P*)
      - 1,024
      - ``u_eligibility``
-   * - open bits of the committed and peak buckets of each node (6\ *S*)
+   * - open bits of the committed and peak buckets of each node (6\ *P*)
      - 768
      - ``u_eligibility``
-   * - excess bits of the sessions and turn bits of the subscribers (3\ *S*)
+   * - excess bits of the sessions and turn bits of the subscribers (3\ *P*)
      - 384
      - ``u_eligibility``
+   * - parked bits, two a node (6\ *S*)
+     - 768
+     - ``u_wheel``
    * - group buckets, deficits and registers
      -
      - ``u_group_shaper``, ``u_eligibility``, ``u_slice_cfg``

@@ -445,3 +445,150 @@ of sign-off until the design passes it.
        packet length below 0, and the shares stay by weight.
      - ``test=park_heavy``, ``test=weights``
      - tests in place, pass
+
+Subscribers 128 to 640
+----------------------
+
+The memory organization that lets a slice take 128 to 640 subscribers was
+reviewed before it was built. Rows S1 to S14 are those findings. The status
+gives the result on the RTL of this change, whose synthesized slice and top
+at ``SUBSCRIBERS`` = 128 are byte-identical to those of the frozen RTL
+(commit 6d7cfc7). Bench runs at other sizes are those of ``make
+bench-size`` (run record *Subscribers 128 to 640*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 31 15 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - S1
+     - The parked-bit vector is 768 bits long at 128 subscribers and is read
+       at a 10-bit entry. A guard on every vector whose length is not a power
+       of two would change the read at 128, and the proof against the frozen
+       netlist could fail.
+     - medium
+     - No guard is added at any size. Every new term is a parameter with its
+       old value at 128 or a generate branch whose branch at 128 is the old
+       code, and the 128 netlists were compared before anything else.
+     - synthesis of the slice and top at 128, frozen and new RTL
+     - both netlists byte-identical to the frozen ones
+   * - S2
+     - At 640 subscribers the slice takes 50 macros, and its outline, the
+       block's 6:1 shape and the bus length to the far slices are not given.
+     - medium
+     - Not addressed. The built configuration stays at 128 and its layout is
+       closed. A slice above 256 subscribers needs its own floorplan and
+       outline, which is stated as a departure in the specification.
+     - none
+     - open
+   * - S3
+     - Link banks at 640 were built from four macros, two of them a quarter
+       used.
+     - medium
+     - Above 512 subscribers words 0 to 255 keep macro 0 (committed) and
+       macro 1 (peak), and words 256 to 319 of both buckets share macro 2.
+       That is 18 link macros and 50 a slice. ``fakeram7_128x64`` is in the
+       release list but not among the design's memories in the kit set-up
+       or the sign-off configuration, so it is not used.
+     - synthesis at 640, ``test=cfg_traffic`` and ``test=weights`` at 640
+       (subscriber 639)
+     - 50 macros (29 and 21). ``test=cfg_traffic`` passes.
+       ``test=weights`` misses the group shares of its first window, as at
+       256 and 512 and on the frozen RTL at 256.
+   * - S4
+     - The SRAM power of a slice is not given for the larger sizes.
+     - medium
+     - The bank map gives it for each range: 28.2, 33.0 and 57.4 mW a slice.
+       The grid and the IR split for 640 belong to the floorplan of row S2.
+     - none
+     - figures given, grid open
+   * - S5
+     - The walker's next link read at 640 takes its macro enable from the
+       word it has just read, through the read mux, with no fallback.
+     - medium
+     - Not timed on its own. The synthesis estimate at 512 and 640 ends its
+       worst paths in the eligibility search and the park queue, not at a
+       link macro. If the path fails in layout, the macro index of the next
+       entry must be decoded a cycle ahead. All slack figures above 128 are
+       estimates from typical memory views.
+     - synthesis at 512 and 640
+     - open
+   * - S6
+     - The first link read of a walk must derive the link macro of the slot's
+       head entry.
+     - low
+     - Not a fault. The head's link place is registered in the walker before
+       the first read, as at 128, so the macro term lies on the path into
+       that register and not on a macro address.
+     - synthesis at 640
+     - no change
+   * - S7
+     - Above 512 the member pointer would need a product of the group and a
+       subtract in the decision loop.
+     - low
+     - Where the group size is not a power of two, each group's candidate
+       registers its subscriber index, and each group's pointer subtracts
+       its own constant base from the charged subscriber.
+     - ``test=weights`` at 640
+     - subscriber shares pass, the group shares miss as in row S3
+   * - S8
+     - At 624 subscribers *P*/16 = 40 and ``SUBSCRIBERS``/16 = 39 give
+       different groups.
+     - low
+     - A group holds ceil(``SUBSCRIBERS``/16) subscribers, which equals
+       ``SUBSCRIBERS``/16 wherever that is whole, and lines past the last
+       group take no group term. The interface states the rule.
+     - elaboration at 600 and 640
+     - clean
+   * - S9
+     - The per-subscriber group term would be chosen at 128.
+     - low
+     - Not a fault. It is the branch taken at 128 today (8 subscribers a
+       group). It is now taken wherever the group size is not a multiple of
+       16, which gives the same branch at 128, 256 and 512.
+     - synthesis at 128
+     - byte-identical
+   * - S10
+     - Generated link arrays would rename the six link macros at 128.
+     - low
+     - Macro 0 of every bank, link banks included, keeps its instance. Only
+       the deeper macros are generated.
+     - synthesis at 128
+     - instance names unchanged
+   * - S11
+     - The sweep enables every macro of a bank, against the rule of one
+       macro a cycle.
+     - low
+     - The select of each deeper macro includes the sweep, so the sweep writes
+       all macros of a bank together. At 128 the select is constant.
+     - ``test=core_reset`` at 640
+     - passes
+   * - S12
+     - The lint reports a latch on ``slot`` in the wheel at every size.
+     - medium
+     - The frozen 128 netlist has no latch cell (only flops and the 1,264
+       clock gates). ``slot`` is set and read within one branch, so the lint
+       is waived around that block, with the reason. The netlist is
+       unchanged.
+     - lint at 128, 256, 512, 600 and 640
+     - clean
+   * - S13
+     - A refresh round was stated as 2\ :sup:`23` ticks at 640.
+     - low
+     - The session count wraps at 2 x ``SUBSCRIBERS``, so a round takes
+       2 x ``SUBSCRIBERS`` x 4,096 ticks, 5,242,880 at 640 (31% of the
+       timestamp range).
+     - review of the RTL
+     - fixed
+   * - S14
+     - Macro counts were given only at 128, 256, 512 and 640.
+     - low
+     - The bank map gives them by range: 128 to 256, 257 to 512 and 513 to
+       640.
+     - none
+     - fixed

@@ -186,8 +186,9 @@ Backlog records
      - head-of-line packet length in bytes, 1 to 16,383
 
 Session *t* belongs to subscriber *t* / 2. Subscriber *s* belongs to access
-group *s* / (``SUBSCRIBERS`` / 16). ``SUBSCRIBERS`` is 128 in all slices of
-the block, so a port has 256 sessions and a group 8 subscribers.
+group *s* / ceil(``SUBSCRIBERS`` / 16), which is *s* / (``SUBSCRIBERS`` / 16)
+wherever ``SUBSCRIBERS`` is a multiple of 16. ``SUBSCRIBERS`` is 128 in all
+slices of the block, so a port has 256 sessions and a group 8 subscribers.
 
 The queue manager sends a backlog record when a class queue becomes
 backlogged, and after each dequeue command for a class only while that queue

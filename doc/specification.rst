@@ -52,8 +52,8 @@ Levels and names
      - ``rst_n`` (core) and ``axi_reset_n`` (configuration), both active low
        and synchronous
    * - Sizing parameter
-     - ``SUBSCRIBERS`` per slice, 128 as built, 512 planned and the most
-       that the memories hold
+     - ``SUBSCRIBERS`` per slice, 128 as built, 512 planned, 128 to 640 in
+       the RTL
 
 Each slice and the top are separate sign-off levels with separate
 constraints and limits. The top is signed off with the slices as placed
@@ -93,7 +93,8 @@ Scheduling tree
        word
 
 Subscriber *s* owns sessions 2\ *s* and 2\ *s* + 1 and belongs to group
-*s* / (``SUBSCRIBERS`` / 16), 8 subscribers a group as built. Each group,
+*s* / *G*, where a group holds *G* = ceil(``SUBSCRIBERS`` / 16) subscribers,
+8 as built. Each group,
 subscriber and session carries a committed bucket and a peak bucket. The
 port carries one shaper and the credit count of its MAC.
 
@@ -327,7 +328,7 @@ bits, one per subscriber and session at 512 subscribers, the capacity first
 planned as six macros of 256x128. As built, with 128 subscribers, 384 of
 those words are used, the first quarter of each bank. The memories keep
 their planned count, so the block places 144 SRAMs against the
-specification's minimum of 108, and a slice of up to 512 subscribers needs
+specification's minimum of 108, and a slice of up to 256 subscribers needs
 no new floorplan. The bank map, with all fields of the low, high, link and
 slot words, is in *Hearst-HQS node-state bank map*.
 
@@ -779,11 +780,20 @@ The frozen RTL gives 70,627 cells and 24,048 um2 at synthesis (58,480 and
 the derived outline (run 27).
 
 ``SUBSCRIBERS`` sets the capacity of a slice, not its decision rate.
-Sessions are twice ``SUBSCRIBERS`` and node-state words three times. The
-memories hold up to 512 subscribers. Above 512 the subscriber banks and the
-child lists need more than 256 words, and a larger slice needs deeper banks
-and a new bank map. The RTL is lint-clean at 128 and at 512, and the
-testbench runs at 128 only.
+Sessions are twice ``SUBSCRIBERS`` and node-state words three times. The RTL
+takes any value from 128 to 640. Each bank keeps one access a cycle, and a
+bank that needs more than 256 words takes deeper macros by generate: the
+link memories above 256 subscribers (12 link macros, 30 a slice) and the
+node-state banks and child lists above 512 (24, 18 and 4, 50 a slice). The
+bank schedule, the forwarding and the latency do not change, because only the
+macro of a word is enabled and its read data pass one mux whose select is
+registered with the read. At 128 the synthesized slice and top are the
+netlists of the frozen RTL, byte for byte. The RTL is lint-clean and
+elaborates from 128 to 640, and the bench runs at any size outside CI
+(``make bench-size``). The synthesis figures and bench results of the larger
+sizes are in the run records (*Subscribers 128 to 640*), and the rules of the
+memories in *Hearst-HQS node-state bank map*. A larger slice needs its own
+floorplan and outline, which have not been made.
 
 Special cases
 -------------

@@ -1,0 +1,201 @@
+Subscribers 128 to 640
+======================
+
+The slice RTL now takes any ``SUBSCRIBERS`` from 128 to 640. Before the
+change a build above 256 stopped at the wheel's size check, because a link
+word kept 7 address bits, and at 640 the groups of 40 subscribers gave index
+errors in the eligibility unit. The change builds each bank from deeper
+macros where one no longer holds it, takes the link macro of the next entry
+into the link word, and gives the searches groups whose size is not a power
+of two. The bank map lists the rules (*Hearst-HQS node-state bank map*).
+
+The block stays at 128 subscribers, and its layout is closed. The runs below
+show that the 128 build is unchanged and what the larger sizes give. No
+layout was run at any size.
+
+The 128 build
+-------------
+
+The frozen RTL (commit 6d7cfc7) and the RTL of this change were each
+synthesized at 128 with the same script and settings, four threads, the top
+against the same slice timing view. You can repeat the slice comparison with
+these commands:
+
+.. code-block:: sh
+
+   git archive 6d7cfc7 | tar -x -C /var/cache/frozen
+   make -C /var/cache/frozen BUILD=/var/cache/frozen/build /var/cache/frozen/build/hqs_slice/synth.v
+   make BUILD=/var/cache/new /var/cache/new/hqs_slice/synth.v
+   cmp /var/cache/frozen/build/hqs_slice/synth.v /var/cache/new/hqs_slice/synth.v
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level at 128
+     - Frozen RTL
+     - This change
+     - Netlist
+   * - Slice
+     - 70,627 cells, 13,565 registers, 24 macros
+     - 70,627 cells, 13,565 registers, 24 macros
+     - byte-identical, SHA-256 50d39373...b299
+   * - Top
+     - 23,562 cells, 6,468 registers
+     - 23,562 cells, 6,468 registers
+     - byte-identical, SHA-256 b980a88d...351f
+
+Since the netlists are the same file, every macro, register and instance
+name of the closed layout is unchanged. Only the synthesis hints differ,
+because they are written from the RTL as read. The equivalence job was then
+run on the new RTL against the 128 netlists of both levels, with the netlist
+also standing in for the last one. Its first proof is the RTL against the
+netlist:
+
+.. code-block:: text
+
+   slice: Verdict: EQUIVALENT (exit 0) ... mode replace ... boxes, compared at their pins alone: 24
+   slice: equivalence: PASS for hqs_slice, RTL to synthesis to the last netlist
+   top:   Verdict: EQUIVALENT (exit 0) ... mode replace ... boxes, compared at their pins alone: 6
+   top:   equivalence: PASS for hqs_top, RTL to synthesis to the last netlist
+
+Elaboration
+-----------
+
+Each size was read by Yosys with ``read_slang`` (slice and top), linted by
+Verilator 5.046 (``--lint-only``, slice) and elaborated by synthesis (slice).
+
+.. list-table::
+   :header-rows: 1
+
+   * - *S*
+     - Frozen RTL
+     - This change
+   * - 128, 256
+     - elaborates, the lint stops on a latch warning in the wheel
+     - elaborates, lint clean
+   * - 512
+     - stops at the wheel's size check
+     - elaborates, lint clean
+   * - 600
+     - not run
+     - elaborates, lint clean
+   * - 640
+     - stops at the size check, and ``read_slang`` gives four index errors
+     - elaborates, lint clean
+
+Synthesis warns of reads that can pass the end of a vector: five at 128,
+256 and 512 (the same as the frozen RTL's) and ten at 640, the five more in
+the eligibility unit, whose bitmaps of 640 lines and 40 blocks are not a
+power of two long. No index of a subscriber that exists reaches past the
+end, and where an index names none its result is not used, so no guard was
+added.
+
+Synthesis of the slice
+----------------------
+
+Each size was synthesized with ``make SUBSCRIBERS=S build/hqs_slice/synth.v``,
+four threads, one size at a time. The 512 netlist from make equals the one
+from a separate run byte for byte. Slack is the synthesis estimate of the
+layout at the slow corner, with ideal clocks and typical memory views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - *S*
+     - Cells
+     - Registers
+     - Area um2
+     - Macros (256x64, 256x34)
+     - Clock missed by
+     - Run time
+   * - 128
+     - 70,627
+     - 13,565
+     - 24,048
+     - 24 (15, 9)
+     - 33 ps
+     - 25 s
+   * - 256
+     - 93,536
+     - 16,692
+     - 26,904
+     - 24 (15, 9)
+     - 26 ps
+     - 28 s
+   * - 512
+     - 141,242
+     - 22,828
+     - 35,280
+     - 30 (15, 15)
+     - 111 ps
+     - 35 s
+   * - 640
+     - 166,247
+     - 26,092
+     - 50,219
+     - 50 (29, 21)
+     - 176 ps
+     - 41 s
+
+At 512 and 640 the worst paths end in the eligibility unit's committed
+search (``u_eligibility.block_after_first``) and the park queue, as at 128.
+The walker's link path and the child-to-profile path were not timed on their
+own. The slice's cell ceiling of 96,000 is passed from 512 up. The top gives
+23,651 cells at 512 and 23,558 at 640, with the same 6,468 registers.
+
+Bench runs
+----------
+
+The bench's twelve runs were run on the RTL at each size with ``make
+bench-size SUBSCRIBERS=S``, outside CI, in four-state simulation. The bench
+and model take the size from ``HQS_SUBSCRIBERS``. The dual-rate test placed
+its slow groups' subscribers at fixed numbers that suit 8 subscribers a
+group, and now places them by the group size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - *S*
+     - Passed
+     - Failed
+   * - 128
+     - 12
+     - none
+   * - 256
+     - 11
+     - ``test=weights``
+   * - 512
+     - 10
+     - ``test=weights``, ``test=park_heavy``
+   * - 640
+     - 10
+     - ``test=weights``, ``test=park_heavy``
+
+The two misses come from the slice logic that this change leaves as it is.
+The frozen slice RTL, with its top passing the size, misses
+``test=weights`` the same way at 256, and with the size check taken out
+misses both at 512 with the same figures:
+
+.. code-block:: text
+
+   CHECK FAILED cycle 23750: port 0 subscriber 429 got 3328 bytes of group 13's 12416, expected 2069
+   CHECK FAILED cycle 5425: slice 0 takes 2.005 cycles per decision with parks on every decision
+
+The ``test=weights`` miss is in the shares over the whole tree, in groups 13
+and 15, from 256 up. Its own subscriber shares pass at every size (at 640,
+subscribers 0, 1, 40, 41, 600 and 639 take 0.372, 0.130, 0.117, 0.130, 0.125
+and 0.125 of the bytes against 0.375 and 0.125). ``test=park_heavy`` puts
+port 0's 32 subscribers in one group from 512 up, and the rate falls to
+2.005 cycles a decision. Neither has been traced to its cause.
+
+Open
+----
+
+* No floorplan, layout or timing with layout exists for a slice above 128
+  subscribers. The larger slices pass the cell ceiling.
+* The walker's next link read and the child-to-profile path at 512 and 640
+  are untimed on their own.
+* ``test=weights`` from 256 and ``test=park_heavy`` from 512 fail, on the
+  frozen slice logic as well.
+* Elaboration and lint ran at 128, 256, 512, 600 and 640, and the lint alone
+  also at 129, 200 and 300. The bench ran at 128, 256, 512 and 640 only.
