@@ -511,12 +511,14 @@ bench-size`` (run record *Subscribers 128 to 640*).
      - The walker's next link read at 640 takes its macro enable from the
        word it has just read, through the read mux, with no fallback.
      - medium
-     - Not timed on its own. The synthesis estimate at 512 and 640 ends its
-       worst paths in the eligibility search and the park queue, not at a
-       link macro. If the path fails in layout, the macro index of the next
-       entry must be decoded a cycle ahead. All slack figures above 128 are
-       estimates from typical memory views.
-     - synthesis at 512 and 640
+     - Timed after synthesis, from the link macros' read data to their
+       enables and addresses: +11.5 ps at 128, -27.4 ps at 512 and -64.7 ps
+       at 640, by ideal clocks and before any repair, with typical memory
+       views only. The path must be closed before a layout above 256
+       subscribers, either in place or with a walk stage and its cost to
+       the walk rate shown. The child-to-profile path has +459 ps at 512
+       and +423 ps at 640.
+     - synthesis at 128, 512 and 640
      - open
    * - S6
      - The first link read of a walk must derive the link macro of the slot's

@@ -139,8 +139,29 @@ layout at the slow corner, with ideal clocks and typical memory views.
 
 At 512 and 640 the worst paths end in the eligibility unit's committed
 search (``u_eligibility.block_after_first``) and the park queue, as at 128.
-The walker's link path and the child-to-profile path were not timed on their
-own. The slice's cell ceiling of 96,000 is passed from 512 up. The top gives
+The two paths from one memory into another were timed on their own, with
+``report_checks -through`` the read data of the link or child macros after
+the same synthesis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - *S*
+     - Link read data to a link macro's enable or address
+     - Child read data to the profile address
+   * - 128
+     - +11.5 ps (``u_wheel.u_link_3.u_macro/addr_in[1]``)
+     - +459.4 ps
+   * - 512
+     - -27.4 ps (``u_wheel.u_link_4.u_macro/ce_in``)
+     - +461.0 ps
+   * - 640
+     - -64.7 ps (``u_wheel.g_link_depth[2].g_bank[5].u_link.u_macro/addr_in[0]``)
+     - +422.8 ps
+
+The walker's path gains the macro mux of the read data and the macro
+decode of the enable, and misses from 512 up in this estimate. The slice's
+cell ceiling of 96,000 is passed from 512 up. The top gives
 23,651 cells at 512 and 23,558 at 640, with the same 6,468 registers.
 
 Bench runs
@@ -181,6 +202,14 @@ misses both at 512 with the same figures:
    CHECK FAILED cycle 23750: port 0 subscriber 429 got 3328 bytes of group 13's 12416, expected 2069
    CHECK FAILED cycle 5425: slice 0 takes 2.005 cycles per decision with parks on every decision
 
+The bench parks subscribers of the upper half from ``SUBSCRIBERS`` / 2 on,
+so its runs at 640 do not reach words 256 and up of the link banks. A
+scratch copy of the bench with the burst test's first parked subscriber
+moved to ``SUBSCRIBERS`` - 17 parked subscribers 623 to 638 and sessions
+1,246 to 1,277 at 640, which use link macro 2 and node-state macro 1, and
+passed (``BENCH PASS``, 528 decisions since the wake). It passed at 512 and
+128 as well. That copy is not committed.
+
 The ``test=weights`` miss is in the shares over the whole tree, in groups 13
 and 15, from 256 up. Its own subscriber shares pass at every size (at 640,
 subscribers 0, 1, 40, 41, 600 and 639 take 0.372, 0.130, 0.117, 0.130, 0.125
@@ -193,8 +222,8 @@ Open
 
 * No floorplan, layout or timing with layout exists for a slice above 128
   subscribers. The larger slices pass the cell ceiling.
-* The walker's next link read and the child-to-profile path at 512 and 640
-  are untimed on their own.
+* The walker's next link read misses by 27 ps at 512 and 65 ps at 640 in
+  the synthesis estimate and has no fix yet.
 * ``test=weights`` from 256 and ``test=park_heavy`` from 512 fail, on the
   frozen slice logic as well.
 * Elaboration and lint ran at 128, 256, 512, 600 and 640, and the lint alone
