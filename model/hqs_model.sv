@@ -11,7 +11,7 @@ package hqs_model_pkg;
 `endif
   localparam int SESSIONS = 2 * SUBSCRIBERS;
   localparam int CLASSES = 4;
-  localparam int SUBSCRIBERS_PER_GROUP = SUBSCRIBERS / GROUPS;
+  localparam int SUBSCRIBERS_PER_GROUP = (SUBSCRIBERS + GROUPS - 1) / GROUPS;
   localparam int SUBSCRIBER_BASE = GROUPS;
   localparam int SESSION_BASE = GROUPS + SUBSCRIBERS;
   localparam int NODES = GROUPS + SUBSCRIBERS + SESSIONS;

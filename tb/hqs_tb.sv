@@ -1661,7 +1661,7 @@ module hqs_tb;
     subs[1] = 1;
     subs[2] = SUBSCRIBERS_PER_GROUP;
     subs[3] = SUBSCRIBERS_PER_GROUP + 1;
-    subs[4] = SUBSCRIBERS - SUBSCRIBERS_PER_GROUP;
+    subs[4] = (GROUPS - 1) * SUBSCRIBERS_PER_GROUP;
     subs[5] = SUBSCRIBERS - 1;
     sub_share[0] = 0.375;
     for (int i = 1; i < 6; i++) begin
