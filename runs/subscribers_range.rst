@@ -169,9 +169,12 @@ Bench runs
 
 The bench's twelve runs were run on the RTL at each size with ``make
 bench-size SUBSCRIBERS=S``, outside CI, in four-state simulation. The bench
-and model take the size from ``HQS_SUBSCRIBERS``. The dual-rate test placed
-its slow groups' subscribers at fixed numbers that suit 8 subscribers a
-group, and now places them by the group size.
+and model take the size from ``HQS_SUBSCRIBERS``. Three places assumed 128
+subscribers or a size that 16 divides, and now follow the group size: the
+dual-rate test placed its slow groups' subscribers at fixed numbers that
+suit 8 subscribers a group, the weights test took the last group's first
+subscriber as ``SUBSCRIBERS`` less one group, and the model's group size
+was rounded down. All three are unchanged at 128.
 
 .. list-table::
    :header-rows: 1
@@ -188,6 +191,9 @@ group, and now places them by the group size.
    * - 512
      - 10
      - ``test=weights``, ``test=park_heavy``
+   * - 600
+     - 9
+     - ``test=weights``, ``test=park_heavy``, ``test=workload``
    * - 640
      - 10
      - ``test=weights``, ``test=park_heavy``
@@ -213,9 +219,22 @@ passed (``BENCH PASS``, 528 decisions since the wake). It passed at 512 and
 The ``test=weights`` miss is in the shares over the whole tree, in groups 13
 and 15, from 256 up. Its own subscriber shares pass at every size (at 640,
 subscribers 0, 1, 40, 41, 600 and 639 take 0.372, 0.130, 0.117, 0.130, 0.125
-and 0.125 of the bytes against 0.375 and 0.125). ``test=park_heavy`` puts
-port 0's 32 subscribers in one group from 512 up, and the rate falls to
-2.005 cycles a decision. Neither has been traced to its cause.
+and 0.125 of the bytes against 0.375 and 0.125), and the group shares of
+the tree miss only where a group's four test subscribers wrap around the end
+of the group. That miss has not been traced to its cause.
+
+``test=park_heavy`` puts port 0's 32 subscribers in one group from 512 up.
+A trace of slice 0 at 512 shows a request every two cycles through the
+measured 800 cycles, and one excess pick declined for want of group credit
+(``deficit_short`` high for one cycle at cycle 5,249), so 399 commands come
+out where 400 were due. The pick was in flight behind the end of the group's
+turn, which the design declines by rule. With 8 subscribers a group at 128
+the port's subscribers span four groups and the case does not arise.
+
+``test=workload`` at 600 measures port 1 at 499 commands in 1,000 cycles. A
+trace shows slice 1 raising ``cmd_valid`` 500 times in that window, so the
+slice keeps its rate. Ports 0 and 1 share command lane 0, which is then
+full, and one command of port 1 leaves the block after the window closes.
 
 Open
 ----
@@ -225,6 +244,8 @@ Open
 * The walker's next link read misses by 27 ps at 512 and 65 ps at 640 in
   the synthesis estimate and has no fix yet.
 * ``test=weights`` from 256 and ``test=park_heavy`` from 512 fail, on the
-  frozen slice logic as well.
+  frozen slice logic as well, and ``test=workload`` at 600 fails on the
+  window's edge. None of the three is fixed, because a fix in the slice
+  logic would change the 128 netlist.
 * Elaboration and lint ran at 128, 256, 512, 600 and 640, and the lint alone
   also at 129, 200 and 300. The bench ran at 128, 256, 512 and 640 only.
