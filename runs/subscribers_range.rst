@@ -219,9 +219,9 @@ passed (``BENCH PASS``, 528 decisions since the wake). It passed at 512 and
 The ``test=weights`` miss is in the shares over the whole tree, in groups 13
 and 15, from 256 up. Its own subscriber shares pass at every size (at 640,
 subscribers 0, 1, 40, 41, 600 and 639 take 0.372, 0.130, 0.117, 0.130, 0.125
-and 0.125 of the bytes against 0.375 and 0.125), and the group shares of
-the tree miss only where a group's four test subscribers wrap around the end
-of the group. That miss has not been traced to its cause.
+and 0.125 of the bytes against 0.375 and 0.125). The misses are all in
+groups 12, 13 and 15, where one subscriber of weight 1 takes 3,328 bytes,
+about a quarter of its group's. That miss has not been traced to its cause.
 
 ``test=park_heavy`` puts port 0's 32 subscribers in one group from 512 up.
 A trace of slice 0 at 512 shows a request every two cycles through the
@@ -245,7 +245,8 @@ Open
   the synthesis estimate and has no fix yet.
 * ``test=weights`` from 256 and ``test=park_heavy`` from 512 fail, on the
   frozen slice logic as well, and ``test=workload`` at 600 fails on the
-  window's edge. None of the three is fixed, because a fix in the slice
-  logic would change the 128 netlist.
+  window's edge. None of them is fixed here. The first two lie in the
+  slice's scheduling logic, whose behaviour at 128 this change keeps, and
+  the third in the bench's measurement.
 * Elaboration and lint ran at 128, 256, 512, 600 and 640, and the lint alone
   also at 129, 200 and 300. The bench ran at 128, 256, 512 and 640 only.
