@@ -9,7 +9,6 @@ set sources [split [string trim $::env(HQS_SOURCES)]]
 set threads [expr {[info exists ::env(HQS_THREADS)] ? $::env(HQS_THREADS) : 4}]
 set boxes   [expr {[info exists ::env(HQS_BLACKBOXES)] ? $::env(HQS_BLACKBOXES) : ""}]
 set box_lib [expr {[info exists ::env(HQS_BLACKBOX_LIB)] ? $::env(HQS_BLACKBOX_LIB) : ""}]
-set subscribers [expr {[info exists ::env(HQS_SUBSCRIBERS)] ? $::env(HQS_SUBSCRIBERS) : ""}]
 file mkdir $output
 set_thread_count $threads
 puts "synth: $design, [llength $sources] sources, $threads threads"
@@ -43,11 +42,7 @@ set_design_rules -same_polarity -keep_macros
 # Gate clocks with the LVT clock gate
 set_clock_gating -cells ICGx1_ASAP7_75t_L
 
-# Read the design, at the RTL's default size unless a size is given
-if {$subscribers ne ""} {
-    puts "synth: SUBSCRIBERS = $subscribers"
-    read_rtl -parameter SUBSCRIBERS=$subscribers
-}
+# Read the design
 read_rtl -top $design {*}$sources
 foreach box $boxes {
     read_rtl -blackbox $box
