@@ -18,6 +18,7 @@
     "rtl/hqs_reset_pipeline.sv",
     "rtl/hqs_round_robin.sv",
     "rtl/hqs_shaper.sv",
+    "rtl/hqs_size_pkg.sv",
     "rtl/hqs_slice.sv",
     "rtl/hqs_slice_cfg.sv",
     "rtl/hqs_sram_256x34.sv",

@@ -1,7 +1,7 @@
 // Port slice
 
 module hqs_slice #(
-  parameter int SUBSCRIBERS = 128
+  parameter int SUBSCRIBERS = hqs_size_pkg::SUBSCRIBERS
 ) (
   input  logic        clk,
   input  logic        rst_n,

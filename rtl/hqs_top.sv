@@ -1,7 +1,7 @@
 // Hearst-HQS top
 
 module hqs_top #(
-  parameter int SUBSCRIBERS = 128
+  parameter int SUBSCRIBERS = hqs_size_pkg::SUBSCRIBERS
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -43,6 +43,12 @@ module hqs_top #(
   output logic [31:0]  axi_rdata,
   output logic [1:0]   axi_rresp
 );
+
+  // The slices are separate partitions and take their size from the package
+  // without an override, so the top's own size must be the same
+  if (SUBSCRIBERS != hqs_size_pkg::SUBSCRIBERS) begin : g_size_check
+    $error("hqs_top: SUBSCRIBERS differs from the slices' hqs_size_pkg::SUBSCRIBERS");
+  end
 
   // Copies of the core reset: slices 0 to 5, then the top's own logic
   localparam int unsigned TOP_COPY = 6;
@@ -401,9 +407,7 @@ module hqs_top #(
   end
 
   // Port slices
-  hqs_slice #(
-    .SUBSCRIBERS (SUBSCRIBERS)
-  ) u_slice_0 (
+  hqs_slice u_slice_0 (
     .clk           (clk),
     .rst_n         (rst_n_copy[0]),
     .scan_en       (scan_en),
@@ -429,9 +433,7 @@ module hqs_top #(
     .cfg_rsp_tag   (slice_rsp_tag_bus[3:0])
   );
 
-  hqs_slice #(
-    .SUBSCRIBERS (SUBSCRIBERS)
-  ) u_slice_1 (
+  hqs_slice u_slice_1 (
     .clk           (clk),
     .rst_n         (rst_n_copy[1]),
     .scan_en       (scan_en),
@@ -457,9 +459,7 @@ module hqs_top #(
     .cfg_rsp_tag   (slice_rsp_tag_bus[7:4])
   );
 
-  hqs_slice #(
-    .SUBSCRIBERS (SUBSCRIBERS)
-  ) u_slice_2 (
+  hqs_slice u_slice_2 (
     .clk           (clk),
     .rst_n         (rst_n_copy[2]),
     .scan_en       (scan_en),
@@ -485,9 +485,7 @@ module hqs_top #(
     .cfg_rsp_tag   (slice_rsp_tag_bus[11:8])
   );
 
-  hqs_slice #(
-    .SUBSCRIBERS (SUBSCRIBERS)
-  ) u_slice_3 (
+  hqs_slice u_slice_3 (
     .clk           (clk),
     .rst_n         (rst_n_copy[3]),
     .scan_en       (scan_en),
@@ -513,9 +511,7 @@ module hqs_top #(
     .cfg_rsp_tag   (slice_rsp_tag_bus[15:12])
   );
 
-  hqs_slice #(
-    .SUBSCRIBERS (SUBSCRIBERS)
-  ) u_slice_4 (
+  hqs_slice u_slice_4 (
     .clk           (clk),
     .rst_n         (rst_n_copy[4]),
     .scan_en       (scan_en),
@@ -541,9 +537,7 @@ module hqs_top #(
     .cfg_rsp_tag   (slice_rsp_tag_bus[19:16])
   );
 
-  hqs_slice #(
-    .SUBSCRIBERS (SUBSCRIBERS)
-  ) u_slice_5 (
+  hqs_slice u_slice_5 (
     .clk           (clk),
     .rst_n         (rst_n_copy[5]),
     .scan_en       (scan_en),
