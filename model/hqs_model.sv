@@ -4,11 +4,7 @@ package hqs_model_pkg;
 
   localparam int PORTS = 6;
   localparam int GROUPS = 16;
-`ifdef HQS_SUBSCRIBERS
-  localparam int SUBSCRIBERS = `HQS_SUBSCRIBERS;
-`else
-  localparam int SUBSCRIBERS = 128;
-`endif
+  localparam int SUBSCRIBERS = hqs_size_pkg::SUBSCRIBERS;
   localparam int SESSIONS = 2 * SUBSCRIBERS;
   localparam int CLASSES = 4;
   localparam int SUBSCRIBERS_PER_GROUP = (SUBSCRIBERS + GROUPS - 1) / GROUPS;

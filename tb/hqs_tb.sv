@@ -52,9 +52,7 @@ module hqs_tb;
   logic [31:0] axi_rdata;
   logic [1:0] axi_rresp;
 
-  hqs_top #(
-    .SUBSCRIBERS (SUBSCRIBERS)
-  ) dut (
+  hqs_top dut (
     .clk               (clk),
     .rst_n             (rst_n),
     .cfg_phase         (cfg_phase),
