@@ -2,10 +2,12 @@
 
 BUILD   ?= build
 THREADS ?= 4
-# Subscribers a slice; empty keeps the RTL's default of 128
-SUBSCRIBERS ?=
 KIT     := $(BUILD)/kit
-RTL     := $(sort $(wildcard rtl/*.sv))
+# Subscribers a slice; empty keeps the package's 128, another value takes a
+# copy of the package in the build folder
+SUBSCRIBERS ?=
+SIZE_PACKAGE := $(if $(SUBSCRIBERS),$(BUILD)/size_$(SUBSCRIBERS)/hqs_size_pkg.sv,rtl/hqs_size_pkg.sv)
+RTL     := $(patsubst rtl/hqs_size_pkg.sv,$(SIZE_PACKAGE),$(sort $(wildcard rtl/*.sv)))
 TOP_RTL := $(addprefix rtl/,$(addsuffix .sv,hqs_top hqs_axi_slave hqs_cfg_decode hqs_clock_divider \
            hqs_event_router hqs_port_level hqs_cmd_merge hqs_bus_stage hqs_bus_register hqs_reset_pipeline))
 SLICE_RTL := $(filter-out $(TOP_RTL),$(RTL))
@@ -13,8 +15,6 @@ SLICE   := $(BUILD)/hqs_slice
 TOP     := $(BUILD)/hqs_top
 
 include tools/tools.mk
-
-SIZE_SETTING := $(if $(SUBSCRIBERS),HQS_SUBSCRIBERS=$(SUBSCRIBERS))
 
 # Record the time of each step in $(BUILD)/times.txt
 now = $$(date +%s)
@@ -40,10 +40,16 @@ checks: check-withdrawn test-checks check-flow check-route clock-report
 $(KIT)/lef.list: flow/kit_setup.tcl
 	tclsh flow/kit_setup.tcl $(KIT)
 
+# Package of another slice size
+$(BUILD)/size_$(SUBSCRIBERS)/hqs_size_pkg.sv: rtl/hqs_size_pkg.sv
+	@mkdir -p $(@D)
+	sed 's/SUBSCRIBERS = 128;/SUBSCRIBERS = $(SUBSCRIBERS);/' $< > $@
+	@grep -q "SUBSCRIBERS = $(SUBSCRIBERS);" $@ || { echo "size: no size line in $<"; rm -f $@; exit 1; }
+
 # Slice
 $(SLICE)/synth.v: $(SLICE_RTL) constraints/hqs_slice.func.sdc tools/synth.tcl $(KIT)/lef.list
 	@mkdir -p $(SLICE)
-	@start=$(now); $(call synthesize,hqs_slice,$(SLICE_RTL),$(SIZE_SETTING)) && echo "synth hqs_slice $$(( $(now) - start )) s" >> $(BUILD)/times.txt
+	@start=$(now); $(call synthesize,hqs_slice,$(SLICE_RTL)) && echo "synth hqs_slice $$(( $(now) - start )) s" >> $(BUILD)/times.txt
 	@grep FLOW-040 $(SLICE)/synth.log
 
 $(SLICE)/2_floorplan.odb: $(SLICE)/synth.v flow/floorplan_slice.tcl flow/slice_macros.tcl flow/slice_grid.tcl flow/scan_swap.tcl flow/common.tcl
@@ -85,7 +91,7 @@ $(SLICE)/hqs_slice.lef: $(SLICE)/$(SLICE_VIEW).odb flow/abstract.tcl
 # Top
 $(TOP)/synth.v: $(RTL) constraints/hqs_top.func.sdc tools/synth.tcl $(SLICE)/hqs_slice.lef
 	@mkdir -p $(TOP)
-	@start=$(now); $(call synthesize,hqs_top,$(RTL),HQS_BLACKBOXES=hqs_slice HQS_BLACKBOX_LIB=$(SLICE)/hqs_slice_slow.lib $(SIZE_SETTING)) && echo "synth hqs_top $$(( $(now) - start )) s" >> $(BUILD)/times.txt
+	@start=$(now); $(call synthesize,hqs_top,$(RTL),HQS_BLACKBOXES=hqs_slice HQS_BLACKBOX_LIB=$(SLICE)/hqs_slice_slow.lib) && echo "synth hqs_top $$(( $(now) - start )) s" >> $(BUILD)/times.txt
 	@grep FLOW-040 $(TOP)/synth.log
 
 $(TOP)/2_floorplan.odb: $(TOP)/synth.v flow/floorplan_top.tcl flow/top_regions.tcl flow/top_grid.tcl flow/scan_swap.tcl flow/common.tcl
@@ -300,12 +306,12 @@ coverage:
 BENCH_TESTS ?= workload burst latency core_reset cfg_reset backpressure cfg_traffic dual_rate park_heavy \
                one_bank weights single_packet
 .PHONY: bench-size
-bench-size:
+bench-size: $(SIZE_PACKAGE)
 	@[ -n "$(SUBSCRIBERS)" ] || { echo "bench-size: give SUBSCRIBERS"; exit 1; }
 	@mkdir -p $(BUILD)/bench_$(SUBSCRIBERS)
 	@passed=0; failed=0; for test in $(BENCH_TESTS); do \
 	  log=$(BUILD)/bench_$(SUBSCRIBERS)/$$test.log; \
-	  timeout 1800 $(call simulate_rtl,hqs_tb) -D HQS_SUBSCRIBERS=$(SUBSCRIBERS) $(RTL) $(wildcard tb/macros/*.sv) \
+	  timeout 1800 $(call simulate_rtl,hqs_tb) $(RTL) $(wildcard tb/macros/*.sv) \
 	    model/hqs_model.sv tb/hqs_tb_agents.sv tb/hqs_tb.sv +test=$$test > $$log 2>&1; \
 	  if grep -q "^BENCH PASS" $$log; then passed=$$((passed + 1)); echo "bench-size: $$test passed"; \
 	  else failed=$$((failed + 1)); echo "bench-size: $$test FAILED, see $$log"; fi; \
