@@ -450,7 +450,8 @@ Subscribers 128 to 640
 ----------------------
 
 The memory organization that lets a slice take 128 to 640 subscribers was
-reviewed before it was built. Rows S1 to S14 are those findings. The status
+reviewed before it was built. Rows S1 to S14 are those findings, and row
+S15 was found while the change was built. The status
 gives the result on the RTL of this change, whose synthesized slice and top
 at ``SUBSCRIBERS`` = 128 are byte-identical to those of the frozen RTL
 (commit 6d7cfc7). Bench runs at other sizes are those of ``make
@@ -594,3 +595,15 @@ bench-size`` (run record *Subscribers 128 to 640*).
        640.
      - none
      - fixed
+   * - S15
+     - Found while the change was built. With the top passing
+       ``SUBSCRIBERS`` to its slices, the slice's bench check finds six
+       overrides of the slice's parameters, since the slice is run through
+       the top, and the slice's design check fails.
+     - high
+     - The top and every slice take the size from the package
+       ``hqs_size_pkg`` without an override, and the top stops at
+       elaboration if its own ``SUBSCRIBERS`` differs. A build at another
+       size takes a copy of the package.
+     - design and bench checks of both levels at 128, ``make bench-size``
+     - pass, netlists at 128 byte-identical

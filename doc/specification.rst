@@ -787,8 +787,11 @@ link memories above 256 subscribers (12 link macros, 30 a slice) and the
 node-state banks and child lists above 512 (24, 18 and 4, 50 a slice). The
 bank schedule, the forwarding and the latency do not change, because only the
 macro of a word is enabled and its read data pass one mux whose select is
-registered with the read. At 128 the synthesized slice and top are the
-netlists of the frozen RTL, byte for byte. The RTL is lint-clean and
+registered with the read. The top and every slice take the size from the
+package ``hqs_size_pkg``, because the slice is a level of its own whose bench
+must run it without a parameter override, and the top refuses a
+``SUBSCRIBERS`` of its own that differs. At 128 the synthesized slice and top
+are the netlists of the frozen RTL, byte for byte. The RTL is lint-clean and
 elaborates from 128 to 640, and the bench runs at any size outside CI
 (``make bench-size``). The synthesis figures and bench results of the larger
 sizes are in the run records (*Subscribers 128 to 640*), and the rules of the

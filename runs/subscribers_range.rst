@@ -7,7 +7,9 @@ word kept 7 address bits, and at 640 the groups of 40 subscribers gave index
 errors in the eligibility unit. The change builds each bank from deeper
 macros where one no longer holds it, takes the link macro of the next entry
 into the link word, and gives the searches groups whose size is not a power
-of two. The bank map lists the rules (*Hearst-HQS node-state bank map*).
+of two. The size is set once, in ``rtl/hqs_size_pkg.sv``, for the top and
+every slice. The bank map lists the rules (*Hearst-HQS node-state bank
+map*).
 
 The block stays at 128 subscribers, and its layout is closed. The runs below
 show that the 128 build is unchanged and what the larger sizes give. No
@@ -47,9 +49,9 @@ these commands:
 Since the netlists are the same file, every macro, register and instance
 name of the closed layout is unchanged. Only the synthesis hints differ,
 because they are written from the RTL as read. The equivalence job was then
-run on the new RTL against the 128 netlists of both levels, with the netlist
-also standing in for the last one. Its first proof is the RTL against the
-netlist:
+run on the final RTL against the 128 netlists of both levels, with the
+netlist also standing in for the last one. Its first proof is the RTL
+against the netlist:
 
 .. code-block:: text
 
@@ -57,6 +59,16 @@ netlist:
    slice: equivalence: PASS for hqs_slice, RTL to synthesis to the last netlist
    top:   Verdict: EQUIVALENT (exit 0) ... mode replace ... boxes, compared at their pins alone: 6
    top:   equivalence: PASS for hqs_top, RTL to synthesis to the last netlist
+
+The design and bench checks of the sign-off command pass at both levels on
+the final RTL (``--only lock,design,bench``: 14 of 14 design items and 15 of
+15 bench items each), and so does the reset check. A first version had the
+top pass ``SUBSCRIBERS`` to its slices, and the slice's bench check found six
+overrides of the slice's parameters:
+
+.. code-block:: text
+
+   fail bench/parameters: 6 overrides of the design's parameters: rtl/hqs_top.sv:404 hqs_slice #, ...
 
 Elaboration
 -----------
@@ -93,9 +105,10 @@ added.
 Synthesis of the slice
 ----------------------
 
-Each size was synthesized with ``make SUBSCRIBERS=S build/hqs_slice/synth.v``,
-four threads, one size at a time. The 512 netlist from make equals the one
-from a separate run byte for byte. Slack is the synthesis estimate of the
+Each size was synthesized with ``make SUBSCRIBERS=S build/hqs_slice/synth.v``
+in a build folder of its own, four threads, one size at a time. Make takes a
+copy of the size package with the new value. Each netlist equals that of a
+separate run on a copy of the sources, byte for byte. Slack is the synthesis estimate of the
 layout at the slow corner, with ideal clocks and typical memory views.
 
 .. list-table::
@@ -169,7 +182,7 @@ Bench runs
 
 The bench's twelve runs were run on the RTL at each size with ``make
 bench-size SUBSCRIBERS=S``, outside CI, in four-state simulation. The bench
-and model take the size from ``HQS_SUBSCRIBERS``. Three places assumed 128
+and model take the size from the size package. Three places assumed 128
 subscribers or a size that 16 divides, and now follow the group size: the
 dual-rate test placed its slow groups' subscribers at fixed numbers that
 suit 8 subscribers a group, the weights test took the last group's first

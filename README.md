@@ -105,7 +105,7 @@ without the withdrawn `fakeram_256x128`.
 | `make coverage` | sign-off's coverage check of all testbench runs at both levels |
 | `make reset-check` | runs the top's RTL in four states from an unknown start through both resets and fails on an unknown or wrong control output |
 | `make scan-sim-slice`, `make scan-sim-top` | shifts a random pattern through every scan chain of a level's netlist (`SCAN_SLICE_NETLIST`, `SCAN_TOP_NETLIST`, routed by default) and compares each chain's length and inversion with the netlist |
-| `make bench-size SUBSCRIBERS=S` | the bench's twelve runs on the RTL at another slice size, outside CI (`SUBSCRIBERS` from 128 to 640 also sets the size for `make synth`) |
+| `make bench-size SUBSCRIBERS=S` | the bench's twelve runs on the RTL at another slice size, outside CI; `SUBSCRIBERS` (128 to 640) sets the size for `make synth` too, through a copy of `rtl/hqs_size_pkg.sv` in the build folder |
 | `.ci/run` | everything that CI runs |
 
 The documents are in `doc/`: the specification, the interface (ports,
