@@ -6,8 +6,9 @@ in the netlist, which nodes it holds at which address, and the fields of its
 words. It is taken from the RTL of ``hqs_slice``, whose bank map is written
 in terms of ``SUBSCRIBERS`` (*S* below). All slices of the block are built
 with *S* = 128. The RTL takes any *S* from 128 to 640, set in the package
-``hqs_size_pkg``, and the rules below hold for every such value. At *S* = 128 they give the instances of the built
-slice, and the figures are for that size unless a table gives others.
+``hqs_size_pkg``, and the rules below hold for every such value. At *S* =
+128 they give the instances of the built slice, and the figures are for that
+size unless a table gives others.
 
 Taken from the RTL of the commit given in the README.
 
