@@ -233,8 +233,10 @@ The ``test=weights`` miss is in the shares over the whole tree, in groups 13
 and 15, from 256 up. Its own subscriber shares pass at every size (at 640,
 subscribers 0, 1, 40, 41, 600 and 639 take 0.372, 0.130, 0.117, 0.130, 0.125
 and 0.125 of the bytes against 0.375 and 0.125). The misses are all in
-groups 12, 13 and 15, where one subscriber of weight 1 takes 3,328 bytes,
-about a quarter of its group's. That miss has not been traced to its cause.
+groups 12, 13 and 15, where one subscriber of weight 1 takes 3,328 bytes of
+its group's 12,288 to 12,416, against a bound of 3,277 to 3,300 (a sixth of
+the group, plus a tenth, two quanta and four packets). That miss has not
+been traced to its cause.
 
 ``test=park_heavy`` puts port 0's 32 subscribers in one group from 512 up.
 A trace of slice 0 at 512 shows a request every two cycles through the
