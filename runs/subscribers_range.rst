@@ -60,11 +60,22 @@ against the netlist:
    top:   Verdict: EQUIVALENT (exit 0) ... mode replace ... boxes, compared at their pins alone: 6
    top:   equivalence: PASS for hqs_top, RTL to synthesis to the last netlist
 
-The design and bench checks of the sign-off command pass at both levels on
-the final RTL (``--only lock,design,bench``: 14 of 14 design items and 15 of
-15 bench items each), and so does the reset check. A first version had the
-top pass ``SUBSCRIBERS`` to its slices, and the slice's bench check found six
-overrides of the slice's parameters:
+The same job also proved the final RTL of each level equal to the routed
+netlist of the closed layout (``6_final.v`` of a build whose synthesis
+netlists have the two hashes above), RTL to synthesis to the routed netlist,
+PASS for both levels.
+
+The sign-off command's checks that CI runs on the RTL pass on the final RTL
+at both levels: design (14 of 14 items) and bench (15 of 15), coverage (3 of
+3; lines 96.7% and branches 95.0% in the slice, 96.8% and 95.5% in the top),
+and the reset check. The mutant checks stay open with the counts of the
+frozen RTL, 21 of 30 caught in the slice (3 more proved equivalent) and 18
+of 30 in the top. The slice's ``rtl`` and ``structure`` checks, run on the
+routed DEF of the closed layout, pass (7 of 7 items each).
+
+A first version had the top pass ``SUBSCRIBERS`` to its slices, and the
+slice's bench check found six overrides of the slice's parameters, so the
+size moved to ``hqs_size_pkg``:
 
 .. code-block:: text
 
