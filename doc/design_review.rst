@@ -476,8 +476,9 @@ bench-size`` (run record *Subscribers 128 to 640*).
      - No guard is added at any size. Every new term is a parameter with its
        old value at 128 or a generate branch whose branch at 128 is the old
        code, and the 128 netlists were compared before anything else.
-     - synthesis of the slice and top at 128, frozen and new RTL
-     - both netlists byte-identical to the frozen ones
+     - synthesis of the slice and top at 128, frozen and new RTL, and
+       equivalence of the new RTL with the routed netlists
+     - both netlists byte-identical to the frozen ones, equivalence passes
    * - S2
      - At 640 subscribers the slice takes 50 macros, and its outline, the
        block's 6:1 shape and the bus length to the far slices are not given.
