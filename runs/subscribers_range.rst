@@ -70,8 +70,9 @@ at both levels: design (14 of 14 items) and bench (15 of 15), coverage (3 of
 3; lines 96.7% and branches 95.0% in the slice, 96.8% and 95.5% in the top),
 and the reset check. The mutant checks stay open with the counts of the
 frozen RTL, 21 of 30 caught in the slice (3 more proved equivalent) and 18
-of 30 in the top. The slice's ``rtl`` and ``structure`` checks, run on the
-routed DEF of the closed layout, pass (7 of 7 items each).
+of 30 in the top. The ``rtl`` and ``structure`` checks, run on the routed
+DEF of the closed layout, pass at both levels (slice 7 of 7 items each, top
+6 of 6 and 7 of 7).
 
 A first version had the top pass ``SUBSCRIBERS`` to its slices, and the
 slice's bench check found six overrides of the slice's parameters, so the
@@ -85,7 +86,9 @@ Elaboration
 -----------
 
 Each size was read by Yosys with ``read_slang`` (slice and top), linted by
-Verilator 5.046 (``--lint-only``, slice) and elaborated by synthesis (slice).
+Verilator 5.046 (``--lint-only``, slice and top) and elaborated by synthesis
+(slice). The final RTL was read from a copy whose size package holds the
+size. The frozen RTL's results are those of the review of the change.
 
 .. list-table::
    :header-rows: 1
@@ -105,6 +108,14 @@ Verilator 5.046 (``--lint-only``, slice) and elaborated by synthesis (slice).
    * - 640
      - stops at the size check, and ``read_slang`` gives four index errors
      - elaborates, lint clean
+
+The top's own check was seen to stop a build whose top takes a size that the
+package does not hold (``read_slang`` with ``-G SUBSCRIBERS=512`` on a
+package of 128):
+
+.. code-block:: text
+
+   rtl/hqs_top.sv:50:5: error: $error encountered: hqs_top: SUBSCRIBERS differs from the slices' hqs_size_pkg::SUBSCRIBERS
 
 Synthesis warns of reads that can pass the end of a vector: five at 128,
 256 and 512 (the same as the frozen RTL's) and ten at 640, the five more in
