@@ -88,7 +88,7 @@ Elaboration
 Each size was read by Yosys with ``read_slang`` (slice and top), linted by
 Verilator 5.046 (``--lint-only``, slice and top) and elaborated by synthesis
 (slice). The final RTL was read from a copy whose size package holds the
-size. The frozen RTL's results are those of the review of the change.
+size. The frozen RTL's results come from an earlier run of the same tools.
 
 .. list-table::
    :header-rows: 1
