@@ -130,8 +130,9 @@ Synthesis of the slice
 Each size was synthesized with ``make SUBSCRIBERS=S build/hqs_slice/synth.v``
 in a build folder of its own, four threads, one size at a time. Make takes a
 copy of the size package with the new value. Each netlist equals that of a
-separate run on a copy of the sources, byte for byte. Slack is the synthesis estimate of the
-layout at the slow corner, with ideal clocks and typical memory views.
+separate run on a copy of the sources, byte for byte. Slack is the synthesis
+estimate of the layout at the slow corner, with ideal clocks and typical
+memory views.
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +174,8 @@ layout at the slow corner, with ideal clocks and typical memory views.
      - 41 s
 
 At 512 and 640 the worst paths end in the eligibility unit's committed
-search (``u_eligibility.block_after_first``) and the park queue, as at 128.
+search (``u_eligibility.block_after_first``, also the latest path at 128)
+and in the park queue.
 The two paths from one memory into another were timed on their own, with
 ``report_checks -through`` the read data of the link or child macros after
 the same synthesis:
@@ -196,8 +198,8 @@ the same synthesis:
 
 The walker's path gains the macro mux of the read data and the macro
 decode of the enable, and misses from 512 up in this estimate. The slice's
-cell ceiling of 96,000 is passed from 512 up. The top gives
-23,651 cells at 512 and 23,558 at 640, with the same 6,468 registers.
+cell ceiling of 96,000 is passed from 512 up. The top gives 23,651 cells at
+512 and 23,558 at 640, with the same 6,468 registers.
 
 Bench runs
 ----------
