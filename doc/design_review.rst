@@ -450,12 +450,12 @@ Subscribers 128 to 640
 ----------------------
 
 The memory organization that lets a slice take 128 to 640 subscribers was
-reviewed before it was built. Rows S1 to S14 are those findings, and row
-S15 was found while the change was built. The status
-gives the result on the RTL of this change, whose synthesized slice and top
-at ``SUBSCRIBERS`` = 128 are byte-identical to those of the frozen RTL
-(commit 6d7cfc7). Bench runs at other sizes are those of ``make
-bench-size`` (run record *Subscribers 128 to 640*).
+reviewed before it was built. Rows S1 to S14 are those findings, and row S15
+was found while the change was built. The status gives the result on the
+RTL of this change, whose synthesized slice and top at ``SUBSCRIBERS`` = 128
+are byte-identical to those of the frozen RTL (commit 6d7cfc7). Bench runs
+at other sizes are those of ``make bench-size`` (run record *Subscribers 128
+to 640*).
 
 .. list-table::
    :header-rows: 1
