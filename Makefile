@@ -3,7 +3,11 @@
 BUILD   ?= build
 THREADS ?= 4
 KIT     := $(BUILD)/kit
-RTL     := $(sort $(wildcard rtl/*.sv))
+# Subscribers a slice; empty keeps the package's 128, another value takes a
+# copy of the package in the build folder
+SUBSCRIBERS ?=
+SIZE_PACKAGE := $(if $(SUBSCRIBERS),$(BUILD)/size_$(SUBSCRIBERS)/hqs_size_pkg.sv,rtl/hqs_size_pkg.sv)
+RTL     := $(patsubst rtl/hqs_size_pkg.sv,$(SIZE_PACKAGE),$(sort $(wildcard rtl/*.sv)))
 TOP_RTL := $(addprefix rtl/,$(addsuffix .sv,hqs_top hqs_axi_slave hqs_cfg_decode hqs_clock_divider \
            hqs_event_router hqs_port_level hqs_cmd_merge hqs_bus_stage hqs_bus_register hqs_reset_pipeline))
 SLICE_RTL := $(filter-out $(TOP_RTL),$(RTL))
@@ -40,6 +44,12 @@ checks: check-withdrawn test-checks check-flow check-route clock-report
 WITHDRAWN := fakeram_256x128
 $(KIT)/lef.list: flow/kit_setup.tcl
 	tclsh flow/kit_setup.tcl $(KIT) $(WITHDRAWN)
+
+# Package of another slice size
+$(BUILD)/size_$(SUBSCRIBERS)/hqs_size_pkg.sv: rtl/hqs_size_pkg.sv
+	@mkdir -p $(@D)
+	sed 's/SUBSCRIBERS = 128;/SUBSCRIBERS = $(SUBSCRIBERS);/' $< > $@
+	@grep -q "SUBSCRIBERS = $(SUBSCRIBERS);" $@ || { echo "size: no size line in $<"; rm -f $@; exit 1; }
 
 # Slice
 $(SLICE)/synth.v: $(SLICE_RTL) constraints/hqs_slice.func.sdc tools/synth.tcl $(KIT)/lef.list
@@ -409,3 +419,19 @@ coverage:
 	signoff run signoff/hqs_top.toml --only coverage --out $(BUILD)/coverage_top || status=1; \
 	signoff run signoff/hqs_slice.toml --only coverage --out $(BUILD)/coverage_slice || status=1; \
 	exit $$status
+
+# The bench's runs of the RTL at another size, outside CI, each a run of its
+# own: make bench-size SUBSCRIBERS=512
+BENCH_TESTS ?= workload burst latency core_reset cfg_reset backpressure cfg_traffic dual_rate park_heavy \
+               one_bank weights single_packet
+.PHONY: bench-size
+bench-size: $(SIZE_PACKAGE)
+	@[ -n "$(SUBSCRIBERS)" ] || { echo "bench-size: give SUBSCRIBERS"; exit 1; }
+	@mkdir -p $(BUILD)/bench_$(SUBSCRIBERS)
+	@passed=0; failed=0; for test in $(BENCH_TESTS); do \
+	  log=$(BUILD)/bench_$(SUBSCRIBERS)/$$test.log; \
+	  timeout 1800 $(call simulate_rtl,hqs_tb) $(RTL) $(wildcard tb/macros/*.sv) \
+	    model/hqs_model.sv tb/hqs_tb_agents.sv tb/hqs_tb.sv +test=$$test > $$log 2>&1; \
+	  if grep -q "^BENCH PASS" $$log; then passed=$$((passed + 1)); echo "bench-size: $$test passed"; \
+	  else failed=$$((failed + 1)); echo "bench-size: $$test FAILED, see $$log"; fi; \
+	done; echo "bench-size: $(SUBSCRIBERS) subscribers"; echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]

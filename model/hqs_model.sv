@@ -4,10 +4,10 @@ package hqs_model_pkg;
 
   localparam int PORTS = 6;
   localparam int GROUPS = 16;
-  localparam int SUBSCRIBERS = 128;
+  localparam int SUBSCRIBERS = hqs_size_pkg::SUBSCRIBERS;
   localparam int SESSIONS = 2 * SUBSCRIBERS;
   localparam int CLASSES = 4;
-  localparam int SUBSCRIBERS_PER_GROUP = SUBSCRIBERS / GROUPS;
+  localparam int SUBSCRIBERS_PER_GROUP = (SUBSCRIBERS + GROUPS - 1) / GROUPS;
   localparam int SUBSCRIBER_BASE = GROUPS;
   localparam int SESSION_BASE = GROUPS + SUBSCRIBERS;
   localparam int NODES = GROUPS + SUBSCRIBERS + SESSIONS;

@@ -1,7 +1,7 @@
 // Hearst-HQS top
 
 module hqs_top #(
-  parameter int SUBSCRIBERS = 128
+  parameter int SUBSCRIBERS = hqs_size_pkg::SUBSCRIBERS
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -43,6 +43,12 @@ module hqs_top #(
   output logic [31:0]  axi_rdata,
   output logic [1:0]   axi_rresp
 );
+
+  // The slices are separate partitions and take their size from the package
+  // without an override, so the top's own size must be the same
+  if (SUBSCRIBERS != hqs_size_pkg::SUBSCRIBERS) begin : g_size_check
+    $error("hqs_top: SUBSCRIBERS differs from the slices' hqs_size_pkg::SUBSCRIBERS");
+  end
 
   // Copies of the core reset: slices 0 to 5, then the top's own logic
   localparam int unsigned TOP_COPY = 6;
