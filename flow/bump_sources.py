@@ -1,8 +1,8 @@
 # Bump points of the top as sign-off power sources
 
 # Prints the [power] block of signoff/hqs_top.toml from the top's routed
-# DEF. The bumps stand in four rows a quarter of the die's height apart
-# (56.4 um on the 225.72 um die), 43.2 um apart along each
+# DEF. The bumps stand in six rows a sixth of the die's height apart
+# (37.6 um on the 225.72 um die), 43.2 um apart along each
 # row with VDD and VSS in turn, and the order flipped from row to row, so
 # that each rail's bumps form a checkerboard. A bump's 16 um pad is centred
 # on the nearest M9 strap of its rail and feeds every strap of that rail
@@ -40,8 +40,8 @@ for rail in straps:
     if not straps[rail]:
         sys.exit(f"bump_sources: no M9 strap of {rail}")
 
-# Space the rows a quarter of the height apart, the first an eighth up
-ROWS = [round(die_height * (2 * row + 1) / 8, 1) for row in range(4)]
+# Space the rows a sixth of the height apart, the first a twelfth up
+ROWS = [round(die_height * (2 * row + 1) / 12, 1) for row in range(6)]
 
 points = {"VDD": [], "VSS": []}
 for row, y in enumerate(ROWS):

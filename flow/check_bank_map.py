@@ -86,10 +86,15 @@ bank_map = read(arguments.map)
 tables = list_tables(bank_map)
 print(f"check_bank_map: {arguments.map} has {len(tables)} tables")
 
-# Take the subscribers of a slice from the RTL, as the top instantiates the slices
-slice_rtl = read(os.path.join(arguments.rtl, "hqs_slice.sv"))
+# Take the subscribers of a slice from the RTL's size package, unless the top
+# overrides it
+size_rtl = read(os.path.join(arguments.rtl, "hqs_size_pkg.sv"))
 top_rtl = read(os.path.join(arguments.rtl, "hqs_top.sv"))
-subscribers = int(re.search(r"parameter\s+int\s+SUBSCRIBERS\s*=\s*(\d+)", slice_rtl).group(1))
+size = re.search(r"localparam\s+int\s+SUBSCRIBERS\s*=\s*(\d+)", size_rtl)
+if not size:
+    print("check_bank_map: FAIL, no SUBSCRIBERS in the size package")
+    sys.exit(1)
+subscribers = int(size.group(1))
 override = re.search(r"hqs_slice\s*#\s*\(\s*\.SUBSCRIBERS\s*\(\s*(\w+)\s*\)", top_rtl)
 if override:
     value = override.group(1)
@@ -97,7 +102,7 @@ if override:
         value = re.search(r"parameter\s+int\s+" + value + r"\s*=\s*(\d+)", top_rtl).group(1)
     subscribers = int(value)
 print(f"check_bank_map: the RTL builds each slice with SUBSCRIBERS = {subscribers}")
-built = re.search(r"built with \*S\* = (\d+)", bank_map)
+built = re.search(r"built\s+with\s+\*S\*\s+=\s+(\d+)", bank_map)
 if not built or int(built.group(1)) != subscribers:
     fail(f"the map is not for S = {subscribers} (it gives {built.group(1) if built else 'no S'})")
 
@@ -142,9 +147,10 @@ for instance in sorted(masters_named):
         print(f"check_bank_map: {instance} {masters_named[instance]} found")
 for instance in sorted(set(macros) - set(masters_named)):
     fail(f"the netlist's {instance} ({macros[instance]['master']}) is not in the map")
-count = re.search(r"Each slice holds (\d+) macros", bank_map)
-if not count or int(count.group(1)) != len(macros):
-    fail(f"the map gives {count.group(1) if count else 'no'} macros a slice and the netlist {len(macros)}")
+count = re.search(r"At \*S\* = (\d+) a slice holds (\d+) macros", bank_map)
+if not count or int(count.group(1)) != subscribers or int(count.group(2)) != len(macros):
+    fail(f"the map gives {count.group(2) if count else 'no'} macros a slice at S = {count.group(1) if count else '?'}, "
+         f"and the netlist {len(macros)} at S = {subscribers}")
 
 # Take the words and width of each macro from its pins in the netlist
 shape = {}
@@ -168,34 +174,54 @@ def shape_of(prefix):
     return shapes.pop()
 
 
-# Check the node numbering at the slice's S
+# Check the node numbering for every size that the map lists
 words_state = shape_of("u_node_state.u_low_")[0]
 words_link = shape_of("u_wheel.u_link_")[0]
 words_child = shape_of("u_decision.u_child_")[0]
 words_slot = shape_of("u_wheel.u_slot_")[0]
-half = subscribers // 2
-expected = {
-    "subscribers, sessions, nodes": f"{subscribers}, {2 * subscribers}, {3 * subscribers}",
-    "subscribers a group": f"{subscribers // 16}",
-    "node index, wheel entry": f"{int(math.log2(subscribers)) + 2} bits, {int(math.log2(subscribers)) + 3} bits",
-    "wheel entries in use": f"{6 * subscribers:,}",
-    "addresses used in each node-state bank and child list": f"0 to {half - 1}",
-    "addresses used in each link memory": f"0 to {half - 1} and {words_link // 2} to {words_link // 2 + half - 1}",
-}
-numbering = [table for table in tables if table["heading"] == "Node numbering"]
-rows = {row[0].strip(): re.sub(r"\s*\(.*\)$", "", row[1].strip())
-        for table in numbering for row in table["rows"][1:] if len(row) > 1}
-for item, value in expected.items():
-    if rows.get(item) != value:
-        fail(f"the map gives {item} as {rows.get(item)!r}, the RTL's S = {subscribers} gives {value!r}")
-    else:
-        print(f"check_bank_map: {item}: {value}")
 
-# Check the addresses against the words of each macro
+
+def expected_numbering(size):
+    lines = 32 * math.ceil(size / 32)
+    node_bits = math.ceil(math.log2(3 * size))
+    return {
+        "sessions, nodes": f"{2 * size:,}, {3 * size:,}",
+        "subscribers a group": f"{math.ceil(size / 16)}",
+        "node index, wheel entry": f"{node_bits}, {node_bits + 1} bits",
+        "wheel entries in use": f"{6 * size:,}",
+        "words used in each node-state bank and child list": f"{lines // 2:,}",
+    }
+
+
+numbering = [table for table in tables if table["heading"] == "Node numbering" and table["rows"]]
+if not numbering:
+    fail("the map has no node numbering table")
+else:
+    header = numbering[0]["rows"][0]
+    sizes = [int(re.sub(r"\D", "", cell)) for cell in header[1:]]
+    if subscribers not in sizes:
+        fail(f"the node numbering gives no column for S = {subscribers}")
+    for row in numbering[0]["rows"][1:]:
+        item = re.sub(r"\s*\(.*\)$", "", row[0].strip())
+        for size, value in zip(sizes, row[1:]):
+            want = expected_numbering(size).get(item)
+            if want is None:
+                fail(f"the node numbering's item {item!r} is not known to this check")
+                break
+            if value.strip() != want:
+                fail(f"the map gives {item} as {value.strip()!r} at S = {size}, the rule gives {want!r}")
+            else:
+                print(f"check_bank_map: S = {size}, {item}: {want}")
+
+# Check the built size's words against the macros of the netlist
+half = 32 * math.ceil(subscribers / 32) // 2
 if half > min(words_state, words_child):
-    fail(f"{half} addresses a node-state bank or child list exceed {min(words_state, words_child)} words")
-if words_link // 2 + half > words_link:
-    fail(f"the peak link words reach {words_link // 2 + half - 1}, past {words_link} words")
+    fail(f"{half} words of a node-state bank or child list exceed one macro of {min(words_state, words_child)} words")
+peak_base = 2 ** max(7, math.ceil(math.log2(half)))
+if peak_base + half > words_link:
+    fail(f"the peak link words reach {peak_base + half - 1}, past {words_link} words")
+else:
+    print(f"check_bank_map: link words 0 to {half - 1} and {peak_base} to {peak_base + half - 1} of {words_link}")
 slots = re.search(r"([\d,]+) slot words in (\w+) macros", bank_map)
 slot_macros = len([name for name in shape if name.startswith("u_wheel.u_slot_")])
 if not slots or number(slots.group(1)) > slot_macros * words_slot:

@@ -26,5 +26,8 @@ set hold_margin 5
 set route_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
 
 # The routed ECO repairs setup to a margin that covers the difference
-# between the flow's extraction and sign-off's
-set eco_setup_margin 10
+# between the flow's extraction and sign-off's. Sign-off extracts the top's
+# clock nets about 5% heavier, which moves the mean-arrival reference of the
+# port budgets 12 ps further than a port register's clock, and one top
+# path read +11.0 ps in the flow and -6.8 ps at sign-off.
+set eco_setup_margin [expr {$design eq "hqs_slice" ? 10 : 25}]

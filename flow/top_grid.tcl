@@ -10,11 +10,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # on M8 and M9 that the bumps feed. The six slices draw about 1.1 A, so M8
 # and M9 carry straps of the layers' widest legal width (2 um) at 1 um
 # spacing, a pair every 6 um: no M7 strap then carries a slice's current
-# further than 3 um, and each bump lands on three straps of its rail.
+# further than 3 um, and each bump lands on three straps of its rail. A
+# slice's current reaches the M7 straps along its own M6 pins, 0.288 um
+# wide at 1.3 ohm/um, which held most of the drop with the M7 pairs 10.8 um
+# apart, so the pairs stand every 5.4 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
