@@ -592,3 +592,64 @@ Run 29: the top's clock as a structure
   25 ps deeper and missed sign-off's setup by 10.73 ps on the configuration
   clock's paths. The flow keeps the single tree by default; the run record
   "The top's clock as a structure" has the figures.
+
+Run 30: whole sign-off of both levels on the new outline
+  The slice's whole run on the layout of run 28 passed 27 checks and is
+  open only on its mutants (21 of 30): setup +29.62 ps (SS), hold +4.94 ps
+  (FF), DRC, LVS, IR drop 0.42%, power 132.6 mW, die 42,781 um2 within its
+  goal. The top's whole run on the same layout failed one check, slack:
+  13 port paths missed setup by up to 6.76 ps (``mac_credit_data[60]`` to
+  ``g_slice[3].u_credit_pin.out_data[12]``, and ``rst_n`` to the reset
+  pipeline's first stage)::
+
+     fail setup/func/SS: -0.006758 ns (at least 0), mac_credit_data[60] to
+     g_slice[3].u_credit_pin.out_data[12]$_DFFE_PP_/D; 13 of 14228 endpoints miss
+
+  The flow read the same path at +11.02 ps. Both time the input from the
+  register nearest the mean clock arrival, but sign-off extracts the top's
+  clock nets heavier, so that register's clock comes 48 ps later than in the
+  flow and the port register's only 36 ps later. The top's ECO now repairs
+  setup to 25 ps, which covers the 18 ps measured, against 10 ps in the
+  slice, where sign-off reads 7 ps better than the flow. The top's static
+  drop was 1.94% (VDD) and 1.77% (VSS) against its 2% share.
+
+Run 31: the top's static drop
+  Sign-off's power-grid model gives each slice its own run's power (132.6 mW,
+  about 190 mA a rail) and feeds it over the slice's M6 supply pins: the
+  largest current in any segment of the top's grid is 4.1 mA. The drop was
+  split by layer in the same model (the sign-off tool's power-grid script,
+  run outside sign-off on the routed DEF with changed sources or layer
+  resistances):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Case, VDD
+       - Drop
+     * - run 30 as routed: M7 pairs every 10.8 um, four bump rows
+       - 1.94%
+     * - a source on every M9 strap every 10 um (M9 and the bumps ideal)
+       - 1.25%
+     * - the same, M8 or M7 without resistance
+       - 1.18%
+     * - the same, M6 (the slices' pins) without resistance
+       - 0.47%
+     * - M7 pairs every 5.4 um, four bump rows
+       - 1.68%
+     * - M7 pairs every 5.4 um, six bump rows (this flow)
+       - 1.49% (VSS 1.34%)
+     * - M7 pairs every 5.4 um, eight bump rows
+       - 1.38%
+     * - as this flow, the slices' M6 pins 0.576 um wide
+       - 1.00% (VSS 0.90%)
+
+  The slices' own M6 pins, 0.288 um wide at 1.3 ohm/um, carry each slice's
+  current to the nearest M7 strap and hold most of the drop. The flow now
+  places the M7 pairs every 5.4 um and the bumps in six rows 37.6 um apart.
+  A second model of the slice's current, fed only over the middle half of
+  each M6 pin (the pins cut to x = 54 to 162 um in a copy of the slice's
+  LEF), gives 2.87% with these pins and 1.99% with pins 0.576 um wide. The
+  wider pins were built (slice setup +20.18 ps and hold +3.76 ps after its
+  ECO), but the top then missed setup by 23.89 ps on paths into
+  ``u_slice_0`` and by 13.29 ps on its credit inputs, so they are not in the
+  flow: the margin against the second model is an open item.
