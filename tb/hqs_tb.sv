@@ -840,7 +840,20 @@ module hqs_tb;
     finish_test(6'h3f, 4000);
   endtask
 
-  // Every parked node of slice 0 comes due in one wheel slot
+  // The parked nodes of every slice come due in one wheel slot. Each slice
+  // parks 16 subscribers and their 32 sessions, in rows and columns of the
+  // open-bit decoders that differ by slice. A session is backlogged as soon
+  // as it is preset, so the declined decision parks it and its subscriber
+  // for their debts at once. The presets span more than the fine wheel, so
+  // the early parks go into medium slots and are reparked by the walk. The
+  // wake is placed at the last tick of a 16-tick range, where a reparked
+  // entry wakes at its exact tick.
+  localparam int BURST_SUBSCRIBERS = 16;
+
+  function automatic int burst_first(int port);
+    return 16 * (port + 1);
+  endfunction
+
   task automatic test_burst();
     bit [63:0] fast;
     bit [63:0] slow;
@@ -849,112 +862,124 @@ module hqs_tb;
     longint due;
     longint slot;
     int nodes;
-    int subscribers;
-    int first;
-    int first_session;
     int spare;
     real worst;
     int worst_port;
     longint deadline;
-    longint earlier;
+    longint earlier [PORTS];
     fast = profile_word(FAST_RATE, FAST_RATE, 1023, 1023);
     slow = profile_word(32768, 32768, 2, 2);
-    set_profile(0, 0, fast);
-    set_profile(0, 2, slow);
-    fast_tree(0, 0, 1);
-    for (int s = 0; s < 8; s += 2) begin
-      set_child(0, s, child_word(0, 0, 0, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+    for (int p = 0; p < PORTS; p++) begin
+      set_profile(p, 0, fast);
+      set_profile(p, 2, slow);
+      fast_tree(p, 0, 1);
+      for (int s = 0; s < 8; s += 2) begin
+        set_child(p, s, child_word(0, 0, 0, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+      end
     end
-    set_port_enable(6'h01);
+    set_port_enable(6'h3f);
 
     // Time one preset on the last subscriber, which is never parked
-    first = SUBSCRIBERS / 2;
-    first_session = 2 * first;
     spare = SUBSCRIBERS - 1;
     start = cycle;
     preset_node(0, spare, 0, 0, 1'b0);
     pace = ((cycle - start) / TICK_CYCLES + 2) * TICK_CYCLES;
-
-    // Park as many subscribers of the upper half as the fine wheel allows.
-    // The presets span at most 200 ticks and the last wait is 20 ticks, so
-    // every wait stays below the fine wheel's 256 ticks.
-    subscribers = int'((200 * TICK_CYCLES) / (3 * pace));
-    if (subscribers > spare - first) begin
-      subscribers = spare - first;
-    end
-    nodes = 3 * subscribers;
-    note($sformatf("a node preset takes %0d cycles; parking subscribers %0d to %0d and sessions %0d to %0d",
-                   cycle - start, first, first + subscribers - 1, first_session,
-                   first_session + 2 * subscribers - 1));
-    for (int g = first / SUBSCRIBERS_PER_GROUP; g <= (first + subscribers - 1) / SUBSCRIBERS_PER_GROUP; g++) begin
-      fast_tree(0, g, 1);
-    end
-    for (int s = first; s < first + subscribers; s++) begin
-      set_child(0, s, child_word(2, 2, 2, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+    nodes = 3 * BURST_SUBSCRIBERS;
+    note($sformatf("a node preset takes %0d cycles; each slice parks %0d subscribers and %0d sessions",
+                   cycle - start, BURST_SUBSCRIBERS, 2 * BURST_SUBSCRIBERS));
+    for (int p = 0; p < PORTS; p++) begin
+      int first;
+      first = burst_first(p);
+      for (int g = first / SUBSCRIBERS_PER_GROUP; g <= (first + BURST_SUBSCRIBERS - 1) / SUBSCRIBERS_PER_GROUP; g++) begin
+        fast_tree(p, g, 1);
+      end
+      for (int s = first; s < first + BURST_SUBSCRIBERS; s++) begin
+        set_child(p, s, child_word(2, 2, 2, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+      end
     end
 
     // Preset each node so that all wake in one tick: the high half of
     // every write is issued at a cycle with the same phase in the tick.
+    // The slices take the presets in turn. The parked sessions wait longer
+    // than the starvation bound, which is lifted until the wake.
+    starve_bound = 0;
     start = ((cycle + 2 * pace) / TICK_CYCLES) * TICK_CYCLES;
-    due = start + longint'(nodes) * pace + 20 * TICK_CYCLES;
-    for (int i = 0; i < nodes; i++) begin
+    due = start + longint'(PORTS * nodes) * pace + 20 * TICK_CYCLES;
+    due = (due / (16 * TICK_CYCLES) + 1) * 16 * TICK_CYCLES - TICK_CYCLES;
+    for (int k = 0; k < PORTS * nodes; k++) begin
+      int p;
+      int i;
       int node;
+      int first;
       int debt;
       bit [63:0] word;
       hqs_axi_access access;
-      if (i < subscribers) begin
+      p = k % PORTS;
+      i = k / PORTS;
+      first = burst_first(p);
+      if (i < BURST_SUBSCRIBERS) begin
         node = first + i;
       end
       else begin
-        node = SUBSCRIBERS + first_session + (i - subscribers);
+        node = SUBSCRIBERS + 2 * first + (i - BURST_SUBSCRIBERS);
       end
-      slot = start + longint'(i) * pace;
+      slot = start + longint'(k) * pace;
       debt = int'((due - slot) / 2);
       word = '0;
       word[17:0] = 18'(-debt);
       word[35:18] = 18'(-debt);
-      axi_write(slice_address(0, 'h4000 + 2 * node), word[31:0]);
+      axi_write(slice_address(p, 'h4000 + 2 * node), word[31:0]);
       if (cycle > slot - 4) begin
         sb.fail(cycle, "burst presets fell behind their schedule");
       end
       while (cycle < slot - 4) begin
         @(driven);
       end
-      access = new_access(1'b1, slice_address(0, 'h4000 + 2 * node + 1), word[63:32]);
+      access = new_access(1'b1, slice_address(p, 'h4000 + 2 * node + 1), word[63:32]);
       access.start_after = slot;
       axi_run(access);
-      sb.ports[0].committed[GROUPS + node].preset(-debt, cycle, 1'b1, sb.settle);
-      sb.ports[0].peak[GROUPS + node].preset(-debt, cycle, 1'b1, sb.settle);
+      sb.ports[p].committed[GROUPS + node].preset(-debt, cycle, 1'b1, sb.settle);
+      sb.ports[p].peak[GROUPS + node].preset(-debt, cycle, 1'b1, sb.settle);
+
+      // Backlog each session once its own preset and its subscriber's are
+      // in, so that the declined decision parks both for their debts
+      if (i >= BURST_SUBSCRIBERS) begin
+        add_packets(p, node - SUBSCRIBERS, 0, 3, 64, 64);
+      end
     end
     note($sformatf("presets done, wake due at cycle %0d", due));
 
-    // Backlog the parked sessions, then load the traffic sessions
-    for (int t = first_session; t < first_session + 2 * subscribers; t++) begin
-      add_packets(0, t, 0, 3, 64, 64);
-    end
+    // Load the traffic sessions
     while (cycle < due - 300) begin
       @(driven);
     end
-    for (int s = 0; s < 8; s += 2) begin
-      for (int c = 0; c < CLASSES; c++) begin
-        add_packets(0, 2 * s, c, 18, 64, 64);
-        add_packets(0, 2 * s + 1, c, 18, 64, 64);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int s = 0; s < 8; s += 2) begin
+        for (int c = 0; c < CLASSES; c++) begin
+          add_packets(p, 2 * s, c, 18, 64, 64);
+          add_packets(p, 2 * s + 1, c, 18, 64, 64);
+        end
       end
     end
     while (cycle < due - 232) begin
       @(driven);
     end
-    measure_rate(6'h01, 192, worst, worst_port);
+    measure_rate(6'h3f, 192, worst, worst_port);
     $display("MEASURE burst_baseline_cycles_per_decision %.3f", worst);
     while (cycle < due - 32) begin
       @(driven);
     end
-    earlier = port_commands(0);
-    for (int t = first_session; t < first_session + 2 * subscribers; t++) begin
-      if (sb.ports[0].session_commands[t] != 0) begin
-        sb.fail(cycle, $sformatf("parked session %0d served before its wake", t));
+    for (int p = 0; p < PORTS; p++) begin
+      earlier[p] = port_commands(p);
+      for (int t = 2 * burst_first(p); t < 2 * (burst_first(p) + BURST_SUBSCRIBERS); t++) begin
+        if (sb.ports[p].session_commands[t] != 0) begin
+          sb.fail(cycle, $sformatf("parked session %0d of port %0d served before its wake", t, p));
+        end
       end
     end
+    starve_bound = 4000;
+    last_starve_check = cycle;
+    deadline = due + (due - start) / 8 + 600;
     measure_rate(6'h01, 576, worst, worst_port);
     $display("FIGURE burst_cycles_per_decision %.3f", worst);
     if (worst > 2.0) begin
@@ -962,17 +987,18 @@ module hqs_tb;
     end
 
     // Check every parked session was served within its wake bound
-    deadline = due + (due - start) / 8 + 600;
     while (cycle < deadline) begin
       @(driven);
     end
-    for (int t = first_session; t < first_session + 2 * subscribers; t++) begin
-      if (sb.ports[0].session_commands[t] == 0) begin
-        sb.fail(cycle, $sformatf("parked session %0d not served by cycle %0d", t, deadline));
+    for (int p = 0; p < PORTS; p++) begin
+      for (int t = 2 * burst_first(p); t < 2 * (burst_first(p) + BURST_SUBSCRIBERS); t++) begin
+        if (sb.ports[p].session_commands[t] == 0) begin
+          sb.fail(cycle, $sformatf("parked session %0d of port %0d not served by cycle %0d", t, p, deadline));
+        end
       end
+      note($sformatf("port %0d: %0d decisions since the wake", p, port_commands(p) - earlier[p]));
     end
-    note($sformatf("%0d decisions since the wake", port_commands(0) - earlier));
-    finish_test(6'h01, 4000);
+    finish_test(6'h3f, 4000);
   endtask
 
   // Request latency from a credit word to the command at the boundary
@@ -991,20 +1017,17 @@ module hqs_tb;
     bit [63:0] excess_only;
     int latency_worst [2][2];
     int best;
-    int trial_ports [2];
     fast = profile_word(FAST_RATE, FAST_RATE, 1023, 1023);
     excess_only = profile_word(0, FAST_RATE, 0, 1023);
-    trial_ports[0] = 0;
-    trial_ports[1] = 2;
-    for (int i = 0; i < 2; i++) begin
-      int p;
-      p = trial_ports[i];
+
+    // Even ports decide in the committed pass, odd ports in the excess pass
+    for (int p = 0; p < PORTS; p++) begin
       mac[p].manual = 1'b1;
       set_profile(p, 0, fast);
       set_profile(p, 1, excess_only);
       fast_tree(p, 0, 1);
-      set_child(p, 0, child_word(0, i == 0 ? 0 : 1, 0, 1'b1, 1'b0, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
-      if (i == 1) begin
+      set_child(p, 0, child_word(0, p % 2, 0, 1'b1, 1'b0, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+      if (p % 2 == 1) begin
         // Close the committed bucket for good, so every decision is excess
         set_group(p, 0, 0, FAST_RATE, 0, 1023, 1, 1'b1);
         preset_node(p, SUBSCRIBERS, -1, 0, 1'b1);
@@ -1017,10 +1040,10 @@ module hqs_tb;
       latency_worst[i][0] = -1;
       latency_worst[i][1] = -1;
     end
-    set_port_enable(6'h05);
+    set_port_enable(6'h3f);
     wait_cycles(200);
 
-    for (int trial = 0; trial < 12; trial++) begin
+    for (int trial = 0; trial < 4 * PORTS; trial++) begin
       int i;
       int p;
       int phase;
@@ -1029,9 +1052,9 @@ module hqs_tb;
       longint last_command_at;
       longint credit_before;
       int latency;
-      i = trial % 2;
-      p = trial_ports[i];
-      phase = (trial / 2) % 2;
+      p = trial % PORTS;
+      i = p % 2;
+      phase = (trial / PORTS) % 2;
 
       // Wait until the port is quiet and blocked by credit
       last = port_commands(p);
@@ -1092,15 +1115,18 @@ module hqs_tb;
     if (best > 14) begin
       sb.fail(cycle, $sformatf("request latency %0d cycles, above 14", best));
     end
-    if (sb.ports[0].excess_commands != 0 || sb.ports[2].excess_commands != sb.ports[2].commands) begin
-      sb.fail(cycle, $sformatf("latency trials: port 0 gave %0d excess commands, port 2 %0d committed",
-                               sb.ports[0].excess_commands, sb.ports[2].commands - sb.ports[2].excess_commands));
-    end
-    for (int i = 0; i < 2; i++) begin
-      mac[trial_ports[i]].manual = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (p % 2 == 0 && sb.ports[p].excess_commands != 0) begin
+        sb.fail(cycle, $sformatf("latency trials: port %0d gave %0d excess commands", p, sb.ports[p].excess_commands));
+      end
+      if (p % 2 == 1 && sb.ports[p].excess_commands != sb.ports[p].commands) begin
+        sb.fail(cycle, $sformatf("latency trials: port %0d gave %0d committed commands", p,
+                                 sb.ports[p].commands - sb.ports[p].excess_commands));
+      end
+      mac[p].manual = 1'b0;
     end
     wait_cycles(40);
-    finish_test(6'h05, 6000);
+    finish_test(6'h3f, 6000);
   endtask
 
   // A traffic mix on every port, shared by the reset and back-pressure runs
@@ -1516,6 +1542,24 @@ module hqs_tb;
   endtask
 
   // Dual-rate nodes, largest values and the port shaper
+
+  function automatic int dual_subscriber(int port);
+    return SUBSCRIBERS_PER_GROUP * dual_group(port) + port;
+  endfunction
+
+  function automatic int dual_group(int port);
+    return 9 + port;
+  endfunction
+
+  function automatic int slow_subscriber(int port);
+    case (port)
+      0: return 56;
+      2: return 96;
+      4: return 0;
+      default: return 56 + port;
+    endcase
+  endfunction
+
   task automatic test_dual_rate();
     bit [63:0] fast;
     longint gap_worst;
@@ -1569,25 +1613,38 @@ module hqs_tb;
       add_packets(3, 1, c, 5, 100, 100);
     end
 
-    // Ports 0, 2 and 4: slow dual-rate groups over unshaped subscribers.
-    // The group registers are written last, because a later access to the
-    // slice would restart the group's buckets.
-    set_profile(4, 0, fast);
-    set_child(0, 56, child_word(0, 0, 0, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
-    set_child(2, 96, child_word(0, 0, 0, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
-    set_child(4, 0, child_word(0, 0, 0, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
-    set_group(0, 7, 4096, 16384, 1, 1, 1, 1'b1);
-    set_group(2, 12, 4096, 16384, 1, 1, 1, 1'b1);
-    set_group(4, 0, 4096, 16384, 1, 1, 1, 1'b1);
-    for (int c = 0; c < 3; c++) begin
-      add_packets(0, 112 + c % 2, c, 1, 64, 64);
-      add_packets(0, 113 - c % 2, c, 1, 64, 64);
-      add_packets(2, 192 + c % 2, c, 1, 64, 64);
-      add_packets(2, 193 - c % 2, c, 1, 64, 64);
-      add_packets(4, c % 2, c, 1, 64, 64);
-      add_packets(4, 1 - c % 2, c, 1, 64, 64);
+    // Every port: a dual-rate session alone in its own group, at a place in
+    // the open bitmaps that differs by port
+    for (int p = 0; p < PORTS; p++) begin
+      if (p >= 4) begin
+        set_profile(p, 0, fast);
+      end
+      set_profile(p, 3, profile_word(71, 7124, 1, 1));
+      fast_tree(p, dual_group(p), 1);
+      set_child(p, dual_subscriber(p), child_word(0, 3, 0, 1'b1, 1'b0, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+      for (int c = 0; c < CLASSES; c++) begin
+        add_packets(p, 2 * dual_subscriber(p), c, 2, 64, 64);
+      end
     end
-    set_port_enable(6'h1f);
+
+    // Every port: a slow dual-rate group over unshaped subscribers, with 36
+    // packets, enough for a gain of a few bytes a packet to show above the
+    // group's rate line. The group registers are written last, because a
+    // later access to the slice would restart the group's buckets.
+    for (int p = 0; p < PORTS; p++) begin
+      set_child(p, slow_subscriber(p), child_word(0, 0, 0, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      set_group(p, slow_subscriber(p) / SUBSCRIBERS_PER_GROUP, 4096, 65536, 1, 1, 1, 1'b1);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < 3; c++) begin
+        add_packets(p, 2 * slow_subscriber(p) + c % 2, c, 6, 64, 64);
+        add_packets(p, 2 * slow_subscriber(p) + 1 - c % 2, c, 6, 64, 64);
+      end
+    end
+    set_port_enable(6'h3f);
+
 
     // The session must wake for its peak bucket, not its committed one
     node = SESSION_BASE;
@@ -1625,7 +1682,7 @@ module hqs_tb;
     if (sb.ports[0].excess_commands < 4) begin
       sb.fail(cycle, "the dual-rate session got fewer than four excess commands");
     end
-    finish_test(6'h1f, 3000);
+    finish_test(6'h3f, 3000);
 
     // Check the slowest session was charged its one packet and never refilled
     axi_read(slice_address(2, 'h4000 + 2 * (SUBSCRIBERS + 2)), low);
@@ -1652,8 +1709,8 @@ module hqs_tb;
     // Shares over the whole tree first, on a slice fresh from reset
     excess_tree_shares(1500);
     finish_test(6'h3f, 8000);
-    sb.ports[0].clear_statistics(cycle);
 
+    // Then the same excess tree on every port
     excess_only = profile_word(0, FAST_RATE, 0, 1023);
     subs[0] = 0;
     subs[1] = 1;
@@ -1665,58 +1722,67 @@ module hqs_tb;
     for (int i = 1; i < 6; i++) begin
       sub_share[i] = 0.125;
     end
-    set_profile(0, 1, excess_only);
-    set_group(0, 0, 0, FAST_RATE, 0, 1023, 2, 1'b1);
-    set_group(0, 1, 0, FAST_RATE, 0, 1023, 1, 1'b1);
-    set_group(0, GROUPS - 1, 0, FAST_RATE, 0, 1023, 1, 1'b1);
+    set_port_enable(6'h00);
+    for (int p = 0; p < PORTS; p++) begin
+      sb.ports[p].clear_statistics(cycle);
+      set_profile(p, 1, excess_only);
+      set_group(p, 0, 0, FAST_RATE, 0, 1023, 2, 1'b1);
+      set_group(p, 1, 0, FAST_RATE, 0, 1023, 1, 1'b1);
+      set_group(p, GROUPS - 1, 0, FAST_RATE, 0, 1023, 1, 1'b1);
 
-    // Restart the model's buckets of groups 0, 1 and 15 at zero, as the
-    // group writes do in the slice, because the tree closed their committed
-    // buckets
-    for (int g = 0; g < GROUPS; g += GROUPS - 1) begin
-      for (int n = g; n < g + 2 && n < GROUPS; n++) begin
-        sb.ports[0].committed[n].restart(0, cycle);
-        sb.ports[0].peak[n].restart(0, cycle);
+      // Restart the model's buckets of groups 0, 1 and 15 at zero, as the
+      // group writes do in the slice, because the tree closed their committed
+      // buckets
+      for (int g = 0; g < GROUPS; g += GROUPS - 1) begin
+        for (int n = g; n < g + 2 && n < GROUPS; n++) begin
+          sb.ports[p].committed[n].restart(0, cycle);
+          sb.ports[p].peak[n].restart(0, cycle);
+        end
+      end
+      set_child(p, 0, child_word(1, 1, 1, 1'b1, 1'b1, 3, 1, 1, 12'o1111, 12'o1111, 1'b1));
+      set_child(p, 1, child_word(1, 1, 1, 1'b1, 1'b1, 1, 3, 1, 12'o1111, 12'o1111, 1'b1));
+      set_child(p, subs[2], child_word(1, 1, 1, 1'b1, 1'b1, 1, 1, 1, 12'o0421, 12'o0421, 1'b1));
+      set_child(p, subs[3], child_word(1, 1, 1, 1'b1, 1'b1, 1, 1, 1, 12'o0421, 12'o0421, 1'b1));
+      set_child(p, subs[4], child_word(1, 1, 1, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+      set_child(p, subs[5], child_word(1, 1, 1, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+
+      // Empty the nodes' buckets, which the refresh has filled at random rates
+      // while the nodes were not configured
+      for (int i = 0; i < 6; i++) begin
+        preset_node(p, subs[i], 0, 0, 1'b1);
+        preset_node(p, SUBSCRIBERS + 2 * subs[i], 0, 0, 1'b1);
+        preset_node(p, SUBSCRIBERS + 2 * subs[i] + 1, 0, 0, 1'b1);
+      end
+      set_port_shaper(p, 1398101, 2);
+    end
+
+    // Backlog every port once all are configured. Report the last group
+    // first, so that its records meet an empty buffer.
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 4; i < 6; i++) begin
+        for (int c = 0; c < 3; c++) begin
+          add_packets(p, 2 * subs[i], c, 12, 128, 128);
+          add_packets(p, 2 * subs[i] + 1, c, 12, 128, 128);
+        end
+      end
+      for (int c = 0; c < CLASSES; c++) begin
+        add_packets(p, 0, c, 32, 128, 128);
+        add_packets(p, 1, c, 32, 128, 128);
+        add_packets(p, 2, c, 16, 128, 128);
+        add_packets(p, 3, c, 7, 128, 128);
+      end
+      for (int t = 2 * subs[2]; t < 2 * subs[2] + 4; t++) begin
+        add_packets(p, t, 0, 10, 128, 128);
+        add_packets(p, t, 1, 15, 128, 128);
+        add_packets(p, t, 2, 28, 128, 128);
+        add_packets(p, t, 3, 3, 128, 128);
       end
     end
-    set_child(0, 0, child_word(1, 1, 1, 1'b1, 1'b1, 3, 1, 1, 12'o1111, 12'o1111, 1'b1));
-    set_child(0, 1, child_word(1, 1, 1, 1'b1, 1'b1, 1, 3, 1, 12'o1111, 12'o1111, 1'b1));
-    set_child(0, subs[2], child_word(1, 1, 1, 1'b1, 1'b1, 1, 1, 1, 12'o0421, 12'o0421, 1'b1));
-    set_child(0, subs[3], child_word(1, 1, 1, 1'b1, 1'b1, 1, 1, 1, 12'o0421, 12'o0421, 1'b1));
-    set_child(0, subs[4], child_word(1, 1, 1, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
-    set_child(0, subs[5], child_word(1, 1, 1, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
-
-    // Empty the nodes' buckets, which the refresh has filled at random rates
-    // while the nodes were not configured
-    for (int i = 0; i < 6; i++) begin
-      preset_node(0, subs[i], 0, 0, 1'b1);
-      preset_node(0, SUBSCRIBERS + 2 * subs[i], 0, 0, 1'b1);
-      preset_node(0, SUBSCRIBERS + 2 * subs[i] + 1, 0, 0, 1'b1);
+    set_port_enable(6'h3f);
+    for (int p = 0; p < PORTS; p++) begin
+      wait_commands(p, 40, 3000);
+      sb.ports[p].clear_statistics(cycle);
     end
-    set_port_shaper(0, 1398101, 2);
-
-    // Report the last group first, so that its records meet an empty buffer
-    for (int i = 4; i < 6; i++) begin
-      for (int c = 0; c < 3; c++) begin
-        add_packets(0, 2 * subs[i], c, 12, 128, 128);
-        add_packets(0, 2 * subs[i] + 1, c, 12, 128, 128);
-      end
-    end
-    for (int c = 0; c < CLASSES; c++) begin
-      add_packets(0, 0, c, 32, 128, 128);
-      add_packets(0, 1, c, 32, 128, 128);
-      add_packets(0, 2, c, 16, 128, 128);
-      add_packets(0, 3, c, 7, 128, 128);
-    end
-    for (int t = 2 * subs[2]; t < 2 * subs[2] + 4; t++) begin
-      add_packets(0, t, 0, 10, 128, 128);
-      add_packets(0, t, 1, 15, 128, 128);
-      add_packets(0, t, 2, 28, 128, 128);
-      add_packets(0, t, 3, 3, 128, 128);
-    end
-    set_port_enable(6'h01);
-    wait_commands(0, 40, 3000);
-    sb.ports[0].clear_statistics(cycle);
 
     // The port shaper passes 1,398,101 rate units, 21.3 bytes a cycle, so
     // 400 packets of 128 bytes take about 2,400 cycles. By the 2:1:1 group
@@ -1724,47 +1790,52 @@ module hqs_tb;
     // 220 of group 0's 348 packets, 110 of group 1's 224, 55 of subscriber
     // 1's 92 and 55 of the 72 of each subscriber of the last group, so every
     // queue stays backlogged in the window.
-    wait_commands(0, 400, 6000);
-
-    // Check subscriber shares, which the deficit round robin sets exactly
-    total = sb.ports[0].bytes;
-    for (int i = 0; i < 6; i++) begin
-      sub_bytes[i] = sb.ports[0].session_bytes[2 * subs[i]] + sb.ports[0].session_bytes[2 * subs[i] + 1];
-      share = real'(sub_bytes[i]) / real'(total);
-      note($sformatf("subscriber %0d: %.3f of the bytes, %.3f expected", subs[i], share, sub_share[i]));
-      if (share < 0.9 * sub_share[i] || share > 1.1 * sub_share[i]) begin
-        sb.fail(cycle, $sformatf("subscriber %0d got %.3f of the excess bytes, expected %.3f", subs[i], share,
-                                 sub_share[i]));
-      end
-    end
-    share = real'(sb.ports[0].session_bytes[2]) / real'(sub_bytes[1]);
-    note($sformatf("subscriber 1 session 2: %.3f of its bytes, 0.75 expected", share));
-    if (share < 0.65 || share > 0.85) begin
-      sb.fail(cycle, $sformatf("session 2 got %.3f of subscriber 1, expected 0.75", share));
+    for (int p = 0; p < PORTS; p++) begin
+      wait_commands(p, 400, 6000);
     end
 
-    // Check the class draw of group 1, which the lottery sets within a tolerance
-    class_total = 0;
-    for (int c = 0; c < 3; c++) begin
-      class_count[c] = 0;
-      for (int t = 2 * subs[2]; t < 2 * subs[2] + 4; t++) begin
-        class_count[c] += sb.ports[0].class_commands[t * CLASSES + c];
+    for (int p = 0; p < PORTS; p++) begin
+      // Check subscriber shares, which the deficit round robin sets exactly
+      total = sb.ports[p].bytes;
+      for (int i = 0; i < 6; i++) begin
+        sub_bytes[i] = sb.ports[p].session_bytes[2 * subs[i]] + sb.ports[p].session_bytes[2 * subs[i] + 1];
+        share = real'(sub_bytes[i]) / real'(total);
+        note($sformatf("port %0d subscriber %0d: %.3f of the bytes, %.3f expected", p, subs[i], share,
+                       sub_share[i]));
+        if (share < 0.9 * sub_share[i] || share > 1.1 * sub_share[i]) begin
+          sb.fail(cycle, $sformatf("port %0d subscriber %0d got %.3f of the excess bytes, expected %.3f", p, subs[i],
+                                   share, sub_share[i]));
+        end
       end
-      class_total += class_count[c];
-    end
-    for (int c = 0; c < 3; c++) begin
-      expected = real'(1 << c) / 7.0;
-      share = real'(class_count[c]) / real'(class_total);
-      note($sformatf("class %0d: %.3f of %0d draws, %.3f expected", c, share, class_total, expected));
-      if (share < expected - 4.0 * $sqrt(expected * (1.0 - expected) / real'(class_total)) - 0.02
-          || share > expected + 4.0 * $sqrt(expected * (1.0 - expected) / real'(class_total)) + 0.02) begin
-        sb.fail(cycle, $sformatf("class %0d drawn %.3f of the time, expected %.3f", c, share, expected));
+      share = real'(sb.ports[p].session_bytes[2]) / real'(sub_bytes[1]);
+      note($sformatf("port %0d subscriber 1 session 2: %.3f of its bytes, 0.75 expected", p, share));
+      if (share < 0.65 || share > 0.85) begin
+        sb.fail(cycle, $sformatf("port %0d session 2 got %.3f of subscriber 1, expected 0.75", p, share));
+      end
+
+      // Check the class draw of group 1, which the lottery sets within a tolerance
+      class_total = 0;
+      for (int c = 0; c < 3; c++) begin
+        class_count[c] = 0;
+        for (int t = 2 * subs[2]; t < 2 * subs[2] + 4; t++) begin
+          class_count[c] += sb.ports[p].class_commands[t * CLASSES + c];
+        end
+        class_total += class_count[c];
+      end
+      for (int c = 0; c < 3; c++) begin
+        expected = real'(1 << c) / 7.0;
+        share = real'(class_count[c]) / real'(class_total);
+        note($sformatf("port %0d class %0d: %.3f of %0d draws, %.3f expected", p, c, share, class_total, expected));
+        if (share < expected - 4.0 * $sqrt(expected * (1.0 - expected) / real'(class_total)) - 0.02
+            || share > expected + 4.0 * $sqrt(expected * (1.0 - expected) / real'(class_total)) + 0.02) begin
+          sb.fail(cycle, $sformatf("port %0d class %0d drawn %.3f of the time, expected %.3f", p, c, share, expected));
+        end
+      end
+      if (sb.ports[p].excess_commands != sb.ports[p].commands) begin
+        sb.fail(cycle, $sformatf("port %0d: committed commands after every committed bucket closed for good", p));
       end
     end
-    if (sb.ports[0].excess_commands != sb.ports[0].commands) begin
-      sb.fail(cycle, "committed commands after every committed bucket closed for good");
-    end
-    finish_test(6'h01, 6000);
+    finish_test(6'h3f, 6000);
   endtask
 
   function automatic int member_of(int port, int group, int index);
@@ -1879,34 +1950,37 @@ module hqs_tb;
   endtask
 
   // One-packet buckets on every node: a session and its subscriber park on
-  // every decision. Slice 0 carries 32 subscribers and gives the rate. The
-  // other slices carry 12 each for the scoreboard alone, and every fourth
-  // of these has an unshaped subscriber, so that its first session's own
-  // buckets set its rate.
+  // every decision. Every slice carries 32 subscribers in four groups, one
+  // group in each row of the open-bit decoders, and the same columns in every
+  // row. Slice 0 gives the rate. Every fourth subscriber of slices 1 to 5 is
+  // unshaped, so that its first session's own buckets set its rate.
+  function automatic int park_subscriber(int port, int index);
+    return SUBSCRIBERS_PER_GROUP * (port % 4 + 4 * (index / SUBSCRIBERS_PER_GROUP)) + index % SUBSCRIBERS_PER_GROUP;
+  endfunction
+
   task automatic test_park_heavy();
     real worst;
     int worst_port;
-    int subscribers;
     for (int p = 0; p < PORTS; p++) begin
-      subscribers = p == 0 ? 32 : 12;
       set_profile(p, 0, profile_word(FAST_RATE, FAST_RATE, 1023, 1023));
       set_profile(p, 1, profile_word(49152, 98304, 1, 1));
       set_profile(p, 2, profile_word(98304, 196608, 1, 1));
-
-      // Open every group of the subscribers in use
-      for (int g = 0; g < (subscribers + SUBSCRIBERS_PER_GROUP - 1) / SUBSCRIBERS_PER_GROUP; g++) begin
-        fast_tree(p, g, 1);
+      for (int r = 0; r < 4; r++) begin
+        fast_tree(p, p % 4 + 4 * r, 1);
       end
-      for (int s = 0; s < subscribers; s++) begin
-        set_child(p, s, child_word(p > 0 && s % 4 == 1 ? 0 : 2, 1, 1, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111,
+      for (int i = 0; i < 32; i++) begin
+        int s;
+        s = park_subscriber(p, i);
+        set_child(p, s, child_word(p > 0 && i % 4 == 1 ? 0 : 2, 1, 1, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111,
                                    1'b1));
-      end
-      for (int t = 0; t < 2 * subscribers; t++) begin
-        add_packets(p, t, 0, 9, 100, 100);
+        add_packets(p, 2 * s, 0, 9, 100, 100);
+        add_packets(p, 2 * s + 1, 0, 9, 100, 100);
       end
     end
     set_port_enable(6'h3f);
-    wait_commands(0, 100, 3000);
+    for (int p = 0; p < PORTS; p++) begin
+      wait_commands(p, 100, 3000);
+    end
     measure_rate(6'h01, 800, worst, worst_port);
     $display("MEASURE park_heavy_cycles_per_decision %.3f", worst);
     if (worst > 2.0) begin
@@ -2033,7 +2107,7 @@ module hqs_tb;
     case (test_name)
       "burst": watchdog_cycles = 40000;
       "dual_rate": watchdog_cycles = 50000;
-      "weights": watchdog_cycles = 40000;
+      "weights": watchdog_cycles = 60000;
       default: watchdog_cycles = 40000;
     endcase
     $display("[0] test %s, seed %0d, clock %.3f ns", test_name, seed, period_ns);
@@ -2050,8 +2124,9 @@ module hqs_tb;
     // MAC buffers are returned by the resynchronization after power-up
     case (test_name)
       "latency": begin
-        mac[0].buffer_size = 256;
-        mac[2].buffer_size = 256;
+        for (int p = 0; p < PORTS; p++) begin
+          mac[p].buffer_size = 256;
+        end
       end
       "core_reset": begin
         for (int p = 0; p < PORTS; p++) begin
