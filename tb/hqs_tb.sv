@@ -980,10 +980,10 @@ module hqs_tb;
     starve_bound = 4000;
     last_starve_check = cycle;
     deadline = due + (due - start) / 8 + 600;
-    measure_rate(6'h01, 576, worst, worst_port);
+    measure_rate(6'h3f, 576, worst, worst_port);
     $display("FIGURE burst_cycles_per_decision %.3f", worst);
     if (worst > 2.0) begin
-      sb.fail(cycle, $sformatf("slice 0 takes %.3f cycles per decision through the burst", worst));
+      sb.fail(cycle, $sformatf("slice %0d takes %.3f cycles per decision through the burst", worst_port, worst));
     end
 
     // Check every parked session was served within its wake bound
@@ -1096,6 +1096,10 @@ module hqs_tb;
       if (latency < 2) begin
         sb.fail(cycle, $sformatf("port %0d command %0d cycles after the credit word that allowed its request", p,
                                  latency + 3));
+      end
+      // Every trial, of either phase, must meet the bound
+      if (latency > 14) begin
+        sb.fail(cycle, $sformatf("port %0d request latency %0d cycles, above 14", p, latency));
       end
       if (latency > latency_worst[i][credit_taken_at[p] % 2]) begin
         latency_worst[i][credit_taken_at[p] % 2] = latency;
@@ -1952,8 +1956,9 @@ module hqs_tb;
   // One-packet buckets on every node: a session and its subscriber park on
   // every decision. Every slice carries 32 subscribers in four groups, one
   // group in each row of the open-bit decoders, and the same columns in every
-  // row. Slice 0 gives the rate. Every fourth subscriber of slices 1 to 5 is
-  // unshaped, so that its first session's own buckets set its rate.
+  // row, so that a wake decoded into the wrong row reopens a parked node.
+  // Every fourth subscriber of slices 1 to 5 is unshaped, so that its first
+  // session's own buckets set its rate. The rate of every slice is judged.
   function automatic int park_subscriber(int port, int index);
     return SUBSCRIBERS_PER_GROUP * (port % 4 + 4 * (index / SUBSCRIBERS_PER_GROUP)) + index % SUBSCRIBERS_PER_GROUP;
   endfunction
@@ -1981,10 +1986,11 @@ module hqs_tb;
     for (int p = 0; p < PORTS; p++) begin
       wait_commands(p, 100, 3000);
     end
-    measure_rate(6'h01, 800, worst, worst_port);
+    measure_rate(6'h3f, 800, worst, worst_port);
     $display("MEASURE park_heavy_cycles_per_decision %.3f", worst);
     if (worst > 2.0) begin
-      sb.fail(cycle, $sformatf("slice 0 takes %.3f cycles per decision with parks on every decision", worst));
+      sb.fail(cycle, $sformatf("slice %0d takes %.3f cycles per decision with parks on every decision", worst_port,
+                               worst));
     end
     finish_test(6'h3f, 4000);
   endtask
