@@ -854,6 +854,28 @@ module hqs_tb;
     return 16 * (port + 1);
   endfunction
 
+  longint burst_served_at [PORTS];
+
+  // Note when every parked session of each port has been served
+  task automatic watch_burst_service(longint last_cycle);
+    for (int p = 0; p < PORTS; p++) begin
+      burst_served_at[p] = -1;
+    end
+    while (cycle < last_cycle) begin
+      @(driven);
+      for (int p = 0; p < PORTS; p++) begin
+        bit all_served;
+        all_served = 1'b1;
+        for (int t = 2 * burst_first(p); t < 2 * (burst_first(p) + BURST_SUBSCRIBERS); t++) begin
+          all_served &= sb.ports[p].session_commands[t] != 0;
+        end
+        if (all_served && burst_served_at[p] < 0) begin
+          burst_served_at[p] = cycle;
+        end
+      end
+    end
+  endtask
+
   task automatic test_burst();
     bit [63:0] fast;
     bit [63:0] slow;
@@ -890,9 +912,8 @@ module hqs_tb;
     for (int p = 0; p < PORTS; p++) begin
       int first;
       first = burst_first(p);
-      for (int g = first / SUBSCRIBERS_PER_GROUP; g <= (first + BURST_SUBSCRIBERS - 1) / SUBSCRIBERS_PER_GROUP; g++) begin
-        fast_tree(p, g, 1);
-      end
+      fast_tree(p, first / SUBSCRIBERS_PER_GROUP, 1);
+      fast_tree(p, (first + BURST_SUBSCRIBERS - 1) / SUBSCRIBERS_PER_GROUP, 1);
       for (int s = first; s < first + BURST_SUBSCRIBERS; s++) begin
         set_child(p, s, child_word(2, 2, 2, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
       end
@@ -980,6 +1001,9 @@ module hqs_tb;
     starve_bound = 4000;
     last_starve_check = cycle;
     deadline = due + (due - start) / 8 + 600;
+    fork
+      watch_burst_service(deadline);
+    join_none
     measure_rate(6'h3f, 576, worst, worst_port);
     $display("FIGURE burst_cycles_per_decision %.3f", worst);
     if (worst > 2.0) begin
@@ -996,7 +1020,15 @@ module hqs_tb;
           sb.fail(cycle, $sformatf("parked session %0d of port %0d not served by cycle %0d", t, p, deadline));
         end
       end
-      note($sformatf("port %0d: %0d decisions since the wake", p, port_commands(p) - earlier[p]));
+      note($sformatf("port %0d: %0d decisions since the wake, every parked session served by cycle %0d", p,
+                     port_commands(p) - earlier[p], burst_served_at[p]));
+
+      // The wake tick ends a 16-tick range, so no entry is rounded later
+      // and 48 sessions beside the traffic take well under 30 ticks
+      if (burst_served_at[p] < 0 || burst_served_at[p] > due + 30 * TICK_CYCLES) begin
+        sb.fail(cycle, $sformatf("parked sessions of port %0d not all served within 30 ticks of the wake at %0d", p,
+                                 due));
+      end
     end
     finish_test(6'h3f, 4000);
   endtask
@@ -1370,8 +1402,10 @@ module hqs_tb;
     longint other_count;
     int held;
     int second;
+    int committed_only;
     int last_node;
     second = SUBSCRIBERS_PER_GROUP;
+    committed_only = 2 * SUBSCRIBERS_PER_GROUP - 2;
     last_node = 3 * SUBSCRIBERS - 1;
     fast = profile_word(FAST_RATE, FAST_RATE, 1023, 1023);
     shaped = profile_word(16384, 65536, 2, 4);
@@ -1433,6 +1467,12 @@ module hqs_tb;
     subscriber_word = sb.ports[0].child_word[second];
     subscriber_word[62] = 1'b0;
     set_child(0, second, subscriber_word);
+
+    // A subscriber of excess weight 0, which only the committed pass can
+    // serve once it is enabled again
+    set_child(0, committed_only, child_word(0, 0, 0, 1'b1, 1'b1, 0, 1, 1, 12'o1111, 12'o1111, 1'b0));
+    add_packets(0, 2 * committed_only, 0, 10, 64, 64);
+    add_packets(0, 2 * committed_only + 1, 1, 10, 64, 64);
     set_group(1, 1, FAST_RATE, FAST_RATE, 1023, 1023, 1, 1'b0);
     other_word = sb.ports[1].child_word[0];
     other_word[25] = 1'b0;
@@ -1464,6 +1504,7 @@ module hqs_tb;
     set_child(0, 1, word);
     subscriber_word[62] = 1'b1;
     set_child(0, second, subscriber_word);
+    set_child(0, committed_only, child_word(0, 0, 0, 1'b1, 1'b1, 0, 1, 1, 12'o1111, 12'o1111, 1'b1));
     set_group(1, 1, FAST_RATE, FAST_RATE, 1023, 1023, 1, 1'b1);
     other_word[25] = 1'b1;
     set_child(1, 0, other_word);
@@ -1545,7 +1586,65 @@ module hqs_tb;
     finish_test(6'h03, 6000);
   endtask
 
+  // Reopen checks. A session whose only limit is one bucket must be served
+  // again soon after the model's bucket reopens: within an eighth of the
+  // wait for the wheel's rounding, and 160 cycles for the record loop.
+  function automatic longint sessions_served(int port, int first_session, int sessions);
+    longint count;
+    count = 0;
+    for (int t = first_session; t < first_session + sessions; t++) begin
+      count += sb.ports[port].session_commands[t];
+    end
+    return count;
+  endfunction
+
+  function automatic bit sessions_backlogged(int port, int first_session, int sessions);
+    for (int t = first_session; t < first_session + sessions; t++) begin
+      for (int c = 0; c < CLASSES; c++) begin
+        if (sb.ports[port].backlog[t * CLASSES + c]) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic watch_reopen(int port, int first_session, int sessions, hqs_bucket bucket, int commands,
+                              string what);
+    longint count;
+    longint last_at;
+    longint open_at;
+    longint deadline;
+    longint gap_worst;
+    count = sessions_served(port, first_session, sessions);
+    last_at = cycle;
+    gap_worst = 0;
+    for (int i = 0; i < commands; i++) begin
+      while (!sessions_backlogged(port, first_session, sessions)
+             && sessions_served(port, first_session, sessions) == count && cycle - last_at < 4000) begin
+        @(driven);
+      end
+      open_at = bucket.open_time(cycle);
+      deadline = open_at + (open_at - last_at) / 8 + 160;
+      while (sessions_served(port, first_session, sessions) == count && cycle < deadline) begin
+        @(driven);
+      end
+      if (sessions_served(port, first_session, sessions) == count) begin
+        sb.fail(cycle, $sformatf("port %0d %s not served again by cycle %0d (bucket open at %0d)", port, what,
+                                 deadline, open_at));
+        return;
+      end
+      if (cycle - last_at > gap_worst) begin
+        gap_worst = cycle - last_at;
+      end
+      count = sessions_served(port, first_session, sessions);
+      last_at = cycle;
+    end
+    note($sformatf("port %0d %s: %0d commands watched, longest gap %0d cycles", port, what, commands, gap_worst));
+  endtask
+
   // Dual-rate nodes, largest values and the port shaper
+  int watchers_left = 0;
 
   function automatic int dual_subscriber(int port);
     return SUBSCRIBERS_PER_GROUP * dual_group(port) + port;
@@ -1649,6 +1748,27 @@ module hqs_tb;
     end
     set_port_enable(6'h3f);
 
+    // Watch the dual-rate session and slow group of every port but 2 and 3,
+    // whose long packets and port shaper hold them back
+    watchers_left = 2 * (PORTS - 2);
+    for (int p = 0; p < PORTS; p++) begin
+      if (p == 2 || p == 3) begin
+        continue;
+      end
+      fork
+        automatic int q = p;
+        begin
+          watch_reopen(q, 2 * dual_subscriber(q), 1, sb.ports[q].peak[SESSION_BASE + 2 * dual_subscriber(q)], 7,
+                       "dual-rate session");
+          watchers_left--;
+        end
+        begin
+          watch_reopen(q, 2 * slow_subscriber(q), 2, sb.ports[q].peak[slow_subscriber(q) / SUBSCRIBERS_PER_GROUP], 30,
+                       "slow group");
+          watchers_left--;
+        end
+      join_none
+    end
 
     // The session must wake for its peak bucket, not its committed one
     node = SESSION_BASE;
@@ -1685,6 +1805,9 @@ module hqs_tb;
                    sb.ports[0].excess_commands, gap_worst));
     if (sb.ports[0].excess_commands < 4) begin
       sb.fail(cycle, "the dual-rate session got fewer than four excess commands");
+    end
+    while (watchers_left > 0) begin
+      @(driven);
     end
     finish_test(6'h3f, 3000);
 
@@ -1960,7 +2083,9 @@ module hqs_tb;
   // Every fourth subscriber of slices 1 to 5 is unshaped, so that its first
   // session's own buckets set its rate. The rate of every slice is judged.
   function automatic int park_subscriber(int port, int index);
-    return SUBSCRIBERS_PER_GROUP * (port % 4 + 4 * (index / SUBSCRIBERS_PER_GROUP)) + index % SUBSCRIBERS_PER_GROUP;
+    int group;
+    group = (port + 1) % 4 + 4 * (index / SUBSCRIBERS_PER_GROUP);
+    return SUBSCRIBERS_PER_GROUP * group + index % SUBSCRIBERS_PER_GROUP;
   endfunction
 
   task automatic test_park_heavy();
@@ -1971,7 +2096,7 @@ module hqs_tb;
       set_profile(p, 1, profile_word(49152, 98304, 1, 1));
       set_profile(p, 2, profile_word(98304, 196608, 1, 1));
       for (int r = 0; r < 4; r++) begin
-        fast_tree(p, p % 4 + 4 * r, 1);
+        fast_tree(p, (p + 1) % 4 + 4 * r, 1);
       end
       for (int i = 0; i < 32; i++) begin
         int s;
@@ -2020,6 +2145,47 @@ module hqs_tb;
     $display("MEASURE one_bank_cycles_per_decision %.3f", worst);
     if (worst > 2.0) begin
       sb.fail(cycle, $sformatf("slice %0d takes %.3f cycles per decision with one session bank", worst_port, worst));
+    end
+    finish_test(6'h3f, 4000);
+    group_closing_beside_busy();
+  endtask
+
+  // A group whose peak bucket closes on every packet, beside a busy group,
+  // the two alone in every slice. A closing keeps only its own group out of
+  // the search, so the rate stays at one decision every two cycles, and the
+  // closing group keeps to its peak rate over 40 packets. Its committed rate
+  // is twice the peak rate, so that the peak bucket alone holds it back.
+  task automatic group_closing_beside_busy();
+    real worst;
+    int worst_port;
+    bit [63:0] fast;
+    fast = profile_word(FAST_RATE, FAST_RATE, 1023, 1023);
+    for (int p = 0; p < PORTS; p++) begin
+      fast_tree(p, 8, 1);
+      for (int s = 64; s < 68; s++) begin
+        set_child(p, s, child_word(0, 0, 0, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+      end
+      set_child(p, 96, child_word(0, 0, 0, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+      set_group(p, 12, 131072, 65536, 1, 1, 1, 1'b1);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < CLASSES; c++) begin
+        add_packets(p, 192, c, 5, 64, 64);
+        add_packets(p, 193, c, 5, 64, 64);
+        for (int t = 128; t < 136; t++) begin
+          add_packets(p, t, c, 16, 64, 68);
+        end
+      end
+      sb.ports[p].expect_committed_only = 1'b1;
+      sb.ports[p].clear_statistics(cycle);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_commands(p, 60, 3000);
+    end
+    measure_rate(6'h3f, 800, worst, worst_port);
+    $display("MEASURE group_closing_cycles_per_decision %.3f", worst);
+    if (worst > 2.0) begin
+      sb.fail(cycle, $sformatf("slice %0d takes %.3f cycles per decision beside a closing group", worst_port, worst));
     end
     finish_test(6'h3f, 4000);
   endtask
@@ -2089,6 +2255,31 @@ module hqs_tb;
                                worst));
     end
     finish_test(6'h3f, 4000);
+    traffic_after_refresh();
+  endtask
+
+  // Every slice takes its first refresh slot 65,536 cycles after the core
+  // reset, and must go on deciding after it
+  localparam longint REFRESH_CYCLES = 65536;
+
+  task automatic traffic_after_refresh();
+    longint after;
+    after = REFRESH_CYCLES + 512;
+    note($sformatf("idle until cycle %0d, past the first refresh slot", after));
+    while (cycle < after) begin
+      wait_cycles(64);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      sb.ports[p].clear_statistics(cycle);
+      for (int c = 0; c < CLASSES; c++) begin
+        add_packets(p, 0, c, 8, 64, 64);
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_commands(p, 8 * CLASSES, 1000);
+    end
+    note("every port served after the refresh slot");
+    finish_test(6'h3f, 2000);
   endtask
 
   // Main
@@ -2114,6 +2305,7 @@ module hqs_tb;
       "burst": watchdog_cycles = 40000;
       "dual_rate": watchdog_cycles = 50000;
       "weights": watchdog_cycles = 60000;
+      "single_packet": watchdog_cycles = 80000;
       default: watchdog_cycles = 40000;
     endcase
     $display("[0] test %s, seed %0d, clock %.3f ns", test_name, seed, period_ns);
