@@ -838,6 +838,79 @@ module hqs_tb;
       end
     end
     finish_test(6'h3f, 4000);
+    excess_full_rate();
+  endtask
+
+  // Excess decisions alone at the full rate: eight subscribers across
+  // groups 0 and 1 and eight in group 9, and one class in each session. A
+  // session whose class is in flight must be left out of the excess search,
+  // or its decision is lost. The nodes have not been used before, so their
+  // committed buckets hold no tokens.
+  task automatic excess_full_rate();
+    real worst;
+    int worst_port;
+    int subscriber;
+    for (int p = 0; p < PORTS; p++) begin
+      set_profile(p, 3, profile_word(0, FAST_RATE, 0, 1023));
+      set_group(p, 0, 0, FAST_RATE, 0, 1023, 1, 1'b1);
+      set_group(p, 1, 0, FAST_RATE, 0, 1023, 1, 1'b1);
+      set_group(p, 9, 0, FAST_RATE, 0, 1023, 1, 1'b1);
+      for (int i = 0; i < 16; i++) begin
+        subscriber = i < 8 ? 4 + i : 64 + i;
+        set_child(p, subscriber, child_word(3, 3, 3, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 16; i++) begin
+        subscriber = i < 8 ? 4 + i : 64 + i;
+        add_packets(p, 2 * subscriber, i % CLASSES, 16, 64, 64);
+        add_packets(p, 2 * subscriber + 1, (i + 1) % CLASSES, 16, 64, 64);
+      end
+      sb.ports[p].clear_statistics(cycle);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_commands(p, 40, 3000);
+    end
+
+    // Each node's committed bucket starts at zero, which is open, and is
+    // closed for good by its first decision
+    for (int p = 0; p < PORTS; p++) begin
+      sb.ports[p].clear_statistics(cycle);
+    end
+    measure_rate(6'h3f, 800, worst, worst_port);
+    $display("MEASURE excess_cycles_per_decision %.3f", worst);
+    if (worst > 2.0) begin
+      sb.fail(cycle, $sformatf("slice %0d takes %.3f cycles per decision in the excess pass alone", worst_port, worst));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (sb.ports[p].excess_commands != sb.ports[p].commands) begin
+        sb.fail(cycle, $sformatf("port %0d gave committed commands after every committed bucket closed", p));
+      end
+    end
+    finish_test(6'h3f, 4000);
+    one_tick_parks();
+  endtask
+
+  // Sessions at the largest rate with no burst: every decision leaves the
+  // session's buckets a packet short, so each parks for one tick, and many
+  // of these parks are already due when they reach the wheel. Every session
+  // must still drain.
+  task automatic one_tick_parks();
+    for (int p = 0; p < PORTS; p++) begin
+      set_profile(p, 4, profile_word(FAST_RATE, FAST_RATE, 0, 0));
+      fast_tree(p, 12, 1);
+      for (int s = 96; s < 104; s++) begin
+        set_child(p, s, child_word(0, 4, 4, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int t = 192; t < 208; t++) begin
+        for (int c = 0; c < CLASSES; c++) begin
+          add_packets(p, t, c, 4, 64, 100);
+        end
+      end
+    end
+    finish_test(6'h3f, 4000);
   endtask
 
   // The parked nodes of every slice come due in one wheel slot. Each slice
