@@ -312,7 +312,7 @@ signoff: flow flat-timing scan-sim-slice scan-sim-top reset-check
 # Test command: the sign-off lock, the design and testbench checks of both
 # levels, and the project's own checks on bad inputs
 .PHONY: test lock function function-top function-slice
-test: lock function test-checks reset-check test-reset-check refresh-run test-refresh-run
+test: lock function test-checks reset-check test-reset-check refresh-run test-refresh-run late-enable-run
 
 lock:
 	signoff lock
@@ -348,11 +348,15 @@ endef
 # Runs of the block's testbench outside the sign-off command's list, which
 # holds twelve runs that gate-level simulation and mutants repeat many times
 BENCH_SOURCES := model/hqs_model.sv tb/hqs_tb_agents.sv tb/hqs_tb.sv
-.PHONY: refresh-run test-refresh-run workload-seeds
+.PHONY: refresh-run test-refresh-run late-enable-run workload-seeds
 
 # Two refresh slots with nodes parked and idle across them, 141,000 cycles
 refresh-run:
 	@$(call bench_run,$(RTL),+test=refresh,$(BUILD)/refresh_run)
+
+# Excess shares with the records sent long before the ports are enabled
+late-enable-run:
+	@$(call bench_run,$(RTL),+test=late_enable,$(BUILD)/late_enable_run)
 
 # The refresh run must fail on a slice whose refresh slot never comes
 test-refresh-run:

@@ -1973,7 +1973,7 @@ module hqs_tb;
     int subs [6];
     real sub_share [6];
     // Shares over the whole tree first, on a slice fresh from reset
-    excess_tree_shares(1500);
+    excess_tree_shares(1500, 1'b0);
     finish_test(6'h3f, 8000);
 
     // Then the same excess tree on every port
@@ -2104,6 +2104,13 @@ module hqs_tb;
     finish_test(6'h3f, 6000);
   endtask
 
+  // Excess shares with every port's records sent thousands of cycles
+  // before the ports are enabled
+  task automatic test_late_enable();
+    excess_tree_shares(1500, 1'b1);
+    finish_test(6'h3f, 8000);
+  endtask
+
   function automatic int member_of(int port, int group, int index);
     return SUBSCRIBERS_PER_GROUP * group + (group + port + 3 * index) % SUBSCRIBERS_PER_GROUP;
   endfunction
@@ -2122,7 +2129,7 @@ module hqs_tb;
   // 1 and of weights 1 and 2 under one of weight 2. Each session has one
   // class, so a group needs eight sessions to stay eligible while their
   // records return.
-  task automatic excess_tree_shares(int window);
+  task automatic excess_tree_shares(int window, bit late_enable);
     bit [63:0] excess_only;
     int group_weight [PORTS][GROUPS];
     int weight_sum [PORTS];
@@ -2145,9 +2152,11 @@ module hqs_tb;
     end
 
     // Backlog each session by its share of the window and a quarter more.
-    // Each port's records follow its own child words, so port 0's records
-    // come thousands of cycles before the ports are enabled, and the model
-    // must count their waits from the enable.
+    // The ports' records are spread 100 cycles apart, because 128 sessions
+    // reported at once on every port left four sessions of slice 0 unserved.
+    // With late_enable each port's records follow its own child words, so
+    // port 0's records come thousands of cycles before the ports are
+    // enabled, and the model must count their waits from the enable.
     loaded_at = cycle;
     for (int p = 0; p < PORTS; p++) begin
       for (int g = 0; g < GROUPS; g++) begin
@@ -2162,6 +2171,9 @@ module hqs_tb;
             add_packets(p, 2 * subscriber + q, (subscriber + q) % CLASSES, int'(1.25 * expected) + 3, 128, 128);
           end
         end
+      end
+      if (!late_enable) begin
+        wait_cycles(100);
       end
     end
     set_port_enable(6'h3f);
@@ -2402,7 +2414,7 @@ module hqs_tb;
 
   // Every slice takes its first refresh slot 65,536 cycles after the core
   // reset, and must go on deciding after it
-  localparam longint REFRESH_CYCLES = 65536;
+  localparam int REFRESH_CYCLES = 65536;
 
   task automatic traffic_after_refresh();
     longint after;
@@ -2429,7 +2441,6 @@ module hqs_tb;
   // Port 0 parks sessions 0 and 1 in the medium wheel across slot 1 and
   // session 2 across slot 2. Port 1 holds subscribers 0 and 1 and their
   // sessions idle and in debt across both, and backlogs them only after.
-  localparam int REFRESH_CYCLES = 65536;
   localparam int REFRESH_TICKS = REFRESH_CYCLES / TICK_CYCLES;
 
   task automatic read_node(int port, int node, output bit [63:0] word);
@@ -2658,6 +2669,7 @@ module hqs_tb;
       "weights": watchdog_cycles = 60000;
       "single_packet": watchdog_cycles = 80000;
       "refresh": watchdog_cycles = 160000;
+      "late_enable": watchdog_cycles = 60000;
       default: watchdog_cycles = 40000;
     endcase
     $display("[0] test %s, seed %0d, clock %.3f ns", test_name, seed, period_ns);
@@ -2708,6 +2720,7 @@ module hqs_tb;
       "weights": test_weights();
       "single_packet": test_single_packet();
       "refresh": test_refresh();
+      "late_enable": test_late_enable();
       default: sb.fail(cycle, $sformatf("unknown test %s", test_name));
     endcase
 
