@@ -303,10 +303,13 @@ clean-flow:
 # Sign-off: both levels to GDS with the project's own checks, then the
 # sign-off command on the slice and then on the top, whole
 .PHONY: signoff
+# RECORD=--record renews runs/signoff.csv from this run, after a change
+# that moves the main figures
+RECORD ?=
 signoff: flow flat-timing scan-sim-slice scan-sim-top reset-check
 	@status=0; \
-	signoff run signoff/hqs_slice.toml -j $(THREADS) || status=1; \
-	signoff run signoff/hqs_top.toml -j $(THREADS) || status=1; \
+	signoff run signoff/hqs_slice.toml -j $(THREADS) $(RECORD) || status=1; \
+	signoff run signoff/hqs_top.toml -j $(THREADS) $(RECORD) || status=1; \
 	exit $$status
 
 # Test command: the sign-off lock, the design and testbench checks of both
