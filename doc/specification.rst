@@ -854,7 +854,9 @@ transaction-level reference model. Each run is one test. The sign-off command
 is set up to run the testbench on the RTL and on the netlists and holds the
 three figures of its limits (``FIGURE``). Runs that check a rate without such a figure
 print it as a measurement (``MEASURE``) and hold it to a bound of their own,
-2.0 cycles per decision for the single-slice rates.
+2.0 cycles per decision for the single-slice rates, and 2.02 for the excess
+pass alone, whose window can lose a decision to the queue manager's random
+gaps.
 
 The results below are those of the RTL with the changes of *Port slice
 micro-architecture*, *Changes to the plan* (its last nine rows),
@@ -871,18 +873,23 @@ sign-off build and seed 1.
      - Figure or first failing check
    * - ``workload``
      - sustained traffic on all six ports, 22 backlogged classes a port,
-       each command against the model
+       each command against the model, then excess decisions alone on 16
+       subscribers a port, then sessions that park for one tick on every
+       decision
      - pass
-     - ``slice_cycles_per_decision`` 2.000 against 2.0, all six slices
+     - ``slice_cycles_per_decision`` 2.000 against 2.0, all six slices,
+       and 2.000 in the excess pass alone
    * - ``burst``
-     - the parked nodes of slice 0 (16 subscribers and 32 sessions) due in
-       one fine wheel slot, traffic on one subscriber bank
+     - the parked nodes of every slice (16 subscribers and 32 sessions, in
+       rows of the open bitmaps that differ by slice) due in one wheel slot,
+       the early ones parked in medium slots, traffic on one subscriber bank
      - pass
-     - ``burst_cycles_per_decision`` 2.000, every parked session served
-       within its bound
+     - ``burst_cycles_per_decision`` 2.000, all six slices, every parked
+       session served within 30 ticks of the wake (at most 228 cycles)
    * - ``latency``
-     - one request with no contention, in both passes, credit returns in
-       even and odd cycles
+     - one request with no contention on each port, in the committed pass
+       on even ports and the excess pass on odd ones, credit returns in even
+       and odd cycles, every trial held to 14
      - pass
      - ``request_latency_cycles`` 12 against 14
    * - ``core_reset``
@@ -906,25 +913,34 @@ sign-off build and seed 1.
      -
    * - ``dual_rate``
      - dual-rate nodes whose buckets empty in turn, the largest rate, burst
-       and length
+       and length, a dual-rate session and a slow dual-rate group of 36
+       packets on every port
      - pass
-     - longest gap 1,801 cycles, every command within its wake bound
+     - longest gap 2,378 cycles, every command of ports 0, 1, 4 and 5
+       within its wake bound
    * - ``park_heavy``
-     - one-packet buckets on every node of four groups
+     - one-packet buckets on every node of four groups, one in each row of
+       the open bitmaps, on every slice
      - pass
-     - ``park_heavy_cycles_per_decision`` 2.000, no park lost
+     - ``park_heavy_cycles_per_decision`` 2.000, all six slices, no park
+       lost
    * - ``one_bank``
-     - all traffic in one session bank
+     - all traffic in one session bank, then a group whose peak bucket
+       closes on every packet beside a busy group
      - pass
-     - ``one_bank_cycles_per_decision`` 2.000
+     - ``one_bank_cycles_per_decision`` 2.000, and 2.000 beside the
+       closing group
    * - ``weights``
-     - excess weights 2:1 between groups and 3:1 within them, class weights
+     - excess weights over the whole tree, then 2:1 between groups and 3:1
+       within them and class weights, on every port
      - pass
-     - subscriber shares 0.495, 0.168, 0.168 and 0.170 against 0.500, 0.167,
-       0.167 and 0.167, session 2 0.731 of its subscriber, class 2 drawn
-       0.407 of 135 draws
+     - subscriber 0 takes 0.370 to 0.381 of the bytes against 0.375 and the
+       others 0.120 to 0.133 against 0.125, session 2 0.712 to 0.808 of its
+       subscriber against 0.75, class 2 drawn 0.392 to 0.461 of about 100
+       draws
    * - ``single_packet``
-     - single-packet queues, one class alone against ten
+     - single-packet queues, one class alone against ten, then traffic on
+       every port after the first refresh slot
      - pass
      - 2.000 cycles per decision, one class 28.75, ten classes 2.96
 
@@ -938,10 +954,16 @@ logs as the RTL on all twelve runs in that simulator. It differed
 until a run-time part-select on the left side of an assignment in the event
 intake was replaced by constant slices, because the reader wrote nothing
 there and every head length read back as 0. With every run passing, the
-coverage check passes (96.8% of lines and 95.5% of branches) and the mutant
-check is judged. It fails: the benches catch 9 of 30 mutants against 85% and
-8 of 20 in control logic against 70%, and 25 of the 33 survivors lie in
-slices 1 to 5. This is an open item of sign-off.
+coverage check passes (the top 99.1% of lines and 97.7% of branches, the
+slice 99.7% and 97.9%) and the mutant check is judged. The slice passes it,
+with 26 of 30 mutants caught against 85% and 16 of 20 in control logic
+against 70%. At the top the benches catch 22 of 30 against 26, and 14 of 20
+in control logic, which passes. Of the eight survivors at the top, five
+change nothing that a functional run can see at the ports, and the other
+three change only a link word that is written again before it is read,
+which intake buffer entries hit, or the class draw of a decision that
+follows one of the same session. The top's mutant check is an open item of
+sign-off.
 
 The project's checks cover what the sign-off command does not measure.
 
@@ -994,15 +1016,18 @@ The RTL is frozen at commit 6d7cfc7. Both levels are synthesized at
 ``SUBSCRIBERS`` = 128, placed, given clock trees, routed with no router
 violation, extracted and merged to GDS (run 21). The sign-off command's
 whole run of the slice (run 22) passes every check but the mutant check,
-which is open: the benches catch 21 of 30 drawn mutants against 26, and 16
-of 20 in control logic against 14. The top's whole runs (runs 23, 24 and 26) are
-in the run records. All twelve bench runs pass on the RTL and on the
-synthesis and routed netlists, and coverage is 96.60% of lines and 94.96%
-of branches in the slice. The slice's utilization is 78% routed, above the
-63% target.
+which was open then. With the benches of *Verification* the slice's mutant
+check passes and the top's catches 22 of 30 drawn mutants against 26, and
+14 of 20 in control logic against 14; the whole runs were not repeated on
+them. The top's whole runs (runs 23, 24 and 26) are in the run records. All
+twelve bench runs pass on the RTL and on the synthesis and routed netlists
+(the netlists with the benches of run 22), and coverage is 99.7% of lines
+and 97.9% of branches in the slice. The slice's utilization is 78% routed,
+above the 63% target.
 
-Not yet done: a run that covers the timestamp's wrap (a refresh slot every
-65,536 cycles). The sustained workload gives 2.000 cycles a decision on the
+Not yet done: a run that covers the timestamp's wrap. The single-packet run
+goes past the first refresh slot (65,536 cycles after the core reset) and
+checks that every port still decides after it. The sustained workload gives 2.000 cycles a decision on the
 seed that sign-off runs, and 2.004 on 9 of 40 other seeds. The model's
 starvation check counts a session's wait from the arrival of its record,
 even while its port is disabled, so a run that sends records well before it

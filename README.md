@@ -31,8 +31,8 @@ views and are estimates.
 | decision rate while a wheel slot comes due | at most 2.0 | 2.000 | `test=burst` |
 | decision rate, one-packet buckets on every node | at most 2.0 | 2.000 | `test=park_heavy` |
 | request to command at the boundary | at most 14 cycles | 12 | `test=latency` |
-| coverage of all runs | 90% of lines and of branches | slice 96.60% of lines and 94.96% of branches, top 96.76% and 95.49% | runs 22, 26 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | top 18 of 30 and 11 of 20, slice 21 of 30 and 16 of 20 (missed) | runs 22, 26 |
+| coverage of all runs | 90% of lines and of branches | slice 99.68% of lines and 97.95% of branches, top 99.14% and 97.74% | `signoff --only coverage`, benches of commit 242397d |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | top 22 of 30 (missed) and 14 of 20, slice 26 of 30 and 16 of 20 | `signoff --only mutants`, benches of commit 242397d |
 | cells, one slice | about 48,000, ceiling 96,000 | 70,627 at synthesis with `SUBSCRIBERS` = 128 (146,207 at 512 in run 1) | run 21 |
 | cells, top | about 30,000, ceiling 60,000 | 23,520 at synthesis, 28,101 placed | run 26 |
 | SRAMs placed | at least 108, no 256x128 | 144 (24 a slice), withdrawn shape in no list, netlist, DEF or GDS | run 21 |
@@ -59,11 +59,12 @@ runs. The design is not signed off.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The mutant check: the benches catch 18 of 30 drawn mutants at the top and
-  21 of 30 in the slice against 26, and 11 of 20 in the top's control logic
-  against 14 (the slice's control logic passes at 16 of 20). Both whole
-  sign-off runs therefore end OPEN, the slice's with 26 checks passing and
-  the top's with 27, its levels check open on the slice's run.
+- The top's mutant check: the benches catch 22 of 30 drawn mutants against
+  26 (its control logic passes at 14 of 20, and the slice passes both bars
+  at 26 of 30 and 16 of 20). Five of the eight survivors change nothing
+  that a functional run can see at the ports; `signoff/pending` gives each.
+  The whole sign-off runs (the slice's with 26 checks passing, the top's
+  with 27) were made before these benches and not repeated.
 - The slice places at 75.7% against the 63% target. The outline is kept,
   because the neighbours fix its height and the six-slice row its width, and
   the slice routes with no violation.
@@ -77,7 +78,14 @@ Known weaknesses that no check fails:
   its record even while its port is disabled, so a run that sends records
   long before it enables the ports fails it falsely. No run of the bench
   does so.
-- No run covers the timestamp's wrap (a refresh slot every 65,536 cycles).
+- No run covers the timestamp's wrap. The single-packet run only goes past
+  the first refresh slot and checks that every port still decides.
+- The rate bounds that the burst, park-heavy and one-bank runs now apply to
+  every slice hold on seeds 1 to 11, and the latency run's bound on every
+  trial on seeds 1 to 7. The workload run's excess phase allows 2.02 cycles
+  a decision, because one decision of its window finds no backlogged
+  session on seeds 4 and 8. The benches have not been run on the netlists
+  since these changes.
 - The top's clock tree is about 730 ps deep at the slow corner, so paths
   that cross the die carry about 75 ps of OCV.
 - The top's static drop is 1.96% against its 2% share, with the slices'
