@@ -13,12 +13,14 @@ As built, each port serves 128 subscribers with 256 sessions of four classes.
 The queue manager must number sessions 0 to 255 within a port, because the
 block drops records for higher sessions.
 
-Both levels are routed with no router violation. Their whole sign-off runs
-pass every check except the mutant check, and the top's levels check, which
-waits on the slice's run (runs 22 and 26 of the run records), so the block
-is not signed off. The views described here come from run 27,
-which rebuilt the layouts of runs 21 and 26 from an empty build folder with
-the same slack figures.
+Both levels are routed with no router violation in the outline of run 28 of
+the run records. The slice's whole sign-off run on that outline (run 30)
+passes every check but the mutant check. The top's whole run on the same
+layout failed on setup at 13 port paths. Run 31 then changed the top's grid
+and its ECO margin, and the views described here come from that layout: the
+outline of run 28 with the top's M7 straps every 5.4 um, six bump rows and
+an ECO that repairs setup to 25 ps. The block is not signed off, and the
+open items are listed at the end of this guide.
 
 Views
 -----
@@ -96,7 +98,8 @@ Timing through the SRAMs is derated by 10% at every corner and is an
 estimate, as are the SRAM power and the IR drop that follows from it. The kit
 has no layout for the SRAMs either, so each GDS holds them as empty cells of
 those names. Your merge must fill them with the memory vendor's layout. The
-sign-off runs passed DRC and LVS with the cells empty (runs 22 and 26).
+sign-off runs of both levels passed DRC and LVS with the cells empty (run
+30).
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
@@ -135,42 +138,44 @@ three bad inputs, and ``make test-bank-map`` the fourth.
        ``SUBSCRIBERS`` in the RTL and the macros' word counts in the netlist
      - ``bank_map_wrong_instance.rst``
 
-In run 27 every check passed. The timer read a worst setup slack of
-+16.51 ps in the slice's netlist and +15.52 ps in the top's at the slow
-corner, and the latest output of the Liberty views came at 174.02, 236.46
-and 416.24 ps (slice) and 680.03, 1,035.42 and 1,715.99 ps (top) at the
-fast, typical and slow corners.
+On the layout of run 31 every check passed, and every bad input failed. The
+timer read a worst setup slack of +23.19 ps in the slice's netlist and
++10.51 ps in the top's at the slow corner, against +22.81 ps and +7.51 ps
+from the flow's own timing. The latest output of the Liberty views came at
+158.94, 209.98 and 395.27 ps (slice) and 782.13, 1,166.50 and 1,890.50 ps
+(top) at the fast, typical and slow corners.
 
 Outline, pins and layers
 ------------------------
 
 The layout read-back prints each level's outline, as read from its LEF and
 its GDS, and counts the LEF's pin shapes by layer and edge. The table gives
-what run 27 read. The outlines are below the die-area goals of sign-off
-(40,800 to 45,000 um2 for the slice and 293,000 to 320,000 um2 for the
-block) and will change when the floorplan is resized to them, so take the
-outline and pin positions from ``make check-views`` on the layout that you
-receive.
+what it read on the layout of run 31. The outlines are those of run 28,
+derived in the specification (section *Floorplan*), and lie within the
+die-area goals of sign-off: 42,781 um2 against 40,800 to 45,000 um2 for the
+slice and 305,807 um2 against 293,000 to 320,000 um2 for the block (run
+30). Pin positions follow the outline, so take them from ``make
+check-views`` on the layout that you receive.
 
 .. list-table::
    :header-rows: 1
    :widths: 14 20 44 22
 
    * - Level
-     - Outline (run 27, to be updated)
+     - Outline (run 28)
      - Signal pins
      - Layers
    * - ``hqs_slice``
-     - 196.02 x 177.12 um
+     - 216.76 x 197.37 um
      - 189 on M5 on the north edge, facing the top's strip
      - M1 to M6. Power pins are the M6 stripes.
    * - ``hqs_top``
-     - 1,230.39 x 205.47 um
-     - north: the queue-manager ports (``qm_*``), 164 on M5 and 119 on M7,
+     - 1,354.81 x 225.72 um
+     - north: the queue-manager ports (``qm_*``), 161 on M5 and 122 on M7,
        within 200 um of the centre. South: each port's ``mac_credit_*`` and
        ``mac_credit_resync``, 108 on M7 under its slice. West: AXI4-Lite,
        ``clk``, ``rst_n``, ``axi_reset_n``, ``cfg_phase``, ``scan_en``,
-       ``scan_in`` and ``scan_out``, 111 on M4 and 78 on M6, beside the
+       ``scan_in`` and ``scan_out``, 110 on M4 and 79 on M6, beside the
        strip.
      - signals on M1 to M7, power on M7 to M9. Power pins are the M9
        straps.
@@ -195,11 +200,12 @@ the master's clock, that flop's output itself meets the rule. Keep
 ``cfg_phase`` running through both resets. The block does not reset this
 path, and the AXI4-Lite interface depends on it.
 
-The block's tree runs from the west pin to the far slice 1.1 mm away, so its
+The block's tree runs from the west pin to the far slice 1.2 mm away, so its
 insertion delay is large. The clock report (``make clock-report``, which
 runs ``flow/report_clocks.tcl``) gives it at each level and across the
-hierarchy. Run 27 read the figures below, in ps from the ``clk`` pin. The
-slices' registers are counted through the slices' own trees.
+hierarchy. The figures below, in ps from the ``clk`` pin, are those of the
+layout of run 31. The slices' registers are counted through the slices' own
+trees.
 
 .. list-table::
    :header-rows: 1
@@ -214,47 +220,48 @@ slices' registers are counted through the slices' own trees.
    * - top registers on ``clk_core``
      - slow
      - 6,156
-     - 693.1
-     - 836.4
-     - 759.0
+     - 782.7
+     - 934.7
+     - 851.6
    * - top registers on ``clk_cfg``
      - slow
      - 312
-     - 698.5
-     - 803.0
-     - 750.6
+     - 788.0
+     - 907.8
+     - 848.0
    * - slice registers, through the slices
      - slow
      - 6 slices
-     - 671.0
-     - 819.0
-     - 739.9
+     - 742.7
+     - 898.1
+     - 815.8
    * - top registers on ``clk_core``
      - fast
      - 6,156
-     - 448.3
-     - 552.2
-     - 492.6
+     - 507.9
+     - 629.3
+     - 561.3
    * - top registers on ``clk_cfg``
      - fast
      - 312
-     - 454.3
-     - 526.9
-     - 492.1
+     - 521.4
+     - 607.5
+     - 565.4
    * - slice registers, through the slices
      - fast
      - 6 slices
-     - 433.1
-     - 538.4
-     - 479.9
+     - 493.8
+     - 601.3
+     - 547.8
 
 Every port budget counts from the mean arrival of its clock at the top's own
-registers (759.0 ps slow and 492.6 ps fast on ``clk_core``, 750.6 ps and
-492.1 ps on ``clk_cfg``, in run 27). Balance the block's ``clk`` pin so that
-this mean arrival lines up with the clock at the queue manager's and the
-MACs' registers, and at the AXI4-Lite master's. In other words, the clock must reach the block's
-pin that much earlier than it reaches those registers. The difference
-between the corners (266 ps) comes from the block's own buffers, so a chip
+registers (851.6 ps slow and 561.3 ps fast on ``clk_core``, 848.0 ps and
+565.4 ps on ``clk_cfg``, on the layout of run 31). Balance the block's
+``clk`` pin so that this mean arrival lines up with the clock at the queue
+manager's and the MACs' registers, and at the AXI4-Lite master's. In other
+words, the clock must reach the block's pin that much earlier than it
+reaches those registers. The difference between the corners (290 ps on
+``clk_core``) comes from the block's own buffers, so a chip
 tree built of the same ASAP7 buffers follows most of it, and whatever it
 does not follow is skew that the budgets must absorb. The Liberty views of
 the block carry the insertion delay as the clock pin's
@@ -305,13 +312,22 @@ and ``mac_*`` outputs and 10 fF on the ``axi_*`` and ``scan_out`` outputs
      - scan shift at 100 MHz
 
 Setup from ``scan_in`` and to ``scan_out`` is timed in mode ``shift`` only.
-Hold is checked at the fast corner on the routed and extracted top. Sign-off
-gave +13.26 ps of setup slack at the slow corner and +9.02 ps of hold slack
-at the fast corner in mode ``func`` (run 26).
+Hold is checked at the fast corner on the routed and extracted top. On the
+layout of run 31 the flow's own timing gives +7.51 ps of setup slack at the
+slow corner and +5.33 ps of hold slack at the fast corner in mode ``func``.
+Sign-off extracts the top's clock nets heavier than the flow and read 13
+port paths of run 30 up to 6.76 ps short of setup where the flow read
++11.02 ps, so the top's ECO now repairs setup to 25 ps. On the layout of
+run 31 the top's whole sign-off run passed its slack check with +7.5 ps of
+setup slack (``rst_n`` to the reset pipeline's first stage) and +7.7 ps of
+hold slack, but the run was stopped in its DRC check and has no verdict.
+Flat timing of the same layout misses on port paths (see *Open items*).
 
 If you use the slice on its own, its ports have 200 ps outside in mode
 ``func`` and 3 ns in mode ``shift``, against the same mean arrival of its own
-registers (212.7 ps slow and 127.6 ps fast in run 27).
+registers (269.0 ps slow and 171.7 ps fast in run 28). Sign-off gave the
+slice +29.62 ps of setup slack at the slow corner and +4.94 ps of hold slack
+at the fast corner (run 30).
 
 Power
 -----
@@ -319,43 +335,59 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at the slow
 corner. Its power pins are the M9 straps, 2 um wide and 1 um apart, a
 ``VDD`` and ``VSS`` pair every 6 um across the whole die. M8 straps of the
-same size lie under them, and M7 straps (0.544 um, a pair every 10.8 um)
+same size lie under them. M7 straps, 0.544 um wide in pairs every 5.4 um,
 carry the supply down to the strip's M1 and M2 rails and to each slice's M6
 stripes, which are the slice's power pins.
 
 Connect the chip's bumps to the M9 straps at the points that sign-off takes
-as power sources. The bumps stand in four rows 51.4 um apart and 43.2 um
-apart along each row, ``VDD`` and ``VSS`` in turn with the order flipped
-from row to row. Each 16 um pad is centred on the nearest M9 strap of its
-rail and feeds every strap of that rail under the pad at five points 4 um
-apart. ``python3 flow/bump_sources.py build/hqs_top/6_final.def`` prints
-the points of a routed top, so take them from the layout that you receive.
+as power sources. The bumps stand in six rows 37.6 um apart, the first
+18.8 um above the south edge, and 43.2 um apart along each row. ``VDD`` and
+``VSS`` alternate along a row, and the order flips from row to row. Each
+16 um pad is centred on the nearest M9 strap of its rail and feeds every
+strap of that rail under the pad at five points 4 um apart, which gives
+1,380 points a rail on the layout of run 31. ``python3
+flow/bump_sources.py build/hqs_top/6_final.def`` prints the points of a
+routed top, so take them from the layout that you receive.
 
 The static IR drop is held to 3% per rail from the bump points down. The
 limit is shared between the levels as below, so your package and bumps must
 deliver the supply at the bump points with no drop that counts against it.
+Sign-off states each drop as a share of the 0.7 V typical supply at which it
+computes power.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 14 20 20
+   :widths: 40 10 30 20
 
    * - Path
      - Share
-     - Measured
+     - Measured, worst rail
      - Run
    * - top: from the bump points on M9 to the slices' M6 pins and the
        strip's rails
      - 2%
-     - 1.96%
-     - 26
+     - 1.49% (10.4 mV) on ``VDD``, 1.34% on ``VSS``
+     - 31, and sign-off's IR check on that layout
    * - slice: from its M6 pins to its rails
      - 1%
-     - 0.29%
-     - 22
+     - 0.42% (2.92 mV) on ``VDD``
+     - 30, whole sign-off
 
-Sign-off put the block at 794.3 mW under the sustained workload, 783.6 mW
-of it in the six slices (run 26), and one slice at 130.6 mW (run 22). The
-SRAMs account for an estimated 169.2 mW of the block (28.2 mW a slice).
+Sign-off's model of the top's grid takes each slice at the power of the
+slice's own sign-off run (132.6 mW, about 190 mA a rail) and feeds that
+current in over the slice's M6 supply pins. Those pins are 0.288 um wide and
+carry each slice's current along to the nearest M7 strap, which is where most
+of the top's drop lies. With the M7 pairs 10.8 um apart and four bump rows
+the top read 1.94% (run 30), so the M7 pitch was halved and two bump rows
+were added. A second model that draws each slice's current over the middle
+half of its M6 pins only gives 2.87%, above the top's share, so the margin
+depends on how the slice's current is spread along its pins (see *Open
+items*).
+
+Sign-off put one slice at 132.6 mW under the sustained workload, 105.9 mW of
+it in the memories as their typical Liberty views and the specification's
+assumed figures give it (run 30). The top's whole run of run 30 put the block
+at 805.4 mW, 795.5 mW of it in the six slices.
 
 Resets
 ------
@@ -504,13 +536,25 @@ caught by the next check.
 Open items
 ----------
 
-- Sign-off: both whole runs end OPEN on the mutant check, and the top's
-  also on its levels check (runs 22 and 26), so the block is not signed
-  off.
-- Outline: the slice places at 75.7% against the 63% target (run 21), and
-  the outlines of run 27 are below the die-area goals. Every outline, pin
-  position, bump point and clock figure in this guide is to be read again
-  from the resized layout.
+- Sign-off: the top's mutant check is open. With the testbench of commit
+  d7f6f41 the check, run on its own, catches 22 of 30 mutants at the top
+  against 26, and 14 of 20 in control logic against 14. In the slice it
+  catches 26 of 30 and 16 of 20, which passes, but the slice's last whole
+  run (run 30) predates that testbench and ended open on its mutants. The
+  top's levels check waits on a whole run of the slice that passes. The
+  top's whole run on the layout of run 31 passed 25 checks, slack, LVS and
+  IR drop among them, and was stopped in its DRC check, so DRC, the levels
+  check and the goals are still to be run on that layout.
+- Flat timing: the top with the six routed slices of run 31's layout
+  misses setup by 9.27 ps on ``qm_cmd_data[113]`` at the slow corner and
+  hold by 11.72 ps on ``mac_credit_data[62]`` at the fast corner, and
+  hold by up to 13.67 ps on the credit inputs in mode ``shift``. On the
+  layout of run 28 it had passed (+8.09 ps setup, +5.44 ps hold).
+- IR drop: the top reads 1.49% against its 2% share with each slice's
+  current fed over its whole M6 pins (run 31). Fed over the middle half of
+  the pins, the current gives 2.87%. M6 pins of 0.576 um would bring that
+  to 1.99%, but the slice built with them left the top 23.89 ps short of
+  setup, so they are not in the flow.
 - SRAM views: timing, power and IR drop through the SRAMs rest on
   typical-only views, and the GDS holds the SRAMs as empty cells.
 - Parasitics: one SPEF serves every corner, because the kit's extraction
@@ -518,7 +562,7 @@ Open items
 - The LVS netlist and the SDC views are written by the flow and read back
   here, but sign-off runs LVS on its own netlist and times the constraints
   in ``constraints/``, so neither view has been through sign-off itself.
-- IR drop: the top's static drop is 1.96% against its 2% share (run 26),
-  with the slices' current entering the top's model at their middle.
-- Clock depth: the top's tree is 759.0 ps deep on average at the slow corner
-  (run 27), so 5% OCV on it weighs about 75 ps on paths that cross the die.
+- Clock depth: the top's tree is 851.6 ps deep on average at the slow
+  corner (run 31's layout). The 5% OCV on it weighed 46 to 50 ps on the
+  paths that cross the middle of the die in run 29, and a clock structure
+  built to balance the slices did not reduce it.
