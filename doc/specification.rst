@@ -19,9 +19,9 @@ inter-frame gap. One decision per two cycles is therefore 1.2% above line rate
 at the smallest packet that the queue manager is expected to report.
 
 The block is built in ASAP7 for 1.15 GHz (870 ps) at the slow corner (SS,
-0.63 V, 100 C). It is placed but not yet routed or signed off (section
-*Status*). The ports, formats, registers and rules that you
-see at the boundary are given in the interface document (*Hearst-HQS
+0.63 V, 100 C). It is routed and merged to GDS at both levels but not yet
+signed off (section *Status*). The ports, formats, registers and rules that
+you see at the boundary are given in the interface document (*Hearst-HQS
 interface*). The micro-architecture of the slice and of the top is given in
 *Port slice micro-architecture* and *Hearst-HQS top*. This document gives the
 plan behind them: the structure, the field widths and their derivation, the
@@ -387,11 +387,50 @@ pin, so that the memory sits as deep in the tree as the registers around it.
 The top balances its registers against the slices' own insertion delay,
 which the slices' timing views carry. The slices' clock pins therefore get
 the clock about as much earlier than the top's registers as a slice's tree
-takes. The clock pin is on the west edge and the far slice 1.1 mm away, so
-the top's insertion delay is about 730 ps at the slow corner, and 5% OCV on
-it weighs on paths that cross the die. The project's clock report
-(``make clock-report``) gives insertion delay and skew at each level and
-across the hierarchy. The flow can build the top's clock as a structure
+takes. The clock pin is on the west edge and the far slice 1.2 mm away, so
+the top's tree is deep, and 5% OCV on it weighs on paths that cross the die.
+The project's clock report (``make clock-report``) gives insertion delay and
+skew at each level and across the hierarchy. At the slow corner it gives
+the figures below, in ps from each level's ``clk`` pin, for the slice of run
+28 and the top of run 31.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Sinks
+     - Count
+     - Early minimum
+     - Late maximum
+     - Mean
+   * - slice registers
+     - 13,565
+     - 239.6
+     - 299.1
+     - 269.0
+   * - slice memories
+     - 24
+     - 266.6
+     - 337.7
+     - 301.8
+   * - top registers on ``clk_core``
+     - 6,156
+     - 782.7
+     - 934.7
+     - 851.6
+   * - top registers on ``clk_cfg``
+     - 312
+     - 788.0
+     - 907.8
+     - 848.0
+   * - slice registers through the top
+     - 6 slices
+     - 742.7
+     - 898.1
+     - 815.8
+
+At the fast corner the means are 171.7 ps in the slice and 561.3 ps at the
+top's registers. The flow can build the top's clock as a structure
 instead (the top's document, Clock distribution), but does not by default.
 
 In mode ``shift`` the clock pin carries ``clk_scan`` at 100 MHz (10 ns), the
@@ -695,9 +734,23 @@ The static IR drop is held to 3% per rail, 18.9 mV at 0.63 V. The drop in a
 slice adds to the drop in the top's grid that feeds it, so the limit is
 shared out: 1% (6.3 mV) inside a slice, from its M6 power pins to its rails,
 and 2% (12.6 mV) in the top, from the bump points on M9 to the slice pins.
+Sign-off states a drop as a share of the 0.7 V typical supply at which it
+computes power, which reads about 10% lower than the same drop as a share
+of 0.63 V, so the figures here are given in millivolts as well.
+
 Slice rails are on M1 and M2 with stripes on M5 and M6, and the slice's
-power pins are its M6 stripes. The top's grid is a mesh on M8 and M9 with M7
-straps down to the strip's rails and to the slices' M6 pins.
+power pins are its M6 stripes, 0.288 um wide. The top's grid is a mesh of
+2 um straps at 1 um spacing, a ``VDD`` and ``VSS`` pair every 6 um on both
+M8 and M9, with M7 straps of 0.544 um in pairs every 5.4 um down to the
+strip's rails and to the slices' M6 pins. The six slices draw about 1.1 A.
+Sign-off's model of the top's grid takes each slice at the power of its own
+sign-off run and feeds that current in over the slice's M6 pins, which carry
+it to the nearest M7 strap and hold most of the top's drop, so the M7 pitch
+is set by the slice pins rather than by the mesh. The bumps stand in six
+rows 37.6 um apart, 43.2 um apart along a row with the rails alternating
+and the order flipped from row to row, and each 16 um pad feeds the M9
+straps of its rail under it. This grid gives 10.4 mV (1.49%) in the top
+(run 31), and the slice's own grid 2.92 mV (0.42%, run 30).
 
 Scan
 ----
@@ -711,10 +764,11 @@ stitched in placement order after global placement. ASAP7 scan flops have
 only an inverted output, so a chain inverts at every flop, and the scan shift
 simulation expects that.
 
-In the latest placement the slice chains hold 2,909 and 2,910 flops
-(11,638 in all), the top's configuration chain 312 and its three core
-chains 2,052 each. A load of the longest chain takes 2,910 x 10 ns =
-29.1 us at 100 MHz. No scan shift simulation has been run yet.
+In the layout of run 28 the slice chains hold 3,391, 3,391, 3,391 and
+3,392 flops (13,565 in all), the top's configuration chain 312 and its
+three core chains 2,052 each. A load of the longest chain takes 3,392 x
+10 ns = 33.9 us at 100 MHz. The scan shift simulation runs through every
+chain of both routed netlists (section *Verification*).
 
 Threshold voltage mix
 ---------------------
@@ -987,10 +1041,15 @@ logs as the RTL on all twelve runs in that simulator. It differed
 until a run-time part-select on the left side of an assignment in the event
 intake was replaced by constant slices, because the reader wrote nothing
 there and every head length read back as 0. With every run passing, the
-coverage check passes (96.8% of lines and 95.5% of branches) and the mutant
-check is judged. It fails: the benches catch 9 of 30 mutants against 85% and
-8 of 20 in control logic against 70%, and 25 of the 33 survivors lie in
-slices 1 to 5. This is an open item of sign-off.
+coverage check passes (96.60% of lines and 94.96% of branches in the slice,
+run 30) and the mutant check is judged. With the testbench of commit d7f6f41,
+the mutant check run on its own catches 26 of 30 mutants in the slice, where
+26 are asked, and 16 of 20 in control logic against 14, so the slice passes.
+At the top it catches 22 of 30 and 14 of 20, and the first figure is an open
+item of sign-off. Five of the top's eight survivors change nothing that a run
+can see at the ports. The other three change only a link word that is written
+again before it is read, which intake buffer entries are hit, and the class
+draw of a decision that follows one on the same session.
 
 The project's checks cover what the sign-off command does not measure.
 
@@ -1025,29 +1084,44 @@ The project's checks cover what the sign-off command does not measure.
        control register left out of the reset (``tests/cases/``)
    * - flat timing of the top with the six routed slices under their
        instances, both modes, slow and fast corners (``make flat-timing``)
-     - in place, seen to fail on bad summaries (``tests/cases/``). Run 19:
-       worst setup +16.91 ps (func, slow), worst hold +7.57 ps (fast)
+     - in place, seen to fail on bad summaries (``tests/cases/``). Run 28:
+       worst setup +8.09 ps (func, slow), worst hold +5.44 ps (fast). On
+       the layout of run 31 it fails on port paths: setup -9.27 ps at
+       ``qm_cmd_data[113]`` (func, slow), hold -11.72 ps at
+       ``mac_credit_data[62]`` (func, fast) and -13.67 ps in mode
+       ``shift``, open
    * - clock insertion delay and skew at each level and across the
        hierarchy (``make clock-report``)
-     - in place, run with the flow. Run 19 at the slow corner: slice
-       registers 198.3 to 255.9 ps (mean 224.6), its memories a mean of
-       256.4 ps; the top's registers a mean of 725.9 ps, its configuration
-       registers 718.1 ps, and the slices' registers through the hierarchy
-       704.8 ps
+     - in place, run with the flow. The figures of runs 28 and 31 are in
+       section *Clocking*.
 
 Status
 ~~~~~~
 
 The RTL is frozen at commit 6d7cfc7. Both levels are synthesized at
-``SUBSCRIBERS`` = 128, placed, given clock trees, routed with no router
-violation, extracted and merged to GDS (run 21). The sign-off command's
-whole run of the slice (run 22) passes every check but the mutant check,
-which is open: the benches catch 21 of 30 drawn mutants against 26, and 16
-of 20 in control logic against 14. The top's whole runs (runs 23, 24 and 26) are
-in the run records. All twelve bench runs pass on the RTL and on the
-synthesis and routed netlists, and coverage is 96.60% of lines and 94.96%
-of branches in the slice. The slice's utilization is 61.3% at placement
-in the outline of run 28.
+``SUBSCRIBERS`` = 128, placed in the outline derived in section
+*Floorplan*, given clock trees, routed with no router violation, extracted
+and merged to GDS (run 28). The slice places at 61.3% of its core and the
+top is 1,354.81 by 225.72 um. Run 31 then halved the top's M7 strap pitch,
+added two bump rows and let the top's ECO repair setup to 25 ps, and the
+views of both levels were built and read back on that layout.
+
+The sign-off command's whole run of the slice on this outline (run 30)
+passes every check but the mutant check: setup +29.62 ps (SS), hold +4.94 ps
+(FF), IR drop 0.42%, 132.6 mW, a die of 42,781 um2 within its goal, and
+coverage of 96.60% of lines and 94.96% of branches. That run used the
+earlier testbench, which caught 21 of 30 mutants. The testbench of commit
+d7f6f41 passes the slice's mutant check when the check is run alone (section
+*Verification*), and the whole run has not been repeated with it. The top's
+whole run on the layout of run 28 (run 30) failed one check, setup, by up to
+6.76 ps on 13 port paths, because sign-off extracts the top's clock nets
+heavier than the flow. Its whole run on the layout of run 31 passed 25
+checks, among them slack (+7.5 ps setup, +7.7 ps hold), LVS and IR drop
+(1.49%), but was stopped in its DRC check before a verdict. At the top the
+mutant check is open at 22 of 30, and the top's levels check waits on a
+passing whole run of the slice. Flat timing of run 31's layout misses on
+port paths (section *Verification*). The twelve bench runs passed on the RTL
+and on the synthesis and routed netlists in both whole runs of run 30.
 
 Not yet done: a run across the timestamp's wrap itself (2^28 cycles). The
 ``refresh`` run covers two refresh slots.
