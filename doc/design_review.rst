@@ -17,7 +17,7 @@ of the sign-off command's list run with seed 1 in its bench check, which the
 test command (``make test``) and CI run at both levels. ``test=refresh``
 runs in the four-state simulator through ``make refresh-run``, and
 ``make reset-check`` runs the top from an unknown start, both also in the
-test command. Layout figures come from the run records (runs 21 to 26). The
+test command. Layout figures come from the run records (runs 21 to 31). The
 status gives the result on the frozen RTL of commit 6d7cfc7, built with
 ``SUBSCRIBERS`` = 128. A run that fails stays in the testbench as it is, and
 its miss is listed as an open item of sign-off until the design passes it.
@@ -168,11 +168,14 @@ its miss is listed as an open item of sign-off until the design passes it.
        growth to routing puts the slice at 65 to 68%.
      - medium
      - Up to 8,000 um2 of cells, slices of 196 by 177 um, a 24 um strip and
-       a die of about 1,230 by 205 um.
-     - the floorplan check of the placed slice (``make check-flow``), runs 21
-       and 22
-     - fails: 75.7% placed and 78% routed at 128 subscribers against 63%,
-       listed as an open item
+       a die of about 1,230 by 205 um. The slice placed at 75.7% in that
+       outline (run 21), so the outline is now derived from the frozen
+       RTL's 12,494 um2 of cells and 13,909 um2 of memories at 63%: slices
+       of 216.76 by 197.37 um and a die of 1,354.81 by 225.72 um.
+     - the floorplan check of the placed slice (``make check-flow``), run
+       28, and the die-area goals of sign-off, run 30
+     - passes: 61.3% placed and 63% routed (run 28), a slice die of
+       42,781 um2 and a block of 305,807 um2 within their goals (run 30)
    * - 16
      - ``rst_n`` has about 370 ps inside the block and 400 to 750 ps of wire
        to slice 5.
@@ -368,9 +371,11 @@ its miss is listed as an open item of sign-off until the design passes it.
        256 sessions a port). The memories, the decision rate and the field
        widths stay as they are, and the capacity of a port falls to 128
        subscribers.
-     - synthesis, placement and routing of the slice at 128 (runs 21 and 22)
-     - 70,627 cells at synthesis, 75.7% placed and 78% routed against 63%,
-       listed as an open item
+     - synthesis, placement and routing of the slice at 128 (runs 21, 28
+       and 30)
+     - 70,627 cells at synthesis, 61.3% placed and 63% routed against 63%
+       in the outline derived from them (run 28). The slice's whole
+       sign-off passes every check but the mutant check (run 30).
    * - 35
      - With two or three eligible sessions, decision N draws the last
        backlogged class of a session. The bit clears at the end of N's
