@@ -309,6 +309,27 @@ this one (*Workload rate over seeds*).
      - n/a
      - n/a
 
+   * - 30
+     - both levels, whole sign-off
+     - commit 1d1250e, layout of run 28
+     - ``signoff run --record``: slice OPEN (mutants), top FAIL (slack on 13 port paths)
+     - slice +29.62 (SS); top -6.76
+     - 0
+     - slice +4.94 (FF); top +7.57
+     - slice 70,603 at synthesis; top 23,556 at synthesis
+     - slice 42,781 die, 12,503 of cells; top 305,807 die
+     - 61.3% placed
+   * - 31
+     - hqs_top, grid and ECO margin
+     - commit 1a259b5
+     - ``make THREADS=8 flow``, IR study, sign-off slack and IR (whole run stopped in DRC)
+     - flow +7.51; sign-off +7.5 (SS); flat -9.27 (listed)
+     - 0
+     - flow +5.33; sign-off +7.7 (FF); flat -13.67 (listed)
+     - as run 28
+     - as run 28
+     - as run 28
+
 Records
 -------
 
@@ -653,3 +674,15 @@ Run 31: the top's static drop
   ECO), but the top then missed setup by 23.89 ps on paths into
   ``u_slice_0`` and by 13.29 ps on its credit inputs, so they are not in the
   flow: the margin against the second model is an open item.
+
+  On this layout the top's whole run passed 25 checks, among them slack
+  (+7.5 ps setup on ``rst_n`` to the reset pipeline's first stage, +7.7 ps
+  hold), LVS and IR drop (1.49% on VDD and 1.34% on VSS, at 1,380 source
+  points a rail), and was stopped in its DRC check to free the machine for
+  run 32, so it gave no verdict. Its mutant check ran on the bench before
+  the merged bench changes. Flat timing of the same layout missed on port
+  paths only: -9.27 ps setup at ``qm_cmd_data[113]`` (func, slow), -11.72 ps
+  hold at ``mac_credit_data[62]`` (func, fast), and -5.95 ps and -13.67 ps
+  hold on the credit inputs in mode ``shift``, against +8.09 ps and +5.44 ps
+  on run 28's layout. These misses are listed in ``signoff/pending``, and
+  their cause is not yet traced.
