@@ -330,6 +330,17 @@ this one (*Workload rate over seeds*).
      - as run 28
      - as run 28
 
+   * - 32
+     - both levels, ``make signoff`` from a clean checkout
+     - commit cd7811d, layout of run 31
+     - flow, flat timing, scan and reset checks, whole sign-off with ``--record``: slice SIGNOFF PASS, top SIGNOFF OPEN (mutants)
+     - slice +29.62, top +7.51 (sign-off, SS); flat -9.27 (listed)
+     - 0
+     - slice +4.94, top +7.73 (sign-off, FF); flat -13.67 (listed)
+     - slice 70,603 at synthesis, top 23,556
+     - slice 42,781 die, top 305,807 die
+     - 61.3% placed, 63.3% routed
+
 Records
 -------
 
@@ -686,3 +697,29 @@ Run 31: the top's static drop
   hold on the credit inputs in mode ``shift``, against +8.09 ps and +5.44 ps
   on run 28's layout. These misses are listed in ``signoff/pending``, and
   their cause is not yet traced.
+
+Run 32: make signoff from a clean checkout
+  ``make signoff THREADS=6 RECORD=--record`` on a clean clone of commit
+  cd7811d rebuilt both levels from RTL to GDS with their views, ran flat
+  timing, the scan shift of all 28 chains, the four-state reset check and
+  the whole sign-off runs of the slice and the top. The layout is that of
+  run 31: the flow gave the same slacks (slice +22.81 ps and +5.44 ps, top
+  +7.51 ps and +5.33 ps) and flat timing the same listed port-path misses.
+
+  The slice's whole run gave SIGNOFF PASS with 28 checks: setup +29.62 ps
+  (SS), hold +4.94 ps (FF), DRC, LVS, IR drop 0.43%, 136.7 mW, coverage
+  99.69% of lines and 97.95% of branches, mutants 26 of 30 and 15 of 20,
+  and the bench, gate-level and equivalence checks. The power rose from
+  132.6 mW (run 30) with the merged benches' workload, more than the 2% that
+  the record check allows, so the run renewed ``runs/signoff.csv``.
+
+  The top's whole run gave SIGNOFF OPEN with 28 checks passing, among them
+  levels on the slice's passing run, slack (+7.51 ps setup on ``rst_n``,
+  +7.73 ps hold), DRC with no judged marker, LVS, IR drop 1.53% (10.7 mV at
+  829.6 mW, the slices counted with their own 136.7 mW), the die-area goal
+  and coverage (99.15% and 97.75%). The mutant check is open at 22 of 30
+  against 26 (14 of 20 in control logic passes)::
+
+     SIGNOFF PASS hqs_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+     SIGNOFF OPEN hqs_top (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+

@@ -1,10 +1,103 @@
 Sign-off excerpts
 =================
 
-Lines from the sign-off command's reports. The whole runs are on the
-layout of run 21 (flow scripts of commit 6f23980) and on the top of run 26
-(grid of commit b1e4d1e), both from the frozen RTL of commit 6d7cfc7, with
-the open items of ``signoff/pending``. Long lines are cut.
+Lines from the sign-off command's reports. Run 32 is one ``make signoff
+THREADS=6 RECORD=--record`` from a clean checkout of commit cd7811d: both
+levels from RTL to GDS, flat timing, the scan shift and reset checks, and the
+whole runs of the slice and then the top, which also wrote
+``runs/signoff.csv``. The earlier runs below are on the layout of run 21
+(flow scripts of commit 6f23980) and on the top of run 26 (grid of commit
+b1e4d1e), from the frozen RTL of commit 6d7cfc7. Long lines are cut, and
+most notes are left out.
+
+Slice, run 32
+-------------
+
+``signoff run signoff/hqs_slice.toml -j 6 --record`` (from ``make signoff``)::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 48 s
+   PASS  size         2 of 2 items passed, 50 s
+   PASS  structure    7 of 7 items passed, 66 s
+   PASS  grid         7 of 7 items passed, 78 s
+   PASS  design       14 of 14 items passed, 115 s
+   PASS  crossings    2 of 2 items passed, 150 s
+   PASS  macros       11 of 11 items passed, 281 s
+   PASS  lvs          7 of 7 items passed, 353 s
+   PASS  electrical   13 of 13 items passed, 605 s
+   PASS  parasitics   3 of 3 items passed, 607 s
+   PASS  slack        36 of 36 items passed, 610 s
+           note: paths that touch fakeram7_256x34, fakeram_256x64 are estimates: the timing views are typical only
+   PASS  corners      11 of 11 items passed, 610 s
+   PASS  exceptions   3 of 3 items passed, 1629 s
+   PASS  constrained  19 of 19 items passed, 1629 s
+   PASS  clocks       10 of 10 items passed, 1630 s
+   PASS  sdc          20 of 20 items passed, 1630 s
+   PASS  equiv        6 of 6 items passed, 2066 s
+   PASS  bench        15 of 15 items passed, 2113 s
+   PASS  routing      6 of 6 items passed, 2328 s
+   PASS  coverage     3 of 3 items passed, 2375 s
+   PASS  power        3 of 3 items passed, 2556 s
+   PASS  rtl          7 of 7 items passed, 2662 s
+   PASS  gatesim      24 of 24 items passed, 3218 s
+   PASS  ir           2 of 2 items passed, 3281 s
+   PASS  drc          3 of 3 items passed, 3378 s
+           note: the deck ran on 88 of the die's 440 windows; --seed draws others
+           note: 75024 markers lie in 13 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 3714 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_slice_cycles_per_decision=2 bench_burst_cycles_per_decision=2 bench_request_latency_cycles=12 synth_cells=70603 die_area_um2=42781 core
+   SIGNOFF PASS hqs_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Top, run 32
+-----------
+
+``signoff run signoff/hqs_top.toml -j 6 --record`` (from ``make signoff``)::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 33 s
+   PASS  structure    7 of 7 items passed, 38 s
+   PASS  placement    4 of 4 items passed, 42 s
+   PASS  crossings    3 of 3 items passed, 69 s
+   PASS  design       14 of 14 items passed, 80 s
+   PASS  equiv        6 of 6 items passed, 96 s
+   PASS  grid         7 of 7 items passed, 158 s
+   PASS  rtl          6 of 6 items passed, 244 s
+   PASS  parasitics   3 of 3 items passed, 446 s
+   PASS  electrical   13 of 13 items passed, 446 s
+   PASS  slack        36 of 36 items passed, 448 s
+   PASS  corners      11 of 11 items passed, 453 s
+   PASS  coverage     3 of 3 items passed, 539 s
+   PASS  lvs          7 of 7 items passed, 637 s
+   PASS  macros       7 of 7 items passed, 782 s
+   PASS  power        3 of 3 items passed, 970 s
+   PASS  bench        15 of 15 items passed, 1089 s
+   PASS  exceptions   3 of 3 items passed, 1148 s
+   PASS  clocks       13 of 13 items passed, 1148 s
+   PASS  constrained  19 of 19 items passed, 1148 s
+   PASS  sdc          20 of 20 items passed, 1149 s
+   PASS  ir           2 of 2 items passed, 1297 s
+   PASS  routing      6 of 6 items passed, 1305 s
+   PASS  gatesim      24 of 24 items passed, 1396 s
+   OPEN  mutants      1 of 2 items passed, 2646 s
+           fail all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent); see /var/cache/hqs-rel/signoff/hqs_top/mutants/mutants.csv [op
+   PASS  drc          3 of 3 items passed, 4194 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_slice_cycles_per_decision=2 bench_burst_cycles_per_decision=2 bench_request_latency_cycles=12 synth_cells=23556 die_area_um2=3.0581e+05
+   SIGNOFF OPEN hqs_top (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
 
 Slice, whole run (run 22)
 -------------------------
