@@ -304,12 +304,14 @@ clean-flow:
 # sign-off command on the slice and then on the top, whole
 .PHONY: signoff
 # RECORD=--record renews runs/signoff.csv from this run, after a change
-# that moves the main figures
+# that moves the main figures. RELEASE=--release applies the release bars,
+# under which no item may stay open.
 RECORD ?=
+RELEASE ?=
 signoff: flow flat-timing scan-sim-slice scan-sim-top reset-check
 	@status=0; \
-	signoff run signoff/hqs_slice.toml -j $(THREADS) $(RECORD) || status=1; \
-	signoff run signoff/hqs_top.toml -j $(THREADS) $(RECORD) || status=1; \
+	signoff run signoff/hqs_slice.toml -j $(THREADS) $(RECORD) $(RELEASE) || status=1; \
+	signoff run signoff/hqs_top.toml -j $(THREADS) $(RECORD) $(RELEASE) || status=1; \
 	exit $$status
 
 # Test command: the sign-off lock, the design and testbench checks of both
