@@ -72,7 +72,7 @@ $(SLICE)/5_3_route.odb: $(SLICE)/4_cts.odb flow/route.tcl flow/settings.tcl
 	@start=$(now); $(call lay_out,hqs_slice,flow/route.tcl,5_route) && echo "route hqs_slice $$(( $(now) - start )) s" >> $(BUILD)/times.txt
 	@grep -E "GRT-9010|^worst slack|^tns|DRT-0199" $(SLICE)/5_route.log | tail -4
 
-$(SLICE)/5_4_eco.odb: $(SLICE)/5_3_route.odb flow/eco.tcl flow/settings.tcl
+$(SLICE)/5_4_eco.odb: $(SLICE)/5_3_route.odb flow/eco.tcl flow/settings.tcl tools/eco_options.tcl
 	@start=$(now); $(call lay_out,hqs_slice,flow/eco.tcl,5_4_eco) && echo "eco hqs_slice $$(( $(now) - start )) s" >> $(BUILD)/times.txt
 	@grep -E "^flow: (before|no ECO|the ECO)|DRT-0199" $(SLICE)/5_4_eco.log | tail -3
 
@@ -106,7 +106,8 @@ $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl f
 	@start=$(now); $(call lay_out,hqs_top,flow/place.tcl,3_place) && echo "place hqs_top $$(( $(now) - start )) s" >> $(BUILD)/times.txt
 	@grep -E "^worst slack|^tns|^Design area|GRT-9010|overflow" $(TOP)/3_place.log
 
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/cts.tcl flow/top_clock.tcl flow/settings.tcl tools/cts_options.tcl
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/cts.tcl flow/top_clock.tcl flow/balance_slices.tcl flow/settings.tcl \
+  tools/cts_options.tcl $(SLICE)/hqs_slice_clocks_slow.txt
 	@start=$(now); $(call lay_out,hqs_top,flow/cts.tcl,4_cts,HQS_TOP_CLOCK=$(TOP_CLOCK)) && echo "cts hqs_top $$(( $(now) - start )) s" >> $(BUILD)/times.txt
 	@grep -E "CTS-0901|^worst slack|^tns" $(TOP)/4_cts.log
 
@@ -114,7 +115,7 @@ $(TOP)/5_3_route.odb: $(TOP)/4_cts.odb flow/route.tcl flow/settings.tcl
 	@start=$(now); $(call lay_out,hqs_top,flow/route.tcl,5_route) && echo "route hqs_top $$(( $(now) - start )) s" >> $(BUILD)/times.txt
 	@grep -E "GRT-9010|^worst slack|^tns|DRT-0199" $(TOP)/5_route.log | tail -4
 
-$(TOP)/5_4_eco.odb: $(TOP)/5_3_route.odb flow/eco.tcl flow/settings.tcl
+$(TOP)/5_4_eco.odb: $(TOP)/5_3_route.odb flow/eco.tcl flow/settings.tcl tools/eco_options.tcl
 	@start=$(now); $(call lay_out,hqs_top,flow/eco.tcl,5_4_eco) && echo "eco hqs_top $$(( $(now) - start )) s" >> $(BUILD)/times.txt
 	@grep -E "^flow: (before|no ECO|the ECO)|DRT-0199" $(TOP)/5_4_eco.log | tail -3
 
@@ -238,12 +239,16 @@ define read_timing
 	$(STA) -no_init -exit flow/read_timing_views.tcl
 endef
 
+# The slice's insertion delay at the slow corner, which the top's clock
+# tree also reads
+$(SLICE)/hqs_slice_clocks_slow.txt: $(SLICE)/6_final.odb flow/report_clocks.tcl
+	$(call lay_out,hqs_slice,flow/report_clocks.tcl,clocks_slow,HQS_CORNER=slow)
+
 # Clock insertion delay and skew of both routed levels at both corners,
 # each corner in a session of its own; the top's report runs through the
 # slices' own
 .PHONY: clock-report
-clock-report: $(SLICE)/6_final.odb $(TOP)/6_final.odb
-	$(call lay_out,hqs_slice,flow/report_clocks.tcl,clocks_slow,HQS_CORNER=slow)
+clock-report: $(SLICE)/hqs_slice_clocks_slow.txt $(TOP)/6_final.odb
 	$(call lay_out,hqs_slice,flow/report_clocks.tcl,clocks_fast,HQS_CORNER=fast)
 	$(call lay_out,hqs_top,flow/report_clocks.tcl,clocks_slow,HQS_CORNER=slow)
 	$(call lay_out,hqs_top,flow/report_clocks.tcl,clocks_fast,HQS_CORNER=fast)

@@ -137,6 +137,10 @@ read_constraints
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_estimate_layer
 estimate_parasitics -placement
+if {$design eq "hqs_top" && !([info exists ::env(HQS_TOP_CLOCK)] && $::env(HQS_TOP_CLOCK) eq "structure")} {
+    source flow/balance_slices.tcl
+    estimate_parasitics -placement
+}
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

@@ -29,7 +29,9 @@ proc extract_and_time {name} {
 lassign [extract_and_time 5_4_eco_before] setup hold
 puts "flow: before the ECO, worst setup slack $setup, worst hold slack $hold"
 
-# Repair only where the routed design misses
+# Repair only where the routed design misses. Hold repair keeps the setup
+# margin too, since padding that takes a path to zero setup slack leaves
+# nothing for sign-off's heavier extraction of the top's clock nets.
 if {$setup < $eco_setup_margin || $hold < $hold_margin} {
     # Note each cell's master and place, to find the nets that the repair touches
     set before {}
@@ -39,8 +41,9 @@ if {$setup < $eco_setup_margin || $hold < $hold_margin} {
 
     remove_fillers
     global_route -start_incremental
+    source tools/eco_options.tcl
     repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
     detailed_placement
     check_placement
 
