@@ -204,8 +204,9 @@ The block's tree runs from the west pin to the far slice 1.2 mm away, so its
 insertion delay is large. The clock report (``make clock-report``, which
 runs ``flow/report_clocks.tcl``) gives it at each level and across the
 hierarchy. The figures below, in ps from the ``clk`` pin, are those of the
-layout of run 31. The slices' registers are counted through the slices' own
-trees.
+layout of run 33. The slices' registers are counted through the slices' own
+trees, and a buffer in front of each slice's clock pin lines them up with the
+top's own registers.
 
 .. list-table::
    :header-rows: 1
@@ -220,43 +221,43 @@ trees.
    * - top registers on ``clk_core``
      - slow
      - 6,156
-     - 782.7
-     - 934.7
-     - 851.6
+     - 772.6
+     - 932.8
+     - 848.2
    * - top registers on ``clk_cfg``
      - slow
      - 312
-     - 788.0
-     - 907.8
-     - 848.0
+     - 787.7
+     - 906.6
+     - 847.3
    * - slice registers, through the slices
      - slow
      - 6 slices
-     - 742.7
-     - 898.1
-     - 815.8
+     - 768.5
+     - 923.1
+     - 843.5
    * - top registers on ``clk_core``
      - fast
      - 6,156
-     - 507.9
-     - 629.3
-     - 561.3
+     - 505.6
+     - 623.3
+     - 558.5
    * - top registers on ``clk_cfg``
      - fast
      - 312
-     - 521.4
-     - 607.5
-     - 565.4
+     - 522.4
+     - 606.9
+     - 565.6
    * - slice registers, through the slices
      - fast
      - 6 slices
-     - 493.8
-     - 601.3
-     - 547.8
+     - 508.7
+     - 616.6
+     - 562.6
 
 Every port budget counts from the mean arrival of its clock at the top's own
-registers (851.6 ps slow and 561.3 ps fast on ``clk_core``, 848.0 ps and
-565.4 ps on ``clk_cfg``, on the layout of run 31). Balance the block's
+registers (848.2 ps slow and 558.5 ps fast on ``clk_core``, 847.3 ps and
+565.6 ps on ``clk_cfg``, on the layout of run 33). Balance the block's
 ``clk`` pin so that this mean arrival lines up with the clock at the queue
 manager's and the MACs' registers, and at the AXI4-Lite master's. In other
 words, the clock must reach the block's pin that much earlier than it

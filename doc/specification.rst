@@ -387,12 +387,22 @@ pin, so that the memory sits as deep in the tree as the registers around it.
 The top balances its registers against the slices' own insertion delay,
 which the slices' timing views carry. The slices' clock pins therefore get
 the clock about as much earlier than the top's registers as a slice's tree
-takes. The clock pin is on the west edge and the far slice 1.2 mm away, so
-the top's tree is deep, and 5% OCV on it weighs on paths that cross the die.
+takes. The tree builder takes that delay from the view's longest clock tree
+path, which carries the late derate, so on its own it clocked the slices'
+registers 36 ps (SS) and 14 ps (FF) ahead of the top's (run 32). Port
+budgets count from the mean arrival at the registers, which a flat analysis
+takes mostly from the slices, so flat timing then read every port path about
+30 ps differently from sign-off. After the tree is built, the flow therefore
+adds BUFx4 cells in front of each slice's clock pin until the slice's
+registers, at the slice's own mean insertion delay, come within half a
+buffer of the top's mean arrival at the slow corner. One buffer a slice
+was needed (run 33). The clock pin is on the west edge and the far slice
+1.2 mm away, so the top's tree is deep, and 5% OCV on it weighs on paths
+that cross the die.
 The project's clock report (``make clock-report``) gives insertion delay and
 skew at each level and across the hierarchy. At the slow corner it gives
 the figures below, in ps from each level's ``clk`` pin, for the slice of run
-28 and the top of run 31.
+28 and the top of run 33.
 
 .. list-table::
    :header-rows: 1
@@ -415,22 +425,22 @@ the figures below, in ps from each level's ``clk`` pin, for the slice of run
      - 301.8
    * - top registers on ``clk_core``
      - 6,156
-     - 782.7
-     - 934.7
-     - 851.6
+     - 772.6
+     - 932.8
+     - 848.2
    * - top registers on ``clk_cfg``
      - 312
-     - 788.0
-     - 907.8
-     - 848.0
+     - 787.7
+     - 906.6
+     - 847.3
    * - slice registers through the top
      - 6 slices
-     - 742.7
-     - 898.1
-     - 815.8
+     - 768.5
+     - 923.1
+     - 843.5
 
-At the fast corner the means are 171.7 ps in the slice and 561.3 ps at the
-top's registers. The flow can build the top's clock as a structure
+At the fast corner the means are 171.7 ps in the slice, 558.5 ps at the
+top's registers and 562.6 ps at the slices' registers through the top. The flow can build the top's clock as a structure
 instead (the top's document, Clock distribution), but does not by default.
 
 In mode ``shift`` the clock pin carries ``clk_scan`` at 100 MHz (10 ns), the
@@ -1097,12 +1107,11 @@ The project's checks cover what the sign-off command does not measure.
        control register left out of the reset (``tests/cases/``)
    * - flat timing of the top with the six routed slices under their
        instances, both modes, slow and fast corners (``make flat-timing``)
-     - in place, seen to fail on bad summaries (``tests/cases/``). Run 28:
-       worst setup +8.09 ps (func, slow), worst hold +5.44 ps (fast). On
-       the layout of run 31 it fails on port paths: setup -9.27 ps at
-       ``qm_cmd_data[113]`` (func, slow), hold -11.72 ps at
-       ``mac_credit_data[62]`` (func, fast) and -13.67 ps in mode
-       ``shift``, open
+     - in place, seen to fail on bad summaries (``tests/cases/``). Run 33:
+       worst setup +12.54 ps (func, slow), worst hold +5.43 ps (shift,
+       fast). On the layout of run 31 it failed on port paths, because the
+       slices' registers were clocked ahead of the top's (section
+       *Clocking*)
    * - clock insertion delay and skew at each level and across the
        hierarchy (``make clock-report``)
      - in place, run with the flow. The figures of runs 28 and 31 are in

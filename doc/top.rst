@@ -352,7 +352,11 @@ Clock distribution
 
 By default the top's clock is the tree builder's single tree from ``clk``,
 balanced against the slices' own insertion delay (the specification's Clock
-trees). You can build a clock structure in its place: remove the top's
+trees). Once the tree stands, ``flow/balance_slices.tcl`` puts BUFx4 cells in
+front of each slice's clock pin until the slice's registers come within
+half a buffer of the top's mean register arrival at the slow corner, since
+the builder takes a slice's delay from its view's late-derated longest path
+and leaves the slices early (one buffer a slice in run 33). You can build a clock structure in its place: remove the top's
 ``4_cts.odb`` and run ``make TOP_CLOCK=structure``. It is not the default,
 because on the layout of run 29 it came out 25 ps deeper, carried the same
 46 to 50 ps of OCV across the middle of the die, and missed sign-off's setup

@@ -340,6 +340,16 @@ this one (*Workload rate over seeds*).
      - slice 70,603 at synthesis, top 23,556
      - slice 42,781 die, top 305,807 die
      - 61.3% placed, 63.3% routed
+   * - 33
+     - hqs_top, the slices' clock pins balanced
+     - commit 36903c2, slice of run 31
+     - ``make flow flat-timing`` (top from the clock tree on), sign-off's timing, layout and deck checks
+     - flow +4.25; sign-off +9.38 (SS); flat +12.54
+     - 0
+     - flow +8.07; sign-off +8.06 (FF); flat +5.43
+     - as run 28
+     - as run 28
+     - as run 28
 
 Records
 -------
@@ -723,3 +733,59 @@ Run 32: make signoff from a clean checkout
      SIGNOFF PASS hqs_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
      SIGNOFF OPEN hqs_top (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
 
+Run 33: the slices' clock pins balanced with the top's registers
+  Flat timing of run 31's layout missed only on port paths, and the clock
+  report showed why. The tree builder balances a slice's clock pin with the
+  longest clock tree path of the slice's view, 307 ps at the slow corner,
+  which carries the late derate, while the slice's registers come a mean of
+  269 ps after the pin. The slices' registers were therefore clocked ahead
+  of the top's own. Sign-off and the top's views count the port budgets
+  from the mean arrival at the top's own registers, but flat timing, where
+  six sevenths of the registers are the slices', counted them from a point
+  about 30 ps earlier, so it read output setup and input hold that much
+  worse.
+
+  After the tree is built, ``flow/balance_slices.tcl`` measures the top's
+  mean register arrival and each slice's, through the slice's own mean
+  insertion delay from its clock report, and puts BUFx4 cells in front of
+  each slice's clock pin until the slice is within half a buffer of the top
+  at the slow corner. One buffer a slice was enough.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Figure
+       - Run 32
+       - Run 33
+     * - slices' registers against the top's, mean, SS / FF, ps
+       - -35.8 / -13.5
+       - -4.7 / +4.1
+     * - flat timing, func: setup SS / hold FF, ps
+       - -9.27 / -11.72
+       - +12.54 / +5.44
+     * - flat timing, shift: hold SS / hold FF, ps
+       - -5.95 / -13.67
+       - +15.69 / +5.43
+     * - top, flow after the ECO: setup / hold, ps
+       - +7.51 / +5.33
+       - +4.25 / +8.07
+     * - top, sign-off's slack check: setup SS / hold FF, ps
+       - +7.51 / +7.73
+       - +9.38 / +8.06
+
+  The slices' later clock cost the paths from slice registers to the top's
+  clock gates about 30 ps, and the clock tree stage ended at -31.45 ps
+  before routing (run 32: -5.78 ps). Two ECO settings were tried before the
+  one kept. With the ECO as in run 32, hold repair padded the configuration
+  bridge's paths down to +1.54 ps and sign-off missed setup by 4.6 ps on
+  ``u_axi_slave.write_address[17]`` to ``u_cfg_decode.cfg_req_wdata[29]``.
+  With hold repair told to keep the setup margin, the flow ended at +3.52
+  ps and sign-off missed by 1.1 ps on ``g_slice[0].u_event_stage.out_valid``
+  to ``u_slice_0/evt_valid``. With the setup repair's area rate raised as
+  well (``tools/eco_options.tcl``), it resized 59 cells and took back its
+  buffering step, the routed wiring stayed, and sign-off's timing checks
+  (slack, clocks, electrical, sdc, constrained, exceptions, corners,
+  parasitics) passed. The worst flow path is now ``mac_credit_valid[4]``
+  into the enable of a clock gate that the tree reaches 150 ps before the
+  registers, at +4.25 ps. The flow gave the same figures at 6 and at 8
+  threads.
