@@ -221,43 +221,43 @@ top's own registers.
    * - top registers on ``clk_core``
      - slow
      - 6,156
-     - 772.6
-     - 932.8
-     - 848.2
+     - 772.9
+     - 933.4
+     - 848.6
    * - top registers on ``clk_cfg``
      - slow
      - 312
-     - 787.7
-     - 906.6
-     - 847.3
+     - 788.3
+     - 907.2
+     - 847.9
    * - slice registers, through the slices
      - slow
      - 6 slices
-     - 768.5
-     - 923.1
-     - 843.5
+     - 769.1
+     - 923.6
+     - 844.0
    * - top registers on ``clk_core``
      - fast
      - 6,156
-     - 505.6
-     - 623.3
-     - 558.5
+     - 505.8
+     - 623.8
+     - 558.7
    * - top registers on ``clk_cfg``
      - fast
      - 312
-     - 522.4
-     - 606.9
-     - 565.6
+     - 522.8
+     - 607.3
+     - 566.0
    * - slice registers, through the slices
      - fast
      - 6 slices
-     - 508.7
-     - 616.6
-     - 562.6
+     - 508.9
+     - 617.0
+     - 562.9
 
 Every port budget counts from the mean arrival of its clock at the top's own
-registers (848.2 ps slow and 558.5 ps fast on ``clk_core``, 847.3 ps and
-565.6 ps on ``clk_cfg``, on the layout of run 33). Balance the block's
+registers (848.6 ps slow and 558.7 ps fast on ``clk_core``, 847.9 ps and
+566.0 ps on ``clk_cfg``, on the layout of run 33). Balance the block's
 ``clk`` pin so that this mean arrival lines up with the clock at the queue
 manager's and the MACs' registers, and at the AXI4-Lite master's. In other
 words, the clock must reach the block's pin that much earlier than it

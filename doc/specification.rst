@@ -425,22 +425,22 @@ the figures below, in ps from each level's ``clk`` pin, for the slice of run
      - 301.8
    * - top registers on ``clk_core``
      - 6,156
-     - 772.6
-     - 932.8
-     - 848.2
+     - 772.9
+     - 933.4
+     - 848.6
    * - top registers on ``clk_cfg``
      - 312
-     - 787.7
-     - 906.6
-     - 847.3
+     - 788.3
+     - 907.2
+     - 847.9
    * - slice registers through the top
      - 6 slices
-     - 768.5
-     - 923.1
-     - 843.5
+     - 769.1
+     - 923.6
+     - 844.0
 
-At the fast corner the means are 171.7 ps in the slice, 558.5 ps at the
-top's registers and 562.6 ps at the slices' registers through the top. The flow can build the top's clock as a structure
+At the fast corner the means are 171.7 ps in the slice, 558.7 ps at the
+top's registers and 562.9 ps at the slices' registers through the top. The flow can build the top's clock as a structure
 instead (the top's document, Clock distribution), but does not by default.
 
 In mode ``shift`` the clock pin carries ``clk_scan`` at 100 MHz (10 ns), the

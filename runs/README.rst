@@ -759,7 +759,7 @@ Run 33: the slices' clock pins balanced with the top's registers
        - Run 33
      * - slices' registers against the top's, mean, SS / FF, ps
        - -35.8 / -13.5
-       - -4.7 / +4.1
+       - -4.6 / +4.2
      * - flat timing, func: setup SS / hold FF, ps
        - -9.27 / -11.72
        - +12.54 / +5.44
