@@ -139,6 +139,11 @@ module hqs_tb;
   longint starve_bound = 0;
   longint last_starve_check = 0;
   longint end_marker_checked = 0;
+  bit [5:0] slot_watch = '0;
+  longint slot_last_at [PORTS];
+  int slot_last_session [PORTS];
+  int slot_last_class [PORTS];
+  int slot_pairs [PORTS];
 
   // Clock and configuration phase
   initial begin
@@ -233,12 +238,33 @@ module hqs_tb;
         mac_resync = port < PORTS && mac_credit_resync[port % PORTS] === 1'b1 && !model_in_reset
                      && reset_low_at < 0 && release_at >= 0;
         sb.command(cycle, k, data, mac_resync);
+        if (port < PORTS && slot_watch[port]) begin
+          watch_slot(port, int'(data[44:34]), int'(data[33:32]));
+        end
         if (port < PORTS) begin
           qm.command(port, int'(data[44:34]), int'(data[33:32]), int'(data[31:18]), cycle);
           mac[port].command(int'(data[31:18]), cycle);
         end
       end
     end
+  endfunction
+
+  // A decision that follows one of the same session which drew a weighted
+  // class draws nothing where only classes of weight 0 remain, so with one
+  // port a lane and no stalls, a weight-0 class never leaves two cycles after
+  // a weighted class of its session
+  function automatic void watch_slot(int port, int session, int class_index);
+    if (cycle - slot_last_at[port] == 2 && slot_last_session[port] == session) begin
+      slot_pairs[port]++;
+      if (sb.ports[port].class_weight(session, slot_last_class[port]) > 0
+          && sb.ports[port].class_weight(session, class_index) == 0) begin
+        sb.fail(cycle, $sformatf("port %0d session %0d class %0d of weight 0 drawn in the slot after class %0d",
+                                 port, session, class_index, slot_last_class[port]));
+      end
+    end
+    slot_last_at[port] = cycle;
+    slot_last_session[port] = session;
+    slot_last_class[port] = class_index;
   endfunction
 
   // Backlog words at the boundary
@@ -2304,6 +2330,36 @@ module hqs_tb;
     end
     finish_test(6'h3f, 4000);
     group_closing_beside_busy();
+    weighted_class_alone();
+  endtask
+
+  // One session alone on each of ports 0, 2 and 4, one port a lane, with
+  // class 1 of weight 1 beside three classes of weight 0. The decision after
+  // one that draws class 1 masks it and must draw nothing, so no weight-0
+  // class is sent in the next slot.
+  task automatic weighted_class_alone();
+    for (int p = 0; p < PORTS; p += 2) begin
+      fast_tree(p, 5, 1);
+      set_child(p, 40, child_word(0, 0, 0, 1'b1, 1'b0, 1, 1, 1, 12'o0010, 12'o0010, 1'b1));
+    end
+    wait_cycles(200);
+    for (int p = 0; p < PORTS; p += 2) begin
+      slot_pairs[p] = 0;
+      slot_last_at[p] = -1;
+      for (int c = 0; c < CLASSES; c++) begin
+        add_packets(p, 80, c, 16, 64, 68);
+      end
+    end
+    slot_watch = 6'h15;
+    finish_test(6'h15, 4000);
+    slot_watch = '0;
+    for (int p = 0; p < PORTS; p += 2) begin
+      note($sformatf("port %0d: %0d commands of session 80 two cycles after one of the same session", p,
+                     slot_pairs[p]));
+      if (slot_pairs[p] == 0) begin
+        sb.fail(cycle, $sformatf("port %0d sent no command in the slot after one of the same session", p));
+      end
+    end
   endtask
 
   // A group whose peak bucket closes on every packet, beside a busy group,
@@ -2659,6 +2715,8 @@ module hqs_tb;
       first_appear_at[p] = -1;
       credit_taken_at[p] = -1;
       mac_rise_at[p] = -1;
+      slot_last_at[p] = -1;
+      slot_pairs[p] = 0;
     end
     for (int k = 0; k < 3; k++) begin
       stall_left[k] = 0;
