@@ -1453,6 +1453,36 @@ module hqs_tb;
       sb.fail(cycle, "the records sent before the start marker were not seen as discarded");
     end
     finish_test(6'h3f, 6000);
+    second_core_reset();
+  endtask
+
+  // A second core reset, asserted as a STATUS read is taken
+  task automatic second_core_reset();
+    hqs_axi_access status_read;
+
+    // The read is answered before the AXI slave sees the reset, from a
+    // status copy that already shows it
+    status_read = new_access(1'b0, STATUS_ADDRESS, '0);
+    axi_queue.push_back(status_read);
+    while (!status_read.address_done && !status_read.done) begin
+      @(driven);
+    end
+    rst_n = 1'b0;
+    note("core reset asserted as a STATUS read is taken");
+    wait_cycles(16);
+    rst_n = 1'b1;
+    note("core reset released");
+    while (!status_read.done) begin
+      @(driven);
+    end
+    note($sformatf("STATUS read at the reset answered %0d with 0x%08h", status_read.response,
+                   status_read.read_data));
+    if (status_read.response != 2'b00 || status_read.read_data[13] !== 1'b1) begin
+      sb.fail(cycle, $sformatf("STATUS read taken as the core reset began gave 0x%08h, response %0d",
+                               status_read.read_data, status_read.response));
+    end
+    wait_resync_done(3000);
+    finish_test(6'h3f, 6000);
   endtask
 
   // A configuration reset alone in mid-traffic
