@@ -1456,7 +1456,8 @@ module hqs_tb;
     second_core_reset();
   endtask
 
-  // A second core reset, asserted as a STATUS read is taken
+  // A second core reset, asserted as a STATUS read is taken, with zero
+  // credit words on the odd ports in its last two cycles
   task automatic second_core_reset();
     hqs_axi_access status_read;
 
@@ -1470,8 +1471,16 @@ module hqs_tb;
     rst_n = 1'b0;
     note("core reset asserted as a STATUS read is taken");
     wait_cycles(16);
+
+    // Send zero words that reach the pins while the reset still holds the
+    // pin registers, and must be lost
+    for (int p = 1; p < PORTS; p += 2) begin
+      mac[p].manual = 1'b1;
+      mac[p].manual_value = 0;
+      mac[p].manual_count = 2;
+    end
     rst_n = 1'b1;
-    note("core reset released");
+    note("core reset released, zero credit words on the odd ports in its last two cycles");
     while (!status_read.done) begin
       @(driven);
     end
@@ -1482,6 +1491,9 @@ module hqs_tb;
                                status_read.read_data, status_read.response));
     end
     wait_resync_done(3000);
+    for (int p = 1; p < PORTS; p += 2) begin
+      mac[p].manual = 1'b0;
+    end
     finish_test(6'h3f, 6000);
   endtask
 
