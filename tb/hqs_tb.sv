@@ -1457,9 +1457,28 @@ module hqs_tb;
   endtask
 
   // A second core reset, asserted as a STATUS read is taken, with zero
-  // credit words on the odd ports in its last two cycles
+  // credit words on the odd ports in its last two cycles. Slice 1 then
+  // fills its intake buffer in order, so that session 22 takes entry 22.
   task automatic second_core_reset();
     hqs_axi_access status_read;
+    bit [63:0] fast;
+    longint start;
+    fast = profile_word(FAST_RATE, FAST_RATE, 1023, 1023);
+    set_profile(1, 0, fast);
+    fast_tree(1, 0, 1);
+    fast_tree(1, 1, 1);
+    for (int s = 0; s < 12; s++) begin
+      set_child(1, s, child_word(0, 0, 0, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+    end
+
+    // Leave head lengths in the high word of session 22
+    wait_cycles(200);
+    start = port_commands(1);
+    for (int c = 0; c < CLASSES; c++) begin
+      add_packets(1, 22, c, 2, 64, 600);
+    end
+    wait_commands(1, start + 2 * CLASSES, 2000);
+    finish_test(6'h02, 4000);
 
     // The read is answered before the AXI slave sees the reset, from a
     // status copy that already shows it
@@ -1493,6 +1512,26 @@ module hqs_tb;
     wait_resync_done(3000);
     for (int p = 1; p < PORTS; p += 2) begin
       mac[p].manual = 1'b0;
+    end
+
+    // Fill entries 0 to 21 with sessions 0 to 21
+    start = port_commands(1);
+    for (int t = 0; t < 22; t++) begin
+      add_packets(1, t, 0, 1, 64, 64);
+    end
+    wait_commands(1, start + 22, 2000);
+
+    // Hold the queue manager to a fixed latency, so that the records of
+    // classes 1 to 3 reach the slice as the first decision of session 22
+    // reads its word. A buffered word that missed such a record would merge
+    // an old length into the next write.
+    qm.jitter = 0;
+    qm.idle_percent = 0;
+    qm.noise_percent = 0;
+    add_packets(1, 22, 0, 12, 64, 600);
+    wait_cycles(6);
+    for (int c = 1; c < CLASSES; c++) begin
+      add_packets(1, 22, c, 12, 64, 600);
     end
     finish_test(6'h3f, 6000);
   endtask
