@@ -536,11 +536,10 @@ caught by the next check.
 Open items
 ----------
 
-- Sign-off: the top's mutant check is open. With the testbench of commit
-  d7f6f41 the check, run on its own, catches 22 of 30 mutants at the top
-  against 26, and 14 of 20 in control logic against 14. In the slice it
-  catches 26 of 30 and 16 of 20, which passes, but the slice's last whole
-  run (run 30) predates that testbench and ended open on its mutants. The
+- Sign-off: with the testbench of commit f3cbb83 the mutant check, run on
+  its own, catches 26 of 30 mutants at the top against 26, and 14 of 20 in
+  control logic against 14, and in the slice 26 of 30 and 15 of 20, so both
+  pass. No whole run of either level has been made with that testbench. The
   top's levels check waits on a whole run of the slice that passes. The
   top's whole run on the layout of run 31 passed 25 checks, slack, LVS and
   IR drop among them, and was stopped in its DRC check, so DRC, the levels

@@ -966,7 +966,9 @@ sign-off build and seed 1.
      - ``request_latency_cycles`` 12 against 14
    * - ``core_reset``
      - ``rst_n`` alone in mid-traffic, sweep, both resynchronizations, an
-       access in the first cycle after
+       access in the first cycle after, then a second reset asserted as a
+       STATUS read is taken, with zero credit words in its last two cycles,
+       and slice 1's intake buffer filled in order up to session 22
      - pass
      - ``PORT_CREDIT`` equals the MAC buffer after the resynchronization
    * - ``cfg_reset``
@@ -998,7 +1000,8 @@ sign-off build and seed 1.
        lost
    * - ``one_bank``
      - all traffic in one session bank, then a group whose peak bucket
-       closes on every packet beside a busy group
+       closes on every packet beside a busy group, then one session alone
+       on ports 0, 2 and 4 with one weighted class beside three of weight 0
      - pass
      - ``one_bank_cycles_per_decision`` 2.000, and 2.000 beside the
        closing group
@@ -1056,13 +1059,17 @@ there and every head length read back as 0. With every run passing, the
 coverage check passes (the top 99.1% of lines and 97.7% of branches, the
 slice 99.7% and 97.9%) and the mutant check is judged. The slice passes it,
 with 26 of 30 mutants caught against 85% and 16 of 20 in control logic
-against 70%. At the top the benches catch 22 of 30 against 26, and 14 of 20
-in control logic, which passes. Of the eight survivors at the top, five
-change nothing that a functional run can see at the ports, and the other
-three change only a link word that is written again before it is read,
-which intake buffer entries hit, or the class draw of a decision that
-follows one of the same session. The top's mutant check is an open item of
-sign-off.
+against 70%. At the top the benches of commit f3cbb83, with the check run
+on its own, catch 26 of 30 against 26 and 14 of 20 in control logic against
+14, which passes, and the slice then gives 26 of 30 and 15 of 20. The four
+survivors at the top change nothing that a functional run can see at the
+ports. One is the clock gate's test pin, which is held low outside scan. One
+is a group charge without the peak bucket, which no decision makes. One is a
+repark queue entry behind the first, which no walk reaches, because a
+repark issues in the cycle after it is queued. The last turns every access
+to one link macro into a write of zero, which no walk sees, because the read
+returns the old word and each link word is read once before a park writes it
+again.
 
 The project's checks cover what the sign-off command does not measure.
 
@@ -1131,8 +1138,9 @@ whole run on the layout of run 28 (run 30) failed one check, setup, by up to
 heavier than the flow. Its whole run on the layout of run 31 passed 25
 checks, among them slack (+7.5 ps setup, +7.7 ps hold), LVS and IR drop
 (1.49%), but was stopped in its DRC check before a verdict. At the top the
-mutant check is open at 22 of 30, and the top's levels check waits on a
-passing whole run of the slice. Flat timing of run 31's layout misses on
+mutant check, run on its own with the testbench of commit f3cbb83, passes at
+26 of 30, and the top's levels check waits on a passing whole run of the
+slice. Flat timing of run 31's layout misses on
 port paths (section *Verification*). The twelve bench runs passed on the RTL
 and on the synthesis and routed netlists in both whole runs of run 30.
 
