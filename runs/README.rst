@@ -350,6 +350,16 @@ this one (*Workload rate over seeds*).
      - as run 28
      - as run 28
      - as run 28
+   * - 34
+     - both levels, release 1.0
+     - commit f448f23, layout of run 33
+     - ``make signoff THREADS=8`` from a clean checkout (flow, views, own checks), then sign-off: slice ``--release``, top ``--record`` and ``--release``
+     - slice +29.62, top +9.38 (sign-off, SS); flat +12.54
+     - 0
+     - slice +4.94, top +8.06 (sign-off, FF); flat +5.43
+     - slice 70,603 at synthesis, top 23,556
+     - slice 42,781 die, top 305,807 die
+     - 61.3% placed, 63.3% routed
 
 Records
 -------
@@ -789,3 +799,48 @@ Run 33: the slices' clock pins balanced with the top's registers
   into the enable of a clock gate that the tree reaches 150 ps before the
   registers, at +4.25 ps. The flow gave the same figures at 6 and at 8
   threads.
+
+Run 34: release 1.0
+  ``make signoff THREADS=8 RECORD=--record RELEASE=--release`` on a clean
+  clone of commit f448f23 rebuilt both levels from RTL to GDS with their
+  views and gave the same layout and flow figures as run 33 (top +4.25 ps
+  setup and +8.07 ps hold after the ECO). Every own check passed: the
+  floorplan and scan check (61.3%), the routed-design check, the view
+  read-back and bank map, flat timing in both modes at both corners (worst
+  setup +12.54 ps, worst hold +5.43 ps), the scan shift of all 28 chains and
+  the four-state reset check. Its sign-off step then stopped at once, since
+  the sign-off command compares a release with the recorded figures and
+  will not record in the same run::
+
+     SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+  The sign-off runs were then made on that build by hand, each named below
+  with what it gave.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Run on the build of f448f23
+       - Verdict
+     * - slice, whole, ``--release`` (its figures lay within 2% of run 32's
+         record)
+       - SIGNOFF PASS, 29 checks
+     * - top, whole, ``--record``, started while the slice's run went on
+       - FAIL on levels only, since the slice's run had not yet judged the
+         GDS. With no slice run to take power from, it recorded the top's
+         own 9.4 mW and an IR drop without the slices' current
+     * - top, whole, ``--release``, started beside both
+       - stopped by the kernel when the machine ran out of memory
+     * - top, ``--only power,record --record``, after the slice's run
+       - power 829.7 mW with each slice at the 136.7 mW of its own run,
+         written to ``runs/signoff.csv`` (the other figures stay from the
+         whole run)
+     * - top, whole, ``--release``
+       - SIGNOFF PASS, 30 checks: setup +9.38 ps (SS), hold +8.06 ps (FF),
+         DRC, LVS, IR drop 1.53% (10.7 mV) at 829.7 mW, mutants 26 of 30
+         and 14 of 20, levels on the slice's passing run, record
+
+  The renewed ``runs/signoff.csv`` changes the top's setup slack from 7.51
+  to 9.38 ps, hold slack from 7.73 to 8.06 ps, cell area from 5,810.9 to
+  5,822.4 um2 and wire length from 694,665 to 690,024 um; the slice's rows
+  are those of run 32.

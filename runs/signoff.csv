@@ -17,15 +17,15 @@ hqs_slice,wire_length_um,731255
 hqs_top,bench_burst_cycles_per_decision,2
 hqs_top,bench_request_latency_cycles,12
 hqs_top,bench_slice_cycles_per_decision,2
-hqs_top,cell_area_um2,5810.93
+hqs_top,cell_area_um2,5822.39
 hqs_top,core_area_um2,29535.1
 hqs_top,die_area_um2,305807
 hqs_top,excepted_endpoints,56
 hqs_top,exceptions,4
-hqs_top,hold_slack_ns,0.007727
+hqs_top,hold_slack_ns,0.008055
 hqs_top,period_ns,0.87
-hqs_top,power_mw,829.577
-hqs_top,setup_slack_ns,0.007507
+hqs_top,power_mw,829.707
+hqs_top,setup_slack_ns,0.009383
 hqs_top,synth_cells,23556
 hqs_top,timed_endpoints,28876
-hqs_top,wire_length_um,694665
+hqs_top,wire_length_um,690024

@@ -1,14 +1,106 @@
 Sign-off excerpts
 =================
 
-Lines from the sign-off command's reports. Run 32 is one ``make signoff
-THREADS=6 RECORD=--record`` from a clean checkout of commit cd7811d: both
-levels from RTL to GDS, flat timing, the scan shift and reset checks, and the
-whole runs of the slice and then the top, which also wrote
-``runs/signoff.csv``. The earlier runs below are on the layout of run 21
-(flow scripts of commit 6f23980) and on the top of run 26 (grid of commit
-b1e4d1e), from the frozen RTL of commit 6d7cfc7. Long lines are cut, and
-most notes are left out.
+Lines from the sign-off command's reports. Run 34 is release 1.0: ``make
+signoff THREADS=8`` from a clean checkout of commit f448f23 built both
+levels from RTL to GDS and ran the project's own checks, and the whole runs
+of the slice and the top below were made on that build under the release
+bars (``runs/README.rst``, run 34, gives the order). Run 32 is one ``make
+signoff THREADS=6 RECORD=--record`` from a clean checkout of commit cd7811d.
+The earlier runs below are on the layout of run 21 (flow scripts of commit
+6f23980) and on the top of run 26 (grid of commit b1e4d1e), from the frozen
+RTL of commit 6d7cfc7. Long lines are cut, and most notes are left out.
+
+Slice, run 34
+-------------
+
+``signoff run signoff/hqs_slice.toml -j 6 --release``::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 48 s
+   PASS  placement    4 of 4 items passed, 49 s
+   PASS  structure    7 of 7 items passed, 62 s
+   PASS  design       14 of 14 items passed, 68 s
+   PASS  grid         7 of 7 items passed, 76 s
+   PASS  lvs          7 of 7 items passed, 302 s
+   PASS  crossings    2 of 2 items passed, 320 s
+   PASS  equiv        6 of 6 items passed, 613 s
+   PASS  electrical   13 of 13 items passed, 907 s
+   PASS  parasitics   3 of 3 items passed, 910 s
+   PASS  corners      11 of 11 items passed, 913 s
+   PASS  slack        36 of 36 items passed, 913 s
+           note: paths that touch fakeram7_256x34, fakeram_256x64 are estimates: the timing views are typical only
+   PASS  rtl          7 of 7 items passed, 1599 s
+   PASS  macros       11 of 11 items passed, 1913 s
+   PASS  bench        15 of 15 items passed, 1978 s
+   PASS  coverage     3 of 3 items passed, 2266 s
+   PASS  exceptions   3 of 3 items passed, 2648 s
+   PASS  constrained  19 of 19 items passed, 2649 s
+   PASS  clocks       10 of 10 items passed, 2649 s
+   PASS  sdc          20 of 20 items passed, 2649 s
+   PASS  power        3 of 3 items passed, 2714 s
+   PASS  routing      6 of 6 items passed, 2998 s
+   PASS  ir           2 of 2 items passed, 3456 s
+           note: static, with ideal supplies: VDD over its 135 pin shapes on M6; VSS over its 135 pin shapes on M6
+   PASS  gatesim      24 of 24 items passed, 4028 s
+   PASS  drc          3 of 3 items passed, 4117 s
+           note: the deck ran on 88 of the die's 440 windows; --seed draws others
+           note: 75024 markers lie in 13 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 4509 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_slice_cycles_per_decision=2 bench_burst_cycles_per_decision=2 bench_request_latency_cycles=12 synth_cells=70603 die_area_um2=42781 core
+   SIGNOFF PASS hqs_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Top, run 34
+-----------
+
+``signoff run signoff/hqs_top.toml -j 8 --release --out build/signoff/hqs_top_release``::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 48 s
+   PASS  structure    7 of 7 items passed, 57 s
+   PASS  placement    4 of 4 items passed, 65 s
+   PASS  design       14 of 14 items passed, 71 s
+   PASS  crossings    3 of 3 items passed, 113 s
+   PASS  equiv        6 of 6 items passed, 254 s
+   PASS  grid         7 of 7 items passed, 387 s
+   PASS  rtl          6 of 6 items passed, 513 s
+   PASS  parasitics   3 of 3 items passed, 537 s
+   PASS  electrical   13 of 13 items passed, 537 s
+   PASS  slack        36 of 36 items passed, 538 s
+   PASS  corners      11 of 11 items passed, 538 s
+   PASS  bench        15 of 15 items passed, 694 s
+   PASS  coverage     3 of 3 items passed, 755 s
+   PASS  lvs          7 of 7 items passed, 798 s
+   PASS  macros       7 of 7 items passed, 989 s
+   PASS  power        3 of 3 items passed, 1136 s
+   PASS  routing      6 of 6 items passed, 1241 s
+   PASS  exceptions   3 of 3 items passed, 1320 s
+   PASS  clocks       13 of 13 items passed, 1320 s
+   PASS  constrained  19 of 19 items passed, 1320 s
+   PASS  sdc          20 of 20 items passed, 1320 s
+   PASS  gatesim      24 of 24 items passed, 1391 s
+   PASS  ir           2 of 2 items passed, 1654 s
+           note: static, with ideal supplies: VDD at the 1380 points of power.sources; VSS at the 1380 points of power.sources
+   PASS  mutants      2 of 2 items passed, 2222 s
+   PASS  drc          3 of 3 items passed, 3471 s
+           note: the deck ran on 626 of the die's 3128 windows; --seed draws others
+           note: 1206380 markers lie in 16 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_slice_cycles_per_decision=2 bench_burst_cycles_per_decision=2 bench_request_latency_cycles=12 synth_cells=23556 die_area_um2=3.0581e+05
+   SIGNOFF PASS hqs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Slice, run 32
 -------------
