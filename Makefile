@@ -310,7 +310,8 @@ clean-flow:
 .PHONY: signoff
 # RECORD=--record renews runs/signoff.csv from this run, after a change
 # that moves the main figures. RELEASE=--release applies the release bars,
-# under which no item may stay open.
+# under which no item may stay open and the figures are compared with
+# runs/signoff.csv, so it can't be given together with RECORD.
 RECORD ?=
 RELEASE ?=
 signoff: flow flat-timing scan-sim-slice scan-sim-top reset-check

@@ -374,8 +374,8 @@ its miss is listed as an open item of sign-off until the design passes it.
      - synthesis, placement and routing of the slice at 128 (runs 21, 28
        and 30)
      - 70,627 cells at synthesis, 61.3% placed and 63% routed against 63%
-       in the outline derived from them (run 28). The slice's whole
-       sign-off passes every check but the mutant check (run 30).
+       in the outline derived from them (run 28). Both levels' whole
+       sign-off runs pass under the release bars (run 34).
    * - 35
      - With two or three eligible sessions, decision N draws the last
        backlogged class of a session. The bit clears at the end of N's

@@ -14,13 +14,13 @@ The queue manager must number sessions 0 to 255 within a port, because the
 block drops records for higher sessions.
 
 Both levels are routed with no router violation in the outline of run 28 of
-the run records. The slice's whole sign-off run on that outline (run 30)
-passes every check but the mutant check. The top's whole run on the same
-layout failed on setup at 13 port paths. Run 31 then changed the top's grid
-and its ECO margin, and the views described here come from that layout: the
-outline of run 28 with the top's M7 straps every 5.4 um, six bump rows and
-an ECO that repairs setup to 25 ps. The block is not signed off, and the
-open items are listed at the end of this guide.
+the run records, with the top's M7 straps every 5.4 um and six bump rows
+(run 31) and a buffer in front of each slice's clock pin (run 33). The views
+described here come from that layout, which release 1.0 signs off: run 34
+built it from a clean checkout with ``make signoff``, and the sign-off
+command's whole runs on that build give SIGNOFF PASS at both levels under
+the release bars. The items that stay open are listed at the
+end of this guide.
 
 Views
 -----
@@ -138,19 +138,18 @@ three bad inputs, and ``make test-bank-map`` the fourth.
        ``SUBSCRIBERS`` in the RTL and the macros' word counts in the netlist
      - ``bank_map_wrong_instance.rst``
 
-On the layout of run 31 every check passed, and every bad input failed. The
+On the layout of run 34 every check passed, and every bad input failed. The
 timer read a worst setup slack of +23.19 ps in the slice's netlist and
-+10.51 ps in the top's at the slow corner, against +22.81 ps and +7.51 ps
-from the flow's own timing. The latest output of the Liberty views came at
-158.94, 209.98 and 395.27 ps (slice) and 782.13, 1,166.50 and 1,890.50 ps
-(top) at the fast, typical and slow corners.
++11.33 ps in the top's at the slow corner. The latest output of the
+Liberty views came at 158.94, 209.98 and 395.27 ps (slice) and 765.85,
+1,162.08 and 1,904.08 ps (top) at the fast, typical and slow corners.
 
 Outline, pins and layers
 ------------------------
 
 The layout read-back prints each level's outline, as read from its LEF and
 its GDS, and counts the LEF's pin shapes by layer and edge. The table gives
-what it read on the layout of run 31. The outlines are those of run 28,
+what it read on the layout of run 34. The outlines are those of run 28,
 derived in the specification (section *Floorplan*), and lie within the
 die-area goals of sign-off: 42,781 um2 against 40,800 to 45,000 um2 for the
 slice and 305,807 um2 against 293,000 to 320,000 um2 for the block (run
@@ -313,16 +312,13 @@ and ``mac_*`` outputs and 10 fF on the ``axi_*`` and ``scan_out`` outputs
      - scan shift at 100 MHz
 
 Setup from ``scan_in`` and to ``scan_out`` is timed in mode ``shift`` only.
-Hold is checked at the fast corner on the routed and extracted top. On the
-layout of run 31 the flow's own timing gives +7.51 ps of setup slack at the
-slow corner and +5.33 ps of hold slack at the fast corner in mode ``func``.
-Sign-off extracts the top's clock nets heavier than the flow and read 13
-port paths of run 30 up to 6.76 ps short of setup where the flow read
-+11.02 ps, so the top's ECO now repairs setup to 25 ps. On the layout of
-run 31 the top's whole sign-off run passed its slack check with +7.5 ps of
-setup slack (``rst_n`` to the reset pipeline's first stage) and +7.7 ps of
-hold slack, but the run was stopped in its DRC check and has no verdict.
-Flat timing of the same layout misses on port paths (see *Open items*).
+Hold is checked at the fast corner on the routed and extracted top. In run
+34 sign-off gave the top +9.38 ps of setup slack at the slow corner and
++8.06 ps of hold slack at the fast corner. Sign-off extracts the top's
+clock nets heavier than the flow, so the top's ECO repairs setup to 25 ps and
+its hold repair keeps that margin. Flat timing of the top with the six routed
+slices passes in both modes at both corners (worst setup +12.54 ps, worst
+hold +5.43 ps, run 33).
 
 If you use the slice on its own, its ports have 200 ps outside in mode
 ``func`` and 3 ns in mode ``shift``, against the same mean arrival of its own
@@ -346,7 +342,7 @@ as power sources. The bumps stand in six rows 37.6 um apart, the first
 ``VSS`` alternate along a row, and the order flips from row to row. Each
 16 um pad is centred on the nearest M9 strap of its rail and feeds every
 strap of that rail under the pad at five points 4 um apart, which gives
-1,380 points a rail on the layout of run 31. ``python3
+1,380 points a rail on the layouts of runs 31 to 34. ``python3
 flow/bump_sources.py build/hqs_top/6_final.def`` prints the points of a
 routed top, so take them from the layout that you receive.
 
@@ -537,21 +533,12 @@ caught by the next check.
 Open items
 ----------
 
-- Sign-off: with the testbench of commit f3cbb83 the mutant check, run on
-  its own, catches 26 of 30 mutants at the top against 26, and 14 of 20 in
-  control logic against 14, and in the slice 26 of 30 and 15 of 20, so both
-  pass. No whole run of either level has been made with that testbench. The
-  top's levels check waits on a whole run of the slice that passes. The
-  top's whole run on the layout of run 31 passed 25 checks, slack, LVS and
-  IR drop among them, and was stopped in its DRC check, so DRC, the levels
-  check and the goals are still to be run on that layout.
-- Flat timing: the top with the six routed slices of run 31's layout
-  misses setup by 9.27 ps on ``qm_cmd_data[113]`` at the slow corner and
-  hold by 11.72 ps on ``mac_credit_data[62]`` at the fast corner, and
-  hold by up to 13.67 ps on the credit inputs in mode ``shift``. On the
-  layout of run 28 it had passed (+8.09 ps setup, +5.44 ps hold).
-- IR drop: the top reads 1.49% against its 2% share with each slice's
-  current fed over its whole M6 pins (run 31). Fed over the middle half of
+- Mutants: both levels meet the mutant bars with no margin to spare at the
+  top (26 of 30 and 14 of 20, run 34). Four survivors of the top's draw
+  change nothing that a run can see at the ports, and the tests that catch
+  three of the others depend on exact cycle timing of the core reset.
+- IR drop: the top reads 1.53% against its 2% share with each slice's
+  current fed over its whole M6 pins (run 34). Fed over the middle half of
   the pins, the current gives 2.87%. M6 pins of 0.576 um would bring that
   to 1.99%, but the slice built with them left the top 23.89 ps short of
   setup, so they are not in the flow.
@@ -562,7 +549,7 @@ Open items
 - The LVS netlist and the SDC views are written by the flow and read back
   here, but sign-off runs LVS on its own netlist and times the constraints
   in ``constraints/``, so neither view has been through sign-off itself.
-- Clock depth: the top's tree is 851.6 ps deep on average at the slow
-  corner (run 31's layout). The 5% OCV on it weighed 46 to 50 ps on the
+- Clock depth: the top's tree is 848.6 ps deep on average at the slow
+  corner (run 33's layout). The 5% OCV on it weighed 46 to 50 ps on the
   paths that cross the middle of the die in run 29, and a clock structure
   built to balance the slices did not reduce it.

@@ -1121,7 +1121,7 @@ The project's checks cover what the sign-off command does not measure.
        *Clocking*)
    * - clock insertion delay and skew at each level and across the
        hierarchy (``make clock-report``)
-     - in place, run with the flow. The figures of runs 28 and 31 are in
+     - in place, run with the flow. The figures of runs 28 and 33 are in
        section *Clocking*.
 
 Status
@@ -1131,27 +1131,23 @@ The RTL is frozen at commit 6d7cfc7. Both levels are synthesized at
 ``SUBSCRIBERS`` = 128, placed in the outline derived in section
 *Floorplan*, given clock trees, routed with no router violation, extracted
 and merged to GDS (run 28). The slice places at 61.3% of its core and the
-top is 1,354.81 by 225.72 um. Run 31 then halved the top's M7 strap pitch,
-added two bump rows and let the top's ECO repair setup to 25 ps, and the
-views of both levels were built and read back on that layout.
+top is 1,354.81 by 225.72 um. Run 31 halved the top's M7 strap pitch, added
+two bump rows and let the top's ECO repair setup to 25 ps. Run 33 put a
+buffer in front of each slice's clock pin, so that the slices' registers
+are clocked with the top's own, and flat timing then passed.
 
-The sign-off command's whole run of the slice on this outline (run 30)
-passes every check but the mutant check: setup +29.62 ps (SS), hold +4.94 ps
-(FF), IR drop 0.42%, 132.6 mW, a die of 42,781 um2 within its goal, and
-coverage of 96.60% of lines and 94.96% of branches. That run used the
-earlier testbench, which caught 21 of 30 mutants. The testbench of commit
-d7f6f41 passes the slice's mutant check when the check is run alone (section
-*Verification*), and the whole run has not been repeated with it. The top's
-whole run on the layout of run 28 (run 30) failed one check, setup, by up to
-6.76 ps on 13 port paths, because sign-off extracts the top's clock nets
-heavier than the flow. Its whole run on the layout of run 31 passed 25
-checks, among them slack (+7.5 ps setup, +7.7 ps hold), LVS and IR drop
-(1.49%), but was stopped in its DRC check before a verdict. At the top the
-mutant check, run on its own with the testbench of commit f3cbb83, passes at
-26 of 30, and the top's levels check waits on a passing whole run of the
-slice. Flat timing of run 31's layout misses on
-port paths (section *Verification*). The twelve bench runs passed on the RTL
-and on the synthesis and routed netlists in both whole runs of run 30.
+Release 1.0 is signed off by run 34: ``make signoff`` from a clean checkout
+built both levels and passed the project's own checks, and the sign-off
+command's whole runs on that build, under the release bars, gave SIGNOFF
+PASS at both levels. The slice gives setup +29.62 ps (SS), hold +4.94 ps
+(FF), IR drop 0.43%, 136.7 mW, and catches 26 of 30 mutants and 15 of 20 in
+control logic. The top gives setup +9.38 ps, hold +8.06 ps, IR drop 1.53%,
+829.7 mW with the slices, and catches 26 of 30 mutants and 14 of 20. The
+twelve bench runs pass on the RTL and on the synthesis and routed netlists
+at both levels, and the project's own scripts pass: the floorplan and scan
+check, the routed-design check, flat timing in both modes at both corners,
+the scan shift of all 28 chains, the four-state reset check and the clock
+report.
 
 Not yet done: a run across the timestamp's wrap itself (2^28 cycles). The
 ``refresh`` run covers two refresh slots.
