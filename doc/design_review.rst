@@ -375,7 +375,7 @@ its miss is listed as an open item of sign-off until the design passes it.
        and 30)
      - 70,627 cells at synthesis, 61.3% placed and 63% routed against 63%
        in the outline derived from them (run 28). Both levels' whole
-       sign-off runs pass under the release bars (run 34).
+       sign-off runs pass under the release bars (runs 34 and 35).
    * - 35
      - With two or three eligible sessions, decision N draws the last
        backlogged class of a session. The bit clears at the end of N's

@@ -16,10 +16,10 @@ block drops records for higher sessions.
 Both levels are routed with no router violation in the outline of run 28 of
 the run records, with the top's M7 straps every 5.4 um and six bump rows
 (run 31) and a buffer in front of each slice's clock pin (run 33). The views
-described here come from that layout, which release 1.0 signs off: run 34
-built it from a clean checkout with ``make signoff``, and the sign-off
-command's whole runs on that build give SIGNOFF PASS at both levels under
-the release bars. The items that stay open are listed at the
+described here come from that layout, which release 1.0 signs off: run 35
+built it from a clean checkout with one ``make signoff`` under the release
+bars, which ran the sign-off command whole on both levels and gave SIGNOFF
+PASS at both, with the figures of run 34, the release's first build. The items that stay open are listed at the
 end of this guide.
 
 Views
@@ -363,23 +363,57 @@ computes power.
    * - top: from the bump points on M9 to the slices' M6 pins and the
        strip's rails
      - 2%
-     - 1.49% (10.4 mV) on ``VDD``, 1.34% on ``VSS``
-     - 31, and sign-off's IR check on that layout
+     - 1.53% (10.7 mV) on ``VDD``, 1.38% on ``VSS``
+     - 34, whole sign-off
    * - slice: from its M6 pins to its rails
      - 1%
-     - 0.42% (2.92 mV) on ``VDD``
-     - 30, whole sign-off
+     - 0.43% (2.99 mV)
+     - 34, whole sign-off
 
 Sign-off's model of the top's grid takes each slice at the power of the
-slice's own sign-off run (132.6 mW, about 190 mA a rail) and feeds that
-current in over the slice's M6 supply pins. Those pins are 0.288 um wide and
-carry each slice's current along to the nearest M7 strap, which is where most
-of the top's drop lies. With the M7 pairs 10.8 um apart and four bump rows
-the top read 1.94% (run 30), so the M7 pitch was halved and two bump rows
-were added. A second model that draws each slice's current over the middle
-half of its M6 pins only gives 2.87%, above the top's share, so the margin
-depends on how the slice's current is spread along its pins (see *Open
-items*).
+slice's own sign-off run (136.7 mW in run 34, about 195 mA a rail). Its
+solver joins all of a slice's pin shapes of one rail to a single node and
+feeds the slice's current in at the centre of each shape. The slice's
+abstract gives each M6 stripe as one shape the width of the slice and two
+short ones at its ends, so the current enters at the middle and the ends of
+each stripe. From there it runs along the stripe, 0.288 um wide at 1.3
+ohm/um, to the nearest M7 strap, and that stretch holds most of the top's
+drop. With the M7 pairs 10.8 um apart and four bump rows the top read
+1.94% (run 30), so the M7 pitch was halved and two bump rows were added.
+
+How much of the drop comes from that point feed was measured on run 34's
+layout by running the sign-off command's own power-grid script again with
+the slice's abstract changed (run 36):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Slice current fed in
+     - ``VDD``
+     - ``VSS``
+   * - at the centres of the pin shapes, as the slice's abstract gives them
+       (sign-off's model)
+     - 1.53%
+     - 1.38%
+   * - at the centre of each stripe cut to its middle half (x = 54 to 162
+       um), the second model
+     - 2.96%
+     - 2.73%
+   * - at the centres of 5.4 um pieces of each stripe
+     - 0.38%
+     - 0.40%
+   * - at the centres of 5.4 um pieces of each stripe cut to its middle half
+     - 0.48%
+     - 0.48%
+
+A slice's cells draw their current all along its stripes, so the figures
+with the stripes in pieces are the nearer to the chip; with the current so
+spread, even the middle half of the stripes leaves the top within its share.
+With the current at the stripes' centres, the second model takes the top
+over its share (see *Open items*). The flow keeps the slice's abstract as
+written from its layout, and sign-off's figure of 1.53% is the one
+quoted.
 
 Sign-off put one slice at 132.6 mW under the sustained workload, 105.9 mW of
 it in the memories as their typical Liberty views and the specification's
@@ -537,11 +571,13 @@ Open items
   top (26 of 30 and 14 of 20, run 34). Four survivors of the top's draw
   change nothing that a run can see at the ports, and the tests that catch
   three of the others depend on exact cycle timing of the core reset.
-- IR drop: the top reads 1.53% against its 2% share with each slice's
-  current fed over its whole M6 pins (run 34). Fed over the middle half of
-  the pins, the current gives 2.87%. M6 pins of 0.576 um would bring that
-  to 1.99%, but the slice built with them left the top 23.89 ps short of
-  setup, so they are not in the flow.
+- IR drop: the top reads 1.53% against its 2% share (run 34), with each
+  slice's current fed at the centres of its M6 pin shapes as sign-off's
+  solver does. Fed at the centres of the stripes cut to their middle half,
+  it gives 2.96% (run 36). Fed along the stripes in 5.4 um pieces, it gives
+  0.38%, and 0.48% over the middle half only. M6 pins of 0.576 um brought
+  the middle-half figure to 1.99%, but the slice built with them left the
+  top 23.89 ps short of setup (run 31), so they are not in the flow.
 - SRAM views: timing, power and IR drop through the SRAMs rest on
   typical-only views, and the GDS holds the SRAMs as empty cells.
 - Parasitics: one SPEF serves every corner, because the kit's extraction

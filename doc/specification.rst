@@ -754,13 +754,18 @@ power pins are its M6 stripes, 0.288 um wide. The top's grid is a mesh of
 M8 and M9, with M7 straps of 0.544 um in pairs every 5.4 um down to the
 strip's rails and to the slices' M6 pins. The six slices draw about 1.1 A.
 Sign-off's model of the top's grid takes each slice at the power of its own
-sign-off run and feeds that current in over the slice's M6 pins, which carry
-it to the nearest M7 strap and hold most of the top's drop, so the M7 pitch
-is set by the slice pins rather than by the mesh. The bumps stand in six
+sign-off run. Its solver joins all of a slice's pin shapes of a rail to one
+node and feeds the slice's current in at the centre of each shape, which for
+the slice's abstract is the middle and the two ends of each M6 stripe. From
+those points the current runs along the 0.288 um stripe to the nearest M7
+strap, and that stretch holds most of the top's drop, so the M7 pitch is
+set by the slice pins rather than by the mesh. In the chip, the slice's
+cells draw their current all along its stripes: fed in 5.4 um pieces along
+the stripes, the same layout reads 0.38% (run 36). The bumps stand in six
 rows 37.6 um apart, 43.2 um apart along a row with the rails alternating
 and the order flipped from row to row, and each 16 um pad feeds the M9
-straps of its rail under it. This grid gives 10.4 mV (1.49%) in the top
-(run 31), and the slice's own grid 2.92 mV (0.42%, run 30).
+straps of its rail under it. This grid gives 10.7 mV (1.53%) in the top
+(run 34), and the slice's own grid 3.0 mV (0.43%, run 34).
 
 Scan
 ----
@@ -1136,10 +1141,11 @@ two bump rows and let the top's ECO repair setup to 25 ps. Run 33 put a
 buffer in front of each slice's clock pin, so that the slices' registers
 are clocked with the top's own, and flat timing then passed.
 
-Release 1.0 is signed off by run 34: ``make signoff`` from a clean checkout
-built both levels and passed the project's own checks, and the sign-off
-command's whole runs on that build, under the release bars, gave SIGNOFF
-PASS at both levels. The slice gives setup +29.62 ps (SS), hold +4.94 ps
+Release 1.0 is signed off by run 35: one ``make signoff`` with the
+release bars, from a clean checkout of the release, built both levels,
+passed the project's own checks and ran the sign-off command's whole runs,
+which gave SIGNOFF PASS at both levels with the figures of run 34, the
+release's first build. The slice gives setup +29.62 ps (SS), hold +4.94 ps
 (FF), IR drop 0.43%, 136.7 mW, and catches 26 of 30 mutants and 15 of 20 in
 control logic. The top gives setup +9.38 ps, hold +8.06 ps, IR drop 1.53%,
 829.7 mW with the slices, and catches 26 of 30 mutants and 14 of 20. The

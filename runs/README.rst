@@ -360,6 +360,26 @@ this one (*Workload rate over seeds*).
      - slice 70,603 at synthesis, top 23,556
      - slice 42,781 die, top 305,807 die
      - 61.3% placed, 63.3% routed
+   * - 35
+     - both levels, release 1.0 checked end to end
+     - tag ``v1.0`` (commit 7cf661f), design of f448f23
+     - ``make signoff THREADS=8 RELEASE=--release`` from a clean checkout: flow, own checks and both whole sign-off runs: SIGNOFF PASS at both levels
+     - slice +29.62, top +9.38 (sign-off, SS); flat +12.54
+     - 0
+     - slice +4.94, top +8.06 (sign-off, FF); flat +5.43
+     - slice 70,603 at synthesis, top 23,556
+     - slice 42,781 die, top 305,807 die
+     - 61.3% placed, 63.3% routed
+   * - 36
+     - hqs_top, IR what-ifs
+     - layout of run 34
+     - the sign-off command's power-grid script run again by hand with changed copies of the slice's abstract
+     - n/a
+     - n/a
+     - n/a
+     - as run 34
+     - as run 34
+     - as run 34
 
 Records
 -------
@@ -844,3 +864,74 @@ Run 34: release 1.0
   to 9.38 ps, hold slack from 7.73 to 8.06 ps, cell area from 5,810.9 to
   5,822.4 um2 and wire length from 694,665 to 690,024 um; the slice's rows
   are those of run 32.
+
+
+Run 35: release 1.0 from one make signoff
+  ``make signoff THREADS=8 RELEASE=--release`` on a clean clone of tag
+  ``v1.0`` (commit 7cf661f), with an empty build folder, ran for 122
+  minutes and ended with status 0. It rebuilt both levels from RTL to GDS
+  with their views and gave run 34's layout and flow figures (slice +22.81
+  ps setup and +5.44 ps hold, top +4.25 ps and +8.07 ps after the ECO).
+  Every own check passed with run 34's figures: the floorplan and scan
+  check (61.3%, 4 chains a level), the routed-design check, the view
+  read-back and bank map, flat timing in both modes at both corners (worst
+  setup +12.54 ps, worst hold +5.43 ps), the scan shift of all 28 chains
+  and the four-state reset check (17 control outputs, no fault). The sign-off
+  command then ran whole under the release bars, the slice first and then
+  the top with the slice's run:
+
+  - slice: SIGNOFF PASS, 29 checks. Setup +29.62 ps (SS), hold +4.94 ps
+    (FF), IR drop 0.43% (2.99 mV), 136.7 mW, coverage 99.69% of lines and
+    97.95% of branches, mutants 26 of 30 and 15 of 20.
+  - top: SIGNOFF PASS, 30 checks. Setup +9.38 ps, hold +8.06 ps, DRC, LVS,
+    IR drop 1.53% (10.7 mV) at 829.7 mW, coverage 99.15% and 97.75%,
+    mutants 26 of 30 and 14 of 20, levels on the slice's run, record.
+
+  Every figure matched ``runs/signoff.csv`` as the release bars require, so
+  one command now takes the checkout to SIGNOFF PASS at both levels.
+  ``signoff_excerpts.rst`` quotes its last lines.
+
+Run 36: how the slices' current enters the top's IR model
+  The worst node of the top's IR check is each slice's own supply node, at
+  the middle of the slice (run 34: ``u_slice_5`` at 0.68927 V on ``VDD``).
+  The sign-off command's power-grid script hands the top's layout to
+  OpenROAD's solver, which joins all of a macro's pin shapes of one rail to
+  one node and feeds the macro's current in at the centre of each shape
+  (read in the published source of OpenROAD's power-grid module, where
+  its IR network is built).
+  The slice's abstract gives each of its 45 ``VDD`` and 45 ``VSS`` M6
+  stripes as one 216.756 um shape and two 0.032 um shapes at the ends, so
+  about 4.3 mA a stripe enters at three points and runs along the stripe
+  to the M7 straps. That script, as run 34's top run wrote it, was run
+  again by hand outside sign-off with four copies of the slice's abstract,
+  each built into the top's database from run 34's DEF (one thread, about
+  five minutes a rail):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Slice abstract
+       - ``VDD``
+       - ``VSS``
+     * - as written by the flow (reproduces run 34's sign-off figure)
+       - 1.53% (10.7 mV)
+       - 1.38% (9.65 mV)
+     * - stripes cut to x = 54 to 162 um, end shapes left out (the second
+         model of run 31, which gave 2.87% on run 31's layout)
+       - 2.96% (20.7 mV)
+       - 2.73% (19.1 mV)
+     * - each stripe cut into 40 pieces of 5.4 um
+       - 0.38% (2.67 mV)
+       - 0.40% (2.78 mV)
+     * - stripes cut to x = 54 to 162 um, in 20 pieces of 5.4 um
+       - 0.48% (3.33 mV)
+       - 0.48% (3.36 mV)
+
+  The metal is the same in all four; only the points where the solver
+  feeds the current change. About three quarters of the top's drop is
+  therefore the run along the M6 stripes from the three feed points. The
+  chip's cells draw their current all along the stripes, which the pieces
+  stand nearer to, so the second model's 2.96% is set by the point feed as
+  much as by the narrower spread. The flow and sign-off keep the abstract
+  as the flow writes it; the margin against the point-fed second model
+  stays open.

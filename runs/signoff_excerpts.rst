@@ -1,15 +1,127 @@
 Sign-off excerpts
 =================
 
-Lines from the sign-off command's reports. Run 34 is release 1.0: ``make
-signoff THREADS=8`` from a clean checkout of commit f448f23 built both
-levels from RTL to GDS and ran the project's own checks, and the whole runs
-of the slice and the top below were made on that build under the release
-bars (``runs/README.rst``, run 34, gives the order). Run 32 is one ``make
-signoff THREADS=6 RECORD=--record`` from a clean checkout of commit cd7811d.
-The earlier runs below are on the layout of run 21 (flow scripts of commit
-6f23980) and on the top of run 26 (grid of commit b1e4d1e), from the frozen
-RTL of commit 6d7cfc7. Long lines are cut, and most notes are left out.
+Lines from the sign-off command's reports. Run 35 is one ``make signoff
+THREADS=8 RELEASE=--release`` from a clean checkout of tag ``v1.0``
+(commit 7cf661f), which ran every step from RTL to the sign-off command's
+whole runs under the release bars; its last lines for each level are
+below. Run 34 is release 1.0's first build: ``make signoff THREADS=8`` from
+a clean checkout of commit f448f23 built both levels from RTL to GDS and
+ran the project's own checks, and the whole runs of the slice and the top
+below were made on that build under the release bars (``runs/README.rst``,
+run 34, gives the order). Run 32 is one ``make signoff THREADS=6
+RECORD=--record`` from a clean checkout of commit cd7811d. The earlier runs
+below are on the layout of run 21 (flow scripts of commit 6f23980) and on
+the top of run 26 (grid of commit b1e4d1e), from the frozen RTL of commit
+6d7cfc7. Long lines are cut, and most notes are left out.
+
+Run 35: make signoff from a clean checkout
+------------------------------------------
+
+``make signoff THREADS=8 RELEASE=--release`` on a clean clone of ``v1.0``
+ran for 122 minutes and ended with status 0. Its own checks printed, among
+others::
+
+   check: pass utilization 61.3% of the core
+   check: pass 4 chains (3391, 3391, 3391, 3392 flops) hold every scan flop
+   check_route: pass hqs_slice worst setup slack 22.81 ps
+   check_route: pass hqs_slice worst hold slack 5.44 ps
+   check_route: pass hqs_top worst setup slack 4.25 ps
+   check_route: pass hqs_top worst hold slack 8.07 ps
+   check_flat: pass func slow setup slack 12.54 ps
+   check_flat: pass func fast hold slack 5.44 ps
+   check_flat: pass shift fast hold slack 5.43 ps
+   scan: 28 chains, 0 problems, 8 s
+   SCAN CHECK PASS
+   reset check: 17 control outputs, 0 faults
+
+The sign-off command then ran on the slice (``signoff run
+signoff/hqs_slice.toml -j 8 --release``)::
+
+   signoff 1.6d: hqs_slice (block, asap7); logs in /var/cache/hqs-r35/signoff/hqs_slice
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 39 s
+   PASS  size         2 of 2 items passed, 43 s
+   PASS  structure    7 of 7 items passed, 62 s
+   PASS  grid         7 of 7 items passed, 71 s
+   PASS  design       14 of 14 items passed, 92 s
+   PASS  equiv        6 of 6 items passed, 332 s
+   PASS  lvs          7 of 7 items passed, 354 s
+   PASS  crossings    2 of 2 items passed, 359 s
+   PASS  electrical   13 of 13 items passed, 757 s
+   PASS  parasitics   3 of 3 items passed, 757 s
+   PASS  slack        36 of 36 items passed, 760 s
+           note: paths that touch fakeram7_256x34, fakeram_256x64 are estimates: the timing views are typical only
+   PASS  corners      11 of 11 items passed, 760 s
+   PASS  coverage     3 of 3 items passed, 809 s
+   PASS  bench        15 of 15 items passed, 828 s
+   PASS  rtl          7 of 7 items passed, 986 s
+   PASS  exceptions   3 of 3 items passed, 1482 s
+   PASS  constrained  19 of 19 items passed, 1483 s
+   PASS  clocks       10 of 10 items passed, 1483 s
+   PASS  sdc          20 of 20 items passed, 1483 s
+   PASS  macros       11 of 11 items passed, 1491 s
+   PASS  routing      6 of 6 items passed, 1953 s
+   PASS  drc          3 of 3 items passed, 2349 s
+           note: the deck ran on 88 of the die's 440 windows; --seed draws others
+           note: 75024 markers lie in 13 rules that stock blocks break too, and are not judged
+   PASS  power        3 of 3 items passed, 2515 s
+   PASS  gatesim      24 of 24 items passed, 2528 s
+   PASS  mutants      2 of 2 items passed, 2792 s
+   PASS  ir           2 of 2 items passed, 2826 s
+           note: static, with ideal supplies: VDD over its 135 pin shapes on M6; VSS over its 135 pin shapes on M6
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_slice_cycles_per_decision=2 bench_burst_cycles_per_decision=2 bench_request_latency_cycles=12 synth_cells=70603 die_area_um2=42781 core
+   SIGNOFF PASS hqs_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and on the top (``signoff run signoff/hqs_top.toml -j 8 --release``)::
+
+   signoff 1.6d: hqs_top (block, asap7); logs in /var/cache/hqs-r35/signoff/hqs_top
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 38 s
+   PASS  placement    4 of 4 items passed, 40 s
+   PASS  structure    7 of 7 items passed, 48 s
+   PASS  design       14 of 14 items passed, 82 s
+   PASS  crossings    3 of 3 items passed, 89 s
+   PASS  grid         7 of 7 items passed, 253 s
+   PASS  equiv        6 of 6 items passed, 449 s
+   PASS  parasitics   3 of 3 items passed, 552 s
+   PASS  electrical   13 of 13 items passed, 553 s
+   PASS  slack        36 of 36 items passed, 554 s
+   PASS  corners      11 of 11 items passed, 556 s
+   PASS  macros       7 of 7 items passed, 750 s
+   PASS  rtl          6 of 6 items passed, 752 s
+   PASS  coverage     3 of 3 items passed, 839 s
+   PASS  lvs          7 of 7 items passed, 865 s
+   PASS  bench        15 of 15 items passed, 1053 s
+   PASS  exceptions   3 of 3 items passed, 1100 s
+   PASS  clocks       13 of 13 items passed, 1100 s
+   PASS  constrained  19 of 19 items passed, 1100 s
+   PASS  sdc          20 of 20 items passed, 1101 s
+   PASS  power        3 of 3 items passed, 1257 s
+   PASS  gatesim      24 of 24 items passed, 1328 s
+   PASS  routing      6 of 6 items passed, 1358 s
+   PASS  ir           2 of 2 items passed, 1572 s
+           note: static, with ideal supplies: VDD at the 1380 points of power.sources; VSS at the 1380 points of power.sources
+   PASS  mutants      2 of 2 items passed, 2414 s
+   PASS  drc          3 of 3 items passed, 3789 s
+           note: the deck ran on 626 of the die's 3128 windows; --seed draws others
+           note: 1206380 markers lie in 16 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_slice_cycles_per_decision=2 bench_burst_cycles_per_decision=2 bench_request_latency_cycles=12 synth_cells=23556 die_area_um2=3.0581e+05
+   SIGNOFF PASS hqs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Slice, run 34
 -------------

@@ -15,22 +15,24 @@ configuration. Each slice issues one decision every two cycles of the
 
 ## Release 1.0
 
-Release 1.0 is tag `v1.0`. Its design, constraints,
-flow and testbench are those of commit f448f23, from which run 34 was
-made: `make signoff THREADS=8` from a clean checkout rebuilt both levels
-from RTL to GDS with their views and passed every own check (floorplan and
+Release 1.0 is tag `v1.0`. Its design, constraints, flow and testbench are
+those of commit f448f23; the tagged commit adds only run records, documents
+and a Makefile comment. Run 35 is one `make signoff THREADS=8
+RELEASE=--release` from a clean checkout of `v1.0`: it rebuilt both levels
+from RTL to GDS with their views, passed every own check (floorplan and
 scan, routed design, view read-back and bank map, flat timing in both modes
-at both corners, scan shift of all 28 chains, four-state reset). The
-sign-off command will not record figures and apply the release bars in one
-run, so its whole runs were made on that build by hand: the slice with
-`--release`, the top with `--record` (its power then again once the slice's
-run stood) and the top with `--release`. Both levels give **SIGNOFF PASS**
-under the release bars. The tagged commit adds to f448f23 only the records
-of that run (`runs/`), the documents and a comment in the Makefile.
+at both corners, scan shift of all 28 chains, four-state reset), and then
+ran the sign-off command whole on the slice and on the top under the
+release bars, which compare every figure with `runs/signoff.csv`. Both
+levels give **SIGNOFF PASS** (slice 29 checks, top 30), with the same
+figures as run 34, the first build of f448f23, whose sign-off runs were
+made by hand. `runs/signoff_excerpts.rst` quotes the last lines of run 35.
+Later commits change documents and run records only.
 
 ## Targets and results
 
-Figures come from run 34 unless another run is named (`runs/README.rst` lists
+Figures come from run 35 (commit 7cf661f, tag `v1.0`), which repeats run
+34's figures, unless another run is named (`runs/README.rst` lists
 every run, `runs/signoff_excerpts.rst` quotes the reports). `test=NAME` is a
 run of the testbench `hqs_tb` under the sign-off command's bench check.
 Figures through the SRAMs rest on their typical-only views and are
@@ -38,31 +40,33 @@ estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 870 ps | slice +29.62 ps, top +9.38 ps worst setup slack (sign-off) | 34 |
-| hold, every corner | met | slice +4.94 ps, top +8.06 ps worst hold slack (sign-off) | 34 |
-| flat timing, both modes, slow and fast | met | worst setup +12.54 ps, worst hold +5.43 ps | 34 |
-| decision rate, sustained workload | at most 2.0 cycles a decision | 2.000, all six slices, on the RTL and both netlists | 34, `test=workload` |
-| decision rate while a wheel slot comes due | at most 2.0 | 2.000, all six slices, on the RTL and both netlists | 34, `test=burst` |
-| request to command at the boundary | at most 14 cycles | 12, every trial, on the RTL and both netlists | 34, `test=latency` |
-| coverage of all runs | 90% of lines and of branches | slice 99.69% of lines and 97.95% of branches, top 99.15% of lines and 97.75% of branches | 34 |
-| mutants caught | 85% of 30, 70% of 20 in control logic | slice 26 of 30 and 15 of 20, top 26 of 30 and 14 of 20 | 34 |
-| cells, one slice | about 48,000, ceiling 96,000 | 70,603 at synthesis with `SUBSCRIBERS` = 128 | 34 |
-| cells, top | about 30,000, ceiling 60,000 | 23,556 at synthesis | 34 |
-| SRAMs placed | at least 108, no 256x128 | 144 (24 a slice), withdrawn shape in no list, netlist, DEF, GDS or view | 34 |
-| slice utilization | 63% | 61.3% placed (floorplan check), 63.3% routed (sign-off) | 34 |
-| outline | about 6:1, channels at most 10 um | slice 216.76 x 197.37 um (42,781 um2), block 1,354.81 x 225.72 um (305,807 um2, 6.0:1), channels 9.99 um | 34 |
-| SLVT share | at most 28% at each level | slice 17.4%, top 5.3% of placed cells | 32 |
-| static IR drop | slice 1%, top 2% | slice 0.43%, top 1.53% | 34 |
-| power, sustained workload | reported | slice 136.7 mW, block 829.7 mW (estimates) | 34 |
-| router violations, DRC, LVS | none | no router violation, DRC and LVS pass at both levels | 34 |
-| scan | full scan, 28 chains | 4 chains a slice and 4 at the top, all 28 shifted in simulation on the routed netlists | 34 |
-| clock insertion, slow corner | reported | slice 269.0 ps, top 848.6 ps mean (its slices' registers 844.0 ps through their pins) | 33 |
+| core clock, slow corner | 870 ps | slice +29.62 ps, top +9.38 ps worst setup slack (sign-off) | 35 |
+| hold, every corner | met | slice +4.94 ps, top +8.06 ps worst hold slack (sign-off) | 35 |
+| flat timing, both modes, slow and fast | met | worst setup +12.54 ps, worst hold +5.43 ps | 35 |
+| decision rate, sustained workload | at most 2.0 cycles a decision | 2.000, all six slices, on the RTL and both netlists | 35, `test=workload` |
+| decision rate while a wheel slot comes due | at most 2.0 | 2.000, all six slices, on the RTL and both netlists | 35, `test=burst` |
+| request to command at the boundary | at most 14 cycles | 12, every trial, on the RTL and both netlists | 35, `test=latency` |
+| coverage of all runs | 90% of lines and of branches | slice 99.69% of lines and 97.95% of branches, top 99.15% of lines and 97.75% of branches | 35 |
+| mutants caught | 85% of 30, 70% of 20 in control logic | slice 26 of 30 and 15 of 20, top 26 of 30 and 14 of 20 | 35 |
+| cells, one slice | about 48,000, ceiling 96,000 | 70,603 at synthesis with `SUBSCRIBERS` = 128 | 35 |
+| cells, top | about 30,000, ceiling 60,000 | 23,556 at synthesis | 35 |
+| SRAMs placed | at least 108, no 256x128 | 144 (24 a slice), withdrawn shape in no list, netlist, DEF, GDS or view | 35 |
+| slice utilization | 63% | 61.3% placed (floorplan check), 63.3% routed (sign-off) | 35 |
+| outline | about 6:1, channels at most 10 um | slice 216.76 x 197.37 um (42,781 um2), block 1,354.81 x 225.72 um (305,807 um2, 6.0:1), channels 9.99 um | 35 |
+| SLVT share | at most 28% at each level | slice 17.4%, top 5.3% of placed cells | 35 |
+| static IR drop | slice 1%, top 2% | slice 0.43%, top 1.53% | 35 |
+| power, sustained workload | reported | slice 136.7 mW, block 829.7 mW (estimates) | 35 |
+| router violations, DRC, LVS | none | no router violation, DRC and LVS pass at both levels | 35 |
+| scan | full scan, 28 chains | 4 chains a slice and 4 at the top, all 28 shifted in simulation on the routed netlists | 35 |
+| clock insertion, slow corner | reported | slice 269.0 ps, top 848.6 ps mean (its slices' registers 844.0 ps through their pins) | 35 |
 
 ## Status
 
 Closed in release 1.0:
 
-- Both levels signed off (run 34), with the project's own scripts passing:
+- Both levels signed off by one `make signoff RELEASE=--release` from a
+  clean checkout of `v1.0` (run 35, as the first build, run 34), with the
+  project's own scripts passing:
   the floorplan and scan check (slice utilization 61.3%), the routed-design
   check, flat timing in both modes at both corners, the scan shift of all
   28 chains, the four-state reset check and the clock report.
@@ -85,9 +89,14 @@ Open and known weaknesses, none of them a failing check:
 - The top's two mutant checks meet their bars with nothing to spare (26 of 30, 14 of
   20). Four of the top's survivors change nothing at the ports, and three of
   the new cases depend on the exact cycle timing of the core reset.
-- A second model of a slice's current, fed only over the middle half of its
-  M6 pins, gives the top 2.87% of static drop against its 2% share; pins
-  twice as wide give 1.99% but broke the top's timing (run 31).
+- The top's static drop against a second model of the slices' current.
+  Sign-off's solver feeds each slice's current in at the centres of its M6
+  pin shapes (the middle and the ends of each stripe), and the run along
+  the stripes from there holds about three quarters of the top's 1.53%.
+  Fed so over the middle half of the stripes only, the top reads 2.96%
+  against its 2% share; fed along the stripes in 5.4 um pieces, 0.38%, and
+  0.48% over their middle half (run 36). Pins twice as wide gave 1.99% for
+  the middle half but broke the top's timing (run 31).
 - The top's clock is a single tree 849 ps deep at the slow corner. A clock
   structure (`make TOP_CLOCK=structure`, run 29) carried the same OCV
   across the die and missed setup, so it is not the default.
