@@ -926,12 +926,20 @@ Run 36: how the slices' current enters the top's IR model
      * - stripes cut to x = 54 to 162 um, in 20 pieces of 5.4 um
        - 0.48% (3.33 mV)
        - 0.48% (3.36 mV)
+     * - stripes 0.576 um wide, the top's vias left as built for 0.288 um
+       - 1.10% (7.69 mV)
+       - 1.00% (6.97 mV)
+     * - the same, cut to x = 54 to 162 um
+       - 2.16% (15.1 mV)
+       - 1.97% (13.8 mV)
 
   The metal is the same in all four; only the points where the solver
   feeds the current change. About three quarters of the top's drop is
   therefore the run along the M6 stripes from the three feed points. The
   chip's cells draw their current all along the stripes, which the pieces
   stand nearer to, so the second model's 2.96% is set by the point feed as
-  much as by the narrower spread. The flow and sign-off keep the abstract
+  much as by the narrower spread. Wider stripes alone, which run 31 built
+  (1.99% with the top's vias made for them), leave no margin against the
+  point-fed second model either. The flow and sign-off keep the abstract
   as the flow writes it; the margin against the point-fed second model
   stays open.
