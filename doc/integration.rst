@@ -376,9 +376,10 @@ solver joins all of a slice's pin shapes of one rail to a single node and
 feeds the slice's current in at the centre of each shape. The slice's
 abstract gives each M6 stripe as one shape the width of the slice and two
 short ones at its ends, so the current enters at the middle and the ends of
-each stripe. From there it runs along the stripe, 0.288 um wide at 1.3
-ohm/um, to the nearest M7 strap, and that stretch holds most of the top's
-drop. With the M7 pairs 10.8 um apart and four bump rows the top read
+each stripe. From each point the current climbs through the M6 to M7
+cuts under it or runs along the stripe, 0.288 um wide at 1.3 ohm/um, to the
+next M7 straps, and that holds most of the top's drop: with M6 made ideal
+in the same model, the top reads 0.38% (run 36). With the M7 pairs 10.8 um apart and four bump rows the top read
 1.94% (run 30), so the M7 pitch was halved and two bump rows were added.
 
 How much of the drop comes from that point feed was measured on run 34's

@@ -757,9 +757,9 @@ Sign-off's model of the top's grid takes each slice at the power of its own
 sign-off run. Its solver joins all of a slice's pin shapes of a rail to one
 node and feeds the slice's current in at the centre of each shape, which for
 the slice's abstract is the middle and the two ends of each M6 stripe. From
-those points the current runs along the 0.288 um stripe to the nearest M7
-strap, and that stretch holds most of the top's drop, so the M7 pitch is
-set by the slice pins rather than by the mesh. In the chip, the slice's
+those points the current climbs through the M6 to M7 cuts or runs along the
+0.288 um stripe to the next M7 straps, and that holds most of the top's
+drop, so the M7 pitch is set by the slice pins rather than by the mesh. In the chip, the slice's
 cells draw their current all along its stripes: fed in 5.4 um pieces along
 the stripes, the same layout reads 0.38% (run 36). The bumps stand in six
 rows 37.6 um apart, 43.2 um apart along a row with the rails alternating

@@ -901,9 +901,9 @@ Run 36: how the slices' current enters the top's IR model
   its IR network is built).
   The slice's abstract gives each of its 45 ``VDD`` and 45 ``VSS`` M6
   stripes as one 216.756 um shape and two 0.032 um shapes at the ends, so
-  about 4.3 mA a stripe enters at three points and runs along the stripe
-  to the M7 straps. That script, as run 34's top run wrote it, was run
-  again by hand outside sign-off with four copies of the slice's abstract,
+  about 4.3 mA a stripe enters at three points, and climbs through the
+  M6 to M7 cuts there or runs along the stripe to the next M7 straps. That script, as run 34's top run wrote it, was run
+  again by hand outside sign-off with six copies of the slice's abstract,
   each built into the top's database from run 34's DEF (one thread, about
   five minutes a rail):
 
@@ -933,9 +933,12 @@ Run 36: how the slices' current enters the top's IR model
        - 2.16% (15.1 mV)
        - 1.97% (13.8 mV)
 
-  The metal is the same in all four; only the points where the solver
-  feeds the current change. About three quarters of the top's drop is
-  therefore the run along the M6 stripes from the three feed points. The
+  In the first four rows the metal is the same; only the points where the
+  solver feeds the current change. With the abstract as written and M6
+  given no resistance, the top read 0.38% on ``VDD``, and with M7 given
+  none, 1.28%. About three quarters of the top's drop is therefore the way
+  from the three feed points of each stripe up to M7: the cuts there and
+  the stripe to the next M7 straps, 5.4 um away. The
   chip's cells draw their current all along the stripes, which the pieces
   stand nearer to, so the second model's 2.96% is set by the point feed as
   much as by the narrower spread. Wider stripes alone, which run 31 built

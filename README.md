@@ -91,8 +91,8 @@ Open and known weaknesses, none of them a failing check:
   the new cases depend on the exact cycle timing of the core reset.
 - The top's static drop against a second model of the slices' current.
   Sign-off's solver feeds each slice's current in at the centres of its M6
-  pin shapes (the middle and the ends of each stripe), and the run along
-  the stripes from there holds about three quarters of the top's 1.53%.
+  pin shapes (the middle and the ends of each stripe), and the way from
+  those points up to M7 holds about three quarters of the top's 1.53%.
   Fed so over the middle half of the stripes only, the top reads 2.96%
   against its 2% share; fed along the stripes in 5.4 um pieces, 0.38%, and
   0.48% over their middle half (run 36). Pins twice as wide gave 1.99% for
