@@ -57,3 +57,23 @@ simulate_rtl = $(SIMULATOR) sim --threads 1 --timescale 1ns/1ps --top $(1)
 
 # simulate_netlist BENCH: the same on netlists with kit cells, their timing off; a file list follows
 simulate_netlist = $(SIMULATOR) sim --threads 1 -nospecify --top $(1) -f
+
+# synthesize_into LEVEL FOLDER SOURCES: netlist of one level into FOLDER
+define synthesize_into
+	HQS_DESIGN=$(1) HQS_KIT=$(KIT) HQS_OUTPUT=$(2) HQS_THREADS=$(THREADS) \
+	HQS_SDC=constraints/$(1).func.sdc HQS_SOURCES="$(3)" \
+	$(SYNTHESIS) --run-record $(2)/synth.run.json tools/synth.tcl > $(2)/synth.log 2>&1 \
+	|| { tail -30 $(2)/synth.log; exit 1; }
+endef
+
+# lay_out_in LEVEL FOLDER SCRIPT LOG [ENV]: one layout step of a level whose
+# work folder is FOLDER
+define lay_out_in
+	HQS_DESIGN=$(1) HQS_KIT=$(KIT) HQS_WORK=$(2) HQS_THREADS=$(THREADS) $(5) \
+	$(LAYOUT) -exit $(3) > $(2)/$(4).log 2>&1 \
+	|| { tail -30 $(2)/$(4).log; exit 1; }
+endef
+
+# Register-by-register comparison of two netlists: LEVEL KIT GOLDEN
+# CANDIDATE FOLDER DIFFERENCES follow
+COMPARE = env HQS_THREADS=$(THREADS) tclsh tools/compare_netlists.tcl
