@@ -232,11 +232,14 @@ test-bank-map: $(VIEWS)/hqs_slice/hqs_slice.v $(VIEWS)/hqs_top/hqs_top.v
 	@grep "u_wheel.u_link_6.u_macro" $(BUILD)/bank_map_bad.log
 	@echo "test-bank-map: failed as it must"
 
+# The ECO's tree prints no slack from the wrapper that times a Liberty view
+READ_TIMING_SCRIPT ?= flow/read_timing_views.tcl
+
 # read_timing LEVEL PART VIEWS WORK: the timer reads a level's netlist with
 # its SDC and SPEF, or its Liberty at each corner, and reports a path
 define read_timing
 	HQS_DESIGN=$(1) HQS_READ=$(2) HQS_VIEWS=$(3) HQS_WORK=$(4) HQS_KIT=$(KIT) \
-	$(STA) -no_init -exit flow/read_timing_views.tcl
+	$(STA) -no_init -exit $(READ_TIMING_SCRIPT)
 endef
 
 # The slice's insertion delay at the slow corner, which the top's clock
@@ -305,8 +308,130 @@ equivalence-top: $(TOP)/6_final.v tools/equivalence.tcl
 clean-flow:
 	rm -rf $(SLICE) $(TOP) $(BUILD)/times.txt
 
-# Sign-off: both levels to GDS with the project's own checks, then the
-# sign-off command on the slice and then on the top, whole
+# Release 1.1: a functional ECO on release 1.0's routed slice. rtl/, tb/,
+# model/, flow/ and constraints/ stay as release 1.0 left them, so that the
+# rules above rebuild its databases. The ECO's sources are copies with the
+# patches of eco/ applied, and its build is a tree of its own, in which the
+# slice is the ECO'd database and the top keeps release 1.0's layout.
+ECO_BUILD := $(BUILD)/eco1
+ECO_SRC   := $(ECO_BUILD)/src
+ECO_SLICE := $(ECO_BUILD)/hqs_slice
+ECO_TOP   := $(ECO_BUILD)/hqs_top
+ECO_RTL   := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+ECO_SLICE_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(SLICE_RTL))
+ECO_BENCH := $(ECO_SRC)/model/hqs_model.sv $(ECO_SRC)/tb/hqs_tb_agents.sv $(ECO_SRC)/tb/hqs_tb.sv
+
+.PHONY: eco eco-sources eco-checks eco-check-floorplan eco-equivalence eco-function inflight-run \
+        inflight-run-release wrap-run test-wrap-run signoff-frozen
+
+# Patched copies of the RTL, testbench and model
+eco-sources: $(ECO_SRC)/patched
+$(ECO_SRC)/patched: $(wildcard rtl/*.sv tb/*.sv tb/*.py tb/macros/*.sv model/*.sv) eco/rtl.patch eco/tb.patch
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 -s < eco/rtl.patch
+	patch -d $(ECO_SRC) -p1 -s < eco/tb.patch
+	touch $@
+
+# Synthesis of the patched slice, the routed slice's scan structure laid
+# onto it, and the routed netlist with the cones of the registers whose
+# logic changed taken from it
+$(ECO_SLICE)/synth.v: $(ECO_SRC)/patched constraints/hqs_slice.func.sdc tools/synth.tcl $(KIT)/lef.list
+	@mkdir -p $(ECO_SLICE)
+	@start=$(now); $(call synthesize_into,hqs_slice,$(ECO_SLICE),$(ECO_SLICE_RTL)) && echo "eco synth hqs_slice $$(( $(now) - start )) s" >> $(BUILD)/times.txt
+
+$(ECO_SLICE)/scan_table.txt: $(SLICE)/6_final.odb eco/scan_table.tcl
+	@mkdir -p $(ECO_SLICE)
+	$(call lay_out_in,hqs_slice,$(ECO_SLICE),eco/scan_table.tcl,scan_table,HQS_START=$(SLICE)/6_final.odb HQS_TABLE=$@)
+
+$(ECO_SLICE)/target.v: $(ECO_SLICE)/synth.v $(ECO_SLICE)/scan_table.txt eco/target_netlist.tcl
+	$(call lay_out_in,hqs_slice,$(ECO_SLICE),eco/target_netlist.tcl,target_netlist,HQS_SYNTH=$(ECO_SLICE)/synth.v HQS_TABLE=$(ECO_SLICE)/scan_table.txt HQS_TARGET=$@)
+
+$(ECO_SLICE)/merged.v: $(ECO_SLICE)/target.v $(SLICE)/6_final.v eco/merge_netlist.py tools/compare_netlists.tcl
+	python3 eco/merge_netlist.py --routed $(SLICE)/6_final.v --patched $(ECO_SLICE)/target.v \
+	  --compare "$(COMPARE) hqs_slice $(KIT)" --liberty-list $(KIT)/liberty_slow.list \
+	  --work $(ECO_SLICE)/merge --output $@ > $(ECO_SLICE)/merge.log 2>&1 || { tail -20 $(ECO_SLICE)/merge.log; exit 1; }
+	@grep "^merge_netlist:" $(ECO_SLICE)/merge.log
+
+# The ECO stage on the routed slice, then the final stage of the flow on it
+$(ECO_SLICE)/5_4_eco.odb: $(ECO_SLICE)/merged.v $(SLICE)/6_final.odb eco/eco1.tcl flow/settings.tcl \
+  tools/eco_netlist.tcl tools/eco_options.tcl
+	@start=$(now); $(call lay_out_in,hqs_slice,$(ECO_SLICE),eco/eco1.tcl,5_4_eco,HQS_START=$(SLICE)/6_final.odb HQS_TARGET=$(ECO_SLICE)/merged.v) && echo "eco hqs_slice $$(( $(now) - start )) s" >> $(BUILD)/times.txt
+	@grep -E "^eco: " $(ECO_SLICE)/5_4_eco.log
+
+$(ECO_SLICE)/6_final.odb: $(ECO_SLICE)/5_4_eco.odb flow/final.tcl
+	cp $(SLICE)/5_route.log $(SLICE)/scan_chains.txt $(ECO_SLICE)/
+	$(call lay_out_in,hqs_slice,$(ECO_SLICE),flow/final.tcl,6_final)
+	@grep -E "^worst slack|^tns" $(ECO_SLICE)/6_final.log
+
+# The top as release 1.0 laid it out, and the kit lists
+ECO_TOP_FILES := synth.v 3_place.odb 3_place.def 5_route.log 5_4_eco.log 6_final.log 6_final.odb 6_final.def \
+                 6_final.v 6_final.spef 6_final.sdc scan_chains.txt
+$(ECO_TOP)/copied: $(addprefix $(TOP)/,$(ECO_TOP_FILES))
+	@mkdir -p $(ECO_TOP)
+	cp $^ $(ECO_TOP)/
+	rm -rf $(ECO_TOP)/hints
+	cp -r $(TOP)/hints $(ECO_TOP)/
+	touch $@
+
+# Make in the ECO's tree takes these as built, without their rules
+ECO_OLD := $(addprefix -o ,$(ECO_SLICE)/synth.v $(ECO_SLICE)/5_4_eco.odb $(ECO_SLICE)/6_final.odb \
+           $(addprefix $(ECO_TOP)/,synth.v 3_place.odb 6_final.odb))
+ECO_MAKE := $(MAKE) BUILD=$(ECO_BUILD) KIT=$(KIT) RTL="$(ECO_RTL)" READ_TIMING_SCRIPT=eco/read_timing_views.tcl $(ECO_OLD)
+
+# The ECO'd slice to GDS with its views, and the top's GDS and views with it
+eco: $(ECO_SLICE)/6_final.odb $(ECO_TOP)/copied
+	$(ECO_MAKE) $(ECO_SLICE)/hqs_slice.lef
+	$(ECO_MAKE) $(ECO_TOP)/6_final.gds $(ECO_TOP)/hqs_top.lef
+
+# The project's own checks on the ECO'd build
+eco-checks: eco eco-check-floorplan eco-equivalence
+	$(ECO_MAKE) check-route views flat-timing scan-sim-slice scan-sim-top clock-report reset-check
+	$(MAKE) equivalence-slice
+
+eco-check-floorplan: eco
+	$(call check,flow/check_floorplan.tcl,$(ECO_SLICE)/check_floorplan.log,HQS_DESIGN=hqs_slice HQS_WORK=$(ECO_SLICE) HQS_DEF=$(ECO_SLICE)/6_final.def)
+	$(call check,flow/check_floorplan.tcl,$(ECO_TOP)/check_floorplan.log,HQS_DESIGN=hqs_top HQS_WORK=$(ECO_TOP) HQS_BLOCK_LEFS=$(ECO_SLICE)/hqs_slice.lef)
+
+# The ECO'd slice netlist against the patched RTL
+eco-equivalence: eco
+	@$(call prove,hqs_slice,$(ECO_SLICE),$(ECO_SLICE_RTL))
+
+# The sign-off command's function checks of the ECO's configurations
+eco-function: $(ECO_SRC)/patched
+	signoff run signoff/hqs_slice_eco1.toml --only lock,design,bench --out $(BUILD)/function_slice_eco1
+	signoff run signoff/hqs_top_eco1.toml --only lock,design,bench --out $(BUILD)/function_top_eco1
+
+# The in-flight case alone, on the patched RTL, and on release 1.0's RTL,
+# where it must fail
+inflight-run: $(ECO_SRC)/patched
+	@$(call bench_run_with,$(ECO_RTL),$(ECO_BENCH),+test=inflight,$(BUILD)/inflight_run)
+
+inflight-run-release: $(ECO_SRC)/patched
+	@echo "inflight-run-release: the in-flight case must fail on release 1.0's RTL"
+	@! $(call bench_run_with,$(RTL),$(ECO_BENCH),+test=inflight,$(BUILD)/inflight_release)
+	@echo "inflight-run-release: failed as it must"
+
+# Across the timestamp's wrap from 3,000 ticks before it, with nodes parked
+# at each level of the wheel and idle across it, 1,162,254 cycles. The
+# start module moves every slice's timestamp after the reset.
+WRAP_START := 16774216
+wrap-run: $(ECO_SRC)/patched
+	@$(call bench_run_with,$(ECO_RTL) $(ECO_SRC)/tb/hqs_wrap_start.sv,$(ECO_BENCH),+test=wrap +timestamp_start=$(WRAP_START),$(BUILD)/wrap_run)
+
+# The wrap run must fail on a slice whose elapsed time stops at the wrap
+test-wrap-run: $(ECO_SRC)/patched
+	@echo "test-wrap-run: the wrap run must fail on a slice without modular elapsed time"
+	@mkdir -p $(BUILD)/wrap_bad
+	@sed -f tests/cases/hqs_decision_no_wrap.sed $(ECO_SRC)/rtl/hqs_decision.sv > $(BUILD)/wrap_bad/hqs_decision.sv
+	@! cmp -s $(ECO_SRC)/rtl/hqs_decision.sv $(BUILD)/wrap_bad/hqs_decision.sv
+	@! $(call bench_run_with,$(filter-out $(ECO_SRC)/rtl/hqs_decision.sv,$(ECO_RTL)) $(BUILD)/wrap_bad/hqs_decision.sv $(ECO_SRC)/tb/hqs_wrap_start.sv,$(ECO_BENCH),+test=wrap +timestamp_start=$(WRAP_START),$(BUILD)/wrap_bad)
+	@echo "test-wrap-run: failed as it must"
+
+# Sign-off: release 1.0 rebuilt with the project's own checks, then the ECO
+# with its own checks, and the sign-off command on the ECO'd slice and then
+# the top, whole
 .PHONY: signoff
 # RECORD=--record renews runs/signoff.csv from this run, after a change
 # that moves the main figures. RELEASE=--release applies the release bars,
@@ -314,7 +439,14 @@ clean-flow:
 # runs/signoff.csv, so it can't be given together with RECORD.
 RECORD ?=
 RELEASE ?=
-signoff: flow flat-timing scan-sim-slice scan-sim-top reset-check
+signoff: flow flat-timing scan-sim-slice scan-sim-top reset-check eco-checks
+	@status=0; \
+	signoff run signoff/hqs_slice_eco1.toml -j $(THREADS) $(RECORD) $(RELEASE) || status=1; \
+	signoff run signoff/hqs_top_eco1.toml -j $(THREADS) $(RECORD) $(RELEASE) || status=1; \
+	exit $$status
+
+# The sign-off command on release 1.0's configurations
+signoff-frozen: flow flat-timing scan-sim-slice scan-sim-top reset-check
 	@status=0; \
 	signoff run signoff/hqs_slice.toml -j $(THREADS) $(RECORD) $(RELEASE) || status=1; \
 	signoff run signoff/hqs_top.toml -j $(THREADS) $(RECORD) $(RELEASE) || status=1; \
@@ -323,7 +455,8 @@ signoff: flow flat-timing scan-sim-slice scan-sim-top reset-check
 # Test command: the sign-off lock, the design and testbench checks of both
 # levels, and the project's own checks on bad inputs
 .PHONY: test lock function function-top function-slice
-test: lock function test-checks reset-check test-reset-check refresh-run test-refresh-run late-enable-run
+test: lock function eco-function test-checks reset-check test-reset-check refresh-run test-refresh-run late-enable-run \
+      inflight-run inflight-run-release wrap-run test-wrap-run
 
 lock:
 	signoff lock
@@ -392,6 +525,14 @@ workload-seeds:
 	  [ "$$(tail -1 $$log)" = "BENCH PASS" ] || failed=$$((failed + 1)); \
 	done; \
 	echo "workload-seeds: $$failed of $(words $(SEEDS)) seeds failed"; [ $$failed -eq 0 ]
+
+# bench_run_with SOURCES BENCH PLUSARGS FOLDER
+define bench_run_with
+	( mkdir -p $(4); \
+	  timeout 900 $(call simulate_rtl,hqs_tb) $(1) $(wildcard tb/macros/*.sv) $(2) $(3) \
+	  > $(4)/bench.log 2>&1; status=$$?; grep -v "MAC [0-9]: largest" $(4)/bench.log | tail -40; \
+	  [ $$status -eq 0 ] && [ "$$(tail -1 $(4)/bench.log)" = "BENCH PASS" ] )
+endef
 
 # bench_run SOURCES PLUSARGS FOLDER
 define bench_run

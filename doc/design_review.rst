@@ -388,11 +388,15 @@ its miss is listed as an open item of sign-off until the design passes it.
        the cycle closes, each only where it surely has no class or credit
        left. The excess session choice passes over a session just emptied,
        and deficits start at 256 bytes, so the first excess pick is served.
-     - ``test=workload``, the run record *Workload rate over seeds*
+     - ``test=workload``, the run record *Workload rate over seeds*, the
+       in-flight case (``test=inflight``) and the ECO of release 1.1
      - passes: 2.000 cycles per decision in every slice (2.008 with the
-       first mask alone, 2.016 before it), and on seeds 1 to 40. Seeds 67
-       and 99 give 2.004: two decisions in flight draw a session's two
-       classes, and a third decision on it finds none, open.
+       first mask alone, 2.016 before it), and on seeds 1 to 40. On
+       release 1.0 seeds 67 and 99 gave 2.004: a record brought a second
+       class after the draw in cycle 3 took the session's only one, the
+       held decision took it, and a third decision on the session found
+       none. Release 1.1 leaves the held session out there (rows E1 to
+       E6), and the in-flight case fails on release 1.0 and passes on 1.1.
    * - 36
      - A group's member pointer, or the group pointer, comes to rest past
        its last candidate. The search wraps to the first candidate, for
@@ -480,6 +484,93 @@ its miss is listed as an open item of sign-off until the design passes it.
        packet length below 0, and the shares stay by weight.
      - ``test=park_heavy``, ``test=weights``
      - both pass
+
+Release 1.1: decisions in flight
+--------------------------------
+
+The change of the search masks for release 1.1 (the slice micro-architecture,
+*Decisions in flight on one session*) was reviewed before its RTL was frozen,
+with the requirements, the slice document and the patch, by hunting for
+decision sequences that still lose a slot. Rows E1 to E6 are its findings.
+Weight-0 classes are allowed by the interface but used by no run of the
+sign-off list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 31 15 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - E1
+     - A restore is counted twice. The decision in cycle 7 is an excess
+       pick declined on a deficit and restores its class in the cycle of the
+       search. The draw in cycle 3 already sampled that class, as a class set
+       again, beside one more, so it keeps two classes and the new term does
+       not act. The restore keeps the held session in, the held decision
+       takes the other class, and the new decision finds none.
+     - medium-low
+     - Count the restore for the held session only where the draw in cycle 3
+       was not on it. Not in release 1.1: with that term the patched
+       synthesis drove the 128 lines of the held mask from one new inverter,
+       and the routed ECO missed setup by 833 ps before repair. The case
+       needs the session to turn committed-eligible four to eight cycles
+       before the search.
+     - worked cycle by cycle, not simulated; no run reaches it
+     - open
+   * - E2
+     - The draw in cycle 3 keeps the held session when it sampled three
+       classes, counting classes and not weights. With two weighted classes
+       and one of weight 0, the two decisions ahead take the weighted ones
+       and the new decision draws nothing, since a weight-0 class is not
+       drawn while a weighted one is in flight.
+     - medium
+     - Count weighted classes in the keep signal. Not in release 1.1: it
+       clears only part of the weight-0 losses (row E3).
+     - a review bench with weights 1, 1 and 0: 12 slots lost on 1.1, 11 on
+       1.0
+     - open, weight-0 configurations only
+   * - E3
+     - The held mask sees no class weights. A session with one weighted
+       class and one of weight 0 is kept when only the held decision is on
+       it; the held decision takes the weighted class and the new decision
+       draws nothing.
+     - medium
+     - Weight bits beside the backlog bits (1,024 flops written from the
+       child word), or accept the loss. Not in release 1.1.
+     - a review bench with weights 1 and 0: 38 slots lost on 1.1, 25 on
+       1.0
+     - open, weight-0 configurations only
+   * - E4
+     - The excess session choice passes a session over only when the draw
+       in cycle 3 sampled one class. Where it sampled one weighted class and
+       one of weight 0, the choice takes that session and the decision draws
+       nothing, while the subscriber's other session is open.
+     - medium
+     - Give the choice its own term for one weighted class left. Not in
+       release 1.1.
+     - the review bench with weights 1, 1 and 0
+     - open, weight-0 configurations only
+   * - E5
+     - The change can cost a slot: a record at the intake's head that is
+       written only after the held decision sampled its bits would leave a
+       class for the new decision, but the session is left out.
+     - low
+     - Accepted. It costs a slot only where that session is the port's only
+       eligible work, and the class is served in the next slot.
+     - worked case, not simulated
+     - accepted
+   * - E6
+     - The new table of the slice document claimed that a restore keeps the
+       session in, and did not say that it counts classes rather than
+       weights.
+     - low
+     - The document now states both limits and points to rows E1 to E4.
+     - none
+     - fixed
 
 Subscribers 128 to 640
 ----------------------

@@ -336,10 +336,76 @@ stage works out from the same turn and eligibility bits. A session is left
 out only where it surely has no class left: a record for it at the head of
 the intake, a class of it restored in this cycle, or (where the decision in
 cycle 3 draws from it) a record set after that draw sampled its bits keeps
-it in. Of two classes, one weighted and one of weight 0, the decision in
+it in. A record or a restore does not keep in the session held by the
+decision in cycle 1 when the decision in cycle 3 has drawn the last class
+that it sampled of the same session, because the held decision then takes
+the class that the record brings (release 1.1, see below). Of two classes, one weighted and one of weight 0, the decision in
 cycle 3 draws the weighted one and the held decision then draws nothing
 (see the class draw below), so that session also stays in. Both searches lose
 what is left out, so the choice between the passes stays as it was.
+
+Decisions in flight on one session
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When the first search stage runs, at most two decisions ahead of it still
+hold a class of a session that the backlog bits show: the decision in cycle 3
+has drawn its class, which clears at the end of its cycle 4, and the decision
+in cycle 1 will draw in its cycle 3. The decision in cycle 5 cleared its
+class at the end of the cycle before, so the bits already lack it. The new
+decision samples the class bits three cycles after the search and finds a
+class where the session had *c* classes, the two decisions ahead take *d*
+of them and records or restores bring *r* new ones, with *c* - *d* + *r* of
+at least one. The masks of the search keep that bound as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Decisions ahead on the session
+     - Left out when
+     - Kept in by a record or restore
+   * - none
+     - never
+     - not needed
+   * - cycle 3 only
+     - its draw took the last class that it sampled
+     - yes, the class brought stays for the new decision
+   * - cycle 1 only
+     - the bits hold one class
+     - yes
+   * - cycle 3 and cycle 1
+     - the draw in cycle 3 left no class beyond the held decision's, that is
+       two classes sampled, both weighted (one weighted beside one of weight
+       0 keeps it, because the held decision then draws nothing)
+     - only where the draw in cycle 3 sampled two classes or more; where it
+       sampled one, the held decision takes the class brought, and the
+       session is left out
+
+Release 1.0 kept the session in on a record or a restore in the last row
+also where the draw in cycle 3 had sampled one class. The held decision then
+took the class that the record brought, and the new decision found none and
+issued no command (2.004 cycles per decision on seeds 67 and 99 of the
+workload run). Release 1.1 leaves it out there. Where two or more records
+came in that window the session would still have a class, and the new
+decision passes it over for another eligible one or, with none, waits for
+the next search.
+
+The table holds for weighted classes. The masks count classes, not
+weights, so a session that holds a class of weight 0 beside weighted ones
+can still be kept in when the decisions ahead take its weighted classes;
+the new decision then draws nothing, because a weight-0 class is not drawn
+while a weighted one is in flight. A restore in the last row is also
+counted where the draw in cycle 3 already sampled its class. The design
+review lists these cases with their status.
+
+The change is one term in the held decision's keep signal of each session
+parity, ahead of its fan-out to the bitmap lines: the keep that a record or
+a restore gives is cancelled by the draw's last-class flag (``drain_valid``)
+where that draw was on the held session. Both signals are already there in
+the cycle of the search, from the draw in cycle 3, so the search's two-cycle
+loop, the request-to-command latency of 12 cycles at the boundary, and the
+stage registers stay as they are, and no register is added. The path from
+the class bits through the draw and the keep signal to the first search
+stage's registers gains one gate.
 
 The excess pass picks a group by deficit round robin (deficits and pointer in
 flops), within it the first excess-eligible subscriber at or after the
