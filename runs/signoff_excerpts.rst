@@ -1,7 +1,8 @@
 Sign-off excerpts
 =================
 
-Lines from the sign-off command's reports. Run 35 is one ``make signoff
+Lines from the sign-off command's reports. The build folder is written as
+``build/`` wherever a report names it by the machine's path. Run 35 is one ``make signoff
 THREADS=8 RELEASE=--release`` from a clean checkout of tag ``v1.0``
 (commit 7cf661f), which ran every step from RTL to the sign-off command's
 whole runs under the release bars; its last lines for each level are
@@ -38,7 +39,7 @@ others::
 The sign-off command then ran on the slice (``signoff run
 signoff/hqs_slice.toml -j 8 --release``)::
 
-   signoff 1.6d: hqs_slice (block, asap7); logs in /var/cache/hqs-r35/signoff/hqs_slice
+   signoff 1.6d: hqs_slice (block, asap7); logs in build/signoff/hqs_slice
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         2 of 2 items passed, 0 s
@@ -82,7 +83,7 @@ signoff/hqs_slice.toml -j 8 --release``)::
 
 and on the top (``signoff run signoff/hqs_top.toml -j 8 --release``)::
 
-   signoff 1.6d: hqs_top (block, asap7); logs in /var/cache/hqs-r35/signoff/hqs_top
+   signoff 1.6d: hqs_top (block, asap7); logs in build/signoff/hqs_top
    PASS  lock         2 of 2 items passed, 0 s
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
@@ -293,7 +294,7 @@ Top, run 32
    PASS  routing      6 of 6 items passed, 1305 s
    PASS  gatesim      24 of 24 items passed, 1396 s
    OPEN  mutants      1 of 2 items passed, 2646 s
-           fail all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent); see /var/cache/hqs-rel/signoff/hqs_top/mutants/mutants.csv [op
+           fail all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent); see build/signoff/hqs_top/mutants/mutants.csv [op
    PASS  drc          3 of 3 items passed, 4194 s
    PASS  levels       1 of 1 items passed, 0 s
    PASS  goals        5 of 5 items passed, 0 s

@@ -25,10 +25,10 @@ these commands:
 
 .. code-block:: sh
 
-   git archive 6d7cfc7 | tar -x -C /var/cache/frozen
-   make -C /var/cache/frozen BUILD=/var/cache/frozen/build /var/cache/frozen/build/hqs_slice/synth.v
-   make BUILD=/var/cache/new /var/cache/new/hqs_slice/synth.v
-   cmp /var/cache/frozen/build/hqs_slice/synth.v /var/cache/new/hqs_slice/synth.v
+   mkdir ../frozen && git archive 6d7cfc7 | tar -x -C ../frozen
+   make -C ../frozen build/hqs_slice/synth.v
+   make BUILD=build/new build/new/hqs_slice/synth.v
+   cmp ../frozen/build/hqs_slice/synth.v build/new/hqs_slice/synth.v
 
 .. list-table::
    :header-rows: 1
