@@ -77,3 +77,7 @@ endef
 # Register-by-register comparison of two netlists: LEVEL KIT GOLDEN
 # CANDIDATE FOLDER DIFFERENCES follow
 COMPARE = env HQS_THREADS=$(THREADS) tclsh tools/compare_netlists.tcl
+
+# simulate_gates BENCH: a four-state run on sources that hold netlists of kit
+# cells, their timing off
+simulate_gates = $(SIMULATOR) sim --threads 1 -nospecify --timescale 1ns/1ps --top $(1)
