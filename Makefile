@@ -324,20 +324,29 @@ ECO_BENCH := $(ECO_SRC)/model/hqs_model.sv $(ECO_SRC)/tb/hqs_tb_agents.sv $(ECO_
 .PHONY: eco eco-sources eco-checks eco-check-floorplan eco-equivalence eco-function inflight-run \
         inflight-run-release wrap-run test-wrap-run signoff-frozen
 
-# Patched copies of the RTL, testbench and model
+# Patched copies of the RTL, and of the testbench and model
 eco-sources: $(ECO_SRC)/patched
-$(ECO_SRC)/patched: $(wildcard rtl/*.sv tb/*.sv tb/*.py tb/macros/*.sv model/*.sv) eco/rtl.patch eco/tb.patch
-	rm -rf $(ECO_SRC)
+$(ECO_SRC)/patched: $(ECO_SRC)/rtl.patched $(ECO_SRC)/tb.patched
+	touch $@
+
+$(ECO_SRC)/rtl.patched: $(wildcard rtl/*.sv) eco/rtl.patch
+	rm -rf $(ECO_SRC)/rtl
 	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model $(ECO_SRC)/
+	cp -r rtl $(ECO_SRC)/
 	patch -d $(ECO_SRC) -p1 -s < eco/rtl.patch
+	touch $@
+
+$(ECO_SRC)/tb.patched: $(wildcard tb/*.sv tb/*.py tb/macros/*.sv model/*.sv) eco/tb.patch
+	rm -rf $(ECO_SRC)/tb $(ECO_SRC)/model
+	mkdir -p $(ECO_SRC)
+	cp -r tb model $(ECO_SRC)/
 	patch -d $(ECO_SRC) -p1 -s < eco/tb.patch
 	touch $@
 
 # Synthesis of the patched slice, the routed slice's scan structure laid
 # onto it, and the routed netlist with the cones of the registers whose
 # logic changed taken from it
-$(ECO_SLICE)/synth.v: $(ECO_SRC)/patched constraints/hqs_slice.func.sdc tools/synth.tcl $(KIT)/lef.list
+$(ECO_SLICE)/synth.v: $(ECO_SRC)/rtl.patched constraints/hqs_slice.func.sdc tools/synth.tcl $(KIT)/lef.list
 	@mkdir -p $(ECO_SLICE)
 	@start=$(now); $(call synthesize_into,hqs_slice,$(ECO_SLICE),$(ECO_SLICE_RTL)) && echo "eco synth hqs_slice $$(( $(now) - start )) s" >> $(BUILD)/times.txt
 
@@ -390,9 +399,28 @@ eco-checks: eco eco-check-floorplan eco-equivalence
 	$(ECO_MAKE) check-route views flat-timing scan-sim-slice scan-sim-top clock-report reset-check
 	$(MAKE) equivalence-slice
 
-eco-check-floorplan: eco
-	$(call check,flow/check_floorplan.tcl,$(ECO_SLICE)/check_floorplan.log,HQS_DESIGN=hqs_slice HQS_WORK=$(ECO_SLICE) HQS_DEF=$(ECO_SLICE)/6_final.def)
+eco-check-floorplan: eco $(ECO_SLICE)/6_final_cells.def
+	$(call check,flow/check_floorplan.tcl,$(ECO_SLICE)/check_floorplan.log,HQS_DESIGN=hqs_slice HQS_WORK=$(ECO_SLICE) HQS_DEF=$(ECO_SLICE)/6_final_cells.def)
 	$(call check,flow/check_floorplan.tcl,$(ECO_TOP)/check_floorplan.log,HQS_DESIGN=hqs_top HQS_WORK=$(ECO_TOP) HQS_BLOCK_LEFS=$(ECO_SLICE)/hqs_slice.lef)
+
+# The floorplan check counts placed cells: the routed ECO'd slice without fill
+$(ECO_SLICE)/6_final_cells.def: $(ECO_SLICE)/6_final.odb eco/cells_def.tcl
+	$(call lay_out_in,hqs_slice,$(ECO_SLICE),eco/cells_def.tcl,cells_def)
+
+# Scan shift of every chain and flat timing of the ECO'd build
+.PHONY: eco-scan eco-flat coverage-eco
+eco-scan: eco
+	$(ECO_MAKE) scan-sim-slice scan-sim-top
+
+eco-flat: eco
+	$(ECO_MAKE) flat-timing
+
+# Coverage of all bench runs of release 1.1 at both levels
+coverage-eco: $(ECO_SRC)/patched
+	@status=0; \
+	signoff run signoff/hqs_top_eco1.toml --only coverage --out $(BUILD)/coverage_top_eco1 || status=1; \
+	signoff run signoff/hqs_slice_eco1.toml --only coverage --out $(BUILD)/coverage_slice_eco1 || status=1; \
+	exit $$status
 
 # The ECO'd slice netlist against the patched RTL
 eco-equivalence: eco
@@ -400,7 +428,13 @@ eco-equivalence: eco
 
 # The sign-off command's function checks of the ECO's configurations
 eco-function: $(ECO_SRC)/patched
+	$(MAKE) -j2 function-slice-eco function-top-eco
+
+.PHONY: function-slice-eco function-top-eco
+function-slice-eco:
 	signoff run signoff/hqs_slice_eco1.toml --only lock,design,bench --out $(BUILD)/function_slice_eco1
+
+function-top-eco:
 	signoff run signoff/hqs_top_eco1.toml --only lock,design,bench --out $(BUILD)/function_top_eco1
 
 # The in-flight case alone, on the patched RTL, and on release 1.0's RTL,
@@ -429,6 +463,31 @@ test-wrap-run: $(ECO_SRC)/patched
 	@! $(call bench_run_with,$(filter-out $(ECO_SRC)/rtl/hqs_decision.sv,$(ECO_RTL)) $(BUILD)/wrap_bad/hqs_decision.sv $(ECO_SRC)/tb/hqs_wrap_start.sv,$(ECO_BENCH),+test=wrap +timestamp_start=$(WRAP_START),$(BUILD)/wrap_bad)
 	@echo "test-wrap-run: failed as it must"
 
+# The in-flight case on a routed slice netlist under the top's RTL: it must
+# pass on the ECO'd slice and fail on release 1.0's
+ECO_TOP_RTL := $(filter-out $(ECO_SLICE_RTL),$(ECO_RTL)) $(ECO_SRC)/rtl/hqs_size_pkg.sv $(ECO_SRC)/rtl/hqs_clock_gate.sv
+.PHONY: inflight-netlist
+inflight-netlist: $(ECO_SLICE)/6_final.v $(SLICE)/6_final.v $(ECO_SRC)/patched
+	@mkdir -p $(ECO_BUILD)/inflight_netlist
+	@for flavour in L SL R; do for model in $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v \
+	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v; do \
+	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model; echo; done; done > $(ECO_BUILD)/inflight_netlist/cells.v
+	@echo "inflight-netlist: the ECO'd slice netlist must pass"
+	@$(call bench_netlist,$(ECO_TOP_RTL) $(ECO_SLICE)/6_final.v,+test=inflight,$(ECO_BUILD)/inflight_netlist/eco)
+	@echo "inflight-netlist: release 1.0's routed slice netlist must fail"
+	@! $(call bench_netlist,$(ECO_TOP_RTL) $(SLICE)/6_final.v,+test=inflight,$(ECO_BUILD)/inflight_netlist/release)
+	@echo "inflight-netlist: failed as it must"
+
+# bench_netlist SOURCES PLUSARGS FOLDER: the ECO's bench on sources that
+# hold a slice netlist, with the kit's cell models and their timing off
+define bench_netlist
+	( mkdir -p $(3); \
+	  timeout 900 $(call simulate_gates,hqs_tb) $(1) \
+	    $(ECO_BUILD)/inflight_netlist/cells.v $(wildcard tb/macros/*.sv) $(ECO_BENCH) $(2) \
+	  > $(3)/bench.log 2>&1; status=$$?; grep -v "MAC [0-9]: largest" $(3)/bench.log | tail -14; \
+	  [ $$status -eq 0 ] && [ "$$(tail -1 $(3)/bench.log)" = "BENCH PASS" ] )
+endef
+
 # Sign-off: release 1.0 rebuilt with the project's own checks, then the ECO
 # with its own checks, and the sign-off command on the ECO'd slice and then
 # the top, whole
@@ -455,7 +514,7 @@ signoff-frozen: flow flat-timing scan-sim-slice scan-sim-top reset-check
 # Test command: the sign-off lock, the design and testbench checks of both
 # levels, and the project's own checks on bad inputs
 .PHONY: test lock function function-top function-slice
-test: lock function eco-function test-checks reset-check test-reset-check refresh-run test-refresh-run late-enable-run \
+test: lock function-all test-checks reset-check test-reset-check refresh-run test-refresh-run late-enable-run \
       inflight-run inflight-run-release wrap-run test-wrap-run
 
 lock:
@@ -463,6 +522,11 @@ lock:
 
 function:
 	$(MAKE) -j2 function-top function-slice
+
+# Both releases' configurations side by side
+.PHONY: function-all
+function-all: $(ECO_SRC)/patched
+	$(MAKE) -j4 function-top function-slice function-slice-eco function-top-eco
 
 function-top:
 	signoff run signoff/hqs_top.toml --only lock,design,bench --out $(BUILD)/function_top

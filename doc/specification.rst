@@ -281,9 +281,10 @@ Timestamp and wrap
    refresh costs one decision slot in 65,536 cycles, and it needs neither a
    per-node age nor a rule linking a profile's burst to its rate. *Port slice
    micro-architecture*, *Refill and charge*, gives the details. The
-   ``refresh`` run of the testbench covers the first two refresh slots. No
-   run covers a wrap itself, which takes 2^24 ticks (more than 268 million
-   cycles).
+   ``refresh`` run of the testbench covers the first two refresh slots. The
+   ``wrap`` run crosses the wrap itself from a start 3,000 ticks before it,
+   with sessions and subscribers parked across it in the fine, medium and
+   coarse levels of the wheel and others idle across it (*Verification*).
 
 Memories
 --------
@@ -1064,6 +1065,71 @@ be unchanged. Each parked and idle session must then be served within its
 wake bound, and every command is checked against the model. The run fails on
 a slice whose refresh slot never comes (``make test-refresh-run``).
 
+The ``wrap`` run, outside the list, crosses the timestamp's wrap, which
+a run from reset reaches only after 2^28 cycles. A start module of its own
+(``tb/hqs_wrap_start.sv``), bound into every slice and compiled only by
+``make wrap-run``, moves each slice's timestamp and its wheel's walk to tick
+16,774,216 in the last cycle of the reset, 3,000 ticks before the wrap. The
+model starts at the same tick (``+timestamp_start``), and the bench itself
+still reaches into no part of the design. The walk must move with the
+timestamp. Left at tick 0 it would stand more than half the range behind
+``now``, which no slice reaches by counting, and the wheel would place every
+park relative to tick 0. In each level of the wheel port 0 parks one
+session on its own buckets and one on its subscriber's across the wrap: in
+the fine level 99 ticks before the wrap, and in the medium and coarse
+levels from the configuration, one of them in the coarse slot that is
+walked at the wrap.
+Port 1 holds subscribers 0 and 1, 10,000 bytes in debt, and their four
+sessions, 20,000 bytes in debt, idle from before the wrap. Refresh slot 1,
+1,096 ticks after the wrap, is checked as in the refresh run, and the idle
+sessions are then backlogged. Every parked and idle session must be served
+after the wrap and within its wake bound, every node read back must carry
+the tick that the model expects, and every command is checked against the
+model. The run takes 1,162,254 cycles, 16 s with its build. It fails
+on a slice whose elapsed time stops at zero where the stamp lies above
+``now`` (``make test-wrap-run``), a slice that every other run of the
+testbench passes with an unchanged log.
+
+The ``inflight`` run came with release 1.1. It
+holds session 4 of port 0 with one or two backlogged classes while as many
+decisions in flight draw them, and checks that the search of the decision
+behind them does not take the session while other work is eligible
+(*Searches and passes* in *Port slice micro-architecture*). It runs in the
+committed pass and in the excess pass, in which session 4 is also closed to
+the committed pass. The other work is session 5 and the 16 sessions of
+group 2, 36 classes open only to the excess pass that the queue manager
+refills with one packet after each command, or there is no other work. Each
+trial starts from a core reset and loads the other work and class 0 with
+the port disabled. It then enables the port and sends the record of the
+last class at an offset of 0 to 13 cycles, or of 5 to 8 cycles with one
+class, one offset a trial and 72 trials in all. The testbench does not set
+the event router's latency, so the sweep reaches both sides of the cycle in
+which the record decides the search. With other work every decision slot
+must carry a command. Without it a slot may be empty only when no class of
+the port has waited 22 cycles since its record was taken, 3 cycles longer
+than a lone class takes to its command. Each packet must leave once, and
+every command is checked against the model. The run prints each empty slot
+with the class that it could have served and the two commands before it,
+and gives the lost slots as ``FIGURE inflight_lost_slots``.
+
+The run takes 36,112 cycles, about 3 s in the four-state simulator with
+its build (``make inflight-run``) and as long built from Verilator. Because the
+sign-off command takes twelve runs at most, release 1.1's list appends it
+to another run with ``+then=inflight``, as in
+``+test=single_packet +then=inflight``. The block is then reset fully after
+the first test, and the run passes only where both pass. The RTL of release 1.0 fails it with
+two slots lost, at offsets 6 and 7 of the committed pass with other work.
+There the first decision takes class 0 in the committed pass, the second
+takes class 1 of the same session in the excess pass, reached through
+session 5, and the search of the third takes session 4 and finds no class
+(run record *Workload rate over seeds*, *What still fails*). The excess
+pass loses no slot in these trials. Release 1.1's eligibility unit passes all
+72 trials, alone and after ``single_packet``, on its RTL and on its routed
+slice netlist. The test command runs the case on release 1.1
+(``make inflight-run``) and on release 1.0's RTL, where it must fail
+(``make inflight-run-release``), and ``make inflight-netlist`` runs it on
+both routed slice netlists under the top's RTL.
+
 The twelve runs were also made in the four-state simulator from an unknown
 start, with no unknown control output after reset. The RTL as the synthesis
 reader reads it, which the sign-off mutant check simulates, gives the same
@@ -1155,8 +1221,8 @@ check, the routed-design check, flat timing in both modes at both corners,
 the scan shift of all 28 chains, the four-state reset check and the clock
 report.
 
-Not yet done: a run across the timestamp's wrap itself (2^28 cycles). The
-``refresh`` run covers two refresh slots.
+The ``wrap`` run, added after the release, crosses the timestamp's wrap
+and passes on the frozen RTL. The ``refresh`` run covers two refresh slots.
 
 Over its window (*Verification*) the sustained workload gives 2.000 cycles
 a decision on seeds 1 to 40 in the sign-off build. Over the whole 1,000
