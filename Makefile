@@ -395,9 +395,16 @@ eco: $(ECO_SLICE)/6_final.odb $(ECO_TOP)/copied
 	$(ECO_MAKE) $(ECO_TOP)/6_final.gds $(ECO_TOP)/hqs_top.lef
 
 # The project's own checks on the ECO'd build
-eco-checks: eco eco-check-floorplan eco-equivalence
+eco-checks: eco eco-check-floorplan eco-equivalence eco-check-top
 	$(ECO_MAKE) check-route views flat-timing scan-sim-slice scan-sim-top clock-report reset-check
 	$(MAKE) equivalence-slice
+
+# The top's layout must be release 1.0's
+.PHONY: eco-check-top
+eco-check-top: $(ECO_TOP)/copied
+	@for file in 6_final.def 6_final.v 6_final.spef; do \
+	  cmp $(TOP)/$$file $(ECO_TOP)/$$file || { echo "eco-check-top: FAIL, $$file differs from release 1.0's"; exit 1; }; \
+	done; echo "eco-check-top: PASS, the top's DEF, netlist and SPEF are release 1.0's"
 
 eco-check-floorplan: eco $(ECO_SLICE)/6_final_cells.def
 	$(call check,flow/check_floorplan.tcl,$(ECO_SLICE)/check_floorplan.log,HQS_DESIGN=hqs_slice HQS_WORK=$(ECO_SLICE) HQS_DEF=$(ECO_SLICE)/6_final_cells.def)
@@ -421,6 +428,12 @@ coverage-eco: $(ECO_SRC)/patched
 	signoff run signoff/hqs_top_eco1.toml --only coverage --out $(BUILD)/coverage_top_eco1 || status=1; \
 	signoff run signoff/hqs_slice_eco1.toml --only coverage --out $(BUILD)/coverage_slice_eco1 || status=1; \
 	exit $$status
+
+# The pictures of runs/ that the ECO changes, from its build
+.PHONY: eco-pictures
+eco-pictures: eco
+	rm -f runs/hqs_slice_route.png runs/hqs_top_gds.png
+	$(ECO_MAKE) runs/hqs_slice_route.png runs/hqs_top_gds.png
 
 # The ECO'd slice netlist against the patched RTL
 eco-equivalence: eco

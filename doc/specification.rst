@@ -1221,17 +1221,27 @@ check, the routed-design check, flat timing in both modes at both corners,
 the scan shift of all 28 chains, the four-state reset check and the clock
 report.
 
-The ``wrap`` run, added after the release, crosses the timestamp's wrap
-and passes on the frozen RTL. The ``refresh`` run covers two refresh slots.
+Release 1.1 is a functional ECO on release 1.0's routed slice (run record
+*Release 1.1: functional ECO of the held-session mask*, runs 37 and 38).
+Release 1.0 lost a decision slot where a record brought a class after the
+draw in cycle 3 took the only class of a session that the decision in cycle
+1 held: the held decision took the new class, and the decision behind it
+found none (2.004 cycles a decision on seeds 67 and 99 of 1 to 100 in the
+sign-off build and on seed 29 in the four-state simulator). Release 1.1
+leaves that session out of the search (*Port slice micro-architecture*,
+*Decisions in flight on one session*). The ``inflight`` run fails on release
+1.0's RTL and routed slice netlist and passes on release 1.1's, and the
+workload gives 2.000 on every seed from 1 to 100 in both builds. The ECO
+added 19 cells to the routed slice, removed 2 and resized 13, with the
+frozen RTL, testbench and flow scripts unchanged. The ``wrap`` run crosses
+the timestamp's wrap and passes on both releases. The ``refresh`` run
+covers two refresh slots.
 
 Over its window (*Verification*) the sustained workload gives 2.000 cycles
-a decision on seeds 1 to 40 in the sign-off build. Over the whole 1,000
-cycles it gave 2.004 on 9 of them, because near the end a slice found no
-session to search once its port's queues held fewer than 16 classes. Inside
-the window it still gives 2.004 on seeds 67 and 99 of 1 to 100 in the
-sign-off build and on seed 29 of 1 to 100 in the four-state simulator.
-There a decision in the committed pass takes a session whose two classes
-the two decisions ahead of it draw, and issues no command, while the other
-session of its subscriber holds four classes open to the excess pass. This
-miss is the design's and is open. The run record *Workload rate over
-seeds* gives the sweep.
+a decision. Over the whole 1,000 cycles release 1.0 gave 2.004 on 9 of
+seeds 1 to 40, because near the end a slice found no session to search once
+its port's queues held fewer than 16 classes. The run record *Workload rate
+over seeds* gives that sweep. Classes of weight 0 can still cost a slot in
+both releases, where the masks count a weight-0 class as one that keeps a
+session (design review, rows E2 to E4); no run of the sign-off list uses
+them.
