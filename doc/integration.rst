@@ -15,12 +15,16 @@ block drops records for higher sessions.
 
 Both levels are routed with no router violation in the outline of run 28 of
 the run records, with the top's M7 straps every 5.4 um and six bump rows
-(run 31) and a buffer in front of each slice's clock pin (run 33). The views
-described here come from that layout, which release 1.0 signs off: run 35
-built it from a clean checkout with one ``make signoff`` under the release
-bars, which ran the sign-off command whole on both levels and gave SIGNOFF
-PASS at both, with the figures of run 34, the release's first build. The items that stay open are listed at the
-end of this guide.
+(run 31) and a buffer in front of each slice's clock pin (run 33). Release
+1.0 signs that layout off (run 35). Release 1.1 is a functional ECO on
+release 1.0's routed slice, which adds 19 cells, removes 2 and resizes 13,
+and leaves the slice's ports, pins, outline and clock tree and the top's
+whole layout as they were (run records, runs 37 and 38). Take release 1.1's
+views: ``make eco`` builds them under ``build/eco1/views/LEVEL`` with the
+rules that this guide describes for ``build/views``, which holds release
+1.0's. The slice's LEF is the same in both releases, and its timing views
+differ only inside the slice. The items that stay open are listed at the end
+of this guide.
 
 Views
 -----
@@ -568,6 +572,11 @@ caught by the next check.
 Open items
 ----------
 
+- Weight-0 classes: where a session holds a class of weight 0 beside
+  weighted ones, the search masks can still take it while the decisions
+  ahead draw its weighted classes, and a slot goes without a command. This
+  holds in both releases (design review, rows E2 to E4). A restore counted
+  twice (row E1) is an open case of weighted classes.
 - Mutants: both levels meet the mutant bars with no margin to spare at the
   top (26 of 30 and 14 of 20, run 34). Four survivors of the top's draw
   change nothing that a run can see at the ports, and the tests that catch

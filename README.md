@@ -124,10 +124,15 @@ without the withdrawn `fakeram_256x128`.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: sign-off lock, design and testbench checks of both levels, the reset check, the refresh and late-enable runs, and the project's own checks on bad inputs |
+| `make test` | the test command: sign-off lock, design and testbench checks of both levels for both releases, the reset check, the refresh, late-enable, in-flight and wrap runs, and the project's own checks on bad inputs |
 | `make flow` | both levels from RTL to GDS at full size, with the slice's views, the floorplan, withdrawn-memory and routed-design checks and the clock report |
 | `make views` | builds the hand-off views of both levels under `build/views` (GDS, netlists for timing and for LVS, SPEF, the SDC of each mode, LEF, Liberty at the slow, typical and fast corners, the kit set-up script and the bank map) and reads each back (`make check-views`), with the bank map held to the routed netlists |
-| `make signoff` | `make flow`, flat timing, the scan shift and reset checks, then the sign-off command on the slice and then the top, whole; `RECORD=--record` renews `runs/signoff.csv` from the run; `RELEASE=--release` applies the release bars, which compare the figures with `runs/signoff.csv` and so can't go with `RECORD` |
+| `make signoff` | release 1.0 rebuilt (`make flow`, flat timing, the scan shift and reset checks), then the ECO of release 1.1 with its own checks (`make eco-checks`), and the sign-off command on the ECO'd slice and then the top, whole; `RECORD=--record` renews `runs/signoff.csv` from the run; `RELEASE=--release` applies the release bars, which compare the figures with `runs/signoff.csv` and so can't go with `RECORD` |
+| `make signoff-frozen` | the same for release 1.0 alone, with its own sign-off configurations |
+| `make eco` | release 1.1's ECO on release 1.0's routed slice, into `build/eco1`: the patched sources, their synthesis, the merged netlist, the ECO stage, the final stage, GDS and views of the slice, and the top's GDS and views with it |
+| `make eco-checks` | the project's own checks on the ECO'd build, its equivalence with the patched RTL, and release 1.0's routed slice still equal to the frozen RTL |
+| `make inflight-run`, `make inflight-run-release`, `make inflight-netlist` | the in-flight case on release 1.1's RTL, on release 1.0's RTL (must fail), and on both routed slice netlists (release 1.0's must fail) |
+| `make wrap-run` | the timestamp-wrap run on release 1.1, 1,162,254 cycles from 3,000 ticks before the wrap |
 | `make equivalence` | proves each level's routed netlist equal to its RTL |
 | `make flat-timing` | times the top with the six routed slices under their instances, in both modes at the slow and fast corners |
 | `make clock-report` | insertion delay and skew at each level and across the hierarchy |
@@ -136,7 +141,7 @@ without the withdrawn `fakeram_256x128`.
 | `make coverage` | sign-off's coverage check of all testbench runs at both levels |
 | `make late-enable-run` | the excess-share run with every port's records sent thousands of cycles before the ports are enabled |
 | `make refresh-run` | the testbench's `refresh` run in the simulator: the first two refresh slots of slices 0 and 1 with nodes parked and idle across them, 140,816 cycles |
-| `make workload-seeds` | the sustained workload on each seed of `SEEDS` (1 to 40 by default) in the simulator, one line a seed; not part of CI |
+| `make workload-seeds` | the sustained workload on each seed of `SEEDS` (1 to 40 by default) in the simulator, one line a seed, on the RTL that `RTL` names (release 1.0's by default); not part of CI |
 | `make reset-check` | runs the top's RTL in four states from an unknown start through both resets and fails on an unknown or wrong control output |
 | `make scan-sim-slice`, `make scan-sim-top` | shifts a random pattern through every scan chain of a level's netlist (`SCAN_SLICE_NETLIST`, `SCAN_TOP_NETLIST`, routed by default) and compares each chain's length and inversion with the netlist |
 | `make bench-size SUBSCRIBERS=S` | the bench's twelve runs on the RTL at another slice size, outside CI; `SUBSCRIBERS` (128 to 640) sets the size for `make synth` too, through a copy of `rtl/hqs_size_pkg.sv` in the build folder |
