@@ -467,6 +467,12 @@ WRAP_START := 16774216
 wrap-run: $(ECO_SRC)/patched
 	@$(call bench_run_with,$(ECO_RTL) $(ECO_SRC)/tb/hqs_wrap_start.sv,$(ECO_BENCH),+test=wrap +timestamp_start=$(WRAP_START),$(BUILD)/wrap_run)
 
+# The same run on release 1.0's RTL, with release 1.1's testbench; not in
+# the test command
+.PHONY: wrap-run-release
+wrap-run-release: $(ECO_SRC)/patched
+	@$(call bench_run_with,$(RTL) $(ECO_SRC)/tb/hqs_wrap_start.sv,$(ECO_BENCH),+test=wrap +timestamp_start=$(WRAP_START),$(BUILD)/wrap_run_release)
+
 # The wrap run must fail on a slice whose elapsed time stops at the wrap
 test-wrap-run: $(ECO_SRC)/patched
 	@echo "test-wrap-run: the wrap run must fail on a slice without modular elapsed time"
