@@ -1235,7 +1235,12 @@ workload gives 2.000 on every seed from 1 to 100 in both builds. The ECO
 added 19 cells to the routed slice, removed 2 and resized 13, with the
 frozen RTL, testbench and flow scripts unchanged. The ``wrap`` run crosses
 the timestamp's wrap and passes on both releases. The ``refresh`` run
-covers two refresh slots.
+covers two refresh slots. Run 38 signs release 1.1 off with its own
+configurations: SIGNOFF PASS at both levels, the slice with setup +19.05 ps
+(SS), hold +4.94 ps (FF), IR drop 0.43%, 136.7 mW and 26 of 30 and 15 of 20
+mutants, and the top with setup +9.38 ps, hold +8.06 ps, IR drop
+1.53% (10.7 mV), 829.7 mW with the slices, and 26 of 30 and 14 of 20 mutants. Flat timing
+with the six ECO'd slices gives +7.53 ps setup and +5.43 ps hold.
 
 Over its window (*Verification*) the sustained workload gives 2.000 cycles
 a decision. Over the whole 1,000 cycles release 1.0 gave 2.004 on 9 of

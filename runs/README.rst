@@ -380,6 +380,26 @@ this one (*Workload rate over seeds*).
      - as run 34
      - as run 34
      - as run 34
+   * - 37
+     - hqs_slice ECO, release 1.1
+     - patched RTL (``eco/rtl.patch``) on release 1.0's routed slice, build of commit 22c4bfb
+     - ``make eco`` and ``make eco-checks``: the ECO stage, final stage, GDS and views; every own check passes; top's layout release 1.0's
+     - slice +7.53 (flow); flat +7.53
+     - 0
+     - slice +5.44 (flow); flat +5.43
+     - 19 added, 2 removed, 13 resized; 81,942 routed slice cells
+     - slice instances 26,498 (26,497 before), die 42,781
+     - 63.1% of the routed slice's cells
+   * - 38
+     - both levels, release 1.1 sign-off
+     - build of run 37
+     - ``signoff run signoff/hqs_slice_eco1.toml -j 8 --record``, then the top's: SIGNOFF PASS at both levels
+     - slice +19.05, top +9.38 (sign-off, SS)
+     - 0
+     - slice +4.94, top +8.06 (sign-off, FF)
+     - slice 69,648 at sign-off's synthesis, top 23,556
+     - slice 42,781 die, top 305,807 die
+     - 63.3% routed
 
 Records
 -------
@@ -946,3 +966,17 @@ Run 36: how the slices' current enters the top's IR model
   point-fed second model either. The flow and sign-off keep the abstract
   as the flow writes it; the margin against the point-fed second model
   stays open.
+
+Runs 37 and 38: release 1.1
+  The record *Release 1.1: functional ECO of the held-session mask*
+  (``eco1.rst`` beside this one) gives the failing case on release 1.0, the
+  fix, the ECO stage and its trials, and the figures before and after. Run 37
+  is the build of commit 22c4bfb on a clean clone by that commit's
+  continuous integration script (``make flow``, ``make eco`` and their
+  checks, 37 min 35 s with the function checks, its steps in series) and
+  ``make eco-checks`` on it. The ECO stage added 19 cells, removed 2,
+  resized 13 and routed 77 nets again (the sign-off command's frozen check
+  counts 114 nets rerouted). Run 38 is the sign-off command's
+  whole runs on that build with ``--record``, the slice in 84
+  minutes and then the top in 97; they wrote the rows of
+  ``hqs_slice-eco1`` and ``hqs_top-eco1`` in ``signoff.csv``.

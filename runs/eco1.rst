@@ -145,9 +145,24 @@ Timing, power and checks
    * - slice hold, flow / sign-off
      - +5.44 / +4.94 ps
      - +5.44 / +4.94 ps
+   * - top setup / hold, sign-off
+     - +9.38 / +8.06 ps
+     - +9.38 / +8.06 ps
    * - flat timing, worst setup / hold
      - +12.54 / +5.43 ps
      - +7.53 / +5.43 ps
+   * - static IR drop, slice / top
+     - 0.43% (2.99 mV) / 1.53% (10.7 mV)
+     - 0.43% (2.99 mV) / 1.53% (10.7 mV)
+   * - power, slice / block, sustained workload
+     - 136.7 / 829.7 mW
+     - 136.7 / 829.7 mW
+   * - slice cell area / wire length, sign-off
+     - 12,502.9 um2 / 731,255 um
+     - 12,504.8 um2 / 731,368 um
+   * - mutants, slice / top
+     - 26 of 30 and 15 of 20 / 26 of 30 and 14 of 20
+     - 26 of 30 and 15 of 20 / 26 of 30 and 14 of 20
 
 The project's own checks pass on the ECO'd build (``make eco-checks``):
 the floorplan and scan check on its placed cells (the routed slice without
@@ -156,6 +171,28 @@ flat timing in both modes at both corners, the scan shift of all 28
 chains, the clock report, the four-state reset check on the patched RTL,
 the ECO'd slice netlist proved equal to the patched RTL, and release 1.0's
 routed slice netlist still proved equal to the frozen RTL.
+
+The sign-off command then ran whole on release 1.1's configurations with
+``--record`` (run 38; ``signoff_excerpts.rst`` quotes every line). The
+slice's frozen check held ports, pins, pin order, outline, clock tree and
+the placement of every start cell but the five that the configuration lists
+(the two removed and the three moved), and the goals held the in-flight
+figure and the cells added::
+
+   PASS  frozen       7 of 7 items passed, 494 s
+           note: placement: frozen.except allows 5 changes
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS hqs_slice-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   PASS  frozen       4 of 4 items passed, 98 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS hqs_top-eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The frozen check counts 114 nets rerouted, against the 77 that the ECO
+stage lists as routed again; the difference was not traced net by net. The top's frozen check found no change to its ports,
+netlist, clock tree or logic. The release run, one ``make signoff
+RELEASE=--release`` from a clean checkout of tag ``v1.1``, has not been
+made.
 
 Not checked: the ECO stage's handling of a new register (it stitches one
 at the end of the shortest chain) ran on no design, since this change adds

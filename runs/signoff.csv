@@ -14,6 +14,22 @@ hqs_slice,setup_slack_ns,0.029616
 hqs_slice,synth_cells,70603
 hqs_slice,timed_endpoints,59524
 hqs_slice,wire_length_um,731255
+hqs_slice-eco1,bench_burst_cycles_per_decision,2
+hqs_slice-eco1,bench_inflight_lost_slots,0
+hqs_slice-eco1,bench_request_latency_cycles,12
+hqs_slice-eco1,bench_slice_cycles_per_decision,2
+hqs_slice-eco1,cell_area_um2,12504.8
+hqs_slice-eco1,core_area_um2,41891.3
+hqs_slice-eco1,die_area_um2,42781.1
+hqs_slice-eco1,excepted_endpoints,0
+hqs_slice-eco1,exceptions,2
+hqs_slice-eco1,hold_slack_ns,0.004936
+hqs_slice-eco1,period_ns,0.87
+hqs_slice-eco1,power_mw,136.721
+hqs_slice-eco1,setup_slack_ns,0.019051
+hqs_slice-eco1,synth_cells,69648
+hqs_slice-eco1,timed_endpoints,59524
+hqs_slice-eco1,wire_length_um,731368
 hqs_top,bench_burst_cycles_per_decision,2
 hqs_top,bench_request_latency_cycles,12
 hqs_top,bench_slice_cycles_per_decision,2
@@ -29,3 +45,19 @@ hqs_top,setup_slack_ns,0.009383
 hqs_top,synth_cells,23556
 hqs_top,timed_endpoints,28876
 hqs_top,wire_length_um,690024
+hqs_top-eco1,bench_burst_cycles_per_decision,2
+hqs_top-eco1,bench_inflight_lost_slots,0
+hqs_top-eco1,bench_request_latency_cycles,12
+hqs_top-eco1,bench_slice_cycles_per_decision,2
+hqs_top-eco1,cell_area_um2,5822.39
+hqs_top-eco1,core_area_um2,29535.1
+hqs_top-eco1,die_area_um2,305807
+hqs_top-eco1,excepted_endpoints,56
+hqs_top-eco1,exceptions,4
+hqs_top-eco1,hold_slack_ns,0.008055
+hqs_top-eco1,period_ns,0.87
+hqs_top-eco1,power_mw,829.738
+hqs_top-eco1,setup_slack_ns,0.009383
+hqs_top-eco1,synth_cells,23556
+hqs_top-eco1,timed_endpoints,28876
+hqs_top-eco1,wire_length_um,690024

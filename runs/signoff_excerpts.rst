@@ -2,7 +2,8 @@ Sign-off excerpts
 =================
 
 Lines from the sign-off command's reports. The build folder is written as
-``build/`` wherever a report names it by the machine's path. Run 35 is one ``make signoff
+``build/`` wherever a report names it by the machine's path. Run 38 holds
+release 1.1's sign-off runs, made on one build with ``--record``. Run 35 is one ``make signoff
 THREADS=8 RELEASE=--release`` from a clean checkout of tag ``v1.0``
 (commit 7cf661f), which ran every step from RTL to the sign-off command's
 whole runs under the release bars; its last lines for each level are
@@ -15,6 +16,103 @@ RECORD=--record`` from a clean checkout of commit cd7811d. The earlier runs
 below are on the layout of run 21 (flow scripts of commit 6f23980) and on
 the top of run 26 (grid of commit b1e4d1e), from the frozen RTL of commit
 6d7cfc7. Long lines are cut, and most notes are left out.
+
+Run 38: release 1.1's sign-off runs
+-----------------------------------
+
+Release 1.1's configurations ran whole with ``--record`` on the build of
+commit 22c4bfb (run 37), the slice first and then the top. The slice
+(``signoff run signoff/hqs_slice_eco1.toml -j 8 --record``)::
+
+   signoff 1.6d: hqs_slice-eco1 (block, asap7); logs in build/signoff/hqs_slice-eco1
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 98 s
+   PASS  size         2 of 2 items passed, 112 s
+   PASS  grid         7 of 7 items passed, 128 s
+   PASS  structure    7 of 7 items passed, 130 s
+   PASS  design       14 of 14 items passed, 242 s
+   PASS  frozen       7 of 7 items passed, 494 s
+           note: placement: frozen.except allows 5 changes
+   PASS  equiv        6 of 6 items passed, 506 s
+   PASS  parasitics   3 of 3 items passed, 569 s
+   PASS  electrical   13 of 13 items passed, 569 s
+   PASS  slack        36 of 36 items passed, 592 s
+           note: paths that touch fakeram7_256x34, fakeram_256x64 are estimates: the timing views are typical only
+   PASS  corners      11 of 11 items passed, 603 s
+   PASS  lvs          7 of 7 items passed, 751 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x34, fakeram_256x64
+   PASS  macros       11 of 11 items passed, 1092 s
+   PASS  crossings    2 of 2 items passed, 1163 s
+   PASS  rtl          7 of 7 items passed, 2427 s
+           note: not a full proof: 459 of 42315 compare points rest on 20000 random cycles (req_ready, u_wheel.u_slot_2.u_macro/addr_in[0], u_wheel.u_...
+   PASS  exceptions   3 of 3 items passed, 2536 s
+   PASS  constrained  19 of 19 items passed, 2538 s
+   PASS  clocks       10 of 10 items passed, 2538 s
+   PASS  sdc          20 of 20 items passed, 2538 s
+   PASS  bench        15 of 15 items passed, 3023 s
+   PASS  coverage     3 of 3 items passed, 3137 s
+   PASS  routing      6 of 6 items passed, 3453 s
+   PASS  power        3 of 3 items passed, 3766 s
+           note: the power of fakeram_256x64, fakeram7_256x34 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are est...
+   PASS  drc          3 of 3 items passed, 4667 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x34, fakeram_256x64
+           note: the deck ran on 88 of the die's 440 windows; --seed draws others
+           note: 75029 markers lie in 13 rules that stock blocks break too, and are not judged
+   PASS  gatesim      24 of 24 items passed, 4748 s
+   PASS  ir           2 of 2 items passed, 4749 s
+   PASS  mutants      2 of 2 items passed, 5056 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_slice_cycles_per_decision=2 bench_burst_cycles_per_decision=2 bench_request_latency_cycles=12 bench_inflight_lost_slots=0 synth_cell...
+   SIGNOFF PASS hqs_slice-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The top (``signoff run signoff/hqs_top_eco1.toml -j 8 --record``)::
+
+   signoff 1.6d: hqs_top-eco1 (block, asap7); logs in build/signoff/hqs_top-eco1
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 53 s
+   PASS  structure    7 of 7 items passed, 64 s
+   PASS  placement    4 of 4 items passed, 71 s
+   PASS  frozen       4 of 4 items passed, 98 s
+   PASS  design       14 of 14 items passed, 139 s
+   PASS  equiv        6 of 6 items passed, 184 s
+   PASS  crossings    3 of 3 items passed, 334 s
+   PASS  parasitics   3 of 3 items passed, 366 s
+   PASS  electrical   13 of 13 items passed, 367 s
+   PASS  slack        36 of 36 items passed, 368 s
+   PASS  corners      11 of 11 items passed, 374 s
+   PASS  grid         7 of 7 items passed, 685 s
+   PASS  rtl          6 of 6 items passed, 1109 s
+   PASS  macros       7 of 7 items passed, 1407 s
+           note: fakeram_256x64 is not placed at this level, so its views were not compared
+           note: fakeram7_256x34 is not placed at this level, so its views were not compared
+   PASS  lvs          7 of 7 items passed, 1443 s
+   PASS  bench        15 of 15 items passed, 1586 s
+   PASS  exceptions   3 of 3 items passed, 1615 s
+   PASS  clocks       13 of 13 items passed, 1615 s
+   PASS  constrained  19 of 19 items passed, 1615 s
+   PASS  sdc          20 of 20 items passed, 1616 s
+   PASS  coverage     3 of 3 items passed, 1632 s
+   PASS  power        3 of 3 items passed, 1778 s
+   PASS  routing      6 of 6 items passed, 1995 s
+   PASS  gatesim      24 of 24 items passed, 2023 s
+   PASS  ir           2 of 2 items passed, 2197 s
+   PASS  mutants      2 of 2 items passed, 3427 s
+   PASS  drc          3 of 3 items passed, 5794 s
+           note: the deck ran on 626 of the die's 3128 windows; --seed draws others
+           note: 1206428 markers lie in 16 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_slice_cycles_per_decision=2 bench_burst_cycles_per_decision=2 bench_request_latency_cycles=12 bench_inflight_lost_slots=0 synth_cell...
+   SIGNOFF PASS hqs_top-eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 Run 35: make signoff from a clean checkout
 ------------------------------------------

@@ -13,101 +13,153 @@ configuration. Each slice issues one decision every two cycles of the
 
 ![The block with its six slices, M2 to M7](runs/hqs_top_gds.png)
 
+## Release 1.1
+
+Release 1.1 is tag `v1.1`, a functional ECO on release 1.0's routed slice.
+Release 1.0 lost a decision slot where the two decisions ahead of a search
+took the last classes of the session that the search picked (2.004 cycles a
+decision on seeds 67 and 99 of the sustained workload in the sign-off
+build). Release 1.1 leaves such a session out of the search: one term on
+the held session's keep signal (`eco/rtl.patch`; the slice
+micro-architecture, *Decisions in flight on one session*). The frozen
+`rtl/`, `tb/`, `flow/` and `constraints/` are release 1.0's
+(`git diff v1.0 -- rtl/ flow/ constraints/` is empty), so `make flow` still
+rebuilds release 1.0's databases with its figures; `make eco` applies the
+patches to a copy under `build/eco1` and runs the ECO stage on the routed
+slice. It added 19 cells, removed 2 and resized 13, routed 77 nets again
+and added no register; the top's layout is release 1.0's byte for byte
+(`make eco-check-top`). The testbench patch (`eco/tb.patch`) adds the
+in-flight case, which loses 2 slots on release 1.0's RTL and routed slice
+netlist and none on release 1.1's, and the timestamp-wrap run, which passes
+on both.
+
+Release 1.1 has sign-off configurations of its own,
+`signoff/hqs_slice_eco1.toml` and `signoff/hqs_top_eco1.toml`, with the
+same locked limits, a `[frozen]` table whose start is release 1.0's routed
+database, and the ECO's own goals (no slot lost in the in-flight case, at
+most 40 cells added). Run 38 made their sign-off runs on the build of commit
+22c4bfb and wrote their rows of `runs/signoff.csv`: **SIGNOFF
+PASS** at both levels (slice 29 checks, top 30), the slice in 84 minutes
+and the top in 97. One `make signoff THREADS=8 RELEASE=--release` from a
+clean checkout of `v1.1`, which rebuilds release 1.0 and the ECO and runs
+both configurations under the release bars, has not been run yet; it needs
+about three and a half hours. `runs/eco1.rst` is the ECO's record.
+
 ## Release 1.0
 
 Release 1.0 is tag `v1.0`. Its design, constraints, flow and testbench are
 those of commit f448f23; the tagged commit adds only run records, documents
 and a Makefile comment. Run 35 is one `make signoff THREADS=8
-RELEASE=--release` from a clean checkout of `v1.0`: it rebuilt both levels
-from RTL to GDS with their views, passed every own check (floorplan and
-scan, routed design, view read-back and bank map, flat timing in both modes
-at both corners, scan shift of all 28 chains, four-state reset), and then
-ran the sign-off command whole on the slice and on the top under the
-release bars, which compare every figure with `runs/signoff.csv`. Both
-levels give **SIGNOFF PASS** (slice 29 checks, top 30), with the same
-figures as run 34, the first build of f448f23, whose sign-off runs were
-made by hand. `runs/signoff_excerpts.rst` quotes the last lines of run 35.
-Later commits change documents and run records only.
+RELEASE=--release` from a clean checkout of `v1.0`, which gave **SIGNOFF
+PASS** at both levels under the release bars with the figures of run 34.
+`make signoff-frozen` runs release 1.0's own configurations.
 
 ## Targets and results
 
-Figures come from run 35 (commit 7cf661f, tag `v1.0`), which repeats run
-34's figures, unless another run is named (`runs/README.rst` lists
-every run, `runs/signoff_excerpts.rst` quotes the reports). `test=NAME` is a
-run of the testbench `hqs_tb` under the sign-off command's bench check.
+Release 1.1's figures come from run 38, the sign-off command's whole runs
+of `signoff/hqs_slice_eco1.toml` and `signoff/hqs_top_eco1.toml` with
+`--record` on the build of commit 22c4bfb (`make flow`, `make eco`,
+`make eco-checks`), and its flow and own-check figures from that build (run
+37). Release 1.0's come from run 35 (tag `v1.0`). `runs/README.rst` lists
+every run and `runs/signoff_excerpts.rst` quotes the reports. `test=NAME` is
+a run of the testbench `hqs_tb` under the sign-off command's bench check.
 Figures through the SRAMs rest on their typical-only views and are
 estimates.
 
-| target | specification | measured | run |
+| target | specification | release 1.1 (runs 37, 38) | release 1.0 (run 35) |
 |---|---|---|---|
-| core clock, slow corner | 870 ps | slice +29.62 ps, top +9.38 ps worst setup slack (sign-off) | 35 |
-| hold, every corner | met | slice +4.94 ps, top +8.06 ps worst hold slack (sign-off) | 35 |
-| flat timing, both modes, slow and fast | met | worst setup +12.54 ps, worst hold +5.43 ps | 35 |
-| decision rate, sustained workload | at most 2.0 cycles a decision | 2.000, all six slices, on the RTL and both netlists | 35, `test=workload` |
-| decision rate while a wheel slot comes due | at most 2.0 | 2.000, all six slices, on the RTL and both netlists | 35, `test=burst` |
-| request to command at the boundary | at most 14 cycles | 12, every trial, on the RTL and both netlists | 35, `test=latency` |
-| coverage of all runs | 90% of lines and of branches | slice 99.69% of lines and 97.95% of branches, top 99.15% of lines and 97.75% of branches | 35 |
-| mutants caught | 85% of 30, 70% of 20 in control logic | slice 26 of 30 and 15 of 20, top 26 of 30 and 14 of 20 | 35 |
-| cells, one slice | about 48,000, ceiling 96,000 | 70,603 at synthesis with `SUBSCRIBERS` = 128 | 35 |
-| cells, top | about 30,000, ceiling 60,000 | 23,556 at synthesis | 35 |
-| SRAMs placed | at least 108, no 256x128 | 144 (24 a slice), withdrawn shape in no list, netlist, DEF, GDS or view | 35 |
-| slice utilization | 63% | 61.3% placed (floorplan check), 63.3% routed (sign-off) | 35 |
-| outline | about 6:1, channels at most 10 um | slice 216.76 x 197.37 um (42,781 um2), block 1,354.81 x 225.72 um (305,807 um2, 6.0:1), channels 9.99 um | 35 |
-| SLVT share | at most 28% at each level | slice 17.4%, top 5.3% of placed cells | 35 |
-| static IR drop | slice 1%, top 2% | slice 0.43%, top 1.53% | 35 |
-| power, sustained workload | reported | slice 136.7 mW, block 829.7 mW (estimates) | 35 |
-| router violations, DRC, LVS | none | no router violation, DRC and LVS pass at both levels | 35 |
-| scan | full scan, 28 chains | 4 chains a slice and 4 at the top, all 28 shifted in simulation on the routed netlists | 35 |
-| clock insertion, slow corner | reported | slice 269.0 ps, top 848.6 ps mean (its slices' registers 844.0 ps through their pins) | 35 |
+| core clock, slow corner | 870 ps | slice +19.05 ps, top +9.38 ps worst setup slack (sign-off) | slice +29.62 ps, top +9.38 ps |
+| hold, every corner | met | slice +4.94 ps, top +8.06 ps worst hold slack (sign-off) | slice +4.94 ps, top +8.06 ps |
+| flat timing, both modes, slow and fast | met | worst setup +7.53 ps, worst hold +5.43 ps | +12.54 ps, +5.43 ps |
+| decision rate, sustained workload | at most 2.0 cycles a decision | 2.000, all six slices, on the RTL and both netlists (`test=workload`); 2.000 on every seed from 1 to 100 in the simulator and in the sign-off build (run 37) | 2.000 on sign-off's seed; 2.004 on seeds 67 and 99 of the sign-off build |
+| decisions in flight on one session | a decision every two cycles while a port has eligible work | no slot lost in 72 trials (`test=inflight`), on the RTL and both netlists at both levels | 2 slots lost (`make inflight-run-release`, `make inflight-netlist`) |
+| decision rate while a wheel slot comes due | at most 2.0 | 2.000 (`test=burst`) | 2.000 |
+| request to command at the boundary | at most 14 cycles | 12, every trial (`test=latency`) | 12 |
+| timestamp wrap | the run crosses it | passes (`make wrap-run`; on release 1.0's RTL, `make wrap-run-release`) | no run |
+| coverage of all runs | 90% of lines and of branches | slice 99.69% and 97.95%, top 99.15% and 97.75% | slice 99.69% and 97.95%, top 99.15% and 97.75% |
+| mutants caught | 85% of 30, 70% of 20 in control logic | slice 26 of 30 and 15 of 20, top 26 of 30 and 14 of 20 | slice 26 of 30 and 15 of 20, top 26 of 30 and 14 of 20 |
+| ECO, cells added | at most 40 (the ECO's goal) | 19 added, 2 removed, 13 resized (3 moved), no register | n/a |
+| cells, one slice | about 48,000, ceiling 96,000 | 69,648 at sign-off's synthesis of the patched RTL; 81,942 placed | 70,603 at synthesis |
+| cells, top | about 30,000, ceiling 60,000 | 23,556 at synthesis | 23,556 |
+| SRAMs placed | at least 108, no 256x128 | 144 (24 a slice), withdrawn shape in no list, netlist, DEF, GDS or view | the same |
+| slice utilization | 63% | 63.3% routed (sign-off); the outline is release 1.0's | 61.3% placed, 63.3% routed |
+| outline | about 6:1, channels at most 10 um | slice 216.76 x 197.37 um, block 1,354.81 x 225.72 um (6.0:1), channels 9.99 um, unchanged | the same |
+| SLVT share | at most 28% at each level | slice 15.8% of the routed slice's cells, top 5.3% | slice 17.4% placed, top 5.3% |
+| static IR drop | slice 1%, top 2% | slice 0.43%, top 1.53% (10.7 mV) | slice 0.43%, top 1.53% |
+| power, sustained workload | reported | slice 136.7 mW, block 829.7 mW (estimates) | 136.7 mW, 829.7 mW |
+| router violations, DRC, LVS | none | none; DRC and LVS pass at both levels | the same |
+| scan | full scan, 28 chains | all 28 chains shifted on the routed netlists; no register added | the same |
+| clock insertion, slow corner | reported | slice 269.0 ps, top 848.6 ps mean (its slices' registers 844.0 ps through their pins); the clock trees are release 1.0's | the same |
 
 ## Status
 
-Closed in release 1.0:
+This status is that of tag `v1.1`.
 
-- Both levels signed off by one `make signoff RELEASE=--release` from a
-  clean checkout of `v1.0` (run 35, as the first build, run 34), with the
-  project's own scripts passing:
-  the floorplan and scan check (slice utilization 61.3%), the routed-design
-  check, flat timing in both modes at both corners, the scan shift of all
-  28 chains, the four-state reset check and the clock report.
-- Flat timing: the tree builder clocked the slices' registers 36 ps ahead
-  of the top's, because it takes a slice's delay from the view's
-  late-derated longest path, so flat timing read every port path about 30
-  ps worse than sign-off. A buffer in front of each slice's clock pin lines
-  them up, and the ECO's hold repair keeps the setup margin (run 33).
-- The top's mutant check: 26 of 30 and 14 of 20, with directed cases for
-  the class drawn after a weighted one, a core reset taken with a STATUS
-  read, credit words lost in the core reset and slice 1's intake buffer
-  entry 22.
-- The outline derived from the frozen RTL at 63% (run 28), the top's static
-  drop (M7 pairs every 5.4 um and six bump rows, run 31), the hand-off views
-  of both levels read back (`make views`), and every `SUBSCRIBERS` value
-  from 128 to 640 in the RTL with the built configuration unchanged.
+Closed in release 1.1:
+
+- The decision slot lost when the decisions ahead of a search draw the
+  last classes of its session: the in-flight case (72 trials, one and two
+  classes in flight, committed and excess pass, with and without a fallback
+  session) checks each slot's command and fails on release 1.0's RTL and
+  routed slice netlist; release 1.1 loses no slot on its RTL, its routed
+  slice netlist and in both levels' bench and gate-level checks. The
+  sustained workload gives 2.000 on every seed from 1 to 100, in the
+  four-state simulator and in the sign-off build (run 37).
+- The 24-bit timestamp's wrap: `make wrap-run` starts the timestamp 3,000
+  ticks before its wrap and crosses it with nodes parked and idle across
+  it, checked against the model, and passes on both releases.
+- The ECO as a scripted stage on the routed slice (`make eco`), signed off
+  at both levels by run 38 (29 and 30 checks), with the
+  project's own checks passing on the ECO'd build: floorplan and scan on
+  its cells, the routed design, view read-back and bank map, flat timing in
+  both modes at both corners (worst setup +7.53 ps, hold +5.43 ps), the
+  scan shift of all 28 chains, the four-state reset check, the clock report,
+  the ECO'd slice netlist proved equal to the patched RTL, and release
+  1.0's routed slice netlist still proved equal to the frozen RTL.
+- The view read-back prints no slack from the plain wrapper that times a
+  Liberty view with no mode, and the run records name no machine folder.
+
+Closed in release 1.0: both levels signed off by one `make signoff
+RELEASE=--release` from a clean checkout (run 35) with every own check
+passing; flat timing with a buffer in front of each slice's clock pin (run
+33); the top's mutant check with directed cases; the outline at 63%, the
+top's static drop with M7 pairs every 5.4 um and six bump rows, the hand-off
+views read back, and every `SUBSCRIBERS` value from 128 to 640 in the RTL.
 
 Open and known weaknesses, none of them a failing check:
 
-- The top's two mutant checks meet their bars with nothing to spare (26 of 30, 14 of
-  20). Four of the top's survivors change nothing at the ports, and three of
-  the new cases depend on the exact cycle timing of the core reset.
-- The top's static drop against a second model of the slices' current.
-  Sign-off's solver feeds each slice's current in at the centres of its M6
-  pin shapes (the middle and the ends of each stripe), and the way from
-  those points up to M7 holds about three quarters of the top's 1.53%.
-  Fed so over the middle half of the stripes only, the top reads 2.96%
-  against its 2% share; fed along the stripes in 5.4 um pieces, 0.38%, and
-  0.48% over their middle half (run 36). Pins twice as wide gave 1.99% for
-  the middle half but broke the top's timing (run 31).
+- Release 1.1 has not yet been signed off by one `make signoff
+  RELEASE=--release` from a clean checkout of its tag; run 38 signed it off
+  on a build of commit 22c4bfb, whose design, flow and sign-off files
+  are the tag's (later commits add a make target, reorder CI's steps and
+  write the records).
+- Classes of weight 0: the search masks count classes, not weights, so a
+  session that holds a weight-0 class beside weighted ones can still cost a
+  slot in both releases (design review, rows E2 to E4; a review bench lost
+  12 to 38 slots with weights of 1 and 0). No run of the sign-off list uses
+  weight 0.
+- A restore that the draw ahead already counted keeps the session in
+  (design review, row E1). The term that closes it drove the held mask's
+  128 lines from one new inverter and missed setup by 833 ps in the ECO, so
+  it is not in release 1.1; it was worked through cycle by cycle and not
+  simulated.
+- The ECO stage's path for a new register (stitched at the end of the
+  shortest chain) ran on no design, since this ECO adds none.
+- The mutant checks meet their bars with little to spare (slice 26 of 30
+  and 15 of 20, top 26 of 30 and 14 of 20, run 38); the top's control
+  figure sits on its bar of 70%.
+- The top's static drop against a second model of the slices' current
+  (run 36): fed at the centres of the M6 pin shapes over the middle half of
+  the stripes only, the top reads 2.96% against its 2% share; fed along the
+  stripes in 5.4 um pieces, 0.38%.
 - The top's clock is a single tree 849 ps deep at the slow corner. A clock
   structure (`make TOP_CLOCK=structure`, run 29) carried the same OCV
   across the die and missed setup, so it is not the default.
-- `test=workload` gives 2.004 on a few seeds outside sign-off's (seeds 67
-  and 99 of 1 to 100), a miss of the design (run record *Workload rate over
-  seeds*).
-- `make refresh-run` covers two refresh slots; no run crosses the 24-bit
-  timestamp's own wrap (2^28 cycles).
 - At 256 subscribers and above, the weights run fails and at 512 and above
   park-heavy reads 2.005, with the frozen scheduling logic; no layout exists
   above 128 (run record *Subscribers 128 to 640*).
+- CI took 26 min 3 s on a clean clone with its steps side by side (37 min
+  35 s in series), close to its 30 minutes.
 
 The tools that the flow uses and which step each runs are listed in
 `tools/README.rst`.
@@ -132,7 +184,7 @@ without the withdrawn `fakeram_256x128`.
 | `make eco` | release 1.1's ECO on release 1.0's routed slice, into `build/eco1`: the patched sources, their synthesis, the merged netlist, the ECO stage, the final stage, GDS and views of the slice, and the top's GDS and views with it |
 | `make eco-checks` | the project's own checks on the ECO'd build, its equivalence with the patched RTL, and release 1.0's routed slice still equal to the frozen RTL |
 | `make inflight-run`, `make inflight-run-release`, `make inflight-netlist` | the in-flight case on release 1.1's RTL, on release 1.0's RTL (must fail), and on both routed slice netlists (release 1.0's must fail) |
-| `make wrap-run` | the timestamp-wrap run on release 1.1, 1,162,254 cycles from 3,000 ticks before the wrap |
+| `make wrap-run`, `make wrap-run-release` | the timestamp-wrap run on release 1.1 and on release 1.0's RTL, 1,162,254 cycles from 3,000 ticks before the wrap; the second is not in the test command |
 | `make equivalence` | proves each level's routed netlist equal to its RTL |
 | `make flat-timing` | times the top with the six routed slices under their instances, in both modes at the slow and fast corners |
 | `make clock-report` | insertion delay and skew at each level and across the hierarchy |
