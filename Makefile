@@ -473,6 +473,17 @@ wrap-run: $(ECO_SRC)/patched
 wrap-run-release: $(ECO_SRC)/patched
 	@$(call bench_run_with,$(RTL) $(ECO_SRC)/tb/hqs_wrap_start.sv,$(ECO_BENCH),+test=wrap +timestamp_start=$(WRAP_START),$(BUILD)/wrap_run_release)
 
+# Weight-0 classes beside weighted ones in the in-flight session, on the
+# patched RTL and on release 1.0's RTL with release 1.1's testbench; not in
+# the test command. Both exit non-zero: both releases lose slots here; see
+# the design review rows E2 to E4.
+.PHONY: weight0-run weight0-run-release
+weight0-run: $(ECO_SRC)/patched
+	@$(call bench_run_with,$(ECO_RTL),$(ECO_BENCH),+test=weight0,$(BUILD)/weight0_run)
+
+weight0-run-release: $(ECO_SRC)/patched
+	@$(call bench_run_with,$(RTL),$(ECO_BENCH),+test=weight0,$(BUILD)/weight0_release)
+
 # The wrap run must fail on a slice whose elapsed time stops at the wrap
 test-wrap-run: $(ECO_SRC)/patched
 	@echo "test-wrap-run: the wrap run must fail on a slice without modular elapsed time"

@@ -33,7 +33,7 @@ index 68cd80c..f42f7cb 100644
        return now - changed_at[n] < 1024;
      endfunction
 diff --git a/tb/hqs_tb.sv b/tb/hqs_tb.sv
-index 829e92d..0008912 100644
+index 829e92d..e3069d7 100644
 --- a/tb/hqs_tb.sv
 +++ b/tb/hqs_tb.sv
 @@ -94,6 +94,7 @@ module hqs_tb;
@@ -44,7 +44,7 @@ index 829e92d..0008912 100644
    int seed = 1;
    longint cycle = 0;
    longint watchdog_cycles = 60000;
-@@ -144,6 +145,15 @@ module hqs_tb;
+@@ -144,6 +145,16 @@ module hqs_tb;
    int slot_last_session [PORTS];
    int slot_last_class [PORTS];
    int slot_pairs [PORTS];
@@ -57,10 +57,11 @@ index 829e92d..0008912 100644
 +  longint inflight_last_at [2];
 +  longint inflight_served_at [CLASSES];
 +  longint inflight_recorded_at [CLASSES];
++  int weight_rule_slots = 0;
  
    // Clock and configuration phase
    initial begin
-@@ -245,6 +255,9 @@ module hqs_tb;
+@@ -245,6 +256,9 @@ module hqs_tb;
            qm.command(port, int'(data[44:34]), int'(data[33:32]), int'(data[31:18]), cycle);
            mac[port].command(int'(data[31:18]), cycle);
          end
@@ -70,7 +71,7 @@ index 829e92d..0008912 100644
        end
      end
    endfunction
-@@ -267,6 +280,23 @@ module hqs_tb;
+@@ -267,6 +281,23 @@ module hqs_tb;
      slot_last_class[port] = class_index;
    endfunction
  
@@ -94,7 +95,7 @@ index 829e92d..0008912 100644
    // Backlog words at the boundary
    function automatic void sample_events();
      bit [1:0] ready;
-@@ -2601,6 +2631,7 @@ module hqs_tb;
+@@ -2601,6 +2632,7 @@ module hqs_tb;
    // any other node is unchanged
    task automatic check_refresh(int port, int node, bit [63:0] earlier, int slot, bit refreshed, bit [63:0] profile);
      bit [63:0] later;
@@ -102,7 +103,7 @@ index 829e92d..0008912 100644
      longint ticks;
      longint expected [2];
      longint tokens [2];
-@@ -2622,10 +2653,10 @@ module hqs_tb;
+@@ -2622,10 +2654,10 @@ module hqs_tb;
        end
        return;
      end
@@ -116,7 +117,7 @@ index 829e92d..0008912 100644
      end
      for (int b = 0; b < 2; b++) begin
        if (tokens[b] < expected[b] || tokens[b] > expected[b] + 1) begin
-@@ -2783,15 +2814,563 @@ module hqs_tb;
+@@ -2783,15 +2815,679 @@ module hqs_tb;
      finish_test(6'h03, 6000);
    endtask
  
@@ -388,11 +389,12 @@ index 829e92d..0008912 100644
 +
 +  // Judge the decision slot that ends at this cycle: with a fallback it must
 +  // carry a command, without one it may be empty only when no class was
-+  // backlogged and due
++  // backlogged and due, or when the weight-0 rule holds back every due class
 +  function automatic bit inflight_slot_lost(int port, bit fallback, string name);
 +    int due;
 +    int backlogged;
 +    int phase;
++    bit drawable;
 +    string expected;
 +    phase = int'((cycle - release_at) % 2);
 +    if (inflight_command_at == cycle) begin
@@ -408,17 +410,22 @@ index 829e92d..0008912 100644
 +      return 1'b0;
 +    end
 +
-+    // Find the oldest due class
++    // Find the oldest due class, and any due class that can be drawn
 +    due = -1;
 +    backlogged = 0;
++    drawable = 1'b0;
 +    foreach (sb.ports[port].active[k]) begin
 +      backlogged++;
-+      if (cycle - sb.ports[port].since[k] >= INFLIGHT_DUE
-+          && (due < 0 || sb.ports[port].since[k] < sb.ports[port].since[due])) begin
++      if (cycle - sb.ports[port].since[k] < INFLIGHT_DUE) begin
++        continue;
++      end
++      drawable |= !weight_rule_holds(port, k);
++      if (due < 0 || sb.ports[port].since[k] < sb.ports[port].since[due]) begin
 +        due = k;
 +      end
 +    end
-+    if (!fallback && due < 0) begin
++    if (!fallback && !drawable) begin
++      weight_rule_slots += int'(due >= 0);
 +      return 1'b0;
 +    end
 +    if (due >= 0) begin
@@ -433,6 +440,16 @@ index 829e92d..0008912 100644
 +    return 1'b1;
 +  endfunction
 +
++  // The class draw's weight-0 rule: the decision after one that drew a
++  // weighted class of a session draws none of that session's weight-0
++  // classes, since the weighted class may still come back
++  function automatic bit weight_rule_holds(int port, int key);
++    int session;
++    session = key / CLASSES;
++    return sb.ports[port].class_weight(session, key % CLASSES) == 0 && inflight_last_at[0] == cycle - 2
++           && inflight_last_session[0] == session && sb.ports[port].class_weight(session, inflight_last_class[0]) > 0;
++  endfunction
++
 +  function automatic string inflight_command_text(int index);
 +    if (inflight_last_session[index] < 0) begin
 +      return "none";
@@ -441,22 +458,19 @@ index 829e92d..0008912 100644
 +                     either(inflight_last_pass[index], "excess", "committed"), inflight_last_at[index]);
 +  endfunction
 +
-+  task automatic inflight_trial(bit excess, bit fallback, int classes, int offset, output int lost);
++  task automatic inflight_trial(bit excess, bit fallback, int classes, int late_class, int offset, string name,
++                                output int lost);
 +    int port;
 +    int session;
-+    int last_class;
 +    int keys [$];
 +    int warm [$];
 +    longint earlier [CLASSES];
 +    longint excess_before;
 +    longint start;
 +    longint first_at;
-+    string name;
 +    string listing;
 +    port = INFLIGHT_PORT;
 +    session = 2 * INFLIGHT_SUBSCRIBER;
-+    last_class = classes - 1;
-+    name = $sformatf("%s, offset %0d", inflight_case_name(excess, fallback, classes), offset);
 +    lost = 0;
 +
 +    // Start from a core reset, released on a configuration clock edge so
@@ -519,12 +533,14 @@ index 829e92d..0008912 100644
 +      qm.refill_length[keys[i]] = 64;
 +      qm.add_packet(port, (keys[i] / CLASSES) % SESSIONS, keys[i] % CLASSES, 64, cycle);
 +    end
-+    if (classes == 2) begin
-+      qm.add_packet(port, session, 0, INFLIGHT_LENGTH[0], cycle);
++    for (int c = 0; c < classes; c++) begin
++      if (c != late_class) begin
++        qm.add_packet(port, session, c, INFLIGHT_LENGTH[c], cycle);
++      end
 +    end
 +    wait_cycles(48);
 +
-+    // Enable the port and send the last class
++    // Enable the port and send the late class
 +    start = cycle;
 +    fork
 +      begin
@@ -533,7 +549,7 @@ index 829e92d..0008912 100644
 +      end
 +      begin
 +        wait_cycles(offset);
-+        qm.add_packet(port, session, last_class, INFLIGHT_LENGTH[last_class], cycle);
++        qm.add_packet(port, session, late_class, INFLIGHT_LENGTH[late_class], cycle);
 +      end
 +    join
 +
@@ -603,15 +619,10 @@ index 829e92d..0008912 100644
 +    endcase
 +  endtask
 +
-+  task automatic test_inflight();
++  // Profile 0 is fast, profile 1 opens only the excess pass. The session's
++  // subscriber and the fallback's group get fast trees.
++  task automatic configure_inflight();
 +    int port;
-+    int lost;
-+    int lost_total;
-+    int lost_case;
-+    int first;
-+    int last;
-+    string listing;
-+    string summary [$];
 +    bit [63:0] fast;
 +    bit [63:0] excess_only;
 +    port = INFLIGHT_PORT;
@@ -632,6 +643,19 @@ index 829e92d..0008912 100644
 +    end
 +    inflight_port = port;
 +    inflight_session = 2 * INFLIGHT_SUBSCRIBER;
++  endtask
++
++  task automatic test_inflight();
++    int port;
++    int lost;
++    int lost_total;
++    int lost_case;
++    int first;
++    int last;
++    string listing;
++    string summary [$];
++    port = INFLIGHT_PORT;
++    configure_inflight();
 +
 +    lost_total = 0;
 +    for (int excess = 0; excess < 2; excess++) begin
@@ -643,7 +667,9 @@ index 829e92d..0008912 100644
 +          listing = "";
 +          lost_case = 0;
 +          for (int offset = first; offset <= last; offset++) begin
-+            inflight_trial(excess == 1, fallback == 1, classes, offset, lost);
++            inflight_trial(excess == 1, fallback == 1, classes, classes - 1, offset,
++                           $sformatf("%s, offset %0d", inflight_case_name(excess == 1, fallback == 1, classes), offset),
++                           lost);
 +            if (lost > 0) begin
 +              listing = $sformatf("%s %0d", listing, offset);
 +            end
@@ -663,6 +689,97 @@ index 829e92d..0008912 100644
 +    $display("FIGURE inflight_lost_slots %0d", lost_total);
 +  endtask
 +
++  // Weight-0 classes beside weighted ones in the session of the in-flight
++  // trials. The masks of the search count classes, not weights, so they can
++  // keep the session in while the decisions ahead take its weighted classes,
++  // and the decision behind them then draws nothing. Set 0 gives classes 0
++  // and 1 weight 1 and class 2 weight 0, set 1 gives class 0 weight 1 and
++  // class 1 weight 0; each is tried with the record at the trial's offset on
++  // its weight-0 class and on a weighted class.
++  localparam int WEIGHT0_SETS = 2;
++  localparam int WEIGHT0_CLASSES [WEIGHT0_SETS] = '{3, 2};
++  localparam int WEIGHT0_WATCHDOG = 200000;
++
++  // Class weights of the session, 1 but for the weight-0 class. Class 3
++  // keeps weight 1 for the decision that closes the committed bucket.
++  function automatic bit [11:0] weight0_classes(int zero_class);
++    bit [11:0] field;
++    field = 12'o1111;
++    field[3 * zero_class +: 3] = 3'd0;
++    return field;
++  endfunction
++
++  function automatic string weight0_case_name(bit excess, bit fallback, int set, bit late_weighted);
++    string weights;
++    weights = "";
++    for (int c = 0; c < WEIGHT0_CLASSES[set]; c++) begin
++      weights = $sformatf("%s %0d", weights, c < WEIGHT0_CLASSES[set] - 1 ? 1 : 0);
++    end
++    return $sformatf("%s pass, %s, weights%s, %s class late", either(excess, "excess", "committed"),
++                     either(fallback, "fallback", "no fallback"), weights,
++                     either(late_weighted, "weighted", "weight-0"));
++  endfunction
++
++  task automatic test_weight0();
++    int port;
++    int lost;
++    int lost_total;
++    int lost_case;
++    int classes;
++    int late_class;
++    int trials [WEIGHT0_SETS];
++    int lost_set [WEIGHT0_SETS];
++    string case_name;
++    string listing;
++    string summary [$];
++    port = INFLIGHT_PORT;
++    configure_inflight();
++
++    lost_total = 0;
++    trials = '{0, 0};
++    lost_set = '{0, 0};
++    for (int excess = 0; excess < 2; excess++) begin
++      for (int set = 0; set < WEIGHT0_SETS; set++) begin
++        classes = WEIGHT0_CLASSES[set];
++        set_child(port, INFLIGHT_SUBSCRIBER, child_word(0, excess, 1, 1'b1, 1'b1, 1, 1, 1, weight0_classes(classes - 1),
++                                                        12'o1111, 1'b1));
++        for (int fallback = 1; fallback >= 0; fallback--) begin
++          for (int late_weighted = 0; late_weighted < 2; late_weighted++) begin
++            late_class = classes - 1 - late_weighted;
++            case_name = weight0_case_name(excess == 1, fallback == 1, set, late_weighted == 1);
++            note($sformatf("%s: %0d trials", case_name, INFLIGHT_OFFSETS));
++            listing = "";
++            lost_case = 0;
++            for (int offset = 0; offset < INFLIGHT_OFFSETS; offset++) begin
++              inflight_trial(excess == 1, fallback == 1, classes, late_class, offset,
++                             $sformatf("%s, offset %0d", case_name, offset), lost);
++              if (lost > 0) begin
++                listing = $sformatf("%s %0d", listing, offset);
++              end
++              lost_case += lost;
++            end
++            summary.push_back($sformatf("%s: %0d trials, %0d slots lost%s%s", case_name, INFLIGHT_OFFSETS, lost_case,
++                                        either(lost_case > 0, " at offsets", ""), listing));
++            trials[set] += INFLIGHT_OFFSETS;
++            lost_set[set] += lost_case;
++            lost_total += lost_case;
++          end
++        end
++      end
++    end
++    inflight_port = -1;
++    foreach (summary[i]) begin
++      note(summary[i]);
++    end
++    for (int set = 0; set < WEIGHT0_SETS; set++) begin
++      note($sformatf("%0d classes, one of weight 0: %0d trials, %0d slots lost", WEIGHT0_CLASSES[set], trials[set],
++                     lost_set[set]));
++    end
++    note($sformatf("%0d slots left empty without a fallback under the weight-0 rule of the class draw, not counted",
++                   weight_rule_slots));
++    $display("FIGURE weight0_lost_slots %0d", lost_total);
++  endtask
++
    // Main
  
    initial begin
@@ -680,12 +797,13 @@ index 829e92d..0008912 100644
        mac[p] = new(p, sb);
        first_appear_at[p] = -1;
        credit_taken_at[p] = -1;
-@@ -2811,9 +3390,17 @@ module hqs_tb;
+@@ -2811,9 +3507,18 @@ module hqs_tb;
        "single_packet": watchdog_cycles = 80000;
        "refresh": watchdog_cycles = 160000;
        "late_enable": watchdog_cycles = 60000;
 +      "wrap": watchdog_cycles = 1300000;
 +      "inflight": watchdog_cycles = INFLIGHT_WATCHDOG;
++      "weight0": watchdog_cycles = WEIGHT0_WATCHDOG;
        default: watchdog_cycles = 40000;
      endcase
 -    $display("[0] test %s, seed %0d, clock %.3f ns", test_name, seed, period_ns);
@@ -699,12 +817,13 @@ index 829e92d..0008912 100644
  
      fork
        begin
-@@ -2862,8 +3449,13 @@ module hqs_tb;
+@@ -2862,8 +3567,14 @@ module hqs_tb;
        "single_packet": test_single_packet();
        "refresh": test_refresh();
        "late_enable": test_late_enable();
 +      "wrap": test_wrap();
 +      "inflight": test_inflight();
++      "weight0": test_weight0();
        default: sb.fail(cycle, $sformatf("unknown test %s", test_name));
      endcase
 +    if (then_name != "") begin
