@@ -493,7 +493,12 @@ The change of the search masks for release 1.1 (the slice micro-architecture,
 with the requirements, the slice document and the patch, by hunting for
 decision sequences that still lose a slot. Rows E1 to E6 are its findings.
 Weight-0 classes are allowed by the interface but used by no run of the
-sign-off list.
+sign-off list. The ``weight0`` run of the testbench (``make weight0-run``,
+not in the test command) holds them in the in-flight session: 224 trials,
+weights 1, 1, 0 and 1, 0, both passes, with and without a fallback session.
+It fails on both releases, with 80 slots lost on release 1.1 and 84 on
+release 1.0, every one of them with a fallback session. A first bench at
+review, not kept, gave other counts (12 and 38 on 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -519,7 +524,10 @@ sign-off list.
        and the routed ECO missed setup by 833 ps before repair. The case
        needs the session to turn committed-eligible four to eight cycles
        before the search.
-     - worked cycle by cycle, not simulated; no run reaches it
+     - worked cycle by cycle; a scratch bench, not kept, ran 2,967 trials
+       of the in-flight session with committed buckets reopening after
+       declined excess picks (1 to 3 classes, swept offsets) and never
+       reached it
      - open
    * - E2
      - The draw in cycle 3 keeps the held session when it sampled three
@@ -530,8 +538,8 @@ sign-off list.
      - medium
      - Count weighted classes in the keep signal. Not in release 1.1: it
        clears only part of the weight-0 losses (row E3).
-     - a review bench with weights 1, 1 and 0: 12 slots lost on 1.1, 11 on
-       1.0
+     - ``make weight0-run``: 52 slots lost in 112 trials with weights 1, 1
+       and 0 on 1.1, 54 on 1.0 (``make weight0-run-release``)
      - open, weight-0 configurations only
    * - E3
      - The held mask sees no class weights. A session with one weighted
@@ -541,8 +549,8 @@ sign-off list.
      - medium
      - Weight bits beside the backlog bits (1,024 flops written from the
        child word), or accept the loss. Not in release 1.1.
-     - a review bench with weights 1 and 0: 38 slots lost on 1.1, 25 on
-       1.0
+     - ``make weight0-run``: 28 slots lost in 112 trials with weights 1 and
+       0 on 1.1, 30 on 1.0
      - open, weight-0 configurations only
    * - E4
      - The excess session choice passes a session over only when the draw
@@ -552,7 +560,8 @@ sign-off list.
      - medium
      - Give the choice its own term for one weighted class left. Not in
        release 1.1.
-     - the review bench with weights 1, 1 and 0
+     - ``make weight0-run``, excess pass with weights 1, 1 and 0 (40 of
+       the 80 slots lost on 1.1 are in the excess pass)
      - open, weight-0 configurations only
    * - E5
      - The change can cost a slot: a record at the intake's head that is

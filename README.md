@@ -93,7 +93,9 @@ estimates.
 
 ## Status
 
-This status is that of tag `v1.1`.
+This status is that of tag `v1.1`, with the `weight0` run added to the
+testbench patch after it (a test-only change: the RTL, layout and sign-off
+configurations are the tag's).
 
 Closed in release 1.1:
 
@@ -135,14 +137,15 @@ Open and known weaknesses, none of them a failing check:
   write the records).
 - Classes of weight 0: the search masks count classes, not weights, so a
   session that holds a weight-0 class beside weighted ones can still cost a
-  slot in both releases (design review, rows E2 to E4; a review bench lost
-  12 to 38 slots with weights of 1 and 0). No run of the sign-off list uses
-  weight 0.
+  slot in both releases (design review, rows E2 to E4). The `weight0` run
+  (`make weight0-run`, added after the tag and outside the test command)
+  fails on both: 80 slots lost in 224 trials on release 1.1, 84 on release
+  1.0. No run of the sign-off list uses weight 0.
 - A restore that the draw ahead already counted keeps the session in
   (design review, row E1). The term that closes it drove the held mask's
   128 lines from one new inverter and missed setup by 833 ps in the ECO, so
-  it is not in release 1.1; it was worked through cycle by cycle and not
-  simulated.
+  it is not in release 1.1. It was worked through cycle by cycle, and no
+  simulated setting has reached it.
 - The ECO stage's path for a new register (stitched at the end of the
   shortest chain) ran on no design, since this ECO adds none.
 - The mutant checks meet their bars with little to spare (slice 26 of 30
@@ -184,6 +187,7 @@ without the withdrawn `fakeram_256x128`.
 | `make eco` | release 1.1's ECO on release 1.0's routed slice, into `build/eco1`: the patched sources, their synthesis, the merged netlist, the ECO stage, the final stage, GDS and views of the slice, and the top's GDS and views with it |
 | `make eco-checks` | the project's own checks on the ECO'd build, its equivalence with the patched RTL, and release 1.0's routed slice still equal to the frozen RTL |
 | `make inflight-run`, `make inflight-run-release`, `make inflight-netlist` | the in-flight case on release 1.1's RTL, on release 1.0's RTL (must fail), and on both routed slice netlists (release 1.0's must fail) |
+| `make weight0-run`, `make weight0-run-release` | weight-0 classes beside weighted ones in the in-flight session, on release 1.1's and release 1.0's RTL; both fail today (a listed miss) and stay out of the test command |
 | `make wrap-run`, `make wrap-run-release` | the timestamp-wrap run on release 1.1 and on release 1.0's RTL, 1,162,254 cycles from 3,000 ticks before the wrap; the second is not in the test command |
 | `make equivalence` | proves each level's routed netlist equal to its RTL |
 | `make flat-timing` | times the top with the six routed slices under their instances, in both modes at the slow and fast corners |
