@@ -161,8 +161,9 @@ Open and known weaknesses, none of them a failing check:
 - At 256 subscribers and above, the weights run fails and at 512 and above
   park-heavy reads 2.005, with the frozen scheduling logic; no layout exists
   above 128 (run record *Subscribers 128 to 640*).
-- CI took 26 min 3 s on a clean clone with its steps side by side (37 min
-  35 s in series), close to its 30 minutes.
+- CI took 26 min 15 s on a clean clone of commit 441da1b with its steps
+  side by side (37 min 35 s in series at commit 22c4bfb), close to its 30
+  minutes.
 
 The tools that the flow uses and which step each runs are listed in
 `tools/README.rst`.
