@@ -414,6 +414,23 @@ eco-check-floorplan: eco $(ECO_SLICE)/6_final_cells.def
 $(ECO_SLICE)/6_final_cells.def: $(ECO_SLICE)/6_final.odb eco/cells_def.tcl
 	$(call lay_out_in,hqs_slice,$(ECO_SLICE),eco/cells_def.tcl,cells_def)
 
+# Nets of the ECO'd slice whose pins or wires differ from release 1.0's
+# routed slice, set against the ECO stage's list of rerouted nets
+.PHONY: eco-net-diff test-eco-net-diff
+eco-net-diff: eco
+	python3 eco/net_diff.py $(SLICE)/6_final.def $(ECO_SLICE)/6_final.def \
+	  $(ECO_SLICE)/eco_changes.txt $(ECO_SLICE)/net_diff.txt
+
+# The comparison must stop on a DEF whose NETS count differs from its nets
+test-eco-net-diff:
+	@echo "test-eco-net-diff: the net comparison must fail on tests/cases/net_diff_bad.def"
+	@mkdir -p $(BUILD)/net_diff_bad
+	@python3 eco/net_diff.py tests/cases/net_diff_start.def tests/cases/net_diff_start.def \
+	  tests/cases/net_diff_changes.txt $(BUILD)/net_diff_bad/good.txt
+	@! python3 eco/net_diff.py tests/cases/net_diff_start.def tests/cases/net_diff_bad.def \
+	  tests/cases/net_diff_changes.txt $(BUILD)/net_diff_bad/bad.txt
+	@echo "test-eco-net-diff: failed as it must"
+
 # Scan shift of every chain and flat timing of the ECO'd build
 .PHONY: eco-scan eco-flat coverage-eco
 eco-scan: eco
@@ -545,7 +562,7 @@ signoff-frozen: flow flat-timing scan-sim-slice scan-sim-top reset-check
 # levels, and the project's own checks on bad inputs
 .PHONY: test lock function function-top function-slice
 test: lock function-all test-checks reset-check test-reset-check refresh-run test-refresh-run late-enable-run \
-      inflight-run inflight-run-release wrap-run test-wrap-run
+      inflight-run inflight-run-release wrap-run test-wrap-run test-eco-net-diff
 
 lock:
 	signoff lock

@@ -976,7 +976,9 @@ Runs 37 and 38: release 1.1
   checks, 37 min 35 s with the function checks, its steps in series) and
   ``make eco-checks`` on it. The ECO stage added 19 cells, removed 2,
   resized 13 and routed 77 nets again (the sign-off command's frozen check
-  counts 114 nets rerouted). Run 38 is the sign-off command's
+  counts 114 nets rerouted; ``make eco-net-diff`` on the same build finds
+  116 nets changed, 43 of them neighbours that the incremental detailed
+  router wired again, and 4 listed nets with their old wires). Run 38 is the sign-off command's
   whole runs on that build with ``--record``, the slice in 84
   minutes and then the top in 97; they wrote the rows of
   ``hqs_slice-eco1`` and ``hqs_top-eco1`` in ``signoff.csv``.

@@ -189,7 +189,18 @@ figure and the cells added::
    SIGNOFF PASS hqs_top-eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 The frozen check counts 114 nets rerouted, against the 77 that the ECO
-stage lists as routed again; the difference was not traced net by net. The top's frozen check found no change to its ports,
+stage lists as routed again. ``make eco-net-diff`` (``eco/net_diff.py``)
+compares the nets of the ECO'd slice's final DEF with release 1.0's on the
+build of run 37: 116 nets changed (17 added, 25 reconnected, 74 with the
+same pins and new wires, none removed). Of these, 43 are not in the stage's
+list, and 4 listed nets ended with their old wires (77 - 4 + 43 = 116).
+The 43 are neighbours that the incremental detailed router took up and
+wired again while it cleared its 11 and then 18 violations around the
+touched nets (``5_4_eco.log``): the comparison puts every one of them
+within 0.324 um (x plus y) of a wire point of a listed net or the origin of
+a changed cell. The stage's report lists the nets it routed, not those the
+router moved beside them. The sign-off command's figure of 114 was not
+matched net for net with these 116. The top's frozen check found no change to its ports,
 netlist, clock tree or logic. The release run, one ``make signoff
 RELEASE=--release`` from a clean checkout of tag ``v1.1``, has not been
 made.

@@ -148,6 +148,11 @@ Open and known weaknesses, none of them a failing check:
   simulated setting has reached it.
 - The ECO stage's path for a new register (stitched at the end of the
   shortest chain) ran on no design, since this ECO adds none.
+- The ECO stage's report lists the 77 nets that it routed, not the 43
+  neighbours that the incremental detailed router wired again beside them:
+  `make eco-net-diff` finds 116 nets changed against release 1.0's routed
+  slice (build of run 37), and the sign-off command's frozen check counts
+  114, a figure not matched net for net.
 - The mutant checks meet their bars with little to spare (slice 26 of 30
   and 15 of 20, top 26 of 30 and 14 of 20, run 38); the top's control
   figure sits on its bar of 70%.
@@ -190,6 +195,7 @@ without the withdrawn `fakeram_256x128`.
 | `make inflight-run`, `make inflight-run-release`, `make inflight-netlist` | the in-flight case on release 1.1's RTL, on release 1.0's RTL (must fail), and on both routed slice netlists (release 1.0's must fail) |
 | `make weight0-run`, `make weight0-run-release` | weight-0 classes beside weighted ones in the in-flight session, on release 1.1's and release 1.0's RTL; both fail today (a listed miss) and stay out of the test command |
 | `make wrap-run`, `make wrap-run-release` | the timestamp-wrap run on release 1.1 and on release 1.0's RTL, 1,162,254 cycles from 3,000 ticks before the wrap; the second is not in the test command |
+| `make eco-net-diff` | the nets of the ECO'd slice whose pins or wires differ from release 1.0's routed slice, set against the ECO stage's list of rerouted nets |
 | `make equivalence` | proves each level's routed netlist equal to its RTL |
 | `make flat-timing` | times the top with the six routed slices under their instances, in both modes at the slow and fast corners |
 | `make clock-report` | insertion delay and skew at each level and across the hierarchy |
