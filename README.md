@@ -188,7 +188,7 @@ without the withdrawn `fakeram_256x128`.
 | `make test` | the test command: sign-off lock, design and testbench checks of both levels for both releases, the reset check, the refresh, late-enable, in-flight and wrap runs, and the project's own checks on bad inputs |
 | `make flow` | both levels from RTL to GDS at full size, with the slice's views, the floorplan, withdrawn-memory and routed-design checks and the clock report |
 | `make views` | builds the hand-off views of both levels under `build/views` (GDS, netlists for timing and for LVS, SPEF, the SDC of each mode, LEF, Liberty at the slow, typical and fast corners, the kit set-up script and the bank map) and reads each back (`make check-views`), with the bank map held to the routed netlists |
-| `make signoff` | release 1.0 rebuilt (`make flow`, flat timing, the scan shift and reset checks), then the ECO of release 1.1 with its own checks (`make eco-checks`), and the sign-off command on the ECO'd slice and then the top, whole; `RECORD=--record` renews `runs/signoff.csv` from the run; `RELEASE=--release` applies the release bars, which compare the figures with `runs/signoff.csv` and so can't go with `RECORD` |
+| `make signoff` | release 1.0 rebuilt (`make flow`, flat timing, the scan shift and reset checks), then the ECO of release 1.1 with its own checks (`make eco-checks`) and its patched testbench, and the sign-off command on the ECO'd slice and the top, whole, side by side (one after the other with `RECORD`); `RECORD=--record` renews `runs/signoff.csv` from the run; `RELEASE=--release` applies the release bars, which compare the figures with `runs/signoff.csv` and so can't go with `RECORD` |
 | `make signoff-frozen` | the same for release 1.0 alone, with its own sign-off configurations |
 | `make eco` | release 1.1's ECO on release 1.0's routed slice, into `build/eco1`: the patched sources, their synthesis, the merged netlist, the ECO stage, the final stage, GDS and views of the slice, and the top's GDS and views with it |
 | `make eco-checks` | the project's own checks on the ECO'd build, its equivalence with the patched RTL, and release 1.0's routed slice still equal to the frozen RTL |
