@@ -400,6 +400,16 @@ this one (*Workload rate over seeds*).
      - slice 69,648 at sign-off's synthesis, top 23,556
      - slice 42,781 die, top 305,807 die
      - 63.3% routed
+   * - 39
+     - both levels, release 1.1 checked end to end
+     - tag ``v1.1`` (commit bfe753e)
+     - ``make signoff THREADS=8 RELEASE=--release`` from a clean checkout: flow, ECO and own checks passed; the sign-off command's runs failed at both levels, 9 checks each unable to run for want of the patched testbench; stopped during the top's run
+     - slice +19.05 (sign-off, SS); top not reached
+     - 0
+     - slice +4.94 (sign-off, FF)
+     - slice 69,648 at sign-off's synthesis
+     - as run 38
+     - 63.3% routed
 
 Records
 -------
@@ -982,3 +992,21 @@ Runs 37 and 38: release 1.1
   whole runs on that build with ``--record``, the slice in 84
   minutes and then the top in 97; they wrote the rows of
   ``hqs_slice-eco1`` and ``hqs_top-eco1`` in ``signoff.csv``.
+
+Run 39: release 1.1 from one make signoff, failed
+  ``make signoff THREADS=8 RELEASE=--release`` on a clean clone of tag
+  ``v1.1`` (commit bfe753e), with an empty build folder. The build of
+  release 1.0, the ECO and the project's own checks ran for 46 minutes and
+  passed. The sign-off command's run of the slice then ended in SIGNOFF
+  FAIL: 21 checks passed (timing +19.05 ps setup and +4.94 ps hold, DRC,
+  LVS, routing, frozen, equivalence among them), and design, bench,
+  coverage, mutants, gatesim, power, IR, goals and record failed or could
+  not run, each for the same cause: ``build/eco1/src/model/hqs_model.sv``
+  did not exist. Both ECO configurations name the patched model and
+  testbench, and ``make signoff`` did not have them as a prerequisite; the
+  build of run 37 had them because its continuous integration script makes
+  the patched sources first. The top's run failed in the same checks and
+  was stopped. The fix is one prerequisite of ``make signoff``, on a branch
+  from ``v1.1`` tagged ``v1.1.1``, whose design, flow, ECO stage, patches
+  and sign-off configurations are ``v1.1``'s. ``signoff_excerpts.rst``
+  quotes the failing lines.

@@ -17,6 +17,73 @@ below are on the layout of run 21 (flow scripts of commit 6f23980) and on
 the top of run 26 (grid of commit b1e4d1e), from the frozen RTL of commit
 6d7cfc7. Long lines are cut, and most notes are left out.
 
+Run 39: make signoff from a clean checkout of v1.1, failed
+----------------------------------------------------------
+
+``make signoff THREADS=8 RELEASE=--release`` on a clean clone of ``v1.1``
+built release 1.0 and the ECO and passed the project's own checks, and then
+ran the sign-off command on the slice (``signoff run
+signoff/hqs_slice_eco1.toml -j 8 --release``), which could not find the
+patched model that the configuration names::
+
+   signoff 1.6d: hqs_slice-eco1 (block, asap7); logs in build/signoff/hqs_slice-eco1
+   ERROR gatesim      0 of 1 items passed, 0 s
+           error run: the design's bench: there is no file build/eco1/src/model/hqs_model.sv
+   ERROR coverage     0 of 1 items passed, 0 s
+           error run: the design's bench: there is no file build/eco1/src/model/hqs_model.sv
+   ERROR bench        0 of 1 items passed, 0 s
+           error run: the design's bench: there is no file build/eco1/src/model/hqs_model.sv
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   ERROR mutants      0 of 1 items passed, 0 s
+           error run: the design's bench: there is no file build/eco1/src/model/hqs_model.sv
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   FAIL  design       8 of 10 items passed, 93 s
+           fail files: 1 named files do not exist: build/eco1/src/model/hqs_model.sv
+           error bench: the design's bench: there is no file build/eco1/src/model/hqs_model.sv
+   PASS  placement    4 of 4 items passed, 100 s
+   PASS  size         2 of 2 items passed, 103 s
+   PASS  structure    7 of 7 items passed, 117 s
+   PASS  grid         7 of 7 items passed, 134 s
+   PASS  macros       11 of 11 items passed, 278 s
+   PASS  equiv        6 of 6 items passed, 279 s
+   PASS  crossings    2 of 2 items passed, 285 s
+   ERROR power        0 of 1 items passed, 364 s
+           error run: the design's bench: there is no file build/eco1/src/model/hqs_model.sv
+   ERROR ir           0 of 1 items passed, 364 s
+           error run: the design's bench: there is no file build/eco1/src/model/hqs_model.sv
+   PASS  frozen       7 of 7 items passed, 442 s
+           note: placement: frozen.except allows 5 changes
+   PASS  electrical   13 of 13 items passed, 622 s
+   PASS  parasitics   3 of 3 items passed, 625 s
+   PASS  slack        36 of 36 items passed, 629 s
+           note: paths that touch fakeram7_256x34, fakeram_256x64 are estimates: the timing views are typical only
+   PASS  corners      11 of 11 items passed, 629 s
+   PASS  lvs          7 of 7 items passed, 662 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x34, fakeram_256x64
+   PASS  routing      6 of 6 items passed, 1194 s
+   PASS  rtl          7 of 7 items passed, 1313 s
+           note: not a full proof: 459 of 42315 compare points rest on 20000 random cycles (req_ready, u_wheel.u_slot_2.u_macro/addr_in[0], u_wheel.u_...
+   PASS  drc          3 of 3 items passed, 2034 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x34, fakeram_256x64
+           note: the deck ran on 88 of the die's 440 windows; --seed draws others
+           note: 75029 markers lie in 13 rules that stock blocks break too, and are not judged
+   PASS  exceptions   3 of 3 items passed, 2129 s
+   PASS  constrained  19 of 19 items passed, 2130 s
+   PASS  clocks       10 of 10 items passed, 2131 s
+   PASS  sdc          20 of 20 items passed, 2131 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   ERROR goals        3 of 4 items passed, 0 s
+           error bench_inflight_lost_slots: this run measured no figure bench_inflight_lost_slots; it has all_levels_cells, cell_area_um2, cells_added...
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       12 of 13 items passed, 0 s
+           fail measured: 5 recorded figures were not measured: bench_burst_cycles_per_decision, bench_inflight_lost_slots, bench_request_latency_cycl...
+   figures: synth_cells=69648 die_area_um2=42781 core_area_um2=41891 cell_area_um2=12505 wire_length_um=7.3137e+05 period_ns=0.87 setup_slack_ns=0.019...
+   SIGNOFF FAIL hqs_slice-eco1 (not signed off): 21 passed; failed: design, bench, coverage, mutants, gatesim, power, ir, goals, record; not applicabl...
+
+The top's run failed in the same checks and was stopped. ``runs/README.rst``,
+run 39, gives the cause and the fix of tag ``v1.1.1``.
+
 Run 38: release 1.1's sign-off runs
 -----------------------------------
 

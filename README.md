@@ -41,9 +41,14 @@ most 40 cells added). Run 38 made their sign-off runs on the build of commit
 22c4bfb and wrote their rows of `runs/signoff.csv`: **SIGNOFF
 PASS** at both levels (slice 29 checks, top 30), the slice in 84 minutes
 and the top in 97. One `make signoff THREADS=8 RELEASE=--release` from a
-clean checkout of `v1.1`, which rebuilds release 1.0 and the ECO and runs
-both configurations under the release bars, has not been run yet; it needs
-about three and a half hours. `runs/eco1.rst` is the ECO's record.
+clean checkout of `v1.1` (run 39) built release 1.0 and the ECO and passed
+every own check, but its sign-off runs failed at both levels: `make
+signoff` did not make the patched testbench and model that both
+configurations name, so 9 checks a level could not run. Tag `v1.1.1` is
+`v1.1` with that prerequisite added and the two levels' sign-off runs side
+by side; its design, flow, ECO stage, patches and sign-off configurations
+are `v1.1`'s. The same command from a clean checkout of `v1.1.1` is run
+40. `runs/eco1.rst` is the ECO's record.
 
 ## Release 1.0
 
@@ -131,10 +136,10 @@ views read back, and every `SUBSCRIBERS` value from 128 to 640 in the RTL.
 Open and known weaknesses, none of them a failing check:
 
 - Release 1.1 has not yet been signed off by one `make signoff
-  RELEASE=--release` from a clean checkout of its tag; run 38 signed it off
-  on a build of commit 22c4bfb, whose design, flow and sign-off files
-  are the tag's (later commits add a make target, reorder CI's steps and
-  write the records).
+  RELEASE=--release` from a clean checkout of its tag: run 39 on `v1.1`
+  failed for want of the patched testbench, and run 40 on `v1.1.1` has not
+  ended. Run 38 signed it off on a build of commit 22c4bfb, whose design,
+  flow and sign-off files are the tag's.
 - Classes of weight 0: the search masks count classes, not weights, so a
   session that holds a weight-0 class beside weighted ones can still cost a
   slot in both releases (design review, rows E2 to E4). The `weight0` run
