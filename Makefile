@@ -508,12 +508,10 @@ define bench_netlist
 endef
 
 # Sign-off: release 1.0 rebuilt with the project's own checks, then the ECO
-# with its own checks, and the sign-off command on the ECO'd slice and the
-# top, whole. The patched testbench and model are a prerequisite: both
-# configurations name them. The two levels' runs read no file that the
-# other writes, so they run side by side, each with THREADS jobs, and their
-# reports are printed slice first when both have ended; with RECORD they
-# run one after the other, since both write runs/signoff.csv.
+# with its own checks, and the sign-off command on the ECO'd slice and then
+# the top, whole. The patched testbench and model are a prerequisite: both
+# configurations name them. The top's power, IR and levels checks read the
+# slice's sign-off report, so the slice's run comes first.
 .PHONY: signoff
 # RECORD=--record renews runs/signoff.csv from this run, after a change
 # that moves the main figures. RELEASE=--release applies the release bars,
@@ -522,18 +520,9 @@ endef
 RECORD ?=
 RELEASE ?=
 signoff: flow flat-timing scan-sim-slice scan-sim-top reset-check eco-checks $(ECO_SRC)/patched
-	@mkdir -p $(BUILD)/signoff_runs; status=0; \
-	slice_run="signoff run signoff/hqs_slice_eco1.toml -j $(THREADS) $(RECORD) $(RELEASE)"; \
-	top_run="signoff run signoff/hqs_top_eco1.toml -j $(THREADS) $(RECORD) $(RELEASE)"; \
-	if [ -n "$(RECORD)" ]; then \
-	  $$slice_run || status=1; $$top_run || status=1; \
-	else \
-	  echo "signoff: $$slice_run and $$top_run side by side"; \
-	  $$slice_run > $(BUILD)/signoff_runs/slice.log 2>&1 & slice_pid=$$!; \
-	  $$top_run > $(BUILD)/signoff_runs/top.log 2>&1 || status=1; \
-	  wait $$slice_pid || status=1; \
-	  cat $(BUILD)/signoff_runs/slice.log $(BUILD)/signoff_runs/top.log; \
-	fi; \
+	@status=0; \
+	signoff run signoff/hqs_slice_eco1.toml -j $(THREADS) $(RECORD) $(RELEASE) || status=1; \
+	signoff run signoff/hqs_top_eco1.toml -j $(THREADS) $(RECORD) $(RELEASE) || status=1; \
 	exit $$status
 
 # The sign-off command on release 1.0's configurations
