@@ -1240,7 +1240,11 @@ configurations: SIGNOFF PASS at both levels, the slice with setup +19.05 ps
 (SS), hold +4.94 ps (FF), IR drop 0.43%, 136.7 mW and 26 of 30 and 15 of 20
 mutants, and the top with setup +9.38 ps, hold +8.06 ps, IR drop
 1.53% (10.7 mV), 829.7 mW with the slices, and 26 of 30 and 14 of 20 mutants. Flat timing
-with the six ECO'd slices gives +7.53 ps setup and +5.43 ps hold.
+with the six ECO'd slices gives +7.53 ps setup and +5.43 ps hold. One
+``make signoff`` with the release bars from a clean checkout of the
+release signed off the slice (run 40) but not yet the top, whose power,
+IR and levels checks ran before the slice's report existed; they passed
+on the same build afterwards, outside the release bars (run 41).
 
 Over its window (*Verification*) the sustained workload gives 2.000 cycles
 a decision. Over the whole 1,000 cycles release 1.0 gave 2.004 on 9 of

@@ -410,6 +410,26 @@ this one (*Workload rate over seeds*).
      - slice 69,648 at sign-off's synthesis
      - as run 38
      - 63.3% routed
+   * - 40
+     - both levels, release 1.1 checked end to end
+     - tag ``v1.1.1`` (commit 0d73ca2), design of ``v1.1``
+     - ``make signoff THREADS=8 RELEASE=--release`` from a clean checkout: flow, ECO and own checks passed; slice SIGNOFF PASS; top SIGNOFF FAIL in power, IR, levels and record, run beside the slice before its report existed
+     - slice +19.05, top +9.38 (sign-off, SS); flat +7.53
+     - 0
+     - slice +4.94, top +8.06 (sign-off, FF); flat +5.43
+     - slice 69,648 at sign-off's synthesis, top 23,556
+     - as run 38
+     - 63.3% routed
+   * - 41
+     - hqs_top, release 1.1
+     - build of run 40
+     - ``signoff run signoff/hqs_top_eco1.toml -j 8 --only power,ir,levels`` after the slice's run: the three checks pass, outside the release bars
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records
 -------
@@ -1010,3 +1030,45 @@ Run 39: release 1.1 from one make signoff, failed
   from ``v1.1`` tagged ``v1.1.1``, whose design, flow, ECO stage, patches
   and sign-off configurations are ``v1.1``'s. ``signoff_excerpts.rst``
   quotes the failing lines.
+
+Runs 40 and 41: release 1.1 from one make signoff, the top's order wrong
+  Run 40 is ``make signoff THREADS=8 RELEASE=--release`` on a clean clone
+  of tag ``v1.1.1`` (commit 0d73ca2), with an empty build folder, which ran
+  for 172 minutes and ended with status 2. The build of release 1.0, the
+  ECO and the project's own checks passed in 42 minutes with the figures of
+  runs 35 and 37: the floorplan and scan check on the ECO'd slice's cells
+  (63.1%, 4 chains), the routed-design check (slice +7.53 ps setup and
+  +5.44 ps hold after the ECO, top +4.25 ps and +8.07 ps), the view
+  read-back and bank map, flat timing in both modes at both corners (worst
+  setup +7.53 ps, worst hold +5.43 ps), the scan shift of all 28 chains,
+  the four-state reset check (17 control outputs, no fault), the top's
+  layout identical to release 1.0's, and both equivalence proofs. The ECO'd
+  slice's final DEF is byte for byte that of run 37, and ``eco/net_diff.py``
+  gives the same 116 changed nets on it.
+
+  ``v1.1.1`` ran the two levels' sign-off side by side, on the reading that
+  neither reads a file that the other writes. That reading was wrong:
+
+  - slice: SIGNOFF PASS, 30 checks under the release bars, in 118 minutes
+    beside the top. Setup +19.05 ps (SS), hold +4.94 ps (FF), IR drop 0.43%
+    (2.99 mV), 136.7 mW, coverage 99.69% of lines and 97.95% of branches,
+    mutants 26 of 30 and 15 of 20, frozen 7 of 7 (19 cells added, 2
+    removed, 13 resized, 3 moved, 114 nets rerouted by its count), goals
+    and record.
+  - top: SIGNOFF FAIL, 27 checks passed (setup +9.38 ps, hold +8.06 ps,
+    DRC, LVS, frozen, bench, gatesim, coverage 99.15% and 97.75%, mutants
+    26 of 30 and 14 of 20, goals) and power, IR and levels unable to run:
+    they read the slice's sign-off report, which the slice's run had not
+    yet written; record failed for the power figure that was not measured.
+
+  Run 41 ran the top's three missing checks on run 40's build once the
+  slice's report existed (``signoff run signoff/hqs_top_eco1.toml -j 8
+  --only power,ir,levels``, 26 minutes): power 829.74 mW with each slice at
+  its run's 136.7 mW, IR drop 1.53% (10.7 mV, at most 2%) and levels, all
+  PASS, the figures of run 38. A
+  release run may not use ``--only``, so run 41 is outside the release
+  bars, and runs 40 and 41 together are not one SIGNOFF PASS of the top.
+  Tag ``v1.1.2`` (commit 52f2b0c) puts the top's run after the slice's
+  again and keeps the patched testbench as a prerequisite; one ``make
+  signoff RELEASE=--release`` from a clean checkout of it, about three
+  and a half hours, has not been run.

@@ -201,9 +201,20 @@ within 0.324 um (x plus y) of a wire point of a listed net or the origin of
 a changed cell. The stage's report lists the nets it routed, not those the
 router moved beside them. The sign-off command's figure of 114 was not
 matched net for net with these 116. The top's frozen check found no change to its ports,
-netlist, clock tree or logic. The release run, one ``make signoff
-RELEASE=--release`` from a clean checkout of tag ``v1.1``, has not been
-made.
+netlist, clock tree or logic.
+
+The release run, one ``make signoff THREADS=8 RELEASE=--release`` from a
+clean checkout, has not yet given SIGNOFF PASS at both levels (runs 39 to
+41 in ``README.rst`` beside this one). On tag ``v1.1`` (run 39) ``make
+signoff`` did not make the patched testbench and model, and nine checks a
+level could not run. On tag ``v1.1.1`` (run 40) the build, the ECO and
+every own check passed, the slice's ECO'd DEF came out byte for byte that
+of run 37, and the slice gave SIGNOFF PASS under the release bars; the
+top's run, side by side with the slice's, reached power, IR and levels
+before the slice's report existed and ended in SIGNOFF FAIL with 27 checks
+passed. Those three checks passed on the same build afterwards (run 41,
+``--only``, outside the release bars). Tag ``v1.1.2`` orders the two runs
+again; its release run has not been made.
 
 Not checked: the ECO stage's handling of a new register (it stitches one
 at the end of the shortest chain) ran on no design, since this change adds

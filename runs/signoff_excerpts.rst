@@ -2,7 +2,12 @@ Sign-off excerpts
 =================
 
 Lines from the sign-off command's reports. The build folder is written as
-``build/`` wherever a report names it by the machine's path. Run 38 holds
+``build/`` wherever a report names it by the machine's path. Runs 39 and
+40 are one ``make signoff THREADS=8 RELEASE=--release`` each from a clean
+checkout of tags ``v1.1`` and ``v1.1.1``; neither signed off the top (run
+39 lacked the patched testbench, run 40 ran the top beside the slice before
+the slice's report existed), and run 41 ran the top's three checks that run
+40 missed. Run 38 holds
 release 1.1's sign-off runs, made on one build with ``--record``. Run 35 is one ``make signoff
 THREADS=8 RELEASE=--release`` from a clean checkout of tag ``v1.0``
 (commit 7cf661f), which ran every step from RTL to the sign-off command's
@@ -16,6 +21,141 @@ RECORD=--record`` from a clean checkout of commit cd7811d. The earlier runs
 below are on the layout of run 21 (flow scripts of commit 6f23980) and on
 the top of run 26 (grid of commit b1e4d1e), from the frozen RTL of commit
 6d7cfc7. Long lines are cut, and most notes are left out.
+
+Runs 40 and 41: make signoff from a clean checkout of v1.1.1
+------------------------------------------------------------
+
+``make signoff THREADS=8 RELEASE=--release`` on a clean clone of ``v1.1.1``
+ran for 172 minutes and ended with status 2. Its own checks on the ECO'd
+build printed, among others::
+
+   check: pass utilization 63.1% of the core
+   check: pass 4 chains (3391, 3391, 3391, 3392 flops) hold every scan flop
+   eco-check-top: PASS, the top's DEF, netlist and SPEF are release 1.0's
+   equivalence: PASS for hqs_slice, RTL to synthesis to the last netlist
+   check_route: pass hqs_slice worst setup slack 7.53 ps
+   check_route: pass hqs_slice worst hold slack 5.44 ps
+   check_route: pass hqs_top worst setup slack 4.25 ps
+   check_route: pass hqs_top worst hold slack 8.07 ps
+   read_layout_views: PASS, 2 levels
+   check_bank_map: PASS, 24 macros and 6 slices as the map gives them
+   check_flat: pass func slow setup slack 7.53 ps
+   check_flat: pass func fast hold slack 5.44 ps
+   check_flat: pass shift fast hold slack 5.43 ps
+   scan: 28 chains, 0 problems, 14 s
+   SCAN CHECK PASS
+   reset check: 17 control outputs, 0 faults
+
+The sign-off command then ran on the slice (``signoff run
+signoff/hqs_slice_eco1.toml -j 8 --release``)::
+
+   signoff 1.6d: hqs_slice-eco1 (block, asap7); logs in build/signoff/hqs_slice-eco1
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 148 s
+   PASS  size         2 of 2 items passed, 159 s
+   PASS  structure    7 of 7 items passed, 187 s
+   PASS  grid         7 of 7 items passed, 193 s
+   PASS  design       14 of 14 items passed, 274 s
+   PASS  frozen       7 of 7 items passed, 687 s
+           note: placement: frozen.except allows 5 changes
+   PASS  electrical   13 of 13 items passed, 784 s
+   PASS  parasitics   3 of 3 items passed, 794 s
+   PASS  slack        36 of 36 items passed, 822 s
+           note: paths that touch fakeram7_256x34, fakeram_256x64 are estimates: the timing views are typical only
+   PASS  corners      11 of 11 items passed, 834 s
+   PASS  lvs          7 of 7 items passed, 965 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x34, fakeram_256x64
+   PASS  crossings    2 of 2 items passed, 1088 s
+   PASS  bench        15 of 15 items passed, 1562 s
+   PASS  equiv        6 of 6 items passed, 1599 s
+   PASS  macros       11 of 11 items passed, 1737 s
+   PASS  coverage     3 of 3 items passed, 2766 s
+   PASS  exceptions   3 of 3 items passed, 2983 s
+   PASS  constrained  19 of 19 items passed, 2985 s
+   PASS  clocks       10 of 10 items passed, 2986 s
+   PASS  sdc          20 of 20 items passed, 2986 s
+   PASS  rtl          7 of 7 items passed, 3878 s
+           note: not a full proof: 459 of 42315 compare points rest on 20000 random cycles (req_ready, u_wheel.u_slot_2.u_macro/addr_in[0], u_wheel.u_...
+   PASS  routing      6 of 6 items passed, 5336 s
+   PASS  drc          3 of 3 items passed, 6444 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x34, fakeram_256x64
+           note: the deck ran on 88 of the die's 440 windows; --seed draws others
+           note: 75029 markers lie in 13 rules that stock blocks break too, and are not judged
+   PASS  power        3 of 3 items passed, 6470 s
+           note: the power of fakeram_256x64, fakeram7_256x34 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are est...
+   PASS  gatesim      24 of 24 items passed, 6656 s
+   PASS  mutants      2 of 2 items passed, 6951 s
+   PASS  ir           2 of 2 items passed, 7055 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   figures: bench_slice_cycles_per_decision=2 bench_burst_cycles_per_decision=2 bench_request_latency_cycles=12 bench_inflight_lost_slots=0 synth_cell...
+   SIGNOFF PASS hqs_slice-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+and, beside it, on the top (``signoff run signoff/hqs_top_eco1.toml -j 8
+--release``), whose power, IR and levels checks found no slice report yet::
+
+   signoff 1.6d: hqs_top-eco1 (block, asap7); logs in build/signoff/hqs_top-eco1
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 79 s
+   PASS  placement    4 of 4 items passed, 105 s
+   PASS  structure    7 of 7 items passed, 108 s
+   PASS  design       14 of 14 items passed, 115 s
+   PASS  frozen       4 of 4 items passed, 170 s
+   PASS  equiv        6 of 6 items passed, 387 s
+   PASS  electrical   13 of 13 items passed, 462 s
+   PASS  parasitics   3 of 3 items passed, 467 s
+   PASS  slack        36 of 36 items passed, 477 s
+   PASS  corners      11 of 11 items passed, 477 s
+   PASS  grid         7 of 7 items passed, 533 s
+   PASS  crossings    3 of 3 items passed, 1414 s
+   PASS  bench        15 of 15 items passed, 1875 s
+   PASS  lvs          7 of 7 items passed, 1940 s
+   PASS  macros       7 of 7 items passed, 1982 s
+           note: fakeram_256x64 is not placed at this level, so its views were not compared
+           note: fakeram7_256x34 is not placed at this level, so its views were not compared
+   PASS  rtl          6 of 6 items passed, 2124 s
+   ERROR power        0 of 1 items passed, 2472 s
+           error run: macro.report: there is no file build/signoff/hqs_slice-eco1/report.json
+   ERROR ir           0 of 1 items passed, 2472 s
+           error run: macro.report: there is no file build/signoff/hqs_slice-eco1/report.json
+   PASS  coverage     3 of 3 items passed, 2510 s
+   PASS  gatesim      24 of 24 items passed, 2766 s
+   PASS  routing      6 of 6 items passed, 2850 s
+   PASS  exceptions   3 of 3 items passed, 2868 s
+   PASS  constrained  19 of 19 items passed, 2870 s
+   PASS  clocks       13 of 13 items passed, 2870 s
+   PASS  sdc          20 of 20 items passed, 2871 s
+   PASS  mutants      2 of 2 items passed, 4606 s
+   PASS  drc          3 of 3 items passed, 8107 s
+           note: the deck ran on 626 of the die's 3128 windows; --seed draws others
+           note: 1206428 markers lie in 16 rules that stock blocks break too, and are not judged
+   ERROR levels       0 of 1 items passed, 0 s
+           error run: macro.report: there is no file build/signoff/hqs_slice-eco1/report.json
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       16 of 17 items passed, 0 s
+           fail measured: 1 recorded figures were not measured: power_mw
+   figures: bench_slice_cycles_per_decision=2 bench_burst_cycles_per_decision=2 bench_request_latency_cycles=12 bench_inflight_lost_slots=0 synth_cell...
+   SIGNOFF FAIL hqs_top-eco1 (not signed off): 27 passed; failed: power, ir, levels, record; not applicable: antenna, rebuilt, faults
+
+Run 41 ran the top's three missing checks on the same build once the
+slice's report existed (``signoff run signoff/hqs_top_eco1.toml -j 8 --only
+power,ir,levels``), outside the release bars::
+
+   signoff 1.6d: hqs_top-eco1 (block, asap7); logs in build/signoff_top_rest
+   PASS  power        3 of 3 items passed, 748 s
+           note: each hqs_slice counts with the 136.7 mW of its own run
+   PASS  ir           2 of 2 items passed, 1570 s
+           note: static, with ideal supplies: VDD at the 1380 points of power.sources; VSS at the 1380 points of power.sources
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: power_mw=829.74
+   SIGNOFF PARTIAL hqs_top-eco1 (not signed off): 3 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structu...
 
 Run 39: make signoff from a clean checkout of v1.1, failed
 ----------------------------------------------------------

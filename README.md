@@ -46,9 +46,17 @@ every own check, but its sign-off runs failed at both levels: `make
 signoff` did not make the patched testbench and model that both
 configurations name, so 9 checks a level could not run. Tag `v1.1.1` is
 `v1.1` with that prerequisite added and the two levels' sign-off runs side
-by side; its design, flow, ECO stage, patches and sign-off configurations
-are `v1.1`'s. The same command from a clean checkout of `v1.1.1` is run
-40. `runs/eco1.rst` is the ECO's record.
+by side. The same command from a clean checkout of `v1.1.1` (run 40)
+passed every own check and gave **SIGNOFF PASS** for the slice under the
+release bars (30 checks, the figures of run 38), but the top's power, IR
+and levels checks read the slice's report, which the slice's run beside it
+had not yet written, so the top ended in SIGNOFF FAIL with 27 checks
+passed; those three checks then passed on the same build once the report
+existed (run 41, outside the release bars). Tag `v1.1.2` runs the top after
+the slice again; the design, flow, ECO stage, patches and sign-off
+configurations of `v1.1.1` and `v1.1.2` are `v1.1`'s. One `make signoff
+RELEASE=--release` from a clean checkout of `v1.1.2` has not been run.
+`runs/eco1.rst` is the ECO's record.
 
 ## Release 1.0
 
@@ -98,9 +106,9 @@ estimates.
 
 ## Status
 
-This status is that of tag `v1.1`, with the `weight0` run added to the
-testbench patch after it (a test-only change: the RTL, layout and sign-off
-configurations are the tag's).
+This status is that of the main line after tag `v1.1.2`: release 1.1's
+RTL, layout and sign-off configurations, with the `weight0` run added to
+the testbench patch (a test-only change) and the `eco-net-diff` report.
 
 Closed in release 1.1:
 
@@ -137,9 +145,13 @@ Open and known weaknesses, none of them a failing check:
 
 - Release 1.1 has not yet been signed off by one `make signoff
   RELEASE=--release` from a clean checkout of its tag: run 39 on `v1.1`
-  failed for want of the patched testbench, and run 40 on `v1.1.1` has not
-  ended. Run 38 signed it off on a build of commit 22c4bfb, whose design,
-  flow and sign-off files are the tag's.
+  failed for want of the patched testbench, and run 40 on `v1.1.1` signed
+  off the slice but not the top, whose power, IR and levels checks ran
+  before the slice's report existed (they passed in run 41, outside the
+  release bars). The same command on `v1.1.2`, which orders the two runs,
+  has not been run; it takes about three and a half hours. Run 38 signed
+  release 1.1 off on a build of commit 22c4bfb, whose design, flow and
+  sign-off files are the tags'.
 - Classes of weight 0: the search masks count classes, not weights, so a
   session that holds a weight-0 class beside weighted ones can still cost a
   slot in both releases (design review, rows E2 to E4). The `weight0` run
@@ -193,7 +205,7 @@ without the withdrawn `fakeram_256x128`.
 | `make test` | the test command: sign-off lock, design and testbench checks of both levels for both releases, the reset check, the refresh, late-enable, in-flight and wrap runs, and the project's own checks on bad inputs |
 | `make flow` | both levels from RTL to GDS at full size, with the slice's views, the floorplan, withdrawn-memory and routed-design checks and the clock report |
 | `make views` | builds the hand-off views of both levels under `build/views` (GDS, netlists for timing and for LVS, SPEF, the SDC of each mode, LEF, Liberty at the slow, typical and fast corners, the kit set-up script and the bank map) and reads each back (`make check-views`), with the bank map held to the routed netlists |
-| `make signoff` | release 1.0 rebuilt (`make flow`, flat timing, the scan shift and reset checks), then the ECO of release 1.1 with its own checks (`make eco-checks`) and its patched testbench, and the sign-off command on the ECO'd slice and the top, whole, side by side (one after the other with `RECORD`); `RECORD=--record` renews `runs/signoff.csv` from the run; `RELEASE=--release` applies the release bars, which compare the figures with `runs/signoff.csv` and so can't go with `RECORD` |
+| `make signoff` | release 1.0 rebuilt (`make flow`, flat timing, the scan shift and reset checks), then the ECO of release 1.1 with its own checks (`make eco-checks`) and its patched testbench, and the sign-off command on the ECO'd slice and then the top, whole, since the top's power, IR and levels checks read the slice's report; `RECORD=--record` renews `runs/signoff.csv` from the run; `RELEASE=--release` applies the release bars, which compare the figures with `runs/signoff.csv` and so can't go with `RECORD` |
 | `make signoff-frozen` | the same for release 1.0 alone, with its own sign-off configurations |
 | `make eco` | release 1.1's ECO on release 1.0's routed slice, into `build/eco1`: the patched sources, their synthesis, the merged netlist, the ECO stage, the final stage, GDS and views of the slice, and the top's GDS and views with it |
 | `make eco-checks` | the project's own checks on the ECO'd build, its equivalence with the patched RTL, and release 1.0's routed slice still equal to the frozen RTL |
