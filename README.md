@@ -183,9 +183,12 @@ Open and known weaknesses, none of them a failing check:
 - At 256 subscribers and above, the weights run fails and at 512 and above
   park-heavy reads 2.005, with the frozen scheduling logic; no layout exists
   above 128 (run record *Subscribers 128 to 640*).
-- CI took 26 min 15 s on a clean clone of commit 441da1b with its steps
-  side by side (37 min 35 s in series at commit 22c4bfb), close to its 30
-  minutes.
+- CI is over its 30 minutes: it took 35 min 50 s on a clean clone of
+  commit 96c5cd3 with nothing beside it, every step 20% to 70% slower than
+  on a clean clone of commit 441da1b (26 min 15 s) on the same machine,
+  whose only added step takes a second. Its two paths, the function checks
+  (about 32 minutes) and the flow with the ECO (about 36), are both near
+  the limit; a shorter CI needs fewer steps in one of them.
 
 The tools that the flow uses and which step each runs are listed in
 `tools/README.rst`.
