@@ -232,7 +232,7 @@ test-bank-map: $(VIEWS)/hqs_slice/hqs_slice.v $(VIEWS)/hqs_top/hqs_top.v
 	@grep "u_wheel.u_link_6.u_macro" $(BUILD)/bank_map_bad.log
 	@echo "test-bank-map: failed as it must"
 
-# The ECO's tree prints no slack from the wrapper that times a Liberty view
+# The script that reads the timing views back
 READ_TIMING_SCRIPT ?= flow/read_timing_views.tcl
 
 # read_timing LEVEL PART VIEWS WORK: the timer reads a level's netlist with
@@ -308,238 +308,39 @@ equivalence-top: $(TOP)/6_final.v tools/equivalence.tcl
 clean-flow:
 	rm -rf $(SLICE) $(TOP) $(BUILD)/times.txt
 
-# Release 1.1: a functional ECO on release 1.0's routed slice. rtl/, tb/,
-# model/, flow/ and constraints/ stay as release 1.0 left them, so that the
-# rules above rebuild its databases. The ECO's sources are copies with the
-# patches of eco/ applied, and its build is a tree of its own, in which the
-# slice is the ECO'd database and the top keeps release 1.0's layout.
-ECO_BUILD := $(BUILD)/eco1
-ECO_SRC   := $(ECO_BUILD)/src
-ECO_SLICE := $(ECO_BUILD)/hqs_slice
-ECO_TOP   := $(ECO_BUILD)/hqs_top
-ECO_RTL   := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
-ECO_SLICE_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(SLICE_RTL))
-ECO_BENCH := $(ECO_SRC)/model/hqs_model.sv $(ECO_SRC)/tb/hqs_tb_agents.sv $(ECO_SRC)/tb/hqs_tb.sv
+# Runs of the block's testbench outside the sign-off command's list
+.PHONY: inflight-run wrap-run test-wrap-run weight0-run
 
-.PHONY: eco eco-sources eco-checks eco-check-floorplan eco-equivalence eco-function inflight-run \
-        inflight-run-release wrap-run test-wrap-run signoff-frozen
-
-# Patched copies of the RTL, and of the testbench and model
-eco-sources: $(ECO_SRC)/patched
-$(ECO_SRC)/patched: $(ECO_SRC)/rtl.patched $(ECO_SRC)/tb.patched
-	touch $@
-
-$(ECO_SRC)/rtl.patched: $(wildcard rtl/*.sv) eco/rtl.patch
-	rm -rf $(ECO_SRC)/rtl
-	mkdir -p $(ECO_SRC)
-	cp -r rtl $(ECO_SRC)/
-	patch -d $(ECO_SRC) -p1 -s < eco/rtl.patch
-	touch $@
-
-$(ECO_SRC)/tb.patched: $(wildcard tb/*.sv tb/*.py tb/macros/*.sv model/*.sv) eco/tb.patch
-	rm -rf $(ECO_SRC)/tb $(ECO_SRC)/model
-	mkdir -p $(ECO_SRC)
-	cp -r tb model $(ECO_SRC)/
-	patch -d $(ECO_SRC) -p1 -s < eco/tb.patch
-	touch $@
-
-# Synthesis of the patched slice, the routed slice's scan structure laid
-# onto it, and the routed netlist with the cones of the registers whose
-# logic changed taken from it
-$(ECO_SLICE)/synth.v: $(ECO_SRC)/rtl.patched constraints/hqs_slice.func.sdc tools/synth.tcl $(KIT)/lef.list
-	@mkdir -p $(ECO_SLICE)
-	@start=$(now); $(call synthesize_into,hqs_slice,$(ECO_SLICE),$(ECO_SLICE_RTL)) && echo "eco synth hqs_slice $$(( $(now) - start )) s" >> $(BUILD)/times.txt
-
-$(ECO_SLICE)/scan_table.txt: $(SLICE)/6_final.odb eco/scan_table.tcl
-	@mkdir -p $(ECO_SLICE)
-	$(call lay_out_in,hqs_slice,$(ECO_SLICE),eco/scan_table.tcl,scan_table,HQS_START=$(SLICE)/6_final.odb HQS_TABLE=$@)
-
-$(ECO_SLICE)/target.v: $(ECO_SLICE)/synth.v $(ECO_SLICE)/scan_table.txt eco/target_netlist.tcl
-	$(call lay_out_in,hqs_slice,$(ECO_SLICE),eco/target_netlist.tcl,target_netlist,HQS_SYNTH=$(ECO_SLICE)/synth.v HQS_TABLE=$(ECO_SLICE)/scan_table.txt HQS_TARGET=$@)
-
-$(ECO_SLICE)/merged.v: $(ECO_SLICE)/target.v $(SLICE)/6_final.v eco/merge_netlist.py tools/compare_netlists.tcl
-	python3 eco/merge_netlist.py --routed $(SLICE)/6_final.v --patched $(ECO_SLICE)/target.v \
-	  --compare "$(COMPARE) hqs_slice $(KIT)" --liberty-list $(KIT)/liberty_slow.list \
-	  --work $(ECO_SLICE)/merge --output $@ > $(ECO_SLICE)/merge.log 2>&1 || { tail -20 $(ECO_SLICE)/merge.log; exit 1; }
-	@grep "^merge_netlist:" $(ECO_SLICE)/merge.log
-
-# The ECO stage on the routed slice, then the final stage of the flow on it
-$(ECO_SLICE)/5_4_eco.odb: $(ECO_SLICE)/merged.v $(SLICE)/6_final.odb eco/eco1.tcl flow/settings.tcl \
-  tools/eco_netlist.tcl tools/eco_options.tcl
-	@start=$(now); $(call lay_out_in,hqs_slice,$(ECO_SLICE),eco/eco1.tcl,5_4_eco,HQS_START=$(SLICE)/6_final.odb HQS_TARGET=$(ECO_SLICE)/merged.v) && echo "eco hqs_slice $$(( $(now) - start )) s" >> $(BUILD)/times.txt
-	@grep -E "^eco: " $(ECO_SLICE)/5_4_eco.log
-
-$(ECO_SLICE)/6_final.odb: $(ECO_SLICE)/5_4_eco.odb flow/final.tcl
-	cp $(SLICE)/5_route.log $(SLICE)/scan_chains.txt $(ECO_SLICE)/
-	$(call lay_out_in,hqs_slice,$(ECO_SLICE),flow/final.tcl,6_final)
-	@grep -E "^worst slack|^tns" $(ECO_SLICE)/6_final.log
-
-# The top as release 1.0 laid it out, and the kit lists
-ECO_TOP_FILES := synth.v 3_place.odb 3_place.def 5_route.log 5_4_eco.log 6_final.log 6_final.odb 6_final.def \
-                 6_final.v 6_final.spef 6_final.sdc scan_chains.txt
-$(ECO_TOP)/copied: $(addprefix $(TOP)/,$(ECO_TOP_FILES))
-	@mkdir -p $(ECO_TOP)
-	cp $^ $(ECO_TOP)/
-	rm -rf $(ECO_TOP)/hints
-	cp -r $(TOP)/hints $(ECO_TOP)/
-	touch $@
-
-# Make in the ECO's tree takes these as built, without their rules
-ECO_OLD := $(addprefix -o ,$(ECO_SLICE)/synth.v $(ECO_SLICE)/5_4_eco.odb $(ECO_SLICE)/6_final.odb \
-           $(addprefix $(ECO_TOP)/,synth.v 3_place.odb 6_final.odb))
-ECO_MAKE := $(MAKE) BUILD=$(ECO_BUILD) KIT=$(KIT) RTL="$(ECO_RTL)" READ_TIMING_SCRIPT=eco/read_timing_views.tcl $(ECO_OLD)
-
-# The ECO'd slice to GDS with its views, and the top's GDS and views with it
-eco: $(ECO_SLICE)/6_final.odb $(ECO_TOP)/copied
-	$(ECO_MAKE) $(ECO_SLICE)/hqs_slice.lef
-	$(ECO_MAKE) $(ECO_TOP)/6_final.gds $(ECO_TOP)/hqs_top.lef
-
-# The project's own checks on the ECO'd build
-eco-checks: eco eco-check-floorplan eco-equivalence eco-check-top
-	$(ECO_MAKE) check-route views flat-timing scan-sim-slice scan-sim-top clock-report reset-check
-	$(MAKE) equivalence-slice
-
-# The top's layout must be release 1.0's
-.PHONY: eco-check-top
-eco-check-top: $(ECO_TOP)/copied
-	@for file in 6_final.def 6_final.v 6_final.spef; do \
-	  cmp $(TOP)/$$file $(ECO_TOP)/$$file || { echo "eco-check-top: FAIL, $$file differs from release 1.0's"; exit 1; }; \
-	done; echo "eco-check-top: PASS, the top's DEF, netlist and SPEF are release 1.0's"
-
-eco-check-floorplan: eco $(ECO_SLICE)/6_final_cells.def
-	$(call check,flow/check_floorplan.tcl,$(ECO_SLICE)/check_floorplan.log,HQS_DESIGN=hqs_slice HQS_WORK=$(ECO_SLICE) HQS_DEF=$(ECO_SLICE)/6_final_cells.def)
-	$(call check,flow/check_floorplan.tcl,$(ECO_TOP)/check_floorplan.log,HQS_DESIGN=hqs_top HQS_WORK=$(ECO_TOP) HQS_BLOCK_LEFS=$(ECO_SLICE)/hqs_slice.lef)
-
-# The floorplan check counts placed cells: the routed ECO'd slice without fill
-$(ECO_SLICE)/6_final_cells.def: $(ECO_SLICE)/6_final.odb eco/cells_def.tcl
-	$(call lay_out_in,hqs_slice,$(ECO_SLICE),eco/cells_def.tcl,cells_def)
-
-# Nets of the ECO'd slice whose pins or wires differ from release 1.0's
-# routed slice, set against the ECO stage's list of rerouted nets
-.PHONY: eco-net-diff test-eco-net-diff
-eco-net-diff: eco
-	python3 eco/net_diff.py $(SLICE)/6_final.def $(ECO_SLICE)/6_final.def \
-	  $(ECO_SLICE)/eco_changes.txt $(ECO_SLICE)/net_diff.txt
-
-# The comparison must stop on a DEF whose NETS count differs from its nets
-test-eco-net-diff:
-	@echo "test-eco-net-diff: the net comparison must fail on tests/cases/net_diff_bad.def"
-	@mkdir -p $(BUILD)/net_diff_bad
-	@python3 eco/net_diff.py tests/cases/net_diff_start.def tests/cases/net_diff_start.def \
-	  tests/cases/net_diff_changes.txt $(BUILD)/net_diff_bad/good.txt
-	@! python3 eco/net_diff.py tests/cases/net_diff_start.def tests/cases/net_diff_bad.def \
-	  tests/cases/net_diff_changes.txt $(BUILD)/net_diff_bad/bad.txt
-	@echo "test-eco-net-diff: failed as it must"
-
-# Scan shift of every chain and flat timing of the ECO'd build
-.PHONY: eco-scan eco-flat coverage-eco
-eco-scan: eco
-	$(ECO_MAKE) scan-sim-slice scan-sim-top
-
-eco-flat: eco
-	$(ECO_MAKE) flat-timing
-
-# Coverage of all bench runs of release 1.1 at both levels
-coverage-eco: $(ECO_SRC)/patched
-	@status=0; \
-	signoff run signoff/hqs_top_eco1.toml --only coverage --out $(BUILD)/coverage_top_eco1 || status=1; \
-	signoff run signoff/hqs_slice_eco1.toml --only coverage --out $(BUILD)/coverage_slice_eco1 || status=1; \
-	exit $$status
-
-# The pictures of runs/ that the ECO changes, from its build
-.PHONY: eco-pictures
-eco-pictures: eco
-	rm -f runs/hqs_slice_route.png runs/hqs_top_gds.png
-	$(ECO_MAKE) runs/hqs_slice_route.png runs/hqs_top_gds.png
-
-# The ECO'd slice netlist against the patched RTL
-eco-equivalence: eco
-	@$(call prove,hqs_slice,$(ECO_SLICE),$(ECO_SLICE_RTL))
-
-# The sign-off command's function checks of the ECO's configurations
-eco-function: $(ECO_SRC)/patched
-	$(MAKE) -j2 function-slice-eco function-top-eco
-
-.PHONY: function-slice-eco function-top-eco
-function-slice-eco:
-	signoff run signoff/hqs_slice_eco1.toml --only lock,design,bench --out $(BUILD)/function_slice_eco1
-
-function-top-eco:
-	signoff run signoff/hqs_top_eco1.toml --only lock,design,bench --out $(BUILD)/function_top_eco1
-
-# The in-flight case alone, on the patched RTL, and on release 1.0's RTL,
-# where it must fail
-inflight-run: $(ECO_SRC)/patched
-	@$(call bench_run_with,$(ECO_RTL),$(ECO_BENCH),+test=inflight,$(BUILD)/inflight_run)
-
-inflight-run-release: $(ECO_SRC)/patched
-	@echo "inflight-run-release: the in-flight case must fail on release 1.0's RTL"
-	@! $(call bench_run_with,$(RTL),$(ECO_BENCH),+test=inflight,$(BUILD)/inflight_release)
-	@echo "inflight-run-release: failed as it must"
+# Decisions in flight that empty a session, beside its subscriber's other
+# session; no decision slot may be lost
+inflight-run:
+	@$(call bench_run,$(RTL),+test=inflight,$(BUILD)/inflight_run)
 
 # Across the timestamp's wrap from 3,000 ticks before it, with nodes parked
 # at each level of the wheel and idle across it, 1,162,254 cycles. The
 # start module moves every slice's timestamp after the reset.
 WRAP_START := 16774216
-wrap-run: $(ECO_SRC)/patched
-	@$(call bench_run_with,$(ECO_RTL) $(ECO_SRC)/tb/hqs_wrap_start.sv,$(ECO_BENCH),+test=wrap +timestamp_start=$(WRAP_START),$(BUILD)/wrap_run)
-
-# The same run on release 1.0's RTL, with release 1.1's testbench; not in
-# the test command
-.PHONY: wrap-run-release
-wrap-run-release: $(ECO_SRC)/patched
-	@$(call bench_run_with,$(RTL) $(ECO_SRC)/tb/hqs_wrap_start.sv,$(ECO_BENCH),+test=wrap +timestamp_start=$(WRAP_START),$(BUILD)/wrap_run_release)
-
-# Weight-0 classes beside weighted ones in the in-flight session, on the
-# patched RTL and on release 1.0's RTL with release 1.1's testbench; not in
-# the test command. Both exit non-zero: both releases lose slots here; see
-# the design review rows E2 to E4.
-.PHONY: weight0-run weight0-run-release
-weight0-run: $(ECO_SRC)/patched
-	@$(call bench_run_with,$(ECO_RTL),$(ECO_BENCH),+test=weight0,$(BUILD)/weight0_run)
-
-weight0-run-release: $(ECO_SRC)/patched
-	@$(call bench_run_with,$(RTL),$(ECO_BENCH),+test=weight0,$(BUILD)/weight0_release)
+wrap-run:
+	@$(call bench_run,$(RTL) tb/hqs_wrap_start.sv,+test=wrap +timestamp_start=$(WRAP_START),$(BUILD)/wrap_run)
 
 # The wrap run must fail on a slice whose elapsed time stops at the wrap
-test-wrap-run: $(ECO_SRC)/patched
+test-wrap-run:
 	@echo "test-wrap-run: the wrap run must fail on a slice without modular elapsed time"
 	@mkdir -p $(BUILD)/wrap_bad
-	@sed -f tests/cases/hqs_decision_no_wrap.sed $(ECO_SRC)/rtl/hqs_decision.sv > $(BUILD)/wrap_bad/hqs_decision.sv
-	@! cmp -s $(ECO_SRC)/rtl/hqs_decision.sv $(BUILD)/wrap_bad/hqs_decision.sv
-	@! $(call bench_run_with,$(filter-out $(ECO_SRC)/rtl/hqs_decision.sv,$(ECO_RTL)) $(BUILD)/wrap_bad/hqs_decision.sv $(ECO_SRC)/tb/hqs_wrap_start.sv,$(ECO_BENCH),+test=wrap +timestamp_start=$(WRAP_START),$(BUILD)/wrap_bad)
+	@sed -f tests/cases/hqs_decision_no_wrap.sed rtl/hqs_decision.sv > $(BUILD)/wrap_bad/hqs_decision.sv
+	@! cmp -s rtl/hqs_decision.sv $(BUILD)/wrap_bad/hqs_decision.sv
+	@! $(call bench_run,$(filter-out rtl/hqs_decision.sv,$(RTL)) $(BUILD)/wrap_bad/hqs_decision.sv tb/hqs_wrap_start.sv,+test=wrap +timestamp_start=$(WRAP_START),$(BUILD)/wrap_bad)
 	@echo "test-wrap-run: failed as it must"
 
-# The in-flight case on a routed slice netlist under the top's RTL: it must
-# pass on the ECO'd slice and fail on release 1.0's
-ECO_TOP_RTL := $(filter-out $(ECO_SLICE_RTL),$(ECO_RTL)) $(ECO_SRC)/rtl/hqs_size_pkg.sv $(ECO_SRC)/rtl/hqs_clock_gate.sv
-.PHONY: inflight-netlist
-inflight-netlist: $(ECO_SLICE)/6_final.v $(SLICE)/6_final.v $(ECO_SRC)/patched
-	@mkdir -p $(ECO_BUILD)/inflight_netlist
-	@for flavour in L SL R; do for model in $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v \
-	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v; do \
-	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model; echo; done; done > $(ECO_BUILD)/inflight_netlist/cells.v
-	@echo "inflight-netlist: the ECO'd slice netlist must pass"
-	@$(call bench_netlist,$(ECO_TOP_RTL) $(ECO_SLICE)/6_final.v,+test=inflight,$(ECO_BUILD)/inflight_netlist/eco)
-	@echo "inflight-netlist: release 1.0's routed slice netlist must fail"
-	@! $(call bench_netlist,$(ECO_TOP_RTL) $(SLICE)/6_final.v,+test=inflight,$(ECO_BUILD)/inflight_netlist/release)
-	@echo "inflight-netlist: failed as it must"
+# Weight-0 classes beside weighted ones in the in-flight session; not in the
+# test command, since it exits non-zero (see the design review rows E2 to E4)
+weight0-run:
+	@$(call bench_run,$(RTL),+test=weight0,$(BUILD)/weight0_run)
 
-# bench_netlist SOURCES PLUSARGS FOLDER: the ECO's bench on sources that
-# hold a slice netlist, with the kit's cell models and their timing off
-define bench_netlist
-	( mkdir -p $(3); \
-	  timeout 900 $(call simulate_gates,hqs_tb) $(1) \
-	    $(ECO_BUILD)/inflight_netlist/cells.v $(wildcard tb/macros/*.sv) $(ECO_BENCH) $(2) \
-	  > $(3)/bench.log 2>&1; status=$$?; grep -v "MAC [0-9]: largest" $(3)/bench.log | tail -14; \
-	  [ $$status -eq 0 ] && [ "$$(tail -1 $(3)/bench.log)" = "BENCH PASS" ] )
-endef
-
-# Sign-off: release 1.0 rebuilt with the project's own checks, then the ECO
-# with its own checks, and the sign-off command on the ECO'd slice and then
-# the top, whole. The patched testbench and model are a prerequisite: both
-# configurations name them. The top's power, IR and levels checks read the
-# slice's sign-off report, so the slice's run comes first.
+# Sign-off: the flow with the project's own checks, then the sign-off
+# command on the slice and then the top, whole. The top's power, IR and
+# levels checks read the slice's sign-off report, so the slice's run comes
+# first.
 .PHONY: signoff
 # RECORD=--record renews runs/signoff.csv from this run, after a change
 # that moves the main figures. RELEASE=--release applies the release bars,
@@ -547,14 +348,7 @@ endef
 # runs/signoff.csv, so it can't be given together with RECORD.
 RECORD ?=
 RELEASE ?=
-signoff: flow flat-timing scan-sim-slice scan-sim-top reset-check eco-checks $(ECO_SRC)/patched
-	@status=0; \
-	signoff run signoff/hqs_slice_eco1.toml -j $(THREADS) $(RECORD) $(RELEASE) || status=1; \
-	signoff run signoff/hqs_top_eco1.toml -j $(THREADS) $(RECORD) $(RELEASE) || status=1; \
-	exit $$status
-
-# The sign-off command on release 1.0's configurations
-signoff-frozen: flow flat-timing scan-sim-slice scan-sim-top reset-check
+signoff: flow flat-timing scan-sim-slice scan-sim-top reset-check equivalence
 	@status=0; \
 	signoff run signoff/hqs_slice.toml -j $(THREADS) $(RECORD) $(RELEASE) || status=1; \
 	signoff run signoff/hqs_top.toml -j $(THREADS) $(RECORD) $(RELEASE) || status=1; \
@@ -563,19 +357,14 @@ signoff-frozen: flow flat-timing scan-sim-slice scan-sim-top reset-check
 # Test command: the sign-off lock, the design and testbench checks of both
 # levels, and the project's own checks on bad inputs
 .PHONY: test lock function function-top function-slice
-test: lock function-all test-checks reset-check test-reset-check refresh-run test-refresh-run late-enable-run \
-      inflight-run inflight-run-release wrap-run test-wrap-run test-eco-net-diff
+test: lock function test-checks reset-check test-reset-check refresh-run test-refresh-run late-enable-run \
+      inflight-run wrap-run test-wrap-run
 
 lock:
 	signoff lock
 
 function:
 	$(MAKE) -j2 function-top function-slice
-
-# Both releases' configurations side by side
-.PHONY: function-all
-function-all: $(ECO_SRC)/patched
-	$(MAKE) -j4 function-top function-slice function-slice-eco function-top-eco
 
 function-top:
 	signoff run signoff/hqs_top.toml --only lock,design,bench --out $(BUILD)/function_top

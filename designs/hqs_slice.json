@@ -61,7 +61,7 @@
       "+test=park_heavy",
       "+test=one_bank",
       "+test=weights",
-      "+test=single_packet"
+      "+test=single_packet +then=inflight"
     ],
     "timescale": "1ns/1ps"
   },

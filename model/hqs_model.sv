@@ -285,6 +285,7 @@ package hqs_model_pkg;
     longint class_commands [SESSIONS * CLASSES];
     bit expect_committed_only;
     longint restarted_at;
+    bit [23:0] timestamp_start;
 
     function new(int port);
       this.port = port;
@@ -314,6 +315,7 @@ package hqs_model_pkg;
       enable_changed_at = 0;
       expect_committed_only = 0;
       restarted_at = 0;
+      timestamp_start = '0;
       clear_backlog();
       clear_statistics(0);
     endfunction
@@ -425,6 +427,13 @@ package hqs_model_pkg;
         end
       end
       return -1;
+    endfunction
+
+    // Tick of the slice's timestamp, which starts at timestamp_start with
+    // each core reset. The slice leaves the reset a few cycles after the
+    // pin, so its count can trail this by a tick.
+    function bit [23:0] timestamp(longint now);
+      return 24'(longint'(timestamp_start) + (now - restarted_at) / TICK_CYCLES);
     endfunction
 
     function bit recently_changed(int n, longint now);
