@@ -38,7 +38,7 @@ final: $(SLICE)/6_final.odb $(TOP)/6_final.odb
 gds: $(SLICE)/6_final.gds $(TOP)/6_final.gds
 abstract: $(SLICE)/hqs_slice.lef
 pictures: runs/hqs_slice_place.png runs/hqs_top_place.png runs/hqs_slice_route.png runs/hqs_top_route.png runs/hqs_top_gds.png
-checks: check-withdrawn test-checks check-flow check-route clock-report
+checks: check-withdrawn test-checks check-flow check-route test-final-unrouted clock-report
 
 # Kit lists, without the withdrawn memory
 WITHDRAWN := fakeram_256x128
@@ -286,6 +286,16 @@ test-checks: $(KIT)/lef.list
 	@echo "test-checks: the layout read-back must fail on the cut LEF and missing GDS of tests/cases/views_bad"
 	@! $(PYTHON_EXE) flow/read_layout_views.py tests/cases/views_bad hqs_slice
 	@echo "test-checks: every check failed as it must"
+
+# The final stage must stop on a routed slice with one wire cut
+.PHONY: test-final-unrouted
+test-final-unrouted: $(SLICE)/5_4_eco.odb
+	@echo "test-final-unrouted: the final stage must fail on a slice with a signal wire cut"
+	@rm -rf $(BUILD)/unrouted_bad && mkdir -p $(BUILD)/unrouted_bad
+	@$(call lay_out_in,hqs_slice,$(BUILD)/unrouted_bad,tests/cases/cut_wire.tcl,cut_wire,HQS_START=$(SLICE)/5_4_eco.odb)
+	@! $(call lay_out_in,hqs_slice,$(BUILD)/unrouted_bad,flow/final.tcl,6_final) > /dev/null
+	@grep -q "signal nets carry no wire" $(BUILD)/unrouted_bad/6_final.log
+	@echo "test-final-unrouted: failed as it must"
 
 # Equivalence of each level's last netlist with the RTL, scan held off
 equivalence: equivalence-slice equivalence-top

@@ -7,9 +7,10 @@ create_clock -name clk_core -period 870 [get_ports clk]
 set_clock_uncertainty -setup 26 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
-# Scan enable held off in this mode. The flow reads this file with
-# flow_scan_free set, so that placement repairs hold on the shift paths too,
-# and leaves setup from scan_en to the shift mode, where it is timed.
+# Scan enable held off in this mode, since it is low in every functional
+# cycle. The flow reads this file with flow_scan_free set, so that placement
+# repairs hold on the shift paths too, and cuts only setup from scan_en,
+# which the shift mode times against the tester's budget.
 if {![info exists ::flow_scan_free]} {
     set_case_analysis 0 [get_ports scan_en]
 } else {

@@ -7,9 +7,6 @@ create_clock -name clk_scan -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 26 [get_clocks clk_scan]
 set_clock_uncertainty -hold 8 [get_clocks clk_scan]
 
-# Hold scan enable on while shifting
-set_case_analysis 1 [get_ports scan_en]
-
 # On-chip variation, as in the functional mode
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -22,7 +19,8 @@ if {![info exists ::flow_no_drivers]} {
 }
 set_load 5 [all_outputs]
 
-# Port budgets of the tester, as at the top's pins
+# Port budgets of the tester, as at the top's pins. scan_en is one of the
+# inputs, so its tree to every SE pin and clock gate is timed here.
 set outside [at_mean_arrival clk_scan]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 3000 $inputs

@@ -14,9 +14,10 @@ create_generated_clock -name clk_cfg -source [get_ports clk] -edges {1 2 5} \
 set_clock_uncertainty -setup 26 [get_clocks {clk_core clk_cfg}]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_cfg}]
 
-# Scan enable held off in this mode. The flow reads this file with
-# flow_scan_free set, so that placement repairs hold on the shift paths too,
-# and leaves setup from scan_en to the shift mode, where it is timed.
+# Scan enable held off in this mode, since it is low in every functional
+# cycle. The flow reads this file with flow_scan_free set, so that placement
+# repairs hold on the shift paths too, and cuts only setup from scan_en,
+# which the shift mode times against the tester's budget.
 if {![info exists ::flow_scan_free]} {
     set_case_analysis 0 [get_ports scan_en]
 } else {

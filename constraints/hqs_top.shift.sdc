@@ -2,14 +2,11 @@
 
 source /opt/signoff/sdc.tcl
 
-# Scan clock. The configuration registers shift on it too, because scan_en
-# holds the divider's gate open.
+# Scan clock. The configuration registers shift on it too, through the
+# divider's gate, whose test enable is scan_en.
 create_clock -name clk_scan -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 26 [get_clocks clk_scan]
 set_clock_uncertainty -hold 8 [get_clocks clk_scan]
-
-# Hold scan enable on while shifting
-set_case_analysis 1 [get_ports scan_en]
 
 # On-chip variation, as in the functional mode
 set_timing_derate -early 0.95
@@ -21,7 +18,8 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells -quiet */fakeram*]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# Tester pins: 3 ns of the 10 ns shift cycle
+# Tester pins: 3 ns of the 10 ns shift cycle. scan_en is one of the inputs,
+# so its tree to every SE pin and clock gate is timed here.
 set outside [at_mean_arrival clk_scan]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 3000 $inputs

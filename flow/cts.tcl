@@ -147,8 +147,8 @@ report_worst_slack -min
 save_stage 4_1_tree
 
 # Repair slew and load, then setup, then hold at both corners. Setup
-# repair keeps the buffers that no timed path needs, such as the scan
-# enable's tree.
+# repair keeps the buffers on nets that this session times for hold only,
+# such as the scan enable's tree.
 repair_design
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin

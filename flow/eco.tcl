@@ -80,6 +80,11 @@ if {$setup < $eco_setup_margin || $hold < $hold_margin} {
     global_connect
     detailed_route -output_drc $work/5_4_eco_drc.rpt -bottom_routing_layer M2 \
         -top_routing_layer [lindex [split $signal_layers -] 1]
+
+    # Stop on any violation that the router leaves
+    if {[file size $work/5_4_eco_drc.rpt] > 0} {
+        error "eco: the detailed route left violations, see $work/5_4_eco_drc.rpt"
+    }
 } else {
     puts "flow: no ECO needed"
 }

@@ -22,6 +22,9 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 puts "flow: unrouted nets $unrouted"
+if {$unrouted > 0} {
+    error "final: $unrouted signal nets carry no wire"
+}
 
 # Save the hand-off netlist and database first, because extraction drops
 # the router's patches

@@ -38,8 +38,8 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 
 # Repair slew and load again. Setup repair takes out buffers on nets that
-# no timed path needs, such as the scan enable's tree, whose setup is left
-# to the shift mode.
+# this session times for hold only, such as the scan enable's tree, whose
+# setup the shift mode times.
 repair_design
 
 # Repair hold, which the ports' zero minimum delays and the short scan
