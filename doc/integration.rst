@@ -443,7 +443,7 @@ any order, and for any number of cycles.
      - clears the scheduling state, the port credit counts and the queues
        in flight, and restarts every bucket open. Profiles, child lists,
        group registers and top registers are kept. Outstanding AXI accesses
-       complete with SLVERR.
+       complete with SLVERR, and new ones wait until the reset ends.
      - a sweep of 256 cycles, then resynchronization with the queue manager
        and the MACs
    * - ``axi_reset_n``
@@ -453,7 +453,9 @@ any order, and for any number of cycles.
 
 While the core is in reset or sweeping, the event and command interfaces
 hold their readys and valids low. While the core is in reset the AXI slave
-completes each access with SLVERR and takes no new one, and during the sweep
+completes each outstanding access with SLVERR and holds a new one with its
+ready low until the core is ready, so a ``STATUS`` poll waits for as long as
+the core reset lasts, and during the sweep
 a slice table access waits until the sweep ends. ``STATUS`` shows the
 progress.
 
@@ -478,8 +480,8 @@ must answer as the interface document describes:
 Credit words have no ready, and a word that arrives while the block is in
 reset is lost. ``mac_credit_resync`` is therefore low during a core reset and
 rises only in the first cycle after the port level has left reset, so the MAC
-can answer as soon as it sees it high. ``qm_resync`` rises four core cycles
-after ``rst_n`` is first sampled low, when the reset has passed the block's
+can answer as soon as it sees it high. ``qm_resync`` rises at the third core
+edge after the edge that first samples ``rst_n`` low, when the reset has passed the block's
 reset pipeline, and the queue manager's answer waits for ``qm_event_ready``.
 
 A queue manager or MAC that does not answer leaves its ports stopped. Neither
@@ -512,8 +514,8 @@ power-up. Configure the block in this order:
 
 1. Start ``clk`` and ``cfg_phase``, assert both resets for at least one cycle
    of their clocks and release them.
-2. Read ``STATUS`` until the read answers OKAY (an access during a core
-   reset answers SLVERR) and bits [12:7] show no slice sweeping. Let the
+2. Read ``STATUS`` until bits [12:7] show no slice sweeping. The read
+   waits until the core reset has ended. Let the
    queue manager and the MACs answer the resynchronization.
 3. For every slice, write each rate profile in use (``PROFILE[p]``, low half,
    then high half).

@@ -272,13 +272,14 @@ Passes
    A slice answers a request with the committed pass if any session is
    committed-eligible, else with the excess pass, else with no command.
 
-   In the committed pass the session must be backlogged and enabled, its
+   In the committed pass the session must be backlogged, the session, its
+   subscriber and its group must be enabled, and the session's
    committed and peak buckets open, and its subscriber's and group's
    committed and peak buckets open. A committed decision charges the head
    length to all six buckets.
 
-   In the excess pass the session must be backlogged and enabled with its
-   peak bucket open and its subscriber's and group's peak buckets open, and
+   In the excess pass the session must be backlogged, the session, its
+   subscriber and its group enabled, the session's peak bucket open and its subscriber's and group's peak buckets open, and
    the session, the subscriber and the group must each have an excess weight
    above 0. An excess decision charges only the three peak buckets.
 
@@ -337,7 +338,10 @@ Port level
    enabled, its credit count is above zero, its port shaper is open, neither
    resynchronization of that port is under way and the slice is ready. The
    port shaper refills ``PORT_RATE`` every 16 cycles on a tick of its own,
-   which is not aligned with the slices' ticks.
+   which is not aligned with the slices' ticks. A ``PORT_BURST`` of at
+   least ``PORT_RATE`` / 131,072 (two ticks' refill) keeps the full rate. A
+   smaller one can drop refills at the cap while the charges of the
+   requests in flight are on their way, and a burst of 0 or 1 loses rate.
 
 Configuration registers
 -----------------------
@@ -361,8 +365,10 @@ region: 0 the top, 1 to 6 slice 0 to 5, 7 unmapped.
      - OKAY, the write is ignored
    * - unmapped word of region 0 or of a slice, or any word of region 7
      - SLVERR, a read returns 0
-   * - any access while the core is in reset
+   * - access outstanding when a core reset starts
      - SLVERR, a read returns 0
+   * - access presented during a core reset
+     - waits with its ready low until the core is ready, then served
 
 Top registers (region 0)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -414,8 +420,9 @@ rate of 0 turns the port shaper off, so the port is not limited. The top
 registers keep their value through ``rst_n`` and are cleared by
 ``axi_reset_n``. ``STATUS`` and ``PORT_CREDIT`` return values one or two core
 cycles old. A slice counts as sweeping in ``STATUS`` from the core reset
-until it is first ready for a request. ``STATUS``\ [13] always reads 0,
-because an access during a core reset gets SLVERR.
+until it is first ready for a request. ``STATUS``\ [13] reads 0
+unless the core reset starts while the read is served, because an access
+presented during a core reset waits until the core is ready.
 
 Slice registers and tables (regions 1 to 6)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -467,6 +474,8 @@ every slice of the block.
      - RW
      - node-state low word of node *n* (0 to 383) at 0x4000 + 2n and + 1.
        Subscribers are nodes 0 to 127 and session *t* is node 128 + *t*.
+
+Register bits above a field read 0 and are ignored on write.
 
 In general ``CHILD`` has ``SUBSCRIBERS`` entries of two words and ``NODE``
 three times as many. Every word address of a slice that the table does not name answers
@@ -562,8 +571,9 @@ and the largest rate is about 588.8 Gb/s.
 A write to ``NODE[n]`` presets the two token counts and sets the timestamp to
 the current tick. The timestamp and bits [63:60] of the written data are
 ignored. The slice keeps the committed bucket's fraction of a byte in bits
-[63:60], and a write clears it. A bucket that the preset leaves at zero or
-more opens at once. One that it leaves below zero closes and is parked for
+[63:60], and a write clears it. A preset above the burst is kept until the
+node's next refill, which cuts it to the burst. A bucket that the preset
+leaves at zero or more opens at once. One that it leaves below zero closes and is parked for
 one tick, and the next decision on the node then finds it short, is
 declined and parks it for its debt. A read returns the word as the
 decisions before it left it, without a refill.
@@ -597,7 +607,9 @@ Where requests meet
      - The node's buckets close without a wheel entry and it issues no
        command until a ``CHILD`` write enables it again, which opens them.
    * - A ``CHILD`` or ``PROFILE`` write during traffic
-     - Decisions after the write's slot use the new word.
+     - Decisions after the write's slot use the new word. A parked bucket
+       keeps the wake tick of the old rate, and a ``NODE`` preset opens it
+       at once.
    * - A high-half write after low-half writes to other words of the slice
      - The memory word takes the last low half that the slice took,
        whichever word it was written for.
@@ -614,8 +626,9 @@ Where requests meet
      - A bucket is always parked into a slot later than the one being
        walked, so a walk does not meet a park on its slot.
    * - Two ports' records in one cycle
-     - Each slice takes one record a cycle, and the order between slices is
-       free.
+     - Each slice takes one record a cycle while the records meet the
+       intake's buffer, and one every two cycles when they miss it. The
+       order between slices is free.
    * - A command and a credit word on one port in one cycle
      - Both are counted in that cycle.
 
@@ -649,8 +662,8 @@ and ``axi_reset_n`` on ``clk_cfg``. Either may be asserted alone.
        registers
 
 ``rst_n`` passes a pipeline of three registers before it reaches the slices
-and the top's logic, so the ports follow it four cycles late. From four
-edges after ``rst_n`` is first sampled low, ``qm_event_ready``,
+and the top's logic, so the ports follow it three cycles late. From the
+third edge after the edge that first samples ``rst_n`` low, ``qm_event_ready``,
 ``qm_cmd_valid``, ``mac_credit_resync`` and the requests are low and
 ``qm_resync`` is high. While the core is in reset, and until the pipeline
 has released it, the AXI slave completes each outstanding access with SLVERR

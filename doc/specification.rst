@@ -118,8 +118,11 @@ The queue manager sends a backlog record when a class queue becomes
 backlogged and, after each dequeue command, one more record only if the queue
 is still backlogged. The record gives the new head length. The event router in
 the top splits the two event words of a cycle into four records and queues
-them by port. Each slice takes one record a cycle, writes the head length into
-the session's high node-state word and then sets the class's backlog bit.
+them by port. Each slice takes one record a cycle while the records meet the
+intake's buffer of recent high words, and one every two cycles when they miss
+it, which still carries a port's records at line rate. It writes the head
+length into the session's high node-state word and then sets the class's
+backlog bit.
 
 At line rate the block issues 3 commands a cycle (six slices, one every two
 cycles), so it receives at most 3 records a cycle against the 4 record slots
@@ -272,7 +275,9 @@ Timestamp and wrap
    ms). The elapsed time of a node is (now - stamp) modulo 2^24, which is
    exact only while the stamp is less than one wrap old. Every 65,536 cycles
    each slice takes one decision slot to refill one session and its
-   subscriber without a command, and the sessions take turns. With the 256
+   subscriber without a command. The sessions take turns, the first slot
+   after a core reset taking session 1, then 2 and on to the last, then 0.
+   With the 256
    sessions of a slice as built each node is restamped at least once in
    2^24 cycles (2^20 ticks), and even with 1,024 sessions once in 2^26
    cycles (2^22 ticks, 58.4 ms). A refill that long is always credited,

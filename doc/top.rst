@@ -265,12 +265,12 @@ Resets
 
 ``rst_n`` is registered at its pin on the west edge and passes two more
 registers on each path, one copy for each slice and one for the top. Every
-destination therefore enters and leaves reset at the same edge, three edges
+destination therefore enters and leaves reset at the same edge, the second
 after the pin register has sampled ``rst_n``, and the wire to slice 5 (about
 1,200 um) is split into three cycles. Registers reset by a copy take their
 reset value one edge later, so ``qm_event_ready``, ``qm_cmd_valid`` and the
-requests go low, and ``qm_resync`` goes high, four edges after ``rst_n`` is
-first sampled low. ``mac_credit_resync`` stays low until the port level has
+requests go low, and ``qm_resync`` goes high, at the third edge after the
+edge that first samples ``rst_n`` low. ``mac_credit_resync`` stays low until the port level has
 left reset.
 
 The AXI slave sees the core as ready only when every stage of the pipeline
