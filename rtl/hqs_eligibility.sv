@@ -711,9 +711,8 @@ module hqs_eligibility #(
   logic               member_advance;
   logic               excess_pick;
 
-  // Select of a packed array is unsigned, so cast the deficit back to signed
   for (genvar group = 0; group < 16; group++) begin : g_group_credit
-    assign group_credit[group] = $signed(group_deficit[group]) > 16'sd0;
+    assign group_credit[group] = group_deficit[group] > 16'sd0;
   end
 
   assign turn_group_credit = group_credit[turn_group];
