@@ -13,6 +13,35 @@ configuration. Each slice issues one decision every two cycles of the
 
 ![The block with its six slices, M2 to M7](runs/hqs_top_gds.png)
 
+## Main line after release 1.1
+
+The main line after tag `v1.1.2` folds release 1.1's patches into `rtl/`,
+`tb/` and `model/`, so that `make flow` lays out release 1.1's RTL from
+the start instead of patching release 1.0's routed slice. The ECO stage,
+its patches and its sign-off configurations (`eco/`,
+`signoff/*_eco1.toml`, `designs/*_eco1.json`) are kept as a record and run
+at tag `v1.1.2`; `make`, the test command and CI no longer build them. CI
+runs the floorplan, scan and routing checks on the build that it lays out.
+In the shift mode, `scan_en` is timed as data against the tester's budget
+at both levels. The final stage fails on an unrouted signal net, and the
+flow's own ECO stage fails on a router violation. The new layout of this
+line has passed the project's own checks (build of commit 5e9f427, worst
+routed setup slack slice +22.51 ps, top +14.93 ps) but has not been signed
+off by the sign-off command. The figures and status below are release
+1.1's.
+
+Open on this line: eight functional faults of release 1.1 (group deficit
+compared unsigned, subscriber and session weights lost at full rate with
+64-byte packets, refill held back by a slow committed bucket, a re-parked
+bucket waiting for its old wheel entry, two slots for a table access in one
+`cfg_phase` alignment, the credit bound broken with a command lane held, a
+core reset inside a resynchronization, and a short core reset performing a
+write answered SLVERR). None is mended in the tree. A signed compare of the
+group deficit made `test=park_heavy` read 2.116 cycles a decision and was
+taken out again. Mends of five of the faults and bench cases for them are
+kept in the history (commits 89cc897, 3872bc9, d241247, 6fed94c, 46bb459),
+not yet laid out or checked.
+
 ## Release 1.1
 
 Release 1.1 is tag `v1.1`, a functional ECO on release 1.0's routed slice.
