@@ -221,7 +221,10 @@ module hqs_decision #(
     in_flight += 3'(stage_6.decision);
   end
 
-  assign req_ready = rst_n && !sweep_active && !slot_pending && !refresh_pending && park_slack
+  // Hold off only the phase-0 request that a waiting slot displaces. The port
+  // level samples req_ready in phase 1, and a slot waiting then still starts in
+  // the next phase 0, so lowering it there too would cost the port a second slot.
+  assign req_ready = rst_n && !sweep_active && (phase || !slot_pending && !refresh_pending) && park_slack
     && ({1'b0, queue_count} + {1'b0, in_flight} + 4'd1 <= 4'(QUEUE_DEPTH));
 
   logic stage_0_request;
