@@ -693,7 +693,10 @@ Queue manager
    on any port until the end marker. The queue manager answers a rising
    ``qm_resync`` by sending a start marker, one backlog record for each
    backlogged class of the block, and an end marker. A marker's other fields
-   are ignored, and markers outside a resynchronization are ignored.
+   are ignored, and markers outside a resynchronization are ignored. A core
+   reset that finds ``qm_resync`` high drops it for one cycle and raises it
+   again, and the block discards what it had taken of the stream. The queue
+   manager must answer that rise with a new stream from its start marker.
 
 MAC
    ``mac_credit_resync[p]`` is low during a core reset, rises in the first
@@ -770,7 +773,8 @@ while all of these hold:
   one, so ``cmd_ready`` low never stalls the decision pipeline
 - the wheel holds no more than five parks waiting, so the parks of the
   decisions in flight find room
-- no configuration table access and no refresh waits for its decision slot
+- in phase 0, no configuration table access and no refresh waits for its
+  decision slot
 
 The slice raises ``cmd_valid`` at most nine cycles after the edge that takes
 the request, and seven cycles as built. ``cfg_req_ready`` is low from a

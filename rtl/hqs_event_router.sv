@@ -78,8 +78,22 @@ module hqs_event_router #(
     end
   end
 
+  // Note the reset of the cycle before
+  logic running;
+
+  always_ff @(posedge clk) begin
+    running <= rst_n;
+  end
+
+  // A reset that meets qm_resync high drops it for its first cycle and raises
+  // it again, so the queue manager sees a new rising edge and starts a new stream.
+  // The stream under way would otherwise end in an end marker that is ignored.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      qm_resync <= ~(running & qm_resync);
+      started   <= 1'b0;
+    end
+    else if (!running) begin
       qm_resync <= 1'b1;
       started   <= 1'b0;
     end
