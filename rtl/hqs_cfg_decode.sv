@@ -61,6 +61,7 @@ module hqs_cfg_decode (
   logic [31:0]  bridge_rdata;
   logic         bridge_error;
   logic         bridge_request;
+  logic         bridge_hold;
   logic         response_match;
 
   // Decode the word address
@@ -156,7 +157,20 @@ module hqs_cfg_decode (
   // The slice request is a level from the configuration side. The core side takes it
   // once, answers by holding BRIDGE_DONE, and returns to idle when the level drops, so
   // a withdrawn access (either reset) abandons the slice access and its late response.
-  assign bridge_request = access_valid & slice_access;
+  assign bridge_request = access_valid & slice_access & ~bridge_hold;
+
+  // Hold the bridge after a core reset until access_valid is low with the core
+  // ready. The slave fails an access only two clk_cfg edges after core_ready
+  // falls, and a bridge out of a short reset would otherwise start it again.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bridge_hold <= 1'b1;
+    end
+    else if (!access_valid && !core_reset) begin
+      bridge_hold <= 1'b0;
+    end
+  end
+
   logic [31:0] target_data;
   logic        target_error;
 
