@@ -15,6 +15,7 @@ module hqs_port_level #(
   input  logic [PORTS-1:0]    charge_valid,
   input  logic [PORTS*14-1:0] charge_length,
   input  logic [PORTS-1:0]    slice_req_ready,
+  input  logic [PORTS-1:0]    command_staged,
   output logic [PORTS-1:0]    request,
   output logic [PORTS-1:0]    credit_resync,
   output logic [PORTS*24-1:0] credit_count
@@ -132,8 +133,13 @@ module hqs_port_level #(
 
     assign shaper_open     = ~tokens[TOKEN_BITS-1];
     assign credit_positive = ~credit[23] & (credit != '0);
+
+    // Hold requests while the command bus stage holds a command, because
+    // such a command is not yet charged. With the slice's own limit of six
+    // decisions and queued commands, at most seven commands of the port are
+    // then unseen by the count.
     assign eligible        = enable_copy & credit_positive & shaper_open & ~qm_resync & ~resync
-                           & slice_req_ready[p];
+                           & slice_req_ready[p] & ~command_staged[p];
 
     // Request in the even phase only
     always_ff @(posedge clk) begin

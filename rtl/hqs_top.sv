@@ -222,6 +222,7 @@ module hqs_top #(
     .charge_valid    (charge_valid),
     .charge_length   (charge_length),
     .slice_req_ready (req_ready_stage),
+    .command_staged  (merge_valid),
     .request         (port_request),
     .credit_resync   (credit_resync),
     .credit_count    (credit_count)
