@@ -487,10 +487,11 @@ reset pipeline, and the queue manager's answer waits for ``qm_event_ready``.
 A queue manager or MAC that does not answer leaves its ports stopped. Neither
 protocol has a time-out.
 
-The credit count is charged when a command enters the command merge, at
-most 13 cycles after the port's request. Up to seven requests of a port are
-therefore decided before the first of their charges is seen, and the count
-can fall to 1 - 7 x 16,383 = -114,680 bytes. The MAC buffer must hold 114,680
+The credit count is charged when a command enters the command merge, 13
+cycles after the port's request or later while ``qm_cmd_ready`` is low. At
+most seven commands of a port are decided or requested before their charges
+are seen, for any pattern of ``qm_cmd_ready``, and the count can fall to
+1 - 7 x 16,383 = -114,680 bytes. The MAC buffer must hold 114,680
 bytes beyond the credit that the MAC returns, or the MAC must return that
 much less than its free space.
 

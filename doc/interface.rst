@@ -255,10 +255,13 @@ port's request register can rise at edge C + 3 at the earliest. A command is
 charged when it enters the command merge, one cycle before it can reach the
 boundary.
 
-The port level requests a decision only while the count is above zero. Up to
-seven requests of a port can be made before the first of their charges is
-seen, so the count can go below zero by at most seven commands of 16,383
-bytes, to 1 - 7 x 16,383 = -114,680.
+The port level requests a decision only while the count is above zero and no
+command of the port waits in the top's command bus stage. The slice holds at
+most six decisions and queued commands (see ``req_ready`` in *Slice
+ports*), so at most seven commands of a port are decided or requested and
+not yet charged, whatever the pattern of ``qm_cmd_ready``. The count can
+therefore go below zero by at most seven commands of 16,383 bytes, to
+1 - 7 x 16,383 = -114,680.
 
 Scheduling rules
 ----------------
@@ -336,7 +339,8 @@ Decisions in flight
 Port level
    A port requests a decision only in phase 0, and only while the port is
    enabled, its credit count is above zero, its port shaper is open, neither
-   resynchronization of that port is under way and the slice is ready. The
+   resynchronization of that port is under way, the slice is ready and no
+   command of the port waits in the top's command bus stage. The
    port shaper refills ``PORT_RATE`` every 16 cycles on a tick of its own,
    which is not aligned with the slices' ticks. A ``PORT_BURST`` of at
    least ``PORT_RATE`` / 131,072 (two ticks' refill) keeps the full rate. A

@@ -44,7 +44,8 @@ Decision request and command latency
 
 A port requests a decision when it is enabled (``PORT_ENABLE``), its credit
 count is above zero, its shaper bucket is open, neither resynchronization is
-under way, and its slice's ``req_ready`` is high. The port level evaluates
+under way, its slice's ``req_ready`` is high, and its command bus stage is
+empty. The port level evaluates
 this in the even phase of the decision phase register and sets its request
 register at the following edge. The request register is cycle 0 of the
 latency budget.
@@ -91,8 +92,17 @@ the slice, one on the way to the port level). A command subtracts its length
 when it enters its merge queue (edge 13 above). Both can happen in one cycle.
 Because a request sees the charge of an earlier command only from edge 14 of
 that command on, up to seven requests of a port are decided without seeing
-each other's charges. The count can therefore fall to 1 - 7 x 16,383 bytes
-(-114,680) when it stood at one byte. ``PORT_CREDIT`` reads the count
+each other's charges. A held lane keeps commands in the slice's queue and in
+the command bus stage, where they are not yet charged. The slice's
+``req_ready`` limits its decisions and queued commands to six, and the port
+level makes no request while the port's command bus stage holds a command, so
+no more than seven commands are ever unseen by the count. The count can
+therefore fall to 1 - 7 x 16,383 bytes (-114,680) when it stood at one byte.
+With ``qm_cmd_ready`` high a command enters the stage at an even edge after
+its request (edge 12 above, edge 10 as built) and leaves it at the next edge,
+so the stage is empty whenever a request is decided and the rate of one
+decision every two cycles is kept. A slice whose latency to ``cmd_valid`` were
+an even number of cycles would halve that rate. ``PORT_CREDIT`` reads the count
 sign-extended to 32 bits.
 
 The port's resynchronization flag is set by the core reset. The count then
@@ -188,9 +198,9 @@ alternates between them. The lane output is a two-entry registered stage
 queues behind it. The port field is filled at the output (2k for the even
 slice, 2k+1 for the odd one). Three lanes of one command a cycle carry exactly six
 slices at one decision per two cycles, so the queues absorb only jitter. A
-lane stalled by ``qm_cmd_ready`` fills its queues, then the bus stages, then
-each slice's own command queue, whose ``req_ready`` then stops the port's
-requests.
+lane stalled by ``qm_cmd_ready`` fills its queues and then the bus stages. A
+command waiting in a bus stage stops its port's requests, and the slice's own
+command queue takes the decisions already made.
 
 Configuration path
 ------------------
