@@ -347,6 +347,18 @@ test-wrap-run:
 weight0-run:
 	@$(call bench_run,$(RTL),+test=weight0,$(BUILD)/weight0_run)
 
+# Cases of the eight functional faults of release 1.1
+.PHONY: fault-runs group-weights-run member-weights-run slow-refill-run preset-repark-run cfg-phase-slots-run held-lane-credit-run resync-reset-run short-reset-write-run
+fault-runs: group-weights-run member-weights-run slow-refill-run preset-repark-run cfg-phase-slots-run held-lane-credit-run resync-reset-run short-reset-write-run
+group-weights-run: ; @$(call bench_run,$(RTL),+test=group_weights,$(BUILD)/group_weights_run)
+member-weights-run: ; @$(call bench_run,$(RTL),+test=member_weights,$(BUILD)/member_weights_run)
+slow-refill-run: ; @$(call bench_run,$(RTL),+test=slow_refill,$(BUILD)/slow_refill_run)
+preset-repark-run: ; @$(call bench_run,$(RTL),+test=preset_repark,$(BUILD)/preset_repark_run)
+cfg-phase-slots-run: ; @$(call bench_run,$(RTL),+test=cfg_phase_slots,$(BUILD)/cfg_phase_slots_run)
+held-lane-credit-run: ; @$(call bench_run,$(RTL),+test=held_lane_credit,$(BUILD)/held_lane_credit_run)
+resync-reset-run: ; @$(call bench_run,$(RTL),+test=resync_reset,$(BUILD)/resync_reset_run)
+short-reset-write-run: ; @$(call bench_run,$(RTL),+test=short_reset_write,$(BUILD)/short_reset_write_run)
+
 # Sign-off: the flow with the project's own checks, then the sign-off
 # command on the slice and then the top, whole. The top's power, IR and
 # levels checks read the slice's sign-off report, so the slice's run comes

@@ -155,6 +155,12 @@ module hqs_tb;
   longint inflight_served_at [CLASSES];
   longint inflight_recorded_at [CLASSES];
   int weight_rule_slots = 0;
+  int ready_period = 0;
+  bit [2:0] ready_hold = '0;
+  int release_phase = -1;
+  bit short_pulse = 1'b0;
+  bit released_phase = 1'b0;
+  bit resync_interrupted = 1'b0;
 
   // Clock and configuration phase
   initial begin
@@ -385,6 +391,13 @@ module hqs_tb;
       end
     end
     else if (reset_low_at >= 0) begin
+      // Reset the model at the release of a pulse too short to reach the slack
+      short_pulse = !model_in_reset;
+      if (short_pulse) begin
+        reset_acted = 1'b1;
+        sb.core_reset(cycle);
+        model_in_reset = 1'b1;
+      end
       if (model_in_reset) begin
         sb.core_release(cycle);
       end
@@ -400,11 +413,16 @@ module hqs_tb;
     end
     if (qm_resync === 1'b1 && !prev_qm_resync) begin
       qm.resync_start(cycle);
-      if (reset_low_at < 0) begin
+      // A reset inside a resynchronization may raise qm_resync again just after its release
+      if (reset_low_at < 0 && !((short_pulse || resync_interrupted) && cycle <= release_at + MAC_RESYNC_DELAY)) begin
         sb.fail(cycle, "qm_resync rose without a core reset");
       end
+      resync_interrupted = 1'b0;
     end
-    if (qm_resync === 1'b0 && prev_qm_resync && qm.resyncing) begin
+    if (reset_low_at >= 0 && qm.resyncing) begin
+      resync_interrupted = 1'b1;
+    end
+    if (qm_resync === 1'b0 && prev_qm_resync && qm.resyncing && !resync_interrupted) begin
       sb.fail(cycle, "qm_resync fell before the end marker was taken");
     end
     if (qm_resync === 1'b1 && !qm.resyncing && qm.end_marker_at >= 0 && cycle > qm.end_marker_at + 8
@@ -446,7 +464,13 @@ module hqs_tb;
   // Command back-pressure
   function automatic void step_command_ready();
     for (int k = 0; k < 3; k++) begin
-      if (stall_left[k] > 0) begin
+      if (ready_hold[k]) begin
+        next_cmd_ready[k] = 1'b0;
+      end
+      else if (ready_period > 0) begin
+        next_cmd_ready[k] = cycle % ready_period == 0;
+      end
+      else if (stall_left[k] > 0) begin
         stall_left[k]--;
         next_cmd_ready[k] = 1'b0;
       end
@@ -769,11 +793,23 @@ module hqs_tb;
       @(driven);
     end
     @(driven);
-    rst_n = 1'b1;
     axi_reset_n = 1'b1;
+    if (release_phase >= 0) begin
+      align_release();
+    end
+    rst_n = 1'b1;
+    released_phase = cfg_phase;
     note("resets released");
     wait_resync_done(4000);
     note("resynchronization done");
+  endtask
+
+  // Wait until rst_n set now is first sampled high with cfg_phase at release_phase
+  task automatic align_release();
+    while (cfg_phase !== 1'(release_phase)) begin
+      @(driven);
+    end
+    note($sformatf("core reset released at an edge with cfg_phase %0d", release_phase));
   endtask
 
   // Pulse the core reset
@@ -3474,6 +3510,608 @@ module hqs_tb;
     $display("FIGURE weight0_lost_slots %0d", lost_total);
   endtask
 
+  // Group excess shares
+
+  // Give a port's sessions of one subscriber empty buckets
+  task automatic empty_subscriber(int port, int subscriber);
+    preset_node(port, subscriber, 0, 0, 1'b1);
+    preset_node(port, SUBSCRIBERS + 2 * subscriber, 0, 0, 1'b1);
+    preset_node(port, SUBSCRIBERS + 2 * subscriber + 1, 0, 0, 1'b1);
+  endtask
+
+  // Groups 0 and 1 of weights 1 and 4, four subscribers each, every class
+  // backlogged with 1,500-byte packets. With qm_cmd_ready high one cycle in
+  // 40, decisions come one at a time. Each group's bytes must be within a
+  // tenth of its share, two quanta and two packets of the port's bytes,
+  // because a group's deficit stays between minus one packet and one quantum.
+  localparam int GROUP_WINDOW = 16000;
+
+  task automatic test_group_weights();
+    bit [63:0] excess_only;
+    int weight [2];
+    longint group_bytes [2];
+    longint sums [2];
+    real expected;
+    real margin;
+    steady_agents();
+    starve_bound = 0;
+    weight = '{1, 4};
+    sums = '{0, 0};
+    excess_only = profile_word(0, FAST_RATE, 0, 1023);
+    set_port_enable(6'h00);
+
+    // Configure both groups on every port
+    for (int p = 0; p < PORTS; p++) begin
+      set_profile(p, 1, excess_only);
+      for (int g = 0; g < 2; g++) begin
+        set_group(p, g, 0, FAST_RATE, 0, 1023, weight[g], 1'b1);
+        for (int i = 0; i < 4; i++) begin
+          int subscriber;
+          subscriber = g * SUBSCRIBERS_PER_GROUP + i;
+          set_child(p, subscriber, child_word(1, 1, 1, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+          empty_subscriber(p, subscriber);
+          for (int q = 0; q < 2; q++) begin
+            for (int c = 0; c < CLASSES; c++) begin
+              add_packets(p, 2 * subscriber + q, c, 8, 1500, 1500);
+            end
+          end
+        end
+      end
+    end
+
+    // Run decisions one at a time
+    ready_period = 40;
+    set_port_enable(6'h3f);
+    for (int p = 0; p < PORTS; p++) begin
+      wait_commands(p, 16, 4000);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      sb.ports[p].clear_statistics(cycle);
+    end
+    note($sformatf("measuring group bytes over %0d cycles", GROUP_WINDOW));
+    wait_cycles(GROUP_WINDOW);
+
+    // Check each group's share
+    for (int p = 0; p < PORTS; p++) begin
+      for (int g = 0; g < 2; g++) begin
+        group_bytes[g] = 0;
+        for (int session = 2 * g * SUBSCRIBERS_PER_GROUP; session < 2 * g * SUBSCRIBERS_PER_GROUP + 8; session++) begin
+          group_bytes[g] += sb.ports[p].session_bytes[session];
+        end
+        sums[g] += group_bytes[g];
+      end
+      note($sformatf("port %0d: group 0 %0d bytes, group 1 %0d bytes", p, group_bytes[0], group_bytes[1]));
+      if (sb.ports[p].excess_commands != sb.ports[p].commands) begin
+        sb.fail(cycle, $sformatf("port %0d: committed commands at committed rate 0", p));
+      end
+      for (int g = 0; g < 2; g++) begin
+        expected = real'(group_bytes[0] + group_bytes[1]) * real'(weight[g]) / 5.0;
+        margin = 0.1 * expected + 2.0 * 256.0 * weight[g] + 2.0 * 1500.0;
+        if (!near(real'(group_bytes[g]), expected, margin)) begin
+          sb.fail(cycle, $sformatf("port %0d group %0d of weight %0d got %0d bytes, expected %.0f within %.0f", p, g,
+                                   weight[g], group_bytes[g], expected, margin));
+        end
+      end
+    end
+    note($sformatf("every port: group 0 %0d bytes, group 1 %0d bytes", sums[0], sums[1]));
+    $display("FIGURE group_weight_ratio %.2f", real'(sums[1]) / real'(sums[0] > 0 ? sums[0] : 1));
+    ready_period = 0;
+  endtask
+
+  // Subscriber and session shares at full rate
+
+  // One group of eight subscribers, two sessions each, every class kept
+  // backlogged at the queue manager with 64-byte packets. Case 0 gives the
+  // subscribers weights 8 and 1 in turn; case 1 gives every subscriber
+  // weight 8 and its sessions 1 and 8. A node's bytes must be within a tenth
+  // of its share, two quanta and two packets of its parent's bytes, and the
+  // port must keep nine tenths of one decision every two cycles.
+  localparam int MEMBER_WINDOW = 4000;
+
+  task automatic member_case(int index, output real heavy_ratio);
+    bit [63:0] excess_only;
+    int sub_weight [8];
+    int session_weight [2];
+    longint heavy;
+    longint light;
+    longint earlier [PORTS];
+    excess_only = profile_word(0, FAST_RATE, 0, 1023);
+    for (int i = 0; i < 8; i++) begin
+      sub_weight[i] = index == 0 && i % 2 == 1 ? 1 : 8;
+    end
+    session_weight = index == 0 ? '{1, 1} : '{1, 8};
+    set_port_enable(6'h00);
+
+    // Configure the tree and keep every class backlogged
+    for (int p = 0; p < PORTS; p++) begin
+      set_profile(p, 1, excess_only);
+      set_group(p, 0, 0, FAST_RATE, 0, 1023, 1, 1'b1);
+      for (int i = 0; i < 8; i++) begin
+        set_child(p, i, child_word(1, 1, 1, 1'b1, 1'b1, sub_weight[i], session_weight[0], session_weight[1],
+                                   12'o1111, 12'o1111, 1'b1));
+        empty_subscriber(p, i);
+      end
+      for (int session = 0; session < 16; session++) begin
+        for (int c = 0; c < CLASSES; c++) begin
+          qm.refill[key_of(p, session, c)] = 1'b1;
+          qm.refill_length[key_of(p, session, c)] = 64;
+          add_packets(p, session, c, 4, 64, 64);
+        end
+      end
+    end
+    set_port_enable(6'h3f);
+    for (int p = 0; p < PORTS; p++) begin
+      wait_commands(p, 100, 2000);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      sb.ports[p].clear_statistics(cycle);
+      earlier[p] = port_commands(p);
+    end
+    note($sformatf("case %0d: measuring shares over %0d cycles", index, MEMBER_WINDOW));
+    wait_cycles(MEMBER_WINDOW);
+
+    // Check shares and the decision rate
+    heavy = 0;
+    light = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      longint total;
+      longint decisions;
+      total = sb.ports[p].bytes;
+      decisions = port_commands(p) - earlier[p];
+      if (decisions < longint'(0.9 * MEMBER_WINDOW / 2)) begin
+        sb.fail(cycle, $sformatf("port %0d: %0d decisions in %0d cycles", p, decisions, MEMBER_WINDOW));
+      end
+      for (int i = 0; i < 8; i++) begin
+        longint sub_bytes;
+        real expected;
+        real margin;
+        sub_bytes = sb.ports[p].session_bytes[2 * i] + sb.ports[p].session_bytes[2 * i + 1];
+        if (index == 0) begin
+          expected = real'(total) * real'(sub_weight[i]) / 36.0;
+          margin = 0.1 * expected + 2.0 * 256.0 * sub_weight[i] + 2.0 * 64.0;
+          if (!near(real'(sub_bytes), expected, margin)) begin
+            sb.fail(cycle, $sformatf("port %0d subscriber %0d of weight %0d got %0d of %0d bytes, expected %.0f", p,
+                                     i, sub_weight[i], sub_bytes, total, expected));
+          end
+          if (sub_weight[i] == 8) heavy += sub_bytes;
+          else light += sub_bytes;
+          continue;
+        end
+        for (int q = 0; q < 2; q++) begin
+          expected = real'(sub_bytes) * real'(session_weight[q]) / 9.0;
+          margin = 0.1 * expected + 2.0 * 256.0 * session_weight[q] + 2.0 * 64.0;
+          if (!near(real'(sb.ports[p].session_bytes[2 * i + q]), expected, margin)) begin
+            sb.fail(cycle, $sformatf("port %0d session %0d of weight %0d got %0d of %0d bytes, expected %.0f", p,
+                                     2 * i + q, session_weight[q], sb.ports[p].session_bytes[2 * i + q], sub_bytes,
+                                     expected));
+          end
+        end
+        heavy += sb.ports[p].session_bytes[2 * i + 1];
+        light += sb.ports[p].session_bytes[2 * i];
+      end
+      note($sformatf("port %0d: %0d bytes in %0d decisions", p, total, decisions));
+    end
+    heavy_ratio = real'(heavy) / real'(light > 0 ? light : 1);
+    note($sformatf("case %0d: %0d bytes of weight 8, %0d of weight 1, ratio %.2f", index, heavy, light, heavy_ratio));
+    finish_test(6'h3f, 8000);
+  endtask
+
+  task automatic test_member_weights();
+    real ratio [2];
+    steady_agents();
+    qm.jitter = 3;
+    member_case(0, ratio[0]);
+    member_case(1, ratio[1]);
+    $display("FIGURE member_weight_ratios %.2f %.2f", ratio[0], ratio[1]);
+  endtask
+
+  // Peak refill beside a slow committed bucket
+
+  // Session 10 of port 0: committed rate 3 units, peak rate 31,651 units,
+  // bursts 1,023. After a NODE preset of 50,000 and 20,000 tokens and a
+  // wait, one 1,000-byte packet is served in the committed pass and NODE is
+  // read. The peak bucket must hold the preset plus its refill over the
+  // ticks from the preset to the decision, less the packet. The ticks are
+  // bounded by the preset's access and the command's cycle less the
+  // latency window, so the bounds are one tick and one byte wider.
+  localparam int SLOW_SESSION = 10;
+  localparam int SLOW_COMMITTED_RATE = 3;
+  localparam int SLOW_PEAK_RATE = 31651;
+  localparam int SLOW_TICKS [2] = '{170, 330};
+
+  task automatic slow_refill_trial(int ticks, output longint shortfall);
+    int node;
+    longint preset_start;
+    longint preset_end;
+    longint served_at;
+    longint count;
+    longint excess;
+    longint low_ticks;
+    longint high_ticks;
+    longint low;
+    longint high;
+    longint tokens [2];
+    bit [63:0] word;
+    node = SUBSCRIBERS + SLOW_SESSION;
+    preset_start = cycle;
+    preset_node(0, node, 50000, 20000, 1'b1);
+    preset_end = cycle;
+    read_node(0, node, word);
+    note($sformatf("NODE[%0d] preset at tick %0d: %0d and %0d tokens", node, word[59:36], $signed(word[17:0]),
+                   $signed(word[35:18])));
+    while (cycle < preset_start + 16 * ticks) begin
+      @(driven);
+    end
+    count = sb.ports[0].session_commands[SLOW_SESSION];
+    excess = sb.ports[0].excess_commands;
+    add_packets(0, SLOW_SESSION, 0, 1, 1000, 1000);
+    while (sb.ports[0].session_commands[SLOW_SESSION] == count && cycle < preset_start + 16 * ticks + 2000) begin
+      @(driven);
+    end
+    served_at = sb.ports[0].session_last[SLOW_SESSION];
+    if (sb.ports[0].excess_commands != excess) begin
+      sb.fail(cycle, "the packet was served in the excess pass");
+    end
+    read_node(0, node, word);
+    tokens[0] = longint'($signed(word[17:0]));
+    tokens[1] = longint'($signed(word[35:18]));
+
+    // Check the peak bucket against the refill since the preset
+    low_ticks = (served_at - sb.window - preset_end) / TICK_CYCLES - 1;
+    high_ticks = (served_at - preset_start) / TICK_CYCLES + 1;
+    low = 19000 + longint'(SLOW_PEAK_RATE) * low_ticks / 4096 - 1;
+    high = 19000 + longint'(SLOW_PEAK_RATE) * high_ticks / 4096 + 1;
+    note($sformatf("served %0d ticks after the preset; NODE[%0d] stamp %0d, %0d committed and %0d peak tokens, %0d to %0d expected",
+                   (served_at - preset_start) / TICK_CYCLES, node, word[59:36], tokens[0], tokens[1], low, high));
+    shortfall = low - tokens[1];
+    if (tokens[1] < low || tokens[1] > high) begin
+      sb.fail(cycle, $sformatf("peak bucket holds %0d tokens after %0d ticks, expected %0d to %0d", tokens[1],
+                               (served_at - preset_start) / TICK_CYCLES, low, high));
+    end
+    if (tokens[0] < 48999 || tokens[0] > 49001) begin
+      sb.fail(cycle, $sformatf("committed bucket holds %0d tokens, expected 49,000 and a byte", tokens[0]));
+    end
+  endtask
+
+  task automatic test_slow_refill();
+    bit [63:0] fast;
+    longint shortfall;
+    longint worst;
+    steady_agents();
+    starve_bound = 0;
+    fast = profile_word(FAST_RATE, FAST_RATE, 1023, 1023);
+    set_port_enable(6'h01);
+    set_profile(0, 0, fast);
+    set_profile(0, 2, profile_word(SLOW_COMMITTED_RATE, SLOW_PEAK_RATE, 1023, 1023));
+    fast_tree(0, SLOW_SESSION / 2 / SUBSCRIBERS_PER_GROUP, 1);
+    set_child(0, SLOW_SESSION / 2, child_word(0, 2, 2, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+    worst = 0;
+    foreach (SLOW_TICKS[i]) begin
+      slow_refill_trial(SLOW_TICKS[i], shortfall);
+      if (shortfall > worst) worst = shortfall;
+    end
+    $display("FIGURE slow_refill_peak_shortfall %0d", worst);
+    finish_test(6'h01, 2000);
+  endtask
+
+  // A bucket closed again after a preset
+
+  // Session 12 of port 0: committed rate 2 bytes a tick, burst 64, excess
+  // weight 0, 6,000-byte packets. The first packet leaves the committed
+  // bucket 6,000 bytes in debt, a preset of 3,000 tokens opens it while it is
+  // parked, and the second leaves it at most 3,000 bytes in debt. The third
+  // must then leave no earlier than the debt's wait and no later than 1/8 of
+  // it plus one tick after, both widened by the latency window.
+  localparam int REPARK_SESSION = 12;
+
+  task automatic test_preset_repark();
+    bit [63:0] fast;
+    int node;
+    longint first_at;
+    longint preset_start;
+    longint second_at;
+    longint third_at;
+    longint wait_ticks;
+    longint earliest;
+    longint latest;
+    steady_agents();
+    starve_bound = 0;
+    node = SUBSCRIBERS + REPARK_SESSION;
+    fast = profile_word(FAST_RATE, FAST_RATE, 1023, 1023);
+    set_port_enable(6'h01);
+    set_profile(0, 0, fast);
+    set_profile(0, 3, profile_word(8192, FAST_RATE, 64, 1023));
+    fast_tree(0, REPARK_SESSION / 2 / SUBSCRIBERS_PER_GROUP, 1);
+    set_child(0, REPARK_SESSION / 2, child_word(0, 3, 3, 1'b1, 1'b1, 1, 0, 0, 12'o1111, 12'o1111, 1'b1));
+    preset_node(0, node, 0, 60000, 1'b1);
+    add_packets(0, REPARK_SESSION, 0, 3, 6000, 6000);
+
+    // Close the bucket, then preset it open while it is parked
+    wait_commands(0, 1, 2000);
+    first_at = sb.ports[0].session_last[REPARK_SESSION];
+    while (cycle < first_at + 300) begin
+      @(driven);
+    end
+    preset_start = cycle;
+    preset_node(0, node, 3000, 60000, 1'b1);
+    wait_commands(0, 2, 2000);
+    second_at = sb.ports[0].session_last[REPARK_SESSION];
+
+    // Wait for the third packet by the bound of its wait
+    wait_ticks = (3000 - 2 * ((second_at - preset_start) / TICK_CYCLES + 1)) / 2;
+    earliest = second_at - sb.window + TICK_CYCLES * wait_ticks;
+    latest = second_at + TICK_CYCLES * (1500 + 1500 / 8 + 1) + sb.window;
+    note($sformatf("first packet at %0d, preset at %0d, second at %0d; third due from %0d to %0d", first_at,
+                   preset_start, second_at, earliest, latest));
+    while (port_commands(0) < 3 && cycle <= latest) begin
+      @(driven);
+    end
+    if (port_commands(0) < 3) begin
+      sb.fail(cycle, $sformatf("third packet not served %0d ticks after the second closing, bound %0d ticks",
+                               (cycle - second_at) / TICK_CYCLES, (latest - second_at) / TICK_CYCLES));
+      while (port_commands(0) < 3 && cycle < second_at + 16 * 3200) begin
+        @(driven);
+      end
+    end
+    third_at = sb.ports[0].session_last[REPARK_SESSION];
+    if (port_commands(0) >= 3) begin
+      note($sformatf("third packet %0d ticks after the second closing", (third_at - second_at) / TICK_CYCLES));
+      if (third_at < earliest) begin
+        sb.fail(cycle, $sformatf("third packet %0d ticks after the second closing, before its wait of %0d ticks",
+                                 (third_at - second_at) / TICK_CYCLES, wait_ticks));
+      end
+    end
+    $display("FIGURE preset_repark_ticks %0d", (third_at - second_at) / TICK_CYCLES);
+  endtask
+
+  // Decision slots of table accesses
+
+  // Port 0 at full rate, 16 sessions and 64 classes with packets of 1 to 64
+  // bytes. Ten CHILD reads of slice 0, one after another, must cost the
+  // port ten decision slots beyond those lost in a window of the same
+  // length without reads, within one slot for the window's ends. It is
+  // measured with the core reset released at either cfg_phase.
+  task automatic slot_cost(output int lost);
+    longint start;
+    longint earlier;
+    longint length;
+    longint baseline;
+    bit [31:0] data;
+    wait_commands(0, port_commands(0) + 200, 2000);
+
+    // Count the slots lost without reads
+    earlier = port_commands(0);
+    start = cycle;
+    wait_cycles(400);
+    baseline = 200 - (port_commands(0) - earlier);
+
+    // Count them across ten reads
+    earlier = port_commands(0);
+    start = cycle;
+    for (int i = 0; i < 10; i++) begin
+      axi_read(slice_address(0, 'h2000 + 2 * 3), data);
+    end
+    wait_cycles(40);
+    if ((cycle - start) % 2 == 1) begin
+      wait_cycles(1);
+    end
+    length = cycle - start;
+    lost = int'(length / 2 - (port_commands(0) - earlier) - baseline * length / 400);
+    note($sformatf("release at cfg_phase %0d: %0d slots lost in %0d cycles with ten reads, %0d in 400 without",
+                   released_phase, lost, length, baseline));
+    if (lost < 9 || lost > 11) begin
+      sb.fail(cycle, $sformatf("ten table reads cost port 0 %0d decision slots with the core reset released at cfg_phase %0d",
+                               lost, released_phase));
+    end
+  endtask
+
+  task automatic test_cfg_phase_slots();
+    bit [63:0] fast;
+    int lost [2];
+    bit first_phase;
+    steady_agents();
+    fast = profile_word(FAST_RATE, FAST_RATE, 1023, 1023);
+    set_port_enable(6'h01);
+    set_profile(0, 0, fast);
+    fast_tree(0, 0, 1);
+    for (int i = 0; i < 8; i++) begin
+      set_child(0, i, child_word(0, 0, 0, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+    end
+    for (int session = 0; session < 16; session++) begin
+      for (int c = 0; c < CLASSES; c++) begin
+        qm.refill[key_of(0, session, c)] = 1'b1;
+        qm.refill_length[key_of(0, session, c)] = $urandom_range(64, 1);
+        add_packets(0, session, c, 4, 1, 64);
+      end
+    end
+    first_phase = released_phase;
+    slot_cost(lost[0]);
+
+    // Release the core reset at the other phase
+    rst_n = 1'b0;
+    note("core reset asserted");
+    wait_cycles(16);
+    release_phase = int'(!first_phase);
+    align_release();
+    rst_n = 1'b1;
+    released_phase = cfg_phase;
+    wait_resync_done(4000);
+    slot_cost(lost[1]);
+    $display("FIGURE cfg_phase_lost_slots %0d %0d", lost[0], lost[1]);
+    finish_test(6'h01, 4000);
+  endtask
+
+  // Credit floor with the command lanes held
+
+  // Port 0 starts with 49,150 bytes of credit and 16 classes backlogged with
+  // 16,383-byte packets, one in each group, while qm_cmd_ready is low on
+  // every lane. PORT_CREDIT must never read below 1 - 7 x 16,383.
+  task automatic test_held_lane_credit();
+    bit [63:0] fast;
+    bit [31:0] data;
+    int lowest;
+    steady_agents();
+    starve_bound = 0;
+    mac[0].buffer_size = 49150;
+    fast = profile_word(FAST_RATE, FAST_RATE, 1023, 1023);
+    set_port_enable(6'h00);
+    set_profile(0, 0, fast);
+    for (int g = 0; g < GROUPS; g++) begin
+      fast_tree(0, g, 1);
+      set_child(0, g * SUBSCRIBERS_PER_GROUP, child_word(0, 0, 0, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+    end
+
+    // Resynchronize the MAC for its larger buffer
+    core_reset_pulse(16);
+    wait_resync_done(4000);
+    ready_hold = 3'b111;
+    for (int g = 0; g < GROUPS; g++) begin
+      add_packets(0, 2 * g * SUBSCRIBERS_PER_GROUP, 0, 1, MAX_LENGTH, MAX_LENGTH);
+    end
+    set_port_enable(6'h01);
+
+    // Read the count while the lanes are held, then after they are let go
+    // with the MAC's returns held back, so that every charge is counted
+    mac[0].manual = 1'b1;
+    mac[0].manual_count = 0;
+    lowest = 0;
+    for (int i = 0; i < 12; i++) begin
+      wait_cycles(100);
+      if (i == 10) begin
+        ready_hold = '0;
+      end
+      axi_read(20'h00048, data);
+      note($sformatf("PORT_CREDIT[0] reads %0d%s", $signed(data), either(ready_hold != 0, " with the lanes held", "")));
+      if ($signed(data) < lowest) lowest = $signed(data);
+    end
+    note($sformatf("PORT_CREDIT[0] at least %0d, floor %0d", lowest, CREDIT_FLOOR));
+    if (lowest < CREDIT_FLOOR) begin
+      sb.fail(cycle, $sformatf("PORT_CREDIT[0] read %0d, below %0d", lowest, CREDIT_FLOOR));
+    end
+    $display("FIGURE held_lane_credit %0d", lowest);
+    mac[0].manual = 1'b0;
+    finish_test(6'h01, 12000);
+  endtask
+
+  // Core reset inside a resynchronization
+
+  // About a hundred classes are backlogged over the six ports while they
+  // are disabled, so the queue manager reports them in every
+  // resynchronization. A second core reset lands some cycles after the start
+  // marker is taken, while the records are still being sent. The block
+  // must then finish a new resynchronization and serve every packet.
+  task automatic test_resync_reset();
+    bit [63:0] fast;
+    int offsets [4];
+    int lengths [4];
+    int unserved;
+    steady_agents();
+    offsets = '{0, 12, 25, 40};
+    lengths = '{1, 6, 17, 30};
+    unserved = 0;
+    fast = profile_word(FAST_RATE, FAST_RATE, 1023, 1023);
+    for (int p = 0; p < PORTS; p++) begin
+      set_profile(p, 0, fast);
+      fast_tree(p, 0, 1);
+      for (int i = 0; i < 2; i++) begin
+        set_child(p, i, child_word(0, 0, 0, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+      end
+    end
+    foreach (offsets[t]) begin
+      longint markers;
+      set_port_enable(6'h00);
+      for (int p = 0; p < PORTS; p++) begin
+        for (int session = 0; session < 4; session++) begin
+          for (int c = 0; c < CLASSES; c++) begin
+            add_packets(p, session, c, 2, 64, 512);
+          end
+        end
+      end
+      note($sformatf("trial %0d: %0d packets queued", t, qm.waiting()));
+
+      // Reset, then reset again inside the resynchronization
+      markers = qm.start_markers;
+      core_reset_pulse(12);
+      while (qm.start_markers == markers && cycle < release_at + 2000) begin
+        @(driven);
+      end
+      wait_cycles(offsets[t]);
+      if (!qm.resyncing) begin
+        sb.fail(cycle, $sformatf("trial %0d: the records were all sent before the second reset", t));
+      end
+      core_reset_pulse(lengths[t]);
+      note($sformatf("trial %0d: second reset of %0d cycles, %0d cycles after the start marker", t, lengths[t],
+                     offsets[t]));
+      wait_resync_done(4000);
+      set_port_enable(6'h3f);
+      finish_test(6'h3f, 4000);
+      unserved += int'(qm.waiting());
+      if (qm.waiting() > 0) begin
+        break;
+      end
+    end
+    $display("FIGURE resync_reset_unserved %0d", unserved);
+  endtask
+
+  // Write answered SLVERR around a short core reset
+
+  // NODE of session 40 of slice 0, whose profile has rate 0 and which has no
+  // traffic: its low half is written, then the high half, and the core
+  // reset is pulsed for one or two cycles 3 to 14 cycles after the high
+  // half's address and data are taken. A write answered SLVERR must not be
+  // performed, so after the sweep NODE reads no tokens.
+  localparam int SHORT_SESSION = 40;
+
+  task automatic test_short_reset_write();
+    bit [63:0] word;
+    bit [63:0] value;
+    hqs_axi_access high;
+    int node;
+    int performed;
+    int slverr;
+    steady_agents();
+    node = SUBSCRIBERS + SHORT_SESSION;
+    value = '0;
+    value[17:0] = 18'd1000;
+    value[35:18] = 18'd2000;
+    performed = 0;
+    slverr = 0;
+    set_profile(0, 4, '0);
+    set_child(0, SHORT_SESSION / 2, child_word(4, 4, 4, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+    for (int length = 1; length <= 2; length++) begin
+      for (int delay = 3; delay <= 14; delay++) begin
+        longint reset_at;
+        axi_write(slice_address(0, 'h4000 + 2 * node), value[31:0]);
+        high = new_access(1'b1, slice_address(0, 'h4000 + 2 * node + 1), value[63:32]);
+        axi_queue.push_back(high);
+        while (!(high.address_done && high.data_done) && !high.done) begin
+          @(driven);
+        end
+        wait_cycles(delay);
+        reset_at = cycle;
+        core_reset_pulse(length);
+        while (!high.done) begin
+          @(driven);
+        end
+        wait_resync_done(4000);
+        read_node(0, node, word);
+        if (high.response == 2'b10) begin
+          slverr++;
+        end
+        note($sformatf("reset of %0d cycles %0d cycles after the high half: answered %0d %s the reset, NODE reads %0d and %0d",
+                       length, delay, high.response, high.finished_at < reset_at ? "before" : "after",
+                       $signed(word[17:0]), $signed(word[35:18])));
+        if (word[35:0] != '0 && (high.response == 2'b10 || high.finished_at < reset_at)) begin
+          performed++;
+          sb.fail(cycle, $sformatf("NODE[%0d] reads %0d and %0d tokens after the sweep; the high half was answered %0d",
+                                   node, $signed(word[17:0]), $signed(word[35:18]), high.response));
+        end
+      end
+    end
+    note($sformatf("%0d of 24 high halves answered SLVERR", slverr));
+    $display("FIGURE short_reset_performed %0d", performed);
+  endtask
+
   // Main
 
   initial begin
@@ -3481,6 +4119,7 @@ module hqs_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("then=%s", then_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("release_phase=%d", release_phase));
     void'($urandom(seed));
     timestamp_start = 0;
     void'($value$plusargs("timestamp_start=%d", timestamp_start));
@@ -3510,6 +4149,11 @@ module hqs_tb;
       "wrap": watchdog_cycles = 1300000;
       "inflight": watchdog_cycles = INFLIGHT_WATCHDOG;
       "weight0": watchdog_cycles = WEIGHT0_WATCHDOG;
+      "group_weights": watchdog_cycles = 60000;
+      "member_weights": watchdog_cycles = 60000;
+      "preset_repark": watchdog_cycles = 90000;
+      "resync_reset": watchdog_cycles = 60000;
+      "short_reset_write": watchdog_cycles = 60000;
       default: watchdog_cycles = 40000;
     endcase
     if (then_name != "") begin
@@ -3570,6 +4214,14 @@ module hqs_tb;
       "wrap": test_wrap();
       "inflight": test_inflight();
       "weight0": test_weight0();
+      "group_weights": test_group_weights();
+      "member_weights": test_member_weights();
+      "slow_refill": test_slow_refill();
+      "preset_repark": test_preset_repark();
+      "cfg_phase_slots": test_cfg_phase_slots();
+      "held_lane_credit": test_held_lane_credit();
+      "resync_reset": test_resync_reset();
+      "short_reset_write": test_short_reset_write();
       default: sb.fail(cycle, $sformatf("unknown test %s", test_name));
     endcase
     if (then_name != "") begin
