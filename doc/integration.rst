@@ -302,10 +302,14 @@ and ``mac_*`` outputs and 10 fF on the ``axi_*`` and ``scan_out`` outputs
      - ``clk``
      - 435 ps
      - south edge under each slice, registered next to the pins
-   * - ``rst_n``, ``cfg_phase``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``rst_n``, ``cfg_phase``, ``scan_in``, ``scan_out``
      - ``clk``
      - 435 ps
      - west edge
+   * - ``scan_en``
+     - ``clk`` (``clk_scan``)
+     - 3 ns of 10 ns
+     - west edge, held low in mode ``func``, not registered
    * - ``axi_*``, ``axi_reset_n`` included
      - ``clk_cfg``
      - 870 ps of 1.74 ns
@@ -316,6 +320,9 @@ and ``mac_*`` outputs and 10 fF on the ``axi_*`` and ``scan_out`` outputs
      - scan shift at 100 MHz
 
 Setup from ``scan_in`` and to ``scan_out`` is timed in mode ``shift`` only.
+``scan_en`` reaches every scan flop and every clock gate's test enable,
+the gate of ``clk_cfg`` included, without a register. It is timed as data
+in mode ``shift`` at both corners, and mode ``func`` holds it low.
 Hold is checked at the fast corner on the routed and extracted top. In run
 34 sign-off gave the top +9.38 ps of setup slack at the slow corner and
 +8.06 ps of hold slack at the fast corner. Sign-off extracts the top's

@@ -345,7 +345,7 @@ Port level
    which is not aligned with the slices' ticks. A ``PORT_BURST`` of at
    least ``PORT_RATE`` / 131,072 (two ticks' refill) keeps the full rate. A
    smaller one can drop refills at the cap while the charges of the
-   requests in flight are on their way, and a burst of 0 or 1 loses rate.
+   requests in flight are on their way, and so lose rate.
 
 Configuration registers
 -----------------------

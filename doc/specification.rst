@@ -602,10 +602,15 @@ Timing budgets
      - 870 ps
      - 870 ps of 1.74 ns
      - timed on ``clk_cfg``, every output from a ``clk_cfg`` register
-   * - ``rst_n``, ``cfg_phase``, ``scan_en``
+   * - ``rst_n``, ``cfg_phase``
      - 435 ps
      - 435 ps
      - registered at the west pins
+   * - ``scan_en``
+     - 3 ns
+     - 7 ns of 10 ns
+     - held low by case analysis in ``func``, timed in ``shift`` to every
+       scan flop and clock gate
    * - all ports in ``shift``
      - 3 ns
      - 7 ns of 10 ns
@@ -697,8 +702,9 @@ resource is needed more often than that in ordinary traffic:
   accesses every two cycles, not three. A record of a session that has left
   the buffer reads first. That read goes to a second port of the intake in
   the cycle in which the record ahead writes, where the two sessions lie in
-  different macros, so with more sessions in turn than the buffer holds the
-  intake still takes one record a cycle.
+  different macros. With more sessions in turn than the buffer holds, the
+  intake takes one record every two cycles, which still carries a port's
+  records at line rate.
 - Command lanes: three lanes of one word a cycle carry 3 x 1.15 G = 3.45 G
   commands a second, and six slices issue 6 x 575 M = 3.45 G. The lanes carry
   the six slices exactly, with no slack, so a lane held by ``qm_cmd_ready``
