@@ -72,7 +72,7 @@ $(SLICE)/5_3_route.odb: $(SLICE)/4_cts.odb flow/route.tcl flow/settings.tcl
 	@start=$(now); $(call lay_out,hqs_slice,flow/route.tcl,5_route) && echo "route hqs_slice $$(( $(now) - start )) s" >> $(BUILD)/times.txt
 	@grep -E "GRT-9010|^worst slack|^tns|DRT-0199" $(SLICE)/5_route.log | tail -4
 
-$(SLICE)/5_4_eco.odb: $(SLICE)/5_3_route.odb flow/eco.tcl flow/settings.tcl tools/eco_options.tcl
+$(SLICE)/5_4_eco.odb: $(SLICE)/5_3_route.odb flow/eco.tcl flow/violations.tcl flow/settings.tcl tools/eco_options.tcl
 	@start=$(now); $(call lay_out,hqs_slice,flow/eco.tcl,5_4_eco) && echo "eco hqs_slice $$(( $(now) - start )) s" >> $(BUILD)/times.txt
 	@grep -E "^flow: (before|no ECO|the ECO)|DRT-0199" $(SLICE)/5_4_eco.log | tail -3
 
@@ -115,7 +115,7 @@ $(TOP)/5_3_route.odb: $(TOP)/4_cts.odb flow/route.tcl flow/settings.tcl
 	@start=$(now); $(call lay_out,hqs_top,flow/route.tcl,5_route) && echo "route hqs_top $$(( $(now) - start )) s" >> $(BUILD)/times.txt
 	@grep -E "GRT-9010|^worst slack|^tns|DRT-0199" $(TOP)/5_route.log | tail -4
 
-$(TOP)/5_4_eco.odb: $(TOP)/5_3_route.odb flow/eco.tcl flow/settings.tcl tools/eco_options.tcl
+$(TOP)/5_4_eco.odb: $(TOP)/5_3_route.odb flow/eco.tcl flow/violations.tcl flow/settings.tcl tools/eco_options.tcl
 	@start=$(now); $(call lay_out,hqs_top,flow/eco.tcl,5_4_eco) && echo "eco hqs_top $$(( $(now) - start )) s" >> $(BUILD)/times.txt
 	@grep -E "^flow: (before|no ECO|the ECO)|DRT-0199" $(TOP)/5_4_eco.log | tail -3
 
@@ -285,6 +285,10 @@ test-checks: $(KIT)/lef.list
 	@! $(call read_timing,hqs_slice,liberty,tests/cases/views_bad,$(BUILD)/check_views_bad)
 	@echo "test-checks: the layout read-back must fail on the cut LEF and missing GDS of tests/cases/views_bad"
 	@! $(PYTHON_EXE) flow/read_layout_views.py tests/cases/views_bad hqs_slice
+	@echo "test-checks: the ECO's violation stop must fail on tests/cases/route_bad/5_4_eco_drc.rpt"
+	@! tclsh flow/violations.tcl tests/cases/route_bad/5_4_eco_drc.rpt eco
+	@echo "test-checks: the ECO's violation stop must fail on a missing report"
+	@! tclsh flow/violations.tcl tests/cases/route_bad/none.rpt eco
 	@echo "test-checks: every check failed as it must"
 
 # The final stage must stop on a routed slice with one wire cut

@@ -82,9 +82,8 @@ if {$setup < $eco_setup_margin || $hold < $hold_margin} {
         -top_routing_layer [lindex [split $signal_layers -] 1]
 
     # Stop on any violation that the router leaves
-    if {[file size $work/5_4_eco_drc.rpt] > 0} {
-        error "eco: the detailed route left violations, see $work/5_4_eco_drc.rpt"
-    }
+    source flow/violations.tcl
+    stop_on_violations $work/5_4_eco_drc.rpt eco
 } else {
     puts "flow: no ECO needed"
 }
