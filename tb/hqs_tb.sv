@@ -158,9 +158,9 @@ module hqs_tb;
   int ready_period = 0;
   bit [2:0] ready_hold = '0;
   int release_phase = -1;
-  bit short_pulse = 1'b0;
   bit released_phase = 1'b0;
-  bit resync_interrupted = 1'b0;
+  longint reset_fell_at = -1;
+  longint resync_dropped_at = -1;
 
   // Clock and configuration phase
   initial begin
@@ -312,7 +312,8 @@ module hqs_tb;
     if (reset_low_at >= 0 && cycle > reset_low_at + RESET_SLACK && qm_event_ready !== 2'b00) begin
       sb.fail(cycle, "qm_event_ready is not low during the core reset");
     end
-    if (release_at >= 0 && cycle < release_at + SWEEP_CYCLES && (ready & {qm_event_valid[1], qm_event_valid[0]}) != 0) begin
+    if (release_at >= 0 && cycle > reset_fell_at + RESET_SLACK && cycle < release_at + SWEEP_CYCLES
+        && (ready & {qm_event_valid[1], qm_event_valid[0]}) != 0) begin
       sb.fail(cycle, "backlog word taken before the 256-cycle sweep can have ended");
     end
     if (reset_acted) begin
@@ -354,7 +355,8 @@ module hqs_tb;
       if (release_at >= 0 && cycle == release_at + MAC_RESYNC_DELAY + 1 && mac_rise_at[p] < release_at) begin
         sb.fail(cycle, $sformatf("mac_credit_resync[%0d] did not rise after the core reset", p));
       end
-      if (mac_credit_resync[p] === 1'b0 && prev_mac_resync[p] && sb.mac_end_at[p] < mac_rise_at[p]) begin
+      if (mac_credit_resync[p] === 1'b0 && prev_mac_resync[p] && sb.mac_end_at[p] < mac_rise_at[p]
+          && !reset_reaching()) begin
         sb.fail(cycle, $sformatf("mac_credit_resync[%0d] fell before the second zero word", p));
       end
       if (mac_credit_resync[p] === 1'b1 && sb.mac_end_at[p] >= mac_rise_at[p] && cycle > sb.mac_end_at[p] + 8
@@ -366,20 +368,21 @@ module hqs_tb;
     end
   endfunction
 
+  // A reset pin edge that may still be on its way to the core
+  function automatic bit reset_reaching();
+    return reset_low_at >= 0 || (reset_fell_at >= 0 && cycle <= reset_fell_at + RESET_SLACK + 2);
+  endfunction
+
   // Reset, resynchronization and configuration-reset checks
   function automatic void sample_resets();
     if (rst_n === 1'b0) begin
       if (reset_low_at < 0) begin
         reset_low_at = cycle;
+        reset_fell_at = cycle;
         release_at = -1;
         for (int p = 0; p < PORTS; p++) begin
           mac[p].zero_allowed = 1'b0;
         end
-      end
-      if (cycle == reset_low_at + RESET_SLACK) begin
-        reset_acted = 1'b1;
-        sb.core_reset(cycle);
-        model_in_reset = 1'b1;
       end
       if (cycle > reset_low_at + RESET_SLACK) begin
         if (qm_resync !== 1'b1) begin
@@ -391,39 +394,46 @@ module hqs_tb;
       end
     end
     else if (reset_low_at >= 0) begin
-      // Reset the model at the release of a pulse too short to reach the slack
-      short_pulse = !model_in_reset;
-      if (short_pulse) begin
-        reset_acted = 1'b1;
-        sb.core_reset(cycle);
-        model_in_reset = 1'b1;
-      end
-      if (model_in_reset) begin
-        sb.core_release(cycle);
-      end
-      model_in_reset = 1'b0;
       reset_low_at = -1;
       release_at = cycle;
     end
 
-    // Check qm_resync against the markers taken
+    // Reset the model once the reset has reached the core, also after a
+    // pulse shorter than that, and release it with the pin
+    if (reset_fell_at >= 0 && cycle == reset_fell_at + RESET_SLACK) begin
+      reset_acted = 1'b1;
+      sb.core_reset(cycle);
+      model_in_reset = 1'b1;
+    end
+    if (model_in_reset && reset_low_at < 0) begin
+      sb.core_release(cycle);
+      model_in_reset = 1'b0;
+    end
+
+    // Check qm_resync against the markers taken. A core reset that finds it
+    // high may drop it for one cycle as the reset reaches the core, and must
+    // then raise it again.
     if (!reset_acted) begin
       prev_qm_resync = 1'b0;
       return;
     end
     if (qm_resync === 1'b1 && !prev_qm_resync) begin
       qm.resync_start(cycle);
-      // A reset inside a resynchronization may raise qm_resync again just after its release
-      if (reset_low_at < 0 && !((short_pulse || resync_interrupted) && cycle <= release_at + MAC_RESYNC_DELAY)) begin
+      if (!reset_reaching()) begin
         sb.fail(cycle, "qm_resync rose without a core reset");
       end
-      resync_interrupted = 1'b0;
     end
-    if (reset_low_at >= 0 && qm.resyncing) begin
-      resync_interrupted = 1'b1;
+    // The end marker's fall comes two cycles after the marker is taken
+    if (qm_resync === 1'b0 && prev_qm_resync) begin
+      if (qm.resyncing && reset_reaching()) begin
+        resync_dropped_at = cycle;
+      end
+      else if (qm.resyncing || (cycle < qm.end_marker_at + 2 && !reset_reaching())) begin
+        sb.fail(cycle, "qm_resync fell before the end marker was taken");
+      end
     end
-    if (qm_resync === 1'b0 && prev_qm_resync && qm.resyncing && !resync_interrupted) begin
-      sb.fail(cycle, "qm_resync fell before the end marker was taken");
+    if (qm_resync !== 1'b1 && resync_dropped_at >= 0 && cycle == resync_dropped_at + 1) begin
+      sb.fail(cycle, "qm_resync dropped by a core reset stayed low for more than one cycle");
     end
     if (qm_resync === 1'b1 && !qm.resyncing && qm.end_marker_at >= 0 && cycle > qm.end_marker_at + 8
         && end_marker_checked != qm.end_marker_at) begin
@@ -776,6 +786,9 @@ module hqs_tb;
 
   task automatic wait_resync_done(longint limit);
     longint start;
+    while (reset_reaching()) begin
+      @(driven);
+    end
     start = cycle;
     while ((qm_resync !== 1'b0 || mac_credit_resync !== 6'h00) && cycle - start < limit) begin
       @(driven);
@@ -3945,30 +3958,34 @@ module hqs_tb;
 
   // Port 0 starts with 49,150 bytes of credit and 16 classes backlogged with
   // 16,383-byte packets, one in each group, while qm_cmd_ready is low on
-  // every lane. PORT_CREDIT must never read below 1 - 7 x 16,383.
-  task automatic test_held_lane_credit();
-    bit [63:0] fast;
+  // every lane. In each trial port 1 first puts 0, 1 or 2 commands into the
+  // output stage of their shared lane, so that 4, 3 or 2 commands of port 0
+  // reach the merge and are charged. PORT_CREDIT must never read below
+  // 1 - 7 x 16,383.
+  task automatic held_lane_trial(int ahead, output int lowest);
     bit [31:0] data;
-    int lowest;
-    steady_agents();
-    starve_bound = 0;
-    mac[0].buffer_size = 49150;
-    fast = profile_word(FAST_RATE, FAST_RATE, 1023, 1023);
-    set_port_enable(6'h00);
-    set_profile(0, 0, fast);
-    for (int g = 0; g < GROUPS; g++) begin
-      fast_tree(0, g, 1);
-      set_child(0, g * SUBSCRIBERS_PER_GROUP, child_word(0, 0, 0, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
-    end
+    longint earlier;
 
     // Resynchronize the MAC for its larger buffer
+    set_port_enable(6'h00);
     core_reset_pulse(16);
     wait_resync_done(4000);
+    earlier = port_commands(0);
+
+    // Hold the lanes and fill lane 0 from port 1
     ready_hold = 3'b111;
+    for (int c = 0; c < ahead; c++) begin
+      add_packets(1, 0, c, 1, 64, 64);
+    end
+    set_port_enable(6'h02);
+    wait_cycles(100);
+
+    // Backlog port 0 and enable it
     for (int g = 0; g < GROUPS; g++) begin
       add_packets(0, 2 * g * SUBSCRIBERS_PER_GROUP, 0, 1, MAX_LENGTH, MAX_LENGTH);
     end
-    set_port_enable(6'h01);
+    wait_cycles(100);
+    set_port_enable(6'h03);
 
     // Read the count while the lanes are held, then after they are let go
     // with the MAC's returns held back, so that every charge is counted
@@ -3981,16 +3998,45 @@ module hqs_tb;
         ready_hold = '0;
       end
       axi_read(20'h00048, data);
-      note($sformatf("PORT_CREDIT[0] reads %0d%s", $signed(data), either(ready_hold != 0, " with the lanes held", "")));
+      if (i >= 9) begin
+        note($sformatf("PORT_CREDIT[0] reads %0d%s", $signed(data), either(ready_hold != 0, " with the lanes held", "")));
+      end
       if ($signed(data) < lowest) lowest = $signed(data);
     end
-    note($sformatf("PORT_CREDIT[0] at least %0d, floor %0d", lowest, CREDIT_FLOOR));
+    note($sformatf("%0d commands of port 1 ahead: port 0 sent %0d commands, PORT_CREDIT[0] at least %0d", ahead,
+                   port_commands(0) - earlier, lowest));
     if (lowest < CREDIT_FLOOR) begin
       sb.fail(cycle, $sformatf("PORT_CREDIT[0] read %0d, below %0d", lowest, CREDIT_FLOOR));
     end
-    $display("FIGURE held_lane_credit %0d", lowest);
     mac[0].manual = 1'b0;
-    finish_test(6'h01, 12000);
+    finish_test(6'h03, 12000);
+  endtask
+
+  task automatic test_held_lane_credit();
+    bit [63:0] fast;
+    int lowest;
+    int trial_lowest;
+    steady_agents();
+    starve_bound = 0;
+    mac[0].buffer_size = 49150;
+    fast = profile_word(FAST_RATE, FAST_RATE, 1023, 1023);
+    set_port_enable(6'h00);
+    for (int p = 0; p < 2; p++) begin
+      set_profile(p, 0, fast);
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      fast_tree(0, g, 1);
+      set_child(0, g * SUBSCRIBERS_PER_GROUP, child_word(0, 0, 0, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+    end
+    fast_tree(1, 0, 1);
+    set_child(1, 0, child_word(0, 0, 0, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+    lowest = 0;
+    for (int ahead = 0; ahead <= 2; ahead++) begin
+      held_lane_trial(ahead, trial_lowest);
+      if (trial_lowest < lowest) lowest = trial_lowest;
+    end
+    note($sformatf("PORT_CREDIT[0] at least %0d, floor %0d", lowest, CREDIT_FLOOR));
+    $display("FIGURE held_lane_credit %0d", lowest);
   endtask
 
   // Core reset inside a resynchronization
@@ -4019,6 +4065,7 @@ module hqs_tb;
     end
     foreach (offsets[t]) begin
       longint markers;
+      longint deadline;
       set_port_enable(6'h00);
       for (int p = 0; p < PORTS; p++) begin
         for (int session = 0; session < 4; session++) begin
@@ -4032,7 +4079,8 @@ module hqs_tb;
       // Reset, then reset again inside the resynchronization
       markers = qm.start_markers;
       core_reset_pulse(12);
-      while (qm.start_markers == markers && cycle < release_at + 2000) begin
+      deadline = cycle + 2000;
+      while (qm.start_markers == markers && cycle < deadline) begin
         @(driven);
       end
       wait_cycles(offsets[t]);

@@ -46,6 +46,7 @@ package hqs_tb_pkg;
     int noise_percent;
     int refill_delay;
     bit resyncing;
+    bit stream_started;
     int end_delay;
     longint end_release;
     bit [31:0] junk [$];
@@ -79,6 +80,7 @@ package hqs_tb_pkg;
       noise_percent = 5;
       refill_delay = 12;
       resyncing = 0;
+      stream_started = 0;
       end_delay = 0;
       end_release = -1;
       packets = 0;
@@ -162,7 +164,8 @@ package hqs_tb_pkg;
       end
     endfunction
 
-    // Answer a rising qm_resync
+    // Answer a rising qm_resync. A rise during a stream abandons it, and a
+    // start marker still offered serves the new stream.
     function void resync_start(longint now);
       pending_record.delete();
       pending_due.delete();
@@ -171,11 +174,14 @@ package hqs_tb_pkg;
         reported[k] = 0;
       end
       resyncing = 1;
+      stream_started = 0;
       end_release = -1;
       foreach (junk[i]) begin
         outgoing.push_back(junk[i]);
       end
-      outgoing.push_back(START_MARKER);
+      if (!(word_valid[0] && word_data[0][31:0] == START_MARKER)) begin
+        outgoing.push_back(START_MARKER);
+      end
     endfunction
 
     // Build the resynchronization list once the start marker is taken
@@ -188,6 +194,7 @@ package hqs_tb_pkg;
       end
       outgoing.push_back(END_MARKER);
       start_markers++;
+      stream_started = 1;
     endfunction
 
     function bit [31:0] noise_record();
@@ -233,7 +240,7 @@ package hqs_tb_pkg;
             if (resyncing && data == START_MARKER) begin
               start_taken(now);
             end
-            if (resyncing && data == END_MARKER && start_markers > end_markers) begin
+            if (resyncing && data == END_MARKER && stream_started) begin
               resyncing = 0;
               end_markers++;
               end_marker_at = now;
