@@ -483,6 +483,10 @@ rises only in the first cycle after the port level has left reset, so the MAC
 can answer as soon as it sees it high. ``qm_resync`` rises at the third core
 edge after the edge that first samples ``rst_n`` low, when the reset has passed the block's
 reset pipeline, and the queue manager's answer waits for ``qm_event_ready``.
+A reset during a resynchronization finds ``qm_resync`` high, which is then
+low for one cycle from that edge and rises at the next. The queue manager
+must take that rise as a new request and drop the stream it is sending,
+because the block has discarded what it took of it.
 
 A queue manager or MAC that does not answer leaves its ports stopped. Neither
 protocol has a time-out.

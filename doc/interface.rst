@@ -669,9 +669,10 @@ and ``axi_reset_n`` on ``clk_cfg``. Either may be asserted alone.
 and the top's logic, so the ports follow it three cycles late. From the
 third edge after the edge that first samples ``rst_n`` low, ``qm_event_ready``,
 ``qm_cmd_valid``, ``mac_credit_resync`` and the requests are low and
-``qm_resync`` is high. While the core is in reset, and until the pipeline
-has released it, the AXI slave completes each outstanding access with SLVERR
-and takes no new one.
+``qm_resync`` is high. A ``qm_resync`` that is already high at that edge is
+low for one cycle first (see *Resynchronization*). While the core is in
+reset, and until the pipeline has released it, the AXI slave completes each
+outstanding access with SLVERR and takes no new one.
 
 After the release each slice clears its memories in a sweep of 256 cycles
 (node-state tokens and timestamps, excess deficits, link words, slot

@@ -158,8 +158,10 @@ when a request arrives.
 less than the slice's budget of 9. Commands leave in decision order through a
 6-entry queue whose head is the output register. ``req_ready`` is high only
 while the queue has room for every decision in flight plus one, the park queue
-has room for their parks (see the timing wheel), no configuration access or
-refresh waits for a slot, and the slice is out of reset and sweep.
+has room for their parks (see the timing wheel), the slice is out of reset and
+sweep, and, in phase 0, no configuration access or refresh waits for a slot.
+The port level samples ``req_ready`` in phase 1, and a slot waiting then still
+starts in the next phase 0, so the slot costs the port that one request.
 
 Bank, profile and child schedule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -218,10 +220,10 @@ for its full debt from the tick of the wake. It was served 520 to 650 cycles
 after its peak bucket had refilled, on waits of 1,766 and 2,355 cycles.
 
 Timestamp wrap is handled by refresh slots instead of per-node ages. Every
-65,536 cycles the slice takes one decision slot (``req_ready`` is low until it
-has it) that reads one session and its subscriber, refills them and writes
-them back without a command. The 256 sessions take turns, slot *k* after a
-core reset taking session *k* mod 256 and its subscriber, because the
+65,536 cycles the slice takes one decision slot (``req_ready`` is low in
+phase 0 until it has it) that reads one session and its subscriber, refills
+them and writes them back without a command. The 256 sessions take turns,
+slot *k* after a core reset taking session *k* mod 256 and its subscriber, because the
 session counter steps as the slot is taken. Every node is therefore
 restamped at least once in 2^24 cycles (2^20 ticks). A refill of that length
 is always credited, because a rate of one unit gains 256 bytes in 2^20

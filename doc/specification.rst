@@ -133,8 +133,9 @@ Decisions
 
 The port level in the top requests a decision for a port in the even phase of
 the decision phase register when the port is enabled, its credit count is
-above zero, its port shaper is open, no resynchronization is under way and the
-slice is ready. The slice searches its bitmaps, reads the child-list word and
+above zero, its port shaper is open, no resynchronization is under way, the
+slice is ready and no command of the port waits in the top's command bus
+stage. The slice searches its bitmaps, reads the child-list word and
 the node-state words of the chosen nodes, draws the class, refills and charges
 the buckets, clears the class's backlog bit and sends the command. The command
 merge in the top forwards it to one of three command lanes. The stage-by-stage
@@ -702,7 +703,8 @@ resource is needed more often than that in ordinary traffic:
 - Command lanes: three lanes of one word a cycle carry 3 x 1.15 G = 3.45 G
   commands a second, and six slices issue 6 x 575 M = 3.45 G. The lanes carry
   the six slices exactly, with no slack, so a lane held by ``qm_cmd_ready``
-  backs up into its slices' command queues and lowers their ``req_ready``.
+  backs up into the top's command bus stages, which stop their ports'
+  requests, and into the slices' command queues.
 - Records: at most one per packet, so 3 a cycle against 4 slots.
 - Refresh and configuration: a refresh takes one decision slot in 65,536
   cycles, and each configuration access to a table takes one slot.
@@ -919,7 +921,9 @@ manager and the MACs do not know. The block therefore resynchronizes both:
 
 - Queue manager: ``qm_resync`` is raised. Records before the queue manager's
   start marker are discarded, one record follows for each backlogged class,
-  and requests are held until the end marker.
+  and requests are held until the end marker. A reset that finds
+  ``qm_resync`` high, during a resynchronization, drops it for one cycle and
+  raises it again, so the queue manager starts a complete new stream.
 - MACs: ``mac_credit_resync`` is raised per port once the port level has
   left reset, because credit words have no ready and are lost during reset.
   The MAC answers with a word of 0, drains its buffer, returns the whole

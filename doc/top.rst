@@ -153,8 +153,12 @@ record is kept when its kind is 0, its port is 0 to 5, its session is below
 2 x ``SUBSCRIBERS``, and either ``qm_resync`` is low or a start marker has
 been taken (earlier in the same cycle counts). An end marker that follows a
 start marker clears ``qm_resync`` at the next edge. Records after it in the
-same cycle are kept as in normal operation. The kept records are registered
-with their slice number and then written into that slice's queue.
+same cycle are kept as in normal operation. A core reset clears the start
+marker taken. If ``qm_resync`` is high when the reset arrives, the router
+drops it for the first cycle of the reset and raises it again, so the queue
+manager starts a new stream instead of finishing the old one, whose end
+marker the router would ignore. The kept records are registered with their
+slice number and then written into that slice's queue.
 
 Each slice has a queue of 16 records of 27 bits (session, class and length).
 Up to four records enter a queue in one cycle, in record order, and one leaves
@@ -251,7 +255,12 @@ any state. A slice access already passed to the slice still completes in the
 slice, but its response carries an old tag. The tag counter is reset only by
 the core reset, so the next request always carries a different tag and the
 late response is dropped. A core reset resets the bridge and the slices
-together.
+together. After a core reset the bridge starts no slice access until it has
+seen the request low with the core ready. The AXI slave withdraws an access
+only at the second configuration edge after the core stops being ready, so
+after a reset of one or two cycles the bridge would otherwise find the old
+request still high and pass to the slice an access that the slave then
+answers with SLVERR.
 
 .. list-table:: AXI responses
    :header-rows: 1
@@ -280,8 +289,10 @@ after the pin register has sampled ``rst_n``, and the wire to slice 5 (about
 1,200 um) is split into three cycles. Registers reset by a copy take their
 reset value one edge later, so ``qm_event_ready``, ``qm_cmd_valid`` and the
 requests go low, and ``qm_resync`` goes high, at the third edge after the
-edge that first samples ``rst_n`` low. ``mac_credit_resync`` stays low until the port level has
-left reset.
+edge that first samples ``rst_n`` low. A ``qm_resync`` already high goes low
+at that edge and high again at the next, so that the queue manager sees a new
+rise (see *Event router*). ``mac_credit_resync`` stays low until the port
+level has left reset.
 
 The AXI slave sees the core as ready only when every stage of the pipeline
 has released. The pipeline reports this one edge after its last stage, and the
@@ -303,9 +314,10 @@ no slice is marked.
      - Effect
    * - ``rst_n``
      - Router queues, merge queues, bus stages, credit counts, shapers,
-       requests, the bridge and the tag are cleared, ``qm_resync`` and the
-       ports' resynchronization flags are set, and ``mac_credit_resync``
-       rises once the port level has left reset. Top registers and the AXI
+       requests, the bridge and the tag are cleared, ``qm_resync`` (after one
+       low cycle if it was high) and the ports' resynchronization flags are
+       set, and ``mac_credit_resync`` rises once the port level has left
+       reset. Top registers and the AXI
        slave keep their state.
    * - ``axi_reset_n``
      - The AXI slave and the top registers are cleared, and a slice access
