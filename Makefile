@@ -359,6 +359,27 @@ held-lane-credit-run: ; @$(call bench_run,$(RTL),+test=held_lane_credit,$(BUILD)
 resync-reset-run: ; @$(call bench_run,$(RTL),+test=resync_reset,$(BUILD)/resync_reset_run)
 short-reset-write-run: ; @$(call bench_run,$(RTL),+test=short_reset_write,$(BUILD)/short_reset_write_run)
 
+# Every fault case must fail on the RTL of the release they were found in,
+# taken from git at FAULT_BASE, and reach its figure there; by hand, outside CI
+FAULT_BASE  ?= 646af9f
+FAULT_CASES := group_weights member_weights slow_refill preset_repark cfg_phase_slots held_lane_credit \
+               resync_reset short_reset_write
+.PHONY: test-fault-runs
+test-fault-runs:
+	@rm -rf $(BUILD)/fault_base && mkdir -p $(BUILD)/fault_base
+	@git archive $(FAULT_BASE) rtl | tar -x -C $(BUILD)/fault_base
+	@wrong=0; for case in $(FAULT_CASES); do \
+	  log=$(BUILD)/fault_base/$$case/bench.log; \
+	  if $(call bench_run,$(BUILD)/fault_base/rtl/*.sv,+test=$$case,$(BUILD)/fault_base/$$case) > /dev/null; then \
+	    echo "test-fault-runs: $$case PASSED on $(FAULT_BASE)"; wrong=$$((wrong + 1)); \
+	  elif ! grep -q "^FIGURE" $$log; then \
+	    echo "test-fault-runs: $$case stopped before its figure on $(FAULT_BASE), see $$log"; wrong=$$((wrong + 1)); \
+	  else \
+	    echo "test-fault-runs: $$case failed as it must, $$(grep -c '^CHECK FAILED' $$log) checks," \
+	      "$$(grep -h '^FIGURE' $$log | head -1)"; \
+	  fi; \
+	done; echo "test-fault-runs: $$wrong of $(words $(FAULT_CASES)) cases wrong on $(FAULT_BASE)"; [ $$wrong -eq 0 ]
+
 # Sign-off: the flow with the project's own checks, then the sign-off
 # command on the slice and then the top, whole. The top's power, IR and
 # levels checks read the slice's sign-off report, so the slice's run comes
