@@ -233,7 +233,7 @@ through ``NODE[n]``.
    * - [35:18]
      - peak tokens, signed bytes
    * - [59:36]
-     - timestamp of the last credited refill, ticks
+     - timestamp of the last refill or preset, ticks
    * - [63:60]
      - committed bucket's fraction of a byte, 1/16 byte units. A ``NODE``
        read returns 0 here and a ``NODE`` write sets it to 0.

@@ -268,12 +268,19 @@ its miss is listed as an open item of sign-off until the design passes it.
      - Committed 0.3 byte a tick and peak 10 bytes a tick with one decision
        every tick: the committed refill rounds to 0 each time while the peak
        refill moves the shared timestamp, so the committed bucket never
-       refills.
+       refills. Crediting both buckets or neither holds the peak refill back
+       until the committed bucket gains a byte instead (committed 3 and peak
+       31,651 rate units: 2,502 bytes short after 331 ticks).
      - high
-     - A refill is credited to both buckets or to neither, and the timestamp
-       moves only with a credited refill.
-     - ``test=dual_rate`` (committed 71 and peak 7,124 rate units)
-     - passes
+     - Every decision refills both buckets and moves the timestamp to its
+       tick. Each refill is rounded down on a grid fixed to the tick count,
+       floor(rate x now) - floor(rate x stamp), so the parts that single
+       refills cut off add up.
+     - ``test=slow_refill`` (committed 3 and peak 31,651 rate units, one
+       packet 170 and 330 ticks after a preset, then 2,400 one-byte packets
+       at committed 200 and peak 2,000), ``test=dual_rate``
+     - both pass: no peak shortfall, and each bucket within a byte of its
+       rate after 2,400 packets in 978 ticks
    * - 26
      - A bucket can open while still in debt (a wait beyond the wheel's
        longest, or a ``NODE`` preset below zero), and charging it sends more
@@ -430,10 +437,11 @@ its miss is listed as an open item of sign-off until the design passes it.
        whole byte, so the refill is not credited and the decision is
        declined. The session is served 520 to 650 cycles late.
      - medium
-     - A bucket below zero that gains a whole byte forces the credit, and
-       the committed bucket keeps a 1/16-byte fraction in the low word.
+     - Every decision refills both buckets (row 25), so the refill at a wake
+       is never held back. The committed bucket keeps a 1/16-byte fraction
+       in the low word.
      - ``test=dual_rate``
-     - passes: longest gap 1,809 cycles, each command within its wake
+     - passes: longest gap 2,358 cycles, each command within its wake
        bound
    * - 39
      - The group registers have no reset. After power-up the group buckets

@@ -310,9 +310,26 @@ Choice
 
 Refill and parking
    A bucket gains its rate in each tick of 16 cycles and is capped at its
-   burst. The refill is computed when the node is read, and less than one
-   byte per bucket is lost at each refill. A bucket that a charge leaves
-   below zero closes, and its node parks in the timing wheel until the refill
+   burst. The refill is computed when a decision reads the node. Every
+   decision, declined ones and refresh slots included, refills both buckets
+   of its session and of that session's subscriber up to the decision's tick
+   and moves each node's timestamp to that tick. A decision that comes
+   within two decision slots after another one on the same node takes the
+   node's tokens and timestamp from that decision as they are, and refills
+   nothing. A refill from timestamp *t0* to tick *t1* adds
+
+      floor(rate x *t1* / 4096) - floor(rate x *t0* / 4096)
+
+   bytes to the peak bucket, and the same with 256 in place of 4096, in
+   1/16 byte, to the committed bucket, which keeps that fraction. Here *t0*
+   and *t1* count ticks without the wrap, and a timestamp holds the low 24
+   bits of its count. The rounding of one refill is made up by the next, so
+   from a ``NODE`` write to any later refill a bucket gains its rate times
+   the ticks between the two timestamps to within one byte, unless the
+   burst caps it.
+
+   A bucket that a charge leaves below zero closes, and its node parks in
+   the timing wheel until the refill
    brings it back to zero or more. A bucket never reopens early, and it
    reopens at most 1/8 of its wait plus one tick late while the wheel's walk
    keeps up with the ticks. The walk takes two cycles for each entry of a

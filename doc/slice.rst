@@ -199,23 +199,20 @@ cycle 6 the refill is added and capped at the burst (a capped committed bucket
 drops its fraction), the head length is subtracted and the result saturates
 at -131,072.
 
-The two buckets of a node share one timestamp. A refill is credited to both
-buckets or to neither. It is credited when each bucket either has a rate of 0,
-gains at least one whole byte, or is already at its burst. It is also credited
-when a bucket below zero gains a whole byte, because the node waits on that
-bucket. When it is credited the timestamp moves to the tick at which the
-elapsed time was measured, the peak bucket drops its fraction of a byte and
-the committed bucket keeps its fraction to 1/16 byte. When it is not, tokens
-and timestamp stay as they were and the time keeps accruing. A node therefore
-loses less than one byte of peak and 1/16 byte of committed tokens at each
-credited refill, a slow bucket is never starved by a fast one, and a bucket
-that a wake reopens is credited at once.
-
-Without the forced credit a dual-rate session (committed 71, peak 7,124 rate
-units, 64-byte packets) was declined at every wake of its peak bucket, because
-its committed bucket had not yet gained a whole byte, and was parked again
-for its full debt from the tick of the wake. It was served 520 to 650 cycles
-after its peak bucket had refilled, on waits of 1,766 and 2,355 cycles.
+The two buckets of a node share one timestamp. Every decision that reads the
+node from memory refills both and moves the timestamp to the tick at which
+the elapsed time was measured. Each refill is rounded on a grid fixed to the
+tick count, so the peak bucket gains floor(rate x now / 4096) - floor(rate x
+stamp / 4096) bytes and the committed bucket the same with 256 in 1/16 byte.
+That is the rounded-down product plus one unit where the part of rate x now
+below the unit is smaller than the part of rate x elapsed below it, which is
+the product's low bits. Cycle 5 multiplies the low 12 bits of the peak rate
+and the low 8 bits of the committed rate by those of the tick, beside the
+refill multiply, and registers the two comparisons. Cycle 6 adds them as the
+carry into the refill sums. The parts repeat every 4,096 ticks, so the grid
+runs on across the timestamp's wrap. No rounding is lost over a run of
+refills, and a slow committed bucket keeps its rate while a fast peak bucket
+is refilled at every decision.
 
 Timestamp wrap is handled by refresh slots instead of per-node ages. Every
 65,536 cycles the slice takes one decision slot (``req_ready`` is low until it
@@ -223,10 +220,9 @@ has it) that reads one session and its subscriber, refills them and writes
 them back without a command. The 256 sessions take turns, slot *k* after a
 core reset taking session *k* mod 256 and its subscriber, because the
 session counter steps as the slot is taken. Every node is therefore
-restamped at least once in 2^24 cycles (2^20 ticks). A refill of that length
-is always credited, because a rate of one unit gains 256 bytes in 2^20
-ticks. No timestamp is therefore older than 2^21 ticks, and the 24-bit
-difference ``now - timestamp`` is exact. This costs one slot in 65,536 cycles
+restamped at least once in 2^24 cycles (2^20 ticks), so no timestamp is
+older than 2^21 ticks, and the 24-bit difference ``now - timestamp`` is
+exact. This costs one slot in 65,536 cycles
 and saves the 768 flops of 2-bit ages and their counters. A refresh of a
 subscriber whose child word and profiles were never written stores arbitrary
 tokens (unknown ones in a four-state simulation), so write a node's child word
@@ -874,7 +870,8 @@ Changes to the plan
        profile index appears in stage 4 and its profile in stage 5, while the
        refill of the plan's stage 5 needs it registered. The refill multiply
        alone then takes most of a cycle after the memory.
-   * - Refills are credited to both buckets or to neither.
+   * - Every decision refills both buckets, rounded on a grid fixed to the
+       tick count.
      - Committed 0.3 byte a tick, peak 10 bytes a tick, one decision every
        tick: the committed refill rounds to 0 each time while the peak refill
        restamps the shared timestamp, so the committed bucket never refills.
@@ -909,10 +906,6 @@ Changes to the plan
      - The excess session needs the subscriber's turn before the profile read
        of cycle 3, and weights are known only from the child word, so a
        weight-0 session would be picked again and again.
-   * - A bucket below zero that gains a whole byte forces the refill credit,
-       and the committed bucket keeps a 1/16-byte fraction.
-     - A session at committed 71 and peak 7,124 rate units was declined at
-       every peak wake and served 520 to 650 cycles late (dual-rate run).
    * - The in-flight excuse follows the slot that closed the bucket, for
        three slots.
      - Decision N+3 read N's closing result from memory and was declined,

@@ -155,8 +155,17 @@ cycles, and more where they are unevenly drawn. The sustained workload uses
 Shaping and parking
 ~~~~~~~~~~~~~~~~~~~
 
-A bucket is refilled from the time elapsed since its last update, when its
-node is read by a decision. A charge that leaves a bucket below zero closes it
+Every decision refills both buckets of its session and its subscriber from
+the node's timestamp to the decision's tick, and the timestamp moves to that
+tick. The two buckets of a node share the timestamp, and neither waits for
+the other to gain a byte. A node that a decision in flight is still writing
+is taken from that decision unchanged (forwarding), without a refill. Each
+refill is rounded down on a grid fixed to the tick count rather than on its
+own, so the parts that single refills cut off add up, and a rate of a small
+fraction of a byte a tick is kept even with a refill in every tick. The
+interface document gives the formula (*Refill and parking*).
+
+A charge that leaves a bucket below zero closes it
 and hands the node, the bucket and its wake tick to the timing wheel's park
 queue. The decision does not wait for the park. The wake tick is
 
@@ -268,7 +277,8 @@ Tokens
    bits would hold both ends. Eighteen bits keep a margin for a preset through
    ``NODE`` and let the charge saturate at -131,072 rather than wrap. The
    committed bucket also keeps a fraction of 1/16 byte in bits [63:60] of
-   the low word, so that a slow committed rate is not lost to rounding.
+   the low word, so its refill grid needs only the low eight bits of the
+   rate and the tick.
 
 Timestamp and wrap
    The timestamp counts ticks in 24 bits and wraps every 2^24 ticks (233.4
@@ -280,9 +290,9 @@ Timestamp and wrap
    With the 256
    sessions of a slice as built each node is restamped at least once in
    2^24 cycles (2^20 ticks), and even with 1,024 sessions once in 2^26
-   cycles (2^22 ticks, 58.4 ms). A refill that long is always credited,
-   because the smallest rate gains 2^22 / 4096 = 1,024 bytes in it. No stamp
-   is ever older than 2^23 ticks, and the modular difference is exact. The
+   cycles (2^22 ticks, 58.4 ms). No stamp is ever older than 2^23 ticks, and
+   the modular difference is exact. The refill grid repeats every 4,096
+   ticks, a divisor of the wrap, so it runs on unbroken across it. The
    refresh costs one decision slot in 65,536 cycles, and it needs neither a
    per-node age nor a rule linking a profile's burst to its rate. *Port slice
    micro-architecture*, *Refill and charge*, gives the details. The

@@ -47,8 +47,10 @@ package hqs_model_pkg;
   // and the tolerance covers one tick of refill (the hardware refills by whole
   // ticks), the refill over the latency window (a charge is seen at the
   // boundary up to that long after the decision, and a bucket held at its cap
-  // meanwhile loses that refill in the model only), one byte of rounding, and
-  // the settling of a rate change.
+  // meanwhile loses that refill in the model only), one byte of rounding (the
+  // hardware rounds its refills on a grid fixed to the tick count, so from any
+  // stamp it can lead the exact refill by less than a byte), and the settling
+  // of a rate change.
   class hqs_bucket;
     int port;
     int node;

@@ -7,6 +7,7 @@ module hqs_shaper (
   input  logic [21:0]        committed_rate,
   input  logic [21:0]        peak_rate,
   input  logic [23:0]        elapsed,
+  input  logic [11:0]        refill_tick,
 
   // refill and charge stage
   input  logic [63:0]        stored_word,
@@ -32,25 +33,36 @@ module hqs_shaper (
 
   // Multiply rate by elapsed ticks: committed in sixteenths of a byte, peak
   // in whole bytes
-  logic [37:0] committed_product;
-  logic [33:0] peak_product;
+  logic [45:0] committed_product;
+  logic [45:0] peak_product;
   logic [20:0] committed_refill;
   logic [16:0] peak_refill;
-  logic        committed_rate_zero;
-  logic        peak_rate_zero;
 
-  assign committed_product = 38'((46'(committed_rate) * 46'(elapsed)) >> 8);
-  assign peak_product = 34'((46'(peak_rate) * 46'(elapsed)) >> 12);
+  assign committed_product = 46'(committed_rate) * 46'(elapsed);
+  assign peak_product = 46'(peak_rate) * 46'(elapsed);
+
+  // Count each refill on a grid fixed to tick 0, as floor(rate x now) less
+  // floor(rate x stamp), so the rounding of successive refills cancels. The
+  // extra unit is due where the part of rate x now below the unit is smaller
+  // than that of rate x elapsed. Both parts repeat every 4,096 ticks, so the
+  // count holds across the timestamp's wrap.
+  logic [7:0]  committed_remainder;
+  logic [11:0] peak_remainder;
+  logic        committed_carry;
+  logic        peak_carry;
+
+  assign committed_remainder = 8'(committed_rate[7:0] * refill_tick[7:0]);
+  assign peak_remainder = 12'(peak_rate[11:0] * refill_tick[11:0]);
 
   always_ff @(posedge clk) begin
-    committed_refill <= (|committed_product[37:21]) ? 21'h1fffff : committed_product[20:0];
-    peak_refill <= (|peak_product[33:17]) ? 17'h1ffff : peak_product[16:0];
-    committed_rate_zero <= committed_rate == 22'd0;
-    peak_rate_zero <= peak_rate == 22'd0;
+    committed_refill <= (|committed_product[45:29]) ? 21'h1fffff : committed_product[28:8];
+    peak_refill <= (|peak_product[45:29]) ? 17'h1ffff : peak_product[28:12];
+    committed_carry <= committed_remainder < committed_product[7:0];
+    peak_carry <= peak_remainder < peak_product[11:0];
   end
 
-  // Refill the stored buckets; the committed bucket keeps four fraction bits
-  // in [63:60] of the word
+  // Refill both buckets and cap them at their bursts; the committed bucket
+  // keeps four fraction bits in [63:60] of the word
   logic signed [17:0] stored_committed;
   logic signed [17:0] stored_peak;
   logic signed [22:0] committed_sum;
@@ -58,52 +70,29 @@ module hqs_shaper (
   logic signed [18:0] peak_sum;
   logic signed [18:0] committed_limit;
   logic signed [18:0] peak_limit;
-  logic               committed_gains;
-  logic               peak_gains;
-  logic               committed_ready;
-  logic               peak_ready;
-  logic               forced;
   logic signed [17:0] refilled_committed;
   logic [3:0]         refilled_fraction;
   logic signed [17:0] refilled_peak;
-  logic               credited;
 
   assign stored_committed = stored_word[17:0];
   assign stored_peak = stored_word[35:18];
-  assign committed_sum = 23'($signed({stored_committed, stored_word[63:60]})) + 23'($signed({1'b0, committed_refill}));
-  assign peak_sum = 19'(stored_peak) + 19'($signed({1'b0, peak_refill}));
+  assign committed_sum = 23'($signed({stored_committed, stored_word[63:60]})) + 23'($signed({1'b0, committed_refill}))
+    + 23'(committed_carry);
+  assign peak_sum = 19'(stored_peak) + 19'($signed({1'b0, peak_refill})) + 19'(peak_carry);
   assign committed_limit = 19'($signed({1'b0, committed_burst, 6'd0}));
   assign peak_limit = 19'($signed({1'b0, peak_burst, 6'd0}));
   assign committed_whole = committed_sum[22:4];
-  assign committed_gains = committed_whole != 19'(stored_committed);
-  assign peak_gains = peak_refill != 17'd0;
-
-  // Credit both buckets or neither, so that a slow bucket is never starved
-  // by a fast one stamping the shared timestamp. A bucket below zero that
-  // gains a byte forces the credit, because its node waits on it.
-  assign committed_ready = committed_rate_zero || committed_gains || (19'(stored_committed) >= committed_limit);
-  assign peak_ready = peak_rate_zero || peak_gains || (19'(stored_peak) >= peak_limit);
-  assign forced = (stored_committed[17] && committed_gains) || (stored_peak[17] && peak_gains);
 
   always_comb begin
-    credited = 1'b1;
-    if ((committed_ready && peak_ready) || forced) begin
-      if (committed_whole >= committed_limit) begin
-        refilled_committed = 18'(committed_limit);
-        refilled_fraction = 4'd0;
-      end
-      else begin
-        refilled_committed = committed_sum[21:4];
-        refilled_fraction = committed_sum[3:0];
-      end
-      refilled_peak = (peak_sum >= peak_limit) ? 18'(peak_limit) : 18'(peak_sum);
+    if (committed_whole >= committed_limit) begin
+      refilled_committed = 18'(committed_limit);
+      refilled_fraction = 4'd0;
     end
     else begin
-      credited = 1'b0;
-      refilled_committed = stored_committed;
-      refilled_fraction = stored_word[63:60];
-      refilled_peak = stored_peak;
+      refilled_committed = committed_sum[21:4];
+      refilled_fraction = committed_sum[3:0];
     end
+    refilled_peak = (peak_sum >= peak_limit) ? 18'(peak_limit) : 18'(peak_sum);
   end
 
   // Take the newest value: a decision in flight, else the refilled word
@@ -128,7 +117,7 @@ module hqs_shaper (
     else begin
       before_committed = refilled_committed;
       before_peak = refilled_peak;
-      before_timestamp = credited ? stamp : stored_word[59:36];
+      before_timestamp = stamp;
       before_fraction = refilled_fraction;
     end
   end

@@ -3714,10 +3714,20 @@ module hqs_tb;
   // ticks from the preset to the decision, less the packet. The ticks are
   // bounded by the preset's access and the command's cycle less the
   // latency window, so the bounds are one tick and one byte wider.
+  //
+  // Then the same session at committed rate 200 and peak rate 2,000 units
+  // (0.05 and 0.5 byte a tick) is served 2,400 packets of one byte in its
+  // four classes, so that its node is read two or three times a tick. Each
+  // bucket must hold the preset less the bytes served plus its rate times
+  // the ticks between the two stamps to within a byte, although a single
+  // refill gains less than one unit of the bucket.
   localparam int SLOW_SESSION = 10;
   localparam int SLOW_COMMITTED_RATE = 3;
   localparam int SLOW_PEAK_RATE = 31651;
   localparam int SLOW_TICKS [2] = '{170, 330};
+  localparam int READS_COMMITTED_RATE = 200;
+  localparam int READS_PEAK_RATE = 2000;
+  localparam int READS_PACKETS = 600;
 
   task automatic slow_refill_trial(int ticks, output longint shortfall);
     int node;
@@ -3773,10 +3783,63 @@ module hqs_tb;
     end
   endtask
 
+  task automatic frequent_reads_trial(output longint loss [2]);
+    int node;
+    int rate [2];
+    longint start;
+    longint count;
+    longint bytes;
+    longint excess;
+    longint ticks;
+    longint expected;
+    longint tokens;
+    bit [63:0] word;
+    bit [63:0] preset;
+    node = SUBSCRIBERS + SLOW_SESSION;
+    rate[0] = READS_COMMITTED_RATE;
+    rate[1] = READS_PEAK_RATE;
+    set_profile(0, 2, profile_word(rate[0], rate[1], 1023, 1023));
+    preset_node(0, node, 50000, 50000, 1'b1);
+    read_node(0, node, preset);
+    count = sb.ports[0].session_commands[SLOW_SESSION];
+    bytes = sb.ports[0].session_bytes[SLOW_SESSION];
+    excess = sb.ports[0].excess_commands;
+    start = cycle;
+    for (int c = 0; c < CLASSES; c++) begin
+      add_packets(0, SLOW_SESSION, c, READS_PACKETS, 1, 1);
+    end
+    while (sb.ports[0].session_commands[SLOW_SESSION] < count + CLASSES * READS_PACKETS && cycle < start + 100000) begin
+      @(driven);
+    end
+    wait_cycles(200);
+    if (sb.ports[0].excess_commands != excess) begin
+      sb.fail(cycle, "a one-byte packet was served in the excess pass");
+    end
+    read_node(0, node, word);
+    count = sb.ports[0].session_commands[SLOW_SESSION] - count;
+    bytes = sb.ports[0].session_bytes[SLOW_SESSION] - bytes;
+    ticks = longint'(24'(word[59:36] - preset[59:36]));
+    note($sformatf("%0d one-byte packets in %0d ticks from stamp %0d to %0d", count, ticks, preset[59:36],
+                   word[59:36]));
+
+    // Check each bucket against its rate over the ticks between the stamps
+    for (int b = 0; b < 2; b++) begin
+      tokens = longint'($signed(b == 0 ? word[17:0] : word[35:18]));
+      expected = 50000 - bytes + longint'(rate[b]) * ticks / 4096;
+      loss[b] = expected - tokens;
+      note($sformatf("%s bucket: %0d tokens, %0d expected", b == 0 ? "committed" : "peak", tokens, expected));
+      if (tokens < expected - 1 || tokens > expected + 1) begin
+        sb.fail(cycle, $sformatf("%s bucket holds %0d tokens after %0d packets in %0d ticks, expected %0d",
+                                 b == 0 ? "committed" : "peak", tokens, count, ticks, expected));
+      end
+    end
+  endtask
+
   task automatic test_slow_refill();
     bit [63:0] fast;
     longint shortfall;
     longint worst;
+    longint loss [2];
     steady_agents();
     starve_bound = 0;
     fast = profile_word(FAST_RATE, FAST_RATE, 1023, 1023);
@@ -3791,6 +3854,8 @@ module hqs_tb;
       if (shortfall > worst) worst = shortfall;
     end
     $display("FIGURE slow_refill_peak_shortfall %0d", worst);
+    frequent_reads_trial(loss);
+    $display("FIGURE slow_refill_frequent_read_loss %0d %0d", loss[0], loss[1]);
     finish_test(6'h01, 2000);
   endtask
 
