@@ -606,7 +606,12 @@ Where requests meet
      - The preset decides whether the bucket is open at once. The bucket's
        wheel entry stays in its list and opens the bucket when it comes due.
        A bucket still in debt then is closed again by the next decision on
-       it, which is declined.
+       it, which is declined. A bucket that closes again before that entry
+       comes due reopens by its new wake tick, within the bound of *Refill
+       and parking*. A slice holds the new wake ticks of two such buckets at
+       a time (a bucket that a ``CHILD`` write opens while parked takes one
+       too), and a bucket that closes while both are held waits for its old
+       entry.
    * - A ``CHILD`` write that disables a session or subscriber with backlog
      - The node's buckets close without a wheel entry and it issues no
        command until a ``CHILD`` write enables it again, which opens them.

@@ -179,6 +179,15 @@ and then its peak bucket (12 us at 1 Gb/s) is woken for excess service after
 12 us. The slot resolutions, the slot and link word formats, and the walk are
 given in *Port slice micro-architecture*, *Timing wheel*.
 
+A bucket is in one list at most, because it has one link word, so the lists
+never hold more than one entry per bucket. A ``NODE`` or ``CHILD`` write can
+open a bucket whose entry is still listed, and a decision can then close it
+again. Its park then goes to one of two side wakes instead of a list, and
+the side wake reopens the bucket once the walk has passed the new wake tick.
+The listed entry stays and may reopen the bucket early, in which case the
+decision on it is declined. A park that finds both side wakes held waits for
+the listed entry.
+
 Walks read only the link memories, not the node-state banks, so a walk
 cannot be starved by decisions. A park swaps its slot word in one access,
 taking out the old head as it writes the new one, and writes its own link

@@ -270,8 +270,7 @@ module hqs_wheel #(
     end
   end
 
-  // A park of a bucket that is still in a list is dropped, because its
-  // list will wake it
+  // A bucket still in a list has no free link word for a second entry
   assign head_parked = parked[{queue_head.node, 1'b0} +: 2];
 
   // Choose where a wake tick goes, relative to the next tick to walk
@@ -319,6 +318,44 @@ module hqs_wheel #(
 
   assign head_place[0] = place(queue_head.committed_wake, walk_tick, head_slot[0]);
   assign head_place[1] = place(queue_head.peak_wake, walk_tick, head_slot[1]);
+
+  // Hold the new wake tick of a bucket that parks again while its entry is
+  // still listed, and reopen it through the due queue once the walk passes
+  // that tick, so that an entry left behind by a NODE preset cannot keep it
+  // closed. The listed entry may still wake it early, and the decision on
+  // it is then declined. A park that finds every side wake held waits for
+  // the listed entry.
+  localparam int SIDE_WAKES = 2;
+
+  logic [SIDE_WAKES-1:0]                 side_valid;
+  logic [SIDE_WAKES-1:0][ENTRY_BITS-1:0] side_entry;
+  logic [SIDE_WAKES-1:0][23:0]           side_wake;
+  logic [SIDE_WAKES-1:0]                 side_due;
+  logic [1:0]                            side_found;
+  logic [1:0][SIDE_WAKES-1:0]            side_target;
+  logic [1:0]                            head_side;
+  logic [1:0]                            side_allowed;
+  logic [SIDE_WAKES-1:0]                 side_take;
+  logic                                  side_release;
+  logic [SIDE_WAKES-1:0]                 side_release_select;
+  logic [ENTRY_BITS-1:0]                 side_release_entry;
+
+  // One side wake is taken a cycle, the committed bucket's first
+  assign side_allowed = {!(head_valid && head_pending[0] && head_parked[0]), 1'b1};
+
+  // Pick the side wake of the same bucket, else the lowest free one
+  always_comb begin
+    for (int bucket = 0; bucket < 2; bucket++) begin
+      logic [SIDE_WAKES-1:0] match;
+      logic [SIDE_WAKES-1:0] free;
+      for (int side = 0; side < SIDE_WAKES; side++) begin
+        match[side] = side_valid[side] && (side_entry[side] == {queue_head.node, bucket[0]});
+        free[side] = !side_valid[side];
+      end
+      side_found[bucket] = (match != '0) || (free != '0);
+      side_target[bucket] = (match != '0) ? match : (free & (~free + SIDE_WAKES'(1)));
+    end
+  end
 
   // Reparks from walks of the medium and coarse slots
   typedef struct packed {
@@ -437,6 +474,7 @@ module hqs_wheel #(
     head_issue = 2'b00;
     head_done = 2'b00;
     head_wake_now = 2'b00;
+    head_side = 2'b00;
     head_chain = 1'b0;
     macro_busy = '0;
     bank_busy = '0;
@@ -450,14 +488,15 @@ module hqs_wheel #(
     end
     for (int bucket = 0; bucket < 2; bucket++) begin
       if (!sweep_active && head_valid && head_pending[bucket]) begin
-        if (head_parked[bucket]) begin
-          head_done[bucket] = 1'b1;
-        end
-        else if (head_place[bucket].wake_now) begin
+        if (head_place[bucket].wake_now) begin
           if ((head_wake_now == 2'b00) && (due_count != 2'(DUE_DEPTH))) begin
             head_done[bucket] = 1'b1;
             head_wake_now[bucket] = 1'b1;
           end
+        end
+        else if (head_parked[bucket]) begin
+          head_done[bucket] = !side_found[bucket] || side_allowed[bucket];
+          head_side[bucket] = side_found[bucket] && side_allowed[bucket];
         end
         else if (!macro_busy[head_place[bucket].slot_macro] && !bank_busy[head_link[bucket][10:8]]) begin
           head_done[bucket] = 1'b1;
@@ -880,7 +919,53 @@ module hqs_wheel #(
   logic [1:0][ENTRY_BITS-1:0]           wake_entry;
   logic                                 due_port;
 
-  assign due_push = head_wake_now != 2'b00;
+  // Release a side wake once the walk has passed its tick, in a cycle in
+  // which the head pushes no due wake. The comparison is registered to keep
+  // its carry chain off the due queue's input, so a side wake just taken is
+  // held out of it for a cycle.
+  always_ff @(posedge clk) begin
+    for (int side = 0; side < SIDE_WAKES; side++) begin
+      side_due[side] <= !side_take[side] && ((side_wake[side] - walk_tick) >= 24'h800000);
+    end
+  end
+
+  always_comb begin
+    side_release_select = '0;
+    side_release_entry = '0;
+    for (int side = SIDE_WAKES - 1; side >= 0; side--) begin
+      if (side_valid[side] && side_due[side]) begin
+        side_release_select = SIDE_WAKES'(1) << side;
+        side_release_entry = side_entry[side];
+      end
+    end
+  end
+
+  assign side_release = !sweep_active && ((side_valid & side_due) != '0) && (head_wake_now == 2'b00)
+    && (due_count != 2'(DUE_DEPTH));
+  assign side_take = head_side[1] ? side_target[1] : head_side[0] ? side_target[0] : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      side_valid <= '0;
+    end
+    else begin
+      side_valid <= (side_valid & ~(side_release_select & {SIDE_WAKES{side_release}})) | side_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int side = 0; side < SIDE_WAKES; side++) begin
+      if (side_take[side]) begin
+        side_entry[side] <= {queue_head.node, head_side[1]};
+        side_wake[side] <= head_side[1] ? queue_head.peak_wake : queue_head.committed_wake;
+      end
+    end
+  end
+
+  logic [ENTRY_BITS-1:0] due_word;
+
+  assign due_push = (head_wake_now != 2'b00) || side_release;
+  assign due_word = (head_wake_now != 2'b00) ? {queue_head.node, head_wake_now[1]} : side_release_entry;
   assign due_pop = (due_count != 2'd0) && !(walker_fine_wake[0] && walker_fine_wake[1]);
   assign due_port = walker_fine_wake[0];
 
@@ -900,11 +985,11 @@ module hqs_wheel #(
           due_entry[entry] <= due_entry[entry + 1];
         end
         if (due_push && (2'(entry) == due_count - 2'd1)) begin
-          due_entry[entry] <= {queue_head.node, head_wake_now[1]};
+          due_entry[entry] <= due_word;
         end
       end
       else if (due_push && (2'(entry) == due_count)) begin
-        due_entry[entry] <= {queue_head.node, head_wake_now[1]};
+        due_entry[entry] <= due_word;
       end
     end
   end
