@@ -288,20 +288,28 @@ Passes
 
 Choice
    The committed pass picks sessions by round robin over the session indexes.
-   The excess pass picks a group by deficit round robin with a quantum of 256
-   bytes times its weight, then a subscriber of that group, then one of its
-   two sessions, each in the same way. Every excess command charges its
-   length to the deficits of its group, subscriber and session. A node's turn
-   ends when a charge leaves its deficit at zero or below, and the quantum is
-   then added, so the overshoot carries into the next turn. A subscriber or
-   session whose deficit is at or below zero when its turn comes is served
-   if the quantum would bring its deficit above zero, and its turn then ends
-   with the quantum added, as a pass would end it. Otherwise, and for a group
-   whose deficit is at or below zero when its turn comes, the node passes the
+   The excess pass picks a group, then a subscriber of that group, then one
+   of its two sessions, each by deficit round robin with a quantum of 256
+   bytes times the node's weight. Every excess command charges its length to
+   the deficits of its group, subscriber and session, and the overshoot
+   carries into the next turn. Every deficit starts at 256 bytes after a
+   core reset, so the first pick of each node is served.
+
+   Groups take turns among those whose deficit is above zero, and a group's
+   turn ends when a charge leaves its deficit at zero or below. When no group
+   with an excess-eligible session has a deficit above zero, each of them
+   gains its quantum at once, and the request is served from one of them that
+   is less than 4,096 bytes in debt. Where none is, the request is answered
+   without a command.
+
+   A subscriber's or session's turn ends when a charge leaves its deficit at
+   zero or below, and the quantum is then added. A subscriber or session
+   whose deficit is at or below zero when its turn comes is served if the
+   quantum would bring its deficit above zero, and its turn then ends with
+   the quantum added, as a pass would end it. Otherwise the node passes the
    turn, and the request that found it is answered without a command. A
    deficit below zero at the start of a turn comes from a session served out
-   of its turn, which pays from its own deficit. Every deficit starts
-   at 256 bytes after a core reset, so the first pick of each node is served.
+   of its turn, which pays from its own deficit.
 
    In either pass the class is drawn among the backlogged classes with
    probability proportional to their class weights, within 1/256. Classes of

@@ -846,12 +846,13 @@ module hqs_decision #(
     session_deficit = stage_6.second ? deficit_word[47:32] : deficit_word[31:16];
   end
 
-  // Decline an excess pick while the group, subscriber or session deficit is
-  // at or below zero. The picks in flight behind the end of a turn can find
-  // the node without credit. A node that holds its turn is declined only if
-  // the quantum of a pass would still leave it at or below zero (see below).
-  assign deficit_short = stage_6.excess
-    && (!turn_group_credit || subscriber_broke || session_broke);
+  // Decline an excess pick while the subscriber or session deficit is at or
+  // below zero. The picks in flight behind the end of a turn can find the
+  // node without credit. A node that holds its turn is declined only if the
+  // quantum of a pass would still leave it at or below zero (see below). A
+  // group is searched only in credit and pays for the picks in flight from
+  // its deficit, so its pick is never declined.
+  assign deficit_short = stage_6.excess && (subscriber_broke || session_broke);
 
   // Checks of the decision before the charge
   logic        subscriber_enabled;

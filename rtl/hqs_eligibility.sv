@@ -119,7 +119,14 @@ module hqs_eligibility #(
   logic [SESSION_BITS-1:0]      committed_pointer;
   logic [3:0]                   group_pointer;
   logic [15:0][MEMBER_BITS-1:0] member_pointer;
-  logic signed [15:0][15:0]     group_deficit;
+
+  // Group deficits are an unpacked array, so that an element select stays
+  // signed. A group can be charged four packets after a search that took it
+  // less than DEBT_LIMIT bytes in debt, which takes 18 bits.
+  localparam int DEFICIT_BITS = 18;
+  localparam int DEBT_LIMIT = 4096;
+
+  logic signed [DEFICIT_BITS-1:0] group_deficit [16];
 
   // Find the lowest set bit of a 16-bit vector by a tree of pairs
   function automatic logic [3:0] lowest_of_16(input logic [15:0] bits);
@@ -413,10 +420,33 @@ module hqs_eligibility #(
 
   assign group_candidate = member_found & group_peak_open & group_enable & group_weighted;
 
+  // Search only the candidate groups in credit. When none is, every
+  // candidate group gets its quantum at once, and the search takes any of
+  // them less than DEBT_LIMIT bytes in debt. A group in debt thus waits for
+  // the refill instead of passing its turn in a decision slot, and every
+  // candidate gains its weight's share of each refill, so the shares follow
+  // the weights. The limit keeps the deficits bounded. Packets longer than
+  // the quanta can take every candidate beyond it, and a request that then
+  // finds no group gets no command.
+  logic [15:0] group_credit;
+  logic [15:0] group_within;
+  logic [15:0] group_credited;
+  logic        group_refill;
+  logic [15:0] group_request;
+
+  for (genvar group = 0; group < 16; group++) begin : g_group_credit
+    assign group_credit[group] = group_deficit[group] > 0;
+    assign group_within[group] = group_deficit[group] > -DEBT_LIMIT;
+  end
+
+  assign group_credited = group_candidate & group_credit;
+  assign group_refill = !(|group_credited);
+  assign group_request = group_refill ? group_candidate & group_within : group_credited;
+
   hqs_round_robin #(
     .WIDTH (16)
   ) u_group_search (
-    .request (group_candidate),
+    .request (group_request),
     .start   (group_pointer),
     .found   (excess_found),
     .index   (excess_group)
@@ -700,26 +730,33 @@ module hqs_eligibility #(
   end
 
   // Charge the group deficit and move the pointers at the end of a turn.
-  // A pick made before the pointer moved is charged but earns no quantum, so
-  // decisions in flight do not give a node extra turns. A declined pick is
-  // charged 0 bytes, so a node at the pointer whose deficit is at or below
-  // zero passes its turn with a quantum.
-  logic signed [15:0] group_deficit_charged;
-  logic signed [15:0] group_quantum;
-  logic [15:0]        group_credit;
-  logic               group_advance;
-  logic               member_advance;
-  logic               excess_pick;
+  // A pick made before the pointer moved is charged but does not end a
+  // turn, so decisions in flight do not give a node extra turns. A declined
+  // pick is charged 0 bytes, so a subscriber or session at the pointer whose
+  // deficit is at or below zero passes its turn with a quantum. A group
+  // gains its quantum only in a refill.
+  logic signed [DEFICIT_BITS-1:0] turn_deficit;
+  logic signed [DEFICIT_BITS-1:0] group_quantum [16];
+  logic signed [DEFICIT_BITS-1:0] group_refilled [16];
+  logic signed [DEFICIT_BITS-1:0] group_deficit_charged;
+  logic signed [DEFICIT_BITS-1:0] drr_quantum;
+  logic                           group_advance;
+  logic                           member_advance;
+  logic                           excess_pick;
 
-  for (genvar group = 0; group < 16; group++) begin : g_group_credit
-    assign group_credit[group] = group_deficit[group] > 16'sd0;
+  // Give the charge stage the deficit in 16 bits. A deeper debt reads as
+  // the lowest value, which compares the same against a length.
+  assign turn_deficit = group_deficit[turn_group];
+  assign turn_group_credit = group_credit[turn_group];
+  assign turn_group_deficit = (turn_deficit < -32768) ? 16'sh8000 : 16'(turn_deficit);
+
+  for (genvar group = 0; group < 16; group++) begin : g_group_quantum
+    assign group_quantum[group] = DEFICIT_BITS'(group_weight[group]) << QUANTUM_SHIFT;
+    assign group_refilled[group] = group_deficit[group] + group_quantum[group];
   end
 
-  assign turn_group_credit = group_credit[turn_group];
-  assign turn_group_deficit = group_deficit[turn_group];
-
-  assign group_deficit_charged = group_deficit[drr_group] - 16'(drr_length);
-  assign group_quantum = 16'(group_weight[drr_group]) <<< QUANTUM_SHIFT;
+  assign group_deficit_charged = group_deficit[drr_group] - $signed({4'd0, drr_length});
+  assign drr_quantum = group_quantum[drr_group];
   assign group_advance = drr_valid && drr_group_advance;
   assign member_advance = drr_valid && drr_subscriber_advance;
   assign excess_pick = select_excess && excess_found;
@@ -763,9 +800,26 @@ module hqs_eligibility #(
   // Tell the pick whether it stands at the member pointer
   assign excess_at_pointer = member_follow || (member_pointer[excess_group] == excess_member);
 
+  // Apply a refill in the cycle after its search, together with a charge
+  // of the same cycle
+  logic        refill_valid;
+  logic [15:0] refill_groups;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      group_deficit <= {16{16'sd1 <<< QUANTUM_SHIFT}};
+      refill_valid <= 1'b0;
+    end
+    else begin
+      refill_valid <= select_excess && group_refill && (|group_candidate);
+    end
+    refill_groups <= group_candidate;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int group = 0; group < 16; group++) begin
+        group_deficit[group] <= DEFICIT_BITS'(1) << QUANTUM_SHIFT;
+      end
       group_pointer <= '0;
       member_pointer <= '0;
     end
@@ -778,7 +832,11 @@ module hqs_eligibility #(
       end
       for (int group = 0; group < 16; group++) begin
         if (drr_valid && (drr_group == 4'(group))) begin
-          group_deficit[group] <= group_advance ? group_deficit_charged + group_quantum : group_deficit_charged;
+          group_deficit[group] <= (refill_valid && refill_groups[group]) ? group_deficit_charged + drr_quantum
+            : group_deficit_charged;
+        end
+        else if (refill_valid && refill_groups[group]) begin
+          group_deficit[group] <= group_refilled[group];
         end
         if (member_advance && (drr_group == 4'(group))) begin
           member_pointer[group] <= drr_member[group] + 1'b1;

@@ -3512,18 +3512,19 @@ module hqs_tb;
 
   // Group excess shares
 
-  // Give a port's sessions of one subscriber empty buckets
-  task automatic empty_subscriber(int port, int subscriber);
-    preset_node(port, subscriber, 0, 0, 1'b1);
-    preset_node(port, SUBSCRIBERS + 2 * subscriber, 0, 0, 1'b1);
-    preset_node(port, SUBSCRIBERS + 2 * subscriber + 1, 0, 0, 1'b1);
+  // Close the committed buckets of a subscriber and its sessions, which
+  // stay closed at committed rate 0, and empty their peak buckets
+  task automatic excess_only_subscriber(int port, int subscriber);
+    preset_node(port, subscriber, -1, 0, 1'b1);
+    preset_node(port, SUBSCRIBERS + 2 * subscriber, -1, 0, 1'b1);
+    preset_node(port, SUBSCRIBERS + 2 * subscriber + 1, -1, 0, 1'b1);
   endtask
 
   // Groups 0 and 1 of weights 1 and 4, four subscribers each, every class
-  // backlogged with 1,500-byte packets. With qm_cmd_ready high one cycle in
-  // 40, decisions come one at a time. Each group's bytes must be within a
-  // tenth of its share, two quanta and two packets of the port's bytes,
-  // because a group's deficit stays between minus one packet and one quantum.
+  // backlogged with 1,500-byte packets and every committed bucket closed.
+  // With qm_cmd_ready high one cycle in 40, decisions come one at a time.
+  // Each group's bytes must be within a tenth of its share, two quanta and
+  // two packets of the port's bytes.
   localparam int GROUP_WINDOW = 16000;
 
   task automatic test_group_weights();
@@ -3549,7 +3550,7 @@ module hqs_tb;
           int subscriber;
           subscriber = g * SUBSCRIBERS_PER_GROUP + i;
           set_child(p, subscriber, child_word(1, 1, 1, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
-          empty_subscriber(p, subscriber);
+          excess_only_subscriber(p, subscriber);
           for (int q = 0; q < 2; q++) begin
             for (int c = 0; c < CLASSES; c++) begin
               add_packets(p, 2 * subscriber + q, c, 8, 1500, 1500);
@@ -3629,7 +3630,7 @@ module hqs_tb;
       for (int i = 0; i < 8; i++) begin
         set_child(p, i, child_word(1, 1, 1, 1'b1, 1'b1, sub_weight[i], session_weight[0], session_weight[1],
                                    12'o1111, 12'o1111, 1'b1));
-        empty_subscriber(p, i);
+        excess_only_subscriber(p, i);
       end
       for (int session = 0; session < 16; session++) begin
         for (int c = 0; c < CLASSES; c++) begin
