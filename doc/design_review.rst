@@ -18,8 +18,9 @@ test command (``make test``) and CI run at both levels. ``test=refresh``
 runs in the four-state simulator through ``make refresh-run``, and
 ``make reset-check`` runs the top from an unknown start, both also in the
 test command. Layout figures come from the run records (runs 21 to 31). The
-status gives the result on the frozen RTL of commit 6d7cfc7, built with
-``SUBSCRIBERS`` = 128. A run that fails stays in the testbench as it is, and
+status of rows 25, 27, 36 and 38 gives the result on the RTL of release
+1.2, and that of the other rows the result on the frozen RTL of commit
+6d7cfc7, both built with ``SUBSCRIBERS`` = 128. A run that fails stays in the testbench as it is, and
 its miss is listed as an open item of sign-off until the design passes it.
 
 .. list-table::
@@ -298,10 +299,14 @@ its miss is listed as an open item of sign-off until the design passes it.
        which cuts the first list.
      - high
      - A walk clears the parked bit of each entry it wakes, and a park of an
-       entry whose parked bit is set is dropped.
+       entry whose parked bit is set takes one of two side wakes, not a
+       list.
      - ``test=cfg_traffic`` (child words of parking sessions rewritten, a
-       session disabled and enabled again, in traffic)
-     - passes
+       session disabled and enabled again, in traffic), ``make
+       preset-repark-run``
+     - both pass. In ``test=cfg_traffic`` both side wakes of slice 0 were
+       held at times, and a bucket that closed again then waited for its
+       listed entry.
    * - 28
      - With the rate rounded to four leading bits, a rate of 9 x 2^k waits
        9/8 of its time, and a 300-tick wait placed in a medium slot wakes up
@@ -415,11 +420,13 @@ its miss is listed as an open item of sign-off until the design passes it.
      - An excess pick moves the group and member pointers to the pick, every
        excess command is charged to the three deficits with the overshoot
        carried, a turn ends on the deficit, and the quantum is 256 bytes
-       times the weight.
-     - ``test=weights``
+       times the weight. The group search takes only groups in credit, and
+       when none is, every candidate group gains its quantum at once.
+     - ``test=weights``, ``make group-weights-run``
      - passes: every group, subscriber and session of all six ports within a
        tenth of its share, two quanta and four packets, and subscriber shares
-       0.375, 0.125, 0.125, 0.128, 0.122 and 0.125 against 0.375 and 0.125
+       0.375, 0.125, 0.125, 0.128, 0.122 and 0.125 against 0.375 and 0.125;
+       groups of weights 1 and 4 in debt share the excess pass 1 to 4.00
    * - 37
      - A bucket parked at its first charge is woken for that charge's debt
        only, while the decisions in flight deepen it. The decision after

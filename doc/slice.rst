@@ -409,16 +409,26 @@ The excess pass picks a group by deficit round robin (deficits and pointer in
 flops), within it the first excess-eligible subscriber at or after the
 group's pointer, and then a session by the subscriber's turn bit (128
 flops). The subscriber's and the sessions' deficits live in the subscriber's
-high word. The three levels work alike:
+high word. The quantum of a node is 256 bytes times its excess weight,
+every excess command charges its length to the group's, the subscriber's
+and the session's deficits, and every deficit starts at 256 bytes, the
+quantum of weight 1, after the sweep, so the first pick of a node is served.
 
-- The quantum of a node is 256 bytes times its excess weight.
-- Every excess command charges its length to the group's, the subscriber's
-  and the session's deficits.
-- Every deficit starts at 256 bytes, the quantum of weight 1, after the
-  sweep, so the first pick of a node is served.
-- A pick is declined while any of the three deficits is at 0 or below.
-  Nothing is charged, and the class's backlog bit is restored as for the
-  other declines. A pick that holds the turn of its subscriber or session
+The group search takes only candidate groups whose deficit is above 0. When
+none is, every candidate group gains its quantum at once, written in the
+cycle after that search, and the search takes any candidate less than 4,096
+bytes in debt. A group in debt therefore waits for the refill instead of
+passing its turn in a decision slot, and each refill gives every candidate
+its weight's share. A group's pick is never declined for its deficit, and
+the end of a group's turn moves the group pointer without a quantum. The
+group deficits are 18-bit signed flops, which hold the debt limit and the
+four packets in flight behind a search.
+
+The subscriber and session levels work alike:
+
+- A pick is declined while the subscriber's or the session's deficit is at
+  0 or below. Nothing is charged, and the class's backlog bit is restored as
+  for the other declines. A pick that holds the turn of its subscriber or session
   is declined at that level only while the deficit plus the node's quantum
   is at 0 or below, and is otherwise served.
 - An excess pick moves the group pointer and the group's member pointer to
@@ -437,14 +447,15 @@ deficit can be below 0 when its own turn comes. Passing that turn would
 give it the quantum and cost a decision slot with no command. Serving it
 on the quantum that the pass would add is what the deficit round robin
 credits at the start of a turn, so the shares do not change and the slot
-is kept. The group level keeps the plain rule.
+is kept.
 
 The deficit carries its overshoot into the next turn, so long-run shares
 follow the weights exactly. A pick made behind the end of a turn (the three
 or four decisions in flight behind it) is charged without a quantum, so
 decisions in flight never earn a node an extra turn, and it is declined once
-the node has no credit left. A deficit therefore stays between the quantum
-and one packet length below 0, and the 16-bit fields hold it.
+the node has no credit left. A subscriber's or session's deficit therefore
+stays between the quantum and one packet length below 0, and the 16-bit
+fields of the high word hold it.
 
 The turn is judged from the slots ahead, not from where the pointer stands
 in cycle 6, because later picks of other nodes move the pointer in the
@@ -668,8 +679,13 @@ address, so the two words of one node can be written in one cycle. The
 address keeps 7 bits of node address, which holds at most 256 subscribers
 (a build with more fails at elaboration). Whether an entry is in a list is
 kept in flops, two parked bits a node (768 at ``SUBSCRIBERS`` = 128). A park
-sets its bit, the walk clears it when it wakes the entry, and a park of a
-bucket whose bit is set is dropped, because its list will wake it.
+sets its bit, and the walk clears it when it wakes the entry. A park of a
+bucket whose bit is set is not put in a list, since the bucket has one link
+word. A park that is already due goes to the due queue. Otherwise its wake
+tick takes one of two side wakes, registers that reopen the bucket through
+the due queue once the walk has passed the tick, and with both side wakes
+held the bucket waits for its listed entry. The listed entry may reopen the
+bucket early, and the decision on it is then declined.
 
 The wheel uses its memories through three kinds of access, each of which
 takes one macro for one cycle:
@@ -882,7 +898,7 @@ Changes to the plan
        zero, reopens a bucket that is still in debt; charging it would send
        more than the stated bound.
    * - Walks clear the parked bit of each woken entry, and a park of a parked
-       entry is dropped.
+       entry takes a side wake instead of a list.
      - A child-list write enables a subscriber whose peak entry is still in a
        slot list; the next decision closes it again and parks the entry a
        second time, which cuts the first list.
