@@ -39,8 +39,16 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
 
-# Gate clocks with the LVT clock gate
-set_clock_gating -cells ICGx1_ASAP7_75t_L
+# Gate clocks with the LVT clock gate. The top's command stages and MAC
+# credit pin registers keep their enable multiplexers, because their enables
+# come late from a slice output or a pin, and a gate's clock arrives over
+# 200 ps ahead of its registers' (a gating check of -103.66 ps on the routed
+# top with gates there).
+if {$design eq "hqs_top"} {
+    set_clock_gating -cells ICGx1_ASAP7_75t_L -except {*u_command_stage* *u_credit_pin*}
+} else {
+    set_clock_gating -cells ICGx1_ASAP7_75t_L
+}
 
 # Read the design
 read_rtl -top $design {*}$sources
