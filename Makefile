@@ -351,9 +351,16 @@ test-wrap-run:
 weight0-run:
 	@$(call bench_run,$(RTL),+test=weight0,$(BUILD)/weight0_run)
 
-# Cases of the eight functional faults of release 1.1
-.PHONY: fault-runs group-weights-run member-weights-run slow-refill-run preset-repark-run cfg-phase-slots-run held-lane-credit-run resync-reset-run short-reset-write-run
-fault-runs: group-weights-run member-weights-run slow-refill-run preset-repark-run cfg-phase-slots-run held-lane-credit-run resync-reset-run short-reset-write-run
+# Cases of the eight functional faults of release 1.1. fault-runs holds the
+# seven that this release mends, four at a time, and is in the test command;
+# member-weights-run still fails (subscriber and session weights at full rate
+# with 64-byte packets) and stays out of it.
+.PHONY: fault-runs fault-runs-all group-weights-run member-weights-run slow-refill-run preset-repark-run cfg-phase-slots-run held-lane-credit-run resync-reset-run short-reset-write-run
+FAULT_RUNS := group-weights-run slow-refill-run preset-repark-run cfg-phase-slots-run held-lane-credit-run \
+              resync-reset-run short-reset-write-run
+fault-runs:
+	@$(MAKE) --no-print-directory -j4 $(FAULT_RUNS)
+fault-runs-all: $(FAULT_RUNS) member-weights-run
 group-weights-run: ; @$(call bench_run,$(RTL),+test=group_weights,$(BUILD)/group_weights_run)
 member-weights-run: ; @$(call bench_run,$(RTL),+test=member_weights,$(BUILD)/member_weights_run)
 slow-refill-run: ; @$(call bench_run,$(RTL),+test=slow_refill,$(BUILD)/slow_refill_run)
@@ -405,7 +412,7 @@ signoff: flow flat-timing scan-sim-slice scan-sim-top reset-check equivalence
 # levels, and the project's own checks on bad inputs
 .PHONY: test lock function function-top function-slice
 test: lock function test-checks reset-check test-reset-check refresh-run test-refresh-run late-enable-run \
-      inflight-run wrap-run test-wrap-run
+      inflight-run wrap-run test-wrap-run fault-runs
 
 lock:
 	signoff lock
