@@ -61,7 +61,8 @@
       "+test=park_heavy",
       "+test=one_bank",
       "+test=weights",
-      "+test=single_packet +then=inflight"
+      "+test=single_packet +then=inflight",
+      "+test=slow_refill"
     ],
     "timescale": "1ns/1ps"
   },
