@@ -4226,6 +4226,232 @@ module hqs_tb;
     $display("FIGURE short_reset_performed %0d", performed);
   endtask
 
+  // Group shares away from groups 0 and 1
+
+  // As the group weights run, with groups 2 and 3 of weights 1 and 4 on
+  // every port, so that each slice's deficits of these groups are checked
+  // against the same bound.
+  task automatic test_group_shares();
+    bit [63:0] excess_only;
+    int group [2];
+    int weight [2];
+    longint group_bytes [2];
+    real expected;
+    real margin;
+    steady_agents();
+    starve_bound = 0;
+    group = '{2, 3};
+    weight = '{1, 4};
+    excess_only = profile_word(0, FAST_RATE, 0, 1023);
+    set_port_enable(6'h00);
+
+    // Configure both groups on every port
+    for (int p = 0; p < PORTS; p++) begin
+      set_profile(p, 1, excess_only);
+      for (int g = 0; g < 2; g++) begin
+        set_group(p, group[g], 0, FAST_RATE, 0, 1023, weight[g], 1'b1);
+        for (int i = 0; i < 4; i++) begin
+          int subscriber;
+          subscriber = group[g] * SUBSCRIBERS_PER_GROUP + i;
+          set_child(p, subscriber, child_word(1, 1, 1, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+          excess_only_subscriber(p, subscriber);
+          for (int q = 0; q < 2; q++) begin
+            for (int c = 0; c < CLASSES; c++) begin
+              add_packets(p, 2 * subscriber + q, c, 8, 1500, 1500);
+            end
+          end
+        end
+      end
+    end
+
+    // Run decisions one at a time
+    ready_period = 40;
+    set_port_enable(6'h3f);
+    for (int p = 0; p < PORTS; p++) begin
+      wait_commands(p, 16, 4000);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      sb.ports[p].clear_statistics(cycle);
+    end
+    note($sformatf("measuring group bytes over %0d cycles", GROUP_WINDOW));
+    wait_cycles(GROUP_WINDOW);
+
+    // Check each group's share
+    for (int p = 0; p < PORTS; p++) begin
+      for (int g = 0; g < 2; g++) begin
+        int first;
+        first = 2 * group[g] * SUBSCRIBERS_PER_GROUP;
+        group_bytes[g] = 0;
+        for (int session = first; session < first + 8; session++) begin
+          group_bytes[g] += sb.ports[p].session_bytes[session];
+        end
+      end
+      note($sformatf("port %0d: group %0d %0d bytes, group %0d %0d bytes", p, group[0], group_bytes[0], group[1],
+                     group_bytes[1]));
+      if (sb.ports[p].excess_commands != sb.ports[p].commands) begin
+        sb.fail(cycle, $sformatf("port %0d: committed commands at committed rate 0", p));
+      end
+      for (int g = 0; g < 2; g++) begin
+        expected = real'(group_bytes[0] + group_bytes[1]) * real'(weight[g]) / 5.0;
+        margin = 0.1 * expected + 2.0 * 256.0 * weight[g] + 2.0 * 1500.0;
+        if (!near(real'(group_bytes[g]), expected, margin)) begin
+          sb.fail(cycle, $sformatf("port %0d group %0d of weight %0d got %0d bytes, expected %.0f within %.0f", p,
+                                   group[g], weight[g], group_bytes[g], expected, margin));
+        end
+      end
+    end
+    ready_period = 0;
+  endtask
+
+  // Subscriber buckets after many refills
+
+  // On every port subscriber 5 has committed rate 200 and peak rate 2,000
+  // at bursts of 1023, its session is unshaped, and 600 one-byte packets of
+  // each class are served from 50,000 preset tokens. Each bucket must then
+  // hold the preset less the bytes plus the rate times the ticks between
+  // the stamps, within a byte, because the refills are counted on the grid
+  // of the tick count.
+  localparam int REFILL_SUBSCRIBER = 5;
+
+  task automatic test_subscriber_refill();
+    int node;
+    int session;
+    int rate [2];
+    longint start;
+    longint ticks;
+    longint expected;
+    longint tokens;
+    bit done;
+    bit [63:0] word;
+    bit [63:0] preset [PORTS];
+    steady_agents();
+    starve_bound = 0;
+    node = REFILL_SUBSCRIBER;
+    session = 2 * REFILL_SUBSCRIBER;
+    rate = '{READS_COMMITTED_RATE, READS_PEAK_RATE};
+    for (int p = 0; p < PORTS; p++) begin
+      set_profile(p, 0, profile_word(FAST_RATE, FAST_RATE, 1023, 1023));
+      set_profile(p, 2, profile_word(rate[0], rate[1], 1023, 1023));
+      fast_tree(p, REFILL_SUBSCRIBER / SUBSCRIBERS_PER_GROUP, 1);
+      set_child(p, REFILL_SUBSCRIBER, child_word(2, 0, 0, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+    end
+    set_port_enable(6'h3f);
+    for (int p = 0; p < PORTS; p++) begin
+      preset_node(p, node, 50000, 50000, 1'b1);
+      read_node(p, node, preset[p]);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < CLASSES; c++) begin
+        add_packets(p, session, c, READS_PACKETS, 1, 1);
+      end
+    end
+
+    // Serve every packet
+    start = cycle;
+    done = 1'b0;
+    while (!done && cycle < start + 40000) begin
+      wait_cycles(16);
+      done = 1'b1;
+      for (int p = 0; p < PORTS; p++) begin
+        done &= sb.ports[p].session_commands[session] >= CLASSES * READS_PACKETS;
+      end
+    end
+    wait_cycles(200);
+
+    // Check each bucket against its rate over the ticks between the stamps
+    for (int p = 0; p < PORTS; p++) begin
+      if (sb.ports[p].excess_commands != 0) begin
+        sb.fail(cycle, $sformatf("port %0d: a one-byte packet was served in the excess pass", p));
+      end
+      read_node(p, node, word);
+      ticks = longint'(24'(word[59:36] - preset[p][59:36]));
+      note($sformatf("port %0d: %0d one-byte packets in %0d ticks from stamp %0d to %0d", p,
+                     sb.ports[p].session_commands[session], ticks, preset[p][59:36], word[59:36]));
+      for (int b = 0; b < 2; b++) begin
+        tokens = longint'($signed(b == 0 ? word[17:0] : word[35:18]));
+        expected = 50000 - sb.ports[p].session_bytes[session] + longint'(rate[b]) * ticks / 4096;
+        if (tokens < expected - 1 || tokens > expected + 1) begin
+          sb.fail(cycle, $sformatf("port %0d subscriber %0d %s bucket holds %0d tokens after %0d ticks, expected %0d",
+                                   p, node, either(b == 0, "committed", "peak"), tokens, ticks, expected));
+        end
+      end
+    end
+    finish_test(6'h3f, 2000);
+  endtask
+
+  // Subscriber shares in the upper groups
+
+  // Groups 8 and 9 of weight 1 hold subscribers of weights 3 and 1 and of
+  // weights 1 and 1, with every committed bucket closed. Each port's shaper
+  // spaces the decisions of 128-byte packets by 6 to 8 cycles. Over 800
+  // commands each subscriber must get its share of the port's bytes within
+  // a twentieth, one quantum and one packet.
+  localparam int UPPER_GROUP = 8;
+  localparam int UPPER_COMMANDS = 800;
+
+  task automatic test_upper_members();
+    bit [63:0] excess_only;
+    int subs [4];
+    int weight [4];
+    real sub_share [4];
+    real share;
+    real margin;
+    longint bytes;
+    steady_agents();
+    starve_bound = 0;
+    subs = '{UPPER_GROUP * SUBSCRIBERS_PER_GROUP, UPPER_GROUP * SUBSCRIBERS_PER_GROUP + 1,
+             (UPPER_GROUP + 1) * SUBSCRIBERS_PER_GROUP, (UPPER_GROUP + 1) * SUBSCRIBERS_PER_GROUP + 1};
+    weight = '{3, 1, 1, 1};
+    sub_share = '{0.375, 0.125, 0.25, 0.25};
+    excess_only = profile_word(0, FAST_RATE, 0, 1023);
+    set_port_enable(6'h00);
+    for (int p = 0; p < PORTS; p++) begin
+      set_profile(p, 1, excess_only);
+      set_group(p, UPPER_GROUP, 0, FAST_RATE, 0, 1023, 1, 1'b1);
+      set_group(p, UPPER_GROUP + 1, 0, FAST_RATE, 0, 1023, 1, 1'b1);
+      for (int i = 0; i < 4; i++) begin
+        set_child(p, subs[i], child_word(1, 1, 1, 1'b1, 1'b1, weight[i], 1, 1, 12'o1111, 12'o1111, 1'b1));
+        excess_only_subscriber(p, subs[i]);
+        for (int q = 0; q < 2; q++) begin
+          for (int c = 0; c < CLASSES; c++) begin
+            add_packets(p, 2 * subs[i] + q, c, 48, 128, 128);
+          end
+        end
+      end
+
+      // Pass 128 bytes every 6 to 8 cycles, in rate units of 1/65,536 byte a cycle
+      set_port_shaper(p, 8388608 / (6 + p / 2), 2);
+    end
+    set_port_enable(6'h3f);
+    for (int p = 0; p < PORTS; p++) begin
+      wait_commands(p, 40, 3000);
+      sb.ports[p].clear_statistics(cycle);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_commands(p, UPPER_COMMANDS, 10000);
+    end
+
+    // Check subscriber shares
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 4; i++) begin
+        bytes = sb.ports[p].session_bytes[2 * subs[i]] + sb.ports[p].session_bytes[2 * subs[i] + 1];
+        share = real'(bytes) / real'(sb.ports[p].bytes);
+        margin = 0.05 * sub_share[i] + (256.0 * weight[i] + 128.0) / real'(sb.ports[p].bytes);
+        note($sformatf("port %0d subscriber %0d: %.3f of the bytes, %.3f expected", p, subs[i], share,
+                       sub_share[i]));
+        if (!near(share, sub_share[i], margin)) begin
+          sb.fail(cycle, $sformatf("port %0d subscriber %0d got %.3f of the excess bytes, expected %.3f within %.3f",
+                                   p, subs[i], share, sub_share[i], margin));
+        end
+      end
+      if (sb.ports[p].excess_commands != sb.ports[p].commands) begin
+        sb.fail(cycle, $sformatf("port %0d: committed commands at committed rate 0", p));
+      end
+      set_port_shaper(p, FAST_RATE, 2);
+    end
+    finish_test(6'h3f, 8000);
+  endtask
+
   // Main
 
   initial begin
@@ -4268,6 +4494,9 @@ module hqs_tb;
       "preset_repark": watchdog_cycles = 90000;
       "resync_reset": watchdog_cycles = 60000;
       "short_reset_write": watchdog_cycles = 60000;
+      "group_shares": watchdog_cycles = 60000;
+      "subscriber_refill": watchdog_cycles = 60000;
+      "upper_members": watchdog_cycles = 60000;
       default: watchdog_cycles = 40000;
     endcase
     if (then_name != "") begin
@@ -4336,6 +4565,9 @@ module hqs_tb;
       "held_lane_credit": test_held_lane_credit();
       "resync_reset": test_resync_reset();
       "short_reset_write": test_short_reset_write();
+      "group_shares": test_group_shares();
+      "subscriber_refill": test_subscriber_refill();
+      "upper_members": test_upper_members();
       default: sb.fail(cycle, $sformatf("unknown test %s", test_name));
     endcase
     if (then_name != "") begin
