@@ -69,7 +69,10 @@
       "+test=park_heavy",
       "+test=one_bank",
       "+test=weights",
-      "+test=single_packet +then=inflight"
+      "+test=single_packet +then=inflight",
+      "+test=group_shares",
+      "+test=subscriber_refill",
+      "+test=upper_members"
     ],
     "timescale": "1ns/1ps"
   },
