@@ -62,7 +62,10 @@
       "+test=one_bank",
       "+test=weights",
       "+test=single_packet +then=inflight",
-      "+test=slow_refill"
+      "+test=slow_refill",
+      "+test=group_shares",
+      "+test=subscriber_refill",
+      "+test=upper_members"
     ],
     "timescale": "1ns/1ps"
   },
