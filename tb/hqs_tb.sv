@@ -4226,6 +4226,157 @@ module hqs_tb;
     $display("FIGURE short_reset_performed %0d", performed);
   endtask
 
+  // Follow one session's services, each by the wake bound of its park
+  task automatic follow_parks(int port, int session, int services);
+    longint start;
+    longint count;
+    start = cycle;
+    while (sb.ports[port].session_commands[session] == 0 && cycle - start < 4000) begin
+      @(driven);
+    end
+    if (sb.ports[port].session_commands[session] == 0) begin
+      sb.fail(cycle, $sformatf("port %0d session %0d not served in 4,000 cycles", port, session));
+    end
+    while (sb.ports[port].session_commands[session] > 0 && sb.ports[port].session_commands[session] < services) begin
+      count = sb.ports[port].session_commands[session];
+      wait_wake(port, session, sb.ports[port].session_last[session]);
+      if (sb.ports[port].session_commands[session] == count) begin
+        break;
+      end
+    end
+  endtask
+
+  // Buckets parked again while their entries are listed, on port 0.
+  // Sessions 20 and 22 close their peak buckets for about 1,000 ticks,
+  // presets open them, and their next packets park them again for 250
+  // ticks, which takes both side wakes. A second preset and a 200-byte
+  // packet then park session 20 for 50 ticks while both are held.
+  // Subscriber 97 closes its committed bucket for 59 ticks after every
+  // packet of session 194, before, during and after that time. Every
+  // service that follows a park must come within its wake bound.
+  localparam int LISTED_SESSIONS [2] = '{20, 22};
+  localparam int LISTED_SUBSCRIBER = 97;
+  localparam int LISTED_PACKETS = 10;
+
+  // Wait for a session's next command, failing after a number of cycles
+  task automatic wait_service(int port, int session, longint count, longint limit, string what);
+    longint start;
+    start = cycle;
+    while (sb.ports[port].session_commands[session] <= count && cycle - start < limit) begin
+      @(driven);
+    end
+    if (sb.ports[port].session_commands[session] <= count) begin
+      sb.fail(cycle, $sformatf("port %0d session %0d: %s not served in %0d cycles", port, session, what, limit));
+    end
+  endtask
+
+  task automatic test_listed_parks();
+    int subscriber_session;
+    steady_agents();
+    starve_bound = 0;
+    subscriber_session = 2 * LISTED_SUBSCRIBER;
+    set_port_enable(6'h01);
+    set_profile(0, 0, profile_word(FAST_RATE, FAST_RATE, 1023, 1023));
+    set_profile(0, 7, profile_word(FAST_RATE, 16384, 1023, 1));
+    set_profile(0, 8, profile_word(65536, FAST_RATE, 1, 1023));
+    foreach (LISTED_SESSIONS[i]) begin
+      fast_tree(0, LISTED_SESSIONS[i] / 2 / SUBSCRIBERS_PER_GROUP, 1);
+      set_child(0, LISTED_SESSIONS[i] / 2, child_word(0, 7, 7, 1'b1, 1'b1, 1, 0, 0, 12'o1111, 12'o1111, 1'b1));
+    end
+    fast_tree(0, LISTED_SUBSCRIBER / SUBSCRIBERS_PER_GROUP, 1);
+    set_child(0, LISTED_SUBSCRIBER, child_word(8, 0, 0, 1'b1, 1'b1, 1, 0, 0, 12'o1111, 12'o1111, 1'b1));
+
+    // Close both peak buckets for about 1,000 ticks
+    foreach (LISTED_SESSIONS[i]) begin
+      add_packets(0, LISTED_SESSIONS[i], 0, 1, 4000, 4000);
+    end
+    add_packets(0, subscriber_session, 0, LISTED_PACKETS, 1000, 1000);
+    fork
+      follow_parks(0, subscriber_session, LISTED_PACKETS);
+      park_listed_sessions();
+    join
+    finish_test(6'h01, 4000);
+  endtask
+
+  // Close, open and park again the peak buckets of sessions 20 and 22
+  task automatic park_listed_sessions();
+    foreach (LISTED_SESSIONS[i]) begin
+      wait_service(0, LISTED_SESSIONS[i], 0, 4000, "first packet");
+    end
+    wait_cycles(300);
+
+    // Open them and park them again for 250 ticks
+    foreach (LISTED_SESSIONS[i]) begin
+      add_packets(0, LISTED_SESSIONS[i], 0, i + 1, 1000, 1000);
+      preset_node(0, SUBSCRIBERS + LISTED_SESSIONS[i], 60000, 0, 1'b1);
+    end
+    foreach (LISTED_SESSIONS[i]) begin
+      wait_service(0, LISTED_SESSIONS[i], 1, 2000, "packet after the preset");
+    end
+    note($sformatf("sessions %0d and %0d parked again at %0d and %0d", LISTED_SESSIONS[0], LISTED_SESSIONS[1],
+                   sb.ports[0].session_last[LISTED_SESSIONS[0]], sb.ports[0].session_last[LISTED_SESSIONS[1]]));
+    wait_cycles(200);
+
+    // Park session 20 a third time, for 50 ticks, while both side wakes are held
+    add_packets(0, LISTED_SESSIONS[0], 0, 2, 200, 200);
+    preset_node(0, SUBSCRIBERS + LISTED_SESSIONS[0], 60000, 0, 1'b1);
+    fork
+      begin
+        wait_service(0, LISTED_SESSIONS[0], 2, 2000, "packet after the second preset");
+        wait_wake(0, LISTED_SESSIONS[0], sb.ports[0].session_last[LISTED_SESSIONS[0]]);
+      end
+      wait_wake(0, LISTED_SESSIONS[1], sb.ports[0].session_last[LISTED_SESSIONS[1]]);
+    join
+  endtask
+
+  // A listed bucket parked again must not cut the list it is in, on port 0.
+  // Subscriber 63 closes its committed bucket for 30 ticks, subscriber 62
+  // just after it for 468 ticks. After its wake subscriber 63 closes for
+  // 437 ticks, so that its entry heads the same medium slot list as
+  // subscriber 62's. A preset
+  // then opens subscriber 63 and a 200-byte packet parks it again for 100
+  // ticks. Both subscribers must be served within their wake bounds.
+  localparam int CHAIN_SUBSCRIBERS [2] = '{62, 63};
+
+  task automatic test_listed_chain();
+    int behind;
+    int ahead;
+    steady_agents();
+    starve_bound = 0;
+    behind = 2 * CHAIN_SUBSCRIBERS[0];
+    ahead = 2 * CHAIN_SUBSCRIBERS[1];
+    set_port_enable(6'h01);
+    set_profile(0, 0, profile_word(FAST_RATE, FAST_RATE, 1023, 1023));
+    set_profile(0, 9, profile_word(8192, FAST_RATE, 1, 1023));
+    fast_tree(0, CHAIN_SUBSCRIBERS[0] / SUBSCRIBERS_PER_GROUP, 1);
+    foreach (CHAIN_SUBSCRIBERS[i]) begin
+      set_child(0, CHAIN_SUBSCRIBERS[i], child_word(9, 0, 0, 1'b1, 1'b1, 1, 0, 0, 12'o1111, 12'o1111, 1'b1));
+    end
+
+    // Park subscriber 63, then 62, then 63 again into the same slot as 62
+    add_packets(0, ahead, 0, 1, 124, 124);
+    add_packets(0, ahead, 0, 1, 874, 874);
+    add_packets(0, ahead, 0, 2, 200, 200);
+    wait_service(0, ahead, 0, 2000, "first packet");
+    add_packets(0, behind, 0, 1, 1000, 1000);
+    add_packets(0, behind, 0, 1, 200, 200);
+    wait_service(0, behind, 0, 2000, "first packet");
+    fork
+      wait_wake(0, behind, sb.ports[0].session_last[behind]);
+      begin
+        wait_wake(0, ahead, sb.ports[0].session_last[ahead]);
+        note($sformatf("subscriber %0d parked again at %0d", CHAIN_SUBSCRIBERS[1], sb.ports[0].session_last[ahead]));
+        wait_cycles(300);
+
+        // Open it while listed and park it for 100 ticks
+        preset_node(0, CHAIN_SUBSCRIBERS[1], 0, 60000, 1'b1);
+        wait_service(0, ahead, 2, 2000, "packet after the preset");
+        wait_wake(0, ahead, sb.ports[0].session_last[ahead]);
+      end
+    join
+    finish_test(6'h01, 4000);
+  endtask
+
   // Main
 
   initial begin
@@ -4268,6 +4419,8 @@ module hqs_tb;
       "preset_repark": watchdog_cycles = 90000;
       "resync_reset": watchdog_cycles = 60000;
       "short_reset_write": watchdog_cycles = 60000;
+      "listed_parks": watchdog_cycles = 60000;
+      "listed_chain": watchdog_cycles = 60000;
       default: watchdog_cycles = 40000;
     endcase
     if (then_name != "") begin
@@ -4336,6 +4489,8 @@ module hqs_tb;
       "held_lane_credit": test_held_lane_credit();
       "resync_reset": test_resync_reset();
       "short_reset_write": test_short_reset_write();
+      "listed_parks": test_listed_parks();
+      "listed_chain": test_listed_chain();
       default: sb.fail(cycle, $sformatf("unknown test %s", test_name));
     endcase
     if (then_name != "") begin
