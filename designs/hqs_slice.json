@@ -61,7 +61,9 @@
       "+test=park_heavy",
       "+test=one_bank",
       "+test=weights",
-      "+test=single_packet +then=inflight"
+      "+test=single_packet +then=inflight",
+      "+test=listed_parks",
+      "+test=listed_chain"
     ],
     "timescale": "1ns/1ps"
   },
