@@ -65,7 +65,9 @@
       "+test=slow_refill",
       "+test=group_shares",
       "+test=subscriber_refill",
-      "+test=upper_members"
+      "+test=upper_members",
+      "+test=listed_parks",
+      "+test=listed_chain"
     ],
     "timescale": "1ns/1ps"
   },
