@@ -4450,6 +4450,8 @@ module hqs_tb;
       set_port_shaper(p, FAST_RATE, 2);
     end
     finish_test(6'h3f, 8000);
+  endtask
+
   // Follow one session's services, each by the wake bound of its park
   task automatic follow_parks(int port, int session, int services);
     longint start;
