@@ -16,15 +16,13 @@ block drops records for higher sessions.
 Both levels are routed with no router violation in the outline of run 28 of
 the run records, with the top's M7 straps every 5.4 um and six bump rows
 (run 31) and a buffer in front of each slice's clock pin (run 33). Release
-1.0 signs that layout off (run 35). Release 1.1 is a functional ECO on
-release 1.0's routed slice, which adds 19 cells, removes 2 and resizes 13,
-and leaves the slice's ports, pins, outline and clock tree and the top's
-whole layout as they were (run records, runs 37 and 38). Take release 1.1's
-views: ``make eco`` builds them under ``build/eco1/views/LEVEL`` with the
-rules that this guide describes for ``build/views``, which holds release
-1.0's. The slice's LEF is the same in both releases, and its timing views
-differ only inside the slice. The items that stay open are listed at the end
-of this guide.
+1.0 signs that layout off (run 35), and release 1.1, a functional ECO on its
+routed slice, is signed off by run 38. Release 1.2 lays both levels out
+again from its RTL in the same outline, pins and floorplan (run 42), and
+``make views`` builds its views under ``build/views`` with the rules that
+this guide describes. Release 1.2 is not yet signed off: the sign-off
+command's runs on its layout (runs 43 and 44) fail the mutant check at both
+levels. The items that stay open are listed at the end of this guide.
 
 Views
 -----
@@ -591,10 +589,16 @@ Open items
   ahead draw its weighted classes, and a slot goes without a command. This
   holds in both releases (design review, rows E2 to E4). A restore counted
   twice (row E1) is an open case of weighted classes.
-- Mutants: both levels meet the mutant bars with no margin to spare at the
-  top (26 of 30 and 14 of 20, run 34). Four survivors of the top's draw
-  change nothing that a run can see at the ports, and the tests that catch
-  three of the others depend on exact cycle timing of the core reset.
+- Subscriber and session weights: at full rate with 64-byte packets a node
+  whose classes are all in flight loses its turn, so heavy subscribers and
+  sessions get about the shares of light ones (``make member-weights-run``
+  fails). Group weights hold.
+- Re-parked buckets: a slice holds the new wake ticks of two buckets parked
+  again while listed. A third such bucket waits for its listed entry, which
+  can be far later.
+- Mutants: release 1.2's layout missed the mutant bars in runs 43 and 44
+  (slice 20 of 30, top 22 of 30). Several of the top's survivors change
+  nothing that a run can see at the ports.
 - IR drop: the top reads 1.53% against its 2% share (run 34), with each
   slice's current fed at the centres of its M6 pin shapes as sign-off's
   solver does. Fed at the centres of the stripes cut to their middle half,

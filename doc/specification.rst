@@ -1280,6 +1280,19 @@ release signed off the slice (run 40) but not yet the top, whose power,
 IR and levels checks ran before the slice's report existed; they passed
 on the same build afterwards, outside the release bars (run 41).
 
+Release 1.2 mends seven faults of release 1.1 in the RTL (the README lists
+them with their cases) and lays both levels out again from the RTL (run 42).
+Its slice synthesizes to 72,699 cells and places 84,336 at 64.0% of its
+core. The sign-off command's whole run of the slice on that build (run 43)
+passes 27 checks, with setup +20.38 ps (SS), hold +6.78 ps (FF), IR drop
+0.30% and 136.2 mW, and fails the mutant check (20 of 30 caught, 16 of 20
+in control logic). The top's whole run on it (run 44)
+passes 27 checks, with setup +0.30 ps, hold +7.43 ps, IR drop 1.53% and
+827.5 mW with the slices, and fails the mutant check (22 of 30), the levels
+check, since the slice's run failed, and the record check. Neither level is
+signed off. Subscriber and session weights at full rate with
+64-byte packets stay open (``make member-weights-run`` fails).
+
 Over its window (*Verification*) the sustained workload gives 2.000 cycles
 a decision. Over the whole 1,000 cycles release 1.0 gave 2.004 on 9 of
 seeds 1 to 40, because near the end a slice found no session to search once
