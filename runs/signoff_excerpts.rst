@@ -739,6 +739,96 @@ skew 0.0146 ns, clock slew 23.5 ps, power 794.3 mW (783.6 mW in the six
 slices), IR drop 1.962% (13.7 mV), coverage 96.76% of lines and 95.49% of
 branches, 443,913 cells over all levels.
 
+Run 43: release 1.2, slice
+--------------------------
+
+``signoff run signoff/hqs_slice.toml -j 8 --record`` on the build of run
+42::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 40 s
+   PASS  size         2 of 2 items passed, 48 s
+   PASS  structure    7 of 7 items passed, 61 s
+   PASS  grid         7 of 7 items passed, 64 s
+   PASS  design       14 of 14 items passed, 85 s
+   PASS  lvs          7 of 7 items passed, 241 s
+   PASS  electrical   13 of 13 items passed, 264 s
+   PASS  parasitics   3 of 3 items passed, 268 s
+   PASS  slack        36 of 36 items passed, 270 s
+   PASS  corners      11 of 11 items passed, 270 s
+   PASS  crossings    4 of 4 items passed, 325 s
+   PASS  equiv        6 of 6 items passed, 972 s
+   PASS  exceptions   3 of 3 items passed, 1011 s
+   PASS  constrained  19 of 19 items passed, 1011 s
+   PASS  clocks       10 of 10 items passed, 1012 s
+   PASS  sdc          20 of 20 items passed, 1012 s
+   PASS  macros       11 of 11 items passed, 2181 s
+   PASS  bench        15 of 15 items passed, 2403 s
+   PASS  coverage     3 of 3 items passed, 2404 s
+   PASS  routing      6 of 6 items passed, 2465 s
+   PASS  power        3 of 3 items passed, 2591 s
+   PASS  rtl          7 of 7 items passed, 2670 s
+   PASS  gatesim      24 of 24 items passed, 3006 s
+   PASS  drc          3 of 3 items passed, 3029 s
+   PASS  ir           2 of 2 items passed, 3084 s
+   FAIL  mutants      1 of 2 items passed, 3400 s
+           fail all: 66.667 % (at least 85), 20 of 30 caught (3 others proved equivalent); see build/signoff/hqs_slice/mutants/mutants.csv
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL hqs_slice (not signed off): 27 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Run 44: release 1.2, top
+------------------------
+
+``signoff run signoff/hqs_top.toml -j 6`` on the same build, after run 43::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 38 s
+   PASS  placement    4 of 4 items passed, 40 s
+   PASS  structure    7 of 7 items passed, 46 s
+   PASS  design       14 of 14 items passed, 81 s
+   PASS  crossings    5 of 5 items passed, 102 s
+   PASS  equiv        6 of 6 items passed, 423 s
+   PASS  rtl          6 of 6 items passed, 487 s
+   PASS  grid         7 of 7 items passed, 496 s
+   PASS  electrical   13 of 13 items passed, 576 s
+   PASS  parasitics   3 of 3 items passed, 576 s
+   PASS  slack        36 of 36 items passed, 579 s
+   PASS  corners      11 of 11 items passed, 581 s
+   PASS  lvs          7 of 7 items passed, 669 s
+   PASS  macros       7 of 7 items passed, 1102 s
+   PASS  bench        15 of 15 items passed, 1168 s
+   PASS  exceptions   3 of 3 items passed, 1405 s
+   PASS  clocks       13 of 13 items passed, 1405 s
+   PASS  constrained  19 of 19 items passed, 1405 s
+   PASS  sdc          20 of 20 items passed, 1406 s
+   PASS  coverage     3 of 3 items passed, 1640 s
+   PASS  power        3 of 3 items passed, 1692 s
+   PASS  ir           2 of 2 items passed, 1977 s
+   PASS  routing      6 of 6 items passed, 1978 s
+   PASS  gatesim      24 of 24 items passed, 2014 s
+   FAIL  mutants      1 of 2 items passed, 2995 s
+           fail all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent); see build/signoff/hqs_top/mutants/mutants.csv
+   PASS  drc          3 of 3 items passed, 4239 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail hqs_slice: build/signoff/hqs_slice/report.json says FAIL
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       13 of 17 items passed, 0 s
+           fail listed: 1 figures are not in runs/signoff.csv (--record writes them): bench_inflight_lost_slots
+           fail exceptions: 3, recorded as 4 (within 0.02)
+           fail synth_cells: 24173, recorded as 23556 (within 471)
+           fail timed_endpoints: 35876, recorded as 28876 (within 578)
+   SIGNOFF FAIL hqs_top (not signed off): 27 passed; failed: mutants, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
 CI
 --
 
