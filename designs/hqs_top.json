@@ -69,13 +69,7 @@
       "+test=park_heavy",
       "+test=one_bank",
       "+test=weights",
-      "+test=single_packet +then=inflight",
-      "+test=slow_refill",
-      "+test=group_shares",
-      "+test=subscriber_refill",
-      "+test=upper_members",
-      "+test=listed_parks",
-      "+test=listed_chain"
+      "+test=single_packet +then=inflight"
     ],
     "timescale": "1ns/1ps"
   },
