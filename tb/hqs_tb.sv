@@ -4603,6 +4603,31 @@ module hqs_tb;
     finish_test(6'h01, 4000);
   endtask
 
+  // Parks on consecutive decisions of port 4 while its walkers wake long
+  // slot lists. Each of 64 subscribers and its two sessions close on every
+  // 100-byte packet and wake a few ticks later, so the park queue backs up
+  // behind its head. Every park must wake its bucket within the
+  // starvation bound and every queue must drain.
+  localparam int BACKLOG_PORT = 4;
+  localparam int BACKLOG_SUBSCRIBERS = 64;
+
+  task automatic test_park_backlog();
+    set_profile(BACKLOG_PORT, 0, profile_word(FAST_RATE, FAST_RATE, 1023, 1023));
+    set_profile(BACKLOG_PORT, 1, profile_word(49152, 98304, 1, 1));
+    set_profile(BACKLOG_PORT, 2, profile_word(98304, 196608, 1, 1));
+    for (int g = 0; g < BACKLOG_SUBSCRIBERS / SUBSCRIBERS_PER_GROUP; g++) begin
+      fast_tree(BACKLOG_PORT, g, 1);
+    end
+    for (int s = 0; s < BACKLOG_SUBSCRIBERS; s++) begin
+      set_child(BACKLOG_PORT, s, child_word(2, 1, 1, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+      add_packets(BACKLOG_PORT, 2 * s, 0, 9, 100, 100);
+      add_packets(BACKLOG_PORT, 2 * s + 1, 0, 9, 100, 100);
+    end
+    set_port_enable(6'(1 << BACKLOG_PORT));
+    wait_commands(BACKLOG_PORT, 100, 3000);
+    finish_test(6'(1 << BACKLOG_PORT), 6000);
+  endtask
+
   // Main
 
   initial begin
@@ -4723,6 +4748,7 @@ module hqs_tb;
       "upper_members": test_upper_members();
       "listed_parks": test_listed_parks();
       "listed_chain": test_listed_chain();
+      "park_backlog": test_park_backlog();
       default: sb.fail(cycle, $sformatf("unknown test %s", test_name));
     endcase
     if (then_name != "") begin
