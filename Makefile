@@ -361,6 +361,15 @@ FAULT_RUNS := group-weights-run slow-refill-run preset-repark-run cfg-phase-slot
 fault-runs:
 	@$(MAKE) --no-print-directory -j4 $(FAULT_RUNS)
 fault-runs-all: $(FAULT_RUNS) member-weights-run
+
+# Cases that catch mutants which the sign-off command's twelve bench runs
+# miss, four at a time; in the test command
+EXTRA_CASES := group_shares subscriber_refill upper_members listed_parks listed_chain park_backlog
+.PHONY: extra-runs $(addsuffix -run,$(EXTRA_CASES))
+extra-runs:
+	@$(MAKE) --no-print-directory -j4 $(addsuffix -run,$(EXTRA_CASES))
+$(addsuffix -run,$(EXTRA_CASES)):
+	@$(call bench_run,$(RTL),+test=$(@:-run=),$(BUILD)/$(@:-run=)_run)
 group-weights-run: ; @$(call bench_run,$(RTL),+test=group_weights,$(BUILD)/group_weights_run)
 member-weights-run: ; @$(call bench_run,$(RTL),+test=member_weights,$(BUILD)/member_weights_run)
 slow-refill-run: ; @$(call bench_run,$(RTL),+test=slow_refill,$(BUILD)/slow_refill_run)
@@ -412,7 +421,7 @@ signoff: flow flat-timing scan-sim-slice scan-sim-top reset-check equivalence
 # levels, and the project's own checks on bad inputs
 .PHONY: test lock function function-top function-slice
 test: lock function test-checks reset-check test-reset-check refresh-run test-refresh-run late-enable-run \
-      inflight-run wrap-run test-wrap-run fault-runs
+      inflight-run wrap-run test-wrap-run fault-runs extra-runs
 
 lock:
 	signoff lock

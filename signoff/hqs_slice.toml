@@ -63,13 +63,3 @@ reason = "the port field of a dequeue command, which the top's command stage fil
 what = "unread_input"
 names = ["evt_data[27]", "evt_data[28]", "evt_data[29]"]
 reason = "the port field of a backlog record; the top's event router has already steered the record to its slice by that field"
-
-# Cases beyond the bench check's twelve runs: the mended faults' refill
-# rounding, group shares on every port, the members of the upper groups
-# and buckets parked again while listed. The mutant and coverage checks
-# count them; a release run does not.
-[[extra_bench]]
-top = "hqs_tb"
-files = ["rtl/hqs_axi_slave.sv", "rtl/hqs_bus_register.sv", "rtl/hqs_bus_stage.sv", "rtl/hqs_cfg_decode.sv", "rtl/hqs_clock_divider.sv", "rtl/hqs_cmd_merge.sv", "rtl/hqs_event_router.sv", "rtl/hqs_port_level.sv", "rtl/hqs_reset_pipeline.sv", "rtl/hqs_top.sv", "model/hqs_model.sv", "tb/hqs_tb_agents.sv", "tb/hqs_tb.sv"]
-plusargs = ["+test=slow_refill", "+test=group_shares", "+test=subscriber_refill", "+test=upper_members", "+test=listed_parks", "+test=listed_chain"]
-timescale = "1ns/1ps"

@@ -3869,7 +3869,8 @@ module hqs_tb;
     end
     $display("FIGURE slow_refill_peak_shortfall %0d", worst);
     frequent_reads_trial(loss);
-    $display("FIGURE slow_refill_frequent_read_loss %0d %0d", loss[0], loss[1]);
+    $display("FIGURE slow_refill_committed_loss %0d", loss[0]);
+    $display("FIGURE slow_refill_peak_loss %0d", loss[1]);
     finish_test(6'h01, 2000);
   endtask
 

@@ -13,211 +13,170 @@ configuration. Each slice issues one decision every two cycles of the
 
 ![The block with its six slices, M2 to M7](runs/hqs_top_gds.png)
 
-## Main line after release 1.1
+## Release 1.2
 
-The main line after tag `v1.1.2` folds release 1.1's patches into `rtl/`,
-`tb/` and `model/`, so that `make flow` lays out release 1.1's RTL from
-the start instead of patching release 1.0's routed slice. The ECO stage,
-its patches and its sign-off configurations (`eco/`,
-`signoff/*_eco1.toml`, `designs/*_eco1.json`) are kept as a record and run
-at tag `v1.1.2`; `make`, the test command and CI no longer build them. CI
-runs the floorplan, scan and routing checks on the build that it lays out.
-In the shift mode, `scan_en` is timed as data against the tester's budget
-at both levels. The final stage fails on an unrouted signal net, and the
-flow's own ECO stage fails on a router violation. The new layout of this
-line has passed the project's own checks (build of commit 5e9f427, worst
-routed setup slack slice +22.51 ps, top +14.93 ps) but has not been signed
-off by the sign-off command. The figures and status below are release
-1.1's.
+Release 1.2 mends seven of the eight functional faults found in release 1.1
+and lays both levels out again from the RTL. Each mended fault has a case in
+the testbench that fails on release 1.1's RTL (commit 646af9f) and passes on
+this one; `make fault-runs` runs them and is part of the test command, and
+`make test-fault-runs` takes release 1.1's RTL from git and must see every
+case fail there.
 
-Open on this line: eight functional faults of release 1.1 (group deficit
-compared unsigned, subscriber and session weights lost at full rate with
-64-byte packets, refill held back by a slow committed bucket, a re-parked
-bucket waiting for its old wheel entry, two slots for a table access in one
-`cfg_phase` alignment, the credit bound broken with a command lane held, a
-core reset inside a resynchronization, and a short core reset performing a
-write answered SLVERR). None is mended in the tree. A signed compare of the
-group deficit made `test=park_heavy` read 2.116 cycles a decision and was
-taken out again. Mends of five of the faults and bench cases for them are
-kept in the history (commits 89cc897, 3872bc9, d241247, 6fed94c, 46bb459),
-not yet laid out or checked.
+| fault of release 1.1 | rule (interface) | mend | case |
+|---|---|---|---|
+| group deficit compared unsigned, group weights not followed | *Choice* | group deficits are 18-bit signed flops; the group search takes only groups in credit, and when none is, every candidate group gains its quantum at once, so no decision slot is spent on a pass | `group-weights-run`: 0.80 on 1.1, 4.00 here for weights 1 and 4 |
+| refill held back while a slow committed bucket gains under a byte | *Refill and parking* | every decision refills both buckets and moves the timestamp; each bucket is rounded on a grid fixed to the tick count, so the rounding of one refill is made up by the next | `slow-refill-run`: 2,502 bytes short on 1.1, none here |
+| a bucket parked again while listed waits for its old wheel entry | *Refill and parking*, *Where requests meet* | the new wake tick takes one of two side wakes, which reopen the bucket through the due queue | `preset-repark-run`: 2,987 ticks on 1.1, 1,500 here (bound 1,499 to 1,687) |
+| a table access costs two decision slots in one `cfg_phase` alignment | *Configuration registers*, *Slice ports* | `req_ready` is lowered for a waiting slot in phase 0 only | `cfg-phase-slots-run`: 20 and 10 slots on 1.1, 10 and 10 here |
+| credit count below its bound with a command lane held | *Credit returns* | a port makes no request while its command bus stage holds a command | `held-lane-credit-run`: -131,063 on 1.1, -98,297 here (bound -114,680) |
+| core reset inside a resynchronization stops every port | *Resynchronization* | a core reset that finds `qm_resync` high drops it for one cycle, so the queue manager starts a new stream | `resync-reset-run`: 192 packets never served on 1.1, none here |
+| a core reset of one or two cycles performs a write answered SLVERR | *Resets* | the slice bridge is held after a core reset until the AXI slave has withdrawn the access | `short-reset-write-run`: 16 of 24 such writes performed on 1.1, none here |
 
-## Release 1.1
+Subscriber and session weights are still lost at full rate with 64-byte
+packets (`make member-weights-run`, 2.00 and 1.00 against 8:1; see
+*Status*).
 
-Release 1.1 is tag `v1.1`, a functional ECO on release 1.0's routed slice.
-Release 1.0 lost a decision slot where the two decisions ahead of a search
-took the last classes of the session that the search picked (2.004 cycles a
-decision on seeds 67 and 99 of the sustained workload in the sign-off
-build). Release 1.1 leaves such a session out of the search: one term on
-the held session's keep signal (`eco/rtl.patch`; the slice
-micro-architecture, *Decisions in flight on one session*). The frozen
-`rtl/`, `tb/`, `flow/` and `constraints/` are release 1.0's
-(`git diff v1.0 -- rtl/ flow/ constraints/` is empty), so `make flow` still
-rebuilds release 1.0's databases with its figures; `make eco` applies the
-patches to a copy under `build/eco1` and runs the ECO stage on the routed
-slice. It added 19 cells, removed 2 and resized 13, routed 77 nets again
-and added no register; the top's layout is release 1.0's byte for byte
-(`make eco-check-top`). The testbench patch (`eco/tb.patch`) adds the
-in-flight case, which loses 2 slots on release 1.0's RTL and routed slice
-netlist and none on release 1.1's, and the timestamp-wrap run, which passes
-on both.
+`scan_en` is timed as data in mode `shift` at both levels and both
+corners, against the tester's budget, to every scan flop and clock gate; the
+specification's port budgets and the integration notes say so. CI lays out
+the build that is delivered and runs on it the floorplan and scan checks of
+the placed levels, the router-violation, unrouted-net and slack checks of
+the routed levels (`make checks`), the equivalence proofs, the scan shift of
+all 28 chains and flat timing. The final stage fails on an unrouted signal
+net and the flow's ECO stage on a router violation, and `make test-checks`
+and `make test-final-unrouted` see both stops fail on bad inputs. The top's
+command bus stages and MAC credit pin registers are synthesized without
+clock gates, because their enables come late from a slice output or a pin.
 
-Release 1.1 has sign-off configurations of its own,
-`signoff/hqs_slice_eco1.toml` and `signoff/hqs_top_eco1.toml`, with the
-same locked limits, a `[frozen]` table whose start is release 1.0's routed
-database, and the ECO's own goals (no slot lost in the in-flight case, at
-most 40 cells added). Run 38 made their sign-off runs on the build of commit
-22c4bfb and wrote their rows of `runs/signoff.csv`: **SIGNOFF
-PASS** at both levels (slice 29 checks, top 30), the slice in 84 minutes
-and the top in 97. One `make signoff THREADS=8 RELEASE=--release` from a
-clean checkout of `v1.1` (run 39) built release 1.0 and the ECO and passed
-every own check, but its sign-off runs failed at both levels: `make
-signoff` did not make the patched testbench and model that both
-configurations name, so 9 checks a level could not run. Tag `v1.1.1` is
-`v1.1` with that prerequisite added and the two levels' sign-off runs side
-by side. The same command from a clean checkout of `v1.1.1` (run 40)
-passed every own check and gave **SIGNOFF PASS** for the slice under the
-release bars (30 checks, the figures of run 38), but the top's power, IR
-and levels checks read the slice's report, which the slice's run beside it
-had not yet written, so the top ended in SIGNOFF FAIL with 27 checks
-passed; those three checks then passed on the same build once the report
-existed (run 41, outside the release bars). Tag `v1.1.2` runs the top after
-the slice again; the design, flow, ECO stage, patches and sign-off
-configurations of `v1.1.1` and `v1.1.2` are `v1.1`'s. One `make signoff
-RELEASE=--release` from a clean checkout of `v1.1.2` has not been run.
-`runs/eco1.rst` is the ECO's record.
+Release 1.1's ECO stage, its patches and its sign-off configurations
+(`eco/`, `signoff/*_eco1.toml`, `designs/*_eco1.json`) are kept as a record
+and run at tag `v1.1.2`; `make`, the test command and CI don't build them.
 
-## Release 1.0
+The layout of this RTL (run 42) passes every check of the project's own,
+and the sign-off command's whole runs on it pass every check but the
+mutant check at the slice (run 43) and all but the mutant, levels and
+record checks at the top (run 44). Bench cases for the mutants that
+survived were added after those runs (`make extra-runs`, in the test
+command), and with them the slice's whole run passes the mutant check (run
+45), but they can't yet join the sign-off command's bench, which takes at
+most twelve runs. Release 1.2 is not signed off (see *Status*).
 
-Release 1.0 is tag `v1.0`. Its design, constraints, flow and testbench are
-those of commit f448f23; the tagged commit adds only run records, documents
-and a Makefile comment. Run 35 is one `make signoff THREADS=8
-RELEASE=--release` from a clean checkout of `v1.0`, which gave **SIGNOFF
-PASS** at both levels under the release bars with the figures of run 34.
-`make signoff-frozen` runs release 1.0's own configurations.
+## Earlier releases
+
+Release 1.1 is tag `v1.1`, a functional ECO on release 1.0's routed slice
+that leaves out of the search a session whose last classes the decisions
+ahead have drawn. Run 38 signed it off at both levels with its own
+configurations (`signoff/hqs_slice_eco1.toml`, `signoff/hqs_top_eco1.toml`)
+on the build of commit 22c4bfb; tags `v1.1.1` and `v1.1.2` add the make
+prerequisites and the order of the two levels' runs, and `runs/eco1.rst` is
+the ECO's record. Release 1.0 is tag `v1.0`, signed off at both levels by
+one `make signoff RELEASE=--release` from a clean checkout (run 35).
 
 ## Targets and results
 
-Release 1.1's figures come from run 38, the sign-off command's whole runs
-of `signoff/hqs_slice_eco1.toml` and `signoff/hqs_top_eco1.toml` with
-`--record` on the build of commit 22c4bfb (`make flow`, `make eco`,
-`make eco-checks`), and its flow and own-check figures from that build (run
-37). Release 1.0's come from run 35 (tag `v1.0`). `runs/README.rst` lists
-every run and `runs/signoff_excerpts.rst` quotes the reports. `test=NAME` is
-a run of the testbench `hqs_tb` under the sign-off command's bench check.
-Figures through the SRAMs rest on their typical-only views and are
-estimates.
+Release 1.2's figures come from run 42, the build of commit 7d36535's RTL
+and design (`make gds views checks equivalence scan-sim-slice scan-sim-top
+flat-timing`), and runs 43 and 44, the sign-off command's whole runs on it.
+Release 1.1's come from run 38. `runs/README.rst` lists every run and
+`runs/signoff_excerpts.rst` quotes the reports. `test=NAME` is a run of the
+testbench `hqs_tb` under the sign-off command's bench check. Figures through
+the SRAMs rest on their typical-only views and are estimates.
 
-| target | specification | release 1.1 (runs 37, 38) | release 1.0 (run 35) |
+| target | specification | release 1.2 (runs 42 to 44) | release 1.1 (run 38) |
 |---|---|---|---|
-| core clock, slow corner | 870 ps | slice +19.05 ps, top +9.38 ps worst setup slack (sign-off) | slice +29.62 ps, top +9.38 ps |
-| hold, every corner | met | slice +4.94 ps, top +8.06 ps worst hold slack (sign-off) | slice +4.94 ps, top +8.06 ps |
-| flat timing, both modes, slow and fast | met | worst setup +7.53 ps, worst hold +5.43 ps | +12.54 ps, +5.43 ps |
-| decision rate, sustained workload | at most 2.0 cycles a decision | 2.000, all six slices, on the RTL and both netlists (`test=workload`); 2.000 on every seed from 1 to 100 in the simulator and in the sign-off build (run 37) | 2.000 on sign-off's seed; 2.004 on seeds 67 and 99 of the sign-off build |
-| decisions in flight on one session | a decision every two cycles while a port has eligible work | no slot lost in 72 trials (`test=inflight`), on the RTL and both netlists at both levels | 2 slots lost (`make inflight-run-release`, `make inflight-netlist`) |
+| core clock, slow corner | 870 ps | slice +20.38 ps, top +0.30 ps worst setup slack (sign-off) | slice +19.05 ps, top +9.38 ps |
+| hold, every corner | met | slice +6.78 ps, top +7.43 ps worst hold slack (sign-off) | slice +4.94 ps, top +8.06 ps |
+| flat timing, both modes, slow and fast | met | worst setup +12.65 ps, worst hold +6.51 ps | +7.53 ps, +5.43 ps |
+| decision rate, sustained workload | at most 2.0 cycles a decision | 2.000 (`test=workload`, sign-off bench) | 2.000 |
 | decision rate while a wheel slot comes due | at most 2.0 | 2.000 (`test=burst`) | 2.000 |
-| request to command at the boundary | at most 14 cycles | 12, every trial (`test=latency`) | 12 |
-| timestamp wrap | the run crosses it | passes (`make wrap-run`; on release 1.0's RTL, `make wrap-run-release`) | no run |
-| coverage of all runs | 90% of lines and of branches | slice 99.69% and 97.95%, top 99.15% and 97.75% | slice 99.69% and 97.95%, top 99.15% and 97.75% |
-| mutants caught | 85% of 30, 70% of 20 in control logic | slice 26 of 30 and 15 of 20, top 26 of 30 and 14 of 20 | slice 26 of 30 and 15 of 20, top 26 of 30 and 14 of 20 |
-| ECO, cells added | at most 40 (the ECO's goal) | 19 added, 2 removed, 13 resized (3 moved), no register | n/a |
-| cells, one slice | about 48,000, ceiling 96,000 | 69,648 at sign-off's synthesis of the patched RTL; 81,942 placed | 70,603 at synthesis |
-| cells, top | about 30,000, ceiling 60,000 | 23,556 at synthesis | 23,556 |
-| SRAMs placed | at least 108, no 256x128 | 144 (24 a slice), withdrawn shape in no list, netlist, DEF, GDS or view | the same |
-| slice utilization | 63% | 63.3% routed (sign-off); the outline is release 1.0's | 61.3% placed, 63.3% routed |
-| outline | about 6:1, channels at most 10 um | slice 216.76 x 197.37 um, block 1,354.81 x 225.72 um (6.0:1), channels 9.99 um, unchanged | the same |
-| SLVT share | at most 28% at each level | slice 15.8% of the routed slice's cells, top 5.3% | slice 17.4% placed, top 5.3% |
-| static IR drop | slice 1%, top 2% | slice 0.43%, top 1.53% (10.7 mV) | slice 0.43%, top 1.53% |
-| power, sustained workload | reported | slice 136.7 mW, block 829.7 mW (estimates) | 136.7 mW, 829.7 mW |
+| request to command at the boundary | at most 14 cycles | 12 (`test=latency`) | 12 |
+| decisions in flight on one session | no slot lost | none lost (`test=inflight`) | none lost |
+| coverage of all runs | 90% of lines and of branches | slice 99.70% and 97.84%, top 99.18% and 97.68% (runs 43, 44) | slice 99.69% and 97.95%, top 99.15% and 97.75% |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | slice 20 of 30 and 16 of 20, top 22 of 30 and 14 of 20 in runs 43 and 44; with the cases of `make extra-runs` as an extra bench, slice 26 of 30 (run 45) and top 25 of 30 (run 46); both levels' mutant checks are listed in `signoff/pending` | slice 26 of 30 and 15 of 20, top 26 of 30 and 14 of 20 |
+| cells, one slice | about 48,000, ceiling 96,000 | 72,699 at sign-off's synthesis, 84,336 placed | 69,648, 81,942 placed |
+| cells, top | about 30,000, ceiling 60,000 | 24,173 at sign-off's synthesis | 23,556 |
+| SRAMs placed | at least 108, no 256x128 | 144 (24 a slice), the withdrawn shape in no list, netlist, DEF or GDS | the same |
+| slice utilization | 63% | 64.0% routed (sign-off) | 63.3% |
+| outline | about 6:1, channels at most 10 um | slice 216.76 x 197.37 um, block 1,354.81 x 225.72 um (6.0:1), channels 9.99 um | the same |
+| static IR drop | slice 1%, top 2% | slice 0.30%, top 1.53% (10.7 mV) | slice 0.43%, top 1.53% |
+| power, sustained workload | reported | slice 136.2 mW, block 827.5 mW (estimates) | 136.7 mW, 829.7 mW |
 | router violations, DRC, LVS | none | none; DRC and LVS pass at both levels | the same |
-| scan | full scan, 28 chains | all 28 chains shifted on the routed netlists; no register added | the same |
-| clock insertion, slow corner | reported | slice 269.0 ps, top 848.6 ps mean (its slices' registers 844.0 ps through their pins); the clock trees are release 1.0's | the same |
+| scan | full scan, 28 chains | all 28 chains shifted on the routed netlists | the same |
+| clock insertion, slow corner | reported | slice 247.4 ps, top 817.0 ps mean (run 42's clock report) | slice 269.0 ps, top 848.6 ps |
 
 ## Status
 
-This status is that of the main line after tag `v1.1.2`: release 1.1's
-RTL, layout and sign-off configurations, with the `weight0` run added to
-the testbench patch (a test-only change) and the `eco-net-diff` report.
+This status is that of release 1.2's RTL and the layout of run 42, with
+the bench and configurations of the commit that adds this README text.
+Release 1.2 is not signed off. The sign-off command's whole runs on the
+layout pass every check but the mutant check at the slice (run 43) and all
+but the mutant, levels and record checks at the top (run 44). The twelve
+bench runs of the sign-off command catch 20 of 30 mutants at the slice and
+22 of 30 at the top, against 26. The cases of `make extra-runs` catch most
+of the survivors: run as an extra bench, they brought the slice's mutant
+check to 26 of 30 and its whole run to 26 passing checks (run 45), and the
+top's to 25 of 30 (run 46). But the bench check takes at most twelve runs,
+extra benches included, so run 45 failed the design check (18 runs) and
+the slow-refill case's two-number figure line; the extra bench is not in
+the configurations, and both levels' mutant checks stand in
+`signoff/pending` until the cases run chained behind the twelve runs.
 
-Closed in release 1.1:
+Closed in release 1.2: the seven mended faults above, each with its case
+in the test command; `scan_en` timed in mode `shift`; CI's floorplan, scan,
+routing, equivalence, scan-shift and flat-timing checks on the delivered
+build; the final stage's stop on an unrouted net and the ECO stage's stop on
+a router violation, each seen to fail on a bad input.
 
-- The decision slot lost when the decisions ahead of a search draw the
-  last classes of its session: the in-flight case (72 trials, one and two
-  classes in flight, committed and excess pass, with and without a fallback
-  session) checks each slot's command and fails on release 1.0's RTL and
-  routed slice netlist; release 1.1 loses no slot on its RTL, its routed
-  slice netlist and in both levels' bench and gate-level checks. The
-  sustained workload gives 2.000 on every seed from 1 to 100, in the
-  four-state simulator and in the sign-off build (run 37).
-- The 24-bit timestamp's wrap: `make wrap-run` starts the timestamp 3,000
-  ticks before its wrap and crosses it with nodes parked and idle across
-  it, checked against the model, and passes on both releases.
-- The ECO as a scripted stage on the routed slice (`make eco`), signed off
-  at both levels by run 38 (29 and 30 checks), with the
-  project's own checks passing on the ECO'd build: floorplan and scan on
-  its cells, the routed design, view read-back and bank map, flat timing in
-  both modes at both corners (worst setup +7.53 ps, hold +5.43 ps), the
-  scan shift of all 28 chains, the four-state reset check, the clock report,
-  the ECO'd slice netlist proved equal to the patched RTL, and release
-  1.0's routed slice netlist still proved equal to the frozen RTL.
-- The view read-back prints no slack from the plain wrapper that times a
-  Liberty view with no mode, and the run records name no machine folder.
+Open and known weaknesses:
 
-Closed in release 1.0: both levels signed off by one `make signoff
-RELEASE=--release` from a clean checkout (run 35) with every own check
-passing; flat timing with a buffer in front of each slice's clock pin (run
-33); the top's mutant check with directed cases; the outline at 63%, the
-top's static drop with M7 pairs every 5.4 um and six bump rows, the hand-off
-views read back, and every `SUBSCRIBERS` value from 128 to 640 in the RTL.
-
-Open and known weaknesses, none of them a failing check:
-
-- Release 1.1 has not yet been signed off by one `make signoff
-  RELEASE=--release` from a clean checkout of its tag: run 39 on `v1.1`
-  failed for want of the patched testbench, and run 40 on `v1.1.1` signed
-  off the slice but not the top, whose power, IR and levels checks ran
-  before the slice's report existed (they passed in run 41, outside the
-  release bars). The same command on `v1.1.2`, which orders the two runs,
-  has not been run; it takes about three and a half hours. Run 38 signed
-  release 1.1 off on a build of commit 22c4bfb, whose design, flow and
-  sign-off files are the tags'.
-- Classes of weight 0: the search masks count classes, not weights, so a
-  session that holds a weight-0 class beside weighted ones can still cost a
-  slot in both releases (design review, rows E2 to E4). The `weight0` run
-  (`make weight0-run`, added after the tag and outside the test command)
-  fails on both: 80 slots lost in 224 trials on release 1.1, 84 on release
-  1.0. No run of the sign-off list uses weight 0.
-- A restore that the draw ahead already counted keeps the session in
-  (design review, row E1). The term that closes it drove the held mask's
-  128 lines from one new inverter and missed setup by 833 ps in the ECO, so
-  it is not in release 1.1. It was worked through cycle by cycle, and no
-  simulated setting has reached it.
-- The ECO stage's path for a new register (stitched at the end of the
-  shortest chain) ran on no design, since this ECO adds none.
-- The ECO stage's report lists the 77 nets that it routed, not the 43
-  neighbours that the incremental detailed router wired again beside them:
-  `make eco-net-diff` finds 116 nets changed against release 1.0's routed
-  slice (build of run 37), and the sign-off command's frozen check counts
-  114, a figure not matched net for net.
-- The mutant checks meet their bars with little to spare (slice 26 of 30
-  and 15 of 20, top 26 of 30 and 14 of 20, run 38); the top's control
-  figure sits on its bar of 70%.
-- The top's static drop against a second model of the slices' current
-  (run 36): fed at the centres of the M6 pin shapes over the middle half of
-  the stripes only, the top reads 2.96% against its 2% share; fed along the
-  stripes in 5.4 um pieces, 0.38%.
-- The top's clock is a single tree 849 ps deep at the slow corner. A clock
-  structure (`make TOP_CLOCK=structure`, run 29) carried the same OCV
-  across the die and missed setup, so it is not the default.
-- At 256 subscribers and above, the weights run fails and at 512 and above
-  park-heavy reads 2.005, with the frozen scheduling logic; no layout exists
-  above 128 (run record *Subscribers 128 to 640*).
-- CI is over its 30 minutes: it took 35 min 50 s on a clean clone of
-  commit 96c5cd3 with nothing beside it, every step 20% to 70% slower than
-  on a clean clone of commit 441da1b (26 min 15 s) on the same machine,
-  whose only added step takes a second. Its two paths, the function checks
-  (about 32 minutes) and the flow with the ECO (about 36), are both near
-  the limit; a shorter CI needs fewer steps in one of them.
+- Subscriber and session weights at full rate with 64-byte packets: a
+  class has one command in flight, so a node whose classes are all in
+  flight loses its turn to the next node, and its turn lasts as many
+  packets as it has classes. `make member-weights-run` fails with 2.00 and
+  1.00 against 8:1; it stays out of the test command as a listed miss. A
+  draft with credit bitmaps and a fill search per group reached 7.93 and
+  7.81 over 40,000 cycles but failed `test=weights` and the in-flight case
+  and took about 2,000 cells a slice; it is not in the tree.
+- A slice holds the new wake ticks of two re-parked buckets at a time. A
+  bucket that closes again while both are held waits for its listed entry,
+  as on release 1.1. In `test=cfg_traffic` both side wakes of slice 0 were
+  held at times (14 fallbacks in one probe run), mostly by buckets that a
+  `CHILD` write had opened, whose listed entry was still right.
+- The group level's refill: a group whose classes are all in flight is not
+  a candidate at a refill and misses that quantum, so group shares are
+  exact only for groups that stay eligible; no case covers a group that
+  stalls. A request that finds every candidate group 4,096 bytes or more in
+  debt gets no command, which only packets longer than the quanta can
+  cause.
+- The refresh slot's share of fault 5 is reasoned, not measured: no case
+  makes a refresh and a configuration slot collide. A read restarted after a
+  short core reset was shown only by a probe outside the testbench, since it
+  has no other effect at the block's ports.
+- The credit bound with a held lane keeps the full rate only because a
+  command stands in the command bus stage in the port's non-request cycles
+  (the top's micro-architecture).
+- Classes of weight 0 beside weighted ones in the in-flight session still
+  cost slots (design review, rows E2 to E4; `make weight0-run` fails, outside
+  the test command). A restore that the draw ahead already counted keeps the
+  session in (row E1).
+- The mutant checks: see above. Of the top's five survivors that the
+  extra cases leave, none changes what a run can see at the ports, and the
+  check could not set aside the one on the clock gate's test pin because
+  its analysis does not finish at the top. The slice's four are the command
+  queue's count, the coarse walker's flag, the group turn's credit bit and
+  a wake held by a child write.
+- The top's clock is a single tree; its registers' mean insertion is 817.0
+  ps at the slow corner in run 42, and the routed top's setup slack moved by
+  up to 100 ps between builds of nearly equal RTL. A clock structure
+  (`make TOP_CLOCK=structure`, run 29) carried the same OCV across the die
+  and missed setup, so it is not the default.
+- At 256 subscribers and above the weights run fails and at 512 and above
+  park-heavy reads 2.005 on release 1.1's scheduling logic (run record
+  *Subscribers 128 to 640*); neither has been run on this release's RTL,
+  and no layout exists above 128.
+- The top's static drop against a second model of the slices' current (run
+  36) read 2.96% against its 2% share with one feed model and 0.38% with
+  another.
 
 The tools that the flow uses and which step each runs are listed in
 `tools/README.rst`.
@@ -234,17 +193,14 @@ without the withdrawn `fakeram_256x128`.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: sign-off lock, design and testbench checks of both levels for both releases, the reset check, the refresh, late-enable, in-flight and wrap runs, and the project's own checks on bad inputs |
+| `make test` | the test command: sign-off lock, design and testbench checks of both levels, the reset check, the refresh, late-enable, in-flight and wrap runs, the seven mended fault cases, the extra cases against mutants, and the project's own checks on bad inputs |
 | `make flow` | both levels from RTL to GDS at full size, with the slice's views, the floorplan, withdrawn-memory and routed-design checks and the clock report |
 | `make views` | builds the hand-off views of both levels under `build/views` (GDS, netlists for timing and for LVS, SPEF, the SDC of each mode, LEF, Liberty at the slow, typical and fast corners, the kit set-up script and the bank map) and reads each back (`make check-views`), with the bank map held to the routed netlists |
-| `make signoff` | release 1.0 rebuilt (`make flow`, flat timing, the scan shift and reset checks), then the ECO of release 1.1 with its own checks (`make eco-checks`) and its patched testbench, and the sign-off command on the ECO'd slice and then the top, whole, since the top's power, IR and levels checks read the slice's report; `RECORD=--record` renews `runs/signoff.csv` from the run; `RELEASE=--release` applies the release bars, which compare the figures with `runs/signoff.csv` and so can't go with `RECORD` |
-| `make signoff-frozen` | the same for release 1.0 alone, with its own sign-off configurations |
-| `make eco` | release 1.1's ECO on release 1.0's routed slice, into `build/eco1`: the patched sources, their synthesis, the merged netlist, the ECO stage, the final stage, GDS and views of the slice, and the top's GDS and views with it |
-| `make eco-checks` | the project's own checks on the ECO'd build, its equivalence with the patched RTL, and release 1.0's routed slice still equal to the frozen RTL |
-| `make inflight-run`, `make inflight-run-release`, `make inflight-netlist` | the in-flight case on release 1.1's RTL, on release 1.0's RTL (must fail), and on both routed slice netlists (release 1.0's must fail) |
-| `make weight0-run`, `make weight0-run-release` | weight-0 classes beside weighted ones in the in-flight session, on release 1.1's and release 1.0's RTL; both fail today (a listed miss) and stay out of the test command |
-| `make wrap-run`, `make wrap-run-release` | the timestamp-wrap run on release 1.1 and on release 1.0's RTL, 1,162,254 cycles from 3,000 ticks before the wrap; the second is not in the test command |
-| `make eco-net-diff` | the nets of the ECO'd slice whose pins or wires differ from release 1.0's routed slice, set against the ECO stage's list of rerouted nets |
+| `make signoff` | the flow, flat timing, the scan shift, reset check and equivalence proofs, then the sign-off command on the slice and then the top, whole, since the top's power, IR and levels checks read the slice's report; `RECORD=--record` renews `runs/signoff.csv` from the run; `RELEASE=--release` applies the release bars, which compare the figures with `runs/signoff.csv` and so can't go with `RECORD` |
+| `make fault-runs`, `make member-weights-run`, `make fault-runs-all` | the seven mended fault cases (in the test command), the case of the fault still open (fails), and all eight |
+| `make extra-runs` | six short cases that catch mutants which the sign-off command's twelve bench runs miss (group shares on every port, refill rounding on every port, members of groups 8 and 9, buckets parked again while listed, a backed-up park queue) |
+| `make test-fault-runs` | every fault case on release 1.1's RTL (`FAULT_BASE`, commit 646af9f by default) taken from git; passes only if each fails there |
+| `make inflight-run`, `make wrap-run`, `make weight0-run` | the in-flight case, the timestamp-wrap run (1,162,254 cycles from 3,000 ticks before the wrap) and the weight-0 run, which fails (a listed miss, outside the test command) |
 | `make equivalence` | proves each level's routed netlist equal to its RTL |
 | `make flat-timing` | times the top with the six routed slices under their instances, in both modes at the slow and fast corners |
 | `make clock-report` | insertion delay and skew at each level and across the hierarchy |
@@ -253,7 +209,7 @@ without the withdrawn `fakeram_256x128`.
 | `make coverage` | sign-off's coverage check of all testbench runs at both levels |
 | `make late-enable-run` | the excess-share run with every port's records sent thousands of cycles before the ports are enabled |
 | `make refresh-run` | the testbench's `refresh` run in the simulator: the first two refresh slots of slices 0 and 1 with nodes parked and idle across them, 140,816 cycles |
-| `make workload-seeds` | the sustained workload on each seed of `SEEDS` (1 to 40 by default) in the simulator, one line a seed, on the RTL that `RTL` names (release 1.0's by default); not part of CI |
+| `make workload-seeds` | the sustained workload on each seed of `SEEDS` (1 to 40 by default) in the simulator, one line a seed, on the RTL that `RTL` names; not part of CI |
 | `make reset-check` | runs the top's RTL in four states from an unknown start through both resets and fails on an unknown or wrong control output |
 | `make scan-sim-slice`, `make scan-sim-top` | shifts a random pattern through every scan chain of a level's netlist (`SCAN_SLICE_NETLIST`, `SCAN_TOP_NETLIST`, routed by default) and compares each chain's length and inversion with the netlist |
 | `make bench-size SUBSCRIBERS=S` | the bench's twelve runs on the RTL at another slice size, outside CI; `SUBSCRIBERS` (128 to 640) sets the size for `make synth` too, through a copy of `rtl/hqs_size_pkg.sv` in the build folder |
