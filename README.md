@@ -106,8 +106,8 @@ the SRAMs rest on their typical-only views and are estimates.
 
 ## Status
 
-This status is that of release 1.2's RTL and the layout of run 42, with
-the bench and configurations of the commit that adds this README text.
+This status is that of commit 9fa7377: release 1.2's RTL, the layout of
+run 42, and that commit's bench and sign-off configurations.
 Release 1.2 is not signed off. The sign-off command's whole runs on the
 layout pass every check but the mutant check at the slice (run 43) and all
 but the mutant, levels and record checks at the top (run 44). The twelve
