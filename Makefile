@@ -362,9 +362,9 @@ fault-runs:
 	@$(MAKE) --no-print-directory -j4 $(FAULT_RUNS)
 fault-runs-all: $(FAULT_RUNS) member-weights-run
 
-# Cases that catch mutants which the sign-off command's twelve bench runs
-# miss, four at a time; in the test command
-EXTRA_CASES := group_shares subscriber_refill upper_members listed_parks listed_chain park_backlog
+# Cases that follow eight of the sign-off bench's twelve runs (+then), where
+# they run in the test command; here each runs alone, four at a time
+EXTRA_CASES := group_shares subscriber_refill upper_members listed_parks listed_chain park_backlog peak_wakes
 .PHONY: extra-runs $(addsuffix -run,$(EXTRA_CASES))
 extra-runs:
 	@$(MAKE) --no-print-directory -j4 $(addsuffix -run,$(EXTRA_CASES))
@@ -421,7 +421,7 @@ signoff: flow flat-timing scan-sim-slice scan-sim-top reset-check equivalence
 # levels, and the project's own checks on bad inputs
 .PHONY: test lock function function-top function-slice
 test: lock function test-checks reset-check test-reset-check refresh-run test-refresh-run late-enable-run \
-      inflight-run wrap-run test-wrap-run fault-runs extra-runs
+      inflight-run wrap-run test-wrap-run fault-runs
 
 lock:
 	signoff lock

@@ -60,14 +60,14 @@
     "plusargs": [
       "+test=workload",
       "+test=burst",
-      "+test=latency",
-      "+test=core_reset",
-      "+test=cfg_reset",
-      "+test=backpressure",
-      "+test=cfg_traffic",
-      "+test=dual_rate",
-      "+test=park_heavy",
-      "+test=one_bank",
+      "+test=latency +then=upper_members",
+      "+test=core_reset +then=subscriber_refill",
+      "+test=cfg_reset +then=listed_parks",
+      "+test=backpressure +then=group_shares",
+      "+test=cfg_traffic +then=slow_refill",
+      "+test=dual_rate +then=park_backlog",
+      "+test=park_heavy +then=peak_wakes",
+      "+test=one_bank +then=listed_chain",
       "+test=weights",
       "+test=single_packet +then=inflight"
     ],

@@ -160,6 +160,11 @@ package hqs_model_pkg;
       end
       rate = new_rate;
       burst = new_burst;
+
+      // Cap the level at a lowered burst, as the next refill does
+      if (level > cap()) begin
+        level = cap();
+      end
     endfunction
 
     // Start from a known level, as after the clearing sweep

@@ -95,6 +95,7 @@ module hqs_tb;
   real period_ns = 0.87;
   string test_name = "workload";
   string then_name = "";
+  string followers [$];
   int seed = 1;
   longint cycle = 0;
   longint watchdog_cycles = 60000;
@@ -3349,17 +3350,19 @@ module hqs_tb;
     end
   endfunction
 
-  // A second test in the same simulation, after both resets
+  // A further test in the same simulation, after both resets, with the
+  // statistics cleared. Tables keep what the tests before it wrote.
   task automatic follow_test(string name);
     note($sformatf("test %s done with %0d checks failed; both resets, then test %s", test_name, sb.errors, name));
-    case (name)
-      "inflight": begin
-        steady_agents();
-        power_up();
-        test_inflight();
-      end
-      default: sb.fail(cycle, $sformatf("test %s cannot follow another test", name));
-    endcase
+    test_name = name;
+    steady_agents();
+    prepare_agents(name);
+    power_up();
+    for (int p = 0; p < PORTS; p++) begin
+      sb.ports[p].clear_statistics(cycle);
+    end
+    starve_bound = 4000;
+    run_test(name);
   endtask
 
   // Profile 0 is fast, profile 1 opens only the excess pass. The session's
@@ -4629,74 +4632,119 @@ module hqs_tb;
     finish_test(6'(1 << BACKLOG_PORT), 6000);
   endtask
 
-  // Main
+  // Peak rate across many wakes
 
-  initial begin
-    int unsigned timestamp_start;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("then=%s", then_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("release_phase=%d", release_phase));
-    void'($urandom(seed));
-    timestamp_start = 0;
-    void'($value$plusargs("timestamp_start=%d", timestamp_start));
-    sb = new();
-    qm = new(sb);
-    for (int p = 0; p < PORTS; p++) begin
-      sb.ports[p].timestamp_start = 24'(timestamp_start);
-      mac[p] = new(p, sb);
-      first_appear_at[p] = -1;
-      credit_taken_at[p] = -1;
-      mac_rise_at[p] = -1;
-      slot_last_at[p] = -1;
-      slot_pairs[p] = 0;
-    end
-    for (int k = 0; k < 3; k++) begin
-      stall_left[k] = 0;
-      lane_watch[k] = 0;
-    end
-    axi_current = null;
-    case (test_name)
-      "burst": watchdog_cycles = 40000;
-      "dual_rate": watchdog_cycles = 50000;
-      "weights": watchdog_cycles = 60000;
-      "single_packet": watchdog_cycles = 80000;
-      "refresh": watchdog_cycles = 160000;
-      "late_enable": watchdog_cycles = 60000;
-      "wrap": watchdog_cycles = 1300000;
-      "inflight": watchdog_cycles = INFLIGHT_WATCHDOG;
-      "weight0": watchdog_cycles = WEIGHT0_WATCHDOG;
-      "group_weights": watchdog_cycles = 60000;
-      "member_weights": watchdog_cycles = 60000;
-      "preset_repark": watchdog_cycles = 90000;
-      "resync_reset": watchdog_cycles = 60000;
-      "short_reset_write": watchdog_cycles = 60000;
-      "group_shares": watchdog_cycles = 60000;
-      "subscriber_refill": watchdog_cycles = 60000;
-      "upper_members": watchdog_cycles = 60000;
-      "listed_parks": watchdog_cycles = 60000;
-      "listed_chain": watchdog_cycles = 60000;
-      default: watchdog_cycles = 40000;
-    endcase
-    if (then_name != "") begin
-      watchdog_cycles += INFLIGHT_WATCHDOG;
-      $display("[0] test %s then %s, seed %0d, clock %.3f ns", test_name, then_name, seed, period_ns);
-    end
-    else begin
-      $display("[0] test %s, seed %0d, clock %.3f ns", test_name, seed, period_ns);
-    end
+  // Eight sessions of port 0 pass 24.4 bytes a tick at a peak burst of 64
+  // bytes, so each closes its peak bucket on every 200-byte packet and parks
+  // for six to nine ticks. A bucket never reopens early, so over a window
+  // the sessions must send no more than their peak rate gives, plus one
+  // burst, one packet and the latency window each, and with one class in
+  // flight no peak bucket may read below the debt of one packet.
+  localparam int WAKE_SESSIONS = 8;
+  localparam int WAKE_PEAK_RATE = 100003;
+  localparam int WAKE_PACKET = 200;
+  localparam int WAKE_WINDOW = 8000;
 
-    fork
-      begin
-        #(real'(watchdog_cycles) * period_ns);
-        $display("CHECK FAILED cycle %0d: watchdog after %0d cycles", cycle, watchdog_cycles);
-        $display("BENCH FAIL");
-        $finish;
+  // Read the peak tokens of a node of port 0, low half between two reads of
+  // the high half, which must agree for the sample to stand
+  task automatic peak_tokens(int node, output longint tokens, output bit whole);
+    bit [31:0] high [2];
+    bit [31:0] low;
+    axi_read(slice_address(0, 'h4000 + 2 * node + 1), high[0]);
+    axi_read(slice_address(0, 'h4000 + 2 * node), low);
+    axi_read(slice_address(0, 'h4000 + 2 * node + 1), high[1]);
+    whole = high[0] == high[1];
+    tokens = longint'($signed({high[0][3:0], low[31:18]}));
+  endtask
+
+  task automatic test_peak_wakes();
+    int first;
+    longint tokens;
+    longint lowest;
+    int samples;
+    bit whole;
+    longint bytes;
+    longint start;
+    real bound;
+    steady_agents();
+    set_port_enable(6'h01);
+    set_profile(0, 0, profile_word(FAST_RATE, FAST_RATE, 1023, 1023));
+    set_profile(0, 4, profile_word(FAST_RATE, WAKE_PEAK_RATE, 1023, 1));
+    fast_tree(0, 1, 1);
+    first = 2 * SUBSCRIBERS_PER_GROUP;
+    for (int i = 0; i < WAKE_SESSIONS / 2; i++) begin
+      set_child(0, first / 2 + i, child_word(0, 4, 4, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+    end
+    for (int session = first; session < first + WAKE_SESSIONS; session++) begin
+      qm.refill[key_of(0, session, 0)] = 1'b1;
+      qm.refill_length[key_of(0, session, 0)] = WAKE_PACKET;
+      add_packets(0, session, 0, 2, WAKE_PACKET, WAKE_PACKET);
+    end
+    wait_commands(0, 4 * WAKE_SESSIONS, 2000);
+
+    // Count the bytes of a window while reading the peak buckets
+    bytes = -sb.ports[0].bytes;
+    start = cycle;
+    lowest = 0;
+    samples = 0;
+    while (cycle - start < WAKE_WINDOW) begin
+      for (int session = first; session < first + WAKE_SESSIONS && cycle - start < WAKE_WINDOW; session++) begin
+        peak_tokens(SUBSCRIBERS + session, tokens, whole);
+        if (whole) begin
+          samples++;
+          if (tokens < lowest) begin
+            lowest = tokens;
+          end
+        end
       end
-    join_none
+    end
+    bytes += sb.ports[0].bytes;
+    bound = WAKE_SESSIONS * (64.0 + WAKE_PACKET + real'(WAKE_PEAK_RATE) / 4096.0 * real'(cycle - start + sb.window)
+                             / TICK_CYCLES);
+    note($sformatf("port 0: %0d bytes in %0d cycles, at most %.0f by the peak rate", bytes, cycle - start, bound));
+    note($sformatf("port 0: lowest peak bucket %0d bytes in %0d reads", lowest, samples));
+    $display("FIGURE peak_wake_bytes %0d", bytes);
+    if (samples < 4 * WAKE_SESSIONS || lowest < -WAKE_PACKET) begin
+      sb.fail(cycle, $sformatf("port 0: a peak bucket read %0d bytes in %0d reads, below one packet's debt of %0d",
+                               lowest, samples, WAKE_PACKET));
+    end
+    if (real'(bytes) > bound) begin
+      sb.fail(cycle, $sformatf("port 0 sent %0d bytes of parked sessions in %0d cycles, above %.0f at their peak rate",
+                               bytes, cycle - start, bound));
+    end
+    finish_test(6'h01, 4000);
+  endtask
 
-    // MAC buffers are returned by the resynchronization after power-up
-    case (test_name)
+  // Watchdog of one test, in cycles
+  function automatic longint test_watchdog(string name);
+    case (name)
+      "burst": return 40000;
+      "dual_rate": return 50000;
+      "weights": return 60000;
+      "single_packet": return 80000;
+      "refresh": return 160000;
+      "late_enable": return 60000;
+      "wrap": return 1300000;
+      "inflight": return INFLIGHT_WATCHDOG;
+      "weight0": return WEIGHT0_WATCHDOG;
+      "group_weights": return 60000;
+      "member_weights": return 60000;
+      "preset_repark": return 90000;
+      "resync_reset": return 60000;
+      "short_reset_write": return 60000;
+      "group_shares": return 60000;
+      "subscriber_refill": return 60000;
+      "upper_members": return 60000;
+      "listed_parks": return 60000;
+      "listed_chain": return 60000;
+      default: return 40000;
+    endcase
+  endfunction
+
+  // Set the MAC buffers that a test needs; the resynchronization after
+  // power-up returns them
+  function automatic void prepare_agents(string name);
+    case (name)
       "latency": begin
         for (int p = 0; p < PORTS; p++) begin
           mac[p].buffer_size = 256;
@@ -4715,10 +4763,10 @@ module hqs_tb;
       "dual_rate": mac[2].buffer_size = 65535;
       default: ;
     endcase
+  endfunction
 
-    power_up();
-    starve_bound = 4000;
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "burst": test_burst();
       "latency": test_latency();
@@ -4750,10 +4798,81 @@ module hqs_tb;
       "listed_parks": test_listed_parks();
       "listed_chain": test_listed_chain();
       "park_backlog": test_park_backlog();
-      default: sb.fail(cycle, $sformatf("unknown test %s", test_name));
+      "peak_wakes": test_peak_wakes();
+      default: sb.fail(cycle, $sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // Split a comma-separated list of test names
+  function automatic void split_names(string list, ref string names [$]);
+    int start;
+    names.delete();
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (i > start) begin
+          names.push_back(list.substr(start, i - 1));
+        end
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  // Main
+
+  initial begin
+    int unsigned timestamp_start;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("then=%s", then_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("release_phase=%d", release_phase));
+    void'($urandom(seed));
+    timestamp_start = 0;
+    void'($value$plusargs("timestamp_start=%d", timestamp_start));
+    sb = new();
+    qm = new(sb);
+    for (int p = 0; p < PORTS; p++) begin
+      sb.ports[p].timestamp_start = 24'(timestamp_start);
+      mac[p] = new(p, sb);
+      first_appear_at[p] = -1;
+      credit_taken_at[p] = -1;
+      mac_rise_at[p] = -1;
+      slot_last_at[p] = -1;
+      slot_pairs[p] = 0;
+    end
+    for (int k = 0; k < 3; k++) begin
+      stall_left[k] = 0;
+      lane_watch[k] = 0;
+    end
+    axi_current = null;
+    split_names(then_name, followers);
+    watchdog_cycles = test_watchdog(test_name);
+    foreach (followers[i]) begin
+      watchdog_cycles += test_watchdog(followers[i]);
+    end
     if (then_name != "") begin
-      follow_test(then_name);
+      $display("[0] test %s then %s, seed %0d, clock %.3f ns", test_name, then_name, seed, period_ns);
+    end
+    else begin
+      $display("[0] test %s, seed %0d, clock %.3f ns", test_name, seed, period_ns);
+    end
+
+    fork
+      begin
+        #(real'(watchdog_cycles) * period_ns);
+        $display("CHECK FAILED cycle %0d: watchdog after %0d cycles", cycle, watchdog_cycles);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    prepare_agents(test_name);
+
+    power_up();
+    starve_bound = 4000;
+    run_test(test_name);
+    foreach (followers[i]) begin
+      follow_test(followers[i]);
     end
 
     $display("[%0d] %0d commands, %0d records (%0d words with two records of one session), %0d checks failed",
