@@ -352,11 +352,11 @@ weight0-run:
 	@$(call bench_run,$(RTL),+test=weight0,$(BUILD)/weight0_run)
 
 # Cases of the eight functional faults of release 1.1. fault-runs holds the
-# seven that this release mends, four at a time, and is in the test command;
-# member-weights-run still fails (subscriber and session weights at full rate
-# with 64-byte packets) and stays out of it.
-.PHONY: fault-runs fault-runs-all group-weights-run member-weights-run slow-refill-run preset-repark-run cfg-phase-slots-run held-lane-credit-run resync-reset-run short-reset-write-run
-FAULT_RUNS := group-weights-run slow-refill-run preset-repark-run cfg-phase-slots-run held-lane-credit-run \
+# cases of the seven that this release mends, four at a time, and is in the
+# test command; member-weights-run still fails (subscriber and session
+# weights at full rate with 64-byte packets) and stays out of it.
+.PHONY: fault-runs fault-runs-all group-weights-run member-weights-run slow-refill-run preset-repark-run listed-reparks-run cfg-phase-slots-run held-lane-credit-run resync-reset-run short-reset-write-run
+FAULT_RUNS := group-weights-run slow-refill-run preset-repark-run listed-reparks-run cfg-phase-slots-run held-lane-credit-run \
               resync-reset-run short-reset-write-run
 fault-runs:
 	@$(MAKE) --no-print-directory -j4 $(FAULT_RUNS)
@@ -374,6 +374,7 @@ group-weights-run: ; @$(call bench_run,$(RTL),+test=group_weights,$(BUILD)/group
 member-weights-run: ; @$(call bench_run,$(RTL),+test=member_weights,$(BUILD)/member_weights_run)
 slow-refill-run: ; @$(call bench_run,$(RTL),+test=slow_refill,$(BUILD)/slow_refill_run)
 preset-repark-run: ; @$(call bench_run,$(RTL),+test=preset_repark,$(BUILD)/preset_repark_run)
+listed-reparks-run: ; @$(call bench_run,$(RTL),+test=listed_reparks,$(BUILD)/listed_reparks_run)
 cfg-phase-slots-run: ; @$(call bench_run,$(RTL),+test=cfg_phase_slots,$(BUILD)/cfg_phase_slots_run)
 held-lane-credit-run: ; @$(call bench_run,$(RTL),+test=held_lane_credit,$(BUILD)/held_lane_credit_run)
 resync-reset-run: ; @$(call bench_run,$(RTL),+test=resync_reset,$(BUILD)/resync_reset_run)
@@ -382,7 +383,7 @@ short-reset-write-run: ; @$(call bench_run,$(RTL),+test=short_reset_write,$(BUIL
 # Every fault case must fail on the RTL of the release they were found in,
 # taken from git at FAULT_BASE, and reach its figure there; by hand, outside CI
 FAULT_BASE  ?= 646af9f
-FAULT_CASES := group_weights member_weights slow_refill preset_repark cfg_phase_slots held_lane_credit \
+FAULT_CASES := group_weights member_weights slow_refill preset_repark listed_reparks cfg_phase_slots held_lane_credit \
                resync_reset short_reset_write
 .PHONY: test-fault-runs
 test-fault-runs:

@@ -3944,6 +3944,97 @@ module hqs_tb;
     $display("FIGURE preset_repark_ticks %0d", (third_at - second_at) / TICK_CYCLES);
   endtask
 
+  // Five buckets closed again after presets, all while listed, on port 0.
+  // Sessions 12, 14 and 16 close their committed buckets as in the case
+  // above (3,000 ticks, then 1,500 after a preset of 3,000 tokens), and
+  // sessions 20 and 22 their peak buckets (4 bytes a tick, 2,000 ticks for
+  // 8,000 bytes, then 1,000 after a preset of 4,000 tokens). All five are
+  // parked again before the first of their listed entries comes due, and
+  // each third packet must come within the wake bound of its new park.
+  localparam int REPARK_COMMITTED [3] = '{12, 14, 16};
+  localparam int REPARK_PEAK [2] = '{20, 22};
+
+  task automatic test_listed_reparks();
+    int sessions [5];
+    longint second_at [5];
+    longint late [5];
+    longint worst;
+    int watchers_left;
+    steady_agents();
+    starve_bound = 0;
+    foreach (REPARK_COMMITTED[i]) begin
+      sessions[i] = REPARK_COMMITTED[i];
+    end
+    foreach (REPARK_PEAK[i]) begin
+      sessions[3 + i] = REPARK_PEAK[i];
+    end
+    set_port_enable(6'h01);
+    set_profile(0, 0, profile_word(FAST_RATE, FAST_RATE, 1023, 1023));
+    set_profile(0, 3, profile_word(8192, FAST_RATE, 64, 1023));
+    set_profile(0, 7, profile_word(FAST_RATE, 16384, 1023, 64));
+    foreach (REPARK_COMMITTED[i]) begin
+      fast_tree(0, REPARK_COMMITTED[i] / 2 / SUBSCRIBERS_PER_GROUP, 1);
+      set_child(0, REPARK_COMMITTED[i] / 2, child_word(0, 3, 3, 1'b1, 1'b1, 1, 0, 0, 12'o1111, 12'o1111, 1'b1));
+      preset_node(0, SUBSCRIBERS + REPARK_COMMITTED[i], 0, 60000, 1'b1);
+      add_packets(0, REPARK_COMMITTED[i], 0, 3, 6000, 6000);
+    end
+    foreach (REPARK_PEAK[i]) begin
+      fast_tree(0, REPARK_PEAK[i] / 2 / SUBSCRIBERS_PER_GROUP, 1);
+      set_child(0, REPARK_PEAK[i] / 2, child_word(0, 7, 7, 1'b1, 1'b1, 1, 0, 0, 12'o1111, 12'o1111, 1'b1));
+      preset_node(0, SUBSCRIBERS + REPARK_PEAK[i], 60000, 0, 1'b1);
+      add_packets(0, REPARK_PEAK[i], 0, 3, 8000, 8000);
+    end
+
+    // Close all five, then open them with presets while they are listed
+    foreach (sessions[i]) begin
+      wait_service(0, sessions[i], 0, 4000, "first packet");
+    end
+    wait_cycles(300);
+    foreach (REPARK_COMMITTED[i]) begin
+      preset_node(0, SUBSCRIBERS + REPARK_COMMITTED[i], 3000, 60000, 1'b1);
+    end
+    foreach (REPARK_PEAK[i]) begin
+      preset_node(0, SUBSCRIBERS + REPARK_PEAK[i], 60000, 4000, 1'b1);
+    end
+    foreach (sessions[i]) begin
+      wait_service(0, sessions[i], 1, 2000, "packet after the preset");
+      second_at[i] = sb.ports[0].session_last[sessions[i]];
+    end
+    note($sformatf("sessions %0d, %0d, %0d, %0d and %0d parked again by %0d", sessions[0], sessions[1], sessions[2],
+                   sessions[3], sessions[4], cycle));
+
+    // Each third packet by the bound of its new wait, or else by its old entry
+    watchers_left = 5;
+    foreach (sessions[i]) begin
+      automatic int s = i;
+      fork
+        begin
+          longint open_at;
+          open_at = session_opens_at(0, sessions[s]);
+          wait_wake(0, sessions[s], second_at[s]);
+          while (sb.ports[0].session_commands[sessions[s]] < 3 && cycle < open_at + 16 * 2200) begin
+            @(driven);
+          end
+          late[s] = (sb.ports[0].session_last[sessions[s]] - open_at) / TICK_CYCLES;
+          note($sformatf("session %0d: third packet %0d ticks after the second closing, %0d ticks after it opens",
+                         sessions[s], (sb.ports[0].session_last[sessions[s]] - second_at[s]) / TICK_CYCLES, late[s]));
+          watchers_left--;
+        end
+      join_none
+    end
+    while (watchers_left > 0) begin
+      @(driven);
+    end
+    worst = 0;
+    foreach (late[i]) begin
+      if (late[i] > worst) begin
+        worst = late[i];
+      end
+    end
+    $display("FIGURE listed_reparks_worst_late_ticks %0d", worst);
+    finish_test(6'h01, 4000);
+  endtask
+
   // Decision slots of table accesses
 
   // Port 0 at full rate, 16 sessions and 64 classes with packets of 1 to 64
@@ -4669,6 +4760,7 @@ module hqs_tb;
       "group_weights": watchdog_cycles = 60000;
       "member_weights": watchdog_cycles = 60000;
       "preset_repark": watchdog_cycles = 90000;
+      "listed_reparks": watchdog_cycles = 90000;
       "resync_reset": watchdog_cycles = 60000;
       "short_reset_write": watchdog_cycles = 60000;
       "group_shares": watchdog_cycles = 60000;
@@ -4740,6 +4832,7 @@ module hqs_tb;
       "member_weights": test_member_weights();
       "slow_refill": test_slow_refill();
       "preset_repark": test_preset_repark();
+      "listed_reparks": test_listed_reparks();
       "cfg_phase_slots": test_cfg_phase_slots();
       "held_lane_credit": test_held_lane_credit();
       "resync_reset": test_resync_reset();
