@@ -323,8 +323,10 @@ module hqs_wheel #(
   // still listed, and reopen it through the due queue once the walk passes
   // that tick, so that an entry left behind by a NODE preset cannot keep it
   // closed. The listed entry may still wake it early, and the decision on
-  // it is then declined. A park that finds every side wake held waits for
-  // the listed entry.
+  // it is then declined. A park that finds every side wake held goes to
+  // the early wake register instead, which reopens the bucket at once
+  // through the due queue, so its decision is declined and parks it again
+  // until a side wake is free or its tick has come.
   localparam int SIDE_WAKES = 2;
 
   logic [SIDE_WAKES-1:0]                 side_valid;
@@ -336,6 +338,11 @@ module hqs_wheel #(
   logic [1:0]                            head_side;
   logic [1:0]                            side_allowed;
   logic [SIDE_WAKES-1:0]                 side_take;
+  logic [SIDE_WAKES-1:0]                 side_woken;
+  logic [1:0]                            head_early;
+  logic                                  early_valid;
+  logic [ENTRY_BITS-1:0]                 early_entry;
+  logic                                  early_release;
   logic                                  side_release;
   logic [SIDE_WAKES-1:0]                 side_release_select;
   logic [ENTRY_BITS-1:0]                 side_release_entry;
@@ -475,6 +482,7 @@ module hqs_wheel #(
     head_done = 2'b00;
     head_wake_now = 2'b00;
     head_side = 2'b00;
+    head_early = 2'b00;
     head_chain = 1'b0;
     macro_busy = '0;
     bank_busy = '0;
@@ -495,8 +503,14 @@ module hqs_wheel #(
           end
         end
         else if (head_parked[bucket]) begin
-          head_done[bucket] = !side_found[bucket] || side_allowed[bucket];
-          head_side[bucket] = side_found[bucket] && side_allowed[bucket];
+          if (side_found[bucket]) begin
+            head_done[bucket] = side_allowed[bucket];
+            head_side[bucket] = side_allowed[bucket];
+          end
+          else if (!early_valid && (head_early == 2'b00)) begin
+            head_done[bucket] = 1'b1;
+            head_early[bucket] = 1'b1;
+          end
         end
         else if (!macro_busy[head_place[bucket].slot_macro] && !bank_busy[head_link[bucket][10:8]]) begin
           head_done[bucket] = 1'b1;
@@ -940,6 +954,15 @@ module hqs_wheel #(
     end
   end
 
+  // Free the side wake of a bucket that its listed entry wakes. The decision
+  // after that wake parks the bucket again if it is still in debt.
+  always_comb begin
+    for (int side = 0; side < SIDE_WAKES; side++) begin
+      side_woken[side] = (walker_fine_wake[0] && (walker_entry[0] == side_entry[side]))
+        || (walker_fine_wake[1] && (walker_entry[1] == side_entry[side]));
+    end
+  end
+
   assign side_release = !sweep_active && ((side_valid & side_due) != '0) && (head_wake_now == 2'b00)
     && (due_count != 2'(DUE_DEPTH));
   assign side_take = head_side[1] ? side_target[1] : head_side[0] ? side_target[0] : '0;
@@ -949,7 +972,7 @@ module hqs_wheel #(
       side_valid <= '0;
     end
     else begin
-      side_valid <= (side_valid & ~(side_release_select & {SIDE_WAKES{side_release}})) | side_take;
+      side_valid <= (side_valid & ~(side_release_select & {SIDE_WAKES{side_release}}) & ~side_woken) | side_take;
     end
   end
 
@@ -962,10 +985,31 @@ module hqs_wheel #(
     end
   end
 
+  // Hold an early wake for a cycle, so the parked-bit look-up of the head
+  // stays off the due queue's input. It goes last into the due queue.
+  assign early_release = !sweep_active && early_valid && (head_wake_now == 2'b00) && !side_release
+    && (due_count != 2'(DUE_DEPTH));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      early_valid <= 1'b0;
+    end
+    else begin
+      early_valid <= (early_valid && !early_release) || (head_early != 2'b00);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_early != 2'b00) begin
+      early_entry <= {queue_head.node, head_early[1]};
+    end
+  end
+
   logic [ENTRY_BITS-1:0] due_word;
 
-  assign due_push = (head_wake_now != 2'b00) || side_release;
-  assign due_word = (head_wake_now != 2'b00) ? {queue_head.node, head_wake_now[1]} : side_release_entry;
+  assign due_push = (head_wake_now != 2'b00) || side_release || early_release;
+  assign due_word = (head_wake_now != 2'b00) ? {queue_head.node, head_wake_now[1]}
+    : side_release ? side_release_entry : early_entry;
   assign due_pop = (due_count != 2'd0) && !(walker_fine_wake[0] && walker_fine_wake[1]);
   assign due_port = walker_fine_wake[0];
 
