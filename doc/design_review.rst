@@ -300,13 +300,16 @@ its miss is listed as an open item of sign-off until the design passes it.
      - high
      - A walk clears the parked bit of each entry it wakes, and a park of an
        entry whose parked bit is set takes one of two side wakes, not a
-       list.
+       list. With both held, the bucket is reopened at once, and the
+       declined decision on it parks it again.
      - ``test=cfg_traffic`` (child words of parking sessions rewritten, a
        session disabled and enabled again, in traffic), ``make
-       preset-repark-run``
-     - both pass. In ``test=cfg_traffic`` both side wakes of slice 0 were
-       held at times, and a bucket that closed again then waited for its
-       listed entry.
+       preset-repark-run``, ``make listed-reparks-run`` (five buckets parked
+       again while listed)
+     - all pass. In ``test=cfg_traffic`` both side wakes of slice 0 were
+       held at times, and buckets that closed again then were reopened at
+       once 36 times. In the five-bucket run each third packet came within
+       9 ticks of its bucket's open tick.
    * - 28
      - With the rate rounded to four leading bits, a rate of 9 x 2^k waits
        9/8 of its time, and a 300-tick wait placed in a medium slot wakes up

@@ -594,8 +594,10 @@ Open items
   sessions get about the shares of light ones (``make member-weights-run``
   fails). Group weights hold.
 - Re-parked buckets: a slice holds the new wake ticks of two buckets parked
-  again while listed. A third such bucket waits for its listed entry, which
-  can be far later.
+  again while listed. A third such bucket is reopened at once and declined
+  until a side wake is free or its debt is paid, and each of these declined
+  decisions costs its port a decision slot (interface, *Where requests
+  meet*).
 - Mutants: release 1.2's layout missed the mutant bars in runs 43 and 44
   (slice 20 of 30, top 22 of 30). Several of the top's survivors change
   nothing that a run can see at the ports.

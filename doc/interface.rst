@@ -338,14 +338,15 @@ Refill and parking
 
    A bucket that a charge leaves below zero closes, and its node parks in
    the timing wheel until the refill
-   brings it back to zero or more. A bucket never reopens early, and it
-   reopens at most 1/8 of its wait plus one tick late while the wheel's walk
-   keeps up with the ticks. The walk takes two cycles for each entry of a
-   slot, so when many buckets come due in one tick each also waits for the
-   entries ahead of it in its slot, up to 768 entries in a slice. A wait is
-   held below 2^23 ticks. A bucket that reopens still in debt is closed
-   again by the next decision on it, which is declined and issues no
-   command.
+   brings it back to zero or more. A bucket reopens at most 1/8 of its wait
+   plus one tick late while the wheel's walk keeps up with the ticks. It
+   never reopens early, unless its wait reaches the limit below or a
+   ``NODE`` or ``CHILD`` write has opened it while it was parked (see *Where
+   requests meet*). The walk takes two cycles for each entry of a slot, so
+   when many buckets come due in one tick each also waits for the entries
+   ahead of it in its slot, up to 768 entries in a slice. A wait is held
+   below 2^23 ticks. A bucket that reopens still in debt is closed again by
+   the next decision on it, which is declined and issues no command.
 
    A rate of 0 means that the bucket is never refilled. A bucket of rate 0
    that goes below zero stays closed until a ``NODE`` write presets it to
@@ -635,8 +636,10 @@ Where requests meet
        comes due reopens by its new wake tick, within the bound of *Refill
        and parking*. A slice holds the new wake ticks of two such buckets at
        a time (a bucket that a ``CHILD`` write opens while parked takes one
-       too), and a bucket that closes while both are held waits for its old
-       entry.
+       too). A bucket that closes while both are held is reopened at once,
+       and each decision on it is declined and closes it again until one is
+       free or its debt is paid. Each of these decisions costs its port a
+       decision slot, about one in 15 cycles for one such bucket.
    * - A ``CHILD`` write that disables a session or subscriber with backlog
      - The node's buckets close without a wheel entry and it issues no
        command until a ``CHILD`` write enables it again, which opens them.

@@ -683,9 +683,16 @@ sets its bit, and the walk clears it when it wakes the entry. A park of a
 bucket whose bit is set is not put in a list, since the bucket has one link
 word. A park that is already due goes to the due queue. Otherwise its wake
 tick takes one of two side wakes, registers that reopen the bucket through
-the due queue once the walk has passed the tick, and with both side wakes
-held the bucket waits for its listed entry. The listed entry may reopen the
-bucket early, and the decision on it is then declined.
+the due queue once the walk has passed the tick. With both side wakes held,
+the park goes to the early wake register, which reopens the bucket at once,
+and the declined decision on the bucket parks it again, until a side wake
+is free or the tick has come. The register passes its entry to the due
+queue in the next cycle, after the head's due parks and the side wakes, so
+that the head's parked-bit look-up stays off the due queue's input. The
+listed entry may reopen the bucket early, and the decision on it is then
+declined. A walk that wakes a listed entry frees the side wake of its
+bucket, in the cycle in which the entry's link word arrives, since the next
+decision on that bucket parks it again if it is still in debt.
 
 The wheel uses its memories through three kinds of access, each of which
 takes one macro for one cycle:

@@ -195,8 +195,10 @@ open a bucket whose entry is still listed, and a decision can then close it
 again. Its park then goes to one of two side wakes instead of a list, and
 the side wake reopens the bucket once the walk has passed the new wake tick.
 The listed entry stays and may reopen the bucket early, in which case the
-decision on it is declined. A park that finds both side wakes held waits for
-the listed entry.
+decision on it is declined. A park that finds both side wakes held reopens
+the bucket at once, so the decision on it is declined and parks it again,
+until a side wake is free. A side wake is freed as well when the listed
+entry reopens its bucket.
 
 Walks read only the link memories, not the node-state banks, so a walk
 cannot be starved by decisions. A park swaps its slot word in one access,

@@ -26,7 +26,7 @@ case fail there.
 |---|---|---|---|
 | group deficit compared unsigned, group weights not followed | *Choice* | group deficits are 18-bit signed flops; the group search takes only groups in credit, and when none is, every candidate group gains its quantum at once, so no decision slot is spent on a pass | `group-weights-run`: 0.80 on 1.1, 4.00 here for weights 1 and 4 |
 | refill held back while a slow committed bucket gains under a byte | *Refill and parking* | every decision refills both buckets and moves the timestamp; each bucket is rounded on a grid fixed to the tick count, so the rounding of one refill is made up by the next | `slow-refill-run`: 2,502 bytes short on 1.1, none here |
-| a bucket parked again while listed waits for its old wheel entry | *Refill and parking*, *Where requests meet* | the new wake tick takes one of two side wakes, which reopen the bucket through the due queue | `preset-repark-run`: 2,987 ticks on 1.1, 1,500 here (bound 1,499 to 1,687) |
+| a bucket parked again while listed waits for its old wheel entry | *Refill and parking*, *Where requests meet* | the new wake tick takes one of two side wakes, which reopen the bucket through the due queue; with both held the bucket is reopened at once and its decisions are declined until one is free | `preset-repark-run`: 2,987 ticks on 1.1, 1,500 here (bound 1,499 to 1,687); `listed-reparks-run`, five buckets at once: third packets up to 1,472 ticks after their buckets open on 1.1, 9 here |
 | a table access costs two decision slots in one `cfg_phase` alignment | *Configuration registers*, *Slice ports* | `req_ready` is lowered for a waiting slot in phase 0 only | `cfg-phase-slots-run`: 20 and 10 slots on 1.1, 10 and 10 here |
 | credit count below its bound with a command lane held | *Credit returns* | a port makes no request while its command bus stage holds a command | `held-lane-credit-run`: -131,063 on 1.1, -98,297 here (bound -114,680) |
 | core reset inside a resynchronization stops every port | *Resynchronization* | a core reset that finds `qm_resync` high drops it for one cycle, so the queue manager starts a new stream | `resync-reset-run`: 192 packets never served on 1.1, none here |
@@ -52,7 +52,7 @@ Release 1.1's ECO stage, its patches and its sign-off configurations
 (`eco/`, `signoff/*_eco1.toml`, `designs/*_eco1.json`) are kept as a record
 and run at tag `v1.1.2`; `make`, the test command and CI don't build them.
 
-The layout of this RTL (run 42) passes every check of the project's own,
+The layout of commit 7d36535's RTL (run 42) passes every check of the project's own,
 and the sign-off command's whole runs on it pass every check but the
 mutant check at the slice (run 43) and all but the mutant, levels and
 record checks at the top (run 44). Bench cases for the mutants that
@@ -138,10 +138,13 @@ Open and known weaknesses:
   7.81 over 40,000 cycles but failed `test=weights` and the in-flight case
   and took about 2,000 cells a slice; it is not in the tree.
 - A slice holds the new wake ticks of two re-parked buckets at a time. A
-  bucket that closes again while both are held waits for its listed entry,
-  as on release 1.1. In `test=cfg_traffic` both side wakes of slice 0 were
-  held at times (14 fallbacks in one probe run), mostly by buckets that a
-  `CHILD` write had opened, whose listed entry was still right.
+  further bucket that closes again while both are held is reopened at once
+  and declined until a side wake is free or its debt is paid, which costs
+  its port a decision slot about every 15 cycles for each such bucket (36
+  such reopenings in slice 0 in `test=cfg_traffic`). This part of the
+  wheel came after run 42 and has not been laid out. Before repair, its new
+  paths have more slack in synthesis than the park queue head's own paths in
+  the same cycle.
 - The group level's refill: a group whose classes are all in flight is not
   a candidate at a refill and misses that quantum, so group shares are
   exact only for groups that stay eligible; no case covers a group that
@@ -193,11 +196,11 @@ without the withdrawn `fakeram_256x128`.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: sign-off lock, design and testbench checks of both levels, the reset check, the refresh, late-enable, in-flight and wrap runs, the seven mended fault cases, the extra cases against mutants, and the project's own checks on bad inputs |
+| `make test` | the test command: sign-off lock, design and testbench checks of both levels, the reset check, the refresh, late-enable, in-flight and wrap runs, the cases of the seven mended faults, the extra cases against mutants, and the project's own checks on bad inputs |
 | `make flow` | both levels from RTL to GDS at full size, with the slice's views, the floorplan, withdrawn-memory and routed-design checks and the clock report |
 | `make views` | builds the hand-off views of both levels under `build/views` (GDS, netlists for timing and for LVS, SPEF, the SDC of each mode, LEF, Liberty at the slow, typical and fast corners, the kit set-up script and the bank map) and reads each back (`make check-views`), with the bank map held to the routed netlists |
 | `make signoff` | the flow, flat timing, the scan shift, reset check and equivalence proofs, then the sign-off command on the slice and then the top, whole, since the top's power, IR and levels checks read the slice's report; `RECORD=--record` renews `runs/signoff.csv` from the run; `RELEASE=--release` applies the release bars, which compare the figures with `runs/signoff.csv` and so can't go with `RECORD` |
-| `make fault-runs`, `make member-weights-run`, `make fault-runs-all` | the seven mended fault cases (in the test command), the case of the fault still open (fails), and all eight |
+| `make fault-runs`, `make member-weights-run`, `make fault-runs-all` | the cases of the seven mended faults (in the test command), the case of the fault still open (fails), and all of them |
 | `make extra-runs` | six short cases that catch mutants which the sign-off command's twelve bench runs miss (group shares on every port, refill rounding on every port, members of groups 8 and 9, buckets parked again while listed, a backed-up park queue) |
 | `make test-fault-runs` | every fault case on release 1.1's RTL (`FAULT_BASE`, commit 646af9f by default) taken from git; passes only if each fails there |
 | `make inflight-run`, `make wrap-run`, `make weight0-run` | the in-flight case, the timestamp-wrap run (1,162,254 cycles from 3,000 ticks before the wrap) and the weight-0 run, which fails (a listed miss, outside the test command) |
