@@ -4723,87 +4723,72 @@ module hqs_tb;
     finish_test(6'(1 << BACKLOG_PORT), 6000);
   endtask
 
-  // Peak rate across many wakes
+  // Group peak rate
 
-  // Eight sessions of port 0 pass 24.4 bytes a tick at a peak burst of 64
-  // bytes, so each closes its peak bucket on every 200-byte packet and parks
-  // for six to nine ticks. A bucket never reopens early, so over a window
-  // the sessions must send no more than their peak rate gives, plus one
-  // burst, one packet and the latency window each, and with one class in
-  // flight no peak bucket may read below the debt of one packet.
-  localparam int WAKE_SESSIONS = 8;
-  localparam int WAKE_PEAK_RATE = 100003;
-  localparam int WAKE_PACKET = 200;
-  localparam int WAKE_WINDOW = 8000;
+  // On every port group 12 passes 1 byte a cycle in the excess pass at a
+  // peak burst of 64 bytes, over four unshaped subscribers with every class
+  // backlogged with 64-byte packets, so the group's peak bucket closes on
+  // nearly every charge. Over a window each port must send no more than the
+  // group's rate gives, plus its burst, one packet and a tick of refill.
+  localparam int PEAK_GROUP = 12;
+  localparam int PEAK_GROUP_RATE = 65536;
+  localparam int PEAK_WINDOW = 6000;
 
-  // Read the peak tokens of a node of port 0, low half between two reads of
-  // the high half, which must agree for the sample to stand
-  task automatic peak_tokens(int node, output longint tokens, output bit whole);
-    bit [31:0] high [2];
-    bit [31:0] low;
-    axi_read(slice_address(0, 'h4000 + 2 * node + 1), high[0]);
-    axi_read(slice_address(0, 'h4000 + 2 * node), low);
-    axi_read(slice_address(0, 'h4000 + 2 * node + 1), high[1]);
-    whole = high[0] == high[1];
-    tokens = longint'($signed({high[0][3:0], low[31:18]}));
-  endtask
-
-  task automatic test_peak_wakes();
-    int first;
-    longint tokens;
-    longint lowest;
-    int samples;
-    bit whole;
-    longint bytes;
+  task automatic test_group_peaks();
+    bit [63:0] fast;
     longint start;
+    longint bytes;
     real bound;
     steady_agents();
-    set_port_enable(6'h01);
-    set_profile(0, 0, profile_word(FAST_RATE, FAST_RATE, 1023, 1023));
-    set_profile(0, 4, profile_word(FAST_RATE, WAKE_PEAK_RATE, 1023, 1));
-    fast_tree(0, 1, 1);
-    first = 2 * SUBSCRIBERS_PER_GROUP;
-    for (int i = 0; i < WAKE_SESSIONS / 2; i++) begin
-      set_child(0, first / 2 + i, child_word(0, 4, 4, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
-    end
-    for (int session = first; session < first + WAKE_SESSIONS; session++) begin
-      qm.refill[key_of(0, session, 0)] = 1'b1;
-      qm.refill_length[key_of(0, session, 0)] = WAKE_PACKET;
-      add_packets(0, session, 0, 2, WAKE_PACKET, WAKE_PACKET);
-    end
-    wait_commands(0, 4 * WAKE_SESSIONS, 2000);
-
-    // Count the bytes of a window while reading the peak buckets
-    bytes = -sb.ports[0].bytes;
-    start = cycle;
-    lowest = 0;
-    samples = 0;
-    while (cycle - start < WAKE_WINDOW) begin
-      for (int session = first; session < first + WAKE_SESSIONS && cycle - start < WAKE_WINDOW; session++) begin
-        peak_tokens(SUBSCRIBERS + session, tokens, whole);
-        if (whole) begin
-          samples++;
-          if (tokens < lowest) begin
-            lowest = tokens;
+    fast = profile_word(FAST_RATE, FAST_RATE, 1023, 1023);
+    set_port_enable(6'h00);
+    for (int p = 0; p < PORTS; p++) begin
+      set_profile(p, 0, fast);
+      for (int i = 0; i < 4; i++) begin
+        int subscriber;
+        subscriber = PEAK_GROUP * SUBSCRIBERS_PER_GROUP + i;
+        set_child(p, subscriber, child_word(0, 0, 0, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+        for (int q = 0; q < 2; q++) begin
+          for (int c = 0; c < CLASSES; c++) begin
+            qm.refill[key_of(p, 2 * subscriber + q, c)] = 1'b1;
+            qm.refill_length[key_of(p, 2 * subscriber + q, c)] = 64;
+            add_packets(p, 2 * subscriber + q, c, 2, 64, 64);
           end
         end
       end
     end
-    bytes += sb.ports[0].bytes;
-    bound = WAKE_SESSIONS * (64.0 + WAKE_PACKET + real'(WAKE_PEAK_RATE) / 4096.0 * real'(cycle - start + sb.window)
-                             / TICK_CYCLES);
-    note($sformatf("port 0: %0d bytes in %0d cycles, at most %.0f by the peak rate", bytes, cycle - start, bound));
-    note($sformatf("port 0: lowest peak bucket %0d bytes in %0d reads", lowest, samples));
-    $display("FIGURE peak_wake_bytes %0d", bytes);
-    if (samples < 4 * WAKE_SESSIONS || lowest < -WAKE_PACKET) begin
-      sb.fail(cycle, $sformatf("port 0: a peak bucket read %0d bytes in %0d reads, below one packet's debt of %0d",
-                               lowest, samples, WAKE_PACKET));
+
+    // Write the group registers last, since a later access restarts the
+    // group's buckets
+    for (int p = 0; p < PORTS; p++) begin
+      set_group(p, PEAK_GROUP, 0, PEAK_GROUP_RATE, 0, 1, 1, 1'b1);
     end
-    if (real'(bytes) > bound) begin
-      sb.fail(cycle, $sformatf("port 0 sent %0d bytes of parked sessions in %0d cycles, above %.0f at their peak rate",
-                               bytes, cycle - start, bound));
+    set_port_enable(6'h3f);
+    for (int p = 0; p < PORTS; p++) begin
+      wait_commands(p, 8, 2000);
     end
-    finish_test(6'h01, 4000);
+
+    // Count each port's bytes over a window
+    for (int p = 0; p < PORTS; p++) begin
+      sb.ports[p].clear_statistics(cycle);
+    end
+    start = cycle;
+    wait_cycles(PEAK_WINDOW);
+    for (int p = 0; p < PORTS; p++) begin
+      bytes = sb.ports[p].bytes;
+      bound = real'(PEAK_GROUP_RATE) / 65536.0 * real'(cycle - start + TICK_CYCLES) + 64.0 + 64.0;
+      note($sformatf("port %0d: group %0d sent %0d bytes in %0d cycles, at most %.0f", p, PEAK_GROUP, bytes,
+                     cycle - start, bound));
+      if (real'(bytes) > bound) begin
+        sb.fail(cycle, $sformatf("port %0d: group %0d sent %0d bytes in %0d cycles, above %.0f at its peak rate", p,
+                                 PEAK_GROUP, bytes, cycle - start, bound));
+      end
+      if (real'(bytes) < 0.8 * bound) begin
+        sb.fail(cycle, $sformatf("port %0d: group %0d sent only %0d bytes in %0d cycles at a peak rate of %.0f", p,
+                                 PEAK_GROUP, bytes, cycle - start, bound));
+      end
+    end
+    finish_test(6'h3f, 4000);
   endtask
 
   // Watchdog of one test, in cycles
@@ -4891,7 +4876,7 @@ module hqs_tb;
       "listed_parks": test_listed_parks();
       "listed_chain": test_listed_chain();
       "park_backlog": test_park_backlog();
-      "peak_wakes": test_peak_wakes();
+      "group_peaks": test_group_peaks();
       default: sb.fail(cycle, $sformatf("unknown test %s", name));
     endcase
   endtask
