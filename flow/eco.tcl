@@ -10,6 +10,11 @@ source flow/settings.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
+# Widen the hold budget of the outputs to the queue manager
+if {$eco_output_hold > 0} {
+    set_output_delay {*}[at_mean_arrival clk_core] -min -$eco_output_hold [get_ports -filter "direction == output" qm_*]
+}
+
 # Time on extracted wires
 proc extract_and_time {name} {
     global work platform

@@ -31,3 +31,11 @@ set route_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
 # port budgets 12 ps further than a port register's clock, and one top
 # path read +11.0 ps in the flow and -6.8 ps at sign-off.
 set eco_setup_margin [expr {$design eq "hqs_slice" ? 10 : 25}]
+
+# The routed ECO repairs the top's outputs to the queue manager against a
+# hold budget this much wider, in ps. Flat timing takes the reference of
+# the port budgets from a slice register whose clock leaves the launching
+# register's path near the root, so it credits less reconvergence: one
+# qm_cmd_data path read +29.20 ps of hold in the top alone and -1.23 ps
+# flat, with 24.4 ps of that in the credit.
+set eco_output_hold [expr {$design eq "hqs_slice" ? 0 : 40}]
