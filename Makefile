@@ -364,7 +364,7 @@ fault-runs-all: $(FAULT_RUNS) member-weights-run
 
 # Cases that follow eight of the sign-off bench's twelve runs (+then), where
 # they run in the test command; here each runs alone, four at a time
-EXTRA_CASES := group_shares subscriber_refill upper_members listed_parks listed_chain park_backlog group_peaks
+EXTRA_CASES := group_shares subscriber_refill upper_members listed_parks listed_chain park_backlog group_peaks listed_slots
 .PHONY: extra-runs $(addsuffix -run,$(EXTRA_CASES))
 extra-runs:
 	@$(MAKE) --no-print-directory -j4 $(addsuffix -run,$(EXTRA_CASES))

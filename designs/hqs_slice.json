@@ -51,7 +51,7 @@
     "instance": "dut.u_slice_0",
     "plusargs": [
       "+test=workload",
-      "+test=burst",
+      "+test=burst +then=listed_slots",
       "+test=latency +then=upper_members",
       "+test=core_reset +then=subscriber_refill",
       "+test=cfg_reset +then=listed_parks",

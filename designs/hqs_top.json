@@ -59,7 +59,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=burst",
+      "+test=burst +then=listed_slots",
       "+test=latency +then=upper_members",
       "+test=core_reset +then=subscriber_refill",
       "+test=cfg_reset +then=listed_parks",

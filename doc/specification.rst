@@ -1074,6 +1074,21 @@ sign-off build and seed 1.
 Every run passes. The findings of the design review and the runs that
 cover them are listed in *Hearst-HQS design review*.
 
+Nine of the runs are followed in the same simulation by a shorter case,
+named by ``+then=`` in the run's arguments, which catches mutants that the
+twelve runs miss. Both resets are applied between them and the statistics
+are cleared, while the tables keep what the first test wrote. The cases
+follow ``latency`` (subscriber shares in groups 8 and 9), ``core_reset``
+(subscriber buckets after 600 one-byte refills on every port),
+``cfg_reset`` and ``one_bank`` (buckets parked again while listed),
+``burst`` (the same parks on a port at full rate, which must cost it no
+decision slot),
+``backpressure`` (the shares of groups 2 and 3 on every port),
+``cfg_traffic`` (refill rounding of a slow committed rate), ``dual_rate``
+(a park queue backed up behind busy walkers) and ``park_heavy`` (group 12
+held to its peak rate on every port). ``make extra-runs`` runs each of the
+eight mutant cases alone, and ``slow_refill`` is a fault case.
+
 The ``workload`` figure is the worst port's cycles per command at the
 boundary over a window that opens once every port has issued 60 commands.
 The window closes after 1,000 cycles, or earlier at the first even cycle

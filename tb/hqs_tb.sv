@@ -4650,6 +4650,75 @@ module hqs_tb;
     join
   endtask
 
+  // The parks of listed_parks on a port at full rate. Port 0 also serves
+  // 16 fast sessions with packets of 1 to 64 bytes, as in cfg_phase_slots.
+  // A park, and a park again of a listed bucket that a side wake holds,
+  // declines no decision, so while the parks run the port must lose no
+  // more decision slots than in a window before them, plus one for each of
+  // the three presets and two for the window's ends.
+  task automatic test_listed_slots();
+    int subscriber_session;
+    longint earlier;
+    longint start;
+    longint lost [2];
+    real allowed;
+    steady_agents();
+    starve_bound = 0;
+    subscriber_session = 2 * LISTED_SUBSCRIBER;
+    set_port_enable(6'h01);
+    set_profile(0, 0, profile_word(FAST_RATE, FAST_RATE, 1023, 1023));
+    set_profile(0, 7, profile_word(FAST_RATE, 16384, 1023, 1));
+    set_profile(0, 8, profile_word(65536, FAST_RATE, 1, 1023));
+    fast_tree(0, 0, 1);
+    for (int i = 0; i < 8; i++) begin
+      set_child(0, i, child_word(0, 0, 0, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+    end
+    foreach (LISTED_SESSIONS[i]) begin
+      fast_tree(0, LISTED_SESSIONS[i] / 2 / SUBSCRIBERS_PER_GROUP, 1);
+      set_child(0, LISTED_SESSIONS[i] / 2, child_word(0, 7, 7, 1'b1, 1'b1, 1, 0, 0, 12'o1111, 12'o1111, 1'b1));
+    end
+    fast_tree(0, LISTED_SUBSCRIBER / SUBSCRIBERS_PER_GROUP, 1);
+    set_child(0, LISTED_SUBSCRIBER, child_word(8, 0, 0, 1'b1, 1'b1, 1, 0, 0, 12'o1111, 12'o1111, 1'b1));
+    for (int session = 0; session < 16; session++) begin
+      for (int c = 0; c < CLASSES; c++) begin
+        qm.refill[key_of(0, session, c)] = 1'b1;
+        qm.refill_length[key_of(0, session, c)] = $urandom_range(64, 1);
+        add_packets(0, session, c, 4, 1, 64);
+      end
+    end
+    wait_commands(0, 200, 2000);
+
+    // Count the slots lost without parks
+    earlier = port_commands(0);
+    start = cycle;
+    wait_cycles(2000);
+    lost[0] = (cycle - start) / 2 - (port_commands(0) - earlier);
+
+    // Count them while the buckets park and park again
+    foreach (LISTED_SESSIONS[i]) begin
+      add_packets(0, LISTED_SESSIONS[i], 0, 1, 4000, 4000);
+    end
+    add_packets(0, subscriber_session, 0, LISTED_PACKETS, 1000, 1000);
+    earlier = port_commands(0);
+    start = cycle;
+    fork
+      follow_parks(0, subscriber_session, LISTED_PACKETS);
+      park_listed_sessions();
+    join
+    if ((cycle - start) % 2 == 1) begin
+      wait_cycles(1);
+    end
+    lost[1] = (cycle - start) / 2 - (port_commands(0) - earlier);
+    allowed = real'(lost[0]) * real'(cycle - start) / 2000.0 + 3.0 + 2.0;
+    note($sformatf("port 0 lost %0d slots in 2000 cycles before the parks, %0d in the %0d cycles of the parks",
+                   lost[0], lost[1], cycle - start));
+    $display("FIGURE listed_lost_slots %0d", lost[1]);
+    if (real'(lost[1]) > allowed) begin
+      sb.fail(cycle, $sformatf("port 0 lost %0d decision slots beside the parks, at most %.0f", lost[1], allowed));
+    end
+    finish_test(6'h01, 4000);
+  endtask
+
   // A listed bucket parked again must not cut the list it is in, on port 0.
   // Subscriber 63 closes its committed bucket for 30 ticks, subscriber 62
   // just after it for 468 ticks. After its wake subscriber 63 closes for
@@ -4813,6 +4882,7 @@ module hqs_tb;
       "subscriber_refill": return 60000;
       "upper_members": return 60000;
       "listed_parks": return 60000;
+      "listed_slots": return 60000;
       "listed_chain": return 60000;
       default: return 40000;
     endcase
@@ -4874,6 +4944,7 @@ module hqs_tb;
       "subscriber_refill": test_subscriber_refill();
       "upper_members": test_upper_members();
       "listed_parks": test_listed_parks();
+      "listed_slots": test_listed_slots();
       "listed_chain": test_listed_chain();
       "park_backlog": test_park_backlog();
       "group_peaks": test_group_peaks();
