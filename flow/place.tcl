@@ -22,12 +22,16 @@ save_stage 3_2_scan
 # Buffer every port, so that no port meets logic directly
 buffer_ports -inputs -outputs
 
-# Repair slew, load and setup on the placement. At the top, setup repair
-# keeps every buffer, since it took out the port buffer of axi_arvalid.
-set buffer_removal [expr {$design eq "hqs_top" ? "-skip_buffer_removal" : ""}]
+# Keep the top's port buffers through every repair, since setup repair
+# took out those of axi_arvalid and qm_cmd_ready[0]
+if {$design eq "hqs_top"} {
+    set_dont_touch [get_cells {input* output*}]
+}
+
+# Repair slew, load and setup on the placement
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0 {*}$buffer_removal
+repair_timing -setup -setup_margin 0
 save_stage 3_3_repair
 
 # Legalize
@@ -37,7 +41,7 @@ detailed_placement
 # memory columns, where the memories' pins draw them, and legalizing then
 # moves them by up to 65 um.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 {*}$buffer_removal
+repair_timing -setup -setup_margin 0
 
 # Repair slew and load again. Setup repair takes out buffers on nets that
 # this session times for hold only, such as the scan enable's tree, whose
