@@ -22,12 +22,6 @@ save_stage 3_2_scan
 # Buffer every port, so that no port meets logic directly
 buffer_ports -inputs -outputs
 
-# Keep the top's port buffers through every repair, since setup repair
-# took out those of axi_arvalid and qm_cmd_ready[0]
-if {$design eq "hqs_top"} {
-    set_dont_touch [get_cells {input* output*}]
-}
-
 # Repair slew, load and setup on the placement
 estimate_parasitics -placement
 repair_design
