@@ -18,11 +18,10 @@ the run records, with the top's M7 straps every 5.4 um and six bump rows
 (run 31) and a buffer in front of each slice's clock pin (run 33). Release
 1.0 signs that layout off (run 35), and release 1.1, a functional ECO on its
 routed slice, is signed off by run 38. Release 1.2 lays both levels out
-again from its RTL in the same outline, pins and floorplan (run 42), and
+again from its RTL in the same outline, pins and floorplan (run 47), and
 ``make views`` builds its views under ``build/views`` with the rules that
-this guide describes. Release 1.2 is not yet signed off: the sign-off
-command's runs on its layout (runs 43 and 44) fail the mutant check at both
-levels. The items that stay open are listed at the end of this guide.
+this guide describes. Release 1.2 is not signed off: at the top the electrical
+check fails on the port buffer of ``axi_arvalid`` (run 51), and the slice's whole run (run 50) meets every bar but failed on a pending row that it no longer needed, now removed, so it awaits one more whole run. The items that stay open are listed at the end of this guide.
 
 Views
 -----

@@ -1298,16 +1298,14 @@ IR and levels checks ran before the slice's report existed; they passed
 on the same build afterwards, outside the release bars (run 41).
 
 Release 1.2 mends seven faults of release 1.1 in the RTL (the README lists
-them with their cases) and lays both levels out again from the RTL (run 42).
-Its slice synthesizes to 72,699 cells and places 84,336 at 64.0% of its
-core. The sign-off command's whole run of the slice on that build (run 43)
-passes 27 checks, with setup +20.38 ps (SS), hold +6.78 ps (FF), IR drop
-0.30% and 136.2 mW, and fails the mutant check (20 of 30 caught, 16 of 20
-in control logic). The top's whole run on it (run 44)
-passes 27 checks, with setup +0.30 ps, hold +7.43 ps, IR drop 1.53% and
-827.5 mW with the slices, and fails the mutant check (22 of 30), the levels
-check, since the slice's run failed, and the record check. Neither level is
-signed off. Subscriber and session weights at full rate with
+them with their cases) and lays both levels out again from the RTL (run 47).
+Its slice synthesizes to 73,635 cells and places 85,641 at 64.4% of its
+core. The sign-off command's runs on that build pass every slice
+check but the mutant check with the bench before the listed-slots case
+(run 48; setup +34.12 ps, hold +4.41 ps, IR drop 0.28%, 137.5 mW, 24 of
+30 mutants caught) and with the listed-slots case the slice's whole run meets both mutant bars (run 50, 26 of 30 and 16 of 20) but failed on the stale pending row of that check, now removed. At the top the slack check passes (+9.38
+ps, +7.97 ps) and the electrical check fails on the port buffer of
+``axi_arvalid`` (run 51). Release 1.2 is not signed off. Subscriber and session weights at full rate with
 64-byte packets stay open (``make member-weights-run`` fails).
 
 Over its window (*Verification*) the sustained workload gives 2.000 cycles

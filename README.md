@@ -52,14 +52,16 @@ Release 1.1's ECO stage, its patches and its sign-off configurations
 (`eco/`, `signoff/*_eco1.toml`, `designs/*_eco1.json`) are kept as a record
 and run at tag `v1.1.2`; `make`, the test command and CI don't build them.
 
-The layout of commit 7d36535's RTL (run 42) passes every check of the project's own,
-and the sign-off command's whole runs on it pass every check but the
-mutant check at the slice (run 43) and all but the mutant, levels and
-record checks at the top (run 44). Bench cases for the mutants that
-survived were added after those runs (`make extra-runs`, in the test
-command), and with them the slice's whole run passes the mutant check (run
-45), but they can't yet join the sign-off command's bench, which takes at
-most twelve runs. Release 1.2 is not signed off (see *Status*).
+The layout of this RTL (run 47) passes every check of the project's own.
+The testbench runs nine further cases behind nine of the sign-off
+command's twelve bench runs (`+then`), since that bench takes at most twelve
+runs. The sign-off command's whole run of the slice on it with this bench (run 50) passes 27 checks and meets both mutant bars (26 of 30, 16 of 20 in control logic), but ends SIGNOFF FAIL, because `signoff/pending` still listed the slice's mutant check, whose row the command then asks to remove. The row is removed; no whole run without it has been made, so the slice is not yet signed off. The top's whole run on that build (run
+51) was stopped after 19 minutes so that the slice's run could end in
+time. Its lock, design, size, structure, placement, crossings, grid, LVS,
+equivalence, RTL, power, parasitics, corners and slack checks passed (setup
++9.38 ps and hold +7.97 ps, as in run 49), and its electrical check failed:
+setup repair at placement took out the port buffer of `axi_arvalid`.
+Release 1.2 is not signed off at the top (see *Status*).
 
 ## Earlier releases
 
@@ -74,52 +76,47 @@ one `make signoff RELEASE=--release` from a clean checkout (run 35).
 
 ## Targets and results
 
-Release 1.2's figures come from run 42, the build of commit 7d36535's RTL
-and design (`make gds views checks equivalence scan-sim-slice scan-sim-top
-flat-timing`), and runs 43 and 44, the sign-off command's whole runs on it.
-Release 1.1's come from run 38. `runs/README.rst` lists every run and
-`runs/signoff_excerpts.rst` quotes the reports. `test=NAME` is a run of the
-testbench `hqs_tb` under the sign-off command's bench check. Figures through
-the SRAMs rest on their typical-only views and are estimates.
+Release 1.2's figures come from run 47, the build of commit 3695eac's RTL
+and flow (`make flow`, then `make views checks equivalence scan-sim-slice
+scan-sim-top flat-timing`), and runs 48 to 51, the sign-off command's
+runs on it. Release 1.1's come from
+run 38. `runs/README.rst` lists every run and `runs/signoff_excerpts.rst`
+quotes the reports. `test=NAME` is a run of the testbench `hqs_tb` under
+the sign-off command's bench check. Figures through the SRAMs rest on their
+typical-only views and are estimates.
 
-| target | specification | release 1.2 (runs 42 to 44) | release 1.1 (run 38) |
+| target | specification | release 1.2 (runs 47 to 51) | release 1.1 (run 38) |
 |---|---|---|---|
-| core clock, slow corner | 870 ps | slice +20.38 ps, top +0.30 ps worst setup slack (sign-off) | slice +19.05 ps, top +9.38 ps |
-| hold, every corner | met | slice +6.78 ps, top +7.43 ps worst hold slack (sign-off) | slice +4.94 ps, top +8.06 ps |
-| flat timing, both modes, slow and fast | met | worst setup +12.65 ps, worst hold +6.51 ps | +7.53 ps, +5.43 ps |
+| core clock, slow corner | 870 ps | slice +34.12 ps, top +9.38 ps worst setup slack (sign-off) | slice +19.05 ps, top +9.38 ps |
+| hold, every corner | met | slice +4.41 ps, top +7.97 ps worst hold slack (sign-off) | slice +4.94 ps, top +8.06 ps |
+| flat timing, both modes, slow and fast | met | worst setup +19.86 ps, worst hold +6.17 ps | +7.53 ps, +5.43 ps |
 | decision rate, sustained workload | at most 2.0 cycles a decision | 2.000 (`test=workload`, sign-off bench) | 2.000 |
 | decision rate while a wheel slot comes due | at most 2.0 | 2.000 (`test=burst`) | 2.000 |
 | request to command at the boundary | at most 14 cycles | 12 (`test=latency`) | 12 |
 | decisions in flight on one session | no slot lost | none lost (`test=inflight`) | none lost |
-| coverage of all runs | 90% of lines and of branches | slice 99.70% and 97.84%, top 99.18% and 97.68% (runs 43, 44) | slice 99.69% and 97.95%, top 99.15% and 97.75% |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | slice 20 of 30 and 16 of 20, top 22 of 30 and 14 of 20 in runs 43 and 44; with the cases of `make extra-runs` as an extra bench, slice 26 of 30 (run 45) and top 25 of 30 (run 46); both levels' mutant checks are listed in `signoff/pending` | slice 26 of 30 and 15 of 20, top 26 of 30 and 14 of 20 |
-| cells, one slice | about 48,000, ceiling 96,000 | 72,699 at sign-off's synthesis, 84,336 placed | 69,648, 81,942 placed |
-| cells, top | about 30,000, ceiling 60,000 | 24,173 at sign-off's synthesis | 23,556 |
+| coverage of all runs | 90% of lines and of branches | slice 99.85% and 98.23% (run 50); top not run on this build (99.18% and 97.68% on run 42's, run 44) | slice 99.69% and 97.95%, top 99.15% and 97.75% |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | slice 26 of 30 and 16 of 20 (run 50); top not run on this draw (25 of 30 and 14 of 20 on release 1.2's first draw with the mutant cases, run 46); open in `signoff/pending` | slice 26 of 30 and 15 of 20, top 26 of 30 and 14 of 20 |
+| cells, one slice | about 48,000, ceiling 96,000 | 73,635 at sign-off's synthesis, 85,641 placed | 69,648, 81,942 placed |
+| cells, top | about 30,000, ceiling 60,000 | 24,493 at synthesis (flow) at sign-off's synthesis | 23,556 |
 | SRAMs placed | at least 108, no 256x128 | 144 (24 a slice), the withdrawn shape in no list, netlist, DEF or GDS | the same |
-| slice utilization | 63% | 64.0% routed (sign-off) | 63.3% |
+| slice utilization | 63% | 64.4% routed (sign-off) | 63.3% |
 | outline | about 6:1, channels at most 10 um | slice 216.76 x 197.37 um, block 1,354.81 x 225.72 um (6.0:1), channels 9.99 um | the same |
-| static IR drop | slice 1%, top 2% | slice 0.30%, top 1.53% (10.7 mV) | slice 0.43%, top 1.53% |
-| power, sustained workload | reported | slice 136.2 mW, block 827.5 mW (estimates) | 136.7 mW, 829.7 mW |
-| router violations, DRC, LVS | none | none; DRC and LVS pass at both levels | the same |
+| static IR drop | slice 1%, top 2% | slice 0.28% (run 48); top not run on this build (1.53% on run 42's, run 44) | slice 0.43%, top 1.53% |
+| power, sustained workload | reported | slice 137.5 mW (run 48); block not run on this build (827.5 mW on run 42's) (estimates) | 136.7 mW, 829.7 mW |
+| router violations, DRC, LVS | none | none; DRC and LVS pass at the slice (run 48), LVS at the top (run 51), whose DRC was not run on this build | the same |
 | scan | full scan, 28 chains | all 28 chains shifted on the routed netlists | the same |
-| clock insertion, slow corner | reported | slice 247.4 ps, top 817.0 ps mean (run 42's clock report) | slice 269.0 ps, top 848.6 ps |
+| clock insertion, slow corner | reported | slice 265.1 ps, top 823.3 ps mean (run 47's clock report) | slice 269.0 ps, top 848.6 ps |
 
 ## Status
 
-This status is that of commit 9fa7377: release 1.2's RTL, the layout of
-run 42, and that commit's bench and sign-off configurations.
-Release 1.2 is not signed off. The sign-off command's whole runs on the
-layout pass every check but the mutant check at the slice (run 43) and all
-but the mutant, levels and record checks at the top (run 44). The twelve
-bench runs of the sign-off command catch 20 of 30 mutants at the slice and
-22 of 30 at the top, against 26. The cases of `make extra-runs` catch most
-of the survivors: run as an extra bench, they brought the slice's mutant
-check to 26 of 30 and its whole run to 26 passing checks (run 45), and the
-top's to 25 of 30 (run 46). But the bench check takes at most twelve runs,
-extra benches included, so run 45 failed the design check (18 runs) and
-the slow-refill case's two-number figure line; the extra bench is not in
-the configurations, and both levels' mutant checks stand in
-`signoff/pending` until the cases run chained behind the twelve runs.
+This status is that of release 1.2's RTL (commit 7f3af5e), the layout of
+run 47 (the flow of commit 3695eac, which `make` rebuilds exactly) and the
+bench of commit a82f652. Release 1.2 is not signed off at the top. The slice's whole run with this bench (run 50) passes 27 checks and meets both mutant bars (26 of 30 and 16 of 20), and fails only because the mutant check's pending row was still in place; that row is now removed, and a whole run without it is still to be made. At
+the top, the whole run on this build was stopped (run 51): its slack check
+passes (+9.38 ps setup, +7.97 ps hold) and its electrical check fails on
+the port buffer of `axi_arvalid`, and its coverage, mutant, gate-level,
+power-grid, IR, DRC, clock, SDC, levels and record checks were not run on
+this build. `signoff/pending` lists what stays open.
 
 Closed in release 1.2: the seven mended faults above, each with its case
 in the test command; `scan_en` timed in mode `shift`; CI's floorplan, scan,
@@ -133,18 +130,21 @@ Open and known weaknesses:
   class has one command in flight, so a node whose classes are all in
   flight loses its turn to the next node, and its turn lasts as many
   packets as it has classes. `make member-weights-run` fails with 2.00 and
-  1.00 against 8:1; it stays out of the test command as a listed miss. A
-  draft with credit bitmaps and a fill search per group reached 7.93 and
-  7.81 over 40,000 cycles but failed `test=weights` and the in-flight case
-  and took about 2,000 cells a slice; it is not in the tree.
+  1.00 against 8:1; it stays out of the test command as a listed miss. Two
+  drafts are not in the tree. One, with credit bitmaps and a fill search
+  per group, reached 7.93 and 7.81 but failed `test=weights` and the
+  in-flight case and took about 2,000 cells a slice. The other keeps the
+  turn at a node whose classes are in flight while a lookahead pointer
+  lets the next node take its next turn early. It reached 8.12 and 6.34
+  and passed the twelve runs and the in-flight case, but took 2,104 cells a
+  slice, took 74 ps from the eligibility unit's slack before layout, and cut
+  a subscriber with one backlogged session beside subscribers with two to
+  0.18 of its share (0.58 on release 1.1).
 - A slice holds the new wake ticks of two re-parked buckets at a time. A
   further bucket that closes again while both are held is reopened at once
   and declined until a side wake is free or its debt is paid, which costs
   its port a decision slot about every 15 cycles for each such bucket (36
-  such reopenings in slice 0 in `test=cfg_traffic`). This part of the
-  wheel came after run 42 and has not been laid out. Before repair, its new
-  paths have more slack in synthesis than the park queue head's own paths in
-  the same cycle.
+  such reopenings in slice 0 in `test=cfg_traffic`).
 - The group level's refill: a group whose classes are all in flight is not
   a candidate at a refill and misses that quantum, so group shares are
   exact only for groups that stay eligible; no case covers a group that
@@ -162,14 +162,18 @@ Open and known weaknesses:
   cost slots (design review, rows E2 to E4; `make weight0-run` fails, outside
   the test command). A restore that the draw ahead already counted keeps the
   session in (row E1).
-- The mutant checks: see above. Of the top's five survivors that the
-  extra cases leave, none changes what a run can see at the ports, and the
+- The mutant checks: the top's draw on this RTL was not run (see above).
+  On the first draw of release 1.2 the top's five survivors change nothing
+  that a run can see at the ports (`signoff/pending` gives each), and the
   check could not set aside the one on the clock gate's test pin because
-  its analysis does not finish at the top. The slice's four are the command
-  queue's count, the coarse walker's flag, the group turn's credit bit and
-  a wake held by a child write.
-- The top's clock is a single tree; its registers' mean insertion is 817.0
-  ps at the slow corner in run 42, and the routed top's setup slack moved by
+  its analysis does not finish at the top. The slice's other survivors are
+  the command queue's count, the coarse walker's flag, the group turn's
+  credit bit and a wake held by a child write.
+- The top's port buffers: setup repair takes some out (`axi_arvalid` on
+  run 47's top), which fails the sign-off command's port-buffer item; a
+  `dont_touch` on them did not keep them (run 52).
+- The top's clock is a single tree; its registers' mean insertion is 823.3
+  ps at the slow corner in run 47, and the routed top's setup slack moved by
   up to 100 ps between builds of nearly equal RTL. A clock structure
   (`make TOP_CLOCK=structure`, run 29) carried the same OCV across the die
   and missed setup, so it is not the default.
@@ -196,12 +200,12 @@ without the withdrawn `fakeram_256x128`.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: sign-off lock, design and testbench checks of both levels, the reset check, the refresh, late-enable, in-flight and wrap runs, the cases of the seven mended faults, the extra cases against mutants, and the project's own checks on bad inputs |
+| `make test` | the test command: sign-off lock, design and testbench checks of both levels (the twelve bench runs, ten of them followed by a further case), the reset check, the refresh, late-enable, in-flight and wrap runs, the cases of the seven mended faults, and the project's own checks on bad inputs |
 | `make flow` | both levels from RTL to GDS at full size, with the slice's views, the floorplan, withdrawn-memory and routed-design checks and the clock report |
 | `make views` | builds the hand-off views of both levels under `build/views` (GDS, netlists for timing and for LVS, SPEF, the SDC of each mode, LEF, Liberty at the slow, typical and fast corners, the kit set-up script and the bank map) and reads each back (`make check-views`), with the bank map held to the routed netlists |
 | `make signoff` | the flow, flat timing, the scan shift, reset check and equivalence proofs, then the sign-off command on the slice and then the top, whole, since the top's power, IR and levels checks read the slice's report; `RECORD=--record` renews `runs/signoff.csv` from the run; `RELEASE=--release` applies the release bars, which compare the figures with `runs/signoff.csv` and so can't go with `RECORD` |
 | `make fault-runs`, `make member-weights-run`, `make fault-runs-all` | the cases of the seven mended faults (in the test command), the case of the fault still open (fails), and all of them |
-| `make extra-runs` | six short cases that catch mutants which the sign-off command's twelve bench runs miss (group shares on every port, refill rounding on every port, members of groups 8 and 9, buckets parked again while listed, a backed-up park queue) |
+| `make extra-runs` | the eight mutant cases that follow the sign-off bench's runs, each alone (group shares on every port, refill rounding on every port, members of groups 8 and 9, two cases of buckets parked again while listed and one of the same parks on a port at full rate, a backed-up park queue, and group 12 held to its peak rate on every port); outside the test command, which runs them behind the bench runs |
 | `make test-fault-runs` | every fault case on release 1.1's RTL (`FAULT_BASE`, commit 646af9f by default) taken from git; passes only if each fails there |
 | `make inflight-run`, `make wrap-run`, `make weight0-run` | the in-flight case, the timestamp-wrap run (1,162,254 cycles from 3,000 ticks before the wrap) and the weight-0 run, which fails (a listed miss, outside the test command) |
 | `make equivalence` | proves each level's routed netlist equal to its RTL |
