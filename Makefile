@@ -60,11 +60,11 @@ $(SLICE)/synth.v: $(SLICE_RTL) constraints/hqs_slice.func.sdc tools/synth.tcl $(
 $(SLICE)/2_floorplan.odb: $(SLICE)/synth.v flow/floorplan_slice.tcl flow/slice_macros.tcl flow/slice_grid.tcl flow/scan_swap.tcl flow/common.tcl
 	@start=$(now); $(call lay_out,hqs_slice,flow/floorplan_slice.tcl,2_floorplan) && echo "floorplan hqs_slice $$(( $(now) - start )) s" >> $(BUILD)/times.txt
 
-$(SLICE)/3_place.odb: $(SLICE)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_groups.tcl flow/settings.tcl
+$(SLICE)/3_place.odb: $(SLICE)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_groups.tcl flow/settings.tcl flow/port_buffers.tcl
 	@start=$(now); $(call lay_out,hqs_slice,flow/place.tcl,3_place) && echo "place hqs_slice $$(( $(now) - start )) s" >> $(BUILD)/times.txt
 	@grep -E "^worst slack|^tns|^Design area|GRT-9010|overflow" $(SLICE)/3_place.log
 
-$(SLICE)/4_cts.odb: $(SLICE)/3_place.odb flow/cts.tcl flow/settings.tcl tools/cts_options.tcl
+$(SLICE)/4_cts.odb: $(SLICE)/3_place.odb flow/cts.tcl flow/settings.tcl tools/cts_options.tcl flow/port_buffers.tcl
 	@start=$(now); $(call lay_out,hqs_slice,flow/cts.tcl,4_cts) && echo "cts hqs_slice $$(( $(now) - start )) s" >> $(BUILD)/times.txt
 	@grep -E "CTS-0901|^worst slack|^tns" $(SLICE)/4_cts.log
 
@@ -102,11 +102,11 @@ $(TOP)/synth.v: $(RTL) constraints/hqs_top.func.sdc tools/synth.tcl $(SLICE)/hqs
 $(TOP)/2_floorplan.odb: $(TOP)/synth.v flow/floorplan_top.tcl flow/top_regions.tcl flow/top_grid.tcl flow/scan_swap.tcl flow/common.tcl
 	@start=$(now); $(call lay_out,hqs_top,flow/floorplan_top.tcl,2_floorplan) && echo "floorplan hqs_top $$(( $(now) - start )) s" >> $(BUILD)/times.txt
 
-$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_groups.tcl flow/top_scan_groups.tcl flow/settings.tcl
+$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_groups.tcl flow/top_scan_groups.tcl flow/settings.tcl flow/port_buffers.tcl
 	@start=$(now); $(call lay_out,hqs_top,flow/place.tcl,3_place) && echo "place hqs_top $$(( $(now) - start )) s" >> $(BUILD)/times.txt
 	@grep -E "^worst slack|^tns|^Design area|GRT-9010|overflow" $(TOP)/3_place.log
 
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/cts.tcl flow/top_clock.tcl flow/balance_slices.tcl flow/settings.tcl \
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/cts.tcl flow/top_clock.tcl flow/balance_slices.tcl flow/settings.tcl flow/port_buffers.tcl \
   tools/cts_options.tcl $(SLICE)/hqs_slice_clocks_slow.txt
 	@start=$(now); $(call lay_out,hqs_top,flow/cts.tcl,4_cts,HQS_TOP_CLOCK=$(TOP_CLOCK)) && echo "cts hqs_top $$(( $(now) - start )) s" >> $(BUILD)/times.txt
 	@grep -E "CTS-0901|^worst slack|^tns" $(TOP)/4_cts.log

@@ -152,6 +152,8 @@ save_stage 4_1_tree
 repair_design
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
+source flow/port_buffers.tcl
+buffer_bare_ports
 detailed_placement
 check_placement
 save_stage 4_cts

@@ -36,6 +36,8 @@ detailed_placement
 # moves them by up to 65 um.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
+source flow/port_buffers.tcl
+buffer_bare_ports
 
 # Repair slew and load again. Setup repair takes out buffers on nets that
 # this session times for hold only, such as the scan enable's tree, whose
