@@ -356,9 +356,11 @@ weight0-run:
 # test command; member-weights-run still fails (subscriber and session
 # weights at full rate with 64-byte packets) and stays out of it.
 # flight-groups-run (group weights at full rate with every class often in
-# flight) fails on this release and stays out of it too.
+# flight) and repark-slots-run (decision slots beside more listed buckets
+# parked again than the slice holds wake ticks for) fail on this release
+# and stay out of it too.
 .PHONY: fault-runs fault-runs-all group-weights-run member-weights-run slow-refill-run preset-repark-run listed-reparks-run cfg-phase-slots-run held-lane-credit-run resync-reset-run short-reset-write-run \
-        flight-groups-run
+        flight-groups-run repark-slots-run
 FAULT_RUNS := group-weights-run slow-refill-run preset-repark-run listed-reparks-run cfg-phase-slots-run held-lane-credit-run \
               resync-reset-run short-reset-write-run
 fault-runs:
@@ -383,6 +385,7 @@ held-lane-credit-run: ; @$(call bench_run,$(RTL),+test=held_lane_credit,$(BUILD)
 resync-reset-run: ; @$(call bench_run,$(RTL),+test=resync_reset,$(BUILD)/resync_reset_run)
 short-reset-write-run: ; @$(call bench_run,$(RTL),+test=short_reset_write,$(BUILD)/short_reset_write_run)
 flight-groups-run: ; @$(call bench_run,$(RTL),+test=flight_groups,$(BUILD)/flight_groups_run)
+repark-slots-run: ; @$(call bench_run,$(RTL),+test=repark_slots,$(BUILD)/repark_slots_run)
 
 # Every fault case must fail on the RTL of the release they were found in,
 # taken from git at FAULT_BASE, and reach its figure there; by hand, outside CI
