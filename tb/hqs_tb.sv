@@ -3621,8 +3621,9 @@ module hqs_tb;
   // backlogged at the queue manager with 64-byte packets. Case 0 gives the
   // subscribers weights 8 and 1 in turn; case 1 gives every subscriber
   // weight 8 and its sessions 1 and 8. A node's bytes must be within a tenth
-  // of its share, two quanta and two packets of its parent's bytes, and the
-  // port must keep nine tenths of one decision every two cycles.
+  // of its share, two quanta and two packets of its parent's bytes, the
+  // bytes of the weight-8 nodes must be 7 to 9.2 times those of the weight-1
+  // nodes, and the port must keep 99% of one decision every two cycles.
   localparam int MEMBER_WINDOW = 4000;
 
   task automatic member_case(int index, output real heavy_ratio);
@@ -3675,7 +3676,7 @@ module hqs_tb;
       longint decisions;
       total = sb.ports[p].bytes;
       decisions = port_commands(p) - earlier[p];
-      if (decisions < longint'(0.9 * MEMBER_WINDOW / 2)) begin
+      if (decisions < longint'(0.99 * MEMBER_WINDOW / 2)) begin
         sb.fail(cycle, $sformatf("port %0d: %0d decisions in %0d cycles", p, decisions, MEMBER_WINDOW));
       end
       for (int i = 0; i < 8; i++) begin
@@ -3710,6 +3711,10 @@ module hqs_tb;
     end
     heavy_ratio = real'(heavy) / real'(light > 0 ? light : 1);
     note($sformatf("case %0d: %0d bytes of weight 8, %0d of weight 1, ratio %.2f", index, heavy, light, heavy_ratio));
+    if (heavy_ratio < 7.0 || heavy_ratio > 9.2) begin
+      sb.fail(cycle, $sformatf("case %0d: weight-8 nodes got %.2f times the bytes of weight-1 nodes, expected 7 to 9.2",
+                               index, heavy_ratio));
+    end
     finish_test(6'h3f, 8000);
   endtask
 
