@@ -3621,8 +3621,9 @@ module hqs_tb;
   // backlogged at the queue manager with 64-byte packets. Case 0 gives the
   // subscribers weights 8 and 1 in turn; case 1 gives every subscriber
   // weight 8 and its sessions 1 and 8. A node's bytes must be within a tenth
-  // of its share, two quanta and two packets of its parent's bytes, and the
-  // port must keep nine tenths of one decision every two cycles.
+  // of its share, two quanta and two packets of its parent's bytes, the
+  // bytes of the weight-8 nodes must be 7 to 9.2 times those of the weight-1
+  // nodes, and the port must keep 99% of one decision every two cycles.
   localparam int MEMBER_WINDOW = 4000;
 
   task automatic member_case(int index, output real heavy_ratio);
@@ -3675,7 +3676,7 @@ module hqs_tb;
       longint decisions;
       total = sb.ports[p].bytes;
       decisions = port_commands(p) - earlier[p];
-      if (decisions < longint'(0.9 * MEMBER_WINDOW / 2)) begin
+      if (decisions < longint'(0.99 * MEMBER_WINDOW / 2)) begin
         sb.fail(cycle, $sformatf("port %0d: %0d decisions in %0d cycles", p, decisions, MEMBER_WINDOW));
       end
       for (int i = 0; i < 8; i++) begin
@@ -3710,6 +3711,10 @@ module hqs_tb;
     end
     heavy_ratio = real'(heavy) / real'(light > 0 ? light : 1);
     note($sformatf("case %0d: %0d bytes of weight 8, %0d of weight 1, ratio %.2f", index, heavy, light, heavy_ratio));
+    if (heavy_ratio < 7.0 || heavy_ratio > 9.2) begin
+      sb.fail(cycle, $sformatf("case %0d: weight-8 nodes got %.2f times the bytes of weight-1 nodes, expected 7 to 9.2",
+                               index, heavy_ratio));
+    end
     finish_test(6'h3f, 8000);
   endtask
 
@@ -3720,6 +3725,103 @@ module hqs_tb;
     member_case(0, ratio[0]);
     member_case(1, ratio[1]);
     $display("FIGURE member_weight_ratios %.2f %.2f", ratio[0], ratio[1]);
+  endtask
+
+  // Group shares with every class often in flight
+
+  // Groups 0 to 7 of every port, of excess weights 8 and 1 in turn, each
+  // with one subscriber and one session of weight 1, the eight sessions in
+  // the four session banks. Every class is kept backlogged at the queue
+  // manager with 64-byte packets at a latency of 8 to 11 cycles, so a group
+  // often has all its classes in flight. After a warm-up each port must make
+  // at least 99% of one command every two cycles, and the bytes of its
+  // weight-8 groups must be 7 to 9.2 times those of its weight-1 groups.
+  localparam int FLIGHT_WARMUP = 2000;
+  localparam int FLIGHT_WINDOW = 4000;
+  localparam real FLIGHT_LOWEST = 7.0;
+  localparam real FLIGHT_HIGHEST = 9.2;
+
+  function automatic int flight_session(int group);
+    return 2 * (group * SUBSCRIBERS_PER_GROUP + group % 2) + (group / 2) % 2;
+  endfunction
+
+  task automatic test_flight_groups();
+    bit [63:0] excess_only;
+    longint heavy;
+    longint light;
+    longint fewest;
+    steady_agents();
+    qm.jitter = 3;
+    excess_only = profile_word(0, FAST_RATE, 0, 1023);
+    set_port_enable(6'h00);
+
+    // Configure eight groups of one session each on every port
+    for (int p = 0; p < PORTS; p++) begin
+      set_profile(p, 1, excess_only);
+      for (int g = 0; g < 8; g++) begin
+        int session;
+        session = flight_session(g);
+        set_group(p, g, 0, FAST_RATE, 0, 1023, g % 2 == 0 ? 8 : 1, 1'b1);
+        set_child(p, session / 2, child_word(1, 1, 1, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+        excess_only_subscriber(p, session / 2);
+        for (int c = 0; c < CLASSES; c++) begin
+          qm.refill[key_of(p, session, c)] = 1'b1;
+          qm.refill_length[key_of(p, session, c)] = 64;
+          add_packets(p, session, c, 4, 64, 64);
+        end
+      end
+    end
+    note($sformatf("sessions %0d, %0d, %0d, %0d, %0d, %0d, %0d and %0d in groups 0 to 7", flight_session(0),
+                   flight_session(1), flight_session(2), flight_session(3), flight_session(4), flight_session(5),
+                   flight_session(6), flight_session(7)));
+
+    // Warm up, then count bytes by group
+    set_port_enable(6'h3f);
+    wait_cycles(FLIGHT_WARMUP);
+    for (int p = 0; p < PORTS; p++) begin
+      sb.ports[p].clear_statistics(cycle);
+    end
+    note($sformatf("measuring group bytes over %0d cycles", FLIGHT_WINDOW));
+    wait_cycles(FLIGHT_WINDOW);
+
+    // Check the rate and the shares of every port
+    heavy = 0;
+    light = 0;
+    fewest = -1;
+    for (int p = 0; p < PORTS; p++) begin
+      longint port_heavy;
+      longint port_light;
+      real ratio;
+      port_heavy = 0;
+      port_light = 0;
+      for (int g = 0; g < 8; g++) begin
+        if (g % 2 == 0) port_heavy += sb.ports[p].session_bytes[flight_session(g)];
+        else port_light += sb.ports[p].session_bytes[flight_session(g)];
+      end
+      heavy += port_heavy;
+      light += port_light;
+      ratio = real'(port_heavy) / real'(port_light > 0 ? port_light : 1);
+      note($sformatf("port %0d: %0d commands, %0d bytes of weight 8 and %0d of weight 1, ratio %.2f", p,
+                     port_commands(p), port_heavy, port_light, ratio));
+      if (fewest < 0 || port_commands(p) < fewest) begin
+        fewest = port_commands(p);
+      end
+      if (port_commands(p) < longint'(0.99 * FLIGHT_WINDOW / 2)) begin
+        sb.fail(cycle, $sformatf("port %0d: %0d commands in %0d cycles, %0d expected", p, port_commands(p),
+                                 FLIGHT_WINDOW, FLIGHT_WINDOW / 2));
+      end
+      if (sb.ports[p].excess_commands != sb.ports[p].commands) begin
+        sb.fail(cycle, $sformatf("port %0d: committed commands at committed rate 0", p));
+      end
+      if (ratio < FLIGHT_LOWEST || ratio > FLIGHT_HIGHEST) begin
+        sb.fail(cycle, $sformatf("port %0d: groups of weight 8 got %.2f times the bytes of weight 1, expected %.1f to %.1f",
+                                 p, ratio, FLIGHT_LOWEST, FLIGHT_HIGHEST));
+      end
+    end
+    note($sformatf("every port: %0d bytes of weight 8, %0d of weight 1", heavy, light));
+    $display("FIGURE flight_group_ratio %.2f", real'(heavy) / real'(light > 0 ? light : 1));
+    $display("FIGURE flight_group_fewest_commands %0d", fewest);
+    finish_test(6'h3f, 8000);
   endtask
 
   // Peak refill beside a slow committed bucket
@@ -4036,6 +4138,211 @@ module hqs_tb;
     end
     $display("FIGURE listed_reparks_worst_late_ticks %0d", worst);
     finish_test(6'h01, 4000);
+  endtask
+
+  // Decision slots beside buckets parked again while listed
+
+  // On every port, K sessions in subscribers 0 to K-1 (committed rate 2
+  // bytes a tick, burst 64, excess weight 0, three 6,000-byte packets) close
+  // their committed buckets 6,000 bytes in debt. Presets of 3,000 tokens
+  // open them while listed, and their second packets park them again for
+  // 1,500 ticks. The other sessions of subscribers 0 to 15 stay backlogged
+  // with 64-byte packets, excess-only or committed-eligible. No old entry
+  // and no new wake comes due in the window, so the port must make one
+  // command every two cycles there, less one for the window's ends, one for
+  // each refresh slot and one for each old entry that wakes inside it. Each
+  // third packet must wait for its bucket's refill.
+  localparam int REPARK_SUBSCRIBERS = 16;
+  localparam int REPARK_MOST = 8;
+  localparam int REPARK_SETTLE = 1500;
+  localparam int REPARK_WINDOW = 4000;
+  localparam int REPARK_TRIALS = 3;
+  localparam int REPARK_COUNTS [REPARK_TRIALS] = '{8, 8, 3};
+  localparam bit REPARK_COMMITTED_OTHERS [REPARK_TRIALS] = '{1'b0, 1'b1, 1'b0};
+
+  function automatic int repark_slot_session(int index);
+    return 2 * index + (index / 2) % 2;
+  endfunction
+
+  task automatic repark_trial(int reparked, bit committed_others, output longint fewest);
+    longint first_at [PORTS][REPARK_MOST];
+    longint preset_at [PORTS][REPARK_MOST];
+    longint second_at [PORTS][REPARK_MOST];
+    longint earliest [PORTS][REPARK_MOST];
+    longint latest [PORTS][REPARK_MOST];
+    longint earlier [PORTS];
+    longint start;
+    longint finish;
+    longint last_due;
+    longint soonest;
+    int refresh_slots;
+    int waiting;
+    steady_agents();
+    starve_bound = 0;
+    set_port_enable(6'h00);
+
+    // Configure subscribers 0 to 15 on every port
+    for (int p = 0; p < PORTS; p++) begin
+      set_profile(p, 0, profile_word(FAST_RATE, FAST_RATE, 1023, 1023));
+      set_profile(p, 1, profile_word(0, FAST_RATE, 0, 1023));
+      set_profile(p, 3, profile_word(8192, FAST_RATE, 64, 1023));
+      for (int g = 0; g <= (REPARK_SUBSCRIBERS - 1) / SUBSCRIBERS_PER_GROUP; g++) begin
+        fast_tree(p, g, 1);
+      end
+      for (int i = 0; i < REPARK_SUBSCRIBERS; i++) begin
+        int profile [2];
+        int weight [2];
+        profile = '{committed_others ? 0 : 1, committed_others ? 0 : 1};
+        weight = '{1, 1};
+        if (i < reparked) begin
+          profile[repark_slot_session(i) % 2] = 3;
+          weight[repark_slot_session(i) % 2] = 0;
+        end
+        set_child(p, i, child_word(0, profile[0], profile[1], 1'b1, 1'b1, 1, weight[0], weight[1], 12'o1111,
+                                   12'o1111, 1'b1));
+        for (int q = 0; q < 2; q++) begin
+          int session;
+          session = 2 * i + q;
+          if (profile[q] == 3) begin
+            preset_node(p, SUBSCRIBERS + session, 0, 60000, 1'b1);
+            add_packets(p, session, 0, 3, 6000, 6000);
+            continue;
+          end
+          if (!committed_others) begin
+            preset_node(p, SUBSCRIBERS + session, -1, 0, 1'b1);
+          end
+          for (int c = 0; c < CLASSES; c++) begin
+            qm.refill[key_of(p, session, c)] = 1'b1;
+            qm.refill_length[key_of(p, session, c)] = 64;
+            add_packets(p, session, c, 4, 64, 64);
+          end
+        end
+      end
+    end
+    note($sformatf("K = %0d sessions a port parked again, the others %s", reparked,
+                   committed_others ? "committed-eligible" : "excess-only"));
+
+    // Close every K session's bucket, then open it with a preset while listed
+    set_port_enable(6'h3f);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < reparked; i++) begin
+        wait_service(p, repark_slot_session(i), 0, 4000, "first packet");
+        first_at[p][i] = sb.ports[p].session_last[repark_slot_session(i)];
+      end
+    end
+    wait_cycles(300);
+    for (int i = 0; i < reparked; i++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        preset_at[p][i] = cycle;
+        preset_node(p, SUBSCRIBERS + repark_slot_session(i), 3000, 60000, 1'b1);
+      end
+    end
+    note("every K session preset to 3,000 committed tokens");
+
+    // Count each port's commands in the window
+    wait_cycles(REPARK_SETTLE);
+    for (int p = 0; p < PORTS; p++) begin
+      earlier[p] = port_commands(p);
+      for (int i = 0; i < reparked; i++) begin
+        int session;
+        session = repark_slot_session(i);
+        second_at[p][i] = sb.ports[p].session_last[session];
+        if (sb.ports[p].session_commands[session] != 2) begin
+          sb.fail(cycle, $sformatf("port %0d session %0d: %0d packets served before the window, 2 expected", p,
+                                   session, sb.ports[p].session_commands[session]));
+        end
+      end
+    end
+    start = cycle;
+    wait_cycles(REPARK_WINDOW);
+    finish = cycle;
+
+    // Allow for refresh slots and old entries in the window
+    refresh_slots = 0;
+    for (longint slot = release_at + REFRESH_CYCLES; slot < finish + 64; slot += REFRESH_CYCLES) begin
+      if (slot + 64 >= start) refresh_slots++;
+    end
+    fewest = -1;
+    for (int p = 0; p < PORTS; p++) begin
+      longint commands;
+      int old_wakes;
+      old_wakes = 0;
+      for (int i = 0; i < reparked; i++) begin
+        if (first_at[p][i] + TICK_CYCLES * (3000 + 3000 / 8 + 1) + sb.window >= start
+            && first_at[p][i] + TICK_CYCLES * (3000 - 1) - sb.window < finish) begin
+          old_wakes++;
+        end
+      end
+      commands = port_commands(p) - earlier[p];
+      note($sformatf("port %0d: %0d commands in %0d cycles, %.2f cycles a decision", p, commands, REPARK_WINDOW,
+                     real'(REPARK_WINDOW) / real'(commands > 0 ? commands : 1)));
+      if (fewest < 0 || commands < fewest) begin
+        fewest = commands;
+      end
+      if (commands < REPARK_WINDOW / 2 - 1 - refresh_slots - old_wakes) begin
+        sb.fail(cycle, $sformatf("port %0d: %0d commands in %0d cycles beside %0d buckets parked again, at least %0d expected",
+                                 p, commands, REPARK_WINDOW, reparked, REPARK_WINDOW / 2 - 1 - refresh_slots - old_wakes));
+      end
+    end
+
+    // Wait for every third packet by the bound of its debt's wait
+    last_due = cycle;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < reparked; i++) begin
+        longint wait_ticks;
+        wait_ticks = (3000 - 2 * ((second_at[p][i] - preset_at[p][i]) / TICK_CYCLES + 1)) / 2;
+        earliest[p][i] = second_at[p][i] - sb.window + TICK_CYCLES * wait_ticks;
+        latest[p][i] = second_at[p][i] + TICK_CYCLES * (1500 + 1500 / 8 + 1) + sb.window;
+        if (latest[p][i] > last_due) last_due = latest[p][i];
+      end
+    end
+    waiting = PORTS * reparked;
+    while (waiting > 0 && cycle <= last_due) begin
+      @(driven);
+      waiting = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int i = 0; i < reparked; i++) begin
+          if (sb.ports[p].session_commands[repark_slot_session(i)] < 3) waiting++;
+        end
+      end
+    end
+    soonest = -1;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < reparked; i++) begin
+        int session;
+        longint third_at;
+        session = repark_slot_session(i);
+        third_at = sb.ports[p].session_last[session];
+        if (soonest < 0 || third_at - earliest[p][i] < soonest) begin
+          soonest = third_at - earliest[p][i];
+        end
+        if (sb.ports[p].session_commands[session] < 3 || third_at > latest[p][i]) begin
+          sb.fail(cycle, $sformatf("port %0d session %0d: third packet not served by cycle %0d", p, session,
+                                   latest[p][i]));
+        end
+        else if (third_at < earliest[p][i]) begin
+          sb.fail(cycle, $sformatf("port %0d session %0d: third packet at %0d, %0d ticks before its refill allows",
+                                   p, session, third_at, (earliest[p][i] - third_at) / TICK_CYCLES));
+        end
+      end
+    end
+    note($sformatf("third packets served at least %0d ticks after their refill allows", soonest / TICK_CYCLES));
+    finish_test(6'h3f, 8000);
+  endtask
+
+  task automatic test_repark_slots();
+    longint fewest [REPARK_TRIALS];
+    for (int t = 0; t < REPARK_TRIALS; t++) begin
+      if (t > 0) begin
+        note("both resets before the next trial");
+        power_up();
+        for (int p = 0; p < PORTS; p++) begin
+          sb.ports[p].clear_statistics(cycle);
+        end
+      end
+      repark_trial(REPARK_COUNTS[t], REPARK_COMMITTED_OTHERS[t], fewest[t]);
+    end
+    $display("FIGURE repark_slots_commands %0d %0d %0d", fewest[0], fewest[1], fewest[2]);
   endtask
 
   // Decision slots of table accesses
@@ -4874,8 +5181,10 @@ module hqs_tb;
       "weight0": return WEIGHT0_WATCHDOG;
       "group_weights": return 60000;
       "member_weights": return 60000;
+      "flight_groups": return 60000;
       "preset_repark": return 90000;
       "listed_reparks": return 90000;
+      "repark_slots": return 160000;
       "resync_reset": return 60000;
       "short_reset_write": return 60000;
       "group_shares": return 60000;
@@ -4933,9 +5242,11 @@ module hqs_tb;
       "weight0": test_weight0();
       "group_weights": test_group_weights();
       "member_weights": test_member_weights();
+      "flight_groups": test_flight_groups();
       "slow_refill": test_slow_refill();
       "preset_repark": test_preset_repark();
       "listed_reparks": test_listed_reparks();
+      "repark_slots": test_repark_slots();
       "cfg_phase_slots": test_cfg_phase_slots();
       "held_lane_credit": test_held_lane_credit();
       "resync_reset": test_resync_reset();
