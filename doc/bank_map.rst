@@ -19,7 +19,7 @@ instances ``u_slice_0`` to ``u_slice_5`` of ``hqs_top``, so slice 2's first
 low macro is ``u_slice_2/u_node_state.u_low_0.u_macro``.
 
 Macro 0 of every bank keeps its name at every *S*. A bank that needs more
-than 256 words takes deeper macros, which the RTL generates only above 256
+than 256 words takes deeper macros, which the RTL generates only above 128
 subscribers (link memories) or 512 (node state and child lists).
 
 .. list-table:: Macros a slice, with 3 slot macros and 1 profile macro
@@ -33,27 +33,41 @@ subscribers (link memories) or 512 (node state and child lists).
      - Total (256x64, 256x34)
      - SRAM area
      - SRAM power
-   * - 128 to 256
+   * - 128
      - 12
      - 6
      - 2
      - 24 (15, 9)
      - 13,909 um2
      - 28.2 mW
-   * - 257 to 512
+   * - 129 to 256
      - 12
      - 12
      - 2
      - 30 (15, 15)
      - 16,160 um2
      - 33.0 mW
+   * - 257 to 384
+     - 12
+     - 18
+     - 2
+     - 36 (15, 21)
+     - 18,410 um2
+     - 37.8 mW
+   * - 385 to 512
+     - 12
+     - 24
+     - 2
+     - 42 (15, 27)
+     - 20,660 um2
+     - 42.6 mW
    * - 513 to 640
      - 24
-     - 18
+     - 30
      - 4
-     - 50 (29, 21)
-     - 28,241 um2
-     - 57.4 mW
+     - 58 (29, 33)
+     - 32,742 um2
+     - 67.0 mW
 
 The areas are those of the macros' LEF outlines (702.24 um2 a 256x64 and
 375.06 um2 a 256x34 macro) and the power is that of the requirements, 1.4 mW
@@ -66,8 +80,9 @@ Subscriber *s* (0 to *S* - 1) owns sessions 2\ *s* and 2\ *s* + 1 (0 to
 2\ *S* - 1) and belongs to group *s* / *G*, where a group holds *G* =
 ceil(*S* / 16) subscribers. The wheel and the ``NODE`` table number the
 3\ *S* nodes in one range: subscriber *s* is node *s*, and session *t* is
-node *S* + *t*. A wheel entry is one bucket of one node, numbered node x 2 +
-bucket (0 committed, 1 peak).
+node *S* + *t*. Each bucket of a node has two wheel entries, one for each of
+its link words. An entry is numbered node x 4 + bucket x 2 + word (bucket 0
+committed, 1 peak, word 0 first, 1 second).
 
 The eligibility bitmaps take whole rows of 32 subscribers, so they have *P*
 = 32 x ceil(*S* / 32) lines. Lines *S* to *P* - 1 never hold a backlog bit,
@@ -92,16 +107,16 @@ and lines from 16\ *G* up belong to no group.
      - 16
      - 32
      - 40
-   * - node index, wheel entry (clog2(3\ *S*) and one more)
-     - 9, 10 bits
-     - 10, 11 bits
-     - 11, 12 bits
-     - 11, 12 bits
-   * - wheel entries in use (6\ *S*)
-     - 768
+   * - node index, wheel entry (clog2(3\ *S*) and two more)
+     - 9, 11 bits
+     - 10, 12 bits
+     - 11, 13 bits
+     - 11, 13 bits
+   * - wheel entries in use (12\ *S*)
      - 1,536
      - 3,072
-     - 3,840
+     - 6,144
+     - 7,680
    * - words used in each node-state bank and child list (*P* / 2)
      - 64
      - 128
@@ -122,32 +137,32 @@ two. Only the macro of the word is enabled, except during the sweep, which
 writes every macro of a bank at once. The read data pass a mux whose select
 is registered with the read, so no register stage is added.
 
-A node's committed link word is in its own bank's link memory, and its peak
-link word in the link memory of the other bank of the pair (0 and 1, 2 and
-3, 4 and 5). Where the word sits depends on the size.
+A node's two committed link words are in its own bank's link memory, and
+its two peak link words in the link memory of the other bank of the pair (0
+and 1, 2 and 3, 4 and 5). Each link macro holds the words of 64 node
+addresses, so word *a* sits in macro *a* >> 6 at one of four addresses.
+At *S* = 128 a bank's link memory is one macro, whose 256 words are all in
+use.
 
-.. list-table:: Link word of word *a* of a bank
+.. list-table:: Link words of word *a* of a bank, in link macro *a* >> 6
    :header-rows: 1
-   :widths: 18 41 41
+   :widths: 30 30 40
 
-   * - *S*
-     - Committed bucket, own bank
-     - Peak bucket, other bank of the pair
-   * - 128 to 256
-     - macro 0, address *a*
-     - macro 0, address 128 + *a*
-   * - 257 to 512
-     - macro 0, address *a*
-     - macro 1, address *a*
-   * - 513 to 640, *a* < 256
-     - macro 0, address *a*
-     - macro 1, address *a*
-   * - 513 to 640, *a* >= 256
-     - macro 2, address *a* - 256
-     - macro 2, address 64 + *a* - 256
-
-Above 512 subscribers the last word of a bank is 319, so the words from 256
-up of both buckets fit in macro 2 together.
+   * - Link word
+     - Bank
+     - Address
+   * - committed bucket, word 0
+     - own bank
+     - *a*\ [5:0]
+   * - committed bucket, word 1
+     - own bank
+     - 64 + *a*\ [5:0]
+   * - peak bucket, word 0
+     - other bank of the pair
+     - 128 + *a*\ [5:0]
+   * - peak bucket, word 1
+     - other bank of the pair
+     - 192 + *a*\ [5:0]
 
 .. list-table:: Worked cases, as bank, macro and address
    :header-rows: 1
@@ -156,28 +171,28 @@ up of both buckets fit in macro 2 together.
    * - Node
      - *S*
      - Node state
-     - Committed link word
-     - Peak link word
+     - Committed link words
+     - Peak link words
    * - subscriber 127
      - 128
      - 1, 0, 63
-     - 1, 0, 63
-     - 0, 0, 191
+     - 1, 0, 63 and 127
+     - 0, 0, 191 and 255
    * - subscriber 256
      - 512
      - 0, 0, 128
-     - 0, 0, 128
-     - 1, 1, 128
+     - 0, 2, 0 and 64
+     - 1, 2, 128 and 192
    * - subscriber 639
      - 640
      - 1, 1, 63
-     - 1, 2, 63
-     - 0, 2, 127
+     - 1, 4, 63 and 127
+     - 0, 4, 191 and 255
    * - session 1,279 (node 1,919)
      - 640
      - 5, 1, 63
-     - 5, 2, 63
-     - 4, 2, 127
+     - 5, 4, 63 and 127
+     - 4, 4, 191 and 255
 
 .. list-table::
    :header-rows: 1
@@ -281,7 +296,8 @@ A head length is valid only while the class's backlog bit (in flops) is set.
 Link word
 ~~~~~~~~~
 
-Each bucket has its own link word, written whole when the bucket is parked.
+Each bucket has two link words of its own. A park takes the first one whose
+entry is not listed and writes it whole.
 
 .. list-table::
    :header-rows: 1
@@ -289,24 +305,24 @@ Each bucket has its own link word, written whole when the bucket is parked.
 
    * - Bits
      - Field
-   * - [11:0]
-     - next entry in the slot's list (node x 2 + bucket). At *S* = 128 the
-       entry fills bits [9:0] and bits [11:10] are 0.
-   * - [15:12]
+   * - [12:0]
+     - next entry in the slot's list (node x 4 + bucket x 2 + word). At *S*
+       = 128 the entry fills bits [10:0] and bits [12:11] are 0.
+   * - [16:13]
      - wake fraction, the four bits of the wake tick below the slot's
        resolution
-   * - [26:16]
-     - link bank [26:24] and address [23:16] of the next entry's link word
-   * - [27]
-     - last, the entry ends its list and bits [26:0] hold no next entry
-   * - [29:28]
-     - link macro of the next entry's link word: 0 up to 256 subscribers,
-       bit [28] alone up to 512, both bits above
-   * - [33:30]
+   * - [27:17]
+     - link bank [27:25] and address [24:17] of the next entry's link word
+   * - [28]
+     - last, the entry ends its list and bits [27:0] hold no next entry
+   * - [31:29]
+     - link macro of the next entry's link word: 0 at 128 subscribers, bit
+       [29] alone up to 256, bits [30:29] up to 512, all three above
+   * - [33:32]
      - 0
 
-Whether an entry is in a list is kept in flops in the wheel (two parked bits
-a node), not in the link word.
+Whether an entry is in a list is kept in flops in the wheel (one parked bit
+an entry, four a node), not in the link word.
 
 Who uses the banks
 ~~~~~~~~~~~~~~~~~~
@@ -375,11 +391,11 @@ sit in different macros.
 
    * - Bits
      - Field
-   * - [11:0]
+   * - [12:0]
      - list head entry, in the entry's width as in the link word
-   * - [12]
+   * - [13]
      - valid, the list is not empty
-   * - [33:13]
+   * - [33:14]
      - 0
 
 A fine slot covers one tick, a medium slot 256 ticks and a coarse slot
@@ -439,8 +455,8 @@ needed by each search or changes with each tick.
    * - excess bits of the sessions and turn bits of the subscribers (3\ *P*)
      - 384
      - ``u_eligibility``
-   * - parked bits, two a node (6\ *S*)
-     - 768
+   * - parked bits, four a node (12\ *S*)
+     - 1,536
      - ``u_wheel``
    * - group buckets, deficits and registers
      -

@@ -592,11 +592,12 @@ Open items
   whose classes are all in flight loses its turn, so heavy subscribers and
   sessions get about the shares of light ones (``make member-weights-run``
   fails). Group weights hold.
-- Re-parked buckets: a slice holds the new wake ticks of two buckets parked
-  again while listed. A third such bucket is reopened at once and declined
-  until a side wake is free or its debt is paid, and each of these declined
-  decisions costs its port a decision slot (interface, *Where requests
-  meet*).
+- Re-parked buckets: a bucket parked again while listed takes its second
+  wheel entry. A slice holds the new wake ticks of two buckets whose two
+  entries are both listed (a second preset within the wait). A third such
+  bucket is reopened at once and declined until an entry or a side wake is
+  free or its debt is paid, and each of these declined decisions costs its
+  port a decision slot (interface, *Where requests meet*).
 - Mutants: release 1.2's layout missed the mutant bars in runs 43 and 44
   (slice 20 of 30, top 22 of 30). Several of the top's survivors change
   nothing that a run can see at the ports.

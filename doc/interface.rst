@@ -344,7 +344,7 @@ Refill and parking
    ``NODE`` or ``CHILD`` write has opened it while it was parked (see *Where
    requests meet*). The walk takes two cycles for each entry of a slot, so
    when many buckets come due in one tick each also waits for the entries
-   ahead of it in its slot, up to 768 entries in a slice. A wait is held
+   ahead of it in its slot, up to 1,536 entries in a slice. A wait is held
    below 2^23 ticks. A bucket that reopens still in debt is closed again by
    the next decision on it, which is declined and issues no command.
 
@@ -633,13 +633,18 @@ Where requests meet
        wheel entry stays in its list and opens the bucket when it comes due.
        A bucket still in debt then is closed again by the next decision on
        it, which is declined. A bucket that closes again before that entry
-       comes due reopens by its new wake tick, within the bound of *Refill
-       and parking*. A slice holds the new wake ticks of two such buckets at
-       a time (a bucket that a ``CHILD`` write opens while parked takes one
-       too). A bucket that closes while both are held is reopened at once,
-       and each decision on it is declined and closes it again until one is
-       free or its debt is paid. Each of these decisions costs its port a
-       decision slot, about one in 15 cycles for one such bucket.
+       comes due takes a second wheel entry and reopens by its new wake
+       tick, within the bound of *Refill and parking*, however many buckets
+       of the slice do so. A bucket that a ``CHILD`` write opens while
+       parked is treated the same way.
+   * - A second ``NODE`` write to a bucket that closed again after a first
+       one, while both of its wheel entries are listed
+     - A slice holds the newest wake ticks of two such buckets at a time,
+       and each of them reopens by its tick. A bucket that closes while both
+       are held is reopened at once, and each decision on it is declined and
+       closes it again until a held tick or one of its entries is free, or
+       its debt is paid. Each of these decisions costs its port a decision
+       slot, about one in 15 cycles for one such bucket.
    * - A ``CHILD`` write that disables a session or subscriber with backlog
      - The node's buckets close without a wheel entry and it issues no
        command until a ``CHILD`` write enables it again, which opens them.

@@ -74,9 +74,10 @@ every unit registers what it needs later.
      - session high words (head lengths)
      - as the low word
    * - ``u_wheel.u_link_0`` to ``u_link_5``
-     - link words, one per bucket
-     - committed bucket: the node's bank and address; peak bucket: the other
-       bank of the pair at 128 + the node's address
+     - link words, two per bucket
+     - committed bucket: the node's bank at the node's address and 64 + the
+       address; peak bucket: the other bank of the pair at 128 and 192 + the
+       node's address
    * - ``u_wheel.u_slot_0`` to ``u_slot_2``
      - the 768 slot words
      - slot word *g* = 256 x level + slot in macro *g* mod 3 at *g* / 3
@@ -603,26 +604,28 @@ Subscriber high word:
 Session high word: the head length of class *c* in bits [14c+13:14c], bits
 [63:56] 0.
 
-Link word (34 bits), one word per bucket, written whole:
+Link word (34 bits), two words per bucket, each written whole:
 
 .. list-table::
    :header-rows: 1
 
    * - Bits
      - Field
-   * - [11:0]
-     - next entry in the slot's list: node index x 2 + bucket
-   * - [15:12]
+   * - [12:0]
+     - next entry in the slot's list: node index x 4 + bucket x 2 + word
+   * - [16:13]
      - wake fraction, the four bits of the wake tick below the slot's
        resolution
-   * - [26:16]
-     - bank [26:24] and address [23:16] of the next entry's link word
-   * - [27]
-     - last: the entry ends the list, and [26:0] hold no next entry
-   * - [33:28]
+   * - [27:17]
+     - bank [27:25] and address [24:17] of the next entry's link word
+   * - [28]
+     - last: the entry ends the list, and [27:0] hold no next entry
+   * - [31:29]
+     - link macro of the next entry's link word, 0 at ``SUBSCRIBERS`` = 128
+   * - [33:32]
      - 0
 
-Slot word (34 bits): [11:0] list head, [12] valid, [33:13] 0.
+Slot word (34 bits): [12:0] list head, [13] valid, [33:14] 0.
 
 Timing wheel
 ------------
@@ -671,28 +674,43 @@ plus one tick. A committed bucket moved to the next slot (see below) can
 wake one tick later still. The walk of its list (one entry a cycle) and
 whatever backlog the walk has come on top.
 
-Each bucket has a link word of its own, so a park writes its word whole
-and never reads the other bucket's entry. The committed bucket's word sits in
-its node's link bank at the node's address, and the peak bucket's word in the
-other bank of the pair (0 and 1, 2 and 3, 4 and 5) at 128 plus the node's
-address, so the two words of one node can be written in one cycle. The
-address keeps 7 bits of node address, which holds at most 256 subscribers
-(a build with more fails at elaboration). Whether an entry is in a list is
-kept in flops, two parked bits a node (768 at ``SUBSCRIBERS`` = 128). A park
-sets its bit, and the walk clears it when it wakes the entry. A park of a
-bucket whose bit is set is not put in a list, since the bucket has one link
-word. A park that is already due goes to the due queue. Otherwise its wake
-tick takes one of two side wakes, registers that reopen the bucket through
-the due queue once the walk has passed the tick. With both side wakes held,
-the park goes to the early wake register, which reopens the bucket at once,
-and the declined decision on the bucket parks it again, until a side wake
-is free or the tick has come. The register passes its entry to the due
-queue in the next cycle, after the head's due parks and the side wakes, so
-that the head's parked-bit look-up stays off the due queue's input. The
-listed entry may reopen the bucket early, and the decision on it is then
-declined. A walk that wakes a listed entry frees the side wake of its
-bucket, in the cycle in which the entry's link word arrives, since the next
-decision on that bucket parks it again if it is still in debt.
+Each bucket has two link words of its own, and each word is a wheel entry
+(node x 4 + bucket x 2 + word). A park writes the word whole and never reads
+another entry. The committed bucket's words sit in its node's link bank at
+the node's address and at 64 plus the address, and the peak bucket's words
+in the other bank of the pair (0 and 1, 2 and 3, 4 and 5) at 128 and 192
+plus the address, so both buckets of one node can be written in one cycle.
+Each link macro holds 64 node addresses. At ``SUBSCRIBERS`` = 128 a bank's
+words fill its one macro, and a larger build takes a deeper macro a bank for
+every further 128 subscribers. Whether an entry is in a list is kept in
+flops, one parked bit an entry (1,536 at ``SUBSCRIBERS`` = 128). A park sets
+its bit, and the walk clears it when it wakes the entry.
+
+A park takes the bucket's word 0, or word 1 while the entry of word 0 is
+listed. A bucket that a ``NODE`` or ``CHILD`` write has opened while it was
+parked, and that a decision closes again, therefore goes into a list by its
+other word and reopens by its new wake tick. The older entry stays listed
+and may reopen the bucket early. The decision on it is then declined, and it
+parks the bucket again by the word that the older entry has just freed. A
+walker wakes the bucket from either entry, and a medium or coarse entry that
+it moves keeps its word. Both words differ only in address bit 6, so the
+park's choice of word is one bit from the parked-bit look-up in the issue
+cycle, registered with the push, and adds no logic to the link address. The
+test for both entries listed adds one gate after the look-up in that cycle.
+
+A park that is already due goes to the due queue. A park that finds both
+entries of its bucket listed (a second write has opened the bucket before
+either entry came due) takes one of two side wakes, registers that
+reopen the bucket through the due queue once the walk has passed the tick.
+With both side wakes held, the park goes to the early wake register, which
+reopens the bucket at once, and the declined decision on the bucket parks it
+again, until an entry or a side wake is free or the tick has come. The
+register passes its entry to the due queue in the next cycle, after the
+head's due parks and the side wakes, so that the head's parked-bit look-up
+stays off the due queue's input. A walk that wakes either listed entry frees
+the side wake of its bucket, in the cycle in which the entry's link word
+arrives, since the next decision on that bucket parks it again if it is
+still in debt.
 
 The wheel uses its memories through three kinds of access, each of which
 takes one macro for one cycle:
@@ -765,8 +783,8 @@ walker waits while that queue lacks room.
 
 The wake ticks are computed in three stages on the way into the park queue.
 The park queue holds 24 node parks (each with a wake tick for both buckets)
-plus a head register, in which the slots of all three levels and both link
-words of the head are placed before it issues. The queue is a ring with read
+plus a head register, in which the slots of all three levels and the link
+word 0 of both buckets of the head are placed before it issues. The queue is a ring with read
 and write positions, so an issue loads only the head register. Requests are
 held off (``req_ready`` low) while the park queue and its head hold more
 than 5. That leaves room for 19 parks: two for each of the four decisions in
@@ -904,11 +922,13 @@ Changes to the plan
      - A node whose wait exceeds the held maximum, or a ``NODE`` write below
        zero, reopens a bucket that is still in debt; charging it would send
        more than the stated bound.
-   * - Walks clear the parked bit of each woken entry, and a park of a parked
-       entry takes a side wake instead of a list.
+   * - Walks clear the parked bit of each woken entry, and a bucket whose
+       entry is listed is parked by its second link word.
      - A child-list write enables a subscriber whose peak entry is still in a
        slot list; the next decision closes it again and parks the entry a
-       second time, which cuts the first list.
+       second time, which cuts the first list. Two side wakes in place of the
+       second word held a port with eight such buckets beside 64-byte
+       traffic to 907 commands in 4,000 cycles, against 2,000.
    * - The wake rate is rounded to six leading bits, and medium and coarse
        entries keep a 4-bit fraction and move down a level when their slot
        is walked.

@@ -182,23 +182,28 @@ the next decision, which is declined and parks it again. The refill when the
 node is next read is exact.
 
 The wheel has three resolutions of 256 slots (fine, medium, coarse). Each
-node has two list entries, one per bucket, each with a link word of its own
+node has four list entries, two per bucket, each with a link word of its own
 and a parked flag in flops. An entry wakes only its bucket, so a session
 that empties its committed bucket (a 1.2 ms wait at 10 Mb/s for 1,500 bytes)
 and then its peak bucket (12 us at 1 Gb/s) is woken for excess service after
 12 us. The slot resolutions, the slot and link word formats, and the walk are
 given in *Port slice micro-architecture*, *Timing wheel*.
 
-A bucket is in one list at most, because it has one link word, so the lists
-never hold more than one entry per bucket. A ``NODE`` or ``CHILD`` write can
-open a bucket whose entry is still listed, and a decision can then close it
-again. Its park then goes to one of two side wakes instead of a list, and
-the side wake reopens the bucket once the walk has passed the new wake tick.
-The listed entry stays and may reopen the bucket early, in which case the
-decision on it is declined. A park that finds both side wakes held reopens
-the bucket at once, so the decision on it is declined and parks it again,
-until a side wake is free. A side wake is freed as well when the listed
-entry reopens its bucket.
+A park takes the first entry of its bucket that is not listed. A ``NODE`` or
+``CHILD`` write can open a bucket whose entry is still listed, and a decision
+can then close it again. Its park then takes the bucket's other entry, so it
+reopens by its new wake tick, and any number of buckets can be parked again
+in this way. The older entry stays listed and may reopen the bucket early, in
+which case the decision on it is declined and parks it by the entry just
+freed. A list cannot drop an entry in place, since its links run one way.
+
+Only a bucket whose two entries are both listed, after a second write has
+opened it within its wait, has no entry for its park. The park then goes to
+one of two side wakes, which reopen the bucket once the walk has passed the
+new wake tick. A park that finds both side wakes held reopens the bucket at
+once, so the decision on it is declined and parks it again, until a side wake
+or an entry is free. A side wake is freed as well when either listed entry
+reopens its bucket.
 
 Walks read only the link memories, not the node-state banks, so a walk
 cannot be starved by decisions. A park swaps its slot word in one access,
@@ -206,7 +211,7 @@ taking out the old head as it writes the new one, and writes its own link
 word two cycles later without a read, so up to three parks issue a cycle.
 Two walkers each take one entry a cycle, since a link word carries where the
 next entry's word is, and the slice takes two wakes a cycle. A slot holding
-both entries of every node (768 as built) takes at least 768 cycles, since
+every entry of every node (1,536 as built) takes at least 1,536 cycles, since
 its one walker takes an entry a cycle. Parks wait
 in a park queue of 24 nodes. When more than five parks are held the slice
 lowers ``req_ready``, so a burst of parks lowers the decision rate rather
@@ -333,8 +338,8 @@ Memories
    * - Wheel links
      - 6
      - ``fakeram7_256x34``
-     - one beside each node-state bank, one link word per bucket
-     - 128 of 256 in each macro
+     - one beside each node-state bank, two link words per bucket
+     - all 256 in each macro
    * - Wheel slots
      - 3
      - ``fakeram7_256x34``

@@ -187,8 +187,8 @@ def expected_numbering(size):
     return {
         "sessions, nodes": f"{2 * size:,}, {3 * size:,}",
         "subscribers a group": f"{math.ceil(size / 16)}",
-        "node index, wheel entry": f"{node_bits}, {node_bits + 1} bits",
-        "wheel entries in use": f"{6 * size:,}",
+        "node index, wheel entry": f"{node_bits}, {node_bits + 2} bits",
+        "wheel entries in use": f"{12 * size:,}",
         "words used in each node-state bank and child list": f"{lines // 2:,}",
     }
 
@@ -217,11 +217,11 @@ else:
 half = 32 * math.ceil(subscribers / 32) // 2
 if half > min(words_state, words_child):
     fail(f"{half} words of a node-state bank or child list exceed one macro of {min(words_state, words_child)} words")
-peak_base = 2 ** max(7, math.ceil(math.log2(half)))
-if peak_base + half > words_link:
-    fail(f"the peak link words reach {peak_base + half - 1}, past {words_link} words")
+link_depth = len([name for name in shape if name.startswith("u_wheel.") and "u_link" in name]) // 6
+if 4 * half > link_depth * words_link:
+    fail(f"the {4 * half} link words of a bank exceed {link_depth} x {words_link} words")
 else:
-    print(f"check_bank_map: link words 0 to {half - 1} and {peak_base} to {peak_base + half - 1} of {words_link}")
+    print(f"check_bank_map: {4 * half} link words a bank fit {link_depth} x {words_link} words")
 slots = re.search(r"([\d,]+) slot words in (\w+) macros", bank_map)
 slot_macros = len([name for name in shape if name.startswith("u_wheel.u_slot_")])
 if not slots or number(slots.group(1)) > slot_macros * words_slot:

@@ -5,10 +5,11 @@ module hqs_wheel #(
   localparam int SUBSCRIBER_BITS = $clog2(SUBSCRIBERS),
   localparam int SESSION_BITS = SUBSCRIBER_BITS + 1,
   localparam int NODE_BITS = $clog2(3 * SUBSCRIBERS),
-  localparam int ENTRY_BITS = NODE_BITS + 1,
-  localparam int LINK_MACROS = (SUBSCRIBERS + 255) / 256,
+  localparam int BUCKET_BITS = NODE_BITS + 1,
+  localparam int ENTRY_BITS = NODE_BITS + 2,
+  localparam int LINK_MACROS = (SUBSCRIBERS + 127) / 128,
   localparam int LINK_BITS = 11 + $clog2(LINK_MACROS),
-  localparam int ENTRIES = 6 * SUBSCRIBERS,
+  localparam int ENTRIES = 12 * SUBSCRIBERS,
   localparam int QUEUE_DEPTH = 24,
   localparam int REPARK_DEPTH = 4,
   localparam int WALKERS = 2,
@@ -37,7 +38,7 @@ module hqs_wheel #(
   output logic [1:0]                wake_peak
 );
 
-  // Entries and link words have room for 12-bit entries and three link
+  // Entries and link words have room for 13-bit entries and five link
   // macros a bank
   if ((SUBSCRIBERS < 128) || (SUBSCRIBERS > 640)) begin : g_size_check
     $error("hqs_wheel: the wheel takes 128 to 640 subscribers");
@@ -160,52 +161,38 @@ module hqs_wheel #(
     return {macro, address};
   endfunction
 
-  // Macro, bank and address of a bucket's link word. The peak bucket's word
-  // is in the other bank of its node's pair. Up to 256 subscribers it takes
-  // the upper half of macro 0, up to 512 macro 1. Above, words 256 and up of
-  // both buckets share macro 2.
+  // Macro, bank and address of an entry's link word. An entry is one of the
+  // two link words of a bucket (node x 4 + bucket x 2 + word). The peak
+  // bucket's words are in the other bank of its node's pair. Each macro of a
+  // bank holds 64 node addresses, with both words of both buckets.
   function automatic logic [LINK_BITS-1:0] link_place(input logic [ENTRY_BITS-1:0] entry);
     logic [NODE_BITS-1:0]    node;
     logic [SESSION_BITS-1:0] session;
     logic [2:0]              bank;
-    logic [6:0]              address;
-    logic [8:0]              word;
-    logic [1:0]              macro;
-    logic [7:0]              place;
-    node = entry[ENTRY_BITS-1:1];
+    logic [8:0]              address;
+    node = entry[ENTRY_BITS-1:2];
     session = SESSION_BITS'(node - NODE_BITS'(SUBSCRIBERS));
     if (node < NODE_BITS'(SUBSCRIBERS)) begin
       bank = {2'd0, node[0]};
-      address = 7'(node[SUBSCRIBER_BITS-1:1]);
-      word = 9'(node[SUBSCRIBER_BITS-1:1]);
+      address = 9'(node[SUBSCRIBER_BITS-1:1]);
     end
     else begin
       bank = 3'd2 + {1'b0, session[1:0]};
-      address = 7'(session[SESSION_BITS-1:2]);
-      word = 9'(session[SESSION_BITS-1:2]);
+      address = 9'(session[SESSION_BITS-1:2]);
     end
-    if (LINK_MACROS == 1) begin
-      macro = 2'd0;
-      place = {entry[0], address};
-    end
-    else if (word[8]) begin
-      macro = 2'd2;
-      place = {1'b0, entry[0], word[5:0]};
-    end
-    else begin
-      macro = {1'b0, entry[0]};
-      place = word[7:0];
-    end
-    return LINK_BITS'({macro, bank[2:1], bank[0] ^ entry[0], place});
+    return LINK_BITS'({address[8:6], bank[2:1], bank[0] ^ entry[1], entry[1:0], address[5:0]});
   endfunction
 
   // Head of the queue in a register, with the slots of all three levels
-  // and both link words placed ahead of the issue
+  // and the first link word of both buckets placed ahead of the issue
   park_t                queue_head;
   logic [1:0]           head_pending;
   logic [1:0][2:0][9:0] head_slot;
   logic [1:0][LINK_BITS-1:0] head_link;
-  logic [1:0]           head_parked;
+  logic [1:0][1:0]      head_parked;
+  logic [1:0]           head_full;
+  logic [1:0]           head_word;
+  logic [1:0][LINK_BITS-1:0] head_word_link;
   park_t                next_head;
   logic [1:0]           head_done;
   logic [ENTRIES-1:0]   parked;
@@ -265,13 +252,23 @@ module hqs_wheel #(
       head_slot[1][0] <= peak_fine;
       head_slot[1][1] <= slot_place(2'd1, next_head.peak_wake[15:8]);
       head_slot[1][2] <= slot_place(2'd2, next_head.peak_wake[23:16]);
-      head_link[0] <= link_place({next_head.node, 1'b0});
-      head_link[1] <= link_place({next_head.node, 1'b1});
+      head_link[0] <= link_place({next_head.node, 2'b00});
+      head_link[1] <= link_place({next_head.node, 2'b10});
     end
   end
 
-  // A bucket still in a list has no free link word for a second entry
-  assign head_parked = parked[{queue_head.node, 1'b0} +: 2];
+  // Park a bucket by its first link word, or by its second while the first
+  // is listed. The two words differ only in address bit 6, so the choice
+  // adds no logic to the link address.
+  always_comb begin
+    for (int bucket = 0; bucket < 2; bucket++) begin
+      head_parked[bucket] = parked[{queue_head.node, bucket[0], 1'b0} +: 2];
+      head_full[bucket] = head_parked[bucket] == 2'b11;
+      head_word[bucket] = head_parked[bucket][0];
+      head_word_link[bucket] = head_link[bucket];
+      head_word_link[bucket][6] = head_word[bucket];
+    end
+  end
 
   // Choose where a wake tick goes, relative to the next tick to walk
   typedef struct packed {
@@ -319,36 +316,36 @@ module hqs_wheel #(
   assign head_place[0] = place(queue_head.committed_wake, walk_tick, head_slot[0]);
   assign head_place[1] = place(queue_head.peak_wake, walk_tick, head_slot[1]);
 
-  // Hold the new wake tick of a bucket that parks again while its entry is
-  // still listed, and reopen it through the due queue once the walk passes
-  // that tick, so that an entry left behind by a NODE preset cannot keep it
-  // closed. The listed entry may still wake it early, and the decision on
-  // it is then declined. A park that finds every side wake held goes to
-  // the early wake register instead, which reopens the bucket at once
-  // through the due queue, so its decision is declined and parks it again
-  // until a side wake is free or its tick has come.
+  // Hold the new wake tick of a bucket that parks again while both of its
+  // entries are listed (a second preset within its wait), and reopen it
+  // through the due queue once the walk passes that tick. A listed entry
+  // may still wake it early, and the decision on it is then declined. A
+  // park that finds every side wake held goes to the early wake register
+  // instead, which reopens the bucket at once through the due queue, so its
+  // decision is declined and parks it again until an entry or a side wake
+  // is free.
   localparam int SIDE_WAKES = 2;
 
-  logic [SIDE_WAKES-1:0]                 side_valid;
-  logic [SIDE_WAKES-1:0][ENTRY_BITS-1:0] side_entry;
-  logic [SIDE_WAKES-1:0][23:0]           side_wake;
-  logic [SIDE_WAKES-1:0]                 side_due;
-  logic [1:0]                            side_found;
-  logic [1:0][SIDE_WAKES-1:0]            side_target;
-  logic [1:0]                            head_side;
-  logic [1:0]                            side_allowed;
-  logic [SIDE_WAKES-1:0]                 side_take;
-  logic [SIDE_WAKES-1:0]                 side_woken;
-  logic [1:0]                            head_early;
-  logic                                  early_valid;
-  logic [ENTRY_BITS-1:0]                 early_entry;
-  logic                                  early_release;
-  logic                                  side_release;
-  logic [SIDE_WAKES-1:0]                 side_release_select;
-  logic [ENTRY_BITS-1:0]                 side_release_entry;
+  logic [SIDE_WAKES-1:0]                  side_valid;
+  logic [SIDE_WAKES-1:0][BUCKET_BITS-1:0] side_entry;
+  logic [SIDE_WAKES-1:0][23:0]            side_wake;
+  logic [SIDE_WAKES-1:0]                  side_due;
+  logic [1:0]                             side_found;
+  logic [1:0][SIDE_WAKES-1:0]             side_target;
+  logic [1:0]                             head_side;
+  logic [1:0]                             side_allowed;
+  logic [SIDE_WAKES-1:0]                  side_take;
+  logic [SIDE_WAKES-1:0]                  side_woken;
+  logic [1:0]                             head_early;
+  logic                                   early_valid;
+  logic [BUCKET_BITS-1:0]                 early_entry;
+  logic                                   early_release;
+  logic                                   side_release;
+  logic [SIDE_WAKES-1:0]                  side_release_select;
+  logic [BUCKET_BITS-1:0]                 side_release_entry;
 
   // One side wake is taken a cycle, the committed bucket's first
-  assign side_allowed = {!(head_valid && head_pending[0] && head_parked[0]), 1'b1};
+  assign side_allowed = {!(head_valid && head_pending[0] && head_full[0]), 1'b1};
 
   // Pick the side wake of the same bucket, else the lowest free one
   always_comb begin
@@ -502,7 +499,7 @@ module hqs_wheel #(
             head_wake_now[bucket] = 1'b1;
           end
         end
-        else if (head_parked[bucket]) begin
+        else if (head_full[bucket]) begin
           if (side_found[bucket]) begin
             head_done[bucket] = side_allowed[bucket];
             head_side[bucket] = side_allowed[bucket];
@@ -548,7 +545,7 @@ module hqs_wheel #(
   push_t [2:0] push_0;
   push_t [2:0] push_1;
   push_t [2:0] push_2;
-  logic [2:0][11:0] push_next;
+  logic [2:0][12:0] push_next;
   logic [2:0][LINK_BITS-1:0] push_next_link;
   logic [2:0]       push_last;
 
@@ -562,10 +559,10 @@ module hqs_wheel #(
     for (int bucket = 0; bucket < 2; bucket++) begin
       push_0[bucket + 1].valid = head_issue[bucket];
       push_0[bucket + 1].chained = (bucket == 1) && head_chain;
-      push_0[bucket + 1].entry = {queue_head.node, bucket[0]};
+      push_0[bucket + 1].entry = {queue_head.node, bucket[0], head_word[bucket]};
       push_0[bucket + 1].fraction = head_place[bucket].fraction;
       push_0[bucket + 1].slot_macro = head_place[bucket].slot_macro;
-      push_0[bucket + 1].link = head_link[bucket];
+      push_0[bucket + 1].link = head_word_link[bucket];
     end
   end
 
@@ -580,7 +577,7 @@ module hqs_wheel #(
   logic [7:0]  link_address [6];
   logic [33:0] link_write_data [6];
   logic [5:0]  link_written;
-  logic [1:0]  link_macro [6];
+  logic [2:0]  link_macro [6];
 
   // The old head follows the new entry, or the committed entry follows the
   // peak entry of a chained pair; the link word also carries where the
@@ -590,10 +587,10 @@ module hqs_wheel #(
 
   always_comb begin
     for (int lane = 0; lane < 3; lane++) begin
-      lane_next[lane] = ENTRY_BITS'(slot_read_data[push_1[lane].slot_macro][11:0]);
-      lane_last[lane] = !slot_read_data[push_1[lane].slot_macro][12];
+      lane_next[lane] = ENTRY_BITS'(slot_read_data[push_1[lane].slot_macro][12:0]);
+      lane_last[lane] = !slot_read_data[push_1[lane].slot_macro][13];
       if (push_1[lane].chained) begin
-        lane_next[lane] = {push_1[lane].entry[ENTRY_BITS-1:1], 1'b0};
+        lane_next[lane] = push_1[1].entry;
         lane_last[lane] = 1'b0;
       end
     end
@@ -610,7 +607,7 @@ module hqs_wheel #(
     end
     for (int lane = 0; lane < 3; lane++) begin
       push_last[lane] <= lane_last[lane];
-      push_next[lane] <= 12'(lane_next[lane]);
+      push_next[lane] <= 13'(lane_next[lane]);
       push_next_link[lane] <= link_place(lane_next[lane]);
     end
   end
@@ -632,8 +629,8 @@ module hqs_wheel #(
   always_comb begin
     for (int walker = 0; walker < WALKERS; walker++) begin
       if (walker_reading[walker]) begin
-        walker_request[walker] = !walker_word[walker][27];
-        walker_target[walker] = LINK_BITS'({walker_word[walker][29:28], walker_word[walker][26:16]});
+        walker_request[walker] = !walker_word[walker][28];
+        walker_target[walker] = LINK_BITS'({walker_word[walker][31:29], walker_word[walker][27:17]});
       end
       else begin
         walker_request[walker] = walker_busy[walker];
@@ -685,21 +682,22 @@ module hqs_wheel #(
         slot_enable[repark_entry[0].slot_macro] = 1'b1;
         slot_write[repark_entry[0].slot_macro] = 1'b1;
         slot_address[repark_entry[0].slot_macro] = repark_entry[0].slot_address;
-        slot_write_data[repark_entry[0].slot_macro] = {21'd0, 1'b1, 12'(repark_entry[0].entry)};
+        slot_write_data[repark_entry[0].slot_macro] = {20'd0, 1'b1, 13'(repark_entry[0].entry)};
       end
       for (int bucket = 0; bucket < 2; bucket++) begin
         if (head_issue[bucket] && !((bucket == 0) && head_chain)) begin
           slot_enable[head_place[bucket].slot_macro] = 1'b1;
           slot_write[head_place[bucket].slot_macro] = 1'b1;
           slot_address[head_place[bucket].slot_macro] = head_place[bucket].slot_address;
-          slot_write_data[head_place[bucket].slot_macro] = {21'd0, 1'b1, 12'({queue_head.node, bucket[0]})};
+          slot_write_data[head_place[bucket].slot_macro] = {20'd0, 1'b1,
+                                                            13'({queue_head.node, bucket[0], head_word[bucket]})};
         end
       end
       for (int walker = 0; walker < WALKERS; walker++) begin
         if (walker_issue[walker]) begin
           link_enable[walker_target[walker][10:8]] = 1'b1;
           link_address[walker_target[walker][10:8]] = walker_target[walker][7:0];
-          link_macro[walker_target[walker][10:8]] = 2'(walker_target[walker] >> 11);
+          link_macro[walker_target[walker][10:8]] = 3'(walker_target[walker] >> 11);
         end
       end
       for (int lane = 0; lane < 3; lane++) begin
@@ -707,10 +705,10 @@ module hqs_wheel #(
           link_enable[push_2[lane].link[10:8]] = 1'b1;
           link_write[push_2[lane].link[10:8]] = 1'b1;
           link_address[push_2[lane].link[10:8]] = push_2[lane].link[7:0];
-          link_macro[push_2[lane].link[10:8]] = 2'(push_2[lane].link >> 11);
-          link_write_data[push_2[lane].link[10:8]] = {6'd0, push_last[lane], push_next_link[lane][10:0],
-                                                      push_2[lane].fraction, push_next[lane]}
-            | (34'(push_next_link[lane] >> 11) << 28);
+          link_macro[push_2[lane].link[10:8]] = 3'(push_2[lane].link >> 11);
+          link_write_data[push_2[lane].link[10:8]] = {2'd0, 3'(push_next_link[lane] >> 11), push_last[lane],
+                                                      push_next_link[lane][10:0], push_2[lane].fraction,
+                                                      push_next[lane]};
         end
       end
     end
@@ -750,7 +748,7 @@ module hqs_wheel #(
 
   for (genvar bank = 0; bank < 6; bank++) begin : g_link_select
     for (genvar macro = 0; macro < LINK_MACROS; macro++) begin : g_macro
-      assign link_select[bank][macro] = (LINK_MACROS == 1) || sweep_active || (link_macro[bank] == 2'(macro));
+      assign link_select[bank][macro] = (LINK_MACROS == 1) || sweep_active || (link_macro[bank] == 3'(macro));
     end
   end
 
@@ -829,12 +827,15 @@ module hqs_wheel #(
       if (LINK_MACROS == 1) begin : g_single
         assign walker_data[walker][bank] = link_data[bank][0];
       end
-      else if (LINK_MACROS == 2) begin : g_pair
-        assign walker_data[walker][bank] = walker_link[walker][11] ? link_data[bank][1] : link_data[bank][0];
-      end
-      else begin : g_triple
-        assign walker_data[walker][bank] = walker_link[walker][12] ? link_data[bank][LINK_MACROS-1]
-          : walker_link[walker][11] ? link_data[bank][1] : link_data[bank][0];
+      else begin : g_deep
+        always_comb begin
+          walker_data[walker][bank] = link_data[bank][0];
+          for (int macro = 1; macro < LINK_MACROS; macro++) begin
+            if (3'(walker_link[walker] >> 11) == 3'(macro)) begin
+              walker_data[walker][bank] = link_data[bank][macro];
+            end
+          end
+        end
       end
     end
   end
@@ -859,14 +860,14 @@ module hqs_wheel #(
 
   always_comb begin
     case (walk_slot[9:8])
-      2'd0: slot_head = ENTRY_BITS'(slot_read_data[0][11:0]);
-      2'd1: slot_head = ENTRY_BITS'(slot_read_data[1][11:0]);
-      default: slot_head = ENTRY_BITS'(slot_read_data[2][11:0]);
+      2'd0: slot_head = ENTRY_BITS'(slot_read_data[0][12:0]);
+      2'd1: slot_head = ENTRY_BITS'(slot_read_data[1][12:0]);
+      default: slot_head = ENTRY_BITS'(slot_read_data[2][12:0]);
     endcase
     case (walk_slot[9:8])
-      2'd0: slot_head_valid = slot_read_data[0][12];
-      2'd1: slot_head_valid = slot_read_data[1][12];
-      default: slot_head_valid = slot_read_data[2][12];
+      2'd0: slot_head_valid = slot_read_data[0][13];
+      2'd1: slot_head_valid = slot_read_data[1][13];
+      default: slot_head_valid = slot_read_data[2][13];
     endcase
   end
 
@@ -898,8 +899,8 @@ module hqs_wheel #(
         walker_link[walker] <= link_place(slot_head);
       end
       else if (walker_reading[walker]) begin
-        walker_entry[walker] <= ENTRY_BITS'(walker_word[walker][11:0]);
-        walker_link[walker] <= LINK_BITS'({walker_word[walker][29:28], walker_word[walker][26:16]});
+        walker_entry[walker] <= ENTRY_BITS'(walker_word[walker][12:0]);
+        walker_link[walker] <= LINK_BITS'({walker_word[walker][31:29], walker_word[walker][27:17]});
       end
     end
   end
@@ -914,7 +915,7 @@ module hqs_wheel #(
     for (int walker = 0; walker < WALKERS; walker++) begin
       if (walker_reading[walker] && (walker_level[walker] != 2'd0)) begin
         logic [9:0] slot;
-        slot = slot_place(walker_level[walker] - 2'd1, {walker_word[walker][15:12], 4'hf});
+        slot = slot_place(walker_level[walker] - 2'd1, {walker_word[walker][16:13], 4'hf});
         repark_push = 1'b1;
         repark_word.entry = walker_entry[walker];
         repark_word.slot_macro = slot[9:8];
@@ -927,11 +928,11 @@ module hqs_wheel #(
 
   // Wake the buckets of fine entries, each walker on its own port, and of
   // pushes already due through a short queue on the port that is free
-  logic [DUE_DEPTH-1:0][ENTRY_BITS-1:0] due_entry;
-  logic                                 due_push;
-  logic                                 due_pop;
-  logic [1:0][ENTRY_BITS-1:0]           wake_entry;
-  logic                                 due_port;
+  logic [DUE_DEPTH-1:0][BUCKET_BITS-1:0] due_entry;
+  logic                                  due_push;
+  logic                                  due_pop;
+  logic [1:0][BUCKET_BITS-1:0]           wake_entry;
+  logic                                  due_port;
 
   // Release a side wake once the walk has passed its tick, in a cycle in
   // which the head pushes no due wake. The comparison is registered to keep
@@ -954,12 +955,12 @@ module hqs_wheel #(
     end
   end
 
-  // Free the side wake of a bucket that its listed entry wakes. The decision
-  // after that wake parks the bucket again if it is still in debt.
+  // Free the side wake of a bucket that either listed entry wakes. The
+  // decision after that wake parks the bucket again if it is still in debt.
   always_comb begin
     for (int side = 0; side < SIDE_WAKES; side++) begin
-      side_woken[side] = (walker_fine_wake[0] && (walker_entry[0] == side_entry[side]))
-        || (walker_fine_wake[1] && (walker_entry[1] == side_entry[side]));
+      side_woken[side] = (walker_fine_wake[0] && (walker_entry[0][ENTRY_BITS-1:1] == side_entry[side]))
+        || (walker_fine_wake[1] && (walker_entry[1][ENTRY_BITS-1:1] == side_entry[side]));
     end
   end
 
@@ -1005,7 +1006,7 @@ module hqs_wheel #(
     end
   end
 
-  logic [ENTRY_BITS-1:0] due_word;
+  logic [BUCKET_BITS-1:0] due_word;
 
   assign due_push = (head_wake_now != 2'b00) || side_release || early_release;
   assign due_word = (head_wake_now != 2'b00) ? {queue_head.node, head_wake_now[1]}
@@ -1041,19 +1042,21 @@ module hqs_wheel #(
   always_comb begin
     for (int port = 0; port < 2; port++) begin
       wake_valid[port] = walker_fine_wake[port] || (due_pop && (due_port == port[0]));
-      wake_entry[port] = walker_fine_wake[port] ? walker_entry[port] : due_entry[0];
-      wake_node[port] = wake_entry[port][ENTRY_BITS-1:1];
+      wake_entry[port] = walker_fine_wake[port] ? walker_entry[port][ENTRY_BITS-1:1] : due_entry[0];
+      wake_node[port] = wake_entry[port][BUCKET_BITS-1:1];
       wake_peak[port] = wake_entry[port][0];
     end
   end
 
-  // Parked bits: set by a push, cleared by the wake of a fine entry
+  // Parked bits, one an entry: set by a push, cleared by the wake of a
+  // fine entry
   logic [ENTRIES-1:0] parked_set;
   logic [ENTRIES-1:0] parked_clear;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      parked_set[entry] = head_issue[entry % 2] && (queue_head.node == NODE_BITS'(entry / 2));
+      parked_set[entry] = head_issue[(entry / 2) % 2] && (head_word[(entry / 2) % 2] == entry[0])
+        && (queue_head.node == NODE_BITS'(entry / 4));
       parked_clear[entry] = (walker_fine_wake[0] && (walker_entry[0] == ENTRY_BITS'(entry)))
         || (walker_fine_wake[1] && (walker_entry[1] == ENTRY_BITS'(entry)));
     end

@@ -26,7 +26,7 @@ case fail there.
 |---|---|---|---|
 | group deficit compared unsigned, group weights not followed | *Choice* | group deficits are 18-bit signed flops; the group search takes only groups in credit, and when none is, every candidate group gains its quantum at once, so no decision slot is spent on a pass | `group-weights-run`: 0.80 on 1.1, 4.00 here for weights 1 and 4 |
 | refill held back while a slow committed bucket gains under a byte | *Refill and parking* | every decision refills both buckets and moves the timestamp; each bucket is rounded on a grid fixed to the tick count, so the rounding of one refill is made up by the next | `slow-refill-run`: 2,502 bytes short on 1.1, none here |
-| a bucket parked again while listed waits for its old wheel entry | *Refill and parking*, *Where requests meet* | the new wake tick takes one of two side wakes, which reopen the bucket through the due queue; with both held the bucket is reopened at once and its decisions are declined until one is free | `preset-repark-run`: 2,987 ticks on 1.1, 1,500 here (bound 1,499 to 1,687); `listed-reparks-run`, five buckets at once: third packets up to 1,472 ticks after their buckets open on 1.1, 9 here |
+| a bucket parked again while listed waits for its old wheel entry | *Refill and parking*, *Where requests meet* | the bucket goes into a list by its second wheel entry, a link word of its own, and reopens by its new wake tick; a bucket whose two entries are both listed takes one of two side wakes | `preset-repark-run`: 2,987 ticks on 1.1, 1,515 here (bound 1,499 to 1,687); `listed-reparks-run`, five buckets at once: third packets up to 1,472 ticks after their buckets open on 1.1, 21 here |
 | a table access costs two decision slots in one `cfg_phase` alignment | *Configuration registers*, *Slice ports* | `req_ready` is lowered for a waiting slot in phase 0 only | `cfg-phase-slots-run`: 20 and 10 slots on 1.1, 10 and 10 here |
 | credit count below its bound with a command lane held | *Credit returns* | a port makes no request while its command bus stage holds a command | `held-lane-credit-run`: -131,063 on 1.1, -98,297 here (bound -114,680) |
 | core reset inside a resynchronization stops every port | *Resynchronization* | a core reset that finds `qm_resync` high drops it for one cycle, so the queue manager starts a new stream | `resync-reset-run`: 192 packets never served on 1.1, none here |
@@ -140,11 +140,13 @@ Open and known weaknesses:
   slice, took 74 ps from the eligibility unit's slack before layout, and cut
   a subscriber with one backlogged session beside subscribers with two to
   0.18 of its share (0.58 on release 1.1).
-- A slice holds the new wake ticks of two re-parked buckets at a time. A
-  further bucket that closes again while both are held is reopened at once
-  and declined until a side wake is free or its debt is paid, which costs
-  its port a decision slot about every 15 cycles for each such bucket (36
-  such reopenings in slice 0 in `test=cfg_traffic`).
+- A bucket parked again while listed takes its second wheel entry, but a
+  bucket whose two entries are both listed (a second preset within its
+  wait) takes one of the slice's two side wakes. A further such bucket
+  that closes again while both side wakes are held is reopened at once and
+  declined until an entry or a side wake is free or its debt is paid, which
+  costs its port a decision slot about every 15 cycles for each such
+  bucket.
 - The group level's refill: a group whose classes are all in flight is not
   a candidate at a refill and misses that quantum, so group shares are
   exact only for groups that stay eligible; no case covers a group that
