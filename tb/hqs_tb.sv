@@ -4038,6 +4038,211 @@ module hqs_tb;
     finish_test(6'h01, 4000);
   endtask
 
+  // Decision slots beside buckets parked again while listed
+
+  // On every port, K sessions in subscribers 0 to K-1 (committed rate 2
+  // bytes a tick, burst 64, excess weight 0, three 6,000-byte packets) close
+  // their committed buckets 6,000 bytes in debt. Presets of 3,000 tokens
+  // open them while listed, and their second packets park them again for
+  // 1,500 ticks. The other sessions of subscribers 0 to 15 stay backlogged
+  // with 64-byte packets, excess-only or committed-eligible. No old entry
+  // and no new wake comes due in the window, so the port must make one
+  // command every two cycles there, less one for the window's ends, one for
+  // each refresh slot and one for each old entry that wakes inside it. Each
+  // third packet must wait for its bucket's refill.
+  localparam int REPARK_SUBSCRIBERS = 16;
+  localparam int REPARK_MOST = 8;
+  localparam int REPARK_SETTLE = 1500;
+  localparam int REPARK_WINDOW = 4000;
+  localparam int REPARK_TRIALS = 3;
+  localparam int REPARK_COUNTS [REPARK_TRIALS] = '{8, 8, 3};
+  localparam bit REPARK_COMMITTED_OTHERS [REPARK_TRIALS] = '{1'b0, 1'b1, 1'b0};
+
+  function automatic int repark_slot_session(int index);
+    return 2 * index + (index / 2) % 2;
+  endfunction
+
+  task automatic repark_trial(int reparked, bit committed_others, output longint fewest);
+    longint first_at [PORTS][REPARK_MOST];
+    longint preset_at [PORTS][REPARK_MOST];
+    longint second_at [PORTS][REPARK_MOST];
+    longint earliest [PORTS][REPARK_MOST];
+    longint latest [PORTS][REPARK_MOST];
+    longint earlier [PORTS];
+    longint start;
+    longint finish;
+    longint last_due;
+    longint soonest;
+    int refresh_slots;
+    int waiting;
+    steady_agents();
+    starve_bound = 0;
+    set_port_enable(6'h00);
+
+    // Configure subscribers 0 to 15 on every port
+    for (int p = 0; p < PORTS; p++) begin
+      set_profile(p, 0, profile_word(FAST_RATE, FAST_RATE, 1023, 1023));
+      set_profile(p, 1, profile_word(0, FAST_RATE, 0, 1023));
+      set_profile(p, 3, profile_word(8192, FAST_RATE, 64, 1023));
+      for (int g = 0; g <= (REPARK_SUBSCRIBERS - 1) / SUBSCRIBERS_PER_GROUP; g++) begin
+        fast_tree(p, g, 1);
+      end
+      for (int i = 0; i < REPARK_SUBSCRIBERS; i++) begin
+        int profile [2];
+        int weight [2];
+        profile = '{committed_others ? 0 : 1, committed_others ? 0 : 1};
+        weight = '{1, 1};
+        if (i < reparked) begin
+          profile[repark_slot_session(i) % 2] = 3;
+          weight[repark_slot_session(i) % 2] = 0;
+        end
+        set_child(p, i, child_word(0, profile[0], profile[1], 1'b1, 1'b1, 1, weight[0], weight[1], 12'o1111,
+                                   12'o1111, 1'b1));
+        for (int q = 0; q < 2; q++) begin
+          int session;
+          session = 2 * i + q;
+          if (profile[q] == 3) begin
+            preset_node(p, SUBSCRIBERS + session, 0, 60000, 1'b1);
+            add_packets(p, session, 0, 3, 6000, 6000);
+            continue;
+          end
+          if (!committed_others) begin
+            preset_node(p, SUBSCRIBERS + session, -1, 0, 1'b1);
+          end
+          for (int c = 0; c < CLASSES; c++) begin
+            qm.refill[key_of(p, session, c)] = 1'b1;
+            qm.refill_length[key_of(p, session, c)] = 64;
+            add_packets(p, session, c, 4, 64, 64);
+          end
+        end
+      end
+    end
+    note($sformatf("K = %0d sessions a port parked again, the others %s", reparked,
+                   committed_others ? "committed-eligible" : "excess-only"));
+
+    // Close every K session's bucket, then open it with a preset while listed
+    set_port_enable(6'h3f);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < reparked; i++) begin
+        wait_service(p, repark_slot_session(i), 0, 4000, "first packet");
+        first_at[p][i] = sb.ports[p].session_last[repark_slot_session(i)];
+      end
+    end
+    wait_cycles(300);
+    for (int i = 0; i < reparked; i++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        preset_at[p][i] = cycle;
+        preset_node(p, SUBSCRIBERS + repark_slot_session(i), 3000, 60000, 1'b1);
+      end
+    end
+    note("every K session preset to 3,000 committed tokens");
+
+    // Count each port's commands in the window
+    wait_cycles(REPARK_SETTLE);
+    for (int p = 0; p < PORTS; p++) begin
+      earlier[p] = port_commands(p);
+      for (int i = 0; i < reparked; i++) begin
+        int session;
+        session = repark_slot_session(i);
+        second_at[p][i] = sb.ports[p].session_last[session];
+        if (sb.ports[p].session_commands[session] != 2) begin
+          sb.fail(cycle, $sformatf("port %0d session %0d: %0d packets served before the window, 2 expected", p,
+                                   session, sb.ports[p].session_commands[session]));
+        end
+      end
+    end
+    start = cycle;
+    wait_cycles(REPARK_WINDOW);
+    finish = cycle;
+
+    // Allow for refresh slots and old entries in the window
+    refresh_slots = 0;
+    for (longint slot = release_at + REFRESH_CYCLES; slot < finish + 64; slot += REFRESH_CYCLES) begin
+      if (slot + 64 >= start) refresh_slots++;
+    end
+    fewest = -1;
+    for (int p = 0; p < PORTS; p++) begin
+      longint commands;
+      int old_wakes;
+      old_wakes = 0;
+      for (int i = 0; i < reparked; i++) begin
+        if (first_at[p][i] + TICK_CYCLES * (3000 + 3000 / 8 + 1) + sb.window >= start
+            && first_at[p][i] + TICK_CYCLES * (3000 - 1) - sb.window < finish) begin
+          old_wakes++;
+        end
+      end
+      commands = port_commands(p) - earlier[p];
+      note($sformatf("port %0d: %0d commands in %0d cycles, %.2f cycles a decision", p, commands, REPARK_WINDOW,
+                     real'(REPARK_WINDOW) / real'(commands > 0 ? commands : 1)));
+      if (fewest < 0 || commands < fewest) begin
+        fewest = commands;
+      end
+      if (commands < REPARK_WINDOW / 2 - 1 - refresh_slots - old_wakes) begin
+        sb.fail(cycle, $sformatf("port %0d: %0d commands in %0d cycles beside %0d buckets parked again, at least %0d expected",
+                                 p, commands, REPARK_WINDOW, reparked, REPARK_WINDOW / 2 - 1 - refresh_slots - old_wakes));
+      end
+    end
+
+    // Wait for every third packet by the bound of its debt's wait
+    last_due = cycle;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < reparked; i++) begin
+        longint wait_ticks;
+        wait_ticks = (3000 - 2 * ((second_at[p][i] - preset_at[p][i]) / TICK_CYCLES + 1)) / 2;
+        earliest[p][i] = second_at[p][i] - sb.window + TICK_CYCLES * wait_ticks;
+        latest[p][i] = second_at[p][i] + TICK_CYCLES * (1500 + 1500 / 8 + 1) + sb.window;
+        if (latest[p][i] > last_due) last_due = latest[p][i];
+      end
+    end
+    waiting = PORTS * reparked;
+    while (waiting > 0 && cycle <= last_due) begin
+      @(driven);
+      waiting = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int i = 0; i < reparked; i++) begin
+          if (sb.ports[p].session_commands[repark_slot_session(i)] < 3) waiting++;
+        end
+      end
+    end
+    soonest = -1;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < reparked; i++) begin
+        int session;
+        longint third_at;
+        session = repark_slot_session(i);
+        third_at = sb.ports[p].session_last[session];
+        if (soonest < 0 || third_at - earliest[p][i] < soonest) begin
+          soonest = third_at - earliest[p][i];
+        end
+        if (sb.ports[p].session_commands[session] < 3 || third_at > latest[p][i]) begin
+          sb.fail(cycle, $sformatf("port %0d session %0d: third packet not served by cycle %0d", p, session,
+                                   latest[p][i]));
+        end
+        else if (third_at < earliest[p][i]) begin
+          sb.fail(cycle, $sformatf("port %0d session %0d: third packet at %0d, %0d ticks before its refill allows",
+                                   p, session, third_at, (earliest[p][i] - third_at) / TICK_CYCLES));
+        end
+      end
+    end
+    note($sformatf("third packets served at least %0d ticks after their refill allows", soonest / TICK_CYCLES));
+    finish_test(6'h3f, 8000);
+  endtask
+
+  task automatic test_repark_slots();
+    longint fewest [REPARK_TRIALS];
+    for (int t = 0; t < REPARK_TRIALS; t++) begin
+      if (t > 0) begin
+        note("both resets before the next trial");
+        power_up();
+        for (int p = 0; p < PORTS; p++) begin
+          sb.ports[p].clear_statistics(cycle);
+        end
+      end
+      repark_trial(REPARK_COUNTS[t], REPARK_COMMITTED_OTHERS[t], fewest[t]);
+    end
+    $display("FIGURE repark_slots_commands %0d %0d %0d", fewest[0], fewest[1], fewest[2]);
+  endtask
+
   // Decision slots of table accesses
 
   // Port 0 at full rate, 16 sessions and 64 classes with packets of 1 to 64
@@ -4876,6 +5081,7 @@ module hqs_tb;
       "member_weights": return 60000;
       "preset_repark": return 90000;
       "listed_reparks": return 90000;
+      "repark_slots": return 160000;
       "resync_reset": return 60000;
       "short_reset_write": return 60000;
       "group_shares": return 60000;
@@ -4936,6 +5142,7 @@ module hqs_tb;
       "slow_refill": test_slow_refill();
       "preset_repark": test_preset_repark();
       "listed_reparks": test_listed_reparks();
+      "repark_slots": test_repark_slots();
       "cfg_phase_slots": test_cfg_phase_slots();
       "held_lane_credit": test_held_lane_credit();
       "resync_reset": test_resync_reset();
