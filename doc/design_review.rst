@@ -298,18 +298,21 @@ its miss is listed as an open item of sign-off until the design passes it.
        a slot list. The next decision closes it and parks the entry again,
        which cuts the first list.
      - high
-     - A walk clears the parked bit of each entry it wakes, and a park of an
-       entry whose parked bit is set takes one of two side wakes, not a
-       list. With both held, the bucket is reopened at once, and the
-       declined decision on it parks it again.
+     - A walk clears the parked bit of each entry it wakes. Each bucket has
+       two entries, and a park takes the one whose parked bit is clear. A
+       park that finds both set takes one of two side wakes, not a list.
+       With both held, the bucket is reopened at once, and the declined
+       decision on it parks it again.
      - ``test=cfg_traffic`` (child words of parking sessions rewritten, a
        session disabled and enabled again, in traffic), ``make
        preset-repark-run``, ``make listed-reparks-run`` (five buckets parked
-       again while listed)
-     - all pass. In ``test=cfg_traffic`` both side wakes of slice 0 were
-       held at times, and buckets that closed again then were reopened at
-       once 36 times. In the five-bucket run each third packet came within
-       9 ticks of its bucket's open tick.
+       again while listed), ``make repark-slots-run`` (eight such buckets a
+       port beside 64-byte traffic)
+     - all pass. In ``test=cfg_traffic`` slice 0 took a side wake 4 times
+       and reopened no bucket at once (36 times with one entry a bucket). In
+       the five-bucket run each third packet came within 21 ticks of its
+       bucket's open tick, and in the eight-bucket run every port made
+       2,000 commands in 4,000 cycles.
    * - 28
      - With the rate rounded to four leading bits, a rate of 9 x 2^k waits
        9/8 of its time, and a 300-tick wait placed in a medium slot wakes up
@@ -633,7 +636,7 @@ to 640*).
        equivalence of the new RTL with the routed netlists
      - both netlists byte-identical to the frozen ones, equivalence passes
    * - S2
-     - At 640 subscribers the slice takes 50 macros, and its outline, the
+     - At 640 subscribers the slice takes 58 macros, and its outline, the
        block's 6:1 shape and the bus length to the far slices are not given.
      - medium
      - Not addressed. The built configuration stays at 128 and its layout is
@@ -645,20 +648,22 @@ to 640*).
      - Link banks at 640 were built from four macros, two of them a quarter
        used.
      - medium
-     - Above 512 subscribers words 0 to 255 keep macro 0 (committed) and
-       macro 1 (peak), and words 256 to 319 of both buckets share macro 2.
-       That is 18 link macros and 50 a slice. ``fakeram7_128x64`` is in the
+     - Each link macro holds both link words of both buckets of 64 node
+       addresses, so a bank takes one macro for every 128 subscribers, all
+       words used at 640. That is 30 link macros and 58 a slice.
+       ``fakeram7_128x64`` is in the
        release list but not among the design's memories in the kit set-up
        or the sign-off configuration, so it is not used.
      - synthesis at 640, ``test=cfg_traffic`` and ``test=weights`` at 640
        (subscriber 639)
-     - 50 macros (29 and 21). ``test=cfg_traffic`` passes.
+     - 58 macros (29 and 33). ``test=cfg_traffic`` passes.
        ``test=weights`` misses the group shares of its first window, as at
        256 and 512 and on the frozen RTL at 256.
    * - S4
      - The SRAM power of a slice is not given for the larger sizes.
      - medium
-     - The bank map gives it for each range: 28.2, 33.0 and 57.4 mW a slice.
+     - The bank map gives it for each range: 28.2, 33.0, 37.8, 42.6 and 67.0
+       mW a slice.
        The grid and the IR split for 640 belong to the floorplan of row S2.
      - none
      - figures given, grid open
@@ -672,7 +677,10 @@ to 640*).
        views only. The path must be closed before a layout above 256
        subscribers, either in place or with a walk stage and its cost to
        the walk rate shown. The child-to-profile path has +459 ps at 512
-       and +423 ps at 640.
+       and +423 ps at 640. These figures were taken with three link macros
+       a bank at 640. With two link words a bucket the read mux has two
+       inputs from 129 subscribers and five at 640, which has not been
+       timed.
      - synthesis at 128, 512 and 640
      - open
    * - S6

@@ -693,10 +693,12 @@ other word and reopens by its new wake tick. The older entry stays listed
 and may reopen the bucket early. The decision on it is then declined, and it
 parks the bucket again by the word that the older entry has just freed. A
 walker wakes the bucket from either entry, and a medium or coarse entry that
-it moves keeps its word. Both words differ only in address bit 6, so the
-park's choice of word is one bit from the parked-bit look-up in the issue
-cycle, registered with the push, and adds no logic to the link address. The
-test for both entries listed adds one gate after the look-up in that cycle.
+it moves keeps its word. The parked bits of the head's four entries are
+looked up as the head loads and follow its own pushes and the walkers'
+wakes while it waits, so the issue cycle takes them from flops. Both words
+differ only in address bit 6, so the choice of word is one of these flops
+and adds no logic to the link address, and the test for both entries
+listed is one gate.
 
 A park that is already due goes to the due queue. A park that finds both
 entries of its bucket listed (a second write has opened the bucket before
@@ -706,8 +708,8 @@ With both side wakes held, the park goes to the early wake register, which
 reopens the bucket at once, and the declined decision on the bucket parks it
 again, until an entry or a side wake is free or the tick has come. The
 register passes its entry to the due queue in the next cycle, after the
-head's due parks and the side wakes, so that the head's parked-bit look-up
-stays off the due queue's input. A walk that wakes either listed entry frees
+head's due parks and the side wakes, so that the head's issue logic stays
+off the due queue's input. A walk that wakes either listed entry frees
 the side wake of its bucket, in the cycle in which the entry's link word
 arrives, since the next decision on that bucket parks it again if it is
 still in debt.

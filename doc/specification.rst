@@ -893,10 +893,11 @@ the derived outline (run 28).
 ``SUBSCRIBERS`` sets the capacity of a slice, not its decision rate.
 Sessions are twice ``SUBSCRIBERS`` and node-state words three times. The RTL
 takes any value from 128 to 640. Each bank keeps one access a cycle, and a
-bank that needs more than 256 words takes deeper macros by generate. Above
-256 subscribers the link memories take 12 macros, 30 a slice. Above 512 the
-node-state banks and child lists also grow, to 24 node-state, 18 link and 4
-child macros, 50 a slice. The
+bank that needs more than 256 words takes deeper macros by generate. The
+link memories take six more macros for every 128 subscribers above 128, 30
+a slice above 128, 36 above 256 and 42 above 384. Above 512 the node-state
+banks and child lists also grow, to 24 node-state, 30 link and 4 child
+macros, 58 a slice. The
 bank schedule, the forwarding and the latency do not change, because only the
 macro of a word is enabled and its read data pass one mux whose select is
 registered with the read. The top and every slice take the size from the

@@ -262,7 +262,6 @@ module hqs_wheel #(
   // adds no logic to the link address.
   always_comb begin
     for (int bucket = 0; bucket < 2; bucket++) begin
-      head_parked[bucket] = parked[{queue_head.node, bucket[0], 1'b0} +: 2];
       head_full[bucket] = head_parked[bucket] == 2'b11;
       head_word[bucket] = head_parked[bucket][0];
       head_word_link[bucket] = head_link[bucket];
@@ -986,8 +985,8 @@ module hqs_wheel #(
     end
   end
 
-  // Hold an early wake for a cycle, so the parked-bit look-up of the head
-  // stays off the due queue's input. It goes last into the due queue.
+  // Hold an early wake for a cycle, so the head's issue logic stays off the
+  // due queue's input. It goes last into the due queue.
   assign early_release = !sweep_active && early_valid && (head_wake_now == 2'b00) && !side_release
     && (due_count != 2'(DUE_DEPTH));
 
@@ -1068,6 +1067,41 @@ module hqs_wheel #(
     end
     else begin
       parked <= (parked | parked_set) & ~parked_clear;
+    end
+  end
+
+  // Look up the parked bits of the head's four entries as the head loads,
+  // and follow its own pushes and the walkers' wakes while it waits, so
+  // that the look-up stays off the issue cycle
+  logic [1:0][1:0] load_parked;
+  logic [1:0][1:0] hold_parked;
+  logic            same_node;
+
+  function automatic logic entry_woken(input logic [ENTRY_BITS-1:0] entry);
+    return (walker_fine_wake[0] && (walker_entry[0] == entry)) || (walker_fine_wake[1] && (walker_entry[1] == entry));
+  endfunction
+
+  assign same_node = queue_head.node == next_head.node;
+
+  always_comb begin
+    for (int bucket = 0; bucket < 2; bucket++) begin
+      for (int word = 0; word < 2; word++) begin
+        logic issued;
+        issued = head_issue[bucket] && (head_word[bucket] == word[0]);
+        load_parked[bucket][word] = (parked[{next_head.node, bucket[0], word[0]}] || (issued && same_node))
+          && !entry_woken({next_head.node, bucket[0], word[0]});
+        hold_parked[bucket][word] = (head_parked[bucket][word] || issued)
+          && !entry_woken({queue_head.node, bucket[0], word[0]});
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_parked <= '0;
+    end
+    else begin
+      head_parked <= queue_load ? load_parked : hold_parked;
     end
   end
 

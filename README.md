@@ -146,7 +146,8 @@ Open and known weaknesses:
   that closes again while both side wakes are held is reopened at once and
   declined until an entry or a side wake is free or its debt is paid, which
   costs its port a decision slot about every 15 cycles for each such
-  bucket.
+  bucket (none in `test=cfg_traffic`, where slice 0 took a side wake four
+  times).
 - The group level's refill: a group whose classes are all in flight is not
   a candidate at a refill and misses that quantum, so group shares are
   exact only for groups that stay eligible; no case covers a group that
