@@ -591,7 +591,9 @@ Open items
 - Subscriber and session weights: at full rate with 64-byte packets a node
   whose classes are all in flight loses its turn, so heavy subscribers and
   sessions get about the shares of light ones (``make member-weights-run``
-  fails). Group weights hold.
+  fails). Group weights hold in the same traffic, because a refill also
+  reaches the groups whose classes are all in flight (``make
+  flight-groups-run``).
 - Re-parked buckets: a slice holds the new wake ticks of two buckets parked
   again while listed. A third such bucket is reopened at once and declined
   until a side wake is free or its debt is paid, and each of these declined

@@ -297,10 +297,13 @@ Choice
 
    Groups take turns among those whose deficit is above zero, and a group's
    turn ends when a charge leaves its deficit at zero or below. When no group
-   with an excess-eligible session has a deficit above zero, each of them
-   gains its quantum at once, and the request is served from one of them that
-   is less than 4,096 bytes in debt. Where none is, the request is answered
-   without a command.
+   with an excess-eligible session has a deficit above zero, every enabled
+   group of weight above 0 gains its quantum at once, and the request is
+   served from a group with an excess-eligible session that is less than
+   4,096 bytes in debt. Where none is, the request is answered without a
+   command. A group still in credit is raised to its quantum and no
+   further. A group whose classes all have commands in flight at that moment
+   gains its quantum as well, so its share follows its weight at full rate.
 
    A subscriber's or session's turn ends when a charge leaves its deficit at
    zero or below, and the quantum is then added. A subscriber or session
@@ -309,7 +312,10 @@ Choice
    the quantum added, as a pass would end it. Otherwise the node passes the
    turn, and the request that found it is answered without a command. A
    deficit below zero at the start of a turn comes from a session served out
-   of its turn, which pays from its own deficit.
+   of its turn, which pays from its own deficit. A subscriber or session
+   whose classes all have commands in flight is passed over, and its turn
+   goes to the node served instead, so at full rate with small packets
+   subscriber and session shares can fall short of their weights.
 
    In either pass the class is drawn among the backlogged classes with
    probability proportional to their class weights, within 1/256. Classes of

@@ -415,11 +415,15 @@ and the session's deficits, and every deficit starts at 256 bytes, the
 quantum of weight 1, after the sweep, so the first pick of a node is served.
 
 The group search takes only candidate groups whose deficit is above 0. When
-none is, every candidate group gains its quantum at once, written in the
-cycle after that search, and the search takes any candidate less than 4,096
-bytes in debt. A group in debt therefore waits for the refill instead of
-passing its turn in a decision slot, and each refill gives every candidate
-its weight's share. A group's pick is never declined for its deficit, and
+none is, every enabled group of weight above 0 gains its quantum at once,
+written in the cycle after that search, and the search takes any candidate
+less than 4,096 bytes in debt. A group in debt therefore waits for the
+refill instead of passing its turn in a decision slot. The refill also
+reaches the groups that are no candidates because their classes all have
+commands in flight, which at full rate is the usual case for a group with
+few classes, so each refill gives every group its weight's share. A group
+in credit is raised to its quantum and no further, which keeps an idle
+group at one quantum. A group's pick is never declined for its deficit, and
 the end of a group's turn moves the group pointer without a quantum. The
 group deficits are 18-bit signed flops, which hold the debt limit and the
 four packets in flight behind a search.

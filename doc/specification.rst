@@ -103,10 +103,12 @@ whose committed and peak buckets are open at all three shaped levels, picking
 sessions by round robin over the session committed bitmap. When no session
 is committed-eligible, the excess pass descends the tree by deficit round
 robin (group, subscriber in the group, session of the subscriber) among the
-nodes whose peak buckets are open, and charges only the peak buckets. In both
-passes the class is drawn among the backlogged classes of the session in
-proportion to their class weights. The exact rules are in the interface
-document, *Scheduling rules*.
+nodes whose peak buckets are open, and charges only the peak buckets. A
+group whose classes all have commands in flight keeps gaining its quantum,
+so group shares follow the weights at full rate. In both passes the class
+is drawn among the backlogged classes of the session in proportion to their
+class weights. The exact rules are in the interface document, *Scheduling
+rules*.
 
 Normal operation
 ----------------

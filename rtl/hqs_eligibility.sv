@@ -739,6 +739,7 @@ module hqs_eligibility #(
   logic signed [DEFICIT_BITS-1:0] group_quantum [16];
   logic signed [DEFICIT_BITS-1:0] group_refilled [16];
   logic signed [DEFICIT_BITS-1:0] group_deficit_charged;
+  logic signed [DEFICIT_BITS-1:0] group_charged_refilled;
   logic signed [DEFICIT_BITS-1:0] drr_quantum;
   logic                           group_advance;
   logic                           member_advance;
@@ -752,11 +753,13 @@ module hqs_eligibility #(
 
   for (genvar group = 0; group < 16; group++) begin : g_group_quantum
     assign group_quantum[group] = DEFICIT_BITS'(group_weight[group]) << QUANTUM_SHIFT;
-    assign group_refilled[group] = group_deficit[group] + group_quantum[group];
+    assign group_refilled[group] = (group_deficit[group] > 0) ? group_quantum[group]
+      : group_deficit[group] + group_quantum[group];
   end
 
   assign group_deficit_charged = group_deficit[drr_group] - $signed({4'd0, drr_length});
   assign drr_quantum = group_quantum[drr_group];
+  assign group_charged_refilled = (group_deficit_charged > 0) ? drr_quantum : group_deficit_charged + drr_quantum;
   assign group_advance = drr_valid && drr_group_advance;
   assign member_advance = drr_valid && drr_subscriber_advance;
   assign excess_pick = select_excess && excess_found;
@@ -801,7 +804,11 @@ module hqs_eligibility #(
   assign excess_at_pointer = member_follow || (member_pointer[excess_group] == excess_member);
 
   // Apply a refill in the cycle after its search, together with a charge
-  // of the same cycle
+  // of the same cycle. Every enabled group of weight above 0 gains its
+  // quantum, not only the candidates, because a group whose classes are all
+  // in flight at the refill would otherwise lose it. A group in credit is
+  // raised to its quantum and no further, so an idle group holds at most
+  // one quantum.
   logic        refill_valid;
   logic [15:0] refill_groups;
 
@@ -812,7 +819,7 @@ module hqs_eligibility #(
     else begin
       refill_valid <= select_excess && group_refill && (|group_candidate);
     end
-    refill_groups <= group_candidate;
+    refill_groups <= group_enable & group_weighted;
   end
 
   always_ff @(posedge clk) begin
@@ -832,7 +839,7 @@ module hqs_eligibility #(
       end
       for (int group = 0; group < 16; group++) begin
         if (drr_valid && (drr_group == 4'(group))) begin
-          group_deficit[group] <= (refill_valid && refill_groups[group]) ? group_deficit_charged + drr_quantum
+          group_deficit[group] <= (refill_valid && refill_groups[group]) ? group_charged_refilled
             : group_deficit_charged;
         end
         else if (refill_valid && refill_groups[group]) begin

@@ -24,7 +24,7 @@ case fail there.
 
 | fault of release 1.1 | rule (interface) | mend | case |
 |---|---|---|---|
-| group deficit compared unsigned, group weights not followed | *Choice* | group deficits are 18-bit signed flops; the group search takes only groups in credit, and when none is, every candidate group gains its quantum at once, so no decision slot is spent on a pass | `group-weights-run`: 0.80 on 1.1, 4.00 here for weights 1 and 4 |
+| group deficit compared unsigned, group weights not followed | *Choice* | group deficits are 18-bit signed flops; the group search takes only groups in credit, and when none is, every enabled group of weight above 0 gains its quantum at once, so no decision slot is spent on a pass | `group-weights-run`: 0.80 on 1.1, 4.00 here for weights 1 and 4 |
 | refill held back while a slow committed bucket gains under a byte | *Refill and parking* | every decision refills both buckets and moves the timestamp; each bucket is rounded on a grid fixed to the tick count, so the rounding of one refill is made up by the next | `slow-refill-run`: 2,502 bytes short on 1.1, none here |
 | a bucket parked again while listed waits for its old wheel entry | *Refill and parking*, *Where requests meet* | the new wake tick takes one of two side wakes, which reopen the bucket through the due queue; with both held the bucket is reopened at once and its decisions are declined until one is free | `preset-repark-run`: 2,987 ticks on 1.1, 1,500 here (bound 1,499 to 1,687); `listed-reparks-run`, five buckets at once: third packets up to 1,472 ticks after their buckets open on 1.1, 9 here |
 | a table access costs two decision slots in one `cfg_phase` alignment | *Configuration registers*, *Slice ports* | `req_ready` is lowered for a waiting slot in phase 0 only | `cfg-phase-slots-run`: 20 and 10 slots on 1.1, 10 and 10 here |
@@ -32,9 +32,11 @@ case fail there.
 | core reset inside a resynchronization stops every port | *Resynchronization* | a core reset that finds `qm_resync` high drops it for one cycle, so the queue manager starts a new stream | `resync-reset-run`: 192 packets never served on 1.1, none here |
 | a core reset of one or two cycles performs a write answered SLVERR | *Resets* | the slice bridge is held after a core reset until the AXI slave has withdrawn the access | `short-reset-write-run`: 16 of 24 such writes performed on 1.1, none here |
 
-Subscriber and session weights are still lost at full rate with 64-byte
-packets (`make member-weights-run`, 2.00 and 1.00 against 8:1; see
-*Status*).
+Group weights also hold at full rate with 64-byte packets, where a group's
+classes are often all in flight: every refill reaches each enabled group of
+weight above 0 (`make flight-groups-run`, 7.93 for weights 8 and 1, 2.91
+before). Subscriber and session weights are still lost in that traffic
+(`make member-weights-run`, 2.00 and 1.00 against 8:1; see *Status*).
 
 `scan_en` is timed as data in mode `shift` at both levels and both
 corners, against the tester's budget, to every scan flop and clock gate; the
@@ -145,12 +147,11 @@ Open and known weaknesses:
   and declined until a side wake is free or its debt is paid, which costs
   its port a decision slot about every 15 cycles for each such bucket (36
   such reopenings in slice 0 in `test=cfg_traffic`).
-- The group level's refill: a group whose classes are all in flight is not
-  a candidate at a refill and misses that quantum, so group shares are
-  exact only for groups that stay eligible; no case covers a group that
-  stalls. A request that finds every candidate group 4,096 bytes or more in
-  debt gets no command, which only packets longer than the quanta can
-  cause.
+- The group level's refill reaches a group whose classes are all in
+  flight, but a group still in credit is raised only to its quantum, so a
+  group that holds credit through a refill loses part of that quantum. A
+  request that finds every candidate group 4,096 bytes or more in debt gets
+  no command, which only packets longer than the quanta can cause.
 - The refresh slot's share of fault 5 is reasoned, not measured: no case
   makes a refresh and a configuration slot collide. A read restarted after a
   short core reset was shown only by a probe outside the testbench, since it
