@@ -355,7 +355,10 @@ weight0-run:
 # cases of the seven that this release mends, four at a time, and is in the
 # test command; member-weights-run still fails (subscriber and session
 # weights at full rate with 64-byte packets) and stays out of it.
-.PHONY: fault-runs fault-runs-all group-weights-run member-weights-run slow-refill-run preset-repark-run listed-reparks-run cfg-phase-slots-run held-lane-credit-run resync-reset-run short-reset-write-run
+# flight-groups-run (group weights at full rate with every class often in
+# flight) fails on this release and stays out of it too.
+.PHONY: fault-runs fault-runs-all group-weights-run member-weights-run slow-refill-run preset-repark-run listed-reparks-run cfg-phase-slots-run held-lane-credit-run resync-reset-run short-reset-write-run \
+        flight-groups-run
 FAULT_RUNS := group-weights-run slow-refill-run preset-repark-run listed-reparks-run cfg-phase-slots-run held-lane-credit-run \
               resync-reset-run short-reset-write-run
 fault-runs:
@@ -379,6 +382,7 @@ cfg-phase-slots-run: ; @$(call bench_run,$(RTL),+test=cfg_phase_slots,$(BUILD)/c
 held-lane-credit-run: ; @$(call bench_run,$(RTL),+test=held_lane_credit,$(BUILD)/held_lane_credit_run)
 resync-reset-run: ; @$(call bench_run,$(RTL),+test=resync_reset,$(BUILD)/resync_reset_run)
 short-reset-write-run: ; @$(call bench_run,$(RTL),+test=short_reset_write,$(BUILD)/short_reset_write_run)
+flight-groups-run: ; @$(call bench_run,$(RTL),+test=flight_groups,$(BUILD)/flight_groups_run)
 
 # Every fault case must fail on the RTL of the release they were found in,
 # taken from git at FAULT_BASE, and reach its figure there; by hand, outside CI

@@ -3722,6 +3722,103 @@ module hqs_tb;
     $display("FIGURE member_weight_ratios %.2f %.2f", ratio[0], ratio[1]);
   endtask
 
+  // Group shares with every class often in flight
+
+  // Groups 0 to 7 of every port, of excess weights 8 and 1 in turn, each
+  // with one subscriber and one session of weight 1, the eight sessions in
+  // the four session banks. Every class is kept backlogged at the queue
+  // manager with 64-byte packets at a latency of 8 to 11 cycles, so a group
+  // often has all its classes in flight. After a warm-up each port must make
+  // at least 99% of one command every two cycles, and the bytes of its
+  // weight-8 groups must be 7 to 9.2 times those of its weight-1 groups.
+  localparam int FLIGHT_WARMUP = 2000;
+  localparam int FLIGHT_WINDOW = 4000;
+  localparam real FLIGHT_LOWEST = 7.0;
+  localparam real FLIGHT_HIGHEST = 9.2;
+
+  function automatic int flight_session(int group);
+    return 2 * (group * SUBSCRIBERS_PER_GROUP + group % 2) + (group / 2) % 2;
+  endfunction
+
+  task automatic test_flight_groups();
+    bit [63:0] excess_only;
+    longint heavy;
+    longint light;
+    longint fewest;
+    steady_agents();
+    qm.jitter = 3;
+    excess_only = profile_word(0, FAST_RATE, 0, 1023);
+    set_port_enable(6'h00);
+
+    // Configure eight groups of one session each on every port
+    for (int p = 0; p < PORTS; p++) begin
+      set_profile(p, 1, excess_only);
+      for (int g = 0; g < 8; g++) begin
+        int session;
+        session = flight_session(g);
+        set_group(p, g, 0, FAST_RATE, 0, 1023, g % 2 == 0 ? 8 : 1, 1'b1);
+        set_child(p, session / 2, child_word(1, 1, 1, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+        excess_only_subscriber(p, session / 2);
+        for (int c = 0; c < CLASSES; c++) begin
+          qm.refill[key_of(p, session, c)] = 1'b1;
+          qm.refill_length[key_of(p, session, c)] = 64;
+          add_packets(p, session, c, 4, 64, 64);
+        end
+      end
+    end
+    note($sformatf("sessions %0d, %0d, %0d, %0d, %0d, %0d, %0d and %0d in groups 0 to 7", flight_session(0),
+                   flight_session(1), flight_session(2), flight_session(3), flight_session(4), flight_session(5),
+                   flight_session(6), flight_session(7)));
+
+    // Warm up, then count bytes by group
+    set_port_enable(6'h3f);
+    wait_cycles(FLIGHT_WARMUP);
+    for (int p = 0; p < PORTS; p++) begin
+      sb.ports[p].clear_statistics(cycle);
+    end
+    note($sformatf("measuring group bytes over %0d cycles", FLIGHT_WINDOW));
+    wait_cycles(FLIGHT_WINDOW);
+
+    // Check the rate and the shares of every port
+    heavy = 0;
+    light = 0;
+    fewest = -1;
+    for (int p = 0; p < PORTS; p++) begin
+      longint port_heavy;
+      longint port_light;
+      real ratio;
+      port_heavy = 0;
+      port_light = 0;
+      for (int g = 0; g < 8; g++) begin
+        if (g % 2 == 0) port_heavy += sb.ports[p].session_bytes[flight_session(g)];
+        else port_light += sb.ports[p].session_bytes[flight_session(g)];
+      end
+      heavy += port_heavy;
+      light += port_light;
+      ratio = real'(port_heavy) / real'(port_light > 0 ? port_light : 1);
+      note($sformatf("port %0d: %0d commands, %0d bytes of weight 8 and %0d of weight 1, ratio %.2f", p,
+                     port_commands(p), port_heavy, port_light, ratio));
+      if (fewest < 0 || port_commands(p) < fewest) begin
+        fewest = port_commands(p);
+      end
+      if (port_commands(p) < longint'(0.99 * FLIGHT_WINDOW / 2)) begin
+        sb.fail(cycle, $sformatf("port %0d: %0d commands in %0d cycles, %0d expected", p, port_commands(p),
+                                 FLIGHT_WINDOW, FLIGHT_WINDOW / 2));
+      end
+      if (sb.ports[p].excess_commands != sb.ports[p].commands) begin
+        sb.fail(cycle, $sformatf("port %0d: committed commands at committed rate 0", p));
+      end
+      if (ratio < FLIGHT_LOWEST || ratio > FLIGHT_HIGHEST) begin
+        sb.fail(cycle, $sformatf("port %0d: groups of weight 8 got %.2f times the bytes of weight 1, expected %.1f to %.1f",
+                                 p, ratio, FLIGHT_LOWEST, FLIGHT_HIGHEST));
+      end
+    end
+    note($sformatf("every port: %0d bytes of weight 8, %0d of weight 1", heavy, light));
+    $display("FIGURE flight_group_ratio %.2f", real'(heavy) / real'(light > 0 ? light : 1));
+    $display("FIGURE flight_group_fewest_commands %0d", fewest);
+    finish_test(6'h3f, 8000);
+  endtask
+
   // Peak refill beside a slow committed bucket
 
   // Session 10 of port 0: committed rate 3 units, peak rate 31,651 units,
@@ -4874,6 +4971,7 @@ module hqs_tb;
       "weight0": return WEIGHT0_WATCHDOG;
       "group_weights": return 60000;
       "member_weights": return 60000;
+      "flight_groups": return 60000;
       "preset_repark": return 90000;
       "listed_reparks": return 90000;
       "resync_reset": return 60000;
@@ -4933,6 +5031,7 @@ module hqs_tb;
       "weight0": test_weight0();
       "group_weights": test_group_weights();
       "member_weights": test_member_weights();
+      "flight_groups": test_flight_groups();
       "slow_refill": test_slow_refill();
       "preset_repark": test_preset_repark();
       "listed_reparks": test_listed_reparks();
