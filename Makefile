@@ -352,15 +352,14 @@ weight0-run:
 	@$(call bench_run,$(RTL),+test=weight0,$(BUILD)/weight0_run)
 
 # Cases of the eight functional faults of release 1.1. fault-runs holds the
-# cases of the seven that this release mends, four at a time, and is in the
-# test command; member-weights-run still fails (subscriber and session
-# weights at full rate with 64-byte packets) and stays out of it.
-# flight-groups-run (group weights at full rate with every class often in
-# flight) fails on this release and stays out of it too.
+# cases of the seven that this release mends and flight-groups-run (group
+# weights at full rate with every class often in flight), four at a time,
+# and is in the test command; member-weights-run still fails (subscriber and
+# session weights in that traffic) and stays out of it.
 .PHONY: fault-runs fault-runs-all group-weights-run member-weights-run slow-refill-run preset-repark-run listed-reparks-run cfg-phase-slots-run held-lane-credit-run resync-reset-run short-reset-write-run \
         flight-groups-run
 FAULT_RUNS := group-weights-run slow-refill-run preset-repark-run listed-reparks-run cfg-phase-slots-run held-lane-credit-run \
-              resync-reset-run short-reset-write-run
+              resync-reset-run short-reset-write-run flight-groups-run
 fault-runs:
 	@$(MAKE) --no-print-directory -j4 $(FAULT_RUNS)
 fault-runs-all: $(FAULT_RUNS) member-weights-run

@@ -201,11 +201,11 @@ without the withdrawn `fakeram_256x128`.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: sign-off lock, design and testbench checks of both levels (the twelve bench runs, ten of them followed by a further case), the reset check, the refresh, late-enable, in-flight and wrap runs, the cases of the seven mended faults, and the project's own checks on bad inputs |
+| `make test` | the test command: sign-off lock, design and testbench checks of both levels (the twelve bench runs, ten of them followed by a further case), the reset check, the refresh, late-enable, in-flight and wrap runs, the cases of the seven mended faults and of group weights at full rate, and the project's own checks on bad inputs |
 | `make flow` | both levels from RTL to GDS at full size, with the slice's views, the floorplan, withdrawn-memory and routed-design checks and the clock report |
 | `make views` | builds the hand-off views of both levels under `build/views` (GDS, netlists for timing and for LVS, SPEF, the SDC of each mode, LEF, Liberty at the slow, typical and fast corners, the kit set-up script and the bank map) and reads each back (`make check-views`), with the bank map held to the routed netlists |
 | `make signoff` | the flow, flat timing, the scan shift, reset check and equivalence proofs, then the sign-off command on the slice and then the top, whole, since the top's power, IR and levels checks read the slice's report; `RECORD=--record` renews `runs/signoff.csv` from the run; `RELEASE=--release` applies the release bars, which compare the figures with `runs/signoff.csv` and so can't go with `RECORD` |
-| `make fault-runs`, `make member-weights-run`, `make fault-runs-all` | the cases of the seven mended faults (in the test command), the case of the fault still open (fails), and all of them |
+| `make fault-runs`, `make member-weights-run`, `make fault-runs-all` | the cases of the seven mended faults and of group weights at full rate (in the test command), the case of the fault still open (fails), and all of them |
 | `make extra-runs` | the eight mutant cases that follow the sign-off bench's runs, each alone (group shares on every port, refill rounding on every port, members of groups 8 and 9, two cases of buckets parked again while listed and one of the same parks on a port at full rate, a backed-up park queue, and group 12 held to its peak rate on every port); outside the test command, which runs them behind the bench runs |
 | `make test-fault-runs` | every fault case on release 1.1's RTL (`FAULT_BASE`, commit 646af9f by default) taken from git; passes only if each fails there |
 | `make inflight-run`, `make wrap-run`, `make weight0-run` | the in-flight case, the timestamp-wrap run (1,162,254 cycles from 3,000 ticks before the wrap) and the weight-0 run, which fails (a listed miss, outside the test command) |
