@@ -591,7 +591,9 @@ Open items
 - Subscriber and session weights: at full rate with 64-byte packets a node
   whose classes are all in flight loses its turn, so heavy subscribers and
   sessions get about the shares of light ones (``make member-weights-run``
-  fails). Group weights hold.
+  fails). Group weights hold in the same traffic, because a refill also
+  reaches the groups whose classes are all in flight (``make
+  flight-groups-run``).
 - Re-parked buckets: a bucket parked again while listed takes its second
   wheel entry. A slice holds the new wake ticks of two buckets whose two
   entries are both listed (a second preset within the wait). A third such

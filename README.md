@@ -24,7 +24,7 @@ case fail there.
 
 | fault of release 1.1 | rule (interface) | mend | case |
 |---|---|---|---|
-| group deficit compared unsigned, group weights not followed | *Choice* | group deficits are 18-bit signed flops; the group search takes only groups in credit, and when none is, every candidate group gains its quantum at once, so no decision slot is spent on a pass | `group-weights-run`: 0.80 on 1.1, 4.00 here for weights 1 and 4 |
+| group deficit compared unsigned, group weights not followed | *Choice* | group deficits are 18-bit signed flops; the group search takes only groups in credit, and when none is, every enabled group of weight above 0 gains its quantum at once, so no decision slot is spent on a pass | `group-weights-run`: 0.80 on 1.1, 4.00 here for weights 1 and 4 |
 | refill held back while a slow committed bucket gains under a byte | *Refill and parking* | every decision refills both buckets and moves the timestamp; each bucket is rounded on a grid fixed to the tick count, so the rounding of one refill is made up by the next | `slow-refill-run`: 2,502 bytes short on 1.1, none here |
 | a bucket parked again while listed waits for its old wheel entry | *Refill and parking*, *Where requests meet* | the bucket goes into a list by its second wheel entry, a link word of its own, and reopens by its new wake tick; a bucket whose two entries are both listed takes one of two side wakes | `preset-repark-run`: 2,987 ticks on 1.1, 1,515 here (bound 1,499 to 1,687); `listed-reparks-run`, five buckets at once: third packets up to 1,472 ticks after their buckets open on 1.1, 21 here |
 | a table access costs two decision slots in one `cfg_phase` alignment | *Configuration registers*, *Slice ports* | `req_ready` is lowered for a waiting slot in phase 0 only | `cfg-phase-slots-run`: 20 and 10 slots on 1.1, 10 and 10 here |
@@ -32,9 +32,11 @@ case fail there.
 | core reset inside a resynchronization stops every port | *Resynchronization* | a core reset that finds `qm_resync` high drops it for one cycle, so the queue manager starts a new stream | `resync-reset-run`: 192 packets never served on 1.1, none here |
 | a core reset of one or two cycles performs a write answered SLVERR | *Resets* | the slice bridge is held after a core reset until the AXI slave has withdrawn the access | `short-reset-write-run`: 16 of 24 such writes performed on 1.1, none here |
 
-Subscriber and session weights are still lost at full rate with 64-byte
-packets (`make member-weights-run`, 2.00 and 1.00 against 8:1; see
-*Status*).
+Group weights also hold at full rate with 64-byte packets, where a group's
+classes are often all in flight: every refill reaches each enabled group of
+weight above 0 (`make flight-groups-run`, 7.93 for weights 8 and 1, 2.91
+before). Subscriber and session weights are still lost in that traffic
+(`make member-weights-run`, 2.00 and 1.00 against 8:1; see *Status*).
 
 `scan_en` is timed as data in mode `shift` at both levels and both
 corners, against the tester's budget, to every scan flop and clock gate; the
@@ -148,12 +150,11 @@ Open and known weaknesses:
   costs its port a decision slot about every 15 cycles for each such
   bucket (none in `test=cfg_traffic`, where slice 0 took a side wake four
   times).
-- The group level's refill: a group whose classes are all in flight is not
-  a candidate at a refill and misses that quantum, so group shares are
-  exact only for groups that stay eligible; no case covers a group that
-  stalls. A request that finds every candidate group 4,096 bytes or more in
-  debt gets no command, which only packets longer than the quanta can
-  cause.
+- The group level's refill reaches a group whose classes are all in
+  flight, but a group still in credit is raised only to its quantum, so a
+  group that holds credit through a refill loses part of that quantum. A
+  request that finds every candidate group 4,096 bytes or more in debt gets
+  no command, which only packets longer than the quanta can cause.
 - The refresh slot's share of fault 5 is reasoned, not measured: no case
   makes a refresh and a configuration slot collide. A read restarted after a
   short core reset was shown only by a probe outside the testbench, since it
@@ -203,11 +204,11 @@ without the withdrawn `fakeram_256x128`.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: sign-off lock, design and testbench checks of both levels (the twelve bench runs, ten of them followed by a further case), the reset check, the refresh, late-enable, in-flight and wrap runs, the cases of the seven mended faults, and the project's own checks on bad inputs |
+| `make test` | the test command: sign-off lock, design and testbench checks of both levels (the twelve bench runs, ten of them followed by a further case), the reset check, the refresh, late-enable, in-flight and wrap runs, the cases of the seven mended faults and of group weights at full rate, and the project's own checks on bad inputs |
 | `make flow` | both levels from RTL to GDS at full size, with the slice's views, the floorplan, withdrawn-memory and routed-design checks and the clock report |
 | `make views` | builds the hand-off views of both levels under `build/views` (GDS, netlists for timing and for LVS, SPEF, the SDC of each mode, LEF, Liberty at the slow, typical and fast corners, the kit set-up script and the bank map) and reads each back (`make check-views`), with the bank map held to the routed netlists |
 | `make signoff` | the flow, flat timing, the scan shift, reset check and equivalence proofs, then the sign-off command on the slice and then the top, whole, since the top's power, IR and levels checks read the slice's report; `RECORD=--record` renews `runs/signoff.csv` from the run; `RELEASE=--release` applies the release bars, which compare the figures with `runs/signoff.csv` and so can't go with `RECORD` |
-| `make fault-runs`, `make member-weights-run`, `make fault-runs-all` | the cases of the seven mended faults (in the test command), the case of the fault still open (fails), and all of them |
+| `make fault-runs`, `make member-weights-run`, `make fault-runs-all` | the cases of the seven mended faults and of group weights at full rate (in the test command), the case of the fault still open (fails), and all of them |
 | `make extra-runs` | the eight mutant cases that follow the sign-off bench's runs, each alone (group shares on every port, refill rounding on every port, members of groups 8 and 9, two cases of buckets parked again while listed and one of the same parks on a port at full rate, a backed-up park queue, and group 12 held to its peak rate on every port); outside the test command, which runs them behind the bench runs |
 | `make test-fault-runs` | every fault case on release 1.1's RTL (`FAULT_BASE`, commit 646af9f by default) taken from git; passes only if each fails there |
 | `make inflight-run`, `make wrap-run`, `make weight0-run` | the in-flight case, the timestamp-wrap run (1,162,254 cycles from 3,000 ticks before the wrap) and the weight-0 run, which fails (a listed miss, outside the test command) |
