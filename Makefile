@@ -407,6 +407,11 @@ test-fault-runs:
 	  fi; \
 	done; echo "test-fault-runs: $$wrong of $(words $(FAULT_CASES)) cases wrong on $(FAULT_BASE)"; [ $$wrong -eq 0 ]
 
+# The same for the cases of the faults found in release 1.2 (commit 4437efd)
+.PHONY: test-fault-runs-12
+test-fault-runs-12:
+	@$(MAKE) --no-print-directory test-fault-runs FAULT_BASE=4437efd FAULT_CASES="flight_groups member_weights repark_slots"
+
 # Sign-off: the flow with the project's own checks, then the sign-off
 # command on the slice and then the top, whole. The top's power, IR and
 # levels checks read the slice's sign-off report, so the slice's run comes
