@@ -47,6 +47,28 @@ if {$setup < $eco_setup_margin || $hold < $hold_margin} {
     remove_fillers
     global_route -start_incremental
     source tools/eco_options.tcl
+
+    # Take the hold buffers off the top's paths that miss the setup margin.
+    # The repairs before the route padded the credit pins' paths from the
+    # south edge for the flow's wider input hold budget, where the same
+    # paths are the latest at the slow corner. Hold repair below pads again
+    # where it must, within the setup margin.
+    if {$design eq "hqs_top"} {
+        set padding {}
+        foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+                          -slack_max $eco_setup_margin] {
+            foreach point [get_property $path points] {
+                set inst [[get_property $point pin] instance]
+                if {$inst ne "NULL" && [string match hold* [get_full_name $inst]]} {
+                    dict set padding [get_full_name $inst] 1
+                }
+            }
+        }
+        if {[dict size $padding]} {
+            remove_buffers [get_cells [dict keys $padding]]
+        }
+        puts "flow: took [dict size $padding] hold buffers off paths under the setup margin"
+    }
     repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
     repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
     detailed_placement
