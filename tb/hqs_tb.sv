@@ -3658,9 +3658,9 @@ module hqs_tb;
       end
     end
     set_port_enable(6'h3f);
-    for (int p = 0; p < PORTS; p++) begin
-      wait_commands(p, 100, 2000);
-    end
+
+    // Warm up for 2,000 cycles, because the counts of case 1 go on from case 0
+    wait_cycles(2000);
     for (int p = 0; p < PORTS; p++) begin
       sb.ports[p].clear_statistics(cycle);
       earlier[p] = port_commands(p);
