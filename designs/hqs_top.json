@@ -66,7 +66,7 @@
       "+test=backpressure +then=group_shares",
       "+test=cfg_traffic +then=slow_refill",
       "+test=dual_rate +then=park_backlog",
-      "+test=park_heavy +then=group_peaks",
+      "+test=park_heavy +then=group_peaks,group_peaks_fine",
       "+test=one_bank +then=listed_chain",
       "+test=weights",
       "+test=single_packet +then=inflight"

@@ -5105,12 +5105,14 @@ module hqs_tb;
   // peak burst of 64 bytes, over four unshaped subscribers with every class
   // backlogged with 64-byte packets, so the group's peak bucket closes on
   // nearly every charge. Over a window each port must send no more than the
-  // group's rate gives, plus its burst, one packet and a tick of refill.
+  // group's rate gives, plus its burst, one packet and a tick of refill. The
+  // fine case runs at 0.75 byte a cycle, 12 bytes a tick, so that the
+  // bucket's low byte bits differ from charge to charge; at 16 bytes a tick
+  // they repeat every packet and can hide a wrong bit there.
   localparam int PEAK_GROUP = 12;
-  localparam int PEAK_GROUP_RATE = 65536;
   localparam int PEAK_WINDOW = 6000;
 
-  task automatic test_group_peaks();
+  task automatic test_group_peaks(int rate = 65536);
     bit [63:0] fast;
     longint start;
     longint bytes;
@@ -5137,7 +5139,7 @@ module hqs_tb;
     // Write the group registers last, since a later access restarts the
     // group's buckets
     for (int p = 0; p < PORTS; p++) begin
-      set_group(p, PEAK_GROUP, 0, PEAK_GROUP_RATE, 0, 1, 1, 1'b1);
+      set_group(p, PEAK_GROUP, 0, rate, 0, 1, 1, 1'b1);
     end
     set_port_enable(6'h3f);
     for (int p = 0; p < PORTS; p++) begin
@@ -5152,7 +5154,7 @@ module hqs_tb;
     wait_cycles(PEAK_WINDOW);
     for (int p = 0; p < PORTS; p++) begin
       bytes = sb.ports[p].bytes;
-      bound = real'(PEAK_GROUP_RATE) / 65536.0 * real'(cycle - start + TICK_CYCLES) + 64.0 + 64.0;
+      bound = real'(rate) / 65536.0 * real'(cycle - start + TICK_CYCLES) + 64.0 + 64.0;
       note($sformatf("port %0d: group %0d sent %0d bytes in %0d cycles, at most %.0f", p, PEAK_GROUP, bytes,
                      cycle - start, bound));
       if (real'(bytes) > bound) begin
@@ -5259,6 +5261,7 @@ module hqs_tb;
       "listed_chain": test_listed_chain();
       "park_backlog": test_park_backlog();
       "group_peaks": test_group_peaks();
+      "group_peaks_fine": test_group_peaks(49152);
       default: sb.fail(cycle, $sformatf("unknown test %s", name));
     endcase
   endtask
