@@ -7,18 +7,18 @@ hqs_slice,bench_slice_cycles_per_decision,2
 hqs_slice,bench_slow_refill_committed_loss,0
 hqs_slice,bench_slow_refill_peak_loss,-1
 hqs_slice,bench_slow_refill_peak_shortfall,0
-hqs_slice,cell_area_um2,12977.4
+hqs_slice,cell_area_um2,13578
 hqs_slice,core_area_um2,41891.3
 hqs_slice,die_area_um2,42781.1
 hqs_slice,excepted_endpoints,0
 hqs_slice,exceptions,1
-hqs_slice,hold_slack_ns,0.004411
+hqs_slice,hold_slack_ns,0.006386
 hqs_slice,period_ns,0.87
-hqs_slice,power_mw,137.488
-hqs_slice,setup_slack_ns,0.034116
-hqs_slice,synth_cells,73635
-hqs_slice,timed_endpoints,75097
-hqs_slice,wire_length_um,753227
+hqs_slice,power_mw,138.502
+hqs_slice,setup_slack_ns,0.027149
+hqs_slice,synth_cells,77694
+hqs_slice,timed_endpoints,78944
+hqs_slice,wire_length_um,777538
 hqs_slice-eco1,bench_burst_cycles_per_decision,2
 hqs_slice-eco1,bench_inflight_lost_slots,0
 hqs_slice-eco1,bench_request_latency_cycles,12
