@@ -386,6 +386,11 @@ short-reset-write-run: ; @$(call bench_run,$(RTL),+test=short_reset_write,$(BUIL
 flight-groups-run: ; @$(call bench_run,$(RTL),+test=flight_groups,$(BUILD)/flight_groups_run)
 repark-slots-run: ; @$(call bench_run,$(RTL),+test=repark_slots,$(BUILD)/repark_slots_run)
 
+# Every wheel entry of every slice parked and woken at full rate, with a
+# bucket opened by presets while parked; by hand, outside the test command
+.PHONY: entry-cycles-run
+entry-cycles-run: ; @$(call bench_run,$(RTL),+test=entry_cycles,$(BUILD)/entry_cycles_run)
+
 # Every fault case must fail on the RTL of the release they were found in,
 # taken from git at FAULT_BASE, and reach its figure there; by hand, outside CI
 FAULT_BASE  ?= 646af9f

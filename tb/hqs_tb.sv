@@ -5169,6 +5169,291 @@ module hqs_tb;
     finish_test(6'h3f, 4000);
   endtask
 
+  // Wheel entries
+
+  // Every bucket of every slice parks and wakes in the fine wheel while each
+  // port runs at full rate. A subscriber's kind is its index modulo 8 and
+  // sets the waits of its buckets and of its first session. Its second
+  // session takes the waits of the kind four further on. Every burst is 0, so each
+  // 64-byte charge closes the bucket for 64 bytes of its own rate, 2 to 250
+  // ticks. Committed decisions park four buckets and excess ones two, and
+  // lists grow long enough that both walkers wake entries. Then three
+  // presets open session 1 of every port while it is parked, so that its
+  // buckets park by their second words and then take side wakes. A session
+  // whose four buckets the model holds open must be served by the wake
+  // bound of the latest of them plus a slack, and each port must make one command every
+  // two cycles over each window, less the slots of the presets and of the
+  // listed entries that wake session 1 in debt.
+  localparam int ENTRY_KINDS = 8;
+  localparam int ENTRY_SUBSCRIBER_PEAK [ENTRY_KINDS] = '{2, 3, 4, 6, 10, 20, 40, 80};
+  localparam int ENTRY_SUBSCRIBER_COMMITTED [ENTRY_KINDS] = '{12, 18, 24, 36, 48, 60, 80, 100};
+  localparam int ENTRY_SESSION_PEAK [ENTRY_KINDS] = '{4, 6, 8, 12, 120, 180, 230, 250};
+  localparam int ENTRY_SESSION_COMMITTED [ENTRY_KINDS] = '{24, 36, 48, 72, 100, 150, 200, 240};
+  localparam int ENTRY_PROFILE = 16;
+  localparam int ENTRY_LENGTH = 64;
+  localparam int ENTRY_WARM_UP = 4000;
+  localparam int ENTRY_WINDOW = 4000;
+  // Allow for the decision latency and for the committed pass's queue when
+  // many sessions open in one tick, seen up to 438 cycles beyond the bound
+  localparam int ENTRY_SLACK = 1024;
+  // The session opened by presets while parked on every port
+  localparam int ENTRY_PRESET_SESSION = 1;
+  localparam int ENTRY_PRESETS = 5;
+  // Traffic after the presets, past the wake bound of their last park
+  localparam int ENTRY_TAIL = 6000;
+
+  longint entry_committed [PORTS][SESSIONS];
+  longint entry_worst_late = 0;
+  int entry_late_sessions = 0;
+  bit entry_watching = 1'b0;
+
+  function automatic int entry_rate(int ticks);
+    return ENTRY_LENGTH * 4096 / ticks;
+  endfunction
+
+  function automatic int entry_session_kind(int session);
+    int kind;
+    kind = (session / 2) % ENTRY_KINDS;
+    return session % 2 == 0 ? kind : (kind + ENTRY_KINDS / 2) % ENTRY_KINDS;
+  endfunction
+
+  // Sessions of the long kinds take no excess decisions, so that each of
+  // their decisions charges their committed buckets too
+  function automatic int entry_session_weight(int session);
+    return entry_session_kind(session) < ENTRY_KINDS / 2 ? 1 : 0;
+  endfunction
+
+  // Count each session's committed commands
+  always @(negedge clk) begin
+    if (entry_watching) begin
+      for (int k = 0; k < 3; k++) begin
+        if (qm_cmd_valid[k] === 1'b1 && qm_cmd_ready[k] === 1'b1 && qm_cmd_data[48 * k + 17] === 1'b0
+            && int'(qm_cmd_data[48 * k + 45 +: 3]) < PORTS) begin
+          entry_committed[int'(qm_cmd_data[48 * k + 45 +: 3])][int'(qm_cmd_data[48 * k + 34 +: 11])]++;
+        end
+      end
+    end
+  end
+
+  function automatic bit session_backlogged(int port, int session);
+    for (int c = 0; c < CLASSES; c++) begin
+      if (sb.ports[port].backlog[session * CLASSES + c]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Follow every session until the given cycle, once a tick
+  task automatic watch_entry_wakes(longint last_cycle);
+    longint charged [PORTS][SESSIONS];
+    longint served [PORTS][SESSIONS];
+    longint opens [PORTS][SESSIONS];
+    longint deadline [PORTS][SESSIONS];
+    bit reported [PORTS][SESSIONS];
+    for (int p = 0; p < PORTS; p++) begin
+      for (int s = 0; s < SESSIONS; s++) begin
+        charged[p][s] = -2;
+        served[p][s] = sb.ports[p].session_last[s];
+        opens[p][s] = -1;
+        reported[p][s] = 1'b0;
+      end
+    end
+    while (cycle < last_cycle) begin
+      wait_cycles(TICK_CYCLES);
+      for (int p = 0; p < PORTS; p++) begin
+        for (int s = 0; s < SESSIONS; s++) begin
+          longint last;
+          last = sb.ports[p].session_last[s];
+          if (sb.ports[p].session_last[s ^ 1] > last) begin
+            last = sb.ports[p].session_last[s ^ 1];
+          end
+
+          // Note how late the session came after its buckets opened
+          if (sb.ports[p].session_last[s] != served[p][s]) begin
+            served[p][s] = sb.ports[p].session_last[s];
+            if (opens[p][s] >= 0 && charged[p][s] >= 0) begin
+              longint late;
+              late = served[p][s] - deadline[p][s] + ENTRY_SLACK;
+              if (late > entry_worst_late) begin
+                entry_worst_late = late;
+              end
+            end
+          end
+
+          // Predict the opening after each charge of its buckets
+          if (last != charged[p][s]) begin
+            charged[p][s] = last;
+            opens[p][s] = session_opens_at(p, s);
+            deadline[p][s] = opens[p][s] + (opens[p][s] - last) / 8 + ENTRY_SLACK;
+            reported[p][s] = 1'b0;
+          end
+          if (!session_backlogged(p, s)) begin
+            if (deadline[p][s] < cycle + ENTRY_SLACK) begin
+              deadline[p][s] = cycle + ENTRY_SLACK;
+            end
+          end
+          else if (cycle > deadline[p][s] && !reported[p][s]) begin
+            reported[p][s] = 1'b1;
+            entry_late_sessions++;
+            if (entry_late_sessions <= 8) begin
+              sb.fail(cycle, $sformatf("port %0d session %0d not served by cycle %0d: charged at %0d, buckets open at %0d",
+                                       p, s, deadline[p][s], charged[p][s], opens[p][s]));
+            end
+          end
+        end
+      end
+    end
+  endtask
+
+  // Commands of every port over a window, less one for its ends, one for
+  // each refresh slot and the slots given. Each of session 1's buckets can
+  // be woken in debt by both of its listed entries and by its side wake.
+  task automatic count_entry_window(int length, int allowed, output longint fewest);
+    longint earlier [PORTS];
+    longint start;
+    int refresh_slots;
+    for (int p = 0; p < PORTS; p++) begin
+      earlier[p] = port_commands(p);
+    end
+    start = cycle;
+    wait_cycles(length);
+    refresh_slots = 0;
+    for (longint slot = release_at + REFRESH_CYCLES; slot < cycle + 64; slot += REFRESH_CYCLES) begin
+      if (slot + 64 >= start) refresh_slots++;
+    end
+    fewest = -1;
+    for (int p = 0; p < PORTS; p++) begin
+      longint commands;
+      commands = port_commands(p) - earlier[p];
+      note($sformatf("port %0d: %0d commands in %0d cycles", p, commands, length));
+      if (fewest < 0 || commands < fewest) begin
+        fewest = commands;
+      end
+      if (commands < length / 2 - 1 - refresh_slots - allowed) begin
+        sb.fail(cycle, $sformatf("port %0d: %0d commands in %0d cycles while every bucket parks, at least %0d expected",
+                                 p, commands, length, length / 2 - 1 - refresh_slots - allowed));
+      end
+    end
+  endtask
+
+  // Open a session's buckets while parked, soon after a decision has parked
+  // them, several times in its wait: the first park after that takes its
+  // second entries, the others a side wake
+  task automatic preset_entry_sessions();
+    longint count [PORTS];
+    for (int p = 0; p < PORTS; p++) begin
+      count[p] = sb.ports[p].session_commands[ENTRY_PRESET_SESSION];
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_service(p, ENTRY_PRESET_SESSION, count[p], 8000, "packet before the presets");
+    end
+    for (int round = 0; round < ENTRY_PRESETS; round++) begin
+      wait_cycles(50);
+      for (int p = 0; p < PORTS; p++) begin
+        count[p] = sb.ports[p].session_commands[ENTRY_PRESET_SESSION];
+        preset_node(p, SUBSCRIBERS + ENTRY_PRESET_SESSION, 0, 0, 1'b1);
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        wait_service(p, ENTRY_PRESET_SESSION, count[p], 3000, $sformatf("packet after preset %0d", round + 1));
+      end
+      note($sformatf("session %0d of every port parked again after preset %0d", ENTRY_PRESET_SESSION, round + 1));
+    end
+  endtask
+
+  task automatic test_entry_cycles();
+    longint fewest [3];
+    longint parks;
+    longint served;
+    bit [31:0] data;
+    steady_agents();
+    starve_bound = 0;
+    set_port_enable(6'h00);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < ENTRY_KINDS; k++) begin
+        set_profile(p, ENTRY_PROFILE + k, profile_word(entry_rate(ENTRY_SUBSCRIBER_COMMITTED[k]),
+                                                       entry_rate(ENTRY_SUBSCRIBER_PEAK[k]), 0, 0));
+        set_profile(p, ENTRY_PROFILE + ENTRY_KINDS + k, profile_word(entry_rate(ENTRY_SESSION_COMMITTED[k]),
+                                                                     entry_rate(ENTRY_SESSION_PEAK[k]), 0, 0));
+      end
+      for (int g = 0; g < GROUPS; g++) begin
+        fast_tree(p, g, 1);
+      end
+
+      // Write the subscribers kind by kind. Their words share the low half,
+      // which the slice keeps from the last low-half write, so only the
+      // first of a kind writes it.
+      for (int k = 0; k < ENTRY_KINDS; k++) begin
+        for (int u = k; u < SUBSCRIBERS; u += ENTRY_KINDS) begin
+          bit [63:0] word;
+          word = child_word(ENTRY_PROFILE + entry_session_kind(2 * u), ENTRY_PROFILE + ENTRY_KINDS + entry_session_kind(2 * u),
+                            ENTRY_PROFILE + ENTRY_KINDS + entry_session_kind(2 * u + 1), 1'b1, 1'b1, 1,
+                            entry_session_weight(2 * u), entry_session_weight(2 * u + 1), 12'o1111, 12'o1111, 1'b1);
+          sb.ports[p].write_child(u, word, cycle, sb.settle);
+          if (u == k) begin
+            axi_write(slice_address(p, 'h2000 + 2 * u), word[31:0]);
+          end
+          axi_write(slice_address(p, 'h2000 + 2 * u + 1), word[63:32]);
+        end
+      end
+      for (int s = 0; s < SESSIONS; s++) begin
+        for (int c = 0; c < CLASSES; c++) begin
+          qm.refill[key_of(p, s, c)] = 1'b1;
+          qm.refill_length[key_of(p, s, c)] = ENTRY_LENGTH;
+          add_packets(p, s, c, 1, ENTRY_LENGTH, ENTRY_LENGTH);
+        end
+      end
+      note($sformatf("port %0d: %0d subscribers and %0d sessions configured", p, SUBSCRIBERS, SESSIONS));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int s = 0; s < SESSIONS; s++) begin
+        entry_committed[p][s] = 0;
+      end
+    end
+    entry_watching = 1'b1;
+    set_port_enable(6'h3f);
+    wait_cycles(ENTRY_WARM_UP);
+
+    // Count commands while the buckets cycle, then while presets open some
+    fork
+      watch_entry_wakes(cycle + 2 * ENTRY_WINDOW + ENTRY_TAIL);
+      begin
+        count_entry_window(ENTRY_WINDOW, 0, fewest[0]);
+        fork
+          preset_entry_sessions();
+          count_entry_window(ENTRY_WINDOW, ENTRY_PRESETS + 2 * 3, fewest[1]);
+        join
+        count_entry_window(ENTRY_TAIL, ENTRY_PRESETS + 2 * 3, fewest[2]);
+      end
+    join
+
+    // Count the parks of the least used buckets
+    parks = -1;
+    served = -1;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int s = 0; s < SESSIONS; s++) begin
+        if (parks < 0 || entry_committed[p][s] < parks) begin
+          parks = entry_committed[p][s];
+        end
+        if (served < 0 || sb.ports[p].session_commands[s] < served) begin
+          served = sb.ports[p].session_commands[s];
+        end
+      end
+    end
+    note($sformatf("fewest commands of a session %0d, committed %0d; latest service %0d cycles past its wake bound",
+                   served, parks, entry_worst_late));
+    $display("FIGURE entry_cycles_commands %0d %0d %0d late_cycles %0d late_sessions %0d", fewest[0], fewest[1], fewest[2],
+             entry_worst_late, entry_late_sessions);
+    entry_watching = 1'b0;
+    qm.stop_refills();
+    for (int p = 0; p < PORTS; p++) begin
+      axi_read(slice_address(p, 0), data);
+      if (data[1] !== 1'b0) begin
+        sb.fail(cycle, $sformatf("slice %0d reports a park queue overflow", p));
+      end
+    end
+  endtask
+
   // Watchdog of one test, in cycles
   function automatic longint test_watchdog(string name);
     case (name)
@@ -5195,6 +5480,7 @@ module hqs_tb;
       "listed_parks": return 60000;
       "listed_slots": return 60000;
       "listed_chain": return 60000;
+      "entry_cycles": return 90000;
       default: return 40000;
     endcase
   endfunction
@@ -5262,6 +5548,7 @@ module hqs_tb;
       "park_backlog": test_park_backlog();
       "group_peaks": test_group_peaks();
       "group_peaks_fine": test_group_peaks(49152);
+      "entry_cycles": test_entry_cycles();
       default: sb.fail(cycle, $sformatf("unknown test %s", name));
     endcase
   endtask
