@@ -17,11 +17,14 @@ Both levels are routed with no router violation in the outline of run 28 of
 the run records, with the top's M7 straps every 5.4 um and six bump rows
 (run 31) and a buffer in front of each slice's clock pin (run 33). Release
 1.0 signs that layout off (run 35), and release 1.1, a functional ECO on its
-routed slice, is signed off by run 38. Release 1.2 lays both levels out
+routed slice, is signed off by run 38. Release 1.2 laid both levels out
 again from its RTL in the same outline, pins and floorplan (run 47), and
-``make views`` builds its views under ``build/views`` with the rules that
-this guide describes. Release 1.2 is not signed off: at the top the electrical
-check fails on the port buffer of ``axi_arvalid`` (run 51), and the slice's whole run (run 50) meets every bar but failed on a pending row that it no longer needed, now removed, so it awaits one more whole run. The items that stay open are listed at the end of this guide.
+release 1.3 does so again from the RTL that this guide describes (run 55).
+``make views`` builds its views under ``build/views`` with the rules
+below. Release 1.3 is not signed off: the slice's whole run
+(run 57) passes every check but the mutant check, and the top's (run 59)
+passes every check but the mutant check and the levels check, which waits
+for the slice. The items that stay open are listed at the end of this guide.
 
 Views
 -----
@@ -600,9 +603,19 @@ Open items
   bucket is reopened at once and declined until an entry or a side wake is
   free or its debt is paid, and each of these declined decisions costs its
   port a decision slot (interface, *Where requests meet*).
-- Mutants: release 1.2's layout missed the mutant bars in runs 43 and 44
-  (slice 20 of 30, top 22 of 30). Several of the top's survivors change
-  nothing that a run can see at the ports.
+- Mutants: on release 1.3's draw the slice's bench catches 20 of 30
+  mutants against 26 asked (run 57). Six of the survivors sit in the
+  bookkeeping of a bucket's two wheel entries and cost only declined
+  decisions after a few parks of one bucket, which no case counts yet.
+  The top catches 25 of 30 (run 59).
+- Flat timing: on run 55's build flat timing misses on port paths, the
+  output ``mac_credit_resync[3]`` by 27.77 ps of setup and the inputs of
+  the MAC credit pin registers by up to 16.42 ps of hold, while the top
+  alone passes. Flat timing takes the port budgets' reference from a slice
+  register, and the slices' registers reach 824.9 ps at the slow corner
+  against 847.5 ps for the top's, because the balance at the slices' clock
+  pins steps by one buffer of about 24 ps. Budget those ports with that
+  margin until the balance is finer.
 - IR drop: the top reads 1.53% against its 2% share (run 34), with each
   slice's current fed at the centres of its M6 pin shapes as sign-off's
   solver does. Fed at the centres of the stripes cut to their middle half,

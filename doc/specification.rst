@@ -1307,14 +1307,23 @@ on the same build afterwards, outside the release bars (run 41).
 
 Release 1.2 mends seven faults of release 1.1 in the RTL (the README lists
 them with their cases) and lays both levels out again from the RTL (run 47).
-Its slice synthesizes to 73,635 cells and places 85,641 at 64.4% of its
-core. The sign-off command's runs on that build pass every slice
-check but the mutant check with the bench before the listed-slots case
-(run 48; setup +34.12 ps, hold +4.41 ps, IR drop 0.28%, 137.5 mW, 24 of
-30 mutants caught) and with the listed-slots case the slice's whole run meets both mutant bars (run 50, 26 of 30 and 16 of 20) but failed on the stale pending row of that check, now removed. At the top the slack check passes (+9.38
-ps, +7.97 ps) and the electrical check fails on the port buffer of
-``axi_arvalid`` (run 51). Release 1.2 is not signed off. Subscriber and session weights at full rate with
-64-byte packets stay open (``make member-weights-run`` fails).
+It is not signed off.
+
+Release 1.3 mends two faults of release 1.2: a refill of the group
+deficits now reaches every enabled group of weight above 0, and each bucket
+has a second wheel entry, so that a bucket parked again while listed
+reopens by its newest wake tick however many do so (the README lists the
+cases). Subscriber and session weights at full rate with 64-byte packets
+stay open (``make member-weights-run`` fails). Run 55 lays both levels out
+from this RTL: the slice synthesizes to 77,694 cells and places 89,718 at
+65.8% of its core. The slice's whole run (run 57) passes every check but
+the mutant check (setup +27.15 ps, hold +6.39 ps, IR drop 0.30%, 138.5 mW,
+coverage 99.49% of lines and 97.73% of branches), which catches 20 of the
+30 mutants drawn from this RTL against 26 asked. The top's whole run (run 59) passes 27 checks (setup +18.84 ps, hold +1.70
+ps, IR drop 1.55%, 841.1 mW with the slices), catches 25 of 30 mutants against
+26 asked, and leaves its levels check open, since the slice's run failed. Flat timing
+misses on port paths by up to 27.77 ps of setup and 16.42 ps of hold (run
+55). Release 1.3 is not signed off.
 
 Over its window (*Verification*) the sustained workload gives 2.000 cycles
 a decision. Over the whole 1,000 cycles release 1.0 gave 2.004 on 9 of

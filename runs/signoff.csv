@@ -36,20 +36,25 @@ hqs_slice-eco1,synth_cells,69648
 hqs_slice-eco1,timed_endpoints,59524
 hqs_slice-eco1,wire_length_um,731368
 hqs_top,bench_burst_cycles_per_decision,2
+hqs_top,bench_inflight_lost_slots,0
+hqs_top,bench_listed_lost_slots,3
 hqs_top,bench_request_latency_cycles,12
 hqs_top,bench_slice_cycles_per_decision,2
-hqs_top,cell_area_um2,5822.39
+hqs_top,bench_slow_refill_committed_loss,0
+hqs_top,bench_slow_refill_peak_loss,-1
+hqs_top,bench_slow_refill_peak_shortfall,0
+hqs_top,cell_area_um2,5875.39
 hqs_top,core_area_um2,29535.1
 hqs_top,die_area_um2,305807
 hqs_top,excepted_endpoints,56
-hqs_top,exceptions,4
-hqs_top,hold_slack_ns,0.008055
+hqs_top,exceptions,3
+hqs_top,hold_slack_ns,0.001703
 hqs_top,period_ns,0.87
-hqs_top,power_mw,829.707
-hqs_top,setup_slack_ns,0.009383
-hqs_top,synth_cells,23556
-hqs_top,timed_endpoints,28876
-hqs_top,wire_length_um,690024
+hqs_top,power_mw,841.125
+hqs_top,setup_slack_ns,0.018839
+hqs_top,synth_cells,24655
+hqs_top,timed_endpoints,35876
+hqs_top,wire_length_um,726090
 hqs_top-eco1,bench_burst_cycles_per_decision,2
 hqs_top-eco1,bench_inflight_lost_slots,0
 hqs_top-eco1,bench_request_latency_cycles,12

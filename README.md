@@ -13,6 +13,40 @@ configuration. Each slice issues one decision every two cycles of the
 
 ![The block with its six slices, M2 to M7](runs/hqs_top_gds.png)
 
+## Release 1.3
+
+Release 1.3 mends two faults of release 1.2 and lays both levels out again
+from the RTL (run 55). Each mended fault has a case in the testbench that
+fails on release 1.2's RTL (commit 4437efd) and passes on this one. Both
+cases run in `make fault-runs`, which is part of the test command, and
+`make test-fault-runs-12` takes release 1.2's RTL from git and must see
+them fail there, together with the case of the fault that stays open.
+
+| fault of release 1.2 | rule (interface) | mend | case |
+|---|---|---|---|
+| group weights lost at full rate with 64-byte packets, where a group's classes are often all in flight at a refill | *Choice* | a refill gives its quantum to every enabled group of weight above 0, not only to the groups with a candidate, and raises a group still in credit to its quantum at most | `flight-groups-run`: 2.91 on 1.2, 7.93 here for weights 8 and 1, with 2,000 commands a port in 4,000 cycles |
+| beyond two in a slice, a bucket parked again while listed costs its port decision slots | *Refill and parking*, *Where requests meet* | each bucket has two wheel entries, each with a link word of its own in the halves of the link macros that 128 subscribers left unused; a park while one entry is listed goes into a list by the other and reopens the bucket by its newest wake tick | `repark-slots-run`, eight such buckets a port: 905 and 1,598 commands in 4,000 cycles on 1.2 (beside excess-only and committed traffic), 1,785 with three, and 2,000 in each here |
+
+Subscriber and session weights in the same traffic are not mended: `make
+member-weights-run` fails with 2.00 and 1.00 against 7 to 9.2 (see
+*Status*). The case now measures both parts after 2,000 cycles of warm-up
+and asks for 99% of one decision every two cycles and a ratio of 7 to 9.2.
+
+The flow puts a buffer back on a port that setup repair left meeting logic
+(`flow/port_buffers.tcl`, after placement's repair and after the tree's),
+and the top's routed ECO takes the hold buffers off paths under its setup
+margin before it repairs setup, then pads hold again within that margin.
+The sign-off bench follows `park_heavy` and `group_peaks` with
+`group_peaks_fine`, group 12 held to 0.75 byte a cycle.
+
+The sign-off command's whole runs on this build do not sign release 1.3
+off. The slice's (run 57) passes 27 checks, among them setup +27.15 ps,
+hold +6.39 ps, IR drop 0.30%, coverage, gate-level runs, DRC and LVS, and
+fails the mutant check (20 of 30 caught). The top's (run 59) passes 27
+checks (setup +18.84 ps, hold +1.70 ps, IR drop 1.55%, 841.1 mW with the
+slices, DRC and LVS clean), fails the mutant check (25 of 30) and leaves
+its levels check open, because the slice's run failed. See *Status*.
+
 ## Release 1.2
 
 Release 1.2 mends seven of the eight functional faults found in release 1.1
@@ -32,12 +66,6 @@ case fail there.
 | core reset inside a resynchronization stops every port | *Resynchronization* | a core reset that finds `qm_resync` high drops it for one cycle, so the queue manager starts a new stream | `resync-reset-run`: 192 packets never served on 1.1, none here |
 | a core reset of one or two cycles performs a write answered SLVERR | *Resets* | the slice bridge is held after a core reset until the AXI slave has withdrawn the access | `short-reset-write-run`: 16 of 24 such writes performed on 1.1, none here |
 
-Group weights also hold at full rate with 64-byte packets, where a group's
-classes are often all in flight: every refill reaches each enabled group of
-weight above 0 (`make flight-groups-run`, 7.93 for weights 8 and 1, 2.91
-before). Subscriber and session weights are still lost in that traffic
-(`make member-weights-run`, 2.00 and 1.00 against 8:1; see *Status*).
-
 `scan_en` is timed as data in mode `shift` at both levels and both
 corners, against the tester's budget, to every scan flop and clock gate; the
 specification's port budgets and the integration notes say so. CI lays out
@@ -54,17 +82,6 @@ Release 1.1's ECO stage, its patches and its sign-off configurations
 (`eco/`, `signoff/*_eco1.toml`, `designs/*_eco1.json`) are kept as a record
 and run at tag `v1.1.2`; `make`, the test command and CI don't build them.
 
-The layout of this RTL (run 47) passes every check of the project's own.
-The testbench runs nine further cases behind nine of the sign-off
-command's twelve bench runs (`+then`), since that bench takes at most twelve
-runs. The sign-off command's whole run of the slice on it with this bench (run 50) passes 27 checks and meets both mutant bars (26 of 30, 16 of 20 in control logic), but ends SIGNOFF FAIL, because `signoff/pending` still listed the slice's mutant check, whose row the command then asks to remove. The row is removed; no whole run without it has been made, so the slice is not yet signed off. The top's whole run on that build (run
-51) was stopped after 19 minutes so that the slice's run could end in
-time. Its lock, design, size, structure, placement, crossings, grid, LVS,
-equivalence, RTL, power, parasitics, corners and slack checks passed (setup
-+9.38 ps and hold +7.97 ps, as in run 49), and its electrical check failed:
-setup repair at placement took out the port buffer of `axi_arvalid`.
-Release 1.2 is not signed off at the top (see *Status*).
-
 ## Earlier releases
 
 Release 1.1 is tag `v1.1`, a functional ECO on release 1.0's routed slice
@@ -78,53 +95,52 @@ one `make signoff RELEASE=--release` from a clean checkout (run 35).
 
 ## Targets and results
 
-Release 1.2's figures come from run 47, the build of commit 3695eac's RTL
-and flow (`make flow`, then `make views checks equivalence scan-sim-slice
-scan-sim-top flat-timing`), and runs 48 to 51, the sign-off command's
-runs on it. Release 1.1's come from
-run 38. `runs/README.rst` lists every run and `runs/signoff_excerpts.rst`
-quotes the reports. `test=NAME` is a run of the testbench `hqs_tb` under
-the sign-off command's bench check. Figures through the SRAMs rest on their
-typical-only views and are estimates.
+Release 1.3's figures come from run 55, the build of this commit's RTL and
+flow (`make flow THREADS=8`, then `make equivalence scan-sim-slice
+scan-sim-top reset-check flat-timing`), and runs 57 to 59, the sign-off
+command's runs on it. Release 1.1's come from run 38. `runs/README.rst`
+lists every run and `runs/signoff_excerpts.rst` quotes the reports.
+`test=NAME` is a run of the testbench `hqs_tb` under the sign-off command's
+bench check. Figures through the SRAMs rest on their typical-only views and
+are estimates.
 
-| target | specification | release 1.2 (runs 47 to 51) | release 1.1 (run 38) |
+| target | specification | release 1.3 (runs 55 to 59) | release 1.1 (run 38) |
 |---|---|---|---|
-| core clock, slow corner | 870 ps | slice +34.12 ps, top +9.38 ps worst setup slack (sign-off) | slice +19.05 ps, top +9.38 ps |
-| hold, every corner | met | slice +4.41 ps, top +7.97 ps worst hold slack (sign-off) | slice +4.94 ps, top +8.06 ps |
-| flat timing, both modes, slow and fast | met | worst setup +19.86 ps, worst hold +6.17 ps | +7.53 ps, +5.43 ps |
+| core clock, slow corner | 870 ps | slice +27.15 ps, top +18.84 ps worst setup slack (sign-off) | slice +19.05 ps, top +9.38 ps |
+| hold, every corner | met | slice +6.39 ps, top +1.70 ps worst hold slack (sign-off) | slice +4.94 ps, top +8.06 ps |
+| flat timing, both modes, slow and fast | met | missed on port paths: setup -27.77 ps, hold -16.42 ps (listed) | +7.53 ps, +5.43 ps |
 | decision rate, sustained workload | at most 2.0 cycles a decision | 2.000 (`test=workload`, sign-off bench) | 2.000 |
 | decision rate while a wheel slot comes due | at most 2.0 | 2.000 (`test=burst`) | 2.000 |
 | request to command at the boundary | at most 14 cycles | 12 (`test=latency`) | 12 |
 | decisions in flight on one session | no slot lost | none lost (`test=inflight`) | none lost |
-| coverage of all runs | 90% of lines and of branches | slice 99.85% and 98.23% (run 50); top not run on this build (99.18% and 97.68% on run 42's, run 44) | slice 99.69% and 97.95%, top 99.15% and 97.75% |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | slice 26 of 30 and 16 of 20 (run 50); top not run on this draw (25 of 30 and 14 of 20 on release 1.2's first draw with the mutant cases, run 46); open in `signoff/pending` | slice 26 of 30 and 15 of 20, top 26 of 30 and 14 of 20 |
-| cells, one slice | about 48,000, ceiling 96,000 | 73,635 at sign-off's synthesis, 85,641 placed | 69,648, 81,942 placed |
-| cells, top | about 30,000, ceiling 60,000 | 24,493 at synthesis (flow) at sign-off's synthesis | 23,556 |
+| coverage of all runs | 90% of lines and of branches | slice 99.49% and 97.73%, top 99.02% and 97.60% | slice 99.69% and 97.95%, top 99.15% and 97.75% |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | slice 20 of 30 and 15 of 20 (open), top 25 of 30 and 14 of 20 (open) | slice 26 of 30 and 15 of 20, top 26 of 30 and 14 of 20 |
+| cells, one slice | about 48,000, ceiling 96,000 | 77,694 at sign-off's synthesis, 89,718 placed | 69,648, 81,942 placed |
+| cells, top | about 30,000, ceiling 60,000 | 24,655 at sign-off's synthesis, 41,811 placed | 23,556 |
 | SRAMs placed | at least 108, no 256x128 | 144 (24 a slice), the withdrawn shape in no list, netlist, DEF or GDS | the same |
-| slice utilization | 63% | 64.4% routed (sign-off) | 63.3% |
+| slice utilization | 63% | 65.8% routed (sign-off) | 63.3% |
 | outline | about 6:1, channels at most 10 um | slice 216.76 x 197.37 um, block 1,354.81 x 225.72 um (6.0:1), channels 9.99 um | the same |
-| static IR drop | slice 1%, top 2% | slice 0.28% (run 48); top not run on this build (1.53% on run 42's, run 44) | slice 0.43%, top 1.53% |
-| power, sustained workload | reported | slice 137.5 mW (run 48); block not run on this build (827.5 mW on run 42's) (estimates) | 136.7 mW, 829.7 mW |
-| router violations, DRC, LVS | none | none; DRC and LVS pass at the slice (run 48), LVS at the top (run 51), whose DRC was not run on this build | the same |
+| static IR drop | slice 1%, top 2% | slice 0.30%, top 1.55% | slice 0.43%, top 1.53% |
+| power, sustained workload | reported | slice 138.5 mW, block 841.1 mW (estimates) | 136.7 mW, 829.7 mW |
+| router violations, DRC, LVS | none | none; DRC and LVS pass at the slice, DRC and LVS at the top (run 59) | the same |
 | scan | full scan, 28 chains | all 28 chains shifted on the routed netlists | the same |
-| clock insertion, slow corner | reported | slice 265.1 ps, top 823.3 ps mean (run 47's clock report) | slice 269.0 ps, top 848.6 ps |
+| clock insertion, slow corner | reported | slice 255.1 ps, top 847.5 ps mean (run 55's clock report) | slice 269.0 ps, top 848.6 ps |
 
 ## Status
 
-This status is that of release 1.2's RTL (commit 7f3af5e), the layout of
-run 47 (the flow of commit 3695eac, which `make` rebuilds exactly) and the
-bench of commit a82f652. Release 1.2 is not signed off at the top. The slice's whole run with this bench (run 50) passes 27 checks and meets both mutant bars (26 of 30 and 16 of 20), and fails only because the mutant check's pending row was still in place; that row is now removed, and a whole run without it is still to be made. At
-the top, the whole run on this build was stopped (run 51): its slack check
-passes (+9.38 ps setup, +7.97 ps hold) and its electrical check fails on
-the port buffer of `axi_arvalid`, and its coverage, mutant, gate-level,
-power-grid, IR, DRC, clock, SDC, levels and record checks were not run on
-this build. `signoff/pending` lists what stays open.
+This status is that of release 1.3's RTL and flow (commit 79520cb, whose bench adds only the entry-cycles case, outside the sign-off bench, to that of the runs),
+the layout of run 55, which `make flow` rebuilds exactly, and the bench of
+the same commit. Release 1.3 is not signed off. The slice's whole run
+(run 57) passes 27 checks and fails the mutant check, 20 of the 30 mutants
+drawn from this RTL caught against 26 asked. The top's whole run (run 59) passes 27 checks, fails the mutant check (25 of 30) and leaves the levels check open, since the slice's run failed. `signoff/pending`
+lists what stays open.
 
-Closed in release 1.2: the seven mended faults above, each with its case
-in the test command; `scan_en` timed in mode `shift`; CI's floorplan, scan,
-routing, equivalence, scan-shift and flat-timing checks on the delivered
-build; the final stage's stop on an unrouted net and the ECO stage's stop on
-a router violation, each seen to fail on a bad input.
+Closed in release 1.3: group weights at full rate with 64-byte packets
+(`flight-groups-run`), buckets parked again while listed at any number
+(`repark-slots-run`), both cases in the test command and both failing on
+release 1.2 (`make test-fault-runs-12`); the top's port buffers (the
+electrical check passes at both levels); the top's setup on the MAC credit
+pins' paths after its ECO.
 
 Open and known weaknesses:
 
@@ -132,33 +148,58 @@ Open and known weaknesses:
   class has one command in flight, so a node whose classes are all in
   flight loses its turn to the next node, and its turn lasts as many
   packets as it has classes. `make member-weights-run` fails with 2.00 and
-  1.00 against 8:1; it stays out of the test command as a listed miss. Two
-  drafts are not in the tree. One, with credit bitmaps and a fill search
-  per group, reached 7.93 and 7.81 but failed `test=weights` and the
-  in-flight case and took about 2,000 cells a slice. The other keeps the
-  turn at a node whose classes are in flight while a lookahead pointer
-  lets the next node take its next turn early. It reached 8.12 and 6.34
-  and passed the twelve runs and the in-flight case, but took 2,104 cells a
-  slice, took 74 ps from the eligibility unit's slack before layout, and cut
-  a subscriber with one backlogged session beside subscribers with two to
-  0.18 of its share (0.58 on release 1.1).
-- A bucket parked again while listed takes its second wheel entry, but a
-  bucket whose two entries are both listed (a second preset within its
-  wait) takes one of the slice's two side wakes. A further such bucket
-  that closes again while both side wakes are held is reopened at once and
-  declined until an entry or a side wake is free or its debt is paid, which
-  costs its port a decision slot about every 15 cycles for each such
-  bucket (none in `test=cfg_traffic`, where slice 0 took a side wake four
-  times).
+  1.00 against 7 to 9.2 and 1,846 decisions a port in 4,000 cycles; it
+  stays out of the test command as a listed miss. Drafts with per-node
+  credit and owed-quantum bits reached 7.27 and 8.03, or 7.98 and 7.93,
+  but broke the `weights` and `upper_members` cases (a weight-1 subscriber
+  at 0.135 to 0.16 of the bytes against 0.125) or lost decision slots, and
+  none is in the tree. The class draw of the `weights` case passes only
+  narrowly on this RTL (class 0 of group 1 at up to 0.293 against a bound
+  of about 0.295 over simulator seeds 1 to 8).
+- A bucket whose two wheel entries are both listed (a second `NODE` preset
+  within its wait) takes one of the slice's two side wakes. A further such
+  bucket that closes again while both side wakes are held is reopened at
+  once and declined until an entry or a side wake is free or its debt is
+  paid, which costs its port a decision slot about every 15 cycles for each
+  such bucket (none in `test=cfg_traffic`, where slice 0 took a side wake
+  four times). The wheel's lateness in `listed-reparks-run` is now up to 21
+  ticks after the bucket opens (9 with the side wakes of release 1.2),
+  since the new tick goes through the wheel's slots.
 - The group level's refill reaches a group whose classes are all in
   flight, but a group still in credit is raised only to its quantum, so a
   group that holds credit through a refill loses part of that quantum. A
   request that finds every candidate group 4,096 bytes or more in debt gets
   no command, which only packets longer than the quanta can cause.
-- The refresh slot's share of fault 5 is reasoned, not measured: no case
-  makes a refresh and a configuration slot collide. A read restarted after a
-  short core reset was shown only by a probe outside the testbench, since it
-  has no other effect at the block's ports.
+- The mutant checks. At the slice, six of the ten survivors sit in the
+  bookkeeping of a bucket's two entries (a parked flag that a walker's fine
+  wake does not clear or a park does not set, a side wake not found); they
+  cost declined decisions only after a few parks of one bucket, and no
+  case counts those yet. The others are the command queue's count, the
+  coarse walker's flag, a repark queue bit and the group turn's credit
+  bit. At the top, the survivor in slice 2's group shaper (bit 16 of
+  group 12's peak level forced after a charge) survives the
+  `group_peaks_fine` case written for it, and why is not yet understood;
+  the other four change nothing that a run is known to see at the ports.
+  `make entry-cycles-run` parks every bucket through fine wakes and fails
+  on wheels whose walkers never clear a parked flag or whose parks never
+  set word 1's, but it was not run under the mutant check, and a flag
+  stuck on one entry is likely still missed.
+- Flat timing misses on port paths of run 55's build: `mac_credit_resync[3]`
+  by 27.77 ps of setup and the MAC credit pin registers' inputs by up to
+  16.42 ps of hold (mode `shift`, slow corner), while the top alone passes.
+  Flat timing takes the port budgets' reference from a slice register, and
+  the slices' registers reach 824.9 ps at the slow corner against 847.5 ps
+  for the top's, because the balance at the slices' clock pins steps by one
+  buffer of about 24 ps on placement wires. A second buffer a slice passed
+  flat hold but took the paths from `evt_ready` into the top's event
+  stages to -15.38 ps (run 56). Each miss has its row in `signoff/pending`.
+- The top's hold margin at sign-off is thin (+1.70 ps on a MAC credit pin
+  in run 55's `--only slack`), since those paths are the latest at the slow
+  corner and need padding at the fast one.
+- The refresh slot's share of release 1.1's fault 5 is reasoned, not
+  measured: no case makes a refresh and a configuration slot collide. A
+  read restarted after a short core reset was shown only by a probe outside
+  the testbench, since it has no other effect at the block's ports.
 - The credit bound with a held lane keeps the full rate only because a
   command stands in the command bus stage in the port's non-request cycles
   (the top's micro-architecture).
@@ -166,25 +207,16 @@ Open and known weaknesses:
   cost slots (design review, rows E2 to E4; `make weight0-run` fails, outside
   the test command). A restore that the draw ahead already counted keeps the
   session in (row E1).
-- The mutant checks: the top's draw on this RTL was not run (see above).
-  On the first draw of release 1.2 the top's five survivors change nothing
-  that a run can see at the ports (`signoff/pending` gives each), and the
-  check could not set aside the one on the clock gate's test pin because
-  its analysis does not finish at the top. The slice's other survivors are
-  the command queue's count, the coarse walker's flag, the group turn's
-  credit bit and a wake held by a child write.
-- The top's port buffers: setup repair takes some out (`axi_arvalid` on
-  run 47's top), which fails the sign-off command's port-buffer item; a
-  `dont_touch` on them did not keep them (run 52).
-- The top's clock is a single tree; its registers' mean insertion is 823.3
-  ps at the slow corner in run 47, and the routed top's setup slack moved by
+- The top's clock is a single tree; its registers' mean insertion is 847.5
+  ps at the slow corner in run 55, and the routed top's setup slack moved by
   up to 100 ps between builds of nearly equal RTL. A clock structure
   (`make TOP_CLOCK=structure`, run 29) carried the same OCV across the die
   and missed setup, so it is not the default.
-- At 256 subscribers and above the weights run fails and at 512 and above
-  park-heavy reads 2.005 on release 1.1's scheduling logic (run record
-  *Subscribers 128 to 640*); neither has been run on this release's RTL,
-  and no layout exists above 128.
+- At 256 subscribers and above the weights run fails, `repark-slots-run`
+  reaches only the excess pass's own ceiling there (1,776 commands, and
+  1,600 at 256 without any repark), and at 512 and above park-heavy read
+  2.005 on release 1.1's scheduling logic (run record *Subscribers 128 to
+  640*); no layout exists above 128.
 - The top's static drop against a second model of the slices' current (run
   36) read 2.96% against its 2% share with one feed model and 0.38% with
   another.
@@ -208,7 +240,9 @@ without the withdrawn `fakeram_256x128`.
 | `make flow` | both levels from RTL to GDS at full size, with the slice's views, the floorplan, withdrawn-memory and routed-design checks and the clock report |
 | `make views` | builds the hand-off views of both levels under `build/views` (GDS, netlists for timing and for LVS, SPEF, the SDC of each mode, LEF, Liberty at the slow, typical and fast corners, the kit set-up script and the bank map) and reads each back (`make check-views`), with the bank map held to the routed netlists |
 | `make signoff` | the flow, flat timing, the scan shift, reset check and equivalence proofs, then the sign-off command on the slice and then the top, whole, since the top's power, IR and levels checks read the slice's report; `RECORD=--record` renews `runs/signoff.csv` from the run; `RELEASE=--release` applies the release bars, which compare the figures with `runs/signoff.csv` and so can't go with `RECORD` |
-| `make fault-runs`, `make member-weights-run`, `make fault-runs-all` | the cases of the seven mended faults and of group weights at full rate (in the test command), the case of the fault still open (fails), and all of them |
+| `make fault-runs`, `make member-weights-run`, `make fault-runs-all` | the cases of the seven faults of release 1.1 and the two of release 1.2 that are mended (in the test command), the case of the fault still open (fails), and all of them |
+| `make test-fault-runs-12` | the cases of release 1.2's faults on release 1.2's RTL (commit 4437efd) taken from git; passes only if each fails there |
+| `make entry-cycles-run` | every bucket of every slice parked through fine wakes at full rate, with presets that send one session to its second entry and the side wakes; outside the test command |
 | `make extra-runs` | the eight mutant cases that follow the sign-off bench's runs, each alone (group shares on every port, refill rounding on every port, members of groups 8 and 9, two cases of buckets parked again while listed and one of the same parks on a port at full rate, a backed-up park queue, and group 12 held to its peak rate on every port); outside the test command, which runs them behind the bench runs |
 | `make test-fault-runs` | every fault case on release 1.1's RTL (`FAULT_BASE`, commit 646af9f by default) taken from git; passes only if each fails there |
 | `make inflight-run`, `make wrap-run`, `make weight0-run` | the in-flight case, the timestamp-wrap run (1,162,254 cycles from 3,000 ticks before the wrap) and the weight-0 run, which fails (a listed miss, outside the test command) |
