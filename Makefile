@@ -351,20 +351,21 @@ test-wrap-run:
 weight0-run:
 	@$(call bench_run,$(RTL),+test=weight0,$(BUILD)/weight0_run)
 
-# Cases of the eight functional faults of release 1.1. fault-runs holds the
-# cases of the seven that this release mends, flight-groups-run (group
-# weights at full rate with every class often in flight) and
-# repark-slots-run (buckets parked again while listed beside full-rate
-# traffic), four at a time, and is in the test command; member-weights-run
-# still fails (subscriber and session weights in that traffic) and stays
-# out of it.
+# Cases of the functional faults of releases 1.1 to 1.3, four at a time, in
+# the test command: group weights at full rate with every class often in
+# flight (flight-groups-run), subscriber and session weights in that
+# traffic (member-weights-run), groups of one subscriber at full rate
+# (lone-groups-run and lone-groups-seeds), and buckets parked again while
+# one or both of their wheel entries are listed beside full-rate traffic
+# (repark-slots-run, listed-twice-run)
 .PHONY: fault-runs fault-runs-all group-weights-run member-weights-run slow-refill-run preset-repark-run listed-reparks-run cfg-phase-slots-run held-lane-credit-run resync-reset-run short-reset-write-run \
         flight-groups-run repark-slots-run
 FAULT_RUNS := group-weights-run slow-refill-run preset-repark-run listed-reparks-run cfg-phase-slots-run held-lane-credit-run \
-              resync-reset-run short-reset-write-run flight-groups-run repark-slots-run
+              resync-reset-run short-reset-write-run flight-groups-run repark-slots-run member-weights-run lone-groups-run \
+              lone-groups-seeds listed-twice-run
 fault-runs:
 	@$(MAKE) --no-print-directory -j4 $(FAULT_RUNS)
-fault-runs-all: $(FAULT_RUNS) member-weights-run
+fault-runs-all: $(FAULT_RUNS)
 
 # Cases that follow eight of the sign-off bench's twelve runs (+then), where
 # they run in the test command; here each runs alone, four at a time
@@ -375,7 +376,7 @@ extra-runs:
 $(addsuffix -run,$(EXTRA_CASES)):
 	@$(call bench_run,$(RTL),+test=$(@:-run=),$(BUILD)/$(@:-run=)_run)
 group-weights-run: ; @$(call bench_run,$(RTL),+test=group_weights,$(BUILD)/group_weights_run)
-member-weights-run: ; @$(call bench_run,$(RTL),+test=member_weights,$(BUILD)/member_weights_run)
+member-weights-run: $(SIZE_PACKAGE) ; @$(call bench_run,$(RTL),+test=member_weights,$(BUILD)/member_weights_run)
 slow-refill-run: ; @$(call bench_run,$(RTL),+test=slow_refill,$(BUILD)/slow_refill_run)
 preset-repark-run: ; @$(call bench_run,$(RTL),+test=preset_repark,$(BUILD)/preset_repark_run)
 listed-reparks-run: ; @$(call bench_run,$(RTL),+test=listed_reparks,$(BUILD)/listed_reparks_run)
@@ -385,6 +386,34 @@ resync-reset-run: ; @$(call bench_run,$(RTL),+test=resync_reset,$(BUILD)/resync_
 short-reset-write-run: ; @$(call bench_run,$(RTL),+test=short_reset_write,$(BUILD)/short_reset_write_run)
 flight-groups-run: ; @$(call bench_run,$(RTL),+test=flight_groups,$(BUILD)/flight_groups_run)
 repark-slots-run: ; @$(call bench_run,$(RTL),+test=repark_slots,$(BUILD)/repark_slots_run)
+
+# Cases of the faults of release 1.3: groups of one subscriber at full rate
+# (lone-groups-run, with LONE_SEEDS drawing other layouts), and buckets
+# parked while both of their wheel entries are listed, at K = 8, 5 and 3
+# beside committed-eligible and excess-only sessions (listed-twice-run)
+.PHONY: lone-groups-run lone-groups-seeds
+LONE_SEEDS ?= 2 3 4
+lone-groups-run: $(SIZE_PACKAGE) ; @$(call bench_run,$(RTL),+test=lone_groups,$(BUILD)/lone_groups_run)
+lone-groups-seeds: $(SIZE_PACKAGE)
+	@failed=0; for seed in $(LONE_SEEDS); do \
+	  folder=$(BUILD)/lone_groups_seed_$$seed; \
+	  $(call bench_run,$(RTL),+test=lone_groups +seed=$$seed,$$folder) > /dev/null || failed=$$((failed + 1)); \
+	  echo "lone-groups-seeds: seed $$seed, $$(grep -h 'in group 0, then' $$folder/bench.log | cut -d' ' -f2-)"; \
+	  echo "lone-groups-seeds: seed $$seed, $$(grep -h '^FIGURE' $$folder/bench.log), $$(tail -1 $$folder/bench.log)"; \
+	done; echo "lone-groups-seeds: $$failed of $(words $(LONE_SEEDS)) layouts failed"; [ $$failed -eq 0 ]
+
+# K:E pairs of listed-twice-run, K sessions a port with the others
+# committed-eligible (E = 0) or excess-only (E = 1)
+.PHONY: listed-twice-run
+TWICE_RUNS ?= 8:0 8:1 5:0 5:1 3:0 3:1
+listed-twice-run: $(SIZE_PACKAGE)
+	@failed=0; for run in $(TWICE_RUNS); do \
+	  sessions=$${run%:*}; excess=$${run#*:}; folder=$(BUILD)/listed_twice_$${sessions}_$${excess}; \
+	  $(call bench_run,$(RTL),+test=listed_twice +twice_sessions=$$sessions +twice_excess=$$excess,$$folder) > /dev/null \
+	    || failed=$$((failed + 1)); \
+	  echo "listed-twice-run: K = $$sessions, excess-only $$excess: $$(grep -h '^FIGURE' $$folder/bench.log)," \
+	    "$$(tail -1 $$folder/bench.log)"; \
+	done; echo "listed-twice-run: $$failed of $(words $(TWICE_RUNS)) runs failed"; [ $$failed -eq 0 ]
 
 # Every wheel entry of every slice parked and woken at full rate, with a
 # bucket opened by presets while parked; by hand, outside the test command
@@ -416,6 +445,11 @@ test-fault-runs:
 .PHONY: test-fault-runs-12
 test-fault-runs-12:
 	@$(MAKE) --no-print-directory test-fault-runs FAULT_BASE=4437efd FAULT_CASES="flight_groups member_weights repark_slots"
+
+# The same for the cases of the faults found in release 1.3 (commit ababe94)
+.PHONY: test-fault-runs-13
+test-fault-runs-13:
+	@$(MAKE) --no-print-directory test-fault-runs FAULT_BASE=ababe94 FAULT_CASES="lone_groups member_weights listed_twice"
 
 # Sign-off: the flow with the project's own checks, then the sign-off
 # command on the slice and then the top, whole. The top's power, IR and

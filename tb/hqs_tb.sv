@@ -3619,12 +3619,12 @@ module hqs_tb;
 
   // One group of eight subscribers, two sessions each, every class kept
   // backlogged at the queue manager with 64-byte packets. Case 0 gives the
-  // subscribers weights 8 and 1 in turn; case 1 gives every subscriber
+  // subscribers weights 1 and 8 in turn; case 1 gives every subscriber
   // weight 8 and its sessions 1 and 8. A node's bytes must be within a tenth
   // of its share, two quanta and two packets of its parent's bytes, the
   // bytes of the weight-8 nodes must be 7 to 9.2 times those of the weight-1
   // nodes, and the port must keep 99% of one decision every two cycles.
-  localparam int MEMBER_WINDOW = 4000;
+  localparam int MEMBER_WINDOW = 4001;
 
   task automatic member_case(int index, output real heavy_ratio);
     bit [63:0] excess_only;
@@ -3635,7 +3635,7 @@ module hqs_tb;
     longint earlier [PORTS];
     excess_only = profile_word(0, FAST_RATE, 0, 1023);
     for (int i = 0; i < 8; i++) begin
-      sub_weight[i] = index == 0 && i % 2 == 1 ? 1 : 8;
+      sub_weight[i] = index == 0 && i % 2 == 0 ? 1 : 8;
     end
     session_weight = index == 0 ? '{1, 1} : '{1, 8};
     set_port_enable(6'h00);
@@ -4343,6 +4343,378 @@ module hqs_tb;
       repark_trial(REPARK_COUNTS[t], REPARK_COMMITTED_OTHERS[t], fewest[t]);
     end
     $display("FIGURE repark_slots_commands %0d %0d %0d", fewest[0], fewest[1], fewest[2]);
+  endtask
+
+  // Groups of one subscriber at full rate
+
+  // On every port, subscribers 0 to 7 of group 0 and one subscriber alone
+  // in each of groups 1, 4, 8, 9, 10, 11, 13 and 15 (subscribers 8, 33, 64,
+  // 77, 83, 91, 105 and 127 at 128 subscribers). Both sessions of each
+  // keep all four classes backlogged at the queue manager with 64-byte
+  // packets, every weight is 1, and the sessions have committed rate 0. A
+  // run given +seed draws eight other subscribers, alone or in pairs, in
+  // groups 1 to 15. Each port must make one command every two cycles over
+  // the window, less half a percent, which leaves room for the window's
+  // ends and a few turns passed at a deficit that the quantum cannot lift.
+  localparam int LONE_SETTLE = 1800;
+  localparam int LONE_WINDOW = 4001;
+  localparam real LONE_SHARE = 0.995;
+  localparam int LONE_GROUPS [8] = '{1, 4, 8, 9, 10, 11, 13, 15};
+  localparam int LONE_OFFSETS [8] = '{0, 1, 0, 5, 3, 3, 1, 7};
+
+  // Draw eight subscribers outside group 0, one or two a group
+  function automatic void draw_lone_layout(ref int subscribers [16]);
+    int groups [$];
+    int placed;
+    for (int g = 1; g < GROUPS; g++) begin
+      groups.push_back(g);
+    end
+    groups.shuffle();
+    placed = 8;
+    foreach (groups[i]) begin
+      int members;
+      int offsets [$];
+      if (placed == 16) break;
+      members = 16 - placed == 1 ? 1 : $urandom_range(2, 1);
+      for (int o = 0; o < SUBSCRIBERS_PER_GROUP; o++) begin
+        offsets.push_back(o);
+      end
+      offsets.shuffle();
+      for (int m = 0; m < members; m++) begin
+        subscribers[placed++] = groups[i] * SUBSCRIBERS_PER_GROUP + offsets[m];
+      end
+    end
+  endfunction
+
+  task automatic test_lone_groups();
+    int subscribers [16];
+    string layout;
+    longint queued_at;
+    longint fewest;
+    longint least;
+    steady_agents();
+    qm.jitter = 3;
+    least = longint'(LONE_SHARE * (LONE_WINDOW / 2));
+
+    // Choose the layout
+    for (int i = 0; i < 8; i++) begin
+      subscribers[i] = i;
+      subscribers[8 + i] = LONE_GROUPS[i] * SUBSCRIBERS_PER_GROUP + LONE_OFFSETS[i] % SUBSCRIBERS_PER_GROUP;
+    end
+    if ($test$plusargs("seed=")) begin
+      draw_lone_layout(subscribers);
+    end
+    layout = "";
+    for (int i = 8; i < 16; i++) begin
+      layout = {layout, $sformatf(" %0d (group %0d)", subscribers[i], subscribers[i] / SUBSCRIBERS_PER_GROUP)};
+    end
+    note($sformatf("subscribers 0 to 7 in group 0, then%s", layout));
+
+    // Configure every group and the 16 subscribers on every port
+    set_port_enable(6'h00);
+    for (int p = 0; p < PORTS; p++) begin
+      set_profile(p, 0, profile_word(FAST_RATE, FAST_RATE, 1023, 1023));
+      set_profile(p, 1, profile_word(0, FAST_RATE, 0, 1023));
+      for (int g = 0; g < GROUPS; g++) begin
+        fast_tree(p, g, 1);
+      end
+      foreach (subscribers[i]) begin
+        set_child(p, subscribers[i], child_word(0, 1, 1, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+      end
+    end
+
+    // Queue every class of every port with the ports enabled. The ports'
+    // records are interleaved so that each port starts alike, because
+    // where a port's turns settle depends on the order in which its
+    // classes arrive.
+    set_port_enable(6'h3f);
+    foreach (subscribers[i]) begin
+      for (int q = 0; q < 2; q++) begin
+        for (int c = 0; c < CLASSES; c++) begin
+          for (int p = 0; p < PORTS; p++) begin
+            qm.refill[key_of(p, 2 * subscribers[i] + q, c)] = 1'b1;
+            qm.refill_length[key_of(p, 2 * subscribers[i] + q, c)] = 64;
+            add_packets(p, 2 * subscribers[i] + q, c, 4, 64, 64);
+          end
+        end
+      end
+    end
+    queued_at = cycle;
+
+    // Count each port's commands in the window
+    while (cycle < queued_at + LONE_SETTLE) begin
+      @(driven);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      sb.ports[p].clear_statistics(cycle);
+    end
+    note($sformatf("counting commands over %0d cycles, %0d records waiting at the queue manager", LONE_WINDOW,
+                   qm.outgoing.size() + qm.pending_record.size()));
+    wait_cycles(LONE_WINDOW);
+    fewest = -1;
+    for (int p = 0; p < PORTS; p++) begin
+      note($sformatf("port %0d: %0d commands in %0d cycles, %.3f cycles a decision", p, port_commands(p), LONE_WINDOW,
+                     real'(LONE_WINDOW) / real'(port_commands(p) > 0 ? port_commands(p) : 1)));
+      if (fewest < 0 || port_commands(p) < fewest) begin
+        fewest = port_commands(p);
+      end
+      if (port_commands(p) < least) begin
+        sb.fail(cycle, $sformatf("port %0d: %0d commands in %0d cycles, at least %0d expected", p, port_commands(p),
+                                 LONE_WINDOW, least));
+      end
+      if (sb.ports[p].excess_commands != sb.ports[p].commands) begin
+        sb.fail(cycle, $sformatf("port %0d: committed commands at committed rate 0", p));
+      end
+    end
+    $display("FIGURE lone_groups_fewest_commands %0d", fewest);
+    finish_test(6'h3f, 8000);
+  endtask
+
+  // Buckets parked while both of their wheel entries are listed
+
+  // On every port, K sessions in subscribers 0 to K-1 (committed rate 2
+  // bytes a tick, burst 64, peak open, excess weight 0, four 6,000-byte
+  // packets in class 0, nodes preset to 0) beside the other sessions of
+  // subscribers 0 to 15, which stay backlogged with 64-byte packets,
+  // committed-eligible or excess-only (+twice_excess=1). K is 8 unless
+  // +twice_sessions gives it. The first packet closes each committed
+  // bucket 6,000 bytes in debt. A preset of 3,000 tokens 300 cycles later
+  // opens it while its first entry is listed, and the second packet closes
+  // it 3,000 bytes in debt. A second preset 300 cycles after the first
+  // opens it while both entries are listed, and the third packet closes it
+  // again. The window starts 1,500 cycles after the second presets and
+  // ends before any listed entry can come due, so no write takes a slot in
+  // it and no decision is declined on an old entry. The port must make one
+  // command every two cycles there, less one for the window's ends and one
+  // for each refresh slot. Each fourth packet must come by the wake bound
+  // of the third closing and not before its refill.
+  localparam int TWICE_SUBSCRIBERS = 16;
+  localparam int TWICE_MOST = 8;
+  localparam int TWICE_GAP = 300;
+  localparam int TWICE_SETTLE = 1500;
+  localparam int TWICE_WINDOW = 4001;
+  localparam int TWICE_LENGTH = 6000;
+  localparam int TWICE_PRESET = 3000;
+  localparam int TWICE_RATE = 8192;
+
+  // Earliest cycle at which a committed bucket closed at closed_at can
+  // reopen, with the preset or reset at filled_at as its last fill
+  function automatic longint twice_due(longint closed_at, longint filled_at, int tokens);
+    longint wait_ticks;
+    wait_ticks = (TWICE_LENGTH - tokens - 2 * ((closed_at - filled_at) / TICK_CYCLES + 1)) / 2;
+    return closed_at - sb.window + TICK_CYCLES * wait_ticks;
+  endfunction
+
+  task automatic test_listed_twice();
+    int reparked;
+    bit excess_others;
+    longint filled_at [PORTS][TWICE_MOST][3];
+    longint closed_at [PORTS][TWICE_MOST][3];
+    longint earliest [PORTS][TWICE_MOST];
+    longint latest [PORTS][TWICE_MOST];
+    longint earlier [PORTS];
+    longint queued_at;
+    longint start;
+    longint finish;
+    longint first_due;
+    longint last_due;
+    longint fewest;
+    longint worst_late;
+    int refresh_slots;
+    int least;
+    int waiting;
+    steady_agents();
+    qm.jitter = 3;
+    starve_bound = 0;
+    reparked = TWICE_MOST;
+    excess_others = 1'b0;
+    void'($value$plusargs("twice_sessions=%d", reparked));
+    void'($value$plusargs("twice_excess=%d", excess_others));
+    if (reparked < 1 || reparked > TWICE_MOST) begin
+      sb.fail(cycle, $sformatf("+twice_sessions=%0d outside 1 to %0d", reparked, TWICE_MOST));
+      return;
+    end
+    note($sformatf("K = %0d sessions a port listed twice, the others %s", reparked,
+                   excess_others ? "excess-only" : "committed-eligible"));
+
+    // Configure subscribers 0 to 15 on every port
+    set_port_enable(6'h00);
+    for (int p = 0; p < PORTS; p++) begin
+      set_profile(p, 0, profile_word(FAST_RATE, FAST_RATE, 1023, 1023));
+      set_profile(p, 1, profile_word(0, FAST_RATE, 0, 1023));
+      set_profile(p, 3, profile_word(TWICE_RATE, FAST_RATE, 64, 1023));
+      for (int g = 0; g <= (TWICE_SUBSCRIBERS - 1) / SUBSCRIBERS_PER_GROUP; g++) begin
+        fast_tree(p, g, 1);
+      end
+      for (int i = 0; i < TWICE_SUBSCRIBERS; i++) begin
+        int profile [2];
+        int weight [2];
+        profile = '{excess_others ? 1 : 0, excess_others ? 1 : 0};
+        weight = '{1, 1};
+        if (i < reparked) begin
+          profile[repark_slot_session(i) % 2] = 3;
+          weight[repark_slot_session(i) % 2] = 0;
+        end
+        set_child(p, i, child_word(0, profile[0], profile[1], 1'b1, 1'b1, 1, weight[0], weight[1], 12'o1111,
+                                   12'o1111, 1'b1));
+        for (int q = 0; q < 2; q++) begin
+          if (profile[q] == 1) begin
+            preset_node(p, SUBSCRIBERS + 2 * i + q, -1, 0, 1'b1);
+          end
+        end
+      end
+      for (int i = 0; i < reparked; i++) begin
+        filled_at[p][i][0] = cycle;
+        preset_node(p, SUBSCRIBERS + repark_slot_session(i), 0, 0, 1'b1);
+      end
+    end
+
+    // Queue every port's packets alike with the ports enabled
+    set_port_enable(6'h3f);
+    for (int i = 0; i < TWICE_SUBSCRIBERS; i++) begin
+      for (int q = 0; q < 2; q++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          int session;
+          session = 2 * i + q;
+          if (i < reparked && session == repark_slot_session(i)) begin
+            add_packets(p, session, 0, 4, TWICE_LENGTH, TWICE_LENGTH);
+            continue;
+          end
+          for (int c = 0; c < CLASSES; c++) begin
+            qm.refill[key_of(p, session, c)] = 1'b1;
+            qm.refill_length[key_of(p, session, c)] = 64;
+            add_packets(p, session, c, 4, 64, 64);
+          end
+        end
+      end
+    end
+    queued_at = cycle;
+
+    // Open each bucket twice by presets, each time after its next closing.
+    // The first presets wait for every first packet as well, because the
+    // records of all six ports queue behind each other at the start.
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < reparked; i++) begin
+        wait_service(p, repark_slot_session(i), 0, 4000, "first packet");
+      end
+    end
+    note($sformatf("first packets served %0d cycles after queuing", cycle - queued_at));
+    wait_cycles(TWICE_GAP);
+    for (int round = 1; round <= 2; round++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        for (int i = 0; i < reparked; i++) begin
+          int session;
+          session = repark_slot_session(i);
+          closed_at[p][i][round - 1] = sb.ports[p].session_last[session];
+          if (sb.ports[p].session_commands[session] != round) begin
+            sb.fail(cycle, $sformatf("port %0d session %0d: %0d packets served before preset %0d, %0d expected", p,
+                                     session, sb.ports[p].session_commands[session], round, round));
+          end
+        end
+      end
+      for (int i = 0; i < reparked; i++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          filled_at[p][i][round] = cycle;
+          preset_node(p, SUBSCRIBERS + repark_slot_session(i), TWICE_PRESET, 0, 1'b1);
+        end
+      end
+      note($sformatf("preset %0d of every K session written by %0d", round, cycle));
+      wait_cycles(round == 1 ? TWICE_GAP : TWICE_SETTLE);
+    end
+
+    // Every listed entry must come due after the window
+    start = cycle;
+    finish = start + TWICE_WINDOW;
+    first_due = -1;
+    for (int p = 0; p < PORTS; p++) begin
+      earlier[p] = port_commands(p);
+      for (int i = 0; i < reparked; i++) begin
+        int session;
+        session = repark_slot_session(i);
+        closed_at[p][i][2] = sb.ports[p].session_last[session];
+        if (sb.ports[p].session_commands[session] != 3) begin
+          sb.fail(cycle, $sformatf("port %0d session %0d: %0d packets served before the window, 3 expected", p,
+                                   session, sb.ports[p].session_commands[session]));
+        end
+        for (int k = 0; k < 3; k++) begin
+          longint due;
+          due = twice_due(closed_at[p][i][k], filled_at[p][i][k], k == 0 ? 0 : TWICE_PRESET);
+          if (first_due < 0 || due < first_due) first_due = due;
+        end
+      end
+    end
+    note($sformatf("first listed entry due at %0d, window from %0d to %0d", first_due, start, finish));
+    if (first_due <= finish) begin
+      sb.fail(cycle, $sformatf("a listed entry can come due at %0d, inside the window", first_due));
+    end
+
+    // Count each port's commands in the window
+    wait_cycles(TWICE_WINDOW);
+    refresh_slots = 0;
+    for (longint slot = release_at + REFRESH_CYCLES; slot < finish + 64; slot += REFRESH_CYCLES) begin
+      if (slot + 64 >= start) refresh_slots++;
+    end
+    least = TWICE_WINDOW / 2 - 1 - refresh_slots;
+    fewest = -1;
+    for (int p = 0; p < PORTS; p++) begin
+      longint commands;
+      commands = port_commands(p) - earlier[p];
+      note($sformatf("port %0d: %0d commands in %0d cycles, %.2f cycles a decision", p, commands, TWICE_WINDOW,
+                     real'(TWICE_WINDOW) / real'(commands > 0 ? commands : 1)));
+      if (fewest < 0 || commands < fewest) begin
+        fewest = commands;
+      end
+      if (commands < least) begin
+        sb.fail(cycle, $sformatf("port %0d: %0d commands in %0d cycles beside %0d buckets listed twice, at least %0d expected",
+                                 p, commands, TWICE_WINDOW, reparked, least));
+      end
+    end
+    $display("FIGURE listed_twice_commands %0d", fewest);
+
+    // Wait for every fourth packet by the wake bound of the third closing
+    last_due = cycle;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < reparked; i++) begin
+        longint open_at;
+        open_at = session_opens_at(p, repark_slot_session(i));
+        earliest[p][i] = open_at - sb.window;
+        latest[p][i] = open_at + (open_at - closed_at[p][i][2]) / 8 + TICK_CYCLES + sb.window;
+        if (latest[p][i] > last_due) last_due = latest[p][i];
+      end
+    end
+    waiting = PORTS * reparked;
+    while (waiting > 0 && cycle <= last_due) begin
+      wait_cycles(16);
+      waiting = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int i = 0; i < reparked; i++) begin
+          if (sb.ports[p].session_commands[repark_slot_session(i)] < 4) waiting++;
+        end
+      end
+    end
+    worst_late = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < reparked; i++) begin
+        int session;
+        longint fourth_at;
+        session = repark_slot_session(i);
+        fourth_at = sb.ports[p].session_last[session];
+        if (sb.ports[p].session_commands[session] < 4 || fourth_at > latest[p][i]) begin
+          sb.fail(cycle, $sformatf("port %0d session %0d: fourth packet not served by cycle %0d", p, session,
+                                   latest[p][i]));
+          continue;
+        end
+        if (fourth_at < earliest[p][i]) begin
+          sb.fail(cycle, $sformatf("port %0d session %0d: fourth packet at %0d, before its refill allows at %0d", p,
+                                   session, fourth_at, earliest[p][i]));
+        end
+        if (fourth_at - earliest[p][i] > worst_late) begin
+          worst_late = fourth_at - earliest[p][i];
+        end
+      end
+    end
+    note($sformatf("fourth packets served at most %0d ticks after their refill allows", worst_late / TICK_CYCLES));
+    finish_test(6'h3f, 8000);
   endtask
 
   // Decision slots of table accesses
@@ -5472,6 +5844,8 @@ module hqs_tb;
       "preset_repark": return 90000;
       "listed_reparks": return 90000;
       "repark_slots": return 160000;
+      "lone_groups": return 60000;
+      "listed_twice": return 90000;
       "resync_reset": return 60000;
       "short_reset_write": return 60000;
       "group_shares": return 60000;
@@ -5535,6 +5909,8 @@ module hqs_tb;
       "preset_repark": test_preset_repark();
       "listed_reparks": test_listed_reparks();
       "repark_slots": test_repark_slots();
+      "lone_groups": test_lone_groups();
+      "listed_twice": test_listed_twice();
       "cfg_phase_slots": test_cfg_phase_slots();
       "held_lane_credit": test_held_lane_credit();
       "resync_reset": test_resync_reset();
