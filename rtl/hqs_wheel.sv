@@ -318,12 +318,10 @@ module hqs_wheel #(
   // Hold the new wake tick of a bucket that parks again while both of its
   // entries are listed (a second preset within its wait), and reopen it
   // through the due queue once the walk passes that tick. A listed entry
-  // may still wake it early, and the decision on it is then declined. A
-  // park that finds every side wake held goes to the early wake register
-  // instead, which reopens the bucket at once through the due queue, so its
-  // decision is declined and parks it again until an entry or a side wake
-  // is free.
-  localparam int SIDE_WAKES = 2;
+  // may still wake it early, and the decision on it is then declined and
+  // parks it again by a free entry. A park that finds every side wake held
+  // is dropped, so the bucket waits for the earlier of its listed entries.
+  localparam int SIDE_WAKES = 8;
 
   logic [SIDE_WAKES-1:0]                  side_valid;
   logic [SIDE_WAKES-1:0][BUCKET_BITS-1:0] side_entry;
@@ -335,10 +333,6 @@ module hqs_wheel #(
   logic [1:0]                             side_allowed;
   logic [SIDE_WAKES-1:0]                  side_take;
   logic [SIDE_WAKES-1:0]                  side_woken;
-  logic [1:0]                             head_early;
-  logic                                   early_valid;
-  logic [BUCKET_BITS-1:0]                 early_entry;
-  logic                                   early_release;
   logic                                   side_release;
   logic [SIDE_WAKES-1:0]                  side_release_select;
   logic [BUCKET_BITS-1:0]                 side_release_entry;
@@ -478,7 +472,6 @@ module hqs_wheel #(
     head_done = 2'b00;
     head_wake_now = 2'b00;
     head_side = 2'b00;
-    head_early = 2'b00;
     head_chain = 1'b0;
     macro_busy = '0;
     bank_busy = '0;
@@ -503,9 +496,8 @@ module hqs_wheel #(
             head_done[bucket] = side_allowed[bucket];
             head_side[bucket] = side_allowed[bucket];
           end
-          else if (!early_valid && (head_early == 2'b00)) begin
+          else begin
             head_done[bucket] = 1'b1;
-            head_early[bucket] = 1'b1;
           end
         end
         else if (!macro_busy[head_place[bucket].slot_macro] && !bank_busy[head_link[bucket][10:8]]) begin
@@ -985,31 +977,11 @@ module hqs_wheel #(
     end
   end
 
-  // Hold an early wake for a cycle, so the head's issue logic stays off the
-  // due queue's input. It goes last into the due queue.
-  assign early_release = !sweep_active && early_valid && (head_wake_now == 2'b00) && !side_release
-    && (due_count != 2'(DUE_DEPTH));
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      early_valid <= 1'b0;
-    end
-    else begin
-      early_valid <= (early_valid && !early_release) || (head_early != 2'b00);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (head_early != 2'b00) begin
-      early_entry <= {queue_head.node, head_early[1]};
-    end
-  end
-
   logic [BUCKET_BITS-1:0] due_word;
 
-  assign due_push = (head_wake_now != 2'b00) || side_release || early_release;
+  assign due_push = (head_wake_now != 2'b00) || side_release;
   assign due_word = (head_wake_now != 2'b00) ? {queue_head.node, head_wake_now[1]}
-    : side_release ? side_release_entry : early_entry;
+    : side_release_entry;
   assign due_pop = (due_count != 2'd0) && !(walker_fine_wake[0] && walker_fine_wake[1]);
   assign due_port = walker_fine_wake[0];
 
