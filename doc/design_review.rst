@@ -300,14 +300,16 @@ its miss is listed as an open item of sign-off until the design passes it.
      - high
      - A walk clears the parked bit of each entry it wakes. Each bucket has
        two entries, and a park takes the one whose parked bit is clear. A
-       park that finds both set takes one of two side wakes, not a list.
-       With both held, the bucket is reopened at once, and the declined
-       decision on it parks it again.
+       park that finds both set takes one of eight side wakes, not a list.
+       With all eight held, the park is dropped and the bucket waits for
+       the earlier of its listed entries, whose declined decision parks it
+       again.
      - ``test=cfg_traffic`` (child words of parking sessions rewritten, a
        session disabled and enabled again, in traffic), ``make
        preset-repark-run``, ``make listed-reparks-run`` (five buckets parked
        again while listed), ``make repark-slots-run`` (eight such buckets a
-       port beside 64-byte traffic)
+       port beside 64-byte traffic), ``make listed-twice-run`` (eight such
+       buckets a port with both entries listed)
      - all pass. In ``test=cfg_traffic`` slice 0 took a side wake 4 times
        and reopened no bucket at once (36 times with one entry a bucket). In
        the five-bucket run each third packet came within 21 ticks of its

@@ -598,11 +598,10 @@ Open items
   reaches the groups whose classes are all in flight (``make
   flight-groups-run``).
 - Re-parked buckets: a bucket parked again while listed takes its second
-  wheel entry. A slice holds the new wake ticks of two buckets whose two
-  entries are both listed (a second preset within the wait). A third such
-  bucket is reopened at once and declined until an entry or a side wake is
-  free or its debt is paid, and each of these declined decisions costs its
-  port a decision slot (interface, *Where requests meet*).
+  wheel entry. A slice holds the new wake ticks of eight buckets whose two
+  entries are both listed (a second preset within the wait). A ninth such
+  bucket waits for the earlier of its listed entries, so it reopens late if
+  its new wake tick lies before both (interface, *Where requests meet*).
 - Mutants: on release 1.3's draw the slice's bench catches 20 of 30
   mutants against 26 asked (run 57). Six of the survivors sit in the
   bookkeeping of a bucket's two wheel entries and cost only declined

@@ -346,9 +346,9 @@ Refill and parking
    the timing wheel until the refill
    brings it back to zero or more. A bucket reopens at most 1/8 of its wait
    plus one tick late while the wheel's walk keeps up with the ticks. It
-   never reopens early, unless its wait reaches the limit below or a
-   ``NODE`` or ``CHILD`` write has opened it while it was parked (see *Where
-   requests meet*). The walk takes two cycles for each entry of a slot, so
+   never reopens early or later than that, unless its wait reaches the
+   limit below or a ``NODE`` or ``CHILD`` write has opened it while it was
+   parked (see *Where requests meet*). The walk takes two cycles for each entry of a slot, so
    when many buckets come due in one tick each also waits for the entries
    ahead of it in its slot, up to 1,536 entries in a slice. A wait is held
    below 2^23 ticks. A bucket that reopens still in debt is closed again by
@@ -645,12 +645,14 @@ Where requests meet
        parked is treated the same way.
    * - A second ``NODE`` write to a bucket that closed again after a first
        one, while both of its wheel entries are listed
-     - A slice holds the newest wake ticks of two such buckets at a time,
-       and each of them reopens by its tick. A bucket that closes while both
-       are held is reopened at once, and each decision on it is declined and
-       closes it again until a held tick or one of its entries is free, or
-       its debt is paid. Each of these decisions costs its port a decision
-       slot, about one in 15 cycles for one such bucket.
+     - A slice holds the newest wake ticks of eight such buckets at a
+       time, and each of them reopens by its tick. A further such bucket
+       waits for the earlier of its listed entries. When that entry comes
+       due with the bucket still in debt, the next decision on it is
+       declined and parks it again by its newest wake tick, however many
+       buckets of the slice do so. Such a further bucket whose newest wake
+       tick lies before the ticks of both of its listed entries reopens late,
+       when the earlier entry comes due.
    * - A ``CHILD`` write that disables a session or subscriber with backlog
      - The node's buckets close without a wheel entry and it issues no
        command until a ``CHILD`` write enables it again, which opens them.

@@ -706,17 +706,14 @@ listed is one gate.
 
 A park that is already due goes to the due queue. A park that finds both
 entries of its bucket listed (a second write has opened the bucket before
-either entry came due) takes one of two side wakes, registers that
+either entry came due) takes one of eight side wakes, registers that
 reopen the bucket through the due queue once the walk has passed the tick.
-With both side wakes held, the park goes to the early wake register, which
-reopens the bucket at once, and the declined decision on the bucket parks it
-again, until an entry or a side wake is free or the tick has come. The
-register passes its entry to the due queue in the next cycle, after the
-head's due parks and the side wakes, so that the head's issue logic stays
-off the due queue's input. A walk that wakes either listed entry frees
-the side wake of its bucket, in the cycle in which the entry's link word
-arrives, since the next decision on that bucket parks it again if it is
-still in debt.
+With every side wake held, the park is dropped: the bucket stays closed
+until the earlier of its listed entries comes due, and the declined decision
+on it then parks it again by a free entry at its newest wake tick. A walk
+that wakes either listed entry frees the side wake of its bucket, in the
+cycle in which the entry's link word arrives, since the next decision on
+that bucket parks it again if it is still in debt.
 
 The wheel uses its memories through three kinds of access, each of which
 takes one macro for one cycle:

@@ -201,11 +201,12 @@ freed. A list cannot drop an entry in place, since its links run one way.
 
 Only a bucket whose two entries are both listed, after a second write has
 opened it within its wait, has no entry for its park. The park then goes to
-one of two side wakes, which reopen the bucket once the walk has passed the
-new wake tick. A park that finds both side wakes held reopens the bucket at
-once, so the decision on it is declined and parks it again, until a side wake
-or an entry is free. A side wake is freed as well when either listed entry
-reopens its bucket.
+one of eight side wakes, which reopen the bucket once the walk has passed the
+new wake tick. A park that finds every side wake held is dropped, and the
+bucket waits for the earlier of its listed entries, whose decision is
+declined and parks it again by its newest wake tick. Such a bucket reopens
+late only if its new wake tick lies before both entries' ticks. A side wake
+is freed as well when either listed entry reopens its bucket.
 
 Walks read only the link memories, not the node-state banks, so a walk
 cannot be starved by decisions. A park swaps its slot word in one access,
