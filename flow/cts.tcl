@@ -139,6 +139,7 @@ set_wire_rc -clock -layer $clock_estimate_layer
 estimate_parasitics -placement
 if {$design eq "hqs_top" && !([info exists ::env(HQS_TOP_CLOCK)] && $::env(HQS_TOP_CLOCK) eq "structure")} {
     source flow/balance_slices.tcl
+    balance_slice_clocks
     estimate_parasitics -placement
 }
 report_clock_skew

@@ -16,11 +16,7 @@ if {$eco_output_hold > 0} {
 }
 
 # Time on extracted wires
-proc extract_and_time {name} {
-    global work platform
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $work/$name.spef
-    read_spef $work/$name.spef
+proc worst_slacks {} {
     set slacks {}
     foreach kind {max min} {
         with_output_to_variable text {report_worst_slack -$kind}
@@ -31,19 +27,33 @@ proc extract_and_time {name} {
     }
     return $slacks
 }
-lassign [extract_and_time 5_4_eco_before] setup hold
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $work/5_4_eco_before.spef
+read_spef $work/5_4_eco_before.spef
+lassign [worst_slacks] setup hold
 puts "flow: before the ECO, worst setup slack $setup, worst hold slack $hold"
+
+# Note each cell's master and place, to find the nets that the ECO touches
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Size the buffers at the slices' clock pins again on extracted wires
+set trimmed 0
+if {$design eq "hqs_top" && !([info exists ::env(HQS_TOP_CLOCK)] && $::env(HQS_TOP_CLOCK) eq "structure")} {
+    source flow/balance_slices.tcl
+    set trimmed [trim_slice_clocks]
+    if {$trimmed} {
+        lassign [worst_slacks] setup hold
+        puts "flow: with $trimmed balance buffers resized, worst setup slack $setup, worst hold slack $hold"
+    }
+}
 
 # Repair only where the routed design misses. Hold repair keeps the setup
 # margin too, since padding that takes a path to zero setup slack leaves
 # nothing for sign-off's heavier extraction of the top's clock nets.
-if {$setup < $eco_setup_margin || $hold < $hold_margin} {
-    # Note each cell's master and place, to find the nets that the repair touches
-    set before {}
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    }
-
+if {$setup < $eco_setup_margin || $hold < $hold_margin || $trimmed} {
     remove_fillers
     global_route -start_incremental
     source tools/eco_options.tcl

@@ -17,6 +17,15 @@ set clock_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f
 set clock_max_skew 25
 set clock_memory_cell BUFx8_ASAP7_75t_L
 
+# Masters for the buffers at the slices' clock pins, about 19 to 37 ps each
+# on the slice's pin at the slow corner. The RVT ones are kept out of
+# repair, and serve here as the slowest steps.
+set balance_cells {}
+foreach size {2 3 4 4f 5 6f 8 10 12f 16f} {
+    lappend balance_cells BUFx${size}_ASAP7_75t_L
+}
+lappend balance_cells BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
+
 # Hold is repaired with both corners loaded, to a margin that covers the
 # difference between the flow's extraction and sign-off's
 set hold_margin 5

@@ -1,4 +1,4 @@
-# Pin registers above their slice
+# Pin registers and event stages above their slice
 
 # The registers at a slice's own top pins (MAC credit in and out) and at its
 # rst_n and req_ready are drawn toward the port level in the middle of the
@@ -101,4 +101,65 @@ foreach inst $slices {
         incr count
     }
     puts "flow: region pin_registers_$port holds $count cells, x [expr {($left - $region_margin) / double($dbu)}] to [expr {($right + $region_margin) / double($dbu)}] um"
+}
+
+# The slice's evt_ready comes out late, and it feeds the enables of the
+# event stage's clock gates, whose clock arrives well ahead of the
+# registers. Placed freely, a stage is drawn toward the event router in the
+# middle of the die, up to 500 um from its slice. Each stage (its clock
+# gates and their enable logic, its gated registers and the registers at
+# evt_valid and evt_data) is therefore held in a region of its own right
+# above the pin registers, over the slice's evt_ready and evt_valid pins.
+# The records from the router then cross the die instead, from registers
+# early in the cycle.
+set stage_density 0.4
+set stage_rows 20
+foreach inst $slices {
+    regexp {(\d+)\D*$} [$inst getName] -> port
+    set members [registers_at in [[$inst findITerm evt_ready] getNet]]
+    foreach iterm [$inst getITerms] {
+        if {[string match evt_valid [[$iterm getMTerm] getName]] || [string match evt_data* [[$iterm getMTerm] getName]]} {
+            lappend members {*}[registers_at out [$iterm getNet]]
+        }
+    }
+    if {![llength [lmap member $members {expr {[is_register $member] ? $member : [continue]}}]]} {
+        error "floorplan: no event stage register at the evt pins of [$inst getName]"
+    }
+
+    # Add the registers behind each clock gate
+    set gates [lmap member $members {expr {[string match ICG* [[$member getMaster] getName]] ? $member : [continue]}}]
+    foreach gate $gates {
+        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend members [$iterm getInst]
+            }
+        }
+    }
+    set members [lmap member [lsort -unique $members] {
+        expr {[$member getGroup] eq "NULL" ? $member : [continue]}
+    }]
+
+    # Size the region for the members' area at a low density
+    set area 0.0
+    foreach member $members {
+        set master [$member getMaster]
+        set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+    }
+    set width [expr {int($area / ($stage_density * $stage_rows * $row_height))}]
+    set pins [list [[$inst findITerm evt_ready] getBBox] [[$inst findITerm evt_valid] getBBox]]
+    set left [tcl::mathfunc::min {*}[lmap box $pins {$box xMin}]]
+    set right [tcl::mathfunc::max {*}[lmap box $pins {$box xMax}]]
+    set middle [expr {($left + $right) / 2}]
+    set half [expr {max(($right - $left) / 2 + $region_margin, $width / 2)}]
+    set bottom $region_top
+    set top [expr {$region_top + $stage_rows * $row_height}]
+    set region [odb::dbRegion_create $block event_stage_$port]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {$middle - $half}] $bottom [expr {$middle + $half}] $top
+    set group [odb::dbGroup_create $region event_stage_$port]
+    foreach member $members {
+        $group addInst $member
+    }
+    puts "flow: region event_stage_$port holds [llength $members] cells with [llength $gates] clock gates,\
+          x [expr {($middle - $half) / double($dbu)}] to [expr {($middle + $half) / double($dbu)}] um"
 }
