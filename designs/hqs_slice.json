@@ -52,14 +52,14 @@
     "plusargs": [
       "+test=workload",
       "+test=burst +then=listed_slots",
-      "+test=latency +then=upper_members",
+      "+test=latency +then=upper_members,node_presets",
       "+test=core_reset +then=subscriber_refill",
-      "+test=cfg_reset +then=listed_parks",
+      "+test=cfg_reset +then=listed_parks,listed_sides",
       "+test=backpressure +then=group_shares",
       "+test=cfg_traffic +then=slow_refill",
-      "+test=dual_rate +then=park_backlog",
+      "+test=dual_rate +then=park_backlog,queue_stalls",
       "+test=park_heavy +then=group_peaks,group_peaks_fine",
-      "+test=one_bank +then=listed_chain",
+      "+test=one_bank +then=listed_chain,medium_list",
       "+test=weights",
       "+test=single_packet +then=inflight"
     ],

@@ -5454,6 +5454,348 @@ module hqs_tb;
     end
   endtask
 
+  // Side wakes
+
+  // Parks of buckets that hold side wakes, on port 0 at full rate. The peak
+  // buckets of sessions 20 and 22 close for about 250 ticks on every
+  // 1,000-byte packet, and four presets 100 cycles apart open both while
+  // they are parked, so that their parks take their second entries, then
+  // both side wakes and then their own side wakes twice more. Sixteen
+  // sessions with packets of 1 to 64 bytes keep the port busy. A park
+  // declines no decision, and each listed entry can come due while its
+  // bucket is in debt and decline one, so the port may lose one slot for
+  // each preset, two for each session's listed entries and two for the
+  // window's ends beyond its loss before the parks.
+  localparam int SIDE_SESSIONS [2] = '{20, 22};
+  localparam int SIDE_PRESETS = 4;
+
+  task automatic test_listed_sides();
+    longint earlier;
+    longint start;
+    longint lost [2];
+    real allowed;
+    steady_agents();
+    starve_bound = 0;
+    set_port_enable(6'h01);
+    set_profile(0, 0, profile_word(FAST_RATE, FAST_RATE, 1023, 1023));
+    set_profile(0, 7, profile_word(FAST_RATE, 16384, 1023, 1));
+    fast_tree(0, 0, 1);
+    for (int i = 0; i < 8; i++) begin
+      set_child(0, i, child_word(0, 0, 0, 1'b1, 1'b1, 1, 1, 1, 12'o1111, 12'o1111, 1'b1));
+    end
+    foreach (SIDE_SESSIONS[i]) begin
+      fast_tree(0, SIDE_SESSIONS[i] / 2 / SUBSCRIBERS_PER_GROUP, 1);
+      set_child(0, SIDE_SESSIONS[i] / 2, child_word(0, 7, 7, 1'b1, 1'b1, 1, 0, 0, 12'o1111, 12'o1111, 1'b1));
+    end
+    for (int session = 0; session < 16; session++) begin
+      for (int c = 0; c < CLASSES; c++) begin
+        qm.refill[key_of(0, session, c)] = 1'b1;
+        qm.refill_length[key_of(0, session, c)] = $urandom_range(64, 1);
+        add_packets(0, session, c, 4, 1, 64);
+      end
+    end
+    wait_commands(0, 200, 2000);
+
+    // Count the slots lost without parks
+    earlier = port_commands(0);
+    start = cycle;
+    wait_cycles(2000);
+    lost[0] = (cycle - start) / 2 - (port_commands(0) - earlier);
+
+    // Park both buckets, then open them and park them again four times in their wait
+    earlier = port_commands(0);
+    start = cycle;
+    foreach (SIDE_SESSIONS[i]) begin
+      add_packets(0, SIDE_SESSIONS[i], 0, 1, 1000, 1000);
+    end
+    foreach (SIDE_SESSIONS[i]) begin
+      wait_service(0, SIDE_SESSIONS[i], 0, 2000, "first packet");
+    end
+    for (int round = 0; round < SIDE_PRESETS; round++) begin
+      wait_cycles(100);
+      foreach (SIDE_SESSIONS[i]) begin
+        add_packets(0, SIDE_SESSIONS[i], 0, 1, 1000, 1000);
+        preset_node(0, SUBSCRIBERS + SIDE_SESSIONS[i], 60000, 0, 1'b1);
+      end
+      foreach (SIDE_SESSIONS[i]) begin
+        wait_service(0, SIDE_SESSIONS[i], round + 1, 2000, $sformatf("packet after preset %0d", round + 1));
+      end
+    end
+    note($sformatf("sessions %0d and %0d parked %0d times, the last at %0d and %0d", SIDE_SESSIONS[0], SIDE_SESSIONS[1],
+                   SIDE_PRESETS + 1, sb.ports[0].session_last[SIDE_SESSIONS[0]], sb.ports[0].session_last[SIDE_SESSIONS[1]]));
+
+    // Serve one more packet of each by the wake bound of its last park
+    foreach (SIDE_SESSIONS[i]) begin
+      add_packets(0, SIDE_SESSIONS[i], 0, 1, 64, 64);
+    end
+    fork
+      wait_wake(0, SIDE_SESSIONS[0], sb.ports[0].session_last[SIDE_SESSIONS[0]]);
+      wait_wake(0, SIDE_SESSIONS[1], sb.ports[0].session_last[SIDE_SESSIONS[1]]);
+    join
+    if ((cycle - start) % 2 == 1) begin
+      wait_cycles(1);
+    end
+    lost[1] = (cycle - start) / 2 - (port_commands(0) - earlier);
+    allowed = real'(lost[0]) * real'(cycle - start) / 2000.0 + 2.0 * (real'(SIDE_PRESETS) + 2.0) + 2.0;
+    note($sformatf("port 0 lost %0d slots in 2000 cycles before the parks, %0d in the %0d cycles of the parks",
+                   lost[0], lost[1], cycle - start));
+    $display("FIGURE side_lost_slots %0d", lost[1]);
+    if (real'(lost[1]) > allowed) begin
+      sb.fail(cycle, $sformatf("port 0 lost %0d decision slots beside the parks, at most %.0f", lost[1], allowed));
+    end
+    finish_test(6'h01, 4000);
+  endtask
+
+  // Presets of every node
+
+  // Every node of port 0 is opened by a preset just after a command has
+  // charged it, while the wheel walks the entries of all its buckets as in
+  // entry_cycles. A preset that finds the bucket parked sends its next park
+  // to the other entry, and the older entry may reopen it early, so every
+  // entry of the slice is parked again while its other one is listed. Each
+  // session must be served by the wake bound of its buckets plus the slack
+  // of entry_cycles, and the park queue must never overflow.
+  localparam int NODE_PRESET_LIMIT = 8000;
+  localparam int NODE_PRESET_TAIL = 5000;
+  localparam int NODE_PRESET_RECENT = 40;
+
+  task automatic configure_entry_port(int port);
+    set_port_enable(6'h00);
+    for (int k = 0; k < ENTRY_KINDS; k++) begin
+      set_profile(port, ENTRY_PROFILE + k, profile_word(entry_rate(ENTRY_SUBSCRIBER_COMMITTED[k]),
+                                                        entry_rate(ENTRY_SUBSCRIBER_PEAK[k]), 0, 0));
+      set_profile(port, ENTRY_PROFILE + ENTRY_KINDS + k, profile_word(entry_rate(ENTRY_SESSION_COMMITTED[k]),
+                                                                      entry_rate(ENTRY_SESSION_PEAK[k]), 0, 0));
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      fast_tree(port, g, 1);
+    end
+
+    // Write the low half once a kind, as in entry_cycles
+    for (int k = 0; k < ENTRY_KINDS; k++) begin
+      for (int u = k; u < SUBSCRIBERS; u += ENTRY_KINDS) begin
+        bit [63:0] word;
+        word = child_word(ENTRY_PROFILE + entry_session_kind(2 * u), ENTRY_PROFILE + ENTRY_KINDS + entry_session_kind(2 * u),
+                          ENTRY_PROFILE + ENTRY_KINDS + entry_session_kind(2 * u + 1), 1'b1, 1'b1, 1,
+                          entry_session_weight(2 * u), entry_session_weight(2 * u + 1), 12'o1111, 12'o1111, 1'b1);
+        sb.ports[port].write_child(u, word, cycle, sb.settle);
+        if (u == k) begin
+          axi_write(slice_address(port, 'h2000 + 2 * u), word[31:0]);
+        end
+        axi_write(slice_address(port, 'h2000 + 2 * u + 1), word[63:32]);
+      end
+    end
+    for (int s = 0; s < SESSIONS; s++) begin
+      for (int c = 0; c < CLASSES; c++) begin
+        qm.refill[key_of(port, s, c)] = 1'b1;
+        qm.refill_length[key_of(port, s, c)] = ENTRY_LENGTH;
+        add_packets(port, s, c, 1, ENTRY_LENGTH, ENTRY_LENGTH);
+      end
+    end
+    note($sformatf("port %0d: %0d subscribers and %0d sessions configured", port, SUBSCRIBERS, SESSIONS));
+  endtask
+
+  // Open a node at zero tokens by the high half alone, with the staging
+  // register already holding a zero low half
+  task automatic preset_node_open(int port, int node);
+    axi_write(slice_address(port, 'h4000 + 2 * node + 1), 32'd0);
+    sb.ports[port].committed[GROUPS + node].preset(0, cycle, 1'b1, sb.settle);
+    sb.ports[port].peak[GROUPS + node].preset(0, cycle, 1'b1, sb.settle);
+  endtask
+
+  // Preset each node once, the session or else its subscriber of a recent
+  // command
+  task automatic preset_served_nodes(int port, longint limit, output int presets);
+    longint seen [SESSIONS];
+    bit done [SUBSCRIBERS + SESSIONS];
+    longint start;
+    start = cycle;
+    presets = 0;
+    foreach (done[n]) begin
+      done[n] = 1'b0;
+    end
+    foreach (seen[s]) begin
+      seen[s] = sb.ports[port].session_last[s];
+    end
+    axi_write(slice_address(port, 'h4000), 32'd0);
+    while (presets < SUBSCRIBERS + SESSIONS && cycle - start < limit) begin
+      int node;
+      node = -1;
+      for (int s = 0; s < SESSIONS && node < 0; s++) begin
+        if (sb.ports[port].session_last[s] != seen[s] && sb.ports[port].session_last[s] + NODE_PRESET_RECENT > cycle) begin
+          if (!done[SUBSCRIBERS + s]) begin
+            node = SUBSCRIBERS + s;
+          end
+          else if (!done[s / 2]) begin
+            node = s / 2;
+          end
+        end
+      end
+      if (node < 0) begin
+        @(driven);
+        continue;
+      end
+      preset_node_open(port, node);
+      done[node] = 1'b1;
+      presets++;
+      if (presets % 64 == 0) begin
+        note($sformatf("port %0d: %0d nodes preset", port, presets));
+      end
+    end
+    note($sformatf("port %0d: %0d of %0d nodes preset after a command in %0d cycles", port, presets, SUBSCRIBERS + SESSIONS,
+                   cycle - start));
+
+    // Preset the nodes left, whether parked or not
+    foreach (done[n]) begin
+      if (!done[n]) begin
+        preset_node_open(port, n);
+      end
+    end
+  endtask
+
+  task automatic test_node_presets();
+    int presets;
+    bit [31:0] data;
+    steady_agents();
+    starve_bound = 0;
+    configure_entry_port(0);
+    set_port_enable(6'h01);
+    wait_cycles(ENTRY_WARM_UP);
+    fork
+      watch_entry_wakes(cycle + NODE_PRESET_LIMIT + NODE_PRESET_TAIL);
+      preset_served_nodes(0, NODE_PRESET_LIMIT, presets);
+    join
+    note($sformatf("latest service %0d cycles past its wake bound", entry_worst_late));
+    $display("FIGURE node_presets_late_cycles %0d", entry_worst_late);
+    qm.stop_refills();
+    axi_read(slice_address(0, 0), data);
+    if (data[1] !== 1'b0) begin
+      sb.fail(cycle, "slice 0 reports a park queue overflow");
+    end
+  endtask
+
+  // Command queue depths
+
+  // Port 0 runs alone at full rate while its lane stalls in a fixed pattern:
+  // high for 24 to 27 cycles, so that every decision slot is in flight, then
+  // low for 1 to 16 cycles, and then for 3,000 cycles at random, as in the
+  // backpressure case. Its lane serves no other port, so the slice's command
+  // queue fills to the depth of the decisions in flight and the stall's end
+  // takes a command in the cycle in which the last of them arrives. The
+  // scoreboard checks each command and the queues must drain.
+  localparam int QUEUE_STALL_LONGEST = 16;
+  localparam int QUEUE_STALL_GAP = 24;
+
+  task automatic test_queue_stalls();
+    mixed_traffic(6'h01, 4);
+    for (int t = 0; t < 6; t++) begin
+      for (int c = 0; c < 3; c++) begin
+        qm.refill[key_of(0, t, c)] = 1'b1;
+        qm.refill_length[key_of(0, t, c)] = $urandom_range(128, 64);
+      end
+    end
+    sb.window = 800;
+    set_port_enable(6'h01);
+    wait_commands(0, 20, 3000);
+    for (int low = 1; low <= QUEUE_STALL_LONGEST; low++) begin
+      for (int offset = 0; offset < 4; offset++) begin
+        wait_cycles(QUEUE_STALL_GAP + offset);
+        stall_left[0] = low;
+        wait_cycles(low + 2);
+      end
+    end
+    note($sformatf("lane 0 stalled for 1 to %0d cycles", QUEUE_STALL_LONGEST));
+    stall_percent = 12;
+    wait_cycles(3000);
+    stall_percent = 0;
+    qm.stop_refills();
+    finish_test(6'h01, 6000);
+  endtask
+
+  // One long medium slot
+
+  // Every session of port 0 sends a 600-byte packet at 2 bytes a tick with
+  // bursts of 0, so each closes both buckets for 300 ticks and parks them in
+  // the medium wheel. The port is enabled so that the first parks wake in
+  // the first ticks of a medium slot, and the 512 entries of that slot are
+  // walked and moved to fine slots before the fine walk goes on. The walk
+  // takes two cycles for each entry of a slot, so a second packet of each
+  // session must be served by its wake bound plus two cycles for each of
+  // the 512 entries and the slack of entry_cycles.
+  localparam int MEDIUM_PROFILE = 30;
+  localparam int MEDIUM_RATE = 8192;
+  localparam int MEDIUM_LENGTH = 600;
+  localparam int MEDIUM_WAIT_TICKS = MEDIUM_LENGTH * 4096 / MEDIUM_RATE;
+  localparam int MEDIUM_ENTRIES = 2 * SESSIONS;
+
+  function automatic longint slice_tick();
+    return (cycle - release_at) / TICK_CYCLES;
+  endfunction
+
+  task automatic test_medium_list();
+    bit [63:0] word;
+    longint deadline [SESSIONS];
+    longint last_deadline;
+    int late;
+    steady_agents();
+    starve_bound = 0;
+    set_port_enable(6'h00);
+    set_profile(0, 0, profile_word(FAST_RATE, FAST_RATE, 1023, 1023));
+    set_profile(0, MEDIUM_PROFILE, profile_word(MEDIUM_RATE, MEDIUM_RATE, 0, 0));
+    for (int g = 0; g < GROUPS; g++) begin
+      fast_tree(0, g, 1);
+    end
+
+    // Every child word has the same low half, so write it once
+    word = child_word(0, MEDIUM_PROFILE, MEDIUM_PROFILE, 1'b1, 1'b1, 1, 0, 0, 12'o1111, 12'o1111, 1'b1);
+    axi_write(slice_address(0, 'h2000), word[31:0]);
+    for (int u = 0; u < SUBSCRIBERS; u++) begin
+      sb.ports[0].write_child(u, word, cycle, sb.settle);
+      axi_write(slice_address(0, 'h2000 + 2 * u + 1), word[63:32]);
+    end
+    for (int s = 0; s < SESSIONS; s++) begin
+      add_packets(0, s, 0, 2, MEDIUM_LENGTH, MEDIUM_LENGTH);
+    end
+
+    // Enable the port so that the first wakes fall in a medium slot's first ticks
+    while ((slice_tick() + 2 + MEDIUM_WAIT_TICKS) % 256 != 0) begin
+      @(driven);
+    end
+    set_port_enable(6'h01);
+    note($sformatf("port 0 enabled at tick %0d, first wakes due at tick %0d", slice_tick(),
+                   slice_tick() + 2 + MEDIUM_WAIT_TICKS));
+    for (int s = 0; s < SESSIONS; s++) begin
+      wait_service(0, s, 0, 4000, "first packet");
+    end
+
+    // Each second packet by its wake bound and the walk of the slot
+    last_deadline = 0;
+    for (int s = 0; s < SESSIONS; s++) begin
+      longint open_at;
+      open_at = session_opens_at(0, s);
+      deadline[s] = open_at + (open_at - sb.ports[0].session_last[s]) / 8 + 2 * MEDIUM_ENTRIES + ENTRY_SLACK;
+      if (deadline[s] > last_deadline) begin
+        last_deadline = deadline[s];
+      end
+    end
+    late = 0;
+    while (cycle < last_deadline) begin
+      @(driven);
+      for (int s = 0; s < SESSIONS; s++) begin
+        if (deadline[s] > 0 && sb.ports[0].session_commands[s] < 2 && cycle > deadline[s]) begin
+          late++;
+          deadline[s] = 0;
+          if (late <= 8) begin
+            sb.fail(cycle, $sformatf("port 0 session %0d: second packet not served by cycle %0d", s, cycle - 1));
+          end
+        end
+      end
+    end
+    note($sformatf("%0d of %0d sessions served after the medium walk by their bounds", SESSIONS - late, SESSIONS));
+    $display("FIGURE medium_list_late_sessions %0d", late);
+    finish_test(6'h01, 6000);
+  endtask
+
   // Watchdog of one test, in cycles
   function automatic longint test_watchdog(string name);
     case (name)
@@ -5481,6 +5823,7 @@ module hqs_tb;
       "listed_slots": return 60000;
       "listed_chain": return 60000;
       "entry_cycles": return 90000;
+      "node_presets": return 60000;
       default: return 40000;
     endcase
   endfunction
@@ -5549,6 +5892,10 @@ module hqs_tb;
       "group_peaks": test_group_peaks();
       "group_peaks_fine": test_group_peaks(49152);
       "entry_cycles": test_entry_cycles();
+      "listed_sides": test_listed_sides();
+      "node_presets": test_node_presets();
+      "queue_stalls": test_queue_stalls();
+      "medium_list": test_medium_list();
       default: sb.fail(cycle, $sformatf("unknown test %s", name));
     endcase
   endtask
