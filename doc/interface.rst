@@ -311,11 +311,13 @@ Choice
    quantum would bring its deficit above zero, and its turn then ends with
    the quantum added, as a pass would end it. Otherwise the node passes the
    turn, and the request that found it is answered without a command. A
-   deficit below zero at the start of a turn comes from a session served out
-   of its turn, which pays from its own deficit. A subscriber or session
-   whose classes all have commands in flight is passed over, and its turn
-   goes to the node served instead, so at full rate with small packets
-   subscriber and session shares can fall short of their weights.
+   subscriber or session that a pick reaches out of its turn (a pick made
+   before the charges in flight ended that turn) is served by the same rule
+   and pays from its own deficit, so a deficit below zero at the start of a
+   turn comes from such picks. A subscriber or session whose classes all
+   have commands in flight is passed over, and its turn goes to the node
+   served instead, so at full rate with small packets subscriber and
+   session shares can fall short of their weights.
 
    In either pass the class is drawn among the backlogged classes with
    probability proportional to their class weights, within 1/256. Classes of

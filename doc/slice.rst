@@ -431,11 +431,10 @@ four packets in flight behind a search.
 
 The subscriber and session levels work alike:
 
-- A pick is declined while the subscriber's or the session's deficit is at
-  0 or below. Nothing is charged, and the class's backlog bit is restored as
-  for the other declines. A pick that holds the turn of its subscriber or session
-  is declined at that level only while the deficit plus the node's quantum
-  is at 0 or below, and is otherwise served.
+- A pick is declined while the subscriber's or the session's deficit plus
+  the node's quantum is at 0 or below, whether it holds the node's turn or
+  comes behind the end of it. Nothing is charged, and the class's backlog
+  bit is restored as for the other declines.
 - An excess pick moves the group pointer and the group's member pointer to
   the picked group and subscriber, and a session choice that has to leave the
   turn session for an eligible one moves the turn bit to it. A pointer
@@ -458,9 +457,11 @@ The deficit carries its overshoot into the next turn, so long-run shares
 follow the weights exactly. A pick made behind the end of a turn (the three
 or four decisions in flight behind it) is charged without a quantum, so
 decisions in flight never earn a node an extra turn, and it is declined once
-the node has no credit left. A subscriber's or session's deficit therefore
-stays between the quantum and one packet length below 0, and the 16-bit
-fields of the high word hold it.
+the node owes a quantum. Declining it at a deficit of 0 cost a group of one
+subscriber a slot in each of its turns at equal weights (up to 9% of a
+port's slots). A subscriber's or session's deficit therefore stays between
+the quantum and the quantum plus one packet length below 0 (-20,223 bytes
+at weight 15), and the 16-bit fields of the high word hold it.
 
 The turn is judged from the slots ahead, not from where the pointer stands
 in cycle 6, because later picks of other nodes move the pointer in the

@@ -846,12 +846,11 @@ module hqs_decision #(
     session_deficit = stage_6.second ? deficit_word[47:32] : deficit_word[31:16];
   end
 
-  // Decline an excess pick while the subscriber or session deficit is at or
-  // below zero. The picks in flight behind the end of a turn can find the
-  // node without credit. A node that holds its turn is declined only if the
-  // quantum of a pass would still leave it at or below zero (see below). A
-  // group is searched only in credit and pays for the picks in flight from
-  // its deficit, so its pick is never declined.
+  // Decline an excess pick while the quantum of a pass would still leave its
+  // subscriber's or session's deficit at or below zero, at its turn or
+  // behind the end of it (see below). A group is searched only in credit and
+  // pays for the picks in flight from its deficit, so its pick is never
+  // declined.
   assign deficit_short = stage_6.excess && (subscriber_broke || session_broke);
 
   // Checks of the decision before the charge
@@ -1000,12 +999,12 @@ module hqs_decision #(
   assign subscriber_quantum = 16'(child_6[5:2]) <<< QUANTUM_SHIFT;
   assign session_quantum = 16'(stage_6.second ? child_6[13:10] : child_6[9:6]) <<< QUANTUM_SHIFT;
 
-  // Serve a node that holds its turn on the quantum that a pass would give
-  // it, because a deficit spent out of turn would otherwise cost a slot
-  assign subscriber_broke = subscriber_current ? (subscriber_deficit + subscriber_quantum <= 16'sd0)
-    : (subscriber_deficit <= 16'sd0);
-  assign session_broke = session_current ? (session_deficit + session_quantum <= 16'sd0)
-    : (session_deficit <= 16'sd0);
+  // Serve a node on the quantum that a pass would give it, whether the
+  // pick holds its turn or comes behind the end of it, because a deficit
+  // spent out of turn would otherwise cost a slot. A node out of turn can
+  // so owe up to one quantum and one packet, which its next turn repays.
+  assign subscriber_broke = subscriber_deficit + subscriber_quantum <= 16'sd0;
+  assign session_broke = session_deficit + session_quantum <= 16'sd0;
   assign subscriber_charged = subscriber_deficit - 16'(length_6);
   assign session_charged = session_deficit - 16'(length_6);
   assign group_charged_over = (turn_group_deficit <= $signed(16'(length_6))) && group_current;
