@@ -17,6 +17,10 @@ package hqs_model_pkg;
   localparam int NODE_INFLIGHT = 3;
   localparam int PORT_INFLIGHT = 6;
   localparam int TICK_CYCLES = 16;
+  // A class whose record came this long before a command could have been
+  // drawn for it, 3 cycles more than the slowest lone class takes from its
+  // record to its command
+  localparam int DRAW_DUE = 22;
   localparam int SURE_TOKENS = 16384;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
 
@@ -290,6 +294,7 @@ package hqs_model_pkg;
     longint session_bytes [SESSIONS];
     longint session_last [SESSIONS];
     longint class_commands [SESSIONS * CLASSES];
+    longint full_draws [SESSIONS * CLASSES];
     bit expect_committed_only;
     longint restarted_at;
     bit [23:0] timestamp_start;
@@ -359,6 +364,7 @@ package hqs_model_pkg;
       end
       for (int k = 0; k < SESSIONS * CLASSES; k++) begin
         class_commands[k] = 0;
+        full_draws[k] = 0;
       end
     endfunction
 
@@ -387,6 +393,19 @@ package hqs_model_pkg;
       word = child_word[session / 2];
       base = (session[0] ? 50 : 38) + 3 * class_index;
       return int'(word[base +: 3]);
+    endfunction
+
+    // Every weighted class of the session other than the one drawn was
+    // backlogged at least DRAW_DUE cycles before now, so a draw that gave a
+    // command now could have taken it
+    function bit all_weighted_due(int session, int drawn, longint now);
+      for (int c = 0; c < CLASSES; c++) begin
+        if (c != drawn && class_weight(session, c) > 0
+            && (!backlog[session * CLASSES + c] || now - since[session * CLASSES + c] < DRAW_DUE)) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
     endfunction
 
     function bit session_configured(int session);
@@ -774,6 +793,11 @@ package hqs_model_pkg;
       else if (pm.head[key] != length) begin
         fail(now, $sformatf("command for port %0d session %0d class %0d charged %0d bytes, head is %0d",
                             port, session, class_index, length, pm.head[key]));
+      end
+      // Count the draws made while every weighted class of the session was
+      // backlogged long enough to be drawn, which the lottery alone sets
+      if (pm.all_weighted_due(session, class_index, now)) begin
+        pm.full_draws[key]++;
       end
       pm.clear_key(key);
 

@@ -2269,26 +2269,29 @@ module hqs_tb;
         sb.fail(cycle, $sformatf("port %0d session 2 got %.3f of subscriber 1, expected 0.75", p, share));
       end
 
-      // Check the class draw of group 1, which the lottery sets within a tolerance
-      class_total = 0;
+      // Count the class draws of group 1 made with all three weighted
+      // classes backlogged, since a class with its command in flight is not
+      // backlogged and can't be drawn
       for (int c = 0; c < 3; c++) begin
-        class_count[c] = 0;
         for (int t = 2 * subs[2]; t < 2 * subs[2] + 4; t++) begin
-          class_count[c] += sb.ports[p].class_commands[t * CLASSES + c];
-        end
-        class_total += class_count[c];
-      end
-      for (int c = 0; c < 3; c++) begin
-        expected = real'(1 << c) / 7.0;
-        share = real'(class_count[c]) / real'(class_total);
-        note($sformatf("port %0d class %0d: %.3f of %0d draws, %.3f expected", p, c, share, class_total, expected));
-        if (share < expected - 4.0 * $sqrt(expected * (1.0 - expected) / real'(class_total)) - 0.02
-            || share > expected + 4.0 * $sqrt(expected * (1.0 - expected) / real'(class_total)) + 0.02) begin
-          sb.fail(cycle, $sformatf("port %0d class %0d drawn %.3f of the time, expected %.3f", p, c, share, expected));
+          class_count[c] += sb.ports[p].full_draws[t * CLASSES + c];
+          class_total += sb.ports[p].full_draws[t * CLASSES + c];
         end
       end
       if (sb.ports[p].excess_commands != sb.ports[p].commands) begin
         sb.fail(cycle, $sformatf("port %0d: committed commands after every committed bucket closed for good", p));
+      end
+    end
+
+    // Check those draws over the six ports, which the lottery sets within a
+    // tolerance
+    for (int c = 0; c < 3; c++) begin
+      expected = real'(1 << c) / 7.0;
+      share = real'(class_count[c]) / real'(class_total);
+      note($sformatf("class %0d: %.3f of %0d draws, %.3f expected", c, share, class_total, expected));
+      if (share < expected - 4.0 * $sqrt(expected * (1.0 - expected) / real'(class_total)) - 0.02
+          || share > expected + 4.0 * $sqrt(expected * (1.0 - expected) / real'(class_total)) + 0.02) begin
+        sb.fail(cycle, $sformatf("class %0d drawn %.3f of the time, expected %.3f", c, share, expected));
       end
     end
     finish_test(6'h3f, 6000);
