@@ -81,6 +81,11 @@ if {$setup < $eco_setup_margin || $hold < $hold_margin || $trimmed} {
     }
     repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
     repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
+
+    # Pad what the margin left, down to zero setup slack. A credit pin's
+    # path from the MAC can be the latest at the slow corner and too early
+    # at the fast one, and the margin above then leaves its hold unrepaired.
+    repair_timing -hold -hold_margin 0 -setup_margin 0
     detailed_placement
     check_placement
 
