@@ -5921,6 +5921,153 @@ module hqs_tb;
     finish_test(6'h01, 4000);
   endtask
 
+  // Newest wake ticks
+
+  // A bucket parked again after a preset must reopen by the tick of its
+  // newest park, even where one of its listed entries is due later. On
+  // every port, eight holder sessions close their peak buckets for about
+  // 2,000 ticks, are preset and closed for as long again, so that both
+  // entries are listed, and are then preset and sent 64 bytes, which parks
+  // them in the side wakes with a 16-tick wait. Each must be served by the
+  // bound of that park. A preset and a 2,000-byte packet then move each
+  // holder's side wake to its newest tick, and the eight side wakes stay
+  // held until the first listed entries come due. Meanwhile eight sessions
+  // a port, whose own and subscriber buckets close on every packet, park
+  // twice by the same entries and are preset while parked for 500 ticks.
+  // The packet after the preset is served at once, and each of the next
+  // three must be served by the bound of the park before it, so none of
+  // their parks may need a side wake. Last, one holder a port is preset
+  // and sent 64 bytes again, and must be served by that park's bound
+  // although every side wake is held.
+  localparam int NEWEST_HOLDERS = 8;
+  localparam int NEWEST_SUBJECTS = 8;
+  localparam int NEWEST_FIRST_SUBSCRIBER = 44;
+  localparam int NEWEST_PROFILE = 9;
+  localparam int NEWEST_HOLD_PROFILE = 10;
+  localparam int NEWEST_HOLD_LENGTH = 2000;
+
+  // Send one packet to each session of a list on every port and wait for their commands
+  task automatic newest_packets(int sessions [$], int length, string what);
+    longint counts [$];
+    for (int p = 0; p < PORTS; p++) begin
+      foreach (sessions[i]) begin
+        counts.push_back(sb.ports[p].session_commands[sessions[i]]);
+        add_packets(p, sessions[i], 0, 1, length, length);
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      foreach (sessions[i]) begin
+        wait_service(p, sessions[i], counts.pop_front(), 4000, what);
+      end
+    end
+  endtask
+
+  // The same, each command due by the bound of the session's last park
+  task automatic newest_wakes(int sessions [$], int length);
+    int waiting;
+    waiting = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      foreach (sessions[i]) begin
+        waiting++;
+        fork
+          automatic int port = p;
+          automatic int session = sessions[i];
+          automatic longint parked_at = sb.ports[p].session_last[sessions[i]];
+          begin
+            add_packets(port, session, 0, 1, length, length);
+            wait_wake(port, session, parked_at);
+            waiting--;
+          end
+        join_none
+      end
+    end
+    while (waiting > 0) begin
+      @(driven);
+    end
+  endtask
+
+  task automatic preset_holders(int holders [$]);
+    for (int p = 0; p < PORTS; p++) begin
+      foreach (holders[h]) begin
+        preset_node(p, SUBSCRIBERS + holders[h], 60000, 0, 1'b1);
+      end
+    end
+  endtask
+
+  task automatic test_newest_wakes();
+    int holders [$];
+    int subjects [$];
+    int last [$];
+    steady_agents();
+    starve_bound = 0;
+    set_port_enable(6'h3f);
+    for (int h = 0; h < NEWEST_HOLDERS; h++) begin
+      holders.push_back(2 * h);
+    end
+    for (int i = 0; i < NEWEST_SUBJECTS; i++) begin
+      subjects.push_back(2 * (NEWEST_FIRST_SUBSCRIBER + i));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      set_profile(p, 0, profile_word(FAST_RATE, FAST_RATE, 1023, 1023));
+      set_profile(p, NEWEST_HOLD_PROFILE, profile_word(FAST_RATE, 4096, 1023, 1));
+      set_profile(p, NEWEST_PROFILE, profile_word(16384, 16384, 1, 1));
+      fast_tree(p, 0, 1);
+      fast_tree(p, NEWEST_FIRST_SUBSCRIBER / SUBSCRIBERS_PER_GROUP, 1);
+      fast_tree(p, (NEWEST_FIRST_SUBSCRIBER + NEWEST_SUBJECTS - 1) / SUBSCRIBERS_PER_GROUP, 1);
+      foreach (holders[h]) begin
+        set_child(p, holders[h] / 2, child_word(0, NEWEST_HOLD_PROFILE, NEWEST_HOLD_PROFILE, 1'b1, 1'b1, 1, 0, 0,
+                                                12'o1111, 12'o1111, 1'b1));
+      end
+      foreach (subjects[i]) begin
+        set_child(p, subjects[i] / 2, child_word(NEWEST_PROFILE, NEWEST_PROFILE, NEWEST_PROFILE, 1'b1, 1'b1, 1, 0, 0,
+                                                 12'o1111, 12'o1111, 1'b1));
+      end
+    end
+
+    // List both entries of every holder
+    newest_packets(holders, NEWEST_HOLD_LENGTH, "first holder packet");
+    wait_cycles(100);
+    preset_holders(holders);
+    newest_packets(holders, NEWEST_HOLD_LENGTH, "holder packet after a preset");
+    note($sformatf("%0d holders a port listed twice", NEWEST_HOLDERS));
+
+    // Park each holder in a side wake due before its entries
+    wait_cycles(100);
+    preset_holders(holders);
+    newest_packets(holders, 64, "short holder packet");
+    newest_wakes(holders, 64);
+    note("every holder served by its side wake");
+
+    // Hold every side wake until the entries come due
+    preset_holders(holders);
+    newest_packets(holders, NEWEST_HOLD_LENGTH, "long holder packet");
+    note("side wakes held");
+
+    // Park every subject twice by the same entries, then once by each
+    newest_packets(subjects, 256, "first subject packet");
+    newest_wakes(subjects, 64);
+    newest_wakes(subjects, 2000);
+    wait_cycles(100);
+    for (int p = 0; p < PORTS; p++) begin
+      foreach (subjects[i]) begin
+        preset_node(p, subjects[i] / 2, 0, 0, 1'b1);
+        preset_node(p, SUBSCRIBERS + subjects[i], 0, 0, 1'b1);
+      end
+    end
+    newest_packets(subjects, 64, "subject packet after a preset");
+    for (int round = 0; round < 3; round++) begin
+      newest_wakes(subjects, 64);
+    end
+    note($sformatf("%0d subjects a port served by their newest parks", NEWEST_SUBJECTS));
+
+    // Move a held side wake to an earlier tick
+    last.push_back(holders[0]);
+    preset_holders(last);
+    newest_packets(last, 64, "holder packet beside the held side wakes");
+    newest_wakes(last, 64);
+    finish_test(6'h3f, 20000);
+  endtask
+
   // Presets of every node
 
   // Every node of port 0 is opened by a preset just after a command has
@@ -6201,6 +6348,7 @@ module hqs_tb;
       "listed_chain": return 60000;
       "entry_cycles": return 90000;
       "node_presets": return 60000;
+      "newest_wakes": return 60000;
       default: return 40000;
     endcase
   endfunction
@@ -6272,6 +6420,7 @@ module hqs_tb;
       "group_peaks_fine": test_group_peaks(49152);
       "entry_cycles": test_entry_cycles();
       "listed_sides": test_listed_sides();
+      "newest_wakes": test_newest_wakes();
       "node_presets": test_node_presets();
       "queue_stalls": test_queue_stalls();
       "medium_list": test_medium_list();
