@@ -368,8 +368,10 @@ fault-runs:
 fault-runs-all: $(FAULT_RUNS) member-weights-run
 
 # Cases that follow eight of the sign-off bench's twelve runs (+then), where
-# they run in the test command; here each runs alone, four at a time
-EXTRA_CASES := group_shares subscriber_refill upper_members listed_parks listed_chain park_backlog group_peaks listed_slots
+# they run in the test command, and newest_wakes, which is not yet among
+# them; here each runs alone, four at a time
+EXTRA_CASES := group_shares subscriber_refill upper_members listed_parks listed_chain park_backlog group_peaks listed_slots \
+               newest_wakes
 .PHONY: extra-runs $(addsuffix -run,$(EXTRA_CASES))
 extra-runs:
 	@$(MAKE) --no-print-directory -j4 $(addsuffix -run,$(EXTRA_CASES))

@@ -62,7 +62,7 @@
       "+test=burst +then=listed_slots",
       "+test=latency +then=upper_members,node_presets",
       "+test=core_reset +then=subscriber_refill",
-      "+test=cfg_reset +then=listed_parks,listed_sides,newest_wakes",
+      "+test=cfg_reset +then=listed_parks,listed_sides",
       "+test=backpressure +then=group_shares",
       "+test=cfg_traffic +then=slow_refill",
       "+test=dual_rate +then=park_backlog,queue_stalls",
