@@ -18,13 +18,14 @@ the run records, with the top's M7 straps every 5.4 um and six bump rows
 (run 31) and a buffer in front of each slice's clock pin (run 33). Release
 1.0 signs that layout off (run 35), and release 1.1, a functional ECO on its
 routed slice, is signed off by run 38. Release 1.2 laid both levels out
-again from its RTL in the same outline, pins and floorplan (run 47), and
-release 1.3 does so again from the RTL that this guide describes (run 55).
-``make views`` builds its views under ``build/views`` with the rules
-below. Release 1.3 is not signed off: the slice's whole run
-(run 57) passes every check but the mutant check, and the top's (run 59)
-passes every check but the mutant check and the levels check, which waits
-for the slice. The items that stay open are listed at the end of this guide.
+again from its RTL in the same outline, pins and floorplan (run 47),
+release 1.3 did so again (run 55), and release 1.4 does so from the RTL
+that this guide describes (run 60). ``make views`` builds its views under
+``build/views`` with the rules below. Release 1.4 is not signed off: the
+top's whole run (run 63) misses setup on the MAC credit inputs and the
+mutant check, and the slice's (run 64) was stopped before most of its
+checks. The items that stay
+open are listed at the end of this guide.
 
 Views
 -----
@@ -602,19 +603,20 @@ Open items
   entries are both listed (a second preset within the wait). A ninth such
   bucket waits for the earlier of its listed entries, so it reopens late if
   its new wake tick lies before both (interface, *Where requests meet*).
-- Mutants: on release 1.3's draw the slice's bench catches 20 of 30
-  mutants against 26 asked (run 57). Six of the survivors sit in the
-  bookkeeping of a bucket's two wheel entries and cost only declined
-  decisions after a few parks of one bucket, which no case counts yet.
-  The top catches 25 of 30 (run 59).
-- Flat timing: on run 55's build flat timing misses on port paths, the
-  output ``mac_credit_resync[3]`` by 27.77 ps of setup and the inputs of
-  the MAC credit pin registers by up to 16.42 ps of hold, while the top
-  alone passes. Flat timing takes the port budgets' reference from a slice
-  register, and the slices' registers reach 824.9 ps at the slow corner
-  against 847.5 ps for the top's, because the balance at the slices' clock
-  pins steps by one buffer of about 24 ps. Budget those ports with that
-  margin until the balance is finer.
+- Mutants: on release 1.4's draw the slice's bench catches 25 of 30
+  mutants against 26 asked (run 62), and the top's 25 of 30 and 13 of 20 in
+  control logic (run 63).
+- MAC credit inputs: the top's sign-off misses setup by 33.9 ps on the
+  paths from ``mac_credit_data`` to the credit pin registers (run 63),
+  while the flow meets them, because the register that the port budgets
+  count from is 76 ps later on sign-off's extraction. Budget the MAC credit
+  inputs with that margin.
+- Flat timing: on run 60's build flat timing misses setup by 14.40 ps on
+  the paths from ``mac_credit_valid[0]`` to slice 0's MAC credit pin
+  registers, which the top alone meets by 23.40 ps. The two analyses take
+  different registers as the port budgets' reference, whose late arrivals
+  differ by 37.8 ps at the slow corner while their mean arrivals agree.
+  Budget the MAC credit inputs with that margin.
 - IR drop: the top reads 1.53% against its 2% share (run 34), with each
   slice's current fed at the centres of its M6 pin shapes as sign-off's
   solver does. Fed at the centres of the stripes cut to their middle half,

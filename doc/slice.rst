@@ -253,9 +253,8 @@ and charges nothing when any of these holds:
   open bits are cleared and it is held without a wheel entry);
 - in the excess pass, the subscriber's, the session's or the group's excess
   weight is 0;
-- in the excess pass, the group's, the subscriber's or the session's deficit
-  is at 0 or below, where the pick does not hold that subscriber's or
-  session's turn (see Searches and passes);
+- in the excess pass, the subscriber's or the session's deficit plus its
+  quantum is at 0 or below (see Searches and passes);
 - a bucket that the pass needs is below zero, and none of the last three
   slots closed it (the decision is declined, and the bucket is closed and
   parked for its debt).
@@ -933,6 +932,12 @@ Changes to the plan
        second time, which cuts the first list. Two side wakes in place of the
        second word held a port with eight such buckets beside 64-byte
        traffic to 907 commands in 4,000 cycles, against 2,000.
+   * - Eight side wakes, and a park that finds them all held is dropped.
+     - With two side wakes, a further bucket whose two entries were both
+       listed went to an early wake register that reopened it at once, and
+       each decision on it was declined and parked it again: eight such
+       buckets a port held it to 1,599 commands in 4,001 cycles (listed-twice
+       run), against 2,000.
    * - The wake rate is rounded to six leading bits, and medium and coarse
        entries keep a 4-bit fraction and move down a level when their slot
        is walked.
@@ -1006,6 +1011,11 @@ Changes to the plan
        deficits fell without bound and every node took about five packets a
        turn whatever its weight (subscriber shares 0.287, 0.205, 0.250 and
        0.258 with the pointers fixed, 0.500 and 0.167 expected).
+   * - A pick behind the end of its node's turn is declined only while the
+       deficit plus the node's quantum is at 0 or below.
+     - Declined at a deficit of 0, a group of one subscriber at equal
+       weights lost a slot in each of its turns, up to 9% of a port's slots
+       (lone-groups run: 1,846 commands in 4,001 cycles, 2,000 expected).
    * - The quantum is 256 bytes times the weight instead of 64.
      - With 64 bytes, most picks in flight behind each turn found no credit
        and were declined, and the port got 386 of the 400 commands that its

@@ -1326,6 +1326,24 @@ ps, IR drop 1.55%, 841.1 mW with the slices), catches 25 of 30 mutants against
 misses on port paths by up to 27.77 ps of setup and 16.42 ps of hold (run
 55). Release 1.3 is not signed off.
 
+Release 1.4 mends two faults of release 1.3: an excess pick that reaches a
+subscriber or session out of its turn is declined only while the quantum of
+a pass would still leave the node at or below zero, and the wheel holds the
+newest wake ticks of eight buckets whose two entries are both listed and
+drops a further such park, so that the bucket waits for the earlier of its
+entries (the README lists the cases). Subscriber and session weights at full
+rate with 64-byte packets stay open (``make member-weights-run`` fails).
+Run 60 lays both levels out from this RTL: the slice synthesizes to 79,447
+cells and routes at 66% of its core, the flow closes the slice at +21.21 ps
+of setup and +7.09 ps of hold and the top at +23.40 ps and +3.78 ps, and
+flat timing passes every hold check and misses setup by 14.40 ps on one
+port path. The top's whole sign-off run (run 63) passes every check but
+setup (33.9 ps short on the MAC credit inputs in sign-off's extraction),
+the mutant check (25 of 30, and 13 of 20 in control logic) and the levels
+check. The slice's whole run (run 64) was stopped after 10 checks had
+passed, and its mutant check catches 25 of 30 (run 62). Release 1.4 is not
+signed off.
+
 Over its window (*Verification*) the sustained workload gives 2.000 cycles
 a decision. Over the whole 1,000 cycles release 1.0 gave 2.004 on 9 of
 seeds 1 to 40, because near the end a slice found no session to search once

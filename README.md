@@ -13,39 +13,71 @@ configuration. Each slice issues one decision every two cycles of the
 
 ![The block with its six slices, M2 to M7](runs/hqs_top_gds.png)
 
+## Release 1.4
+
+Release 1.4 mends two of the three faults found in release 1.3 and lays
+both levels out again from the RTL (run 60). Each mended fault has a case in
+the testbench that fails on release 1.3's RTL (commit ababe94) and passes on
+this one. The cases run in `make fault-runs`, which is part of the test
+command, and `make test-fault-runs-13` takes release 1.3's RTL from git and
+must see them fail there, together with the case of the fault that stays
+open.
+
+| fault of release 1.3 | rule (interface) | mend | case |
+|---|---|---|---|
+| a pick that reaches a subscriber or session out of its turn at a deficit of 0 is declined, so plain traffic at equal weights loses up to 9% of a port's decision slots | *Choice* | a pick is declined only while the quantum of a pass would still leave the node's deficit at or below zero, at its turn or behind the end of it | `lone-groups-run`: 1,846 commands a port in 4,001 cycles on 1.3 at 128 and 640 subscribers, 2,000 here; `lone-groups-seeds`, other layouts: 1,931 on 1.3 for seed 2, 2,000 here |
+| beyond two in a slice, a bucket parked while both of its wheel entries are listed costs its port decision slots | *Refill and parking*, *Where requests meet* | eight side wakes, and a park that finds all of them held is dropped, so the bucket waits for the earlier of its listed entries, whose declined decision parks it again by its newest wake tick | `listed-twice-run`, K buckets a port: K = 8, 5, 3 beside committed-eligible traffic 1,599, 1,799 and 1,933 commands on 1.3, and beside excess-only traffic 904, 1,454 and 1,773; 2,000 in each here |
+
+Subscriber and session weights at full rate with small packets are not
+mended: `make member-weights-run` fails with 2.00 and 1.00 against 7 to 9.2
+(see *Status*). A ninth bucket of a slice whose two entries are both listed
+while the eight side wakes are held reopens late if its new wake tick lies
+before both of its entries' ticks.
+
+The `weights` case's class-draw check now counts only the draws made while
+all three weighted classes of the session were backlogged, pooled over the
+six ports, because a class with its command in flight can't be drawn. The
+aggregate shares that it checked before read 0.38 to 0.47 for class 2
+against 4/7 on release 1.3 and fell below their bound on one port for two
+of eight seeds with the decline mended. The new count reads 0.49 to 0.56
+over seeds 1 to 7 and fails on a lottery that ignores the class weights.
+Four cases follow runs of the sign-off bench (`listed_sides`,
+`node_presets`, `queue_stalls`, `medium_list`) to catch mutants of the
+wheel and the command queue. A fifth, `newest_wakes`, runs in `make
+extra-runs` and is not yet in the sign-off bench, since it has not run
+under the mutant check.
+
+The top's floorplan holds each slice's event stage in a region over the
+slice's event pins, the buffers at the slices' clock pins are sized by
+measured delay at the tree and again on extracted wires in the ECO, and the
+ECO pads hold a second time with no setup margin after the pass that keeps
+it. See *Status* for the sign-off runs.
+
 ## Release 1.3
 
-Release 1.3 mends two faults of release 1.2 and lays both levels out again
-from the RTL (run 55). Each mended fault has a case in the testbench that
-fails on release 1.2's RTL (commit 4437efd) and passes on this one. Both
-cases run in `make fault-runs`, which is part of the test command, and
-`make test-fault-runs-12` takes release 1.2's RTL from git and must see
-them fail there, together with the case of the fault that stays open.
+Release 1.3 (commit ababe94) mended two faults of release 1.2 and laid both
+levels out again from the RTL (run 55). Each mended fault has a case in the
+testbench that fails on release 1.2's RTL (commit 4437efd), and `make
+test-fault-runs-12` takes that RTL from git and must see them fail there,
+together with the case of the fault that stays open.
 
 | fault of release 1.2 | rule (interface) | mend | case |
 |---|---|---|---|
 | group weights lost at full rate with 64-byte packets, where a group's classes are often all in flight at a refill | *Choice* | a refill gives its quantum to every enabled group of weight above 0, not only to the groups with a candidate, and raises a group still in credit to its quantum at most | `flight-groups-run`: 2.91 on 1.2, 7.93 here for weights 8 and 1, with 2,000 commands a port in 4,000 cycles |
 | beyond two in a slice, a bucket parked again while listed costs its port decision slots | *Refill and parking*, *Where requests meet* | each bucket has two wheel entries, each with a link word of its own in the halves of the link macros that 128 subscribers left unused; a park while one entry is listed goes into a list by the other and reopens the bucket by its newest wake tick | `repark-slots-run`, eight such buckets a port: 905 and 1,598 commands in 4,000 cycles on 1.2 (beside excess-only and committed traffic), 1,785 with three, and 2,000 in each here |
 
-Subscriber and session weights in the same traffic are not mended: `make
-member-weights-run` fails with 2.00 and 1.00 against 7 to 9.2 (see
-*Status*). The case now measures both parts after 2,000 cycles of warm-up
-and asks for 99% of one decision every two cycles and a ratio of 7 to 9.2.
+The case of subscriber and session weights in the same traffic measures
+both parts after 2,000 cycles of warm-up and asks for 99% of one decision
+every two cycles and a ratio of 7 to 9.2.
 
 The flow puts a buffer back on a port that setup repair left meeting logic
 (`flow/port_buffers.tcl`, after placement's repair and after the tree's),
 and the top's routed ECO takes the hold buffers off paths under its setup
-margin before it repairs setup, then pads hold again within that margin.
-The sign-off bench follows `park_heavy` and `group_peaks` with
+margin before it repairs setup. The sign-off bench follows `park_heavy` and `group_peaks` with
 `group_peaks_fine`, group 12 held to 0.75 byte a cycle.
 
-The sign-off command's whole runs on this build do not sign release 1.3
-off. The slice's (run 57) passes 27 checks, among them setup +27.15 ps,
-hold +6.39 ps, IR drop 0.30%, coverage, gate-level runs, DRC and LVS, and
-fails the mutant check (20 of 30 caught). The top's (run 59) passes 27
-checks (setup +18.84 ps, hold +1.70 ps, IR drop 1.55%, 841.1 mW with the
-slices, DRC and LVS clean), fails the mutant check (25 of 30) and leaves
-its levels check open, because the slice's run failed. See *Status*.
+Release 1.3 was not signed off: its whole runs (runs 57 and 59) failed the
+mutant check at both levels.
 
 ## Release 1.2
 
@@ -128,19 +160,23 @@ are estimates.
 
 ## Status
 
-This status is that of release 1.3's RTL and flow (commit 79520cb, whose bench adds only the entry-cycles case, outside the sign-off bench, to that of the runs),
-the layout of run 55, which `make flow` rebuilds exactly, and the bench of
-the same commit. Release 1.3 is not signed off. The slice's whole run
-(run 57) passes 27 checks and fails the mutant check, 20 of the 30 mutants
-drawn from this RTL caught against 26 asked. The top's whole run (run 59) passes 27 checks, fails the mutant check (25 of 30) and leaves the levels check open, since the slice's run failed. `signoff/pending`
+This status is that of release 1.4's RTL and flow (commit 14b6071; the sign-off bench of runs 62 and 63 is that of this commit), the
+layout of run 60, which `make flow` rebuilds exactly, and the sign-off
+command's runs on it (runs 62 to 64). Release 1.4 is not signed off. The
+top's whole run (run 63) passes every check but three: setup misses by
+33.9 ps on the MAC credit inputs in sign-off's own extraction, the mutant
+check catches 25 of 30 and 13 of 20 in control logic, and the levels check
+waits for the slice. The slice's whole run (run 64) was stopped after 10
+checks had passed, so that run 63 could finish, and its mutant check on
+this RTL catches 25 of 30 (run 62). `signoff/pending`
 lists what stays open.
 
-Closed in release 1.3: group weights at full rate with 64-byte packets
-(`flight-groups-run`), buckets parked again while listed at any number
-(`repark-slots-run`), both cases in the test command and both failing on
-release 1.2 (`make test-fault-runs-12`); the top's port buffers (the
-electrical check passes at both levels); the top's setup on the MAC credit
-pins' paths after its ECO.
+Closed in release 1.4: picks out of turn at a deficit of 0 no longer cost
+decision slots (`lone-groups-run`, `lone-groups-seeds`), and buckets parked
+while both of their wheel entries are listed no longer cost slots at any
+number (`listed-twice-run`), both cases in the test command and failing on
+release 1.3 (`make test-fault-runs-13`); the top's hold on the MAC credit
+pins' paths after its ECO; flat timing's hold checks.
 
 Open and known weaknesses:
 
@@ -148,54 +184,58 @@ Open and known weaknesses:
   class has one command in flight, so a node whose classes are all in
   flight loses its turn to the next node, and its turn lasts as many
   packets as it has classes. `make member-weights-run` fails with 2.00 and
-  1.00 against 7 to 9.2 and 1,846 decisions a port in 4,000 cycles; it
-  stays out of the test command as a listed miss. Drafts with per-node
-  credit and owed-quantum bits reached 7.27 and 8.03, or 7.98 and 7.93,
-  but broke the `weights` and `upper_members` cases (a weight-1 subscriber
-  at 0.135 to 0.16 of the bytes against 0.125) or lost decision slots, and
-  none is in the tree. The class draw of the `weights` case passes only
-  narrowly on this RTL (class 0 of group 1 at up to 0.293 against a bound
-  of about 0.295 over simulator seeds 1 to 8).
-- A bucket whose two wheel entries are both listed (a second `NODE` preset
-  within its wait) takes one of the slice's two side wakes. A further such
-  bucket that closes again while both side wakes are held is reopened at
-  once and declined until an entry or a side wake is free or its debt is
-  paid, which costs its port a decision slot about every 15 cycles for each
-  such bucket (none in `test=cfg_traffic`, where slice 0 took a side wake
-  four times). The wheel's lateness in `listed-reparks-run` is now up to 21
-  ticks after the bucket opens (9 with the side wakes of release 1.2),
-  since the new tick goes through the wheel's slots.
+  1.00 against 7 to 9.2, at 128 and 640 subscribers; it stays out of the
+  test command as a listed miss. A draft that ranks the members of a group
+  by a credit bit for each subscriber and session and owes refills to the
+  nodes passed over reached 7.93 and 7.79 with 2,000 commands a port, but
+  let classes of the `group_peaks` and `group_peaks_fine` cases wait 4,300
+  to 7,700 cycles and `park_heavy` run at 2.030 cycles a decision. Keeping
+  a pick's turn for up to four picks cured those and broke the `weights`
+  and `upper_members` shares (0.15 against 0.125). None is in the tree.
+- A ninth bucket of a slice whose two wheel entries are both listed, while
+  the eight side wakes are held, waits for the earlier of its listed
+  entries, so it reopens late if its new wake tick lies before both of its
+  entries' ticks. No case makes nine such buckets in one slice.
+- At 640 subscribers `listed-twice-run` with excess-only traffic gives
+  1,777 commands for K = 8 and 1,662 for K = 3, the excess pass's own
+  ceiling at that size (1,640 with K = 2 and no listed bucket), and passes
+  with committed-eligible traffic.
 - The group level's refill reaches a group whose classes are all in
   flight, but a group still in credit is raised only to its quantum, so a
   group that holds credit through a refill loses part of that quantum. A
   request that finds every candidate group 4,096 bytes or more in debt gets
   no command, which only packets longer than the quanta can cause.
-- The mutant checks. At the slice, six of the ten survivors sit in the
-  bookkeeping of a bucket's two entries (a parked flag that a walker's fine
-  wake does not clear or a park does not set, a side wake not found); they
-  cost declined decisions only after a few parks of one bucket, and no
-  case counts those yet. The others are the command queue's count, the
-  coarse walker's flag, a repark queue bit and the group turn's credit
-  bit. At the top, the survivor in slice 2's group shaper (bit 16 of
-  group 12's peak level forced after a charge) survives the
-  `group_peaks_fine` case written for it, and why is not yet understood;
-  the other four change nothing that a run is known to see at the ports.
-  `make entry-cycles-run` parks every bucket through fine wakes and fails
-  on wheels whose walkers never clear a parked flag or whose parks never
-  set word 1's, but it was not run under the mutant check, and a flag
-  stuck on one entry is likely still missed.
-- Flat timing misses on port paths of run 55's build: `mac_credit_resync[3]`
-  by 27.77 ps of setup and the MAC credit pin registers' inputs by up to
-  16.42 ps of hold (mode `shift`, slow corner), while the top alone passes.
-  Flat timing takes the port budgets' reference from a slice register, and
-  the slices' registers reach 824.9 ps at the slow corner against 847.5 ps
-  for the top's, because the balance at the slices' clock pins steps by one
-  buffer of about 24 ps on placement wires. A second buffer a slice passed
-  flat hold but took the paths from `evt_ready` into the top's event
-  stages to -15.38 ps (run 56). Each miss has its row in `signoff/pending`.
-- The top's hold margin at sign-off is thin (+1.70 ps on a MAC credit pin
-  in run 55's `--only slack`), since those paths are the latest at the slow
-  corner and need padding at the fast one.
+- The mutant checks. At the slice (run 62) the survivors are two parked
+  flags of one wheel entry left set, walker 1's clear of a parked flag a
+  cycle early, a repark queue bit of its second entry (the walk drains that
+  queue, so no run fills it) and a wake-position bit that matters only when
+  a child write disables a subscriber in the cycle of its wake. The case
+  `newest_wakes` fails on hand-made copies of the first two but has not
+  run under the mutant check. At the top (run 63) the five survivors outside
+  control logic are those of release 1.3, and the control bar is missed by
+  one (13 of 20): among the new survivors are a side wake's take flag and
+  the due queue's entry count.
+- The top's setup in sign-off misses by 33.9 ps on the paths from
+  `mac_credit_data` to the MAC credit pin registers (run 63), which the
+  flow meets by 23.40 ps. The port budgets count from the register nearest
+  the mean clock arrival, and on sign-off's extraction that register's late
+  arrival is 890 ps against 814 ps for the one that the flow's analysis
+  takes. The ECO's second hold pass had padded those paths down to zero
+  setup slack of the flow's analysis, since without it their hold missed
+  by 45.64 ps. A clock for the credit pin registers about 40 ps later, or
+  budgets that do not hang on one register, would open that window.
+- Flat timing misses setup by 14.40 ps (func, slow) on the paths from
+  `mac_credit_valid[0]` to slice 0's MAC credit pin registers, which the
+  top alone meets by 23.40 ps (run 60). The slices' registers reach the
+  top's mean arrival to within 4 ps in the flat analysis. The difference
+  lies in the register that each analysis takes as the port budgets'
+  reference, the one nearest the mean: its late arrival is 851.6 ps in the
+  flat analysis (a slice register) and 813.8 ps for the top alone (an
+  event-stage register). Every flat hold check passes. The miss has its row in
+  `signoff/pending`.
+- The top's MAC credit pin paths are the latest at the slow corner and
+  need padding at the fast one, and the ECO's second hold pass pads them
+  down to zero setup slack of its own analysis.
 - The refresh slot's share of release 1.1's fault 5 is reasoned, not
   measured: no case makes a refresh and a configuration slot collide. A
   read restarted after a short core reset was shown only by a probe outside
@@ -207,8 +247,8 @@ Open and known weaknesses:
   cost slots (design review, rows E2 to E4; `make weight0-run` fails, outside
   the test command). A restore that the draw ahead already counted keeps the
   session in (row E1).
-- The top's clock is a single tree; its registers' mean insertion is 847.5
-  ps at the slow corner in run 55, and the routed top's setup slack moved by
+- The top's clock is a single tree; its registers' mean insertion is 794.7
+  ps at the slow corner on run 60's routed top (sign-off's mean), and the routed top's setup slack moved by
   up to 100 ps between builds of nearly equal RTL. A clock structure
   (`make TOP_CLOCK=structure`, run 29) carried the same OCV across the die
   and missed setup, so it is not the default.
@@ -236,14 +276,15 @@ without the withdrawn `fakeram_256x128`.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: sign-off lock, design and testbench checks of both levels (the twelve bench runs, ten of them followed by a further case), the reset check, the refresh, late-enable, in-flight and wrap runs, the cases of the seven mended faults and of group weights at full rate, and the project's own checks on bad inputs |
+| `make test` | the test command: sign-off lock, design and testbench checks of both levels (the twelve bench runs, ten of them followed by further cases), the reset check, the refresh, late-enable, in-flight and wrap runs, the cases of the mended faults of releases 1.1 to 1.3, and the project's own checks on bad inputs |
 | `make flow` | both levels from RTL to GDS at full size, with the slice's views, the floorplan, withdrawn-memory and routed-design checks and the clock report |
 | `make views` | builds the hand-off views of both levels under `build/views` (GDS, netlists for timing and for LVS, SPEF, the SDC of each mode, LEF, Liberty at the slow, typical and fast corners, the kit set-up script and the bank map) and reads each back (`make check-views`), with the bank map held to the routed netlists |
 | `make signoff` | the flow, flat timing, the scan shift, reset check and equivalence proofs, then the sign-off command on the slice and then the top, whole, since the top's power, IR and levels checks read the slice's report; `RECORD=--record` renews `runs/signoff.csv` from the run; `RELEASE=--release` applies the release bars, which compare the figures with `runs/signoff.csv` and so can't go with `RECORD` |
-| `make fault-runs`, `make member-weights-run`, `make fault-runs-all` | the cases of the seven faults of release 1.1 and the two of release 1.2 that are mended (in the test command), the case of the fault still open (fails), and all of them |
+| `make fault-runs`, `make member-weights-run`, `make fault-runs-all` | the cases of the seven faults of release 1.1, the two of release 1.2 and the two of release 1.3 that are mended (in the test command; `lone-groups-run`, `lone-groups-seeds` and `listed-twice-run` are those of release 1.3), the case of the fault still open (fails), and all of them |
+| `make test-fault-runs-13` | the cases of release 1.3's faults on release 1.3's RTL (commit ababe94) taken from git; passes only if each fails there |
 | `make test-fault-runs-12` | the cases of release 1.2's faults on release 1.2's RTL (commit 4437efd) taken from git; passes only if each fails there |
 | `make entry-cycles-run` | every bucket of every slice parked through fine wakes at full rate, with presets that send one session to its second entry and the side wakes; outside the test command |
-| `make extra-runs` | the eight mutant cases that follow the sign-off bench's runs, each alone (group shares on every port, refill rounding on every port, members of groups 8 and 9, two cases of buckets parked again while listed and one of the same parks on a port at full rate, a backed-up park queue, and group 12 held to its peak rate on every port); outside the test command, which runs them behind the bench runs |
+| `make extra-runs` | `newest_wakes` (every side wake of a slice held, and buckets parked and preset while listed, each served by the wake bound of its newest park) and the eight mutant cases that follow the sign-off bench's runs, each alone (group shares on every port, refill rounding on every port, members of groups 8 and 9, two cases of buckets parked again while listed and one of the same parks on a port at full rate, a backed-up park queue, and group 12 held to its peak rate on every port); outside the test command, which runs them behind the bench runs |
 | `make test-fault-runs` | every fault case on release 1.1's RTL (`FAULT_BASE`, commit 646af9f by default) taken from git; passes only if each fails there |
 | `make inflight-run`, `make wrap-run`, `make weight0-run` | the in-flight case, the timestamp-wrap run (1,162,254 cycles from 3,000 ticks before the wrap) and the weight-0 run, which fails (a listed miss, outside the test command) |
 | `make equivalence` | proves each level's routed netlist equal to its RTL |
