@@ -1337,10 +1337,10 @@ Run 60 lays both levels out from this RTL: the slice synthesizes to 79,447
 cells and routes at 66% of its core, the flow closes the slice at +21.21 ps
 of setup and +7.09 ps of hold and the top at +23.40 ps and +3.78 ps, and
 flat timing passes every hold check and misses setup by 14.40 ps on one
-port path. The top's whole sign-off run (run 63) passes every check but
-setup (33.9 ps short on the MAC credit inputs in sign-off's extraction),
-the mutant check (25 of 30, and 13 of 20 in control logic) and the levels
-check. The slice's whole run (run 64) was stopped after 10 checks had
+port path. The top's whole sign-off run (run 63) passed every check it
+reached but setup (33.9 ps short on the MAC credit inputs in sign-off's
+extraction) and the mutant check (25 of 30, and 13 of 20 in control
+logic), and was stopped during its DRC check. The slice's whole run (run 64) was stopped after 10 checks had
 passed, and its mutant check catches 25 of 30 (run 62). Release 1.4 is not
 signed off.
 

@@ -127,46 +127,51 @@ one `make signoff RELEASE=--release` from a clean checkout (run 35).
 
 ## Targets and results
 
-Release 1.3's figures come from run 55, the build of this commit's RTL and
+Release 1.4's figures come from run 60, the build of this commit's RTL and
 flow (`make flow THREADS=8`, then `make equivalence scan-sim-slice
-scan-sim-top reset-check flat-timing`), and runs 57 to 59, the sign-off
-command's runs on it. Release 1.1's come from run 38. `runs/README.rst`
-lists every run and `runs/signoff_excerpts.rst` quotes the reports.
-`test=NAME` is a run of the testbench `hqs_tb` under the sign-off command's
-bench check. Figures through the SRAMs rest on their typical-only views and
-are estimates.
+scan-sim-top reset-check flat-timing`), run 62, the slice's mutant check,
+and run 63, the top's whole sign-off run on that build. The slice's whole
+run (run 64) was stopped, so the slice's timing, power and IR figures are
+the flow's own, and run 63 was stopped during its DRC check at the
+session's end, before it wrote its report, so `runs/signoff.csv` still
+holds the figures of runs 57 and 59. Release 1.1's come from run 38. `runs/README.rst` lists
+every run and `runs/signoff_excerpts.rst` quotes the reports. `test=NAME`
+is a run of the testbench `hqs_tb` under the sign-off command's bench
+check. Figures through the SRAMs rest on their typical-only views and are
+estimates.
 
-| target | specification | release 1.3 (runs 55 to 59) | release 1.1 (run 38) |
+| target | specification | release 1.4 (runs 60 to 64) | release 1.1 (run 38) |
 |---|---|---|---|
-| core clock, slow corner | 870 ps | slice +27.15 ps, top +18.84 ps worst setup slack (sign-off) | slice +19.05 ps, top +9.38 ps |
-| hold, every corner | met | slice +6.39 ps, top +1.70 ps worst hold slack (sign-off) | slice +4.94 ps, top +8.06 ps |
-| flat timing, both modes, slow and fast | met | missed on port paths: setup -27.77 ps, hold -16.42 ps (listed) | +7.53 ps, +5.43 ps |
+| core clock, slow corner | 870 ps | slice +21.21 ps (flow); top -33.90 ps on the MAC credit inputs (sign-off, listed), +23.40 ps in the flow | slice +19.05 ps, top +9.38 ps |
+| hold, every corner | met | slice +7.09 ps (flow); top met at every corner (sign-off) | slice +4.94 ps, top +8.06 ps |
+| flat timing, both modes, slow and fast | met | hold met (+7.09 ps); setup missed by 14.40 ps on one port path (listed) | +7.53 ps, +5.43 ps |
 | decision rate, sustained workload | at most 2.0 cycles a decision | 2.000 (`test=workload`, sign-off bench) | 2.000 |
 | decision rate while a wheel slot comes due | at most 2.0 | 2.000 (`test=burst`) | 2.000 |
 | request to command at the boundary | at most 14 cycles | 12 (`test=latency`) | 12 |
 | decisions in flight on one session | no slot lost | none lost (`test=inflight`) | none lost |
-| coverage of all runs | 90% of lines and of branches | slice 99.49% and 97.73%, top 99.02% and 97.60% | slice 99.69% and 97.95%, top 99.15% and 97.75% |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | slice 20 of 30 and 15 of 20 (open), top 25 of 30 and 14 of 20 (open) | slice 26 of 30 and 15 of 20, top 26 of 30 and 14 of 20 |
-| cells, one slice | about 48,000, ceiling 96,000 | 77,694 at sign-off's synthesis, 89,718 placed | 69,648, 81,942 placed |
-| cells, top | about 30,000, ceiling 60,000 | 24,655 at sign-off's synthesis, 41,811 placed | 23,556 |
+| coverage of all runs | 90% of lines and of branches | top passes 90% of lines and of branches (sign-off); slice not run | slice 99.69% and 97.95%, top 99.15% and 97.75% |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | slice 25 of 30 and 16 of 20 (run 62, open), top 25 of 30 and 13 of 20 (open) | slice 26 of 30 and 15 of 20, top 26 of 30 and 14 of 20 |
+| cells, one slice | about 48,000, ceiling 96,000 | 79,447 at synthesis (14,665 registers) | 69,648, 81,942 placed |
+| cells, top | about 30,000, ceiling 60,000 | 24,139 at synthesis | 23,556 |
 | SRAMs placed | at least 108, no 256x128 | 144 (24 a slice), the withdrawn shape in no list, netlist, DEF or GDS | the same |
-| slice utilization | 63% | 65.8% routed (sign-off) | 63.3% |
+| slice utilization | 63% | 66% routed (flow) | 63.3% |
 | outline | about 6:1, channels at most 10 um | slice 216.76 x 197.37 um, block 1,354.81 x 225.72 um (6.0:1), channels 9.99 um | the same |
-| static IR drop | slice 1%, top 2% | slice 0.30%, top 1.55% | slice 0.43%, top 1.53% |
-| power, sustained workload | reported | slice 138.5 mW, block 841.1 mW (estimates) | 136.7 mW, 829.7 mW |
-| router violations, DRC, LVS | none | none; DRC and LVS pass at the slice, DRC and LVS at the top (run 59) | the same |
+| static IR drop | slice 1%, top 2% | top within its 2% share (sign-off); slice not run | slice 0.43%, top 1.53% |
+| power, sustained workload | reported | the top's power check passes (run 63, stopped before its report gave the figure) | 136.7 mW, 829.7 mW |
+| router violations, DRC, LVS | none | no router violation at either level; LVS passes at both levels (runs 63 and 64); DRC not reached (run 63 stopped during it, run 64 before it) | the same |
 | scan | full scan, 28 chains | all 28 chains shifted on the routed netlists | the same |
-| clock insertion, slow corner | reported | slice 255.1 ps, top 847.5 ps mean (run 55's clock report) | slice 269.0 ps, top 848.6 ps |
+| clock insertion, slow corner | reported | slice 228.1 ps, top 794.7 ps mean (run 60's clock report) | slice 269.0 ps, top 848.6 ps |
 
 ## Status
 
 This status is that of release 1.4's RTL and flow (commit 14b6071; the sign-off bench of runs 62 and 63 is that of this commit), the
 layout of run 60, which `make flow` rebuilds exactly, and the sign-off
 command's runs on it (runs 62 to 64). Release 1.4 is not signed off. The
-top's whole run (run 63) passes every check but three: setup misses by
-33.9 ps on the MAC credit inputs in sign-off's own extraction, the mutant
-check catches 25 of 30 and 13 of 20 in control logic, and the levels check
-waits for the slice. The slice's whole run (run 64) was stopped after 10
+top's whole run (run 63) passed every check it reached but two: setup
+misses by 33.9 ps on the MAC credit inputs in sign-off's own extraction,
+and the mutant check catches 25 of 30 and 13 of 20 in control logic. It was
+stopped during its DRC check at the session's end, and its levels check
+would wait for the slice. The slice's whole run (run 64) was stopped after 10
 checks had passed, so that run 63 could finish, and its mutant check on
 this RTL catches 25 of 30 (run 62). `signoff/pending`
 lists what stays open.
